@@ -1,0 +1,194 @@
+Interface
+=========
+
+This page specifies what is seen at the ports and registers of ``flrx``. It is
+the reference for the testbench and for integration.
+
+Clocks and resets
+-----------------
+
+===============  =========  ===========================================================
+port             period     use
+===============  =========  ===========================================================
+``core_clk``     12.0 ns    datapath, status and interrupt
+``cfg_clk``      24.0 ns    AXI4-Lite; ``core_clk`` divided by two, rising edges aligned
+``smp_clk``      50.0 ns    sample input; asynchronous to the other clocks
+``rec_clk``      20.0 ns    AXI4-Stream; asynchronous to the other clocks
+``scan_clk``     40.0 ns    scan shift only
+===============  =========  ===========================================================
+
+Each domain has an active-low reset (``core_rst_n``, ``cfg_rst_n``,
+``smp_rst_n``, ``rec_rst_n``). It may be asserted at any time. Its release is
+synchronized to the domain's clock. A reset asserted while the domain's clock is
+stopped keeps the domain in reset until the clock has run for at least two
+cycles with the reset still applied inside the block, so a domain is never left
+half reset. Resets of the other domains need not be asserted with it.
+
+Sample input
+------------
+
+=================  ===  =====  ==============================================
+port               dir  width  meaning
+=================  ===  =====  ==============================================
+``sample_valid``   in   1      a sample is presented in this ``smp_clk`` cycle
+``sample_i``       in   12     in-phase, two's complement
+``sample_q``       in   12     quadrature, two's complement
+``sample_chan``    in   3      channel tag
+=================  ===  =====  ==============================================
+
+There is no ready: a sample presented while the ``smp`` domain is stopped or in
+reset, while the sample FIFO is full, or while the FIFO is being flushed is
+dropped. The next sample that is accepted carries the gap flag, and so does the
+first sample accepted after every ``smp`` stop, whether or not a sample was
+dropped. A gap makes the receiver drop lock on every channel. The sustained
+rate is one sample every four ``smp_clk`` cycles (5 MS/s); the core takes one
+sample every 16 ``core_clk`` cycles.
+
+AXI4-Lite slave
+---------------
+
+The slave is clocked by ``cfg_clk`` and reset by ``cfg_rst_n``. Addresses are
+byte addresses; bits 1:0 are ignored. ``wstrb`` selects bytes of a register
+write. Responses are OKAY (``2'b00``) for a mapped address and SLVERR
+(``2'b10``) for an unmapped one, whose reads return zero and whose writes have
+no effect.
+
+The slave handles one transaction at a time. A write address and its data may
+arrive in either order or together; ``awready`` and ``wready`` rise together
+once both are present. When a read and a write are both presented and the
+slave is idle, the write is taken first and the read afterwards, so the read
+returns the value after the write. There are no protection signals.
+
+Registers
+~~~~~~~~~
+
+==========  ===============  ======  =========  ===================================================
+address     name             access  reset      fields
+==========  ===============  ======  =========  ===================================================
+0x000       ``ID``           RO      0x464C5258  identification
+0x004       ``PARAMS``       RO      see text   [7:0] channels (8), [15:8] add-compare-select units
+0x010+4c    ``CHCFG[c]``     RW      0x00001001  [0] enable, [2:1] modulation, [13:8] frame length
+0x040       ``LOCK``         RO      0          [7:0] lock of each channel
+0x044       ``EVENTS``       RW1C    0          [0] lock change, [1] uncorrectable codeword,
+                                                [2] sample gap, [3] dropped codeword
+0x048       ``IRQ_ENABLE``   RW      0          [3:0] one bit for each event
+0x04C       ``IRQ_STATUS``   RO      0          [3:0] ``EVENTS`` and ``IRQ_ENABLE``
+0x050       ``DECODED``      RO      0          codewords decoded
+0x054       ``CORRECTED``    RO      0          codewords with at least one corrected byte
+0x058       ``FAILED``       RO      0          uncorrectable codewords
+0x05C       ``DROPPED``      RO      0          codewords dropped for lack of queue room
+0x060       ``LOST``         RO      0          packets abandoned on a recorder reset
+0x064       ``GAPS``         RO      0          samples that carried the gap flag
+==========  ===============  ======  =========  ===================================================
+
+``CHCFG`` modulation is 0 for QPSK, 1 for 16-QAM and 2 for 64-QAM; 3 is taken as
+QPSK. Frame length is the number of data symbols (2 to 63; smaller values are
+taken as 2). A channel takes its configuration when it detects the second
+synchronization symbol of a frame and keeps it to the frame's end, so a write
+never changes a frame in progress. A disabled channel does not lock.
+
+The counters wrap at 2^32 and are cleared by a core reset. ``LOCK``, the
+counters and ``EVENTS`` are kept in the core domain. While the core domain is
+in reset they read as zero.
+
+Events and interrupt
+~~~~~~~~~~~~~~~~~~~~
+
+An event bit is set by its cause in the core domain and stays set until the
+host writes 1 to it. A clear acts exactly once, whether the ``cfg`` or ``core``
+clock is stopped when it is written or afterwards: it is held in the ``cfg``
+domain as a pending request until the core domain has taken it. If the cause
+occurs in the cycle in which the clear is taken, the bit stays set. ``irq`` is
+high while any bit of ``IRQ_STATUS`` is set. A core reset clears every event.
+
+AXI4-Stream master
+------------------
+
+=================  ===  =====  ====================================================
+port               dir  width  meaning
+=================  ===  =====  ====================================================
+``m_axis_tdata``   out  32     decoded bytes, first byte in bits 7:0
+``m_axis_tkeep``   out  4      bytes of the beat that hold data
+``m_axis_tlast``   out  1      last beat of a packet
+``m_axis_tid``     out  3      channel
+``m_axis_tuser``   out  1      on the last beat: the codeword was uncorrectable
+``m_axis_tvalid``  out  1      a beat is presented
+``m_axis_tready``  in   1      the recorder takes the beat
+=================  ===  =====  ====================================================
+
+Each codeword gives one packet of 13 beats: the 50 data bytes, with
+``tkeep`` = 4'b1111 on beats 0 to 11 and 4'b0011 on beat 12. Packets of one
+channel leave in decoding order. ``tvalid`` stays high, with the beat
+unchanged, until ``tready``. The recorder side starts a packet only once the
+whole packet is in the stream FIFO, so a packet is never stretched by the
+decoder. An uncorrectable codeword is sent as received, with ``tuser`` set.
+
+When the output queue cannot take a whole codeword, the codeword is dropped,
+counted in ``DROPPED`` and raised as an event.
+
+Status and interrupt
+--------------------
+
+``status_lock[7:0]`` is the ``LOCK`` register and ``irq`` the interrupt, both
+registered on ``core_clk``.
+
+Clock stop
+----------
+
+``core_stop_req``, ``cfg_stop_req``, ``smp_stop_req`` and ``rec_stop_req`` are
+asynchronous. While a request is high the domain's clock is held low from a
+rising edge at most six of its cycles after the request, and the matching
+``*_stop_ack`` rises once it is held. When the request falls the clock runs
+again from a whole high phase, and the acknowledge falls. A stop is neither
+cancelled nor delayed by a reset. A stopped domain keeps its state.
+
+While a domain is stopped:
+
+===========  ==================================================================
+domain       what its ports do
+===========  ==================================================================
+``core``     ``status_lock`` and ``irq`` hold. Samples are buffered in the
+             sample FIFO and dropped once it is full. The recorder receives the
+             packets already in the stream FIFO.
+``cfg``      ``awready``, ``wready`` and ``arready`` are low. A request taken
+             before the clock stopped is completed once it runs again. A
+             response already presented (``bvalid``, ``rvalid``) stays presented
+             and completes when the master takes it.
+``smp``      Samples are dropped. The first sample after the restart carries
+             the gap flag.
+``rec``      A beat already presented stays presented and completes when
+             ``tready`` is seen; no further beat is presented.
+===========  ==================================================================
+
+Reset of one domain
+-------------------
+
+===========  ==================================================================
+domain       what a reset of this domain alone does
+===========  ==================================================================
+``core``     Every channel drops lock, the datapath and the output queue are
+             cleared, events and counters return to zero. The sample FIFO is
+             flushed, so samples are lost and the next one carries the gap
+             flag. The recorder side finishes the packet it has started, then
+             the stream FIFO is flushed.
+``cfg``      Registers return to their reset values; frames in progress keep
+             the configuration they took. ``s_axil`` readies and valids are low
+             until the reset ends; a pending event clear is lost.
+``smp``      Samples are dropped during the reset; the sample FIFO is flushed
+             and the next sample carries the gap flag.
+``rec``      ``tvalid`` falls; a packet in progress is cut off. The stream
+             FIFO is flushed, a packet being copied into it is abandoned and
+             counted in ``LOST``, and output resumes with the next codeword.
+===========  ==================================================================
+
+Every port accepts transfers again from the first cycle of its clock after its
+reset ends. Crossing FIFOs are empty and coherent on both sides after any
+reset, in any order of resets.
+
+Scan
+----
+
+``scan_mode`` selects ``scan_clk`` for every domain and bypasses the reset
+synchronizers. ``scan_en`` selects shift. ``scan_in[7:0]`` and
+``scan_out[7:0]`` are eight chains; ``scan_out`` is zero while ``scan_mode`` is
+low. Both are held low in functional use.
