@@ -1,0 +1,10 @@
+../../../tb/models/sram_1rw1r_model.sv
+../../../tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+../../../tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv
+../../../rtl/sram_1024x8.sv
+../../../rtl/sram_256x32.sv
+../../../rtl/deint.sv
+../../../rtl/viterbi_acs.sv
+../../../rtl/viterbi_traceback.sv
+../../../rtl/viterbi.sv
+tb_viterbi.sv
