@@ -1,0 +1,249 @@
+Crossing FIFOs and port shells
+==============================
+
+Two FIFOs carry data between asynchronous domains. The sample FIFO
+(``u_sample_fifo``) takes samples from the ``smp`` domain to the ``core``
+domain, and the stream FIFO (``u_stream_fifo``) takes decoded packets from
+the ``core`` domain to the ``rec`` domain, where the AXI4-Stream master
+(``u_axis``) sends them. Both FIFOs hold 16 words in registers of the writing
+domain, with 5-bit Gray pointers (four address bits and a wrap bit). The
+sample input register and the AXI4-Stream output register are port shells on
+the ungated clock of their domain (see :doc:`clocking`).
+
+Sample FIFO
+-----------
+
+Ports
+~~~~~
+
+================  ===  =====  ==================================================
+port              dir  width  meaning
+================  ===  =====  ==================================================
+``smp_clk_free``  in   1      ungated ``smp`` clock, for the sample input register
+``smp_clk``       in   1      gated ``smp`` clock, for the write side
+``smp_rst_n``     in   1      ``rst_n`` of ``u_clkctl_smp``
+``smp_running``   in   1      ``running`` of ``u_clkctl_smp``
+``sample_valid``  in   1      top-level port
+``sample_i``      in   12     top-level port
+``sample_q``      in   12     top-level port
+``sample_chan``   in   3      top-level port
+``core_clk``      in   1      gated ``core`` clock, for the read side
+``core_rst_n``    in   1      ``rst_n`` of ``u_clkctl_core``
+``fifo_valid``    out  1      a word is shown
+``fifo_data``     out  28     {gap, chan[2:0], i[11:0], q[11:0]}
+``fifo_pop``      in   1      removes the word shown; ignored without
+                              ``fifo_valid``
+================  ===  =====  ==================================================
+
+Operation
+~~~~~~~~~
+
+The sample port has no ready. A sample is taken into the input register at an
+edge of ``smp_clk_free`` when ``sample_valid``, ``smp_running`` and room in
+the FIFO are present and no flush is in progress. Otherwise it is dropped.
+The word in the input register is written at the next edge of ``smp_clk``,
+which ``smp_running`` guarantees to pass the gate. Room is judged with that
+word counted, so the FIFO takes exactly 16 words into a stalled reader,
+even from samples on consecutive edges.
+
+A flag ``gap_pending`` is set by a dropped sample, by every cycle in which
+``smp_running`` is low (a stop or a reset of ``smp``) and by every cycle of a
+flush. It is cleared when a sample is taken, and that sample carries the gap
+flag. The first sample after every ``smp`` stop therefore carries the flag,
+whether or not a sample was dropped, and so does the first sample after any
+reset.
+
+The read side shows the word at its read pointer on ``fifo_data`` while the
+synchronized write pointer differs from it. ``fifo_data`` is read straight
+from the write-side registers. The word is stable for at least two
+``core_clk`` cycles before its pointer arrives, and the path is a crossing
+that the constraints must bound.
+
+At the sustained rate of one sample every 200 ns and one pop every 16 core
+cycles (192 ns), the FIFO stays nearly empty. Its 16 words cover a core stop
+of 3.2 us before samples are dropped.
+
+Stream FIFO
+-----------
+
+Ports
+~~~~~
+
+===============  ===  =====  ===================================================
+port             dir  width  meaning
+===============  ===  =====  ===================================================
+``core_clk``     in   1      gated ``core`` clock
+``core_rst_n``   in   1      ``rst_n`` of ``u_clkctl_core``
+``sf_wr_en``     in   1      the copier writes a word while ``sf_wr_ready``
+``sf_wr_data``   in   41     {tuser, tid[2:0], tlast, tkeep[3:0], tdata[31:0]}
+``sf_wr_ready``  out  1      a word can be written
+``sf_abort``     out  1      one-cycle pulse: the ``rec`` side was reset
+``rec_clk``      in   1      gated ``rec`` clock
+``rec_rst_n``    in   1      ``rst_n`` of ``u_clkctl_rec``
+``rec_valid``    out  1      a word of a committed packet is shown
+``rec_data``     out  41     the word, in the format of ``sf_wr_data``
+``rec_pop``      in   1      removes the word shown
+===============  ===  =====  ===================================================
+
+Operation
+~~~~~~~~~
+
+The core side writes a word at every edge with ``sf_wr_en`` and
+``sf_wr_ready``. A word with ``tlast`` (bit 36) commits its packet, which
+advances a 2-bit Gray count of committed packets that is passed to the
+``rec`` side. The ``rec`` side counts the packets it has sent to their last
+word and shows words only while the two counts differ. A packet is therefore
+read only when it is whole in the FIFO, and the ``rec`` side needs no copy of
+the write pointer. The read pointer is passed back to the core side for the
+full test.
+
+At most two packets are committed and not yet sent: one being sent with at
+least one word left, and one waiting. A third would need 1 + 2 x 13 = 27
+words. A difference of at most two is unambiguous in a 2-bit count. The
+assertion ``count_not_behind`` checks that the count never appears to run
+behind.
+
+Words are read straight from the core-side registers into the AXI4-Stream
+output register. A word is stable for at least two ``rec_clk`` cycles before
+its packet count arrives, and the path is a crossing that the constraints
+must bound.
+
+Flush after a reset
+-------------------
+
+Each FIFO is flushed when either of its domains is reset. Each side has a
+``fifo_flush`` block with two levels that cross to the other side through
+``sync_2ff``: ``request``, set asynchronously by the side's own reset and held
+until the answer is seen, and ``done``, the answer to the other side's
+request, held for as long as the request is seen. While a side requests, waits
+for the other side's answer to fall, or answers, it holds its pointers and
+counts at zero and takes no word (``clear``). Every flush is therefore a full
+four-phase handshake, and both sides start again from zero.
+
+A side whose clock is stopped answers nothing until its clock runs, so the
+running side stays in flush until then. A side that is reset while it answers
+the other sees the request again after its reset and answers it again. The
+handshake completes in any order of resets, and no request is lost.
+
+A reset of one side clears its pointer asynchronously, and the other side,
+still running, may sample the pointer while it changes. The running side
+never acts on such a sample, because the reset reaches it first. The request
+passes two synchronizer stages and the pointers and packet count pass three
+(``fifo_sync_3ff``), and the running side masks its pointer compare as soon as
+the request arrives. The running side thus sees the flush only at its own
+clock edges, and none of its registers changes between them.
+
+========================  =====================================================
+reset                     sequence
+========================  =====================================================
+``smp`` alone             The core side flushes and hides every word. The next
+                          sample taken carries the gap flag.
+``core`` alone, sample    The ``smp`` side flushes and drops samples until the
+FIFO                      handshake ends. The next sample taken carries the gap
+                          flag.
+``core`` alone, stream    The ``rec`` side first sends the rest of a packet it
+FIFO                      has started, reading its words without the packet
+                          count, then flushes and answers. ``sf_wr_ready``
+                          stays low until the answer has come and gone.
+``rec`` alone             ``tvalid`` falls and a packet in progress is cut off.
+                          The core side gives ``sf_abort``, flushes and holds
+                          ``sf_wr_ready`` low until the handshake ends.
+========================  =====================================================
+
+``sf_abort`` is the first cycle in which the core side sees a ``rec`` request.
+If a ``core`` reset overlaps a pending ``rec`` request, ``sf_abort`` is given
+again after the ``core`` reset. The copier must therefore count a packet as
+lost only when it has written part of one.
+
+AXI4-Stream master
+------------------
+
+=================  ===  =====  =================================================
+port               dir  width  meaning
+=================  ===  =====  =================================================
+``rec_clk_free``   in   1      ungated ``rec`` clock
+``rec_rst_n``      in   1      ``rst_n`` of ``u_clkctl_rec``
+``rec_running``    in   1      ``running`` of ``u_clkctl_rec``
+``rec_valid``      in   1      from ``u_stream_fifo``
+``rec_data``       in   41     from ``u_stream_fifo``
+``rec_pop``        out  1      to ``u_stream_fifo``
+``m_axis_*``       out         top-level ports, as in :doc:`../interface`
+``m_axis_tready``  in   1      top-level port
+=================  ===  =====  =================================================
+
+The output register loads a word when ``rec_running`` and ``rec_valid`` are
+high and the register is empty or its beat is taken in the same cycle. The
+pop reaches the gated FIFO side at the same edge, which ``rec_running``
+guarantees to pass the gate. A presented beat stays unchanged until
+``m_axis_tready``, also while the domain is stopped. No new beat is loaded
+while it is stopped or in reset. ``m_axis_tvalid`` is cleared by the reset.
+
+Crossings
+---------
+
+==================================  ============  ======  =====================
+signal                              direction     stages  scheme
+==================================  ============  ======  =====================
+sample FIFO ``wr_gray``             smp to core   3       Gray pointer
+sample FIFO ``rd_gray``             core to smp   3       Gray pointer
+stream FIFO ``rd_gray``             rec to core   3       Gray pointer
+stream FIFO ``commit_gray``         core to rec   3       Gray count
+``request``, ``done`` of each       both ways     2       level handshake
+``fifo_flush``
+sample FIFO ``memory`` to           smp to core   none    FIFO word, selected
+``fifo_data``                                             after the pointer
+stream FIFO ``memory`` to           core to rec   none    FIFO word, selected
+``rec_data``                                              after the count
+==================================  ============  ======  =====================
+
+The last two are paths of data that is held while it is read. They need a
+maximum delay of one period of the reading clock, with the hold check cut.
+
+Unit tests
+----------
+
+The testbenches in ``tests/units/clocking/`` join ``clkctl`` instances, with
+the kit cell models, to each FIFO. ``make -C tests/units/clocking`` runs them
+in the simulator and in Verilator.
+
+``sample_fifo_tb.sv`` sends samples that carry a sequence number and checks
+each word taken for order, the channel tag, the gap flag on every word after
+lost samples or after a stop or reset, and the absence of the flag otherwise.
+It also watches the pointers and handshake registers of each side and fails
+when one changes between the edges of its own clock while its own domain is
+out of reset. It covers steady flow, a core stop that overflows the FIFO, an
+``smp`` stop with and without samples offered, a burst on consecutive edges
+into a stalled reader, long and 2 ns resets of each domain under load, a reset
+of each domain while the other is stopped, and overlapping resets in both
+orders.
+
+``stream_fifo_tb.sv`` writes 13-word packets with a copier that abandons its
+packet on ``sf_abort`` and receives them with random ``tready``. It checks
+every beat, whole packets in order, a cut packet only after a ``rec`` reset,
+beats held until ``tready``, and that output resumes after every event. It
+watches the registers of each side as the sample FIFO testbench does. It
+covers steady flow, a ``rec`` stop with a beat presented, a ``core`` reset
+with a started packet stalled, a ``rec`` reset during copy-out, a ``rec``
+reset while a ``core`` reset waits for the started packet, four other orders
+of resets, a reset of each domain while the other is stopped, and a core stop.
+
+==================  ============================  =============================
+testbench           simulator                     Verilator
+==================  ============================  =============================
+``sample_fifo_tb``  359 checks passed, 328 words  359 checks passed, 328 words
+``stream_fifo_tb``  2111 checks passed,           2120 checks passed,
+                    365 packets                   366 packets
+==================  ============================  =============================
+
+The stream testbench counts differ between the simulator and Verilator
+because ``tready`` is random and the two draw different sequences. The
+testbenches were seen to fail on changed copies of the RTL:
+
+* a core read pointer cleared asynchronously by the ``smp`` reset,
+* a ``rec`` read pointer cleared asynchronously by the ``core`` reset,
+* a gap flag set only by dropped samples,
+* a flush request that falls after one cycle instead of being held until its
+  answer.
+
+Metastability is not simulated, and a pointer that is sampled while it changes
+is not modelled.

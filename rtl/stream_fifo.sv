@@ -1,0 +1,170 @@
+module stream_fifo (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        sf_wr_en,
+  input  logic [40:0] sf_wr_data,
+  output logic        sf_wr_ready,
+  output logic        sf_abort,
+  input  logic        rec_clk,
+  input  logic        rec_rst_n,
+  output logic        rec_valid,
+  output logic [40:0] rec_data,
+  input  logic        rec_pop
+);
+
+  logic        core_request;
+  logic        core_done;
+  logic        core_clear;
+  logic        rec_request;
+  logic        rec_done;
+  logic        rec_clear;
+  logic        rec_peer_flush;
+
+  logic        write;
+  logic [4:0]  wr_bin;
+  logic [4:0]  wr_gray;
+  logic [4:0]  wr_next_bin;
+  logic [1:0]  commit_bin;
+  logic [1:0]  commit_gray;
+  logic [1:0]  commit_next_bin;
+  logic [1:0]  commit_gray_sync;
+  logic [4:0]  rd_gray_sync;
+  logic        full;
+  logic [40:0] memory [16];
+
+  logic        read;
+  logic        last_word;
+  logic        finishing;
+  logic        in_packet;
+  logic [4:0]  rd_bin;
+  logic [4:0]  rd_gray;
+  logic [4:0]  rd_next_bin;
+  logic [1:0]  sent_bin;
+  logic [1:0]  sent_gray;
+  logic [1:0]  sent_next_bin;
+
+  // flush handshakes
+  // The stream side holds its answer to a core reset until the packet that it
+  // has started is out.
+  fifo_flush u_core_flush (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .peer_request (rec_request),
+    .peer_done    (rec_done),
+    .hold         (1'b0),
+    .request      (core_request),
+    .done         (core_done),
+    .clear        (core_clear),
+    .peer_flush   (),
+    .peer_reset   (sf_abort)
+  );
+
+  fifo_flush u_rec_flush (
+    .clk          (rec_clk),
+    .rst_n        (rec_rst_n),
+    .peer_request (core_request),
+    .peer_done    (core_done),
+    .hold         (in_packet),
+    .request      (rec_request),
+    .done         (rec_done),
+    .clear        (rec_clear),
+    .peer_flush   (rec_peer_flush),
+    .peer_reset   ()
+  );
+
+  // synchronizers
+  for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_pointer_sync
+    fifo_sync_3ff u_rd_sync (
+      .clk (core_clk),
+      .d   (rd_gray[bit_index]),
+      .q   (rd_gray_sync[bit_index])
+    );
+  end
+
+  for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_commit_sync
+    fifo_sync_3ff u_commit_sync (
+      .clk (rec_clk),
+      .d   (commit_gray[bit_index]),
+      .q   (commit_gray_sync[bit_index])
+    );
+  end
+
+  // core side
+  assign full            = wr_gray == {~rd_gray_sync[4:3], rd_gray_sync[2:0]};
+  assign sf_wr_ready     = ~core_clear & ~full;
+  assign write           = sf_wr_en & sf_wr_ready;
+  assign wr_next_bin     = wr_bin + 5'd1;
+  assign commit_next_bin = commit_bin + 2'd1;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      wr_bin      <= 5'd0;
+      wr_gray     <= 5'd0;
+      commit_bin  <= 2'd0;
+      commit_gray <= 2'd0;
+    end else if (core_clear) begin
+      wr_bin      <= 5'd0;
+      wr_gray     <= 5'd0;
+      commit_bin  <= 2'd0;
+      commit_gray <= 2'd0;
+    end else if (write) begin
+      wr_bin  <= wr_next_bin;
+      wr_gray <= wr_next_bin ^ (wr_next_bin >> 1);
+      if (sf_wr_data[36]) begin
+        commit_bin  <= commit_next_bin;
+        commit_gray <= commit_next_bin ^ (commit_next_bin >> 1);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (write) begin
+      memory[wr_bin[3:0]] <= sf_wr_data;
+    end
+  end
+
+  // stream side
+  // A committed packet is whole in the memory, so the write pointer is not
+  // needed here. While a core reset is pending only the started packet is
+  // read, and the committed count, which that reset clears, is ignored.
+  assign finishing     = rec_peer_flush & in_packet;
+  assign rec_valid     = ~rec_clear & (finishing | (commit_gray_sync != sent_gray));
+  assign rec_data      = memory[rd_bin[3:0]];
+  assign read          = rec_pop & rec_valid;
+  assign last_word     = rec_data[36];
+  assign rd_next_bin   = rd_bin + 5'd1;
+  assign sent_next_bin = sent_bin + 2'd1;
+
+  always_ff @(posedge rec_clk or negedge rec_rst_n) begin
+    if (!rec_rst_n) begin
+      rd_bin    <= 5'd0;
+      rd_gray   <= 5'd0;
+      sent_bin  <= 2'd0;
+      sent_gray <= 2'd0;
+      in_packet <= 1'b0;
+    end else if (rec_clear) begin
+      rd_bin    <= 5'd0;
+      rd_gray   <= 5'd0;
+      sent_bin  <= 2'd0;
+      sent_gray <= 2'd0;
+      in_packet <= 1'b0;
+    end else if (read) begin
+      rd_bin    <= rd_next_bin;
+      rd_gray   <= rd_next_bin ^ (rd_next_bin >> 1);
+      in_packet <= ~last_word;
+      if (last_word) begin
+        sent_bin  <= sent_next_bin;
+        sent_gray <= sent_next_bin ^ (sent_next_bin >> 1);
+      end
+    end
+  end
+
+  // The count runs at most two packets ahead of the stream side, one being
+  // sent and one waiting, because a third would not fit in 16 words.
+  count_not_behind : assert property (
+    @(posedge rec_clk) disable iff (!rec_rst_n)
+      !rec_clear && !rec_peer_flush |->
+        commit_gray_sync != ((sent_bin - 2'd1) ^ ((sent_bin - 2'd1) >> 1))
+  );
+
+endmodule
