@@ -1,0 +1,221 @@
+Test cases
+==========
+
+The test cases are sample streams with the packets that the receiver must
+deliver for them. They are written by ``model/gen_cases.py`` from the reference
+model (see :doc:`model`) and committed under ``tests/cases/NAME/``. Running
+``python3 model/gen_cases.py`` rewrites every case, and the output is the same
+on every run because each case has its own fixed seed.
+
+Files of a case
+---------------
+
+Each case folder contains three files. All three can be read whole by
+``$readmemh``: every number is hexadecimal without a prefix, one number or one
+pair of numbers a line, and the first line is a ``//`` comment that names the
+generator.
+
+samples.hex
+~~~~~~~~~~~
+
+After the comment, one 32-bit word a line, one line per sample slot of the
+5 MS/s stream. The
+testbench presents slot ``j`` in ``smp_clk`` cycle ``4j`` and leaves
+``sample_valid`` low in the three cycles between slots.
+
+=======  ==================  ===================================
+bits     port                meaning
+=======  ==================  ===================================
+31       ``sample_valid``    the slot carries a sample
+30:27    none                zero
+26:24    ``sample_chan``     channel tag
+23:12    ``sample_i``        in-phase, two's complement
+11:0     ``sample_q``        quadrature, two's complement
+=======  ==================  ===================================
+
+A slot with bit 31 clear carries no sample, and its other bits are zero.
+
+config.hex
+~~~~~~~~~~
+
+The register writes that must be made before the first slot is presented. The
+first line is the number of writes. Each following line is one write, as a
+byte address and a data word of eight digits, separated by a space. Every case
+writes ``CHCFG[0]`` to ``CHCFG[7]`` in that order, so that every channel has a
+known enable, modulation and frame length. A run that resets the ``cfg``
+domain must write the same values again before the next frame start of any
+channel, because the reset values (every channel enabled with QPSK and a frame
+length of 16) would otherwise be taken at that frame start.
+
+expected.hex
+~~~~~~~~~~~~
+
+The first line is the number of packets. Each packet follows as 14 lines: a
+header word and the 13 data words of the packet as they must appear on
+``m_axis_tdata``.
+
+========  =====================================================
+bits      header word
+========  =====================================================
+31:16     sequence number of the packet within its channel
+15:4      zero
+3         ``m_axis_tuser`` of the last beat
+2:0       channel (``m_axis_tid``)
+========  =====================================================
+
+Data word ``w`` holds bytes ``4w`` to ``4w + 3`` of the packet, the first of
+them in bits 7:0. Word 12 holds bytes 48 and 49 in bits 15:0. Its bits 31:16
+are zero in the file and must not be compared, because ``tkeep`` is 4'b0011 on
+that beat.
+
+Packets appear in the file in the order in which the symbols that complete
+their codewords end in the stream. Only the order within one channel is specified at the port,
+so the testbench must compare each channel on its own.
+
+Packet payload
+--------------
+
+Byte 0 of every packet is its channel and byte 1 the low eight bits of its
+sequence number, which starts at 0 in every channel and counts every codeword
+that the channel sends. Bytes 2 to 49 are pseudo-random. A testbench that
+loses packets (after a reset, a gap or a dropped codeword) can therefore still
+match every packet that it receives against the expected one, and must find
+the received packets of a channel in increasing sequence order.
+
+For a correctable codeword the expected packet is the payload that was sent,
+with ``tuser`` clear. For a codeword that the model corrupts beyond the
+correction limit the expected packet holds the data bytes as received, with
+``tuser`` set. Corrupted bytes are never placed at positions 0 and 1, to
+keep such a packet identifiable.
+
+Stream structure
+----------------
+
+Every channel is placed in the stream in one of two ways:
+
+* Shared. Each of the eight channels has a sample every eighth slot, in the
+  order of the channel tags 0 to 7 (625 kS/s a channel).
+* Full rate. One channel has every slot (5 MS/s), or two channels alternate
+  (2.5 MS/s each). No other channel has samples.
+
+A channel begins with noise for its start offset, then sends whole frames back
+to back with its configured frame length, and ends with the two
+synchronization symbols of a frame without data and eight samples of noise.
+After that its slots are empty. A receiver locked on the closing S2 would
+otherwise take the following noise as data symbols and could deliver packets
+that no model can predict. Symbol timing in the stream is an integer number of
+samples, so the receiver sees sample 0 of a symbol exactly at the offset given
+below. Only whole codewords are sent in a frame, and the rest of the frame is
+zero bits (see :doc:`model`).
+
+Cases
+-----
+
+Six cases are written. The signal-to-noise ratio is the mean power of a data
+symbol sample over the complex noise power per sample, in the 625 kHz band of
+a channel. The frequency offset is a fraction of the subcarrier spacing
+(9.766 kHz). Fading is flat and Rician, given by its Doppler frequency and its
+K-factor.
+
+============  ==========  ======  =======  =======  ===================================
+case          stream      slots   cycles   packets  purpose
+============  ==========  ======  =======  =======  ===================================
+workload      shared      19680   314880   31       sustained mixed load, throughput
+stopreset     full rate   2792    44672    5        stop, reset and restart of each domain
+aligned       shared      7992    127872   16       decoder load of aligned channels
+codeword_end  full rate   2417    38672    6        a symbol that ends and opens codewords
+rs_errors     full rate   2417    38672    6        corrected and uncorrectable codewords
+pair          two lanes   2647    42352    4        two channels at 2.5 MS/s, empty slots
+============  ==========  ======  =======  =======  ===================================
+
+The cycle count is the number of slots times 16 ``core_clk`` cycles. It is the
+time in which the stream is delivered, so a run must add the decoding delay
+after the last slot.
+
+The channels of each case are listed below. ``D`` is the frame length,
+``frames`` the number of frames with data, and ``offset`` the number of noise
+samples before the first S1 of the channel.
+
+============  =======  ==========  ===  ======  =======  ====  ======  =======  ====  ======
+case          channel  modulation  D    frames  packets  SNR   CFO     Doppler  K     offset
+============  =======  ==========  ===  ======  =======  ====  ======  =======  ====  ======
+workload      0        QPSK        25   1       2        20    +0.02   0.01     12    13
+workload      1        16-QAM      13   2       4        25    -0.03   0.02     15    40
+workload      2        64-QAM      9    2       4        30    +0.01   none           7
+workload      3        64-QAM      5    4       4        30    -0.015  0.005    20    61
+workload      4        QPSK        13   2       2        20    +0.04   0.03     10    25
+workload      5        16-QAM      28   1       4        25    -0.02   none           0
+workload      6        64-QAM      13   2       6        30    +0.03   0.01     20    52
+workload      7        64-QAM      21   1       5        30    -0.04   none           33
+stopreset     0        64-QAM      5    5       5        30    +0.02   none           9
+aligned       0 to 7   64-QAM      9    1       2 each   30    note    none           16
+codeword_end  3        64-QAM      13   2       6        30    -0.02   0.002    20    9
+rs_errors     6        64-QAM      13   2       6        35    +0.01   none           9
+pair          2        16-QAM      13   1       2        25    +0.025  none           20
+pair          5        64-QAM      5    2       2        30    -0.01   none           5
+============  =======  ==========  ===  ======  =======  ====  ======  =======  ====  ======
+
+SNR is in dB, CFO and Doppler are fractions of the subcarrier spacing, and K
+is the Rician K-factor in dB. In ``aligned`` channel ``c`` has a CFO of
+0.01 (c - 3.5) of the spacing.
+
+workload
+~~~~~~~~
+
+All eight channels share the stream with every modulation and frame lengths
+from 5 to 28. The channels start at different offsets, so their symbols are
+not aligned. The run measures ``cycles_per_sample`` on this case and gives the
+activity for power.
+
+stopreset
+~~~~~~~~~
+
+Channel 0 has every slot and sends frames of five 64-QAM data symbols, each
+carrying one codeword. A frame lasts 525 slots (8,400 core cycles), so a
+channel that has lost lock finds the next frame start soon. The stream ends
+after 44,672 core cycles, within the 50,000 of the run. The testbench
+places its stops and resets itself and must expect to lose the packets of
+every frame in which the receiver drops lock.
+
+aligned
+~~~~~~~
+
+The eight channels start at the same offset, so their symbols arrive
+together. At 64-QAM a data symbol carries 126 pairs, fewer than the 128 of a
+block, so no symbol of a channel can complete two blocks. The heaviest symbol
+that the signal format allows completes one block in each of the eight
+channels, and data symbols 1 to 8 of every channel's frame are all such
+symbols. This case therefore gives eight blocks to decode in every symbol
+period (9,600 core cycles) for eight symbols in a row.
+
+codeword_end
+~~~~~~~~~~~~
+
+Channel 3 has every slot. With 126 pairs a symbol, data symbols 4 and 8 of
+each frame end a codeword and open the next one, and data symbol 12 ends the
+third codeword and continues with 102 pairs of zero bits.
+
+rs_errors
+~~~~~~~~~
+
+Channel 6 has every slot and sends six codewords. After encoding, the model
+changes bytes of four of them at random positions from 2 to 59:
+
+========  =============  =========  ======================
+sequence  bytes changed  ``tuser``  expected data
+========  =============  =========  ======================
+0, 5      none           0          payload as sent
+1, 3      5              0          payload as sent
+2, 4      6              1          data bytes as received
+========  =============  =========  ======================
+
+The generator checks with the Reed-Solomon model that codewords 2 and 4 are
+found uncorrectable and not miscorrected.
+
+pair
+~~~~
+
+Channels 2 and 5 alternate in the slots, each at 2.5 MS/s. Every 64th slot
+is empty (bit 31 clear). The case is short and serves the runs with gaps,
+overflow of the sample FIFO and backpressure on the stream, where the
+testbench stops clocks or holds ``m_axis_tready`` low itself.

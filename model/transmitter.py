@@ -1,0 +1,109 @@
+from dataclasses import dataclass, field
+
+import numpy as np
+
+import format as fmt
+
+from rs import rs_encode
+
+
+def encode_codeword(data):
+    return list(rs_encode(list(data)))
+
+
+@dataclass
+class Codeword:
+    channel: int
+    sequence: int
+    payload: list
+    sent: list
+    corrupted: tuple = ()
+    last_sample: int = 0
+
+
+@dataclass
+class ChannelPlan:
+    channel: int
+    modulation: int
+    frame_len: int
+    frames: int
+    seed: int
+    corrupt: dict = field(default_factory=dict)
+
+
+def make_payload(channel, sequence, rng):
+    rest = rng.integers(0, 256, fmt.RS_K - 2)
+    return [channel, sequence & 0xFF] + [int(byte) for byte in rest]
+
+
+def corrupt_codeword(codeword, count, rng):
+    # positions 0 and 1 stay intact so that the packet can still be identified
+    positions = sorted(int(p) for p in rng.choice(np.arange(2, fmt.RS_N), count, replace=False))
+    damaged = list(codeword)
+    for position in positions:
+        damaged[position] ^= int(rng.integers(1, 256))
+    return damaged, tuple(positions)
+
+
+def data_symbol_bins(pairs, modulation):
+    per_subcarrier = fmt.pairs_per_subcarrier(modulation)
+    bins = np.zeros(fmt.N, dtype=complex)
+    for k in fmt.PILOT_K:
+        bins[fmt.bin_of(k)] = fmt.PILOT_VALUE
+    for index, k in enumerate(fmt.DATA_K):
+        chunk = pairs[index * per_subcarrier:(index + 1) * per_subcarrier]
+        bins[fmt.bin_of(k)] = fmt.map_pairs(chunk, modulation)
+    return bins
+
+
+def frame_bins(codewords, modulation, frame_len):
+    frame_len = fmt.frame_len_of(frame_len)
+    per_symbol = fmt.pairs_per_symbol(modulation)
+    pairs = []
+    for codeword in codewords:
+        pairs.extend(fmt.codeword_pairs(codeword))
+    capacity = frame_len * per_symbol
+    assert len(pairs) <= capacity
+    pairs.extend([(0, 0)] * (capacity - len(pairs)))
+    symbols = [fmt.S1_BINS, fmt.S2_BINS]
+    for symbol in range(frame_len):
+        symbols.append(data_symbol_bins(pairs[symbol * per_symbol:(symbol + 1) * per_symbol], modulation))
+    return symbols
+
+
+def ofdm_symbol(bins, rms):
+    # a data symbol has 50 unit subcarriers, so this gives it an rms of exactly rms
+    body = np.fft.ifft(bins) * fmt.N * rms / np.sqrt(len(fmt.USED_K))
+    return np.concatenate([body[-fmt.CP:], body])
+
+
+def transmit(plan, rms=200.0):
+    rng = np.random.default_rng(plan.seed)
+    modulation = fmt.modulation_of(plan.modulation)
+    per_frame = fmt.codewords_per_frame(modulation, plan.frame_len)
+    per_symbol = fmt.pairs_per_symbol(modulation)
+    symbols = []
+    codewords = []
+    sequence = 0
+    for _ in range(plan.frames):
+        frame_start = len(symbols)
+        sent = []
+        for index in range(per_frame):
+            payload = make_payload(plan.channel, sequence, rng)
+            codeword = encode_codeword(payload)
+            positions = ()
+            if sequence in plan.corrupt:
+                codeword, positions = corrupt_codeword(codeword, plan.corrupt[sequence], rng)
+            last_pair = (index + 1) * fmt.CODEWORD_PAIRS - 1
+            last_symbol = frame_start + fmt.SYNC_SYMBOLS + last_pair // per_symbol
+            codewords.append(Codeword(plan.channel, sequence, payload, codeword, positions,
+                                      (last_symbol + 1) * fmt.SYMBOL_LEN - 1))
+            sent.append(codeword)
+            sequence += 1
+        symbols.extend(frame_bins(sent, modulation, plan.frame_len))
+
+    # closing sync symbols so that the last two data symbols are equalized
+    symbols.extend([fmt.S1_BINS, fmt.S2_BINS])
+
+    samples = np.concatenate([ofdm_symbol(bins, rms) for bins in symbols])
+    return samples, symbols, codewords
