@@ -258,7 +258,7 @@ def run_chain(samples, config):
             slots = [bins.get((channel, (slot - 3 + index) & 3)) for index in range(4)]
             if slots[0] is None:
                 slots[0] = [(0, 0)] * fmt.N
-            pairs = tracker.track(slots, valid, eq_mod)
+            pairs = tracker.track(slots, valid, eq_mod, bool(eq_first))
             for index, pair in enumerate(pairs):
                 received[channel].append((pair, bool(eq_first) and index == 0))
         unit.done.clear()

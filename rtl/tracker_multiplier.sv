@@ -1,0 +1,26 @@
+module tracker_multiplier (
+  input  logic               clk,
+  input  logic signed [15:0] a,
+  input  logic signed [15:0] b,
+  output logic signed [31:0] product
+);
+
+  logic signed [23:0] high_product;
+  logic signed [24:0] low_product;
+  logic signed [23:0] high_part;
+  logic signed [24:0] low_part;
+
+  // half products of b in the first cycle, their sum in the second
+  assign high_product = a * $signed(b[15:8]);
+  assign low_product  = a * $signed({1'b0, b[7:0]});
+
+  always_ff @(posedge clk) begin
+    high_part <= high_product;
+    low_part  <= low_product;
+  end
+
+  always_ff @(posedge clk) begin
+    product <= (32'(high_part) <<< 8) + 32'(low_part);
+  end
+
+endmodule

@@ -1,0 +1,9 @@
+tb/models/sram_1rw1r_model.sv
+tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+rtl/sram_512x32.sv
+rtl/tracker_multiplier.sv
+rtl/tracker_phasor.sv
+rtl/tracker_subcarrier.sv
+rtl/tracker_vector.sv
+rtl/eqdemap.sv
+rtl/tracker.sv
