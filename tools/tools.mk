@@ -1,0 +1,6 @@
+THREADS ?= 4
+
+SYNTH_RUN = gatesyn tools/synth.tcl
+PNR_RUN = laypnr -exit -threads $(THREADS)
+SIM_RUN = poppy sim
+EQUIV_RUN = eqcheck --config
