@@ -1,0 +1,49 @@
+# clocks
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# scan shift mode
+# Shift holds both scan controls high, which selects scan_clk at every clock
+# mux, opens every root gate and bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# The tester holds the functional clocks low in shift, where every clock mux
+# selects scan_clk.
+set_case_analysis 0 [get_ports {core_clk cfg_clk smp_clk rec_clk}]
+
+source constraints/electrical.sdc
+
+source /opt/signoff/sdc.tcl
+
+# scan ports
+set scan_arrival [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_arrival -max 16.0 [get_ports scan_in*]
+set_input_delay {*}$scan_arrival -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$scan_arrival -max 16.0 [get_ports scan_out*]
+set_output_delay {*}$scan_arrival -min 0.0 [get_ports scan_out*]
+
+# functional ports
+# The tester holds the functional inputs low in shift.
+set_case_analysis 0 [get_ports -filter {direction == input} {sample_* s_axil_* m_axis_* *_stop_req}]
+
+# The functional outputs only follow the shifting flops and are not strobed
+# in shift. They take a zero delay on scan_clk so that their paths are timed,
+# are bounded to one scan_clk period and have no hold check.
+set functional_outputs [get_ports -filter {direction == output} {s_axil_* m_axis_* status_lock* irq *_stop_ack}]
+set_output_delay 0.0 -clock scan_clk $functional_outputs
+set_max_delay -ignore_clock_latency 40.0 -to $functional_outputs
+set_false_path -hold -to $functional_outputs
+
+# resets
+# The tester holds the resets released through shift, and with the
+# synchronizers bypassed a reset reaches every flop asynchronously. The ports
+# are bounded to half a scan_clk period and have no hold check.
+set_input_delay 0.0 -clock scan_clk [get_ports {core_rst_n cfg_rst_n smp_rst_n rec_rst_n}]
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports {core_rst_n cfg_rst_n smp_rst_n rec_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n smp_rst_n rec_rst_n}]

@@ -1,0 +1,77 @@
+FLOW_BUILD := build/flrx
+VIEW_BUILD := $(FLOW_BUILD)/views
+OPENROAD ?= openroad
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+FLOW_COMMON := flow/settings.tcl flow/open.tcl
+SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_VIEWS := $(foreach master,$(SRAM_MASTERS),$(VIEW_BUILD)/$(master)_TT_1p8V_25C.lib)
+
+.PHONY: synth floorplan place modes cts-trial picture flow-ci check-floorplan check-floorplan-bad FORCE
+
+# A stage reruns only when the content of its inputs changes. Each stage has a
+# hash file that is rewritten only when the hash of its inputs differs.
+$(FLOW_BUILD)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@cat $(STAGE_INPUTS_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# The SRAM views limit address and mask slew to 0.04 ns, which no cell meets
+# and which stops repair. The flow reads copies without that limit, and the
+# constraints set the limit for every net instead.
+$(VIEW_BUILD)/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# synthesis
+STAGE_INPUTS_synth = $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl flow/settings.tcl
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.hash $(SRAM_VIEWS)
+	$(SYNTH_RUN) $@ $(VIEW_BUILD) 2>&1 | tee $(FLOW_BUILD)/synth.log
+synth: $(FLOW_BUILD)/synth.v
+
+# layout stages
+STAGES := 1_floorplan:floorplan:synth.v 2_macros:macros:1_floorplan.odb 3_pins:pins:2_macros.odb \
+    4_pdn:pdn:3_pins.odb 5_scan_swap:scan_swap:4_pdn.odb 6_scan_stitch:scan_stitch:5_scan_swap.odb \
+    8_place:place:6_scan_stitch.odb
+
+define layout_stage
+STAGE_INPUTS_$(1) = flow/$(2).tcl $(FLOW_COMMON) $(wildcard constraints/*.sdc)
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).hash $(FLOW_BUILD)/$(3)
+	$$(PNR_RUN) flow/$(2).tcl 2>&1 | tee $(FLOW_BUILD)/$(1).log
+endef
+$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+floorplan: $(FLOW_BUILD)/4_pdn.odb
+place: $(FLOW_BUILD)/8_place.odb
+
+# trial clock tree
+STAGE_INPUTS_cts_trial = flow/cts_trial.tcl $(FLOW_COMMON) $(wildcard constraints/*.sdc)
+$(FLOW_BUILD)/cts_trial.rpt: $(FLOW_BUILD)/cts_trial.hash $(FLOW_BUILD)/8_place.odb
+	$(PNR_RUN) flow/cts_trial.tcl 2>&1 | tee $(FLOW_BUILD)/cts_trial.log
+cts-trial: $(FLOW_BUILD)/cts_trial.rpt
+
+# both modes on the placement
+$(FLOW_BUILD)/mode_%.log: $(FLOW_BUILD)/8_place.odb flow/check_mode.tcl constraints/%.sdc constraints/electrical.sdc
+	FLOW_MODE=$* $(PNR_RUN) flow/check_mode.tcl > $@.new 2>&1 || (cat $@.new; exit 1)
+	mv $@.new $@
+modes: $(FLOW_BUILD)/mode_func.log $(FLOW_BUILD)/mode_shift.log
+
+# picture of the placement
+$(FLOW_BUILD)/8_place.png: $(FLOW_BUILD)/8_place.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_BUILD)/8_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(FLOW_BUILD)/picture.log
+picture: $(FLOW_BUILD)/8_place.png
+
+# floorplan check
+check-floorplan: $(FLOW_BUILD)/8_place.odb
+	CHECK_DEF=$(FLOW_BUILD)/8_place.def $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/check_floorplan.log
+
+# The check must fail on the placed design with one SRAM turned R90, a cell
+# moved into the keep-out and a chain without its lockup latch.
+check-floorplan-bad: $(FLOW_BUILD)/8_place.odb
+	if CHECK_DEF=$(FLOW_BUILD)/8_place.def CHECK_EDIT=tests/cases/floorplan_bad.tcl \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	grep "^check_floorplan: FAIL" $(FLOW_BUILD)/check_floorplan_bad.log
+
+flow-ci: modes check-floorplan check-floorplan-bad
