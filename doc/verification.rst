@@ -1,0 +1,226 @@
+Verification
+============
+
+The top-level testbench ``flrx_tb`` drives ``flrx`` only at its ports and
+checks it against :doc:`interface` and the cases of :doc:`units/cases`. It was
+written from those documents and not from the RTL. The design instance is
+``dut`` and keeps its default ``ACS_UNITS``. The bench runs in Verilator
+(``--binary --timing``) and in the four-state simulator with the same sources:
+``tb/flrx_tb.sv``, ``tb/axil_checker.sv``, ``tb/axis_checker.sv``,
+``tb/stop_checker.sv``, the SRAM models in ``tb/models/`` and the kit's cell
+models (``primitives.v`` and ``sky130_fd_sc_hd.v`` with ``FUNCTIONAL``). Each
+run is chosen by ``+test=NAME`` and reads its case from ``tests/cases/`` with
+``$readmemh``. It passes when its last line is ``BENCH PASS``.
+
+Clocks and drive timing
+-----------------------
+
+==============  ==============================================================
+clock           bench source
+==============  ==============================================================
+``core_clk``    ``+period_ns`` (12.0 ns), first rising edge at 2 ns
+``cfg_clk``     ``core_clk`` divided by two in the same process, so both rising
+                edges fall in one time step
+``smp_clk``     50.006 ns, first rising edge at 7.3 ns
+``rec_clk``     19.998 ns, first rising edge at 4.1 ns
+``scan_clk``    held low; ``scan_mode``, ``scan_en`` and ``scan_in`` are 0
+==============  ==============================================================
+
+The small offsets of ``smp_clk`` and ``rec_clk`` make their phase drift
+against ``core_clk``, so the crossings see every phase within a run. Every
+periodic input changes 1 ns after the edge of its clock and every output is
+sampled at the edge. Inputs are not changed at the edge itself because a
+flop behind a clock gate would then see the new value in Verilator. Stop
+requests and resets change between edges at offsets that vary from call to
+call. The power-on reset falls at 0.5 ns, so that every asynchronous reset
+sees an edge, and is held for eight ``smp_clk`` cycles.
+
+Stimulus and packet comparison
+------------------------------
+
+The sample driver presents slot ``j`` of ``samples.hex`` in ``smp_clk``
+cycle ``4j``. The stream continues while a domain is stopped or in reset,
+exactly as a channelizer would, so those samples are lost. Two further modes
+exist: a pause, in which no slot is presented and none is lost, and a flood
+of one sample every ``smp_clk`` cycle for the throughput figure.
+``config.hex`` is written before the first slot and again after every
+``cfg`` reset.
+
+``m_axis_tready`` is held high, toggled pseudo-randomly (three cycles in
+four), held low, or dropped on a chosen beat of the next packet. A received
+packet is compared with ``expected.hex`` as follows:
+
+* Channels are compared separately, because only the order within one
+  channel is specified.
+* In a run that may lose packets, a packet of channel ``c`` is accepted only
+  if it equals the expected packet of ``c`` whose sequence number has the low
+  byte found in byte 1, searching from the one after the last accepted
+  packet. Sequence numbers of a channel therefore increase, and a packet that
+  matches nothing is a miss.
+* In a run that may not lose packets, each packet must equal the next
+  expected packet of its channel, and every expected packet must arrive.
+* ``tuser`` of the last beat must equal bit 3 of the header. Bits 31:16 of
+  word 12 are not compared.
+* A packet cut off by a ``rec`` reset is discarded.
+
+Checks in every run
+-------------------
+
+========================  =======================================================
+checker                   rule
+========================  =======================================================
+``axil_checker``          ``awvalid``, ``wvalid`` and ``arvalid`` are held with
+                          stable payload until ready; ``bvalid`` and ``rvalid``
+                          are held with stable response until taken;
+                          ``awready`` and ``wready`` rise in the same cycle;
+                          no response without an open request and no second
+                          request of a kind before the response; readies and
+                          responses low during a ``cfg`` reset; no ready and no
+                          new response while ``cfg_stop_ack`` is high
+``axis_checker``          ``tvalid`` is held with the beat unchanged until
+                          ``tready``; every packet has 13 beats, ``tkeep`` is
+                          4'b1111 on beats 0 to 11 and 4'b0011 on beat 12,
+                          ``tlast`` is on beat 12 alone and ``tid`` is constant;
+                          ``tvalid`` is low during a ``rec`` reset; no new beat
+                          is presented while ``rec_stop_ack`` is high
+``stop_checker`` (four)   ``*_stop_ack`` is high within 8 cycles of its clock
+                          after the request is first seen, stays high while the
+                          request is high (through resets too), falls within 8
+                          cycles of the request falling and never rises without
+                          a request
+status monitor            ``status_lock`` and ``irq`` hold while ``core`` is
+                          stopped, unless ``core_rst_n`` is asserted;
+                          ``scan_out`` is zero
+unknown values            after power-on reset, every output that qualifies a
+                          transfer, and every payload while it is valid, is
+                          known (four-state simulator only)
+``check_irq``             ``irq`` equals the OR of ``IRQ_STATUS``, and
+                          ``IRQ_STATUS`` equals ``EVENTS`` and ``IRQ_ENABLE``,
+                          on two equal reads; called at the end of every run
+                          and after each event
+========================  =======================================================
+
+The limit of 8 cycles is the six cycles of the interface plus two for the
+synchronizer that brings the request in and the register that drives the
+acknowledge. A watchdog ends a run after 400,000 core cycles (1,500,000 for
+``workload``) and counts as a miss.
+
+Throughput
+----------
+
+The sample port has no ready, so the rate at which the core takes samples is
+measured through ``GAPS``. At the end of ``workload`` the bench presents a
+sample in every ``smp_clk`` cycle, 3.8 times the rate at which the core takes
+them. After 2,000 cycles the sample FIFO is full, every sample that it accepts
+follows a dropped one and carries the gap flag, and ``GAPS`` therefore counts
+the samples taken. ``GAPS`` is read back to back until it changes, which marks
+the start of a window of about 32,000 core cycles, and again at its end. The
+figure is the window length divided by the increase of ``GAPS``. Each end of
+the window is known within one read (about eight core cycles), so the figure
+is exact to about 0.03%. The run prints ``FIGURE cycles_per_sample`` and
+misses if it is above 16.0. It also prints ``FIGURE traffic_end_ns``, the end
+of the compared traffic, which can bound the activity window for power.
+
+Runs
+----
+
+=====================  ============  ===========================================================  ==========
+run                    case          drives and checks                                            covers
+=====================  ============  ===========================================================  ==========
+``workload``           workload      eight channels, random ``tready``; every packet in order,     throughput
+                                     ``DECODED``, ``FAILED``, no drop, no loss, one gap (the
+                                     first sample); then the throughput figure
+``stopreset``          stopreset     each domain stopped, reset and restarted twice within         DR4
+                                     50,000 core cycles: ``core`` and ``smp`` together about
+                                     50 slots before frames 2 and 4, ``cfg`` (with the
+                                     configuration written again) and ``rec`` in between;
+                                     packets may be lost; prints the packets compared and
+                                     requires at least 2
+``reset_alone``        stopreset     each reset alone in mid-traffic (``cfg``, ``rec`` while a      DR8
+                                     packet is in progress, ``smp``, ``core``), then in the
+                                     first cycle a write and a read of ``IRQ_ENABLE`` together,
+                                     ``tready`` high and a sample; the access completes within
+                                     six ``cfg`` cycles and returns the written value; ``CHCFG``
+                                     returns to 0x00001001 after ``cfg``, which drops no lock;
+                                     ``GAPS`` rises by one after ``smp``; ``LOCK`` and
+                                     ``DECODED`` read zero during ``core`` reset; output resumes
+``aligned``            aligned       eight symbol-aligned channels at 64-QAM; every packet,        DR1, DR2
+                                     no drop, no loss, one gap
+``codeword_end``       codeword_end  one channel at full rate through symbols that end and         DR3
+                                     open codewords; every packet, no drop, no loss
+``rs_errors``          rs_errors     five corrupted bytes corrected, six uncorrectable with         RS
+                                     ``tuser``; ``FAILED`` equals the uncorrectable count,
+                                     ``CORRECTED`` at least one, ``EVENTS[1]`` set and cleared
+``stops``              stopreset     ``cfg`` stop requested at twelve offsets across a read and     DR5
+                                     a write, each completing once with the right value; a
+                                     response presented before the stop and taken while held;
+                                     ``rec`` stop with beat 5 stalled, taken while held, then no
+                                     beat until restart; a 120-cycle ``core`` stop loses no
+                                     sample; an ``smp`` stop in the stream adds one gap and
+                                     drops lock
+``stop_reset_order``   stopreset     in every domain a stop then a reset while held, and a          DR6, DR7
+                                     reset then a stop during it; ``smp`` and ``rec`` also with
+                                     their source clock stopped while held and reset; ``CHCFG``
+                                     defaults after a ``cfg`` reset while stopped; ``core`` and
+                                     ``rec`` resets in three orders; output resumes
+``copyout``            stopreset     ``core`` reset while a packet is stalled at beat 5, after      DR7
+                                     which that packet completes and matches; ``rec`` reset
+                                     while the next codeword waits behind a stalled packet
+                                     adds one to ``LOST``; output resumes
+``gap``                stopreset     an ``smp`` stop with the stream paused (no sample lost)        gap
+                                     adds one gap, sets ``EVENTS[2]`` and ``EVENTS[0]`` and
+                                     drops lock; a 600-cycle ``core`` stop overflows the FIFO
+                                     and adds one gap; ``irq`` follows ``EVENTS[2]``
+``backpressure``       aligned       ``tready`` low until ``DROPPED`` rises; ``EVENTS[3]`` and      drop
+                                     ``irq``; the queued packets then match in order
+``registers``          stopreset     reset values, bits 1:0 of the address ignored, SLVERR and      interface
+                                     zero for unmapped addresses with no effect, read-only
+                                     writes ignored, byte strobes, address and data in either
+                                     order, a read presented with a write returns the written
+                                     value; traffic with no packet lost across a ``cfg`` reset
+                                     alone; a write of 0 to ``EVENTS`` clears nothing; a clear
+                                     written while ``core`` is stopped, and one accepted as
+                                     ``cfg`` stops (six offsets), each acts exactly once;
+                                     ``CHCFG`` defaults after a ``cfg`` reset while stopped
+=====================  ============  ===========================================================  ==========
+
+``rec`` reset during copy-out assumes that the copier writes words as the
+stream FIFO frees them, which ``sf_wr_ready`` in :doc:`specification`
+implies. ``stopreset`` requires at least 2 compared packets because the case
+holds five frames with one packet each, and each of the two ``core`` and
+``smp`` rounds loses the packet whose last data symbols need the next
+frame's synchronization symbols. Packets 0, 2 and 4 can arrive. Packet 4
+arrives close to the 50,000-cycle limit.
+
+Not checked by the bench
+------------------------
+
+The bench cannot reach inside the design, so the assertions asked for by DR2
+(no SRAM port driven by two units in a cycle) and DR3 (no write to a held
+codeword slot) must be in the RTL. This bench only sees their effect on the
+packets. The 45% minimum pulse width after a restart is not visible at the
+ports. Reserved register bits are not checked because the interface does not
+define them. The case where an event's cause falls in the cycle in which its
+clear is taken, and the loss of a pending clear on a ``cfg`` reset, cannot be
+timed from the ports. DR8 to DR11 are timing and layout faults and are
+covered by sign-off, not by this bench.
+
+Results
+-------
+
+The bench was built in Verilator and in the four-state simulator against a
+behavioural stand-in with the same ports, to exercise its own mechanics. That
+stand-in is not part of the project. On the RTL as first integrated, four runs
+were tried in Verilator, and each misses. The other eight runs, the
+four-state simulator on the RTL and the run times of all twelve are not yet
+measured.
+
+=====================  ===================================================================
+run                    first miss on the RTL
+=====================  ===================================================================
+``registers``          at 9.0 us, ``awready`` and ``wready`` did not rise in one cycle for
+                       a write that presents address and data together, then no lock
+``stopreset``          no lock on the case within four frames
+``stops``              no lock, then a ready high while ``cfg_stop_ack`` is high
+``stop_reset_order``   no lock, then the watchdog at 400,000 core cycles
+=====================  ===================================================================

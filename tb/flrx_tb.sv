@@ -1,0 +1,1766 @@
+`timescale 1ns/1ps
+module flrx_tb;
+
+  localparam int CORE = 0;
+  localparam int CFG = 1;
+  localparam int SMP = 2;
+  localparam int REC = 3;
+
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_PARAMS     = 12'h004;
+  localparam logic [11:0] ADDR_CHCFG      = 12'h010;
+  localparam logic [11:0] ADDR_LOCK       = 12'h040;
+  localparam logic [11:0] ADDR_EVENTS     = 12'h044;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h048;
+  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h04C;
+  localparam logic [11:0] ADDR_DECODED    = 12'h050;
+  localparam logic [11:0] ADDR_CORRECTED  = 12'h054;
+  localparam logic [11:0] ADDR_FAILED     = 12'h058;
+  localparam logic [11:0] ADDR_DROPPED    = 12'h05C;
+  localparam logic [11:0] ADDR_LOST       = 12'h060;
+  localparam logic [11:0] ADDR_GAPS       = 12'h064;
+
+  localparam logic [31:0] ID_VALUE    = 32'h464C5258;
+  localparam logic [31:0] CHCFG_RESET = 32'h00001001;
+  localparam logic [31:0] CHCFG_MASK  = 32'h00003F07;
+
+  localparam int SAMPLE_DEPTH = 1 << 18;
+  localparam int CONFIG_DEPTH = 256;
+  localparam int PACKET_LIMIT = 2048;
+  localparam int CHANNEL_PACKET_LIMIT = 512;
+  localparam int AXIL_TIMEOUT = 4000;
+
+  // bench inputs change this long after the clock edge that they follow
+  localparam real SKEW = 1.0;
+
+  string test;
+  string case_name;
+  real   period_ns;
+
+  int misses;
+  bit finished;
+
+  // clocks
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic smp_clk = 1'b0;
+  logic rec_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  bit   smp_run = 1'b1;
+  bit   rec_run = 1'b1;
+  longint core_cycles = 0;
+
+  // resets, stop requests, modes
+  logic core_rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+  logic smp_rst_n = 1'b1;
+  logic rec_rst_n = 1'b1;
+  logic core_stop_req = 1'b0;
+  logic cfg_stop_req = 1'b0;
+  logic smp_stop_req = 1'b0;
+  logic rec_stop_req = 1'b0;
+  logic core_stop_ack;
+  logic cfg_stop_ack;
+  logic smp_stop_ack;
+  logic rec_stop_ack;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'h00;
+  logic [7:0] scan_out;
+  bit   check_x = 1'b0;
+
+  // sample port
+  logic        sample_valid = 1'b0;
+  logic [11:0] sample_i = 12'h000;
+  logic [11:0] sample_q = 12'h000;
+  logic [2:0]  sample_chan = 3'd0;
+
+  // axi4-lite
+  logic [11:0] s_axil_awaddr = 12'h000;
+  logic        s_axil_awvalid = 1'b0;
+  logic        s_axil_awready;
+  logic [31:0] s_axil_wdata = 32'h0;
+  logic [3:0]  s_axil_wstrb = 4'h0;
+  logic        s_axil_wvalid = 1'b0;
+  logic        s_axil_wready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready = 1'b1;
+  logic [11:0] s_axil_araddr = 12'h000;
+  logic        s_axil_arvalid = 1'b0;
+  logic        s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready = 1'b1;
+
+  // axi4-stream
+  logic [31:0] m_axis_tdata;
+  logic [3:0]  m_axis_tkeep;
+  logic        m_axis_tlast;
+  logic [2:0]  m_axis_tid;
+  logic        m_axis_tuser;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b1;
+
+  // status
+  logic [7:0] status_lock;
+  logic       irq;
+
+  flrx dut (
+    .core_clk       (core_clk),
+    .cfg_clk        (cfg_clk),
+    .smp_clk        (smp_clk),
+    .rec_clk        (rec_clk),
+    .scan_clk       (scan_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .smp_rst_n      (smp_rst_n),
+    .rec_rst_n      (rec_rst_n),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .core_stop_req  (core_stop_req),
+    .cfg_stop_req   (cfg_stop_req),
+    .smp_stop_req   (smp_stop_req),
+    .rec_stop_req   (rec_stop_req),
+    .core_stop_ack  (core_stop_ack),
+    .cfg_stop_ack   (cfg_stop_ack),
+    .smp_stop_ack   (smp_stop_ack),
+    .rec_stop_ack   (rec_stop_ack),
+    .sample_valid   (sample_valid),
+    .sample_i       (sample_i),
+    .sample_q       (sample_q),
+    .sample_chan    (sample_chan),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tkeep   (m_axis_tkeep),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tid     (m_axis_tid),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .status_lock    (status_lock),
+    .irq            (irq)
+  );
+
+  // protocol and handshake checkers
+  int axil_misses;
+  int axil_writes;
+  int axil_reads;
+  int axis_misses;
+  int axis_beats;
+  int axis_packets;
+  int stop_misses [4];
+  int stop_count [4];
+
+  axil_checker u_axil_checker (
+    .clk      (cfg_clk),
+    .rst_n    (cfg_rst_n),
+    .stop_ack (cfg_stop_ack),
+    .check_x  (check_x),
+    .awaddr   (s_axil_awaddr),
+    .awvalid  (s_axil_awvalid),
+    .awready  (s_axil_awready),
+    .wdata    (s_axil_wdata),
+    .wstrb    (s_axil_wstrb),
+    .wvalid   (s_axil_wvalid),
+    .wready   (s_axil_wready),
+    .bresp    (s_axil_bresp),
+    .bvalid   (s_axil_bvalid),
+    .bready   (s_axil_bready),
+    .araddr   (s_axil_araddr),
+    .arvalid  (s_axil_arvalid),
+    .arready  (s_axil_arready),
+    .rdata    (s_axil_rdata),
+    .rresp    (s_axil_rresp),
+    .rvalid   (s_axil_rvalid),
+    .rready   (s_axil_rready),
+    .misses   (axil_misses),
+    .writes   (axil_writes),
+    .reads    (axil_reads)
+  );
+
+  axis_checker u_axis_checker (
+    .clk      (rec_clk),
+    .rst_n    (rec_rst_n),
+    .stop_ack (rec_stop_ack),
+    .check_x  (check_x),
+    .tdata    (m_axis_tdata),
+    .tkeep    (m_axis_tkeep),
+    .tlast    (m_axis_tlast),
+    .tid      (m_axis_tid),
+    .tuser    (m_axis_tuser),
+    .tvalid   (m_axis_tvalid),
+    .tready   (m_axis_tready),
+    .misses   (axis_misses),
+    .beats    (axis_beats),
+    .packets  (axis_packets)
+  );
+
+  stop_checker #(.NAME("core")) u_core_stop (
+    .clk      (core_clk),
+    .stop_req (core_stop_req),
+    .stop_ack (core_stop_ack),
+    .check_x  (check_x),
+    .misses   (stop_misses[CORE]),
+    .stops    (stop_count[CORE])
+  );
+
+  stop_checker #(.NAME("cfg")) u_cfg_stop (
+    .clk      (cfg_clk),
+    .stop_req (cfg_stop_req),
+    .stop_ack (cfg_stop_ack),
+    .check_x  (check_x),
+    .misses   (stop_misses[CFG]),
+    .stops    (stop_count[CFG])
+  );
+
+  stop_checker #(.NAME("smp")) u_smp_stop (
+    .clk      (smp_clk),
+    .stop_req (smp_stop_req),
+    .stop_ack (smp_stop_ack),
+    .check_x  (check_x),
+    .misses   (stop_misses[SMP]),
+    .stops    (stop_count[SMP])
+  );
+
+  stop_checker #(.NAME("rec")) u_rec_stop (
+    .clk      (rec_clk),
+    .stop_req (rec_stop_req),
+    .stop_ack (rec_stop_ack),
+    .check_x  (check_x),
+    .misses   (stop_misses[REC]),
+    .stops    (stop_count[REC])
+  );
+
+  task automatic miss(input string text);
+    misses++;
+    if (misses <= 40)
+      $display("MISS %0t %s", $time, text);
+  endtask
+
+  // core and cfg share one process, so their rising edges fall in the same time step
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 12.0;
+    #(2.0);
+    forever begin
+      core_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      core_cycles++;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  // smp and rec drift slowly against core, so the crossings see every phase
+  initial begin
+    #(7.3);
+    forever begin
+      if (smp_run)
+        smp_clk = 1'b1;
+      #(25.003);
+      smp_clk = 1'b0;
+      #(25.003);
+    end
+  end
+
+  initial begin
+    #(4.1);
+    forever begin
+      if (rec_run)
+        rec_clk = 1'b1;
+      #(9.999);
+      rec_clk = 1'b0;
+      #(9.999);
+    end
+  end
+
+  // case data
+  logic [31:0] sample_mem [0:SAMPLE_DEPTH-1];
+  logic [31:0] config_mem [0:CONFIG_DEPTH-1];
+  logic [31:0] expected_mem [0:14*PACKET_LIMIT];
+  int sample_slots;
+  int config_writes;
+  int expected_total;
+  int channel_expected [8];
+  int channel_packets [8][CHANNEL_PACKET_LIMIT];
+  int active_channels;
+  int first_channel;
+  int frame_slots;
+
+  task automatic load_case();
+    string dir;
+    int chan;
+    int seen [8];
+    int valid_seen;
+    dir = {"tests/cases/", case_name, "/"};
+    for (int k = 0; k < SAMPLE_DEPTH; k++)
+      sample_mem[k] = 32'h0;
+    for (int k = 0; k < CONFIG_DEPTH; k++)
+      config_mem[k] = 32'hFFFFFFFF;
+    for (int k = 0; k <= 14 * PACKET_LIMIT; k++)
+      expected_mem[k] = 32'hFFFFFFFF;
+    $readmemh({dir, "samples.hex"}, sample_mem);
+    $readmemh({dir, "config.hex"}, config_mem);
+    $readmemh({dir, "expected.hex"}, expected_mem);
+
+    sample_slots = 0;
+    for (int k = 0; k < SAMPLE_DEPTH; k++)
+      if (sample_mem[k][31] === 1'b1)
+        sample_slots = k + 1;
+    if (sample_slots == 0)
+      miss({"no samples read from ", dir, "samples.hex"});
+
+    config_writes = config_mem[0];
+    if ($isunknown(config_mem[0]) || config_writes < 0 || config_writes > (CONFIG_DEPTH - 1) / 2) begin
+      miss({"no register writes read from ", dir, "config.hex"});
+      config_writes = 0;
+    end
+
+    expected_total = expected_mem[0];
+    if ($isunknown(expected_mem[0]) || expected_total <= 0 || expected_total > PACKET_LIMIT) begin
+      miss({"no packets read from ", dir, "expected.hex"});
+      expected_total = 0;
+    end
+    else if (expected_mem[14 * expected_total] === 32'hFFFFFFFF || $isunknown(expected_mem[14 * expected_total]))
+      miss({dir, "expected.hex is shorter than its packet count"});
+
+    for (int c = 0; c < 8; c++)
+      channel_expected[c] = 0;
+    for (int p = 0; p < expected_total; p++) begin
+      chan = expected_mem[1 + 14 * p][2:0];
+      if (channel_expected[chan] < CHANNEL_PACKET_LIMIT)
+        channel_packets[chan][channel_expected[chan]] = p;
+      channel_expected[chan]++;
+    end
+
+    // frame length in slots, from the channels seen and the configured frame length
+    for (int c = 0; c < 8; c++)
+      seen[c] = 0;
+    valid_seen = 0;
+    for (int k = 0; k < sample_slots && valid_seen < 256; k++)
+      if (sample_mem[k][31] === 1'b1) begin
+        seen[sample_mem[k][26:24]] = 1;
+        valid_seen++;
+      end
+    active_channels = 0;
+    first_channel = -1;
+    for (int c = 0; c < 8; c++)
+      if (seen[c] != 0) begin
+        active_channels++;
+        if (first_channel < 0)
+          first_channel = c;
+      end
+    if (first_channel < 0)
+      first_channel = 0;
+    frame_slots = (active_channels == 0 ? 1 : active_channels) * 75 * (2 + configured_frame_length(first_channel));
+
+    $display("case %s: %0d sample slots, %0d register writes, %0d packets, %0d channels, frame %0d slots",
+             case_name, sample_slots, config_writes, expected_total, active_channels, frame_slots);
+  endtask
+
+  function automatic int configured_frame_length(input int chan);
+    int length;
+    length = 16;
+    for (int k = 0; k < config_writes; k++)
+      if (config_mem[1 + 2 * k][11:0] == ADDR_CHCFG + 12'(4 * chan))
+        length = config_mem[2 + 2 * k][13:8];
+    if (length < 2)
+      length = 2;
+    return length;
+  endfunction
+
+  // sample driver: one slot of the case every four smp_clk cycles
+  int  slot = 0;
+  int  smp_phase = 0;
+  bit  stream_on = 1'b0;
+  bit  stream_hold = 1'b0;
+  bit  flood = 1'b0;
+  bit  present_now = 1'b0;
+  int  presented = 0;
+  logic [31:0] flood_word = 32'h1;
+
+  always @(posedge smp_clk) begin
+    #(SKEW);
+    sample_valid = 1'b0;
+    if (flood) begin
+      flood_word = {flood_word[30:0], flood_word[31] ^ flood_word[21] ^ flood_word[1] ^ flood_word[0]};
+      sample_valid = 1'b1;
+      sample_chan = flood_word[26:24];
+      sample_i = flood_word[23:12] >>> 3;
+      sample_q = flood_word[11:0] >>> 3;
+      presented++;
+    end
+    else if (stream_on && !stream_hold) begin
+      if (present_now) begin
+        smp_phase = 0;
+        present_now = 1'b0;
+      end
+      if (smp_phase == 0 && slot < sample_slots) begin
+        if (sample_mem[slot][31] === 1'b1) begin
+          sample_valid = 1'b1;
+          sample_chan = sample_mem[slot][26:24];
+          sample_i = sample_mem[slot][23:12];
+          sample_q = sample_mem[slot][11:0];
+          presented++;
+        end
+        slot++;
+      end
+      smp_phase = (smp_phase + 1) % 4;
+    end
+  end
+
+  // recorder: ready pattern, packet capture and comparison
+  int   ready_mode = 0;
+  logic [15:0] ready_lfsr = 16'hACE1;
+  bit   stall_request = 1'b0;
+  int   stall_beat = 0;
+  bit   stalled = 1'b0;
+  int   rx_beat = 0;
+  logic [31:0] rx_words [13];
+  logic [2:0]  rx_tid;
+  logic        rx_tuser;
+  bit   loss_allowed = 1'b0;
+  int   next_packet [8];
+  int   compared = 0;
+  int   skipped = 0;
+  int   compared_at_mark = 0;
+
+  always @(posedge rec_clk) begin
+    if (!rec_rst_n)
+      rx_beat = 0;
+    else if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      if (rx_beat == 0)
+        rx_tid = m_axis_tid;
+      if (rx_beat < 13)
+        rx_words[rx_beat] = m_axis_tdata;
+      rx_beat++;
+      if (m_axis_tlast === 1'b1 || rx_beat == 13) begin
+        rx_tuser = m_axis_tuser;
+        if (rx_beat == 13)
+          score_packet();
+        rx_beat = 0;
+      end
+    end
+
+    #(SKEW);
+    if (stall_request && m_axis_tvalid === 1'b1 && rx_beat == stall_beat)
+      stalled = 1'b1;
+    ready_lfsr = {ready_lfsr[14:0], ready_lfsr[15] ^ ready_lfsr[13] ^ ready_lfsr[12] ^ ready_lfsr[10]};
+    if (stalled)
+      m_axis_tready = 1'b0;
+    else
+      case (ready_mode)
+        0: m_axis_tready = 1'b1;
+        1: m_axis_tready = (ready_lfsr[1:0] != 2'b00);
+        default: m_axis_tready = 1'b0;
+      endcase
+  end
+
+  // a packet is accepted only if it equals the expected packet of its sequence number, and
+  // the sequence numbers of a channel increase; without loss_allowed it must be the next one
+  task automatic score_packet();
+    int chan;
+    int found;
+    int packet;
+    logic [7:0] sequence_low;
+    chan = rx_tid;
+    sequence_low = rx_words[0][15:8];
+    found = -1;
+    for (int k = next_packet[chan]; k < channel_expected[chan] && k < CHANNEL_PACKET_LIMIT && found < 0; k++) begin
+      packet = channel_packets[chan][k];
+      if (!loss_allowed || expected_mem[1 + 14 * packet][23:16] == sequence_low)
+        found = k;
+    end
+    if (found < 0) begin
+      miss($sformatf("unexpected packet on channel %0d, sequence byte %0d, after %0d of %0d expected",
+                     chan, sequence_low, next_packet[chan], channel_expected[chan]));
+      return;
+    end
+    packet = channel_packets[chan][found];
+    if (expected_mem[1 + 14 * packet][3] !== rx_tuser)
+      miss($sformatf("packet %0d of channel %0d: tuser %0d, expected %0d",
+                     found, chan, rx_tuser, expected_mem[1 + 14 * packet][3]));
+    for (int w = 0; w < 13; w++) begin
+      logic [31:0] want;
+      want = expected_mem[2 + 14 * packet + w];
+      if (w == 12)
+        want[31:16] = rx_words[w][31:16];
+      if (rx_words[w] !== want) begin
+        miss($sformatf("packet %0d of channel %0d: word %0d is %h, expected %h",
+                       found, chan, w, rx_words[w], want));
+        w = 13;
+      end
+    end
+    skipped += found - next_packet[chan];
+    next_packet[chan] = found + 1;
+    compared++;
+  endtask
+
+  function automatic bit all_packets_received();
+    for (int c = 0; c < 8; c++)
+      if (next_packet[c] < channel_expected[c])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // status outputs: known after reset, held while core is stopped, lock edges counted
+  logic [7:0] lock_q = 8'h00;
+  logic       irq_q = 1'b0;
+  bit         core_stopped_q = 1'b0;
+  logic       core_rst_q = 1'b0;
+  int         lock_rises = 0;
+  int         lock_falls = 0;
+  int         lock_rise_slot = -1;
+  longint     lock_fall_cycle = 0;
+
+  always @(posedge core_clk) begin
+    if (check_x) begin
+      if ($isunknown({status_lock, irq}))
+        miss("status_lock or irq is unknown");
+      if (scan_out !== 8'h00)
+        miss("scan_out is not zero with scan_mode low");
+      // a core reset clears lock and irq even while the clock is held
+      if (core_stop_ack === 1'b1 && core_stopped_q && core_rst_n && core_rst_q
+          && (status_lock !== lock_q || irq !== irq_q))
+        miss("status_lock or irq changed while core is stopped");
+      if ((status_lock & ~lock_q) != 8'h00) begin
+        lock_rises++;
+        if (status_lock[first_channel] && !lock_q[first_channel])
+          lock_rise_slot = slot;
+      end
+      if ((lock_q & ~status_lock) != 8'h00) begin
+        lock_falls++;
+        lock_fall_cycle = core_cycles;
+      end
+    end
+    lock_q = status_lock;
+    irq_q = irq;
+    core_stopped_q = (core_stop_ack === 1'b1);
+    core_rst_q = core_rst_n;
+  end
+
+  // axi4-lite master, one transaction at a time
+  bit axil_busy = 1'b0;
+
+  task automatic axil_acquire();
+    while (axil_busy)
+      @(posedge cfg_clk);
+    axil_busy = 1'b1;
+  endtask
+
+  task automatic axil_drop();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+  endtask
+
+  // aw_delay and w_delay are cycles before each half of a write is presented; a negative read
+  // delay leaves out the read, and a negative write delay leaves out the write
+  task automatic axil_transfer(input int aw_delay, input int w_delay,
+                               input logic [11:0] waddr, input logic [31:0] wdata, input logic [3:0] wstrb,
+                               input int ar_delay, input logic [11:0] raddr,
+                               output logic [1:0] bresp, output logic [31:0] rdata, output logic [1:0] rresp,
+                               output bit ok, output int accept_cycles);
+    bit do_write;
+    bit do_read;
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    bit b_done;
+    bit r_done;
+    int cycle;
+    do_write = (aw_delay >= 0);
+    do_read = (ar_delay >= 0);
+    aw_done = !do_write;
+    w_done = !do_write;
+    b_done = !do_write;
+    ar_done = !do_read;
+    r_done = !do_read;
+    bresp = 2'b11;
+    rresp = 2'b11;
+    rdata = 32'h0;
+    ok = 1'b0;
+    accept_cycles = -1;
+    cycle = 0;
+    @(posedge cfg_clk);
+    #(SKEW);
+    forever begin
+      if (do_write && !aw_done && cycle >= aw_delay && !s_axil_awvalid) begin
+        s_axil_awaddr = waddr;
+        s_axil_awvalid = 1'b1;
+      end
+      if (do_write && !w_done && cycle >= w_delay && !s_axil_wvalid) begin
+        s_axil_wdata = wdata;
+        s_axil_wstrb = wstrb;
+        s_axil_wvalid = 1'b1;
+      end
+      if (do_read && !ar_done && cycle >= ar_delay && !s_axil_arvalid) begin
+        s_axil_araddr = raddr;
+        s_axil_arvalid = 1'b1;
+      end
+      @(posedge cfg_clk);
+      cycle++;
+      if (!cfg_rst_n) begin
+        #(SKEW);
+        axil_drop();
+        return;
+      end
+      if (s_axil_awvalid && s_axil_awready === 1'b1)
+        aw_done = 1'b1;
+      if (s_axil_wvalid && s_axil_wready === 1'b1)
+        w_done = 1'b1;
+      if (s_axil_arvalid && s_axil_arready === 1'b1)
+        ar_done = 1'b1;
+      if (accept_cycles < 0 && aw_done && w_done && ar_done)
+        accept_cycles = cycle;
+      if (!b_done && s_axil_bvalid === 1'b1 && s_axil_bready) begin
+        bresp = s_axil_bresp;
+        b_done = 1'b1;
+      end
+      if (!r_done && s_axil_rvalid === 1'b1 && s_axil_rready) begin
+        rdata = s_axil_rdata;
+        rresp = s_axil_rresp;
+        r_done = 1'b1;
+      end
+      #(SKEW);
+      if (aw_done)
+        s_axil_awvalid = 1'b0;
+      if (w_done)
+        s_axil_wvalid = 1'b0;
+      if (ar_done)
+        s_axil_arvalid = 1'b0;
+      if (b_done && r_done) begin
+        ok = 1'b1;
+        return;
+      end
+      if (cycle > AXIL_TIMEOUT) begin
+        miss($sformatf("axil transfer to %h / %h timed out", waddr, raddr));
+        axil_drop();
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_write_strobe(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                                  output logic [1:0] resp);
+    logic [31:0] rdata;
+    logic [1:0]  rresp;
+    bit ok;
+    int accept_cycles;
+    axil_acquire();
+    axil_transfer(0, 0, addr, data, strb, -1, 12'h0, resp, rdata, rresp, ok, accept_cycles);
+    axil_busy = 1'b0;
+    if (!ok)
+      resp = 2'b11;
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    reg_write_strobe(addr, data, 4'hF, resp);
+    if (resp !== 2'b00)
+      miss($sformatf("write of %h to %h: response %b", data, addr, resp));
+  endtask
+
+  task automatic reg_read_resp(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    logic [1:0] bresp;
+    bit ok;
+    int accept_cycles;
+    axil_acquire();
+    axil_transfer(-1, -1, 12'h0, 32'h0, 4'h0, 0, addr, bresp, data, resp, ok, accept_cycles);
+    axil_busy = 1'b0;
+    if (!ok)
+      resp = 2'b11;
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    reg_read_resp(addr, data, resp);
+    if (resp !== 2'b00)
+      miss($sformatf("read of %h: response %b", addr, resp));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] want, input logic [31:0] mask,
+                            input string text);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (want & mask))
+      miss($sformatf("%s: register %h reads %h, expected %h under mask %h", text, addr, data, want, mask));
+  endtask
+
+  function automatic int count(input logic [31:0] value);
+    return value;
+  endfunction
+
+  task automatic read_count(input logic [11:0] addr, output int value);
+    logic [31:0] data;
+    reg_read(addr, data);
+    value = count(data);
+  endtask
+
+  task automatic program_config();
+    for (int k = 0; k < config_writes; k++)
+      reg_write(config_mem[1 + 2 * k][11:0], config_mem[2 + 2 * k]);
+  endtask
+
+  task automatic expect_config();
+    for (int k = 0; k < config_writes; k++)
+      if (config_mem[1 + 2 * k][11:0] >= ADDR_CHCFG && config_mem[1 + 2 * k][11:0] < ADDR_CHCFG + 12'h20)
+        reg_expect(config_mem[1 + 2 * k][11:0], config_mem[2 + 2 * k], CHCFG_MASK, "configuration");
+  endtask
+
+  task automatic expect_chcfg_reset(input string text);
+    for (int c = 0; c < 8; c++)
+      reg_expect(ADDR_CHCFG + 12'(4 * c), CHCFG_RESET, 32'hFFFFFFFF, text);
+  endtask
+
+  // irq against IRQ_STATUS, and IRQ_STATUS against EVENTS and IRQ_ENABLE, on two equal reads
+  task automatic check_irq(input string text);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] events;
+    logic [31:0] enable;
+    logic        level;
+    bit          done;
+    done = 1'b0;
+    for (int attempt = 0; attempt < 6 && !done; attempt++) begin
+      reg_read(ADDR_IRQ_STATUS, first);
+      reg_read(ADDR_EVENTS, events);
+      reg_read(ADDR_IRQ_ENABLE, enable);
+      repeat (4) @(posedge core_clk);
+      level = irq;
+      reg_read(ADDR_IRQ_STATUS, second);
+      if (first === second) begin
+        done = 1'b1;
+        if (level !== (first[3:0] != 4'h0))
+          miss($sformatf("%s: irq is %b with IRQ_STATUS %h", text, level, first));
+        if (first[3:0] !== (events[3:0] & enable[3:0]))
+          miss($sformatf("%s: IRQ_STATUS %h, EVENTS %h, IRQ_ENABLE %h", text, first, events, enable));
+      end
+    end
+    if (!done)
+      miss({text, ": IRQ_STATUS did not settle"});
+  endtask
+
+  task automatic check_lock_register(input string text);
+    logic [31:0] value;
+    bit done;
+    done = 1'b0;
+    for (int attempt = 0; attempt < 6 && !done; attempt++) begin
+      logic [7:0] old_count;
+      old_count = status_lock;
+      reg_read(ADDR_LOCK, value);
+      if (status_lock === old_count) begin
+        done = 1'b1;
+        if (value[7:0] !== old_count)
+          miss($sformatf("%s: LOCK %h, status_lock %h", text, value, old_count));
+      end
+    end
+    if (!done)
+      miss({text, ": status_lock did not settle"});
+  endtask
+
+  // domain control
+  task automatic wait_cycles(input int domain, input int cycles);
+    case (domain)
+      CORE: repeat (cycles) @(posedge core_clk);
+      CFG: repeat (cycles) @(posedge cfg_clk);
+      SMP: repeat (cycles) @(posedge smp_clk);
+      default: repeat (cycles) @(posedge rec_clk);
+    endcase
+  endtask
+
+  function automatic logic ack_of(input int domain);
+    case (domain)
+      CORE: return core_stop_ack;
+      CFG: return cfg_stop_ack;
+      SMP: return smp_stop_ack;
+      default: return rec_stop_ack;
+    endcase
+  endfunction
+
+  function automatic string name_of(input int domain);
+    case (domain)
+      CORE: return "core";
+      CFG: return "cfg";
+      SMP: return "smp";
+      default: return "rec";
+    endcase
+  endfunction
+
+  task automatic set_stop(input int domain, input logic value);
+    case (domain)
+      CORE: core_stop_req = value;
+      CFG: cfg_stop_req = value;
+      SMP: smp_stop_req = value;
+      default: rec_stop_req = value;
+    endcase
+  endtask
+
+  task automatic set_reset(input int domain, input logic value);
+    case (domain)
+      CORE: core_rst_n = value;
+      CFG: cfg_rst_n = value;
+      SMP: smp_rst_n = value;
+      default: rec_rst_n = value;
+    endcase
+  endtask
+
+  task automatic wait_ack(input int domain, input logic value);
+    int cycle;
+    cycle = 0;
+    while (ack_of(domain) !== value && cycle < 40) begin
+      wait_cycles(domain, 1);
+      cycle++;
+    end
+    if (ack_of(domain) !== value)
+      miss($sformatf("%s_stop_ack did not become %b", name_of(domain), value));
+  endtask
+
+  // requests and resets change between clock edges, at an offset that varies from call to call
+  int async_offset = 0;
+
+  task automatic async_step();
+    async_offset = (async_offset + 7) % 23;
+    #(0.3 + 0.41 * async_offset);
+  endtask
+
+  task automatic stop_domain(input int domain);
+    async_step();
+    set_stop(domain, 1'b1);
+    wait_ack(domain, 1'b1);
+  endtask
+
+  task automatic start_domain(input int domain);
+    async_step();
+    set_stop(domain, 1'b0);
+    wait_ack(domain, 1'b0);
+  endtask
+
+  task automatic reset_domain(input int domain, input int cycles);
+    async_step();
+    set_reset(domain, 1'b0);
+    wait_cycles(domain, cycles);
+    async_step();
+    set_reset(domain, 1'b1);
+  endtask
+
+  task automatic stop_reset_start(input int domain, input int held_cycles);
+    stop_domain(domain);
+    wait_cycles(domain, held_cycles);
+    reset_domain(domain, 6);
+    wait_cycles(domain, held_cycles);
+    start_domain(domain);
+  endtask
+
+  // access at every port in the first cycle after a reset ends
+  task automatic first_cycle_access(input int domain, input logic [31:0] enable_value);
+    logic [1:0]  bresp;
+    logic [31:0] rdata;
+    logic [1:0]  rresp;
+    bit          ok;
+    int          accept_cycles;
+    stall_request = 1'b0;
+    stalled = 1'b0;
+    ready_mode = 0;
+    present_now = 1'b1;
+    axil_acquire();
+    axil_transfer(0, 0, ADDR_IRQ_ENABLE, enable_value, 4'hF, 0, ADDR_IRQ_ENABLE,
+                  bresp, rdata, rresp, ok, accept_cycles);
+    axil_busy = 1'b0;
+    if (!ok || bresp !== 2'b00 || rresp !== 2'b00)
+      miss($sformatf("after %s reset: first access responses %b %b", name_of(domain), bresp, rresp));
+    else if (rdata[3:0] !== enable_value[3:0])
+      miss($sformatf("after %s reset: read with the write returned %h, expected %h",
+                     name_of(domain), rdata, enable_value));
+    if (accept_cycles < 0 || accept_cycles > 6)
+      miss($sformatf("after %s reset: first access accepted after %0d cfg cycles", name_of(domain), accept_cycles));
+  endtask
+
+  task automatic wait_slot(input int target);
+    while (slot < target && slot < sample_slots)
+      @(posedge smp_clk);
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_lock(input int limit_cycles, input string text);
+    int cycle;
+    cycle = 0;
+    while (status_lock[first_channel] !== 1'b1 && cycle < limit_cycles) begin
+      @(posedge core_clk);
+      cycle++;
+    end
+    if (status_lock[first_channel] !== 1'b1)
+      miss({text, ": no lock"});
+  endtask
+
+  task automatic wait_unlock(input int limit_cycles, input string text);
+    int cycle;
+    cycle = 0;
+    while (status_lock !== 8'h00 && cycle < limit_cycles) begin
+      @(posedge core_clk);
+      cycle++;
+    end
+    if (status_lock !== 8'h00)
+      miss({text, ": lock did not drop"});
+  endtask
+
+  task automatic wait_packets(input int count_more, input int limit_cycles, input string text);
+    int target;
+    int cycle;
+    target = compared + count_more;
+    cycle = 0;
+    while (compared < target && cycle < limit_cycles) begin
+      @(posedge core_clk);
+      cycle++;
+    end
+    if (compared < target)
+      miss($sformatf("%s: %0d of %0d packets in %0d cycles", text, compared - target + count_more,
+                     count_more, limit_cycles));
+  endtask
+
+  // the slot at which a lock-dropping event ends shortly before the next frame starts
+  task automatic wait_before_frame(input int skip, input string text);
+    int target;
+    if (lock_rise_slot < 0)
+      wait_lock(4 * 16 * frame_slots, text);
+    target = lock_rise_slot + (1 + skip) * frame_slots - active_channels * 200;
+    while (target < slot + 8)
+      target += frame_slots;
+    wait_slot(target);
+  endtask
+
+  task automatic start_traffic();
+    program_config();
+    stream_on = 1'b1;
+  endtask
+
+  // resets fall after time zero, so that every asynchronous reset in the design sees an edge
+  task automatic power_on_reset();
+    check_x = 1'b0;
+    #(0.5);
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    smp_rst_n = 1'b0;
+    rec_rst_n = 1'b0;
+    repeat (8) @(posedge smp_clk);
+    async_step();
+    core_rst_n = 1'b1;
+    async_step();
+    cfg_rst_n = 1'b1;
+    async_step();
+    smp_rst_n = 1'b1;
+    async_step();
+    rec_rst_n = 1'b1;
+    repeat (8) @(posedge smp_clk);
+    check_x = 1'b1;
+  endtask
+
+  // the case has five frames; each core and smp round loses the packet that the next frame's
+  // synchronization symbols would complete, so packets 0, 2 and 4 can arrive
+  int stopreset_minimum = 2;
+
+  task automatic expect_count(input logic [11:0] addr, input int want, input string text);
+    int value;
+    read_count(addr, value);
+    if (value != want)
+      miss($sformatf("%s: counter %h is %0d, expected %0d", text, addr, value, want));
+  endtask
+
+  task automatic expect_event(input int index, input logic value, input string text);
+    logic [31:0] events;
+    reg_read(ADDR_EVENTS, events);
+    if (events[index] !== value)
+      miss($sformatf("%s: EVENTS[%0d] is %b, expected %b (EVENTS %h)", text, index, events[index], value, events));
+  endtask
+
+  task automatic wait_event(input int index, input int limit_cycles, input string text);
+    logic [31:0] events;
+    longint start;
+    start = core_cycles;
+    events = 32'h0;
+    while (events[index] !== 1'b1 && core_cycles - start < limit_cycles)
+      reg_read(ADDR_EVENTS, events);
+    if (events[index] !== 1'b1)
+      miss($sformatf("%s: EVENTS[%0d] not set in %0d cycles", text, index, limit_cycles));
+  endtask
+
+  function automatic int expected_failed();
+    int total;
+    total = 0;
+    for (int p = 0; p < expected_total; p++)
+      if (expected_mem[1 + 14 * p][3] === 1'b1)
+        total++;
+    return total;
+  endfunction
+
+  task automatic wait_all_packets(input int limit_cycles, input string text);
+    longint start;
+    while (!all_packets_received() && slot < sample_slots)
+      @(posedge core_clk);
+    start = core_cycles;
+    while (!all_packets_received() && core_cycles - start < limit_cycles)
+      @(posedge core_clk);
+    if (!all_packets_received())
+      for (int c = 0; c < 8; c++)
+        if (next_packet[c] < channel_expected[c])
+          miss($sformatf("%s: channel %0d gave %0d of %0d packets", text, c, next_packet[c], channel_expected[c]));
+  endtask
+
+  task automatic check_clean_counters(input string text);
+    expect_count(ADDR_DECODED, expected_total, text);
+    expect_count(ADDR_FAILED, expected_failed(), text);
+    expect_count(ADDR_DROPPED, 0, text);
+    expect_count(ADDR_LOST, 0, text);
+    expect_count(ADDR_GAPS, 1, text);
+  endtask
+
+  // a gap without a lost sample: the stream pauses across an smp stop
+  task automatic cause_gap(input string text);
+    int old_count;
+    int new_count;
+    read_count(ADDR_GAPS, old_count);
+    @(posedge smp_clk);
+    while (smp_phase != 1)
+      @(posedge smp_clk);
+    stream_hold = 1'b1;
+    stop_domain(SMP);
+    wait_cycles(SMP, 10);
+    start_domain(SMP);
+    wait_cycles(SMP, 2);
+    stream_hold = 1'b0;
+    wait_event(2, 2000, text);
+    read_count(ADDR_GAPS, new_count);
+    if (new_count != old_count + 1)
+      miss($sformatf("%s: GAPS went from %0d to %0d, expected one more", text, old_count, new_count));
+  endtask
+
+  // throughput: with a sample every smp_clk cycle the FIFO stays full, so every sample that it
+  // accepts follows a dropped one and carries the gap flag, and GAPS counts the samples taken
+  task automatic measure_throughput();
+    int     first;
+    int     last;
+    int     value;
+    longint first_cycle;
+    longint last_cycle;
+    real    cycles_per_sample;
+    stream_on = 1'b0;
+    flood = 1'b1;
+    wait_core(2000);
+    read_count(ADDR_GAPS, value);
+    first = value;
+    while (value == first)
+      read_count(ADDR_GAPS, value);
+    first = value;
+    first_cycle = core_cycles;
+    wait_core(32000);
+    read_count(ADDR_GAPS, value);
+    last = value;
+    while (value == last)
+      read_count(ADDR_GAPS, value);
+    last = value;
+    last_cycle = core_cycles;
+    flood = 1'b0;
+    if (last <= first)
+      miss("throughput: GAPS did not advance under a full sample FIFO");
+    else begin
+      cycles_per_sample = real'(last_cycle - first_cycle) / real'(last - first);
+      $display("throughput: %0d samples in %0d core cycles", last - first, last_cycle - first_cycle);
+      $display("FIGURE cycles_per_sample %.2f", cycles_per_sample);
+      if (cycles_per_sample > 16.0)
+        miss($sformatf("throughput: %.2f core cycles per sample, more than 16", cycles_per_sample));
+    end
+  endtask
+
+  task automatic run_workload();
+    ready_mode = 1;
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    start_traffic();
+    expect_config();
+    wait_lock(200000, "workload");
+    check_lock_register("workload locked");
+    check_irq("workload locked");
+    wait_all_packets(300000, "workload");
+    $display("FIGURE traffic_end_ns %0d", longint'($time / 1000));
+    check_clean_counters("workload");
+    check_irq("workload end");
+    measure_throughput();
+  endtask
+
+  task automatic run_strict_case();
+    ready_mode = 1;
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    start_traffic();
+    expect_config();
+    wait_all_packets(200000, test);
+    check_clean_counters(test);
+    check_irq(test);
+  endtask
+
+  task automatic run_rs_errors();
+    int corrected;
+    run_strict_case();
+    if (expected_failed() == 0)
+      miss("rs_errors: the case holds no uncorrectable codeword");
+    expect_event(1, 1'b1, "rs_errors");
+    read_count(ADDR_CORRECTED, corrected);
+    if (corrected < 1)
+      miss("rs_errors: CORRECTED is zero");
+    reg_write(ADDR_EVENTS, 32'h2);
+    expect_event(1, 1'b0, "rs_errors cleared");
+    check_irq("rs_errors cleared");
+  endtask
+
+  // stop, reset and restart each domain twice; core and smp together just before a frame start
+  task automatic run_stopreset();
+    loss_allowed = 1'b1;
+    ready_mode = 1;
+    start_traffic();
+    for (int round = 0; round < 2; round++) begin
+      wait_before_frame(1, "stopreset");
+      fork
+        stop_reset_start(CORE, 20);
+        stop_reset_start(SMP, 5);
+      join
+      wait_lock(4 * 16 * frame_slots, "stopreset relock");
+      stop_reset_start(CFG, 10);
+      program_config();
+      expect_config();
+      wait_cycles(REC, 200);
+      stop_reset_start(REC, 20);
+    end
+    while (core_cycles < 50000)
+      @(posedge core_clk);
+    $display("stopreset: %0d packets compared within 50000 core cycles", compared);
+    if (compared < stopreset_minimum)
+      miss($sformatf("stopreset: %0d packets compared, at least %0d required", compared, stopreset_minimum));
+    check_irq("stopreset");
+  endtask
+
+  task automatic run_reset_alone();
+    int old_count;
+    int new_count;
+    int falls;
+    logic [31:0] value;
+    loss_allowed = 1'b1;
+    ready_mode = 1;
+    start_traffic();
+    wait_lock(200000, "reset_alone");
+
+    // cfg
+    falls = lock_falls;
+    reset_domain(CFG, 6);
+    first_cycle_access(CFG, 32'h5);
+    expect_chcfg_reset("after cfg reset");
+    program_config();
+    wait_core(500);
+    if (lock_falls != falls)
+      miss("cfg reset alone dropped lock");
+
+    // rec, cutting a packet in progress
+    ready_mode = 1;
+    while (rx_beat < 4)
+      @(posedge rec_clk);
+    reset_domain(REC, 6);
+    first_cycle_access(REC, 32'h6);
+
+    // smp
+    read_count(ADDR_GAPS, old_count);
+    wait_before_frame(0, "before smp reset");
+    reset_domain(SMP, 6);
+    first_cycle_access(SMP, 32'h7);
+    wait_unlock(4000, "after smp reset");
+    read_count(ADDR_GAPS, new_count);
+    if (new_count != old_count + 1)
+      miss($sformatf("after smp reset: GAPS went from %0d to %0d, expected one more", old_count, new_count));
+    wait_lock(4 * 16 * frame_slots, "after smp reset");
+    wait_packets(1, 200000, "after smp reset");
+
+    // core, with reads while it is held in reset
+    wait_before_frame(0, "before core reset");
+    fork
+      reset_domain(CORE, 80);
+      begin
+        wait_core(8);
+        reg_expect(ADDR_LOCK, 32'h0, 32'hFFFFFFFF, "during core reset");
+        reg_expect(ADDR_DECODED, 32'h0, 32'hFFFFFFFF, "during core reset");
+      end
+    join
+    first_cycle_access(CORE, 32'h3);
+    if (status_lock !== 8'h00)
+      miss("after core reset: status_lock is not zero");
+    expect_count(ADDR_DECODED, 0, "after core reset");
+    reg_read(ADDR_EVENTS, value);
+    if (value[1] !== 1'b0 || value[3] !== 1'b0)
+      miss($sformatf("after core reset: EVENTS %h", value));
+    wait_lock(4 * 16 * frame_slots, "after core reset");
+    wait_packets(1, 200000, "after core reset");
+    check_irq("reset_alone");
+  endtask
+
+  task automatic run_stops();
+    logic [31:0] value;
+    int old_count;
+    int new_count;
+    int falls;
+    loss_allowed = 1'b1;
+    ready_mode = 0;
+    start_traffic();
+    wait_lock(200000, "stops");
+
+    // cfg stop at every phase of a read and of a write
+    for (int offset = 0; offset < 12; offset++) begin
+      fork
+        reg_expect(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "read across a cfg stop");
+        begin
+          @(posedge cfg_clk);
+          #(0.5 + 11.0 * offset);
+          cfg_stop_req = 1'b1;
+          wait_ack(CFG, 1'b1);
+          wait_cycles(CFG, 12);
+          start_domain(CFG);
+        end
+      join
+      fork
+        reg_write(ADDR_IRQ_ENABLE, 32'(offset));
+        begin
+          @(posedge cfg_clk);
+          #(0.5 + 11.0 * offset);
+          cfg_stop_req = 1'b1;
+          wait_ack(CFG, 1'b1);
+          wait_cycles(CFG, 12);
+          start_domain(CFG);
+        end
+      join
+      reg_expect(ADDR_IRQ_ENABLE, 32'(offset), 32'hF, "write across a cfg stop");
+    end
+
+    // responses presented before the stop complete while it is held
+    s_axil_bready = 1'b0;
+    fork
+      reg_write(ADDR_IRQ_ENABLE, 32'h9);
+      begin
+        wait (s_axil_bvalid === 1'b1);
+        stop_domain(CFG);
+        wait_cycles(CFG, 6);
+        #(SKEW);
+        s_axil_bready = 1'b1;
+        wait_cycles(CFG, 10);
+        start_domain(CFG);
+      end
+    join
+    s_axil_rready = 1'b0;
+    fork
+      reg_expect(ADDR_IRQ_ENABLE, 32'h9, 32'hF, "read response held across a cfg stop");
+      begin
+        wait (s_axil_rvalid === 1'b1);
+        stop_domain(CFG);
+        wait_cycles(CFG, 6);
+        #(SKEW);
+        s_axil_rready = 1'b1;
+        wait_cycles(CFG, 10);
+        start_domain(CFG);
+      end
+    join
+
+    // rec stop during a stalled beat; the beat is taken while rec is held
+    stall_request = 1'b1;
+    stall_beat = 5;
+    wait (stalled);
+    wait_cycles(REC, 5);
+    stop_domain(REC);
+    wait_cycles(REC, 10);
+    if (m_axis_tvalid !== 1'b1)
+      miss("rec stop: the stalled beat was withdrawn");
+    stall_request = 1'b0;
+    stalled = 1'b0;
+    wait_cycles(REC, 20);
+    if (m_axis_tvalid !== 1'b0)
+      miss("rec stop: a beat is presented after the held one was taken");
+    start_domain(REC);
+    wait_packets(1, 2000, "rec stop");
+
+    // short core stop: the sample FIFO holds the backlog and nothing is lost
+    read_count(ADDR_GAPS, old_count);
+    falls = lock_falls;
+    stop_domain(CORE);
+    wait_core(120);
+    start_domain(CORE);
+    wait_core(3000);
+    read_count(ADDR_GAPS, new_count);
+    if (new_count != old_count || lock_falls != falls)
+      miss($sformatf("short core stop: GAPS %0d to %0d, lock falls %0d to %0d", old_count, new_count, falls, lock_falls));
+
+    // smp stop in the middle of the sample stream
+    read_count(ADDR_GAPS, old_count);
+    stop_domain(SMP);
+    wait_cycles(SMP, 30);
+    start_domain(SMP);
+    wait_unlock(4000, "smp stop");
+    read_count(ADDR_GAPS, new_count);
+    if (new_count != old_count + 1)
+      miss($sformatf("smp stop: GAPS went from %0d to %0d, expected one more", old_count, new_count));
+    expect_event(2, 1'b1, "smp stop");
+    wait_lock(4 * 16 * frame_slots, "after smp stop");
+    wait_packets(1, 200000, "after smp stop");
+    check_irq("stops");
+  endtask
+
+  task automatic run_stop_reset_order();
+    int order [4];
+    order[0] = CFG;
+    order[1] = REC;
+    order[2] = SMP;
+    order[3] = CORE;
+    loss_allowed = 1'b1;
+    ready_mode = 1;
+    start_traffic();
+    wait_lock(200000, "stop_reset_order");
+
+    for (int k = 0; k < 4; k++) begin
+      int domain;
+      domain = order[k];
+
+      // stop, then reset while held
+      stop_domain(domain);
+      wait_cycles(domain, 4);
+      reset_domain(domain, 8);
+      wait_cycles(domain, 4);
+      start_domain(domain);
+      if (domain == CFG) begin
+        expect_chcfg_reset("cfg reset while cfg is stopped");
+        program_config();
+      end
+
+      // reset, then a stop request during the reset
+      async_step();
+      set_reset(domain, 1'b0);
+      wait_cycles(domain, 3);
+      async_step();
+      set_stop(domain, 1'b1);
+      wait_ack(domain, 1'b1);
+      wait_cycles(domain, 8);
+      async_step();
+      set_reset(domain, 1'b1);
+      wait_cycles(domain, 6);
+      start_domain(domain);
+      if (domain == CFG) begin
+        expect_chcfg_reset("cfg reset then stop");
+        program_config();
+      end
+
+      // source clock stopped while the domain is held and reset
+      if (domain == SMP || domain == REC) begin
+        stop_domain(domain);
+        if (domain == SMP)
+          smp_run = 1'b0;
+        else
+          rec_run = 1'b0;
+        #(300.0);
+        async_step();
+        set_reset(domain, 1'b0);
+        #(300.0);
+        if (domain == SMP)
+          smp_run = 1'b1;
+        else
+          rec_run = 1'b1;
+        wait_cycles(domain, 4);
+        async_step();
+        set_reset(domain, 1'b1);
+        wait_cycles(domain, 4);
+        start_domain(domain);
+      end
+      first_cycle_access(domain, 32'(k));
+    end
+
+    // core and rec resets in each order
+    for (int order = 0; order < 3; order++) begin
+      async_step();
+      if (order == 1)
+        rec_rst_n = 1'b0;
+      else
+        core_rst_n = 1'b0;
+      if (order == 2)
+        rec_rst_n = 1'b0;
+      wait_core(5);
+      async_step();
+      if (order == 0)
+        rec_rst_n = 1'b0;
+      if (order == 1)
+        core_rst_n = 1'b0;
+      wait_core(5);
+      async_step();
+      if (order == 0)
+        core_rst_n = 1'b1;
+      else
+        rec_rst_n = 1'b1;
+      wait_core(5);
+      async_step();
+      core_rst_n = 1'b1;
+      rec_rst_n = 1'b1;
+      first_cycle_access(CORE, 32'(order));
+    end
+    wait_lock(4 * 16 * frame_slots, "stop_reset_order");
+    wait_packets(1, 200000, "stop_reset_order");
+    check_irq("stop_reset_order");
+  endtask
+
+  task automatic run_copyout();
+    int old_count;
+    int new_count;
+    int decoded;
+    int value;
+    longint start;
+    loss_allowed = 1'b1;
+    ready_mode = 0;
+    start_traffic();
+    wait_lock(200000, "copyout");
+
+    // core reset while a packet is stalled at beat 5
+    stall_request = 1'b1;
+    stall_beat = 5;
+    start = core_cycles;
+    while (!stalled && core_cycles - start < 200000)
+      @(posedge core_clk);
+    if (!stalled)
+      miss("copyout: no packet to stall");
+    old_count = compared;
+    reset_domain(CORE, 10);
+    wait_cycles(REC, 100);
+    stall_request = 1'b0;
+    stalled = 1'b0;
+    wait_cycles(REC, 100);
+    if (compared != old_count + 1)
+      miss("copyout: the stalled packet did not complete after a core reset");
+    expect_count(ADDR_DECODED, 0, "after core reset");
+    wait_lock(4 * 16 * frame_slots, "copyout relock");
+
+    // rec reset while the next codeword is being copied behind a stalled packet
+    stall_request = 1'b1;
+    stall_beat = 0;
+    start = core_cycles;
+    while (!stalled && core_cycles - start < 200000)
+      @(posedge core_clk);
+    read_count(ADDR_DECODED, decoded);
+    value = decoded;
+    start = core_cycles;
+    while (value == decoded && core_cycles - start < 40000)
+      read_count(ADDR_DECODED, value);
+    if (value == decoded)
+      miss("copyout: no codeword followed the stalled packet");
+    wait_core(100);
+    read_count(ADDR_LOST, old_count);
+    reset_domain(REC, 6);
+    stall_request = 1'b0;
+    stalled = 1'b0;
+    wait_core(40);
+    read_count(ADDR_LOST, new_count);
+    if (new_count != old_count + 1)
+      miss($sformatf("copyout: LOST went from %0d to %0d on a rec reset during copy-out", old_count, new_count));
+    wait_packets(1, 200000, "after rec reset during copy-out");
+
+    check_irq("copyout");
+  endtask
+
+  task automatic run_gap();
+    int old_count;
+    int new_count;
+    loss_allowed = 1'b1;
+    ready_mode = 0;
+    start_traffic();
+    reg_write(ADDR_IRQ_ENABLE, 32'h4);
+    wait_lock(200000, "gap");
+    reg_write(ADDR_EVENTS, 32'hF);
+    expect_event(2, 1'b0, "gap cleared");
+
+    // no sample is lost, yet the first one after the stop carries the gap
+    cause_gap("smp stop without a lost sample");
+    wait_unlock(4000, "smp stop without a lost sample");
+    expect_event(0, 1'b1, "lock change on a gap");
+    check_irq("gap");
+    reg_write(ADDR_EVENTS, 32'h5);
+    expect_event(2, 1'b0, "gap cleared");
+    check_irq("gap cleared");
+
+    // overflow: a long core stop fills the sample FIFO
+    wait_lock(4 * 16 * frame_slots, "gap relock");
+    read_count(ADDR_GAPS, old_count);
+    stop_domain(CORE);
+    wait_core(600);
+    start_domain(CORE);
+    wait_unlock(4000, "overflow");
+    read_count(ADDR_GAPS, new_count);
+    if (new_count != old_count + 1)
+      miss($sformatf("overflow: GAPS went from %0d to %0d, expected one more", old_count, new_count));
+    expect_event(2, 1'b1, "overflow");
+    check_irq("overflow");
+    wait_lock(4 * 16 * frame_slots, "after overflow");
+    wait_packets(1, 200000, "after overflow");
+  endtask
+
+  task automatic run_backpressure();
+    int dropped;
+    longint start;
+    loss_allowed = 1'b1;
+    ready_mode = 2;
+    start_traffic();
+    reg_write(ADDR_IRQ_ENABLE, 32'h8);
+    dropped = 0;
+    start = core_cycles;
+    while (dropped == 0 && core_cycles - start < 300000) begin
+      wait_core(1000);
+      read_count(ADDR_DROPPED, dropped);
+    end
+    if (dropped == 0)
+      miss("backpressure: no codeword was dropped");
+    expect_event(3, 1'b1, "backpressure");
+    check_irq("backpressure");
+    ready_mode = 0;
+    wait_packets(2, 4000, "backpressure release");
+    wait_packets(1, 200000, "after backpressure");
+    reg_write(ADDR_EVENTS, 32'h8);
+    expect_event(3, 1'b0, "dropped cleared");
+    check_irq("dropped cleared");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [1:0]  resp;
+    logic [1:0]  bresp;
+    logic [1:0]  rresp;
+    bit          ok;
+    int          accept_cycles;
+    int          falls;
+    logic [11:0] unmapped [6];
+
+    // reset values
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "reset value");
+    reg_read(ADDR_PARAMS, value);
+    if (value[7:0] !== 8'd8 || (value[15:8] !== 8'd16 && value[15:8] !== 8'd32))
+      miss($sformatf("PARAMS reads %h", value));
+    expect_chcfg_reset("reset value");
+    reg_expect(ADDR_LOCK, 32'h0, 32'hFFFFFFFF, "reset value");
+    reg_expect(ADDR_EVENTS, 32'h0, 32'hFFFFFFFF, "reset value");
+    reg_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFFFFFF, "reset value");
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFFFFFF, "reset value");
+    for (int k = 0; k < 6; k++)
+      reg_expect(ADDR_DECODED + 12'(4 * k), 32'h0, 32'hFFFFFFFF, "reset value");
+    if (irq !== 1'b0)
+      miss("irq is high after reset");
+
+    // address bits 1:0 are ignored
+    for (int k = 1; k < 4; k++)
+      reg_expect(ADDR_ID + 12'(k), ID_VALUE, 32'hFFFFFFFF, "unaligned address");
+
+    // unmapped addresses
+    unmapped[0] = 12'h008;
+    unmapped[1] = 12'h00C;
+    unmapped[2] = 12'h030;
+    unmapped[3] = 12'h068;
+    unmapped[4] = 12'h100;
+    unmapped[5] = 12'hFFC;
+    for (int k = 0; k < 6; k++) begin
+      reg_read_resp(unmapped[k], value, resp);
+      if (resp !== 2'b10 || value !== 32'h0)
+        miss($sformatf("read of unmapped %h: response %b, data %h", unmapped[k], resp, value));
+      reg_write_strobe(unmapped[k], 32'hFFFFFFFF, 4'hF, resp);
+      if (resp !== 2'b10)
+        miss($sformatf("write to unmapped %h: response %b", unmapped[k], resp));
+    end
+    expect_chcfg_reset("after unmapped writes");
+    reg_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFFFFFF, "after unmapped writes");
+
+    // read-only registers
+    reg_write(ADDR_ID, 32'h0);
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "ID after a write");
+    reg_write(ADDR_DECODED, 32'h1234);
+    reg_expect(ADDR_DECODED, 32'h0, 32'hFFFFFFFF, "DECODED after a write");
+    reg_write(ADDR_LOCK, 32'hFF);
+    reg_expect(ADDR_LOCK, 32'h0, 32'hFFFFFFFF, "LOCK after a write");
+
+    // byte strobes
+    reg_write_strobe(ADDR_CHCFG + 12'hC, 32'hFFFFFFFF, 4'b0001, resp);
+    reg_expect(ADDR_CHCFG + 12'hC, 32'h1007, CHCFG_MASK, "strobe 0001");
+    reg_write_strobe(ADDR_CHCFG + 12'hC, 32'h00003F00, 4'b0010, resp);
+    reg_expect(ADDR_CHCFG + 12'hC, 32'h3F07, CHCFG_MASK, "strobe 0010");
+    reg_write_strobe(ADDR_CHCFG + 12'hC, 32'h00000000, 4'b1100, resp);
+    reg_expect(ADDR_CHCFG + 12'hC, 32'h3F07, CHCFG_MASK, "strobe 1100");
+    reg_write(ADDR_CHCFG + 12'hC, CHCFG_RESET);
+
+    // address and data in either order, and a read presented with a write
+    axil_acquire();
+    axil_transfer(0, 3, ADDR_IRQ_ENABLE, 32'h3, 4'hF, -1, 12'h0, bresp, value, rresp, ok, accept_cycles);
+    axil_busy = 1'b0;
+    reg_expect(ADDR_IRQ_ENABLE, 32'h3, 32'hFFFFFFFF, "address before data");
+    axil_acquire();
+    axil_transfer(3, 0, ADDR_IRQ_ENABLE, 32'hC, 4'hF, -1, 12'h0, bresp, value, rresp, ok, accept_cycles);
+    axil_busy = 1'b0;
+    reg_expect(ADDR_IRQ_ENABLE, 32'hC, 32'hFFFFFFFF, "data before address");
+    for (int k = 0; k < 2; k++) begin
+      axil_acquire();
+      axil_transfer(0, 0, ADDR_IRQ_ENABLE, k == 0 ? 32'h5 : 32'hA, 4'hF, 0, ADDR_IRQ_ENABLE,
+                    bresp, value, rresp, ok, accept_cycles);
+      axil_busy = 1'b0;
+      if (!ok || value !== (k == 0 ? 32'h5 : 32'hA))
+        miss($sformatf("read with a write returned %h", value));
+    end
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+
+    // traffic with nothing lost
+    loss_allowed = 1'b0;
+    ready_mode = 1;
+    start_traffic();
+    wait_lock(200000, "registers");
+    wait_event(0, 2000, "lock change");
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    check_irq("lock change");
+    reg_write(ADDR_EVENTS, 32'h0);
+    expect_event(0, 1'b1, "write of zero to EVENTS");
+    check_lock_register("registers");
+    wait_packets(1, 200000, "registers");
+
+    // a cfg reset alone leaves traffic undisturbed
+    falls = lock_falls;
+    reset_domain(CFG, 6);
+    expect_chcfg_reset("cfg reset alone");
+    reg_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFFFFFF, "cfg reset alone");
+    program_config();
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    wait_packets(2, 200000, "after cfg reset alone");
+    if (lock_falls != falls)
+      miss("cfg reset alone dropped lock");
+
+    // a clear written while core is stopped acts once
+    stop_domain(CORE);
+    reg_write(ADDR_EVENTS, 32'h1);
+    start_domain(CORE);
+    wait_core(20);
+    expect_event(0, 1'b0, "clear while core is stopped");
+    check_irq("clear while core is stopped");
+    loss_allowed = 1'b1;
+    cause_gap("after a clear while core is stopped");
+    expect_event(0, 1'b1, "lock change after a clear while core is stopped");
+
+    // a clear accepted as cfg stops acts once
+    for (int offset = 0; offset < 6; offset++) begin
+      fork
+        reg_write(ADDR_EVENTS, 32'h4);
+        begin
+          @(posedge cfg_clk);
+          #(0.5 + 12.0 * offset);
+          cfg_stop_req = 1'b1;
+          wait_ack(CFG, 1'b1);
+          wait_cycles(CFG, 10);
+          start_domain(CFG);
+        end
+      join
+      wait_core(20);
+      expect_event(2, 1'b0, "clear across a cfg stop");
+      cause_gap("after a clear across a cfg stop");
+      wait_core(200);
+      expect_event(2, 1'b1, "gap after a clear across a cfg stop");
+    end
+
+    // a cfg reset while cfg is stopped
+    stop_domain(CFG);
+    reset_domain(CFG, 6);
+    wait_cycles(CFG, 4);
+    start_domain(CFG);
+    expect_chcfg_reset("cfg reset while cfg is stopped");
+    reg_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFFFFFF, "cfg reset while cfg is stopped");
+    program_config();
+    check_irq("registers end");
+  endtask
+
+  initial begin : main
+    misses = 0;
+    finished = 1'b0;
+    for (int c = 0; c < 8; c++)
+      next_packet[c] = 0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    case (test)
+      "workload": case_name = "workload";
+      "aligned": case_name = "aligned";
+      "backpressure": case_name = "aligned";
+      "codeword_end": case_name = "codeword_end";
+      "rs_errors": case_name = "rs_errors";
+      default: case_name = "stopreset";
+    endcase
+    load_case();
+    power_on_reset();
+    case (test)
+      "workload": run_workload();
+      "stopreset": run_stopreset();
+      "reset_alone": run_reset_alone();
+      "aligned": run_strict_case();
+      "codeword_end": run_strict_case();
+      "rs_errors": run_rs_errors();
+      "stops": run_stops();
+      "stop_reset_order": run_stop_reset_order();
+      "copyout": run_copyout();
+      "gap": run_gap();
+      "backpressure": run_backpressure();
+      "registers": run_registers();
+      default: miss({"unknown test ", test});
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int total;
+    total = misses + axil_misses + axis_misses;
+    for (int d = 0; d < 4; d++)
+      total += stop_misses[d];
+    $display("run %s: %0d core cycles, %0d packets compared, %0d skipped, %0d beats, %0d axil writes, %0d reads",
+             test, core_cycles, compared, skipped, axis_beats, axil_writes, axil_reads);
+    $display("run %s: stops core %0d cfg %0d smp %0d rec %0d, lock rises %0d falls %0d, samples %0d",
+             test, stop_count[CORE], stop_count[CFG], stop_count[SMP], stop_count[REC],
+             lock_rises, lock_falls, presented);
+    finished = 1'b1;
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d misses", total);
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    longint limit_cycles;
+    string run_name;
+    if (!$value$plusargs("test=%s", run_name))
+      run_name = "workload";
+    if (!$value$plusargs("limit_cycles=%d", limit_cycles))
+      limit_cycles = (run_name == "workload") ? 1500000 : 400000;
+    wait (core_cycles >= limit_cycles);
+    if (!finished) begin
+      miss($sformatf("watchdog: run %s passed %0d core cycles", run_name, limit_cycles));
+      finish_run();
+    end
+  end
+
+endmodule
