@@ -53,33 +53,35 @@ write. Responses are OKAY (``2'b00``) for a mapped address and SLVERR
 (``2'b10``) for an unmapped one, whose reads return zero and whose writes have
 no effect.
 
-The slave handles one transaction at a time. A write address and its data may
-arrive in either order or together; ``awready`` and ``wready`` rise together
-once both are present. When a read and a write are both presented and the
-slave is idle, the write is taken first and the read afterwards, so the read
-returns the value after the write. There are no protection signals.
+The slave handles one transaction at a time. It takes a write address and
+its data independently, in either order or in the same cycle: ``awready`` is
+high while no write address is held and ``wready`` while no write data is
+held, and both are low while a transaction is in progress. ``arready`` is low
+while any part of a write is held. When a read and a write are taken in the
+same cycle, the write is done first, so the read returns the value after the
+write. The readies never depend on the valids in the same cycle. There are no
+protection signals.
 
 Registers
 ~~~~~~~~~
 
-==========  ===============  ======  =========  ===================================================
-address     name             access  reset      fields
-==========  ===============  ======  =========  ===================================================
-0x000       ``ID``           RO      0x464C5258  identification
-0x004       ``PARAMS``       RO      see text   [7:0] channels (8), [15:8] add-compare-select units
-0x010+4c    ``CHCFG[c]``     RW      0x00001001  [0] enable, [2:1] modulation, [13:8] frame length
-0x040       ``LOCK``         RO      0          [7:0] lock of each channel
-0x044       ``EVENTS``       RW1C    0          [0] lock change, [1] uncorrectable codeword,
-                                                [2] sample gap, [3] dropped codeword
-0x048       ``IRQ_ENABLE``   RW      0          [3:0] one bit for each event
-0x04C       ``IRQ_STATUS``   RO      0          [3:0] ``EVENTS`` and ``IRQ_ENABLE``
-0x050       ``DECODED``      RO      0          codewords decoded
-0x054       ``CORRECTED``    RO      0          codewords with at least one corrected byte
-0x058       ``FAILED``       RO      0          uncorrectable codewords
-0x05C       ``DROPPED``      RO      0          codewords dropped for lack of queue room
-0x060       ``LOST``         RO      0          packets abandoned on a recorder reset
-0x064       ``GAPS``         RO      0          samples that carried the gap flag
-==========  ===============  ======  =========  ===================================================
+========  ==============  ======  ==========  =================================================================================
+address   name            access  reset       fields
+========  ==============  ======  ==========  =================================================================================
+0x000     ``ID``          RO      0x464C5258  identification
+0x004     ``PARAMS``      RO      see fields  [7:0] channels (8), [15:8] add-compare-select units
+0x010+4c  ``CHCFG[c]``    RW      0x00001001  [0] enable, [2:1] modulation, [13:8] frame length
+0x040     ``LOCK``        RO      0           [7:0] lock of each channel
+0x044     ``EVENTS``      RW1C    0           [0] lock change, [1] uncorrectable codeword, [2] sample gap, [3] dropped codeword
+0x048     ``IRQ_ENABLE``  RW      0           [3:0] one bit for each event
+0x04C     ``IRQ_STATUS``  RO      0           [3:0] ``EVENTS`` and ``IRQ_ENABLE``
+0x050     ``DECODED``     RO      0           codewords decoded
+0x054     ``CORRECTED``   RO      0           codewords with at least one corrected byte
+0x058     ``FAILED``      RO      0           uncorrectable codewords
+0x05C     ``DROPPED``     RO      0           codewords dropped for lack of room
+0x060     ``LOST``        RO      0           packets abandoned on a recorder reset
+0x064     ``GAPS``        RO      0           samples that carried the gap flag
+========  ==============  ======  ==========  =================================================================================
 
 ``CHCFG`` modulation is 0 for QPSK, 1 for 16-QAM and 2 for 64-QAM; 3 is taken as
 QPSK. Frame length is the number of data symbols (2 to 63; smaller values are
@@ -124,7 +126,10 @@ whole packet is in the stream FIFO, so a packet is never stretched by the
 decoder. An uncorrectable codeword is sent as received, with ``tuser`` set.
 
 When the output queue cannot take a whole codeword, the codeword is dropped,
-counted in ``DROPPED`` and raised as an event.
+counted in ``DROPPED`` and raised as an event. A coded block that finds no free
+deinterleaver partition is refused and counted the same way, because its
+codeword can no longer complete. Neither happens at the sustained rate of the
+specification.
 
 Status and interrupt
 --------------------

@@ -85,6 +85,107 @@ QPSK          0: +1, 1: -1
 A soft value (LLR) is four bits, two's complement, -7 to +7. A positive value
 favours bit 0, a negative value bit 1, and the magnitude is the confidence.
 
+Throughput and sizing
+---------------------
+
+The core takes one sample every 16 cycles, 5.21 MS/s against the 5 MS/s that
+the channelizer delivers, so the sample FIFO drains 4% faster than it fills.
+A symbol of one channel lasts 75 x 8 x 16 = 9,600 core cycles when all eight
+channels share the stream, and 1,200 cycles when one channel has the whole
+stream.
+
+Each channel rotates four window slots. Stage-one results of symbol ``s + 1``
+are written from its sample 43 on (11 samples of prefix and 32 of delay), so
+the slot of ``s - 3`` must be free 43 samples after symbol ``s`` completed.
+With the eight channels sharing the stream that is 43 x 8 x 16 = 5,504 cycles
+for eight channel-symbols, 688 cycles each. The FFT needs 5 x 32 butterflies
+at one butterfly per two cycles, 320 cycles plus its pipeline, and the tracker
+the rest.
+
+With 42 data subcarriers a data symbol carries 42, 84 or 126 coded pairs at
+QPSK, 16-QAM or 64-QAM, against 128 pairs a block. One channel completes at
+most one block a symbol, so the heaviest load is eight symbol-aligned
+channels at 64-QAM completing eight blocks in one symbol period of 9,600
+cycles. At N add-compare-select units a block takes 128 x 64 / N cycles:
+8,192 for eight blocks at N = 16, 4,096 at N = 32. The decoder is sized at
+N = 16 or more so that it also carries the 144 pairs a symbol of a grid with
+48 data subcarriers, which completes two blocks of every channel in one
+symbol (16 blocks, 8,192 cycles at N = 16 against about 15,000).
+
+A codeword is 512 pairs, so a frame of ``D`` data symbols carries
+``floor(D x 42 x m / 2 / 512)`` codewords at ``m`` bits a subcarrier.
+
+Memories
+--------
+
+========================  =====================================  ===============  ===========================================
+instance                  macro                                  ports used       content
+========================  =====================================  ===============  ===========================================
+``psync_ram``             ``sky130_sram_1kbyte_1rw1r_32x256_8``  0                eight channels x 32 derotated samples
+``window_ram0`` to ``3``  ``sky130_sram_2kbyte_1rw1r_32x512_8``  0 write, 1 read  eight channels x 64 bins, one slot each
+``deint_ram0``, ``1``     ``sky130_sram_1kbyte_1rw1r_8x1024_8``  0 write, 1 read  eight channels x 128 LLR pairs
+``survivor_ram0``, ``1``  ``sky130_sram_1kbyte_1rw1r_32x256_8``  0                128 steps x 64 decisions
+``rs_ram``                ``sky130_sram_1kbyte_1rw1r_32x256_8``  0                eight codeword slots, 128-word output queue
+========================  =====================================  ===============  ===========================================
+
+Each macro stands behind a wrapper (``sram_256x32``, ``sram_512x32``,
+``sram_1024x8``) that ties an unused port inactive and holds the read-capture
+register. The macro registers its inputs on the rising edge and gives read
+data after the falling edge, so a read has the 6 ns low phase, less the
+macro's own delay, to reach the capture register. The capture register is
+placed at the macro's data pins and takes data only in the cycle after a
+read. Nothing is computed before it. Reads of locations not yet written in
+the current frame are never used. The SRAMs have typical timing views only,
+so every figure that depends on them is an estimate.
+
+Clocking and resets
+-------------------
+
+=============  =========  ============  ==================================
+clock          period     uncertainty   relation
+=============  =========  ============  ==================================
+``core_clk``   12.0 ns    0.36 ns       main clock
+``cfg_clk``    24.0 ns    0.72 ns       ``core_clk`` / 2, edges aligned
+``smp_clk``    50.0 ns    1.50 ns       asynchronous
+``rec_clk``    20.0 ns    0.60 ns       asynchronous
+``scan_clk``   40.0 ns    1.20 ns       shift mode only
+=============  =========  ============  ==================================
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Each
+domain has a scan mux, one root gate and its own reset synchronizer (see
+:doc:`units/clocking`). A domain can be stopped, reset and restarted while the
+others run, and the crossing FIFOs return empty and coherent on both sides
+(see :doc:`units/fifos`). The clock budgets are:
+
+=====================================  ==============================================
+budget                                 value
+=====================================  ==============================================
+skew within a domain                   0.6 ns, free-running branch included
+insertion delay                        3.5 ns at most, mux and root gate included
+reset release                          within one cycle of the domain, core 12 ns at ss
+stop                                   clock held low within six cycles of the request
+restart                                no pulse shorter than 45% of the period
+=====================================  ==============================================
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the port registers.
+
+=================  ======  =========  =========  =============================================
+interface          clock   input      output     budget inside the block
+=================  ======  =========  =========  =============================================
+sample             smp     20 ns      none       50 - 20 - 1.5 = 28.5 ns
+AXI4-Lite          cfg     10 ns      12 ns      24 - 10 - 0.72 = 13.3 ns in, 11.3 ns out
+AXI4-Stream        rec     9 ns       9 ns       20 - 9 - 0.6 = 10.4 ns each way
+status, ``irq``    core    none       5.4 ns     12 - 5.4 - 0.36 = 6.24 ns, registered outputs
+scan               scan    40%        40%        60% of 40 ns each way in shift mode
+=================  ======  =========  =========  =============================================
+
+Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives
+20 fF. Stop requests are asynchronous and are bounded by a maximum delay.
+
+
 Pipeline and unit boundaries
 ----------------------------
 
@@ -145,14 +246,29 @@ Tracker to deinterleaver
 ``llr_valid``, ``llr_chan[2:0]``, ``llr_pair[7:0]`` ({c1[3:0], c0[3:0]}) and
 ``llr_first`` (the first pair of a frame), in the order the pairs were sent.
 
+Deinterleaver to Viterbi
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deinterleaver offers one full partition a channel: ``part_ready[c]``,
+``part_ram[c]`` (the SRAM that holds it) and ``part_block[2c+1:2c]`` (its block
+index within the codeword). The decoder takes one with ``part_take`` and
+``part_take_chan[2:0]``, reads it through port 1 of ``deint_ram0`` or
+``deint_ram1`` (``dram_rd_en[1:0]``, ``dram_rd_addr[9:0]``) and frees it with
+``part_release``. A block whose partition is still taken when the demapper
+needs it is refused whole, its block index still advances, and
+``ev_overrun`` is raised. The survivor SRAMs have their own enables, write
+enables and addresses, so one can be written while the other is read.
+
 Viterbi to Reed-Solomon
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``dec_valid``, ``dec_chan[2:0]``, ``dec_pos[5:0]`` (byte position in the
-codeword, 0 to 59), ``dec_byte[7:0]``; then ``dec_done`` with
-``dec_done_chan[2:0]`` and ``dec_done_block[1:0]`` once all 15 bytes of a block
-have been given. Block 0 opens a codeword. The Viterbi decoder starts no block
-0 of channel ``c`` while ``rs_slot_held[c]`` is high.
+codeword, 0 to 59), ``dec_byte[7:0]``. Within a block the bytes come in
+descending position, at most one every eight cycles, and ``dec_done`` with
+``dec_done_chan[2:0]`` and ``dec_done_block[1:0]`` follows the last. Block 0
+opens a codeword. The decoder starts no block 0 of channel ``c`` while
+``rs_slot_held[c]`` is high, and ``rs_slot_held[c]`` rises no later than the
+cycle after ``dec_done`` of the block 3 that completes a codeword.
 
 Reed-Solomon to stream FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,14 +276,38 @@ Reed-Solomon to stream FIFO
 ``sf_wr_en`` and ``sf_wr_data[40:0]`` = {tuser, tid[2:0], tlast, tkeep[3:0],
 tdata[31:0]} while ``sf_wr_ready`` is high. A packet is 13 words and is
 released to the recorder side when its last word is written. ``sf_abort``
-tells the copier that the recorder side was reset: it abandons the packet it
-is copying and counts it as lost.
+tells the copier that the recorder side was reset. A packet of which at least
+one word was written is then abandoned and counted as lost, and one of which
+no word was written yet is copied again from its start. No word is written in
+a cycle in which ``sf_abort`` is high.
 
 Events to status
 ~~~~~~~~~~~~~~~~
 
 Pulses ``ev_uncorrectable``, ``ev_dropped``, ``ev_lost``, ``ev_corrected``,
-``ev_decoded`` from the Reed-Solomon decoder and copier, ``ev_gap`` from the
-psync, and the lock vector ``lock[7:0]`` from the psync.
+``ev_decoded`` from the Reed-Solomon decoder and copier, ``ev_overrun`` from
+the deinterleaver, ``ev_gap`` from the psync, and the lock vector
+``lock[7:0]`` from the psync. A dropped codeword raises only ``ev_dropped``,
+so ``DECODED`` leaves it out. A refused block counts as a dropped codeword,
+because its codeword can no longer complete. ``ev_corrected`` also counts a
+codeword whose only corrected bytes were parity.
 
-.. include:: units/index.rst
+Units
+-----
+
+Each unit has its own page, with its ports, word formats, timing and the
+results of its unit bench.
+
+=========================  ==================================================
+page                       content
+=========================  ==================================================
+:doc:`units/psync`         preamble synchronizer and shared CORDIC
+:doc:`units/fft`           FFT stages and window memories
+:doc:`units/tracker`       channel tracker, equalizer and demapper
+:doc:`units/viterbi`       deinterleaver and Viterbi decoder
+:doc:`units/rs`            Reed-Solomon decoder, output queue and copier
+:doc:`units/clocking`      clock control, stop handshake, reset synchronizers
+:doc:`units/fifos`         crossing FIFOs and port shells
+:doc:`units/model`         reference model
+:doc:`units/cases`         test cases
+=========================  ==================================================
