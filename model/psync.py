@@ -1,0 +1,232 @@
+from dataclasses import dataclass, field
+
+import cordic
+
+CHANNELS = 8
+SYMBOL_LEN = 75
+HALF = 32
+
+LEAK_SHIFT = 2
+ARM_COUNT = 16
+WINDOW_START = 8
+FALL_POSITION = 1
+RISE_POSITION = 37
+RISE_LIMIT = 12
+CONFIRM_SLACK = 12
+HIGH_EIGHTHS = 5
+KEEP_EIGHTHS = 4
+FREQ_DELAY = 4
+
+SEARCH = 0
+LOCKED = 1
+
+
+def wrap(value, bits):
+    return cordic.wrap(value, bits)
+
+
+def magnitude(re, im):
+    high = max(abs(re), abs(im))
+    low = min(abs(re), abs(im))
+    return high + (low >> 2) + (low >> 3)
+
+
+def word(re, im):
+    return ((re & 0xFFFF) << 16) | (im & 0xFFFF)
+
+
+def split(value):
+    return wrap(value >> 16, 16), wrap(value, 16)
+
+
+@dataclass
+class Channel:
+    acc: int = 0
+    freq: int = 0
+    freq_next: int = 0
+    freq_pending: bool = False
+    freq_index: int = 0
+    index: int = 0
+    pointer: int = 0
+    fill: int = 0
+    corr_re: int = 0
+    corr_im: int = 0
+    power: int = 0
+    snap_re: int = 0
+    snap_im: int = 0
+    run: int = 0
+    since_rise: int = 0
+    state: int = SEARCH
+    position: int = 0
+    symbol: int = 0
+    frame_len: int = 2
+    modulation: int = 0
+    transformed: int = 0
+    slot: int = 0
+    history: list = field(default_factory=lambda: [(0, 0, 0), (0, 0, 0)])
+
+
+class Psync:
+    def __init__(self):
+        self.channels = [Channel() for _ in range(CHANNELS)]
+        self.ram = [None] * 256
+        self.st1 = []
+        self.done = []
+        self.events = []
+        self.count = 0
+
+    def lock(self):
+        return sum((channel.state == LOCKED) << number for number, channel in enumerate(self.channels))
+
+    def push(self, data, enable=0xFF, modulation=0, frame_len=0):
+        # one fifo word {gap, chan, i, q} with the configuration buses as they stand
+        gap = (data >> 27) & 1
+        number = (data >> 24) & 7
+        sample_i = wrap(data >> 12, 12)
+        sample_q = wrap(data, 12)
+        channel = self.channels[number]
+        sample = self.count
+        self.count += 1
+
+        if gap:
+            for other in self.channels:
+                other.fill = 0
+                other.run = 0
+                other.state = SEARCH
+            self.events.append((sample, "gap"))
+
+        # derotation; a new frequency takes effect four samples after its detection
+        angle = channel.acc >> 5
+        if channel.freq_pending and channel.index == channel.freq_index:
+            channel.freq = channel.freq_next
+            channel.freq_pending = False
+        channel.acc = (channel.acc - channel.freq) & 0x1FFFFF
+        index = channel.index
+        channel.index = (channel.index + 1) & 7
+        r_re, r_im = cordic.rotate(sample_i << 3, sample_q << 3, angle)
+        assert -32768 <= r_re < 32768 and -32768 <= r_im < 32768
+
+        # delay line, trusted after 32 writes
+        address = number * HALF + channel.pointer
+        trusted = channel.fill == HALF
+        d_re, d_im = split(self.ram[address]) if trusted else (0, 0)
+        self.ram[address] = word(r_re, r_im)
+        channel.pointer = (channel.pointer + 1) % HALF
+        channel.fill = min(channel.fill + 1, HALF)
+
+        # correlation
+        rr, ri, dr, di = r_re >> 4, r_im >> 4, d_re >> 4, d_im >> 4
+        p_re = rr * dr + ri * di
+        p_im = ri * dr - rr * di
+        energy = (rr * rr + ri * ri + dr * dr + di * di) >> 1
+        if trusted:
+            channel.corr_re += (p_re - channel.corr_re) >> LEAK_SHIFT
+            channel.corr_im += (p_im - channel.corr_im) >> LEAK_SHIFT
+            channel.power += (energy - channel.power) >> LEAK_SHIFT
+        else:
+            channel.corr_re = 0
+            channel.corr_im = 0
+            channel.power = energy
+
+        # detector; the correlation is summed over the high samples for the frequency estimate
+        level = magnitude(channel.corr_re, channel.corr_im)
+        high = trusted and 8 * level >= HIGH_EIGHTHS * channel.power
+        keep = trusted and 8 * level >= KEEP_EIGHTHS * channel.power
+        armed = channel.run == ARM_COUNT
+        fall = armed and not keep
+        if channel.run == 0:
+            channel.snap_re = 0
+            channel.snap_im = 0
+        if high and channel.run == 0:
+            channel.since_rise = 0
+        else:
+            channel.since_rise = min(channel.since_rise + 1, 127)
+        if high:
+            channel.snap_re = wrap(channel.snap_re + channel.corr_re, 30)
+            channel.snap_im = wrap(channel.snap_im + channel.corr_im, 30)
+        if fall or not (high or armed):
+            channel.run = 0
+        elif high and not armed:
+            channel.run += 1
+
+        # frame tracking
+        enabled = (enable >> number) & 1
+        length = max(2, (frame_len >> (6 * number)) & 63)
+        mode = (modulation >> (2 * number)) & 3
+        mode = 0 if mode == 3 else mode
+        accept = False
+        if fall:
+            if channel.state == SEARCH:
+                accept = True
+            elif channel.symbol == channel.frame_len + 1 and channel.position > WINDOW_START + 63:
+                accept = True
+            elif channel.symbol == channel.frame_len + 2 and channel.position <= FALL_POSITION + CONFIRM_SLACK:
+                accept = True
+        if not enabled:
+            if channel.state == LOCKED:
+                self.events.append((sample, "drop", number))
+            channel.state = SEARCH
+        elif accept:
+            # the start of the high run times the frame when it agrees with the fall, which varies with the data
+            rise = RISE_POSITION + channel.since_rise - SYMBOL_LEN
+            timed_by = "rise" if 0 <= rise <= RISE_LIMIT else "fall"
+            if channel.state == SEARCH:
+                channel.transformed = 0
+                channel.history = [(0, 0, 0), (0, 0, 0)]
+                self.events.append((sample, "lock", number, timed_by))
+            else:
+                self.events.append((sample, "confirm", number, timed_by))
+            channel.state = LOCKED
+            channel.position = rise if timed_by == "rise" else FALL_POSITION
+            channel.symbol = 0
+            channel.frame_len = length
+            channel.modulation = mode
+            shift = self.snap_shift(channel)
+            residual = cordic.vector(channel.snap_re >> shift, channel.snap_im >> shift)
+            channel.freq_next = wrap(channel.freq + residual, 16)
+            channel.freq_pending = True
+            channel.freq_index = (index + FREQ_DELAY) & 7
+        elif channel.state == LOCKED:
+            if channel.symbol == channel.frame_len + 2 and channel.position == FALL_POSITION + CONFIRM_SLACK:
+                channel.state = SEARCH
+                self.events.append((sample, "miss", number))
+
+        if channel.state == LOCKED:
+            self.stage_one(number, channel, d_re, d_im, r_re, r_im)
+            channel.position += 1
+            if channel.position == SYMBOL_LEN:
+                channel.position = 0
+                channel.symbol += 1
+
+    @staticmethod
+    def snap_shift(channel):
+        level = (abs(channel.snap_re) | abs(channel.snap_im)) >> 15
+        shift = 0
+        while level:
+            level >>= 2
+            shift += 2
+        return shift
+
+    def stage_one(self, number, channel, d_re, d_im, r_re, r_im):
+        offset = channel.position - (WINDOW_START + HALF)
+        if not 0 <= offset < HALF:
+            return
+        sum_re = (d_re + r_re + 1) >> 1
+        sum_im = (d_im + r_im + 1) >> 1
+        twiddle = wrap(-offset * 1024, 16)
+        b_re, b_im = cordic.rotate(d_re - r_re, d_im - r_im, twiddle)
+        b_re = (b_re + 1) >> 1
+        b_im = (b_im + 1) >> 1
+        assert -32768 <= b_re < 32768 and -32768 <= b_im < 32768
+        base = number * 64
+        self.st1.append((channel.slot, base + offset, word(sum_re, sum_im)))
+        self.st1.append((channel.slot, base + offset + HALF, word(b_re, b_im)))
+        if offset == HALF - 1:
+            data = channel.symbol < channel.frame_len
+            info = (int(data), channel.modulation if data else 0, int(data and channel.symbol == 0))
+            valid = 8 | sum(1 << (2 - bit) for bit in range(3) if channel.transformed > bit)
+            older = channel.history[1]
+            self.done.append((number, channel.slot, valid, older[0], older[1], older[2]))
+            channel.history = [info, channel.history[0]]
+            channel.transformed = min(channel.transformed + 1, 3)
+            channel.slot = (channel.slot + 1) & 3

@@ -1,0 +1,138 @@
+module cordic (
+  input  logic        clk,
+  input  logic        in_valid,
+  input  logic        in_vector,
+  input  logic [17:0] in_x,
+  input  logic [17:0] in_y,
+  input  logic [15:0] in_z,
+  output logic [17:0] out_x,
+  output logic [17:0] out_y,
+  output logic [15:0] out_z
+);
+
+  localparam int STAGES = 14;
+
+  function automatic logic [16:0] arctan(input int index);
+    case (index)
+      0:       arctan = 17'd8192;
+      1:       arctan = 17'd4836;
+      2:       arctan = 17'd2555;
+      3:       arctan = 17'd1297;
+      4:       arctan = 17'd651;
+      5:       arctan = 17'd326;
+      6:       arctan = 17'd163;
+      7:       arctan = 17'd81;
+      8:       arctan = 17'd41;
+      9:       arctan = 17'd20;
+      10:      arctan = 17'd10;
+      11:      arctan = 17'd5;
+      12:      arctan = 17'd3;
+      default: arctan = 17'd1;
+    endcase
+  endfunction
+
+  logic               load_vector;
+  logic signed [20:0] load_x;
+  logic signed [20:0] load_y;
+  logic [15:0]        load_z;
+
+  logic               vector [STAGES+1];
+  logic signed [20:0] x [STAGES+1];
+  logic signed [20:0] y [STAGES+1];
+  logic signed [16:0] z [STAGES+1];
+
+  logic signed [20:0] gain_x_high;
+  logic signed [20:0] gain_x_low;
+  logic signed [20:0] gain_y_high;
+  logic signed [20:0] gain_y_low;
+  logic signed [17:0] gain_x;
+  logic signed [17:0] gain_y;
+  logic [15:0]        gain_z;
+
+  // operands are held between issues so that the idle pipeline does not toggle
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      load_vector <= in_vector;
+      load_x      <= {in_x, 3'b000};
+      load_y      <= {in_y, 3'b000};
+      load_z      <= in_z;
+    end
+  end
+
+  // quarter turns
+  always_ff @(posedge clk) begin
+    vector[0] <= load_vector;
+    if (load_vector) begin
+      if (!load_x[20]) begin
+        x[0] <= load_x;
+        y[0] <= load_y;
+        z[0] <= 17'sd0;
+      end else if (!load_y[20]) begin
+        x[0] <= load_y;
+        y[0] <= -load_x;
+        z[0] <= 17'sd16384;
+      end else begin
+        x[0] <= -load_y;
+        y[0] <= load_x;
+        z[0] <= -17'sd16384;
+      end
+    end else begin
+      case (load_z[15:14])
+        2'b01: begin
+          x[0] <= -load_y;
+          y[0] <= load_x;
+          z[0] <= $signed({load_z[15], load_z}) - 17'sd16384;
+        end
+        2'b10: begin
+          x[0] <= load_y;
+          y[0] <= -load_x;
+          z[0] <= $signed({load_z[15], load_z}) + 17'sd16384;
+        end
+        default: begin
+          x[0] <= load_x;
+          y[0] <= load_y;
+          z[0] <= $signed({load_z[15], load_z});
+        end
+      endcase
+    end
+  end
+
+  // micro-rotations
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    logic up;
+
+    assign up = vector[stage] ? y[stage][20] : !z[stage][16];
+
+    always_ff @(posedge clk) begin
+      vector[stage+1] <= vector[stage];
+      if (up) begin
+        x[stage+1] <= x[stage] - (y[stage] >>> stage);
+        y[stage+1] <= y[stage] + (x[stage] >>> stage);
+        z[stage+1] <= z[stage] - arctan(stage);
+      end else begin
+        x[stage+1] <= x[stage] + (y[stage] >>> stage);
+        y[stage+1] <= y[stage] - (x[stage] >>> stage);
+        z[stage+1] <= z[stage] + arctan(stage);
+      end
+    end
+  end
+
+  // gain of 1/K as 2^-1 + 2^-3 - 2^-6 - 2^-9, with the rounding constant in the low term
+  always_ff @(posedge clk) begin
+    gain_x_high <= (x[STAGES] >>> 1) + (x[STAGES] >>> 3);
+    gain_x_low  <= (x[STAGES] >>> 6) + (x[STAGES] >>> 9) - 21'sd4;
+    gain_y_high <= (y[STAGES] >>> 1) + (y[STAGES] >>> 3);
+    gain_y_low  <= (y[STAGES] >>> 6) + (y[STAGES] >>> 9) - 21'sd4;
+    gain_z      <= z[STAGES][15:0];
+  end
+
+  assign gain_x = 18'((gain_x_high - gain_x_low) >>> 3);
+  assign gain_y = 18'((gain_y_high - gain_y_low) >>> 3);
+
+  always_ff @(posedge clk) begin
+    out_x <= gain_x;
+    out_y <= gain_y;
+    out_z <= gain_z;
+  end
+
+endmodule

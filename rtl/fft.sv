@@ -1,0 +1,536 @@
+module fft (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        st1_we,
+  input  logic [1:0]  st1_slot,
+  input  logic [8:0]  st1_addr,
+  input  logic [31:0] st1_data,
+
+  input  logic        sym_done,
+  input  logic [2:0]  sym_chan,
+  input  logic [1:0]  sym_slot,
+  input  logic [3:0]  sym_valid,
+  input  logic        eq_valid,
+  input  logic [1:0]  eq_mod,
+  input  logic        eq_first,
+
+  output logic [3:0]  win_wr_en,
+  output logic [8:0]  win_wr_addr,
+  output logic [31:0] win_wr_data,
+  output logic        win_rd_en,
+  output logic [8:0]  win_rd_addr,
+  input  logic [31:0] win_rd_data0,
+  input  logic [31:0] win_rd_data1,
+  input  logic [31:0] win_rd_data2,
+  input  logic [31:0] win_rd_data3,
+
+  output logic        trk_start,
+  output logic [2:0]  trk_chan,
+  output logic [1:0]  trk_slot,
+  output logic [3:0]  trk_valid,
+  output logic        trk_eq_valid,
+  output logic [1:0]  trk_eq_mod,
+  output logic        trk_eq_first,
+  input  logic        trk_rd_en,
+  input  logic [8:0]  trk_rd_addr,
+  input  logic        trk_done
+);
+
+  localparam int LAST_AGE = 7;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    RUN,
+    DRAIN,
+    TRACK
+  } state_t;
+
+  state_t state;
+
+  // descriptor queue
+  logic [12:0] queue [8];
+  logic [2:0]  queue_head;
+  logic [2:0]  queue_tail;
+  logic [3:0]  queue_count;
+  logic        queue_take;
+
+  // job
+  logic [2:0] job_chan;
+  logic [1:0] job_slot;
+  logic [2:0] stage;
+  logic [4:0] index;
+  logic       second_read;
+  logic       even_cycle;
+  logic [3:0] reserved;
+  logic       issue_low;
+  logic       issue_high;
+  logic       last_butterfly;
+  logic [5:0] low_offset;
+  logic [5:0] high_offset;
+  logic [3:0] half_exponent;
+
+  // read port
+  logic [LAST_AGE:0] age;
+  logic [5:0]  age1_low;
+  logic [5:0]  age1_high;
+  logic [3:0]  age1_half_exponent;
+  logic [31:0] slot_data;
+
+  // butterfly
+  logic signed [15:0] low_re;
+  logic signed [15:0] low_im;
+  logic signed [15:0] sum_re;
+  logic signed [15:0] sum_im;
+  logic signed [16:0] diff_re;
+  logic signed [16:0] diff_im;
+  logic signed [15:0] twiddle_cos;
+  logic signed [15:0] twiddle_sin;
+  logic signed [15:0] coef_cos;
+  logic signed [15:0] coef_sin;
+  logic [5:0]         sum_offset;
+  logic [5:0]         diff_offset;
+  logic [5:0]         diff_offset_late;
+  logic [5:0]         diff_offset_last;
+  logic signed [16:0] mult_diff_cos;
+  logic signed [16:0] mult_diff_sin;
+  logic signed [32:0] product_cos;
+  logic signed [32:0] product_sin;
+  logic signed [15:0] rot_re;
+  logic signed [15:0] rot_im;
+
+  // write queue
+  logic [37:0] wq [8];
+  logic [2:0]  wq_head;
+  logic [2:0]  wq_tail;
+  logic [3:0]  wq_count;
+  logic        push;
+  logic [37:0] push_word;
+  logic        write_ready;
+  logic [37:0] write_word;
+  logic        bypass;
+
+  // descriptor queue
+  assign queue_take = (state == IDLE) && (queue_count != 4'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head  <= 3'd0;
+      queue_tail  <= 3'd0;
+      queue_count <= 4'd0;
+    end else begin
+      if (sym_done) begin
+        queue_tail <= queue_tail + 3'd1;
+      end
+      if (queue_take) begin
+        queue_head <= queue_head + 3'd1;
+      end
+      queue_count <= queue_count + {3'd0, sym_done} - {3'd0, queue_take};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sym_done) begin
+      queue[queue_tail] <= {sym_chan, sym_slot, sym_valid, eq_valid, eq_mod, eq_first};
+    end
+  end
+
+  // job sequence
+  assign last_butterfly = (stage == 3'd6) && (index == 5'd31);
+  assign issue_low      = (state == RUN) && !second_read && even_cycle && (reserved <= 4'd6);
+  assign issue_high     = (state == RUN) && second_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state       <= IDLE;
+      stage       <= 3'd2;
+      index       <= 5'd0;
+      second_read <= 1'b0;
+      even_cycle  <= 1'b0;
+      trk_start   <= 1'b0;
+    end else begin
+      even_cycle <= !even_cycle;
+      trk_start  <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (queue_take) begin
+            state <= RUN;
+            stage <= 3'd2;
+            index <= 5'd0;
+          end
+        end
+        RUN: begin
+          if (issue_low) begin
+            second_read <= 1'b1;
+          end
+          if (issue_high) begin
+            second_read <= 1'b0;
+            index       <= index + 5'd1;
+            if (index == 5'd31) begin
+              stage <= stage + 3'd1;
+            end
+            if (last_butterfly) begin
+              state <= DRAIN;
+            end
+          end
+        end
+        DRAIN: begin
+          if (reserved == 4'd0) begin
+            state     <= TRACK;
+            trk_start <= 1'b1;
+          end
+        end
+        default: begin
+          if (trk_done) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_take) begin
+      {trk_chan, trk_slot, trk_valid, trk_eq_valid, trk_eq_mod, trk_eq_first} <= queue[queue_head];
+    end
+  end
+
+  assign job_chan = trk_chan;
+  assign job_slot = trk_slot;
+
+  // pair offsets and half the twiddle exponent, which is even from stage 2 on
+  always_comb begin
+    case (stage)
+      3'd2: begin
+        low_offset    = {index[4], 1'b0, index[3:0]};
+        half_exponent = index[3:0];
+      end
+      3'd3: begin
+        low_offset    = {index[4:3], 1'b0, index[2:0]};
+        half_exponent = {index[2:0], 1'b0};
+      end
+      3'd4: begin
+        low_offset    = {index[4:2], 1'b0, index[1:0]};
+        half_exponent = {index[1:0], 2'b0};
+      end
+      3'd5: begin
+        low_offset    = {index[4:1], 1'b0, index[0]};
+        half_exponent = {index[0], 3'b0};
+      end
+      default: begin
+        low_offset    = {index, 1'b0};
+        half_exponent = 4'd0;
+      end
+    endcase
+  end
+
+  assign high_offset = low_offset | (6'd32 >> (stage - 3'd1));
+
+  // two credits for every butterfly in flight or queued keep the write queue from overflowing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved <= 4'd0;
+    end else begin
+      reserved <= reserved + (issue_low ? 4'd2 : 4'd0) - {3'd0, write_ready && !st1_we};
+    end
+  end
+
+  // reads on port 1, issued straight from the sequence so that eight credits keep one butterfly every two cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age <= '0;
+    end else begin
+      age <= {age[LAST_AGE-1:0], issue_high};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_high) begin
+      age1_low      <= low_offset;
+      age1_high     <= high_offset;
+      age1_half_exponent <= half_exponent;
+    end
+  end
+
+  assign win_rd_en   = (state == TRACK) ? trk_rd_en : (issue_low || issue_high);
+  assign win_rd_addr = (state == TRACK) ? trk_rd_addr : {job_chan, issue_high ? high_offset : low_offset};
+
+  always_comb begin
+    case (job_slot)
+      2'd0:    slot_data = win_rd_data0;
+      2'd1:    slot_data = win_rd_data1;
+      2'd2:    slot_data = win_rd_data2;
+      default: slot_data = win_rd_data3;
+    endcase
+  end
+
+  // the low word arrives one cycle before the high word
+  always_ff @(posedge clk) begin
+    if (age[0]) begin
+      low_re <= slot_data[31:16];
+      low_im <= slot_data[15:0];
+    end
+  end
+
+  always_comb begin
+    case ({age1_half_exponent, 1'b0})
+      5'd0: begin
+        twiddle_cos = 16'sd16384;
+        twiddle_sin = 16'sd0;
+      end
+      5'd1: begin
+        twiddle_cos = 16'sd16305;
+        twiddle_sin = 16'sd1606;
+      end
+      5'd2: begin
+        twiddle_cos = 16'sd16069;
+        twiddle_sin = 16'sd3196;
+      end
+      5'd3: begin
+        twiddle_cos = 16'sd15679;
+        twiddle_sin = 16'sd4756;
+      end
+      5'd4: begin
+        twiddle_cos = 16'sd15137;
+        twiddle_sin = 16'sd6270;
+      end
+      5'd5: begin
+        twiddle_cos = 16'sd14449;
+        twiddle_sin = 16'sd7723;
+      end
+      5'd6: begin
+        twiddle_cos = 16'sd13623;
+        twiddle_sin = 16'sd9102;
+      end
+      5'd7: begin
+        twiddle_cos = 16'sd12665;
+        twiddle_sin = 16'sd10394;
+      end
+      5'd8: begin
+        twiddle_cos = 16'sd11585;
+        twiddle_sin = 16'sd11585;
+      end
+      5'd9: begin
+        twiddle_cos = 16'sd10394;
+        twiddle_sin = 16'sd12665;
+      end
+      5'd10: begin
+        twiddle_cos = 16'sd9102;
+        twiddle_sin = 16'sd13623;
+      end
+      5'd11: begin
+        twiddle_cos = 16'sd7723;
+        twiddle_sin = 16'sd14449;
+      end
+      5'd12: begin
+        twiddle_cos = 16'sd6270;
+        twiddle_sin = 16'sd15137;
+      end
+      5'd13: begin
+        twiddle_cos = 16'sd4756;
+        twiddle_sin = 16'sd15679;
+      end
+      5'd14: begin
+        twiddle_cos = 16'sd3196;
+        twiddle_sin = 16'sd16069;
+      end
+      5'd15: begin
+        twiddle_cos = 16'sd1606;
+        twiddle_sin = 16'sd16305;
+      end
+      5'd16: begin
+        twiddle_cos = 16'sd0;
+        twiddle_sin = 16'sd16384;
+      end
+      5'd17: begin
+        twiddle_cos = -16'sd1606;
+        twiddle_sin = 16'sd16305;
+      end
+      5'd18: begin
+        twiddle_cos = -16'sd3196;
+        twiddle_sin = 16'sd16069;
+      end
+      5'd19: begin
+        twiddle_cos = -16'sd4756;
+        twiddle_sin = 16'sd15679;
+      end
+      5'd20: begin
+        twiddle_cos = -16'sd6270;
+        twiddle_sin = 16'sd15137;
+      end
+      5'd21: begin
+        twiddle_cos = -16'sd7723;
+        twiddle_sin = 16'sd14449;
+      end
+      5'd22: begin
+        twiddle_cos = -16'sd9102;
+        twiddle_sin = 16'sd13623;
+      end
+      5'd23: begin
+        twiddle_cos = -16'sd10394;
+        twiddle_sin = 16'sd12665;
+      end
+      5'd24: begin
+        twiddle_cos = -16'sd11585;
+        twiddle_sin = 16'sd11585;
+      end
+      5'd25: begin
+        twiddle_cos = -16'sd12665;
+        twiddle_sin = 16'sd10394;
+      end
+      5'd26: begin
+        twiddle_cos = -16'sd13623;
+        twiddle_sin = 16'sd9102;
+      end
+      5'd27: begin
+        twiddle_cos = -16'sd14449;
+        twiddle_sin = 16'sd7723;
+      end
+      5'd28: begin
+        twiddle_cos = -16'sd15137;
+        twiddle_sin = 16'sd6270;
+      end
+      5'd29: begin
+        twiddle_cos = -16'sd15679;
+        twiddle_sin = 16'sd4756;
+      end
+      5'd30: begin
+        twiddle_cos = -16'sd16069;
+        twiddle_sin = 16'sd3196;
+      end
+      default: begin
+        twiddle_cos = -16'sd16305;
+        twiddle_sin = 16'sd1606;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (age[1]) begin
+      sum_re      <= 16'((17'(low_re) + 17'($signed(slot_data[31:16])) + 17'sd1) >>> 1);
+      sum_im      <= 16'((17'(low_im) + 17'($signed(slot_data[15:0])) + 17'sd1) >>> 1);
+      diff_re     <= 17'(low_re) - 17'($signed(slot_data[31:16]));
+      diff_im     <= 17'(low_im) - 17'($signed(slot_data[15:0]));
+      coef_cos    <= twiddle_cos;
+      coef_sin    <= twiddle_sin;
+      sum_offset  <= age1_low;
+      diff_offset <= age1_high;
+    end
+    if (age[3]) begin
+      diff_offset_late <= diff_offset;
+    end
+    if (age[5]) begin
+      diff_offset_last <= diff_offset_late;
+    end
+  end
+
+  // (re + j im)(cos - j sin) with the cos products in one multiplier and the sin products in the other
+  assign mult_diff_cos = age[2] ? diff_re : diff_im;
+  assign mult_diff_sin = age[2] ? diff_im : diff_re;
+
+  fft_multiplier u_multiplier_cos (
+    .clk     (clk),
+    .a       (mult_diff_cos),
+    .b       (coef_cos),
+    .product (product_cos)
+  );
+
+  fft_multiplier u_multiplier_sin (
+    .clk     (clk),
+    .a       (mult_diff_sin),
+    .b       (coef_sin),
+    .product (product_sin)
+  );
+
+  logic signed [32:0] rot_sum;
+  logic signed [32:0] rot_difference;
+  logic signed [17:0] rot_sum_high;
+  logic signed [17:0] rot_difference_high;
+
+  assign rot_sum             = product_cos + product_sin + 33'sd16384;
+  assign rot_difference      = product_cos - product_sin + 33'sd16384;
+  assign rot_sum_high        = rot_sum[32:15];
+  assign rot_difference_high = rot_difference[32:15];
+
+  always_ff @(posedge clk) begin
+    if (age[5]) begin
+      rot_re <= rot_sum_high[15:0];
+    end
+    if (age[6]) begin
+      rot_im <= rot_difference_high[15:0];
+    end
+  end
+
+  // write queue on port 0, behind the stage-one writes of the psync
+  always_comb begin
+    push      = 1'b0;
+    push_word = {sum_offset, sum_re, sum_im};
+    if (age[2]) begin
+      push = 1'b1;
+    end
+    if (age[7]) begin
+      push      = 1'b1;
+      push_word = {diff_offset_last, rot_re, rot_im};
+    end
+  end
+
+  assign write_ready = (wq_count != 4'd0) || push;
+  assign write_word  = (wq_count != 4'd0) ? wq[wq_head] : push_word;
+  assign bypass      = push && (wq_count == 4'd0) && !st1_we;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wq_head  <= 3'd0;
+      wq_tail  <= 3'd0;
+      wq_count <= 4'd0;
+    end else begin
+      if (push && !bypass) begin
+        wq_tail <= wq_tail + 3'd1;
+      end
+      if (wq_count != 4'd0 && !st1_we) begin
+        wq_head <= wq_head + 3'd1;
+      end
+      wq_count <= wq_count + {3'd0, push && !bypass} - {3'd0, wq_count != 4'd0 && !st1_we};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push && !bypass) begin
+      wq[wq_tail] <= push_word;
+    end
+  end
+
+  always_comb begin
+    win_wr_en   = 4'd0;
+    win_wr_addr = {job_chan, write_word[37:32]};
+    win_wr_data = write_word[31:0];
+    if (st1_we) begin
+      win_wr_en[st1_slot] = 1'b1;
+      win_wr_addr         = st1_addr;
+      win_wr_data         = st1_data;
+    end else if (write_ready) begin
+      win_wr_en[job_slot] = 1'b1;
+    end
+  end
+
+  // checks
+  assert property (@(posedge clk) disable iff (!rst_n) !(sym_done && queue_count == 4'd8));
+
+  assert property (@(posedge clk) disable iff (!rst_n) reserved <= 4'd8);
+
+  // the tracker reads only between trk_start and trk_done, and the job pipeline is then empty
+  assert property (@(posedge clk) disable iff (!rst_n) trk_rd_en |-> state == TRACK);
+
+  assert property (@(posedge clk) disable iff (!rst_n) state == TRACK |-> age == '0);
+
+  // the psync never writes the slot that is being transformed
+  assert property (@(posedge clk) disable iff (!rst_n)
+    st1_we && state != IDLE |-> !(st1_slot == job_slot && st1_addr[8:6] == job_chan));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    age[5] |-> rot_sum_high[17:15] == {3{rot_sum_high[15]}});
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    age[6] |-> rot_difference_high[17:15] == {3{rot_difference_high[15]}});
+
+endmodule

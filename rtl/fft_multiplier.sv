@@ -1,0 +1,34 @@
+module fft_multiplier (
+  input  logic               clk,
+  input  logic signed [16:0] a,
+  input  logic signed [15:0] b,
+  output logic signed [32:0] product
+);
+
+  logic signed [21:0] nibble_product [4];
+  logic signed [21:0] part [4];
+  logic signed [25:0] upper;
+  logic signed [25:0] lower;
+
+  // four nibble products, then two pair sums, then the total
+  assign nibble_product[3] = a * $signed(b[15:12]);
+  assign nibble_product[2] = a * $signed({1'b0, b[11:8]});
+  assign nibble_product[1] = a * $signed({1'b0, b[7:4]});
+  assign nibble_product[0] = a * $signed({1'b0, b[3:0]});
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++) begin
+      part[index] <= nibble_product[index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    upper <= (26'(part[3]) <<< 4) + 26'(part[2]);
+    lower <= (26'(part[1]) <<< 4) + 26'(part[0]);
+  end
+
+  always_ff @(posedge clk) begin
+    product <= (33'(upper) <<< 8) + 33'(lower);
+  end
+
+endmodule
