@@ -7,30 +7,48 @@ JOBS ?= 8
 export TMPDIR ?= /tmp
 
 SIGNOFF_CONFIG := signoff/flrx.toml
+KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
-.PHONY: help model lint bench ci signoff handoff clean
+.PHONY: help model lint bench mutants ci signoff handoff clean
 
 help:
 	@echo "make model     regenerate the test cases from the reference model"
 	@echo "make lint      lint the RTL"
 	@echo "make bench     sign-off checks lock, design and bench on the RTL"
-	@echo "make ci        what CI runs: bench, flow to global placement, equivalence, early sign-off, floorplan check"
+	@echo "make ci        what CI runs: bench, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make place     synthesis, floorplan, scan and placement"
 	@echo "make signoff   rebuild to GDS and run the whole sign-off and the project's own scripts"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC views"
+
+include tools/tools.mk
+include flow/flow.mk
+-include flow/backend.mk
+-include tools/equiv.mk
+-include scripts/checks.mk
 
 # reference model and cases
 model:
 	python3 model/gen_cases.py
 
-include tools/tools.mk
-include flow/flow.mk
-
 # quick checks
 lint:
-	$(LINT) $(RTL_FILES)
+	verilator --lint-only -Wall -Wno-fatal --top-module flrx -DFUNCTIONAL -DUNIT_DELAY=#0 \
+	    $(RTL_FILES) tb/models/*.sv $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+	    2>&1 | grep -v "sky130_fd_sc_hd.v\|primitives.v" | grep "^%" || true
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
+mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+# continuous integration
+ci:
+	scripts/ci.sh \
+	    "function=signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-function" \
+	    "flow=$(MAKE) flow-ci" \
+	    "equivalence=$(MAKE) equiv" \
+	    "early=signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_BUILD)/8_place.def --out $(BUILD)/signoff/ci-early"
+
 clean:
-	rm -rf $(BUILD)/flrx $(BUILD)/signoff
+	rm -rf $(BUILD)/flrx $(BUILD)/signoff $(BUILD)/ci

@@ -115,3 +115,68 @@ Plan review
      - moderate
      - 20 - 9 - 0.6 = 10.4 ns each way.
      - sign-off sdc and slack checks
+
+Second review
+-------------
+
+A second reading of the plan found five more cases. Each held for the plan as
+first written. The fixes are in the specification and the RTL, and each case
+has a directed test that fails when its fault is put back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR1
+     - With the core running and three words in the sample FIFO, ``smp_rst_n``
+       falls just before a ``core_clk`` edge. The core-side synchronizer
+       asserts at once and clears the read pointer and the synchronized
+       write pointer between core edges, so psync registers that are not
+       reset see the empty flag and the read data change inside their setup
+       window. A core reset does the same to the running stream side.
+     - serious
+     - Each FIFO side flushes only at its own clock edges, on a level request
+       that crosses in two stages and stays until the side has flushed. The
+       pointers cross in three stages, one more than the request.
+     - unit bench ``sample_fifo_tb`` and ``stream_fifo_tb`` (a monitor fails
+       on any change of a running side between its edges), runs
+       ``reset_alone`` and ``stopreset``
+   * - SR2
+     - The host sets channel 0 to 64-QAM, stops ``cfg`` and pulses
+       ``cfg_rst_n``. The reset synchronizer releases on the free clock
+       during the stop, but the synchronously reset configuration registers
+       get no gated edge, so after the restart channel 0 is still 64-QAM.
+     - serious
+     - The domain stays in reset, with its port closed, until two gated
+       edges have passed with the reset applied, and the synchronous reset
+       is asserted at an edge too.
+     - unit bench ``clkctl_tb``, run ``stop_reset_order``
+   * - SR3
+     - A core reset ends while the stream side is holding a packet on
+       ``tready``. Before the stream side flushes, ``rec_rst_n`` clears its
+       record of the pending core flush, so flush-done never returns and
+       the core side writes nothing again.
+     - serious
+     - The core side holds its flush request as a level until flush-done
+       returns, and the stream side samples it after its own reset.
+     - unit bench ``stream_fifo_tb``, run ``copyout``
+   * - SR4
+     - A retune stops ``smp_clk`` at the source with no sample lost, so no
+       gap flag is set, and the psync counts the first sample of the new
+       signal as the next sample of the old symbol and keeps a false lock.
+     - serious
+     - The first sample after every ``smp`` stop carries the gap flag.
+     - unit bench ``sample_fifo_tb``, run ``gap``
+   * - SR5
+     - An event clear written as a one-cycle strobe stays active while
+       ``cfg`` is stopped and clears a later event at once, or ends before a
+       stopped core sees it, so the event returns.
+     - moderate
+     - Each clear is held in ``cfg`` until the core domain has taken it, and
+       a cause in the same cycle wins over the clear.
+     - run ``registers``

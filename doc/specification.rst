@@ -12,8 +12,10 @@ Signal format
 -------------
 
 Each channel carries OFDM symbols of 75 samples at 625 kS/s: a cyclic prefix of
-11 samples and a 64-point body. The receiver takes the body as samples 11 to 74
-of the symbol. Subcarrier ``k`` (-32 to 31) is FFT bin ``k mod 64``.
+11 samples and a 64-point body. Subcarrier ``k`` (-32 to 31) is FFT bin
+``k mod 64``. The receiver's FFT window starts two to five samples (usually
+three) ahead of the body, inside the cyclic prefix, so every bin carries a
+linear phase slope across subcarriers that the tracker removes.
 
 Used subcarriers
 ~~~~~~~~~~~~~~~~
@@ -232,13 +234,20 @@ FFT to tracker
 ~~~~~~~~~~~~~~
 
 After stage six, bin ``b`` of the slot is at offset ``bitrev6(b)``, as
-{re[15:0], im[15:0]}. The FFT then raises ``trk_start`` with the symbol-done
+{re[15:0], im[15:0]}. A subcarrier of complex amplitude ``A`` (in input LSB)
+gives a bin of ``8A``, which never overflows. The FFT then raises ``trk_start`` with the symbol-done
 fields above (``trk_chan``, ``trk_slot``, ``trk_valid``, ``trk_eq_valid``,
 ``trk_eq_mod``, ``trk_eq_first``). Until ``trk_done``, the tracker owns the
 read port of all four window SRAMs through ``trk_rd_en`` and
 ``trk_rd_addr[8:0]``, and sees ``win_rd_data0`` to ``win_rd_data3`` one cycle
-after each read. The FFT starts no other job before ``trk_done``, and the
-tracker raises ``trk_done`` once it no longer needs the slot of ``s - 3``.
+after each read, and the data is held until the next read. The ``trk_*``
+fields are valid from ``trk_start`` until the next job, and ``trk_valid[3:1]``
+are set whenever ``trk_eq_valid`` is. The FFT starts no other job before
+``trk_done``, and the tracker raises ``trk_done`` once it no longer needs the
+slot of ``s - 3``. With the FFT's worst case of about 377 cycles, the tracker
+has 311 cycles from ``trk_start`` to ``trk_done``. For the first data symbol of
+a frame the slot of ``s - 3`` holds the S2 that was taken before the timing
+and frequency were known, so it is left out of the time interpolation.
 
 Tracker to deinterleaver
 ~~~~~~~~~~~~~~~~~~~~~~~~
