@@ -4,3 +4,6 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -exit -threads $(THREADS)
 SIM_RUN = poppy sim
 EQUIV_RUN = eqcheck --config
+
+# simulator options that the project's own checks use
+SIM_TOP = --top
