@@ -1,0 +1,206 @@
+source flow/settings.tcl
+
+set stage $::env(CHECK_STAGE)
+set corner $::env(CHECK_CORNER)
+set out_file $::env(CHECK_OUT)
+set build_dir build/flrx
+set view_dir $build_dir/views
+
+# one corner a session, so that every arrival read below is that corner's
+set corner_libs [dict create ss $slow_lib ff $fast_lib]
+if {![dict exists $corner_libs $corner]} {
+    error "figures: unknown corner $corner"
+}
+if {![file exists $build_dir/$stage.odb]} {
+    error "figures: no database $build_dir/$stage.odb"
+}
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+    read_lef $sram_lef_dir/$master.lef
+}
+read_liberty [dict get $corner_libs $corner]
+foreach master $sram_masters {
+    read_liberty $view_dir/${master}_TT_1p8V_25C.lib
+}
+read_db $build_dir/$stage.odb
+
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    source $::env(CHECK_EDIT)
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# parasitics
+# Without extracted SPEF both corners get the platform's layer values, so the
+# RC corner is then not modelled.
+set spef_variable CHECK_SPEF_[string toupper $corner]
+if {[info exists ::env($spef_variable)] && [file exists $::env($spef_variable)]} {
+    read_spef $::env($spef_variable)
+    set parasitics "SPEF $::env($spef_variable)"
+} else {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+
+set block [ord::get_db_block]
+set rows {}
+set failures 0
+
+proc figure {name domain value unit limit verdict} {
+    global rows failures corner
+    lappend rows [format "%-22s %-9s %-6s %10s %-3s %10s  %s" $name $domain $corner $value $unit $limit $verdict]
+    if {$verdict eq "FAIL"} {
+        incr failures
+    }
+}
+
+proc within {value limit} {
+    expr {$value <= $limit ? "pass" : "FAIL"}
+}
+
+# utilization
+# Taps and fill are left out. The database carries the repair and clock
+# buffers, so the figure lies above the starting utilization of the netlist.
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set free_area [expr {$core_area - $keepout_width * $keepout_height}]
+figure utilization - [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $free_area}]] % \
+    [format %.1f [expr {100.0 * $core_utilization}]] "start"
+
+# built tree
+set tree_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match *clkbuf* [[$inst getMaster] getName]]} {
+        incr tree_buffers
+    }
+}
+if {$tree_buffers == 0} {
+    error "figures: $stage has no clock buffers, so no clock tree was built"
+}
+
+# every register must be a sink of one functional clock
+set domains {core_clk 12.0 cfg_clk 24.0 smp_clk 50.0 rec_clk 20.0}
+set clocked [dict create]
+foreach {clock period} $domains {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        dict set clocked [get_full_name $pin] $clock
+    }
+}
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+    if {![dict exists $clocked [get_full_name $pin]]} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+figure unclocked_sinks - [llength $unclocked] - 0 [expr {[llength $unclocked] ? "FAIL" : "pass"}]
+foreach pin [lrange $unclocked 0 9] {
+    puts "figures: unclocked sink $pin"
+}
+
+# skew and insertion
+# Late arrivals carry the 5% derate, so both figures are slightly
+# pessimistic. The ungated branch is part of every domain.
+foreach {clock period} $domains {
+    set latest 0.0
+    set earliest 1e9
+    set sinks 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+            error "figures: no clock arrival at [get_full_name $pin]"
+        }
+        set latest [expr {max($latest, $arrival)}]
+        set earliest [expr {min($earliest, $arrival)}]
+        incr sinks
+    }
+    if {$sinks == 0} {
+        error "figures: $clock has no sinks"
+    }
+    figure sinks $clock $sinks - - "count"
+    figure insertion_max $clock [format %.3f $latest] ns 3.500 [within $latest 3.5]
+    figure insertion_min $clock [format %.3f $earliest] ns - "report"
+    figure skew $clock [format %.3f [expr {$latest - $earliest}]] ns 0.600 [within [expr {$latest - $earliest}] 0.6]
+}
+
+# reset release
+# The release is the delay from the synchronizer output to each reset pin. A
+# pin whose reset comes straight from the port is part of the synchronizer.
+set reset_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+            lappend reset_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+}
+if {![llength $reset_pins]} {
+    error "figures: no reset pins found"
+}
+set paths [find_timing_paths -path_delay max -to $reset_pins -group_path_count [expr {[llength $reset_pins] * 2}] \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+set release [dict create]
+set release_pins [dict create]
+set reached [dict create]
+foreach path_end $paths {
+    set end_pin [get_full_name [get_property $path_end endpoint]]
+    dict set reached $end_pin 1
+    set points [get_property $path_end points]
+    set start [get_property [lindex $points 0] pin]
+    if {[get_property $start is_port]} {
+        continue
+    }
+    set clock [get_name [get_property $path_end endpoint_clock]]
+    set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    if {![dict exists $release $clock] || $delay > [dict get $release $clock]} {
+        dict set release $clock $delay
+    }
+    dict incr release_pins $clock
+}
+set unreached 0
+foreach pin $reset_pins {
+    if {![dict exists $reached [get_full_name $pin]]} {
+        puts "figures: no timed path to [get_full_name $pin]"
+        incr unreached
+    }
+}
+figure untimed_reset_pins - $unreached - 0 [expr {$unreached ? "FAIL" : "pass"}]
+foreach {clock period} $domains {
+    if {![dict exists $release $clock]} {
+        figure reset_release $clock "none" ns [format %.3f $period] "FAIL"
+        continue
+    }
+    set delay [dict get $release $clock]
+    figure reset_pins $clock [dict get $release_pins $clock] - - "count"
+    figure reset_release $clock [format %.3f $delay] ns [format %.3f $period] [within $delay $period]
+}
+
+# results
+set report [open $out_file w]
+puts $report "# $stage, corner $corner, parasitics $parasitics"
+puts $report [format "%-22s %-9s %-6s %10s %-3s %10s  %s" figure domain corner value "" limit result]
+foreach row $rows {
+    puts $report $row
+}
+close $report
+puts [exec cat $out_file]
+if {$failures} {
+    error "figures: $failures figures over their limits at $corner"
+}

@@ -1,0 +1,127 @@
+CHECK_BUILD := $(BUILD)/checks
+CHECK_TIMEOUT ?= 1800
+CHECK_STAGES := 9_cts 12_finish 13_eco
+CHECK_STAGE ?= $(or $(basename $(notdir $(lastword $(wildcard $(CHECK_STAGES:%=$(FLOW_BUILD)/%.odb))))),9_cts)
+SCAN_STAGE ?= 6_scan_stitch
+
+.PHONY: checks checks-bad xcheck xcheck-bad scan-shift scan-shift-bad figures figures-bad \
+    recovery-removal recovery-removal-bad
+
+checks: xcheck scan-shift figures recovery-removal
+checks-bad: xcheck-bad scan-shift-bad figures-bad recovery-removal-bad
+
+# four-state reset check of the RTL
+XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
+XCHECK_RUN = timeout $(CHECK_TIMEOUT) $(SIM_RUN) -f tests/xcheck/files.f $(1) $(XCHECK_BENCH) $(SIM_TOP) xcheck_tb
+
+xcheck:
+	@test -n "$(SIM_RUN)" -a -n "$(SIM_TOP)" || { echo "xcheck: the simulator is not defined"; exit 1; }
+	mkdir -p $(CHECK_BUILD)
+	$(call XCHECK_RUN,$(RTL_FILES)) > $(CHECK_BUILD)/xcheck.log 2>&1 || { grep XCHECK $(CHECK_BUILD)/xcheck.log; exit 1; }
+	grep XCHECK $(CHECK_BUILD)/xcheck.log
+	test "$$(grep '^XCHECK' $(CHECK_BUILD)/xcheck.log | tail -1)" = "XCHECK PASS"
+
+# The check must fail on the RTL with the reset of the event bits removed.
+xcheck-bad:
+	rm -rf $(CHECK_BUILD)/xcheck_bad
+	mkdir -p $(CHECK_BUILD)/xcheck_bad
+	cp -rL rtl $(CHECK_BUILD)/xcheck_bad/
+	patch -d $(CHECK_BUILD)/xcheck_bad -p1 --batch --no-backup-if-mismatch < tests/cases/xcheck_lost_reset.patch
+	if $(call XCHECK_RUN,$(CHECK_BUILD)/xcheck_bad/rtl/*.sv) > $(CHECK_BUILD)/xcheck_bad.log 2>&1; then \
+	    echo "xcheck passed an RTL with a lost reset"; exit 1; fi
+	grep -m 5 '^XCHECK unknown' $(CHECK_BUILD)/xcheck_bad.log
+
+# scan shift through every chain on the stitched netlist
+# The chain lengths come from the stitch report. The trace of the netlist must
+# give the same lengths, and the simulation must return every pattern after
+# exactly that many shifts.
+define scan_shift
+	@test -n "$(SIM_RUN)" -a -n "$(SIM_TOP)" -a -n "$(PNR_RUN)" || { echo "scan: the tools are not defined"; exit 1; }
+	mkdir -p $(CHECK_BUILD)
+	test -f $(FLOW_BUILD)/$(SCAN_STAGE).log || { echo "scan: no stitch report $(FLOW_BUILD)/$(SCAN_STAGE).log"; exit 1; }
+	sed -n 's/^scan: chain \([0-9]*\) has \([0-9]*\) flops$$/\1 \2/p' $(FLOW_BUILD)/$(SCAN_STAGE).log > $(CHECK_BUILD)/$(1)_report.txt
+	test "$$(wc -l < $(CHECK_BUILD)/$(1)_report.txt)" -eq 8 || { echo "scan: the stitch report does not list 8 chains"; exit 1; }
+	SCAN_STAGE=$(SCAN_STAGE) SCAN_EDIT=$(2) SCAN_NETLIST=$(CHECK_BUILD)/$(1).v SCAN_CHAINS=$(CHECK_BUILD)/$(1)_trace.txt \
+	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/scan_chains.tcl > $(CHECK_BUILD)/$(1)_trace.log 2>&1 \
+	    || { tail -5 $(CHECK_BUILD)/$(1)_trace.log; exit 1; }
+	timeout $(CHECK_TIMEOUT) $(SIM_RUN) -f tests/scan/files.f $(CHECK_BUILD)/$(1).v tests/scan/scan_tb.sv $(SIM_TOP) scan_tb \
+	    $$(sed 's/^\([0-9]*\) \([0-9]*\)$$/+length\1=\2/' $(CHECK_BUILD)/$(1)_report.txt) > $(CHECK_BUILD)/$(1).log 2>&1 \
+	    || { grep -m 30 '^SCAN' $(CHECK_BUILD)/$(1).log; exit 1; }
+	grep '^SCAN' $(CHECK_BUILD)/$(1).log
+	test "$$(grep '^SCAN' $(CHECK_BUILD)/$(1).log | tail -1)" = "SCAN PASS"
+	sed 's/^chain \([0-9]*\) flops \([0-9]*\) .*$$/\1 \2/' $(CHECK_BUILD)/$(1)_trace.txt | diff $(CHECK_BUILD)/$(1)_report.txt - \
+	    || { echo "scan: the netlist's chains differ from the stitch report"; exit 1; }
+endef
+
+scan-shift:
+	$(call scan_shift,scan_shift,)
+
+# The check must fail on the stitched netlist with one flop cut out of chain 3.
+scan-shift-bad:
+	mkdir -p $(CHECK_BUILD)
+	if $(MAKE) --no-print-directory scan-shift-edited > $(CHECK_BUILD)/scan_shift_bad.make.log 2>&1; then \
+	    echo "scan shift passed a broken chain"; exit 1; fi
+	grep -m 5 '^SCAN mismatch chain 3' $(CHECK_BUILD)/scan_shift_bad.log
+
+.PHONY: scan-shift-edited
+scan-shift-edited:
+	$(call scan_shift,scan_shift_bad,tests/cases/scan_skipped_flop.tcl)
+
+# clock tree and reset figures, and the recovery and removal report
+# Both read the latest database with a built clock tree and, once the layout
+# is routed, the extracted SPEF of each corner.
+CHECK_SPEF_SS ?= $(wildcard $(FLOW_BUILD)/$(CHECK_STAGE).slow.spef)
+CHECK_SPEF_FF ?= $(wildcard $(FLOW_BUILD)/$(CHECK_STAGE).fast.spef)
+CHECK_ENV = CHECK_STAGE=$(CHECK_STAGE) CHECK_SPEF_SS=$(CHECK_SPEF_SS) CHECK_SPEF_FF=$(CHECK_SPEF_FF)
+
+define figures
+	@test -n "$(PNR_RUN)" || { echo "figures: the router is not defined"; exit 1; }
+	mkdir -p $(CHECK_BUILD)
+	rm -f $(CHECK_BUILD)/$(1)_ss.txt $(CHECK_BUILD)/$(1)_ff.txt
+	status=0; \
+	for corner in ss ff; do \
+	    $(CHECK_ENV) CHECK_EDIT=$(2) CHECK_CORNER=$$corner CHECK_OUT=$(CHECK_BUILD)/$(1)_$$corner.txt \
+	        timeout $(CHECK_TIMEOUT) $(PNR_RUN) flow/figures.tcl > $(CHECK_BUILD)/$(1)_$$corner.log 2>&1 || status=1; \
+	    grep '^figures' $(CHECK_BUILD)/$(1)_$$corner.log || true; \
+	done; \
+	cat $(CHECK_BUILD)/$(1)_ss.txt $(CHECK_BUILD)/$(1)_ff.txt > $(CHECK_BUILD)/$(1).txt && cat $(CHECK_BUILD)/$(1).txt; \
+	exit $$status
+endef
+
+figures:
+	$(call figures,figures,)
+
+# The figures must fail on the database with one flop taken off its clock.
+figures-bad:
+	mkdir -p $(CHECK_BUILD)
+	if $(MAKE) --no-print-directory figures-edited > $(CHECK_BUILD)/figures_bad.make.log 2>&1; then \
+	    echo "figures passed a database with an unclocked flop"; exit 1; fi
+	grep -m 3 '^figures: unclocked sink' $(CHECK_BUILD)/figures_bad_ss.log
+
+.PHONY: figures-edited
+figures-edited:
+	$(call figures,figures_bad,tests/cases/figures_unclocked_flop.tcl)
+
+define recovery_removal
+	@test -n "$(PNR_RUN)" || { echo "recovery_removal: the router is not defined"; exit 1; }
+	mkdir -p $(CHECK_BUILD)
+	rm -f $(CHECK_BUILD)/$(1).txt
+	$(CHECK_ENV) CHECK_EDIT=$(2) CHECK_OUT=$(CHECK_BUILD)/$(1).txt \
+	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) flow/recovery_removal.tcl > $(CHECK_BUILD)/$(1).log 2>&1 \
+	    || { head -8 $(CHECK_BUILD)/$(1).txt 2>/dev/null; grep '^Error' $(CHECK_BUILD)/$(1).log; exit 1; }
+	head -8 $(CHECK_BUILD)/$(1).txt
+endef
+
+recovery-removal:
+	$(call recovery_removal,recovery_removal,)
+
+# The report must fail on the database with one reset pin left open.
+recovery-removal-bad:
+	mkdir -p $(CHECK_BUILD)
+	if $(MAKE) --no-print-directory recovery-removal-edited > $(CHECK_BUILD)/recovery_removal_bad.make.log 2>&1; then \
+	    echo "recovery_removal passed a database with an open reset pin"; exit 1; fi
+	grep -m 3 'MISSING' $(CHECK_BUILD)/recovery_removal_bad.txt
+
+.PHONY: recovery-removal-edited
+recovery-removal-edited:
+	$(call recovery_removal,recovery_removal_bad,tests/cases/reset_pin_open.tcl)
