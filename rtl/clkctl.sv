@@ -68,9 +68,11 @@ module clkctl (
 
   // gated edges seen in reset
   // Counting only edges that pass the gate keeps a domain that was reset while
-  // stopped in reset until its own registers have been clocked twice.
-  always_ff @(posedge clk_free) begin
-    if (!assert_sync_n) begin
+  // stopped in reset until its own registers have been clocked twice. The
+  // count starts when the first synchronizer releases and overlaps the second
+  // one, so a domain whose clock ran through the reset opens at the fifth edge.
+  always_ff @(posedge clk_free or negedge release_n) begin
+    if (!release_n) begin
       reset_edges <= 2'd0;
     end else if (!sync_rst_n_q && clock_on && reset_edges != 2'd2) begin
       reset_edges <= reset_edges + 2'd1;

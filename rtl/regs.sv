@@ -141,12 +141,16 @@ module regs #(
   logic        write_mapped;
   logic        execute;
   logic [9:0]  op_word;
+  logic [2:0]  op_channel;
   logic [31:0] write_mask;
   logic [1:0]  response;
   logic [31:0] response_data;
 
   assign execute = pending;
   assign op_word = op_write ? wr_word : rd_word;
+
+  // CHCFG[0] is at word 4
+  assign op_channel = 3'(op_word - 10'h004);
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -162,7 +166,7 @@ module regs #(
       10'h000: read_value = ID_VALUE;
       10'h001: read_value = {16'd0, 8'(ACS_UNITS), 8'd8};
       10'h004, 10'h005, 10'h006, 10'h007,
-      10'h008, 10'h009, 10'h00a, 10'h00b: read_value = {18'd0, chcfg[op_word[2:0]]};
+      10'h008, 10'h009, 10'h00a, 10'h00b: read_value = {18'd0, chcfg[op_channel]};
       10'h010: read_value = {24'd0, lock};
       10'h011: read_value = {28'd0, events};
       10'h012: read_value = {28'd0, irq_enable};
@@ -201,7 +205,7 @@ module regs #(
     end else begin
       if (execute && op_write) begin
         if (op_word >= 10'h004 && op_word <= 10'h00b) begin
-          chcfg[op_word[2:0]] <= (chcfg[op_word[2:0]] & ~(write_mask[13:0] & CHCFG_WRITABLE)) | (wr_data[13:0] & write_mask[13:0] & CHCFG_WRITABLE);
+          chcfg[op_channel] <= (chcfg[op_channel] & ~(write_mask[13:0] & CHCFG_WRITABLE)) | (wr_data[13:0] & write_mask[13:0] & CHCFG_WRITABLE);
         end
         if (op_word == 10'h012) begin
           irq_enable <= (irq_enable & ~write_mask[3:0]) | (wr_data[3:0] & write_mask[3:0]);

@@ -447,9 +447,11 @@ module tracker (
         factor_a = '{16'(symbol_re[1]), 16'(symbol_im[1]), 16'(symbol_im[1]), 16'(symbol_re[1])};
         factor_b = '{16'(previous_re), 16'(previous_im), 16'(previous_re), 16'(previous_im)};
       end
+      // The slot of s-3 may never have been written since the lock, so it is
+      // not read into the multiplier when its weight is zero.
       OP_TAPS_LOW: begin
         factor_a = '{16'(weight[0]), 16'(weight[1]), 16'(weight[0]), 16'(weight[1])};
-        factor_b = '{16'(symbol_re[0]), 16'(symbol_re[1]), 16'(symbol_im[0]), 16'(symbol_im[1])};
+        factor_b = '{job_four_taps ? symbol_re[0] : 16'sd0, 16'(symbol_re[1]), job_four_taps ? symbol_im[0] : 16'sd0, 16'(symbol_im[1])};
       end
       OP_TAPS_HIGH: begin
         factor_a = '{16'(weight[2]), 16'(weight[3]), 16'(weight[2]), 16'(weight[3])};

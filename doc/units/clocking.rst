@@ -73,7 +73,9 @@ A reset given while the domain is stopped reaches the asynchronously reset
 registers at once, but the synchronously reset registers only change when the
 gated clock runs. ``clkctl`` therefore counts the edges that pass the gate
 while the synchronous reset is applied and releases the domain only after two
-of them. Both outputs are released at the same edge: ``rst_sync_n`` from
+of them. The counter is cleared by ``release_n`` and counts from its release,
+so the two edges overlap the second synchronizer when the clock runs through
+the reset. Both outputs are released at the same edge: ``rst_sync_n`` from
 a register with no reset, and ``rst_n`` from a register that ``release_n``
 clears and that is set only in the cycle in which ``rst_sync_n`` rises. A
 domain whose clock is stopped stays in reset, and its port closed, until its
@@ -84,7 +86,8 @@ event (edges of ``clk_free`` with the domain running)       edges
 ==========================================================  ==================
 ``rst_in_n`` falls to ``rst_n`` and ``running`` low         none
 ``rst_in_n`` falls to ``rst_sync_n`` low                    3
-``rst_in_n`` rises to ``rst_n`` and ``rst_sync_n`` high     7
+``rst_in_n`` rises to ``rst_n`` and ``rst_sync_n`` high     5
+a pulse shorter than a cycle to both resets high            6
 gated edges with both resets applied, at least              2
 ==========================================================  ==================
 

@@ -128,7 +128,10 @@ unbiased, rounded, and the rounding remainder is put on the ``s - 2`` tap.
 ``python3 model/tracker.py`` fails when it differs from the constants. The second set is used when
 ``trk_valid[0]`` is clear, and also for the first data symbol of a frame,
 because its ``s - 3`` slot holds S2, which the psync transformed before it
-restarted its timing at the frame start.
+restarted its timing at the frame start. With the second set the pilots of
+``s - 3`` enter the multipliers as zero, because that slot may not have been
+written since the lock, and an unknown value times a zero weight would still
+be unknown in simulation.
 
 Timing slope
 ~~~~~~~~~~~~
