@@ -186,8 +186,9 @@ domain       what a reset of this domain alone does
              counted in ``LOST``, and output resumes with the next codeword.
 ===========  ==================================================================
 
-Every port accepts transfers again from the first cycle of its clock after its
-reset ends. Crossing FIFOs are empty and coherent on both sides after any
+A domain's reset ends at the fifth rising edge of its clock after its reset
+input rises, or the sixth after a reset pulse shorter than one cycle, and
+every port of the domain accepts transfers from that edge on. Crossing FIFOs are empty and coherent on both sides after any
 reset, in any order of resets.
 
 Scan
