@@ -1,0 +1,381 @@
+# core trunk
+set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_tap_count 16
+set trunk_layers met3-met4
+set trunk_rounds 20
+set free_branch_cell sky130_fd_sc_hd__clkbuf_4
+set free_root_cell sky130_fd_sc_hd__clkbuf_8
+
+# A tap takes another balancing buffer only while its shortfall exceeds three
+# quarters of a buffer delay, so no tap ends more than a quarter step late,
+# because insertion binds harder than skew. An ungated branch takes buffers
+# until it is no longer early, because a late release of its reset is the
+# safe side for removal. The delay is taken at 0.2 ns until one is timed.
+set first_delay_step 0.2
+set tap_step_share 0.75
+set free_step_share 0.0
+
+proc trunk_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "clock trunk: no instance $name"
+    }
+    return $inst
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "clock trunk: [$inst getName] drives no net"
+}
+
+proc cell_pin {inst name} {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} {
+        error "clock trunk: [$inst getName] has no pin $name"
+    }
+    return $iterm
+}
+
+proc move_cell {inst x y} {
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+}
+
+# A new buffer at x y, driven by input_net, with a new net of its own.
+proc trunk_buffer {name master x y input_net} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    move_cell $inst $x $y
+    [cell_pin $inst A] connect $input_net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [cell_pin $inst X] connect $net
+    return $net
+}
+
+proc centroid {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach {x y} $points {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [expr {[llength $points] / 2}]
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+# Sinks are grouped by k-means on Manhattan distance, seeded at quantiles of
+# x, so the same placement always gives the same taps.
+proc sink_clusters {sinks count rounds} {
+    set order [lsort -real -index 1 $sinks]
+    set centres {}
+    for {set index 0} {$index < $count} {incr index} {
+        set sink [lindex $order [expr {int(($index + 0.5) * [llength $order] / $count)}]]
+        lappend centres [lrange $sink 1 2]
+    }
+    for {set round 0} {$round < $rounds} {incr round} {
+        array unset assigned
+        foreach sink $sinks {
+            lassign $sink iterm x y
+            set best 0
+            set best_distance Inf
+            set index 0
+            foreach centre $centres {
+                set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            lappend assigned($best) $sink
+        }
+        set members {}
+        for {set index 0} {$index < $count} {incr index} {
+            lappend members [expr {[info exists assigned($index)] ? $assigned($index) : {}}]
+        }
+        set moved 0
+        set new_centres {}
+        foreach group $members centre $centres {
+            if {![llength $group]} {
+                lappend new_centres $centre
+                continue
+            }
+            set xs [lsort -real [lmap sink $group { lindex $sink 1 }]]
+            set ys [lsort -real [lmap sink $group { lindex $sink 2 }]]
+            set middle [expr {[llength $group] / 2}]
+            set new_centre [list [lindex $xs $middle] [lindex $ys $middle]]
+            if {$new_centre ne $centre} {
+                set moved 1
+            }
+            lappend new_centres $new_centre
+        }
+        set centres $new_centres
+        if {!$moved} {
+            break
+        }
+    }
+    set clusters {}
+    foreach group $members centre $centres {
+        if {[llength $group]} {
+            lappend clusters [list $centre [lmap sink $group { lindex $sink 0 }]]
+        }
+    }
+    return $clusters
+}
+
+set block [ord::get_db_block]
+set core_area [$block getCoreArea]
+set core_bottom [microns [$core_area yMin]]
+
+# root at the pin
+# The clock mux and root gate are moved beside core_clk, so that the port
+# drives a short net and the gate drives one trunk buffer only.
+set core_mux [trunk_inst u_clkctl_core.u_clock_mux.u_mux]
+set core_gate [trunk_inst u_clkctl_core.u_clock_gate.u_gate]
+set clock_pin [[$block findBTerm core_clk] getBBox]
+set pin_x [microns [$clock_pin xCenter]]
+move_cell $core_mux [expr {$pin_x - 12.0}] [expr {$core_bottom + 3.0}]
+move_cell $core_gate [expr {$pin_x + 4.0}] [expr {$core_bottom + 3.0}]
+set gated_net [output_net $core_gate]
+
+set sinks {}
+foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lassign [pin_location $iterm] x y
+        lappend sinks [list $iterm [microns $x] [microns $y]]
+    }
+}
+if {[llength $sinks] < $trunk_tap_count} {
+    error "clock trunk: core_clk has only [llength $sinks] gated sinks"
+}
+
+# taps
+# Every tap driver stands at the hub above the pin, so the root drives one
+# straight feeder, and each driver runs its own wire to the middle of its
+# cluster, where the tree builder puts the root of the leaves.
+set clusters [lsort -real -index {0 0} [sink_clusters $sinks $trunk_tap_count $trunk_rounds]]
+set hub_y [lindex [centroid [concat {*}[lmap cluster $clusters { lindex $cluster 0 }]]] 1]
+set root_net [trunk_buffer core_trunk_root $trunk_cell [expr {$pin_x + 4.0}] [expr {$core_bottom + 8.0}] $gated_net]
+set tap_nets {}
+set tap_drivers {}
+set tap_centres {}
+foreach cluster $clusters {
+    lassign $cluster centre members
+    set index [llength $tap_nets]
+    set tap_net [trunk_buffer core_trunk_tap_$index $trunk_cell $pin_x $hub_y $root_net]
+    foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    lappend tap_nets $tap_net
+    lappend tap_drivers [[net_driver $tap_net] getInst]
+    lappend tap_centres $centre
+    puts [format "clock trunk: tap %d for %d sinks around %.0f %.0f" $index [llength $members] {*}$centre]
+}
+
+# trunk wiring
+# The trunk nets are routed on met3 and met4 at twice the width and spacing,
+# which halves their resistance and keeps coupling off them.
+create_ndr -name clock_trunk_rule -width {met3:met4 *2} -spacing {met3:met4 *2}
+foreach net [concat [list $root_net] $tap_nets] {
+    assign_ndr -ndr clock_trunk_rule -net [$net getName]
+    set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+}
+foreach inst [concat [list [trunk_inst core_trunk_root]] $tap_drivers] {
+    set_dont_touch [get_cells [$inst getName]]
+}
+
+# far SRAM clock pins
+# Most SRAM clock pins face the outer bands, far from any register, so hung
+# on the nearest leaf they would load it with a long wire. A pin farther from
+# every register than the span of a leaf cluster is taken from the list that
+# the clock stage attaches and gets a driver of its own after the tree.
+set far_sram_pins {}
+if {[info exists sram_clock_pins]} {
+    set kept {}
+    foreach {iterm net_name} $sram_clock_pins {
+        lassign [pin_location $iterm] sram_x sram_y
+        set sram_x [microns $sram_x]
+        set sram_y [microns $sram_y]
+        set nearest Inf
+        foreach sink $sinks {
+            set nearest [expr {min($nearest, abs([lindex $sink 1] - $sram_x) + abs([lindex $sink 2] - $sram_y))}]
+        }
+        if {$net_name eq [$gated_net getName] && $nearest > $cts_cluster_diameter} {
+            lappend far_sram_pins $iterm
+        } else {
+            lappend kept $iterm $net_name
+        }
+    }
+    set sram_clock_pins $kept
+}
+
+# ungated branch roots
+# Each ungated branch gets a buffer of its own beside the clock mux, so that
+# its tree is built apart from the root gate and can be delayed as a whole.
+# Standing beside the mux, it leaves the mux the same small load before and
+# after the branch is delayed, and the gated arrivals do not move with it.
+set free_nets {}
+foreach domain {core cfg smp rec} {
+    set mux [trunk_inst u_clkctl_$domain.u_clock_mux.u_mux]
+    set gate_clock [cell_pin [trunk_inst u_clkctl_$domain.u_clock_gate.u_gate] CLK]
+    set mux_net [output_net $mux]
+    set loads {}
+    foreach iterm [$mux_net getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $gate_clock} {
+            lappend loads $iterm
+        }
+    }
+    lassign [pin_location [cell_pin $mux X]] x y
+    set free_net [trunk_buffer ${domain}_clock_free $free_root_cell [microns $x] [microns $y] $mux_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $free_net
+    }
+    lappend free_nets $free_net
+}
+global_connect
+detailed_placement
+
+# nets for the tree builder
+# Below each tap the tree builder makes the leaves. The other domains are
+# small and keep their own trees, one on each branch after the clock mux.
+set clock_tree_nets [lmap net [concat $tap_nets $free_nets] { $net getName }]
+foreach domain {cfg smp rec} {
+    lappend clock_tree_nets [[output_net [trunk_inst u_clkctl_$domain.u_clock_gate.u_gate]] getName]
+}
+
+# balancing
+# The tree builder does not balance nets built apart, so the taps and the
+# ungated branches are balanced after it by the procedures below.
+proc mean_arrival {iterms} {
+    set sum 0.0
+    set count 0
+    foreach iterm $iterms {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} {
+            continue
+        }
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {!$count} {
+        error "clock trunk: no timed sinks"
+    }
+    expr {$sum / $count}
+}
+
+proc branch_registers {net} {
+    set sinks {}
+    foreach tree_net [tree_nets $net] {
+        foreach iterm [register_sinks $tree_net] {
+            set master [[$iterm getInst] getMaster]
+            if {![$master isBlock] && ![string match *clkp* [$master getName]]} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+# Delays the loads of a driver, one buffer at a time beside it, until the
+# shortfall of its registers against the target is below the given share of
+# a buffer delay.
+proc delay_behind {driver skip target cell name share} {
+    global first_delay_step
+    lassign [pin_location [cell_pin $driver X]] x y
+    set step $first_delay_step
+    set buffers {}
+    set registers [branch_registers [output_net $driver]]
+    set start [mean_arrival $registers]
+    while {[llength $buffers] < 40} {
+        set shortfall [expr {$target - [mean_arrival $registers]}]
+        if {$shortfall <= $share * $step} {
+            break
+        }
+        set loads {}
+        foreach iterm [[output_net $driver] getITerms] {
+            if {[$iterm isInputSignal] && $iterm ne $skip} {
+                lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        set before [mean_arrival $registers]
+        lappend buffers [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
+            -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name]
+        detailed_placement
+        estimate_parasitics -placement
+        set step [expr {[mean_arrival $registers] - $before}]
+    }
+    foreach buffer $buffers {
+        set_dont_touch $buffer
+    }
+    puts [format "clock trunk: %s %d buffers, mean arrival %.3f to %.3f ns against %.3f ns" \
+        $name [llength $buffers] $start [mean_arrival $registers] $target]
+}
+
+# Each far SRAM clock pin is driven from the first level of the leaf tree of
+# the nearest tap, beside the root buffer of that tree. The one stage from
+# there to the pin takes about the time of the level and the leaf that the
+# registers pass, so the pin is clocked with them.
+proc hang_far_sram_pins {} {
+    global far_sram_pins tap_drivers tap_centres trunk_cell clock_buffers
+    set index 0
+    foreach iterm $far_sram_pins {
+        lassign [pin_location $iterm] pin_x pin_y
+        set pin_x [microns $pin_x]
+        set pin_y [microns $pin_y]
+        set best_distance Inf
+        foreach driver $tap_drivers centre $tap_centres {
+            set distance [expr {abs([lindex $centre 0] - $pin_x) + abs([lindex $centre 1] - $pin_y)}]
+            if {$distance < $best_distance} {
+                set best $driver
+                set best_distance $distance
+            }
+        }
+        set source [output_net $best]
+        foreach load [$source getITerms] {
+            set cell [$load getInst]
+            if {[$load isInputSignal] && [[$cell getMaster] getName] in $clock_buffers} {
+                set source [output_net $cell]
+                break
+            }
+        }
+        lassign [pin_location [net_driver $source]] x y
+        set net [trunk_buffer core_sram_clock_$index $trunk_cell [microns $x] [microns $y] $source]
+        $iterm connect $net
+        set_dont_touch [get_cells core_sram_clock_$index]
+        puts [format "clock trunk: %s/%s on %s, %.0f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+            [$source getName] [expr {abs([microns $x] - $pin_x) + abs([microns $y] - $pin_y)}]]
+        incr index
+    }
+    global_connect
+    detailed_placement
+}
+
+# Taps nearer the hub drive shorter wires and come early, so each is delayed
+# to the mean of the latest tap. Each ungated branch is then delayed to the
+# mean register arrival behind its own gate.
+proc balance_clock_branches {} {
+    global tap_drivers trunk_cell free_branch_cell tap_step_share free_step_share
+    hang_far_sram_pins
+    estimate_parasitics -placement
+    set latest 0.0
+    foreach driver $tap_drivers {
+        set latest [expr {max($latest, [mean_arrival [branch_registers [output_net $driver]]])}]
+    }
+    foreach driver $tap_drivers {
+        delay_behind $driver NULL $latest $trunk_cell [$driver getName]_delay $tap_step_share
+    }
+    foreach domain {core cfg smp rec} {
+        set mux [trunk_inst u_clkctl_$domain.u_clock_mux.u_mux]
+        set gate [trunk_inst u_clkctl_$domain.u_clock_gate.u_gate]
+        set target [mean_arrival [branch_registers [output_net $gate]]]
+        delay_behind $mux [cell_pin $gate CLK] $target $free_branch_cell ${domain}_free_delay $free_step_share
+    }
+}
