@@ -190,7 +190,7 @@ foreach chain $chains {
         lassign $member inst tree
         if {$previous_tree ne "" && $tree ne $previous_tree} {
             set latch [odb::dbInst_create $block [$db findMaster $lockup_cell] scan_lockup_$lockups]
-            set latched [odb::dbNet_create $block scan_lockup_$lockups]
+            set latched [odb::dbNet_create $block scan_lockup_q_$lockups]
             [$latch findITerm D] connect $previous
             [$latch findITerm GATE_N] connect $previous_clock
             [$latch findITerm Q] connect $latched
