@@ -1,6 +1,9 @@
 include = "signoff/flrx.limits.toml"
 design = "design.json"
 
+# cfg_clk is core_clk divided by two at the chip level, with rising edges aligned
+related_clocks = [["cfg_clk", "core_clk"]]
+
 [files]
 synth = "build/flrx/synth.v"
 def = "build/flrx/8_place.def"
@@ -34,3 +37,39 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan, and scan_out is tied low in the RTL"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_stop_req", "cfg_stop_req", "smp_stop_req", "rec_stop_req"]
+reason = "stop requests are asynchronous and pass a two-flop synchronizer in their domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "smp_rst_n", "rec_rst_n"]
+modes = ["func"]
+reason = "each raw reset is asserted asynchronously and released through its domain's synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.wr_gray", "u_sample_fifo.rd_gray", "u_stream_fifo.rd_gray", "u_stream_fifo.commit_gray"]
+reason = "Gray-coded FIFO pointers and the committed-packet count, three stages each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.u_core_flush.request", "u_sample_fifo.u_core_flush.done", "u_sample_fifo.u_smp_flush.request", "u_sample_fifo.u_smp_flush.done", "u_stream_fifo.u_core_flush.request", "u_stream_fifo.u_core_flush.done", "u_stream_fifo.u_rec_flush.request", "u_stream_fifo.u_rec_flush.done"]
+reason = "flush requests and their answers are levels held until the other side has answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo.memory", "u_stream_fifo.memory"]
+reason = "FIFO words are read only where the synchronized write pointer shows them written and stable"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold scan data for half a cycle where a chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "byte addresses are word aligned, and no register has fields in these data bits or bytes"
