@@ -64,7 +64,8 @@ Within a block, the pair of trellis step ``t`` is sent as the block's
 subcarriers of a frame, in ascending ``k`` within a symbol and symbol by symbol.
 At a frame start the block sequence restarts, and so does the codeword: a
 partial codeword left at the end of a frame is padding and is discarded by the
-receiver. Unused capacity at the end of a frame carries zero bits.
+receiver. Unused capacity at the end of a frame carries PRBS7 bits
+(x^7 + x^6 + 1, started from the all-ones state at every frame), two bits a pair.
 
 Mapping
 ~~~~~~~

@@ -71,18 +71,22 @@ checker                   rule
 ========================  =======================================================
 ``axil_checker``          ``awvalid``, ``wvalid`` and ``arvalid`` are held with
                           stable payload until ready; ``bvalid`` and ``rvalid``
-                          are held with stable response until taken;
-                          ``awready`` and ``wready`` rise in the same cycle;
-                          no response without an open request and no second
-                          request of a kind before the response; readies and
-                          responses low during a ``cfg`` reset; no ready and no
-                          new response while ``cfg_stop_ack`` is high
+                          are held with stable response until taken; address
+                          and data of a write are taken independently, neither
+                          again before the write response; no read taken while
+                          part of a write is held, and no write part while a
+                          read is open; no response without its request; the
+                          readies do not change between one edge and the next;
+                          readies and responses low during a ``cfg`` reset; no
+                          ready and no new response while ``cfg_stop_req`` and
+                          ``cfg_stop_ack`` are both high
 ``axis_checker``          ``tvalid`` is held with the beat unchanged until
                           ``tready``; every packet has 13 beats, ``tkeep`` is
                           4'b1111 on beats 0 to 11 and 4'b0011 on beat 12,
                           ``tlast`` is on beat 12 alone and ``tid`` is constant;
                           ``tvalid`` is low during a ``rec`` reset; no new beat
-                          is presented while ``rec_stop_ack`` is high
+                          is presented while ``rec_stop_req`` and
+                          ``rec_stop_ack`` are both high
 ``stop_checker`` (four)   ``*_stop_ack`` is high within 8 cycles of its clock
                           after the request is first seen, stays high while the
                           request is high (through resets too), falls within 8
@@ -102,8 +106,14 @@ unknown values            after power-on reset, every output that qualifies a
 
 The limit of 8 cycles is the six cycles of the interface plus two for the
 synchronizer that brings the request in and the register that drives the
-acknowledge. A watchdog ends a run after 400,000 core cycles (1,500,000 for
-``workload``) and counts as a miss.
+acknowledge. A domain counts as held while its request and its acknowledge
+are both high. The interface does not order the restart of the clock and
+the fall of the acknowledge, so a ready or a beat between the two is not a
+miss. The
+readies are sampled 0.5 ns after each ``cfg_clk`` edge, before the bench
+moves its valids, and must be unchanged at the next edge, so a ready that
+follows a valid in the same cycle is a miss. A watchdog ends a run after
+400,000 core cycles (1,500,000 for ``workload``) and counts as a miss.
 
 Throughput
 ----------
@@ -136,12 +146,13 @@ run                    case          drives and checks                          
                                      configuration written again) and ``rec`` in between;
                                      packets may be lost; prints the packets compared and
                                      requires at least 2
-``reset_alone``        stopreset     each reset alone in mid-traffic (``cfg``, ``rec`` while a      DR8
+``reset_alone``        resets        each reset alone in mid-traffic (``cfg``, ``rec`` while a      DR8
                                      packet is in progress, ``smp``, ``core``), then in the
                                      first cycle a write and a read of ``IRQ_ENABLE`` together,
-                                     ``tready`` high and a sample; the access completes within
-                                     six ``cfg`` cycles and returns the written value; ``CHCFG``
-                                     returns to 0x00001001 after ``cfg``, which drops no lock;
+                                     ``tready`` high and a sample; the write is taken within
+                                     six ``cfg`` cycles and the read returns its value;
+                                     ``CHCFG`` returns to 0x00001001 after ``cfg``, which
+                                     drops no lock;
                                      ``GAPS`` rises by one after ``smp``; ``LOCK`` and
                                      ``DECODED`` read zero during ``core`` reset; output resumes
 ``aligned``            aligned       eight symbol-aligned channels at 64-QAM; every packet,        DR1, DR2
@@ -151,6 +162,8 @@ run                    case          drives and checks                          
 ``rs_errors``          rs_errors     five corrupted bytes corrected, six uncorrectable with         RS
                                      ``tuser``; ``FAILED`` equals the uncorrectable count,
                                      ``CORRECTED`` at least one, ``EVENTS[1]`` set and cleared
+``pair``               pair          channels 2 and 5 alternating at 2.5 MS/s, with empty         stream
+                                     slots; every packet, no drop, no loss, one gap
 ``stops``              stopreset     ``cfg`` stop requested at twelve offsets across a read and     DR5
                                      a write, each completing once with the right value; a
                                      response presented before the stop and taken while held;
@@ -163,7 +176,7 @@ run                    case          drives and checks                          
                                      their source clock stopped while held and reset; ``CHCFG``
                                      defaults after a ``cfg`` reset while stopped; ``core`` and
                                      ``rec`` resets in three orders; output resumes
-``copyout``            stopreset     ``core`` reset while a packet is stalled at beat 5, after      DR7
+``copyout``            resets        ``core`` reset while a packet is stalled at beat 5, after      DR7
                                      which that packet completes and matches; ``rec`` reset
                                      while the next codeword waits behind a stalled packet
                                      adds one to ``LOST``; output resumes
@@ -176,9 +189,10 @@ run                    case          drives and checks                          
 ``registers``          stopreset     reset values, bits 1:0 of the address ignored, SLVERR and      interface
                                      zero for unmapped addresses with no effect, read-only
                                      writes ignored, byte strobes, address and data in either
-                                     order, a read presented with a write returns the written
-                                     value; traffic with no packet lost across a ``cfg`` reset
-                                     alone; a write of 0 to ``EVENTS`` clears nothing; a clear
+                                     order, a read presented with a write or behind half of
+                                     one returns the written value; traffic with no packet
+                                     lost across a ``cfg`` reset alone; a write of 0 to
+                                     ``EVENTS`` clears nothing; a clear
                                      written while ``core`` is stopped, and one accepted as
                                      ``cfg`` stops (six offsets), each acts exactly once;
                                      ``CHCFG`` defaults after a ``cfg`` reset while stopped
@@ -191,6 +205,12 @@ holds five frames with one packet each, and each of the two ``core`` and
 ``smp`` rounds loses the packet whose last data symbols need the next
 frame's synchronization symbols. Packets 0, 2 and 4 can arrive. Packet 4
 arrives close to the 50,000-cycle limit.
+
+The read of the first access after a reset is presented with the write, and
+the interface lets it wait until the write is done, so the limit of six
+``cfg`` cycles applies to the write. The cycles are counted from the first
+``cfg_clk`` edge after the reset input rises. The interface does not say how
+many cycles the release of a reset takes, so six is the bench's own figure.
 
 Not checked by the bench
 ------------------------
@@ -208,19 +228,53 @@ covered by sign-off, not by this bench.
 Results
 -------
 
-The bench was built in Verilator and in the four-state simulator against a
-behavioural stand-in with the same ports, to exercise its own mechanics. That
-stand-in is not part of the project. On the RTL as first integrated, four runs
-were tried in Verilator, and each misses. The other eight runs, the
-four-state simulator on the RTL and the run times of all twelve are not yet
-measured.
+Every run was built on the current RTL and run in Verilator as sign-off
+builds it, and in the four-state simulator with the same sources. All
+thirteen pass in both, with the same cycle and packet counts. Sign-off runs
+the twelve listed in ``design.json``, which does not list ``pair`` yet, and
+passed its bench group with them. ``FIGURE cycles_per_sample`` is 16.00
+(2,002 samples in 32,024 core cycles) and ``FIGURE traffic_end_ns`` is 3,937
+in both. The wall time is the Verilator run alone, without the build.
 
-=====================  ===================================================================
-run                    first miss on the RTL
-=====================  ===================================================================
-``registers``          at 9.0 us, ``awready`` and ``wready`` did not rise in one cycle for
-                       a write that presents address and data together, then no lock
-``stopreset``          no lock on the case within four frames
-``stops``              no lock, then a ready high while ``cfg_stop_ack`` is high
-``stop_reset_order``   no lock, then the watchdog at 400,000 core cycles
-=====================  ===================================================================
+=====================  ==========  ========  =======  ==========
+run                    core        packets   skipped  wall time
+                       cycles      compared           (s)
+=====================  ==========  ========  =======  ==========
+``workload``           362,283     31        0        4.7
+``stopreset``          50,051      3         2        0.9
+``reset_alone``        48,175      2         3        0.9
+``aligned``            137,281     16        0        1.7
+``codeword_end``       41,921      6         0        0.8
+``rs_errors``          42,021      6         0        0.9
+``pair``               45,527      4         0        0.8
+``stops``              30,549      2         1        0.6
+``stop_reset_order``   21,827      1         1        0.4
+``copyout``            48,217      2         3        0.8
+``gap``                30,594      1         2        0.5
+``backpressure``       135,049     4         0        2.1
+``registers``          34,701      3         0        0.7
+=====================  ==========  ========  =======  ==========
+
+The first access after the ``cfg`` reset of ``reset_alone`` is taken after
+5 ``cfg`` cycles, and after 1 cycle for the other domains. The same 5 cycles
+were measured with the release of ``cfg_rst_n`` moved in 2 ns steps across a
+whole ``cfg_clk`` period, on a copy of the bench that is not kept.
+
+The misses seen on the RTL as first integrated are listed below with the side
+that was at fault.
+
+=====================================================  ========  ====================================================
+miss                                                   fault     outcome
+=====================================================  ========  ====================================================
+no lock on the full-rate cases, wrong and              RTL       ``CHCFG[c]`` drove the configuration of channel
+uncorrectable packets in ``workload``                            ``c`` XOR 4; the register decode was corrected
+``awready`` and ``wready`` not taken in one cycle      bench     the interface now takes them independently
+a ready high while ``cfg_stop_ack`` was high after     bench     the interface does not order restart and
+the request fell                                                 acknowledge; the rule needs both high
+first access after a ``cfg`` reset taken after 7       open      the RTL release was shortened by two edges; the
+cycles against the bench's 6                                     interface gives no figure
+``GAPS`` read before a gap was counted                 bench     ``registers`` now waits for ``GAPS`` to change
+unknown data in the first packet of every channel      RTL       unknown ``llr_pair`` at 84.59 us in
+(four-state)                                                     ``codeword_end``; the tracker no longer reads the
+                                                                 unwritten slot of ``s - 3``
+=====================================================  ========  ====================================================

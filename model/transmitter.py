@@ -62,9 +62,12 @@ def frame_bins(codewords, modulation, frame_len):
     pairs = []
     for codeword in codewords:
         pairs.extend(fmt.codeword_pairs(codeword))
-    capacity = frame_len * per_symbol
-    assert len(pairs) <= capacity
-    pairs.extend([(0, 0)] * (capacity - len(pairs)))
+    # pairs after the last whole codeword carry prbs7 bits, restarted in every frame; zero bits
+    # would put every data subcarrier on one point, and that peak would limit the signal level
+    spare = frame_len * per_symbol - len(pairs)
+    assert spare >= 0
+    bits = fmt.lfsr_bits(2 * spare)
+    pairs.extend(zip(bits[0::2], bits[1::2]))
     symbols = [fmt.S1_BINS, fmt.S2_BINS]
     for symbol in range(frame_len):
         symbols.append(data_symbol_bins(pairs[symbol * per_symbol:(symbol + 1) * per_symbol], modulation))

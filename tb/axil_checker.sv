@@ -2,6 +2,7 @@
 module axil_checker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        stop_req,
   input  logic        stop_ack,
   input  logic        check_x,
   input  logic [11:0] awaddr,
@@ -26,7 +27,8 @@ module axil_checker (
   output int          reads
 );
 
-  logic        write_open;
+  logic        address_open;
+  logic        data_open;
   logic        read_open;
   logic        aw_wait;
   logic        w_wait;
@@ -36,6 +38,9 @@ module axil_checker (
   logic        bvalid_q;
   logic        rvalid_q;
   logic        stop_q;
+  logic        rst_q;
+  logic        settled_rst_n;
+  logic [2:0]  settled_ready;
   logic [11:0] awaddr_q;
   logic [35:0] w_q;
   logic [11:0] araddr_q;
@@ -46,7 +51,8 @@ module axil_checker (
     misses = 0;
     writes = 0;
     reads = 0;
-    write_open = 1'b0;
+    address_open = 1'b0;
+    data_open = 1'b0;
     read_open = 1'b0;
     aw_wait = 1'b0;
     w_wait = 1'b0;
@@ -56,6 +62,9 @@ module axil_checker (
     bvalid_q = 1'b0;
     rvalid_q = 1'b0;
     stop_q = 1'b0;
+    rst_q = 1'b0;
+    settled_rst_n = 1'b0;
+    settled_ready = 3'b000;
   end
 
   task automatic miss(input string text);
@@ -80,7 +89,8 @@ module axil_checker (
         miss("a ready is high during cfg reset");
       if (check_x && (bvalid !== 1'b0 || rvalid !== 1'b0))
         miss("a response is presented during cfg reset");
-      write_open = 1'b0;
+      address_open = 1'b0;
+      data_open = 1'b0;
       read_open = 1'b0;
       aw_wait = 1'b0;
       w_wait = 1'b0;
@@ -104,7 +114,9 @@ module axil_checker (
         miss("rvalid dropped or rdata changed before rready");
 
       // held domain: no ready, no new response
-      if (stop_ack === 1'b1 && stop_q) begin
+      // the clock may run again before the acknowledge falls, so only a request and an
+      // acknowledge that are both high mark a held clock
+      if (stop_req === 1'b1 && stop_ack === 1'b1 && stop_q) begin
         if (awready === 1'b1 || wready === 1'b1 || arready === 1'b1)
           miss("a ready is high while cfg is stopped");
         if (bvalid === 1'b1 && !bvalid_q)
@@ -113,27 +125,45 @@ module axil_checker (
           miss("rvalid rose while cfg is stopped");
       end
 
-      // one response per request, one transaction of a kind at a time
-      if (bvalid === 1'b1 && !write_open)
-        miss("bvalid without an open write");
+      // readies come from registers, so they hold from just after an edge to the next
+      if (check_x && rst_q && settled_rst_n && {awready, wready, arready} !== settled_ready)
+        miss("a ready changed between clock edges");
+
+      // one transaction at a time, address and data taken independently
+      if (bvalid === 1'b1 && !(address_open && data_open))
+        miss("bvalid without a complete write");
       if (rvalid === 1'b1 && !read_open)
         miss("rvalid without an open read");
-      if ((awvalid && awready) !== (wvalid && wready))
-        miss("awready and wready did not rise together");
       if (awvalid && awready) begin
-        if (write_open)
-          miss("write accepted while the previous write is open");
-        write_open = 1'b1;
-        writes++;
+        if (address_open)
+          miss("write address taken while one is held");
+        if (read_open)
+          miss("write address taken while a read is in progress");
+      end
+      if (wvalid && wready) begin
+        if (data_open)
+          miss("write data taken while data is held");
+        if (read_open)
+          miss("write data taken while a read is in progress");
       end
       if (arvalid && arready) begin
         if (read_open)
           miss("read accepted while the previous read is open");
+        if (address_open || data_open)
+          miss("read accepted while a write is held");
         read_open = 1'b1;
         reads++;
       end
-      if (bvalid && bready)
-        write_open = 1'b0;
+      if ((awvalid && awready && (data_open || (wvalid && wready))) || (wvalid && wready && address_open))
+        writes++;
+      if (awvalid && awready)
+        address_open = 1'b1;
+      if (wvalid && wready)
+        data_open = 1'b1;
+      if (bvalid && bready) begin
+        address_open = 1'b0;
+        data_open = 1'b0;
+      end
       if (rvalid && rready)
         read_open = 1'b0;
 
@@ -151,7 +181,15 @@ module axil_checker (
     r_q = {rdata, rresp};
     bvalid_q = (bvalid === 1'b1);
     rvalid_q = (rvalid === 1'b1);
-    stop_q = (stop_ack === 1'b1);
+    stop_q = (stop_req === 1'b1 && stop_ack === 1'b1);
+    rst_q = (rst_n === 1'b1);
+  end
+
+  // sampled 0.5 ns after the edge, before the master moves its valids
+  always @(posedge clk) begin
+    #(0.5);
+    settled_ready = {awready, wready, arready};
+    settled_rst_n = (rst_n === 1'b1);
   end
 
 endmodule

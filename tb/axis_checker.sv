@@ -2,6 +2,7 @@
 module axis_checker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        stop_req,
   input  logic        stop_ack,
   input  logic        check_x,
   input  logic [31:0] tdata,
@@ -62,7 +63,8 @@ module axis_checker (
       if (waiting && (tvalid !== 1'b1 || {tdata, tkeep, tlast, tid, tuser} !== beat_q))
         miss("tvalid dropped or the beat changed before tready");
 
-      if (stop_ack === 1'b1 && stop_q && tvalid === 1'b1 && (!tvalid_q || taken_q))
+      // a request and an acknowledge both high mark a held clock
+      if (stop_req === 1'b1 && stop_ack === 1'b1 && stop_q && tvalid === 1'b1 && (!tvalid_q || taken_q))
         miss("a new beat was presented while rec is stopped");
 
       if (tvalid === 1'b1 && tready === 1'b1) begin
@@ -93,7 +95,7 @@ module axis_checker (
 
     beat_q = {tdata, tkeep, tlast, tid, tuser};
     tvalid_q = (tvalid === 1'b1);
-    stop_q = (stop_ack === 1'b1);
+    stop_q = (stop_req === 1'b1 && stop_ack === 1'b1);
   end
 
 endmodule

@@ -174,6 +174,7 @@ module flrx_tb;
   axil_checker u_axil_checker (
     .clk      (cfg_clk),
     .rst_n    (cfg_rst_n),
+    .stop_req (cfg_stop_req),
     .stop_ack (cfg_stop_ack),
     .check_x  (check_x),
     .awaddr   (s_axil_awaddr),
@@ -201,6 +202,7 @@ module flrx_tb;
   axis_checker u_axis_checker (
     .clk      (rec_clk),
     .rst_n    (rec_rst_n),
+    .stop_req (rec_stop_req),
     .stop_ack (rec_stop_ack),
     .check_x  (check_x),
     .tdata    (m_axis_tdata),
@@ -576,7 +578,9 @@ module flrx_tb;
   endtask
 
   // aw_delay and w_delay are cycles before each half of a write is presented; a negative read
-  // delay leaves out the read, and a negative write delay leaves out the write
+  // delay leaves out the read, and a negative write delay leaves out the write.
+  // accept_cycles counts to the edge that takes the whole write, or the read when there is no
+  // write, because a read presented with a write is only taken once the write is done.
   task automatic axil_transfer(input int aw_delay, input int w_delay,
                                input logic [11:0] waddr, input logic [31:0] wdata, input logic [3:0] wstrb,
                                input int ar_delay, input logic [11:0] raddr,
@@ -632,7 +636,7 @@ module flrx_tb;
         w_done = 1'b1;
       if (s_axil_arvalid && s_axil_arready === 1'b1)
         ar_done = 1'b1;
-      if (accept_cycles < 0 && aw_done && w_done && ar_done)
+      if (accept_cycles < 0 && aw_done && w_done && (do_write || ar_done))
         accept_cycles = cycle;
       if (!b_done && s_axil_bvalid === 1'b1 && s_axil_bready) begin
         bresp = s_axil_bresp;
@@ -893,6 +897,7 @@ module flrx_tb;
     else if (rdata[3:0] !== enable_value[3:0])
       miss($sformatf("after %s reset: read with the write returned %h, expected %h",
                      name_of(domain), rdata, enable_value));
+    $display("after %s reset: write taken after %0d cfg cycles", name_of(domain), accept_cycles);
     if (accept_cycles < 0 || accept_cycles > 6)
       miss($sformatf("after %s reset: first access accepted after %0d cfg cycles", name_of(domain), accept_cycles));
   endtask
@@ -1042,6 +1047,7 @@ module flrx_tb;
   task automatic cause_gap(input string text);
     int old_count;
     int new_count;
+    longint start;
     read_count(ADDR_GAPS, old_count);
     @(posedge smp_clk);
     while (smp_phase != 1)
@@ -1052,10 +1058,15 @@ module flrx_tb;
     start_domain(SMP);
     wait_cycles(SMP, 2);
     stream_hold = 1'b0;
-    wait_event(2, 2000, text);
-    read_count(ADDR_GAPS, new_count);
+
+    // EVENTS[2] may still be set from an earlier gap, so the count itself is awaited
+    start = core_cycles;
+    new_count = old_count;
+    while (new_count == old_count && core_cycles - start < 2000)
+      read_count(ADDR_GAPS, new_count);
     if (new_count != old_count + 1)
       miss($sformatf("%s: GAPS went from %0d to %0d, expected one more", text, old_count, new_count));
+    expect_event(2, 1'b1, text);
   endtask
 
   // throughput: with a sample every smp_clk cycle the FIFO stays full, so every sample that it
@@ -1627,6 +1638,16 @@ module flrx_tb;
       if (!ok || value !== (k == 0 ? 32'h5 : 32'hA))
         miss($sformatf("read with a write returned %h", value));
     end
+
+    // a read presented while half of a write is held waits for the whole write
+    for (int k = 0; k < 2; k++) begin
+      axil_acquire();
+      axil_transfer(k == 0 ? 0 : 4, k == 0 ? 4 : 0, ADDR_IRQ_ENABLE, k == 0 ? 32'h6 : 32'h9, 4'hF, 1,
+                    ADDR_IRQ_ENABLE, bresp, value, rresp, ok, accept_cycles);
+      axil_busy = 1'b0;
+      if (!ok || value !== (k == 0 ? 32'h6 : 32'h9))
+        miss($sformatf("read behind half a write returned %h", value));
+    end
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
 
     // traffic with nothing lost
@@ -1662,6 +1683,7 @@ module flrx_tb;
     check_irq("clear while core is stopped");
     loss_allowed = 1'b1;
     cause_gap("after a clear while core is stopped");
+    wait_unlock(4000, "after a clear while core is stopped");
     expect_event(0, 1'b1, "lock change after a clear while core is stopped");
 
     // a clear accepted as cfg stops acts once
@@ -1708,6 +1730,9 @@ module flrx_tb;
       "backpressure": case_name = "aligned";
       "codeword_end": case_name = "codeword_end";
       "rs_errors": case_name = "rs_errors";
+      "pair": case_name = "pair";
+      "reset_alone": case_name = "resets";
+      "copyout": case_name = "resets";
       default: case_name = "stopreset";
     endcase
     load_case();
@@ -1718,6 +1743,7 @@ module flrx_tb;
       "reset_alone": run_reset_alone();
       "aligned": run_strict_case();
       "codeword_end": run_strict_case();
+      "pair": run_strict_case();
       "rs_errors": run_rs_errors();
       "stops": run_stops();
       "stop_reset_order": run_stop_reset_order();

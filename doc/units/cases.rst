@@ -105,13 +105,16 @@ After that its slots are empty. A receiver locked on the closing S2 would
 otherwise take the following noise as data symbols and could deliver packets
 that no model can predict. Symbol timing in the stream is an integer number of
 samples, so the receiver sees sample 0 of a symbol exactly at the offset given
-below. Only whole codewords are sent in a frame, and the rest of the frame is
-zero bits (see :doc:`model`).
+below. Only whole codewords are sent in a frame. The rest of the frame
+carries PRBS7 padding restarted at every frame, as the specification requires,
+so no data symbol puts all its subcarriers on one point. A data symbol has a
+complex rms of 400 LSB before the channel, and the largest sample of any case
+is 1,387 LSB (``workload``) against the 12-bit limit of 2,047.
 
 Cases
 -----
 
-Six cases are written. The signal-to-noise ratio is the mean power of a data
+Seven cases are written. The signal-to-noise ratio is the mean power of a data
 symbol sample over the complex noise power per sample, in the 625 kHz band of
 a channel. The frequency offset is a fraction of the subcarrier spacing
 (9.766 kHz). Fading is flat and Rician, given by its Doppler frequency and its
@@ -122,6 +125,7 @@ case          stream      slots   cycles   packets  purpose
 ============  ==========  ======  =======  =======  ===================================
 workload      shared      19680   314880   31       sustained mixed load, throughput
 stopreset     full rate   2792    44672    5        stop, reset and restart of each domain
+resets        full rate   5425    86800    10       resets alone and during copy-out
 aligned       shared      7992    127872   16       decoder load of aligned channels
 codeword_end  full rate   2417    38672    6        a symbol that ends and opens codewords
 rs_errors     full rate   2417    38672    6        corrected and uncorrectable codewords
@@ -148,6 +152,7 @@ workload      5        16-QAM      28   1       4        25    -0.02   none     
 workload      6        64-QAM      13   2       6        30    +0.03   0.01     20    52
 workload      7        64-QAM      21   1       5        30    -0.04   none           33
 stopreset     0        64-QAM      5    5       5        30    +0.02   none           9
+resets        5        64-QAM      5    10      10       30    +0.015  none           17
 aligned       0 to 7   64-QAM      9    1       2 each   30    note    none           16
 codeword_end  3        64-QAM      13   2       6        30    -0.02   0.002    20    9
 rs_errors     6        64-QAM      13   2       6        35    +0.01   none           9
@@ -177,6 +182,14 @@ after 44,672 core cycles, within the 50,000 of the run. The testbench
 places its stops and resets itself and must expect to lose the packets of
 every frame in which the receiver drops lock.
 
+resets
+~~~~~~
+
+Channel 5 has every slot and sends ten frames like those of ``stopreset``. The
+runs that reset one domain at a time, or reset during copy-out, lose a frame
+at each lock-dropping event and still need a packet after the last one, which
+the five frames of ``stopreset`` do not always leave.
+
 aligned
 ~~~~~~~
 
@@ -193,7 +206,7 @@ codeword_end
 
 Channel 3 has every slot. With 126 pairs a symbol, data symbols 4 and 8 of
 each frame end a codeword and open the next one, and data symbol 12 ends the
-third codeword and continues with 102 pairs of zero bits.
+third codeword and continues with 102 pairs of padding.
 
 rs_errors
 ~~~~~~~~~
@@ -216,6 +229,6 @@ pair
 ~~~~
 
 Channels 2 and 5 alternate in the slots, each at 2.5 MS/s. Every 64th slot
-is empty (bit 31 clear). The case is short and serves the runs with gaps,
-overflow of the sample FIFO and backpressure on the stream, where the
-testbench stops clocks or holds ``m_axis_tready`` low itself.
+is empty (bit 31 clear). The run ``pair`` takes every packet of it. Each
+channel has only one or two frames, which is too few for the runs that stop
+clocks and lose frames, so those runs take ``stopreset`` or ``resets``.

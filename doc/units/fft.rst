@@ -80,7 +80,7 @@ Every stage, stage one included, halves its results, so the slot holds the
 transform of the derotated body divided by 64. The derotated sample is eight
 times the input (see :doc:`psync`), so a subcarrier of complex amplitude ``A``
 in input LSB gives a bin of ``8 A``. The transmitter's data symbols at an rms
-of 200 LSB give bins of about 226 for a unit symbol. A bin can reach at most
+of 400 LSB give bins of about 453 for a unit symbol. A bin can reach at most
 ``8 x 2896 = 23170``, the magnitude of a full-scale input, so no stage
 overflows. A random 16-bit body taken through the stage-one arithmetic and the
 model of the five stages came within 2.1 LSB of the exact transform divided by

@@ -82,11 +82,11 @@ previous codeword.
 
 A frame carries as many whole codewords as fit into its ``D`` data symbols
 (``D`` x 42 x ``m`` pairs, with ``m`` = 1, 2 or 3 for QPSK, 16-QAM and
-64-QAM). The remaining pairs are zero bits. The transmitter never starts a
-codeword that it cannot finish in the frame, so the receiver has no partial
-codeword of data to discard, only blocks of zero bits (which decode as an
-all-zero block). Frames of one channel follow each other back to back, and a
-channel ends with a closing S1 and S2.
+64-QAM). The remaining pairs carry PRBS7 bits (x^7 + x^6 + 1, seed 0x7F),
+restarted in every frame. The transmitter never starts a codeword that it
+cannot finish in the frame, so the receiver has no partial codeword of data
+to discard, only blocks of padding. Frames of one channel follow each other
+back to back, and a channel ends with a closing S1 and S2.
 
 A codeword can be corrupted after encoding. The model then replaces chosen
 bytes with a random nonzero XOR. Positions 0 and 1 are never changed.
@@ -95,14 +95,12 @@ Signal level
 ~~~~~~~~~~~~
 
 A body sample is ``x[n] = A * sum(X[k] exp(2 pi j k n / 64))`` over the used
-subcarriers, with ``A = 200 / sqrt(50)`` LSB, so a data symbol has a complex
-rms of 200 LSB. The level is set by the worst symbol, not by the average. A
-symbol whose data subcarriers carry only zero bits has every data
-subcarrier at the same point, and at 64-QAM body sample 0 reaches
-(42 x 7 / sqrt(42) + 8) x A = 1,510 LSB on each axis. That leaves a factor of
-1.35 to the 12-bit limit of 2,047 LSB for fading and noise. Such symbols occur
-at the end of most short frames. The model refuses to write a sample that
-would clip.
+subcarriers, with ``A = 400 / sqrt(50)`` LSB, so a data symbol has a complex
+rms of 400 LSB. Padding with zero bits would put every data subcarrier of a
+symbol on one point, with a peak of (42 x 7 / sqrt(42) + 8) x A = 3,020 LSB at
+64-QAM, beyond the 12-bit limit. With PRBS7 padding the largest sample of the
+committed cases is 1,387 LSB against 2,047. The model refuses to write a
+sample that would clip.
 
 Channel
 -------

@@ -220,7 +220,7 @@ frequency ``freq``  s16        ``32768 F`` (``F`` in subcarrier spacings)
 
 An input at the 12-bit limit (magnitude up to 2896 on the diagonal) stays
 inside every format above, so no stage saturates. The test streams use an rms
-of 200 LSB, which leaves about 20 dB for the peaks of S1 and S2.
+of 400 LSB, which leaves about 14 dB for the peaks of S1 and S2.
 
 CORDIC
 ------
