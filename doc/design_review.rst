@@ -28,8 +28,13 @@ Plan review
        lost.
      - serious
      - N is 16 or 32. The aligned burst is the decoder's sizing case, with
-       less than 400 cycles of overhead per block at N = 16.
-     - run ``aligned``
+       less than 400 cycles of overhead per block at N = 16. The pilot grid
+       that the specification later fixed leaves 42 data subcarriers, so a
+       symbol carries at most 126 pairs and completes at most one block per
+       channel, and the two-block case can no longer arise at the port. The
+       decoder is still sized for it.
+     - run ``aligned`` (one block of every channel in one symbol), Viterbi
+       unit bench (sixteen blocks at once, no overrun at N = 16)
    * - DR2
      - In that burst the decoder reads one channel's partition in
        ``deint_ram0`` while the demapper writes another channel's partition
@@ -82,7 +87,7 @@ Plan review
      - After a core reset the recorder side finishes its packet, flushes and
        returns a flush-done that the core side waits for. After a recorder
        reset the copier abandons its codeword and counts it.
-     - run ``stream_resets``
+     - run ``copyout``
    * - DR8
      - ``cfg_rst_n`` clears the channel enables at a time unrelated to
        ``core_clk`` on paths timed as synchronous data, so core flops see the

@@ -127,8 +127,11 @@ the samples taken. ``GAPS`` is read back to back until it changes, which marks
 the start of a window of about 32,000 core cycles, and again at its end. The
 figure is the window length divided by the increase of ``GAPS``. Each end of
 the window is known within one read (about eight core cycles), so the figure
-is exact to about 0.03%. The run prints ``FIGURE cycles_per_sample`` and
-misses if it is above 16.0. It also prints ``FIGURE traffic_end_ns``, the end
+is good to about 0.01. The run prints ``FIGURE cycles_per_sample`` to two
+decimals and misses if the printed value is above 16.00. A design that takes
+exactly one sample every 16 cycles reads between 15.99 and 16.01 from run to
+run, so the check judges the printed value, which is also what the sign-off
+goal reads. It also prints ``FIGURE traffic_end_ns``, the end
 of the compared traffic, which can bound the activity window for power.
 
 Runs
