@@ -1,0 +1,324 @@
+Clock trees, routing and hand-off
+=================================
+
+The back end takes the placed database ``8_place`` to a routed and filled
+layout, its GDS and the views that chip integration needs. Each stage is a
+script in ``flow/`` run by the router from the root of the repository. It
+reads the database of the stage before it from ``build/flrx/`` and saves its
+own database and DEF there, as the front of the flow does. The make rules are
+in ``flow/backend.mk`` and use the same content hash, so a stage runs again
+only when one of its inputs changes. Settings of the back end are kept by
+stage in ``flow/backend.tcl``, together with the procedures that more than one
+stage uses.
+
+Every back-end session loads two corners: ``slow`` (ss, 100 C, 1.60 V) for
+setup and ``fast`` (ff, -40 C, 1.95 V) for hold. The SRAMs have only a typical
+view, which both corners read. The derates come from the constraints (5 % on
+cells and nets, 10 % on the SRAMs). Once the trees exist, each session sets
+``::clock_tree_built`` before it reads the constraints, so that clocks are
+propagated and the port budgets follow the trees.
+
+Stages
+------
+
+==============  ==============================  ===============================================
+stage           scripts                         work
+==============  ==============================  ===============================================
+``9_cts``       ``cts.tcl``, ``cts_shift.tcl``  port buffers, scan clock repeaters, clock
+                                                trees, repair in ``func``, then scan port
+                                                buffers, scan clock balance, limits and hold
+                                                in ``shift``
+``10_grt``      ``route.tcl`` (``grt``)         global routes, repair on them, antenna repair
+``11_route``    ``route.tcl`` (``route``)       detailed routes, antenna check and second pass
+``12_finish``   ``finish.tcl``, ``report.tcl``  filler cells, metal fill, checks, final files,
+                                                extraction and timing in both modes
+``13_eco``      ``eco.tcl``, ``report.tcl``     repair on the extracted layout, incremental
+                                                routing, fill and checks again
+gds             ``gds.py``                      GDS of ``13_eco`` with the kit's layouts
+views           ``views.tcl``                   LEF, netlist, SDC per mode, SPEF and Liberty
+                                                per corner
+==============  ==============================  ===============================================
+
+The make targets are ``cts``, ``grt``, ``route``, ``finish``, ``eco``,
+``gds``, ``views`` and ``layout-picture``. The hand-off files are collected in
+``build/flrx/handoff/``.
+
+Clock trees
+-----------
+
+Each of the four domains enters through its clock mux and splits into the
+ungated branch and the root gate (see Clock control). The tree builder
+runs once under ``func.sdc`` on all four clocks. It balances the branch behind
+each root gate against the ungated registers on the mux output, so the stop
+controller, the reset synchronizer and the port shell are clocked at the
+insertion delay of the gated tree. This makes the two branches one skew group,
+and removal at the fast corner holds across them.
+
+=========================  ===============================  =========================================
+setting                    value                            reason
+=========================  ===============================  =========================================
+buffers                    ``clkbuf_4``, ``_8``, ``_16``    equal rise and fall, no inverters in the
+                                                            tree
+root buffer                ``clkbuf_16``
+skew limit of the builder  0.45 ns                          The builder keeps about 0.23 ns of it in
+                                                            reserve for routing. At 0.30 ns the core
+                                                            tree was 0.8 ns later.
+slew aim at the sinks      0.13 ns at ss                    Extracted slews came out 1.7 times the
+                                                            builder's estimate, and sign-off allows
+                                                            150 ps at the typical corner.
+leaf clusters              24 sinks, 100 um                 Leaves of 40 sinks over 150 um reached
+                                                            238 ps at the typical corner.
+gate copies                none                             Every domain keeps its one root gate.
+clock muxes, root gates    ``dont_touch``                   Repair would size them for data slack.
+=========================  ===============================  =========================================
+
+The figures given as reasons in this section and the next come from runs on a
+placement of an early netlist of 37,563 cells, which had the final clock
+structure, pins and macros.
+
+Four edits are made around the tree builder:
+
+* The SRAM clock pins are taken off their nets before the trees are built.
+  Otherwise the builder puts the macros on a tree of their own, clocked
+  earlier than the registers. Afterwards each pin joins the leaf net of its
+  own tree whose driver is nearest. A pin more than 100 um from every leaf
+  driver gets a ``clkbuf_8`` of its own beside it, fed from the net above
+  that leaf. Hung on the leaf itself, the long wire to such a pin slowed the
+  clock edge at all the leaf's registers.
+* The root buffer that the builder places between each clock port and its
+  mux is removed, and the mux input is joined to the port net again. The mux
+  stands beside its port, and the buffer cost 0.23 ns of insertion.
+* Any mux output or gate output that still drives registers directly gets
+  one clock buffer, because the builder can leave a branch of ten registers
+  or fewer without a tree.
+* ``scan_clk`` is a constant under ``func.sdc``, and repair in ``shift``
+  leaves clock nets alone. Its net from the north edge to the four muxes is
+  therefore given ``clkbuf_8`` repeaters before the trees are built: one
+  beside the port, one beside each mux and one every 400 um between. At
+  600 um a segment reached 0.79 ns of slew at ss against the limit of
+  0.75 ns.
+
+Every port that switches gets a ``buf_4`` before the trees are built, because
+sign-off asks for a buffer between each port and its logic. The scan ports
+are constants in ``func``, where this is done, so the ``shift`` session
+buffers them.
+
+In ``shift``, ``scan_clk`` reaches each domain through that domain's mux and
+tree, and the four trees differ by up to 2.3 ns at ss. Chains start and end
+in different domains, and sign-off holds the registers on port paths to
+within 1.2 ns (3 % of the period) of their mean arrival. The ``shift``
+session therefore puts ``clkbuf_2`` cells before the scan input of each early
+domain's mux until the mean arrival of every domain is within 0.3 ns of the
+latest. A ``clkbuf_2`` adds about 0.3 ns at ss. The delay cell first tried
+added 0.9 ns, and the domains overtook each other. The functional clocks do
+not pass these cells.
+
+``scan_mode`` and ``scan_en`` are constants in both modes, and repair leaves a
+net that never switches alone however slow it is. Their case analysis is
+lifted while slew, capacitance and fanout are repaired, and the constraints
+are then read again. Setup is repaired with a margin of 0.1 ns at ss and hold
+with 0.1 ns at ff. The second session of the stage reads ``shift.sdc`` and
+repairs the slew of the scan outputs and chain wires and the hold of the shift
+paths.
+
+The insertion delay of ``core_clk`` at ss, with extracted parasitics and the
+late derate, is built up as follows on the path to the latest register of the
+integrated design:
+
+=============================  ==========
+element                        delay (ns)
+=============================  ==========
+port to clock mux output       0.52
+root gate                      0.33
+eight tree stages              3.16
+register clock pin             4.01
+=============================  ==========
+
+Each tree stage costs 0.27 to 0.57 ns at ss, and the builder makes eight of
+them for the 10,000 sinks of ``core_clk`` across a core of 2.8 x 2.1 mm. The
+limit of 3.5 ns would allow six or seven.
+
+Routing
+-------
+
+Signals route on met1 to met4 and clocks on met3 and met4. The SRAM LEFs
+carry no antenna values, so each input pin of an SRAM, the clock pins
+included, is given a gate area of 0.06 um2 in the database before routing.
+Without it the router would pass nets into the macros that break the antenna
+rule in the layout. ``conb_1`` gets one site of padding on each side before
+every legalization, because it breaks npc.2 beside some cells.
+
+The global router works against these capacity cuts:
+
+=====  ==========
+layer  adjustment
+=====  ==========
+met1   0.35
+met2   0.20
+met3   0.15
+met4   0.10
+=====  ==========
+
+On a placement of an early netlist, 0.35 on met2 left 463 edges over after
+the first global route, almost all on met2 in the channels between the macros
+of the upper row, where the placer packs logic. At 0.20 that fell to 10 edges.
+The integrated design leaves 4 edges over, by one track each.
+
+After the global route, slew and capacitance, setup and hold are repaired on
+its parasitics inside an incremental routing session, and the moved cells are
+legalized. Antennas are then repaired with ``diode_2`` cells at a ratio margin
+of 30 %. The detailed router runs on met1 to met4 for at most 64 iterations.
+If the antenna check still finds a violation after it, diodes are added again
+and the router runs a second time.
+
+Finish
+------
+
+The gaps in the rows are filled with ``fill_1`` to ``fill_8`` only. Decap
+cells added after routing can break spacing to the wires. Metal fill follows
+the platform's fill rules, over the core in two rectangles that leave out the
+keep-out, where no met1 to met4 shape is allowed. The stage then checks the
+antennas, the router's rules (``drt::check_drc``), the wiring and the supply
+connections, and writes the database, the DEF, the netlist and a netlist with
+supplies. These are written before any extraction, because extraction drops
+the router's patches.
+
+Parasitics are extracted with the kit's maximum rules for the slow corner and
+its minimum rules for the fast one, and timing is reported in ``func``.
+``report.tcl`` reports ``shift`` from the same parasitics in a session of its
+own.
+
+ECO
+---
+
+``13_eco`` repairs what is left on the routed database. It reads the
+extracted parasitics of ``12_finish``, removes the filler cells and the metal
+fill, and repairs the limits, setup and hold inside an incremental routing
+session. Cells that the repair did not change are locked during legalization,
+so only new and resized cells move. The detailed router then routes the
+touched nets, and the finish steps run again. There is one pass for each
+mode: the ``func`` pass starts from ``12_finish`` and the ``shift`` pass from
+its result, each with the parasitics of the database that it reads. On the
+first placement of the integrated design no path missed before the ECO. The
+``shift`` pass added 45 hold buffers at ends that met hold narrowly, and the
+``func`` pass none.
+
+GDS
+---
+
+``gds.py`` runs in a Python that has KLayout's module (``$PYTHON_EXE``). It
+reads the DEF with the technology LEF and the cell and SRAM LEFs by absolute
+path, replaces every cell by its layout from ``$PDK_ROOT``, and drops the
+library cells that are not used. The layer map is written out in the script:
+
+======================  ====================================
+DEF object              GDS layer
+======================  ====================================
+wires and vias          drawing (20) and cut (44) purposes
+top-level pins          pin (16), copied to drawing (20)
+metal fill              ``cmm1`` to ``cmm5`` (36, 41, 34, 51,
+                        59), datatype 28
+======================  ====================================
+
+The pins are copied to drawing because the router's wires can stop short of
+a pin shape that has no metal under it.
+
+Views
+-----
+
+Each view is written in a session of its own from ``13_eco``:
+
+=======================  ===================================================
+file                     content
+=======================  ===================================================
+``flrx.lef``             abstract, every used layer blocked over the die
+``flrx.v``               netlist without filler cells
+``flrx.func.sdc``        ``func`` constraints with propagated clocks
+``flrx.shift.sdc``       ``shift`` constraints with propagated clocks
+``flrx.slow.spef``       parasitics, maximum rules
+``flrx.fast.spef``       parasitics, minimum rules
+``flrx_slow.lib``        timing model at ss
+``flrx_fast.lib``        timing model at ff
+=======================  ===================================================
+
+A timing model is written with only its own corner loaded. With both loaded,
+the fast model would take the slow clock-to-output and hide hold misses at the
+top. The driving cells of the constraints are left out of these sessions,
+because the model would otherwise count the port driver into every arc. The
+``views`` target also writes copies of the SRAM LEFs with the gate area of
+each input pin (``*.antenna.lef``). The sign-off configuration must name
+these copies as the LEFs of the SRAM macros, or its antenna check leaves the
+SRAM inputs out.
+
+Results
+-------
+
+The results below were measured on the first placement of the integrated
+RTL (44,158 cells after synthesis, 55,500 after the back end without filler
+and tap cells). Timing is from the extracted parasitics of ``13_eco``. Slack
+is the worst of any path group. Register arrivals are the late arrivals at the
+clock pins of the flops and SRAMs, with the late derate. The lockup latches
+are left out, because they hang on the ungated branch and are clocked up to
+0.3 ns before the earliest flop of their domain. The typical slew was measured
+in a separate session with the typical library and the kit's nominal rules.
+
+========================================  ==================  ==================
+figure                                    ss, max RC          ff, min RC
+========================================  ==================  ==================
+``func`` setup WNS / TNS (ns)             +0.68 / 0           +4.31 / 0
+``func`` hold WNS (ns)                    +0.45               +0.11
+``func`` recovery / removal (ns)          +3.86 / +0.39       +8.97 / +0.10
+``shift`` setup WNS (ns)                  +15.71              +17.48
+``shift`` hold WNS (ns)                   +0.45               +0.13
+``core_clk`` register arrivals (ns)       3.58 to 4.01        1.24 to 1.41
+``cfg_clk`` register arrivals (ns)        1.67 to 1.76        0.58 to 0.62
+``smp_clk`` register arrivals (ns)        1.81 to 1.84        0.62 to 0.64
+``rec_clk`` register arrivals (ns)        1.39 to 1.42        0.45 to 0.47
+========================================  ==================  ==================
+
+==================================================  ============================
+figure                                              value
+==================================================  ============================
+global route overflow, first route / after repair   4 / 4 edges
+router violations (router's check)                  0
+antenna violations                                  0
+worst register clock slew, typical corner           130 ps
+cells added by the ECO (``func`` / ``shift``)       0 / 45
+==================================================  ============================
+
+Sign-off's checks of slack, clocks, electrical limits, routing and antennas
+were run on the ``13_eco`` DEF of the integrated design, with the antenna
+copies of the SRAM LEFs, and all five passed. Its figures are a worst setup
+slack of 0.959 ns, a worst hold slack of 0.100 ns, a clock skew of 0.385 ns,
+a port skew of 0.148 ns and a clock slew of 93 ps at the typical corner. Its
+setup slack is 0.28 ns better than the flow's own report above, which has not
+been traced. Its other checks (DRC, LVS, the grid, power and IR drop among
+them) were not run. Figures that involve the SRAMs rest on their typical-only
+views and are estimates.
+
+The whole back end, from ``9_cts`` to the views, takes three and a half
+minutes of wall time on four threads for the integrated design. On the early
+netlist, two full runs from ``8_place`` gave the same ``13_eco`` DEF, byte
+for byte.
+
+Open items
+----------
+
+* The insertion delay of ``core_clk`` is 4.01 ns at ss with the late
+  derate and 3.82 ns without it, against the limit of 3.5 ns. The tree is
+  balanced to its farthest sinks, in the north corners, 3.5 mm of Manhattan
+  distance from the root gate at the middle of the south edge. Its trunk
+  stages carry 0.1 to 0.3 pF each and cost about 0.4 ns, which comes to about
+  0.8 ns/mm. With 0.85 ns for the port, the mux and the gate and 0.4 ns for
+  the leaf, 3.5 mm needs about 4.0 ns. The middle of the long edge is already
+  the nearest point of the edge to the far corners, so moving the pin does
+  not help. Moving the root gate and the mux to the middle of the core saved
+  0.3 ns in the tree but added two trunk buffers (0.9 ns). The limit
+  therefore looks out of reach on met3 and met4 at ss for this outline.
+* The spread of the ``core_clk`` arrivals at the flops and SRAMs is 0.41 ns
+  at ss without derates, within the limit of 0.6 ns.
+* The global route leaves a few edges over by one track, which the detailed
+  router clears. With the early netlist these sat at the mouth of the channel
+  between ``window_ram3`` and ``deint_ram0``, where the placer packs logic.
+  Soft placement blockages over the channels between macros would keep the
+  logic out of them.

@@ -1,0 +1,460 @@
+source tools/backend_hooks.tcl
+
+# clock tree
+set cts_max_skew 0.45
+set cts_cluster_size 24
+set cts_cluster_diameter 100.0
+set cts_max_slew 0.13
+set sram_clock_reach 100.0
+set scan_clock_step 400.0
+set scan_clock_spread 0.3
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_delay_cell sky130_fd_sc_hd__clkbuf_2
+
+# repair
+set setup_margin 0.1
+set hold_margin 0.1
+
+# routing
+set port_buffer sky130_fd_sc_hd__buf_4
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set sram_gate_area 0.06
+set layer_adjustments {met1 0.35 met2 0.2 met3 0.15 met4 0.1}
+
+# finish
+set fill_cells {
+    sky130_fd_sc_hd__fill_8
+    sky130_fd_sc_hd__fill_4
+    sky130_fd_sc_hd__fill_2
+    sky130_fd_sc_hd__fill_1
+}
+set fill_rules $platform_dir/fill.json
+set extraction_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set extraction_rules(slow) $extraction_dir/rules.openrcx.sky130A.max.calibre
+set extraction_rules(fast) $extraction_dir/rules.openrcx.sky130A.min.calibre
+set sram_lib_dir $build_dir/views
+
+# Both corners are loaded in every back-end session so that repair sees
+# setup at ss and hold at ff. The SRAMs have one typical view, read for both.
+proc open_corners {name {corners {slow fast}}} {
+    global tech_lef cell_lef sram_masters sram_lef_dir sram_lib_dir slow_lib fast_lib build_dir dont_use_cells
+    define_corners {*}$corners
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach master $sram_masters {
+        read_lef $sram_lef_dir/$master.lef
+    }
+    foreach corner $corners {
+        read_liberty -corner $corner [set ${corner}_lib]
+        foreach master $sram_masters {
+            read_liberty -corner $corner $sram_lib_dir/${master}_TT_1p8V_25C.lib
+        }
+    }
+    read_db $build_dir/$name.odb
+    set_dont_use $dont_use_cells
+}
+
+proc open_mode {name mode {corners {slow fast}}} {
+    global threads
+    set_thread_count $threads
+    open_corners $name $corners
+    set ::clock_tree_built 1
+    read_constraints constraints/$mode.sdc
+    set_wire_values
+}
+
+# Parasitics of the routed layout, with the kit's maximum rules for the slow
+# corner and its minimum rules for the fast one.
+proc extract_corners {name {corners {slow fast}}} {
+    global build_dir extraction_rules
+    foreach corner $corners {
+        extract_parasitics -ext_model_file $extraction_rules($corner)
+        write_spef $build_dir/$name.$corner.spef
+        read_spef -corner $corner $build_dir/$name.$corner.spef
+    }
+}
+
+# Metal fill must keep out of the fuse bank's corner, where met1 to met4 are
+# obstructed, so the core is filled as two rectangles around it.
+proc fill_metal {} {
+    global fill_rules
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set keep_x [$core xMax]
+    set keep_y [$core yMax]
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set keep_x [expr {min($keep_x, [$box xMin])}]
+        set keep_y [expr {min($keep_y, [$box yMin])}]
+    }
+    set x0 [microns [$core xMin]]
+    set y0 [microns [$core yMin]]
+    set x1 [microns [$core xMax]]
+    set y1 [microns [$core yMax]]
+    density_fill -rules $fill_rules -area [list $x0 $y0 $x1 [microns $keep_y]]
+    density_fill -rules $fill_rules -area [list $x0 [microns $keep_y] [microns $keep_x] $y1]
+}
+
+# Filler cells, metal fill and the checks of a routed layout. The database
+# and DEF are written before any extraction.
+proc finish_layout {name} {
+    global fill_cells build_dir
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    fill_metal
+
+    set antennas [check_antennas -report_file $build_dir/$name.antenna.rpt]
+    drt::check_drc -output_file $build_dir/$name.drc.rpt
+    check_routed_wiring
+    check_supplies
+    puts "$name: antenna violations $antennas"
+
+    save_stage $name
+    write_verilog $build_dir/$name.v
+    write_verilog -include_pwr_gnd -remove_cells $fill_cells $build_dir/$name.pg.v
+}
+
+proc is_register_clock {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        return 1
+    }
+    expr {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"}
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# All nets of a clock tree below one net, through the tree's own buffers.
+proc tree_nets {net} {
+    global clock_buffers
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ni $clock_buffers} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets {*}[tree_nets [$output getNet]]
+            }
+        }
+    }
+    return $nets
+}
+
+proc register_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[is_register_clock $iterm]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list $x $y
+}
+
+# Repeaters from a port toward one load pin, one beside the port, one beside
+# the load and enough between that no stretch is longer than the step.
+proc repeat_to_pin {pin_name source_x source_y step cell} {
+    set block [ord::get_db_block]
+    lassign [split $pin_name /] inst_name mterm_name
+    set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+    lassign [pin_location $iterm] x y
+    set x [microns $x]
+    set y [microns $y]
+    set distance [expr {abs($x - $source_x) + abs($y - $source_y)}]
+    set count [expr {max(1, int(ceil($distance / $step)))}]
+    set load $pin_name
+    for {set index 0} {$index <= $count} {incr index} {
+        set share [expr {double($index) / $count}]
+        set location [list [expr {$x + ($source_x - $x) * $share}] [expr {$y + ($source_y - $y) * $share}]]
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $load] -location $location -buffer_name scan_clkbuf]
+        set load "[get_full_name $buffer]/A"
+    }
+}
+
+# The tree builder puts a root buffer between each clock port and its mux,
+# which stands beside the port. The buffer drives nothing else and costs a
+# quarter of a nanosecond of insertion, so the mux is joined to the port net
+# again. Repair refuses to remove a buffer at a port, hence the edit by odb.
+proc remove_port_buffers {} {
+    global clock_buffers
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sky130_fd_sc_hd__sdlclkp* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    foreach gate $gates {
+        set mux [[net_driver [[$gate findITerm CLK] getNet]] getInst]
+        foreach iterm [$mux getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+                continue
+            }
+            set buffer [$driver getInst]
+            set input [$buffer findITerm A]
+            if {[[$buffer getMaster] getName] ni $clock_buffers || $input eq "NULL" || ![llength [[$input getNet] getBTerms]]} {
+                continue
+            }
+            set port_net [$input getNet]
+            set kept [$mux isDoNotTouch]
+            $mux setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $port_net
+            $mux setDoNotTouch $kept
+            puts "clock: [$buffer getName] taken out before [$mux getName]"
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+# The tree builder can leave a branch of ten registers or fewer on the clock
+# mux or the root gate itself. Such a branch gets one clock buffer, so that
+# every register is clocked from a tree.
+proc buffer_bare_branches {} {
+    global clock_buffers
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sky130_fd_sc_hd__sdlclkp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lappend nets [[$inst findITerm GCLK] getNet] [[$inst findITerm CLK] getNet]
+    }
+    foreach net $nets {
+        set bare 0
+        foreach sink [register_sinks $net] {
+            if {![string match sky130_fd_sc_hd__sdlclkp* [[[$sink getInst] getMaster] getName]]} {
+                incr bare
+            }
+        }
+        if {$bare} {
+            puts "clock: [$net getName] drives $bare registers without a tree"
+            insert_buffer -buffer_cell [lindex $clock_buffers 1] -net [get_nets [$net getName]] -buffer_name bare_clkbuf
+        }
+    }
+}
+
+# In shift, scan_clk reaches each domain through that domain's own mux and
+# tree, and the four trees differ by up to 2.3 ns at ss. Chains start and
+# end in different domains, so the early domains get delay cells before the
+# scan input of their mux until every domain's mean arrival is within the
+# given spread of the latest.
+proc balance_scan_clock {spread cell} {
+    set block [ord::get_db_block]
+    set domains {}
+    foreach gate [$block getInsts] {
+        if {[string match sky130_fd_sc_hd__sdlclkp* [[$gate getMaster] getName]]} {
+            set mux [[net_driver [[$gate findITerm CLK] getNet]] getInst]
+            lappend domains [$mux getName] [$gate getName]
+        }
+    }
+    for {set round 0} {$round < 40} {incr round} {
+        estimate_parasitics -placement
+        set means {}
+        foreach {mux_name gate_name} $domains {
+            set pins {}
+            foreach root [list [[[$block findInst $mux_name] findITerm X] getNet] [[[$block findInst $gate_name] findITerm GCLK] getNet]] {
+                foreach net [tree_nets $root] {
+                    foreach sink [register_sinks $net] {
+                        if {![string match sky130_fd_sc_hd__sdlclkp* [[[$sink getInst] getMaster] getName]]} {
+                            lappend pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+                        }
+                    }
+                }
+            }
+            set total 0.0
+            set count 0
+            foreach pin [get_pins $pins] {
+                set arrival [get_property $pin arrival_max_rise]
+                if {[string is double -strict $arrival]} {
+                    set total [expr {$total + $arrival}]
+                    incr count
+                }
+            }
+            if {!$count} {
+                error "clock: no timed register behind $mux_name"
+            }
+            dict set means $mux_name [expr {$total / $count}]
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+        set early {}
+        dict for {mux_name mean} $means {
+            if {$latest - $mean > $spread} {
+                lappend early $mux_name
+            }
+        }
+        if {![llength $early]} {
+            dict for {mux_name mean} $means {
+                puts [format "clock: scan_clk mean arrival behind %s %.2f ns" $mux_name $mean]
+            }
+            return
+        }
+        foreach mux_name $early {
+            set mux [$block findInst $mux_name]
+            set location [$mux getLocation]
+            set kept [$mux isDoNotTouch]
+            $mux setDoNotTouch 0
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $mux_name/A1] \
+                -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] -buffer_name scan_delay
+            $mux setDoNotTouch $kept
+        }
+    }
+    error "clock: scan_clk arrivals not balanced after 40 rounds"
+}
+
+# buffer_ports leaves the scan ports alone in func, where they are
+# constants, so in shift each gets one buffer unless its net already ends in
+# one.
+proc buffer_scan_ports {cell} {
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} {
+            continue
+        }
+        set iterms [[$bterm getNet] getITerms]
+        if {[llength $iterms] == 1 && [string match sky130_fd_sc_hd__buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+            continue
+        }
+        insert_buffer -buffer_cell $cell -net [get_nets [[$bterm getNet] getName]] -buffer_name scan_port_buffer
+    }
+}
+
+# The SRAM clock pins are taken off their nets before the tree is built, so
+# that the builder does not put the macros on a tree of their own.
+proc detach_sram_clocks {} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match clk* [[$iterm getMTerm] getName]]} {
+                set net [$iterm getNet]
+                if {$net ne "NULL"} {
+                    lappend detached $iterm [$net getName]
+                    $iterm disconnect
+                }
+            }
+        }
+    }
+    return $detached
+}
+
+# Each SRAM clock pin then joins the leaf net of its own tree whose driver is
+# nearest, so that it is clocked with the registers around it. A pin far from
+# every leaf driver gets a buffer of its own beside it, fed from the net above
+# that leaf, because the long wire would slow the clock at the leaf's
+# registers.
+proc attach_sram_clocks {detached} {
+    global sram_clock_reach clock_buffers
+    set block [ord::get_db_block]
+    foreach {iterm net_name} $detached {
+        lassign [pin_location $iterm] pin_x pin_y
+        set best NULL
+        set best_distance 0
+        foreach net [tree_nets [$block findNet $net_name]] {
+            if {![llength [register_sinks $net]]} {
+                continue
+            }
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            lassign [pin_location $driver] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "NULL" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq "NULL"} {
+            error "clock: no leaf of $net_name for [[$iterm getInst] getName]"
+        }
+        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[microns $best_distance] <= $sram_clock_reach} {
+            $iterm connect $best
+            puts [format "clock: %s on %s, %.0f um from its driver" $pin_name [$best getName] [microns $best_distance]]
+            continue
+        }
+        set parent [[[[net_driver $best] getInst] findITerm A] getNet]
+        $iterm connect $parent
+        insert_buffer -buffer_cell [lindex $clock_buffers 1] -load_pins [get_pins $pin_name] \
+            -location [list [microns $pin_x] [microns $pin_y]] -buffer_name sram_clkbuf
+        puts [format "clock: %s on a buffer of its own from %s, %.0f um away" $pin_name [$parent getName] [microns $best_distance]]
+    }
+}
+
+# The SRAM LEFs carry no antenna values, so their inputs would pass the
+# router's antenna check while the layout breaks the rule.
+proc set_sram_gate_area {area} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            set model [$mterm getDefaultAntennaModel]
+            if {$model eq "NULL"} {
+                $mterm createDefaultAntennaModel
+                set model [$mterm getDefaultAntennaModel]
+            }
+            if {![llength [$model getGateArea]]} {
+                $model addGateAreaEntry $area
+            }
+        }
+    }
+}
+
+# scan_mode and scan_en are constants in both modes, and repair leaves nets
+# with no switching alone, however slow. Their case analysis is lifted while
+# the limits are repaired, and the constraints are then read again.
+proc repair_limits {mode} {
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+    repair_design
+    read_constraints constraints/$mode.sdc
+}
+
+proc report_stage {name} {
+    foreach corner {slow fast} {
+        puts "$name: corner $corner"
+        report_clock_latency -corner $corner
+        report_clock_skew -corner $corner
+        report_check_types -corner $corner -max_delay -min_delay -recovery -removal -format end
+    }
+    foreach side {max min} {
+        report_wns -$side
+        report_tns -$side
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}

@@ -1,0 +1,54 @@
+source flow/open.tcl
+source flow/backend.tcl
+
+set_thread_count $threads
+open_corners 8_place
+read_constraints constraints/func.sdc
+set_wire_values
+check_constrained
+
+# scan clock
+# The trees are built under the functional constraints, where scan_clk is a
+# constant, and repair in shift leaves clock nets alone. Its long net from the
+# north edge to the four clock muxes is therefore buffered here.
+set scan_port [[ord::get_db_block] findBTerm scan_clk]
+set port_x [microns [[$scan_port getBBox] xCenter]]
+set port_y [microns [[$scan_port getBBox] yCenter]]
+foreach pin [get_pins -of_objects [get_nets scan_clk] -filter "direction == input"] {
+    repeat_to_pin [get_full_name $pin] $port_x $port_y $scan_clock_step [lindex $clock_buffers 1]
+}
+
+# port buffers
+buffer_ports -buffer_cell $port_buffer
+
+# trees
+# The clock muxes and root gates keep their drive strength, because repair
+# would size them for data slack.
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"] {
+    set_dont_touch $gate
+    set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == input && name == CLK"]] -filter "direction == output"]]
+}
+set sram_clock_pins [detach_sram_clocks]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    {*}[tree_builder_options $cts_max_skew $cts_max_slew]
+attach_sram_clocks $sram_clock_pins
+remove_port_buffers
+buffer_bare_branches
+
+# repair against the built trees
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+estimate_parasitics -placement
+repair_limits func
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# results
+estimate_parasitics -placement
+report_stage 9_cts
+
+save_stage 9_cts
