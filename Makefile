@@ -48,7 +48,17 @@ ci:
 	    "function=signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-function" \
 	    "flow=$(MAKE) flow-ci" \
 	    "equivalence=$(MAKE) equiv" \
+	    "equivalence-bad=$(MAKE) equiv-bad" \
 	    "early=signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_BUILD)/8_place.def --out $(BUILD)/signoff/ci-early"
+
+# full rebuild and sign-off; a failing item is reported, and the own checks still run
+signoff: eco gds views layout-picture
+	verdict=0; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/flrx 2>&1 | tee $(BUILD)/signoff.log || verdict=1; \
+	    $(MAKE) checks || verdict=1; \
+	    exit $$verdict
+
+handoff: gds views
 
 clean:
 	rm -rf $(BUILD)/flrx $(BUILD)/signoff $(BUILD)/ci

@@ -30,8 +30,10 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlc
 }
 set sram_clock_pins [detach_sram_clocks]
 set_placement_padding -masters $tie_cell -left 1 -right 1
+source flow/clock_trunk.tcl
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -clk_nets $clock_tree_nets \
     {*}[tree_builder_options $cts_max_skew $cts_max_slew]
 attach_sram_clocks $sram_clock_pins
 remove_port_buffers
@@ -40,7 +42,9 @@ buffer_bare_branches
 # repair against the built trees
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+balance_clock_branches
 repair_limits func
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -6,7 +6,8 @@ related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]
 synth = "build/flrx/synth.v"
-def = "build/flrx/8_place.def"
+def = "build/flrx/13_eco.def"
+gds = "build/flrx/handoff/flrx.gds"
 
 [[mode]]
 name = "func"
@@ -18,14 +19,17 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flrx/views/sky130_sram_1kbyte_1rw1r_32x256_8.antenna.lef"
 model = ["tb/models/sram_1rw1r_model.sv", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flrx/views/sky130_sram_2kbyte_1rw1r_32x512_8.antenna.lef"
 model = ["tb/models/sram_1rw1r_model.sv", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/flrx/views/sky130_sram_1kbyte_1rw1r_8x1024_8.antenna.lef"
 model = ["tb/models/sram_1rw1r_model.sv", "tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
 
 [[timing.macro_pin]]
