@@ -153,7 +153,8 @@ run                    case          drives and checks                          
                                      packet is in progress, ``smp``, ``core``), then in the
                                      first cycle a write and a read of ``IRQ_ENABLE`` together,
                                      ``tready`` high and a sample; the write is taken within
-                                     six ``cfg`` cycles and the read returns its value;
+                                     six ``cfg`` cycles (exactly five after the ``cfg``
+                                     reset) and the read returns its value;
                                      ``CHCFG`` returns to 0x00001001 after ``cfg``, which
                                      drops no lock;
                                      ``GAPS`` rises by one after ``smp``; ``LOCK`` and
@@ -163,8 +164,9 @@ run                    case          drives and checks                          
 ``codeword_end``       codeword_end  one channel at full rate through symbols that end and         DR3
                                      open codewords; every packet, no drop, no loss
 ``rs_errors``          rs_errors     five corrupted bytes corrected, six uncorrectable with         RS
-                                     ``tuser``; ``FAILED`` equals the uncorrectable count,
-                                     ``CORRECTED`` at least one, ``EVENTS[1]`` set and cleared
+                                     ``tuser``, and a noisy lane at 10 dB and CFO +0.25 whose
+                                     packets come from the bit-accurate chain; ``EVENTS[1]``
+                                     set and cleared
 ``pair``               pair          channels 2 and 5 alternating at 2.5 MS/s, with empty         stream
                                      slots; every packet, no drop, no loss, one gap
 ``stops``              stopreset     ``cfg`` stop requested at twelve offsets across a read and     DR5
@@ -210,10 +212,20 @@ frame's synchronization symbols. Packets 0, 2 and 4 can arrive. Packet 4
 arrives close to the 50,000-cycle limit.
 
 The read of the first access after a reset is presented with the write, and
-the interface lets it wait until the write is done, so the limit of six
-``cfg`` cycles applies to the write. The cycles are counted from the first
-``cfg_clk`` edge after the reset input rises. The interface does not say how
-many cycles the release of a reset takes, so six is the bench's own figure.
+the interface lets it wait until the write is done, so the cycle counts apply
+to the write. The cycles are counted from the first ``cfg_clk`` edge after the
+reset input rises, at which the write is presented. A ``cfg`` reset ends at
+the fifth edge, where the readies rise, so the write must be taken at the
+sixth edge, 5 cycles after the first. Every strict run (``workload``,
+``aligned``, ``codeword_end``, ``rs_errors``, ``pair``) also compares
+``DECODED``, ``CORRECTED`` and ``FAILED`` with ``counters.hex`` of its case.
+After a reset of another domain the ``cfg`` port is not reset, and the limit
+of six cycles is kept as a bound.
+
+The noisy lane of ``rs_errors`` is the only input on which a small change of
+a soft value reaches the packets. In the clean cases the Reed-Solomon code
+corrects the few bits that such a change moves, so a fault in the datapath
+arithmetic can pass every other run.
 
 Not checked by the bench
 ------------------------
@@ -232,30 +244,30 @@ Results
 -------
 
 Every run was built on the current RTL and run in Verilator as sign-off
-builds it, and in the four-state simulator with the same sources. All
-thirteen pass in both, with the same cycle and packet counts. Sign-off runs
-the twelve listed in ``design.json``, which does not list ``pair`` yet, and
-passed its bench group with them. ``FIGURE cycles_per_sample`` is 16.00
-(2,002 samples in 32,024 core cycles) and ``FIGURE traffic_end_ns`` is 3,937
-in both. The wall time is the Verilator run alone, without the build.
+builds it. The thirteen runs pass. Sign-off runs the twelve listed in
+``design.json``, which does not list ``pair``, and passed its bench group with
+them. The four-state simulator has not been run since ``counters.hex`` and the
+noisy lane of ``rs_errors`` were added. ``FIGURE cycles_per_sample`` is 16.00
+and ``FIGURE traffic_end_ns`` is 3,937. The wall time is the Verilator run
+alone, without the build.
 
 =====================  ==========  ========  =======  ==========
 run                    core        packets   skipped  wall time
                        cycles      compared           (s)
 =====================  ==========  ========  =======  ==========
-``workload``           362,283     31        0        4.7
+``workload``           362,307     31        0        3.5
 ``stopreset``          50,051      3         2        0.9
-``reset_alone``        48,175      2         3        0.9
-``aligned``            137,281     16        0        1.7
-``codeword_end``       41,921      6         0        0.8
-``rs_errors``          42,021      6         0        0.9
-``pair``               45,527      4         0        0.8
-``stops``              30,549      2         1        0.6
+``reset_alone``        48,175      2         3        0.5
+``aligned``            137,293     16        0        1.5
+``codeword_end``       41,933      6         0        0.4
+``rs_errors``          82,899      12        0        1.0
+``pair``               45,539      4         0        0.4
+``stops``              30,549      2         1        0.3
 ``stop_reset_order``   21,827      1         1        0.4
-``copyout``            48,217      2         3        0.8
-``gap``                30,594      1         2        0.5
-``backpressure``       135,049     4         0        2.1
-``registers``          34,701      3         0        0.7
+``copyout``            48,217      2         3        0.5
+``gap``                30,594      1         2        0.6
+``backpressure``       135,049     4         0        1.5
+``registers``          34,701      3         0        0.6
 =====================  ==========  ========  =======  ==========
 
 The first access after the ``cfg`` reset of ``reset_alone`` is taken after
@@ -280,4 +292,8 @@ cycles against the bench's 6                                     interface gives
 unknown data in the first packet of every channel      RTL       unknown ``llr_pair`` at 84.59 us in
 (four-state)                                                     ``codeword_end``; the tracker no longer reads the
                                                                  unwritten slot of ``s - 3``
+packets 0, 1, 2 and 4 of channel 1 in ``rs_errors``     open      the RTL passes in Verilator, but as Yosys reads it
+differ from the model, on the RTL as read by the                 for the mutant check the soft values of the noisy
+mutant check                                                     lane differ by one LSB from the second symbol on;
+                                                                 reading ``psync.sv`` alone that way reproduces it
 =====================================================  ========  ====================================================

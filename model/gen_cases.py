@@ -19,9 +19,10 @@ RMS = 400.0
 QPSK, QAM16, QAM64 = fmt.MOD_QPSK, fmt.MOD_16QAM, fmt.MOD_64QAM
 
 
-def lane(channel, modulation, frame_len, frames, snr, cfo, offset, doppler=0.0, k_factor=None, corrupt=None):
+def lane(channel, modulation, frame_len, frames, snr, cfo, offset, doppler=0.0, k_factor=None, corrupt=None,
+         noisy=False):
     return dict(channel=channel, modulation=modulation, frame_len=frame_len, frames=frames, snr=snr,
-                cfo=cfo, offset=offset, doppler=doppler, k_factor=k_factor, corrupt=corrupt or {})
+                cfo=cfo, offset=offset, doppler=doppler, k_factor=k_factor, corrupt=corrupt or {}, noisy=noisy)
 
 
 CASES = [
@@ -49,6 +50,7 @@ CASES = [
     ]),
     dict(name="rs_errors", stream="full", seed=15, lanes=[
         lane(6, QAM64, 13, 2, 35, 0.01, 9, corrupt={1: 5, 2: 6, 3: 5, 4: 6}),
+        lane(1, QAM64, 13, 2, 10, 0.25, 30, noisy=True),
     ]),
     dict(name="pair", stream="full", empty_every=64, seed=16, lanes=[
         lane(2, QAM16, 13, 1, 25, 0.025, 20),
@@ -80,6 +82,16 @@ def packet_words(codeword, data, tuser):
     return words
 
 
+def chain_config(config):
+    enable = modulation = frame_len = 0
+    for address, value in config:
+        channel = (address - CHCFG_BASE) // 4
+        enable |= (value & 1) << channel
+        modulation |= ((value >> 1) & 3) << (2 * channel)
+        frame_len |= ((value >> 8) & 63) << (6 * channel)
+    return enable, modulation, frame_len
+
+
 def build(case):
     seed = case["seed"]
     lanes = case["lanes"]
@@ -109,23 +121,6 @@ def build(case):
     else:
         words, slot_of = chan.full_rate_stream(received, case.get("empty_every", 0))
 
-    # every lane must decode in the floating-point receiver before the case is written
-    packets = []
-    for spec in lanes:
-        codewords = sent[spec["channel"]][2]
-        decoded = receiver.receive_channel(received[spec["channel"]], spec["offset"], spec["modulation"],
-                                           spec["frame_len"], spec["frames"])
-        assert len(decoded) == len(codewords)
-        for codeword, (sequence, data, failed, errors) in zip(codewords, decoded):
-            expected, tuser = expected_packet(codeword)
-            channel_errors = not failed and errors != len(codeword.corrupted)
-            if list(data) != list(expected) or int(failed) != tuser or channel_errors:
-                raise RuntimeError(f"{case['name']}: channel {codeword.channel} packet {sequence} "
-                                   f"does not decode in the reference receiver")
-            slot = int(slot_of[codeword.channel][spec["offset"] + codeword.last_sample])
-            packets.append((slot, codeword, expected, tuser))
-    packets.sort(key=lambda packet: (packet[0], packet[1].channel))
-
     config = []
     used = {spec["channel"]: spec for spec in lanes}
     for channel in range(chan.CHANNELS):
@@ -133,10 +128,41 @@ def build(case):
         if channel in used:
             value = 1 | used[channel]["modulation"] << 1 | used[channel]["frame_len"] << 8
         config.append((CHCFG_BASE + 4 * channel, value))
-    return words, config, packets
+
+    # A noisy lane is expected to leave channel errors, so its packets and flags are taken from
+    # the bit-accurate chain. Every other lane must decode in the floating-point receiver too.
+    chain, _ = receiver.run_chain(words, chain_config(config))
+    packets = []
+    corrected = 0
+    for spec in lanes:
+        codewords = sent[spec["channel"]][2]
+        delivered = chain[spec["channel"]]
+        if len(delivered) != len(codewords):
+            raise RuntimeError(f"{case['name']}: channel {spec['channel']} gives {len(delivered)} of "
+                               f"{len(codewords)} codewords in the bit-accurate chain")
+        if not spec["noisy"]:
+            decoded = receiver.receive_channel(received[spec["channel"]], spec["offset"], spec["modulation"],
+                                               spec["frame_len"], spec["frames"])
+            assert len(decoded) == len(codewords)
+        for index, codeword in enumerate(codewords):
+            data, tuser, fixed = delivered[index]
+            if not spec["noisy"]:
+                sequence, float_data, failed, errors = decoded[index]
+                expected, expected_tuser = expected_packet(codeword)
+                channel_errors = not failed and errors != len(codeword.corrupted)
+                if (list(float_data) != list(expected) or int(failed) != expected_tuser or channel_errors
+                        or list(data) != list(expected) or tuser != expected_tuser):
+                    raise RuntimeError(f"{case['name']}: channel {codeword.channel} packet {sequence} "
+                                       f"does not decode in the reference receiver")
+            corrected += fixed
+            slot = int(slot_of[codeword.channel][spec["offset"] + codeword.last_sample])
+            packets.append((slot, codeword, data, tuser))
+    packets.sort(key=lambda packet: (packet[0], packet[1].channel))
+    counters = (len(packets), corrected, sum(packet[3] for packet in packets))
+    return words, config, packets, counters
 
 
-def write_case(case, words, config, packets):
+def write_case(case, words, config, packets, counters):
     folder = os.path.join(CASES_DIR, case["name"])
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "samples.hex"), "w") as out:
@@ -151,25 +177,29 @@ def write_case(case, words, config, packets):
         out.write(f"{len(packets):08x}\n")
         for _, codeword, data, tuser in packets:
             out.writelines(f"{word:08x}\n" for word in packet_words(codeword, data, tuser))
+    with open(os.path.join(folder, "counters.hex"), "w") as out:
+        out.write(GENERATED + "\n")
+        out.writelines(f"{value:08x}\n" for value in counters)
 
 
-def summary_row(case, words, packets):
-    lanes = case["lanes"]
-    channels = ",".join(str(spec["channel"]) for spec in lanes)
-    uncorrectable = sum(packet[3] for packet in packets)
-    return (case["name"], channels, len(words), len(words) * 16, len(packets), uncorrectable)
+def summary_row(case, words, counters):
+    channels = ",".join(str(spec["channel"]) for spec in case["lanes"])
+    return (case["name"], channels, len(words), len(words) * 16) + counters
 
 
-def main():
+def main(names):
     rows = []
     for case in CASES:
-        words, config, packets = build(case)
-        write_case(case, words, config, packets)
-        rows.append(summary_row(case, words, packets))
-    print(f"{'case':14s} {'channels':16s} {'slots':>7s} {'cycles':>8s} {'packets':>8s} {'tuser':>6s}")
+        if names and case["name"] not in names:
+            continue
+        words, config, packets, counters = build(case)
+        write_case(case, words, config, packets, counters)
+        rows.append(summary_row(case, words, counters))
+    print(f"{'case':14s} {'channels':16s} {'slots':>7s} {'cycles':>8s} {'decoded':>8s} {'corrected':>9s} "
+          f"{'failed':>6s}")
     for row in rows:
-        print(f"{row[0]:14s} {row[1]:16s} {row[2]:7d} {row[3]:8d} {row[4]:8d} {row[5]:6d}")
+        print(f"{row[0]:14s} {row[1]:16s} {row[2]:7d} {row[3]:8d} {row[4]:8d} {row[5]:9d} {row[6]:6d}")
 
 
 if __name__ == "__main__":
-    main()
+    main(sys.argv[1:])

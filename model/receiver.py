@@ -274,8 +274,9 @@ def run_chain(samples, config):
                 continue
             codeword.extend(viterbi.decode_block(block.pairs))
             if block.index == fmt.BLOCKS - 1:
-                data, uncorrectable = rs.rs_decode(codeword)
-                packets[channel].append((list(data), int(uncorrectable)))
+                detail = rs.rs_decode_detail(codeword)
+                corrected = not detail["uncorrectable"] and len(detail["errors"]) > 0
+                packets[channel].append((list(detail["data"]), int(detail["uncorrectable"]), int(corrected)))
                 codeword = []
     return packets, unit.events
 
@@ -287,7 +288,7 @@ def compare(expected, packets):
         got = packets[channel]
         if not wanted and not got:
             continue
-        matched = sum(1 for (seq, tuser, data), (gdata, gtuser) in zip(wanted, got)
+        matched = sum(1 for (seq, tuser, data), (gdata, gtuser, _) in zip(wanted, got)
                       if data == gdata and tuser == gtuser)
         rows.append((channel, len(wanted), len(got), matched))
     return rows

@@ -301,6 +301,7 @@ module flrx_tb;
   logic [31:0] sample_mem [0:SAMPLE_DEPTH-1];
   logic [31:0] config_mem [0:CONFIG_DEPTH-1];
   logic [31:0] expected_mem [0:14*PACKET_LIMIT];
+  logic [31:0] counter_mem [0:2];
   int sample_slots;
   int config_writes;
   int expected_total;
@@ -322,9 +323,12 @@ module flrx_tb;
       config_mem[k] = 32'hFFFFFFFF;
     for (int k = 0; k <= 14 * PACKET_LIMIT; k++)
       expected_mem[k] = 32'hFFFFFFFF;
+    for (int k = 0; k < 3; k++)
+      counter_mem[k] = 32'hFFFFFFFF;
     $readmemh({dir, "samples.hex"}, sample_mem);
     $readmemh({dir, "config.hex"}, config_mem);
     $readmemh({dir, "expected.hex"}, expected_mem);
+    $readmemh({dir, "counters.hex"}, counter_mem);
 
     sample_slots = 0;
     for (int k = 0; k < SAMPLE_DEPTH; k++)
@@ -346,6 +350,11 @@ module flrx_tb;
     end
     else if (expected_mem[14 * expected_total] === 32'hFFFFFFFF || $isunknown(expected_mem[14 * expected_total]))
       miss({dir, "expected.hex is shorter than its packet count"});
+
+    if ($isunknown({counter_mem[0], counter_mem[1], counter_mem[2]}) || counter_mem[2] === 32'hFFFFFFFF)
+      miss({"no counters read from ", dir, "counters.hex"});
+    else if (counter_mem[0] != expected_total)
+      miss({dir, "counters.hex does not match the packet count of expected.hex"});
 
     for (int c = 0; c < 8; c++)
       channel_expected[c] = 0;
@@ -878,7 +887,10 @@ module flrx_tb;
   endtask
 
   // access at every port in the first cycle after a reset ends
-  task automatic first_cycle_access(input int domain, input logic [31:0] enable_value);
+  // With release_edge set, the cfg reset input rose just before the first cfg_clk edge that the
+  // task waits for. The readies then rise at the fifth edge, so the write is taken at the sixth,
+  // five cycles after the first. An earlier or later release is a miss.
+  task automatic first_cycle_access(input int domain, input logic [31:0] enable_value, input bit release_edge = 1'b0);
     logic [1:0]  bresp;
     logic [31:0] rdata;
     logic [1:0]  rresp;
@@ -900,6 +912,9 @@ module flrx_tb;
     $display("after %s reset: write taken after %0d cfg cycles", name_of(domain), accept_cycles);
     if (accept_cycles < 0 || accept_cycles > 6)
       miss($sformatf("after %s reset: first access accepted after %0d cfg cycles", name_of(domain), accept_cycles));
+    if (release_edge && accept_cycles != 5)
+      miss($sformatf("after %s reset: write taken after %0d cfg cycles, the fifth edge gives 5",
+                     name_of(domain), accept_cycles));
   endtask
 
   task automatic wait_slot(input int target);
@@ -1036,8 +1051,12 @@ module flrx_tb;
   endtask
 
   task automatic check_clean_counters(input string text);
-    expect_count(ADDR_DECODED, expected_total, text);
-    expect_count(ADDR_FAILED, expected_failed(), text);
+    if (counter_mem[2] != expected_failed())
+      miss($sformatf("%s: counters.hex gives %0d uncorrectable codewords, expected.hex %0d", text,
+                     counter_mem[2], expected_failed()));
+    expect_count(ADDR_DECODED, counter_mem[0], text);
+    expect_count(ADDR_CORRECTED, counter_mem[1], text);
+    expect_count(ADDR_FAILED, counter_mem[2], text);
     expect_count(ADDR_DROPPED, 0, text);
     expect_count(ADDR_LOST, 0, text);
     expect_count(ADDR_GAPS, 1, text);
@@ -1134,14 +1153,10 @@ module flrx_tb;
   endtask
 
   task automatic run_rs_errors();
-    int corrected;
     run_strict_case();
-    if (expected_failed() == 0)
-      miss("rs_errors: the case holds no uncorrectable codeword");
+    if (expected_failed() == 0 || counter_mem[1] == 0)
+      miss("rs_errors: the case holds no uncorrectable or no corrected codeword");
     expect_event(1, 1'b1, "rs_errors");
-    read_count(ADDR_CORRECTED, corrected);
-    if (corrected < 1)
-      miss("rs_errors: CORRECTED is zero");
     reg_write(ADDR_EVENTS, 32'h2);
     expect_event(1, 1'b0, "rs_errors cleared");
     check_irq("rs_errors cleared");
@@ -1186,7 +1201,7 @@ module flrx_tb;
     // cfg
     falls = lock_falls;
     reset_domain(CFG, 6);
-    first_cycle_access(CFG, 32'h5);
+    first_cycle_access(CFG, 32'h5, 1'b1);
     expect_chcfg_reset("after cfg reset");
     program_config();
     wait_core(500);

@@ -4,13 +4,14 @@ Test cases
 The test cases are sample streams with the packets that the receiver must
 deliver for them. They are written by ``model/gen_cases.py`` from the reference
 model (see :doc:`model`) and committed under ``tests/cases/NAME/``. Running
-``python3 model/gen_cases.py`` rewrites every case, and the output is the same
-on every run because each case has its own fixed seed.
+``python3 model/gen_cases.py`` rewrites every case, or only the cases named
+on its command line, and the output is the same on every run because each
+case has its own fixed seed.
 
 Files of a case
 ---------------
 
-Each case folder contains three files. All three can be read whole by
+Each case folder contains four files. All four can be read whole by
 ``$readmemh``: every number is hexadecimal without a prefix, one number or one
 pair of numbers a line, and the first line is a ``//`` comment that names the
 generator.
@@ -72,6 +73,15 @@ Packets appear in the file in the order in which the symbols that complete
 their codewords end in the stream. Only the order within one channel is specified at the port,
 so the testbench must compare each channel on its own.
 
+counters.hex
+~~~~~~~~~~~~
+
+Three lines follow the comment: the values that ``DECODED``, ``CORRECTED``
+and ``FAILED`` must read once every packet of the case has been delivered
+after a core reset. ``DECODED`` equals the packet count of ``expected.hex`` and
+``FAILED`` the number of packets with ``tuser`` set. ``CORRECTED`` counts the
+codewords in which the decoder corrects at least one byte, parity included.
+
 Packet payload
 --------------
 
@@ -87,6 +97,15 @@ with ``tuser`` clear. For a codeword that the model corrupts beyond the
 correction limit the expected packet holds the data bytes as received, with
 ``tuser`` set. Corrupted bytes are never placed at positions 0 and 1, to
 keep such a packet identifiable.
+
+A noisy lane is meant to leave channel errors, so its packets, their ``tuser``
+and its share of the counters are those of the bit-accurate chain
+(``run_chain`` in ``model/receiver.py``). An uncorrectable packet of such a
+lane then holds the decoder output as it is, with any of its bytes wrong,
+bytes 0 and 1 included. For every other lane the generator requires the
+floating-point receiver and the bit-accurate chain to deliver exactly the
+expected packets, and it stops if a lane of any case loses a codeword in the
+chain.
 
 Stream structure
 ----------------
@@ -128,7 +147,7 @@ stopreset     full rate   2792    44672    5        stop, reset and restart of e
 resets        full rate   5425    86800    10       resets alone and during copy-out
 aligned       shared      7992    127872   16       decoder load of aligned channels
 codeword_end  full rate   2417    38672    6        a symbol that ends and opens codewords
-rs_errors     full rate   2417    38672    6        corrected and uncorrectable codewords
+rs_errors     two lanes   4876    78016    12       corrected and uncorrectable codewords
 pair          two lanes   2647    42352    4        two channels at 2.5 MS/s, empty slots
 ============  ==========  ======  =======  =======  ===================================
 
@@ -156,6 +175,7 @@ resets        5        64-QAM      5    10      10       30    +0.015  none     
 aligned       0 to 7   64-QAM      9    1       2 each   30    note    none           16
 codeword_end  3        64-QAM      13   2       6        30    -0.02   0.002    20    9
 rs_errors     6        64-QAM      13   2       6        35    +0.01   none           9
+rs_errors     1        64-QAM      13   2       6        10    +0.25   none           30
 pair          2        16-QAM      13   1       2        25    +0.025  none           20
 pair          5        64-QAM      5    2       2        30    -0.01   none           5
 ============  =======  ==========  ===  ======  =======  ====  ======  =======  ====  ======
@@ -211,8 +231,9 @@ third codeword and continues with 102 pairs of padding.
 rs_errors
 ~~~~~~~~~
 
-Channel 6 has every slot and sends six codewords. After encoding, the model
-changes bytes of four of them at random positions from 2 to 59:
+Channels 6 and 1 alternate in the slots. Channel 6 sends six codewords.
+After encoding, the model changes bytes of four of them at random positions
+from 2 to 59:
 
 ========  =============  =========  ======================
 sequence  bytes changed  ``tuser``  expected data
@@ -224,6 +245,14 @@ sequence  bytes changed  ``tuser``  expected data
 
 The generator checks with the Reed-Solomon model that codewords 2 and 4 are
 found uncorrectable and not miscorrected.
+
+Channel 1 is a noisy lane at 10 dB with a CFO of +0.25 spacing, within the
++-0.3 that the psync covers. Its soft values are weak enough that a change of
+one of them in the datapath can change a decoded bit, which the clean lanes
+hide behind the error correction. In the bit-accurate chain codewords 0, 1,
+2 and 4 of channel 1 are uncorrectable and delivered as decoded, and
+codewords 3 and 5 are corrected. The case therefore expects 12 packets,
+``CORRECTED`` = 4 and ``FAILED`` = 6. The largest sample is 1,102 LSB.
 
 pair
 ~~~~
