@@ -308,16 +308,21 @@ Units
 Each unit has its own page, with its ports, word formats, timing and the
 results of its unit bench.
 
-=========================  ==================================================
-page                       content
-=========================  ==================================================
-:doc:`units/psync`         preamble synchronizer and shared CORDIC
-:doc:`units/fft`           FFT stages and window memories
-:doc:`units/tracker`       channel tracker, equalizer and demapper
-:doc:`units/viterbi`       deinterleaver and Viterbi decoder
-:doc:`units/rs`            Reed-Solomon decoder, output queue and copier
-:doc:`units/clocking`      clock control, stop handshake, reset synchronizers
-:doc:`units/fifos`         crossing FIFOs and port shells
-:doc:`units/model`         reference model
-:doc:`units/cases`         test cases
-=========================  ==================================================
+========================  ==================================================
+page                      content
+========================  ==================================================
+:doc:`units/psync`        preamble synchronizer and shared CORDIC
+:doc:`units/fft`          FFT stages and window memories
+:doc:`units/tracker`      channel tracker, equalizer and demapper
+:doc:`units/viterbi`      deinterleaver and Viterbi decoder
+:doc:`units/rs`           Reed-Solomon decoder, output queue and copier
+:doc:`units/clocking`     clock control, stop handshake, reset synchronizers
+:doc:`units/fifos`        crossing FIFOs and port shells
+:doc:`units/constraints`  constraints of both modes
+:doc:`units/floorplan`    floorplan, pins, power grid, scan and placement
+:doc:`units/clock_tree`   clock trunk and balancing
+:doc:`units/backend`      clock trees, routing, fill, ECO and hand-off views
+:doc:`units/own_checks`   the project's own checks beside sign-off
+:doc:`units/model`        reference model
+:doc:`units/cases`        test cases
+========================  ==================================================
