@@ -9,7 +9,7 @@ export TMPDIR ?= /tmp
 SIGNOFF_CONFIG := signoff/flrx.toml
 KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
-.PHONY: help model lint bench mutants ci signoff handoff clean
+.PHONY: help model lint bench mutants ci signoff handoff sram-lefs clean
 
 help:
 	@echo "make model     regenerate the test cases from the reference model"
@@ -49,7 +49,7 @@ ci:
 	    "flow=$(MAKE) flow-ci" \
 	    "equivalence=$(MAKE) equiv" \
 	    "equivalence-bad=$(MAKE) equiv-bad" \
-	    "early=signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_BUILD)/8_place.def --out $(BUILD)/signoff/ci-early"
+	    "early=$(MAKE) sram-lefs && signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_BUILD)/8_place.def --out $(BUILD)/signoff/ci-early"
 
 # full rebuild and sign-off; a failing item is reported, and the own checks still run
 signoff: eco gds views layout-picture
@@ -59,6 +59,9 @@ signoff: eco gds views layout-picture
 	    exit $$verdict
 
 handoff: gds views
+
+# the SRAM LEFs with antenna gate areas that sign-off reads
+sram-lefs: $(SRAM_ANTENNA_LEFS)
 
 clean:
 	rm -rf $(BUILD)/flrx $(BUILD)/signoff $(BUILD)/ci

@@ -135,8 +135,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {
