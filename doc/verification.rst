@@ -286,14 +286,13 @@ uncorrectable packets in ``workload``                            ``c`` XOR 4; th
 ``awready`` and ``wready`` not taken in one cycle      bench     the interface now takes them independently
 a ready high while ``cfg_stop_ack`` was high after     bench     the interface does not order restart and
 the request fell                                                 acknowledge; the rule needs both high
-first access after a ``cfg`` reset taken after 7       open      the RTL release was shortened by two edges; the
-cycles against the bench's 6                                     interface gives no figure
+first access after a ``cfg`` reset taken after 7       RTL       the RTL release was shortened by two edges, and
+cycles against the bench's 6                                     the interface now gives the fifth edge
 ``GAPS`` read before a gap was counted                 bench     ``registers`` now waits for ``GAPS`` to change
 unknown data in the first packet of every channel      RTL       unknown ``llr_pair`` at 84.59 us in
 (four-state)                                                     ``codeword_end``; the tracker no longer reads the
                                                                  unwritten slot of ``s - 3``
-packets 0, 1, 2 and 4 of channel 1 in ``rs_errors``     open      the RTL passes in Verilator, but as Yosys reads it
-differ from the model, on the RTL as read by the                 for the mutant check the soft values of the noisy
-mutant check                                                     lane differ by one LSB from the second symbol on;
-                                                                 reading ``psync.sv`` alone that way reproduces it
+packets 0, 1, 2 and 4 of channel 1 in ``rs_errors``   RTL       an out-of-range pair select in the psync's
+differ from the model, on the RTL as read by the                 vectoring scale read x, which that reading took
+mutant check                                                     as 1; the level is now zero-extended to 16 bits
 =====================================================  ========  ====================================================

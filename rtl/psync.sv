@@ -739,13 +739,15 @@ module psync (
   logic [29:0] vec_abs_re;
   logic [29:0] vec_abs_im;
   logic [29:0] vec_abs;
-  logic [14:0] vec_level;
+  logic [15:0] vec_level;
   logic [4:0]  vec_shift;
 
   assign vec_abs_re = vec_re[29] ? 30'(-vec_re) : vec_re;
   assign vec_abs_im = vec_im[29] ? 30'(-vec_im) : vec_im;
   assign vec_abs    = vec_abs_re | vec_abs_im;
-  assign vec_level  = vec_abs[29:15];
+
+  // zero-extend to whole pairs, because a select past bit 14 reads x and synthesis may take it as 1
+  assign vec_level  = {1'b0, vec_abs[29:15]};
 
   always_comb begin
     vec_shift = 5'd0;
