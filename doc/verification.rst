@@ -292,7 +292,7 @@ cycles against the bench's 6                                     the interface n
 unknown data in the first packet of every channel      RTL       unknown ``llr_pair`` at 84.59 us in
 (four-state)                                                     ``codeword_end``; the tracker no longer reads the
                                                                  unwritten slot of ``s - 3``
-packets 0, 1, 2 and 4 of channel 1 in ``rs_errors``   RTL        an out-of-range pair select in the psync's
+packets 0, 1, 2 and 4 of channel 1 in ``rs_errors``    RTL       an out-of-range pair select in the psync's
 differ from the model, on the RTL as read by the                 vectoring scale read x, which that reading took
 mutant check                                                     as 1; the level is now zero-extended to 16 bits
 =====================================================  ========  ====================================================
