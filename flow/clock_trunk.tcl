@@ -14,6 +14,7 @@ set free_root_cell sky130_fd_sc_hd__clkbuf_8
 set first_delay_step 0.2
 set tap_step_share 0.75
 set free_step_share 0.0
+set sram_step_share 0.5
 
 proc trunk_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -45,13 +46,15 @@ proc move_cell {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# A new buffer at x y, driven by input_net, with a new net of its own.
+# A new buffer at x y, driven by input_net, with a new net of its own. The
+# net must not share the name of the buffer, because a SPEF reader then takes
+# its inner nodes (name:N) for pins of the buffer and drops the wire.
 proc trunk_buffer {name master x y input_net} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     move_cell $inst $x $y
     [cell_pin $inst A] connect $input_net
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [cell_pin $inst X] connect $net
     return $net
@@ -320,11 +323,10 @@ proc delay_behind {driver skip target cell name share} {
 }
 
 # Each far SRAM clock pin is driven from the first level of the leaf tree of
-# the nearest tap, beside the root buffer of that tree. The one stage from
-# there to the pin takes about the time of the level and the leaf that the
-# registers pass, so the pin is clocked with them.
+# the nearest tap, beside the root buffer of that tree.
 proc hang_far_sram_pins {} {
-    global far_sram_pins tap_drivers tap_centres trunk_cell clock_buffers
+    global far_sram_pins far_sram_taps tap_drivers tap_centres trunk_cell clock_buffers
+    set far_sram_taps {}
     set index 0
     foreach iterm $far_sram_pins {
         lassign [pin_location $iterm] pin_x pin_y
@@ -338,6 +340,7 @@ proc hang_far_sram_pins {} {
                 set best_distance $distance
             }
         }
+        lappend far_sram_taps $best
         set source [output_net $best]
         foreach load [$source getITerms] {
             set cell [$load getInst]
@@ -358,9 +361,44 @@ proc hang_far_sram_pins {} {
     detailed_placement
 }
 
+# A far SRAM pin skips the leaf level, and its one stage is quicker than the
+# level and leaf wherever its wire is short, so it can come 0.4 ns before the
+# registers of its tap. Delay cells are put before its driver until the pin is
+# within half a step of the mean register arrival of that tap.
+proc delay_far_sram_pins {} {
+    global far_sram_pins far_sram_taps clock_delay_cell first_delay_step sram_step_share
+    set index 0
+    foreach iterm $far_sram_pins tap $far_sram_taps {
+        set driver core_sram_clock_$index
+        set target [mean_arrival [branch_registers [output_net $tap]]]
+        set start [mean_arrival [list $iterm]]
+        lassign [pin_location [cell_pin [trunk_inst $driver] A]] x y
+        set step $first_delay_step
+        set buffers {}
+        unset_dont_touch [get_cells $driver]
+        while {[llength $buffers] < 8} {
+            set before [mean_arrival [list $iterm]]
+            if {$target - $before <= $sram_step_share * $step} {
+                break
+            }
+            lappend buffers [insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $driver/A] \
+                -location [list [microns $x] [microns $y]] -buffer_name ${driver}_delay -net_name ${driver}_delay]
+            detailed_placement
+            estimate_parasitics -placement
+            set step [expr {[mean_arrival [list $iterm]] - $before}]
+        }
+        foreach buffer [concat [get_cells $driver] $buffers] {
+            set_dont_touch $buffer
+        }
+        puts [format "clock trunk: %s %d delay cells, arrival %.3f to %.3f ns against %.3f ns" \
+            $driver [llength $buffers] $start [mean_arrival [list $iterm]] $target]
+        incr index
+    }
+}
+
 # Taps nearer the hub drive shorter wires and come early, so each is delayed
-# to the mean of the latest tap. Each ungated branch is then delayed to the
-# mean register arrival behind its own gate.
+# to the mean of the latest tap. The far SRAM pins and then each ungated
+# branch are delayed to the mean register arrival behind their tap or gate.
 proc balance_clock_branches {} {
     global tap_drivers trunk_cell free_branch_cell tap_step_share free_step_share
     hang_far_sram_pins
@@ -372,6 +410,7 @@ proc balance_clock_branches {} {
     foreach driver $tap_drivers {
         delay_behind $driver NULL $latest $trunk_cell [$driver getName]_delay $tap_step_share
     }
+    delay_far_sram_pins
     foreach domain {core cfg smp rec} {
         set mux [trunk_inst u_clkctl_$domain.u_clock_mux.u_mux]
         set gate [trunk_inst u_clkctl_$domain.u_clock_gate.u_gate]

@@ -13,8 +13,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # insertion delay of core_clk
-# The SRAM clock pins are reported apart, since the port budgets and the skew
-# limit count only the registers.
+# The SRAM clock pins are reported apart from the registers. The trial tree
+# only estimates the insertion delay; the final tree's skew is measured over
+# every sink, SRAM clock pins included (scripts/checks.mk).
 set block [ord::get_db_block]
 set arrivals [dict create register {} macro {}]
 foreach pin [all_registers -clock core_clk -clock_pins] {

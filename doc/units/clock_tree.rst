@@ -30,13 +30,21 @@ The root and tap nets carry the rule ``clock_trunk_rule`` (twice the width
 and spacing on met3 and met4) and are held to met3 and met4. The trunk cells
 and the balancing buffers are set dont_touch.
 
-Sixteen of the 20 SRAM clock pins face the outer bands and lie more than
-150 um (the span of a leaf cluster) from every register. Each of these pins
-gets its own ``clkbuf_16`` (``core_sram_clock_N``) beside the root of the leaf
-tree of the nearest tap, driven from the first level of that tree. That stage
-drives up to 1.5 mm of wire in about the time of the level and leaf that the
-registers pass, so the pin is clocked with them. The other four pins lie among
-registers and are hung on the nearest leaf by the clock stage.
+Every net that the trunk script creates is named after its driver with the
+suffix ``_net`` (``core_trunk_tap_3_net``), and the tree builder names its
+cells and nets from it (``clkbuf_0_core_trunk_tap_3_net``). A net must not
+have the name of a cell. Static timing then reads the inner nodes of its SPEF
+entry (``core_trunk_tap_3:12``) as pins of that cell, drops the wire and
+times the net with its pin loads only.
+
+Seventeen of the 20 SRAM clock pins face the outer bands and lie more than
+100 um (``cts_cluster_diameter``) from every register. Each of these pins gets
+its own ``clkbuf_16`` (``core_sram_clock_N``) beside the root of the leaf tree
+of the nearest tap, driven from that root. The pin therefore skips the level
+and leaf that the registers pass, and it is delayed to their arrival as
+described under Balancing. The other three pins (``psync_ram`` ``clk0``,
+``rs_ram`` ``clk0`` and ``window_ram0`` ``clk1``) lie among registers and are
+hung on the nearest leaf by the clock stage.
 
 Sizes and spacing
 -----------------
@@ -110,8 +118,18 @@ arrival lies below that of the latest tap, with ``clkbuf_16`` cells beside its
 driver at the hub. Each such buffer adds about 0.21 ns at ss. A tap takes
 another buffer only while its shortfall exceeds three quarters of that delay,
 so no tap ends more than a quarter step after the latest one, because
-insertion binds harder than skew. On the present placement 12 of the 16 taps
-take one or two buffers (14 in all).
+insertion binds harder than skew. On the present placement 8 of the 16 taps
+take one to three buffers (11 in all).
+
+A far SRAM pin is then delayed to the mean register arrival of its own tap.
+Its single ``clkbuf_16`` stage matches the level and leaf of the registers
+only when it drives about 1.4 mm. With 370 um of wire the pin comes 0.4 ns
+before the registers of its tap. ``delay_far_sram_pins`` puts
+``sky130_fd_sc_hd__clkbuf_2`` cells (``clock_delay_cell``) in front of
+``core_sram_clock_N``, each adding about 0.21 ns at ss, until the pin is
+within half a step of that mean. On the present placement 13 of the 17 pins
+take one or two cells (18 in all), and every pin ends between 0.10 ns before
+and 0.09 ns after its target.
 
 Each ungated branch has a root buffer of its own (``*_clock_free``, a
 ``clkbuf_8``) beside its clock mux, whose net the tree builder builds. After
@@ -150,55 +168,55 @@ It uses ``pin_location``, ``net_driver``, ``tree_nets``, ``register_sinks``,
 Results
 -------
 
-The figures were estimated with the OCV derates of the constraints, one
-corner loaded at a time, on the placed database after the whole clock stage
-(timing repair included) and again after global routing (``flow/route.tcl``,
-first stage, estimated from the global routes). Insertion is the latest
-derated arrival over every sink of the domain, SRAM clock pins included. Skew
-is the latest derated register arrival less the earliest, with no common path
-removed, so at ss about 0.3 ns of it is derate. The trial tree is that of
-``flow/cts_trial.tcl`` on the same placement.
+Skew and insertion are given as ``make figures`` reports them. Insertion is
+the latest arrival over every sink of the domain, SRAM clock pins and the
+ungated branch included, with the late derate of 5%. Skew is that latest
+arrival less the earliest one, taken the same way, with no common path
+removed. The placed figures are estimated from the placement after the whole
+clock stage. The routed figures use the extracted SPEF of ``13_eco`` at each
+corner, one corner loaded at a time.
 
-===========  ======  =========  =========  =========  =========  =========  =========
-domain       corner  insertion  insertion  insertion  skew       skew       skew
-                     trial      placed     routed     trial      placed     routed
-===========  ======  =========  =========  =========  =========  =========  =========
-``core``     ss      3.98 ns    3.25 ns    3.48 ns    0.48 ns    0.48 ns    0.59 ns
-``core``     ff      1.55 ns    1.33 ns    1.36 ns    0.27 ns    0.23 ns    0.32 ns
-``cfg``      ss      1.79 ns    1.62 ns    1.61 ns    0.24 ns    0.24 ns    0.25 ns
-``cfg``      ff      0.67 ns    0.59 ns    0.59 ns    0.10 ns    0.10 ns    0.10 ns
-``smp``      ss      2.14 ns    2.27 ns    2.29 ns    0.32 ns    0.29 ns    0.30 ns
-``smp``      ff      0.80 ns    0.83 ns    0.84 ns    0.13 ns    0.10 ns    0.10 ns
-``rec``      ss      1.52 ns    1.33 ns    1.38 ns    0.20 ns    0.16 ns    0.16 ns
-``rec``      ff      0.57 ns    0.49 ns    0.51 ns    0.09 ns    0.08 ns    0.08 ns
-===========  ======  =========  =========  =========  =========  =========  =========
+===========  ======  =========  =========  =========  =========
+domain       corner  insertion  insertion  skew       skew
+                     placed     routed     placed     routed
+===========  ======  =========  =========  =========  =========
+``core``     ss      3.316 ns   3.409 ns   0.325 ns   0.351 ns
+``core``     ff      1.331 ns   1.209 ns   0.213 ns   0.134 ns
+``cfg``      ss      1.708 ns   1.703 ns   0.078 ns   0.085 ns
+``cfg``      ff      0.632 ns   0.610 ns   0.036 ns   0.047 ns
+``smp``      ss      1.905 ns   1.913 ns   0.131 ns   0.136 ns
+``smp``      ff      0.692 ns   0.676 ns   0.048 ns   0.059 ns
+``rec``      ss      1.640 ns   1.645 ns   0.111 ns   0.122 ns
+``rec``      ff      0.597 ns   0.584 ns   0.056 ns   0.081 ns
+===========  ======  =========  =========  =========  =========
 
-Without derates the core registers arrive between 3.07 and 3.25 ns at ss on
-the placement and between 3.19 and 3.48 ns on the global routes. The routes
-add about 0.2 ns to the latest taps, mostly in the root and the longest tap
-wires, so the margin of 0.25 ns at placement is nearly used up by routing.
-The SRAM clock pins arrive between 2.68 and 3.22 ns at ss on the placement.
-Setup and hold were met at both corners after repair.
+On the routed layout at ss the ``core_clk`` sinks arrive as follows.
 
-The tree builder and repair made 736 buffers below the taps, against 1,252
-in the trial tree of the core alone. The trunk adds 17 cells, the balancing
-of the taps 14, the far SRAM pins 16 and the ungated branches 4 roots and 14
-delay cells.
+=============================  =======  =========  =========
+sinks                          count    earliest   latest
+=============================  =======  =========  =========
+registers behind the taps      10,149   3.090 ns   3.409 ns
+far SRAM clock pins            17       3.058 ns   3.366 ns
+near SRAM clock pins           3        3.151 ns   3.409 ns
+ungated branch                 13       3.116 ns   3.137 ns
+=============================  =======  =========  =========
 
-In ``shift``, where ``scan_clk`` drives every tree, the latency runs from
-3.36 to 5.66 ns, with hold and setup met. The core mux now stands at the
-south edge, so ``scan_clk`` crosses the die from the north edge to reach it.
+The latest sinks are the registers of tap 2 and ``psync_ram`` ``clk0``, which
+share the leaf ``clkbuf_leaf_37_core_trunk_tap_2_net``. Routing adds up to
+0.15 ns to a tap against the placement estimate (most to taps 2 and 6, least
+to tap 14), so the register spread grows from 0.21 ns on the placement to
+0.32 ns, and 0.09 ns of the insertion limit is left. Setup, hold, recovery
+and removal are met in both modes at ss and ff after the routed repair
+(``13_eco``), with no router or antenna violation.
 
-``report_clock_skew`` gives 3.2 ns for ``core_clk`` at ss, between
-``clock_on`` of the stop controller and the root gate's own clock pin. That
-pair is the enable check of the gate, and the figure follows from delaying
-the ungated branch. ``clock_on`` still has 12 ns less 3.2 ns to reach the
-gate latch before it closes, so the stop latency is unchanged.
+Before the far SRAM pins were delayed, the routed ``core_clk`` skew at ss was
+0.720 ns. Twelve of those pins arrived between 2.73 and 2.99 ns, while the
+registers spanned 3.14 to 3.45 ns.
 
 Limits of these figures
 -----------------------
 
-Nothing here has been detail-routed or extracted. The trunk rule and the
-layer range are judged by the estimates only. The clusters and the hub follow
-the placement, so a new placement gives new taps, and the balancing is redone
-each time.
+The balancing is judged on placement estimates. The taps, the hub and the
+delay cells follow the placement, so a new placement gives new taps and the
+balancing is redone each time. The SRAM views are typical only, so the SRAM
+clock pins carry the same input load at every corner.
