@@ -124,9 +124,11 @@ Plan review
 Second review
 -------------
 
-A second reading of the plan found five more cases. Each held for the plan as
-first written. The fixes are in the specification and the RTL, and each case
-has a directed test that fails when its fault is put back.
+A second reading of the plan found six more cases. SR1 to SR5 held for the
+plan as first written; their fixes are in the specification and the RTL, and
+each has a directed test that fails when its fault is put back. SR6 was
+already handled by the design as built; its directed case was added and
+passes, and the design was left alone.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +187,17 @@ has a directed test that fails when its fault is put back.
      - Each clear is held in ``cfg`` until the core domain has taken it, and
        a cause in the same cycle wins over the clear.
      - run ``registers``
+   * - SR6
+     - Channels 0 and 1 are half a symbol apart with both current slots in
+       ``window_ram0``. While channel 0's transform writes port 0, channel
+       1's stage-one writes need the same port; if neither waits, a write is
+       lost and a symbol is corrupted. Symbol-aligned tests may not show it.
+     - serious
+     - Already handled: a stage-one write always takes port 0, and transform
+       results wait in an eight-word write queue whose space is reserved
+       before each butterfly starts. The stalls are inside the FFT's budget
+       of 377 cycles a job, within 688 for FFT and tracker together.
+     - unit bench ``psync_fft``, stream ``staggered`` (odd channels half a
+       symbol behind even ones): 500 cycles in which a stage-one write met a
+       waiting result in the same slot, 4,096 bins equal to the model,
+       longest job 377 cycles; the stream fails if no such cycle occurs

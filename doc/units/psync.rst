@@ -253,25 +253,33 @@ Verification
 ------------
 
 ``tests/units/psync_fft/run.sh`` builds the unit bench (psync, FFT, the SRAM
-wrappers with their behavioural macros and a stand-in tracker) and runs four
+wrappers with their behavioural macros and a stand-in tracker) and runs five
 streams made by the transmitter and channel of the model. The bench compares
 every stage-one write, every descriptor, every lock change and every
 transformed slot with the model, and checks that no control output is unknown
 after reset.
 
-===========  ============================================================  =====  =======  ======
-stream       content                                                       words  symbols  result
-===========  ============================================================  =====  =======  ======
-``full``     channel 3 alone in every slot, 20 dB, CFO +0.3, three         1600   18       match
-             frames of 4
-``shared``   eight channels with 0 to 19 idle cycles between words,        7680   51       match
-             20 dB, CFO -0.3 to +0.3, channel 6 disabled, a gap word
-``aligned``  eight symbol-aligned channels at 20 dB, frames of 2           6640   64       match
-``low``      channel 5 alone at 10 dB, 64-QAM, two frames timed by the     1345   15       match
-             rise and two by the fall
-===========  ============================================================  =====  =======  ======
+=============  ============================================================  =====  =======  ======
+stream         content                                                       words  symbols  result
+=============  ============================================================  =====  =======  ======
+``full``       channel 3 alone in every slot, 20 dB, CFO +0.3, three         1600   18       match
+               frames of 4
+``shared``     eight channels with 0 to 19 idle cycles between words,        7680   51       match
+               20 dB, CFO -0.3 to +0.3, channel 6 disabled, a gap word
+``aligned``    eight symbol-aligned channels at 20 dB, frames of 2           6640   64       match
+``low``        channel 5 alone at 10 dB, 64-QAM, two frames timed by the     1345   15       match
+               rise and two by the fall
+``staggered``  odd channels half a symbol (37 samples) behind even ones,     6640   64       match
+               so that stage-one writes meet transform results on port 0
+               of the same SRAM; 500 such cycles, longest job 377 cycles
+=============  ============================================================  =====  =======  ======
 
-The runs pass in Verilator and in the four-state simulator. The
+The bench prints ``FIGURE port0_collisions``, the cycles in which a stage-one
+write took port 0 of the slot being transformed while a transform result
+waited; ``staggered`` fails if there are none (``full`` and ``low`` have none).
+
+The runs pass in Verilator, and the first four also in the four-state
+simulator (``staggered`` was run in Verilator only). The
 ``aligned`` stream found the two vectorings in flight, which the first
 version did not allow, when the assertion on waiting requests stopped the run.
 

@@ -167,6 +167,7 @@ module psync_fft_tb;
   int slot_errors = 0;
   int errors;
   int fft_cycles_max = 0;
+  int port0_collisions = 0;
   int queue_wait_max = 0;
   logic [7:0] lock_seen = 8'd0;
 
@@ -270,6 +271,10 @@ module psync_fft_tb;
     if (int'(dut_fft.state) == 1 || int'(dut_fft.state) == 2) begin
       job_cycles <= job_cycles + 1;
     end
+    // a stage-one write takes port 0 while a transform result waits for it
+    if (dut_fft.st1_we && dut_fft.write_ready && dut_fft.st1_slot == dut_fft.job_slot) begin
+      port0_collisions <= port0_collisions + 1;
+    end
     if (trk_start) begin
       if (job_index >= int'(counts[4]) || {trk_chan, trk_slot, trk_valid, trk_eq_valid, trk_eq_mod, trk_eq_first} !== job_expected[job_index]) begin
         slot_errors <= slot_errors + 1;
@@ -329,6 +334,7 @@ module psync_fft_tb;
     $display("FIGURE bins_checked %0d", check_count);
     $display("FIGURE fft_cycles_max %0d", fft_cycles_max);
     $display("FIGURE queue_wait_max %0d", queue_wait_max);
+    $display("FIGURE port0_collisions %0d", port0_collisions);
     if (errors == 0 && done_index > 0) begin
       $display("BENCH PASS");
     end else begin

@@ -17,11 +17,16 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   "$here/psync_fft_tb.sv" > "$build/build.log" 2>&1 || { cat "$build/build.log"; exit 1; }
 
 status=0
-for case in full shared aligned low; do
+for case in full shared aligned low staggered; do
   python3 "$here/stimulus.py" "$build/$case" "$case" > "$build/$case.model.log"
   "$build/obj/psync_fft_tb" "+dir=$build/$case" > "$build/$case.log" 2>&1 || true
   grep -E "MISMATCH|FIGURE|BENCH" "$build/$case.log" | sed "s/^/$case: /" | head -40
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$build/$case.log" | tail -n 1)
   [ "$verdict" = "BENCH PASS" ] && ! grep -qE "BENCH FAIL|MISMATCH|Assertion failed|%Error" "$build/$case.log" || status=1
+  # the staggered case must make stage-one writes meet transform results on port 0
+  if [ "$case" = staggered ] && ! grep -qE "^FIGURE port0_collisions [1-9]" "$build/$case.log"; then
+    echo "staggered: no port 0 collision was exercised"
+    status=1
+  fi
 done
 exit $status

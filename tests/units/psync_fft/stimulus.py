@@ -11,6 +11,7 @@ import psync  # noqa: E402
 import transmitter  # noqa: E402
 
 SLOT_CYCLES = 16
+SYMBOL_HALF = 37
 
 
 def received(number, modulation, frame_len, frames, offset, snr_db, cfo, seed, rms=200.0):
@@ -48,6 +49,17 @@ def scenario(name):
         config = (0xFF, 0, sum(2 << (6 * number) for number in range(8)))
         streams = [received(number, 0, 2, 2, 40, 20.0, 0.05 * number - 0.2, 200 + number) for number in range(8)]
         words = [word(number, streams[number][index]) for index in range(len(streams[0])) for number in range(8)]
+        arrival = [SLOT_CYCLES * index for index in range(len(words))]
+        return words, arrival, config
+
+    if name == "staggered":
+        # odd channels half a symbol behind even ones, so that stage-one writes
+        # of one channel meet the transform of another in the same slot
+        config = (0xFF, 0, sum(2 << (6 * number) for number in range(8)))
+        streams = [received(number, 0, 2, 2, 40 + (number % 2) * (SYMBOL_HALF), 20.0, 0.05 * number - 0.2,
+                            600 + number) for number in range(8)]
+        length = min(len(stream) for stream in streams)
+        words = [word(number, streams[number][index]) for index in range(length) for number in range(8)]
         arrival = [SLOT_CYCLES * index for index in range(len(words))]
         return words, arrival, config
 
