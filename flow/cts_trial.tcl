@@ -15,7 +15,7 @@ estimate_parasitics -placement
 # insertion delay of core_clk
 # The SRAM clock pins are reported apart from the registers. The trial tree
 # only estimates the insertion delay; the final tree's skew is measured over
-# every sink, SRAM clock pins included (scripts/checks.mk).
+# every sink, SRAM clock pins included (flow/figures.tcl).
 set block [ord::get_db_block]
 set arrivals [dict create register {} macro {}]
 foreach pin [all_registers -clock core_clk -clock_pins] {
