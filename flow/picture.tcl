@@ -10,4 +10,15 @@ foreach master $sram_masters {
 }
 read_def $def_file
 
-save_image -resolution 2.0 $image_file
+# Taps, fill and decap cover every free row and hide the placement, and the
+# signal and supply wires cover the rest: the picture shows the macros, the
+# standard cells and the met4 and met5 clock wiring.
+set hidden {
+    Instances/Physical/* Layers/li1 Layers/met1 Layers/met2 Layers/met3
+    Nets/Signal Nets/Power Nets/Ground
+}
+set options {}
+foreach control $hidden {
+    lappend options -display_option [list $control false]
+}
+save_image -resolution 2.0 {*}$options $image_file
