@@ -12,7 +12,21 @@ core clock.
 
 ![placed layout](doc/layout.png)
 
-STATUS_TABLE
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: rtl, drc, record open (signoff/pending) | r03, 59825f1 |
+| core_clk setup slack, ss | >= 0 ns at 12 ns | +0.912 ns | r03, 59825f1 |
+| hold slack, ff | >= 0 ns | +0.089 ns | r03, 59825f1 |
+| core_clk insertion, ss | <= 3.5 ns | 3.409 ns | r03, 59825f1 |
+| core_clk skew | <= 0.6 ns | 0.351 ns | r03, 59825f1 |
+| core cycles per sample | <= 16 | 16.00 | r03, 59825f1 |
+| synthesized cells | plan 38,000 (locked limit 76,000) | 44,651 | r03, 59825f1 |
+| power (estimate, typical-only SRAM models) | - | 147.93 mW | r03, 59825f1 |
+
+Closed: function (bench 19/19, coverage, mutants, gatesim), timing, clocks,
+electrical, power, IR, LVS, antenna, routing, equivalence. Open: rtl register
+matching in the deinterleaver, five npc.2 DRC faults, the sign-off record
+row. The design is not signed off. RTL freeze is not yet declared.
 
 ## Using the repository
 
