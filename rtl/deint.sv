@@ -44,12 +44,17 @@ module deint (
   // channel state
   logic [6:0] pair_count [8];
   logic [1:0] block_count [8];
-  logic       write_ram [8];
-  logic       dropping [8];
+  // Per-channel state that is written a bit or a field at a time is packed.
+  // As unpacked arrays, synthesis named these flops [channel][bit] while the
+  // sign-off's RTL reader numbered them flat, and its register-level match of
+  // the layout against the RTL paired none of them (nor the registers that
+  // they feed); packed, both name each flop by its flat bit.
+  logic [7:0]           write_ram;
+  logic [7:0]           dropping;
 
   // full partitions waiting for the decoder
-  logic [1:0] queued [8];
-  logic [1:0] queued_block [8][2];
+  logic [7:0][1:0]      queued;
+  logic [7:0][1:0][1:0] queued_block;
   logic       reading;
   logic [2:0] reading_chan;
   logic       reading_ram;
