@@ -13,11 +13,13 @@ set sram_masters {
 }
 set sram_lef_dir $pdk_dir/libs.ref/sky130_sram_macros/lef
 
-# cells the platform bars
+# cells the platform bars; and2_0 abutting a mirrored buf_1 or o21ai breaks
+# the npc.2 spacing rule in the GDS (five faults in the first full sign-off)
 set dont_use_cells {
     sky130_fd_sc_hd__probe_p_8
     sky130_fd_sc_hd__probec_p_8
     sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__and2_0
 }
 set tie_cell sky130_fd_sc_hd__conb_1
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
