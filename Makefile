@@ -15,7 +15,7 @@ help:
 	@echo "make model     regenerate the test cases from the reference model"
 	@echo "make lint      lint the RTL"
 	@echo "make bench     sign-off checks lock, design and bench on the RTL"
-	@echo "make ci        what CI runs: bench, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make ci        what CI runs: bench, coverage, mutants, flow to placement, equivalence, early sign-off, floorplan check"
 	@echo "make place     synthesis, floorplan, scan and placement"
 	@echo "make signoff   rebuild to GDS and run the whole sign-off and the project's own scripts"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC views"
@@ -45,7 +45,7 @@ mutants:
 # continuous integration
 ci:
 	scripts/ci.sh \
-	    "function=signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-function" \
+	    "function=signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function" \
 	    "flow=$(MAKE) flow-ci" \
 	    "equivalence=$(MAKE) equiv" \
 	    "equivalence-bad=$(MAKE) equiv-bad" \
