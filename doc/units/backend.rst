@@ -146,7 +146,10 @@ carry no antenna values, so each input pin of an SRAM, the clock pins
 included, is given a gate area of 0.06 um2 in the database before routing.
 Without it the router would pass nets into the macros that break the antenna
 rule in the layout. ``conb_1`` gets one site of padding on each side before
-every legalization, because it breaks npc.2 beside some cells.
+every legalization, because it breaks npc.2 beside some cells. ``and2_0`` is
+barred from synthesis and repair for the same rule: in run r03 all five npc.2
+faults were an ``and2_0`` abutting a mirrored ``buf_1``, ``o21ai_0`` or
+``o21ai_1``.
 
 The global router works against these capacity cuts:
 
