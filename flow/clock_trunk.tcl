@@ -1,18 +1,18 @@
 # core trunk
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_tap_count 16
+set trunk_tap_count 18
 set trunk_layers met3-met4
 set trunk_rounds 20
 set free_branch_cell sky130_fd_sc_hd__clkbuf_4
 set free_root_cell sky130_fd_sc_hd__clkbuf_8
 
-# A tap takes another balancing buffer only while its shortfall exceeds three
-# quarters of a buffer delay, so no tap ends more than a quarter step late,
-# because insertion binds harder than skew. An ungated branch takes buffers
+# A tap takes another balancing buffer only while its shortfall exceeds a whole
+# buffer delay, so no tap ends later than the latest tap, because insertion
+# binds harder than skew. An ungated branch takes buffers
 # until it is no longer early, because a late release of its reset is the
 # safe side for removal. The delay is taken at 0.2 ns until one is timed.
 set first_delay_step 0.2
-set tap_step_share 0.75
+set tap_step_share 1.0
 set free_step_share 0.0
 set sram_step_share 0.5
 
