@@ -227,6 +227,180 @@ a soft value reaches the packets. In the clean cases the Reed-Solomon code
 corrects the few bits that such a change moves, so a fault in the datapath
 arithmetic can pass every other run.
 
+Coverage and mutants
+--------------------
+
+Sign-off measures line and branch coverage over all bench runs, counting each
+module once however many instances it has. It also runs the bench against
+mutants of the RTL, and a mutant counts as caught when a run fails or hangs.
+The figures below are from the sign-off run at the commit after 1a506df,
+recorded as run r04.
+
+================  ==============================================
+measure           result
+================  ==============================================
+lines             98.7 % (2,204 of 2,232)
+branches          96.9 % (1,093 of 1,128)
+mutants           26 of 30 caught, and 1 more proved equivalent
+control mutants   18 of 20 caught
+================  ==============================================
+
+Every point that run left uncovered is listed below. A point is excluded only
+where no legal input sequence in functional mode can reach it, and the
+exclusions are kept in ``signoff/flrx.toml``. They were written after run r04,
+so the next run counts fewer points. An exclusion matches the text of a whole
+line, so two points that cannot be reached are kept in the count, because an
+exclusion for them would also remove points that can be reached. Every point
+marked "not reached" is a miss of the bench. No test has been added for any of
+them yet.
+
+==============================  =================  ============================================================
+place                           kind               answer
+==============================  =================  ============================================================
+``rtl/clkctl.sv:99``            cond_then          Excluded, because ``scan_mode`` is held at 0 in functional
+                                                   mode and only scan shift uses this arm.
+``rtl/clkctl.sv:100``           cond_then          Excluded, as line 99.
+``rtl/cordic.sv:70``            if                 Not reached. Vectoring with x negative and y not negative
+                                                   needs a correlation angle beyond a quarter turn. A lane with
+                                                   a CFO between +0.5 and +1 spacing at its first S2 would
+                                                   reach it.
+``rtl/cordic.sv:70``            else               Not reached. The same with y negative, which a lane with a
+                                                   CFO between -0.5 and -1 spacing would reach.
+``rtl/deint.sv:66``             cond_then          Not reached. Both partitions of a channel must be full at
+                                                   once, and the decoder is sized (DR1) so that legal input at
+                                                   the ports may never do this. A bench of ``deint`` alone that
+                                                   withholds ``part_take`` across two blocks of one channel
+                                                   would reach it.
+``rtl/deint.sv:138``            else               Not reached. A refused block (an overrun) must close, which
+                                                   the same sizing should prevent at the ports. The decoder's
+                                                   unit case is written to refuse one block, but the coverage
+                                                   figures count only the top-level bench.
+``rtl/eqdemap.sv:95``           cond_then          Excluded, because ``eqd_mod`` is the tracker's ``job_mod``,
+                                                   which is reset to 0 and loaded only through its own clamp of
+                                                   3 to 0.
+``rtl/eqdemap.sv:98``           cond_then          Not reached. It needs ``level`` below 9, 10 or 11 (QPSK,
+                                                   16-QAM, 64-QAM), which is a pilot energy under 2^9. A locked
+                                                   lane whose signal fades to a few LSB within a frame would
+                                                   reach it.
+``rtl/eqdemap.sv:164``          cond_then (upper)  Not reached. The real part must exceed the 14-bit range
+                                                   after normalization, which needs a data subcarrier far
+                                                   stronger than the pilots that set ``level`` (a narrow-band
+                                                   interferer, for example).
+``rtl/eqdemap.sv:164``          cond_then (lower)  Not reached. The same with a negative real part.
+``rtl/eqdemap.sv:165``          cond_then (upper)  Not reached. As line 164, for the imaginary part.
+``rtl/eqdemap.sv:165``          cond_then (lower)  Not reached. As line 164, for the imaginary part.
+``rtl/eqdemap.sv:166``          cond_then (upper)  Not reached. The gain energy must exceed the range. The gain
+                                                   is filtered over four symbols and ``level`` is taken from
+                                                   one, so a symbol whose pilots are far weaker than those
+                                                   around it would reach it.
+``rtl/eqdemap.sv:166``          cond_then (lower)  Unreachable, kept. The energy is zero-extended and never
+                                                   negative. It is not excluded because an exclusion matches
+                                                   the whole line and would hide the upper clamp as well.
+``rtl/psync.sv:531``            cond_then          Not reached. No run writes modulation 3 to ``CHCFG``, which
+                                                   the interface takes as QPSK. A run that does so and compares
+                                                   QPSK packets would reach it.
+``rtl/psync.sv:578``            if                 Not reached. Lock is lost here when the S2 of the next frame
+                                                   is missed. A locked lane whose next preamble is absent or
+                                                   corrupted would reach it, and its ``LOCK`` bit would fall.
+``rtl/psync.sv:745``            cond_then          Not reached. The summed correlation must have a negative
+                                                   real part, which the lanes given for ``cordic.sv:70`` would
+                                                   produce.
+``rtl/reset_sync.sv:21``        cond_then          Excluded, as ``clkctl.sv:99``.
+``rtl/rs_berlekamp.sv:77``      case               Excluded, because ``state`` is reset to IDLE and only
+                                                   assigned its six named codes.
+``rtl/rs_berlekamp.sv:182``     case               Excluded, as line 77.
+``rtl/rs_chien_forney.sv:121``  if                 Not reached. A root at position 0 needs a correctable
+                                                   codeword with an error in the byte at position 0, the last
+                                                   one that the search visits.
+``rtl/rs_chien_forney.sv:130``  case               Excluded, because ``state`` only holds IDLE, SCAN or FORNEY.
+``rtl/rs_chien_forney.sv:164``  case               Excluded, as line 130.
+``rtl/rs_sequencer.sv:242``     if                 Not reached. The locator length must exceed five, and the
+                                                   uncorrectable codewords of ``rs_errors`` end at five or
+                                                   less. Errors whose first nine syndromes are zero and whose
+                                                   tenth is not would give a length of ten.
+``rtl/rs_sequencer.sv:270``     else               Not reached. A correction read must be refused because a
+                                                   decoded byte takes the port in the same cycle. With
+                                                   ``ACS_UNITS`` at 16 a codeword seems to be corrected and
+                                                   copied between two of the decoder's byte bursts, so this may
+                                                   be unreachable in this build, which has not been proved. A
+                                                   build with 32 units, whose blocks take half as long, could
+                                                   reach it.
+``rtl/rs_sequencer.sv:280``     else               Not reached. The same for a correction write.
+``rtl/rs_sequencer.sv:305``     else               Not reached. The same for a copy read.
+``rtl/rs_sequencer.sv:315``     else               Not reached. The same for a copy write.
+``rtl/rs_sequencer.sv:332``     case               Excluded, because ``state`` is reset to IDLE and only
+                                                   assigned its seven named codes.
+``rtl/tracker.sv:192``          cond_then          Excluded, because ``trk_eq_mod`` carries the modulation that
+                                                   the psync took through its own clamp (``psync.sv:531``) and
+                                                   is never 3.
+``rtl/tracker.sv:240``          case               Unreachable, kept. ``state`` only holds its five named
+                                                   codes, but the text of the line (``default: begin``) also
+                                                   matches seven covered lines of the module.
+``rtl/tracker.sv:645``          else               Not reached. Doppler class 3 needs ``lag1`` at or below 0,
+                                                   or ``lag2`` below 3/8 of ``lag1``, which means fading much
+                                                   faster than in any case. A lane with a high Doppler
+                                                   frequency would reach it.
+``rtl/tracker.sv:659``          case               Not reached. Doppler class 3 with three taps, as line 645.
+``rtl/tracker.sv:660``          case               Not reached. Doppler class 3 with four taps, as line 645.
+``rtl/tracker_phasor.sv:81``    case               Excluded, because the table is only read at positions 0 to
+                                                   64.
+==============================  =================  ============================================================
+
+Six mutants survived. Two of them appear to change no output, and four show
+weaknesses of the bench. No test has been added for any of them yet.
+
+======  ==============================  ==========================================  ==============================
+mutant  change                          why no run catches it                       test that would catch it
+======  ==============================  ==========================================  ==============================
+2       ``rs_decoder.sv:66``, bit 2 of  The inverted output also feeds the hold     None. The mutant appears to
+        ``blocks_seen`` for channel 5   path, so the bit toggles in every cycle in  change no output, but this was
+        inverted at the flop output     which channel 5 is not written. It is read  not proved.
+                                        only at a block done of channel 5. Block
+                                        dones come in one phase of the decoder's
+                                        four-cycle step, so every read falls an
+                                        even number of cycles after the last write
+                                        and returns the right value.
+21      ``clkctl.sv:78`` in             The count jumps from 0 to 2, so a ``rec``   A bench of ``clkctl`` alone
+        ``u_clkctl_rec``, bit 0 of      reset taken while stopped ends after two    that counts the gated edges in
+        ``reset_edges`` inverted at     gated edges instead of three. That still    reset after a reset taken
+        the adder                       meets the interface, and no ``rec`` port    while stopped. The top-level
+                                        shows the release to the cycle, because     ports cannot show it.
+                                        output resumes only after the flush
+                                        handshake with the core domain. With the
+                                        clock running the second synchronizer sets
+                                        the release and nothing changes.
+22      ``cordic.sv:66``, the value     No run vectors a correlation with both      A lane with a CFO between -0.5
+        after ``if (!load_x[20])``      parts negative, which is the miss at        and -1 spacing at its first
+        stuck at 0 in the logic of x,   ``cordic.sv:70`` (else).                    S2, which would then take a
+        which blocks the load of x in                                               wrong frequency estimate.
+        vectoring when x and y are
+        both negative
+25      ``fifo_flush.sv:39``, ``done``  ``done`` follows the core's flush request   A strict run that releases
+        of                              one cycle late, so without its reset it     ``core`` while ``smp`` is
+        ``u_sample_fifo.u_smp_flush``   differs only while ``smp`` is held in       still in reset and checks
+        not reset                       reset during the flush that a core reset    which sample is the first one
+                                        starts. The core then sees the answer       taken after the ``smp``
+                                        early, and the flush on the ``smp`` side    release, with a frame that
+                                        ends a cycle or so sooner. The run that     starts at that sample.
+                                        resets both domains together
+                                        (``stopreset``) accepts lost packets.
+93      ``clkctl.sv:106`` in            ``running`` then falls with the gate        A check that no ready is high
+        ``u_clkctl_cfg``,               enable, one ``cfg_clk`` edge later, and     at the ``cfg_clk`` edge before
+        ``~stop_sync`` stuck at 1 in    the readies stay high for one more edge     the one at which
+        ``running``                     after a stop request is synchronized. A     ``cfg_stop_ack`` rises.
+                                        transfer taken at that edge still
+                                        completes after the restart, and the
+                                        readies still fall before ``cfg_stop_ack``
+                                        rises, which is all that the interface and
+                                        the bench ask.
+95      ``psync.sv:233``, ``in_gap``    ``in_gap`` then toggles in every cycle      None. The mutant appears to
+        inverted in its hold path       without a pop. It is read only in the       change no output, but this was
+                                        cycle after a pop, when it has just been    not proved.
+                                        loaded, or into the context of a slot
+                                        without a sample, whose results are
+                                        discarded.
+======  ==============================  ==========================================  ==============================
+
 Not checked by the bench
 ------------------------
 

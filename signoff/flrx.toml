@@ -77,3 +77,43 @@ reason = "lockup latches hold scan data for half a cycle where a chain passes fr
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "byte addresses are word aligned, and no register has fields in these data bits or bytes"
+
+[[coverage.exclude]]
+module = "clkctl"
+text = ["scan_mode ? rst_in_n : async_rst_n_q", "scan_mode ? rst_in_n : sync_rst_n_q"]
+reason = "scan_mode is held at 0 in functional mode, and the scan arm of the reset select serves scan test alone, which the scan shift check simulates on the netlist rather than the RTL"
+
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["scan_mode ? rst_in_n : stage2"]
+reason = "scan_mode is held at 0 in functional mode, and the scan arm of the reset select serves scan test alone, which the scan shift check simulates on the netlist rather than the RTL"
+
+[[coverage.exclude]]
+module = "rs_berlekamp"
+text = ["default: state <= IDLE;", "default: begin"]
+reason = "state is reset to IDLE and only ever assigned its six named codes, so the two spare codes of its three bits never occur"
+
+[[coverage.exclude]]
+module = "rs_chien_forney"
+text = ["default: state <= IDLE;", "default: begin"]
+reason = "state is reset to IDLE and only ever assigned IDLE, SCAN or FORNEY, so the spare code of its two bits never occurs"
+
+[[coverage.exclude]]
+module = "rs_sequencer"
+text = ["default: state <= IDLE;"]
+reason = "state is reset to IDLE and only ever assigned its seven named codes, so the spare code of its three bits never occurs"
+
+[[coverage.exclude]]
+module = "eqdemap"
+text = ["modulation <= (eqd_mod == 2'd3) ? 2'd0 : eqd_mod;"]
+reason = "eqd_mod is the tracker's job_mod, which is reset to 0 and loaded only through its own clamp of 3 to 0"
+
+[[coverage.exclude]]
+module = "tracker"
+text = ["job_mod <= (trk_eq_mod == 2'd3) ? 2'd0 : trk_eq_mod;"]
+reason = "trk_eq_mod is read from an FFT queue entry written since reset with the psync's eq_mod, which comes from a modulation register that is reset to 0 and loaded only with take_mod, where 3 is already mapped to 0"
+
+[[coverage.exclude]]
+module = "tracker_phasor"
+text = ["default: magnitude = 11'd0;"]
+reason = "sine_table is called with {1'b0, index} (0 to 63) and 64 - {1'b0, index} (1 to 64), so no position above 64 reaches it"
