@@ -39,3 +39,36 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - not run
      - 54,631
      - :doc:`r01_trial_netlist`
+   * - r02
+     - 187c45f
+     - RTL bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`r02_first_bench`
+   * - r03
+     - 59825f1
+     - sign-off (FAIL: rtl, drc, record)
+     - +0.912
+     - 0.00
+     - +0.089
+     - 0
+     - 5 (npc.2)
+     - see record
+     - :doc:`r03_full_signoff`
+   * - r04
+     - fa5e3e9
+     - sign-off (PASS)
+     - +1.077
+     - 0.00
+     - +0.084
+     - 0
+     - 0
+     - see record
+     - :doc:`r04_signoff_pass`
+
+``runs/signoff.csv`` holds the figures of the last sign-off run made with
+``--record`` (r04). Sign-off's record check compares every later run with it.

@@ -18,13 +18,12 @@ The root drives a straight feeder north to the hub, which lies above the pin
 at the mean height of the tap clusters (y = 1010 um on the present
 placement).
 
-The gated sinks are grouped into 16 clusters by k-means on Manhattan
+The gated sinks are grouped into 18 clusters by k-means on Manhattan
 distance, seeded at quantiles of x, so that one placement always gives the
 same clusters. Each cluster gets one tap driver (``core_trunk_tap_N``) at the
 hub, which runs its own wire to the middle of the cluster. The tree builder is
-given the 16 tap nets only. It places the root of each leaf tree at the middle
-of its cluster and builds one level and the leaves below it, three stages in
-every tap.
+given the 18 tap nets only. It places the root of each leaf tree at the middle
+of its cluster and builds the levels and the leaves below it.
 
 The root and tap nets carry the rule ``clock_trunk_rule`` (twice the width
 and spacing on met3 and met4) and are held to met3 and met4. The trunk cells
@@ -80,17 +79,20 @@ The clock mux and the root gate drive about 3.4 ns/pF at ss, three times the
 slope of ``clkbuf_16``. Each is therefore given a load of a few femtofarads
 beside the pin.
 
-With 16 clusters a tap holds 200 to 920 sinks (630 on average), or about
-16 leaves of 40 registers within 150 um, which one builder root and one level
-can drive. Every tap tree is then three stages deep, so the taps differ only
-in the length of their trunk wire.
+With 18 clusters a tap holds 211 to 1,020 sinks (560 on average). The
+tree builder decides the depth of each leaf tree, and one more level adds
+about 0.35 ns to a tap, so the latest tap is the one with the deepest tree
+and the longest wire. With 16 clusters the western tap held 704 sinks behind
+1.27 mm of trunk and ended at 3.50 ns routed. With 18 it is split into taps
+of 392 and 477 sinks. With 20 and 24 clusters a cluster near the hub took a
+fourth level, and the routed insertion rose to 3.75 and 3.95 ns.
 
 Budget
 ------
 
-The budget is for the latest tap (tap 0, 1.24 mm west of the hub) at ss. The
-measured figures are those of the placed database after the clock stage,
-without derates.
+The budget is for the western tap of the 16-cluster trunk (tap 0, 1.24 mm
+west of the hub) at ss. The measured figures are those of its placed database
+after the clock stage, without derates, in run r03.
 
 =======================================  ==========  ==========
 segment                                  budget      measured
@@ -116,10 +118,11 @@ The tree builder does not balance nets that are built apart. After the tree
 is built, ``balance_clock_branches`` first delays each tap whose mean register
 arrival lies below that of the latest tap, with ``clkbuf_16`` cells beside its
 driver at the hub. Each such buffer adds about 0.21 ns at ss. A tap takes
-another buffer only while its shortfall exceeds three quarters of that delay,
-so no tap ends more than a quarter step after the latest one, because
-insertion binds harder than skew. On the present placement 8 of the 16 taps
-take one to three buffers (11 in all).
+another buffer only while its shortfall exceeds that whole delay, so no tap
+ends after the latest one, because insertion binds harder than skew. With
+three quarters of a step, four taps ended up to 0.2 ns after the latest one
+and the routed insertion reached 3.56 ns. On the present placement 12 of the
+18 taps take one or two buffers (15 in all).
 
 A far SRAM pin is then delayed to the mean register arrival of its own tap.
 Its single ``clkbuf_16`` stage matches the level and leaf of the registers
@@ -127,9 +130,8 @@ only when it drives about 1.4 mm. With 370 um of wire the pin comes 0.4 ns
 before the registers of its tap. ``delay_far_sram_pins`` puts
 ``sky130_fd_sc_hd__clkbuf_2`` cells (``clock_delay_cell``) in front of
 ``core_sram_clock_N``, each adding about 0.21 ns at ss, until the pin is
-within half a step of that mean. On the present placement 13 of the 17 pins
-take one or two cells (18 in all), and every pin ends between 0.10 ns before
-and 0.09 ns after its target.
+within half a step of that mean. On the present placement 16 of the 17 pins
+take one or two cells (24 in all).
 
 Each ungated branch has a root buffer of its own (``*_clock_free``, a
 ``clkbuf_8``) beside its clock mux, whose net the tree builder builds. After
@@ -174,20 +176,20 @@ ungated branch included, with the late derate of 5%. Skew is that latest
 arrival less the earliest one, taken the same way, with no common path
 removed. The placed figures are estimated from the placement after the whole
 clock stage. The routed figures use the extracted SPEF of ``13_eco`` at each
-corner, one corner loaded at a time.
+corner, one corner loaded at a time. Both are from run r04.
 
 ===========  ======  =========  =========  =========  =========
 domain       corner  insertion  insertion  skew       skew
                      placed     routed     placed     routed
 ===========  ======  =========  =========  =========  =========
-``core``     ss      3.316 ns   3.409 ns   0.325 ns   0.351 ns
-``core``     ff      1.331 ns   1.209 ns   0.213 ns   0.134 ns
-``cfg``      ss      1.708 ns   1.703 ns   0.078 ns   0.085 ns
-``cfg``      ff      0.632 ns   0.610 ns   0.036 ns   0.047 ns
-``smp``      ss      1.905 ns   1.913 ns   0.131 ns   0.136 ns
-``smp``      ff      0.692 ns   0.676 ns   0.048 ns   0.059 ns
-``rec``      ss      1.640 ns   1.645 ns   0.111 ns   0.122 ns
-``rec``      ff      0.597 ns   0.584 ns   0.056 ns   0.081 ns
+``core``     ss      3.379 ns   3.450 ns   0.307 ns   0.333 ns
+``core``     ff      1.356 ns   1.219 ns   0.181 ns   0.125 ns
+``cfg``      ss      1.653 ns   1.666 ns   0.049 ns   0.071 ns
+``cfg``      ff      0.598 ns   0.584 ns   0.023 ns   0.046 ns
+``smp``      ss      2.142 ns   2.157 ns   0.189 ns   0.169 ns
+``smp``      ff      0.777 ns   0.758 ns   0.062 ns   0.076 ns
+``rec``      ss      1.750 ns   1.736 ns   0.194 ns   0.184 ns
+``rec``      ff      0.656 ns   0.607 ns   0.107 ns   0.095 ns
 ===========  ======  =========  =========  =========  =========
 
 On the routed layout at ss the ``core_clk`` sinks arrive as follows.
@@ -195,19 +197,17 @@ On the routed layout at ss the ``core_clk`` sinks arrive as follows.
 =============================  =======  =========  =========
 sinks                          count    earliest   latest
 =============================  =======  =========  =========
-registers behind the taps      10,149   3.090 ns   3.409 ns
-far SRAM clock pins            17       3.058 ns   3.366 ns
-near SRAM clock pins           3        3.151 ns   3.409 ns
-ungated branch                 13       3.116 ns   3.137 ns
+registers behind the taps      10,149   3.193 ns   3.434 ns
+far SRAM clock pins            17       3.117 ns   3.450 ns
+near SRAM clock pins           3        3.227 ns   3.396 ns
+ungated branch                 13       3.337 ns   3.355 ns
 =============================  =======  =========  =========
 
-The latest sinks are the registers of tap 2 and ``psync_ram`` ``clk0``, which
-share the leaf ``clkbuf_leaf_37_core_trunk_tap_2_net``. Routing adds up to
-0.15 ns to a tap against the placement estimate (most to taps 2 and 6, least
-to tap 14), so the register spread grows from 0.21 ns on the placement to
-0.32 ns, and 0.09 ns of the insertion limit is left. Setup, hold, recovery
-and removal are met in both modes at ss and ff after the routed repair
-(``13_eco``), with no router or antenna violation.
+The latest sink is the far SRAM pin ``window_ram3`` ``clk0`` at 3.450 ns, and
+the latest registers are those of tap 2 at 3.434 ns, so 0.05 ns of the
+insertion limit is left. Setup, hold,
+recovery and removal are met in both modes at ss and ff after the routed
+repair (``13_eco``), with no router or antenna violation.
 
 Before the far SRAM pins were delayed, the routed ``core_clk`` skew at ss was
 0.720 ns. Twelve of those pins arrived between 2.73 and 2.99 ns, while the

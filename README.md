@@ -14,19 +14,32 @@ core clock.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: rtl, drc, record open (signoff/pending) | r03, 59825f1 |
-| core_clk setup slack, ss | >= 0 ns at 12 ns | +0.912 ns | r03, 59825f1 |
-| hold slack, ff | >= 0 ns | +0.089 ns | r03, 59825f1 |
-| core_clk insertion, ss | <= 3.5 ns | 3.409 ns | r03, 59825f1 |
-| core_clk skew | <= 0.6 ns | 0.351 ns | r03, 59825f1 |
-| core cycles per sample | <= 16 | 16.00 | r03, 59825f1 |
-| synthesized cells | plan 38,000 (locked limit 76,000) | 44,651 | r03, 59825f1 |
-| power (estimate, typical-only SRAM models) | - | 147.93 mW | r03, 59825f1 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks passed) | r04, fa5e3e9 |
+| core_clk setup slack, ss | >= 0 ns at 12 ns | +1.077 ns | r04, fa5e3e9 |
+| hold slack, ff | >= 0 ns | +0.084 ns | r04, fa5e3e9 |
+| core_clk insertion, ss | <= 3.5 ns | 3.450 ns | r04, fa5e3e9 |
+| core_clk skew, ss | <= 0.6 ns | 0.333 ns | r04, fa5e3e9 |
+| core reset release, ss | <= 12 ns | 8.172 ns | r04, fa5e3e9 |
+| core cycles per sample | <= 16 | 16.00 | r04, fa5e3e9 |
+| line and branch coverage | >= 90 % | 99.0 %, 97.8 % | r04, fa5e3e9 |
+| mutants caught | >= 85 % | 26 of 30 (86.7 %) | r04, fa5e3e9 |
+| synthesized cells | plan 38,000 (locked limit 76,000) | 44,678 | r04, fa5e3e9 |
+| power (estimate, typical-only SRAM models) | - | 148.7 mW | r04, fa5e3e9 |
 
-Closed: function (bench 19/19, coverage, mutants, gatesim), timing, clocks,
-electrical, power, IR, LVS, antenna, routing, equivalence. Open: rtl register
-matching in the deinterleaver, five npc.2 DRC faults, the sign-off record
-row. The design is not signed off. RTL freeze is not yet declared.
+The design is signed off: every check of the sign-off command passed in run
+r04 ([runs/r04_signoff_pass.rst](runs/r04_signoff_pass.rst)), the pending
+list (`signoff/pending`) is empty, and the project's own checks (`make
+checks`) passed on the same layout. Timing, power and IR drop through the
+SRAMs are estimates, because the SRAMs have typical-only views.
+
+Open: the design is 44,678 cells after synthesis against the plan's 38,000,
+so the plan's size is low. Six mutants survive, and 22 lines and 24 branches are
+not reached by any bench run; both are listed in
+[doc/verification.rst](doc/verification.rst). Metal density was not checked.
+
+RTL freeze is declared at commit fa5e3e9 (the RTL is that of commit
+84f8ab2). From here on an RTL change needs a reason from a report, a review or
+a failing test, and is recorded in [runs/](runs/index.rst).
 
 ## Using the repository
 
