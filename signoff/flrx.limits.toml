@@ -93,3 +93,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 16.0
+
+# outline at 46% starting utilization (plus or minus half a point) on the
+# frozen netlist, with the 250 x 200 um keep-out and a 10 um die margin
+[[goal]]
+figure = "die_area_um2"
+min = 6.39e6
+max = 6.52e6
