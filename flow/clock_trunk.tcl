@@ -3,14 +3,20 @@ set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_tap_count 18
 set trunk_layers met3-met4
 set trunk_rounds 20
+set trunk_tap_share 1.25
+set trunk_root_count 2
+set hub_columns 3
+set hub_column_pitch 12.0
+set row_height 2.72
 set free_branch_cell sky130_fd_sc_hd__clkbuf_4
 set free_root_cell sky130_fd_sc_hd__clkbuf_8
 
-# A tap takes another balancing buffer only while its shortfall exceeds a whole
-# buffer delay, so no tap ends later than the latest tap, because insertion
-# binds harder than skew. An ungated branch takes buffers
-# until it is no longer early, because a late release of its reset is the
-# safe side for removal. The delay is taken at 0.2 ns until one is timed.
+# A tap takes another balancing buffer only while the shortfall of its latest
+# register exceeds a whole buffer delay, so no tap ends later than the latest
+# tap, because insertion binds harder than skew. An ungated branch takes
+# buffers until it is no longer early, because a late release of its reset is
+# the safe side for removal, but in core_clk never past the latest tap. The
+# delay is taken at 0.2 ns until one is timed.
 set first_delay_step 0.2
 set tap_step_share 1.0
 set free_step_share 0.0
@@ -72,8 +78,10 @@ proc centroid {points} {
 }
 
 # Sinks are grouped by k-means on Manhattan distance, seeded at quantiles of
-# x, so the same placement always gives the same taps.
-proc sink_clusters {sinks count rounds} {
+# x, so the same placement always gives the same taps. Sinks nearest a centre
+# are assigned first, and a full cluster passes the rest on to their next
+# centre, because an oversized cluster takes a fourth tree level.
+proc sink_clusters {sinks count rounds capacity} {
     set order [lsort -real -index 1 $sinks]
     set centres {}
     for {set index 0} {$index < $count} {incr index} {
@@ -82,19 +90,26 @@ proc sink_clusters {sinks count rounds} {
     }
     for {set round 0} {$round < $rounds} {incr round} {
         array unset assigned
+        array unset load
+        set choices {}
         foreach sink $sinks {
             lassign $sink iterm x y
-            set best 0
-            set best_distance Inf
-            set index 0
-            foreach centre $centres {
-                set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
-                if {$distance < $best_distance} {
+            set distances [lmap centre $centres {
+                expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}
+            }]
+            lappend choices [list [tcl::mathfunc::min {*}$distances] $sink $distances]
+        }
+        foreach choice [lsort -real -index 0 $choices] {
+            lassign $choice nearest sink distances
+            set order [lsort -real -indices $distances]
+            set best [lindex $order 0]
+            foreach index $order {
+                if {![info exists load($index)] || $load($index) < $capacity} {
                     set best $index
-                    set best_distance $distance
+                    break
                 }
-                incr index
             }
+            incr load($best)
             lappend assigned($best) $sink
         }
         set members {}
@@ -157,20 +172,43 @@ if {[llength $sinks] < $trunk_tap_count} {
     error "clock trunk: core_clk has only [llength $sinks] gated sinks"
 }
 
+# roots
+# The root gate drives two roots beside the pin, one for the western and one
+# for the eastern taps, each with its own feeder to the hub. A single root
+# drove 18 tap inputs and the feeder, and its stage was the slowest of the
+# trunk.
+set root_nets {}
+set root_drivers {}
+for {set side 0} {$side < $trunk_root_count} {incr side} {
+    set x [expr {$pin_x + 4.0 + ($side - ($trunk_root_count - 1) / 2.0) * $hub_column_pitch}]
+    lappend root_nets [trunk_buffer core_trunk_root_$side $trunk_cell $x [expr {$core_bottom + 8.0}] $gated_net]
+    lappend root_drivers [trunk_inst core_trunk_root_$side]
+}
+
 # taps
-# Every tap driver stands at the hub above the pin, so the root drives one
-# straight feeder, and each driver runs its own wire to the middle of its
-# cluster, where the tree builder puts the root of the leaves.
-set clusters [lsort -real -index {0 0} [sink_clusters $sinks $trunk_tap_count $trunk_rounds]]
+# Every tap driver stands at the hub above the pin, so the roots drive
+# straight feeders, and each driver runs its own wire to the middle of its
+# cluster, where the tree builder puts the root of the leaves. The drivers of
+# a root are packed in a block of three columns on its side of the pin,
+# because the legalizer scatters cells placed on one point and the root would
+# drive that spread too.
+set tap_capacity [expr {int(ceil($trunk_tap_share * [llength $sinks] / $trunk_tap_count))}]
+set clusters [lsort -real -index {0 0} [sink_clusters $sinks $trunk_tap_count $trunk_rounds $tap_capacity]]
 set hub_y [lindex [centroid [concat {*}[lmap cluster $clusters { lindex $cluster 0 }]]] 1]
-set root_net [trunk_buffer core_trunk_root $trunk_cell [expr {$pin_x + 4.0}] [expr {$core_bottom + 8.0}] $gated_net]
+set taps_per_root [expr {int(ceil(double($trunk_tap_count) / $trunk_root_count))}]
 set tap_nets {}
 set tap_drivers {}
 set tap_centres {}
 foreach cluster $clusters {
     lassign $cluster centre members
     set index [llength $tap_nets]
-    set tap_net [trunk_buffer core_trunk_tap_$index $trunk_cell $pin_x $hub_y $root_net]
+    set side [expr {$index / $taps_per_root}]
+    set place [expr {$index % $taps_per_root}]
+    set column [expr {$place % $hub_columns + 0.5}]
+    set row [expr {$place / $hub_columns - $taps_per_root / $hub_columns / 2}]
+    set offset [expr {($side - ($trunk_root_count - 1) / 2.0) * 2.0 * $column * $hub_column_pitch}]
+    set tap_net [trunk_buffer core_trunk_tap_$index $trunk_cell [expr {$pin_x + $offset}] \
+        [expr {$hub_y + $row * $row_height}] [lindex $root_nets $side]]
     foreach iterm $members {
         $iterm disconnect
         $iterm connect $tap_net
@@ -182,14 +220,16 @@ foreach cluster $clusters {
 }
 
 # trunk wiring
-# The trunk nets are routed on met3 and met4 at twice the width and spacing,
-# which halves their resistance and keeps coupling off them.
-create_ndr -name clock_trunk_rule -width {met3:met4 *2} -spacing {met3:met4 *2}
-foreach net [concat [list $root_net] $tap_nets] {
+# The trunk nets are routed on met3 and met4 at twice the spacing, which keeps
+# coupling off them. They keep the default width, because the trunk wires act
+# as capacitive loads (about 17 ps of wire delay a millimetre), and twice the
+# width added a fifth to their capacitance.
+create_ndr -name clock_trunk_rule -spacing {met3:met4 *2}
+foreach net [concat $root_nets $tap_nets] {
     assign_ndr -ndr clock_trunk_rule -net [$net getName]
     set_net_routing -layers $trunk_layers [get_nets [$net getName]]
 }
-foreach inst [concat [list [trunk_inst core_trunk_root]] $tap_drivers] {
+foreach inst [concat $root_drivers $tap_drivers] {
     set_dont_touch [get_cells [$inst getName]]
 }
 
@@ -274,6 +314,24 @@ proc mean_arrival {iterms} {
     expr {$sum / $count}
 }
 
+proc latest_arrival {iterms} {
+    set latest ""
+    foreach iterm $iterms {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} {
+            continue
+        }
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    if {$latest eq ""} {
+        error "clock trunk: no timed sinks"
+    }
+    return $latest
+}
+
 proc branch_registers {net} {
     set sinks {}
     foreach tree_net [tree_nets $net] {
@@ -289,17 +347,18 @@ proc branch_registers {net} {
 
 # Delays the loads of a driver, one buffer at a time beside it, until the
 # shortfall of its registers against the target is below the given share of
-# a buffer delay.
-proc delay_behind {driver skip target cell name share} {
+# a buffer delay. The registers are measured by their mean or latest arrival,
+# and no buffer is added that would take the latest of them past the limit.
+proc delay_behind {driver skip target cell name share measure limit} {
     global first_delay_step
     lassign [pin_location [cell_pin $driver X]] x y
     set step $first_delay_step
     set buffers {}
     set registers [branch_registers [output_net $driver]]
-    set start [mean_arrival $registers]
+    set start [$measure $registers]
     while {[llength $buffers] < 40} {
-        set shortfall [expr {$target - [mean_arrival $registers]}]
-        if {$shortfall <= $share * $step} {
+        set shortfall [expr {$target - [$measure $registers]}]
+        if {$shortfall <= $share * $step || [latest_arrival $registers] + $step > $limit} {
             break
         }
         set loads {}
@@ -308,18 +367,18 @@ proc delay_behind {driver skip target cell name share} {
                 lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             }
         }
-        set before [mean_arrival $registers]
+        set before [$measure $registers]
         lappend buffers [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
             -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name]
         detailed_placement
         estimate_parasitics -placement
-        set step [expr {[mean_arrival $registers] - $before}]
+        set step [expr {[$measure $registers] - $before}]
     }
     foreach buffer $buffers {
         set_dont_touch $buffer
     }
-    puts [format "clock trunk: %s %d buffers, mean arrival %.3f to %.3f ns against %.3f ns" \
-        $name [llength $buffers] $start [mean_arrival $registers] $target]
+    puts [format "clock trunk: %s %d buffers, %s %.3f to %.3f ns against %.3f ns" \
+        $name [llength $buffers] $measure $start [$measure $registers] $target]
 }
 
 # Each far SRAM clock pin is driven from the first level of the leaf tree of
@@ -364,8 +423,9 @@ proc hang_far_sram_pins {} {
 # A far SRAM pin skips the leaf level, and its one stage is quicker than the
 # level and leaf wherever its wire is short, so it can come 0.4 ns before the
 # registers of its tap. Delay cells are put before its driver until the pin is
-# within half a step of the mean register arrival of that tap.
-proc delay_far_sram_pins {} {
+# within half a step of the mean register arrival of that tap, but no cell is
+# added that would take the pin past the latest register of the tree.
+proc delay_far_sram_pins {latest} {
     global far_sram_pins far_sram_taps clock_delay_cell first_delay_step sram_step_share
     set index 0
     foreach iterm $far_sram_pins tap $far_sram_taps {
@@ -378,7 +438,7 @@ proc delay_far_sram_pins {} {
         unset_dont_touch [get_cells $driver]
         while {[llength $buffers] < 8} {
             set before [mean_arrival [list $iterm]]
-            if {$target - $before <= $sram_step_share * $step} {
+            if {$target - $before <= $sram_step_share * $step || $before + $step > $latest} {
                 break
             }
             lappend buffers [insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $driver/A] \
@@ -397,24 +457,26 @@ proc delay_far_sram_pins {} {
 }
 
 # Taps nearer the hub drive shorter wires and come early, so each is delayed
-# to the mean of the latest tap. The far SRAM pins and then each ungated
-# branch are delayed to the mean register arrival behind their tap or gate.
+# toward the latest register of the latest tap, never past it. The far SRAM
+# pins and then each ungated branch are delayed to the mean register arrival
+# behind their tap or gate.
 proc balance_clock_branches {} {
     global tap_drivers trunk_cell free_branch_cell tap_step_share free_step_share
     hang_far_sram_pins
     estimate_parasitics -placement
     set latest 0.0
     foreach driver $tap_drivers {
-        set latest [expr {max($latest, [mean_arrival [branch_registers [output_net $driver]]])}]
+        set latest [expr {max($latest, [latest_arrival [branch_registers [output_net $driver]]])}]
     }
     foreach driver $tap_drivers {
-        delay_behind $driver NULL $latest $trunk_cell [$driver getName]_delay $tap_step_share
+        delay_behind $driver NULL $latest $trunk_cell [$driver getName]_delay $tap_step_share latest_arrival $latest
     }
-    delay_far_sram_pins
+    delay_far_sram_pins $latest
     foreach domain {core cfg smp rec} {
         set mux [trunk_inst u_clkctl_$domain.u_clock_mux.u_mux]
         set gate [trunk_inst u_clkctl_$domain.u_clock_gate.u_gate]
         set target [mean_arrival [branch_registers [output_net $gate]]]
-        delay_behind $mux [cell_pin $gate CLK] $target $free_branch_cell ${domain}_free_delay $free_step_share
+        set limit [expr {$domain eq "core" ? $latest : "Inf"}]
+        delay_behind $mux [cell_pin $gate CLK] $target $free_branch_cell ${domain}_free_delay $free_step_share mean_arrival $limit
     }
 }
