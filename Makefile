@@ -18,7 +18,7 @@ help:
 	@echo "make ci        what CI runs: bench, coverage, mutants, flow to placement, equivalence, early sign-off, floorplan check"
 	@echo "make place     synthesis, floorplan, scan and placement"
 	@echo "make signoff   rebuild to GDS and run the whole sign-off and the project's own scripts"
-	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC views"
+	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC views, and their check"
 
 include tools/tools.mk
 include flow/flow.mk
@@ -59,6 +59,7 @@ signoff: eco gds views layout-picture
 	    exit $$verdict
 
 handoff: gds views
+	$(MAKE) handoff-check
 
 # the SRAM LEFs with antenna gate areas that sign-off reads
 sram-lefs: $(SRAM_ANTENNA_LEFS)

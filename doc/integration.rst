@@ -1,66 +1,226 @@
-Integration notes
-=================
+Integration
+===========
 
-``flrx`` is delivered as a hard block with its GDS, LEF abstract, a Liberty
-view for each corner, the routed netlist, SPEF for each corner and the
-constraints of both modes (``make handoff`` writes them under
-``build/flrx/views/``). Its ports and registers are specified in
-:doc:`interface`.
+``flrx`` is delivered to the chip as a hard block of 2892.48 x 2233.12 um in
+sky130hd. Its signals and its own wiring use met1 to met4, its supply pins are
+met5 straps, and a corner of 250 x 200 um is kept free for the front end's
+trim fuse bank. The ports and registers are specified in :doc:`interface`.
+The figures on this page come from the layout signed off in run r04 (commit
+fa5e3e9), from its views and from its sign-off report.
 
-Clocks
+Views
+-----
+
+``make handoff`` writes the views from the signed-off database ``13_eco`` into
+``build/flrx/handoff/`` and then runs ``make handoff-check``. The router
+writes each view in a session of its own. The GDS is built by ``flow/gds.py``
+with KLayout from the DEF and the kit's layouts.
+
+====================  ================================================  ================================================
+file                  content                                           left out
+====================  ================================================  ================================================
+``flrx.gds``          the whole layout with the kit's cell and SRAM     placement and routing blockages
+                      layouts, metal fill, pins on the pin and
+                      drawing purposes
+``flrx.lef``          outline, 221 signal pins with their antenna       every inner shape, since each layer in use is
+                      areas, supply straps, obstructions                obstructed over the die (see Keep-out)
+``flrx.v``            netlist of cells and SRAM macros                  fill and tap cells, supply connections
+``flrx.pg.v``         netlist with ``VPWR`` and ``VGND`` connections    fill cells
+``flrx.func.sdc``     ``func`` constraints as plain SDC                 the flow's helper script and sourced files
+``flrx.shift.sdc``    ``shift`` constraints as plain SDC                as for ``func``
+``flrx.slow.spef``    parasitics of every net, the kit's maximum rules
+``flrx.fast.spef``    parasitics of every net, the kit's minimum rules
+``flrx_slow.lib``     timing model of ``func`` at ss, 100 C, 1.60 V     ``shift``, driving cells, exceptions that name
+                                                                        a ``-to`` or ``-through`` point
+``flrx_fast.lib``     timing model of ``func`` at ff, -40 C, 1.95 V     as for ``flrx_slow.lib``
+====================  ================================================  ================================================
+
+Each timing model is written with only its own corner loaded. With both
+loaded, the fast model would take the slow clock-to-output and hide hold
+misses at the chip level. The driving cells of the constraints are left out
+of these sessions, or the model would count the port driver into every arc.
+The router leaves out of the models the exceptions that name a ``-to`` or
+``-through`` point, which are the bounds on the stop acknowledges and between
+the crossing clocks. The models therefore time those paths as ordinary paths
+and are tighter than the constraints there. Both models read the SRAMs'
+typical view, the only one the kit has.
+
+The constraints are read in a session with the slow corner and the slow
+parasitics and written back by the router, so every query, loop and helper
+call of ``constraints/*.sdc`` appears as a plain SDC command. Port delays
+count from the clock arrival at one register of the block
+(``-reference_pin``), which is the register nearest the mean arrival of its
+clock at ss, as the port budgets of :doc:`specification` (Port budgets)
+require. The files keep the ``buf_4`` driving cells, the 20 fF loads, the
+derates and the case analysis of each mode, and they time the block on its
+own.
+
+Both netlists instantiate ``sky130_fd_sc_hd`` cells and the three
+``sky130_sram_macros`` masters, whose models and layouts come from the kit.
+
+Checks
 ------
 
-``core_clk``, ``cfg_clk``, ``smp_clk`` and ``rec_clk`` each enter on their own
-pin and pass the block's own clock mux and root gate, so the chip drives them
-straight from its clock generator, channelizer and recorder interface.
-``cfg_clk`` must be ``core_clk`` divided by two with rising edges aligned,
-because the block times the paths between the two domains as synchronous.
-The other clocks may have any phase.
+``make handoff-check`` runs ``scripts/check_handoff.py`` on the hand-off folder
+and then reads each SDC in OpenSTA with the kit's Liberty files and ``flrx.v``.
+An item that cannot run fails.
 
-Each domain's insertion delay inside the block is at most 3.5 ns at ss, root
-gate included, and the block's Liberty views carry it. A chip clock tree that
-balances against the block uses the latency of those views.
+=========================  ==========================================================
+item                       passes when
+=========================  ==========================================================
+``view/*``                 each of the ten files exists and is not empty
+``netlist/*``              ``flrx.v`` has no supply port and no fill cell, and
+                           ``flrx.pg.v`` has the same signal ports, ``VPWR`` and
+                           ``VGND`` and no fill cell
+``lef_pins``               every port of the netlist is a LEF pin with a shape and the
+                           same direction, and every signal pin is a port
+``lef_supply``             ``VPWR`` and ``VGND`` are power and ground pins on met5 only
+``keepout_lef``            met1 to met4 are obstructed, and no obstruction below met5
+                           and no signal pin enters 250 x 200 um at the north-east
+                           corner of the outline
+``keepout_gds``            the GDS holds only met5, its fill and the cell boundary in
+                           that corner
+``liberty_pins/*``         each model has the one cell ``flrx`` with every port in its
+                           direction, both supply pins and its corner's voltage and
+                           temperature
+``spef/*``                 each SPEF is of ``flrx``, has nets and lists every port
+``standalone/*``           every command of each SDC is an SDC command, with no
+                           ``source`` line, no Tcl variable and no absolute path
+``pin_map``                :doc:`integration_pins` matches the LEF
+OpenSTA read               each SDC reads with every query matched, and
+                           ``check_setup`` reports nothing
+=========================  ==========================================================
 
-Stopping a clock
-----------------
+``make handoff-check-bad`` passes only when the check fails on the view folder
+``tests/cases/handoff_bad``. That folder lacks the GDS and the fast model, its
+LEF lacks ``irq`` and obstructs the keep-out, its slow model lacks
+``status_lock[1]`` and its ``func`` constraints source a file and call the
+helper. The target adds a line naming the checkout's own path to the ``shift``
+constraints and requires a failure for each of these faults. OpenSTA must
+also refuse the ``func`` constraints of that folder.
 
-A clock may be stopped only through its ``*_stop_req`` pin, and the chip may
-stop the source clock only after ``*_stop_ack`` has risen. The request is
-asynchronous and the clock is held within six of its cycles. The free-running
-part of a domain keeps its port correct while the domain is held, so the
-source clock must keep running until the acknowledge. ``smp_stop_req`` must
-be raised before a front-end retune stops ``smp_clk`` at its source, so that
-the first sample after the retune carries the gap flag.
+On the r04 layout all 23 items and both OpenSTA reads passed. On the bad
+folder the check failed nine items, the seven planted faults and the two that
+follow from the missing files, and OpenSTA stopped at the helper call.
 
-Resets
-------
-
-Each domain's reset may be asserted at any time and for any length, and
-resets of different domains need not be related. The block synchronizes the
-release on its own. A reset asserted while a domain's clock is stopped takes
-effect when the clock runs again, and the domain's port stays closed until
-then.
-
-Scan
+Pins
 ----
 
-``scan_mode`` and ``scan_en`` must be tied low in functional use.
-``scan_mode`` is static: changing it while the clocks run can cut a pulse
-short. The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` on
-``scan_clk``. Their lengths are in the flow's chain report.
+Pins lie on the edge that their interface faces. :doc:`integration_pins` is
+generated from the LEF and gives the position of every port.
 
-Physical
+=====  =====  ====  ==================================================================
+edge   layer  pins  ports
+=====  =====  ====  ==================================================================
+south  met2   123   ``s_axil_*``, ``cfg_*``, ``core_clk``, ``core_rst_n``,
+                    ``core_stop_*``, ``status_lock``, ``irq``
+west   met3   32    ``sample_*``, ``smp_*``
+north  met2   19    ``scan_*``, in the west half
+east   met3   47    ``m_axis_*``, ``rec_*``
+=====  =====  ====  ==================================================================
+
+Clocks, resets and stop
+-----------------------
+
+The chip drives ``core_clk``, ``cfg_clk``, ``smp_clk`` and ``rec_clk`` at the
+periods given in :doc:`interface` (Clocks and resets). ``cfg_clk`` must be
+``core_clk`` divided by two with rising edges aligned, because the block times
+the paths between the two domains as synchronous. ``smp_clk`` and ``rec_clk``
+may have any phase. Each clock passes the block's own scan mux and root gate,
+so the chip drives it straight from its source.
+
+The timing models carry the insertion delay of each domain as its clock tree
+paths. A chip tree that is balanced against the block uses these values. They
+are given here for an ideal edge at the pin and without derates. The sign-off
+figure of the ``core_clk`` insertion at ss in run r04 is 3.450 ns, derates
+included, against the limit of 3.5 ns.
+
+=============  ====================  ====================
+clock          ss, rise (ns)         ff, rise (ns)
+=============  ====================  ====================
+``core_clk``   2.92 to 3.24          1.03 to 1.15
+``cfg_clk``    1.45 to 1.52          0.49 to 0.54
+``smp_clk``    1.77 to 1.93          0.61 to 0.69
+``rec_clk``    1.27 to 1.44          0.42 to 0.51
+=============  ====================  ====================
+
+A domain's reset may be asserted at any time and for any length, and resets
+of different domains need not be related. The block synchronizes each release
+on its own. A clock is stopped only through its ``*_stop_req`` pin, and the
+chip may stop the source clock only after ``*_stop_ack`` has risen.
+``smp_stop_req`` must be raised before a front-end retune stops ``smp_clk`` at
+its source, so that the first sample after the retune carries the gap flag.
+The ports and their behaviour while a domain is stopped or reset are given in
+:doc:`interface` (Clock stop, Reset of one domain). The constraints treat the
+stop requests, the acknowledges and the resets as asynchronous, each bounded
+to one period of its domain.
+
+In functional use ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in``
+must be tied low. ``scan_mode`` is static, since changing it while the clocks
+run can cut a clock pulse short. For shift, ``scan_mode`` and ``scan_en`` are
+held high, the functional clocks and inputs low and the resets released, and
+the eight chains run from ``scan_in[i]`` to ``scan_out[i]`` on ``scan_clk``
+(40 ns).
+
+Keep-out
 --------
 
-The block's supply pins are its met5 straps (``VPWR`` and ``VGND``). Signals
-and the block's own wiring stay on met1 to met4, and the north-east keep-out
-of 250 x 200 um holds no cell and no met1 to met4 shape, so the front end's
-trim fuse bank can sit there. Pins lie on the sides that their interfaces
-face: samples on the west, AXI4-Stream on the east, AXI4-Lite, status, the
-interrupt and the core clock and reset on the south, scan in the west half of
-the north edge.
+The keep-out spans the last 250 um of the core in x and the last 200 um in y
+and reaches out to the die edge, so in block coordinates it runs from
+(2632.36, 2022.24) to (2892.48, 2233.12) um. It holds no cell and no shape
+below met5. Two met5 straps of each supply net cross it, ``VPWR`` at y =
+2035.88 and 2135.88 um and ``VGND`` at y = 2085.88 and 2185.88 um.
 
-Static IR drop is limited to 3% of the supply for each rail over the whole
-chip. Because the drops of the chip grid and of the block add, the chip grid
-must stay within what the block leaves of that budget (see the sign-off
-figures in the README).
+In the LEF, the obstructions of every layer below met5 leave this corner
+open, and met5 stays obstructed over the whole die because of the straps. The
+kit's technology LEF defines no overlap layer, so the outline in the LEF is the
+full rectangle and the chip floorplan must allow the fuse bank to overlap it
+in this corner.
+
+Supply grid
+-----------
+
+The supply nets are ``VPWR`` and ``VGND``, and the SRAM supplies ``vccd1`` and
+``vssd1`` are joined to them inside the block. The grid is built by
+``flow/pdn.tcl``.
+
+=====  ===========  ==========  ==========  =============================================
+layer  direction    width (um)  pitch (um)  use
+=====  ===========  ==========  ==========  =============================================
+met1   east-west    0.48        2.72        cell rails along the rows
+met4   north-south  1.6         150         one pair of straps every 150 um, stopping at
+                                            the macros and the keep-out
+met5   east-west    3.2         100         block pins, across the cells and the SRAMs
+=====  ===========  ==========  ==========  =============================================
+
+The block's supply pins are its 22 ``VPWR`` and 22 ``VGND`` met5 straps, each
+3.2 um wide and running from x = 10.12 to 2882.36 um. The ``VPWR`` straps are
+centred at y = 35.88 + 100 k um and the ``VGND`` straps at y = 85.88 + 100 k um,
+for k = 0 to 21. The chip grid connects to these straps on met5, since the
+block has no supply pin on any other layer.
+
+The specification limits the static drop to 3% of the supply (54 mV) on each
+rail over the whole chip, and the drops of the chip grid and of the block add.
+In run r04 the sign-off found a worst static drop inside the block of 1.75 mV
+on ``VGND`` (0.097% of 1.8 V, at ``window_ram0``) and 1.65 mV on ``VPWR``
+(0.092%, at ``window_ram2``). It fed each net with ideal supplies on its 22
+met5 straps and took 148.7 mW of total power. The block therefore uses 3.2% of
+the budget and leaves 52.2 mV (2.90% of the supply) to the chip grid up to the
+straps.
+
+Estimates
+---------
+
+The SRAMs have typical views only, so every figure that depends on their
+timing or power is an estimate. The figures below are those of run r04.
+
+==================================  ===========  ==============================================
+figure                              value        basis
+==================================  ===========  ==============================================
+setup slack, ss                     +1.077 ns    estimate for paths through the SRAMs
+hold slack, ff                      +0.084 ns    estimate for paths through the SRAMs
+power, typical corner               148.7 mW     estimate, SRAM power from the typical view
+static IR drop, worst rail          1.75 mV      estimate, from the power above
+timing models at ss and ff          see above    SRAM arcs from the typical view at both corners
+``core_clk`` insertion, ss          3.450 ns     no SRAM delay on the clock path
+==================================  ===========  ==============================================

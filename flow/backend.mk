@@ -3,7 +3,7 @@ BACKEND_COMMON := flow/backend.tcl tools/backend_hooks.tcl $(FLOW_COMMON) $(wild
 HANDOFF := $(FLOW_BUILD)/handoff
 HANDOFF_STAGE := 13_eco
 
-.PHONY: cts grt route finish eco gds views layout-picture
+.PHONY: cts grt route finish eco gds views layout-picture handoff-check handoff-check-bad pin-map
 
 # SRAM LEFs for sign-off
 # The kit's SRAM LEFs have no antenna values. These copies give every input
@@ -54,20 +54,61 @@ $(HANDOFF)/flrx.gds: $(FLOW_BUILD)/$(HANDOFF_STAGE).odb flow/gds.py
 gds: $(HANDOFF)/flrx.gds
 
 # hand-off views, each written in a session of its own
-VIEW_RUN = VIEW_STAGE=$(HANDOFF_STAGE) $(PNR_RUN) flow/views.tcl
+VIEW_RUN = VIEW_STAGE=$(HANDOFF_STAGE) VIEW_DIR=$(HANDOFF) $(PNR_RUN) flow/views.tcl
 VIEW_INPUTS = $(FLOW_BUILD)/$(HANDOFF_STAGE).odb flow/views.tcl $(BACKEND_COMMON)
-$(VIEW_BUILD)/flrx.lef $(VIEW_BUILD)/flrx.v &: $(VIEW_INPUTS)
+$(HANDOFF)/flrx.lef $(HANDOFF)/flrx.v $(HANDOFF)/flrx.pg.v &: $(VIEW_INPUTS)
 	VIEW_KIND=abstract $(VIEW_RUN) 2>&1 | tee $(FLOW_BUILD)/views_abstract.log
-$(VIEW_BUILD)/flrx.%.sdc: $(VIEW_INPUTS)
-	VIEW_KIND=sdc VIEW_MODE=$* $(VIEW_RUN) 2>&1 | tee $(FLOW_BUILD)/views_sdc_$*.log
-$(VIEW_BUILD)/flrx_%.lib $(VIEW_BUILD)/flrx.%.spef &: $(VIEW_INPUTS)
+$(HANDOFF)/flrx_%.lib $(HANDOFF)/flrx.%.spef &: $(VIEW_INPUTS)
 	VIEW_KIND=timing VIEW_CORNER=$* $(VIEW_RUN) 2>&1 | tee $(FLOW_BUILD)/views_timing_$*.log
+$(HANDOFF)/flrx.%.sdc: $(VIEW_INPUTS) $(HANDOFF)/flrx.slow.spef
+	VIEW_KIND=sdc VIEW_MODE=$* $(VIEW_RUN) 2>&1 | tee $(FLOW_BUILD)/views_sdc_$*.log
 
-VIEWS := $(VIEW_BUILD)/flrx.lef $(VIEW_BUILD)/flrx.v $(VIEW_BUILD)/flrx.func.sdc $(VIEW_BUILD)/flrx.shift.sdc \
-    $(VIEW_BUILD)/flrx_slow.lib $(VIEW_BUILD)/flrx_fast.lib $(VIEW_BUILD)/flrx.slow.spef $(VIEW_BUILD)/flrx.fast.spef
+VIEWS := $(addprefix $(HANDOFF)/,flrx.lef flrx.v flrx.pg.v flrx.func.sdc flrx.shift.sdc \
+    flrx_slow.lib flrx_fast.lib flrx.slow.spef flrx.fast.spef)
 views: $(VIEWS) $(SRAM_ANTENNA_LEFS)
-	@mkdir -p $(HANDOFF)
-	cp $(VIEWS) $(HANDOFF)/
+
+# hand-off check
+# The constraints are also read by OpenSTA with the kit's own views and the
+# hand-off netlist, which fails on any command or object it cannot resolve.
+STA ?= sta
+HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff.py
+handoff-check:
+	@mkdir -p $(FLOW_BUILD)
+	$(HANDOFF_CHECK) --pin-map doc/integration_pins.rst $(HANDOFF) 2>&1 | tee $(FLOW_BUILD)/handoff_check.log
+	for mode in func shift; do \
+	    log=$(FLOW_BUILD)/handoff_sdc_$$mode.log; \
+	    HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode $(STA) -no_init -exit scripts/read_handoff_sdc.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }; \
+	    if grep "^Warning\|^Error" $$log; then exit 1; fi; \
+	    grep "^read_handoff_sdc: PASS" $$log; \
+	done
+
+# The check must fail on tests/cases/handoff_bad, a view folder with the GDS
+# and the fast Liberty missing, a port missing from the LEF and from the slow
+# Liberty, the keep-out obstructed and constraints that source a file and call
+# the helper. The shift constraints get a line naming this checkout's path
+# here, so that no such path is committed. Every fault must be reported, and
+# OpenSTA must refuse the func constraints.
+HANDOFF_BAD := $(FLOW_BUILD)/handoff_bad
+handoff-check-bad:
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	cp tests/cases/handoff_bad/* $(HANDOFF_BAD)/
+	echo "# written from $(abspath constraints/shift.sdc)" >> $(HANDOFF_BAD)/flrx.shift.sdc
+	if $(HANDOFF_CHECK) $(HANDOFF_BAD) > $(HANDOFF_BAD).log 2>&1; then \
+	    cat $(HANDOFF_BAD).log; echo "check_handoff passed a bad view folder"; exit 1; fi
+	grep "^check_handoff: FAIL" $(HANDOFF_BAD).log
+	for item in view/flrx.gds view/flrx_fast.lib lef_pins keepout_lef liberty_pins/flrx_slow.lib \
+	    standalone/flrx.func.sdc standalone/flrx.shift.sdc; do \
+	    grep -q "^check_handoff: FAIL $$item:" $(HANDOFF_BAD).log || { echo "check_handoff missed $$item"; exit 1; }; \
+	done
+	if HANDOFF_DIR=$(HANDOFF_BAD) HANDOFF_MODE=func $(STA) -no_init -exit scripts/read_handoff_sdc.tcl \
+	    > $(HANDOFF_BAD)_sdc.log 2>&1; then echo "read_handoff_sdc read bad constraints"; exit 1; fi
+	grep "^read_handoff_sdc: FAIL func" $(HANDOFF_BAD)_sdc.log
+
+# pin map of the abstract for the integration notes
+pin-map: $(HANDOFF)/flrx.lef
+	$(PYTHON_EXE) scripts/pin_map.py $< doc/integration_pins.rst
 
 # picture of the final layout
 $(FLOW_BUILD)/$(HANDOFF_STAGE).png: $(FLOW_BUILD)/$(HANDOFF_STAGE).odb flow/picture.tcl
