@@ -49,13 +49,17 @@ ci:
 	    "flow=$(MAKE) flow-ci" \
 	    "equivalence=$(MAKE) equiv" \
 	    "equivalence-bad=$(MAKE) equiv-bad" \
-	    "early=$(MAKE) sram-lefs && signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_BUILD)/8_place.def --out $(BUILD)/signoff/ci-early"
+	    "early=$(MAKE) sram-lefs && signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_BUILD)/8_place.def --out $(BUILD)/signoff/ci-early" \
+	    "handoff-check-bad=$(MAKE) handoff-check-bad"
 
 # full rebuild and sign-off; a failing item is reported, and the own checks still run
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: eco gds views layout-picture
 	verdict=0; \
-	    signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/flrx 2>&1 | tee $(BUILD)/signoff.log || verdict=1; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/flrx 2>&1 | tee $(BUILD)/signoff.log || verdict=1; \
 	    $(MAKE) checks || verdict=1; \
+	    $(MAKE) handoff-check || verdict=1; \
 	    exit $$verdict
 
 handoff: gds views
