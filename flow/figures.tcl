@@ -1,6 +1,7 @@
 source flow/settings.tcl
 
 set stage $::env(CHECK_STAGE)
+set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set out_file $::env(CHECK_OUT)
 set build_dir build/flrx
@@ -10,6 +11,9 @@ set view_dir $build_dir/views
 set corner_libs [dict create ss $slow_lib ff $fast_lib]
 if {![dict exists $corner_libs $corner]} {
     error "figures: unknown corner $corner"
+}
+if {$mode ni {func shift}} {
+    error "figures: unknown mode $mode"
 }
 if {![file exists $build_dir/$stage.odb]} {
     error "figures: no database $build_dir/$stage.odb"
@@ -30,7 +34,7 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 
 # parasitics
 # Without extracted SPEF both corners get the platform's layer values, so the
@@ -47,11 +51,13 @@ if {[info exists ::env($spef_variable)] && [file exists $::env($spef_variable)]}
 
 set block [ord::get_db_block]
 set rows {}
+set reported [dict create]
 set failures 0
 
 proc figure {name domain value unit limit verdict} {
-    global rows failures corner
+    global rows reported failures corner
     lappend rows [format "%-22s %-9s %-6s %10s %-3s %10s  %s" $name $domain $corner $value $unit $limit $verdict]
+    dict set reported "$name $domain" 1
     if {$verdict eq "FAIL"} {
         incr failures
     }
@@ -64,23 +70,25 @@ proc within {value limit} {
 # utilization
 # Taps and fill are left out. The database carries the repair and clock
 # buffers, so the figure lies above the starting utilization of the netlist.
-set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP}} {
-        set cell_area [expr {$cell_area + $area}]
+if {$mode eq "func"} {
+    set dbu [$block getDbUnitsPerMicron]
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+            set cell_area [expr {$cell_area + $area}]
+        }
     }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set free_area [expr {$core_area - $keepout_width * $keepout_height}]
+    figure utilization - [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $free_area}]] % \
+        [format %.1f [expr {100.0 * $core_utilization}]] "start"
 }
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set free_area [expr {$core_area - $keepout_width * $keepout_height}]
-figure utilization - [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $free_area}]] % \
-    [format %.1f [expr {100.0 * $core_utilization}]] "start"
 
 # built tree
 set tree_buffers 0
@@ -93,17 +101,49 @@ if {$tree_buffers == 0} {
     error "figures: $stage has no clock buffers, so no clock tree was built"
 }
 
-# every register must be a sink of one functional clock
+# sinks of each domain
+# In func each domain has its own clock. In shift scan_clk reaches every
+# domain through that domain's clock mux, so the sinks of a domain are the
+# register clock pins in the fan-out of its mux, and its insertion is counted
+# from the scan input of the mux.
 set domains {core_clk 12.0 cfg_clk 24.0 smp_clk 50.0 rec_clk 20.0}
-set clocked [dict create]
-foreach {clock period} $domains {
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        dict set clocked [get_full_name $pin] $clock
+set scan_period 40.0
+set scan_sinks [dict create]
+if {$mode eq "shift"} {
+    foreach pin [all_registers -clock scan_clk -clock_pins] {
+        dict set scan_sinks [get_full_name $pin] 1
     }
 }
+set sinks [dict create]
+set mux_arrival [dict create]
+set sink_domain [dict create]
+set instance_domain [dict create]
+foreach {clock period} $domains {
+    if {$mode eq "func"} {
+        set pins [all_registers -clock $clock -clock_pins]
+        dict set mux_arrival $clock 0.0
+    } else {
+        set mux u_clkctl_[string map {_clk ""} $clock].u_clock_mux.u_mux
+        set pins {}
+        foreach pin [get_fanout -from [get_pins $mux/X] -flat -endpoints_only] {
+            if {[dict exists $scan_sinks [get_full_name $pin]]} {
+                lappend pins $pin
+            }
+        }
+        dict set mux_arrival $clock [get_property [get_pins $mux/A1] arrival_max_rise]
+    }
+    dict set sinks $clock $pins
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        dict set sink_domain $name $clock
+        dict set instance_domain [string range $name 0 [string last / $name]-1] $clock
+    }
+}
+
+# every register must be a sink of one domain
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
-    if {![dict exists $clocked [get_full_name $pin]]} {
+    if {![dict exists $sink_domain [get_full_name $pin]]} {
         lappend unclocked [get_full_name $pin]
     }
 }
@@ -115,31 +155,49 @@ foreach pin [lrange $unclocked 0 9] {
 # skew and insertion
 # Late arrivals carry the 5% derate, so both figures are slightly
 # pessimistic. The ungated branch is part of every domain.
+set scan_latest 0.0
+set scan_earliest 1e9
 foreach {clock period} $domains {
+    set base [dict get $mux_arrival $clock]
     set latest 0.0
     set earliest 1e9
-    set sinks 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
+    set count 0
+    foreach pin [dict get $sinks $clock] {
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
             error "figures: no clock arrival at [get_full_name $pin]"
         }
         set latest [expr {max($latest, $arrival)}]
         set earliest [expr {min($earliest, $arrival)}]
-        incr sinks
+        incr count
     }
-    if {$sinks == 0} {
-        error "figures: $clock has no sinks"
+    figure sinks $clock $count - - [expr {$count ? "count" : "FAIL"}]
+    if {$count == 0} {
+        continue
     }
-    figure sinks $clock $sinks - - "count"
-    figure insertion_max $clock [format %.3f $latest] ns 3.500 [within $latest 3.5]
-    figure insertion_min $clock [format %.3f $earliest] ns - "report"
+    if {$mode eq "shift"} {
+        figure scan_feed $clock [format %.3f $base] ns - "report"
+        set scan_latest [expr {max($scan_latest, $latest)}]
+        set scan_earliest [expr {min($scan_earliest, $earliest)}]
+    }
+    set insertion [expr {$latest - $base}]
+    figure insertion_max $clock [format %.3f $insertion] ns 3.500 [within $insertion 3.5]
+    figure insertion_min $clock [format %.3f [expr {$earliest - $base}]] ns - "report"
     figure skew $clock [format %.3f [expr {$latest - $earliest}]] ns 0.600 [within [expr {$latest - $earliest}] 0.6]
 }
 
+# The feed of scan_clk from its port to the muxes and the spread between the
+# domains have no limit, so they are reported only.
+if {$mode eq "shift" && $scan_latest > 0.0} {
+    figure insertion_port scan_clk [format %.3f $scan_latest] ns - "report"
+    figure spread scan_clk [format %.3f [expr {$scan_latest - $scan_earliest}]] ns - "report"
+}
+
 # reset release
-# The release is the delay from the synchronizer output to each reset pin. A
-# pin whose reset comes straight from the port is part of the synchronizer.
+# In func the release is the delay from the synchronizer output to each reset
+# pin, and a pin whose reset comes straight from the port is part of the
+# synchronizer. In shift the synchronizers are bypassed, so every reset pin is
+# timed from its port, within one scan_clk cycle.
 set reset_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -164,10 +222,15 @@ foreach path_end $paths {
     dict set reached $end_pin 1
     set points [get_property $path_end points]
     set start [get_property [lindex $points 0] pin]
-    if {[get_property $start is_port]} {
-        continue
+    if {$mode eq "func"} {
+        if {[get_property $start is_port]} {
+            continue
+        }
+        set clock [get_name [get_property $path_end endpoint_clock]]
+    } else {
+        set instance [string range $end_pin 0 [string last / $end_pin]-1]
+        set clock [expr {[dict exists $instance_domain $instance] ? [dict get $instance_domain $instance] : "-"}]
     }
-    set clock [get_name [get_property $path_end endpoint_clock]]
     set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
     if {![dict exists $release $clock] || $delay > [dict get $release $clock]} {
         dict set release $clock $delay
@@ -182,9 +245,14 @@ foreach pin $reset_pins {
     }
 }
 figure untimed_reset_pins - $unreached - 0 [expr {$unreached ? "FAIL" : "pass"}]
+if {[dict exists $release_pins -]} {
+    figure reset_pins - [dict get $release_pins -] - 0 "FAIL"
+}
 foreach {clock period} $domains {
+    if {$mode eq "shift"} {
+        set period $scan_period
+    }
     if {![dict exists $release $clock]} {
-        figure reset_release $clock "none" ns [format %.3f $period] "FAIL"
         continue
     }
     set delay [dict get $release $clock]
@@ -192,9 +260,18 @@ foreach {clock period} $domains {
     figure reset_release $clock [format %.3f $delay] ns [format %.3f $period] [within $delay $period]
 }
 
+# every domain must have every figure
+foreach {clock period} $domains {
+    foreach name {sinks insertion_max insertion_min skew reset_pins reset_release} {
+        if {![dict exists $reported "$name $clock"]} {
+            figure $name $clock "none" - - "FAIL"
+        }
+    }
+}
+
 # results
 set report [open $out_file w]
-puts $report "# $stage, corner $corner, parasitics $parasitics"
+puts $report "# $stage, mode $mode, corner $corner, parasitics $parasitics"
 puts $report [format "%-22s %-9s %-6s %10s %-3s %10s  %s" figure domain corner value "" limit result]
 foreach row $rows {
     puts $report $row
@@ -202,5 +279,5 @@ foreach row $rows {
 close $report
 puts [exec cat $out_file]
 if {$failures} {
-    error "figures: $failures figures over their limits at $corner"
+    error "figures: $failures figures failed in $mode at $corner"
 }

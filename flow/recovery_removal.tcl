@@ -1,11 +1,15 @@
 source flow/settings.tcl
 
 set stage $::env(CHECK_STAGE)
+set mode $::env(CHECK_MODE)
 set out_file $::env(CHECK_OUT)
 set build_dir build/flrx
 set view_dir $build_dir/views
 set corners {ss ff}
 
+if {$mode ni {func shift}} {
+    error "recovery_removal: unknown mode $mode"
+}
 if {![file exists $build_dir/$stage.odb]} {
     error "recovery_removal: no database $build_dir/$stage.odb"
 }
@@ -17,11 +21,13 @@ foreach master $sram_masters {
 
 # The SRAMs have a typical view only, which both corners use.
 define_corners {*}$corners
-read_liberty -corner ss $slow_lib
-read_liberty -corner ff $fast_lib
+set corner_libs [dict create ss [list $slow_lib] ff [list $fast_lib]]
 foreach corner $corners {
     foreach master $sram_masters {
-        read_liberty -corner $corner $view_dir/${master}_TT_1p8V_25C.lib
+        dict lappend corner_libs $corner $view_dir/${master}_TT_1p8V_25C.lib
+    }
+    foreach library [dict get $corner_libs $corner] {
+        read_liberty -corner $corner $library
     }
 }
 read_db $build_dir/$stage.odb
@@ -31,7 +37,7 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 
 # parasitics
 # ss takes the maximum RC and ff the minimum. Without extracted SPEF both
@@ -51,16 +57,65 @@ if {[llength [lsearch -all $parasitics *estimated*]]} {
     estimate_parasitics -placement
 }
 
-# asynchronous pins
+# asynchronous pins by liberty function
+# A pin is asynchronous when it appears in the clear or preset function of a
+# flop or latch group of its cell. Every library of both corners is read, and
+# the corners must agree.
+proc library_async_pins {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set cell ""
+    set found [dict create]
+    set pattern {^\s*(?:cell\s*\(\s*"?([^"\s)]+)"?\s*\)|(clear|preset)\s*:\s*"([^"]*)")}
+    foreach {match cell_name function expression} [regexp -all -inline -line $pattern $text] {
+        if {$cell_name ne ""} {
+            set cell $cell_name
+            dict set found $cell {}
+            continue
+        }
+        foreach pin [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $expression] {
+            dict set found $cell $pin $function
+        }
+    }
+    return $found
+}
+
+set corner_functions [dict create]
+foreach corner $corners {
+    set functions [dict create]
+    foreach library [dict get $corner_libs $corner] {
+        set functions [dict merge $functions [library_async_pins $library]]
+    }
+    dict set corner_functions $corner $functions
+}
+set functions [dict get $corner_functions ss]
+if {$functions ne [dict get $corner_functions ff]} {
+    error "recovery_removal: the asynchronous pins of the ss and ff libraries differ"
+}
+
 set block [ord::get_db_block]
 set async_pins {}
+set function_counts [dict create clear 0 preset 0]
+set name_count 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $functions $master]} {
+        if {[[$inst getMaster] getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP CORE_ANTENNACELL}} {
+            error "recovery_removal: no Liberty cell for $master of [$inst getName]"
+        }
         continue
+    }
+    dict for {pin function} [dict get $functions $master] {
+        if {[$inst findITerm $pin] eq "NULL"} {
+            error "recovery_removal: [$inst getName] has no pin $pin of its $function function"
+        }
+        lappend async_pins "[$inst getName]/$pin"
+        dict incr function_counts $function
     }
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
-            lappend async_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            incr name_count
         }
     }
 }
@@ -72,7 +127,125 @@ if {[llength $pins] != [llength $async_pins]} {
     error "recovery_removal: [llength $async_pins] asynchronous pins in the database, [llength $pins] found by the timer"
 }
 set async_pins [lmap pin $pins { get_full_name $pin }]
-set path_count [expr {2 * [llength $async_pins]}]
+set pin_count [llength $async_pins]
+if {$name_count != $pin_count} {
+    error "recovery_removal: $pin_count asynchronous pins by Liberty function, $name_count RESET_B and SET_B pins"
+}
+
+# domain of each pin
+# The domain is the clock mux whose tree reaches the clock pin of the pin's
+# register, in both modes.
+set register_clocks [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict set register_clocks [get_full_name $pin] 1
+}
+set instance_domain [dict create]
+foreach domain {core cfg smp rec} {
+    foreach pin [get_fanout -from [get_pins u_clkctl_$domain.u_clock_mux.u_mux/X] -flat -endpoints_only] {
+        set name [get_full_name $pin]
+        if {[dict exists $register_clocks $name]} {
+            dict set instance_domain [string range $name 0 [string last / $name]-1] ${domain}_clk
+        }
+    }
+}
+
+# hold exceptions
+# The constraints as the timer holds them are written out, and every
+# set_false_path that covers hold is kept with the ports, pins and clocks of
+# its -from and -to.
+set written_sdc [file rootname $out_file].sdc
+write_sdc $written_sdc
+set handle [open $written_sdc]
+set written [string map [list "\\\n" " "] [read $handle]]
+close $handle
+set hold_cuts {}
+foreach line [split $written \n] {
+    if {![string match "set_false_path*" $line] || [string match "*-setup*" $line] || [string match "*-through*" $line]} {
+        continue
+    }
+    set ends [dict create from {} to {}]
+    foreach side {from to} {
+        set at [string first " -$side " $line]
+        if {$at < 0} {
+            continue
+        }
+        set objects [string range $line [expr {$at + [string length " -$side "]}] end]
+        set next [string first " -" $objects]
+        if {$next >= 0} {
+            set objects [string range $objects 0 $next-1]
+        }
+        foreach {match kind name} [regexp -all -inline {get_(ports|pins|clocks)\s+\{([^\}]*)\}} $objects] {
+            dict lappend ends $side "$kind:$name"
+        }
+    }
+    lappend hold_cuts $ends
+}
+
+proc removal_cut {start_pin start_clock end_pin end_clock} {
+    global hold_cuts
+    set start [get_full_name $start_pin]
+    set start_kind [expr {[get_property $start_pin is_port] ? "ports" : "pins"}]
+    foreach cut $hold_cuts {
+        set from [dict get $cut from]
+        set to [dict get $cut to]
+        if {[llength $to] && "pins:$end_pin" ni $to && "clocks:$end_clock" ni $to} {
+            continue
+        }
+        if {"$start_kind:$start" in $from} {
+            return "$start_kind:$start"
+        }
+        if {"clocks:$start_clock" in $from} {
+            return "clocks:$start_clock"
+        }
+        if {![llength $from]} {
+            return "pins:$end_pin"
+        }
+    }
+    return ""
+}
+
+# reasons of the exceptions
+# Each exception carries its reason in the comment above it. A leading label
+# line, which starts in lower case, is left out of the reason, and a variable
+# in an object name stands for any name.
+set reasons {}
+set handle [open constraints/$mode.sdc]
+set comment {}
+set in_comment 0
+foreach line [split [read $handle] \n] {
+    set line [string trim $line]
+    if {[string match "#*" $line]} {
+        if {!$in_comment} {
+            set comment {}
+        }
+        lappend comment [string trim [string range $line 1 end]]
+        set in_comment 1
+        continue
+    }
+    set in_comment 0
+    if {[string match "set_false_path*" $line] && ![string match "*-setup*" $line]} {
+        while {[llength $comment] > 1 && [string is lower [string index [lindex $comment 0] 0]]} {
+            set comment [lrange $comment 1 end]
+        }
+        set line [regsub -all {\$\{?[A-Za-z_]+\}?} $line *]
+        foreach {match kind names} [regexp -all -inline {get_(ports|pins|clocks)\s+([^\]]*)\]} $line] {
+            foreach name [string map {"\[list" "" "\{" "" "\}" ""} $names] {
+                lappend reasons "$kind:$name" [join $comment " "]
+            }
+        }
+    }
+}
+close $handle
+
+proc cut_reason {object} {
+    global reasons
+    foreach {pattern reason} $reasons {
+        if {[string match $pattern $object]} {
+            return $reason
+        }
+    }
+    return ""
+}
 
 # worst path to each pin
 # A path that passes an SRAM pin rests on its typical view and is marked as
@@ -91,6 +264,7 @@ proc sram_on_path {path_end} {
     return 0
 }
 
+set path_count [expr {2 * $pin_count}]
 set found [dict create]
 foreach corner $corners {
     foreach {delay check} {max recovery min removal} {
@@ -98,73 +272,113 @@ foreach corner $corners {
             -group_path_count $path_count -endpoint_path_count 1 -unique_paths_to_endpoint]
         foreach path_end $paths {
             set pin [get_full_name [get_property $path_end endpoint]]
+            if {[$path_end check_role] ne $check} {
+                error "recovery_removal: the $delay path to $pin ends in a [$path_end check_role] check"
+            }
             set start_pin [get_property $path_end startpoint]
-            set start [get_full_name $start_pin]
-            set kind [expr {[get_property $start_pin is_port] ? "${check}_bound" : $check}]
-            dict set found $pin $corner $check [list [get_property $path_end slack] $kind [sram_on_path $path_end] $start]
+            if {[get_property $start_pin is_port]} {
+                set reset_net [get_full_name $start_pin]
+            } else {
+                set reset_net [get_full_name [get_nets -of_objects $start_pin]]
+            }
+            set clocks [list [get_name [get_property $path_end startpoint_clock]] [get_name [get_property $path_end endpoint_clock]]]
+            dict set found $pin $corner $check [list [get_property $path_end slack] [$path_end is_path_delay] \
+                [sram_on_path $path_end] $start_pin $reset_net $clocks]
         }
     }
 }
 
 # table
-# A removal check that the constraints cut on purpose (the raw reset into its
-# synchronizer) is listed as cut. A pin without a recovery path at either
-# corner is missing and fails the report.
-set width [tcl::mathfunc::max {*}[lmap pin $async_pins { string length $pin }]]
-set missing 0
+# A removal check that the constraints cut on purpose is listed as cut with
+# the reason of its exception. Any other pin without a recovery or a removal
+# path at a corner is missing and fails the check.
+set totals [dict create]
+set cut_objects [dict create]
+set worst [dict create]
 set rows {}
 foreach pin [lsort $async_pins] {
-    set row [format "%-*s" $width $pin]
-    set marks {}
-    set start "-"
+    set instance [string range $pin 0 [string last / $pin]-1]
+    set domain [expr {[dict exists $instance_domain $instance] ? [dict get $instance_domain $instance] : "-"}]
+    set reset_net -
+    set slacks {}
+    set notes {}
     foreach corner $corners {
         foreach check {recovery removal} {
+            dict incr totals "$corner $check" 0
             if {[dict exists $found $pin $corner $check]} {
-                lassign [dict get $found $pin $corner $check] slack kind sram start
-                append row [format " %9.3f" $slack]
-                if {$kind ne $check} {
-                    lappend marks "$corner $kind"
+                lassign [dict get $found $pin $corner $check] slack bound sram start_pin net clocks
+                set reset_net $net
+                lappend slacks [format %.3f $slack]
+                dict incr totals "$corner $check"
+                if {$bound} {
+                    dict incr totals "$corner $check bound"
+                    lappend notes "$corner $check bound"
                 }
                 if {$sram} {
-                    lappend marks "$corner $check estimate"
+                    lappend notes "$corner $check estimate"
                 }
-            } elseif {$check eq "removal" && [dict exists $found $pin $corner recovery] &&
-                      [lindex [dict get $found $pin $corner recovery] 1] eq "recovery_bound"} {
-                append row [format " %9s" cut]
+                if {![dict exists $worst "$corner $check"] || $slack < [lindex [dict get $worst "$corner $check"] 0]} {
+                    dict set worst "$corner $check" [list $slack $pin]
+                }
+                continue
+            }
+            set object ""
+            if {$check eq "removal" && [dict exists $found $pin $corner recovery]} {
+                lassign [dict get $found $pin $corner recovery] slack bound sram start_pin net clocks
+                set object [removal_cut $start_pin [lindex $clocks 0] $pin [lindex $clocks 1]]
+            }
+            if {$object ne ""} {
+                if {[cut_reason $object] eq ""} {
+                    error "recovery_removal: the removal check of $pin is cut at $object with no reason in constraints/$mode.sdc"
+                }
+                dict set cut_objects $object [cut_reason $object]
+                lappend slacks cut
+                dict incr totals "$corner $check cut"
             } else {
-                append row [format " %9s" MISSING]
-                incr missing
+                lappend slacks MISSING
+                dict incr totals "$corner $check missing"
             }
         }
     }
-    lappend rows [string trimright "$row  $start  [join $marks {, }]"]
+    lappend rows [list $pin $domain {*}$slacks $reset_net [join $notes ", "]]
 }
 
-set worst [dict create]
-foreach pin $async_pins {
-    foreach corner $corners {
-        foreach check {recovery removal} {
-            if {[dict exists $found $pin $corner $check]} {
-                set slack [lindex [dict get $found $pin $corner $check] 0]
-                set key "$corner $check"
-                if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
-                    dict set worst $key [list $slack $pin]
-                }
-            }
-        }
-    }
-}
-
+set width [tcl::mathfunc::max {*}[lmap pin $async_pins { string length $pin }]]
+set row_format "%-${width}s  %-8s %11s %11s %11s %11s  %-44s %s"
 set report [open $out_file w]
-puts $report "# $stage, [llength $async_pins] asynchronous pins, parasitics: [join $parasitics {, }]"
-puts $report "# slack in ns; bound: a set_max_delay from the reset port; cut: removal not checked by the constraints"
-foreach key [lsort [dict keys $worst]] {
-    lassign [dict get $worst $key] slack pin
-    puts $report [format "# worst %-13s %9.3f  %s" $key $slack $pin]
+puts $report "# $stage, mode $mode, parasitics: [join $parasitics {, }]"
+puts $report "# netlist $pin_count asynchronous pins by Liberty function ([dict get $function_counts clear] clear,\
+    [dict get $function_counts preset] preset), $name_count by pin name RESET_B and SET_B"
+puts $report "# slack in ns; bound: recovery timed by a set_max_delay from the reset port; cut: removal cut by a set_false_path -hold"
+dict for {object reason} $cut_objects {
+    puts $report "# cut [string map {ports: "port " pins: "pin " clocks: "clock "} $object]: $reason"
 }
-puts $report [format "%-*s %9s %9s %9s %9s  %s" $width pin "ss recov" "ss remov" "ff recov" "ff remov" "startpoint  notes"]
+set missing 0
+foreach corner $corners {
+    foreach check {recovery removal} {
+        set checked [dict get $totals "$corner $check"]
+        set line "# total $mode $corner $check $checked of $pin_count"
+        foreach kind {bound cut missing} {
+            set count [expr {[dict exists $totals "$corner $check $kind"] ? [dict get $totals "$corner $check $kind"] : 0}]
+            append line ", $kind $count"
+            if {$kind eq "missing"} {
+                incr missing $count
+            }
+        }
+        puts $report $line
+    }
+}
+foreach corner $corners {
+    foreach check {recovery removal} {
+        if {[dict exists $worst "$corner $check"]} {
+            lassign [dict get $worst "$corner $check"] slack pin
+            puts $report [format "# worst %-2s %-8s %9.3f  %s" $corner $check $slack $pin]
+        }
+    }
+}
+puts $report [format $row_format pin domain ss_recovery ss_removal ff_recovery ff_removal reset_net notes]
 foreach row $rows {
-    puts $report $row
+    puts $report [string trimright [format $row_format {*}$row]]
 }
 close $report
 
@@ -174,10 +388,10 @@ dict for {key value} $worst {
         incr violations
     }
 }
-puts [exec head -8 $out_file]
+puts [exec head -16 $out_file]
 if {$missing} {
-    error "recovery_removal: $missing checks missing"
+    error "recovery_removal: $missing checks missing in $mode"
 }
 if {$violations} {
-    error "recovery_removal: negative slack in $violations of the corner checks"
+    error "recovery_removal: negative slack in $violations of the corner checks in $mode"
 }

@@ -5,7 +5,7 @@ CHECK_STAGE ?= $(or $(basename $(notdir $(lastword $(wildcard $(CHECK_STAGES:%=$
 SCAN_STAGE ?= 6_scan_stitch
 
 .PHONY: checks checks-bad xcheck xcheck-bad scan-shift scan-shift-bad figures figures-bad \
-    recovery-removal recovery-removal-bad
+    recovery-removal recovery-removal-bad recovery-removal-report
 
 checks: xcheck scan-shift figures recovery-removal
 checks-bad: xcheck-bad scan-shift-bad figures-bad recovery-removal-bad
@@ -74,54 +74,91 @@ CHECK_SPEF_SS ?= $(wildcard $(FLOW_BUILD)/$(CHECK_STAGE).slow.spef)
 CHECK_SPEF_FF ?= $(wildcard $(FLOW_BUILD)/$(CHECK_STAGE).fast.spef)
 CHECK_ENV = CHECK_STAGE=$(CHECK_STAGE) CHECK_SPEF_SS=$(CHECK_SPEF_SS) CHECK_SPEF_FF=$(CHECK_SPEF_FF)
 
+CHECK_MODES := func shift
+CHECK_CORNERS := ss ff
+
 define figures
 	@test -n "$(PNR_RUN)" || { echo "figures: the router is not defined"; exit 1; }
 	mkdir -p $(CHECK_BUILD)
-	rm -f $(CHECK_BUILD)/$(1)_ss.txt $(CHECK_BUILD)/$(1)_ff.txt
+	rm -f $(CHECK_BUILD)/$(1).txt $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECK_BUILD)/$(1)_$(mode)_$(corner).txt))
 	status=0; \
-	for corner in ss ff; do \
-	    $(CHECK_ENV) CHECK_EDIT=$(2) CHECK_CORNER=$$corner CHECK_OUT=$(CHECK_BUILD)/$(1)_$$corner.txt \
-	        timeout $(CHECK_TIMEOUT) $(PNR_RUN) flow/figures.tcl > $(CHECK_BUILD)/$(1)_$$corner.log 2>&1 || status=1; \
-	    grep '^figures' $(CHECK_BUILD)/$(1)_$$corner.log || true; \
+	for mode in $(CHECK_MODES); do \
+	    for corner in $(CHECK_CORNERS); do \
+	        $(CHECK_ENV) CHECK_EDIT=$(2) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(CHECK_BUILD)/$(1)_$${mode}_$$corner.txt \
+	            timeout $(CHECK_TIMEOUT) $(PNR_RUN) flow/figures.tcl > $(CHECK_BUILD)/$(1)_$${mode}_$$corner.log 2>&1 || status=1; \
+	        grep '^figures' $(CHECK_BUILD)/$(1)_$${mode}_$$corner.log || true; \
+	        cat $(CHECK_BUILD)/$(1)_$${mode}_$$corner.txt >> $(CHECK_BUILD)/$(1).txt || status=1; \
+	    done; \
 	done; \
-	cat $(CHECK_BUILD)/$(1)_ss.txt $(CHECK_BUILD)/$(1)_ff.txt > $(CHECK_BUILD)/$(1).txt && cat $(CHECK_BUILD)/$(1).txt; \
+	cat $(CHECK_BUILD)/$(1).txt; \
 	exit $$status
 endef
 
 figures:
 	$(call figures,figures,)
 
-# The figures must fail on the database with one flop taken off its clock.
+# The figures must fail on the database with one flop taken off its clock,
+# and on the database with the tree of rec_clk cut from its mux.
 figures-bad:
 	mkdir -p $(CHECK_BUILD)
 	if $(MAKE) --no-print-directory figures-edited > $(CHECK_BUILD)/figures_bad.make.log 2>&1; then \
 	    echo "figures passed a database with an unclocked flop"; exit 1; fi
-	grep -m 3 '^figures: unclocked sink' $(CHECK_BUILD)/figures_bad_ss.log
+	grep -m 3 '^figures: unclocked sink' $(CHECK_BUILD)/figures_bad_func_ss.log $(CHECK_BUILD)/figures_bad_shift_ss.log
+	if $(MAKE) --no-print-directory figures-edited-domain > $(CHECK_BUILD)/figures_bad_domain.make.log 2>&1; then \
+	    echo "figures passed a database with a domain that has no tree"; exit 1; fi
+	grep '^sinks .* FAIL\|none .* FAIL' $(CHECK_BUILD)/figures_bad_domain.txt
 
-.PHONY: figures-edited
+.PHONY: figures-edited figures-edited-domain
 figures-edited:
 	$(call figures,figures_bad,tests/cases/figures_unclocked_flop.tcl)
+
+figures-edited-domain:
+	$(call figures,figures_bad_domain,tests/cases/figures_lost_domain.tcl)
 
 define recovery_removal
 	@test -n "$(PNR_RUN)" || { echo "recovery_removal: the router is not defined"; exit 1; }
 	mkdir -p $(CHECK_BUILD)
-	rm -f $(CHECK_BUILD)/$(1).txt
-	$(CHECK_ENV) CHECK_EDIT=$(2) CHECK_OUT=$(CHECK_BUILD)/$(1).txt \
-	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) flow/recovery_removal.tcl > $(CHECK_BUILD)/$(1).log 2>&1 \
-	    || { head -8 $(CHECK_BUILD)/$(1).txt 2>/dev/null; grep '^Error' $(CHECK_BUILD)/$(1).log; exit 1; }
-	head -8 $(CHECK_BUILD)/$(1).txt
+	rm -f $(CHECK_BUILD)/$(1).txt $(foreach mode,$(CHECK_MODES),$(CHECK_BUILD)/$(1)_$(mode).txt)
+	status=0; \
+	for mode in $(CHECK_MODES); do \
+	    $(CHECK_ENV) CHECK_EDIT=$(2) CHECK_MODE=$$mode CHECK_OUT=$(CHECK_BUILD)/$(1)_$$mode.txt \
+	        timeout $(CHECK_TIMEOUT) $(PNR_RUN) flow/recovery_removal.tcl > $(CHECK_BUILD)/$(1)_$$mode.log 2>&1 \
+	        || { grep '^Error' $(CHECK_BUILD)/$(1)_$$mode.log; status=1; }; \
+	    cat $(CHECK_BUILD)/$(1)_$$mode.txt >> $(CHECK_BUILD)/$(1).txt || status=1; \
+	    grep '^# \(netlist\|cut\|total\|worst\)' $(CHECK_BUILD)/$(1)_$$mode.txt || true; \
+	done; \
+	exit $$status
 endef
 
 recovery-removal:
 	$(call recovery_removal,recovery_removal,)
 
-# The report must fail on the database with one reset pin left open.
-recovery-removal-bad:
+# The check must fail on the database with one reset pin left open, and on
+# one whose removal check at one pin is cut with no reason given. The report
+# must refuse the results of the first.
+recovery-removal-bad: figures
 	mkdir -p $(CHECK_BUILD)
 	if $(MAKE) --no-print-directory recovery-removal-edited > $(CHECK_BUILD)/recovery_removal_bad.make.log 2>&1; then \
 	    echo "recovery_removal passed a database with an open reset pin"; exit 1; fi
 	grep -m 3 'MISSING' $(CHECK_BUILD)/recovery_removal_bad.txt
+	if python3 scripts/recovery_removal_report.py --func $(CHECK_BUILD)/recovery_removal_bad_func.txt \
+	    --shift $(CHECK_BUILD)/recovery_removal_bad_shift.txt --figures $(CHECK_BUILD)/figures.txt \
+	    --out $(CHECK_BUILD)/recovery_removal_bad.rst 2> $(CHECK_BUILD)/recovery_removal_bad_report.log; then \
+	    echo "the recovery and removal report passed an open reset pin"; exit 1; fi
+	grep -m 2 'pins missing' $(CHECK_BUILD)/recovery_removal_bad_report.log
+	if $(MAKE) --no-print-directory recovery-removal-edited-cut > $(CHECK_BUILD)/recovery_removal_bad_cut.make.log 2>&1; then \
+	    echo "recovery_removal passed a removal check cut with no reason"; exit 1; fi
+	grep -h 'no reason' $(CHECK_BUILD)/recovery_removal_bad_cut_func.log $(CHECK_BUILD)/recovery_removal_bad_cut_shift.log
 
-.PHONY: recovery-removal-edited
+.PHONY: recovery-removal-edited recovery-removal-edited-cut
 recovery-removal-edited:
 	$(call recovery_removal,recovery_removal_bad,tests/cases/reset_pin_open.tcl)
+
+recovery-removal-edited-cut:
+	$(call recovery_removal,recovery_removal_bad_cut,tests/cases/reset_removal_cut.tcl)
+
+# the recovery and removal report in doc/, from fresh runs of both checks
+recovery-removal-report: figures recovery-removal
+	python3 scripts/recovery_removal_report.py --func $(CHECK_BUILD)/recovery_removal_func.txt \
+	    --shift $(CHECK_BUILD)/recovery_removal_shift.txt --figures $(CHECK_BUILD)/figures.txt \
+	    --out doc/recovery_removal.rst

@@ -5,26 +5,33 @@ Four checks cover what the sign-off command does not measure: a four-state
 reset simulation of the RTL, a scan shift simulation through every chain, the
 clock tree and reset figures of a built tree, and the recovery and removal
 report. Each is a make target in ``scripts/checks.mk`` and writes its results
-under ``build/checks``. Each has a bad input in ``tests/cases`` and a target
-that passes only when the check fails on it. A check also fails when it
-cannot run: a missing tool, database, report or table entry, a crash or a
-time-out (30 minutes by default, ``CHECK_TIMEOUT``) is never taken as a pass.
+under ``build/checks``. Each has one or more bad inputs in ``tests/cases`` and
+a target that passes only when the check fails on every one of them. A check
+also fails when it cannot run: a missing tool, database, report or table
+entry, a crash or a time-out (30 minutes by default, ``CHECK_TIMEOUT``) is
+never taken as a pass.
 
-================================  =========================================  ==================================================
-target                            reads                                      passes when
-================================  =========================================  ==================================================
-``xcheck``                        the RTL, ``tests/xcheck/xcheck_tb.sv``     no control signal is unknown after reset
-``scan-shift``                    the stitched stage and its chain report    every chain returns its pattern after its length
-``figures``                       a database with a built clock tree         every figure is within its limit at ss and ff
-``recovery-removal``              the same database                          every asynchronous pin has both checks, no slack < 0
-``checks``                        all of the above
-``checks-bad``                    the four bad inputs                        every check fails on its bad input
-================================  =========================================  ==================================================
+==============================  ==========================================  =====================================================
+target                          reads                                       passes when
+==============================  ==========================================  =====================================================
+``xcheck``                      the RTL, ``tests/xcheck/xcheck_tb.sv``      no control signal is unknown after reset
+``scan-shift``                  the stitched stage and its chain report     every chain returns its pattern after its length
+``figures``                     a database with a built clock tree          every domain has every figure, each within its limit,
+                                                                            in ``func`` and ``shift`` at ss and ff
+``recovery-removal``            the same database                           every asynchronous pin has a recovery and a removal
+                                                                            check in both modes at ss and ff, a removal check is
+                                                                            cut only with a stated reason, no slack < 0
+``recovery-removal-report``     the outputs of the last two, run first      writes ``doc/recovery_removal.rst``
+``checks``                      all four checks
+``checks-bad``                  the bad inputs                              every check fails on each of its bad inputs
+==============================  ==========================================  =====================================================
 
-The database is the stage named by ``CHECK_STAGE`` (default ``9_cts``) in
-``build/flrx``. Extracted parasitics are read from ``CHECK_SPEF_SS`` and
-``CHECK_SPEF_FF`` where given. Without them both corners take the platform's
-layer values on the placement, so the RC corners are then not modelled.
+The database is the latest of ``9_cts``, ``12_finish`` and ``13_eco`` in
+``build/flrx``, or the stage named by ``CHECK_STAGE``. Extracted parasitics are
+read from ``CHECK_SPEF_SS`` and ``CHECK_SPEF_FF``, which default to the SPEF
+files of that stage where they exist. Without them both corners take the
+platform's layer values on the placement, so the RC corners are then not
+modelled.
 
 Reset check
 -----------
@@ -85,114 +92,183 @@ shorter than the report and the pattern arrives one shift early.
 Clock and reset figures
 -----------------------
 
-``flow/figures.tcl`` runs once for each corner, since the arrival of a pin in
-a session with several corners is the worst of them. It reads the database,
-the slow or fast Liberty with the typical SRAM views, and
-``constraints/func.sdc`` with ``clock_tree_built`` set.
+``flow/figures.tcl`` runs once for each mode and corner, four sessions in all,
+since the arrival of a pin in a session with several corners is the worst of
+them. It reads the database, the slow or fast Liberty with the typical SRAM
+views, and ``constraints/func.sdc`` or ``constraints/shift.sdc`` with
+``clock_tree_built`` set.
 
-===================  ===================================================  ==============================
-figure               definition                                           limit
-===================  ===================================================  ==============================
-utilization          standard cells and macros over the core less the     46% at the start (reported)
-                     keep-out, taps and fill left out
-unclocked sinks      registers that no functional clock reaches           0
-insertion            latest clock arrival at any sink, from the port      3.5 ns
-                     through the clock mux and root gate
-skew                 latest less earliest arrival over every sink of the  0.6 ns
-                     domain, ungated branch and SRAM clock pins included
-untimed reset pins   reset and set pins without a timed path              0
-reset release        delay from the synchronizer output to each reset     one cycle of the domain
-                     pin, worst pin of the domain
-===================  ===================================================  ==============================
+In ``func`` each domain has its own clock, and its sinks are the registers
+that the clock reaches. In ``shift`` ``scan_clk`` reaches every domain through
+that domain's clock mux, so the sinks of a domain are the register clock pins
+in the fan-out of its mux. The insertion of a domain is then counted from the
+scan input of its mux, because the limit of the specification covers the
+domain's tree with its mux and root gate. The feed of ``scan_clk`` from its
+port to the four muxes has no limit in the specification and is reported on
+its own.
+
+===================  ======  =============================================  ==============================
+figure               mode    definition                                     limit
+===================  ======  =============================================  ==============================
+utilization          func    standard cells and macros over the core less   46% at the start (reported)
+                             the keep-out, taps and fill left out
+unclocked sinks      both    registers that no domain reaches               0
+sinks                both    clock pins of the domain                       at least one
+insertion            func    latest clock arrival at any sink, from the     3.5 ns
+                             port through the clock mux and root gate
+insertion            shift   latest clock arrival at any sink, less the     3.5 ns
+                             arrival at the scan input of the domain's mux
+skew                 both    latest less earliest arrival over every sink   0.6 ns
+                             of the domain, ungated branch and SRAM clock
+                             pins included
+scan feed            shift   arrival at the scan input of the domain's mux  reported
+insertion from port  shift   latest ``scan_clk`` arrival at any sink        reported
+spread               shift   latest less earliest ``scan_clk`` arrival      reported
+                             over all four domains
+untimed reset pins   both    reset and set pins without a timed path        0
+reset release        func    delay from the synchronizer output to each     one cycle of the domain
+                             reset pin, worst pin of the domain             (``core_clk`` 12 ns)
+reset release        shift   delay from the reset port to each reset pin,   one ``scan_clk`` cycle (40 ns)
+                             worst pin of the domain
+===================  ======  =============================================  ==============================
 
 Sinks are the clock pins of every register, lockup latch and SRAM. Arrivals
 are the late ones with the 5% derate, so insertion and skew are slightly
 pessimistic. A database without clock buffers has no tree, and the script
-stops. Pins whose reset comes straight from the port belong to the reset
-synchronizer and are left out of the release figure. The bad input
-``tests/cases/figures_unclocked_flop.tcl`` moves the clock pin of one scan flop
-to an undriven net.
+stops. In ``func`` the pins whose reset comes straight from the port belong to
+the reset synchronizer and are left out of the release figure. In ``shift``
+the synchronizers are bypassed and every reset pin counts, grouped by the
+domain whose tree clocks its register. The shift constraints bound the reset
+ports to 20 ns, and that bound is timed by the recovery check below.
+
+Every domain must have its sinks, insertion, skew, reset pins and reset
+release in each mode and at each corner. A figure that cannot be formed is
+written as ``none`` and fails. The file of each session starts with a line
+that names the stage, the mode, the corner and the parasitics. The bad input
+``tests/cases/figures_unclocked_flop.tcl`` moves the clock pin of one scan
+flop to an undriven net, and ``tests/cases/figures_lost_domain.tcl`` cuts the
+output of the ``rec_clk`` mux from its tree.
 
 Recovery and removal report
 ---------------------------
 
-``flow/recovery_removal.tcl`` lists every ``RESET_B`` and ``SET_B`` pin of the
-database with four slacks: recovery and removal at ss and at ff. Both corners
-share one session, each with its own Liberty and, where given, its own SPEF.
-The pins are counted in the database and must all be found by the timer.
-The table (``build/checks/recovery_removal.txt``) starts with the worst slack
-of each corner and check, and then has one row a pin with its startpoint and
-notes.
+``flow/recovery_removal.tcl`` runs once for each mode, with both corners in one
+session, each with its own Liberty and, where given, its own SPEF. It finds
+the asynchronous pins from the Liberty: a pin is asynchronous when it appears
+in the clear or preset function of a flop or latch group of its cell. Every
+library of both corners is read, and the two corners must agree. Every leaf
+instance of the database is looked up. A master without a Liberty cell stops
+the check unless it is a tap, filler, end cap or antenna cell. The count is
+compared with a count of the ``RESET_B`` and ``SET_B`` pins by name, and every
+pin must be found by the timer.
+
+For each pin the worst recovery path and the worst removal path are found at
+each corner. The domain of a pin is the clock mux whose tree reaches its
+register. Its reset net is the net at the start of its worst recovery path,
+which is the synchronizer output in ``func`` and the reset port in ``shift``.
+
+A pin without a removal path is accepted as cut only when the constraints, as
+the timer writes them back, hold a ``set_false_path`` that covers hold from
+the start of its recovery path (or from that path's clock) to the pin. The
+comment above that exception in the mode's SDC must give the reason, which is
+printed with the exception. Any other pin without a recovery or a removal
+path at a corner is missing.
+
+The table (``build/checks/recovery_removal_func.txt`` and
+``recovery_removal_shift.txt``) starts with the counts by function and by
+name, the cut exceptions with their reasons, the totals of each corner and
+check against the pin count, and the worst slack of each corner and check.
+Then it has one row a pin, with its domain, its four slacks and its reset net.
 
 ==================  ==================================================================
 entry               meaning
 ==================  ==================================================================
 slack               slack in ns of the worst path to the pin
-``cut``             the constraints remove the check (raw reset into its synchronizer)
-``recovery_bound``  the path starts at a reset port and is timed by its maximum delay
+``cut``             the constraints remove the check, for the reason printed above
+``bound``           the recovery path starts at a reset port and is timed by its
+                    maximum delay
 ``estimate``        an SRAM pin lies on the path, which rests on its typical view
-``MISSING``         no path reaches the pin at that corner, and the report fails
+``MISSING``         no path reaches the pin at that corner, and the check fails
 ==================  ==================================================================
 
-The report fails on a missing pin or corner and on any negative slack. The bad
-input ``tests/cases/reset_pin_open.tcl`` moves one ``RESET_B`` pin to an
-undriven net.
+The check fails on a missing check, a cut without a reason, counts that
+differ and any negative slack. The bad input ``tests/cases/reset_pin_open.tcl``
+moves one ``RESET_B`` pin to an undriven net, and
+``tests/cases/reset_removal_cut.tcl`` cuts the removal check of one pin with
+an exception that has no comment.
+
+``make recovery-removal-report`` runs both checks and then
+``scripts/recovery_removal_report.py``, which writes
+``doc/recovery_removal.rst``. That page groups the pins of each mode by domain
+and reset net with the worst slack of each group, and states the core reset
+release at ss and the core removal margin at ff. The script fails on a line it
+cannot read, on totals that do not add up to the pin count, on a missing pin
+and on a negative slack. On the results of ``reset_pin_open.tcl`` it fails,
+as ``recovery-removal-bad`` shows.
 
 Results
 -------
 
-Two databases were checked. The first is the current RTL taken through
-synthesis, the floorplan, scan stitching and placement by ``make place``, with
-a clock tree built on that placement with the settings of
-``flow/cts_trial.tcl`` and legalized. Its parasitics were estimated from the
-placement, so its figures are not those of a routed design and the RC corners
-are not modelled. The second is the routed database of the back-end flow
-(``13_eco``) with its extracted SPEF of each corner. It was built from an
-earlier and smaller netlist (5,284 ``core_clk`` sinks against 10,182). No
-SRAM lies on any reset path in either, so no figure below rests on the SRAM
-views.
+The figures below were taken on the layout of commit 7c28d51 (stage
+``13_eco`` in ``build/flrx``) with the extracted SPEF of each corner. The stage
+hashes of that layout match the flow inputs of 7c28d51, which are those of run
+r04, and the ``func`` figures equal those recorded for r04. No SRAM lies on
+any reset path, so no figure below rests on the SRAM views. The grouped
+report of every asynchronous pin is ``doc/recovery_removal.rst``.
 
 =====================  ==========================================================
-check                  result on the current RTL
+check                  result
 =====================  ==========================================================
 reset check            pass: 662 ``core_clk`` cycles checked, 67 register reads,
                        44 samples, no unknown value
 scan shift             pass: chains of 2033, 2033, 2033, 2033, 2029, 81, 211 and
-                       521 flops (10,974 with 4 lockup latches), no mismatch
-figures                fail: ``core_clk`` insertion 4.046 ns at ss
-recovery and removal   pass: 1,593 pins, every check present, no negative slack
+                       521 flops (10,974 in all), no mismatch
+figures                pass in ``func`` and ``shift`` at ss and ff
+recovery and removal   pass: 1,601 pins, every check present or cut with its
+                       reason, no negative slack
 =====================  ==========================================================
 
-=============  ======  =====================  =====================  =====================
-domain         corner  insertion              skew                   reset release
-                       (trial / routed)       (trial / routed)       (trial / routed)
-=============  ======  =====================  =====================  =====================
-``core_clk``   ss      **4.046** / **4.704**  0.171 / 0.594          5.615 / 4.467
-``core_clk``   ff      1.594 / 1.654          0.162 / 0.220          2.137 / 1.562
-``cfg_clk``    ss      1.792 / 1.832          0.120 / 0.188          0.515 / 2.605
-``cfg_clk``    ff      0.673 / 0.652          0.061 / 0.076          0.180 / 0.964
-``smp_clk``    ss      2.054 / 2.708          0.053 / 0.337          0.942 / 1.463
-``smp_clk``    ff      0.772 / 0.950          0.026 / 0.114          0.343 / 0.498
-``rec_clk``    ss      1.771 / 2.116          0.096 / 0.191          0.826 / 1.137
-``rec_clk``    ff      0.654 / 0.739          0.037 / 0.069          0.327 / 0.424
-=============  ======  =====================  =====================  =====================
+=============  ======  ===========  ========  =============  ===========  ========  =============
+domain         corner  ``func``                              ``shift``
+                       insertion    skew      reset release  insertion    skew      reset release
+=============  ======  ===========  ========  =============  ===========  ========  =============
+``core_clk``   ss      3.450        0.333     8.172          3.446        0.333     8.509
+``core_clk``   ff      1.219        0.125     2.952          1.213        0.125     3.070
+``cfg_clk``    ss      1.666        0.071     0.619          1.618        0.071     1.109
+``cfg_clk``    ff      0.584        0.046     0.224          0.567        0.046     0.403
+``smp_clk``    ss      2.157        0.169     0.912          2.052        0.169     1.699
+``smp_clk``    ff      0.758        0.076     0.325          0.723        0.076     0.612
+``rec_clk``    ss      1.736        0.184     0.783          1.536        0.184     1.582
+``rec_clk``    ff      0.607        0.095     0.281          0.544        0.095     0.561
+=============  ======  ===========  ========  =============  ===========  ========  =============
 
-Times are in ns, and the two figures over their limit are in bold.
-Utilization was 46.9% on the trial database and 47.0% on the routed one.
+Times are in ns. In ``shift`` the insertion is counted from the scan input of
+the domain's mux, and the reset release from the reset port. The feed of
+``scan_clk`` from its port to the muxes takes 2.884 ns (``core_clk``) to
+4.456 ns (``cfg_clk``) at ss, so the latest ``scan_clk`` sink is 6.329 ns from
+the port at ss and 2.212 ns at ff. The domains' trees then differ by 0.587 ns
+at ss. Utilization is 47.2%.
 
-======================  ============================  ============================
-recovery and removal    trial (1,593 pins)            routed (298 pins)
-======================  ============================  ============================
-worst recovery, ss      5.357                         6.489
-worst removal, ss       0.185                         0.447
-worst recovery, ff      9.355                         9.853
-worst removal, ff       0.039                         0.136
-======================  ============================  ============================
+======================  ==========  ==========
+recovery and removal    ``func``    ``shift``
+======================  ==========  ==========
+pins                    1,601       1,601
+worst recovery, ss      2.913       11.786
+worst removal, ss       0.386       cut
+worst recovery, ff      8.482       17.022
+worst removal, ff       0.107       cut
+removal checks cut      8           1,601
+======================  ==========  ==========
 
-On the trial database the worst removal is at the clear of the release
-register in ``u_clkctl_rec``, and the worst recovery at a reset pin in
-``u_psync``. The routed ``core_clk`` skew of 0.594 ns leaves 6 ps to its
-limit. Every bad input made its check fail.
+Every one of the 1,601 asynchronous pins (1,585 clear and 16 preset pins, the
+same number by pin name) has a recovery check at both corners in both modes.
+In ``func`` 1,593 have a removal check and the 8 synchronizer flops, whose
+reset comes straight from the port, have theirs cut. In ``shift`` every
+removal check is cut, because the synchronizers are bypassed and the tester
+holds the resets released through shift. The worst removal at ff is at
+``reset_edges[0]`` of ``u_clkctl_smp``, the counter of gated edges in reset,
+and the worst recovery at ss is at a reset pin in ``u_fft``. Every bad input
+made its check fail.
 
 Limits of the checks
 --------------------
@@ -207,3 +283,12 @@ Limits of the checks
 * Skew and insertion are taken from late arrivals at one corner. They include
   neither common path credit nor the difference between early and late
   derates.
+* In ``shift`` the domain of a sink is found from the fan-out of its domain's
+  clock mux, so a sink reached by two muxes would count in both. None is.
+* The recovery and removal check times the release of each reset. Reset
+  assertion is asynchronous and is not timed, and neither is the pulse width
+  of a reset.
+* Removal in ``shift`` is not checked anywhere, since the constraints cut it
+  on purpose. The tester must hold the resets released through shift.
+* An exception with ``-through`` or with a rise or fall option is not read as
+  a cut, so a removal check removed that way is reported as missing.

@@ -1,0 +1,303 @@
+import argparse
+import re
+import subprocess
+import sys
+import textwrap
+
+MODES = ("func", "shift")
+CORNERS = ("ss", "ff")
+CHECKS = ("recovery", "removal")
+DOMAINS = ("core_clk", "cfg_clk", "smp_clk", "rec_clk")
+CORE_RELEASE_LIMIT = 12.0
+
+
+class ReportError(Exception):
+    pass
+
+
+def number(value):
+    return f"{value:,}"
+
+
+def read_check(path, mode):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise ReportError(f"{path}: {error.strerror}")
+    result = {"cuts": {}, "totals": {}, "pins": []}
+    columns = None
+    for line in lines:
+        if line.startswith("# "):
+            text = line[2:]
+            if match := re.fullmatch(r"(\S+), mode (\S+), parasitics: (.*)", text):
+                result["stage"], file_mode, result["parasitics"] = match.groups()
+                if file_mode != mode:
+                    raise ReportError(f"{path}: mode {file_mode}, expected {mode}")
+            elif match := re.fullmatch(r"netlist (\d+) asynchronous pins by Liberty function "
+                                       r"\((\d+) clear, (\d+) preset\), (\d+) by pin name .*", text):
+                result["netlist"], result["clear"], result["preset"], result["by_name"] = map(int, match.groups())
+            elif match := re.fullmatch(r"cut (port|pin|clock) (\S+): (.+)", text):
+                result["cuts"][match.group(2)] = match.group(3)
+            elif match := re.fullmatch(r"total (\S+) (ss|ff) (recovery|removal) (\d+) of (\d+), "
+                                       r"bound (\d+), cut (\d+), missing (\d+)", text):
+                checked, pins, bound, cut, missing = map(int, match.groups()[3:])
+                result["totals"][match.group(2), match.group(3)] = dict(
+                    checked=checked, pins=pins, bound=bound, cut=cut, missing=missing)
+            elif text.startswith(("slack in ns", "worst ")):
+                pass
+            else:
+                raise ReportError(f"{path}: unknown header line: {line}")
+            continue
+        fields = line.split()
+        if columns is None:
+            columns = fields
+            if columns[:7] != ["pin", "domain", "ss_recovery", "ss_removal", "ff_recovery", "ff_removal", "reset_net"]:
+                raise ReportError(f"{path}: unknown table header: {line}")
+            continue
+        if len(fields) < 7:
+            raise ReportError(f"{path}: short table row: {line}")
+        if fields[1] not in DOMAINS + ("-",):
+            raise ReportError(f"{path}: unknown domain {fields[1]}: {line}")
+        slacks = {}
+        for (corner, check), value in zip([(c, k) for c in CORNERS for k in CHECKS], fields[2:6]):
+            if value in ("cut", "MISSING"):
+                slacks[corner, check] = value
+            else:
+                try:
+                    slacks[corner, check] = float(value)
+                except ValueError:
+                    raise ReportError(f"{path}: bad slack {value}: {line}")
+        notes = " ".join(fields[7:])
+        result["pins"].append(dict(pin=fields[0], domain=fields[1], reset_net=fields[6], slacks=slacks,
+                                   estimate="estimate" in notes))
+    for key in ("stage", "netlist"):
+        if key not in result:
+            raise ReportError(f"{path}: no {key} line")
+    if len(result["totals"]) != len(CORNERS) * len(CHECKS):
+        raise ReportError(f"{path}: totals missing")
+    if len(result["pins"]) != result["netlist"]:
+        raise ReportError(f"{path}: {len(result['pins'])} rows for {result['netlist']} pins")
+    return result
+
+
+def read_figures(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise ReportError(f"{path}: {error.strerror}")
+    figures = {}
+    section = None
+    for line in lines:
+        if match := re.fullmatch(r"# (\S+), mode (\S+), corner (\S+), parasitics .*", line):
+            section = match.group(2), match.group(3)
+            continue
+        fields = line.split()
+        if section is None or not fields or fields[0] == "figure":
+            continue
+        figures[section + (fields[0], fields[1])] = fields
+    return figures
+
+
+def core_release(figures):
+    fields = figures.get(("func", "ss", "reset_release", "core_clk"))
+    if fields is None:
+        raise ReportError("figures: no core_clk reset release in func at ss")
+    value = float(fields[3])
+    return value, fields[-1]
+
+
+def groups(check):
+    found = {}
+    for entry in check["pins"]:
+        found.setdefault((entry["domain"], entry["reset_net"]), []).append(entry)
+    order = {domain: index for index, domain in enumerate(DOMAINS)}
+    return sorted(found.items(), key=lambda item: (order.get(item[0][0], len(order)), -len(item[1]), item[0][1]))
+
+
+def worst(entries, corner, check):
+    timed = [entry for entry in entries if isinstance(entry["slacks"][corner, check], float)]
+    if not timed:
+        states = {entry["slacks"][corner, check] for entry in entries}
+        return " / ".join(sorted(states)), ""
+    entry = min(timed, key=lambda item: item["slacks"][corner, check])
+    mark = " (estimate)" if entry["estimate"] else ""
+    return f"{entry['slacks'][corner, check]:.3f}{mark}", entry["pin"]
+
+
+def table(header, rows):
+    widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def prose(*parts):
+    text = " ".join(part.strip() for part in parts)
+    return textwrap.wrap(text, width=79, break_long_words=False, break_on_hyphens=False) + [""]
+
+
+def literal(text):
+    return f"``{text}``" if text else ""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--func", required=True)
+    parser.add_argument("--shift", required=True)
+    parser.add_argument("--figures", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        checks = {"func": read_check(arguments.func, "func"), "shift": read_check(arguments.shift, "shift")}
+        figures = read_figures(arguments.figures)
+        release, release_verdict = core_release(figures)
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], check=True, capture_output=True,
+                                text=True).stdout.strip()
+    except (ReportError, subprocess.CalledProcessError) as error:
+        print(f"recovery_removal_report: {error}", file=sys.stderr)
+        return 1
+
+    func = checks["func"]
+    stage = func["stage"]
+    netlist = func["netlist"]
+    failures = []
+    for mode, check in checks.items():
+        if check["stage"] != stage or check["netlist"] != netlist:
+            failures.append(f"{mode} was run on another database")
+        if check["by_name"] != check["netlist"]:
+            failures.append(f"{mode}: {check['netlist']} pins by function, {check['by_name']} by name")
+        for (corner, kind), total in check["totals"].items():
+            if total["pins"] != netlist or total["checked"] + total["cut"] + total["missing"] != netlist:
+                failures.append(f"{mode} {corner} {kind}: totals do not add up to {netlist}")
+            if total["missing"]:
+                failures.append(f"{mode} {corner} {kind}: {total['missing']} of {netlist} pins missing")
+            values = [entry["slacks"][corner, kind] for entry in check["pins"]]
+            counted = (sum(isinstance(value, float) for value in values), values.count("cut"), values.count("MISSING"))
+            if counted != (total["checked"], total["cut"], total["missing"]):
+                failures.append(f"{mode} {corner} {kind}: the rows do not match the totals")
+        for entry in check["pins"]:
+            for key, value in entry["slacks"].items():
+                if isinstance(value, float) and value < 0.0:
+                    failures.append(f"{mode} {' '.join(key)}: negative slack at {entry['pin']}")
+    if release_verdict != "pass":
+        failures.append("core reset release over its limit at ss")
+
+    core_removal = [entry for entry in func["pins"] if entry["domain"] == "core_clk"
+                    and isinstance(entry["slacks"]["ff", "removal"], float)]
+    if not core_removal:
+        print("recovery_removal_report: no timed removal check in core_clk at ff", file=sys.stderr)
+        return 1
+    core_worst = min(core_removal, key=lambda entry: entry["slacks"]["ff", "removal"])
+    estimates = sum(entry["estimate"] for check in checks.values() for entry in check["pins"])
+
+    out = []
+    out += ["Recovery and removal report", "===========================", ""]
+    if all(" SPEF " in part for part in func["parasitics"].split(", ")):
+        parasitics = "the extracted SPEF of each corner (maximum rules at ss, minimum rules at ff)"
+    else:
+        parasitics = f"these parasitics: {func['parasitics']}"
+    out += prose("This page is generated by ``scripts/recovery_removal_report.py`` (``make",
+                 "recovery-removal-report``) from the outputs of ``flow/recovery_removal.tcl`` and",
+                 f"``flow/figures.tcl``. It was generated at commit {commit} from the database",
+                 f"``{stage}`` in ``build/flrx``, read with {parasitics}.")
+    out += prose(f"The netlist of ``{stage}`` has {number(netlist)} asynchronous pins, found by the",
+                 f"clear and preset functions of the Liberty cells: {number(func['clear'])} clear pins and",
+                 f"{number(func['preset'])} preset pins. The count by pin name (``RESET_B`` and ``SET_B``) gives",
+                 f"the same {number(func['by_name'])}. In ``func`` every domain releases its reset through its",
+                 "own synchronizer, and the synchronizer flops take the raw reset from the port. In",
+                 "``shift`` the synchronizers are bypassed and every pin takes its reset straight",
+                 "from the port.")
+
+    out += ["Totals", "------", ""]
+    out += prose("Every pin must have a recovery check and a removal check in both modes at",
+                 "both corners. A removal check may be cut only by an exception of the",
+                 "constraints that gives its reason. A recovery check that ends at a",
+                 "``set_max_delay`` from a reset port is counted as bounded.")
+    rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            for kind in CHECKS:
+                total = checks[mode]["totals"][corner, kind]
+                rows.append([mode, corner, kind, number(total["pins"]), number(total["checked"]),
+                             number(total["bound"]), number(total["cut"]), number(total["missing"])])
+    out += table(["mode", "corner", "check", "pins", "checked", "bounded", "cut", "missing"], rows)
+    out += [""]
+    if failures:
+        out += ["The check fails:", ""] + [f"* {failure}" for failure in failures] + [""]
+    else:
+        out += prose(f"Every total matches the netlist's {number(netlist)} pins, no pin is missing and",
+                     "no slack is negative.")
+
+    out += ["Core reset", "----------", ""]
+    out += prose(f"At ss the release of the core reset reaches its last pin {release:.3f} ns after",
+                 f"the synchronizer output switches. The limit is {CORE_RELEASE_LIMIT:.0f} ns, so the margin is "
+                 f"{CORE_RELEASE_LIMIT - release:.3f} ns.",
+                 "At ff the worst removal slack of the ``core_clk`` pins is",
+                 f"{core_worst['slacks']['ff', 'removal']:.3f} ns, at ``{core_worst['pin']}``, and that slack is the",
+                 "removal margin.")
+
+    for mode in MODES:
+        check = checks[mode]
+        title = f"Groups in {mode}"
+        out += [title, "-" * len(title), ""]
+        if mode == "func":
+            out += prose("Pins are grouped by the domain of their register's clock tree and by the net",
+                         "at the start of their reset path. Slacks are in ns.")
+        else:
+            out += prose("In ``shift`` every domain's tree is driven by ``scan_clk``, and the domain",
+                         "names the tree of the pin's register. Slacks are in ns.")
+        for corner in CORNERS:
+            rows = []
+            for (domain, net), entries in groups(check):
+                recovery, recovery_pin = worst(entries, corner, "recovery")
+                removal, removal_pin = worst(entries, corner, "removal")
+                rows.append([literal(domain), literal(net), number(len(entries)), recovery, literal(recovery_pin),
+                             removal, literal(removal_pin)])
+            out += [f"At {corner}:", ""]
+            out += table(["domain", "reset net", "pins", "recovery", "worst recovery pin", "removal",
+                          "worst removal pin"], rows)
+            out += [""]
+
+    out += ["Cut removal checks", "------------------", ""]
+    out += prose("The removal checks below are cut by a ``set_false_path -hold`` of the",
+                 "constraints, and each reason is the comment above that exception.")
+    rows = []
+    reasons = {}
+    for mode in MODES:
+        cut_pins = {}
+        for entry in checks[mode]["pins"]:
+            if "cut" in (entry["slacks"]["ss", "removal"], entry["slacks"]["ff", "removal"]):
+                cut_pins[entry["reset_net"]] = cut_pins.get(entry["reset_net"], 0) + 1
+        for name, reason in sorted(checks[mode]["cuts"].items()):
+            label = reasons.setdefault(reason, f"[{len(reasons) + 1}]")
+            rows.append([mode, literal(name), number(cut_pins.get(name, 0)), label])
+    out += table(["mode", "from", "pins", "reason"], rows)
+    out += [""]
+    for reason, label in reasons.items():
+        out += [f"{label} {reason}", ""]
+
+    out += ["Estimates and limits", "--------------------", ""]
+    if estimates:
+        out += prose(f"{number(estimates)} pin rows have a path through an SRAM pin. Their slacks are",
+                     "estimates from the typical-only SRAM models and are marked as such above.")
+    else:
+        out += prose("No reset path of this database passes an SRAM pin, so no figure here rests",
+                     "on the typical-only SRAM models.")
+    out += prose("Each slack is that of the worst path to the pin at one corner, with the",
+                 "early and late derates of 5% of the constraints. Clock paths are propagated",
+                 "through the built trees. The report does not time reset assertion, which is",
+                 "asynchronous by design, nor the pulse width of a reset.")
+
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(out))
+    for failure in failures:
+        print(f"recovery_removal_report: {failure}", file=sys.stderr)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
