@@ -41,9 +41,8 @@ set_max_delay -ignore_clock_latency 40.0 -to $functional_outputs
 set_false_path -hold -to $functional_outputs
 
 # resets
-# The tester holds the resets released through shift, and with the
-# synchronizers bypassed a reset reaches every flop asynchronously. The ports
-# are bounded to half a scan_clk period and have no hold check.
-set_input_delay 0.0 -clock scan_clk [get_ports {core_rst_n cfg_rst_n smp_rst_n rec_rst_n}]
-set_max_delay -ignore_clock_latency 20.0 -from [get_ports {core_rst_n cfg_rst_n smp_rst_n rec_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n smp_rst_n rec_rst_n}]
+# The tester changes the resets only at the falling edge of scan_clk and holds
+# them released through shift. With the synchronizers bypassed a reset reaches
+# every flop asynchronously, so recovery is timed to the next rising edge and
+# removal to the one before.
+set_input_delay 0.0 -clock scan_clk -clock_fall [get_ports {core_rst_n cfg_rst_n smp_rst_n rec_rst_n}]

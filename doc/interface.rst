@@ -197,4 +197,6 @@ Scan
 ``scan_mode`` selects ``scan_clk`` for every domain and bypasses the reset
 synchronizers. ``scan_en`` selects shift. ``scan_in[7:0]`` and
 ``scan_out[7:0]`` are eight chains; ``scan_out`` is zero while ``scan_mode`` is
-low. Both are held low in functional use.
+low. Both are held low in functional use. While ``scan_mode`` is high the
+resets act on the flops without synchronization, so the tester must change
+``*_rst_n`` only at a falling edge of ``scan_clk``.
