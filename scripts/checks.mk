@@ -7,8 +7,8 @@ SCAN_STAGE ?= 6_scan_stitch
 .PHONY: checks checks-bad xcheck xcheck-bad scan-shift scan-shift-bad figures figures-bad \
     recovery-removal recovery-removal-bad recovery-removal-report
 
-checks: xcheck scan-shift figures recovery-removal
-checks-bad: xcheck-bad scan-shift-bad figures-bad recovery-removal-bad
+checks: xcheck scan-shift figures recovery-removal port-slack
+checks-bad: xcheck-bad scan-shift-bad figures-bad recovery-removal-bad port-slack-bad
 
 # four-state reset check of the RTL
 XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
@@ -162,3 +162,32 @@ recovery-removal-report: figures recovery-removal
 	python3 scripts/recovery_removal_report.py --func $(CHECK_BUILD)/recovery_removal_func.txt \
 	    --shift $(CHECK_BUILD)/recovery_removal_shift.txt --figures $(CHECK_BUILD)/figures.txt \
 	    --out doc/recovery_removal.rst
+
+# worst slack of each port budget in func
+define port_slack
+	@test -n "$(PNR_RUN)" || { echo "port_slack: the router is not defined"; exit 1; }
+	mkdir -p $(CHECK_BUILD)
+	rm -f $(CHECK_BUILD)/$(1)_ss.txt $(CHECK_BUILD)/$(1)_ff.txt
+	status=0; \
+	for corner in ss ff; do \
+	    $(CHECK_ENV) CHECK_EDIT=$(2) CHECK_CORNER=$$corner CHECK_OUT=$(CHECK_BUILD)/$(1)_$$corner.txt \
+	        timeout $(CHECK_TIMEOUT) $(PNR_RUN) flow/port_slack.tcl > $(CHECK_BUILD)/$(1)_$$corner.log 2>&1 || status=1; \
+	    grep '^port_slack' $(CHECK_BUILD)/$(1)_$$corner.log || true; \
+	done; \
+	cat $(CHECK_BUILD)/$(1)_ss.txt $(CHECK_BUILD)/$(1)_ff.txt > $(CHECK_BUILD)/$(1).txt; \
+	exit $$status
+endef
+
+port-slack:
+	$(call port_slack,port_slack,)
+
+# The report must fail when the sample inputs lose every timed path.
+port-slack-bad:
+	mkdir -p $(CHECK_BUILD)
+	if $(MAKE) --no-print-directory port-slack-edited > $(CHECK_BUILD)/port_slack_bad.make.log 2>&1; then \
+	    echo "port_slack passed a budget without paths"; exit 1; fi
+	grep -m 3 'sample .*none *FAIL' $(CHECK_BUILD)/port_slack_bad_ss.log
+
+.PHONY: port-slack port-slack-bad port-slack-edited
+port-slack-edited:
+	$(call port_slack,port_slack_bad,tests/cases/port_slack_cut_budget.tcl)

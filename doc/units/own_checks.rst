@@ -1,10 +1,10 @@
 Project checks
 ==============
 
-Four checks cover what the sign-off command does not measure: a four-state
+Five checks cover what the sign-off command does not measure: a four-state
 reset simulation of the RTL, a scan shift simulation through every chain, the
-clock tree and reset figures of a built tree, and the recovery and removal
-report. Each is a make target in ``scripts/checks.mk`` and writes its results
+clock tree and reset figures of a built tree, the recovery and removal
+report, and the worst slack of each port budget. Each is a make target in ``scripts/checks.mk`` and writes its results
 under ``build/checks``. Each has one or more bad inputs in ``tests/cases`` and
 a target that passes only when the check fails on every one of them. A check
 also fails when it cannot run: a missing tool, database, report or table
@@ -22,7 +22,9 @@ target                          reads                                       pass
                                                                             check in both modes at ss and ff, a removal check is
                                                                             cut only with a stated reason, no slack < 0
 ``recovery-removal-report``     the outputs of the last two, run first      writes ``doc/recovery_removal.rst``
-``checks``                      all four checks
+``port-slack``                  the same database, ``func``                 every port budget has timed paths at ss and ff, and
+                                                                            its worst setup and hold slack is not negative
+``checks``                      all five checks
 ``checks-bad``                  the bad inputs                              every check fails on each of its bad inputs
 ==============================  ==========================================  =====================================================
 
@@ -270,6 +272,20 @@ holds the resets released through shift. The worst removal at ff is at
 and the worst recovery at ss is at a reset pin in ``u_fft``. Every bad input
 made its check fail.
 
+Port budgets
+------------
+
+``flow/port_slack.tcl`` reads the database in ``func`` at one corner a session
+and takes, for each budget of the constraints, the worst setup and hold slack
+over every path from or to its ports: the AXI4-Lite inputs and outputs, the
+sample inputs, ``m_axis_tready``, the AXI4-Stream outputs, and ``status_lock``
+with ``irq``. The stop requests, the stop acknowledges and the resets are
+bounded by a maximum delay and have no hold check, so only their setup slack
+is taken. A budget without a timed path fails, as does a negative slack. The
+bad input ``tests/cases/port_slack_cut_budget.tcl`` cuts every path from the
+sample inputs, and ``make port-slack-bad`` passes only when the report then
+fails on that budget.
+
 Limits of the checks
 --------------------
 
@@ -288,7 +304,5 @@ Limits of the checks
 * The recovery and removal check times the release of each reset. Reset
   assertion is asynchronous and is not timed, and neither is the pulse width
   of a reset.
-* Removal in ``shift`` is not checked anywhere, since the constraints cut it
-  on purpose. The tester must hold the resets released through shift.
 * An exception with ``-through`` or with a rise or fall option is not read as
   a cut, so a removal check removed that way is reported as missing.
