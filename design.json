@@ -114,7 +114,7 @@
       "+test=stopreset",
       "+test=reset_alone",
       "+test=aligned",
-      "+test=codeword_end",
+      "+test=codeword_end +then=corners",
       "+test=rs_errors",
       "+test=stops",
       "+test=stop_reset_order",

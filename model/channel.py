@@ -65,8 +65,8 @@ def shared_stream(channel_samples):
 
 
 def full_rate_stream(channel_samples, empty_every=0):
-    # one channel in every slot, or two channels alternating
-    assert len(channel_samples) in (1, 2)
+    # one channel in every slot, or several channels in turn
+    assert 1 <= len(channel_samples) <= CHANNELS
     channels = list(channel_samples)
     length = len(channel_samples[channels[0]])
     assert all(len(samples) == length for samples in channel_samples.values())

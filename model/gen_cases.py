@@ -18,11 +18,15 @@ TAIL = 8
 RMS = 400.0
 QPSK, QAM16, QAM64 = fmt.MOD_QPSK, fmt.MOD_16QAM, fmt.MOD_64QAM
 
+# modulation code 3, which the receiver takes as QPSK
+RESERVED = 3
+
 
 def lane(channel, modulation, frame_len, frames, snr, cfo, offset, doppler=0.0, k_factor=None, corrupt=None,
-         noisy=False):
+         noisy=False, absent_sync=(), bursts=(), level=1.0):
     return dict(channel=channel, modulation=modulation, frame_len=frame_len, frames=frames, snr=snr,
-                cfo=cfo, offset=offset, doppler=doppler, k_factor=k_factor, corrupt=corrupt or {}, noisy=noisy)
+                cfo=cfo, offset=offset, doppler=doppler, k_factor=k_factor, corrupt=corrupt or {}, noisy=noisy,
+                absent_sync=absent_sync, bursts=bursts, level=level)
 
 
 CASES = [
@@ -36,7 +40,7 @@ CASES = [
         lane(6, QAM64, 13, 2, 30, 0.03, 52, 0.01, 20),
         lane(7, QAM64, 21, 1, 30, -0.04, 33),
     ]),
-    dict(name="stopreset", stream="full", seed=12, lanes=[
+    dict(name="stopreset", stream="full", seed=12, spans=True, lanes=[
         lane(0, QAM64, 5, 5, 30, 0.02, 9),
     ]),
     dict(name="resets", stream="full", seed=17, lanes=[
@@ -55,6 +59,12 @@ CASES = [
     dict(name="pair", stream="full", empty_every=64, seed=16, lanes=[
         lane(2, QAM16, 13, 1, 25, 0.025, 20),
         lane(5, QAM64, 5, 2, 30, -0.01, 5),
+    ]),
+    dict(name="corners", stream="full", seed=18, lanes=[
+        lane(6, QAM64, 13, 2, 30, -0.75, 9, corrupt={1: ("tenth_syndrome", 20), 3: (0, 31, 59)}),
+        lane(3, RESERVED, 13, 3, 20, 0.75, 30, absent_sync=(1,)),
+        lane(0, QAM64, 13, 2, 40, 0.01, 17, bursts=((0, 2),), level=1.3),
+        lane(5, QAM64, 13, 2, 25, 0.02, 41, 0.08, 3),
     ]),
 ]
 
@@ -98,8 +108,9 @@ def build(case):
     sent = {}
     for lane_spec in lanes:
         plan = tx.ChannelPlan(lane_spec["channel"], lane_spec["modulation"], lane_spec["frame_len"],
-                              lane_spec["frames"], seed * 16 + lane_spec["channel"], lane_spec["corrupt"])
-        sent[lane_spec["channel"]] = tx.transmit(plan, RMS)
+                              lane_spec["frames"], seed * 16 + lane_spec["channel"], lane_spec["corrupt"],
+                              lane_spec["absent_sync"], lane_spec["bursts"])
+        sent[lane_spec["channel"]] = tx.transmit(plan, RMS * lane_spec["level"])
     ends = {spec["channel"]: spec["offset"] + len(sent[spec["channel"]][0]) + TAIL for spec in lanes}
     length = max(ends.values())
 
@@ -107,7 +118,7 @@ def build(case):
     for spec in lanes:
         samples = sent[spec["channel"]][0]
         air = chan.apply_channel(samples, length, spec["offset"], spec["snr"], spec["cfo"], spec["doppler"],
-                                 spec["k_factor"], RMS, seed * 16 + 8 + spec["channel"])
+                                 spec["k_factor"], RMS * spec["level"], seed * 16 + 8 + spec["channel"])
         received[spec["channel"]] = chan.quantize(air)
 
     # a channel falls silent shortly after its closing S2, because the receiver would take any
@@ -129,24 +140,31 @@ def build(case):
             value = 1 | used[channel]["modulation"] << 1 | used[channel]["frame_len"] << 8
         config.append((CHCFG_BASE + 4 * channel, value))
 
-    # A noisy lane is expected to leave channel errors, so its packets and flags are taken from
-    # the bit-accurate chain. Every other lane must decode in the floating-point receiver too.
-    chain, _ = receiver.run_chain(words, chain_config(config))
+    # A noisy lane, or one with a burst symbol, is expected to leave channel errors, so its packets
+    # and flags are taken from the bit-accurate chain. Every other lane must decode in the
+    # floating-point receiver too.
+    chain, events = receiver.run_chain(words, chain_config(config))
     packets = []
     corrected = 0
     for spec in lanes:
-        codewords = sent[spec["channel"]][2]
+        # a frame without its S2 is not received, and the lock is lost once in its place
+        codewords = [codeword for codeword in sent[spec["channel"]][2] if codeword.frame not in spec["absent_sync"]]
+        misses = sum(1 for event in events if event[1] == "miss" and event[2] == spec["channel"])
+        if misses != len(spec["absent_sync"]):
+            raise RuntimeError(f"{case['name']}: channel {spec['channel']} loses lock {misses} times in the "
+                               f"bit-accurate chain, expected {len(spec['absent_sync'])}")
         delivered = chain[spec["channel"]]
+        from_chain = spec["noisy"] or bool(spec["bursts"])
         if len(delivered) != len(codewords):
             raise RuntimeError(f"{case['name']}: channel {spec['channel']} gives {len(delivered)} of "
                                f"{len(codewords)} codewords in the bit-accurate chain")
-        if not spec["noisy"]:
+        if not from_chain:
             decoded = receiver.receive_channel(received[spec["channel"]], spec["offset"], spec["modulation"],
                                                spec["frame_len"], spec["frames"])
-            assert len(decoded) == len(codewords)
+            decoded = [decoded[codeword.sequence] for codeword in codewords]
         for index, codeword in enumerate(codewords):
             data, tuser, fixed = delivered[index]
-            if not spec["noisy"]:
+            if not from_chain:
                 sequence, float_data, failed, errors = decoded[index]
                 expected, expected_tuser = expected_packet(codeword)
                 channel_errors = not failed and errors != len(codeword.corrupted)
@@ -156,6 +174,14 @@ def build(case):
                                        f"does not decode in the reference receiver")
             corrected += fixed
             slot = int(slot_of[codeword.channel][spec["offset"] + codeword.last_sample])
+
+            # the samples that the packet needs run from its frame's S1 to the end of the next S2
+            frame_symbols = fmt.SYNC_SYMBOLS + fmt.frame_len_of(spec["frame_len"])
+            frame = codeword.sequence // fmt.codewords_per_frame(fmt.modulation_of(spec["modulation"]),
+                                                                 spec["frame_len"])
+            first = spec["offset"] + frame * frame_symbols * fmt.SYMBOL_LEN
+            last = spec["offset"] + ((frame + 1) * frame_symbols + fmt.SYNC_SYMBOLS) * fmt.SYMBOL_LEN - 1
+            codeword.span = (int(slot_of[codeword.channel][first]), int(slot_of[codeword.channel][last]))
             packets.append((slot, codeword, data, tuser))
     packets.sort(key=lambda packet: (packet[0], packet[1].channel))
     counters = (len(packets), corrected, sum(packet[3] for packet in packets))
@@ -180,6 +206,11 @@ def write_case(case, words, config, packets, counters):
     with open(os.path.join(folder, "counters.hex"), "w") as out:
         out.write(GENERATED + "\n")
         out.writelines(f"{value:08x}\n" for value in counters)
+    if case.get("spans"):
+        with open(os.path.join(folder, "spans.hex"), "w") as out:
+            out.write(GENERATED + "\n")
+            out.write(f"{len(packets):08x}\n")
+            out.writelines(f"{codeword.span[0]:08x} {codeword.span[1]:08x}\n" for _, codeword, _, _ in packets)
 
 
 def summary_row(case, words, counters):

@@ -4,7 +4,11 @@ import numpy as np
 
 import format as fmt
 
-from rs import rs_encode
+from rs import gf_mul, gf_pow, rs_encode
+
+# the four subcarriers and points of a burst symbol, one point in each quadrant
+BURST_K = (-21, -7, 5, 19)
+BURST_POINTS = (1 + 1j, -1 + 1j, -1 - 1j, 1 - 1j)
 
 
 def encode_codeword(data):
@@ -19,6 +23,7 @@ class Codeword:
     sent: list
     corrupted: tuple = ()
     last_sample: int = 0
+    frame: int = 0
 
 
 @dataclass
@@ -29,6 +34,8 @@ class ChannelPlan:
     frames: int
     seed: int
     corrupt: dict = field(default_factory=dict)
+    absent_sync: tuple = ()
+    bursts: tuple = ()
 
 
 def make_payload(channel, sequence, rng):
@@ -45,6 +52,41 @@ def corrupt_codeword(codeword, count, rng):
     return damaged, tuple(positions)
 
 
+def corrupt_positions(codeword, positions, rng):
+    damaged = list(codeword)
+    for position in positions:
+        damaged[position] ^= int(rng.integers(1, 256))
+    return damaged, tuple(sorted(positions))
+
+
+def tenth_syndrome_error(first):
+    # a multiple of (x - a^0) ... (x - a^8) leaves the first nine syndromes zero and the tenth
+    # not, which the decoder takes as a locator of length ten
+    poly = [1]
+    for root in range(fmt.RS_PARITY - 1):
+        factor = gf_pow(root)
+        shifted = poly + [0]
+        scaled = [0] + [gf_mul(c, factor) for c in poly]
+        poly = [a ^ b for a, b in zip(shifted, scaled)]
+    error = [0] * fmt.RS_N
+    error[first:first + len(poly)] = poly
+    return error
+
+
+def corrupt_tenth_syndrome(codeword, first):
+    error = tenth_syndrome_error(first)
+    damaged = [byte ^ value for byte, value in zip(codeword, error)]
+    return damaged, tuple(position for position, value in enumerate(error) if value)
+
+
+def apply_corruption(codeword, kind, rng):
+    if isinstance(kind, int):
+        return corrupt_codeword(codeword, kind, rng)
+    if kind[0] == "tenth_syndrome":
+        return corrupt_tenth_syndrome(codeword, kind[1])
+    return corrupt_positions(codeword, kind, rng)
+
+
 def data_symbol_bins(pairs, modulation):
     per_subcarrier = fmt.pairs_per_subcarrier(modulation)
     bins = np.zeros(fmt.N, dtype=complex)
@@ -56,7 +98,15 @@ def data_symbol_bins(pairs, modulation):
     return bins
 
 
-def frame_bins(codewords, modulation, frame_len):
+def burst_bins():
+    # no pilots, and four strong subcarriers that stand for a narrow-band burst
+    bins = np.zeros(fmt.N, dtype=complex)
+    for k, point in zip(BURST_K, BURST_POINTS):
+        bins[fmt.bin_of(k)] = point / np.sqrt(2)
+    return bins
+
+
+def frame_bins(codewords, modulation, frame_len, absent_sync=False, bursts=()):
     frame_len = fmt.frame_len_of(frame_len)
     per_symbol = fmt.pairs_per_symbol(modulation)
     pairs = []
@@ -68,9 +118,13 @@ def frame_bins(codewords, modulation, frame_len):
     assert spare >= 0
     bits = fmt.lfsr_bits(2 * spare)
     pairs.extend(zip(bits[0::2], bits[1::2]))
-    symbols = [fmt.S1_BINS, fmt.S2_BINS]
+    # an absent preamble is sent as S1 twice, so the receiver finds no S2
+    symbols = [fmt.S1_BINS, fmt.S1_BINS if absent_sync else fmt.S2_BINS]
     for symbol in range(frame_len):
-        symbols.append(data_symbol_bins(pairs[symbol * per_symbol:(symbol + 1) * per_symbol], modulation))
+        if symbol in bursts:
+            symbols.append(burst_bins())
+        else:
+            symbols.append(data_symbol_bins(pairs[symbol * per_symbol:(symbol + 1) * per_symbol], modulation))
     return symbols
 
 
@@ -88,7 +142,7 @@ def transmit(plan, rms=200.0):
     symbols = []
     codewords = []
     sequence = 0
-    for _ in range(plan.frames):
+    for frame in range(plan.frames):
         frame_start = len(symbols)
         sent = []
         for index in range(per_frame):
@@ -96,14 +150,15 @@ def transmit(plan, rms=200.0):
             codeword = encode_codeword(payload)
             positions = ()
             if sequence in plan.corrupt:
-                codeword, positions = corrupt_codeword(codeword, plan.corrupt[sequence], rng)
+                codeword, positions = apply_corruption(codeword, plan.corrupt[sequence], rng)
             last_pair = (index + 1) * fmt.CODEWORD_PAIRS - 1
             last_symbol = frame_start + fmt.SYNC_SYMBOLS + last_pair // per_symbol
             codewords.append(Codeword(plan.channel, sequence, payload, codeword, positions,
-                                      (last_symbol + 1) * fmt.SYMBOL_LEN - 1))
+                                      (last_symbol + 1) * fmt.SYMBOL_LEN - 1, frame))
             sent.append(codeword)
             sequence += 1
-        symbols.extend(frame_bins(sent, modulation, plan.frame_len))
+        bursts = tuple(symbol for burst_frame, symbol in plan.bursts if burst_frame == frame)
+        symbols.extend(frame_bins(sent, modulation, plan.frame_len, frame in plan.absent_sync, bursts))
 
     # closing sync symbols so that the last two data symbols are equalized
     symbols.extend([fmt.S1_BINS, fmt.S2_BINS])

@@ -11,9 +11,10 @@ case has its own fixed seed.
 Files of a case
 ---------------
 
-Each case folder contains four files. All four can be read whole by
-``$readmemh``: every number is hexadecimal without a prefix, one number or one
-pair of numbers a line, and the first line is a ``//`` comment that names the
+Each case folder contains four files, and ``stopreset`` a fifth
+(``spans.hex``). All of them can be read whole by ``$readmemh``: every number
+is hexadecimal without a prefix, one number or one pair of numbers a line, and
+the first line is a ``//`` comment that names the
 generator.
 
 samples.hex
@@ -82,6 +83,17 @@ after a core reset. ``DECODED`` equals the packet count of ``expected.hex`` and
 ``FAILED`` the number of packets with ``tuser`` set. ``CORRECTED`` counts the
 codewords in which the decoder corrects at least one byte, parity included.
 
+spans.hex
+~~~~~~~~~
+
+Only ``stopreset`` has this file. The first line after the comment is the
+number of packets. Each following line belongs to one packet, in the order of
+``expected.hex``, and holds the first and last slot of its span, separated by a
+space. The span runs from the first sample of the S1 that opens the packet's
+frame to the last sample of the S2 that follows the frame's data symbols, as
+the rules for packets across a stop or reset define it (see
+:doc:`../interface`).
+
 Packet payload
 --------------
 
@@ -90,22 +102,28 @@ sequence number, which starts at 0 in every channel and counts every codeword
 that the channel sends. Bytes 2 to 49 are pseudo-random. A testbench that
 loses packets (after a reset, a gap or a dropped codeword) can therefore still
 match every packet that it receives against the expected one, and must find
-the received packets of a channel in increasing sequence order.
+the received packets of a channel in increasing sequence order. A frame sent
+without its S2 gives no packets, so its sequence numbers are missing from
+``expected.hex``.
 
 For a correctable codeword the expected packet is the payload that was sent,
 with ``tuser`` clear. For a codeword that the model corrupts beyond the
 correction limit the expected packet holds the data bytes as received, with
-``tuser`` set. Corrupted bytes are never placed at positions 0 and 1, to
-keep such a packet identifiable.
+``tuser`` set. No codeword that is corrupted beyond the limit has a changed
+byte at position 0 or 1, which keeps such a packet identifiable. A codeword
+that is corrected can have them changed (codeword 3 of channel 6 in
+``corners``).
 
-A noisy lane is meant to leave channel errors, so its packets, their ``tuser``
-and its share of the counters are those of the bit-accurate chain
-(``run_chain`` in ``model/receiver.py``). An uncorrectable packet of such a
-lane then holds the decoder output as it is, with any of its bytes wrong,
-bytes 0 and 1 included. For every other lane the generator requires the
-floating-point receiver and the bit-accurate chain to deliver exactly the
-expected packets, and it stops if a lane of any case loses a codeword in the
-chain.
+A noisy lane, and a lane with a burst symbol, are meant to leave channel
+errors, so their packets, their ``tuser`` and their share of the counters are
+those of the bit-accurate chain (``run_chain`` in ``model/receiver.py``). An
+uncorrectable packet of such a lane then holds the decoder output as it is,
+with any of its bytes wrong, bytes 0 and 1 included. For every other lane the
+generator requires the floating-point receiver and the bit-accurate chain to
+deliver exactly the expected packets, and it stops if a lane of any case loses
+a codeword in the chain. It also stops unless the chain loses lock on a
+channel exactly as often as the channel sends a frame without its S2, so a
+channel without such a frame must never lose lock.
 
 Stream structure
 ----------------
@@ -114,8 +132,9 @@ Every channel is placed in the stream in one of two ways:
 
 * Shared. Each of the eight channels has a sample every eighth slot, in the
   order of the channel tags 0 to 7 (625 kS/s a channel).
-* Full rate. One channel has every slot (5 MS/s), or two channels alternate
-  (2.5 MS/s each). No other channel has samples.
+* Full rate. One channel has every slot (5 MS/s), or several channels take the
+  slots in turn, in the order in which the case lists them (2.5 MS/s each for
+  two channels, 1.25 MS/s each for four). No other channel has samples.
 
 A channel begins with noise for its start offset, then sends whole frames back
 to back with its configured frame length, and ends with the two
@@ -127,13 +146,14 @@ samples, so the receiver sees sample 0 of a symbol exactly at the offset given
 below. Only whole codewords are sent in a frame. The rest of the frame
 carries PRBS7 padding restarted at every frame, as the specification requires,
 so no data symbol puts all its subcarriers on one point. A data symbol has a
-complex rms of 400 LSB before the channel, and the largest sample of any case
-is 1,387 LSB (``workload``) against the 12-bit limit of 2,047.
+complex rms of 400 LSB before the channel, or 520 LSB on channel 0 of
+``corners``, and the largest sample of any case is 1,387 LSB (``workload``)
+against the 12-bit limit of 2,047.
 
 Cases
 -----
 
-Seven cases are written. The signal-to-noise ratio is the mean power of a data
+Eight cases are written. The signal-to-noise ratio is the mean power of a data
 symbol sample over the complex noise power per sample, in the 625 kHz band of
 a channel. The frequency offset is a fraction of the subcarrier spacing
 (9.766 kHz). Fading is flat and Rician, given by its Doppler frequency and its
@@ -149,6 +169,7 @@ aligned       shared      7992    127872   16       decoder load of aligned chan
 codeword_end  full rate   2417    38672    6        a symbol that ends and opens codewords
 rs_errors     two lanes   4876    78016    12       corrected and uncorrectable codewords
 pair          two lanes   2647    42352    4        two channels at 2.5 MS/s, empty slots
+corners       four lanes  14252   228032   20       large CFO, lost lock, burst symbol
 ============  ==========  ======  =======  =======  ===================================
 
 The cycle count is the number of slots times 16 ``core_clk`` cycles. It is the
@@ -178,11 +199,36 @@ rs_errors     6        64-QAM      13   2       6        35    +0.01   none     
 rs_errors     1        64-QAM      13   2       6        10    +0.25   none           30
 pair          2        16-QAM      13   1       2        25    +0.025  none           20
 pair          5        64-QAM      5    2       2        30    -0.01   none           5
+corners       6        64-QAM      13   2       6        30    -0.75   none           9
+corners       3        3 as QPSK   13   3       2        20    +0.75   none           30
+corners       0        64-QAM      13   2       6        40    +0.01   none           17
+corners       5        64-QAM      13   2       6        25    +0.02   0.08     3     41
 ============  =======  ==========  ===  ======  =======  ====  ======  =======  ====  ======
 
 SNR is in dB, CFO and Doppler are fractions of the subcarrier spacing, and K
 is the Rician K-factor in dB. In ``aligned`` channel ``c`` has a CFO of
 0.01 (c - 3.5) of the spacing.
+
+A case and its lanes can also take the options below in
+``model/gen_cases.py``. The transmitter and channel side of each is described
+in :doc:`model`.
+
+===============  =====  ===================================================
+option           scope  effect
+===============  =====  ===================================================
+``empty_every``  case   every n-th slot of a full-rate stream is left empty
+``spans``        case   ``spans.hex`` is written
+``corrupt``      lane   codewords changed after encoding, by sequence number
+``noisy``        lane   packets, ``tuser`` and counters from the chain
+``absent_sync``  lane   frames sent with S1 in place of S2, giving no packets
+``bursts``       lane   data symbols replaced by a burst symbol, given as
+                        (frame, data symbol), packets from the chain
+``level``        lane   signal and noise amplitude scaled by this factor
+===============  =====  ===================================================
+
+Frames and data symbols are counted from 0 within a lane. A lane's
+modulation is the value written to ``CHCFG``, and the transmitter sends code
+3 as QPSK, as the receiver takes it.
 
 workload
 ~~~~~~~~
@@ -246,13 +292,13 @@ sequence  bytes changed  ``tuser``  expected data
 The generator checks with the Reed-Solomon model that codewords 2 and 4 are
 found uncorrectable and not miscorrected.
 
-Channel 1 is a noisy lane at 10 dB with a CFO of +0.25 spacing, within the
-+-0.3 that the psync covers. Its soft values are weak enough that a change of
-one of them in the datapath can change a decoded bit, which the clean lanes
-hide behind the error correction. In the bit-accurate chain codewords 0, 1,
-2 and 4 of channel 1 are uncorrectable and delivered as decoded, and
-codewords 3 and 5 are corrected. The case therefore expects 12 packets,
-``CORRECTED`` = 4 and ``FAILED`` = 6. The largest sample is 1,102 LSB.
+Channel 1 is a noisy lane at 10 dB with a CFO of +0.25 spacing. Its soft
+values are weak enough that a change of one of them in the datapath can
+change a decoded bit, which the clean lanes hide behind the error correction.
+In the bit-accurate chain codewords 0, 1, 2 and 4 of channel 1 are
+uncorrectable and delivered as decoded, and codewords 3 and 5 are corrected.
+The case therefore expects 12 packets, ``CORRECTED`` = 4 and ``FAILED`` = 6.
+The largest sample is 1,102 LSB.
 
 pair
 ~~~~
@@ -261,3 +307,32 @@ Channels 2 and 5 alternate in the slots, each at 2.5 MS/s. Every 64th slot
 is empty (bit 31 clear). The run ``pair`` takes every packet of it. Each
 channel has only one or two frames, which is too few for the runs that stop
 clocks and lose frames, so those runs take ``stopreset`` or ``resets``.
+
+corners
+~~~~~~~
+
+Channels 6, 3, 0 and 5 take the slots in turn, in that order, at 1.25 MS/s
+each. The case gathers conditions that no other case produces.
+
+* Channel 6 carries 64-QAM at a CFO of -0.75 spacing. Codeword 1 has bytes
+  20 to 29 changed by the tenth-syndrome pattern of the model, which leaves
+  the first nine syndromes zero and gives a locator of length ten, so the
+  packet holds the data bytes as received with ``tuser`` set. Codeword 3 has
+  bytes 0, 31 and 59 changed and is corrected.
+* Channel 3 is configured with modulation 3 and sent as QPSK at a CFO of
+  +0.75 spacing. Its second frame carries S1 in place of S2, so the lock
+  falls in that frame and returns at the third. The codeword of the second
+  frame gets no packet, and the channel delivers sequence numbers 0 and 2.
+* Channel 0 carries 64-QAM at 40 dB with a level of 1.3, so its data symbols
+  have an rms of 520 LSB. Data symbol 2 of its first frame is a burst symbol.
+  Its packets come from the bit-accurate chain, in which codeword 0 is
+  uncorrectable and differs from the payload in 24 of its 50 data bytes, and
+  the other five codewords are decoded without a correction.
+* Channel 5 carries 64-QAM at 25 dB with Rician fading at a Doppler of 0.08
+  spacing and a K-factor of 3 dB. Every codeword decodes in both receivers of
+  the model.
+
+The case expects 20 packets, ``CORRECTED`` = 1 and ``FAILED`` = 2. The
+largest sample is 1,370 LSB, on channel 0. The run ``corners`` takes every
+packet of the case and follows ``codeword_end`` in the same simulation (see
+:doc:`../verification`).

@@ -86,19 +86,62 @@ A frame carries as many whole codewords as fit into its ``D`` data symbols
 restarted in every frame. The transmitter never starts a codeword that it
 cannot finish in the frame, so the receiver has no partial codeword of data
 to discard, only blocks of padding. Frames of one channel follow each other
-back to back, and a channel ends with a closing S1 and S2.
+back to back, and a channel ends with a closing S1 and S2. A channel that is
+configured with modulation 3 is sent as QPSK, which is how the receiver takes
+that code.
 
-A codeword can be corrupted after encoding. The model then replaces chosen
-bytes with a random nonzero XOR. Positions 0 and 1 are never changed.
+A frame can be sent without its S2. The model then sends S1 twice and the
+data symbols as usual, so the receiver finds no S2 for that frame.
+
+A data symbol can be replaced by a burst symbol, chosen by its frame and its
+index within the frame. Every pilot of a burst symbol is zero, and only four
+data subcarriers carry a value:
+
+=====  ===================
+k      value
+=====  ===================
+-21    (+1 +j) / sqrt(2)
+-7     (-1 +j) / sqrt(2)
+5      (-1 -j) / sqrt(2)
+19     (+1 -j) / sqrt(2)
+=====  ===================
+
+The pairs that the replaced symbol would have carried are not sent, so the
+codeword that holds them reaches the receiver with those pairs missing.
+
+A codeword can be corrupted after encoding in one of three ways, given for
+each sequence number:
+
+================  ===========================================================
+given as          bytes changed
+================  ===========================================================
+a count ``n``     ``n`` positions drawn at random from 2 to 59, each XORed
+                  with a random nonzero byte
+a list            the listed positions, 0 to 59, each XORed with a random
+                  nonzero byte
+tenth syndrome    positions ``p`` to ``p + 9`` XORed with the coefficients of
+from ``p``        (x - a^0)(x - a^1)...(x - a^8), highest power first
+================  ===========================================================
+
+The bytes are taken as a polynomial with byte 0 as the highest power, as in
+``rs.py``. The third pattern is a multiple of the first nine factors of the
+generator polynomial, so it leaves syndromes 0 to 8 zero and syndrome 9 not.
+All ten of its coefficients are nonzero, and the decoder finds a locator of
+length ten and marks the codeword uncorrectable. The random count never
+changes bytes 0 and 1, and the other two ways change whatever positions they
+are given.
 
 Signal level
 ~~~~~~~~~~~~
 
 A body sample is ``x[n] = A * sum(X[k] exp(2 pi j k n / 64))`` over the used
-subcarriers, with ``A = 400 / sqrt(50)`` LSB, so a data symbol has a complex
-rms of 400 LSB. Padding with zero bits would put every data subcarrier of a
-symbol on one point, with a peak of (42 x 7 / sqrt(42) + 8) x A = 3,020 LSB at
-64-QAM, beyond the 12-bit limit. With PRBS7 padding the largest sample of the
+subcarriers, with ``A = 400 L / sqrt(50)`` LSB, so a data symbol has a complex
+rms of 400 ``L`` LSB. ``L`` is the level of the lane, 1 unless a case sets
+another value. The channel scales its noise by the same level, so the
+signal-to-noise ratio does not depend on it. Padding with zero bits would put
+every data subcarrier of a symbol on one point, with a peak of
+(42 x 7 / sqrt(42) + 8) x A = 3,020 LSB at 64-QAM and ``L`` = 1, beyond the
+12-bit limit. With PRBS7 padding the largest sample of the
 committed cases is 1,387 LSB against 2,047. The model refuses to write a
 sample that would clip.
 
@@ -115,7 +158,8 @@ Each channel passes its own impairments, in this order:
    ``fd cos(theta)`` with random angles and phases, normalized to unit power.
 3. The carrier frequency offset, a phase rotation of ``2 pi e n / 64`` per
    sample for an offset ``e`` in units of the subcarrier spacing.
-4. White Gaussian noise of power ``200^2 / 10^(SNR / 10)`` per complex sample.
+4. White Gaussian noise of power ``(400 L)^2 / 10^(SNR / 10)`` per complex
+   sample.
 5. Rounding to integers and the clipping check.
 
 Doppler and offset are given per sample of the channel, not per second, so the
@@ -123,26 +167,29 @@ same case is valid whether a channel has every slot or every eighth one.
 
 The channels are then placed into slots. In the shared stream each of the
 eight channels has every eighth slot, in tag order. In the full-rate stream
-one channel has every slot, or two channels alternate, and a case can leave
-every n-th slot empty.
+one channel has every slot, or up to eight channels take the slots in turn in
+the order of the case's lanes, and a case can leave every n-th slot empty.
 
 Expected packets
 ----------------
 
-For each codeword the model writes one packet. A codeword that was not
-corrupted, or that has at most five corrupted bytes, gives its payload with
-``tuser`` clear. A codeword with more than five corrupted bytes gives its data
-bytes as corrupted, with ``tuser`` set. In both cases the generator decodes the
-corrupted codeword with ``rs.py`` and stops if the result differs, so a
-miscorrection of the Reed-Solomon model cannot enter a case.
+For each codeword the model writes one packet, except for the codewords of a
+frame sent without its S2, which are expected to be lost. A codeword that was
+not corrupted, or that has at most five corrupted bytes, gives its payload
+with ``tuser`` clear. A codeword with more than five corrupted bytes gives its
+data bytes as corrupted, with ``tuser`` set. In both cases the generator
+decodes the corrupted codeword with ``rs.py`` and stops if the result differs,
+so a miscorrection of the Reed-Solomon model cannot enter a case.
 
 The channel noise is chosen so that no bit error reaches the Reed-Solomon
-decoder. The generator runs every channel of every case through the
-floating-point receiver below, with ideal timing, and stops unless it
-delivers the expected packets and its Reed-Solomon decoder finds only the
-bytes that the model corrupted. The expected packets are therefore
-the transmitted data, and a receiver that misses one has lost sensitivity or
-has a fault, not met an unlucky noise sample.
+decoder, except on a noisy lane or a lane with a burst symbol, whose packets
+are those of the unit model chain (see :doc:`cases`). The generator runs
+every other channel through the floating-point receiver below, with ideal
+timing, and stops unless it delivers the expected packets and its
+Reed-Solomon decoder finds only the bytes that the model corrupted. The
+expected packets of these channels are therefore the transmitted data, and a
+receiver that misses one has lost sensitivity or has a fault, not met an
+unlucky noise sample.
 
 The floating-point receiver still decoded the ``stopreset`` stream (64-QAM)
 at 12 dB and failed at 6 dB, so the 30 dB of the 64-QAM cases leave about
@@ -180,42 +227,33 @@ channel, each block is decoded by ``viterbi.py``, and four blocks with
 indices 0 to 3 form a codeword for ``rs.py``. The chain has no timing, so it
 shows neither dropped codewords nor stalls.
 
-On the present cases the chain gives:
+On the cases of commit <RUN> the chain gives:
 
 ============  =======  ========  =======  =======
 case          channel  expected  decoded  matched
 ============  =======  ========  =======  =======
 workload      0        2         2        2
 workload      1        4         4        4
-workload      2        4         4        3
-workload      3        4         4        2
+workload      2        4         4        4
+workload      3        4         4        4
 workload      4        2         2        2
 workload      5        4         4        4
-workload      6        6         6        5
+workload      6        6         6        6
 workload      7        5         5        5
-stopreset     0        5         5        2
+stopreset     0        5         5        5
+resets        5        10        10       10
 aligned       0 to 7   2 each    2 each   2 each
 codeword_end  3        6         6        6
-rs_errors     6        6         6        3
+rs_errors     6        6         6        6
+rs_errors     1        6         6        6
 pair          2        2         2        2
-pair          5        2         2        1
+pair          5        2         2        2
+corners       6        6         6        6
+corners       3        2         2        2
+corners       0        6         6        6
+corners       5        6         6        6
 ============  =======  ========  =======  =======
 
-Two causes were found for the mismatches. Both lie where the psync and the
-tracker meet, and neither is caused by noise. At 60 dB the misses remain
-(``stopreset`` matches 1 packet of 5, ``rs_errors`` 3 of 6).
-
-* When a frame start is confirmed, the psync restarts its timing and applies
-  a new frequency, but ``sym_valid`` still marks the slot of S2, which was
-  taken with the old timing. The tracker uses that slot in the time
-  interpolation of the first data symbol, which then has 50 to 60 bit errors
-  at 64-QAM. With that bit cleared for the first data symbol of a frame, every
-  packet of ``workload`` and ``pair`` matches.
-* The psync finds the end of S2 between 0 and 6 samples after the first data
-  symbol begins (0 to 3 for a confirmed frame start), depending on that
-  symbol. Its confirm window of four samples is narrower than that spread, so
-  some frame starts are missed (``stopreset`` at sample 1,738, ``rs_errors``
-  at sample 1,288). The channel then locks again two samples later, on a fall
-  six samples late, and its FFT window reaches two samples into the next
-  symbol. Every data symbol of that frame has 20 to 50 bit errors at 64-QAM,
-  and the frame is lost.
+Every channel of every case matches. The packets of the noisy lane of
+``rs_errors`` and of channel 0 of ``corners`` are taken from the chain, so
+their rows show only that the committed files agree with it.
