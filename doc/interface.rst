@@ -155,7 +155,9 @@ domain       what its ports do
 ``core``     ``status_lock`` and ``irq`` hold. Samples are buffered in the
              sample FIFO and dropped once it is full. The recorder receives the
              packets already in the stream FIFO.
-``cfg``      ``awready``, ``wready`` and ``arready`` are low. A request taken
+``cfg``      ``awready``, ``wready`` and ``arready`` are low, and they are
+             already low at the ``cfg_clk`` edge before the one at which
+             ``cfg_stop_ack`` rises. A request taken
              before the clock stopped is completed once it runs again. A
              response already presented (``bvalid``, ``rvalid``) stays presented
              and completes when the master takes it.
@@ -190,6 +192,45 @@ A domain's reset ends at the fifth rising edge of its clock after its reset
 input rises, or the sixth after a reset pulse shorter than one cycle, and
 every port of the domain accepts transfers from that edge on. Crossing FIFOs are empty and coherent on both sides after any
 reset, in any order of resets.
+
+Packets across a stop or reset
+------------------------------
+
+A packet needs every sample of its span, which runs from the first sample of
+the S1 that opens its frame to the last sample of the S2 that follows the
+frame's data symbols. The packets of one frame share its span, and the spans
+of two consecutive frames overlap by those two synchronization symbols.
+
+A stop or reset lasts from the rise of the stop request or the fall of the
+reset input, whichever comes first, to the 32nd ``smp_clk`` cycle after the
+later of the fall of ``*_stop_ack`` and the rise of the reset input. The 32
+cycles cover a reset that ends only once the restarted clock has run, and the
+flush of the sample FIFO. A packet may be lost only as the table below allows.
+Every other packet is delivered whole and in order, with the content that the
+reference model gives for the samples presented. A lost packet is never sent
+later.
+
+=======================  ==============================================================
+stop or reset            packets that may be lost
+=======================  ==============================================================
+``smp`` stop or reset    every packet of every channel whose span holds a sample
+                         presented during the stop or reset
+``core`` reset           the same as for ``smp``, and every packet not yet started on
+                         ``m_axis`` when the reset input falls whose span ends before
+                         the reset is over
+``core`` stop            none while the sample FIFO has room, and from the first
+                         dropped sample on the same as for an ``smp`` stop
+``rec`` reset            the packet in progress, which is cut off after the beats
+                         already taken, and every packet not yet started when the reset
+                         input falls whose span ends before the reset is over
+``rec`` stop             none
+``cfg`` stop or reset    none, provided ``CHCFG`` is written again after a reset before
+                         the next S2 of each enabled channel
+=======================  ==============================================================
+
+The beats of a cut packet that were taken are the first beats of that packet.
+A packet that has started on ``m_axis`` when a ``core`` reset input falls is
+finished.
 
 Scan
 ----

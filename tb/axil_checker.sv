@@ -192,4 +192,17 @@ module axil_checker (
     settled_rst_n = (rst_n === 1'b1);
   end
 
+  // readies of the cycle that ends at each edge, and of the one before
+  logic [2:0] ready_at_edge = 3'b000;
+  logic [2:0] ready_before = 3'b000;
+
+  always @(posedge clk) begin
+    ready_before = ready_at_edge;
+    ready_at_edge = {awready === 1'b1, wready === 1'b1, arready === 1'b1};
+  end
+
+  always @(posedge stop_ack)
+    if (check_x && rst_n === 1'b1 && stop_req === 1'b1 && ready_before != 3'b000)
+      miss("a ready was high at the edge before the one at which cfg_stop_ack rose");
+
 endmodule

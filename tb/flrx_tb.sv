@@ -455,11 +455,18 @@ module flrx_tb;
   int   next_packet [8];
   int   compared = 0;
   int   skipped = 0;
+  int   differed = 0;
+  bit   check_cuts = 1'b0;
+  bit   packet_whole [PACKET_LIMIT];
+  bit   packet_cut [PACKET_LIMIT];
   int   compared_at_mark = 0;
 
   always @(posedge rec_clk) begin
-    if (!rec_rst_n)
+    if (!rec_rst_n) begin
+      if (check_cuts && rx_beat > 0)
+        score_cut();
       rx_beat = 0;
+    end
     else if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
       if (rx_beat == 0)
         rx_tid = m_axis_tid;
@@ -494,6 +501,7 @@ module flrx_tb;
     int chan;
     int found;
     int packet;
+    int misses_before;
     logic [7:0] sequence_low;
     chan = rx_tid;
     sequence_low = rx_words[0][15:8];
@@ -509,6 +517,7 @@ module flrx_tb;
       return;
     end
     packet = channel_packets[chan][found];
+    misses_before = misses;
     if (expected_mem[1 + 14 * packet][3] !== rx_tuser)
       miss($sformatf("packet %0d of channel %0d: tuser %0d, expected %0d",
                      found, chan, rx_tuser, expected_mem[1 + 14 * packet][3]));
@@ -523,9 +532,38 @@ module flrx_tb;
         w = 13;
       end
     end
+    if (misses != misses_before)
+      differed++;
+    packet_whole[packet] = 1'b1;
     skipped += found - next_packet[chan];
     next_packet[chan] = found + 1;
     compared++;
+  endtask
+
+  // beats taken before a rec reset cut the packet must be the first beats of the expected packet
+  task automatic score_cut();
+    int chan;
+    int packet;
+    logic [7:0] sequence_low;
+    chan = rx_tid;
+    sequence_low = rx_words[0][15:8];
+    packet = -1;
+    for (int k = next_packet[chan]; k < channel_expected[chan] && k < CHANNEL_PACKET_LIMIT && packet < 0; k++)
+      if (expected_mem[1 + 14 * channel_packets[chan][k]][23:16] == sequence_low)
+        packet = channel_packets[chan][k];
+    if (packet < 0) begin
+      miss($sformatf("packet cut after %0d beats on channel %0d matches no expected packet", rx_beat, chan));
+      return;
+    end
+    packet_cut[packet] = 1'b1;
+    $display("packet %0d of channel %0d cut by a rec reset after %0d beats", packet, chan, rx_beat);
+    for (int w = 0; w < rx_beat && w < 13; w++)
+      if (rx_words[w] !== expected_mem[2 + 14 * packet + w]) begin
+        miss($sformatf("cut packet %0d of channel %0d: word %0d is %h, expected %h",
+                       packet, chan, w, rx_words[w], expected_mem[2 + 14 * packet + w]));
+        differed++;
+        w = 13;
+      end
   endtask
 
   function automatic bit all_packets_received();
@@ -878,12 +916,64 @@ module flrx_tb;
     set_reset(domain, 1'b1);
   endtask
 
-  task automatic stop_reset_start(input int domain, input int held_cycles);
-    stop_domain(domain);
+  // stopreset schedule, one entry for each stop, reset and restart of a domain
+  localparam int EVENT_LIMIT = 16;
+
+  int     events = 0;
+  int     event_domain [EVENT_LIMIT];
+  int     event_round [EVENT_LIMIT];
+  longint event_stop_cycle [EVENT_LIMIT];
+  longint event_held_cycle [EVENT_LIMIT];
+  longint event_reset_cycle [EVENT_LIMIT];
+  longint event_release_cycle [EVENT_LIMIT];
+  longint event_restart_cycle [EVENT_LIMIT];
+  longint event_running_cycle [EVENT_LIMIT];
+  int     event_first_slot [EVENT_LIMIT];
+  int     event_last_slot [EVENT_LIMIT];
+
+  // The event is counted from the request until 32 smp_clk cycles after the acknowledge falls,
+  // which covers the end of a reset taken while held and the flush of the sample FIFO.
+  task automatic stop_reset_start(input int domain, input int held_cycles, input int round);
+    int index;
+    index = events;
+    events++;
+    event_domain[index] = domain;
+    event_round[index] = round;
+    event_last_slot[index] = -1;
+
+    async_step();
+    set_stop(domain, 1'b1);
+    event_first_slot[index] = slot;
+    event_stop_cycle[index] = core_cycles;
+    wait_ack(domain, 1'b1);
+    event_held_cycle[index] = core_cycles;
     wait_cycles(domain, held_cycles);
-    reset_domain(domain, 6);
+
+    async_step();
+    set_reset(domain, 1'b0);
+    event_reset_cycle[index] = core_cycles;
+    wait_cycles(domain, 6);
+    async_step();
+    set_reset(domain, 1'b1);
+    event_release_cycle[index] = core_cycles;
     wait_cycles(domain, held_cycles);
-    start_domain(domain);
+
+    async_step();
+    set_stop(domain, 1'b0);
+    event_restart_cycle[index] = core_cycles;
+    wait_ack(domain, 1'b0);
+    event_running_cycle[index] = core_cycles;
+    fork
+      begin
+        repeat (32) @(posedge smp_clk);
+        event_last_slot[index] = slot;
+      end
+    join_none
+
+    $display("stopreset %s round %0d: stop at cycle %0d (slot %0d), held at %0d, reset from %0d to %0d, restart at %0d, running at %0d",
+             name_of(domain), round + 1, event_stop_cycle[index], event_first_slot[index], event_held_cycle[index],
+             event_reset_cycle[index], event_release_cycle[index], event_restart_cycle[index],
+             event_running_cycle[index]);
   endtask
 
   // access at every port in the first cycle after a reset ends
@@ -999,9 +1089,11 @@ module flrx_tb;
     check_x = 1'b1;
   endtask
 
-  // the case has five frames; each core and smp round loses the packet that the next frame's
-  // synchronization symbols would complete, so packets 0, 2 and 4 can arrive
-  int stopreset_minimum = 2;
+  localparam int STOPRESET_CYCLES = 50000;
+
+  logic [31:0] span_mem [0:2*PACKET_LIMIT];
+  int span_first [PACKET_LIMIT];
+  int span_last [PACKET_LIMIT];
 
   task automatic expect_count(input logic [11:0] addr, input int want, input string text);
     int value;
@@ -1162,30 +1254,237 @@ module flrx_tb;
     check_irq("rs_errors cleared");
   endtask
 
-  // stop, reset and restart each domain twice; core and smp together just before a frame start
+  // the rule of the interface for a packet that a stop or reset may lose; empty when none does
+  function automatic string loss_reason(input int packet);
+    for (int e = 0; e < events; e++) begin
+      int domain;
+      bit loses_samples;
+      bit clears_output;
+      domain = event_domain[e];
+      loses_samples = (domain == CORE || domain == SMP);
+      clears_output = (domain == CORE || domain == REC);
+      if (event_last_slot[e] < 0)
+        continue;
+      if (loses_samples && span_first[packet] <= event_last_slot[e] && span_last[packet] >= event_first_slot[e])
+        return $sformatf("its span holds slots of the %s round %0d (slots %0d to %0d)",
+                         name_of(domain), event_round[e] + 1, event_first_slot[e], event_last_slot[e]);
+      if (clears_output && !packet_cut[packet] && span_last[packet] <= event_last_slot[e])
+        return $sformatf("its span ended before the %s round %0d ended (slot %0d)",
+                         name_of(domain), event_round[e] + 1, event_last_slot[e]);
+    end
+    return "";
+  endfunction
+
+  function automatic bit stopreset_settled();
+    for (int e = 0; e < events; e++)
+      if (event_last_slot[e] < 0)
+        return 1'b0;
+    for (int p = 0; p < expected_total; p++)
+      if (!packet_whole[p] && !packet_cut[p] && loss_reason(p) == "")
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic print_load();
+    string channels;
+    string modulations [4];
+    int    frames;
+    modulations[0] = "QPSK";
+    modulations[1] = "16-QAM";
+    modulations[2] = "64-QAM";
+    modulations[3] = "QPSK";
+    channels = "";
+    for (int k = 0; k < config_writes; k++)
+      if (config_mem[2 + 2 * k][0] === 1'b1 && config_mem[1 + 2 * k][11:0] >= ADDR_CHCFG
+          && config_mem[1 + 2 * k][11:0] < ADDR_CHCFG + 12'h20)
+        channels = {channels, $sformatf(" channel %0d at %s with frame length %0d,",
+                                        (config_mem[1 + 2 * k][11:0] - ADDR_CHCFG) / 4,
+                                        modulations[config_mem[2 + 2 * k][2:1]], config_mem[2 + 2 * k][13:8])};
+    frames = (span_last[expected_total - 1] - span_first[0] + 1) / frame_slots;
+    $display("stopreset load:%s %0d frames and %0d packets in %0d sample slots, one slot every 4 smp_clk cycles",
+             channels, frames, expected_total, sample_slots);
+    $display("stopreset load: tready high three cycles in four, and held low from beat 5 of the packet on the port at each core and smp round until the core reset");
+  endtask
+
+  // Five frames of one packet each. In each round cfg is stopped and reset in the data of a
+  // frame whose packet must arrive. Core and smp follow while that packet is held at beat 5, so
+  // it must still finish, and the next frame's packet is lost. Rec follows in the data of the
+  // frame after that, whose packet must arrive too.
   task automatic run_stopreset();
+    int delivered;
+    int cut;
+    int lost;
+    int held_worst;
+    int ack_worst;
+    int compared_before;
+    int monitors_expected;
+    bit held;
+    real stop_pulse_worst;
+    real restart_pulse_worst;
+    longint start;
     loss_allowed = 1'b1;
+    check_cuts = 1'b1;
     ready_mode = 1;
+    events = 0;
+    differed = 0;
+    for (int p = 0; p < PACKET_LIMIT; p++) begin
+      packet_whole[p] = 1'b0;
+      packet_cut[p] = 1'b0;
+    end
+    for (int d = 0; d < 4; d++) begin
+      stop_figures::stops_measured[d] = 0;
+      stop_figures::stop_edges_max[d] = 0;
+      stop_figures::restarts_measured[d] = 0;
+      stop_figures::stop_pulse_min_pct[d] = 100.0;
+      stop_figures::restart_pulse_min_pct[d] = 100.0;
+    end
+
+    for (int k = 0; k <= 2 * PACKET_LIMIT; k++)
+      span_mem[k] = 32'hFFFFFFFF;
+    $readmemh({"tests/cases/", case_name, "/spans.hex"}, span_mem);
+    if (span_mem[0] !== expected_total)
+      miss($sformatf("stopreset: spans.hex lists %0d packets, expected.hex %0d", span_mem[0], expected_total));
+    for (int p = 0; p < expected_total; p++) begin
+      span_first[p] = span_mem[1 + 2 * p];
+      span_last[p] = span_mem[2 + 2 * p];
+      if (p > 0 && span_first[p] - span_first[p - 1] != frame_slots)
+        miss($sformatf("stopreset: packet %0d does not start a frame after packet %0d", p, p - 1));
+    end
+    if (expected_total != 5 || active_channels != 1)
+      miss($sformatf("stopreset: the case must hold five frames of one packet on one channel, not %0d packets on %0d channels",
+                     expected_total, active_channels));
+    print_load();
+
     start_traffic();
     for (int round = 0; round < 2; round++) begin
-      wait_before_frame(1, "stopreset");
-      fork
-        stop_reset_start(CORE, 20);
-        stop_reset_start(SMP, 5);
-      join
-      wait_lock(4 * 16 * frame_slots, "stopreset relock");
-      stop_reset_start(CFG, 10);
+      wait_slot(span_first[2 * round] + 400);
+      stop_reset_start(CFG, 10, round);
       program_config();
       expect_config();
-      wait_cycles(REC, 200);
-      stop_reset_start(REC, 20);
+
+      stall_request = 1'b1;
+      stall_beat = 5;
+      while (!stalled && slot < span_last[2 * round] + 300)
+        @(posedge core_clk);
+      if (!stalled)
+        miss($sformatf("stopreset round %0d: packet %0d did not reach beat 5 by slot %0d",
+                       round + 1, 2 * round, span_last[2 * round] + 300));
+      else if (rx_words[0][15:8] !== expected_mem[1 + 14 * (2 * round)][23:16])
+        miss($sformatf("stopreset round %0d: the packet at beat 5 has sequence byte %0d, not that of packet %0d",
+                       round + 1, rx_words[0][15:8], 2 * round));
+      else
+        $display("stopreset round %0d: packet %0d held at beat 5 at cycle %0d (slot %0d)",
+                 round + 1, 2 * round, core_cycles, slot);
+      held = stalled;
+      compared_before = compared;
+      fork
+        stop_reset_start(CORE, 20, round);
+        stop_reset_start(SMP, 5, round);
+        begin
+          wait (core_rst_n === 1'b0);
+          wait_cycles(REC, 10);
+          stall_request = 1'b0;
+          stalled = 1'b0;
+        end
+      join
+      start = core_cycles;
+      while (compared == compared_before && core_cycles - start < 2000)
+        @(posedge core_clk);
+      if (held && compared == compared_before)
+        miss($sformatf("stopreset round %0d: the packet held across the core reset did not finish", round + 1));
+
+      wait_slot(span_first[2 * round + 2] + 250);
+      stop_reset_start(REC, 20, round);
     end
-    while (core_cycles < 50000)
+
+    while (!stopreset_settled() && core_cycles < STOPRESET_CYCLES - 400)
       @(posedge core_clk);
-    $display("stopreset: %0d packets compared within 50000 core cycles", compared);
-    if (compared < stopreset_minimum)
-      miss($sformatf("stopreset: %0d packets compared, at least %0d required", compared, stopreset_minimum));
     check_irq("stopreset");
+
+    // every expected packet is delivered whole, cut as the rule allows, or lost as it allows
+    delivered = 0;
+    cut = 0;
+    lost = 0;
+    for (int p = 0; p < expected_total; p++) begin
+      string reason;
+      if (packet_whole[p])
+        delivered++;
+      else if (packet_cut[p])
+        cut++;
+      else begin
+        reason = loss_reason(p);
+        if (reason == "")
+          miss($sformatf("stopreset: packet %0d (slots %0d to %0d) was not delivered, and no stop or reset allows its loss",
+                         p, span_first[p], span_last[p]));
+        else begin
+          lost++;
+          $display("stopreset: packet %0d (slots %0d to %0d) lost, as the interface allows: %s",
+                   p, span_first[p], span_last[p], reason);
+        end
+      end
+    end
+    $display("stopreset: %0d packets expected, %0d delivered whole and compared with the model, %0d differed, %0d cut, %0d lost",
+             expected_total, delivered, differed, cut, lost);
+    for (int d = 0; d < 4; d++) begin
+      int rounds;
+      rounds = 0;
+      for (int e = 0; e < events; e++)
+        if (event_domain[e] == d)
+          rounds++;
+      if (rounds != 2)
+        miss($sformatf("stopreset: %s was stopped, reset and restarted %0d times, not twice", name_of(d), rounds));
+    end
+
+    // The acknowledge rises once the clock is held, so at the ports it bounds the stop. The gated
+    // clocks themselves are seen only in the build that binds the clock monitors into the RTL.
+    ack_worst = u_core_stop.ack_edges_max;
+    if (u_cfg_stop.ack_edges_max > ack_worst)
+      ack_worst = u_cfg_stop.ack_edges_max;
+    if (u_smp_stop.ack_edges_max > ack_worst)
+      ack_worst = u_smp_stop.ack_edges_max;
+    if (u_rec_stop.ack_edges_max > ack_worst)
+      ack_worst = u_rec_stop.ack_edges_max;
+    $display("stopreset: every stop acknowledged by edge %0d after its request (core %0d, cfg %0d, smp %0d, rec %0d)",
+             ack_worst, u_core_stop.ack_edges_max, u_cfg_stop.ack_edges_max, u_smp_stop.ack_edges_max,
+             u_rec_stop.ack_edges_max);
+    $display("FIGURE stop_ack_cycles_max %0d", ack_worst);
+    if (ack_worst > 6)
+      miss($sformatf("stopreset: a stop was acknowledged only at edge %0d after its request", ack_worst));
+
+    if (!$value$plusargs("gated_clocks=%d", monitors_expected))
+      monitors_expected = 0;
+    if (stop_figures::monitors != monitors_expected)
+      miss($sformatf("stopreset: %0d gated clock monitors found, %0d expected", stop_figures::monitors,
+                     monitors_expected));
+    if (stop_figures::monitors == 0)
+      $display("stopreset: the gated clocks are not observed in this build, so the hold and the restart phases are not measured");
+    else begin
+      held_worst = 0;
+      stop_pulse_worst = 100.0;
+      restart_pulse_worst = 100.0;
+      for (int d = 0; d < 4; d++) begin
+        $display("stopreset: %s clock held from edge %0d after the request at worst over %0d stops, phases at least %.1f%% of the period before the hold and %.1f%% after %0d restarts",
+                 name_of(d), stop_figures::stop_edges_max[d], stop_figures::stops_measured[d],
+                 stop_figures::stop_pulse_min_pct[d], stop_figures::restart_pulse_min_pct[d],
+                 stop_figures::restarts_measured[d]);
+        if (stop_figures::stops_measured[d] != 2 || stop_figures::restarts_measured[d] != 2)
+          miss($sformatf("stopreset: %0d stops and %0d restarts of the %s clock measured, expected 2 each",
+                         stop_figures::stops_measured[d], stop_figures::restarts_measured[d], name_of(d)));
+        if (stop_figures::stop_edges_max[d] > held_worst)
+          held_worst = stop_figures::stop_edges_max[d];
+        if (stop_figures::stop_pulse_min_pct[d] < stop_pulse_worst)
+          stop_pulse_worst = stop_figures::stop_pulse_min_pct[d];
+        if (stop_figures::restart_pulse_min_pct[d] < restart_pulse_worst)
+          restart_pulse_worst = stop_figures::restart_pulse_min_pct[d];
+      end
+      $display("FIGURE stop_cycles_max %0d", held_worst);
+      $display("FIGURE stop_pulse_min_pct %.1f", stop_pulse_worst);
+      $display("FIGURE restart_pulse_min_pct %.1f", restart_pulse_worst);
+    end
+
+    $display("stopreset: %0d core cycles", core_cycles);
+    if (core_cycles > STOPRESET_CYCLES)
+      miss($sformatf("stopreset: %0d core cycles, more than %0d", core_cycles, STOPRESET_CYCLES));
   endtask
 
   task automatic run_reset_alone();
@@ -1734,13 +2033,44 @@ module flrx_tb;
     check_irq("registers end");
   endtask
 
-  initial begin : main
-    misses = 0;
-    finished = 1'b0;
-    for (int c = 0; c < 8; c++)
-      next_packet[c] = 0;
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
+  // the lane of corners on this channel is sent a frame without its S2
+  localparam int ABSENT_SYNC_CHANNEL = 3;
+
+  task automatic wait_channel_lock(input int chan, input logic value, input int limit_cycles, input string text);
+    int cycle;
+    cycle = 0;
+    while (status_lock[chan] !== value && cycle < limit_cycles) begin
+      @(posedge core_clk);
+      cycle++;
+    end
+    if (status_lock[chan] !== value)
+      miss($sformatf("%s: lock of channel %0d did not become %b in %0d cycles", text, chan, value, limit_cycles));
+  endtask
+
+  task automatic run_corners();
+    int lost_slot;
+    ready_mode = 1;
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    start_traffic();
+    expect_config();
+
+    // lock lost at the missing S2 and regained
+    wait_channel_lock(ABSENT_SYNC_CHANNEL, 1'b1, 4 * 16 * frame_slots, "corners first frame");
+    wait_channel_lock(ABSENT_SYNC_CHANNEL, 1'b0, 2 * 16 * frame_slots, "corners frame without S2");
+    lost_slot = slot;
+    check_lock_register("corners lock lost");
+    expect_event(0, 1'b1, "corners lock lost");
+    wait_channel_lock(ABSENT_SYNC_CHANNEL, 1'b1, 2 * 16 * frame_slots, "corners frame after the missing S2");
+    if (lost_slot >= sample_slots)
+      miss($sformatf("corners: lock of channel %0d fell at slot %0d, after the stream", ABSENT_SYNC_CHANNEL, lost_slot));
+
+    wait_all_packets(200000, test);
+    check_clean_counters(test);
+    expect_event(1, 1'b1, "corners");
+    check_irq(test);
+  endtask
+
+  task automatic choose_case();
     case (test)
       "workload": case_name = "workload";
       "aligned": case_name = "aligned";
@@ -1748,12 +2078,14 @@ module flrx_tb;
       "codeword_end": case_name = "codeword_end";
       "rs_errors": case_name = "rs_errors";
       "pair": case_name = "pair";
+      "corners": case_name = "corners";
       "reset_alone": case_name = "resets";
       "copyout": case_name = "resets";
       default: case_name = "stopreset";
     endcase
-    load_case();
-    power_on_reset();
+  endtask
+
+  task automatic run_test();
     case (test)
       "workload": run_workload();
       "stopreset": run_stopreset();
@@ -1762,6 +2094,7 @@ module flrx_tb;
       "codeword_end": run_strict_case();
       "pair": run_strict_case();
       "rs_errors": run_rs_errors();
+      "corners": run_corners();
       "stops": run_stops();
       "stop_reset_order": run_stop_reset_order();
       "copyout": run_copyout();
@@ -1770,12 +2103,54 @@ module flrx_tb;
       "registers": run_registers();
       default: miss({"unknown test ", test});
     endcase
+  endtask
+
+  // a test named by +then= follows in the same simulation after a second power-on reset,
+  // because sign-off takes at most twelve runs, and counts its cycles and packets afresh
+  task automatic restart_bench(input string next_test);
+    $display("run %s: %0d core cycles, %0d packets compared, %0d skipped, then %s",
+             test, core_cycles, compared, skipped, next_test);
+    test = next_test;
+    stream_on = 1'b0;
+    slot = 0;
+    smp_phase = 0;
+    loss_allowed = 1'b0;
+    lock_rise_slot = -1;
+    for (int c = 0; c < 8; c++)
+      next_packet[c] = 0;
+    core_cycles = 0;
+    compared = 0;
+    skipped = 0;
+    presented = 0;
+    lock_rises = 0;
+    lock_falls = 0;
+  endtask
+
+  initial begin : main
+    string next_test;
+    misses = 0;
+    finished = 1'b0;
+    for (int c = 0; c < 8; c++)
+      next_packet[c] = 0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    choose_case();
+    load_case();
+    power_on_reset();
+    run_test();
+    if ($value$plusargs("then=%s", next_test)) begin
+      restart_bench(next_test);
+      choose_case();
+      load_case();
+      power_on_reset();
+      run_test();
+    end
     finish_run();
   end
 
   task automatic finish_run();
     int total;
-    total = misses + axil_misses + axis_misses;
+    total = misses + axil_misses + axis_misses + stop_figures::misses;
     for (int d = 0; d < 4; d++)
       total += stop_misses[d];
     $display("run %s: %0d core cycles, %0d packets compared, %0d skipped, %0d beats, %0d axil writes, %0d reads",
