@@ -7,8 +7,8 @@ SCAN_STAGE ?= 6_scan_stitch
 .PHONY: checks checks-bad xcheck xcheck-bad scan-shift scan-shift-bad figures figures-bad \
     recovery-removal recovery-removal-bad recovery-removal-report
 
-checks: xcheck scan-shift figures recovery-removal port-slack
-checks-bad: xcheck-bad scan-shift-bad figures-bad recovery-removal-bad port-slack-bad
+checks: xcheck scan-shift figures recovery-removal port-slack stopreset-clocks
+checks-bad: xcheck-bad scan-shift-bad figures-bad recovery-removal-bad port-slack-bad stopreset-clocks-bad
 
 # four-state reset check of the RTL
 XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
@@ -191,3 +191,50 @@ port-slack-bad:
 .PHONY: port-slack port-slack-bad port-slack-edited
 port-slack-edited:
 	$(call port_slack,port_slack_bad,tests/cases/port_slack_cut_budget.tcl)
+
+# stop, reset and restart run with the gated clocks observed
+# The sign-off bench may not reach inside the design, so this build binds
+# monitors onto the gated clocks of the RTL and runs stopreset alone.
+STOPRESET_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+STOPRESET_BIND := tests/cases/stopreset/clock_monitors.sv
+
+define stopreset_clocks
+	mkdir -p $(CHECK_BUILD)
+	rm -rf $(CHECK_BUILD)/$(1)
+	timeout $(CHECK_TIMEOUT) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -DFUNCTIONAL -DUNIT_DELAY= --top-module flrx_tb -j 3 --Mdir $(CHECK_BUILD)/$(1) -o bench \
+	    $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(2) $(STOPRESET_BENCH) $(STOPRESET_BIND) \
+	    > $(CHECK_BUILD)/$(1)_build.log 2>&1 || { tail -20 $(CHECK_BUILD)/$(1)_build.log; exit 1; }
+	timeout $(CHECK_TIMEOUT) $(CHECK_BUILD)/$(1)/bench +test=stopreset +gated_clocks=4 +period_ns=12 \
+	    > $(CHECK_BUILD)/$(1).log 2>&1 || true
+	grep '^stopreset\|^FIGURE\|^MISS\|^BENCH' $(CHECK_BUILD)/$(1).log
+	test "$$(grep '^BENCH' $(CHECK_BUILD)/$(1).log | tail -1)" = "BENCH PASS"
+endef
+
+define stopreset_patched
+	rm -rf $(CHECK_BUILD)/$(1)_rtl
+	mkdir -p $(CHECK_BUILD)/$(1)_rtl
+	cp -rL rtl $(CHECK_BUILD)/$(1)_rtl/
+	patch -d $(CHECK_BUILD)/$(1)_rtl -p1 --batch --no-backup-if-mismatch < tests/cases/$(1).patch
+endef
+
+stopreset-clocks:
+	$(call stopreset_clocks,stopreset_clocks,$(RTL_FILES))
+
+# The run must fail on the RTL with a late root gate that cuts pulses, and on the RTL whose
+# rec reset also flushes the sample FIFO.
+stopreset-clocks-bad:
+	$(call stopreset_patched,stopreset_late_gate)
+	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset_late_gate \
+	    > $(CHECK_BUILD)/stopreset_late_gate.make.log 2>&1; then \
+	    echo "stopreset passed a late root gate"; exit 1; fi
+	grep -m 3 'held only at edge 7\|after a restart' $(CHECK_BUILD)/stopreset_late_gate.log
+	$(call stopreset_patched,stopreset_rec_flush)
+	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset_rec_flush \
+	    > $(CHECK_BUILD)/stopreset_rec_flush.make.log 2>&1; then \
+	    echo "stopreset passed a rec reset that flushes the sample FIFO"; exit 1; fi
+	grep -m 3 'no stop or reset allows its loss' $(CHECK_BUILD)/stopreset_rec_flush.log
+
+.PHONY: stopreset-clocks stopreset-clocks-bad stopreset-clocks-edited
+stopreset-clocks-edited:
+	$(call stopreset_clocks,$(BAD),$(sort $(wildcard $(CHECK_BUILD)/$(BAD)_rtl/rtl/*.sv)))
