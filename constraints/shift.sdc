@@ -45,4 +45,4 @@ set_false_path -hold -to $functional_outputs
 # them released through shift. With the synchronizers bypassed a reset reaches
 # every flop asynchronously, so recovery is timed to the next rising edge and
 # removal to the one before.
-set_input_delay 0.0 -clock scan_clk -clock_fall [get_ports {core_rst_n cfg_rst_n smp_rst_n rec_rst_n}]
+set_input_delay {*}$scan_arrival 20.0 [get_ports {core_rst_n cfg_rst_n smp_rst_n rec_rst_n}]

@@ -183,6 +183,7 @@ AXI4-Lite          cfg     10 ns      12 ns      24 - 10 - 0.72 = 13.3 ns in, 11
 AXI4-Stream        rec     9 ns       9 ns       20 - 9 - 0.6 = 10.4 ns each way
 status, ``irq``    core    none       5.4 ns     12 - 5.4 - 0.36 = 6.24 ns, registered outputs
 scan               scan    40%        40%        60% of 40 ns each way in shift mode
+resets, shift      scan    50%        none       40 - 20 - 1.2 = 18.8 ns to the next rising edge
 =================  ======  =========  =========  =============================================
 
 Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives

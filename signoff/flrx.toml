@@ -32,6 +32,11 @@ name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "build/flrx/views/sky130_sram_1kbyte_1rw1r_8x1024_8.antenna.lef"
 model = ["tb/models/sram_1rw1r_model.sv", "tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
 
+[[timing.port]]
+name = ["core_rst_n", "cfg_rst_n", "smp_rst_n", "rec_rst_n"]
+modes = ["shift"]
+input_pct = [50.0, 50.0]
+
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the SRAM views limit address and mask slew to 0.04 ns, which no cell meets; these pins are held to the constraints' 0.75 ns"
