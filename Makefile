@@ -25,6 +25,7 @@ include flow/flow.mk
 -include flow/backend.mk
 -include tools/equiv.mk
 -include scripts/checks.mk
+-include scripts/mutant_proofs.mk
 
 # reference model and cases
 model:
@@ -50,7 +51,10 @@ ci:
 	    "equivalence=$(MAKE) equiv" \
 	    "equivalence-bad=$(MAKE) equiv-bad" \
 	    "early=$(MAKE) sram-lefs && signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_BUILD)/8_place.def --out $(BUILD)/signoff/ci-early" \
-	    "handoff-check-bad=$(MAKE) handoff-check-bad"
+	    "handoff-check-bad=$(MAKE) handoff-check-bad" \
+	    "clocking-units=$(MAKE) -C tests/units/clocking" \
+	    "mutant-21=$(MAKE) -C tests/units/clocking mutant-21" \
+	    "mutant-proofs-bad=$(MAKE) mutant-proofs-bad"
 
 # full rebuild and sign-off; a failing item is reported, and the own checks still run
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.

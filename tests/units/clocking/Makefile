@@ -30,3 +30,28 @@ $(BENCHES:%=verilator-%): verilator-%:
 	  > $(abspath $(BUILD))/verilator-$*/build.log
 	cd $(ROOT) && $(abspath $(BUILD))/verilator-$*/sim | tee $(abspath $(BUILD))/verilator-$*.log
 	grep -q '^BENCH PASS' $(BUILD)/verilator-$*.log
+
+# The clkctl bench must fail on a copy of clkctl whose reset count jumps from
+# 0 to 2 (mutant 21 of the sign-off), and for the release edge alone.
+MUTANT_21 := $(abspath $(BUILD))/mutant-21
+MUTANT_21_LINE := before two whole cycles in reset
+
+.PHONY: mutant-21
+
+mutant-21:
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not defined"; exit 1; }
+	rm -rf $(MUTANT_21)
+	mkdir -p $(MUTANT_21)
+	patch --batch --no-backup-if-mismatch -o $(MUTANT_21)/clkctl.sv $(ROOT)/rtl/clkctl.sv < $(ROOT)/tests/cases/clkctl_mutant_21.patch
+	sed 's#^rtl/clkctl.sv$$#$(MUTANT_21)/clkctl.sv#' files.f > $(MUTANT_21)/files.f
+	grep -qx '$(MUTANT_21)/clkctl.sv' $(MUTANT_21)/files.f
+	cd $(ROOT) && { $(SIM_RUN) -f $(MUTANT_21)/files.f $(HERE)/clkctl_tb.sv > $(MUTANT_21)/sim.log 2>&1 || true; }
+	cd $(ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --Mdir $(MUTANT_21)/verilator -f $(MUTANT_21)/files.f $(HERE)/clkctl_tb.sv --top-module clkctl_tb -o sim \
+	  > $(MUTANT_21)/build.log
+	cd $(ROOT) && { $(MUTANT_21)/verilator/sim > $(MUTANT_21)/verilator.log 2>&1 || true; }
+	for log in sim verilator; do \
+	  if grep -q '^BENCH PASS' $(MUTANT_21)/$$log.log; then echo "mutant-21: the bench passed in $$log"; exit 1; fi; \
+	  grep -m 1 -H '$(MUTANT_21_LINE)' $(MUTANT_21)/$$log.log || { echo "mutant-21: no failed release check in $$log"; exit 1; }; \
+	done
+	@echo "mutant-21: the bench fails as expected"

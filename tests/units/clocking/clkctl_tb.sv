@@ -153,6 +153,28 @@ module clkctl_tb;
     check(rst_n === 1'b1, $sformatf("%s: reset ends", what));
   endtask
 
+  // The interface asks for two whole cycles of the gated clock with the reset
+  // applied, so a reset taken and ended while stopped may release the domain at
+  // the third gated edge after the restart at the earliest.
+  task automatic stopped_reset(input realtime pulse, input string what);
+    int edges;
+    stop_at(4.0, what);
+    #3 rst_in_n = 1'b0;
+    #(pulse) rst_in_n = 1'b1;
+    hold_for(10, what);
+    check(!rst_n && !rst_sync_n, $sformatf("%s: held in reset while stopped", what));
+    stop_req = 1'b0;
+    edges = 0;
+    while (rst_n !== 1'b1 && edges < 12) begin
+      @(posedge clk_gated);
+      edges++;
+      #0.1;
+    end
+    check(rst_n === 1'b1 && rst_sync_n === 1'b1, $sformatf("%s: reset ends after the restart", what));
+    check(edges >= 3, $sformatf("%s: released at gated edge %0d after the restart, before two whole cycles in reset", what, edges));
+    $display("clkctl: %s released at gated edge %0d", what, edges);
+  endtask
+
   initial begin
     // start in reset
     #100;
@@ -190,6 +212,12 @@ module clkctl_tb;
     check(!rst_n, "reset held while stopped");
     restart("reset then stop");
     wait_release(12, "reset then stop");
+
+    // reset taken and ended while stopped
+    repeat (5) @(posedge clk_free);
+    stopped_reset(30.0, "long reset while stopped");
+    repeat (5) @(posedge clk_free);
+    stopped_reset(1.0, "short reset while stopped");
 
     // short reset pulses at several phases
     for (int step = 0; step < 6; step++) begin
