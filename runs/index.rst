@@ -69,6 +69,16 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 0
      - see record
      - :doc:`r04_signoff_pass`
+   * - r05
+     - 8916bab
+     - sign-off from a clean checkout (PASS)
+     - +1.294
+     - 0.00
+     - +0.091
+     - 0
+     - 0
+     - 55,080
+     - :doc:`r05_clean_signoff`
 
 ``runs/signoff.csv`` holds the figures of the last sign-off run made with
-``--record`` (r04). Sign-off's record check compares every later run with it.
+``--record`` (r05). Sign-off's record check compares every later run with it.
