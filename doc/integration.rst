@@ -5,8 +5,8 @@ Integration
 sky130hd. Its signals and its own wiring use met1 to met4, its supply pins are
 met5 straps, and a corner of 250 x 200 um is kept free for the front end's
 trim fuse bank. The ports and registers are specified in :doc:`interface`.
-The figures on this page come from the layout signed off in run r04 (commit
-fa5e3e9), from its views and from its sign-off report.
+The figures on this page come from the layout signed off in run r05 (commit
+8916bab), from its views and from its sign-off report.
 
 Views
 -----
@@ -99,7 +99,7 @@ helper. The target adds a line naming the checkout's own path to the ``shift``
 constraints and requires a failure for each of these faults. OpenSTA must
 also refuse the ``func`` constraints of that folder.
 
-On the r04 layout all 23 items and both OpenSTA reads passed. On the bad
+On the r05 layout all 23 items and both OpenSTA reads passed. On the bad
 folder the check failed nine items, the seven planted faults and the two that
 follow from the missing files, and OpenSTA stopped at the helper call.
 
@@ -132,16 +132,16 @@ so the chip drives it straight from its source.
 The timing models carry the insertion delay of each domain as its clock tree
 paths. A chip tree that is balanced against the block uses these values. They
 are given here for an ideal edge at the pin and without derates. The sign-off
-figure of the ``core_clk`` insertion at ss in run r04 is 3.450 ns, derates
+figure of the ``core_clk`` insertion at ss in run r05 is 3.301 ns, derates
 included, against the limit of 3.5 ns.
 
 =============  ====================  ====================
 clock          ss, rise (ns)         ff, rise (ns)
 =============  ====================  ====================
-``core_clk``   2.92 to 3.24          1.03 to 1.15
-``cfg_clk``    1.45 to 1.52          0.49 to 0.54
-``smp_clk``    1.77 to 1.93          0.61 to 0.69
-``rec_clk``    1.27 to 1.44          0.42 to 0.51
+``core_clk``   2.74 to 3.10          0.97 to 1.10
+``cfg_clk``    1.47 to 1.52          0.50 to 0.54
+``smp_clk``    1.78 to 1.94          0.61 to 0.69
+``rec_clk``    1.26 to 1.44          0.42 to 0.51
 =============  ====================  ====================
 
 A domain's reset may be asserted at any time and for any length, and resets
@@ -201,26 +201,26 @@ block has no supply pin on any other layer.
 
 The specification limits the static drop to 3% of the supply (54 mV) on each
 rail over the whole chip, and the drops of the chip grid and of the block add.
-In run r04 the sign-off found a worst static drop inside the block of 1.75 mV
-on ``VGND`` (0.097% of 1.8 V, at ``window_ram0``) and 1.65 mV on ``VPWR``
-(0.092%, at ``window_ram2``). It fed each net with ideal supplies on its 22
-met5 straps and took 148.7 mW of total power. The block therefore uses 3.2% of
-the budget and leaves 52.2 mV (2.90% of the supply) to the chip grid up to the
-straps.
+In run r05 the sign-off found a worst static drop inside the block of 1.87 mV
+on ``VGND`` (0.104% of 1.8 V, at ``core_trunk_tap_0``) and 1.84 mV on ``VPWR``
+(0.102%, at ``core_trunk_tap_16``). It fed each net with ideal supplies on
+its 22 met5 straps and took 148.3 mW of total power. The block therefore uses
+3.5% of the budget and leaves 52.1 mV (2.90% of the supply) to the chip grid
+up to the straps.
 
 Estimates
 ---------
 
 The SRAMs have typical views only, so every figure that depends on their
-timing or power is an estimate. The figures below are those of run r04.
+timing or power is an estimate. The figures below are those of run r05.
 
 ==================================  ===========  ==============================================
 figure                              value        basis
 ==================================  ===========  ==============================================
-setup slack, ss                     +1.077 ns    estimate for paths through the SRAMs
-hold slack, ff                      +0.084 ns    estimate for paths through the SRAMs
-power, typical corner               148.7 mW     estimate, SRAM power from the typical view
-static IR drop, worst rail          1.75 mV      estimate, from the power above
+setup slack, ss                     +1.294 ns    estimate for paths through the SRAMs
+hold slack, ff                      +0.091 ns    estimate for paths through the SRAMs
+power, typical corner               148.3 mW     estimate, SRAM power from the typical view
+static IR drop, worst rail          1.87 mV      estimate, from the power above
 timing models at ss and ff          see above    SRAM arcs from the typical view at both corners
-``core_clk`` insertion, ss          3.450 ns     no SRAM delay on the clock path
+``core_clk`` insertion, ss          3.301 ns     no SRAM delay on the clock path
 ==================================  ===========  ==============================================

@@ -149,14 +149,14 @@ timing and is not measured here.
 Runs
 ----
 
-All figures come from run <RUN>, on the RTL of commit 7c28d51. The sign-off
-bench ran in Verilator as sign-off builds it (``--only lock,design,bench``),
-and all its runs passed. The clock monitor build ran ``+test=stopreset
+All figures come from run r05 (commit 8916bab), in which ``make signoff``
+ran the sign-off and the project's checks. The sign-off bench ran in
+Verilator as sign-off builds it, and all its runs passed. The clock monitor build ran ``+test=stopreset
 +gated_clocks=4`` in Verilator with the kit's functional cell models, and the
 other twelve runs passed in the same build without misses.
 
 Sign-off's gatesim check runs every bench run on the synthesized and the
-routed netlist, here those of the layout signed off in r04 (commit fa5e3e9),
+routed netlist, here those of the layout signed off in r05,
 from three random starts and from all ones. A netlist has no ``clkctl``
 instance, so there the run checks the packets and the acknowledge bound and
 prints that the gated clocks are not observed. All eight ``stopreset`` runs

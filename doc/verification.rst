@@ -169,6 +169,12 @@ run                    case          drives and checks                          
                                      set and cleared
 ``pair``               pair          channels 2 and 5 alternating at 2.5 MS/s, with empty         stream
                                      slots; every packet, no drop, no loss, one gap
+``corners``            corners       four channels in turn, described below; every packet, no     mutant 22
+                                     drop, no loss, one gap; the lock of channel 3 falls while
+                                     its stream goes on and rises again at its next frame, seen
+                                     on ``status_lock``, ``LOCK`` and ``EVENTS[0]``;
+                                     ``EVENTS[1]`` set; runs after ``codeword_end`` in the
+                                     same simulation
 ``stops``              stopreset     ``cfg`` stop requested at twelve offsets across a read and     DR5
                                      a write, each completing once with the right value; a
                                      response presented before the stop and taken while held;
@@ -211,21 +217,59 @@ holds five frames with one packet each, and each of the two ``core`` and
 frame's synchronization symbols. Packets 0, 2 and 4 can arrive. Packet 4
 arrives close to the 50,000-cycle limit.
 
+Sign-off takes at most twelve runs, so ``corners`` follows ``codeword_end``
+in one simulation, chosen by ``+test=codeword_end +then=corners``. Once
+``codeword_end`` has passed its checks, the bench applies a second power-on
+reset, loads ``corners`` and counts its cycles and packets from zero, and the
+watchdog limit applies to each case on its own.
+
+The case ``corners`` gathers conditions that no other case produces. Its four
+channels take the slots in turn, 1.25 MS/s each.
+
+* Channel 6 carries 64-QAM at a CFO of -0.75 spacing, so the summed
+  correlation at its first S2 has both parts negative. A wrong frequency
+  estimate there spoils the packets of its first frame. Codeword 1 has bytes
+  20 to 29 changed by a multiple of (x - a^0)...(x - a^8), which leaves the
+  first nine syndromes zero and gives a locator of length ten, so the
+  codeword is sent as received with ``tuser`` set. Codeword 3 has bytes 0, 31
+  and 59 changed and is corrected, which puts a root at the last position of
+  the Chien search.
+* Channel 3 is configured with modulation 3 and sent as QPSK at a CFO of
+  +0.75 spacing. Its second frame carries S1 in place of S2. The lock falls
+  13 samples into the symbol after the missing S2, the codeword of that frame
+  is lost, and the third frame locks again. The model requires exactly one
+  loss of lock on this channel and none on the others.
+* Channel 0 carries 64-QAM at 40 dB. Data symbol 2 of its first frame is
+  replaced by a symbol with no pilots and four strong subcarriers, one in each
+  quadrant. Equalized with the gain of its neighbours, this symbol takes the
+  demapper's shift clamp and the upper and lower clamps of both parts, and it
+  puts data symbols 0 and 2 into Doppler class 3 with three and four taps.
+  The lane is sent 1.3 times stronger than the others, because in the model
+  the gain taken from the neighbours of that symbol stays inside the energy
+  range at 1.0 and 1.15 times, and the energy clamp is then not reached.
+  Its packets come from the bit-accurate chain, and codeword 0 is
+  uncorrectable.
+* Channel 5 carries 64-QAM at 25 dB with Rician fading at a Doppler of 0.08
+  spacing and a K-factor of 3 dB. Five of its symbols are equalized in
+  Doppler class 3, and every codeword decodes in both receivers of the model.
+
 The read of the first access after a reset is presented with the write, and
 the interface lets it wait until the write is done, so the cycle counts apply
 to the write. The cycles are counted from the first ``cfg_clk`` edge after the
 reset input rises, at which the write is presented. A ``cfg`` reset ends at
 the fifth edge, where the readies rise, so the write must be taken at the
 sixth edge, 5 cycles after the first. Every strict run (``workload``,
-``aligned``, ``codeword_end``, ``rs_errors``, ``pair``) also compares
-``DECODED``, ``CORRECTED`` and ``FAILED`` with ``counters.hex`` of its case.
+``aligned``, ``codeword_end``, ``rs_errors``, ``pair``, ``corners``) also
+compares ``DECODED``, ``CORRECTED`` and ``FAILED`` with ``counters.hex`` of
+its case.
 After a reset of another domain the ``cfg`` port is not reset, and the limit
 of six cycles is kept as a bound.
 
-The noisy lane of ``rs_errors`` is the only input on which a small change of
-a soft value reaches the packets. In the clean cases the Reed-Solomon code
-corrects the few bits that such a change moves, so a fault in the datapath
-arithmetic can pass every other run.
+The noisy lane of ``rs_errors`` and the uncorrectable codeword of channel 0
+in ``corners`` are the only inputs on which a small change of a soft value
+reaches the packets. In the clean cases the Reed-Solomon code corrects the
+few bits that such a change moves, so a fault in the datapath arithmetic can
+pass every other run.
 
 Coverage and mutants
 --------------------
@@ -233,26 +277,33 @@ Coverage and mutants
 Sign-off measures line and branch coverage over all bench runs, counting each
 module once however many instances it has. It also runs the bench against
 mutants of the RTL, and a mutant counts as caught when a run fails or hangs.
-The figures below are from run r04 (commit fa5e3e9), with the exclusions
-listed below. Before the exclusions, at commit 1a506df, lines stood at 98.7 %
-(2,204 of 2,232) and branches at 96.9 % (1,093 of 1,128).
+The figures below compare run r04 (commit fa5e3e9) with run r05 (commit
+8916bab), whose bench has ``corners`` and the reworked ``stopreset``. Both
+use the exclusions listed below. Before the exclusions, at
+commit 1a506df, lines stood at 98.7 % (2,204 of 2,232) and branches at 96.9 %
+(1,093 of 1,128).
 
-================  ==============================================
-measure           result
-================  ==============================================
-lines             99.0 % (2,201 of 2,223)
-branches          97.8 % (1,088 of 1,112)
-mutants           26 of 30 caught, and 1 more proved equivalent
-control mutants   18 of 20 caught
-================  ==============================================
+================  ==============================================  ==============================================
+measure           run r04                                         run r05
+================  ==============================================  ==============================================
+lines             99.0 % (2,201 of 2,223)                         99.9 % (2,221 of 2,223)
+branches          97.8 % (1,088 of 1,112)                         99.3 % (1,104 of 1,112)
+mutants           26 of 30 caught, and 1 more proved equivalent   27 of 30 caught, and 1 more proved equivalent
+control mutants   18 of 20 caught                                 19 of 20 caught
+================  ==============================================  ==============================================
 
-Every point that the run at 1a506df left uncovered is listed below. A point
-is excluded only where no legal input sequence in functional mode can reach
-it, and the exclusions are kept in ``signoff/flrx.toml``. An exclusion matches the text of a whole
-line, so two points that cannot be reached are kept in the count, because an
-exclusion for them would also remove points that can be reached. Every point
-marked "not reached" is a miss of the bench. No test has been added for any of
-them yet.
+``corners`` reaches 16 of the points that r04 left: both arms of
+``cordic.sv:70``, ``psync.sv:531``, ``psync.sv:578`` and ``psync.sv:745``,
+``rs_sequencer.sv:242`` and ``rs_chien_forney.sv:121``, the clamps of
+``eqdemap.sv:98``, ``164``, ``165`` and the upper one of ``166``, and Doppler
+class 3 in ``tracker.sv:645``, ``659`` and ``660``. Every point that the
+coverage run with ``corners`` left uncovered, and every exclusion, is listed
+below. A point is excluded only where no legal input sequence in functional
+mode can reach it, and the exclusions are kept in ``signoff/flrx.toml``. An
+exclusion matches the text of a whole line, so two points that cannot be
+reached are kept in the count, because an exclusion for them would also
+remove points that can be reached. Every point marked "not reached" is a miss
+of the bench.
 
 ==============================  =================  ============================================================
 place                           kind               answer
@@ -260,12 +311,6 @@ place                           kind               answer
 ``rtl/clkctl.sv:99``            cond_then          Excluded, because ``scan_mode`` is held at 0 in functional
                                                    mode and only scan shift uses this arm.
 ``rtl/clkctl.sv:100``           cond_then          Excluded, as line 99.
-``rtl/cordic.sv:70``            if                 Not reached. Vectoring with x negative and y not negative
-                                                   needs a correlation angle beyond a quarter turn. A lane with
-                                                   a CFO between +0.5 and +1 spacing at its first S2 would
-                                                   reach it.
-``rtl/cordic.sv:70``            else               Not reached. The same with y negative, which a lane with a
-                                                   CFO between -0.5 and -1 spacing would reach.
 ``rtl/deint.sv:66``             cond_then          Not reached. Both partitions of a channel must be full at
                                                    once, and the decoder is sized (DR1) so that legal input at
                                                    the ports may never do this. A bench of ``deint`` alone that
@@ -278,46 +323,15 @@ place                           kind               answer
 ``rtl/eqdemap.sv:95``           cond_then          Excluded, because ``eqd_mod`` is the tracker's ``job_mod``,
                                                    which is reset to 0 and loaded only through its own clamp of
                                                    3 to 0.
-``rtl/eqdemap.sv:98``           cond_then          Not reached. It needs ``level`` below 9, 10 or 11 (QPSK,
-                                                   16-QAM, 64-QAM), which is a pilot energy under 2^9. A locked
-                                                   lane whose signal fades to a few LSB within a frame would
-                                                   reach it.
-``rtl/eqdemap.sv:164``          cond_then (upper)  Not reached. The real part must exceed the 14-bit range
-                                                   after normalization, which needs a data subcarrier far
-                                                   stronger than the pilots that set ``level`` (a narrow-band
-                                                   interferer, for example).
-``rtl/eqdemap.sv:164``          cond_then (lower)  Not reached. The same with a negative real part.
-``rtl/eqdemap.sv:165``          cond_then (upper)  Not reached. As line 164, for the imaginary part.
-``rtl/eqdemap.sv:165``          cond_then (lower)  Not reached. As line 164, for the imaginary part.
-``rtl/eqdemap.sv:166``          cond_then (upper)  Not reached. The gain energy must exceed the range. The gain
-                                                   is filtered over four symbols and ``level`` is taken from
-                                                   one, so a symbol whose pilots are far weaker than those
-                                                   around it would reach it.
 ``rtl/eqdemap.sv:166``          cond_then (lower)  Unreachable, kept. The energy is zero-extended and never
                                                    negative. It is not excluded because an exclusion matches
                                                    the whole line and would hide the upper clamp as well.
-``rtl/psync.sv:531``            cond_then          Not reached. No run writes modulation 3 to ``CHCFG``, which
-                                                   the interface takes as QPSK. A run that does so and compares
-                                                   QPSK packets would reach it.
-``rtl/psync.sv:578``            if                 Not reached. Lock is lost here when the S2 of the next frame
-                                                   is missed. A locked lane whose next preamble is absent or
-                                                   corrupted would reach it, and its ``LOCK`` bit would fall.
-``rtl/psync.sv:745``            cond_then          Not reached. The summed correlation must have a negative
-                                                   real part, which the lanes given for ``cordic.sv:70`` would
-                                                   produce.
 ``rtl/reset_sync.sv:21``        cond_then          Excluded, as ``clkctl.sv:99``.
 ``rtl/rs_berlekamp.sv:77``      case               Excluded, because ``state`` is reset to IDLE and only
                                                    assigned its six named codes.
 ``rtl/rs_berlekamp.sv:182``     case               Excluded, as line 77.
-``rtl/rs_chien_forney.sv:121``  if                 Not reached. A root at position 0 needs a correctable
-                                                   codeword with an error in the byte at position 0, the last
-                                                   one that the search visits.
 ``rtl/rs_chien_forney.sv:130``  case               Excluded, because ``state`` only holds IDLE, SCAN or FORNEY.
 ``rtl/rs_chien_forney.sv:164``  case               Excluded, as line 130.
-``rtl/rs_sequencer.sv:242``     if                 Not reached. The locator length must exceed five, and the
-                                                   uncorrectable codewords of ``rs_errors`` end at five or
-                                                   less. Errors whose first nine syndromes are zero and whose
-                                                   tenth is not would give a length of ten.
 ``rtl/rs_sequencer.sv:270``     else               Not reached. A correction read must be refused because a
                                                    decoded byte takes the port in the same cycle. With
                                                    ``ACS_UNITS`` at 16 a codeword seems to be corrected and
@@ -336,69 +350,79 @@ place                           kind               answer
 ``rtl/tracker.sv:240``          case               Unreachable, kept. ``state`` only holds its five named
                                                    codes, but the text of the line (``default: begin``) also
                                                    matches seven covered lines of the module.
-``rtl/tracker.sv:645``          else               Not reached. Doppler class 3 needs ``lag1`` at or below 0,
-                                                   or ``lag2`` below 3/8 of ``lag1``, which means fading much
-                                                   faster than in any case. A lane with a high Doppler
-                                                   frequency would reach it.
-``rtl/tracker.sv:659``          case               Not reached. Doppler class 3 with three taps, as line 645.
-``rtl/tracker.sv:660``          case               Not reached. Doppler class 3 with four taps, as line 645.
 ``rtl/tracker_phasor.sv:81``    case               Excluded, because the table is only read at positions 0 to
                                                    64.
+
 ==============================  =================  ============================================================
 
-Six mutants survived. Two of them appear to change no output, and four show
-weaknesses of the bench. No test has been added for any of them yet.
+Six mutants survived run r04. In run r05 the bench catches two of them
+(22 by ``corners``, 93 by the AXI4-Lite checker), and the sign-off still
+counts 2, 21, 25 and 95 as survivors. Of these, 21 is caught by the
+``clkctl`` unit bench, which the sign-off does not run, and 2 and 95 are
+proved to change no output by the project's own proofs, which the sign-off
+does not read. Mutant 25 has no test, because the interface leaves the cycle
+at which a flush ends free.
 
 ======  ==============================  ==========================================  ==============================
 mutant  change                          why no run catches it                       test that would catch it
 ======  ==============================  ==========================================  ==============================
-2       ``rs_decoder.sv:66``, bit 2 of  The inverted output also feeds the hold     None. The mutant appears to
-        ``blocks_seen`` for channel 5   path, so the bit toggles in every cycle in  change no output, but this was
-        inverted at the flop output     which channel 5 is not written. It is read  not proved.
-                                        only at a block done of channel 5. Block
-                                        dones come in one phase of the decoder's
-                                        four-cycle step, so every read falls an
-                                        even number of cycles after the last write
-                                        and returns the right value.
-21      ``clkctl.sv:78`` in             The count jumps from 0 to 2, so a ``rec``   A bench of ``clkctl`` alone
-        ``u_clkctl_rec``, bit 0 of      reset taken while stopped ends after two    that counts the gated edges in
-        ``reset_edges`` inverted at     gated edges instead of three. That still    reset after a reset taken
-        the adder                       meets the interface, and no ``rec`` port    while stopped. The top-level
-                                        shows the release to the cycle, because     ports cannot show it.
-                                        output resumes only after the flush
-                                        handshake with the core domain. With the
-                                        clock running the second synchronizer sets
-                                        the release and nothing changes.
-22      ``cordic.sv:66``, the value     No run vectors a correlation with both      A lane with a CFO between -0.5
-        after ``if (!load_x[20])``      parts negative, which is the miss at        and -1 spacing at its first
-        stuck at 0 in the logic of x,   ``cordic.sv:70`` (else).                    S2, which would then take a
-        which blocks the load of x in                                               wrong frequency estimate.
-        vectoring when x and y are
-        both negative
-25      ``fifo_flush.sv:39``, ``done``  ``done`` follows the core's flush request   A strict run that releases
-        of                              one cycle late, so without its reset it     ``core`` while ``smp`` is
-        ``u_sample_fifo.u_smp_flush``   differs only while ``smp`` is held in       still in reset and checks
-        not reset                       reset during the flush that a core reset    which sample is the first one
-                                        starts. The core then sees the answer       taken after the ``smp``
-                                        early, and the flush on the ``smp`` side    release, with a frame that
-                                        ends a cycle or so sooner. The run that     starts at that sample.
-                                        resets both domains together
-                                        (``stopreset``) accepts lost packets.
-93      ``clkctl.sv:106`` in            ``running`` then falls with the gate        A check that no ready is high
-        ``u_clkctl_cfg``,               enable, one ``cfg_clk`` edge later, and     at the ``cfg_clk`` edge before
-        ``~stop_sync`` stuck at 1 in    the readies stay high for one more edge     the one at which
-        ``running``                     after a stop request is synchronized. A     ``cfg_stop_ack`` rises.
-                                        transfer taken at that edge still
-                                        completes after the restart, and the
-                                        readies still fall before ``cfg_stop_ack``
-                                        rises, which is all that the interface and
-                                        the bench ask.
-95      ``psync.sv:233``, ``in_gap``    ``in_gap`` then toggles in every cycle      None. The mutant appears to
-        inverted in its hold path       without a pop. It is read only in the       change no output, but this was
-                                        cycle after a pop, when it has just been    not proved.
-                                        loaded, or into the context of a slot
-                                        without a sample, whose results are
-                                        discarded.
+2       ``rs_decoder.sv:66``, bit 2 of  The inverted output also feeds the hold     Proved to change no output.
+        ``blocks_seen`` for channel 5   path, so the bit toggles in every cycle in  ``make mutant-2-proof`` proves
+        inverted at the flop output     which channel 5 is not written. It is read  by k-induction in SymbiYosys
+                                        only at a block done of channel 5. Block    that no output of ``viterbi``
+                                        dones come in one phase of the decoder's    and ``rs_decoder``, wired as
+                                        four-cycle step, so every read falls an     in ``flrx``, differs in any
+                                        even number of cycles after the last write  cycle from reset (PASS in
+                                        and returns the right value.                1,055 s). It rests on a
+                                                                                    separate proof that block
+                                                                                    dones fall only in phase 0.
+                                                                                    The equivalence checker gave
+                                                                                    no answer on it.
+21      ``clkctl.sv:78`` in             The count jumps from 0 to 2, so a ``rec``   Caught by the ``clkctl`` unit
+        ``u_clkctl_rec``, bit 0 of      reset taken while stopped ends after two    bench, whose case
+        ``reset_edges`` inverted at     gated edges instead of three. No ``rec``    ``stopped_reset`` requires two
+        the adder                       port shows the release to the cycle,        whole gated cycles in reset
+                                        because output resumes only after the       before the release. The mutant
+                                        flush handshake with the core domain.       releases at the second gated
+                                                                                    edge (``make -C
+                                                                                    tests/units/clocking
+                                                                                    mutant-21``). The sign-off's
+                                                                                    bench still cannot see it.
+22      ``cordic.sv:66``, the value     Before ``corners`` no run vectored a        Caught by ``corners`` in the
+        after ``if (!load_x[20])``      correlation with both parts negative,       mutant run of r05. Packets 0
+        stuck at 0 in the logic of x,   which is the miss at ``cordic.sv:70``       and 2 of channel 6 arrive
+        which blocks the load of x in   (else).                                     with ``tuser`` set, packet 1
+        vectoring when x and y are                                                  with wrong data, and
+        both negative                                                               ``FAILED`` reads 4 against 2.
+25      ``fifo_flush.sv:39``, ``done``  ``done`` follows the core's flush request   None under the interface as
+        of                              one cycle late, so without its reset it     written. When ``core`` is
+        ``u_sample_fifo.u_smp_flush``   differs only while ``smp`` is held in       released while ``smp`` is
+        not reset                       reset during the flush that a core reset    still in reset, the flush on
+                                        starts. The core then sees the answer       the ``smp`` side ends at the
+                                        early, and the flush on the ``smp`` side    8th ``smp_clk`` edge after
+                                        ends one edge sooner.                       ``smp_rst_n`` rises instead of
+                                                                                    the 9th, so a sample presented
+                                                                                    at that edge is taken. The
+                                                                                    interface leaves the end of a
+                                                                                    flush free, and no packet or
+                                                                                    counter changes. Still a
+                                                                                    survivor.
+93      ``clkctl.sv:106`` in            ``running`` then falls with the gate        Caught by the AXI4-Lite
+        ``u_clkctl_cfg``,               enable, one ``cfg_clk`` edge later, and     checker, which now requires
+        ``~stop_sync`` stuck at 1 in    the readies stay high for one more edge     the readies to be low at the
+        ``running``                     after a stop request is synchronized.       ``cfg_clk`` edge before the
+                                                                                    one at which ``cfg_stop_ack``
+                                                                                    rises, as the interface now
+                                                                                    states. The sign-off's
+                                                                                    mutant run caught it in
+                                                                                    ``stop_reset_order``.
+95      ``psync.sv:233``, ``in_gap``    ``in_gap`` then toggles in every cycle      Proved to change no output.
+        inverted in its hold path       without a pop. It is read only in the       ``make mutant-95-proof`` proves
+                                        cycle after a pop, when it has just been    by k-induction that no output
+                                        loaded, or into the context of a slot       of ``psync`` differs in any
+                                        without a sample, whose results are         cycle from reset (PASS in
+                                        discarded.                                  1,137 s). The equivalence
+                                                                                    checker gave no answer on it.
 ======  ==============================  ==========================================  ==============================
 
 Not checked by the bench
@@ -418,24 +442,30 @@ Results
 -------
 
 Every run was built on the current RTL and run in Verilator as sign-off
-builds it. The thirteen runs pass. Sign-off runs the twelve listed in
-``design.json``, which does not list ``pair``, and passed its bench group with
-them. The four-state simulator has not been run since ``counters.hex`` and the
-noisy lane of ``rs_errors`` were added. ``FIGURE cycles_per_sample`` is 16.00
-and ``FIGURE traffic_end_ns`` is 3,937. The wall time is the Verilator run
-alone, without the build.
+builds it. The fourteen runs pass. Sign-off runs the twelve entries of
+``design.json``, one of which is ``codeword_end`` followed by ``corners``, and
+does not list ``pair``. Its bench group passed with them in run r05, with
+12.7 s of simulation for all twelve. The runs passed in the four-state
+simulator before ``stopreset`` was reworked, and that simulator has not been
+run on the final bench.
+``FIGURE cycles_per_sample`` is 16.00 and ``FIGURE traffic_end_ns`` is 3,937.
+The wall time is the Verilator run alone, without the build. The cycles of
+``corners`` are those of the sign-off run, where it follows ``codeword_end``,
+and its wall time was measured in a run of ``+test=corners`` alone. The two
+cases together took 2.5 s in sign-off.
 
 =====================  ==========  ========  =======  ==========
 run                    core        packets   skipped  wall time
                        cycles      compared           (s)
 =====================  ==========  ========  =======  ==========
 ``workload``           362,307     31        0        3.5
-``stopreset``          50,051      3         2        0.9
+``stopreset``          48,085      3         2        0.5
 ``reset_alone``        48,175      2         3        0.5
 ``aligned``            137,293     16        0        1.5
 ``codeword_end``       41,933      6         0        0.4
 ``rs_errors``          82,899      12        0        1.0
 ``pair``               45,539      4         0        0.4
+``corners``            238,622     20        0        2.0
 ``stops``              30,549      2         1        0.3
 ``stop_reset_order``   21,827      1         1        0.4
 ``copyout``            48,217      2         3        0.5

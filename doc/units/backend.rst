@@ -121,22 +121,11 @@ with 0.1 ns at ff. The second session of the stage reads ``shift.sdc`` and
 repairs the slew of the scan outputs and chain wires and the hold of the shift
 paths.
 
-The insertion delay of ``core_clk`` at ss, with extracted parasitics and the
-late derate, is built up as follows on the path to the latest register of the
-integrated design:
-
-=============================  ==========
-element                        delay (ns)
-=============================  ==========
-port to clock mux output       0.52
-root gate                      0.33
-eight tree stages              3.16
-register clock pin             4.01
-=============================  ==========
-
-Each tree stage costs 0.27 to 0.57 ns at ss, and the builder makes eight of
-them for the 10,000 sinks of ``core_clk`` across a core of 2.8 x 2.1 mm. The
-limit of 3.5 ns would allow six or seven.
+The ``core_clk`` tree is a trunk of two roots and 18 taps built by
+``flow/clock_trunk.tcl`` before the builder runs, with the builder's leaf
+trees below each tap. Its budget and the figures of run r05 are in
+:doc:`clock_tree`. The routed insertion at ss is 3.301 ns with the late
+derate, against the limit of 3.5 ns.
 
 Routing
 -------
@@ -229,99 +218,58 @@ a pin shape that has no metal under it.
 Views
 -----
 
-Each view is written in a session of its own from ``13_eco``:
-
-=======================  ===================================================
-file                     content
-=======================  ===================================================
-``flrx.lef``             abstract, every used layer blocked over the die
-``flrx.v``               netlist without filler cells
-``flrx.func.sdc``        ``func`` constraints with propagated clocks
-``flrx.shift.sdc``       ``shift`` constraints with propagated clocks
-``flrx.slow.spef``       parasitics, maximum rules
-``flrx.fast.spef``       parasitics, minimum rules
-``flrx_slow.lib``        timing model at ss
-``flrx_fast.lib``        timing model at ff
-=======================  ===================================================
-
-A timing model is written with only its own corner loaded. With both loaded,
-the fast model would take the slow clock-to-output and hide hold misses at the
-top. The driving cells of the constraints are left out of these sessions,
-because the model would otherwise count the port driver into every arc. The
-``views`` target also writes copies of the SRAM LEFs with the gate area of
-each input pin (``*.antenna.lef``). The sign-off configuration must name
-these copies as the LEFs of the SRAM macros, or its antenna check leaves the
-SRAM inputs out.
+``make handoff`` writes the hand-off views from ``13_eco`` into
+``build/flrx/handoff/``, each in a session of its own, and checks them
+(``make handoff-check``). :doc:`../integration` lists every view, how it is
+made and what it leaves out. The ``views`` target also writes copies of the
+SRAM LEFs with the gate area of each input pin (``*.antenna.lef``). The
+sign-off configuration must name these copies as the LEFs of the SRAM
+macros, or its antenna check leaves the SRAM inputs out.
 
 Results
 -------
 
-The results below were measured on the first placement of the integrated
-RTL (44,158 cells after synthesis, 55,500 after the back end without filler
-and tap cells). Timing is from the extracted parasitics of ``13_eco``. Slack
-is the worst of any path group. Register arrivals are the late arrivals at the
-clock pins of the flops and SRAMs, with the late derate. The lockup latches
-are left out, because they hang on the ungated branch and are clocked up to
-0.3 ns before the earliest flop of their domain. The typical slew was measured
-in a separate session with the typical library and the kit's nominal rules.
+The results below are those of run r05 (commit 8916bab), rebuilt from an
+empty build folder by ``make signoff``. Timing is the sign-off's, on the
+extracted parasitics of ``13_eco``. Register arrivals are the late arrivals at
+the clock pins of the flops and SRAMs, with the late derate, as ``make
+figures`` reports them. Figures that involve the SRAMs rest on their
+typical-only views and are estimates.
 
 ========================================  ==================  ==================
 figure                                    ss, max RC          ff, min RC
 ========================================  ==================  ==================
-``func`` setup WNS / TNS (ns)             +0.68 / 0           +4.31 / 0
-``func`` hold WNS (ns)                    +0.45               +0.11
-``func`` recovery / removal (ns)          +3.86 / +0.39       +8.97 / +0.10
-``shift`` setup WNS (ns)                  +15.71              +17.48
-``shift`` hold WNS (ns)                   +0.45               +0.13
-``core_clk`` register arrivals (ns)       3.58 to 4.01        1.24 to 1.41
-``cfg_clk`` register arrivals (ns)        1.67 to 1.76        0.58 to 0.62
-``smp_clk`` register arrivals (ns)        1.81 to 1.84        0.62 to 0.64
-``rec_clk`` register arrivals (ns)        1.39 to 1.42        0.45 to 0.47
+``func`` setup WNS (ns)                   +1.294              +4.376
+``func`` hold WNS (ns)                    +0.396              +0.091
+``func`` recovery / removal (ns)          +3.257 / +0.368     +8.587 / +0.102
+``shift`` setup WNS (ns)                  +13.247             +17.002
+``shift`` hold WNS (ns)                   +0.396              +0.117
+``core_clk`` register arrivals (ns)       3.021 to 3.301      1.032 to 1.171
+``cfg_clk`` register arrivals (ns)        1.607 to 1.660      0.542 to 0.583
+``smp_clk`` register arrivals (ns)        1.996 to 2.160      0.683 to 0.759
+``rec_clk`` register arrivals (ns)        1.550 to 1.738      0.512 to 0.609
 ========================================  ==================  ==================
 
 ==================================================  ============================
 figure                                              value
 ==================================================  ============================
-global route overflow, first route / after repair   4 / 4 edges
-router violations (router's check)                  0
+placed cells (no taps, fill or decap)               55,080
+utilization of the placed cells and macros          47.8%
+router violations                                   0
 antenna violations                                  0
-worst register clock slew, typical corner           130 ps
-cells added by the ECO (``func`` / ``shift``)       0 / 45
+worst register clock slew, typical corner           86.5 ps
+wire length                                         2.53 m
 ==================================================  ============================
 
-Sign-off's checks of slack, clocks, electrical limits, routing and antennas
-were run on the ``13_eco`` DEF of the integrated design, with the antenna
-copies of the SRAM LEFs, and all five passed. Its figures are a worst setup
-slack of 0.959 ns, a worst hold slack of 0.100 ns, a clock skew of 0.385 ns,
-a port skew of 0.148 ns and a clock slew of 93 ps at the typical corner. Its
-setup slack is 0.28 ns better than the flow's own report above, which has not
-been traced. Its other checks (DRC, LVS, the grid, power and IR drop among
-them) were not run. Figures that involve the SRAMs rest on their typical-only
-views and are estimates.
-
-The whole back end, from ``9_cts`` to the views, takes three and a half
-minutes of wall time on four threads for the integrated design. On the early
-netlist, two full runs from ``8_place`` gave the same ``13_eco`` DEF, byte
-for byte.
+The whole ``make signoff`` of r05, from synthesis through the sign-off run
+and the project's checks, took 32 minutes with eight threads for the flow and
+12 cores for the sign-off.
 
 Open items
 ----------
 
-* The insertion delay of ``core_clk`` is 4.01 ns at ss with the late
-  derate and 3.82 ns without it, against the limit of 3.5 ns. The tree is
-  balanced to its farthest sinks, in the north corners, 3.5 mm of Manhattan
-  distance from the root gate at the middle of the south edge. Its trunk
-  stages carry 0.1 to 0.3 pF each and cost about 0.4 ns, which comes to about
-  0.8 ns/mm. With 0.85 ns for the port, the mux and the gate and 0.4 ns for
-  the leaf, 3.5 mm needs about 4.0 ns. The middle of the long edge is already
-  the nearest point of the edge to the far corners, so moving the pin does
-  not help. Moving the root gate and the mux to the middle of the core saved
-  0.3 ns in the tree but added two trunk buffers (0.9 ns). The limit
-  therefore looks out of reach on met3 and met4 at ss for this outline.
-* The spread of the ``core_clk`` arrivals at the flops and SRAMs is 0.41 ns
-  at ss without derates, within the limit of 0.6 ns.
 * The global route leaves a few edges over by one track, which the detailed
-  router clears. With the early netlist these sat at the mouth of the channel
-  between ``window_ram3`` and ``deint_ram0``, where the placer packs logic.
-  Soft placement blockages over the channels between macros would keep the
-  logic out of them.
+  router clears. Soft placement blockages over the channels between macros
+  would keep the logic out of their mouths.
+* The insertion margin of ``core_clk`` rests on the tree builder's choice of
+  levels in each cluster. One cluster (tap 6) still takes a fourth level.

@@ -13,21 +13,26 @@ Core trunk
 
 The clock mux and the root gate of ``u_clkctl_core`` are moved beside the
 ``core_clk`` pin at the middle of the south edge. The port then drives a net
-of a few microns, and the gate drives a single buffer (``core_trunk_root``).
-The root drives a straight feeder north to the hub, which lies above the pin
-at the mean height of the tap clusters (y = 1010 um on the present
+of a few microns. The gate drives two roots beside it (``core_trunk_root_0``
+for the western taps and ``core_trunk_root_1`` for the eastern ones), and
+each root drives a straight feeder north to the hub, which lies above the
+pin at the mean height of the tap clusters (y = 1000 um on the present
 placement).
 
 The gated sinks are grouped into 18 clusters by k-means on Manhattan
 distance, seeded at quantiles of x, so that one placement always gives the
-same clusters. Each cluster gets one tap driver (``core_trunk_tap_N``) at the
-hub, which runs its own wire to the middle of the cluster. The tree builder is
-given the 18 tap nets only. It places the root of each leaf tree at the middle
-of its cluster and builds the levels and the leaves below it.
+same clusters. Sinks nearest a centre are assigned first, and no cluster
+takes more than 1.25 times the mean count (708 sinks), so a full cluster
+passes its farthest sinks to their next centre. Each cluster gets one tap
+driver (``core_trunk_tap_N``) at the hub, which runs its own wire to the
+middle of the cluster. The nine drivers of each root are packed in three
+columns on its side of the pin. The tree builder is given the 18 tap nets
+only. It places the root of each leaf tree at the middle of its cluster and
+builds the levels and the leaves below it.
 
-The root and tap nets carry the rule ``clock_trunk_rule`` (twice the width
-and spacing on met3 and met4) and are held to met3 and met4. The trunk cells
-and the balancing buffers are set dont_touch.
+The root and tap nets carry the rule ``clock_trunk_rule`` (twice the
+spacing on met3 and met4, default width) and are held to met3 and met4. The
+trunk cells and the balancing buffers are set dont_touch.
 
 Every net that the trunk script creates is named after its driver with the
 suffix ``_net`` (``core_trunk_tap_3_net``), and the tree builder names its
@@ -40,10 +45,9 @@ Seventeen of the 20 SRAM clock pins face the outer bands and lie more than
 100 um (``cts_cluster_diameter``) from every register. Each of these pins gets
 its own ``clkbuf_16`` (``core_sram_clock_N``) beside the root of the leaf tree
 of the nearest tap, driven from that root. The pin therefore skips the level
-and leaf that the registers pass, and it is delayed to their arrival as
-described under Balancing. The other three pins (``psync_ram`` ``clk0``,
-``rs_ram`` ``clk0`` and ``window_ram0`` ``clk1``) lie among registers and are
-hung on the nearest leaf by the clock stage.
+and leaf that the registers pass, and it is delayed as described under
+Balancing. The other three pins lie among registers and are hung on the
+nearest leaf by the clock stage.
 
 Sizes and spacing
 -----------------
@@ -56,7 +60,7 @@ item                           value
 =============================  ===================================
 met3 wire                      0.157 ohm/um, 0.215 fF/um
 met4 wire                      0.157 ohm/um, 0.148 fF/um
-``clkbuf_16`` input            7.5 fF
+``clkbuf_16`` input            7.9 fF
 ``clkbuf_16`` delay            0.22, 0.33 and 0.44 ns at 10, 100
                                and 200 fF
 ``mux2_4``, ``sdlclkp_4``      0.32 and 0.63 ns at 10 and 100 fF
@@ -69,60 +73,70 @@ trunk wire acts as a capacitive load and its delay is set by the driver. A
 chain of ``clkbuf_16`` stages of length L on met3, with the slew carried from
 stage to stage, takes about 0.21 + 0.38 L ns a stage (L in mm). That is
 1.07 ns/mm at a spacing of 300 um, 0.80 ns/mm at 500 um and 0.59 ns/mm at
-1 mm, where the output slew reaches 0.36 ns. On met4 the 1 mm stage takes
-0.48 ns. Because the delay per mm falls as the spacing grows, the spacing is
-bounded only by the slew limit of 0.75 ns in the constraints, and no
-repeaters are placed along a trunk wire. The feeder (1 mm) and every tap wire
-(0.1 to 1.3 mm) are driven by one ``clkbuf_16`` each.
+1 mm, where the output slew reaches 0.36 ns. Because the delay per mm falls
+as the spacing grows, the spacing is bounded only by the slew limit of
+0.75 ns in the constraints, and no repeaters are placed along a trunk wire.
+Each feeder (1 mm) and every tap wire (0.1 to 1.3 mm) is driven by one
+``clkbuf_16``.
+
+For the same reason the trunk wires keep the default width. At twice the
+width, as first built, the extracted capacitance of the feeder was
+0.16 fF/um and that of a met3 tap wire 0.22 fF/um. At the default width with
+twice the spacing they are 0.14 and 0.19 fF/um, while the wire delay of the
+feeder net rises from 0.04 to 0.07 ns.
 
 The clock mux and the root gate drive about 3.4 ns/pF at ss, three times the
-slope of ``clkbuf_16``. Each is therefore given a load of a few femtofarads
-beside the pin.
+slope of ``clkbuf_16``, so each is given a load of a few femtofarads beside
+the pin. With a single root, that root drove 18 tap inputs (0.14 pF) and the
+feeder, and its stage took 0.63 ns to the tap inputs. Two roots halve the
+pin load of each, for 0.04 ns more in the gate.
 
-With 18 clusters a tap holds 211 to 1,020 sinks (560 on average). The
-tree builder decides the depth of each leaf tree, and one more level adds
+The tree builder decides the depth of each leaf tree, and one more level adds
 about 0.35 ns to a tap, so the latest tap is the one with the deepest tree
-and the longest wire. With 16 clusters the western tap held 704 sinks behind
-1.27 mm of trunk and ended at 3.50 ns routed. With 18 it is split into taps
-of 392 and 477 sinks. With 20 and 24 clusters a cluster near the hub took a
-fourth level, and the routed insertion rose to 3.75 and 3.95 ns.
+and the longest wire. Without the cap on the cluster size, one cluster of
+1,020 sinks took a fourth level and was the latest tap. With the cap the
+clusters hold 211 to 707 sinks. Capping the builder's distance between
+buffers at 400 um instead made it buffer the tap wires and added up to
+0.8 ns, so the builder keeps its own distance.
 
 Budget
 ------
 
-The budget is for the western tap of the 16-cluster trunk (tap 0, 1.24 mm
-west of the hub) at ss. The measured figures are those of its placed database
-after the clock stage, without derates, in run r03.
+The table splits the latest register arrival of ``core_clk`` at ss on the
+routed layout, with the late derate of 5%, into the segments of the trunk. The
+single-root trunk is that of run r04, whose latest register was behind tap 2.
+The two-root trunk is that of run r05, whose latest register is behind tap 5.
 
-=======================================  ==========  ==========
-segment                                  budget      measured
-=======================================  ==========  ==========
-port to clock mux                        0.05 ns     0.04 ns
-clock mux                                0.35 ns     0.32 ns
-root gate                                0.35 ns     0.34 ns
-root and feeder (1 mm)                   0.60 ns     0.56 ns
-tap driver and tap wire (1.24 mm)        0.70 ns     0.68 ns
-builder root                             0.55 ns     0.55 ns
-level and leaf                           0.80 ns     0.75 ns
-total at the register pin                3.40 ns     3.23 ns
-limit                                    3.50 ns
-=======================================  ==========  ==========
+====================================  ===========  ===========
+segment                               r04          r05
+====================================  ===========  ===========
+port to clock mux                     0.026 ns     0.027 ns
+clock mux and root gate               0.651 ns     0.698 ns
+root and feeder to the tap input      0.626 ns     0.558 ns
+tap driver, balancing buffer, wire    0.909 ns     0.752 ns
+builder root, level and leaf          1.223 ns     1.266 ns
+latest register                       3.434 ns     3.301 ns
+latest sink of any kind               3.450 ns     3.301 ns
+limit                                 3.5 ns       3.5 ns
+====================================  ===========  ===========
 
-The latest register of all arrives at 3.25 ns with the late derate, which
-leaves 0.25 ns for routing.
+In r04 the latest sink was a far SRAM pin, delayed past every register by
+three delay cells, and the latest registers were those of a tap that had been
+delayed to the mean arrival of the latest tap while its own spread was
+larger.
 
 Balancing
 ---------
 
 The tree builder does not balance nets that are built apart. After the tree
-is built, ``balance_clock_branches`` first delays each tap whose mean register
-arrival lies below that of the latest tap, with ``clkbuf_16`` cells beside its
-driver at the hub. Each such buffer adds about 0.21 ns at ss. A tap takes
-another buffer only while its shortfall exceeds that whole delay, so no tap
-ends after the latest one, because insertion binds harder than skew. With
-three quarters of a step, four taps ended up to 0.2 ns after the latest one
-and the routed insertion reached 3.56 ns. On the present placement 12 of the
-18 taps take one or two buffers (15 in all).
+is built, ``balance_clock_branches`` first delays each tap whose latest
+register arrives before the latest register of the latest tap, with
+``clkbuf_16`` cells beside its driver at the hub. Each such buffer adds about
+0.21 ns at ss. A tap takes another buffer only while its shortfall exceeds
+that whole delay, so no tap ends after the latest one, because insertion
+binds harder than skew. Balancing on the mean arrival, as first built, left
+the latest registers of r04 behind a delayed tap. On the present placement
+12 of the 18 taps take one or two buffers.
 
 A far SRAM pin is then delayed to the mean register arrival of its own tap.
 Its single ``clkbuf_16`` stage matches the level and leaf of the registers
@@ -130,8 +144,8 @@ only when it drives about 1.4 mm. With 370 um of wire the pin comes 0.4 ns
 before the registers of its tap. ``delay_far_sram_pins`` puts
 ``sky130_fd_sc_hd__clkbuf_2`` cells (``clock_delay_cell``) in front of
 ``core_sram_clock_N``, each adding about 0.21 ns at ss, until the pin is
-within half a step of that mean. On the present placement 16 of the 17 pins
-take one or two cells (24 in all).
+within half a step of that mean, but it adds no cell that would take the pin
+past the latest register of the tree.
 
 Each ungated branch has a root buffer of its own (``*_clock_free``, a
 ``clkbuf_8``) beside its clock mux, whose net the tree builder builds. After
@@ -139,10 +153,11 @@ the taps are balanced, a chain of ``clkbuf_4`` cells is put between the mux
 and that buffer until the mean register arrival of the branch is no longer
 below that of the gated registers of the domain. The branch is left late
 rather than early, because a late release from the reset synchronizer is the
-safe side for removal. The branch root must stand beside the mux. Where it
-stood among its sinks, 400 um away, the mux drove that wire until the chain
-was added, and the gated tree then moved 0.4 ns earlier under a chain already
-sized for it.
+safe side for removal. In ``core_clk`` the chain stops before a buffer that
+would take the branch past the latest register of the taps. The branch root
+must stand beside the mux. Where it stood among its sinks, 400 um away, the
+mux drove that wire until the chain was added, and the gated tree then moved
+0.4 ns earlier under a chain already sized for it.
 
 Use in the clock stage
 ----------------------
@@ -175,21 +190,21 @@ the latest arrival over every sink of the domain, SRAM clock pins and the
 ungated branch included, with the late derate of 5%. Skew is that latest
 arrival less the earliest one, taken the same way, with no common path
 removed. The placed figures are estimated from the placement after the whole
-clock stage. The routed figures use the extracted SPEF of ``13_eco`` at each
-corner, one corner loaded at a time. Both are from run r04.
+clock stage (``9_cts``). The routed figures use the extracted SPEF of
+``13_eco`` at each corner, one corner loaded at a time. Both are from run r05.
 
 ===========  ======  =========  =========  =========  =========
 domain       corner  insertion  insertion  skew       skew
                      placed     routed     placed     routed
 ===========  ======  =========  =========  =========  =========
-``core``     ss      3.379 ns   3.450 ns   0.307 ns   0.333 ns
-``core``     ff      1.356 ns   1.219 ns   0.181 ns   0.125 ns
-``cfg``      ss      1.653 ns   1.666 ns   0.049 ns   0.071 ns
-``cfg``      ff      0.598 ns   0.584 ns   0.023 ns   0.046 ns
-``smp``      ss      2.142 ns   2.157 ns   0.189 ns   0.169 ns
-``smp``      ff      0.777 ns   0.758 ns   0.062 ns   0.076 ns
-``rec``      ss      1.750 ns   1.736 ns   0.194 ns   0.184 ns
-``rec``      ff      0.656 ns   0.607 ns   0.107 ns   0.095 ns
+``core``     ss      3.250 ns   3.301 ns   0.250 ns   0.371 ns
+``core``     ff      1.316 ns   1.171 ns   0.190 ns   0.139 ns
+``cfg``      ss      1.651 ns   1.660 ns   0.047 ns   0.054 ns
+``cfg``      ff      0.597 ns   0.583 ns   0.022 ns   0.041 ns
+``smp``      ss      2.130 ns   2.160 ns   0.175 ns   0.165 ns
+``smp``      ff      0.773 ns   0.759 ns   0.057 ns   0.076 ns
+``rec``      ss      1.750 ns   1.738 ns   0.194 ns   0.188 ns
+``rec``      ff      0.656 ns   0.609 ns   0.107 ns   0.096 ns
 ===========  ======  =========  =========  =========  =========
 
 On the routed layout at ss the ``core_clk`` sinks arrive as follows.
@@ -197,21 +212,21 @@ On the routed layout at ss the ``core_clk`` sinks arrive as follows.
 =============================  =======  =========  =========
 sinks                          count    earliest   latest
 =============================  =======  =========  =========
-registers behind the taps      10,149   3.193 ns   3.434 ns
-far SRAM clock pins            17       3.117 ns   3.450 ns
-near SRAM clock pins           3        3.227 ns   3.396 ns
-ungated branch                 13       3.337 ns   3.355 ns
+registers behind the taps      10,149   3.021 ns   3.301 ns
+far SRAM clock pins            17       2.929 ns   3.256 ns
+near SRAM clock pins           3        3.082 ns   3.272 ns
+ungated branch                 13       3.136 ns   3.154 ns
 =============================  =======  =========  =========
 
-The latest sink is the far SRAM pin ``window_ram3`` ``clk0`` at 3.450 ns, and
-the latest registers are those of tap 2 at 3.434 ns, so 0.05 ns of the
-insertion limit is left. Setup, hold,
-recovery and removal are met in both modes at ss and ff after the routed
-repair (``13_eco``), with no router or antenna violation.
+The latest sinks are registers behind tap 5 at 3.301 ns, so 0.199 ns of the
+insertion limit is left, against 0.050 ns in run r04. Routing added 0.05 ns
+to the placed estimate at ss. Setup, hold, recovery and removal are met in
+both modes at ss and ff after the routed repair (``13_eco``), with no router
+or antenna violation.
 
 Before the far SRAM pins were delayed, the routed ``core_clk`` skew at ss was
-0.720 ns. Twelve of those pins arrived between 2.73 and 2.99 ns, while the
-registers spanned 3.14 to 3.45 ns.
+0.720 ns. Twelve of those pins arrived between 2.73 and 2.99 ns,
+while the registers spanned 3.14 to 3.45 ns.
 
 Limits of these figures
 -----------------------

@@ -181,8 +181,11 @@ Unit tests
 
 ``tests/units/clocking/clkctl_tb.sv`` drives one ``clkctl`` at 12 ns with the
 kit cell models. It requests stops at eight phases of the clock, stops and then
-resets, resets and then stops, gives 1 ns reset pulses at six phases, and
-checks scan mode and the lockup latch. Every gated pulse is measured in time
+resets, resets and then stops, gives 1 ns reset pulses at six phases, takes
+a reset of 30 ns and one of 1 ns that begin and end while the domain is
+stopped, and checks scan mode and the lockup latch. After such a reset the
+release may come at the third gated edge after the restart at the earliest,
+so that the domain has run two whole cycles in reset. Every gated pulse is measured in time
 against 45% of the period, and every release of ``rst_n`` is checked for two
 gated edges with both resets applied and for ``rst_sync_n`` rising at the same
 edge. ``make -C tests/units/clocking`` runs it in the simulator and in
@@ -191,11 +194,12 @@ Verilator.
 =========================================  ===================================
 result                                     value
 =========================================  ===================================
-checks passed, simulator and Verilator     127 of 127
+checks passed, simulator and Verilator     147 of 147
 worst stop latency seen                    4 edges (limit 6)
 shortest gated pulse                       no pulse under 45% of the period
 =========================================  ===================================
 
 The testbench was seen to fail on a copy of ``clkctl`` that releases the
-reset without counting gated edges. Metastability is not simulated, so the
+reset without counting gated edges, and ``make -C tests/units/clocking
+mutant-21`` shows it failing on a copy whose edge count starts at one. Metastability is not simulated, so the
 fifth edge of the stop latency is derived above and not measured.

@@ -227,7 +227,7 @@ channel, each block is decoded by ``viterbi.py``, and four blocks with
 indices 0 to 3 form a codeword for ``rs.py``. The chain has no timing, so it
 shows neither dropped codewords nor stalls.
 
-On the cases of commit <RUN> the chain gives:
+On the cases of commit ba267ef the chain gives:
 
 ============  =======  ========  =======  =======
 case          channel  expected  decoded  matched

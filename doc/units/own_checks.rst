@@ -1,10 +1,11 @@
 Project checks
 ==============
 
-Five checks cover what the sign-off command does not measure: a four-state
+Six checks cover what the sign-off command does not measure: a four-state
 reset simulation of the RTL, a scan shift simulation through every chain, the
 clock tree and reset figures of a built tree, the recovery and removal
-report, and the worst slack of each port budget. Each is a make target in ``scripts/checks.mk`` and writes its results
+report, the worst slack of each port budget, and the stop, reset and restart
+run with the gated clocks observed. Each is a make target in ``scripts/checks.mk`` and writes its results
 under ``build/checks``. Each has one or more bad inputs in ``tests/cases`` and
 a target that passes only when the check fails on every one of them. A check
 also fails when it cannot run: a missing tool, database, report or table
@@ -24,7 +25,10 @@ target                          reads                                       pass
 ``recovery-removal-report``     the outputs of the last two, run first      writes ``doc/recovery_removal.rst``
 ``port-slack``                  the same database, ``func``                 every port budget has timed paths at ss and ff, and
                                                                             its worst setup and hold slack is not negative
-``checks``                      all five checks
+``stopreset-clocks``            the RTL, the bench, monitors bound onto     every stop holds its clock within six cycles, no
+                                the gated clocks                            phase after a restart is under 45% of the period,
+                                                                            and every packet meets the stop and reset rule
+``checks``                      all six checks
 ``checks-bad``                  the bad inputs                              every check fails on each of its bad inputs
 ==============================  ==========================================  =====================================================
 
@@ -211,12 +215,11 @@ as ``recovery-removal-bad`` shows.
 Results
 -------
 
-The figures below were taken on the layout of commit 7c28d51 (stage
-``13_eco`` in ``build/flrx``) with the extracted SPEF of each corner. The stage
-hashes of that layout match the flow inputs of 7c28d51, which are those of run
-r04, and the ``func`` figures equal those recorded for r04. No SRAM lies on
-any reset path, so no figure below rests on the SRAM views. The grouped
-report of every asynchronous pin is ``doc/recovery_removal.rst``.
+The figures below are those of run r05 (commit 8916bab), in which ``make
+signoff`` ran every check on ``13_eco`` with the extracted SPEF of each
+corner. No SRAM lies on any reset path, so no figure below rests on the SRAM
+views. The grouped report of every asynchronous pin is
+``doc/recovery_removal.rst``.
 
 =====================  ==========================================================
 check                  result
@@ -228,49 +231,53 @@ scan shift             pass: chains of 2033, 2033, 2033, 2033, 2029, 81, 211 and
 figures                pass in ``func`` and ``shift`` at ss and ff
 recovery and removal   pass: 1,601 pins, every check present or cut with its
                        reason, no negative slack
+port budgets           pass: every budget timed, no negative slack
+stop, reset, restart   pass: stop held by edge 4, no phase under 50.0%
 =====================  ==========================================================
 
 =============  ======  ===========  ========  =============  ===========  ========  =============
 domain         corner  ``func``                              ``shift``
                        insertion    skew      reset release  insertion    skew      reset release
 =============  ======  ===========  ========  =============  ===========  ========  =============
-``core_clk``   ss      3.450        0.333     8.172          3.446        0.333     8.509
-``core_clk``   ff      1.219        0.125     2.952          1.213        0.125     3.070
-``cfg_clk``    ss      1.666        0.071     0.619          1.618        0.071     1.109
-``cfg_clk``    ff      0.584        0.046     0.224          0.567        0.046     0.403
-``smp_clk``    ss      2.157        0.169     0.912          2.052        0.169     1.699
-``smp_clk``    ff      0.758        0.076     0.325          0.723        0.076     0.612
-``rec_clk``    ss      1.736        0.184     0.783          1.536        0.184     1.582
-``rec_clk``    ff      0.607        0.095     0.281          0.544        0.095     0.561
+``core_clk``   ss      3.301        0.371     8.131          3.295        0.371     8.471
+``core_clk``   ff      1.171        0.139     2.905          1.165        0.139     3.026
+``cfg_clk``    ss      1.660        0.054     0.619          1.612        0.054     0.813
+``cfg_clk``    ff      0.583        0.041     0.224          0.566        0.041     0.299
+``smp_clk``    ss      2.160        0.165     0.948          2.057        0.165     1.349
+``smp_clk``    ff      0.759        0.076     0.341          0.725        0.076     0.489
+``rec_clk``    ss      1.738        0.188     0.787          1.534        0.188     1.531
+``rec_clk``    ff      0.609        0.096     0.283          0.543        0.096     0.540
 =============  ======  ===========  ========  =============  ===========  ========  =============
 
 Times are in ns. In ``shift`` the insertion is counted from the scan input of
 the domain's mux, and the reset release from the reset port. The feed of
-``scan_clk`` from its port to the muxes takes 2.884 ns (``core_clk``) to
-4.456 ns (``cfg_clk``) at ss, so the latest ``scan_clk`` sink is 6.329 ns from
-the port at ss and 2.212 ns at ff. The domains' trees then differ by 0.587 ns
-at ss. Utilization is 47.2%.
+``scan_clk`` from its port to the muxes takes 2.892 ns (``core_clk``) to
+4.429 ns (``rec_clk``) at ss, so the latest ``scan_clk`` sink is 6.330 ns from
+the port at ss and 2.206 ns at ff. That figure has no limit in the
+specification, whose insertion limit is read here per domain tree, mux and
+root gate included. The domains' trees then differ by 0.555 ns at ss.
+Utilization is 47.2%.
 
 ======================  ==========  ==========
 recovery and removal    ``func``    ``shift``
 ======================  ==========  ==========
 pins                    1,601       1,601
-worst recovery, ss      2.913       11.786
-worst removal, ss       0.386       cut
-worst recovery, ff      8.482       17.022
-worst removal, ff       0.107       cut
-removal checks cut      8           1,601
+worst recovery, ss      3.043       10.048
+worst removal, ss       0.383       18.976
+worst recovery, ff      8.567       15.636
+worst removal, ff       0.107       19.648
+removal checks cut      8           0
 ======================  ==========  ==========
 
 Every one of the 1,601 asynchronous pins (1,585 clear and 16 preset pins, the
 same number by pin name) has a recovery check at both corners in both modes.
 In ``func`` 1,593 have a removal check and the 8 synchronizer flops, whose
-reset comes straight from the port, have theirs cut. In ``shift`` every
-removal check is cut, because the synchronizers are bypassed and the tester
-holds the resets released through shift. The worst removal at ff is at
-``reset_edges[0]`` of ``u_clkctl_smp``, the counter of gated edges in reset,
-and the worst recovery at ss is at a reset pin in ``u_fft``. Every bad input
-made its check fail.
+reset comes straight from the port, have theirs cut, because the port is
+asynchronous and only bounded. In ``shift`` every pin has both checks, timed
+from the falling edge of ``scan_clk`` at which the tester changes the resets.
+The worst removal at ff is at ``reset_edges[0]`` of ``u_clkctl_smp``, the
+counter of gated edges in reset, and the worst recovery at ss is at a reset
+pin in ``u_fft``. Every bad input made its check fail.
 
 Port budgets
 ------------
@@ -285,6 +292,20 @@ is taken. A budget without a timed path fails, as does a negative slack. The
 bad input ``tests/cases/port_slack_cut_budget.tcl`` cuts every path from the
 sample inputs, and ``make port-slack-bad`` passes only when the report then
 fails on that budget.
+
+Stop, reset and restart
+-----------------------
+
+The sign-off bench may not reach inside the design, so ``make
+stopreset-clocks`` builds the bench in Verilator with
+``tests/cases/stopreset/clock_monitors.sv``, which binds a monitor onto the
+gated clock of each ``clkctl``, and runs ``+test=stopreset +gated_clocks=4``.
+The run and its figures are described in :doc:`../stop_reset_restart`. The
+bad inputs ``tests/cases/stopreset_late_gate.patch`` (a late root gate that
+cuts pulses) and ``tests/cases/stopreset_rec_flush.patch`` (a ``rec`` reset
+that also flushes the sample FIFO) each make it fail, as
+``make stopreset-clocks-bad`` shows. The monitors need the RTL's hierarchy,
+so the gated clocks are not observed on a netlist.
 
 Limits of the checks
 --------------------
