@@ -79,6 +79,16 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 0
      - 55,080
      - :doc:`r05_clean_signoff`
+   * - r06
+     - 8916bab
+     - release bars (PASS)
+     - +1.294
+     - 0.00
+     - +0.091
+     - 0
+     - 0
+     - 55,080
+     - :doc:`r06_release`
 
 ``runs/signoff.csv`` holds the figures of the last sign-off run made with
 ``--record`` (r05). Sign-off's record check compares every later run with it.

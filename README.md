@@ -12,34 +12,96 @@ core clock.
 
 ![placed layout](doc/layout.png)
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks passed) | r04, fa5e3e9 |
-| core_clk setup slack, ss | >= 0 ns at 12 ns | +1.077 ns | r04, fa5e3e9 |
-| hold slack, ff | >= 0 ns | +0.084 ns | r04, fa5e3e9 |
-| core_clk insertion, ss | <= 3.5 ns | 3.450 ns | r04, fa5e3e9 |
-| core_clk skew, ss | <= 0.6 ns | 0.333 ns | r04, fa5e3e9 |
-| core reset release, ss | <= 12 ns | 8.172 ns | r04, fa5e3e9 |
-| core cycles per sample | <= 16 | 16.00 | r04, fa5e3e9 |
-| line and branch coverage | >= 90 % | 99.0 %, 97.8 % | r04, fa5e3e9 |
-| mutants caught | >= 85 % | 26 of 30 (86.7 %) | r04, fa5e3e9 |
-| synthesized cells | plan 38,000 (locked limit 76,000) | 44,678 | r04, fa5e3e9 |
-| power (estimate, typical-only SRAM models) | - | 148.7 mW | r04, fa5e3e9 |
+Every figure below comes from run r05 ([runs/r05_clean_signoff.rst](runs/r05_clean_signoff.rst)):
+commit 8916bab, rebuilt from an empty build folder by `make signoff` and signed
+off with SIGNOFF PASS. Timing, power and IR drop through the SRAMs are
+estimates, because the SRAMs have typical-only views. Times are in ns. Slack
+and port figures are the sign-off's; per-domain clock, reset and port budget
+figures come from the project's checks (`make checks`) on the same layout.
 
-The design is signed off: every check of the sign-off command passed in run
-r04 ([runs/r04_signoff_pass.rst](runs/r04_signoff_pass.rst)), the pending
-list (`signoff/pending`) is empty, and the project's own checks (`make
-checks`) passed on the same layout. Timing, power and IR drop through the
-SRAMs are estimates, because the SRAMs have typical-only views.
+| target | limit | measured (r05, commit 8916bab) |
+|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed |
+| setup, `func`, ss / tt / ff | >= 0 at 12 ns | +1.294 / +3.889 / +4.376 |
+| hold, `func`, ss / tt / ff | >= 0 | +0.396 / +0.189 / +0.091 |
+| setup, `shift`, ss / ff | >= 0 at 40 ns | +13.247 / +17.002 |
+| hold, `shift`, ss / ff | >= 0 | +0.396 / +0.117 |
+| recovery / removal, `func`, ss | >= 0 | +3.257 / +0.368 |
+| recovery / removal, `func`, ff | >= 0 | +8.587 / +0.102 |
+| recovery / removal, `shift`, ss | >= 0 | +10.414 / +18.911 |
+| recovery / removal, `shift`, ff | >= 0 | +15.668 / +19.659 |
+| asynchronous pins with both checks | every pin, both modes and corners | 1,601 of 1,601; 8 removal checks in `func` cut with their reason |
+| AXI4-Lite inputs, setup ss / hold ff | 10 ns budget | +11.163 / +0.085 |
+| AXI4-Lite outputs, setup ss / hold ff | 12 ns budget | +8.125 / +0.262 |
+| sample inputs, setup ss / hold ff | 20 ns budget | +25.725 / +0.092 |
+| `m_axis_tready`, setup ss / hold ff | 9 ns budget | +7.001 / +0.241 |
+| AXI4-Stream outputs, setup ss / hold ff | 9 ns budget | +8.579 / +0.250 |
+| `status_lock`, `irq`, setup ss / hold ff | 5.4 ns budget | +3.614 / +0.229 |
+| scan ports, `shift` | 40% budgets | met (sign-off slack and port skew pass) |
+| port registers' spread from their mean, ss | core 0.5, cfg 0.72, smp 1.5, rec 0.6, scan 1.2 | core 0.107, cfg 0.035, smp 0.107, rec 0.108, scan 0.338 |
+| skew, ss: core / cfg / smp / rec | <= 0.6 | 0.371 / 0.054 / 0.165 / 0.188 |
+| insertion, ss: core / cfg / smp / rec | <= 3.5 | 3.301 / 1.660 / 2.160 / 1.738 |
+| insertion in `shift` from each mux, ss | <= 3.5 | 3.295 / 1.612 / 2.057 / 1.534 (6.330 from the `scan_clk` port, no limit) |
+| reset release, ss: core / cfg / smp / rec | core 12, others one cycle | 8.131 / 0.619 / 0.948 / 0.787 |
+| stop: edges to a held clock | <= 6 | 4 |
+| shortest phase after a restart | >= 45% of the period | 50.0% (RTL, clock monitors) |
+| outline | die area 6.39e6 to 6.52e6 um2 | 2892.48 x 2233.12 um, 6.459e6 um2 |
+| aspect | 1.3:1, wider east-west | 1.295:1 |
+| starting utilization | 46% | 46% set; 47.2% after the back end |
+| keep-out, 250 x 200 um north-east | no cells, no met1 to met4 | met5 only (`make handoff-check`, LEF and GDS) |
+| static IR drop, VPWR / VGND | <= 3% | 0.102% / 0.104% (estimate) |
+| placed instances | planned 38,000, corrected to about 53,000 at N = 16 | 55,080 (44,678 after synthesis) |
+| throughput | <= 16 core cycles per sample | 16.00 |
+| line / branch coverage | >= 90% | 99.9% / 99.3% |
+| mutants caught, all / control | >= 85% / >= 70% | 27 of 30 (90%) / 19 of 20 (95%) |
+| power, typical corner (estimate) | - | 148.3 mW |
 
-Open: the design is 44,678 cells after synthesis against the plan's 38,000,
-so the plan's size is low. Six mutants survive, and 22 lines and 24 branches are
-not reached by any bench run; both are listed in
-[doc/verification.rst](doc/verification.rst). Metal density was not checked.
+The planned 38,000 instances were an estimate. The trial synthesis put the
+psync with its CORDIC, the tracker and the FFT well above the plan, which had
+not sized them, so the planned size was corrected to about 53,000 placed cells
+at N = 16 add-compare-select units ([runs/r01_trial_netlist.rst](runs/r01_trial_netlist.rst)).
+N = 8 cannot carry the load. Eight symbol-aligned 64-QAM channels complete 16
+Viterbi blocks in one symbol, which must be decoded within about 15,000 core
+cycles. At N = 8 that takes 16,384 cycles before any overhead, and 8,192 at
+N = 16.
+
+## Release
+
+Release 1.0 (tag `v1.0`) is the layout of commit 8916bab, signed off in run
+r05 and passed again with the release bars in run r06
+([runs/r06_release.rst](runs/r06_release.rst)). The release note with its open
+items is [doc/release_1.0.rst](doc/release_1.0.rst).
+
+## Closed and open
+
+Closed: sign-off from a clean checkout (r05, SIGNOFF PASS, with the die-area
+goal), the `core_clk` insertion margin (0.199 ns against the 0.15 ns asked),
+clock, insertion and reset figures per domain in both modes at ss and ff
+([doc/units/own_checks.rst](doc/units/own_checks.rst)), recovery and removal
+on every asynchronous pin ([doc/recovery_removal.rst](doc/recovery_removal.rst)),
+the stop, reset and restart run ([doc/stop_reset_restart.rst](doc/stop_reset_restart.rst))
+and the hand-off views ([doc/integration.rst](doc/integration.rst)).
+
+Open:
+
+* The sign-off counts four surviving mutants. Mutant 21 is caught only by
+  the `clkctl` unit bench, 2 and 95 are proved to change no output by the
+  project's own k-induction proofs, and 25 has no test, because the
+  interface leaves the cycle at which a flush ends free
+  ([doc/verification.rst](doc/verification.rst)).
+* Eight branches and two lines stay unreached, listed with their reasons in
+  [doc/verification.rst](doc/verification.rst).
+* Metal density was not checked, and the SRAMs are black boxes to DRC and
+  LVS. 361 of 33,644 compare points of the RTL match rest on random cycles.
+* The `scan_clk` insertion from its port is 6.330 ns at ss. The insertion
+  limit is applied to each domain tree from its mux.
+* The design is 55,080 placed instances against the plan's 38,000.
+* Throughput is exactly 16.00 core cycles per sample, with no margin.
+* The gated clocks are observed only on the RTL; on the netlists the stop
+  run checks the acknowledge bound and the packets.
 
 RTL freeze is declared at commit fa5e3e9 (the RTL is that of commit
-84f8ab2). From here on an RTL change needs a reason from a report, a review or
-a failing test, and is recorded in [runs/](runs/index.rst).
+84f8ab2). No RTL change has been made since.
 
 ## Using the repository
 
