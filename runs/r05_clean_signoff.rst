@@ -69,6 +69,21 @@ clean run with that edge given on the ideal clock failed the sign-off's sdc
 check, because no port budget covered it; the budget of 50% is now stated in
 the specification and the configuration.
 
+Count of asynchronous pins
+--------------------------
+
+The recovery and removal check now counts the asynchronous pins by the clear
+and preset functions of their Liberty cells and checks the count against the
+``RESET_B`` and ``SET_B`` pins by name: 1,601 both ways on r05. An earlier
+record gave 1,593 pins on the trial database and 298 on a routed one. The
+check's pin search had not changed between them, and the old search gives
+1,601 on r04. The step from 1,593 to 1,601 is the asynchronous clear given to
+the two ``reset_edges`` flops of each of the four clock controls after the
+trial. The figure of 298 is not explained. That routed database is no longer
+kept, and its 5,284 ``core_clk`` sinks point to an early netlist without the
+preamble synchronizer and the FFT, which would still have had about 594
+asynchronous pins.
+
 Excerpt of the sign-off log::
 
   PASS  rtl          7 of 7 items passed, 790 s

@@ -112,7 +112,10 @@ RTL freeze is declared at commit fa5e3e9 (the RTL is that of commit
 | `make place` | synthesis, floorplan, scan and placement |
 | `make ci` | what CI runs (`.ci/run`) |
 | `make signoff` | rebuild to GDS and run the whole sign-off and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC views |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC views, and their check |
+| `make checks` | the project's own checks on the latest layout ([doc/units/own_checks.rst](doc/units/own_checks.rst)) |
+| `make recovery-removal-report` | regenerate [doc/recovery_removal.rst](doc/recovery_removal.rst) |
+| `make mutant-proofs` | the equivalence proofs of mutants 2 and 95 (about 18 minutes each) |
 
 The test command is `.ci/run`. The project needs the installed sign-off
 command `signoff`, whose verdict is the project's sign-off, and the tools
