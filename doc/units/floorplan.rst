@@ -116,8 +116,9 @@ status logic. The north band, above the upper row, is 4.8% (about 100 um) and
 holds the write logic of the upper SRAMs. ``psync_ram`` and ``rs_ram`` are
 centred in the central band, each 200 um in from its edge to leave a channel
 for the FIFO and port logic beside the pins. Each macro's top edge is set
-0.8 um above a multiple of 6.9 um, which gave the router clean access to the
-SRAM pins in earlier blocks of this kit. Rows are cut with a 2 um halo around
+0.8 um above a multiple of 6.9 um for access to the SRAM pins. Only this
+offset has been tried in this project, and the router reached every SRAM pin
+without violation in run r05. Rows are cut with a 2 um halo around
 each macro.
 
 Pins
