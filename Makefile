@@ -54,7 +54,8 @@ ci:
 	    "handoff-check-bad=$(MAKE) handoff-check-bad" \
 	    "clocking-units=$(MAKE) -C tests/units/clocking" \
 	    "mutant-21=$(MAKE) -C tests/units/clocking mutant-21" \
-	    "mutant-proofs-bad=$(MAKE) mutant-proofs-bad"
+	    "mutant-proofs-bad=$(MAKE) mutant-proofs-bad" \
+	    "four-state=$(MAKE) bench-four-state bench-four-state-bad"
 
 # full rebuild and sign-off; a failing item is reported, and the own checks still run
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.

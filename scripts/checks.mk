@@ -4,11 +4,54 @@ CHECK_STAGES := 9_cts 12_finish 13_eco
 CHECK_STAGE ?= $(or $(basename $(notdir $(lastword $(wildcard $(CHECK_STAGES:%=$(FLOW_BUILD)/%.odb))))),9_cts)
 SCAN_STAGE ?= 6_scan_stitch
 
-.PHONY: checks checks-bad xcheck xcheck-bad scan-shift scan-shift-bad figures figures-bad \
+.PHONY: checks checks-bad density density-bad density-edited bench-four-state bench-four-state-bad xcheck xcheck-bad scan-shift scan-shift-bad figures figures-bad \
     recovery-removal recovery-removal-bad recovery-removal-report
 
-checks: xcheck scan-shift figures recovery-removal port-slack stopreset-clocks
-checks-bad: xcheck-bad scan-shift-bad figures-bad recovery-removal-bad port-slack-bad stopreset-clocks-bad
+checks: bench-four-state xcheck scan-shift figures recovery-removal port-slack stopreset-clocks density
+checks-bad: bench-four-state-bad xcheck-bad scan-shift-bad figures-bad recovery-removal-bad port-slack-bad stopreset-clocks-bad density-bad
+
+# every run of the top-level testbench in the four-state simulator
+# The runs are those that sign-off gives the two-state build, plus pair.
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))') +test=pair
+BENCH_PERIOD := +period_ns=12.0
+comma := ,
+FOUR_STATE_RUN = timeout $(CHECK_TIMEOUT) $(SIM_RUN) -f tests/xcheck/files.f $(1) $(filter-out tb/models/%,$(BENCH_FILES)) \
+    $(SIM_TOP) flrx_tb $(2) $(BENCH_PERIOD)
+
+define four_state_bench
+	@test -n "$(SIM_RUN)" -a -n "$(SIM_TOP)" || { echo "four-state bench: the simulator is not defined"; exit 1; }
+	@test -n "$(BENCH_FILES)" || { echo "four-state bench: design.json lists no bench files"; exit 1; }
+	rm -rf $(CHECK_BUILD)/$(1)
+	mkdir -p $(CHECK_BUILD)/$(1)
+	verdict=0; \
+	for run in $(3); do \
+	    log=$(CHECK_BUILD)/$(1)/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
+	    $(call FOUR_STATE_RUN,$(2),$${run//$(comma)/ }) > $$log 2>&1 || true; \
+	    last=$$(grep -v ': warning: \|^poppy: warning' $$log | tail -1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "four-state bench: $$run passed"; \
+	    else \
+	        echo "four-state bench: $$run failed: $$last"; verdict=1; \
+	    fi; \
+	done; \
+	exit $$verdict
+endef
+
+bench-four-state:
+	$(call four_state_bench,four_state,$(RTL_FILES),$(BENCH_RUNS))
+
+# The runs must fail on the RTL with the reset of the event bits removed.
+bench-four-state-bad:
+	rm -rf $(CHECK_BUILD)/four_state_bad_rtl
+	mkdir -p $(CHECK_BUILD)/four_state_bad_rtl
+	cp -rL rtl $(CHECK_BUILD)/four_state_bad_rtl/
+	patch -d $(CHECK_BUILD)/four_state_bad_rtl -p1 --batch --no-backup-if-mismatch < tests/cases/xcheck_lost_reset.patch
+	if $(MAKE) --no-print-directory bench-four-state-edited; then echo "four-state bench: passed an RTL with a lost reset"; exit 1; fi
+	@echo "four-state bench: fails on the RTL with a lost reset, as expected"
+
+bench-four-state-edited:
+	$(call four_state_bench,four_state_bad,$(CHECK_BUILD)/four_state_bad_rtl/rtl/*.sv,+test=registers)
 
 # four-state reset check of the RTL
 XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
@@ -238,3 +281,33 @@ stopreset-clocks-bad:
 .PHONY: stopreset-clocks stopreset-clocks-bad stopreset-clocks-edited
 stopreset-clocks-edited:
 	$(call stopreset_clocks,$(BAD),$(sort $(wildcard $(CHECK_BUILD)/$(BAD)_rtl/rtl/*.sv)))
+
+# metal density of the hand-off GDS with the kit's clear-area deck
+# The deck is read where the kit installs it. It judges the whole block, so
+# windowed and minimum densities, which depend on the chip's fill, stay open.
+DENSITY_DECK := $(PDK_ROOT)/sky130A/libs.tech/klayout/drc/met_min_ca_density.lydrc
+
+define density_check
+	@test -f $(DENSITY_DECK) || { echo "density: no deck $(DENSITY_DECK)"; exit 1; }
+	@test -f $(1) || { echo "density: no GDS $(1)"; exit 1; }
+	mkdir -p $(CHECK_BUILD)/$(3)
+	rm -f $(CHECK_BUILD)/$(3)/density.lyrdb
+	timeout $(CHECK_TIMEOUT) klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $(1)) -rd top_cell=$(2) \
+	    -rd report=$(abspath $(CHECK_BUILD)/$(3))/density.lyrdb > $(CHECK_BUILD)/$(3)/density.log 2>&1 \
+	    || { tail -5 $(CHECK_BUILD)/$(3)/density.log; exit 1; }
+	python3 scripts/density_report.py $(CHECK_BUILD)/$(3)/density.log $(CHECK_BUILD)/$(3)/density.lyrdb \
+	    $(CHECK_BUILD)/$(3)/density.txt
+endef
+
+density:
+	$(call density_check,$(HANDOFF)/flrx.gds,flrx,density)
+
+# The check must fail on a block whose met1 covers 80% of its area.
+density-bad:
+	mkdir -p $(CHECK_BUILD)/density_bad
+	$(PYTHON_EXE) tests/cases/density/dense_block.py $(CHECK_BUILD)/density_bad/dense_block.gds
+	if $(MAKE) --no-print-directory density-edited; then echo "density: passed a block with 80% met1"; exit 1; fi
+	@echo "density: fails on a block with 80% met1, as expected"
+
+density-edited:
+	$(call density_check,$(CHECK_BUILD)/density_bad/dense_block.gds,dense_block,density_bad)

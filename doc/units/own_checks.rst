@@ -1,11 +1,12 @@
 Project checks
 ==============
 
-Six checks cover what the sign-off command does not measure: a four-state
-reset simulation of the RTL, a scan shift simulation through every chain, the
+Eight checks cover what the sign-off command does not measure: a four-state
+reset simulation of the RTL, every run of the top-level testbench in the
+four-state simulator, a scan shift simulation through every chain, the
 clock tree and reset figures of a built tree, the recovery and removal
-report, the worst slack of each port budget, and the stop, reset and restart
-run with the gated clocks observed. Each is a make target in ``scripts/checks.mk`` and writes its results
+report, the worst slack of each port budget, the stop, reset and restart
+run with the gated clocks observed, and the metal density of the GDS. Each is a make target in ``scripts/checks.mk`` and writes its results
 under ``build/checks``. Each has one or more bad inputs in ``tests/cases`` and
 a target that passes only when the check fails on every one of them. A check
 also fails when it cannot run: a missing tool, database, report or table
@@ -16,6 +17,8 @@ never taken as a pass.
 target                          reads                                       passes when
 ==============================  ==========================================  =====================================================
 ``xcheck``                      the RTL, ``tests/xcheck/xcheck_tb.sv``      no control signal is unknown after reset
+``bench-four-state``            the RTL, the top-level testbench            every run of ``design.json`` and ``pair`` ends in
+                                                                            ``BENCH PASS`` in the four-state simulator
 ``scan-shift``                  the stitched stage and its chain report     every chain returns its pattern after its length
 ``figures``                     a database with a built clock tree          every domain has every figure, each within its limit,
                                                                             in ``func`` and ``shift`` at ss and ff
@@ -28,7 +31,9 @@ target                          reads                                       pass
 ``stopreset-clocks``            the RTL, the bench, monitors bound onto     every stop holds its clock within six cycles, no
                                 the gated clocks                            phase after a restart is under 45% of the period,
                                                                             and every packet meets the stop and reset rule
-``checks``                      all six checks
+``density``                     the hand-off GDS                            the kit's clear-area density deck reports no
+                                                                            violation and gives a figure for every layer
+``checks``                      all eight checks
 ``checks-bad``                  the bad inputs                              every check fails on each of its bad inputs
 ==============================  ==========================================  =====================================================
 
@@ -68,6 +73,33 @@ Data ports are free while nothing is presented, because datapath registers
 take no reset. The bad input ``tests/cases/xcheck_lost_reset.patch`` removes
 the reset of the event bits in ``core_status``. Applied to a copy of the RTL
 it makes ``events`` unknown from the first checked cycle.
+
+Testbench in four states
+------------------------
+
+Sign-off runs the top-level testbench in a two-state build, where an unknown
+value cannot appear. ``bench-four-state`` runs the same sources in the
+four-state simulator with the kit's cell models, once for each entry of the
+bench's ``plusargs`` in ``design.json`` and once for ``pair``, at the core
+period of sign-off (12.0 ns). A run passes when its last line other than the
+simulator's warnings is ``BENCH PASS`` and it prints no ``BENCH FAIL``. An
+unknown value on a checked port is a miss in the bench's own checks, so it
+fails the run there. With the same lost reset as the reset check, the
+``registers`` run ends with 186 misses.
+
+Metal density
+-------------
+
+``density`` runs the kit's KLayout density deck
+(``met_min_ca_density.lydrc``, read where the kit installs it) on the
+hand-off GDS. The deck divides the area of each metal from li1 to met5 by the
+area of the block's boundary and requires at least 40% clear area on li1 to
+met4 and 24% on met5. The script reads the six figures from the deck's log,
+fails when one is missing, and passes only when the deck's report holds no
+violation. The rules over a moving window and the minimum densities depend
+on the fill of the chip and are not checked here. The bad input
+``tests/cases/density/dense_block.py`` writes a 20 um block whose met1 covers
+80% of it.
 
 Scan shift
 ----------
