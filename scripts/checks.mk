@@ -27,12 +27,13 @@ define four_state_bench
 	verdict=0; \
 	for run in $(3); do \
 	    log=$(CHECK_BUILD)/$(1)/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
-	    $(call FOUR_STATE_RUN,$(2),$${run//$(comma)/ }) > $$log 2>&1 || true; \
-	    last=$$(grep -v ': warning: \|^poppy: warning' $$log | tail -1); \
-	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    status=0; \
+	    $(call FOUR_STATE_RUN,$(2),$${run//$(comma)/ }) > $$log 2>&1 || status=$$?; \
+	    last=$$(grep '^BENCH ' $$log | tail -1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	        echo "four-state bench: $$run passed"; \
 	    else \
-	        echo "four-state bench: $$run failed: $$last"; verdict=1; \
+	        echo "four-state bench: $$run failed (exit $$status): $$last"; verdict=1; \
 	    fi; \
 	done; \
 	exit $$verdict

@@ -81,8 +81,9 @@ Sign-off runs the top-level testbench in a two-state build, where an unknown
 value cannot appear. ``bench-four-state`` runs the same sources in the
 four-state simulator with the kit's cell models, once for each entry of the
 bench's ``plusargs`` in ``design.json`` and once for ``pair``, at the core
-period of sign-off (12.0 ns). A run passes when its last line other than the
-simulator's warnings is ``BENCH PASS`` and it prints no ``BENCH FAIL``. An
+period of sign-off (12.0 ns). A run passes when the simulator exits without an
+error, its last ``BENCH`` line is ``BENCH PASS`` and it prints no
+``BENCH FAIL``. An
 unknown value on a checked port is a miss in the bench's own checks, so it
 fails the run there. With the same lost reset as the reset check, the
 ``registers`` run ends with 186 misses.
