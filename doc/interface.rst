@@ -193,6 +193,16 @@ input rises, or the sixth after a reset pulse shorter than one cycle, and
 every port of the domain accepts transfers from that edge on. Crossing FIFOs are empty and coherent on both sides after any
 reset, in any order of resets.
 
+The sample port is the one exception, because a reset of ``smp`` or ``core``
+flushes the sample FIFO, and samples are dropped until the flush handshake
+between the two domains has ended. Every sample presented from the 12th
+``smp_clk`` edge after the latest of these events is taken: the rise of
+``smp_rst_n``, the rise of ``core_rst_n``, and the fall of ``smp_stop_ack`` or
+``core_stop_ack`` where the domain was stopped. Samples presented between the
+end of the ``smp`` reset and that edge may be dropped or taken, and the first
+one taken carries the gap flag. The bound holds with ``core_clk`` at its
+nominal period.
+
 Packets across a stop or reset
 ------------------------------
 
