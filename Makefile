@@ -54,6 +54,7 @@ ci:
 	    "handoff-check-bad=$(MAKE) handoff-check-bad" \
 	    "clocking-units=$(MAKE) -C tests/units/clocking" \
 	    "mutant-21=$(MAKE) -C tests/units/clocking mutant-21" \
+	    "mutant-25=$(MAKE) -C tests/units/clocking mutant-25" \
 	    "mutant-proofs-bad=$(MAKE) mutant-proofs-bad" \
 	    "four-state=$(MAKE) bench-four-state bench-four-state-bad"
 

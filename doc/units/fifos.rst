@@ -115,14 +115,19 @@ Each FIFO is flushed when either of its domains is reset. Each side has a
 ``fifo_flush`` block with two levels that cross to the other side through
 ``sync_2ff``: ``request``, set asynchronously by the side's own reset and held
 until the answer is seen, and ``done``, the answer to the other side's
-request, held for as long as the request is seen. While a side requests, waits
-for the other side's answer to fall, or answers, it holds its pointers and
-counts at zero and takes no word (``clear``). Every flush is therefore a full
-four-phase handshake, and both sides start again from zero.
+request, held for as long as the request is seen. A side's reset also clears
+its ``done`` at once and holds it low, and ``done`` rises only at an edge of
+the side's own clock at which the other side's request is seen. While a side
+requests, waits for the other side's answer to fall, or answers, it holds its
+pointers and counts at zero and takes no word (``clear``). Every flush is
+therefore a full four-phase handshake, and both sides start again from zero.
 
 A side whose clock is stopped answers nothing until its clock runs, so the
 running side stays in flush until then. A side that is reset while it answers
-the other sees the request again after its reset and answers it again. The
+the other sees the request again after its reset and answers it again. An
+answer given before that reset can still end the request at the first or
+second edge of the requesting side's clock after the reset, while it is in the
+synchronizer. After those two edges only a new answer ends the request. The
 handshake completes in any order of resets, and no request is lost.
 
 A reset of one side clears its pointer asynchronously, and the other side,

@@ -55,3 +55,41 @@ mutant-21:
 	  grep -m 1 -H '$(MUTANT_21_LINE)' $(MUTANT_21)/$$log.log || { echo "mutant-21: no failed release check in $$log"; exit 1; }; \
 	done
 	@echo "mutant-21: the bench fails as expected"
+
+# The sample FIFO bench must fail on a copy in which only the smp side's flush
+# answer has no reset (mutant 25 of the sign-off), also in the cases that
+# release core while smp is still in reset. The copied fifo_flush gets a name of
+# its own so that the core side keeps the unchanged module. The power-up reset
+# fails first, and Verilator stops at its first $error unless the error limit
+# is raised.
+MUTANT_25 := $(abspath $(BUILD))/mutant-25
+MUTANT_25_LINES := 'smp flush: answer held in reset' "core flush: request fell on an answer given before the other side's latest reset"
+
+.PHONY: mutant-25
+
+mutant-25:
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not defined"; exit 1; }
+	rm -rf $(MUTANT_25)
+	mkdir -p $(MUTANT_25)
+	patch --batch --no-backup-if-mismatch -o $(MUTANT_25)/fifo_flush.sv $(ROOT)/rtl/fifo_flush.sv < $(ROOT)/tests/cases/fifo_flush_mutant_25.patch
+	sed 's/^  fifo_flush u_smp_flush (/  fifo_flush_mutant_25 u_smp_flush (/' $(ROOT)/rtl/sample_fifo.sv > $(MUTANT_25)/sample_fifo.sv
+	test "$$(grep -c '^  fifo_flush_mutant_25 u_smp_flush ($$' $(MUTANT_25)/sample_fifo.sv)" = 1
+	test "$$(grep -c '^  fifo_flush u_core_flush ($$' $(MUTANT_25)/sample_fifo.sv)" = 1
+	sed 's#^rtl/sample_fifo.sv$$#$(MUTANT_25)/fifo_flush.sv\n$(MUTANT_25)/sample_fifo.sv#' files.f > $(MUTANT_25)/files.f
+	grep -qx '$(MUTANT_25)/sample_fifo.sv' $(MUTANT_25)/files.f
+	cd $(ROOT) && { $(SIM_RUN) -f $(MUTANT_25)/files.f $(HERE)/sample_fifo_tb.sv > $(MUTANT_25)/sim.log 2>&1 || true; }
+	cd $(ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --Mdir $(MUTANT_25)/verilator -f $(MUTANT_25)/files.f $(HERE)/sample_fifo_tb.sv --top-module sample_fifo_tb -o sim \
+	  > $(MUTANT_25)/build.log
+	cd $(ROOT) && { $(MUTANT_25)/verilator/sim +verilator+error+limit+1000 > $(MUTANT_25)/verilator.log 2>&1 || true; }
+	for log in sim verilator; do \
+	  if grep -q '^BENCH PASS' $(MUTANT_25)/$$log.log; then echo "mutant-25: the bench passed in $$log"; exit 1; fi; \
+	  for line in $(MUTANT_25_LINES); do \
+	    grep -m 1 -H "$$line" $(MUTANT_25)/$$log.log || { echo "mutant-25: no '$$line' in $$log"; exit 1; }; \
+	  done; \
+	  awk '/request fell on an answer given before/ { failed = 1 } \
+	       /^first sample after / { if (failed && /core released first, release/) caught++; failed = 0 } \
+	       END { print FILENAME ": " caught+0 " of the cases with core released first failed"; exit !caught }' $(MUTANT_25)/$$log.log \
+	    || { echo "mutant-25: no failure in the cases with core released first in $$log"; exit 1; }; \
+	done
+	@echo "mutant-25: the bench fails as expected"

@@ -181,6 +181,104 @@ module sample_fifo_tb;
     end
   end
 
+  // flush handshake of each side
+  logic smp_answer_fresh;
+  logic core_answer_fresh;
+
+  flush_checker #(.Side("smp")) u_smp_checker (
+    .clk               (smp_clk),
+    .rst_n             (smp_rst_n),
+    .request           (dut.u_smp_flush.request),
+    .done              (dut.u_smp_flush.done),
+    .clear             (dut.u_smp_flush.clear),
+    .request_seen      (dut.u_smp_flush.peer_request_sync),
+    .answer_seen       (dut.u_smp_flush.peer_done_sync),
+    .peer_answer_fresh (core_answer_fresh),
+    .answer_fresh      (smp_answer_fresh)
+  );
+
+  flush_checker #(.Side("core")) u_core_checker (
+    .clk               (core_clk),
+    .rst_n             (core_rst_n),
+    .request           (dut.u_core_flush.request),
+    .done              (dut.u_core_flush.done),
+    .clear             (dut.u_core_flush.clear),
+    .request_seen      (dut.u_core_flush.peer_request_sync),
+    .answer_seen       (dut.u_core_flush.peer_done_sync),
+    .peer_answer_fresh (smp_answer_fresh),
+    .answer_fresh      (core_answer_fresh)
+  );
+
+  // nothing taken and pointers at zero during a flush
+  always @(posedge smp_clk_free) begin
+    logic clear_before;
+    clear_before = dut.smp_clear;
+    #0.001;
+    if (clear_before === 1'b1 && dut.in_valid !== 1'b0) begin
+      check(0, "smp side took a sample during a flush");
+    end
+  end
+
+  always @(posedge smp_clk) begin
+    logic clear_before;
+    clear_before = dut.smp_clear;
+    #0.001;
+    if (clear_before === 1'b1 && (dut.wr_bin !== 5'd0 || dut.wr_gray !== 5'd0)) begin
+      check(0, "smp side write pointer not held at zero during a flush");
+    end
+  end
+
+  always @(posedge core_clk) begin
+    logic clear_before;
+    clear_before = dut.core_clear;
+    #0.001;
+    if (clear_before === 1'b1 && (dut.rd_bin !== 5'd0 || dut.rd_gray !== 5'd0)) begin
+      check(0, "core side read pointer not held at zero during a flush");
+    end
+  end
+
+  always @(dut.core_clear or fifo_valid) begin
+    #0.001;
+    if (dut.core_clear === 1'b1 && fifo_valid !== 1'b0) begin
+      check(0, "core side shows a word during a flush");
+    end
+  end
+
+  // smp_clk edges from the later reset input rise to the first sample taken
+  int release_edges = -1;
+  int first_taken_edge = 0;
+
+  always @(posedge smp_clk_free) begin
+    if (release_edges >= 0) begin
+      release_edges++;
+      if (dut.accept === 1'b1) begin
+        first_taken_edge = release_edges;
+        release_edges = -1;
+      end
+    end
+  end
+
+  int earliest_edge [string];
+  int latest_edge [string];
+
+  task automatic time_first_sample(input string what);
+    realtime offset;
+    offset = $realtime - smp_edge;
+    first_taken_edge = 0;
+    release_edges = 0;
+    repeat (40) @(posedge smp_clk_in);
+    release_edges = -1;
+    check(first_taken_edge > 0, $sformatf("%s: no sample taken within 40 edges", what));
+    $display("first sample after %s, release %0.1f ns after an smp_clk edge: smp_clk edge %0d",
+             what, offset, first_taken_edge);
+    if (!earliest_edge.exists(what) || first_taken_edge < earliest_edge[what]) begin
+      earliest_edge[what] = first_taken_edge;
+    end
+    if (!latest_edge.exists(what) || first_taken_edge > latest_edge[what]) begin
+      latest_edge[what] = first_taken_edge;
+    end
+  endtask
+
   task automatic mark_event();
     event_seq = next_seq;
   endtask
@@ -325,6 +423,85 @@ module sample_fifo_tb;
       drain($sformatf("overlapping resets %0d", pass));
     end
 
+    // first sample after each order of resets, with a sample at every edge
+    sample_spacing = 1;
+    pop_spacing = 1;
+    for (int order = 0; order < 6; order++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        string what;
+        source_on = 1'b1;
+        repeat (20) @(posedge smp_clk_in);
+        #(4.0 + phase * 11.5);
+        mark_event();
+        case (order)
+          0: begin
+            what = "smp reset alone";
+            smp_rst_in_n = 1'b0;
+            #300 smp_rst_in_n = 1'b1;
+          end
+          1: begin
+            what = "core reset alone";
+            core_rst_in_n = 1'b0;
+            #200 core_rst_in_n = 1'b1;
+          end
+          2: begin
+            what = "core reset, smp reset while answering, core released first";
+            core_rst_in_n = 1'b0;
+            @(posedge dut.smp_done);
+            #(7.0 + phase * 11.5);
+            check(core_rst_n === 1'b0 && dut.smp_done === 1'b1,
+                  "smp side answers a core still in reset when the smp reset starts");
+            smp_rst_in_n = 1'b0;
+            #40 core_rst_in_n = 1'b1;
+            #100 smp_rst_in_n = 1'b1;
+          end
+          3: begin
+            what = "smp reset, core reset while answering, smp released first";
+            smp_rst_in_n = 1'b0;
+            @(posedge dut.core_done);
+            #(7.0 + phase * 11.5);
+            check(smp_rst_n === 1'b0 && dut.core_done === 1'b1,
+                  "core side answers an smp side still in reset when the core reset starts");
+            core_rst_in_n = 1'b0;
+            #40 smp_rst_in_n = 1'b1;
+            #300 core_rst_in_n = 1'b1;
+          end
+          4: begin
+            what = "core reset, smp reset while answering, equal releases";
+            core_rst_in_n = 1'b0;
+            @(posedge dut.smp_done);
+            #(7.0 + phase * 11.5);
+            smp_rst_in_n = 1'b0;
+            #140;
+            core_rst_in_n = 1'b1;
+            smp_rst_in_n = 1'b1;
+          end
+          default: begin
+            what = "smp reset, core reset while answering, equal releases";
+            smp_rst_in_n = 1'b0;
+            @(posedge dut.core_done);
+            #(7.0 + phase * 11.5);
+            core_rst_in_n = 1'b0;
+            #140;
+            core_rst_in_n = 1'b1;
+            smp_rst_in_n = 1'b1;
+          end
+        endcase
+        time_first_sample(what);
+        repeat (20) @(posedge smp_clk_in);
+        drain(what);
+      end
+    end
+    sample_spacing = 4;
+    pop_spacing = 16;
+
+    foreach (earliest_edge[what]) begin
+      $display("first sample after %s: smp_clk edge %0d to %0d", what, earliest_edge[what], latest_edge[what]);
+    end
+    $display("flush handshakes: %0d smp requests and %0d core requests answered",
+             u_smp_checker.flushes, u_core_checker.flushes);
+    failed += u_smp_checker.failed + u_core_checker.failed;
+
     $display("sample_fifo: %0d words, %0d with the gap flag", words, gaps);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
@@ -339,6 +516,98 @@ module sample_fifo_tb;
     #2000000;
     $error("watchdog");
     $finish;
+  end
+
+endmodule
+
+module flush_checker #(
+  parameter string Side = "smp"
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic request,
+  input  logic done,
+  input  logic clear,
+  input  logic request_seen,
+  input  logic answer_seen,
+  input  logic peer_answer_fresh,
+  output logic answer_fresh
+);
+
+  int failed = 0;
+  int flushes = 0;
+
+  // answer raised since this side's own latest reset, and a model of this
+  // side's answer synchronizer that carries the other side's such answer
+  logic given_after_reset = 1'b0;
+  logic fresh_stage1 = 1'b0;
+  logic fresh_stage2 = 1'b0;
+
+  assign answer_fresh = done & given_after_reset;
+
+  task automatic fail(input string what);
+    failed++;
+    $error("%0t: %s flush: %s", $realtime, Side, what);
+  endtask
+
+  // own reset
+  always @(negedge rst_n) begin
+    given_after_reset = 1'b0;
+  end
+
+  always @(rst_n or request or done) begin
+    #0.001;
+    if (rst_n === 1'b0 && request !== 1'b1) begin
+      fail("request low in reset");
+    end
+    if (rst_n === 1'b0 && done !== 1'b0) begin
+      fail("answer held in reset");
+    end
+  end
+
+  // transitions at the side's own clock edges
+  // The new values are read 1 ps after the edge, when the nonblocking updates
+  // of the edge have settled. The clocks here never have edges 1 ps apart.
+  always @(posedge clk) begin
+    logic request_before;
+    logic done_before;
+    logic request_seen_before;
+    logic answer_seen_before;
+    logic fresh_seen_before;
+    request_before = request;
+    done_before = done;
+    request_seen_before = request_seen;
+    answer_seen_before = answer_seen;
+    fresh_seen_before = fresh_stage2;
+    fresh_stage2 = fresh_stage1;
+    fresh_stage1 = peer_answer_fresh;
+    #0.001;
+
+    if (rst_n === 1'b1) begin
+      if (done_before === 1'b0 && done === 1'b1) begin
+        given_after_reset = 1'b1;
+        if (request_seen_before !== 1'b1) begin
+          fail("answer rose without the other side's request seen");
+        end
+      end
+      if (done_before === 1'b1 && done === 1'b0 && request_seen_before !== 1'b0) begin
+        fail("answer fell while the other side's request is seen");
+      end
+      if (request_before === 1'b0 && request === 1'b1) begin
+        fail("request rose outside reset");
+      end
+      if (request_before === 1'b1 && request === 1'b0) begin
+        flushes++;
+        if (answer_seen_before !== 1'b1) begin
+          fail("request fell without an answer seen");
+        end else if (fresh_seen_before !== 1'b1) begin
+          fail("request fell on an answer given before the other side's latest reset");
+        end
+      end
+      if ((request === 1'b1 || answer_seen === 1'b1 || done === 1'b1) && clear !== 1'b1) begin
+        fail("no clear while requesting, waiting for the answer to fall, or answering");
+      end
+    end
   end
 
 endmodule
