@@ -220,7 +220,13 @@ out of reset. It covers steady flow, a core stop that overflows the FIFO, an
 ``smp`` stop with and without samples offered, a burst on consecutive edges
 into a stalled reader, long and 2 ns resets of each domain under load, a reset
 of each domain while the other is stopped, and overlapping resets in both
-orders.
+orders. A checker of the flush handshake on both sides requires the rules of
+the section above: the request high and the answer low while a side is in
+reset, an answer only while the request is seen, a request that ends only on
+an answer given after the other side's latest reset, and ``clear`` with the
+pointers at zero while a side requests, waits or answers. Six overlapping
+reset cases, each at four release phases, offer a sample at every edge and
+log the ``smp_clk`` edge of the first sample taken.
 
 ``stream_fifo_tb.sv`` writes 13-word packets with a copier that abandons its
 packet on ``sf_abort`` and receives them with random ``tready``. It checks
@@ -232,12 +238,15 @@ with a started packet stalled, a ``rec`` reset during copy-out, a ``rec``
 reset while a ``core`` reset waits for the started packet, four other orders
 of resets, a reset of each domain while the other is stopped, and a core stop.
 
+The counts are those of ``make -C tests/units/clocking`` on commit 2fb45ab.
+
 ==================  ============================  =============================
 testbench           simulator                     Verilator
 ==================  ============================  =============================
-``sample_fifo_tb``  359 checks passed, 328 words  359 checks passed, 328 words
-``stream_fifo_tb``  2111 checks passed,           2120 checks passed,
-                    365 packets                   366 packets
+``sample_fifo_tb``  2137 checks passed,           2137 checks passed,
+                    2026 words                    2026 words
+``stream_fifo_tb``  2150 checks passed,           2134 checks passed,
+                    368 packets                   368 packets
 ==================  ============================  =============================
 
 The stream testbench counts differ between the simulator and Verilator
@@ -248,7 +257,9 @@ testbenches were seen to fail on changed copies of the RTL:
 * a ``rec`` read pointer cleared asynchronously by the ``core`` reset,
 * a gap flag set only by dropped samples,
 * a flush request that falls after one cycle instead of being held until its
-  answer.
+  answer,
+* the answer of the ``smp`` side without its reset (mutant 25 of the
+  sign-off, ``make -C tests/units/clocking mutant-25``).
 
 Metastability is not simulated, and a pointer that is sampled while it changes
 is not modelled.
