@@ -41,3 +41,22 @@ equiv-bad: $(EQUIV_BUILD)/net.v $(EQUIV_BUILD)/ref.v
 	    "$(EQUIV_STAGES)" $(EQUIV_LIBS) || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "equiv-bad: FAIL, the swapped gate was not found (exit $$status)"; exit 1; fi; \
 	echo "equiv-bad: PASS, the swapped gate was found"
+
+# The signed-off netlist (the hand-off view, after the tree, repair and ECO)
+# is compared with the same reference, so that no compare point of it rests
+# on simulation alone.
+$(EQUIV_BUILD)/final.v: $(HANDOFF)/flrx.v tools/equiv/drop_ports.py
+	@mkdir -p $(@D)
+	python3 tools/equiv/drop_ports.py $< $@ $(EQUIV_SCAN_OUTPUTS)
+
+.PHONY: equiv-final equiv-final-bad
+
+equiv-final: $(EQUIV_BUILD)/final.v $(EQUIV_BUILD)/ref.v
+	EQUIV_RUN="$(EQUIV_RUN)" tools/equiv/run.sh $(EQUIV_BUILD)/final $< $(EQUIV_BUILD)/ref.v "" $(EQUIV_LIBS)
+
+equiv-final-bad: $(EQUIV_BUILD)/final.v $(EQUIV_BUILD)/ref.v
+	python3 tools/equiv/swap_gate.py $< $(EQUIV_BUILD)/final_swapped.v '$(EQUIV_SWAP_NET)'
+	status=0; EQUIV_RUN="$(EQUIV_RUN)" tools/equiv/run.sh $(EQUIV_BUILD)/final_swapped $(EQUIV_BUILD)/final_swapped.v \
+	    $(EQUIV_BUILD)/ref.v "" $(EQUIV_LIBS) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "equiv-final-bad: FAIL, the swapped gate was not found (exit $$status)"; exit 1; fi; \
+	echo "equiv-final-bad: PASS, the swapped gate was found"
