@@ -66,6 +66,7 @@ signoff: eco gds views layout-picture
 	    signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/flrx 2>&1 | tee $(BUILD)/signoff.log || verdict=1; \
 	    $(MAKE) checks || verdict=1; \
 	    $(MAKE) handoff-check || verdict=1; \
+	    $(MAKE) equiv-final || verdict=1; \
 	    exit $$verdict
 
 handoff: gds views
