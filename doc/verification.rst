@@ -149,16 +149,21 @@ run                    case          drives and checks                          
                                      configuration written again) and ``rec`` in between;
                                      packets may be lost; prints the packets compared and
                                      requires at least 2
-``reset_alone``        resets        each reset alone in mid-traffic (``cfg``, ``rec`` while a      DR8
+``reset_alone``        resets        each reset alone in mid-traffic (``cfg``, ``rec`` while a     DR8
                                      packet is in progress, ``smp``, ``core``), then in the
-                                     first cycle a write and a read of ``IRQ_ENABLE`` together,
-                                     ``tready`` high and a sample; the write is taken within
-                                     six ``cfg`` cycles (exactly five after the ``cfg``
-                                     reset) and the read returns its value;
-                                     ``CHCFG`` returns to 0x00001001 after ``cfg``, which
-                                     drops no lock;
-                                     ``GAPS`` rises by one after ``smp``; ``LOCK`` and
-                                     ``DECODED`` read zero during ``core`` reset; output resumes
+                                     first cycle a write and a read of ``IRQ_ENABLE`` together
+                                     and ``tready`` high, with a sample after ``cfg`` and
+                                     ``rec``; the write is taken within six ``cfg`` cycles
+                                     (exactly five after the ``cfg`` reset) and the read
+                                     returns its value; ``CHCFG`` returns to 0x00001001 after
+                                     ``cfg``, which drops no lock; across the ``smp`` and
+                                     ``core`` resets no sample from the fall of the reset input,
+                                     then one sampled at the 12th ``smp_clk`` edge after its
+                                     rise and none for 24 cycles, while the slots are skipped;
+                                     ``GAPS`` must then have risen by one (to 1 after ``core``),
+                                     and is still one up after ``smp`` once lock drops;
+                                     ``LOCK`` and ``DECODED`` read zero during ``core`` reset;
+                                     output resumes
 ``aligned``            aligned       eight symbol-aligned channels at 64-QAM; every packet,        DR1, DR2
                                      no drop, no loss, one gap
 ``codeword_end``       codeword_end  one channel at full rate through symbols that end and         DR3
@@ -460,7 +465,7 @@ run                    core        packets   skipped  wall time
 =====================  ==========  ========  =======  ==========
 ``workload``           362,307     31        0        3.5
 ``stopreset``          48,085      3         2        0.5
-``reset_alone``        48,175      2         3        0.5
+``reset_alone``        48,171      2         3        0.5
 ``aligned``            137,293     16        0        1.5
 ``codeword_end``       41,933      6         0        0.4
 ``rs_errors``          82,899      12        0        1.0

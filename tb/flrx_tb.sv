@@ -1487,6 +1487,67 @@ module flrx_tb;
       miss($sformatf("stopreset: %0d core cycles, more than %0d", core_cycles, STOPRESET_CYCLES));
   endtask
 
+  // sample port across a reset of smp or core
+  // While withholding, the slots that pass are skipped without being presented, as a reset
+  // drops them, so the stream keeps its timing against the frames.
+  bit withholding = 1'b0;
+
+  always @(posedge smp_clk) begin
+    #(SKEW);
+    if (withholding) begin
+      if (smp_phase == 0 && slot < sample_slots)
+        slot++;
+      smp_phase = (smp_phase + 1) % 4;
+    end
+  end
+
+  // one edge more, so that the port is idle before the reset falls
+  task automatic withhold_stream();
+    @(posedge smp_clk);
+    stream_hold = 1'b1;
+    withholding = 1'b1;
+    @(posedge smp_clk);
+  endtask
+
+  task automatic resume_stream();
+    @(posedge smp_clk);
+    withholding = 1'b0;
+    stream_hold = 1'b0;
+  endtask
+
+  // Called at the rise of the reset input. The one sample is set up after the edge before
+  // take_edge, so the design samples it at take_edge, and the port stays idle until GAPS is read.
+  task automatic sample_after_reset(input int domain, input int take_edge, input int gaps_want);
+    int presented_before;
+    int gaps;
+    realtime rise;
+    rise = $realtime;
+    repeat (take_edge - 1) @(posedge smp_clk);
+    if (sample_mem[slot][31] !== 1'b1)
+      miss($sformatf("after %s reset: slot %0d holds no sample", name_of(domain), slot));
+    presented_before = presented;
+    withholding = 1'b0;
+    stream_hold = 1'b0;
+    present_now = 1'b1;
+    @(posedge smp_clk);
+    stream_hold = 1'b1;
+    withholding = 1'b1;
+    if (presented != presented_before + 1 || sample_valid !== 1'b1)
+      miss($sformatf("after %s reset: no sample on the port at smp_clk edge %0d", name_of(domain), take_edge));
+
+    // the core pops one sample every 16 core_clk cycles, about four smp_clk cycles
+    repeat (24) @(posedge smp_clk);
+    read_count(ADDR_GAPS, gaps);
+    $display("after %s reset: one sample at smp_clk edge %0d after the reset rose at %.3f ns, GAPS %0d",
+             name_of(domain), take_edge, rise, gaps);
+    if (gaps == gaps_want - 1)
+      miss($sformatf("after %s reset: the sample at smp_clk edge %0d after the reset rose was dropped, GAPS stayed at %0d",
+                     name_of(domain), take_edge, gaps));
+    else if (gaps != gaps_want)
+      miss($sformatf("after %s reset: GAPS is %0d after the sample at smp_clk edge %0d, expected %0d",
+                     name_of(domain), gaps, take_edge, gaps_want));
+  endtask
+
   task automatic run_reset_alone();
     int old_count;
     int new_count;
@@ -1517,8 +1578,18 @@ module flrx_tb;
     // smp
     read_count(ADDR_GAPS, old_count);
     wait_before_frame(0, "before smp reset");
-    reset_domain(SMP, 6);
-    first_cycle_access(SMP, 32'h7);
+    withhold_stream();
+    fork
+      begin
+        reset_domain(SMP, 6);
+        first_cycle_access(SMP, 32'h7);
+      end
+      begin
+        @(posedge smp_rst_n);
+        sample_after_reset(SMP, 12, old_count + 1);
+      end
+    join
+    resume_stream();
     wait_unlock(4000, "after smp reset");
     read_count(ADDR_GAPS, new_count);
     if (new_count != old_count + 1)
@@ -1528,15 +1599,25 @@ module flrx_tb;
 
     // core, with reads while it is held in reset
     wait_before_frame(0, "before core reset");
+    withhold_stream();
     fork
-      reset_domain(CORE, 80);
       begin
-        wait_core(8);
-        reg_expect(ADDR_LOCK, 32'h0, 32'hFFFFFFFF, "during core reset");
-        reg_expect(ADDR_DECODED, 32'h0, 32'hFFFFFFFF, "during core reset");
+        fork
+          reset_domain(CORE, 80);
+          begin
+            wait_core(8);
+            reg_expect(ADDR_LOCK, 32'h0, 32'hFFFFFFFF, "during core reset");
+            reg_expect(ADDR_DECODED, 32'h0, 32'hFFFFFFFF, "during core reset");
+          end
+        join
+        first_cycle_access(CORE, 32'h3);
+      end
+      begin
+        @(posedge core_rst_n);
+        sample_after_reset(CORE, 12, 1);
       end
     join
-    first_cycle_access(CORE, 32'h3);
+    resume_stream();
     if (status_lock !== 8'h00)
       miss("after core reset: status_lock is not zero");
     expect_count(ADDR_DECODED, 0, "after core reset");
