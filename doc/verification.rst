@@ -362,11 +362,14 @@ place                           kind               answer
 
 Six mutants survived run r04. In run r05 the bench catches two of them
 (22 by ``corners``, 93 by the AXI4-Lite checker), and the sign-off still
-counts 2, 21, 25 and 95 as survivors. Of these, 21 is caught by the
-``clkctl`` unit bench, which the sign-off does not run, and 2 and 95 are
-proved to change no output by the project's own proofs, which the sign-off
-does not read. Mutant 25 has no test, because the interface leaves the cycle
-at which a flush ends free.
+counts 2, 21, 25 and 95 as survivors. Of these, 21 and 25 are caught by the
+unit benches in ``tests/units/clocking/``, which the sign-off does not run:
+21 by the ``clkctl`` bench and 25 by the flush handshake checker of the
+sample FIFO bench. 2 and 95 are proved to change no output by the project's
+own proofs, which the sign-off does not read. The top-level bench cannot
+catch 25, because it also runs on the gate netlist and so holds no checks
+inside the design, and the interface leaves the edge at which a flush ends
+free within its bound.
 
 ======  ==============================  ==========================================  ==============================
 mutant  change                          why no run catches it                       test that would catch it
@@ -399,19 +402,24 @@ mutant  change                          why no run catches it                   
         which blocks the load of x in   (else).                                     with ``tuser`` set, packet 1
         vectoring when x and y are                                                  with wrong data, and
         both negative                                                               ``FAILED`` reads 4 against 2.
-25      ``fifo_flush.sv:39``, ``done``  ``done`` follows the core's flush request   None under the interface as
-        of                              one cycle late, so without its reset it     written. When ``core`` is
-        ``u_sample_fifo.u_smp_flush``   differs only while ``smp`` is held in       released while ``smp`` is
-        not reset                       reset during the flush that a core reset    still in reset, the flush on
-                                        starts. The core then sees the answer       the ``smp`` side ends at the
-                                        early, and the flush on the ``smp`` side    8th ``smp_clk`` edge after
-                                        ends one edge sooner.                       ``smp_rst_n`` rises instead of
-                                                                                    the 9th, so a sample presented
-                                                                                    at that edge is taken. The
-                                                                                    interface leaves the end of a
-                                                                                    flush free, and no packet or
-                                                                                    counter changes. Still a
-                                                                                    survivor.
+25      ``fifo_flush.sv:39``, ``done``  ``done`` follows the core's flush request   Caught by the ``sample_fifo``
+        of                              one cycle late, so without its reset it     unit bench, whose flush
+        ``u_sample_fifo.u_smp_flush``   stays high through an ``smp`` reset. When   handshake checker requires
+        not reset                       ``core`` is released while ``smp`` is       ``done`` to be low while its
+                                        still in reset, the core side ends its      side is in reset, and a request
+                                        request on that stale answer, and the       to fall only on an answer given
+                                        flush on the ``smp`` side ends one edge     after the answering side's
+                                        sooner. No packet or counter changes.       latest reset. Both fail at
+                                                                                    power-up and in each case with
+                                                                                    ``smp`` reset while it answers
+                                                                                    and ``core`` released first,
+                                                                                    where the first sample is taken
+                                                                                    at the 9th ``smp_clk`` edge
+                                                                                    after the later reset input
+                                                                                    rises instead of the 10th
+                                                                                    (``make -C tests/units/clocking
+                                                                                    mutant-25``). The sign-off's
+                                                                                    bench still cannot see it.
 93      ``clkctl.sv:106`` in            ``running`` then falls with the gate        Caught by the AXI4-Lite
         ``u_clkctl_cfg``,               enable, one ``cfg_clk`` edge later, and     checker, which now requires
         ``~stop_sync`` stuck at 1 in    the readies stay high for one more edge     the readies to be low at the
