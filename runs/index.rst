@@ -89,6 +89,16 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 0
      - 55,080
      - :doc:`r06_release`
+   * - r07
+     - 1100624
+     - sign-off with the closing checks (PASS)
+     - +1.294
+     - 0.00
+     - +0.091
+     - 0
+     - 0
+     - 55,080
+     - :doc:`r07_closing_checks`
 
 ``runs/signoff.csv`` holds the figures of the last sign-off run made with
-``--record`` (r05). Sign-off's record check compares every later run with it.
+``--record`` (r07, the same figures as r05). Sign-off's record check compares every later run with it.

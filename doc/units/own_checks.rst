@@ -248,9 +248,10 @@ as ``recovery-removal-bad`` shows.
 Results
 -------
 
-The figures below are those of run r05 (commit 8916bab), in which ``make
+The figures below are those of run r07 (commit 1100624), in which ``make
 signoff`` ran every check on ``13_eco`` with the extracted SPEF of each
-corner. No SRAM lies on any reset path, so no figure below rests on the SRAM
+corner. Its layout is identical to that of r05 (commit 8916bab), and every
+figure of the six checks that r05 ran was the same. No SRAM lies on any reset path, so no figure below rests on the SRAM
 views. The grouped report of every asynchronous pin is
 ``doc/recovery_removal.rst``.
 
@@ -266,6 +267,9 @@ recovery and removal   pass: 1,601 pins, every check present or cut with its
                        reason, no negative slack
 port budgets           pass: every budget timed, no negative slack
 stop, reset, restart   pass: stop held by edge 4, no phase under 50.0%
+testbench, four-state  pass: 13 of 13 runs
+metal density          pass: metal li1 14.5%, met1 20.3%, met2 34.4%, met3 30.4%,
+                       met4 32.3%, met5 40.6% of the block, no violation
 =====================  ==========================================================
 
 =============  ======  ===========  ========  =============  ===========  ========  =============

@@ -12,14 +12,15 @@ core clock.
 
 ![placed layout](doc/layout.png)
 
-Every figure below comes from run r05 ([runs/r05_clean_signoff.rst](runs/r05_clean_signoff.rst)):
-commit 8916bab, rebuilt from an empty build folder by `make signoff` and signed
-off with SIGNOFF PASS. Timing, power and IR drop through the SRAMs are
-estimates, because the SRAMs have typical-only views. Times are in ns. Slack
+Every figure below comes from run r07 ([runs/r07_closing_checks.rst](runs/r07_closing_checks.rst)):
+commit 1100624, rebuilt from an empty build folder by `make signoff` and signed
+off with SIGNOFF PASS. Its layout is identical to that of r05 and release 1.0
+([runs/r05_clean_signoff.rst](runs/r05_clean_signoff.rst)). Timing, power and
+IR drop through the SRAMs are estimates, because the SRAMs have typical-only views. Times are in ns. Slack
 and port figures are the sign-off's; per-domain clock, reset and port budget
 figures come from the project's checks (`make checks`) on the same layout.
 
-| target | limit | measured (r05, commit 8916bab) |
+| target | limit | measured (r07, commit 1100624) |
 |---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed |
 | setup, `func`, ss / tt / ff | >= 0 at 12 ns | +1.294 / +3.889 / +4.376 |
@@ -53,7 +54,10 @@ figures come from the project's checks (`make checks`) on the same layout.
 | placed instances | planned 38,000, corrected to about 53,000 at N = 16 | 55,080 (44,678 after synthesis) |
 | throughput | <= 16 core cycles per sample | 16.00 |
 | line / branch coverage | >= 90% | 99.9% / 99.3% |
-| mutants caught, all / control | >= 85% / >= 70% | 27 of 30 (90%) / 19 of 20 (95%) |
+| testbench in the four-state simulator | every run passes | 13 of 13 (`make bench-four-state`) |
+| metal density, whole block | clear area >= 40% (li1 to met4), >= 24% (met5) | highest metal 40.6% (met5), 34.4% (met2) |
+| hand-off netlist against the RTL | equivalent | EQUIVALENT (`make equiv-final`) |
+| mutants caught, all / control | >= 85% / >= 70% | 27 of 30 (90%) / 19 of 20 (95%); 21 and 25 also by unit benches |
 | power, typical corner (estimate) | - | 148.3 mW |
 
 The planned 38,000 instances were an estimate. The trial synthesis put the
@@ -71,28 +75,40 @@ Release 1.0 (tag `v1.0`) is the layout of commit 8916bab, signed off in run
 r05 and passed again with the release bars in run r06
 ([runs/r06_release.rst](runs/r06_release.rst)). The release note with its open
 items is [doc/release_1.0.rst](doc/release_1.0.rst).
+Later commits add checks, tests and documents only, and r07 signs off the
+same layout.
 
 ## Closed and open
 
-Closed: sign-off from a clean checkout (r05, SIGNOFF PASS, with the die-area
-goal), the `core_clk` insertion margin (0.199 ns against the 0.15 ns asked),
-clock, insertion and reset figures per domain in both modes at ss and ff
-([doc/units/own_checks.rst](doc/units/own_checks.rst)), recovery and removal
-on every asynchronous pin ([doc/recovery_removal.rst](doc/recovery_removal.rst)),
-the stop, reset and restart run ([doc/stop_reset_restart.rst](doc/stop_reset_restart.rst))
-and the hand-off views ([doc/integration.rst](doc/integration.rst)).
+Closed: sign-off from a clean checkout (r05, again in r07, SIGNOFF PASS, with
+the die-area goal), the `core_clk` insertion margin (0.199 ns against the
+0.15 ns asked), clock, insertion and reset figures per domain in both modes at
+ss and ff ([doc/units/own_checks.rst](doc/units/own_checks.rst)), recovery and
+removal on every asynchronous pin ([doc/recovery_removal.rst](doc/recovery_removal.rst)),
+the stop, reset and restart run ([doc/stop_reset_restart.rst](doc/stop_reset_restart.rst)),
+the hand-off views ([doc/integration.rst](doc/integration.rst)), a catching
+test or a proof for every surviving mutant
+([doc/verification.rst](doc/verification.rst)), the sample port's rule after a
+reset ([doc/interface.rst](doc/interface.rst)), the testbench in the
+four-state simulator, and the equivalence of the hand-off netlist.
 
 Open:
 
-* The sign-off counts four surviving mutants. Mutant 21 is caught only by
-  the `clkctl` unit bench, 2 and 95 are proved to change no output by the
-  project's own k-induction proofs, and 25 has no test, because the
-  interface leaves the cycle at which a flush ends free
-  ([doc/verification.rst](doc/verification.rst)).
+* The sign-off counts four surviving mutants. Mutants 21 and 25 are caught
+  only by unit benches (`make -C tests/units/clocking mutant-21` and
+  `mutant-25`), which the sign-off does not run, and 2 and 95 are proved to
+  change no output by the project's own k-induction proofs, which it does not
+  read ([doc/verification.rst](doc/verification.rst)).
 * Eight branches and two lines stay unreached, listed with their reasons in
   [doc/verification.rst](doc/verification.rst).
-* Metal density was not checked, and the SRAMs are black boxes to DRC and
-  LVS. 361 of 33,644 compare points of the RTL match rest on random cycles.
+* Metal density is checked over the whole block only (`make density`); the
+  windowed and minimum densities depend on the chip's fill. The SRAMs are
+  black boxes to DRC and LVS.
+* The sign-off's RTL comparison leaves 361 of 33,644 compare points to random
+  cycles. The project's own proof of the hand-off netlist covers them, but
+  the sign-off does not read it.
+* The sample port's 12th-edge rule is tested at the ports after one `smp`
+  and one `core` reset, each at one timing, and not after a stop.
 * The `scan_clk` insertion from its port is 6.330 ns at ss. The insertion
   limit is applied to each domain tree from its mux.
 * The design is 55,080 placed instances against the plan's 38,000.
@@ -116,6 +132,8 @@ RTL freeze is declared at commit fa5e3e9 (the RTL is that of commit
 | `make checks` | the project's own checks on the latest layout ([doc/units/own_checks.rst](doc/units/own_checks.rst)) |
 | `make recovery-removal-report` | regenerate [doc/recovery_removal.rst](doc/recovery_removal.rst) |
 | `make mutant-proofs` | the equivalence proofs of mutants 2 and 95 (about 18 minutes each) |
+| `make -C tests/units/clocking mutant-21 mutant-25` | the unit benches that catch mutants 21 and 25 |
+| `make equiv-final` | prove the hand-off netlist equal to the RTL |
 
 The test command is `.ci/run`. The project needs the installed sign-off
 command `signoff`, whose verdict is the project's sign-off, and the tools
