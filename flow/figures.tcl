@@ -186,11 +186,16 @@ foreach {clock period} $domains {
     figure skew $clock [format %.3f [expr {$latest - $earliest}]] ns 0.600 [within [expr {$latest - $earliest}] 0.6]
 }
 
-# The feed of scan_clk from its port to the muxes and the spread between the
-# domains have no limit, so they are reported only.
-if {$mode eq "shift" && $scan_latest > 0.0} {
-    figure insertion_port scan_clk [format %.3f $scan_latest] ns - "report"
-    figure spread scan_clk [format %.3f [expr {$scan_latest - $scan_earliest}]] ns - "report"
+# In shift every register is in the one scan_clk domain, so its insertion
+# counts from the scan_clk port and its spread covers every sink.
+if {$mode eq "shift"} {
+    if {$scan_latest <= 0.0} {
+        figure insertion_port scan_clk "none" - - "FAIL"
+    } else {
+        set spread [expr {$scan_latest - $scan_earliest}]
+        figure insertion_port scan_clk [format %.3f $scan_latest] ns 3.500 [within $scan_latest 3.5]
+        figure spread scan_clk [format %.3f $spread] ns 0.600 [within $spread 0.6]
+    }
 }
 
 # reset release

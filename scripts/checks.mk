@@ -142,7 +142,8 @@ figures:
 	$(call figures,figures,)
 
 # The figures must fail on the database with one flop taken off its clock,
-# and on the database with the tree of rec_clk cut from its mux.
+# on the database with the tree of rec_clk cut from its mux, and on the
+# database with a slow scan_clk feed to the core_clk mux.
 figures-bad:
 	mkdir -p $(CHECK_BUILD)
 	if $(MAKE) --no-print-directory figures-edited > $(CHECK_BUILD)/figures_bad.make.log 2>&1; then \
@@ -151,13 +152,20 @@ figures-bad:
 	if $(MAKE) --no-print-directory figures-edited-domain > $(CHECK_BUILD)/figures_bad_domain.make.log 2>&1; then \
 	    echo "figures passed a database with a domain that has no tree"; exit 1; fi
 	grep '^sinks .* FAIL\|none .* FAIL' $(CHECK_BUILD)/figures_bad_domain.txt
+	if $(MAKE) --no-print-directory figures-edited-scan-feed > $(CHECK_BUILD)/figures_bad_scan_feed.make.log 2>&1; then \
+	    echo "figures passed a database with a slow scan_clk feed"; exit 1; fi
+	grep '^insertion_port .* FAIL' $(CHECK_BUILD)/figures_bad_scan_feed.txt
+	grep '^spread .* FAIL' $(CHECK_BUILD)/figures_bad_scan_feed.txt
 
-.PHONY: figures-edited figures-edited-domain
+.PHONY: figures-edited figures-edited-domain figures-edited-scan-feed
 figures-edited:
 	$(call figures,figures_bad,tests/cases/figures_unclocked_flop.tcl)
 
 figures-edited-domain:
 	$(call figures,figures_bad_domain,tests/cases/figures_lost_domain.tcl)
+
+figures-edited-scan-feed:
+	$(call figures,figures_bad_scan_feed,tests/cases/figures_slow_scan_feed.tcl)
 
 define recovery_removal
 	@test -n "$(PNR_RUN)" || { echo "recovery_removal: the router is not defined"; exit 1; }
