@@ -36,7 +36,8 @@ coverage points not reached                2 lines and 8 branches, listed in :do
 RTL match resting on random cycles         361 of 33,644 compare points
 metal density                              not checked
 SRAM timing, power and IR drop             estimates from typical-only views
-``scan_clk`` insertion from its port       6.330 ns at ss, no limit applied (per tree: 3.295 ns)
+``scan_clk`` insertion from its port       6.330 ns at ss against 3.5 ns, a miss (per tree from
+                                           its mux: 3.295 ns)
 placed instances against the plan          55,080 against 38,000 (corrected to about 53,000)
 throughput                                 16.00 core cycles per sample, the limit
 gated clocks on the netlist                not observed; on the RTL only

@@ -140,11 +140,11 @@ views, and ``constraints/func.sdc`` or ``constraints/shift.sdc`` with
 In ``func`` each domain has its own clock, and its sinks are the registers
 that the clock reaches. In ``shift`` ``scan_clk`` reaches every domain through
 that domain's clock mux, so the sinks of a domain are the register clock pins
-in the fan-out of its mux. The insertion of a domain is then counted from the
-scan input of its mux, because the limit of the specification covers the
-domain's tree with its mux and root gate. The feed of ``scan_clk`` from its
-port to the four muxes has no limit in the specification and is reported on
-its own.
+in the fan-out of its mux. The insertion of each domain tree is counted from
+the scan input of its mux. Every register is then in the one ``scan_clk``
+domain, so ``scan_clk`` itself is judged like any other clock: its insertion
+from the ``scan_clk`` port to the latest sink against 3.5 ns, and its spread
+over all sinks of the four trees against the 0.6 ns skew limit.
 
 ===================  ======  =============================================  ==============================
 figure               mode    definition                                     limit
@@ -161,8 +161,9 @@ skew                 both    latest less earliest arrival over every sink   0.6 
                              of the domain, ungated branch and SRAM clock
                              pins included
 scan feed            shift   arrival at the scan input of the domain's mux  reported
-insertion from port  shift   latest ``scan_clk`` arrival at any sink        reported
-spread               shift   latest less earliest ``scan_clk`` arrival      reported
+insertion from port  shift   latest ``scan_clk`` arrival at any sink,       3.5 ns
+                             from the ``scan_clk`` port
+spread               shift   latest less earliest ``scan_clk`` arrival      0.6 ns
                              over all four domains
 untimed reset pins   both    reset and set pins without a timed path        0
 reset release        func    delay from the synchronizer output to each     one cycle of the domain

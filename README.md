@@ -42,7 +42,8 @@ figures come from the project's checks (`make checks`) on the same layout.
 | port registers' spread from their mean, ss | core 0.5, cfg 0.72, smp 1.5, rec 0.6, scan 1.2 | core 0.107, cfg 0.035, smp 0.107, rec 0.108, scan 0.338 |
 | skew, ss: core / cfg / smp / rec | <= 0.6 | 0.371 / 0.054 / 0.165 / 0.188 |
 | insertion, ss: core / cfg / smp / rec | <= 3.5 | 3.301 / 1.660 / 2.160 / 1.738 |
-| insertion in `shift` from each mux, ss | <= 3.5 | 3.295 / 1.612 / 2.057 / 1.534 (6.330 from the `scan_clk` port, no limit) |
+| insertion in `shift` from each mux, ss | <= 3.5 | 3.295 / 1.612 / 2.057 / 1.534 |
+| `scan_clk` insertion from its port / spread over its sinks, `shift`, ss | <= 3.5 / <= 0.6 | 6.330 (miss) / 0.555 |
 | reset release, ss: core / cfg / smp / rec | core 12, others one cycle | 8.131 / 0.619 / 0.948 / 0.787 |
 | stop: edges to a held clock | <= 6 | 4 |
 | shortest phase after a restart | >= 45% of the period | 50.0% (RTL, clock monitors) |
@@ -69,14 +70,15 @@ Viterbi blocks in one symbol, which must be decoded within about 15,000 core
 cycles. At N = 8 that takes 16,384 cycles before any overhead, and 8,192 at
 N = 16.
 
-## Release
+## Releases
 
-Release 1.0 (tag `v1.0`) is the layout of commit 8916bab, signed off in run
-r05 and passed again with the release bars in run r06
-([runs/r06_release.rst](runs/r06_release.rst)). The release note with its open
-items is [doc/release_1.0.rst](doc/release_1.0.rst).
-Later commits add checks, tests and documents only, and r07 signs off the
-same layout.
+| release | commit | sign-off runs | release note |
+|---|---|---|---|
+| 1.0 | 8916bab | r05 (`make signoff`), r06 (`--release`) | [doc/release_1.0.rst](doc/release_1.0.rst) |
+
+A release is the layout that `make signoff` builds from its commit. Later
+commits up to r07 add checks, tests and documents only, and r07 signs off the
+same layout as 1.0.
 
 ## Closed and open
 
@@ -109,8 +111,10 @@ Open:
   the sign-off does not read it.
 * The sample port's 12th-edge rule is tested at the ports after one `smp`
   and one `core` reset, each at one timing, and not after a stop.
-* The `scan_clk` insertion from its port is 6.330 ns at ss. The insertion
-  limit is applied to each domain tree from its mux.
+* The `scan_clk` insertion from its port is 6.330 ns at ss against the
+  3.5 ns that the specification gives every clock, a miss of release 1.0. In
+  `shift` every register is in the `scan_clk` domain, so the figures check
+  now judges its insertion from the port and its spread over all sinks.
 * The design is 55,080 placed instances against the plan's 38,000.
 * Throughput is exactly 16.00 core cycles per sample, with no margin.
 * The gated clocks are observed only on the RTL; on the netlists the stop
