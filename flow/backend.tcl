@@ -6,8 +6,9 @@ set cts_cluster_size 24
 set cts_cluster_diameter 100.0
 set cts_max_slew 0.13
 set sram_clock_reach 100.0
-set scan_clock_step 400.0
-set scan_clock_spread 0.3
+set scan_clock_step 2500.0
+set scan_branch_cell sky130_fd_sc_hd__clkbuf_8
+set scan_feed_cell sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_cell sky130_fd_sc_hd__clkbuf_2
@@ -175,8 +176,9 @@ proc pin_location {iterm} {
     list $x $y
 }
 
-# Repeaters from a port toward one load pin, one beside the port, one beside
-# the load and enough between that no stretch is longer than the step.
+# Repeaters from a source toward one load pin, one beside the source and
+# enough between that no stretch is longer than the step. The last stretch
+# runs into the load pin itself.
 proc repeat_to_pin {pin_name source_x source_y step cell} {
     set block [ord::get_db_block]
     lassign [split $pin_name /] inst_name mterm_name
@@ -187,7 +189,7 @@ proc repeat_to_pin {pin_name source_x source_y step cell} {
     set distance [expr {abs($x - $source_x) + abs($y - $source_y)}]
     set count [expr {max(1, int(ceil($distance / $step)))}]
     set load $pin_name
-    for {set index 0} {$index <= $count} {incr index} {
+    for {set index 1} {$index <= $count} {incr index} {
         set share [expr {double($index) / $count}]
         set location [list [expr {$x + ($source_x - $x) * $share}] [expr {$y + ($source_y - $y) * $share}]]
         set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $load] -location $location -buffer_name scan_clkbuf]
@@ -263,11 +265,14 @@ proc buffer_bare_branches {} {
 }
 
 # In shift, scan_clk reaches each domain through that domain's own mux and
-# tree, and the four trees differ by up to 2.3 ns at ss. Chains start and
-# end in different domains, so the early domains get delay cells before the
-# scan input of their mux until every domain's mean arrival is within the
-# given spread of the latest.
-proc balance_scan_clock {spread cell} {
+# tree, and the core_clk tree is the longest. The other domains get delay
+# cells before the scan input of their mux until their latest register is
+# within one delay cell of the latest core_clk register. No domain is left
+# past it, because insertion binds harder than the spread, so a late domain
+# loses a delay cell where it has one. The delay of a cell is taken at
+# 0.2 ns until one is timed. Before routing the wires are estimated from the
+# placement, and on a routed layout the extracted parasitics are kept.
+proc balance_scan_clock {cell {estimate 1}} {
     set block [ord::get_db_block]
     set domains {}
     foreach gate [$block getInsts] {
@@ -276,9 +281,14 @@ proc balance_scan_clock {spread cell} {
             lappend domains [$mux getName] [$gate getName]
         }
     }
+    set core_mux u_clkctl_core.u_clock_mux.u_mux
+    set steps [dict create]
+    set previous [dict create]
     for {set round 0} {$round < 40} {incr round} {
-        estimate_parasitics -placement
-        set means {}
+        if {$estimate} {
+            estimate_parasitics -placement
+        }
+        set latest [dict create]
         foreach {mux_name gate_name} $domains {
             set pins {}
             foreach root [list [[[$block findInst $mux_name] findITerm X] getNet] [[[$block findInst $gate_name] findITerm GCLK] getNet]] {
@@ -290,40 +300,65 @@ proc balance_scan_clock {spread cell} {
                     }
                 }
             }
-            set total 0.0
-            set count 0
+            set arrivals {}
             foreach pin [get_pins $pins] {
                 set arrival [get_property $pin arrival_max_rise]
                 if {[string is double -strict $arrival]} {
-                    set total [expr {$total + $arrival}]
-                    incr count
+                    lappend arrivals $arrival
                 }
             }
-            if {!$count} {
+            if {![llength $arrivals]} {
                 error "clock: no timed register behind $mux_name"
             }
-            dict set means $mux_name [expr {$total / $count}]
+            dict set latest $mux_name [tcl::mathfunc::max {*}$arrivals]
         }
-        set latest [tcl::mathfunc::max {*}[dict values $means]]
+        if {![dict exists $latest $core_mux]} {
+            error "clock: no core_clk mux among the clock gates"
+        }
+        set target [dict get $latest $core_mux]
         set early {}
-        dict for {mux_name mean} $means {
-            if {$latest - $mean > $spread} {
+        set late {}
+        dict for {mux_name arrival} $latest {
+            if {[dict exists $previous $mux_name]} {
+                dict set steps $mux_name [expr {abs($arrival - [dict get $previous $mux_name])}]
+            }
+            set step [expr {[dict exists $steps $mux_name] ? [dict get $steps $mux_name] : 0.2}]
+            set feed [net_driver [[[$block findInst $mux_name] findITerm A1] getNet]]
+            if {$mux_name eq $core_mux} {
+                continue
+            } elseif {$arrival > $target && $feed ne "NULL" && [string match scan_delay* [[$feed getInst] getName]]} {
+                lappend late $mux_name
+            } elseif {$arrival <= $target && $target - $arrival > $step} {
                 lappend early $mux_name
             }
         }
-        if {![llength $early]} {
-            dict for {mux_name mean} $means {
-                puts [format "clock: scan_clk mean arrival behind %s %.2f ns" $mux_name $mean]
+        if {![llength $early] && ![llength $late]} {
+            dict for {mux_name arrival} $latest {
+                puts [format "clock: scan_clk latest arrival behind %s %.3f ns" $mux_name $arrival]
             }
             return
         }
-        foreach mux_name $early {
+        set previous [dict create]
+        foreach mux_name [concat $early $late] {
+            dict set previous $mux_name [dict get $latest $mux_name]
             set mux [$block findInst $mux_name]
-            set location [$mux getLocation]
             set kept [$mux isDoNotTouch]
             $mux setDoNotTouch 0
-            insert_buffer -buffer_cell $cell -load_pins [get_pins $mux_name/A1] \
-                -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] -buffer_name scan_delay
+            if {$mux_name in $early} {
+                set location [$mux getLocation]
+                insert_buffer -buffer_cell $cell -load_pins [get_pins $mux_name/A1] \
+                    -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] -buffer_name scan_delay
+            } else {
+                set delay [[net_driver [[$mux findITerm A1] getNet]] getInst]
+                set delay_name [$delay getName]
+                set input_net [[$delay findITerm A] getNet]
+                set output_net [[$delay findITerm X] getNet]
+                [$mux findITerm A1] disconnect
+                [$mux findITerm A1] connect $input_net
+                odb::dbInst_destroy $delay
+                odb::dbNet_destroy $output_net
+                puts "clock: $delay_name taken out before $mux_name"
+            }
             $mux setDoNotTouch $kept
         }
     }

@@ -192,8 +192,55 @@ for {set side 0} {$side < $trunk_root_count} {incr side} {
 # a root are packed in a block of three columns on its side of the pin,
 # because the legalizer scatters cells placed on one point and the root would
 # drive that spread too.
-set tap_capacity [expr {int(ceil($trunk_tap_share * [llength $sinks] / $trunk_tap_count))}]
-set clusters [lsort -real -index {0 0} [sink_clusters $sinks $trunk_tap_count $trunk_rounds $tap_capacity]]
+#
+# The macro rows block met1 to met4, so a tap whose sinks lie on both sides of
+# a row reaches some of them only around it. Such a tap was 0.6 ns later than
+# the others at ss, and every tap is delayed to the latest. The sinks are
+# therefore clustered within the bands that the rows divide, each band with a
+# share of the taps by its sinks and at least one.
+set core_height [expr {[microns [$core_area yMax]] - $core_bottom}]
+set low_rows {}
+set high_rows {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set middle [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2.0}]
+    if {$middle < $core_bottom + $core_height / 3.0} {
+        lappend low_rows $middle
+    } elseif {$middle > $core_bottom + 2.0 * $core_height / 3.0} {
+        lappend high_rows $middle
+    }
+}
+if {![llength $low_rows] || ![llength $high_rows]} {
+    error "clock trunk: no macro rows found"
+}
+set band_limits [list [tcl::mathfunc::max {*}$low_rows] [tcl::mathfunc::min {*}$high_rows]]
+set band_sinks [dict create south {} central {} north {}]
+foreach sink $sinks {
+    set y [lindex $sink 2]
+    set band [expr {$y < [lindex $band_limits 0] ? "south" : ($y > [lindex $band_limits 1] ? "north" : "central")}]
+    dict lappend band_sinks $band $sink
+}
+set band_taps [dict create]
+set outer_taps 0
+foreach band {south north} {
+    set count [llength [dict get $band_sinks $band]]
+    if {$count} {
+        dict set band_taps $band [expr {max(1, int(round(double($trunk_tap_count) * $count / [llength $sinks])))}]
+        incr outer_taps [dict get $band_taps $band]
+    }
+}
+dict set band_taps central [expr {$trunk_tap_count - $outer_taps}]
+set capacity [expr {int(ceil($trunk_tap_share * [llength $sinks] / $trunk_tap_count))}]
+set clusters {}
+dict for {band count} $band_taps {
+    set members [dict get $band_sinks $band]
+    lappend clusters {*}[sink_clusters $members $count $trunk_rounds $capacity]
+    puts "clock trunk: $count taps for [llength $members] sinks in the $band band"
+}
+set clusters [lsort -real -index {0 0} $clusters]
 set hub_y [lindex [centroid [concat {*}[lmap cluster $clusters { lindex $cluster 0 }]]] 1]
 set taps_per_root [expr {int(ceil(double($trunk_tap_count) / $trunk_root_count))}]
 set tap_nets {}
@@ -284,6 +331,25 @@ foreach domain {core cfg smp rec} {
 }
 global_connect
 detailed_placement
+
+# tap drivers during the build
+# Where a tap driver stood near its cluster, the tree builder put its root
+# beside the driver and reached the cluster through a chain of buffers, two
+# levels more than the other taps. Each tap driver therefore stands at the
+# middle of its cluster while the tree is built, and returns to its place at
+# the hub afterwards.
+set tap_homes {}
+foreach driver $tap_drivers centre $tap_centres {
+    lappend tap_homes $driver [$driver getLocation]
+    move_cell $driver {*}$centre
+}
+
+proc return_tap_drivers {} {
+    global tap_homes
+    foreach {driver location} $tap_homes {
+        $driver setLocation {*}$location
+    }
+}
 
 # nets for the tree builder
 # Below each tap the tree builder makes the leaves. The other domains are

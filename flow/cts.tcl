@@ -9,13 +9,25 @@ check_constrained
 
 # scan clock
 # The trees are built under the functional constraints, where scan_clk is a
-# constant, and repair in shift leaves clock nets alone. Its long net from the
-# north edge to the four clock muxes is therefore buffered here.
+# constant, and repair in shift leaves clock nets alone, so its feeds are
+# built here. The core_clk mux stands beside the port and shares the port net
+# with one small buffer only, because its tree is the longest and a heavier
+# port net is slower. That buffer starts the feeds of the other three muxes,
+# each with few strong repeaters, since at ss a repeater costs far more than a
+# millimetre of trunk wire.
 set scan_port [[ord::get_db_block] findBTerm scan_clk]
 set port_x [microns [[$scan_port getBBox] xCenter]]
 set port_y [microns [[$scan_port getBBox] yCenter]]
+set feed_pins {}
 foreach pin [get_pins -of_objects [get_nets scan_clk] -filter "direction == input"] {
-    repeat_to_pin [get_full_name $pin] $port_x $port_y $scan_clock_step [lindex $clock_buffers 1]
+    if {[get_full_name $pin] ne "u_clkctl_core.u_clock_mux.u_mux/A1"} {
+        lappend feed_pins [get_full_name $pin]
+    }
+}
+insert_buffer -buffer_cell $scan_branch_cell -load_pins [get_pins $feed_pins] \
+    -location [list $port_x [expr {$port_y + 10.0}]] -buffer_name scan_clkbranch
+foreach pin $feed_pins {
+    repeat_to_pin $pin $port_x $port_y $scan_clock_step $scan_feed_cell
 }
 
 # port buffers
@@ -31,10 +43,16 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlc
 set sram_clock_pins [detach_sram_clocks]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 source flow/clock_trunk.tcl
+foreach buffer [get_cells scan_clkbuf*] {
+    set net [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+    assign_ndr -ndr clock_trunk_rule -net [get_full_name $net]
+    set_net_routing -layers $trunk_layers $net
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     -clk_nets $clock_tree_nets \
     {*}[tree_builder_options $cts_max_skew $cts_max_slew]
+return_tap_drivers
 attach_sram_clocks $sram_clock_pins
 remove_port_buffers
 buffer_bare_branches

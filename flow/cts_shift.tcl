@@ -8,7 +8,7 @@ check_constrained
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 buffer_scan_ports $port_buffer
-balance_scan_clock $scan_clock_spread $clock_delay_cell
+balance_scan_clock $clock_delay_cell
 estimate_parasitics -placement
 repair_limits shift
 repair_timing -hold -hold_margin $hold_margin

@@ -28,6 +28,9 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+if {$mode eq "shift"} {
+    balance_scan_clock $clock_delay_cell 0
+}
 repair_limits $mode
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.0

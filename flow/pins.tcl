@@ -40,8 +40,10 @@ set band_high [expr {$band_middle + 120.0}]
 
 # south edge
 # core_clk, its reset and stop sit at the middle of the south edge, so that the
-# core tree starts as close as it can to its farthest sinks.
-set_io_pin_constraint -pin_names [ports {core_clk core_rst_n core_stop_*}] \
+# core tree starts as close as it can to its farthest sinks. scan_clk sits
+# with them, because in shift it drives the same core tree through the
+# core_clk mux.
+set_io_pin_constraint -pin_names [ports {core_clk core_rst_n core_stop_* scan_clk}] \
     -region bottom:[expr {$middle_x - 15.0}]-[expr {$middle_x + 15.0}]
 set_io_pin_constraint -pin_names [ports {s_axil_* cfg_*}] \
     -region bottom:[expr {$middle_x - 260.0}]-[expr {$middle_x - 20.0}]
@@ -53,7 +55,7 @@ set_io_pin_constraint -pin_names [ports {sample_* smp_*}] -region left:$band_low
 set_io_pin_constraint -pin_names [ports {m_axis_* rec_*}] -region right:$band_low-$band_high
 
 # north edge, west half
-set_io_pin_constraint -pin_names [ports {scan_*}] -region top:100.0-[expr {$middle_x - 100.0}]
+set_io_pin_constraint -pin_names [ports {scan_mode scan_en scan_in* scan_out*}] -region top:100.0-[expr {$middle_x - 100.0}]
 
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 20.0
 

@@ -157,6 +157,7 @@ check pin_sides {
         {m_axis_* rec_*} east
         {s_axil_* cfg_* status_* irq core_*} south
         {scan_*} north_west
+        {scan_clk} south
     }
     set misplaced {}
     set counted 0
