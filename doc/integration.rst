@@ -112,10 +112,11 @@ generated from the LEF and gives the position of every port.
 =====  =====  ====  ==================================================================
 edge   layer  pins  ports
 =====  =====  ====  ==================================================================
-south  met2   123   ``s_axil_*``, ``cfg_*``, ``core_clk``, ``core_rst_n``,
-                    ``core_stop_*``, ``status_lock``, ``irq``
+south  met2   124   ``s_axil_*``, ``cfg_*``, ``core_clk``, ``core_rst_n``,
+                    ``core_stop_*``, ``scan_clk``, ``status_lock``, ``irq``
 west   met3   32    ``sample_*``, ``smp_*``
-north  met2   19    ``scan_*``, in the west half
+north  met2   18    ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``, in the
+                    west half
 east   met3   47    ``m_axis_*``, ``rec_*``
 =====  =====  ====  ==================================================================
 

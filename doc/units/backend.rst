@@ -92,11 +92,18 @@ Four edits are made around the tree builder:
   one clock buffer, because the builder can leave a branch of ten registers
   or fewer without a tree.
 * ``scan_clk`` is a constant under ``func.sdc``, and repair in ``shift``
-  leaves clock nets alone. Its net from the north edge to the four muxes is
-  therefore given ``clkbuf_8`` repeaters before the trees are built: one
-  beside the port, one beside each mux and one every 400 um between. At
-  600 um a segment reached 0.79 ns of slew at ss against the limit of
-  0.75 ns.
+  leaves clock nets alone, so its feeds are built before the trees. The
+  ``core_clk`` mux stands beside the port and shares the port net with one
+  ``clkbuf_8`` only, because its tree is the longest and three
+  ``clkbuf_16`` inputs on the port net made its scan input 0.08 ns later.
+  That buffer drives one ``clkbuf_16`` for each of the other three muxes,
+  and each of those drives the whole wire to its mux on met3 and met4 at
+  twice the spacing. A repeater costs 0.4 to 0.5 ns at ss while a
+  millimetre of that wire costs about 0.02 ns, so a stretch is cut only
+  beyond 2.5 mm (``scan_clock_step``), and none is. The ``smp_clk`` mux,
+  2.4 mm away, then sees 0.62 ns of slew against the limit of 0.75 ns.
+  With ``clkbuf_8`` repeaters every 400 um, as in release 1.0, a stage took
+  about 0.4 ns and the feeds 2.8 to 3.1 ns before any balancing.
 
 Every port that switches gets a ``buf_4`` before the trees are built, because
 sign-off asks for a buffer between each port and its logic. The scan ports
@@ -104,14 +111,18 @@ are constants in ``func``, where this is done, so the ``shift`` session
 buffers them.
 
 In ``shift``, ``scan_clk`` reaches each domain through that domain's mux and
-tree, and the four trees differ by up to 2.3 ns at ss. Chains start and end
-in different domains, and sign-off holds the registers on port paths to
-within 1.2 ns (3 % of the period) of their mean arrival. The ``shift``
-session therefore puts ``clkbuf_2`` cells before the scan input of each early
-domain's mux until the mean arrival of every domain is within 0.3 ns of the
-latest. A ``clkbuf_2`` adds about 0.3 ns at ss. The delay cell first tried
-added 0.9 ns, and the domains overtook each other. The functional clocks do
-not pass these cells.
+tree, and every register is in the one ``scan_clk`` domain, so its insertion
+from the port and its spread over all sinks are held to 3.5 ns and 0.6 ns.
+The ``core_clk`` tree is the longest, at about 3.2 ns from its mux at ss, and
+the other trees take 1.5 to 2.1 ns. The ``shift`` session of the clock stage
+therefore puts ``clkbuf_2`` cells before the scan input of each other
+domain's mux until the latest register of that domain is within one cell's
+delay (about 0.17 ns at ss) of the latest ``core_clk`` register, and never
+past it. The ``shift`` pass of the ECO does the same on the extracted
+parasitics, and takes a cell out again where a domain has come out later
+than the core. Balancing on the mean arrival to within 0.3 ns, as in release
+1.0, let a small domain with a wide tree end after the core. The functional
+clocks do not pass these cells.
 
 ``scan_mode`` and ``scan_en`` are constants in both modes, and repair leaves a
 net that never switches alone however slow it is. Their case analysis is
@@ -190,7 +201,9 @@ session. Cells that the repair did not change are locked during legalization,
 so only new and resized cells move. The detailed router then routes the
 touched nets, and the finish steps run again. There is one pass for each
 mode: the ``func`` pass starts from ``12_finish`` and the ``shift`` pass from
-its result, each with the parasitics of the database that it reads. On the
+its result, each with the parasitics of the database that it reads. The
+``shift`` pass first balances the ``scan_clk`` domains again, as described
+under the clock stage. On the
 first placement of the integrated design no path missed before the ECO. The
 ``shift`` pass added 45 hold buffers at ends that met hold narrowly, and the
 ``func`` pass none.

@@ -21,14 +21,26 @@ placement).
 
 The gated sinks are grouped into 18 clusters by k-means on Manhattan
 distance, seeded at quantiles of x, so that one placement always gives the
-same clusters. Sinks nearest a centre are assigned first, and no cluster
-takes more than 1.25 times the mean count (708 sinks), so a full cluster
-passes its farthest sinks to their next centre. Each cluster gets one tap
-driver (``core_trunk_tap_N``) at the hub, which runs its own wire to the
-middle of the cluster. The nine drivers of each root are packed in three
-columns on its side of the pin. The tree builder is given the 18 tap nets
-only. It places the root of each leaf tree at the middle of its cluster and
-builds the levels and the leaves below it.
+same clusters. The macro rows block met1 to met4, so the sinks are first
+split into three bands at the middle of each macro row, and each band is
+clustered on its own with a share of the taps by its sink count, at least
+one. On the present placement the south band holds 211 sinks and one tap,
+the north band none, and the central band the rest. Sinks nearest a centre
+are assigned first, and no cluster takes more than 1.25 times the mean count
+over all sinks (708), so a full cluster passes its farthest sinks to their
+next centre. Each cluster gets one tap driver (``core_trunk_tap_N``) at the
+hub, which runs its own wire to the middle of the cluster. The nine drivers
+of each root are packed in three columns on its side of the pin. The tree
+builder is given the 18 tap nets only, and builds the levels and the leaves
+below each.
+
+While the tree is built, each tap driver stands at the middle of its cluster,
+and it returns to its place at the hub afterwards (``return_tap_drivers``).
+The builder then puts the root of every leaf tree near the middle of its
+cluster. With the drivers at the hub, it put the root of one cluster north of
+the hub beside the driver and reached the cluster through a chain of two
+buffers, so that tap took five levels. With its driver at the middle during
+the build, the same cluster took four, and with the cap below, three.
 
 The root and tap nets carry the rule ``clock_trunk_rule`` (twice the
 spacing on met3 and met4, default width) and are held to met3 and met4. The
@@ -95,9 +107,14 @@ The tree builder decides the depth of each leaf tree, and one more level adds
 about 0.35 ns to a tap, so the latest tap is the one with the deepest tree
 and the longest wire. Without the cap on the cluster size, one cluster of
 1,020 sinks took a fourth level and was the latest tap. With the cap the
-clusters hold 211 to 707 sinks. Capping the builder's distance between
-buffers at 400 um instead made it buffer the tap wires and added up to
-0.8 ns, so the builder keeps its own distance.
+clusters hold 211 to 707 sinks. A cap taken from the central band alone
+(731 sinks) gave two clusters of 731 sinks that took four and five levels,
+and the latest register moved from 3.20 to 3.37 ns at ss. A cluster that
+held both the south band and sinks north of the lower macro row reached part
+of its sinks around the row, took five levels and ended 0.6 ns after the
+other taps. Capping the builder's distance between buffers at 400 um
+instead made it buffer the tap wires and added up to 0.8 ns, so the builder
+keeps its own distance.
 
 Budget
 ------

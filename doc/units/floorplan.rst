@@ -133,14 +133,19 @@ ports                                                  edge    region
 =====================================================  ======  =============================================
 ``sample_*``, ``smp_*``                                west    240 um centred on the central band
 ``m_axis_*``, ``rec_*``                                east    240 um centred on the central band
-``core_clk``, ``core_rst_n``, ``core_stop_*``          south   30 um at the middle of the edge
+``core_clk``, ``core_rst_n``, ``core_stop_*``,         south   30 um at the middle of the edge
+``scan_clk``
 ``s_axil_*``, ``cfg_*``                                south   from 260 to 20 um west of the middle
 ``status_lock``, ``irq``                               south   from 20 to 80 um east of the middle
-``scan_*``                                             north   west half
+``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``  north   west half
 =====================================================  ======  =============================================
 
 ``core_clk`` enters at the middle of the south edge, so that the core tree
-starts as close as it can to its farthest sinks.
+starts as close as it can to its farthest sinks. ``scan_clk`` enters beside
+it, because in ``shift`` it drives the same tree through the ``core_clk`` mux,
+and that tree leaves about 0.2 ns of the 3.5 ns insertion limit for the wire
+from the port to the mux. From the north edge, as in release 1.0, the feed to
+that mux alone took 2.9 ns at ss.
 
 Power grid
 ----------
