@@ -165,6 +165,9 @@ budget                                 value
 =====================================  ==============================================
 skew within a domain                   0.6 ns, free-running branch included
 insertion delay                        3.5 ns at most, mux and root gate included
+``scan_clk`` in shift mode             every register is in its domain: insertion
+                                       3.5 ns from the ``scan_clk`` port, and the
+                                       spread over all registers within 0.6 ns
 reset release                          within one cycle of the domain, core 12 ns at ss
 stop                                   clock held low within six cycles of the request
 restart                                no pulse shorter than 45% of the period
@@ -182,7 +185,7 @@ sample             smp     20 ns      none       50 - 20 - 1.5 = 28.5 ns
 AXI4-Lite          cfg     10 ns      12 ns      24 - 10 - 0.72 = 13.3 ns in, 11.3 ns out
 AXI4-Stream        rec     9 ns       9 ns       20 - 9 - 0.6 = 10.4 ns each way
 status, ``irq``    core    none       5.4 ns     12 - 5.4 - 0.36 = 6.24 ns, registered outputs
-scan               scan    40%        40%        60% of 40 ns each way in shift mode
+scan               scan    40%        40%        40 - 16 - 1.2 = 22.8 ns each way in shift mode
 resets, shift      scan    50%        none       40 - 20 - 1.2 = 18.8 ns to the next rising edge
 =================  ======  =========  =========  =============================================
 

@@ -6,7 +6,7 @@ set cts_cluster_size 24
 set cts_cluster_diameter 100.0
 set cts_max_slew 0.13
 set sram_clock_reach 100.0
-set scan_clock_step 2500.0
+set scan_clock_step 3000.0
 set scan_branch_cell sky130_fd_sc_hd__clkbuf_8
 set scan_feed_cell sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

@@ -97,18 +97,22 @@ Four edits are made around the tree builder:
   ``clkbuf_8`` only, because its tree is the longest and three
   ``clkbuf_16`` inputs on the port net made its scan input 0.08 ns later.
   That buffer drives one ``clkbuf_16`` for each of the other three muxes,
-  and each of those drives the whole wire to its mux on met3 and met4 at
-  twice the spacing. A repeater costs 0.4 to 0.5 ns at ss while a
-  millimetre of that wire costs about 0.02 ns, so a stretch is cut only
-  beyond 2.5 mm (``scan_clock_step``), and none is. The ``smp_clk`` mux,
-  2.4 mm away, then sees 0.62 ns of slew against the limit of 0.75 ns.
-  With ``clkbuf_8`` repeaters every 400 um, as in release 1.0, a stage took
-  about 0.4 ns and the feeds 2.8 to 3.1 ns before any balancing.
+  which drives the wire to its mux on met3 and met4 at twice the spacing. A
+  repeater costs 0.4 to 0.5 ns at ss, far more than the wire it splits, so
+  a wire is cut only beyond 3 mm (``scan_clock_step``), and none is. On the
+  two long feeds (2.44 mm to the ``smp_clk`` mux and 2.37 mm to the
+  ``rec_clk`` mux) the repair of the ``shift`` session adds a second
+  ``clkbuf_16`` beside the first, against the slew limit with the margin
+  that it keeps for routing, and the antenna repair puts a ``buf_16`` before
+  the ``rec_clk`` mux. The ``smp_clk`` mux then sees 0.62 ns of slew against
+  the limit of 0.75 ns, and its feed takes 1.24 ns. With ``clkbuf_8``
+  repeaters every 400 um, as in release 1.0, a stage took about 0.4 ns and
+  the feeds 2.8 to 3.1 ns before any balancing.
 
 Every port that switches gets a ``buf_4`` before the trees are built, because
 sign-off asks for a buffer between each port and its logic. The scan ports
 are constants in ``func``, where this is done, so the ``shift`` session
-buffers them.
+buffers ``scan_in`` and ``scan_out``. ``scan_clk`` gets no port buffer.
 
 In ``shift``, ``scan_clk`` reaches each domain through that domain's mux and
 tree, and every register is in the one ``scan_clk`` domain, so its insertion
@@ -117,7 +121,8 @@ The ``core_clk`` tree is the longest, at about 3.2 ns from its mux at ss, and
 the other trees take 1.5 to 2.1 ns. The ``shift`` session of the clock stage
 therefore puts ``clkbuf_2`` cells before the scan input of each other
 domain's mux until the latest register of that domain is within one cell's
-delay (about 0.17 ns at ss) of the latest ``core_clk`` register, and never
+delay (0.17 to 0.18 ns at ss, driving the next cell or the mux) of the
+latest ``core_clk`` register, and never
 past it. The ``shift`` pass of the ECO does the same on the extracted
 parasitics, and takes a cell out again where a domain has come out later
 than the core. Balancing on the mean arrival to within 0.3 ns, as in release
