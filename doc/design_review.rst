@@ -201,3 +201,84 @@ passes, and the design was left alone.
        symbol behind even ones): 500 cycles in which a stage-one write met a
        waiting result in the same slot, 4,096 bins equal to the model,
        longest job 377 cycles; the stream fails if no such cycle occurs
+
+Review of the ``scan_clk`` pin
+------------------------------
+
+Release 1.0 missed the insertion limit of ``scan_clk`` in ``shift`` (6.330 ns
+from its port at ss). For release 1.1 ``scan_clk`` moves from the north edge
+to the middle of the south edge beside ``core_clk``, which changes the pin
+sides of the plan, and the ``scan_clk`` feeds and the trunk clusters change
+with it. The changed plan was worked through again against the requirements
+alone, before any routed result of it was read. Each case below came with its
+worked figures. LR7 was already answered by the first routed run of the
+change, whose figures are in :doc:`units/clock_tree`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LR1
+     - The feeds to the ``smp_clk`` and ``rec_clk`` muxes are 2.4 to 2.55 mm
+       long. With a wire cut at 2.5 mm a placement that moves the ``smp``
+       mux a little west takes one more repeater (0.2 to 0.5 ns), so the
+       ``smp`` domain ends after the ``core_clk`` tree, up to 3.8 ns, and the
+       balance can only add delay. Uncut, the slew at the mux can approach
+       the 0.75 ns limit.
+     - serious
+     - A feed is cut only beyond 3 mm, so neither is cut. The slew at each
+       mux is judged by the sign-off, and a domain that ends late loses a
+       delay cell on the routed parasitics.
+     - figures check (``insertion_port``, ``spread``); sign-off electrical
+   * - LR2
+     - Nothing judged the aim: the specification gave the insertion limit
+       per domain tree, and the figures check reported the ``scan_clk``
+       insertion from its port and its spread without a limit.
+     - moderate
+     - The specification gives 3.5 ns and 0.6 ns for ``scan_clk`` in
+       ``shift``, and the figures check fails above them.
+     - figures check and its bad input ``figures_slow_scan_feed.tcl``
+   * - LR3
+     - The feed delay of each domain was not budgeted, and the margin of the
+       ``smp`` domain rests on it.
+     - moderate
+     - The feed, mux and tree of every domain are given per segment.
+     - :doc:`units/clock_tree`, run record of release 1.1
+   * - LR4
+     - The generated pin map still showed ``scan_clk`` on the north edge, and
+       integration had no figure for the ``scan_clk`` insertion.
+     - minor
+     - The pin map is generated again from the LEF of the release, and the
+       insertion is given.
+     - ``make handoff-check``, :doc:`integration_pins`
+   * - LR5
+     - The delay of a ``clkbuf_2`` cell was given as 0.17 ns in one place and
+       0.21 ns in another, and the balance tolerance depends on it.
+     - minor
+     - Each figure is given with its load.
+     - documents
+   * - LR6
+     - The scan port budget read "60% of 40 ns" and left out the 1.2 ns
+       setup uncertainty that every other row subtracts.
+     - minor
+     - 40 - 16 - 1.2 = 22.8 ns each way.
+     - sign-off sdc and slack checks
+   * - LR7
+     - The changed trunk had no routed figure, and a variant with a larger
+       cluster cap gave 3.37 ns, which would leave about 0.1 ns for the
+       ``core_clk`` port feed.
+     - minor
+     - The cap stays at 1.25 times the mean of all sinks (708).
+     - figures check (``core_clk`` insertion 3.203 ns at ss)
+   * - LR8
+     - If the ``shift`` session gave ``scan_clk`` a port buffer like the scan
+       data ports, the ``core_clk`` mux would see 0.15 to 0.25 ns more.
+     - minor
+     - Only ``scan_in`` and ``scan_out`` are buffered there, as the document
+       now says.
+     - figures check (``scan_feed`` of ``core_clk``)

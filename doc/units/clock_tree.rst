@@ -160,7 +160,8 @@ Its single ``clkbuf_16`` stage matches the level and leaf of the registers
 only when it drives about 1.4 mm. With 370 um of wire the pin comes 0.4 ns
 before the registers of its tap. ``delay_far_sram_pins`` puts
 ``sky130_fd_sc_hd__clkbuf_2`` cells (``clock_delay_cell``) in front of
-``core_sram_clock_N``, each adding about 0.21 ns at ss, until the pin is
+``core_sram_clock_N``, each adding about 0.21 ns at ss with a ``clkbuf_16``
+input as its load, until the pin is
 within half a step of that mean, but it adds no cell that would take the pin
 past the latest register of the tree.
 
