@@ -210,9 +210,9 @@ from its port at ss). For release 1.1 ``scan_clk`` moves from the north edge
 to the middle of the south edge beside ``core_clk``, which changes the pin
 sides of the plan, and the ``scan_clk`` feeds and the trunk clusters change
 with it. The changed plan was worked through again against the requirements
-alone, before any routed result of it was read. Each case below came with its
-worked figures. LR7 was already answered by the first routed run of the
-change, whose figures are in :doc:`units/clock_tree`.
+and the plan's own figures, without the layout. Each case below came with its
+worked figures. LR7 was already answered by the routed run of the change,
+whose figures are in :doc:`units/clock_tree`.
 
 .. list-table::
    :header-rows: 1
