@@ -99,6 +99,16 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 0
      - 55,080
      - :doc:`r07_closing_checks`
+   * - r08
+     - dccfd85 (flow and RTL, in a working clone)
+     - sign-off with ``scan_clk`` beside ``core_clk`` (PASS)
+     - +1.143
+     - 0.00
+     - +0.099
+     - 0
+     - 0
+     - 54,655
+     - :doc:`r08_scan_clock`
 
 ``runs/signoff.csv`` holds the figures of the last sign-off run made with
 ``--record`` (r07, the same figures as r05). Sign-off's record check compares every later run with it.
