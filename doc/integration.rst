@@ -5,8 +5,8 @@ Integration
 sky130hd. Its signals and its own wiring use met1 to met4, its supply pins are
 met5 straps, and a corner of 250 x 200 um is kept free for the front end's
 trim fuse bank. The ports and registers are specified in :doc:`interface`.
-The figures on this page come from the layout signed off in run r05 (commit
-8916bab), from its views and from its sign-off report.
+The figures on this page come from the layout signed off in run r08 (flow
+and RTL of commit dccfd85), from its views and from its sign-off report.
 
 Views
 -----
@@ -99,9 +99,13 @@ helper. The target adds a line naming the checkout's own path to the ``shift``
 constraints and requires a failure for each of these faults. OpenSTA must
 also refuse the ``func`` constraints of that folder.
 
-On the r05 layout all 23 items and both OpenSTA reads passed. On the bad
+In run r08 the check passed 22 of its 23 items and failed the pin map, which
+still gave the pins of the 1.0 layout, so the OpenSTA reads did not run. With
+the pin map generated again from the LEF of r08, the check run afterwards on
+the same views passed all 23 items, and both OpenSTA reads passed. On the bad
 folder the check failed nine items, the seven planted faults and the two that
-follow from the missing files, and OpenSTA stopped at the helper call.
+follow from the missing files, and OpenSTA stopped at the helper call. The bad
+folder was not run again for r08.
 
 Pins
 ----
@@ -133,16 +137,19 @@ so the chip drives it straight from its source.
 The timing models carry the insertion delay of each domain as its clock tree
 paths. A chip tree that is balanced against the block uses these values. They
 are given here for an ideal edge at the pin and without derates. The sign-off
-figure of the ``core_clk`` insertion at ss in run r05 is 3.301 ns, derates
-included, against the limit of 3.5 ns.
+figure of the ``core_clk`` insertion at ss in run r08 is 3.203 ns, derates
+included, against the limit of 3.5 ns. In ``shift`` the latest register is
+3.299 ns from the ``scan_clk`` port at ss and 1.160 ns at ff, derates
+included, against the same limit. The models are those of ``func`` and carry
+no tree path for ``scan_clk``.
 
 =============  ====================  ====================
 clock          ss, rise (ns)         ff, rise (ns)
 =============  ====================  ====================
-``core_clk``   2.74 to 3.10          0.97 to 1.10
-``cfg_clk``    1.47 to 1.52          0.50 to 0.54
-``smp_clk``    1.78 to 1.94          0.61 to 0.69
-``rec_clk``    1.26 to 1.44          0.42 to 0.51
+``core_clk``   2.68 to 3.00          0.95 to 1.08
+``cfg_clk``    1.54 to 1.73          0.52 to 0.62
+``smp_clk``    1.66 to 1.72          0.59 to 0.61
+``rec_clk``    1.23 to 1.38          0.41 to 0.49
 =============  ====================  ====================
 
 A domain's reset may be asserted at any time and for any length, and resets
@@ -202,26 +209,28 @@ block has no supply pin on any other layer.
 
 The specification limits the static drop to 3% of the supply (54 mV) on each
 rail over the whole chip, and the drops of the chip grid and of the block add.
-In run r05 the sign-off found a worst static drop inside the block of 1.87 mV
-on ``VGND`` (0.104% of 1.8 V, at ``core_trunk_tap_0``) and 1.84 mV on ``VPWR``
-(0.102%, at ``core_trunk_tap_16``). It fed each net with ideal supplies on
-its 22 met5 straps and took 148.3 mW of total power. The block therefore uses
-3.5% of the budget and leaves 52.1 mV (2.90% of the supply) to the chip grid
+In run r08 the sign-off found a worst static drop inside the block of 1.96 mV
+on ``VGND`` (0.109% of 1.8 V, at ``core_trunk_tap_1``) and 1.66 mV on ``VPWR``
+(0.092%, at ``core_trunk_tap_14``). It fed each net with ideal supplies on
+its 22 met5 straps and took 148.0 mW of total power. The block therefore uses
+3.6% of the budget and leaves 52.0 mV (2.89% of the supply) to the chip grid
 up to the straps.
 
 Estimates
 ---------
 
 The SRAMs have typical views only, so every figure that depends on their
-timing or power is an estimate. The figures below are those of run r05.
+timing or power is an estimate. The figures below are those of run r08.
 
 ==================================  ===========  ==============================================
 figure                              value        basis
 ==================================  ===========  ==============================================
-setup slack, ss                     +1.294 ns    estimate for paths through the SRAMs
-hold slack, ff                      +0.091 ns    estimate for paths through the SRAMs
-power, typical corner               148.3 mW     estimate, SRAM power from the typical view
-static IR drop, worst rail          1.87 mV      estimate, from the power above
+setup slack, ss                     +1.143 ns    estimate for paths through the SRAMs
+hold slack, ff                      +0.099 ns    estimate for paths through the SRAMs
+power, typical corner               148.0 mW     estimate, SRAM power from the typical view
+static IR drop, worst rail          1.96 mV      estimate, from the power above
 timing models at ss and ff          see above    SRAM arcs from the typical view at both corners
-``core_clk`` insertion, ss          3.301 ns     no SRAM delay on the clock path
+``core_clk`` insertion, ss          3.203 ns     no SRAM delay on the clock path
+``scan_clk`` insertion, ss and ff   3.299 ns,    no SRAM delay on the clock path
+                                    1.160 ns
 ==================================  ===========  ==============================================

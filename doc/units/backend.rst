@@ -139,8 +139,8 @@ paths.
 
 The ``core_clk`` tree is a trunk of two roots and 18 taps built by
 ``flow/clock_trunk.tcl`` before the builder runs, with the builder's leaf
-trees below each tap. Its budget and the figures of run r05 are in
-:doc:`clock_tree`. The routed insertion at ss is 3.301 ns with the late
+trees below each tap. Its budget and the figures of run r08 are in
+:doc:`clock_tree`. The routed insertion at ss is 3.203 ns with the late
 derate, against the limit of 3.5 ns.
 
 Routing
@@ -170,7 +170,7 @@ met4   0.10
 On a placement of an early netlist, 0.35 on met2 left 463 edges over after
 the first global route, almost all on met2 in the channels between the macros
 of the upper row, where the placer packs logic. At 0.20 that fell to 10 edges.
-The integrated design leaves 4 edges over, by one track each.
+In run r08 the global route left 2 edges over, by one track each.
 
 After the global route, slew and capacitance, setup and hold are repaired on
 its parasitics inside an incremental routing session, and the moved cells are
@@ -247,41 +247,41 @@ macros, or its antenna check leaves the SRAM inputs out.
 Results
 -------
 
-The results below are those of run r05 (commit 8916bab), rebuilt from an
-empty build folder by ``make signoff``. Timing is the sign-off's, on the
-extracted parasitics of ``13_eco``. Register arrivals are the late arrivals at
-the clock pins of the flops and SRAMs, with the late derate, as ``make
-figures`` reports them. Figures that involve the SRAMs rest on their
-typical-only views and are estimates.
+The results below are those of run r08, made by ``make signoff`` with
+``JOBS=10 THREADS=8`` on the flow and RTL of commit dccfd85. Timing is the
+sign-off's, on the extracted parasitics of ``13_eco``. Register arrivals are
+the late arrivals at the clock pins of the flops and SRAMs, with the late
+derate, as ``make figures`` reports them. In ``shift`` the latest arrival is
+counted from the ``scan_clk`` port. Figures that involve the SRAMs rest on
+their typical-only views and are estimates.
 
 ========================================  ==================  ==================
 figure                                    ss, max RC          ff, min RC
 ========================================  ==================  ==================
-``func`` setup WNS (ns)                   +1.294              +4.376
-``func`` hold WNS (ns)                    +0.396              +0.091
-``func`` recovery / removal (ns)          +3.257 / +0.368     +8.587 / +0.102
-``shift`` setup WNS (ns)                  +13.247             +17.002
-``shift`` hold WNS (ns)                   +0.396              +0.117
-``core_clk`` register arrivals (ns)       3.021 to 3.301      1.032 to 1.171
-``cfg_clk`` register arrivals (ns)        1.607 to 1.660      0.542 to 0.583
-``smp_clk`` register arrivals (ns)        1.996 to 2.160      0.683 to 0.759
-``rec_clk`` register arrivals (ns)        1.550 to 1.738      0.512 to 0.609
+``func`` setup WNS (ns)                   +1.143              +4.300
+``func`` hold WNS (ns)                    +0.363              +0.099
+``func`` recovery / removal (ns)          +3.378 / +0.363     +8.751 / +0.099
+``shift`` setup WNS (ns)                  +10.724             +15.887
+``shift`` hold WNS (ns)                   +0.394              +0.102
+``core_clk`` register arrivals (ns)       2.867 to 3.203      1.015 to 1.149
+``cfg_clk`` register arrivals (ns)        1.667 to 1.871      0.566 to 0.669
+``smp_clk`` register arrivals (ns)        1.897 to 1.954      0.663 to 0.686
+``rec_clk`` register arrivals (ns)        1.522 to 1.684      0.504 to 0.589
+``scan_clk`` latest arrival (ns)          3.299               1.160
 ========================================  ==================  ==================
 
 ==================================================  ============================
 figure                                              value
 ==================================================  ============================
-placed cells (no taps, fill or decap)               55,080
+placed cells (no taps, fill or decap)               54,655
 utilization of the placed cells and macros          47.8%
 router violations                                   0
 antenna violations                                  0
-worst register clock slew, typical corner           86.5 ps
-wire length                                         2.53 m
+worst register clock slew, typical corner           94.6 ps
+wire length                                         2.50 m
 ==================================================  ============================
 
-The whole ``make signoff`` of r05, from synthesis through the sign-off run
-and the project's checks, took 32 minutes with eight threads for the flow and
-12 cores for the sign-off.
+The log of r08 gives no run time for the whole ``make signoff``.
 
 Open items
 ----------
@@ -290,4 +290,5 @@ Open items
   router clears. Soft placement blockages over the channels between macros
   would keep the logic out of their mouths.
 * The insertion margin of ``core_clk`` rests on the tree builder's choice of
-  levels in each cluster. One cluster (tap 6) still takes a fourth level.
+  levels in each cluster. In r08 three clusters (taps 7, 10 and 12) take a
+  depth of five.

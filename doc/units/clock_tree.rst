@@ -107,7 +107,7 @@ The tree builder decides the depth of each leaf tree, and one more level adds
 about 0.35 ns to a tap, so the latest tap is the one with the deepest tree
 and the longest wire. Without the cap on the cluster size, one cluster of
 1,020 sinks took a fourth level and was the latest tap. With the cap the
-clusters hold 211 to 707 sinks. A cap taken from the central band alone
+clusters of r08 hold 211 to 700 sinks. A cap taken from the central band alone
 (731 sinks) gave two clusters of 731 sinks that took four and five levels,
 and the latest register moved from 3.20 to 3.37 ns at ss. A cluster that
 held both the south band and sinks north of the lower macro row reached part
@@ -122,25 +122,61 @@ Budget
 The table splits the latest register arrival of ``core_clk`` at ss on the
 routed layout, with the late derate of 5%, into the segments of the trunk. The
 single-root trunk is that of run r04, whose latest register was behind tap 2.
-The two-root trunk is that of run r05, whose latest register is behind tap 5.
+The two-root trunk is that of run r05, whose latest register was behind tap 5.
+Run r08 has the banded clusters with each tap driver at the middle of its
+cluster while the tree is built, and its latest register
+(``u_tracker.previous_im[13]``) is behind tap 8.
 
-====================================  ===========  ===========
-segment                               r04          r05
-====================================  ===========  ===========
-port to clock mux                     0.026 ns     0.027 ns
-clock mux and root gate               0.651 ns     0.698 ns
-root and feeder to the tap input      0.626 ns     0.558 ns
-tap driver, balancing buffer, wire    0.909 ns     0.752 ns
-builder root, level and leaf          1.223 ns     1.266 ns
-latest register                       3.434 ns     3.301 ns
-latest sink of any kind               3.450 ns     3.301 ns
-limit                                 3.5 ns       3.5 ns
-====================================  ===========  ===========
+====================================  ===========  ===========  ===========
+segment                               r04          r05          r08
+====================================  ===========  ===========  ===========
+port to clock mux                     0.026 ns     0.027 ns     0.027 ns
+clock mux and root gate               0.651 ns     0.698 ns     0.698 ns
+root and feeder to the tap input      0.626 ns     0.558 ns     0.552 ns
+tap driver, balancing buffer, wire    0.909 ns     0.752 ns     0.729 ns
+builder root, level and leaf          1.223 ns     1.266 ns     1.197 ns
+latest register                       3.434 ns     3.301 ns     3.203 ns
+latest sink of any kind               3.450 ns     3.301 ns     3.203 ns
+limit                                 3.5 ns       3.5 ns       3.5 ns
+====================================  ===========  ===========  ===========
 
 In r04 the latest sink was a far SRAM pin, delayed past every register by
 three delay cells, and the latest registers were those of a tap that had been
 delayed to the mean arrival of the latest tap while its own spread was
-larger.
+larger. In r08 the path to the latest register passes one balancing buffer
+beside the driver of tap 8, and the next taps end at 3.193 ns (tap 10) and
+3.192 ns (tap 0).
+
+``scan_clk`` budget in shift
+----------------------------
+
+In ``shift`` every register is clocked by ``scan_clk`` through the scan input
+of its domain's clock mux, so the insertion from the ``scan_clk`` port is set
+by the feed to each mux and by the tree behind it. The table splits the latest
+register arrival of each domain at ss, with the late derate, for the 1.0
+layout (run r05) and for r08. The feed includes the delay cells, which are
+listed apart with their count.
+
+=============  ===  =========  ===================  =========  ================  =========
+domain         run  feed       delay cells in feed  clock mux  mux output to     latest
+                                                               latest register   register
+=============  ===  =========  ===================  =========  ================  =========
+``core_clk``   r05  2.892 ns   none                 0.340 ns   2.956 ns          6.187 ns
+``core_clk``   r08  0.051 ns   none                 0.327 ns   2.857 ns          3.235 ns
+``cfg_clk``    r05  4.330 ns   7, 1.206 ns          0.320 ns   1.292 ns          5.942 ns
+``cfg_clk``    r08  1.296 ns   4, 0.710 ns          0.310 ns   1.531 ns          3.138 ns
+``smp_clk``    r05  4.273 ns   8, 1.442 ns          0.341 ns   1.715 ns          6.330 ns
+``smp_clk``    r08  1.235 ns   none                 0.561 ns   1.503 ns          3.299 ns
+``rec_clk``    r05  4.429 ns   9, 1.522 ns          0.364 ns   1.169 ns          5.963 ns
+``rec_clk``    r08  1.750 ns   1, 0.171 ns          0.327 ns   1.141 ns          3.218 ns
+=============  ===  =========  ===================  =========  ================  =========
+
+The mux output to the latest register covers the root gate and the tree. The
+insertion of ``scan_clk`` from its port is the latest of these arrivals. It
+falls from 6.330 ns in r05 to 3.299 ns in r08 (at
+``u_sample_fifo.memory[14][5]``), and the spread over every ``scan_clk`` sink
+falls from 0.555 to 0.400 ns. At ff the r08 figures are 1.160 and 0.139 ns.
+Insertion and spread are judged against limits of 3.5 and 0.6 ns.
 
 Balancing
 ---------
@@ -152,8 +188,8 @@ register arrives before the latest register of the latest tap, with
 0.21 ns at ss. A tap takes another buffer only while its shortfall exceeds
 that whole delay, so no tap ends after the latest one, because insertion
 binds harder than skew. Balancing on the mean arrival, as first built, left
-the latest registers of r04 behind a delayed tap. On the present placement
-12 of the 18 taps take one or two buffers.
+the latest registers of r04 behind a delayed tap. In r08 nine of the 18 taps
+take one or two buffers.
 
 A far SRAM pin is then delayed to the mean register arrival of its own tap.
 Its single ``clkbuf_16`` stage matches the level and leaf of the registers
@@ -209,38 +245,44 @@ ungated branch included, with the late derate of 5%. Skew is that latest
 arrival less the earliest one, taken the same way, with no common path
 removed. The placed figures are estimated from the placement after the whole
 clock stage (``9_cts``). The routed figures use the extracted SPEF of
-``13_eco`` at each corner, one corner loaded at a time. Both are from run r05.
+``13_eco`` at each corner, one corner loaded at a time. Both are from the
+layout of run r08. The routed figures were written by ``make figures`` in that
+run. The placed ones were taken afterwards with the same script from the
+``9_cts`` database of r08, without SPEF, because the run reports only the
+routed stage.
 
 ===========  ======  =========  =========  =========  =========
 domain       corner  insertion  insertion  skew       skew
                      placed     routed     placed     routed
 ===========  ======  =========  =========  =========  =========
-``core``     ss      3.250 ns   3.301 ns   0.250 ns   0.371 ns
-``core``     ff      1.316 ns   1.171 ns   0.190 ns   0.139 ns
-``cfg``      ss      1.651 ns   1.660 ns   0.047 ns   0.054 ns
-``cfg``      ff      0.597 ns   0.583 ns   0.022 ns   0.041 ns
-``smp``      ss      2.130 ns   2.160 ns   0.175 ns   0.165 ns
-``smp``      ff      0.773 ns   0.759 ns   0.057 ns   0.076 ns
-``rec``      ss      1.750 ns   1.738 ns   0.194 ns   0.188 ns
-``rec``      ff      0.656 ns   0.609 ns   0.107 ns   0.096 ns
+``core``     ss      3.168 ns   3.203 ns   0.228 ns   0.336 ns
+``core``     ff      1.255 ns   1.149 ns   0.174 ns   0.134 ns
+``cfg``      ss      1.866 ns   1.871 ns   0.204 ns   0.204 ns
+``cfg``      ff      0.684 ns   0.669 ns   0.082 ns   0.103 ns
+``smp``      ss      1.938 ns   1.954 ns   0.047 ns   0.057 ns
+``smp``      ff      0.707 ns   0.686 ns   0.022 ns   0.023 ns
+``rec``      ss      1.680 ns   1.684 ns   0.162 ns   0.162 ns
+``rec``      ff      0.626 ns   0.589 ns   0.089 ns   0.085 ns
 ===========  ======  =========  =========  =========  =========
 
-On the routed layout at ss the ``core_clk`` sinks arrive as follows.
+On the routed layout of r08 at ss the ``core_clk`` sinks arrive as follows,
+read from the database with the SPEF of that run.
 
 =============================  =======  =========  =========
 sinks                          count    earliest   latest
 =============================  =======  =========  =========
-registers behind the taps      10,149   3.021 ns   3.301 ns
-far SRAM clock pins            17       2.929 ns   3.256 ns
-near SRAM clock pins           3        3.082 ns   3.272 ns
-ungated branch                 13       3.136 ns   3.154 ns
+registers behind the taps      10,149   2.887 ns   3.203 ns
+far SRAM clock pins            17       2.867 ns   3.113 ns
+near SRAM clock pins           3        3.043 ns   3.127 ns
+ungated branch                 13       3.048 ns   3.069 ns
 =============================  =======  =========  =========
 
-The latest sinks are registers behind tap 5 at 3.301 ns, so 0.199 ns of the
-insertion limit is left, against 0.050 ns in run r04. Routing added 0.05 ns
-to the placed estimate at ss. Setup, hold, recovery and removal are met in
-both modes at ss and ff after the routed repair (``13_eco``), with no router
-or antenna violation.
+The latest sink is a register behind tap 8 at 3.203 ns, so 0.297 ns of the
+insertion limit is left, against 0.199 ns in run r05 and 0.050 ns in run r04.
+Routing added 0.035 ns to the placed estimate at ss. The earliest sink is a
+far SRAM pin, 0.020 ns before the earliest register. Setup, hold, recovery
+and removal are met in both modes at ss and ff after the routed repair
+(``13_eco``), with no router or antenna violation.
 
 Before the far SRAM pins were delayed, the routed ``core_clk`` skew at ss was
 0.720 ns. Twelve of those pins arrived between 2.73 and 2.99 ns,

@@ -117,9 +117,10 @@ holds the write logic of the upper SRAMs. ``psync_ram`` and ``rs_ram`` are
 centred in the central band, each 200 um in from its edge to leave a channel
 for the FIFO and port logic beside the pins. Each macro's top edge is set
 0.8 um above a multiple of 6.9 um for access to the SRAM pins. Only this
-offset has been tried in this project, and the router reached every SRAM pin
-without violation in run r05. Rows are cut with a 2 um halo around
-each macro.
+offset has been tried in this project. In run r08 the detailed router and
+its checks on ``11_route`` and ``13_eco`` reported no violation, and the
+sign-off found none of the 56,560 signal nets open, so every connected SRAM
+pin was reached. Rows are cut with a 2 um halo around each macro.
 
 Pins
 ----

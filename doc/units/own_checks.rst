@@ -249,12 +249,12 @@ as ``recovery-removal-bad`` shows.
 Results
 -------
 
-The figures below are those of run r07 (commit 1100624), in which ``make
-signoff`` ran every check on ``13_eco`` with the extracted SPEF of each
-corner. Its layout is identical to that of r05 (commit 8916bab), and every
-figure of the six checks that r05 ran was the same. No SRAM lies on any reset path, so no figure below rests on the SRAM
-views. The grouped report of every asynchronous pin is
-``doc/recovery_removal.rst``.
+The figures below are those of run r08, in which ``make signoff`` ran on the
+flow and RTL of commit dccfd85 with the layout that brings ``scan_clk`` in
+beside ``core_clk``. Every check ran on ``13_eco`` with the extracted SPEF of
+each corner, and every one passed. No SRAM lies on any reset path, so no
+figure below rests on the SRAM views. The grouped report of every asynchronous
+pin is ``doc/recovery_removal.rst``.
 
 =====================  ==========================================================
 check                  result
@@ -266,44 +266,44 @@ scan shift             pass: chains of 2033, 2033, 2033, 2033, 2029, 81, 211 and
 figures                pass in ``func`` and ``shift`` at ss and ff
 recovery and removal   pass: 1,601 pins, every check present or cut with its
                        reason, no negative slack
-port budgets           pass: every budget timed, no negative slack
+port budgets           pass: every budget timed, worst setup 4.195 ns
+                       (status, ss), worst hold 0.100 ns (AXI4-Lite inputs, ff)
 stop, reset, restart   pass: stop held by edge 4, no phase under 50.0%
 testbench, four-state  pass: 13 of 13 runs
-metal density          pass: metal li1 14.5%, met1 20.3%, met2 34.4%, met3 30.4%,
-                       met4 32.3%, met5 40.6% of the block, no violation
+metal density          pass: metal li1 14.5%, met1 20.4%, met2 34.1%, met3 30.3%,
+                       met4 32.2%, met5 40.6% of the block, no violation
 =====================  ==========================================================
 
 =============  ======  ===========  ========  =============  ===========  ========  =============
 domain         corner  ``func``                              ``shift``
                        insertion    skew      reset release  insertion    skew      reset release
 =============  ======  ===========  ========  =============  ===========  ========  =============
-``core_clk``   ss      3.301        0.371     8.131          3.295        0.371     8.471
-``core_clk``   ff      1.171        0.139     2.905          1.165        0.139     3.026
-``cfg_clk``    ss      1.660        0.054     0.619          1.612        0.054     0.813
-``cfg_clk``    ff      0.583        0.041     0.224          0.566        0.041     0.299
-``smp_clk``    ss      2.160        0.165     0.948          2.057        0.165     1.349
-``smp_clk``    ff      0.759        0.076     0.341          0.725        0.076     0.489
-``rec_clk``    ss      1.738        0.188     0.787          1.534        0.188     1.531
-``rec_clk``    ff      0.609        0.096     0.283          0.543        0.096     0.540
+``core_clk``   ss      3.203        0.336     7.886          3.184        0.336     8.341
+``core_clk``   ff      1.149        0.134     2.739          1.140        0.134     2.909
+``cfg_clk``    ss      1.871        0.204     0.612          1.841        0.204     0.833
+``cfg_clk``    ff      0.669        0.103     0.222          0.657        0.103     0.305
+``smp_clk``    ss      1.954        0.057     1.059          2.064        0.056     1.255
+``smp_clk``    ff      0.686        0.023     0.364          0.686        0.023     0.443
+``rec_clk``    ss      1.684        0.162     1.310          1.469        0.162     1.632
+``rec_clk``    ff      0.589        0.085     0.462          0.520        0.085     0.587
 =============  ======  ===========  ========  =============  ===========  ========  =============
 
 Times are in ns. In ``shift`` the insertion is counted from the scan input of
 the domain's mux, and the reset release from the reset port. The feed of
-``scan_clk`` from its port to the muxes takes 2.892 ns (``core_clk``) to
-4.429 ns (``rec_clk``) at ss, so the latest ``scan_clk`` sink is 6.330 ns from
-the port at ss and 2.206 ns at ff. That figure has no limit in the
-specification, whose insertion limit is read here per domain tree, mux and
-root gate included. The domains' trees then differ by 0.555 ns at ss.
-Utilization is 47.2%.
+``scan_clk`` from its port to the muxes takes 0.051 ns (``core_clk``) to
+1.750 ns (``rec_clk``) at ss and 0.020 to 0.600 ns at ff. The latest
+``scan_clk`` sink is therefore 3.299 ns from the port at ss and 1.160 ns at
+ff, against the limit of 3.5 ns, and the spread over every ``scan_clk`` sink
+is 0.400 ns at ss and 0.139 ns at ff, against 0.6 ns. Utilization is 47.1%.
 
 ======================  ==========  ==========
 recovery and removal    ``func``    ``shift``
 ======================  ==========  ==========
 pins                    1,601       1,601
-worst recovery, ss      3.043       10.048
-worst removal, ss       0.383       18.976
-worst recovery, ff      8.567       15.636
-worst removal, ff       0.107       19.648
+worst recovery, ss      3.223       10.495
+worst removal, ss       0.377       19.130
+worst recovery, ff      8.725       15.871
+worst removal, ff       0.103       19.705
 removal checks cut      8           0
 ======================  ==========  ==========
 
@@ -313,9 +313,11 @@ In ``func`` 1,593 have a removal check and the 8 synchronizer flops, whose
 reset comes straight from the port, have theirs cut, because the port is
 asynchronous and only bounded. In ``shift`` every pin has both checks, timed
 from the falling edge of ``scan_clk`` at which the tester changes the resets.
-The worst removal at ff is at ``reset_edges[0]`` of ``u_clkctl_smp``, the
-counter of gated edges in reset, and the worst recovery at ss is at a reset
-pin in ``u_fft``. Every bad input made its check fail.
+In ``func`` the worst removal at both corners is at ``reset_edges[0]`` of
+``u_clkctl_core``, the counter of gated edges in reset. The worst recovery at
+both corners is shared by ``ev_decoded`` and ``ev_uncorrectable`` of
+``u_rs.u_sequencer``. The bad inputs are not part of ``make signoff`` and were
+not run in r08.
 
 Port budgets
 ------------
