@@ -136,6 +136,9 @@ pins now stand together at x = 100 to 107 um, where they were spread from 100
 to 1331 um, and ``scan_mode`` moved 61 um. ``doc/integration_pins.rst`` gives
 the new positions.
 
-After the run the wire length at which a feed is cut was raised from 2.5 mm
-to 3 mm, so that the 2.44 mm ``smp`` feed does not sit 60 um below the cut.
-No feed is cut at either length, so the layout does not change.
+During the run the wire length at which a feed is cut was raised from 2.5 mm
+to 3 mm (commit c6cbdf5), so that the 2.44 mm ``smp`` feed does not sit 60 um
+below the cut. The sign-off read the layout built with 2.5 mm. The hand-off
+equivalence step at the end of the run found the flow changed and rebuilt
+the back end with 3 mm, and wrote a DEF identical to the signed-off one
+(sha256 48a7ef0d...), since no feed is cut at either length.
