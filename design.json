@@ -111,7 +111,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=stopreset",
+      "+test=stopreset +then=stopreset8",
       "+test=reset_alone",
       "+test=aligned",
       "+test=codeword_end +then=corners",

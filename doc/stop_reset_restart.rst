@@ -2,112 +2,204 @@ Stop, reset and restart under load
 ==================================
 
 Each of the four clock domains of ``flrx`` can be stopped, reset and
-restarted while the others keep running (see :doc:`units/clocking`). The
-bench run ``stopreset`` shows this for every domain twice within 50,000
-``core_clk`` cycles, with the sample stream running throughout and the
-packets of the running domains compared with the reference model. It is the
-result for DR4 of :doc:`design_review`. The rules that the run checks are
-those of :doc:`interface`, in particular the clock stop and the packets across
-a stop or reset.
+restarted while the others keep running (see :doc:`units/clocking`). Two
+crossing FIFOs join the domains that carry data: the sample FIFO from ``smp``
+to ``core`` and the stream FIFO from ``core`` to ``rec``. After any stop or
+reset both must be empty and coherent on both sides. The bench run
+``stopreset8`` shows this at the full load of eight channels, with every
+domain stopped, reset and restarted twice and the packets of every channel
+accounted for against the reference model. The earlier run ``stopreset`` does
+the same for one channel at full rate. Both are the result for DR4 of
+:doc:`design_review`, and the rules that they check are those of
+:doc:`interface`, in particular the clock stop, the reset of one domain and
+the packets across a stop or reset.
 
 Load
 ----
 
-The case ``tests/cases/stopreset`` is written by ``model/gen_cases.py``. One
-channel has every slot of the 5 MS/s sample stream, which is the heaviest load
-that a single channel puts on the datapath.
+The case ``tests/cases/stopreset8`` is written by ``model/gen_cases.py``. The
+stream interleaves the eight channels at 625 kS/s each, so every slot of the
+5 MS/s sample port carries a sample until a channel falls silent after its
+closing S2. The offsets are chosen so that the frames of the channels start
+at different times and the rounds of the schedule fall between spans where
+the run needs it.
 
-=====================  ==========================================================
+=======  ==========  ============  ======  =======  ===========  ==================
+channel  modulation  frame length  frames  packets  offset       first span (slots)
+                                                    (samples)
+=======  ==========  ============  ======  =======  ===========  ==================
+0        64-QAM      9             1       2        724          5,792 to 13,584
+1        64-QAM      13            1       3        760          6,081 to 16,273
+2        16-QAM      13            1       2        780          6,242 to 16,434
+3        QPSK        13            1       1        740          5,923 to 16,115
+4        64-QAM      5             4       4        0            4 to 5,396
+5        16-QAM      9             2       2        10           85 to 7,877
+6        64-QAM      5             4       4        30           246 to 5,638
+7        64-QAM      5             2       2        718          5,751 to 11,143
+=======  ==========  ============  ======  =======  ===========  ==================
+
+=====================  ========================================================
 item                   value
-=====================  ==========================================================
-channel                0, at 64-QAM with a frame length of 5 data symbols
-frames                 five, of one packet each, then the closing S1 and S2
-frame                  7 symbols, 525 sample slots, 8,400 ``core_clk`` cycles
-stream                 2,792 slots, one every four ``smp_clk`` cycles
-channel model          30 dB, CFO +0.02 subcarrier spacing, 9 slots of offset
+=====================  ========================================================
+stream                 18,303 slots, one every four ``smp_clk`` cycles
+channel model          20 dB (QPSK), 25 dB (16-QAM) or 30 dB, CFO up to
+                       0.03 subcarrier spacing
+packets                20, with spans in ``spans.hex`` of the case
 ``m_axis_tready``      high three cycles in four (pseudo-random), and held low
-                       from beat 5 of packets 0 and 2 until the ``core`` reset
-                       of their round
-=====================  ==========================================================
+                       from beat 5 of the packet on the port at the first
+                       ``core`` and ``smp`` round until 10 ``rec_clk`` cycles
+                       after the ``core`` reset input falls
+=====================  ========================================================
 
-The span of each packet comes from ``spans.hex`` of the case. The run checks
-that the case holds five frames of one packet each on one channel, and prints
-the load at its start.
-
-======  ===========  ===========
-packet  first slot   last slot
-======  ===========  ===========
-0       9            683
-1       534          1,208
-2       1,059        1,733
-3       1,584        2,258
-4       2,109        2,783
-======  ===========  ===========
+The run requires 20 packets on eight channels and prints the load at its
+start.
 
 Schedule
 --------
 
-Every domain is stopped, reset while held and restarted by the same
-sequence. The request rises, and once ``*_stop_ack`` is high the bench waits a
-number of cycles of the domain (20 for ``core`` and ``rec``, 10 for ``cfg``,
-5 for ``smp``), asserts the reset input for 6 cycles, waits the same number
-again and lets the request fall. Requests and resets change between clock
-edges at offsets that vary from call to call.
+A round stops the domain, waits a number of its cycles once ``*_stop_ack``
+is high (20 for ``core`` and ``rec``, 10 for ``cfg``, 5 for ``smp``), holds
+the reset input low for about six cycles, waits the same number again and
+lets the request fall. Each change is placed at a set fraction of the
+domain's period after one of its rising edges. The request rises at the
+offset of the table, the reset falls 0.37 of a period later in the cycle and
+rises 0.71 later, and the request falls half a period later in the cycle. The
+requests of the two domains of a ``core`` and ``smp`` round therefore fall at
+different offsets from their clocks.
 
-Each round begins with ``cfg`` inside the data of the frame whose packet is
-held next, and the configuration is written again and read back. ``core`` and
-``smp`` are then stopped together at the moment their packet reaches beat 5 on
-``m_axis``, and ``tready`` is released 10 ``rec_clk`` cycles after the
-``core`` reset input falls, so that packet must still finish. ``rec`` follows
-inside the data of the frame after the next. The packet of the frame in which
-``core`` and ``smp`` stop is lost, and the packets of the frames in which
-``cfg`` and ``rec`` stop must arrive.
+The rounds come in this order:
+
+#. ``core`` and ``smp`` together, once the first packet on the port (packet 0
+   of channel 4) is held at beat 5. It has started, so it must finish after
+   the ``core`` reset.
+#. A ``core`` stop without a reset, held for 960 cycles, about 60 slots. The
+   sample FIFO holds 16 samples, so it fills and drops samples. The bench
+   withholds the stream for 7 slots after the restart, inside the round, so
+   that the FIFO drains and the drop stays one gap, and ``GAPS`` must rise
+   from 1 to 2.
+#. ``core`` and ``smp`` together, aimed so that the round ends between the
+   start of the span of channel 7 (slot 5,751) and that of channel 0
+   (slot 5,792). The packets of channel 0 must arrive.
+#. ``rec``, while no packet is on the port and before the channels have
+   locked again after the second round.
+#. ``cfg``, twice. After each restart the configuration of every channel but
+   one is written again at once, and the last one 16 slots before that
+   channel's next S2: ``CHCFG[4]`` before slot 9,004 and ``CHCFG[7]`` before
+   slot 10,551. The frames that follow must decode.
+#. ``rec`` while a packet of channel 7 is on the port, requested at beat 2.
+   The packet is cut, and the beats taken are compared with the first beats
+   of the model's packet.
+
+A ``core`` or ``rec`` reset allows the loss of every packet not yet started
+whose span has ended, so these rounds all come before slot 11,234. Every
+span of the frames that follow ends after that, and their packets must all
+arrive.
 
 The table gives the times of the run in ``core_clk`` cycles, with the sample
-slot presented at the request.
+slot at the request and the slot at which the round ends, the 32nd
+``smp_clk`` cycle after the acknowledge falls.
 
-======  =====  ==============  ======  ======  =======  =======  =======
-domain  round  request (slot)  held    reset   release  restart  running
-======  =====  ==============  ======  ======  =======  =======  =======
-cfg     1      6,965 (409)     6,975   6,995   7,007    7,027    7,037
-core    1      12,999 (771)    13,004  13,024  13,030   13,050   13,055
-smp     1      12,999 (771)    13,019  13,041  13,065   13,087   13,107
-rec     1      21,966 (1,309)  21,973  22,007  22,017   22,050   22,058
-cfg     2      24,467 (1,459)  24,477  24,497  24,509   24,529   24,539
-core    2      30,484 (1,820)  30,489  30,509  30,515   30,535   30,540
-smp     2      30,484 (1,820)  30,505  30,526  30,551   30,572   30,592
-rec     2      39,468 (2,359)  39,475  39,509  39,519   39,552   39,560
-======  =====  ==============  ======  ======  =======  =======  =======
+======  =====  ======  ========  =======  =======  =======  =======  =======  =======  ======
+domain  round  slot    offset    request  held     reset    release  restart  running  end
+                       (ns)                                                            slot
+======  =====  ======  ========  =======  =======  =======  =======  =======  =======  ======
+core    1      5,464   6.00      91,225   91,230   91,251   91,257   91,278   91,283   5,475
+smp     1      5,464   12.50     91,225   91,245   91,273   91,299   91,323   91,341   5,479
+core    stop   5,628   11.88     93,959   93,964   none     none     94,925   94,930   5,694
+core    2      5,757   0.12      96,109   96,114   96,135   96,141   96,162   96,167   5,768
+smp     2      5,757   49.81     96,117   96,133   96,160   96,186   96,210   96,229   5,772
+rec     1      5,900   10.00     98,493   98,501   98,537   98,546   98,581   98,589   5,913
+cfg     1      8,300   0.48      138,499  138,509  138,531  138,544  138,566  138,575  8,312
+cfg     2      10,000  23.52     166,836  166,845  166,867  166,880  166,901  166,911  10,012
+rec     2      11,220  0.20      187,174  187,182  187,218  187,228  187,263  187,270  11,234
+======  =====  ======  ========  =======  =======  =======  =======  =======  =======  ======
 
 Reset and release are the fall and the rise of the reset input. Running is
-the cycle at which the acknowledge has fallen again.
+the cycle at which the acknowledge has fallen again. The offset is measured
+from the last rising edge of the domain's clock port. The second ``core`` and
+``smp`` round ends 21 slots after the span of channel 7 begins and 20 slots
+before that of channel 0. ``CHCFG[4]`` and ``CHCFG[7]`` were written at
+slots 8,988 and 10,535.
+
+Checks after each round
+-----------------------
+
+When a round or a pair of rounds has ended, the bench reads ``GAPS`` and
+``LOST`` over AXI4-Lite. ``GAPS`` may take a few hundred cycles to count the
+gap sample, which can wait behind a full sample FIFO, so it is read until it
+reaches the expected value or 4,000 cycles have passed, and a higher value is
+a miss at once.
+
+==================================  =================  ===================================
+round                               ``GAPS``           ``LOST``
+==================================  =================  ===================================
+``core`` and ``smp``                1                  0
+``core`` stop that fills the FIFO   one more           unchanged
+``rec``                             unchanged          at most one more
+``cfg``                             unchanged          unchanged
+==================================  =================  ===================================
+
+A ``core`` reset clears both counters, and the first sample taken after the
+flush carries the gap flag. ``LOST`` counts a packet abandoned while it was
+being copied into the stream FIFO, and the ports cannot tell such a packet
+from one that was already whole in the FIFO when it was flushed. The bench
+therefore requires that the rise of ``LOST`` in each ``rec`` round is no more
+than the number of packets lost under that round's rule, leaving out those
+whose span holds a lost sample and those that an earlier ``core`` reset
+already allowed to lose, because that reset cleared the datapath and the
+output queue. At the end ``DROPPED`` must be zero, and ``GAPS`` and ``LOST`` must still
+read 1 and 0, their values after the last round.
+
+The pointers are inside the design, which the sign-off bench may not reach.
+The monitor ``fifo_pointer_monitor`` in ``tb/fifo_checker.sv`` is bound into
+both FIFOs by ``tests/cases/stopreset/fifo_monitors.sv`` in the build of the
+clock monitors below. At the first edge of a side whose flush has ended it
+requires the binary and gray pointers of that side, its packet count in the
+stream FIFO, and its synchronized copy of the other side's pointer or count to
+be zero. At every edge the gray pointers must encode the binary ones. The
+bench tells the monitors when a round has ended and which domains it reset,
+through the package ``stop_figures``. For each FIFO with a domain among them,
+both sides must have ended a flush since the round began without a fault, and
+neither FIFO may hold more than 16 words. With ``+fifo_monitors=2`` the run
+requires both monitors and six such flushes, two in each ``core`` and ``smp``
+round and one in each ``rec`` round. All six were clean.
 
 Packets
 -------
 
-At the end the run accounts for every packet of the case. A packet is
-delivered whole and compared with ``expected.hex``, or cut by a ``rec`` reset
-with its beats compared as far as they went, or lost, and a lost packet must
-be one that a rule of :doc:`interface` allows. The bench takes a ``core`` or
-``smp`` round as lasting from its request to the 32nd ``smp_clk`` cycle after
-its acknowledge falls. Each round must also hold the packet that it expects
-at beat 5, and that packet must finish.
+At the end the run accounts for every packet of every channel. A packet is
+delivered whole and equal to ``expected.hex``, cut by a ``rec`` reset with the
+beats taken equal to the first beats of the model's packet, or lost, and a
+lost packet must be one that a rule of :doc:`interface` allows. The bench
+takes a round as lasting from its request to its end slot. For the ``core``
+stop without a reset, samples can be dropped only once the FIFO is full, so
+the rule is applied from 14 slots after the hold. The run prints a line for
+each packet and a count line for each channel.
 
-======  ====================================================================
-packet  outcome
-======  ====================================================================
-0       delivered and equal, held at beat 5 across the first ``core`` and
-        ``smp`` round
-1       lost, its span holds slots 771 to 782 of that round
-2       delivered and equal, held at beat 5 across the second round
-3       lost, its span holds slots 1,820 to 1,831 of that round
-4       delivered and equal
-======  ====================================================================
+=======  =======  =========  ===  ====  ==================================================
+channel  packets  delivered  cut  lost  packets not delivered
+=======  =======  =========  ===  ====  ==================================================
+0        2        2          0    0
+1        3        3          0    0
+2        2        2          0    0
+3        1        1          0    0
+4        4        3          0    1     packet 1 lost to the first ``core`` round
+                                        (slots 5,464 to 5,475)
+5        2        1          0    1     packet 0 lost to the first ``core`` round
+6        4        2          0    2     packets 0 and 1 lost to the first ``core`` round
+7        2        1          1    0     packet 0 cut by the second ``rec`` round after
+                                        6 beats
+=======  =======  =========  ===  ====  ==================================================
 
-Of five packets, three were delivered and compared with the model, none
-differed, none was cut and two were lost as the interface allows. The run
-ends when every packet is accounted for, at 48,085 ``core_clk`` cycles, and
-misses if it passes 50,000.
+Of 20 packets, 15 were delivered and equal to the model, one was cut with its
+6 beats equal, and 4 were lost as the interface allows. Packet 0 of
+channel 4 was held at beat 5 across the first ``core`` reset and arrived
+whole. Packet 0 of channel 7 began 21 slots before the second ``core`` and
+``smp`` round ended, so its loss was allowed, but it was received and then cut
+by the second ``rec`` round. The ``core`` stop lost no packet of its own,
+because every span that it holds also holds the first round. Both ``rec``
+rounds left ``LOST`` at zero. The run ends when every packet is accounted
+for, at 305,391 ``core_clk`` cycles, and misses if it passes 340,000.
 
 Clock figures
 -------------
@@ -116,76 +208,126 @@ The acknowledge rises once the clock is held, so at the ports it bounds the
 stop. The run counts the rising edges of the domain's clock from each request
 to the one at which the acknowledge rises, and misses above six.
 
-The gated clocks are inside the design, and the sign-off bench may not reach
-there. The monitor ``gated_clock_monitor`` in ``tb/stop_checker.sv`` is
-therefore bound into the ``clkctl`` instances only by a separate build. It
+The gated clocks are inside the design as well. ``make stopreset-clocks``
 compiles in Verilator the kit's functional cell models (``primitives.v`` and
-``sky130_fd_sc_hd.v``), the RTL, the bench files of ``design.json`` and the
-bind statement in ``tests/cases/stopreset/clock_monitors.sv``. With
-``+gated_clocks=4`` the run then requires all four monitors. Each one
-counts the edges of the ungated clock from the request to the first edge that
-the gated clock does not follow, and judges the gated clock a quarter period
-after each edge, because both rise in the same time step. It measures every
-phase of the gated clock between the request and the hold, and the first high
-phase, the next low phase and the next high phase after each restart, against
-the period of the ungated clock. A hold later than the sixth edge, a pulse
-while held, and a phase shorter than 45% of the period are misses. The
-monitor is active in every run of that build.
+``sky130_fd_sc_hd.v``), the RTL, the bench files of ``design.json``, the FIFO
+monitor and the two bind files in ``tests/cases/stopreset``. The monitor
+``gated_clock_monitor`` in ``tb/stop_checker.sv`` is bound into the four
+``clkctl`` instances. It counts the edges of the ungated clock from the
+request to the first edge that the gated clock does not follow, and judges
+the gated clock a quarter period after each edge, because both rise in the
+same time step. It measures every phase of the gated clock between the
+request and the hold, and the first high phase, the next low phase and the
+next high phase after each restart, against the period of the ungated clock.
+A hold later than the sixth edge, a pulse while held, and a phase shorter
+than 45% of the period are misses. The build runs ``stopreset`` and
+``stopreset8`` with ``+gated_clocks=4``, which requires all four monitors and
+the stops of the schedule (three of ``core`` in ``stopreset8``), and then the
+other runs that stop or reset a domain: ``reset_alone``, ``stops``,
+``stop_reset_order``, ``copyout``, ``gap`` and ``registers``. The monitors
+are active in every run.
 
-=============================  =======  ===========================  ========================
-figure                         result   limit                        build
-=============================  =======  ===========================  ========================
-``stop_ack_cycles_max``        4        6                            sign-off bench (RTL)
-``stop_cycles_max``            4        6                            clock monitors (RTL)
-``stop_pulse_min_pct``         50.0     45                           clock monitors (RTL)
-``restart_pulse_min_pct``      50.0     45                           clock monitors (RTL)
-=============================  =======  ===========================  ========================
+=============================  ===========  ===========  =====  ===========================
+figure                         stopreset8   stopreset    limit  build
+=============================  ===========  ===========  =====  ===========================
+``stop_ack_cycles_max``        4            4            6      sign-off bench (RTL)
+``stop_cycles_max``            4            4            6      clock monitors (RTL)
+``stop_pulse_min_pct``         50.0         50.0         45     clock monitors (RTL)
+``restart_pulse_min_pct``      50.0         50.0         45     clock monitors (RTL)
+=============================  ===========  ===========  =====  ===========================
 
-Every domain reached the same values in both of its stops. The phases are
+Every domain reached the same values in each of its stops. The phases are
 those of ideal clocks in a simulation without delays, so 50% shows that no
 edge is cut or added. The duty cycle of the built clock tree is a matter of
 timing and is not measured here.
 
+Single channel at full rate
+---------------------------
+
+``stopreset`` runs the case ``tests/cases/stopreset``, in which channel 0
+has every slot at 64-QAM with five frames of one packet each. ``cfg`` is
+stopped and reset inside the data of the frame whose packet is held next,
+``core`` and ``smp`` together while that packet is held at beat 5, and
+``rec`` in the frame after the next, twice each. Of five packets, three were
+delivered and equal, none was cut, and packets 1 and 3 were lost because their
+spans hold the slots of the ``core`` and ``smp`` rounds. The run ends at
+48,085 ``core_clk`` cycles against a limit of 50,000.
+
 Runs
 ----
 
-All figures come from run r05 (commit 8916bab), in which ``make signoff``
-ran the sign-off and the project's checks. The sign-off bench ran in
-Verilator as sign-off builds it, and all its runs passed. The clock monitor build ran ``+test=stopreset
-+gated_clocks=4`` in Verilator with the kit's functional cell models, and the
-other twelve runs passed in the same build without misses.
+The figures come from run <RUN> (commit <COMMIT>). In the sign-off bench
+``stopreset8`` follows ``stopreset`` in one simulation
+(``+test=stopreset +then=stopreset8``), because sign-off takes at most twelve
+runs. The second power-on reset puts its clocks at another phase, so the
+cycles of its later rounds can differ by a few and their slots by one from the
+tables, which come from the clock monitor build where ``stopreset8`` runs
+alone. The packet outcomes are the same in both. In the RTL build of the
+sign-off bench the pair of runs takes about 4 s, of which ``stopreset8``
+takes 3.4 s.
 
 Sign-off's gatesim check runs every bench run on the synthesized and the
-routed netlist, here those of the layout signed off in r05,
-from three random starts and from all ones. A netlist has no ``clkctl``
-instance, so there the run checks the packets and the acknowledge bound and
-prints that the gated clocks are not observed. All eight ``stopreset`` runs
-on the netlists passed with the same schedule, the same three packets
-delivered and two lost, ``stop_ack_cycles_max`` at 4 and 48,085 cycles, and
-the gatesim check passed every run of the bench.
+routed netlist, from three random starts and from all ones. A netlist has no
+``clkctl`` or FIFO instance to bind to, so there the run checks the packets,
+the counters and the acknowledge bound, and prints that the gated clocks and
+the FIFO pointers are not observed. ``stopreset8`` was run alone once on the
+routed netlist of the layout signed off in r07, built as sign-off's gatesim
+builds it, from the first random start. It passed with the same schedule and
+the same outcome of 15 packets delivered, one cut and 4 lost, in 20.3 s of
+simulation. The sign-off entry, ``stopreset`` followed by ``stopreset8``,
+also passed on that netlist from the start of all ones, in 21.6 s.
 
-Two bad inputs in ``tests/cases`` show the checks failing:
+Bad inputs in ``tests/cases`` show the checks failing. ``make
+stopreset-clocks-bad`` applies each patch to a copy of the RTL and runs the
+clock monitor build on it.
 
-==================================  ================================================  ========================================
-bad input                           change to the RTL                                 misses
-==================================  ================================================  ========================================
-``stopreset_late_gate.patch``       root gate without latch, enable 2 ns late, four   acknowledge at edge 8, and in the clock
-                                    more stages before the enable, RTL assertions     monitor build hold at edge 7, phases of
-                                    removed                                           4.0% to 16.7% before the hold and 33.3%
-                                                                                      to 41.7% after a restart
-``stopreset_rec_flush.patch``       a ``rec`` reset also flushes the sample FIFO      packet 4 not delivered and allowed by no
-                                                                                      rule, packet 2 not at beat 5 in round 2
-==================================  ================================================  ========================================
+==========================================  ==================================================  ==================================================
+bad input                                   change to the RTL                                   misses
+==========================================  ==================================================  ==================================================
+``stopreset_late_gate.patch``               root gate without latch, enable 2 ns late, four     acknowledge at edge 8, and in the clock monitor
+                                            more stages before the enable, RTL assertions       build hold at edge 7 and phases below 45% before
+                                            removed                                             the hold and after a restart
+``stopreset_rec_flush.patch``               a ``rec`` reset also flushes the sample FIFO        packets lost that no rule allows in both runs,
+                                                                                                and ``GAPS`` one up after the first ``rec`` round
+                                                                                                of ``stopreset8``
+``stopreset8_stream_pointer_behind.patch``  the ``core`` side flush of the stream FIFO clears   the FIFO monitor finds the gray write pointer
+                                            the binary write pointer but not the gray one       not at zero at the end of the flush in
+                                                                                                ``stopreset8``
+``stopreset8_sample_pointer_behind.patch``  the ``core`` side flush of the sample FIFO clears   the FIFO monitor finds the gray read pointer
+                                            the binary read pointer but not the gray one        not at zero after the ``smp`` reset of
+                                                                                                ``reset_alone``
+``stopreset8_gap_on_full.patch``            samples dropped at a full sample FIFO do not set    ``GAPS`` stays at 1 after the ``core`` stop that
+                                            the gap flag                                        fills the FIFO
+``stopreset8_lost_every_reset.patch``       every ``rec`` reset adds one to ``LOST``            ``LOST`` rises in a ``rec`` round under whose
+                                                                                                rule no packet is lost
+==========================================  ==================================================  ==================================================
+
+In ``stopreset8`` every flush of the sample FIFO comes with a ``core`` reset,
+which clears its read pointer whatever the flush does, so the fault in the
+flush alone shows only where ``smp`` is reset by itself.
 
 Not checked
 -----------
 
-The run covers one channel at full rate, so the rule for several channels
-and for frames of several packets is not exercised. No ``core`` stop outlasts
-the sample FIFO, and no ``rec`` reset falls while a packet is in progress, so
-those two rows of the rule are not exercised here. ``reset_alone`` cuts a
-packet with a ``rec`` reset but does not compare its beats. The rounds fall well
-inside the spans and frames, so the 32-cycle end of a round is not probed at
-its boundary, and neither is the configuration written after a ``cfg`` reset
-close to an S2. Every request falls at one offset from the clock in each
-round. The gated clocks are measured only on the RTL, never on a netlist.
+The gated clocks and the FIFO pointers are observed only on the RTL, never on
+a netlist. The rise of ``LOST`` in a ``rec`` round is bounded by the packets
+that the round loses, not checked exactly, and in this run it was zero in
+both rounds, so no packet abandoned while being copied is counted. No ``rec``
+reset falls while a whole packet waits in the stream FIFO behind the one on
+the port. In ``stopreset8`` every ``smp`` reset comes with a ``core`` reset,
+so the flush of the sample FIFO by one side alone is observed only in the
+other runs of the clock monitor build. The end of a round is probed at one
+boundary, about 20 slots from each of two spans, and the configuration after
+a ``cfg`` reset is written 16 slots before an S2, not at the last moment that
+the design would take it. The rule for a ``core`` stop is applied from
+14 slots after the hold, which is an estimate of the first dropped sample
+that the ports do not show. Rounds of ``rec`` or ``cfg`` do not overlap a
+``core`` or ``smp`` round. The schedule is fixed, so each round is run at one
+phase of the asynchronous clocks.
+
+The rules for a ``core`` or ``rec`` reset allow the loss of every packet not
+yet started whose span ends before the reset is over, and the interface sets
+no time by which a packet must have started. A packet lost without a rule
+before such a round is therefore excused by it. The run places these rounds
+before the frames whose packets it requires, but it cannot see such a loss
+among the packets of the first frames, which the rounds lose anyway.

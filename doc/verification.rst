@@ -149,6 +149,13 @@ run                    case          drives and checks                          
                                      configuration written again) and ``rec`` in between;
                                      packets may be lost; prints the packets compared and
                                      requires at least 2
+``stopreset8``         stopreset8    eight channels from QPSK to 64-QAM, random ``tready``; each   DR4
+                                     domain stopped, reset and restarted twice, and a ``core``
+                                     stop that fills the sample FIFO; ``GAPS`` and ``LOST``
+                                     after each round; every packet delivered and equal, cut
+                                     with its taken beats equal, or lost as a rule allows;
+                                     runs after ``stopreset`` in the same simulation (see
+                                     :doc:`stop_reset_restart`)
 ``reset_alone``        resets        each reset alone in mid-traffic (``cfg``, ``rec`` while a     DR8
                                      packet is in progress, ``smp``, ``core``), then in the
                                      first cycle a write and a read of ``IRQ_ENABLE`` together
@@ -473,6 +480,7 @@ run                    core        packets   skipped  wall time
 =====================  ==========  ========  =======  ==========
 ``workload``           362,307     31        0        3.5
 ``stopreset``          48,085      3         2        0.5
+``stopreset8``         305,388     15        5        3.4
 ``reset_alone``        48,171      2         3        0.5
 ``aligned``            137,293     16        0        1.5
 ``codeword_end``       41,933      6         0        0.4

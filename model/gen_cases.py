@@ -43,6 +43,16 @@ CASES = [
     dict(name="stopreset", stream="full", seed=12, spans=True, lanes=[
         lane(0, QAM64, 5, 5, 30, 0.02, 9),
     ]),
+    dict(name="stopreset8", stream="shared", seed=19, spans=True, lanes=[
+        lane(0, QAM64, 9, 1, 30, 0.02, 724),
+        lane(1, QAM64, 13, 1, 30, -0.015, 760),
+        lane(2, QAM16, 13, 1, 25, 0.03, 780),
+        lane(3, QPSK, 13, 1, 20, -0.03, 740),
+        lane(4, QAM64, 5, 4, 30, 0.01, 0),
+        lane(5, QAM16, 9, 2, 25, -0.02, 10),
+        lane(6, QAM64, 5, 4, 30, 0.025, 30),
+        lane(7, QAM64, 5, 2, 30, -0.01, 718),
+    ]),
     dict(name="resets", stream="full", seed=17, lanes=[
         lane(5, QAM64, 5, 10, 30, 0.015, 17),
     ]),

@@ -244,23 +244,32 @@ port-slack-bad:
 port-slack-edited:
 	$(call port_slack,port_slack_bad,tests/cases/port_slack_cut_budget.tcl)
 
-# stop, reset and restart run with the gated clocks observed
+# stop, reset and restart runs with the gated clocks and the FIFO pointers observed
 # The sign-off bench may not reach inside the design, so this build binds
-# monitors onto the gated clocks of the RTL and runs stopreset alone.
+# monitors onto the gated clocks and the crossing FIFOs of the RTL and runs
+# every stop and reset run of the bench.
 STOPRESET_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-STOPRESET_BIND := tests/cases/stopreset/clock_monitors.sv
+STOPRESET_BIND := tb/fifo_checker.sv tests/cases/stopreset/clock_monitors.sv tests/cases/stopreset/fifo_monitors.sv
+STOPRESET_RUNS := stopreset,+gated_clocks=4 stopreset8,+gated_clocks=4,+fifo_monitors=2 reset_alone stops \
+    stop_reset_order copyout gap registers
 
 define stopreset_clocks
 	mkdir -p $(CHECK_BUILD)
-	rm -rf $(CHECK_BUILD)/$(1)
+	rm -rf $(CHECK_BUILD)/$(1) $(CHECK_BUILD)/$(1).log $(CHECK_BUILD)/$(1)_*.run.log
 	timeout $(CHECK_TIMEOUT) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    -DFUNCTIONAL -DUNIT_DELAY= --top-module flrx_tb -j 3 --Mdir $(CHECK_BUILD)/$(1) -o bench \
 	    $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(2) $(STOPRESET_BENCH) $(STOPRESET_BIND) \
 	    > $(CHECK_BUILD)/$(1)_build.log 2>&1 || { tail -20 $(CHECK_BUILD)/$(1)_build.log; exit 1; }
-	timeout $(CHECK_TIMEOUT) $(CHECK_BUILD)/$(1)/bench +test=stopreset +gated_clocks=4 +period_ns=12 \
-	    > $(CHECK_BUILD)/$(1).log 2>&1 || true
-	grep '^stopreset\|^FIGURE\|^MISS\|^BENCH' $(CHECK_BUILD)/$(1).log
-	test "$$(grep '^BENCH' $(CHECK_BUILD)/$(1).log | tail -1)" = "BENCH PASS"
+	verdict=0; \
+	for run in $(STOPRESET_RUNS); do \
+	    test=$${run%%,*}; \
+	    log=$(CHECK_BUILD)/$(1)_$$test.run.log; \
+	    timeout $(CHECK_TIMEOUT) $(CHECK_BUILD)/$(1)/bench +test=$${run//$(comma)/ } +period_ns=12 > $$log 2>&1 || true; \
+	    cat $$log >> $(CHECK_BUILD)/$(1).log; \
+	    grep '^stopreset\|^fifo pointers\|^FIGURE\|^MISS\|^BENCH' $$log | sed "s/^/$$test: /" || true; \
+	    test "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" || verdict=1; \
+	done; \
+	exit $$verdict
 endef
 
 define stopreset_patched
@@ -273,8 +282,12 @@ endef
 stopreset-clocks:
 	$(call stopreset_clocks,stopreset_clocks,$(RTL_FILES))
 
-# The run must fail on the RTL with a late root gate that cuts pulses, and on the RTL whose
-# rec reset also flushes the sample FIFO.
+# The runs must fail on the RTL with a late root gate that cuts pulses, on the RTL whose rec
+# reset also flushes the sample FIFO, on the RTLs whose flush of the sample FIFO or of the
+# stream FIFO leaves a gray pointer behind, on the RTL that drops samples at a full sample FIFO
+# without the gap flag, and on the RTL that counts every rec reset in LOST.
+# In stopreset8 every flush of the sample FIFO comes with a core reset, which clears the
+# pointer anyway, so that fault shows in the smp reset of reset_alone.
 stopreset-clocks-bad:
 	$(call stopreset_patched,stopreset_late_gate)
 	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset_late_gate \
@@ -285,7 +298,29 @@ stopreset-clocks-bad:
 	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset_rec_flush \
 	    > $(CHECK_BUILD)/stopreset_rec_flush.make.log 2>&1; then \
 	    echo "stopreset passed a rec reset that flushes the sample FIFO"; exit 1; fi
-	grep -m 3 'no stop or reset allows its loss' $(CHECK_BUILD)/stopreset_rec_flush.log
+	grep -m 3 'no stop or reset allows its loss' $(CHECK_BUILD)/stopreset_rec_flush_stopreset.run.log
+	grep -m 3 'rec round 1: GAPS reads' $(CHECK_BUILD)/stopreset_rec_flush_stopreset8.run.log
+	grep -m 3 'no stop or reset allows its loss' $(CHECK_BUILD)/stopreset_rec_flush_stopreset8.run.log
+	$(call stopreset_patched,stopreset8_sample_pointer_behind)
+	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset8_sample_pointer_behind \
+	    > $(CHECK_BUILD)/stopreset8_sample_pointer_behind.make.log 2>&1; then \
+	    echo "stopreset8 passed a sample FIFO flush that leaves a pointer behind"; exit 1; fi
+	grep -m 3 'sample FIFO core side after its flush' $(CHECK_BUILD)/stopreset8_sample_pointer_behind_reset_alone.run.log
+	$(call stopreset_patched,stopreset8_stream_pointer_behind)
+	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset8_stream_pointer_behind \
+	    > $(CHECK_BUILD)/stopreset8_stream_pointer_behind.make.log 2>&1; then \
+	    echo "stopreset8 passed a stream FIFO flush that leaves a pointer behind"; exit 1; fi
+	grep -m 3 'stream FIFO core side after its flush' $(CHECK_BUILD)/stopreset8_stream_pointer_behind_stopreset8.run.log
+	$(call stopreset_patched,stopreset8_gap_on_full)
+	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset8_gap_on_full \
+	    > $(CHECK_BUILD)/stopreset8_gap_on_full.make.log 2>&1; then \
+	    echo "stopreset8 passed samples dropped at a full FIFO without the gap flag"; exit 1; fi
+	grep -m 3 'core stop without reset: GAPS' $(CHECK_BUILD)/stopreset8_gap_on_full_stopreset8.run.log
+	$(call stopreset_patched,stopreset8_lost_every_reset)
+	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset8_lost_every_reset \
+	    > $(CHECK_BUILD)/stopreset8_lost_every_reset.make.log 2>&1; then \
+	    echo "stopreset8 passed LOST counted on every rec reset"; exit 1; fi
+	grep -m 3 'LOST rose by .*, but only' $(CHECK_BUILD)/stopreset8_lost_every_reset_stopreset8.run.log
 
 .PHONY: stopreset-clocks stopreset-clocks-bad stopreset-clocks-edited
 stopreset-clocks-edited:

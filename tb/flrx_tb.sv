@@ -2151,6 +2151,581 @@ module flrx_tb;
     check_irq(test);
   endtask
 
+  // stop, reset and restart of every domain under the eight-channel load
+  localparam int STOPRESET8_CYCLES = 340000;
+  localparam int STOPRESET8_PACKETS = 20;
+
+  // slots of the case that the schedule is aimed at
+  localparam int CORE1_SLOT = 5250;
+  localparam int OVERFLOW_SLOT = 5628;
+  localparam int CORE2_SLOT = 5757;
+  localparam int REC1_SLOT = 5900;
+  localparam int CFG1_SLOT = 8300;
+  localparam int CFG2_SLOT = 10000;
+  localparam int REC2_SLOT = 10700;
+  localparam int OVERFLOW_SLOTS = 60;
+
+  bit     event_reset [EVENT_LIMIT];
+  int     event_held_slot [EVENT_LIMIT];
+  real    event_offset [EVENT_LIMIT];
+  int     lost_delta [EVENT_LIMIT];
+  int     gaps_expected = 0;
+  int     lost_expected = 0;
+  realtime last_rise [4];
+
+  always @(posedge core_clk) last_rise[CORE] = $realtime;
+  always @(posedge cfg_clk) last_rise[CFG] = $realtime;
+  always @(posedge smp_clk) last_rise[SMP] = $realtime;
+  always @(posedge rec_clk) last_rise[REC] = $realtime;
+
+  function automatic real period_of(input int domain);
+    case (domain)
+      CORE: return period_ns;
+      CFG: return 2.0 * period_ns;
+      SMP: return 50.006;
+      default: return 19.998;
+    endcase
+  endfunction
+
+  // a fraction of the domain's period after its next rising edge
+  task automatic at_phase(input int domain, input real fraction);
+    real frac;
+    frac = fraction - $floor(fraction);
+    wait_cycles(domain, 1);
+    #(frac * period_of(domain));
+  endtask
+
+  // Like stop_reset_start, with the request, the reset edges and the restart placed at chosen
+  // phases of the domain clock. Without reset the domain is only stopped and restarted.
+  task automatic stop_reset_phase(input int domain, input int held_cycles, input int round, input real fraction,
+                                  input bit with_reset);
+    int index;
+    index = events;
+    events++;
+    event_domain[index] = domain;
+    event_round[index] = round;
+    event_reset[index] = with_reset;
+    event_last_slot[index] = -1;
+    lost_delta[index] = 0;
+
+    at_phase(domain, fraction);
+    set_stop(domain, 1'b1);
+    event_offset[index] = $realtime - last_rise[domain];
+    event_first_slot[index] = slot;
+    event_stop_cycle[index] = core_cycles;
+    wait_ack(domain, 1'b1);
+    event_held_cycle[index] = core_cycles;
+    event_held_slot[index] = slot;
+    wait_cycles(domain, held_cycles);
+
+    event_reset_cycle[index] = -1;
+    event_release_cycle[index] = -1;
+    if (with_reset) begin
+      at_phase(domain, fraction + 0.37);
+      set_reset(domain, 1'b0);
+      event_reset_cycle[index] = core_cycles;
+      wait_cycles(domain, 5);
+      at_phase(domain, fraction + 0.71);
+      set_reset(domain, 1'b1);
+      event_release_cycle[index] = core_cycles;
+      wait_cycles(domain, held_cycles);
+    end
+
+    at_phase(domain, fraction + 0.5);
+    set_stop(domain, 1'b0);
+    event_restart_cycle[index] = core_cycles;
+    wait_ack(domain, 1'b0);
+    event_running_cycle[index] = core_cycles;
+    fork
+      begin
+        repeat (32) @(posedge smp_clk);
+        event_last_slot[index] = slot;
+      end
+    join_none
+
+    if (with_reset)
+      $display("stopreset8 %s round %0d: request %.2f ns after the clock edge at cycle %0d (slot %0d), held at %0d, reset from %0d to %0d, restart at %0d, running at %0d",
+               name_of(domain), round + 1, event_offset[index], event_stop_cycle[index], event_first_slot[index],
+               event_held_cycle[index], event_reset_cycle[index], event_release_cycle[index],
+               event_restart_cycle[index], event_running_cycle[index]);
+    else
+      $display("stopreset8 %s stop without reset: request %.2f ns after the clock edge at cycle %0d (slot %0d), held at %0d (slot %0d), restart at %0d, running at %0d",
+               name_of(domain), event_offset[index], event_stop_cycle[index], event_first_slot[index],
+               event_held_cycle[index], event_held_slot[index], event_restart_cycle[index],
+               event_running_cycle[index]);
+  endtask
+
+  // the rule of the interface that allows the loss of a packet, empty when none does
+  function automatic string loss_rule(input int packet);
+    for (int e = 0; e < events; e++) begin
+      int domain;
+      int first;
+      domain = event_domain[e];
+      if (event_last_slot[e] < 0)
+        continue;
+      first = event_first_slot[e];
+      // a core stop drops samples only once the sample FIFO is full, about 16 slots after the hold
+      if (domain == CORE && !event_reset[e])
+        first = event_held_slot[e] + 14;
+      if ((domain == SMP || domain == CORE) && span_first[packet] <= event_last_slot[e] && span_last[packet] >= first) begin
+        string kind;
+        kind = event_reset[e] ? "round" : "stop";
+        return $sformatf("%s %s %0d holds slots %0d to %0d of its span", name_of(domain), kind,
+                         event_round[e] + 1, first, event_last_slot[e]);
+      end
+      if ((domain == REC || (domain == CORE && event_reset[e])) && !packet_cut[packet]
+          && span_last[packet] <= event_last_slot[e])
+        return $sformatf("its span ended before %s round %0d ended (slot %0d)", name_of(domain), event_round[e] + 1,
+                         event_last_slot[e]);
+    end
+    return "";
+  endfunction
+
+  function automatic bit samples_lost(input int packet);
+    for (int e = 0; e < events; e++) begin
+      int first;
+      first = event_domain[e] == CORE && !event_reset[e] ? event_held_slot[e] + 14 : event_first_slot[e];
+      if ((event_domain[e] == SMP || event_domain[e] == CORE) && event_last_slot[e] >= 0
+          && span_first[packet] <= event_last_slot[e] && span_last[packet] >= first)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A core reset clears the datapath and the output queue, so a packet that it allowed to lose
+  // cannot be the one that a later rec reset abandons.
+  function automatic int rule_event(input int packet);
+    if (samples_lost(packet))
+      return -1;
+    for (int e = 0; e < events; e++) begin
+      if (event_last_slot[e] < 0)
+        continue;
+      if (event_domain[e] == CORE && event_reset[e] && !packet_cut[packet] && span_last[packet] <= event_last_slot[e])
+        return -1;
+      if (event_domain[e] == REC && !packet_cut[packet] && span_last[packet] <= event_last_slot[e])
+        return e;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit stopreset8_settled();
+    for (int e = 0; e < events; e++)
+      if (event_last_slot[e] < 0)
+        return 1'b0;
+    for (int p = 0; p < expected_total; p++)
+      if (!packet_whole[p] && !packet_cut[p] && loss_rule(p) == "")
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The rounds of a group end once each has had its 32 smp_clk cycles. The bound FIFO monitors
+  // are then told which domains were reset, and GAPS and LOST must read as the interface states.
+  task automatic end_round_group(input int first_event, input int last_event, input realtime began,
+                                 input string text);
+    int mask;
+    int gaps;
+    int lost;
+    longint start;
+    mask = 0;
+    for (int e = first_event; e <= last_event; e++) begin
+      while (event_last_slot[e] < 0)
+        @(posedge core_clk);
+      if (event_reset[e])
+        mask |= 1 << event_domain[e];
+    end
+    stop_figures::round_mask = mask;
+    stop_figures::round_begin = began;
+    stop_figures::round_count++;
+
+    // the gap sample may wait behind a full sample FIFO, 16 samples of 16 core_clk cycles
+    start = core_cycles;
+    read_count(ADDR_GAPS, gaps);
+    while (gaps < gaps_expected && core_cycles - start < 4000)
+      read_count(ADDR_GAPS, gaps);
+    read_count(ADDR_LOST, lost);
+    if (gaps != gaps_expected)
+      miss($sformatf("stopreset8 %s: GAPS reads %0d, expected %0d", text, gaps, gaps_expected));
+    if (event_domain[last_event] == REC) begin
+      lost_delta[last_event] = lost - lost_expected;
+      if (lost < lost_expected || lost > lost_expected + 1)
+        miss($sformatf("stopreset8 %s: LOST went from %0d to %0d, a rec reset abandons one packet at most",
+                       text, lost_expected, lost));
+      lost_expected = lost;
+    end
+    else if (lost != lost_expected)
+      miss($sformatf("stopreset8 %s: LOST reads %0d, expected %0d", text, lost, lost_expected));
+    $display("stopreset8 %s: ended at slot %0d, GAPS %0d, LOST %0d, %0d packets compared so far",
+             text, event_last_slot[last_event], gaps, lost, compared);
+  endtask
+
+  // the configuration of target_chan is written last, shortly before the S2 that starts at s2_slot
+  task automatic cfg_round(input int round, input real fraction, input int target_chan, input int s2_slot);
+    int index;
+    int written_slot;
+    realtime began;
+    began = $realtime;
+    index = events;
+    stop_reset_phase(CFG, 10, round, fraction, 1'b1);
+    for (int k = 0; k < config_writes; k++)
+      if (config_mem[1 + 2 * k][11:0] != ADDR_CHCFG + 12'(4 * target_chan))
+        reg_write(config_mem[1 + 2 * k][11:0], config_mem[2 + 2 * k]);
+    wait_slot(s2_slot - 16);
+    for (int k = 0; k < config_writes; k++)
+      if (config_mem[1 + 2 * k][11:0] == ADDR_CHCFG + 12'(4 * target_chan))
+        reg_write(config_mem[1 + 2 * k][11:0], config_mem[2 + 2 * k]);
+    written_slot = slot;
+    $display("stopreset8 cfg round %0d: CHCFG[%0d] written again at slot %0d, %0d slots before its S2 at slot %0d",
+             round + 1, target_chan, written_slot, s2_slot - written_slot, s2_slot);
+    if (written_slot >= s2_slot)
+      miss($sformatf("stopreset8 cfg round %0d: CHCFG[%0d] written at slot %0d, not before the S2 at %0d",
+                     round + 1, target_chan, written_slot, s2_slot));
+    expect_config();
+    end_round_group(index, index, began, $sformatf("cfg round %0d", round + 1));
+  endtask
+
+  // core and smp together; the packet on m_axis may be held at beat 5 until after the core reset
+  task automatic core_smp_round(input int round, input real core_fraction, input real smp_fraction,
+                                input bit hold_packet, output int end_slot);
+    int index;
+    int compared_before;
+    longint start;
+    realtime began;
+    began = $realtime;
+    index = events;
+    compared_before = compared;
+    fork
+      stop_reset_phase(CORE, 20, round, core_fraction, 1'b1);
+      stop_reset_phase(SMP, 5, round, smp_fraction, 1'b1);
+      if (hold_packet) begin
+        wait (core_rst_n === 1'b0);
+        wait_cycles(REC, 10);
+        stall_request = 1'b0;
+        stalled = 1'b0;
+      end
+    join
+    if (hold_packet) begin
+      start = core_cycles;
+      while (compared == compared_before && core_cycles - start < 2000)
+        @(posedge core_clk);
+      if (compared == compared_before)
+        miss($sformatf("stopreset8 core round %0d: the packet held across the core reset did not finish", round + 1));
+    end
+    gaps_expected = 1;
+    lost_expected = 0;
+    end_round_group(index, index + 1, began, $sformatf("core and smp round %0d", round + 1));
+    end_slot = event_last_slot[index] > event_last_slot[index + 1] ? event_last_slot[index] : event_last_slot[index + 1];
+  endtask
+
+  task automatic rec_round(input int round, input real fraction, input bit cut_packet);
+    int index;
+    int cuts_before;
+    realtime began;
+    cuts_before = 0;
+    for (int p = 0; p < expected_total; p++)
+      cuts_before += packet_cut[p];
+    if (cut_packet) begin
+      while (!(rx_beat >= 2 && rx_beat <= 4) && slot < REC2_SLOT + 3000)
+        @(posedge rec_clk);
+      $display("stopreset8 rec round %0d: channel %0d packet at beat %0d when the stop is requested",
+               round + 1, rx_tid, rx_beat);
+    end
+    began = $realtime;
+    index = events;
+    stop_reset_phase(REC, 20, round, fraction, 1'b1);
+    for (int p = 0; p < expected_total; p++)
+      cuts_before -= packet_cut[p];
+    if (cut_packet && cuts_before == 0)
+      miss($sformatf("stopreset8 rec round %0d: no packet was cut", round + 1));
+    end_round_group(index, index, began, $sformatf("rec round %0d", round + 1));
+  endtask
+
+  // a core stop long enough to fill the sample FIFO. The stream is paused for 7 slots after the
+  // restart, inside the round, so that the FIFO drains and the drop stays one gap.
+  task automatic core_overflow_stop(input real fraction);
+    int index;
+    realtime began;
+    began = $realtime;
+    index = events;
+    fork
+      stop_reset_phase(CORE, 16 * OVERFLOW_SLOTS, 0, fraction, 1'b0);
+      begin
+        wait (core_stop_req === 1'b1);
+        wait (core_stop_req === 1'b0);
+        @(posedge smp_clk);
+        stream_hold = 1'b1;
+        withholding = 1'b1;
+        repeat (28) @(posedge smp_clk);
+        withholding = 1'b0;
+        stream_hold = 1'b0;
+      end
+    join
+    gaps_expected++;
+    end_round_group(index, index, began, "core stop without reset");
+  endtask
+
+  task automatic print_load8();
+    string modulations [4];
+    modulations[0] = "QPSK";
+    modulations[1] = "16-QAM";
+    modulations[2] = "64-QAM";
+    modulations[3] = "QPSK";
+    for (int k = 0; k < config_writes; k++)
+      if (config_mem[2 + 2 * k][0] === 1'b1 && config_mem[1 + 2 * k][11:0] >= ADDR_CHCFG
+          && config_mem[1 + 2 * k][11:0] < ADDR_CHCFG + 12'h20) begin
+        int chan;
+        chan = (config_mem[1 + 2 * k][11:0] - ADDR_CHCFG) / 4;
+        $display("stopreset8 load: channel %0d at %s, frame length %0d, %0d packets", chan,
+                 modulations[config_mem[2 + 2 * k][2:1]], config_mem[2 + 2 * k][13:8], channel_expected[chan]);
+      end
+    $display("stopreset8 load: %0d packets in %0d sample slots of 8 interleaved channels, tready high three cycles in four",
+             expected_total, sample_slots);
+  endtask
+
+  task automatic report_clocks8(input int stops_want [4]);
+    int held_worst;
+    int ack_worst;
+    int monitors_expected;
+    real stop_pulse_worst;
+    real restart_pulse_worst;
+    ack_worst = u_core_stop.ack_edges_max;
+    if (u_cfg_stop.ack_edges_max > ack_worst)
+      ack_worst = u_cfg_stop.ack_edges_max;
+    if (u_smp_stop.ack_edges_max > ack_worst)
+      ack_worst = u_smp_stop.ack_edges_max;
+    if (u_rec_stop.ack_edges_max > ack_worst)
+      ack_worst = u_rec_stop.ack_edges_max;
+    $display("stopreset8: every stop acknowledged by edge %0d after its request (core %0d, cfg %0d, smp %0d, rec %0d)",
+             ack_worst, u_core_stop.ack_edges_max, u_cfg_stop.ack_edges_max, u_smp_stop.ack_edges_max,
+             u_rec_stop.ack_edges_max);
+    $display("FIGURE stop_ack_cycles_max %0d", ack_worst);
+    if (ack_worst > 6)
+      miss($sformatf("stopreset8: a stop was acknowledged only at edge %0d after its request", ack_worst));
+
+    if (!$value$plusargs("gated_clocks=%d", monitors_expected))
+      monitors_expected = 0;
+    if (stop_figures::monitors != monitors_expected)
+      miss($sformatf("stopreset8: %0d gated clock monitors found, %0d expected", stop_figures::monitors,
+                     monitors_expected));
+    if (stop_figures::monitors == 0) begin
+      $display("stopreset8: the gated clocks are not observed in this build, so the hold and the restart phases are not measured");
+      return;
+    end
+    held_worst = 0;
+    stop_pulse_worst = 100.0;
+    restart_pulse_worst = 100.0;
+    for (int d = 0; d < 4; d++) begin
+      $display("stopreset8: %s clock held from edge %0d after the request at worst over %0d stops, phases at least %.1f%% of the period before the hold and %.1f%% after %0d restarts",
+               name_of(d), stop_figures::stop_edges_max[d], stop_figures::stops_measured[d],
+               stop_figures::stop_pulse_min_pct[d], stop_figures::restart_pulse_min_pct[d],
+               stop_figures::restarts_measured[d]);
+      if (stop_figures::stops_measured[d] != stops_want[d] || stop_figures::restarts_measured[d] != stops_want[d])
+        miss($sformatf("stopreset8: %0d stops and %0d restarts of the %s clock measured, expected %0d each",
+                       stop_figures::stops_measured[d], stop_figures::restarts_measured[d], name_of(d), stops_want[d]));
+      if (stop_figures::stop_edges_max[d] > held_worst)
+        held_worst = stop_figures::stop_edges_max[d];
+      if (stop_figures::stop_pulse_min_pct[d] < stop_pulse_worst)
+        stop_pulse_worst = stop_figures::stop_pulse_min_pct[d];
+      if (stop_figures::restart_pulse_min_pct[d] < restart_pulse_worst)
+        restart_pulse_worst = stop_figures::restart_pulse_min_pct[d];
+    end
+    $display("FIGURE stop_cycles_max %0d", held_worst);
+    $display("FIGURE stop_pulse_min_pct %.1f", stop_pulse_worst);
+    $display("FIGURE restart_pulse_min_pct %.1f", restart_pulse_worst);
+  endtask
+
+  task automatic run_stopreset8();
+    int delivered;
+    int cut;
+    int lost;
+    int value;
+    int fifo_monitors_expected;
+    int fifo_checks_expected;
+    int boundary_end;
+    int stops_want [4];
+    loss_allowed = 1'b1;
+    check_cuts = 1'b1;
+    ready_mode = 1;
+    stall_request = 1'b0;
+    stalled = 1'b0;
+    events = 0;
+    differed = 0;
+    gaps_expected = 1;
+    lost_expected = 0;
+    for (int p = 0; p < PACKET_LIMIT; p++) begin
+      packet_whole[p] = 1'b0;
+      packet_cut[p] = 1'b0;
+    end
+    for (int d = 0; d < 4; d++) begin
+      stop_figures::stops_measured[d] = 0;
+      stop_figures::stop_edges_max[d] = 0;
+      stop_figures::restarts_measured[d] = 0;
+      stop_figures::stop_pulse_min_pct[d] = 100.0;
+      stop_figures::restart_pulse_min_pct[d] = 100.0;
+    end
+    stop_figures::fifo_checks = 0;
+
+    for (int k = 0; k <= 2 * PACKET_LIMIT; k++)
+      span_mem[k] = 32'hFFFFFFFF;
+    $readmemh({"tests/cases/", case_name, "/spans.hex"}, span_mem);
+    if (span_mem[0] !== expected_total)
+      miss($sformatf("stopreset8: spans.hex lists %0d packets, expected.hex %0d", span_mem[0], expected_total));
+    for (int p = 0; p < expected_total; p++) begin
+      span_first[p] = span_mem[1 + 2 * p];
+      span_last[p] = span_mem[2 + 2 * p];
+    end
+    if (expected_total != STOPRESET8_PACKETS || active_channels != 8)
+      miss($sformatf("stopreset8: the case must hold %0d packets on 8 channels, not %0d on %0d",
+                     STOPRESET8_PACKETS, expected_total, active_channels));
+    print_load8();
+
+    start_traffic();
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+
+    // The core rounds come early, because a core or rec reset allows the loss of every packet not
+    // yet started whose span has ended. The spans of the frames after the last of them must not
+    // end before it, so that their packets have to arrive.
+    wait_slot(CORE1_SLOT);
+    stall_request = 1'b1;
+    stall_beat = 5;
+    while (!stalled && slot < CORE1_SLOT + 300)
+      @(posedge core_clk);
+    if (!stalled)
+      miss($sformatf("stopreset8 core and smp round 1: no packet reached beat 5 by slot %0d", CORE1_SLOT + 300));
+    else
+      $display("stopreset8 core and smp round 1: channel %0d packet with sequence byte %0d held at beat 5 at slot %0d",
+               rx_tid, rx_words[0][15:8], slot);
+    core_smp_round(0, 0.5, 0.25, 1'b1, value);
+
+    // the core stop that fills the sample FIFO ends before the span of packet 5 begins
+    wait_slot(OVERFLOW_SLOT);
+    core_overflow_stop(0.99);
+
+    // core and smp round 2 ends between the span starts of packet 5 (channel 7) and packet 6 (channel 0)
+    wait_slot(CORE2_SLOT);
+    core_smp_round(1, 0.01, 0.996, 1'b0, boundary_end);
+    $display("stopreset8 core and smp round 2: ends at slot %0d, packet 5 on channel %0d begins %0d slots before, packet 6 on channel %0d %0d slots after",
+             boundary_end, expected_mem[1 + 14 * 5][2:0], boundary_end - span_first[5],
+             expected_mem[1 + 14 * 6][2:0], span_first[6] - boundary_end);
+    if (!(span_first[5] <= boundary_end && boundary_end < span_first[6]))
+      miss($sformatf("stopreset8: core and smp round 2 ends at slot %0d, not between slots %0d and %0d",
+                     boundary_end, span_first[5], span_first[6] - 1));
+
+    wait_slot(REC1_SLOT);
+    rec_round(0, 0.5, 1'b0);
+
+    wait_slot(CFG1_SLOT);
+    cfg_round(0, 0.02, 4, span_first[11] + 600);
+    wait_slot(CFG2_SLOT);
+    cfg_round(1, 0.98, 7, span_first[14] + 600);
+
+    wait_slot(REC2_SLOT);
+    rec_round(1, 0.01, 1'b1);
+
+    while (!stopreset8_settled() && core_cycles < STOPRESET8_CYCLES - 2000)
+      @(posedge core_clk);
+    check_irq("stopreset8");
+    expect_count(ADDR_DROPPED, 0, "stopreset8 end");
+    expect_count(ADDR_GAPS, gaps_expected, "stopreset8 end");
+    expect_count(ADDR_LOST, lost_expected, "stopreset8 end");
+
+    // every packet of every channel: delivered whole, cut by a rec reset or lost as a rule allows
+    delivered = 0;
+    cut = 0;
+    lost = 0;
+    for (int c = 0; c < 8; c++) begin
+      int chan_delivered;
+      int chan_cut;
+      int chan_lost;
+      chan_delivered = 0;
+      chan_cut = 0;
+      chan_lost = 0;
+      for (int k = 0; k < channel_expected[c] && k < CHANNEL_PACKET_LIMIT; k++) begin
+        int p;
+        string reason;
+        p = channel_packets[c][k];
+        if (packet_whole[p]) begin
+          chan_delivered++;
+          $display("stopreset8 channel %0d packet %0d (slots %0d to %0d): delivered and equal", c, k,
+                   span_first[p], span_last[p]);
+        end
+        else if (packet_cut[p]) begin
+          chan_cut++;
+          $display("stopreset8 channel %0d packet %0d (slots %0d to %0d): cut by a rec reset, taken beats equal",
+                   c, k, span_first[p], span_last[p]);
+        end
+        else begin
+          reason = loss_rule(p);
+          if (reason == "")
+            miss($sformatf("stopreset8: channel %0d packet %0d (slots %0d to %0d) was not delivered, and no stop or reset allows its loss",
+                           c, k, span_first[p], span_last[p]));
+          else begin
+            chan_lost++;
+            $display("stopreset8 channel %0d packet %0d (slots %0d to %0d): lost, %s", c, k, span_first[p],
+                     span_last[p], reason);
+          end
+        end
+      end
+      $display("stopreset8 channel %0d: %0d packets, %0d delivered, %0d cut, %0d lost", c, channel_expected[c],
+               chan_delivered, chan_cut, chan_lost);
+      delivered += chan_delivered;
+      cut += chan_cut;
+      lost += chan_lost;
+    end
+
+    // a packet counted in LOST was being copied when its rec reset fell, so it was lost under that rule
+    for (int e = 0; e < events; e++)
+      if (event_domain[e] == REC) begin
+        value = 0;
+        for (int p = 0; p < expected_total; p++)
+          if (!packet_whole[p] && !packet_cut[p] && rule_event(p) == e)
+            value++;
+        $display("stopreset8 rec round %0d: LOST rose by %0d, %0d packets lost under its rule", event_round[e] + 1,
+                 lost_delta[e], value);
+        if (lost_delta[e] > value)
+          miss($sformatf("stopreset8 rec round %0d: LOST rose by %0d, but only %0d packets were lost under its rule",
+                         event_round[e] + 1, lost_delta[e], value));
+      end
+
+    $display("stopreset8: %0d packets expected, %0d delivered whole and compared with the model, %0d differed, %0d cut, %0d lost",
+             expected_total, delivered, differed, cut, lost);
+
+    stops_want[CORE] = 3;
+    stops_want[CFG] = 2;
+    stops_want[SMP] = 2;
+    stops_want[REC] = 2;
+    for (int d = 0; d < 4; d++) begin
+      int rounds;
+      rounds = 0;
+      for (int e = 0; e < events; e++)
+        if (event_domain[e] == d && event_reset[e])
+          rounds++;
+      if (rounds != 2)
+        miss($sformatf("stopreset8: %s was stopped, reset and restarted %0d times, not twice", name_of(d), rounds));
+    end
+    report_clocks8(stops_want);
+
+    // pointer checks are made by monitors bound into the FIFOs, in the RTL build with the clock monitors
+    if (!$value$plusargs("fifo_monitors=%d", fifo_monitors_expected))
+      fifo_monitors_expected = 0;
+    fifo_checks_expected = fifo_monitors_expected == 0 ? 0 : 6;
+    if (stop_figures::fifo_monitors != fifo_monitors_expected)
+      miss($sformatf("stopreset8: %0d FIFO monitors found, %0d expected", stop_figures::fifo_monitors,
+                     fifo_monitors_expected));
+    if (stop_figures::fifo_monitors == 0)
+      $display("stopreset8: the FIFO pointers are not observed in this build");
+    else begin
+      $display("stopreset8: FIFO pointers at the flush value on both sides in %0d of %0d FIFO flushes",
+               stop_figures::fifo_checks, fifo_checks_expected);
+      if (stop_figures::fifo_checks != fifo_checks_expected)
+        miss($sformatf("stopreset8: %0d FIFO flushes checked, expected %0d", stop_figures::fifo_checks,
+                       fifo_checks_expected));
+    end
+
+    $display("stopreset8: %0d core cycles", core_cycles);
+    if (core_cycles > STOPRESET8_CYCLES)
+      miss($sformatf("stopreset8: %0d core cycles, more than %0d", core_cycles, STOPRESET8_CYCLES));
+  endtask
+
   task automatic choose_case();
     case (test)
       "workload": case_name = "workload";
@@ -2162,6 +2737,7 @@ module flrx_tb;
       "corners": case_name = "corners";
       "reset_alone": case_name = "resets";
       "copyout": case_name = "resets";
+      "stopreset8": case_name = "stopreset8";
       default: case_name = "stopreset";
     endcase
   endtask
@@ -2170,6 +2746,7 @@ module flrx_tb;
     case (test)
       "workload": run_workload();
       "stopreset": run_stopreset();
+      "stopreset8": run_stopreset8();
       "reset_alone": run_reset_alone();
       "aligned": run_strict_case();
       "codeword_end": run_strict_case();

@@ -7,6 +7,13 @@ package stop_figures;
   int  restarts_measured [4] = '{0, 0, 0, 0};
   real stop_pulse_min_pct [4] = '{100.0, 100.0, 100.0, 100.0};
   real restart_pulse_min_pct [4] = '{100.0, 100.0, 100.0, 100.0};
+
+  // rounds that the bench has ended, for the FIFO monitors
+  int  fifo_monitors = 0;
+  int  fifo_checks = 0;
+  int  round_count = 0;
+  int  round_mask = 0;
+  realtime round_begin = 0;
 endpackage
 
 module stop_checker #(
