@@ -60,7 +60,7 @@ Plan review
        channel, so a ``cfg`` reset keeps lock. The run carries one channel at
        the full sample rate with short frames and prints the number of
        compared packets.
-     - run ``stopreset``
+     - runs ``stopreset`` and, at the eight-channel load, ``stopreset8``
    * - DR5
      - A stop freezes a port in mid-handshake while its partner keeps
        running: a read taken on the last edge never returns ``rvalid``, a

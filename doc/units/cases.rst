@@ -11,8 +11,8 @@ case has its own fixed seed.
 Files of a case
 ---------------
 
-Each case folder contains four files, and ``stopreset`` a fifth
-(``spans.hex``). All of them can be read whole by ``$readmemh``: every number
+Each case folder contains four files, and ``stopreset`` and ``stopreset8`` a
+fifth (``spans.hex``). All of them can be read whole by ``$readmemh``: every number
 is hexadecimal without a prefix, one number or one pair of numbers a line, and
 the first line is a ``//`` comment that names the
 generator.
@@ -86,7 +86,7 @@ codewords in which the decoder corrects at least one byte, parity included.
 spans.hex
 ~~~~~~~~~
 
-Only ``stopreset`` has this file. The first line after the comment is the
+Only ``stopreset`` and ``stopreset8`` have this file. The first line after the comment is the
 number of packets. Each following line belongs to one packet, in the order of
 ``expected.hex``, and holds the first and last slot of its span, separated by a
 space. The span runs from the first sample of the S1 that opens the packet's
@@ -153,7 +153,7 @@ against the 12-bit limit of 2,047.
 Cases
 -----
 
-Eight cases are written. The signal-to-noise ratio is the mean power of a data
+Nine cases are written. The signal-to-noise ratio is the mean power of a data
 symbol sample over the complex noise power per sample, in the 625 kHz band of
 a channel. The frequency offset is a fraction of the subcarrier spacing
 (9.766 kHz). Fading is flat and Rician, given by its Doppler frequency and its
@@ -164,6 +164,7 @@ case          stream      slots   cycles   packets  purpose
 ============  ==========  ======  =======  =======  ===================================
 workload      shared      19680   314880   31       sustained mixed load, throughput
 stopreset     full rate   2792    44672    5        stop, reset and restart of each domain
+stopreset8    shared      18304   292864   20       the same with all eight channels
 resets        full rate   5425    86800    10       resets alone and during copy-out
 aligned       shared      7992    127872   16       decoder load of aligned channels
 codeword_end  full rate   2417    38672    6        a symbol that ends and opens codewords
@@ -192,6 +193,14 @@ workload      5        16-QAM      28   1       4        25    -0.02   none     
 workload      6        64-QAM      13   2       6        30    +0.03   0.01     20    52
 workload      7        64-QAM      21   1       5        30    -0.04   none           33
 stopreset     0        64-QAM      5    5       5        30    +0.02   none           9
+stopreset8    0        64-QAM      9    1       2        30    +0.02   none           724
+stopreset8    1        64-QAM      13   1       3        30    -0.015  none           760
+stopreset8    2        16-QAM      13   1       2        25    +0.03   none           780
+stopreset8    3        QPSK        13   1       1        20    -0.03   none           740
+stopreset8    4        64-QAM      5    4       4        30    +0.01   none           0
+stopreset8    5        16-QAM      9    2       2        25    -0.02   none           10
+stopreset8    6        64-QAM      5    4       4        30    +0.025  none           30
+stopreset8    7        64-QAM      5    2       2        30    -0.01   none           718
 resets        5        64-QAM      5    10      10       30    +0.015  none           17
 aligned       0 to 7   64-QAM      9    1       2 each   30    note    none           16
 codeword_end  3        64-QAM      13   2       6        30    -0.02   0.002    20    9
@@ -247,6 +256,15 @@ channel that has lost lock finds the next frame start soon. The stream ends
 after 44,672 core cycles, within the 50,000 of the run. The testbench
 places its stops and resets itself and must expect to lose the packets of
 every frame in which the receiver drops lock.
+
+stopreset8
+~~~~~~~~~~
+
+All eight channels share the stream, five of them at 64-QAM, two at 16-QAM
+and one at QPSK. Channels 0, 1 and 2 each send one frame of two or three
+packets. Channels 0 to 3 and 7 start late (offsets of 718 to 780 samples), so
+that their frames come after the first rounds of the run. The testbench
+places its stops and resets itself (see :doc:`../stop_reset_restart`).
 
 resets
 ~~~~~~
