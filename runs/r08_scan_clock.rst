@@ -124,7 +124,8 @@ figure                              r05             r08
 ``core_clk`` insertion, ss          3.301           3.203
 ``core_clk`` skew, ss               0.371           0.336
 setup ``func`` ss, hold ``func`` ff +1.294, +0.091  +1.143, +0.099
-setup ``shift`` ss, hold ff         +13.247, +0.117 +10.724, +0.102
+setup ``shift`` ss, hold ff         +13.247, +0.117 +13.378, +0.102
+recovery ``shift`` ss               +10.414         +10.724
 placed cells                        55,080          54,655
 power, typical (estimate)           148.3 mW        148.0 mW
 static IR drop (estimate)           0.104%          0.109%
