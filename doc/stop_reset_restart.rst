@@ -256,7 +256,8 @@ spans hold the slots of the ``core`` and ``smp`` rounds. The run ends at
 Runs
 ----
 
-The figures come from run <RUN> (commit <COMMIT>). In the sign-off bench
+The figures come from run r09 (commit 2984720), the sign-off of release 1.1,
+whose ``make checks`` ran the clock monitor build. In the sign-off bench
 ``stopreset8`` follows ``stopreset`` in one simulation
 (``+test=stopreset +then=stopreset8``), because sign-off takes at most twelve
 runs. The second power-on reset puts its clocks at another phase, so the
@@ -270,12 +271,11 @@ Sign-off's gatesim check runs every bench run on the synthesized and the
 routed netlist, from three random starts and from all ones. A netlist has no
 ``clkctl`` or FIFO instance to bind to, so there the run checks the packets,
 the counters and the acknowledge bound, and prints that the gated clocks and
-the FIFO pointers are not observed. ``stopreset8`` was run alone once on the
-routed netlist of the layout signed off in r07, built as sign-off's gatesim
-builds it, from the first random start. It passed with the same schedule and
-the same outcome of 15 packets delivered, one cut and 4 lost, in 20.3 s of
-simulation. The sign-off entry, ``stopreset`` followed by ``stopreset8``,
-also passed on that netlist from the start of all ones, in 21.6 s.
+the FIFO pointers are not observed. In r09 the entry ``stopreset`` followed
+by ``stopreset8`` passed on both netlists of the release layout from all four
+starts, in 20.0 to 26.0 s each. Before the release, ``stopreset8`` alone had
+also passed on the routed netlist of the r07 layout from one random start,
+with the same outcome of 15 packets delivered, one cut and 4 lost.
 
 Bad inputs in ``tests/cases`` show the checks failing. ``make
 stopreset-clocks-bad`` applies each patch to a copy of the RTL and runs the

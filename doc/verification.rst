@@ -462,12 +462,12 @@ Results
 -------
 
 Every run was built on the current RTL and run in Verilator as sign-off
-builds it. The fourteen runs pass. Sign-off runs the twelve entries of
-``design.json``, one of which is ``codeword_end`` followed by ``corners``, and
-does not list ``pair``. Its bench group passed with them in run r07 (143 s
-with the build), and the twelve took 13.9 s of simulation in a run of the same
-bench. ``make bench-four-state`` runs the twelve and ``pair`` in the
-four-state simulator, and all thirteen passed in r07.
+builds it. The fifteen runs pass. Sign-off runs the twelve entries of
+``design.json``, of which ``codeword_end`` is followed by ``corners`` and
+``stopreset`` by ``stopreset8``, and does not list ``pair``. Its bench group
+passed with them in run r09 (191 s with the build, 15.5 s of simulation).
+``make bench-four-state`` runs the twelve and ``pair`` in the four-state
+simulator, and all thirteen passed in r09.
 ``FIGURE cycles_per_sample`` is 16.00 and ``FIGURE traffic_end_ns`` is 3,937.
 The wall time is the Verilator run alone, without the build. The cycles of
 ``corners`` are those of the sign-off run, where it follows ``codeword_end``,

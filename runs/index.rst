@@ -109,6 +109,26 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 0
      - 54,655
      - :doc:`r08_scan_clock`
+   * - r09
+     - 2984720
+     - release 1.1 sign-off from a clean checkout (PASS)
+     - +1.143
+     - 0.00
+     - +0.099
+     - 0
+     - 0
+     - 54,655
+     - :doc:`r09_release_1_1`
+   * - r10
+     - 2984720
+     - release bars of release 1.1 (PASS)
+     - +1.143
+     - 0.00
+     - +0.099
+     - 0
+     - 0
+     - 54,655
+     - :doc:`r09_release_1_1`
 
 ``runs/signoff.csv`` holds the figures of the last sign-off run made with
-``--record`` (r07, the same figures as r05). Sign-off's record check compares every later run with it.
+``--record`` (r09). Sign-off's record check compares every later run with it.

@@ -12,54 +12,56 @@ core clock.
 
 ![placed layout](doc/layout.png)
 
-Every figure below comes from run r07 ([runs/r07_closing_checks.rst](runs/r07_closing_checks.rst)):
-commit 1100624, rebuilt from an empty build folder by `make signoff` and signed
-off with SIGNOFF PASS. Its layout is identical to that of r05 and release 1.0
-([runs/r05_clean_signoff.rst](runs/r05_clean_signoff.rst)). Timing, power and
-IR drop through the SRAMs are estimates, because the SRAMs have typical-only views. Times are in ns. Slack
-and port figures are the sign-off's; per-domain clock, reset and port budget
+Every figure below comes from run r09 ([runs/r09_release_1_1.rst](runs/r09_release_1_1.rst)):
+commit 2984720, rebuilt from an empty build folder by `make signoff` and signed
+off with SIGNOFF PASS. This is release 1.1. Its routed DEF is identical to
+that of run r08 ([runs/r08_scan_clock.rst](runs/r08_scan_clock.rst)), which
+first signed off the layout with `scan_clk` beside `core_clk`. Timing, power
+and IR drop through the SRAMs are estimates, because the SRAMs have
+typical-only views. Times are in ns. Slack, recovery and removal, port skew
+and IR figures are the sign-off's; per-domain clock, reset and port budget
 figures come from the project's checks (`make checks`) on the same layout.
 
-| target | limit | measured (r07, commit 1100624) |
+| target | limit | measured (r09, commit 2984720) |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed |
-| setup, `func`, ss / tt / ff | >= 0 at 12 ns | +1.294 / +3.889 / +4.376 |
-| hold, `func`, ss / tt / ff | >= 0 | +0.396 / +0.189 / +0.091 |
-| setup, `shift`, ss / ff | >= 0 at 40 ns | +13.247 / +17.002 |
-| hold, `shift`, ss / ff | >= 0 | +0.396 / +0.117 |
-| recovery / removal, `func`, ss | >= 0 | +3.257 / +0.368 |
-| recovery / removal, `func`, ff | >= 0 | +8.587 / +0.102 |
-| recovery / removal, `shift`, ss | >= 0 | +10.414 / +18.911 |
-| recovery / removal, `shift`, ff | >= 0 | +15.668 / +19.659 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; release bars passed (r10) |
+| setup, `func`, ss / tt / ff | >= 0 at 12 ns | +1.143 / +3.773 / +4.300 |
+| hold, `func`, ss / tt / ff | >= 0 | +0.394 / +0.190 / +0.100 |
+| setup, `shift`, ss / ff | >= 0 at 40 ns | +13.378 / +16.940 |
+| hold, `shift`, ss / ff | >= 0 | +0.394 / +0.102 |
+| recovery / removal, `func`, ss | >= 0 | +3.378 / +0.363 |
+| recovery / removal, `func`, ff | >= 0 | +8.751 / +0.099 |
+| recovery / removal, `shift`, ss | >= 0 | +10.724 / +19.132 |
+| recovery / removal, `shift`, ff | >= 0 | +15.887 / +19.701 |
 | asynchronous pins with both checks | every pin, both modes and corners | 1,601 of 1,601; 8 removal checks in `func` cut with their reason |
-| AXI4-Lite inputs, setup ss / hold ff | 10 ns budget | +11.163 / +0.085 |
-| AXI4-Lite outputs, setup ss / hold ff | 12 ns budget | +8.125 / +0.262 |
-| sample inputs, setup ss / hold ff | 20 ns budget | +25.725 / +0.092 |
-| `m_axis_tready`, setup ss / hold ff | 9 ns budget | +7.001 / +0.241 |
-| AXI4-Stream outputs, setup ss / hold ff | 9 ns budget | +8.579 / +0.250 |
-| `status_lock`, `irq`, setup ss / hold ff | 5.4 ns budget | +3.614 / +0.229 |
+| AXI4-Lite inputs, setup ss / hold ff | 10 ns budget | +11.000 / +0.100 |
+| AXI4-Lite outputs, setup ss / hold ff | 12 ns budget | +8.077 / +0.314 |
+| sample inputs, setup ss / hold ff | 20 ns budget | +25.793 / +0.101 |
+| `m_axis_tready`, setup ss / hold ff | 9 ns budget | +6.609 / +0.245 |
+| AXI4-Stream outputs, setup ss / hold ff | 9 ns budget | +8.646 / +0.255 |
+| `status_lock`, `irq`, setup ss / hold ff | 5.4 ns budget | +4.195 / +0.295 |
 | scan ports, `shift` | 40% budgets | met (sign-off slack and port skew pass) |
-| port registers' spread from their mean, ss | core 0.5, cfg 0.72, smp 1.5, rec 0.6, scan 1.2 | core 0.107, cfg 0.035, smp 0.107, rec 0.108, scan 0.338 |
-| skew, ss: core / cfg / smp / rec | <= 0.6 | 0.371 / 0.054 / 0.165 / 0.188 |
-| insertion, ss: core / cfg / smp / rec | <= 3.5 | 3.301 / 1.660 / 2.160 / 1.738 |
-| insertion in `shift` from each mux, ss | <= 3.5 | 3.295 / 1.612 / 2.057 / 1.534 |
-| `scan_clk` insertion from its port / spread over its sinks, `shift`, ss | <= 3.5 / <= 0.6 | 6.330 (miss) / 0.555 |
-| reset release, ss: core / cfg / smp / rec | core 12, others one cycle | 8.131 / 0.619 / 0.948 / 0.787 |
-| stop: edges to a held clock | <= 6 | 4 |
+| port registers' spread from their mean, ss | core 0.5, cfg 0.72, smp 1.5, rec 0.6, scan 1.2 | core 0.003, cfg 0.128, smp 0.012, rec 0.094, scan 0.185 |
+| skew, ss: core / cfg / smp / rec | <= 0.6 | 0.336 / 0.204 / 0.057 / 0.162 |
+| insertion, ss: core / cfg / smp / rec | <= 3.5 | 3.203 / 1.871 / 1.954 / 1.684 |
+| insertion in `shift` from each mux, ss | <= 3.5 | 3.184 / 1.841 / 2.064 / 1.469 |
+| `scan_clk` insertion from its port / spread over its sinks, `shift`, ss | <= 3.5 / <= 0.6 | 3.299 / 0.400 (1.0: 6.330 / 0.555) |
+| reset release, ss: core / cfg / smp / rec | core 12, others one cycle | 7.886 / 0.612 / 1.059 / 1.310 |
+| stop: edges to a held clock | <= 6 | 4 (`stopreset` and `stopreset8`) |
 | shortest phase after a restart | >= 45% of the period | 50.0% (RTL, clock monitors) |
 | outline | die area 6.39e6 to 6.52e6 um2 | 2892.48 x 2233.12 um, 6.459e6 um2 |
 | aspect | 1.3:1, wider east-west | 1.295:1 |
-| starting utilization | 46% | 46% set; 47.2% after the back end |
+| starting utilization | 46% | 46% set; 47.1% after the back end |
 | keep-out, 250 x 200 um north-east | no cells, no met1 to met4 | met5 only (`make handoff-check`, LEF and GDS) |
-| static IR drop, VPWR / VGND | <= 3% | 0.102% / 0.104% (estimate) |
-| placed instances | planned 38,000, corrected to about 53,000 at N = 16 | 55,080 (44,678 after synthesis) |
+| static IR drop, VPWR / VGND | <= 3% | 0.092% / 0.109% (estimate) |
+| placed instances | planned 38,000, corrected to about 53,000 at N = 16 | 54,655 (44,678 after synthesis) |
 | throughput | <= 16 core cycles per sample | 16.00 |
 | line / branch coverage | >= 90% | 99.9% / 99.3% |
 | testbench in the four-state simulator | every run passes | 13 of 13 (`make bench-four-state`) |
-| metal density, whole block | clear area >= 40% (li1 to met4), >= 24% (met5) | highest metal 40.6% (met5), 34.4% (met2) |
+| metal density, whole block | clear area >= 40% (li1 to met4), >= 24% (met5) | highest metal 40.6% (met5), 34.1% (met2) |
 | hand-off netlist against the RTL | equivalent | EQUIVALENT (`make equiv-final`) |
 | mutants caught, all / control | >= 85% / >= 70% | 27 of 30 (90%) / 19 of 20 (95%); 21 and 25 also by unit benches |
-| power, typical corner (estimate) | - | 148.3 mW |
+| power, typical corner (estimate) | - | 148.0 mW |
 
 The planned 38,000 instances were an estimate. The trial synthesis put the
 psync with its CORDIC, the tracker and the FFT well above the plan, which had
@@ -75,24 +77,27 @@ N = 16.
 | release | commit | sign-off runs | release note |
 |---|---|---|---|
 | 1.0 | 8916bab | r05 (`make signoff`), r06 (`--release`) | [doc/release_1.0.rst](doc/release_1.0.rst) |
+| 1.1 | 2984720 | r09 (`make signoff`), r10 (`--release`) | [doc/release_1.1.rst](doc/release_1.1.rst) |
 
 A release is the layout that `make signoff` builds from its commit. Later
-commits up to r07 add checks, tests and documents only, and r07 signs off the
-same layout as 1.0.
+commits of a release change documents and run records only.
 
 ## Closed and open
 
-Closed: sign-off from a clean checkout (r05, again in r07, SIGNOFF PASS, with
-the die-area goal), the `core_clk` insertion margin (0.199 ns against the
+Closed: sign-off from a clean checkout (r09, SIGNOFF PASS, with the die-area
+goal, and the release bars in r10), the `scan_clk` insertion from its port
+(3.299 ns at ss against 3.5 ns, spread 0.400 ns against 0.6 ns, judged by the
+figures check), the `core_clk` insertion margin (0.297 ns against the
 0.15 ns asked), clock, insertion and reset figures per domain in both modes at
 ss and ff ([doc/units/own_checks.rst](doc/units/own_checks.rst)), recovery and
 removal on every asynchronous pin ([doc/recovery_removal.rst](doc/recovery_removal.rst)),
-the stop, reset and restart run ([doc/stop_reset_restart.rst](doc/stop_reset_restart.rst)),
-the hand-off views ([doc/integration.rst](doc/integration.rst)), a catching
-test or a proof for every surviving mutant
-([doc/verification.rst](doc/verification.rst)), the sample port's rule after a
-reset ([doc/interface.rst](doc/interface.rst)), the testbench in the
-four-state simulator, and the equivalence of the hand-off netlist.
+the stop, reset and restart runs at one channel and at the eight-channel load
+([doc/stop_reset_restart.rst](doc/stop_reset_restart.rst)), the hand-off views
+([doc/integration.rst](doc/integration.rst)), a catching test or a proof for
+every surviving mutant ([doc/verification.rst](doc/verification.rst)), the
+sample port's rule after a reset ([doc/interface.rst](doc/interface.rst)), the
+testbench in the four-state simulator, and the equivalence of the hand-off
+netlist.
 
 Open:
 
@@ -106,19 +111,23 @@ Open:
 * Metal density is checked over the whole block only (`make density`); the
   windowed and minimum densities depend on the chip's fill. The SRAMs are
   black boxes to DRC and LVS.
-* The sign-off's RTL comparison leaves 361 of 33,644 compare points to random
+* The sign-off's RTL comparison leaves 365 of 33,635 compare points to random
   cycles. The project's own proof of the hand-off netlist covers them, but
   the sign-off does not read it.
 * The sample port's 12th-edge rule is tested at the ports after one `smp`
   and one `core` reset, each at one timing, and not after a stop.
-* The `scan_clk` insertion from its port is 6.330 ns at ss against the
-  3.5 ns that the specification gives every clock, a miss of release 1.0. In
-  `shift` every register is in the `scan_clk` domain, so the figures check
-  now judges its insertion from the port and its spread over all sinks.
-* The design is 55,080 placed instances against the plan's 38,000.
+* The rules for packets across a `core` or `rec` reset set no time by which a
+  packet must have started, so a loss before such a round is excused by it.
+  `LOST` is checked only as a bound and stayed at 0, and no `rec` reset falls
+  with a whole packet waiting in the stream FIFO, where a flush may drop a
+  packet that the rules do not allow to be lost. These were found by reading
+  the interface against the bench and were not run
+  ([doc/stop_reset_restart.rst](doc/stop_reset_restart.rst)).
+* The design is 54,655 placed instances against the plan's 38,000.
 * Throughput is exactly 16.00 core cycles per sample, with no margin.
-* The gated clocks are observed only on the RTL; on the netlists the stop
-  run checks the acknowledge bound and the packets.
+* The gated clocks and the crossing FIFO pointers are observed only on the
+  RTL; on the netlists the stop runs check the acknowledge bound, the
+  counters and the packets.
 
 RTL freeze is declared at commit fa5e3e9 (the RTL is that of commit
 84f8ab2). No RTL change has been made since.
