@@ -86,6 +86,9 @@ item                       passes when
 ``spef/*``                 each SPEF is of ``flrx``, has nets and lists every port
 ``standalone/*``           every command of each SDC is an SDC command, with no
                            ``source`` line, no Tcl variable and no absolute path
+``pin_table``              every signal pin of the LEF has exactly the direction, layer
+                           and rectangles of its rows in ``flow/pin_table.csv``, and
+                           every row names a pin of the LEF
 ``pin_map``                :doc:`integration_pins` matches the LEF
 OpenSTA read               each SDC reads with every query matched, and
                            ``check_setup`` reports nothing
@@ -93,11 +96,13 @@ OpenSTA read               each SDC reads with every query matched, and
 
 ``make handoff-check-bad`` passes only when the check fails on the view folder
 ``tests/cases/handoff_bad``. That folder lacks the GDS and the fast model, its
-LEF lacks ``irq`` and obstructs the keep-out, its slow model lacks
+LEF lacks ``irq``, has ``core_rst_n`` 9.2 um east of the row in the folder's
+own pin table and obstructs the keep-out, its slow model lacks
 ``status_lock[1]`` and its ``func`` constraints source a file and call the
 helper. The target adds a line naming the checkout's own path to the ``shift``
-constraints and requires a failure for each of these faults. OpenSTA must
-also refuse the ``func`` constraints of that folder.
+constraints and requires a failure for each of these faults, with
+``core_rst_n`` named by the ``pin_table`` item. OpenSTA must also refuse the
+``func`` constraints of that folder.
 
 In run r08 the check passed 22 of its 23 items and failed the pin map, which
 still gave the pins of the 1.0 layout, so the OpenSTA reads did not run. With
@@ -107,11 +112,22 @@ folder the check failed nine items, the seven planted faults and the two that
 follow from the missing files, and OpenSTA stopped at the helper call. The bad
 folder was not run again for r08.
 
+The ``pin_table`` item was added after release 1.1. Run on the views of
+release 1.1 (run r09) with ``flow/pin_table.csv``, the check passed all 24
+items and both OpenSTA reads passed. On the bad folder it failed ten items, among them ``pin_table`` with
+``core_rst_n`` moved and ``irq`` missing.
+
 Pins
 ----
 
 Pins lie on the edge that their interface faces. :doc:`integration_pins` is
 generated from the LEF and gives the position of every port.
+
+The pin map is fixed from release 1.1 (commit 2984720) on. The flow places
+every signal pin from ``flow/pin_table.csv``, which is generated from the LEF of
+that release, and the ``pin_table`` item of the hand-off check fails on a pin
+that has moved, changed shape, gone or been added. A later release keeps this
+pin map unless its release note says otherwise.
 
 =====  =====  ====  ==================================================================
 edge   layer  pins  ports

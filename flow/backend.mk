@@ -74,7 +74,8 @@ STA ?= sta
 HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff.py
 handoff-check:
 	@mkdir -p $(FLOW_BUILD)
-	$(HANDOFF_CHECK) --pin-map doc/integration_pins.rst $(HANDOFF) 2>&1 | tee $(FLOW_BUILD)/handoff_check.log
+	$(HANDOFF_CHECK) --pin-map doc/integration_pins.rst --pin-table flow/pin_table.csv $(HANDOFF) 2>&1 \
+	    | tee $(FLOW_BUILD)/handoff_check.log
 	for mode in func shift; do \
 	    log=$(FLOW_BUILD)/handoff_sdc_$$mode.log; \
 	    HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode $(STA) -no_init -exit scripts/read_handoff_sdc.tcl > $$log 2>&1 \
@@ -85,23 +86,26 @@ handoff-check:
 
 # The check must fail on tests/cases/handoff_bad, a view folder with the GDS
 # and the fast Liberty missing, a port missing from the LEF and from the slow
-# Liberty, the keep-out obstructed and constraints that source a file and call
-# the helper. The shift constraints get a line naming this checkout's path
-# here, so that no such path is committed. Every fault must be reported, and
-# OpenSTA must refuse the func constraints.
+# Liberty, a pin moved in the LEF against the folder's own pin table, the
+# keep-out obstructed and constraints that source a file and call the helper.
+# The shift constraints get a line naming this checkout's path here, so that
+# no such path is committed. Every fault must be reported, and OpenSTA must
+# refuse the func constraints.
 HANDOFF_BAD := $(FLOW_BUILD)/handoff_bad
 handoff-check-bad:
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)
 	cp tests/cases/handoff_bad/* $(HANDOFF_BAD)/
 	echo "# written from $(abspath constraints/shift.sdc)" >> $(HANDOFF_BAD)/flrx.shift.sdc
-	if $(HANDOFF_CHECK) $(HANDOFF_BAD) > $(HANDOFF_BAD).log 2>&1; then \
+	if $(HANDOFF_CHECK) --pin-table tests/cases/handoff_bad/pin_table.csv $(HANDOFF_BAD) > $(HANDOFF_BAD).log 2>&1; then \
 	    cat $(HANDOFF_BAD).log; echo "check_handoff passed a bad view folder"; exit 1; fi
 	grep "^check_handoff: FAIL" $(HANDOFF_BAD).log
 	for item in view/flrx.gds view/flrx_fast.lib lef_pins keepout_lef liberty_pins/flrx_slow.lib \
 	    standalone/flrx.func.sdc standalone/flrx.shift.sdc; do \
 	    grep -q "^check_handoff: FAIL $$item:" $(HANDOFF_BAD).log || { echo "check_handoff missed $$item"; exit 1; }; \
 	done
+	grep -q "^check_handoff: FAIL pin_table: .*moved or reshaped (core_rst_n" $(HANDOFF_BAD).log \
+	    || { echo "check_handoff missed the moved pin core_rst_n"; exit 1; }
 	if HANDOFF_DIR=$(HANDOFF_BAD) HANDOFF_MODE=func $(STA) -no_init -exit scripts/read_handoff_sdc.tcl \
 	    > $(HANDOFF_BAD)_sdc.log 2>&1; then echo "read_handoff_sdc read bad constraints"; exit 1; fi
 	grep "^read_handoff_sdc: FAIL func" $(HANDOFF_BAD)_sdc.log

@@ -41,6 +41,8 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).hash $(FLOW_BUILD)/$(3)
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
 
+STAGE_INPUTS_3_pins += flow/pin_table.csv
+
 floorplan: $(FLOW_BUILD)/4_pdn.odb
 place: $(FLOW_BUILD)/8_place.odb
 

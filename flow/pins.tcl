@@ -2,61 +2,80 @@ source flow/open.tcl
 open_stage 2_macros
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set die [$block getDieArea]
-set die_x1 [microns [$die xMax]]
-set die_y1 [microns [$die yMax]]
-set middle_x [expr {$die_x1 / 2.0}]
 
-proc ports {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
-        }
-    }
-    if {![llength $names]} {
-        error "pins: no port matches $patterns"
-    }
-    return $names
-}
-
-# The sample and stream pins meet the middle of the central band, between the
-# macro rows, where their FIFOs are placed.
-set macro_bottom {}
-set macro_top {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp {psync_ram|rs_ram} [$inst getName]]} {
-        set box [$inst getBBox]
-        lappend macro_bottom [microns [$box yMin]]
-        lappend macro_top [microns [$box yMax]]
+# pin table
+set pin_table flow/pin_table.csv
+set file [open $pin_table]
+set rows {}
+foreach line [split [read $file] \n] {
+    if {[string trim $line] ne "" && ![string match #* $line]} {
+        lappend rows [split $line ,]
     }
 }
-set band_middle [expr {([tcl::mathfunc::min {*}$macro_bottom] + [tcl::mathfunc::max {*}$macro_top]) / 2.0}]
-set band_low [expr {$band_middle - 120.0}]
-set band_high [expr {$band_middle + 120.0}]
+close $file
+if {[lindex $rows 0] ne {pin direction layer side x_lo y_lo x_hi y_hi}} {
+    error "pins: $pin_table does not start with the column names"
+}
+set rows [lrange $rows 1 end]
 
-# south edge
-# core_clk, its reset and stop sit at the middle of the south edge, so that the
-# core tree starts as close as it can to its farthest sinks. scan_clk sits
-# with them, because in shift it drives the same core tree through the
-# core_clk mux.
-set_io_pin_constraint -pin_names [ports {core_clk core_rst_n core_stop_* scan_clk}] \
-    -region bottom:[expr {$middle_x - 15.0}]-[expr {$middle_x + 15.0}]
-set_io_pin_constraint -pin_names [ports {s_axil_* cfg_*}] \
-    -region bottom:[expr {$middle_x - 260.0}]-[expr {$middle_x - 20.0}]
-set_io_pin_constraint -pin_names [ports {status_lock* irq}] \
-    -region bottom:[expr {$middle_x + 20.0}]-[expr {$middle_x + 80.0}]
+# ports against rows
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        dict set ports [$bterm getName] [$bterm getIoType]
+    }
+}
+set faults {}
+set listed {}
+foreach row $rows {
+    lassign $row name direction
+    if {![dict exists $ports $name]} {
+        lappend faults "row $name names no port"
+    } elseif {[dict get $ports $name] ne $direction} {
+        lappend faults "row $name is $direction, the port is [dict get $ports $name]"
+    }
+    dict set listed $name 1
+}
+foreach name [dict keys $ports] {
+    if {![dict exists $listed $name]} {
+        lappend faults "port $name has no row"
+    }
+}
+if {[llength $faults]} {
+    error "pins: $pin_table does not match the design: [join $faults {; }]"
+}
 
-# west and east edges
-set_io_pin_constraint -pin_names [ports {sample_* smp_*}] -region left:$band_low-$band_high
-set_io_pin_constraint -pin_names [ports {m_axis_* rec_*}] -region right:$band_low-$band_high
-
-# north edge, west half
-set_io_pin_constraint -pin_names [ports {scan_mode scan_en scan_in* scan_out*}] -region top:100.0-[expr {$middle_x - 100.0}]
-
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 20.0
+# pin shapes
+# The shapes are drawn in odb because place_pin does not keep them exactly.
+# It made a 0.485 um met2 pin 0.49 um long, reaching 2 nm outside the die.
+# The status is PLACED, as release 1.1 had it, so that the stage writes the
+# same database as that release.
+set edges {west 0 south 1 east 2 north 3}
+set pins {}
+foreach row $rows {
+    lassign $row name direction layer_name side x_lo y_lo x_hi y_hi
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+        error "pins: $name is on $layer_name, which the technology does not have"
+    }
+    set box [lmap value [list $x_lo $y_lo $x_hi $y_hi] {dbu $value}]
+    if {![dict exists $edges $side]} {
+        error "pins: $name has no side $side"
+    }
+    set edge [dict get $edges $side]
+    set limit [lindex [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $edge]
+    if {[lindex $box $edge] != $limit} {
+        error "pins: $name is not on the $side edge"
+    }
+    if {![dict exists $pins $name]} {
+        set bpin [odb::dbBPin_create [$block findBTerm $name]]
+        $bpin setPlacementStatus PLACED
+        dict set pins $name $bpin
+    }
+    odb::dbBox_create [dict get $pins $name] $layer {*}$box
+}
+puts "pins: [llength $rows] shapes of [dict size $pins] ports placed from $pin_table"
 
 save_stage 3_pins

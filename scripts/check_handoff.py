@@ -2,8 +2,10 @@ import argparse
 import os
 import re
 import sys
+from decimal import Decimal
 
 from pin_map import pin_map, read_lef
+from pin_table import SUPPLY_USES, read_shapes, read_table
 
 TOP = "flrx"
 VIEWS = [
@@ -278,6 +280,41 @@ def check_spef(folder, ports):
         check(f"spef/{TOP}.{corner}.spef", body)
 
 
+def check_pin_table(folder, table_path):
+    def body():
+        if not table_path:
+            return False, "no pin table given (--pin-table)"
+        fixed = {}
+        for row in read_table(table_path):
+            box = tuple(Decimal(row[column]) for column in ("x_lo", "y_lo", "x_hi", "y_hi"))
+            fixed.setdefault(row["pin"], []).append((row["direction"], row["layer"], box))
+        built = {}
+        for shape in read_shapes(os.path.join(folder, f"{TOP}.lef"))[1]:
+            if shape["use"] not in SUPPLY_USES:
+                built.setdefault(shape["name"], []).append(
+                    (shape["direction"], shape["layer"], tuple(Decimal(value) for value in shape["box"])))
+        missing = [name for name in fixed if name not in built]
+        extra = [name for name in built if name not in fixed]
+        moved = [name for name in fixed if name in built and sorted(fixed[name]) != sorted(built[name])]
+        problems = []
+        if moved:
+            first = moved[0]
+            def shown(shapes):
+                return ", ".join(f"{direction} {layer} {' '.join(map(str, box))}"
+                                 for direction, layer, box in sorted(shapes))
+            problems.append(f"{len(moved)} moved or reshaped ({missing_list(moved)}), {first} is "
+                            f"{shown(built[first])} in the LEF against {shown(fixed[first])} in the table")
+        if missing:
+            problems.append(f"{len(missing)} missing from the LEF ({missing_list(missing)})")
+        if extra:
+            problems.append(f"{len(extra)} in the LEF but not in the table ({missing_list(extra)})")
+        shapes = sum(len(boxes) for boxes in fixed.values())
+        return not problems, "; ".join(problems) or (
+            f"{len(fixed)} signal pins match {table_path} in direction, layer, shape and "
+            f"position ({shapes} shapes)")
+    check("pin_table", body)
+
+
 def sdc_commands(text):
     command = ""
     for number, line in enumerate(text.splitlines(), 1):
@@ -334,6 +371,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("--pin-map", help="committed pin map to compare with the LEF")
+    parser.add_argument("--pin-table", help="fixed pin table that every signal pin of the LEF must follow")
     arguments = parser.parse_args()
     folder = arguments.folder
 
@@ -366,6 +404,7 @@ def main():
     check_liberty(folder, ports)
     check_spef(folder, ports)
     check_sdc(folder)
+    check_pin_table(folder, arguments.pin_table)
 
     if arguments.pin_map:
         def current():

@@ -105,6 +105,10 @@ def pin_map(lef_path, lef_name):
         "in um from the south-west corner of the block, measured along the edge: x",
         "on the south and north edges, y on the west and east edges.",
         "",
+        "The pin map is fixed from release 1.1 on. The flow places every signal pin",
+        "from ``flow/pin_table.csv``, which gives the layer and rectangle of each pin",
+        "shape, and the hand-off check compares the LEF with that table.",
+        "",
     ]
     rows = []
     for (edge, layer), sizes in sorted(shapes.items(), key=lambda item: EDGES.index(item[0][0])):

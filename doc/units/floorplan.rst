@@ -125,9 +125,19 @@ pin was reached. Rows are cut with a 2 um halo around each macro.
 Pins
 ----
 
-Pins are placed by ``place_pins`` on met3 (east and west) and met2 (north and
-south), within regions given by interface. Each domain's clock, reset and stop
-pins go with its interface.
+The pin map is fixed from release 1.1 on. ``flow/pins.tcl`` places every
+signal pin from ``flow/pin_table.csv``, which ``scripts/pin_table.py``
+generated from the LEF of release 1.1 (commit 2984720). Each row gives the
+layer, edge and rectangle of one pin shape, and the shape is drawn exactly so.
+The stage stops when a port has no row, a row names no port or has another
+direction, or a rectangle is off its edge. The pins are on met3 (east and
+west) and met2 (north and south). On the ``2_macros`` database of run r09 the
+stage wrote a ``3_pins.def`` equal byte for byte to that of run r09, and the
+``4_pdn.def`` made from it was also equal.
+
+In release 1.1 the pin placer put the pins within the regions below, one for
+each interface, and the table keeps them where it put them. Each domain's
+clock, reset and stop pins go with its interface.
 
 =====================================================  ======  =============================================
 ports                                                  edge    region

@@ -22,7 +22,7 @@ MACRO flrx
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  140.99 0 141.13 0.485 ;
+        RECT  150.19 0 150.33 0.485 ;
     END
   END core_rst_n
   PIN status_lock[0]
