@@ -115,7 +115,8 @@ pin-map: $(HANDOFF)/flrx.lef
 	$(PYTHON_EXE) scripts/pin_map.py $< doc/integration_pins.rst
 
 # picture of the final layout
-$(FLOW_BUILD)/$(HANDOFF_STAGE).png: $(FLOW_BUILD)/$(HANDOFF_STAGE).odb flow/picture.tcl
+$(FLOW_BUILD)/$(HANDOFF_STAGE).png: $(FLOW_BUILD)/$(HANDOFF_STAGE).odb flow/picture.tcl flow/mark_spares.py
 	PICTURE_DEF=$(FLOW_BUILD)/$(HANDOFF_STAGE).def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(FLOW_BUILD)/picture_final.log
+	$(PYTHON_EXE) flow/mark_spares.py $@ $(basename $@).spares.png $(basename $@).empty.png
 layout-picture: $(FLOW_BUILD)/$(HANDOFF_STAGE).png

@@ -141,20 +141,28 @@ foreach {clock period} $domains {
 }
 
 # every register must be a sink of one domain
+# Spare flops (spare_*) have their clock tied low until a metal change uses
+# them, so they are counted apart.
 set unclocked {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
-    if {![dict exists $sink_domain [get_full_name $pin]]} {
+    if {[string match spare_* [get_full_name $pin]]} {
+        incr spare_flops
+    } elseif {![dict exists $sink_domain [get_full_name $pin]]} {
         lappend unclocked [get_full_name $pin]
     }
 }
 figure unclocked_sinks - [llength $unclocked] - 0 [expr {[llength $unclocked] ? "FAIL" : "pass"}]
+figure spare_flops - $spare_flops - - count
 foreach pin [lrange $unclocked 0 9] {
     puts "figures: unclocked sink $pin"
 }
 
 # skew and insertion
 # Late arrivals carry the 5% derate, so both figures are slightly
-# pessimistic. The ungated branch is part of every domain.
+# pessimistic. The ungated branch is part of every domain. The core_clk
+# insertion in func and the scan_clk insertion from its port are also held to
+# the margins that release 1.1 kept under the limit (0.15 and 0.1 ns).
 set scan_latest 0.0
 set scan_earliest 1e9
 foreach {clock period} $domains {
@@ -182,6 +190,9 @@ foreach {clock period} $domains {
     }
     set insertion [expr {$latest - $base}]
     figure insertion_max $clock [format %.3f $insertion] ns 3.500 [within $insertion 3.5]
+    if {$mode eq "func" && $clock eq "core_clk"} {
+        figure insertion_kept $clock [format %.3f $insertion] ns 3.350 [within $insertion 3.35]
+    }
     figure insertion_min $clock [format %.3f [expr {$earliest - $base}]] ns - "report"
     figure skew $clock [format %.3f [expr {$latest - $earliest}]] ns 0.600 [within [expr {$latest - $earliest}] 0.6]
 }
@@ -194,6 +205,7 @@ if {$mode eq "shift"} {
     } else {
         set spread [expr {$scan_latest - $scan_earliest}]
         figure insertion_port scan_clk [format %.3f $scan_latest] ns 3.500 [within $scan_latest 3.5]
+        figure insertion_port_kept scan_clk [format %.3f $scan_latest] ns 3.400 [within $scan_latest 3.4]
         figure spread scan_clk [format %.3f $spread] ns 0.600 [within $spread 0.6]
     }
 }
@@ -202,10 +214,11 @@ if {$mode eq "shift"} {
 # In func the release is the delay from the synchronizer output to each reset
 # pin, and a pin whose reset comes straight from the port is part of the
 # synchronizer. In shift the synchronizers are bypassed, so every reset pin is
-# timed from its port, within one scan_clk cycle.
+# timed from its port, within one scan_clk cycle. The spare flops have their
+# reset tied low, like their clock, and are left out.
 set reset_pins {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {

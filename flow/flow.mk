@@ -42,6 +42,7 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
 
 STAGE_INPUTS_3_pins += flow/pin_table.csv
+STAGE_INPUTS_8_place += flow/spares.tcl flow/spare_sites.py
 
 floorplan: $(FLOW_BUILD)/4_pdn.odb
 place: $(FLOW_BUILD)/8_place.odb
@@ -59,9 +60,10 @@ $(FLOW_BUILD)/mode_%.log: $(FLOW_BUILD)/8_place.odb flow/check_mode.tcl constrai
 modes: $(FLOW_BUILD)/mode_func.log $(FLOW_BUILD)/mode_shift.log
 
 # picture of the placement
-$(FLOW_BUILD)/8_place.png: $(FLOW_BUILD)/8_place.odb flow/picture.tcl
+$(FLOW_BUILD)/8_place.png: $(FLOW_BUILD)/8_place.odb flow/picture.tcl flow/mark_spares.py
 	PICTURE_DEF=$(FLOW_BUILD)/8_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(FLOW_BUILD)/picture.log
+	$(PYTHON_EXE) flow/mark_spares.py $@ $(basename $@).spares.png $(basename $@).empty.png
 picture: $(FLOW_BUILD)/8_place.png
 
 # floorplan check
@@ -69,11 +71,17 @@ check-floorplan: $(FLOW_BUILD)/8_place.odb
 	CHECK_DEF=$(FLOW_BUILD)/8_place.def $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/check_floorplan.log
 
 # The check must fail on the placed design with one SRAM turned R90, a cell
-# moved into the keep-out and a chain without its lockup latch.
+# moved into the keep-out and a chain without its lockup latch, and on the
+# placed design with one spare cluster removed.
 check-floorplan-bad: $(FLOW_BUILD)/8_place.odb
 	if CHECK_DEF=$(FLOW_BUILD)/8_place.def CHECK_EDIT=tests/cases/floorplan_bad.tcl \
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1; then \
 	    echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	grep "^check_floorplan: FAIL" $(FLOW_BUILD)/check_floorplan_bad.log
+	if CHECK_DEF=$(FLOW_BUILD)/8_place.def CHECK_EDIT=tests/cases/floorplan_spare_removed.tcl \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan_spare.log 2>&1; then \
+	    echo "check_floorplan passed a floorplan without one spare cluster"; exit 1; fi
+	grep "^floorplan_spare_removed:" $(FLOW_BUILD)/check_floorplan_spare.log
+	grep "^check_floorplan: FAIL spares:" $(FLOW_BUILD)/check_floorplan_spare.log
 
 flow-ci: modes check-floorplan check-floorplan-bad

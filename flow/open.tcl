@@ -74,10 +74,35 @@ proc read_constraints {file} {
 }
 
 # Every endpoint and port must be constrained, with no clock missing and no
-# loop, so any finding of check_setup stops the stage.
-proc check_constrained {} {
+# loop, so any finding of check_setup stops the stage. The clock pins of the
+# spare flops (spare_*) are tied low until a metal change uses them, so a list
+# of unclocked pins that names only those is taken out of the findings.
+proc setup_findings {} {
     with_output_to_variable report { check_setup -verbose }
-    if {[string trim $report] ne ""} {
+    set findings {}
+    set section {}
+    foreach line [concat [split $report \n] Warning:] {
+        if {[string match Warning:* $line] || [string match Error:* $line]} {
+            set spare_only [regexp {^Warning: There are \d+ unclocked register/latch pins\.$} [lindex $section 0]]
+            foreach pin [lrange $section 1 end] {
+                if {![regexp {^\s+spare_\d+_flop\d+/CLK$} $pin]} {
+                    set spare_only 0
+                }
+            }
+            if {[llength $section] && !$spare_only} {
+                lappend findings {*}$section
+            }
+            set section [list $line]
+        } elseif {[string trim $line] ne ""} {
+            lappend section $line
+        }
+    }
+    return [join $findings \n]
+}
+
+proc check_constrained {} {
+    set report [setup_findings]
+    if {$report ne ""} {
         puts $report
         error "timing: the constraints leave paths open"
     }

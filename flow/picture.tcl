@@ -22,3 +22,20 @@ foreach control $hidden {
     lappend options -display_option [list $control false]
 }
 save_image -resolution 2.0 {*}$options $image_file
+
+# spare clusters
+# The view is drawn again with the spare cells alone and with no cells, so
+# that the difference of the two marks the clusters on the picture.
+set block [ord::get_db_block]
+if {[$block findInst spare_0_tie] ne "NULL"} {
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    save_image -resolution 2.0 {*}$options [file rootname $image_file].spares.png
+    foreach inst [$block getInsts] {
+        odb::dbInst_destroy $inst
+    }
+    save_image -resolution 2.0 {*}$options [file rootname $image_file].empty.png
+}

@@ -12,11 +12,18 @@ check_macros
 global_placement -timing_driven -density $place_density
 save_stage 7_global_place
 
+# spare clusters
+# The sites are taken from the legalized register places, since the global
+# placement leaves some cells over the SRAMs.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+source flow/spares.tcl
+add_spare_clusters
+
 # repair and legalization
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -98,8 +98,16 @@ set block [ord::get_db_block]
 set async_pins {}
 set function_counts [dict create clear 0 preset 0]
 set name_count 0
+set spare_pins 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+
+    # Spare flops (spare_*) have their clock and reset tied low until a metal
+    # change connects them, so the timer has no check to give on them.
+    if {[string match spare_* [$inst getName]] && [dict exists $functions $master]} {
+        incr spare_pins [dict size [dict get $functions $master]]
+        continue
+    }
     if {![dict exists $functions $master]} {
         if {[[$inst getMaster] getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP CORE_ANTENNACELL}} {
             error "recovery_removal: no Liberty cell for $master of [$inst getName]"

@@ -309,6 +309,108 @@ check scan_chains {
     record scan_chains [expr {$chains == $scan_chain_count && ![llength $faults]}] "$chains chains, $total_lockups lockup latches, faults: [expr {[llength $faults] ? [lrange $faults 0 4] : {none}}]"
 }
 
+# spare clusters
+# A register is served by a cluster when every cell of a complete cluster lies
+# within 150 um of it (Manhattan, centre to centre). In coordinates u = x + y
+# and v = x - y that distance is the larger of |du| and |dv|, so each cluster
+# is kept as its extremes in u and v.
+set spare_mix {
+    flop0 sdfrtp flop1 sdfrtp inv0 inv inv1 inv buf0 buf buf1 buf nand2 nand2 nor2 nor2
+    and2 and2 or2 or2 xor2 xor2 mux2 mux2 aoi21 a21oi oai21 o21ai tie conb
+}
+set spare_reach 150.0
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+check spares {
+    set faults {}
+    set clusters [dict create]
+    set spare_cells 0
+    set instances 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+            incr instances
+        }
+        if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> cluster role]} {
+            continue
+        }
+        incr spare_cells
+        if {![dict exists $spare_mix $role] || ![regexp "^sky130_fd_sc_hd__[dict get $spare_mix $role]_\\d+\$" $master]} {
+            lappend faults "[$inst getName] is $master"
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$mterm getIoType] eq "INPUT"} {
+                set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+                if {$driver eq "" || ![string match *conb* [[[$driver getInst] getMaster] getName]]} {
+                    lappend faults "[$inst getName]/[$mterm getName] is not tied"
+                }
+            } elseif {$role ne "tie" && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend faults "[$inst getName]/[$mterm getName] drives [$net getName]"
+            }
+        }
+        lassign [centre $inst] x y
+        set u [expr {$x + $y}]
+        set v [expr {$x - $y}]
+        if {![dict exists $clusters $cluster]} {
+            dict set clusters $cluster [list {} $u $u $v $v]
+        }
+        lassign [dict get $clusters $cluster] roles u0 u1 v0 v1
+        dict set clusters $cluster [list [lappend roles $role] [expr {min($u0, $u)}] [expr {max($u1, $u)}] \
+            [expr {min($v0, $v)}] [expr {max($v1, $v)}]]
+    }
+    set complete {}
+    dict for {cluster entry} $clusters {
+        set roles [lsort [lindex $entry 0]]
+        if {$roles eq [lsort [dict keys $spare_mix]]} {
+            lappend complete [lrange $entry 1 end]
+        } else {
+            lappend faults "cluster $cluster holds $roles"
+        }
+    }
+    set registers 0
+    set far 0
+    set worst 0.0
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] || ![regexp {^sky130_fd_sc_hd__(s?e?df|dlx|dlr)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        incr registers
+        lassign [centre $inst] x y
+        set u [expr {$x + $y}]
+        set v [expr {$x - $y}]
+        set nearest 1e9
+        foreach extremes $complete {
+            lassign $extremes u0 u1 v0 v1
+            set distance [expr {max($u - $u0, $u1 - $u, $v - $v0, $v1 - $v)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        set worst [expr {max($worst, $nearest)}]
+        if {$nearest > $spare_reach} {
+            incr far
+            if {$far <= 5} {
+                lappend faults [format "%s at %.0f um" [$inst getName] $nearest]
+            }
+        }
+    }
+    set share [expr {$instances ? 100.0 * $spare_cells / $instances : 0.0}]
+    record spares [expr {[llength $complete] && $registers && !$far && ![llength $faults]}] [format \
+        "%d complete clusters, %d spare cells (%.2f%% of %d instances), %d registers, farthest %.1f um (at most %.0f), %d farther, faults: %s" \
+        [llength $complete] $spare_cells $share $instances $registers $worst $spare_reach $far \
+        [expr {[llength $faults] ? [lrange $faults 0 5] : {none}}]]
+}
+
 # routing layers
 check routing_layers {
     set max_level [[$tech findLayer $signal_max_layer] getRoutingLevel]

@@ -16,8 +16,8 @@ if {[catch {read_constraints $handoff_dir/$design_top.$mode.sdc} message]} {
     puts "read_handoff_sdc: FAIL $mode: $message"
     exit 1
 }
-with_output_to_variable report { check_setup -verbose }
-if {[string trim $report] ne ""} {
+set report [setup_findings]
+if {$report ne ""} {
     puts $report
     puts "read_handoff_sdc: FAIL $mode: check_setup reports open paths"
     exit 1

@@ -2,7 +2,7 @@
 # the figures must report a sink that no clock reaches.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-    if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+    if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         set pin [$inst findITerm CLK]
         $pin disconnect
         $pin connect [odb::dbNet_create $block figures_bad_clock]
