@@ -1,6 +1,6 @@
 # core trunk
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_tap_count 18
+set trunk_tap_count 20
 set trunk_layers met3-met4
 set trunk_rounds 20
 set trunk_tap_share 1.25
@@ -81,8 +81,12 @@ proc centroid {points} {
 # x, so the same placement always gives the same taps. Sinks nearest a centre
 # are assigned first, and a full cluster passes the rest on to their next
 # centre, because an oversized cluster takes a fourth tree level.
-proc sink_clusters {sinks count rounds capacity} {
-    set order [lsort -real -index 1 $sinks]
+proc sink_clusters {sinks count rounds capacity axis} {
+    set keyed [lmap sink $sinks {
+        lassign $sink iterm x y
+        list [expr {$axis eq "x" ? $x : $axis eq "y" ? $y : $axis eq "sum" ? $x + $y : $x - $y}] $sink
+    }]
+    set order [lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }]
     set centres {}
     for {set index 0} {$index < $count} {incr index} {
         set sink [lindex $order [expr {int(($index + 0.5) * [llength $order] / $count)}]]
@@ -138,12 +142,33 @@ proc sink_clusters {sinks count rounds capacity} {
         }
     }
     set clusters {}
+    set cost 0.0
     foreach group $members centre $centres {
         if {[llength $group]} {
             lappend clusters [list $centre [lmap sink $group { lindex $sink 0 }]]
         }
+        foreach sink $group {
+            set cost [expr {$cost + abs([lindex $sink 1] - [lindex $centre 0]) + abs([lindex $sink 2] - [lindex $centre 1])}]
+        }
     }
-    return $clusters
+    return [list $cost $clusters]
+}
+
+# The clusters depend on where the centres start, and a small change of the
+# placement gave clusters that reached much farther and trees two levels
+# deeper under some taps (0.33 ns later at ss). The centres are therefore
+# started from four orders of the sinks, and the clusters with the least
+# total distance from their sinks to their centres are kept.
+proc best_sink_clusters {sinks count rounds capacity} {
+    set best {}
+    foreach axis {x y sum difference} {
+        lassign [sink_clusters $sinks $count $rounds $capacity $axis] cost clusters
+        puts [format "clock trunk: clusters from the %s order reach %.0f um in all" $axis $cost]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+            set best [list $cost $clusters]
+        }
+    }
+    return [lindex $best 1]
 }
 
 set block [ord::get_db_block]
@@ -237,7 +262,7 @@ set capacity [expr {int(ceil($trunk_tap_share * [llength $sinks] / $trunk_tap_co
 set clusters {}
 dict for {band count} $band_taps {
     set members [dict get $band_sinks $band]
-    lappend clusters {*}[sink_clusters $members $count $trunk_rounds $capacity]
+    lappend clusters {*}[best_sink_clusters $members $count $trunk_rounds $capacity]
     puts "clock trunk: $count taps for [llength $members] sinks in the $band band"
 }
 set clusters [lsort -real -index {0 0} $clusters]
