@@ -91,7 +91,8 @@ item                       passes when
                            every row names a pin of the LEF
 ``pin_map``                :doc:`integration_pins` matches the LEF
 OpenSTA read               each SDC reads with every query matched, and
-                           ``check_setup`` reports nothing
+                           ``check_setup`` reports nothing but the clock pins
+                           of spare flops as unclocked
 =========================  ==========================================================
 
 ``make handoff-check-bad`` passes only when the check fails on the view folder
@@ -139,6 +140,69 @@ north  met2   18    ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``, in th
                     west half
 east   met3   47    ``m_axis_*``, ``rec_*``
 =====  =====  ====  ==================================================================
+
+Spare cells
+-----------
+
+The block holds clusters of spare cells for metal-only changes. Every
+cluster has the same 15 cells, named ``spare_<cluster>_<role>``, with the
+clusters numbered from 0 in order of their sites from south to north.
+
+=============  =============================  =======================================
+role           cell (``sky130_fd_sc_hd__``)   function
+=============  =============================  =======================================
+``flop0``,     ``sdfrtp_1``                   scan flop with asynchronous reset, as
+``flop1``                                     used in the core
+``inv0``,      ``inv_2``                      inverter
+``inv1``
+``buf0``,      ``buf_2``                      buffer
+``buf1``
+``nand2``      ``nand2_1``                    2-input NAND
+``nor2``       ``nor2_1``                     2-input NOR
+``and2``       ``and2_1``                     2-input AND
+``or2``        ``or2_1``                      2-input OR
+``xor2``       ``xor2_1``                     2-input XOR
+``mux2``       ``mux2_1``                     2-input multiplexer
+``aoi21``      ``a21oi_1``                    AND-OR-invert (AOI21)
+``oai21``      ``o21ai_1``                    OR-AND-invert (OAI21)
+``tie``        ``conb_1``                     tie cell
+=============  =============================  =======================================
+
+Every input of a cluster, the flops' ``CLK``, ``D``, ``SCD``, ``SCE`` and
+``RESET_B`` included, is on the net ``spare_<cluster>_tie_lo``, which the
+``LO`` output of the cluster's tie cell drives. The flops are therefore held
+cleared and are never clocked. No output is connected. The spare flops are in
+no scan chain and on no clock tree.
+
+On the trial layout of the 1.2 flow there are 70 clusters, or 1,050 spare
+cells, 1.92% of the 54,656 instances placed in the placement stage. The
+clusters stand among the registers, so that every register is within 150 um
+of a complete cluster (142.1 um at worst on that layout). 65 of them lie in
+the central band, over the psync, FFT and tracker logic in the west and the
+centre and the decoder and RS logic in the east, and five lie in the south
+band. None is placed in the keep-out or within 12 um of an SRAM or of the
+core edge. The layout picture marks them in green, and
+:doc:`units/floorplan` (Spare clusters) describes how the sites are chosen.
+
+A metal-only change uses a spare cell as follows:
+
+* The cell's inputs are disconnected from the tie net. They and its output
+  are then connected to the logic on the upper metal layers. The other
+  inputs of the cluster stay on the tie net.
+* A spare flop also has its ``CLK`` connected to a leaf net of its domain's
+  clock tree and its ``RESET_B`` to the domain's synchronized reset. Its
+  ``SCD`` and ``SCE`` stay tied low, because the flop can be taken into a
+  scan chain only by a later release.
+* The spare cells are found by a query on the prefix ``spare_`` in the
+  netlist or the DEF.
+
+Both hand-off netlists contain the spare cells and their tie nets. The cells
+drive nothing and reach no port, so they add no arc to the timing models and
+no pin to the LEF. The sign-off configuration has no entry for them. On a
+trial layout with the spare clusters, sign-off ran 19 of its checks, among
+them structure, equivalence, RTL, constraints, clocks, electrical, slack and
+the placement, routing, grid and IR checks, and every one passed. DRC, LVS
+and the gate-level simulation were not part of that run.
 
 Clocks, resets and stop
 -----------------------

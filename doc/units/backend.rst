@@ -18,6 +18,14 @@ cells and nets, 10 % on the SRAMs). Once the trees exist, each session sets
 ``::clock_tree_built`` before it reads the constraints, so that clocks are
 propagated and the port budgets follow the trees.
 
+The placement stage (:doc:`floorplan`) legalizes the global placement once,
+adds the spare clusters, and then repairs and legalizes again. The gates, tie
+cells and tie nets of the clusters are set dont_touch, so no repair of the
+back end resizes or removes them. The spare flops are left free, because the
+tree builder stops on a flop that is kept. Their clock pins are on the tie
+net, so no tree reaches them, and the scan chains, stitched before the
+clusters exist, do not include them.
+
 Stages
 ------
 
@@ -137,11 +145,14 @@ with 0.1 ns at ff. The second session of the stage reads ``shift.sdc`` and
 repairs the slew of the scan outputs and chain wires and the hold of the shift
 paths.
 
-The ``core_clk`` tree is a trunk of two roots and 18 taps built by
+The ``core_clk`` tree is a trunk of two roots and 20 taps built by
 ``flow/clock_trunk.tcl`` before the builder runs, with the builder's leaf
-trees below each tap. Its budget and the figures of run r08 are in
-:doc:`clock_tree`. The routed insertion at ss is 3.203 ns with the late
-derate, against the limit of 3.5 ns.
+trees below each tap. The tap clusters are started from four orders of the
+sinks, and those with the least total distance are kept. The budget, the
+figures of run r08 and the change from 18 to 20 taps are in
+:doc:`clock_tree`. The routed insertion at ss with the late derate was
+3.203 ns in run r08 with 18 taps and is 3.251 ns on the trial layout of the
+1.2 flow, against the limit of 3.5 ns.
 
 Routing
 -------
@@ -291,4 +302,5 @@ Open items
   would keep the logic out of their mouths.
 * The insertion margin of ``core_clk`` rests on the tree builder's choice of
   levels in each cluster. In r08 three clusters (taps 7, 10 and 12) take a
-  depth of five.
+  depth of five, and on the trial layout of the 1.2 flow three (taps 8, 12
+  and 14) do.

@@ -19,20 +19,22 @@ each root drives a straight feeder north to the hub, which lies above the
 pin at the mean height of the tap clusters (y = 1000 um on the present
 placement).
 
-The gated sinks are grouped into 18 clusters by k-means on Manhattan
-distance, seeded at quantiles of x, so that one placement always gives the
-same clusters. The macro rows block met1 to met4, so the sinks are first
-split into three bands at the middle of each macro row, and each band is
-clustered on its own with a share of the taps by its sink count, at least
-one. On the present placement the south band holds 211 sinks and one tap,
-the north band none, and the central band the rest. Sinks nearest a centre
-are assigned first, and no cluster takes more than 1.25 times the mean count
-over all sinks (708), so a full cluster passes its farthest sinks to their
-next centre. Each cluster gets one tap driver (``core_trunk_tap_N``) at the
-hub, which runs its own wire to the middle of the cluster. The nine drivers
-of each root are packed in three columns on its side of the pin. The tree
-builder is given the 18 tap nets only, and builds the levels and the leaves
-below each.
+The gated sinks are grouped into 20 clusters by k-means on Manhattan
+distance. The centres are seeded at quantiles of the sinks taken in four
+orders (x, y, x + y and x - y), the clustering is run from each, and the
+clusters with the least total distance from their sinks to their centres are
+kept, so that one placement always gives the same clusters. The macro rows
+block met1 to met4, so the sinks are first split into three bands at the
+middle of each macro row, and each band is clustered on its own with a share
+of the taps by its sink count, at least one. On the present placement the
+south band holds 211 sinks and one tap, the north band none, and the central
+band the rest. Sinks nearest a centre are assigned first, and no cluster takes
+more than 1.25 times the mean count over all sinks (635 on the trial layout of
+the 1.2 flow), so a full cluster passes its farthest sinks to their next
+centre. Each cluster gets one tap driver (``core_trunk_tap_N``) at the hub,
+which runs its own wire to the middle of the cluster. The ten drivers of each
+root are packed in three columns on its side of the pin. The tree builder is
+given the 20 tap nets only, and builds the levels and the leaves below each.
 
 While the tree is built, each tap driver stands at the middle of its cluster,
 and it returns to its place at the hub afterwards (``return_tap_drivers``).
@@ -60,6 +62,41 @@ of the nearest tap, driven from that root. The pin therefore skips the level
 and leaf that the registers pass, and it is delayed as described under
 Balancing. The other three pins lie among registers and are hung on the
 nearest leaf by the clock stage.
+
+Tap count
+---------
+
+Release 1.1 had 18 taps, with the centres seeded at quantiles of x alone. The
+spare clusters of release 1.2 changed the placement a little, and on that
+placement the same clustering reached much farther. Five taps were filled to
+the cap of 705 sinks, and the leaf trees below them took up to two levels more
+than in release 1.1. The latest ``core_clk`` register then arrived at 3.538 ns
+at ss, and the latest ``scan_clk`` register 3.571 ns from its port, both past
+the limit of 3.5 ns. The best of the four orders brought these to 3.362 and
+3.396 ns with 18 taps, but five taps were still at the cap, and the
+``core_clk`` insertion kept 0.138 ns of the limit, under the 0.15 ns that the
+figures require (see :doc:`own_checks`). With 20 taps the cap falls to 635
+sinks, and the trial layout of the 1.2 flow ends at 3.251 and 3.293 ns, with a
+``core_clk`` skew of 0.350 ns and a ``scan_clk`` spread of 0.369 ns.
+
+The table gives the taps of each layout, routed, in ``func`` at ss with the
+late derate. The ``scan_clk`` insertion is that of ``shift``. The sink counts
+are those of the routed trees, which can hold a few sinks more than the
+clustering gave a tap.
+
+======================  ====  =======  ========  ===========  ============  ============
+layout                  taps  largest  deepest   latest tap   ``core_clk``  ``scan_clk``
+                              tap      tree      (sinks,      insertion     from port
+                              (sinks)  (levels)  levels)
+======================  ====  =======  ========  ===========  ============  ============
+release 1.1 (run r09)   18    701      5         681, 4       3.203 ns      3.299 ns
+1.1 clustering, spares  18    709      7         707, 6       3.538 ns      3.571 ns
+best of four orders     18    709      6         705, 4       3.362 ns      3.396 ns
+best of four orders     20    639      5         635, 5       3.251 ns      3.293 ns
+======================  ====  =======  ========  ===========  ============  ============
+
+The last three rows are trial layouts of the 1.2 flow, and the last has the
+settings that the flow now uses.
 
 Sizes and spacing
 -----------------

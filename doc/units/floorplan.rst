@@ -28,8 +28,9 @@ synthesis           (see ``tools/``)         netlist from ``rtl/`` at the slow c
 ``4_pdn``           ``pdn.tcl``              power grid
 ``5_scan_swap``     ``scan_swap.tcl``        flops swapped for scan flops
 ``6_scan_stitch``   ``scan_stitch.tcl``      first placement, chains stitched by location, scan_en tree
-``8_place``         ``place.tcl``            timed global placement (``7_global_place``), repair,
-                                             detailed placement
+``8_place``         ``place.tcl``            timed global placement (``7_global_place``), first
+                                             legalization, spare clusters, repair, detailed
+                                             placement
 trial tree          ``cts_trial.tcl``        ``core_clk`` tree in a scratch session, insertion delay
 ==================  =======================  ============================================================
 
@@ -45,8 +46,9 @@ The placement stage stops when any of the following holds, so a CI run of the
 flow fails on it:
 
 * ``check_setup`` reports anything in ``func`` (an unconstrained endpoint, a
-  port without a delay, a missing clock or a loop). ``make modes`` makes the
-  same check in ``shift``.
+  port without a delay, a missing clock or a loop). A list of unclocked pins
+  that names only clock pins of spare flops is not a finding, because those
+  pins are tied low. ``make modes`` makes the same check in ``shift``.
 * A query in the constraints (``get_ports``, ``get_pins``, ``get_cells``,
   ``get_nets``, ``get_clocks``, ``get_lib_cells``) matches nothing.
 * A macro is not fixed, is turned other than R0, MX, MY or R180, leaves the
@@ -241,10 +243,47 @@ gives the locations by which the eight chains are stitched.
 Placement
 ---------
 
-Global placement is timing-driven at a target density of 0.60. It is followed
-by ``repair_design``, ``repair_timing`` for setup with ideal clocks, detailed
+Global placement is timing-driven at a target density of 0.60. The cells are
+then legalized once and the spare clusters are added. This is followed by
+``repair_design``, ``repair_timing`` for setup with ideal clocks, detailed
 placement and a check of the placement and the supplies. A picture of the
-placement is drawn from the DEF (``make picture``).
+placement is drawn from the DEF (``make picture``), with the spare clusters
+marked in green.
+
+Spare clusters
+--------------
+
+Spare clusters are placed among the registers for metal-only changes. Their
+content, names and use are given in :doc:`../integration` (Spare cells).
+``flow/spares.tcl`` creates them in the placement stage and takes the sites
+from ``flow/spare_sites.py``.
+
+The sites are chosen from the register places after the first legalization,
+because the global placement leaves some cells over the SRAMs. A site must be
+at least 12 um from every SRAM, from the core edge and from the keep-out, and
+every register must lie within 125 um (Manhattan) of a site. In the
+coordinates u = x + y and v = x - y the region within that distance of a
+point is a square of 250 um. The registers are therefore cut into strips
+250 um wide along u or v and each strip into squares along the other axis.
+Each square gets the allowed site on a 5 um grid nearest the middle of the
+region that reaches all of its registers, or several sites where no single
+one does. Sites whose registers all have another site are then dropped,
+those that serve the fewest first. The search is made for 16 strip offsets
+(steps of 15.6 um) on both axes, and the result with the fewest sites is
+kept. Each cluster is three rows of about 17 um centred on its site
+(134 um2 of cells).
+
+On the trial layout of the 1.2 flow the search gave 70 sites for 10,978
+registers, 65 of them in the central band and five in the south band. The
+north band holds no register and gets none.
+
+The floorplan check holds every register within 150 um of a complete cluster,
+measured from the register's centre to the centre of each cell of the
+cluster. The 25 um above the search radius cover the extent of the cluster
+(about 11 um from its site to its farthest cell) and the moves of registers
+and spare cells in repair and legalization after the sites are chosen. On
+the trial layout of the 1.2 flow the farthest register was 142.1 um from a
+complete cluster.
 
 Trial clock tree
 ----------------
@@ -281,9 +320,17 @@ macros            ten macros, fixed, inside the core, in an allowed orientation
 scan_chains       eight chains, each from ``scan_in[i]`` to a ``scan_out[i]``
                   gated by ``scan_mode``, with a lockup latch at every change
                   of tree
+spares            every ``spare_*`` cell has its role's master and its inputs on
+                  a ``conb`` output, no output of a gate or flop drives a net,
+                  every cluster is complete, and every register lies within
+                  150 um of a complete cluster
 routing_layers    no signal pin or wire above met4, supply pins on met5
 ================  =============================================================
 
 ``make check-floorplan-bad`` applies ``tests/cases/floorplan_bad.tcl`` to the
 placed design (one SRAM turned R90 and one tap cell moved into the keep-out)
-and passes only if the check then fails.
+and passes only if the check then fails. It then applies
+``tests/cases/floorplan_spare_removed.tcl``, which removes the cluster that is
+the only one within reach of the most registers, and requires the ``spares``
+item to fail. On the trial layout of the 1.2 flow that is cluster 30, and the
+item failed with 233 registers farther than 150 um, the worst at 243.7 um.

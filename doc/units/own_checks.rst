@@ -151,18 +151,23 @@ figure               mode    definition                                     limi
 ===================  ======  =============================================  ==============================
 utilization          func    standard cells and macros over the core less   46% at the start (reported)
                              the keep-out, taps and fill left out
-unclocked sinks      both    registers that no domain reaches               0
+unclocked sinks      both    registers that no domain reaches, spare        0
+                             flops left out
+spare flops          both    spare flops (``spare_*``), whose clock pins    counted
+                             are tied low
 sinks                both    clock pins of the domain                       at least one
 insertion            func    latest clock arrival at any sink, from the     3.5 ns
                              port through the clock mux and root gate
+insertion kept       func    the same for ``core_clk`` alone                3.35 ns, the margin that
+                                                                            release 1.1 kept
 insertion            shift   latest clock arrival at any sink, less the     3.5 ns
                              arrival at the scan input of the domain's mux
 skew                 both    latest less earliest arrival over every sink   0.6 ns
                              of the domain, ungated branch and SRAM clock
                              pins included
 scan feed            shift   arrival at the scan input of the domain's mux  reported
-insertion from port  shift   latest ``scan_clk`` arrival at any sink,       3.5 ns
-                             from the ``scan_clk`` port
+insertion from port  shift   latest ``scan_clk`` arrival at any sink,       3.5 ns, and 3.4 ns, the
+                             from the ``scan_clk`` port                     margin that release 1.1 kept
 spread               shift   latest less earliest ``scan_clk`` arrival      0.6 ns
                              over all four domains
 untimed reset pins   both    reset and set pins without a timed path        0
@@ -176,9 +181,11 @@ Sinks are the clock pins of every register, lockup latch and SRAM. Arrivals
 are the late ones with the 5% derate, so insertion and skew are slightly
 pessimistic. A database without clock buffers has no tree, and the script
 stops. In ``func`` the pins whose reset comes straight from the port belong to
-the reset synchronizer and are left out of the release figure. In ``shift``
-the synchronizers are bypassed and every reset pin counts, grouped by the
-domain whose tree clocks its register. The shift constraints bound the reset
+the reset synchronizer and are left out of the release figure. The spare
+flops' clock and reset pins are on their cluster's tie net, so they are
+counted apart and left out of the sinks and the reset pins. In ``shift`` the
+synchronizers are bypassed and every reset pin counts, grouped by the domain
+whose tree clocks its register. The shift constraints bound the reset
 ports to 20 ns, and that bound is timed by the recovery check below.
 
 Every domain must have its sinks, insertion, skew, reset pins and reset
@@ -200,7 +207,9 @@ library of both corners is read, and the two corners must agree. Every leaf
 instance of the database is looked up. A master without a Liberty cell stops
 the check unless it is a tap, filler, end cap or antenna cell. The count is
 compared with a count of the ``RESET_B`` and ``SET_B`` pins by name, and every
-pin must be found by the timer.
+pin must be found by the timer. The ``RESET_B`` pins of the spare flops
+(``spare_*``) are on their cluster's tie net, with no path to time, and are
+left out of both counts.
 
 For each pin the worst recovery path and the worst removal path are found at
 each corner. The domain of a pin is the clock mux whose tree reaches its
