@@ -117,9 +117,9 @@
       "+test=codeword_end +then=corners",
       "+test=rs_errors",
       "+test=stops",
-      "+test=stop_reset_order",
+      "+test=stop_reset_order +then=smp_reset8",
       "+test=copyout",
-      "+test=gap",
+      "+test=gap +then=restart_edge",
       "+test=backpressure",
       "+test=registers"
     ]

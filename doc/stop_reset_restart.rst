@@ -12,7 +12,10 @@ accounted for against the reference model. The earlier run ``stopreset`` does
 the same for one channel at full rate. Both are the result for DR4 of
 :doc:`design_review`, and the rules that they check are those of
 :doc:`interface`, in particular the clock stop, the reset of one domain and
-the packets across a stop or reset.
+the packets across a stop or reset. Two further runs take the cases that
+``stopreset8`` leaves out: ``smp_reset8`` resets ``smp`` alone at the same
+load, and ``restart_edge`` checks the sample port's 12th-edge rule after
+``smp`` and ``core`` stops.
 
 Load
 ----
@@ -253,14 +256,136 @@ delivered and equal, none was cut, and packets 1 and 3 were lost because their
 spans hold the slots of the ``core`` and ``smp`` rounds. The run ends at
 48,085 ``core_clk`` cycles against a limit of 50,000.
 
+``smp`` reset alone at the eight-channel load
+---------------------------------------------
+
+``smp_reset8`` runs the case and the back-pressure of ``stopreset8`` and
+resets ``smp`` twice with ``smp_rst_n`` alone, while ``core``, ``cfg`` and
+``rec`` run. No domain is stopped. The reset input falls at a set fraction of
+the ``smp_clk`` period after an edge (0.5 in round 1, 0.73 in round 2), is
+held for five more edges and rises 0.34 of a period later in the cycle. A
+round lasts from the fall of the reset input to the 32nd ``smp_clk`` cycle
+after its rise, and its first slot is the one on the port when the reset
+falls, because that sample is sampled inside the reset.
+
+Packet 1 (channel 6) is held at beat 5 from slot 5,706, once its data symbols
+have been decoded, until 10 ``rec_clk`` cycles after the reset input of
+round 1 rises. Packet 2 (channel 5) is decoded during the hold and waits
+behind it. Round 1 begins at slot 7,890, 13 slots after the span of packet 2
+ends, with all eight channels locked, so no rule allows the loss of either
+packet. Round 2 ends 9 slots before the span of packet 18 (channel 4)
+begins, so that packet and every later one must arrive.
+
+======  =======  ============  =========  ========  ========  ======  ===========
+round   slot     offset (ns)   reset      release   end slot  lock    after the
+                                                                      round
+======  =======  ============  =========  ========  ========  ======  ===========
+1       7,890    25.00         131,677    131,704   7,900     0xFF    GAPS 2
+2       12,585   36.50         209,938    209,960   12,595    0xD0    GAPS 3
+======  =======  ============  =========  ========  ========  ======  ===========
+
+Reset and release are the ``core_clk`` cycles of the fall and the rise of
+``smp_rst_n``, and lock is ``status_lock`` when the round begins. After each
+round ``status_lock`` must fall to zero within 4,000 cycles, because the gap
+drops lock on every channel. ``GAPS`` must then be one higher than before the
+round, ``LOST`` must stay at zero and ``DECODED`` must not fall, because the
+``core`` counters are not reset. The held packet must finish within 2,000
+cycles of the round. At the end ``DROPPED`` must be zero and ``GAPS`` 3.
+
+Only the sample FIFO is flushed. In the clock monitor build the FIFO monitor
+of the sample FIFO must see a flush end on the ``smp`` side, where the reset
+clears the write pointer, and on the ``core`` side, which is not reset but
+answers the flush handshake and clears its read pointer. At the first edge
+after each flush the pointers and the synchronized copy of the other side's
+pointer must be zero. The stream FIFO is not flushed and may hold no more
+than 16 words. With ``+fifo_monitors=2`` the run requires two such flushes,
+one in each round, and both were clean.
+
+=======  =======  =========  ===  ====  ==================================================
+channel  packets  delivered  cut  lost  packets not delivered
+=======  =======  =========  ===  ====  ==================================================
+0        2        0          0    2     both lost to round 1 (slots 7,890 to 7,900)
+1        3        0          0    3     all lost to round 1
+2        2        0          0    2     both lost to round 1
+3        1        0          0    1     lost to round 1
+4        4        2          0    2     packet 1 lost to round 1, packet 2 to round 2
+                                        (slots 12,585 to 12,595)
+5        2        1          0    1     packet 1 lost to round 1
+6        4        2          0    2     packet 1 lost to round 1, packet 2 to round 2
+7        2        0          0    2     packet 0 lost to round 1, packet 1 to round 2
+=======  =======  =========  ===  ====  ==================================================
+
+Of 20 packets, 5 were delivered and equal to the model and 15 were lost as
+the rule for an ``smp`` reset allows, each because its span holds slots of a
+round. The 5 delivered are packets 0 and 1, whose spans ended before round 1,
+packet 2, whose span ended 13 slots before it, and packets 18 and 19, whose
+spans began after round 2. At full load every frame in progress holds the
+slots of a round, so round 1 loses a packet of every channel. The held
+packet finished at slot 7,898 and packet 2 followed it. The run ends at
+305,383 ``core_clk`` cycles against a limit of 340,000.
+
+Sample port after a stop and restart
+------------------------------------
+
+After a reset of ``smp`` or ``core``, and after the fall of ``smp_stop_ack``
+or ``core_stop_ack``, every sample presented from the 12th ``smp_clk`` edge
+on must be taken (see :doc:`interface`). ``reset_alone`` checks this at the
+rise of each reset input. ``restart_edge`` checks it after the fall of the
+acknowledge, on the case ``resets`` with the stream withheld, so that the
+slots pass without a sample. Each restart presents one sample, sampled at a
+chosen edge after the acknowledge falls, and ``GAPS`` is read 24
+``smp_clk`` cycles later (100 where the FIFO was filled). The sample carries
+the gap flag of the stop, of the reset or of the samples dropped at a full
+FIFO, so ``GAPS`` rises by one if and only if it was taken.
+
+The run stops each domain in two ways, each at two timings, and each
+restart is tried first at the 12th edge, which must take the sample, and then
+at earlier edges until a sample is dropped, which gives the margin. After a
+dropped sample one more sample is taken with every domain running, to clear
+the gap that it leaves.
+
+====================================  =================  ====================  ===================
+stop                                  restart phase      first edge taken      rule edge
+====================================  =================  ====================  ===================
+``smp`` stop                          0.0 and 6.0 ns     2 and 2 (earliest     12, taken
+                                                         tried)
+``smp`` stop, ``smp`` reset while     0.0 and 6.0 ns     6 and 6               12, taken
+held
+``core`` stop, sample FIFO            2.0 and 4.0 ns     5 and 5               12, taken
+overfilled
+``core`` stop, ``core`` reset while   0.0 and 8.0 ns     5 and 4               12, taken
+held
+====================================  =================  ====================  ===================
+
+The first edge taken is the earliest edge at which the sample was taken; at
+the edge before it the sample was dropped, except for the ``smp`` stop alone,
+which took its sample at every edge down to the second. The request falls
+half an ``smp_clk`` period after the first ``smp_clk`` edge that falls
+between the restart phase and 2.006 ns after a ``core_clk`` edge. The clocks
+slip by 2.006 ns in each ``smp_clk`` cycle, so one edge in six qualifies. The
+restart phase sets where the crossings of the flush handshake and of the FIFO
+pointers fall against ``core_clk``, which is what moves the first edge taken.
+The phases were chosen with a scratch copy of the bench that tried six phases
+2 ns apart and is not kept, so its figures are not given here: for the
+``core`` stops the two phases are those that gave the latest and the
+earliest first sample taken. For the ``core`` stop that fills the FIFO, the
+first edge taken also depends on where the core's pop schedule of one sample
+in 16 cycles stood when it stopped, which the ports do not show. The FIFO is
+filled by 20 samples presented while ``core`` is held, so at least four are
+dropped. The reset while held falls four cycles after the acknowledge rises
+and is released six cycles later, four cycles before the request falls.
+Every restart took its sample at the 12th edge, with a margin of at least six
+edges. The run ends at 25,939 ``core_clk`` cycles.
+
 Runs
 ----
 
-The figures come from run r09 (commit 2984720), the sign-off of release 1.1,
-whose ``make checks`` ran the clock monitor build. In the sign-off bench
-``stopreset8`` follows ``stopreset`` in one simulation
-(``+test=stopreset +then=stopreset8``), because sign-off takes at most twelve
-runs. The second power-on reset puts its clocks at another phase, so the
+The figures come from run r11, the sign-off of release 1.2, whose ``make
+checks`` ran the clock monitor build; those of the runs that release 1.1 had
+were the same in its run r09. In the sign-off bench ``stopreset8`` follows
+``stopreset`` in one simulation (``+test=stopreset +then=stopreset8``),
+``smp_reset8`` follows ``stop_reset_order`` and ``restart_edge`` follows
+``gap``, because sign-off takes at most twelve runs. The second power-on reset puts its clocks at another phase, so the
 cycles of its later rounds can differ by a few and their slots by one from the
 tables, which come from the clock monitor build where ``stopreset8`` runs
 alone. The packet outcomes are the same in both. In the RTL build of the
@@ -295,16 +420,32 @@ bad input                                   change to the RTL                   
                                                                                                 ``stopreset8``
 ``stopreset8_sample_pointer_behind.patch``  the ``core`` side flush of the sample FIFO clears   the FIFO monitor finds the gray read pointer
                                             the binary read pointer but not the gray one        not at zero after the ``smp`` reset of
-                                                                                                ``reset_alone``
+                                                                                                ``reset_alone`` and after both rounds of
+                                                                                                ``smp_reset8``
 ``stopreset8_gap_on_full.patch``            samples dropped at a full sample FIFO do not set    ``GAPS`` stays at 1 after the ``core`` stop that
                                             the gap flag                                        fills the FIFO
 ``stopreset8_lost_every_reset.patch``       every ``rec`` reset adds one to ``LOST``            ``LOST`` rises in a ``rec`` round under whose
                                                                                                 rule no packet is lost
+``smp_reset8_stream_flush.patch``           an ``smp`` reset also resets the ``core`` side of   packet 2, which waits behind the held packet
+                                            the stream FIFO                                     in round 1 of ``smp_reset8``, is lost with no
+                                                                                                rule that allows it
+``smp_reset8_status_reset.patch``           an ``smp`` reset also resets the ``core`` status    ``GAPS`` reads 1 after each round of
+                                            and counters                                        ``smp_reset8`` and ``DECODED`` falls to zero
+``restart_edge_late_take.patch``            the sample port takes no sample for 16 edges after  the sample at the 12th edge after
+                                            ``smp_running`` rises, unless it rises at the end   ``smp_stop_ack`` falls is dropped after both
+                                            of an ``smp`` reset                                 ``smp`` stops of ``restart_edge``
 ==========================================  ==================================================  ==================================================
 
 In ``stopreset8`` every flush of the sample FIFO comes with a ``core`` reset,
 which clears its read pointer whatever the flush does, so the fault in the
-flush alone shows only where ``smp`` is reset by itself.
+flush alone shows only where ``smp`` is reset by itself, in ``reset_alone``
+and ``smp_reset8``. The stream FIFO fault shows only because a whole packet
+waits behind the one on the port when the ``smp`` reset falls. The late
+sample port takes no longer after an ``smp`` reset, so ``reset_alone``
+passes on it. After an ``smp`` stop with a reset while held it takes the
+sample from edge 6, as without the fault, so only the two ``smp`` stops
+without a reset miss. No bad input makes a ``core`` restart of ``restart_edge``
+miss its edge.
 
 Not checked
 -----------
@@ -314,9 +455,8 @@ a netlist. The rise of ``LOST`` in a ``rec`` round is bounded by the packets
 that the round loses, not checked exactly, and in this run it was zero in
 both rounds, so no packet abandoned while being copied is counted. No ``rec``
 reset falls while a whole packet waits in the stream FIFO behind the one on
-the port. In ``stopreset8`` every ``smp`` reset comes with a ``core`` reset,
-so the flush of the sample FIFO by one side alone is observed only in the
-other runs of the clock monitor build. The end of a round is probed at one
+the port, which ``smp_reset8`` does only for an ``smp`` reset. The end of a
+round is probed at one
 boundary, about 20 slots from each of two spans, and the configuration after
 a ``cfg`` reset is written 16 slots before an S2, not at the last moment that
 the design would take it. The rule for a ``core`` stop is applied from
@@ -331,3 +471,12 @@ no time by which a packet must have started. A packet lost without a rule
 before such a round is therefore excused by it. The run places these rounds
 before the frames whose packets it requires, but it cannot see such a loss
 among the packets of the first frames, which the rounds lose anyway.
+
+In ``smp_reset8`` the first round begins 13 slots after a span ends, so a
+sample taken just before the reset falls and flushed with the FIFO is not
+probed. Its loss would cost the packet of that span, which the rule for an
+``smp`` reset does not allow. ``restart_edge`` presents one sample to an idle
+port at each restart, not a stream, and takes the margin on the assumption
+that a sample taken at one edge is taken at every later one. Its stops are of
+one length, and the first edge taken after a ``core`` stop that fills the
+FIFO depends on the core's pop schedule, which the run does not set.

@@ -156,6 +156,14 @@ run                    case          drives and checks                          
                                      with its taken beats equal, or lost as a rule allows;
                                      runs after ``stopreset`` in the same simulation (see
                                      :doc:`stop_reset_restart`)
+``smp_reset8``         stopreset8    the load of ``stopreset8``; ``smp`` reset alone twice while    DR4
+                                     ``core``, ``cfg`` and ``rec`` run; ``GAPS`` one up and
+                                     ``LOST`` and ``DECODED`` kept after each round; the
+                                     one-sided flush of the sample FIFO seen by the FIFO
+                                     monitor where it is bound; every packet delivered and
+                                     equal or lost as the ``smp`` rule allows, the lost ones
+                                     named; runs after ``stop_reset_order`` in the same
+                                     simulation
 ``reset_alone``        resets        each reset alone in mid-traffic (``cfg``, ``rec`` while a     DR8
                                      packet is in progress, ``smp``, ``core``), then in the
                                      first cycle a write and a read of ``IRQ_ENABLE`` together
@@ -207,6 +215,13 @@ run                    case          drives and checks                          
                                      adds one gap, sets ``EVENTS[2]`` and ``EVENTS[0]`` and
                                      drops lock; a 600-cycle ``core`` stop overflows the FIFO
                                      and adds one gap; ``irq`` follows ``EVENTS[2]``
+``restart_edge``       resets        ``smp`` stop, ``smp`` stop with a reset while held,           interface
+                                     ``core`` stop that overfills the sample FIFO and ``core``
+                                     stop with a reset while held, each at two phases of the
+                                     clocks; one sample at the 12th ``smp_clk`` edge after the
+                                     acknowledge falls must be taken (``GAPS`` one up), then
+                                     earlier edges until one is dropped; runs after ``gap``
+                                     in the same simulation
 ``backpressure``       aligned       ``tready`` low until ``DROPPED`` rises; ``EVENTS[3]`` and      drop
                                      ``irq``; the queued packets then match in order
 ``registers``          stopreset     reset values, bits 1:0 of the address ignored, SLVERR and      interface
@@ -230,9 +245,11 @@ frame's synchronization symbols. Packets 0, 2 and 4 can arrive. Packet 4
 arrives close to the 50,000-cycle limit.
 
 Sign-off takes at most twelve runs, so ``corners`` follows ``codeword_end``
-in one simulation, chosen by ``+test=codeword_end +then=corners``. Once
-``codeword_end`` has passed its checks, the bench applies a second power-on
-reset, loads ``corners`` and counts its cycles and packets from zero, and the
+in one simulation, chosen by ``+test=codeword_end +then=corners``, and in the
+same way ``stopreset8`` follows ``stopreset``, ``smp_reset8`` follows
+``stop_reset_order`` and ``restart_edge`` follows ``gap``. Once the first
+run has passed its checks, the bench applies a second power-on reset, loads
+the second run's case and counts its cycles and packets from zero, and the
 watchdog limit applies to each case on its own.
 
 The case ``corners`` gathers conditions that no other case produces. Its four

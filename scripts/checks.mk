@@ -251,7 +251,7 @@ port-slack-edited:
 STOPRESET_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 STOPRESET_BIND := tb/fifo_checker.sv tests/cases/stopreset/clock_monitors.sv tests/cases/stopreset/fifo_monitors.sv
 STOPRESET_RUNS := stopreset,+gated_clocks=4 stopreset8,+gated_clocks=4,+fifo_monitors=2 reset_alone stops \
-    stop_reset_order copyout gap registers
+    stop_reset_order copyout gap registers smp_reset8,+fifo_monitors=2 restart_edge
 
 define stopreset_clocks
 	mkdir -p $(CHECK_BUILD)
@@ -285,9 +285,11 @@ stopreset-clocks:
 # The runs must fail on the RTL with a late root gate that cuts pulses, on the RTL whose rec
 # reset also flushes the sample FIFO, on the RTLs whose flush of the sample FIFO or of the
 # stream FIFO leaves a gray pointer behind, on the RTL that drops samples at a full sample FIFO
-# without the gap flag, and on the RTL that counts every rec reset in LOST.
+# without the gap flag, on the RTL that counts every rec reset in LOST, on the RTLs whose smp
+# reset also resets the stream FIFO or the core counters, and on the RTL whose sample port
+# waits 16 edges after an smp restart.
 # In stopreset8 every flush of the sample FIFO comes with a core reset, which clears the
-# pointer anyway, so that fault shows in the smp reset of reset_alone.
+# pointer anyway, so that fault shows in the smp resets of reset_alone and smp_reset8.
 stopreset-clocks-bad:
 	$(call stopreset_patched,stopreset_late_gate)
 	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset_late_gate \
@@ -306,6 +308,7 @@ stopreset-clocks-bad:
 	    > $(CHECK_BUILD)/stopreset8_sample_pointer_behind.make.log 2>&1; then \
 	    echo "stopreset8 passed a sample FIFO flush that leaves a pointer behind"; exit 1; fi
 	grep -m 3 'sample FIFO core side after its flush' $(CHECK_BUILD)/stopreset8_sample_pointer_behind_reset_alone.run.log
+	grep -m 3 'sample FIFO core side after its flush' $(CHECK_BUILD)/stopreset8_sample_pointer_behind_smp_reset8.run.log
 	$(call stopreset_patched,stopreset8_stream_pointer_behind)
 	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset8_stream_pointer_behind \
 	    > $(CHECK_BUILD)/stopreset8_stream_pointer_behind.make.log 2>&1; then \
@@ -321,6 +324,23 @@ stopreset-clocks-bad:
 	    > $(CHECK_BUILD)/stopreset8_lost_every_reset.make.log 2>&1; then \
 	    echo "stopreset8 passed LOST counted on every rec reset"; exit 1; fi
 	grep -m 3 'LOST rose by .*, but only' $(CHECK_BUILD)/stopreset8_lost_every_reset_stopreset8.run.log
+	$(call stopreset_patched,smp_reset8_stream_flush)
+	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=smp_reset8_stream_flush \
+	    > $(CHECK_BUILD)/smp_reset8_stream_flush.make.log 2>&1; then \
+	    echo "smp_reset8 passed an smp reset that also resets the stream FIFO"; exit 1; fi
+	grep -m 3 'no stop or reset allows its loss' $(CHECK_BUILD)/smp_reset8_stream_flush_smp_reset8.run.log
+	$(call stopreset_patched,smp_reset8_status_reset)
+	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=smp_reset8_status_reset \
+	    > $(CHECK_BUILD)/smp_reset8_status_reset.make.log 2>&1; then \
+	    echo "smp_reset8 passed an smp reset that clears the core counters"; exit 1; fi
+	grep -m 3 'smp round 1: GAPS reads 1, expected 2' $(CHECK_BUILD)/smp_reset8_status_reset_smp_reset8.run.log
+	grep -m 3 'DECODED fell from' $(CHECK_BUILD)/smp_reset8_status_reset_smp_reset8.run.log
+	$(call stopreset_patched,restart_edge_late_take)
+	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=restart_edge_late_take \
+	    > $(CHECK_BUILD)/restart_edge_late_take.make.log 2>&1; then \
+	    echo "restart_edge passed a sample port that waits 16 edges after an smp restart"; exit 1; fi
+	grep -m 3 'smp stop, restarted at core phase .* edge 12 after smp_stop_ack fell was dropped' \
+	    $(CHECK_BUILD)/restart_edge_late_take_restart_edge.run.log
 
 .PHONY: stopreset-clocks stopreset-clocks-bad stopreset-clocks-edited
 stopreset-clocks-edited:

@@ -2344,18 +2344,18 @@ module flrx_tb;
       read_count(ADDR_GAPS, gaps);
     read_count(ADDR_LOST, lost);
     if (gaps != gaps_expected)
-      miss($sformatf("stopreset8 %s: GAPS reads %0d, expected %0d", text, gaps, gaps_expected));
+      miss($sformatf("%s %s: GAPS reads %0d, expected %0d", test, text, gaps, gaps_expected));
     if (event_domain[last_event] == REC) begin
       lost_delta[last_event] = lost - lost_expected;
       if (lost < lost_expected || lost > lost_expected + 1)
-        miss($sformatf("stopreset8 %s: LOST went from %0d to %0d, a rec reset abandons one packet at most",
-                       text, lost_expected, lost));
+        miss($sformatf("%s %s: LOST went from %0d to %0d, a rec reset abandons one packet at most",
+                       test, text, lost_expected, lost));
       lost_expected = lost;
     end
     else if (lost != lost_expected)
-      miss($sformatf("stopreset8 %s: LOST reads %0d, expected %0d", text, lost, lost_expected));
-    $display("stopreset8 %s: ended at slot %0d, GAPS %0d, LOST %0d, %0d packets compared so far",
-             text, event_last_slot[last_event], gaps, lost, compared);
+      miss($sformatf("%s %s: LOST reads %0d, expected %0d", test, text, lost, lost_expected));
+    $display("%s %s: ended at slot %0d, GAPS %0d, LOST %0d, %0d packets compared so far",
+             test, text, event_last_slot[last_event], gaps, lost, compared);
   endtask
 
   // the configuration of target_chan is written last, shortly before the S2 that starts at s2_slot
@@ -2463,7 +2463,7 @@ module flrx_tb;
     end_round_group(index, index, began, "core stop without reset");
   endtask
 
-  task automatic print_load8();
+  task automatic print_load8(input string name);
     string modulations [4];
     modulations[0] = "QPSK";
     modulations[1] = "16-QAM";
@@ -2474,11 +2474,11 @@ module flrx_tb;
           && config_mem[1 + 2 * k][11:0] < ADDR_CHCFG + 12'h20) begin
         int chan;
         chan = (config_mem[1 + 2 * k][11:0] - ADDR_CHCFG) / 4;
-        $display("stopreset8 load: channel %0d at %s, frame length %0d, %0d packets", chan,
+        $display("%s load: channel %0d at %s, frame length %0d, %0d packets", name, chan,
                  modulations[config_mem[2 + 2 * k][2:1]], config_mem[2 + 2 * k][13:8], channel_expected[chan]);
       end
-    $display("stopreset8 load: %0d packets in %0d sample slots of 8 interleaved channels, tready high three cycles in four",
-             expected_total, sample_slots);
+    $display("%s load: %0d packets in %0d sample slots of 8 interleaved channels, tready high three cycles in four",
+             name, expected_total, sample_slots);
   endtask
 
   task automatic report_clocks8(input int stops_want [4]);
@@ -2533,6 +2533,52 @@ module flrx_tb;
     $display("FIGURE restart_pulse_min_pct %.1f", restart_pulse_worst);
   endtask
 
+  // every packet of every channel: delivered whole, cut by a rec reset or lost as a rule allows
+  task automatic account_packets8(input string name, output int delivered, output int cut, output int lost);
+    delivered = 0;
+    cut = 0;
+    lost = 0;
+    for (int c = 0; c < 8; c++) begin
+      int chan_delivered;
+      int chan_cut;
+      int chan_lost;
+      chan_delivered = 0;
+      chan_cut = 0;
+      chan_lost = 0;
+      for (int k = 0; k < channel_expected[c] && k < CHANNEL_PACKET_LIMIT; k++) begin
+        int p;
+        string reason;
+        p = channel_packets[c][k];
+        if (packet_whole[p]) begin
+          chan_delivered++;
+          $display("%s channel %0d packet %0d (slots %0d to %0d): delivered and equal", name, c, k,
+                   span_first[p], span_last[p]);
+        end
+        else if (packet_cut[p]) begin
+          chan_cut++;
+          $display("%s channel %0d packet %0d (slots %0d to %0d): cut by a rec reset, taken beats equal",
+                   name, c, k, span_first[p], span_last[p]);
+        end
+        else begin
+          reason = loss_rule(p);
+          if (reason == "")
+            miss($sformatf("%s: channel %0d packet %0d (slots %0d to %0d) was not delivered, and no stop or reset allows its loss",
+                           name, c, k, span_first[p], span_last[p]));
+          else begin
+            chan_lost++;
+            $display("%s channel %0d packet %0d (slots %0d to %0d): lost, %s", name, c, k,
+                     span_first[p], span_last[p], reason);
+          end
+        end
+      end
+      $display("%s channel %0d: %0d packets, %0d delivered, %0d cut, %0d lost", name, c,
+               channel_expected[c], chan_delivered, chan_cut, chan_lost);
+      delivered += chan_delivered;
+      cut += chan_cut;
+      lost += chan_lost;
+    end
+  endtask
+
   task automatic run_stopreset8();
     int delivered;
     int cut;
@@ -2564,19 +2610,8 @@ module flrx_tb;
     end
     stop_figures::fifo_checks = 0;
 
-    for (int k = 0; k <= 2 * PACKET_LIMIT; k++)
-      span_mem[k] = 32'hFFFFFFFF;
-    $readmemh({"tests/cases/", case_name, "/spans.hex"}, span_mem);
-    if (span_mem[0] !== expected_total)
-      miss($sformatf("stopreset8: spans.hex lists %0d packets, expected.hex %0d", span_mem[0], expected_total));
-    for (int p = 0; p < expected_total; p++) begin
-      span_first[p] = span_mem[1 + 2 * p];
-      span_last[p] = span_mem[2 + 2 * p];
-    end
-    if (expected_total != STOPRESET8_PACKETS || active_channels != 8)
-      miss($sformatf("stopreset8: the case must hold %0d packets on 8 channels, not %0d on %0d",
-                     STOPRESET8_PACKETS, expected_total, active_channels));
-    print_load8();
+    read_spans8();
+    print_load8("stopreset8");
 
     start_traffic();
     reg_write(ADDR_IRQ_ENABLE, 32'hF);
@@ -2628,49 +2663,7 @@ module flrx_tb;
     expect_count(ADDR_GAPS, gaps_expected, "stopreset8 end");
     expect_count(ADDR_LOST, lost_expected, "stopreset8 end");
 
-    // every packet of every channel: delivered whole, cut by a rec reset or lost as a rule allows
-    delivered = 0;
-    cut = 0;
-    lost = 0;
-    for (int c = 0; c < 8; c++) begin
-      int chan_delivered;
-      int chan_cut;
-      int chan_lost;
-      chan_delivered = 0;
-      chan_cut = 0;
-      chan_lost = 0;
-      for (int k = 0; k < channel_expected[c] && k < CHANNEL_PACKET_LIMIT; k++) begin
-        int p;
-        string reason;
-        p = channel_packets[c][k];
-        if (packet_whole[p]) begin
-          chan_delivered++;
-          $display("stopreset8 channel %0d packet %0d (slots %0d to %0d): delivered and equal", c, k,
-                   span_first[p], span_last[p]);
-        end
-        else if (packet_cut[p]) begin
-          chan_cut++;
-          $display("stopreset8 channel %0d packet %0d (slots %0d to %0d): cut by a rec reset, taken beats equal",
-                   c, k, span_first[p], span_last[p]);
-        end
-        else begin
-          reason = loss_rule(p);
-          if (reason == "")
-            miss($sformatf("stopreset8: channel %0d packet %0d (slots %0d to %0d) was not delivered, and no stop or reset allows its loss",
-                           c, k, span_first[p], span_last[p]));
-          else begin
-            chan_lost++;
-            $display("stopreset8 channel %0d packet %0d (slots %0d to %0d): lost, %s", c, k, span_first[p],
-                     span_last[p], reason);
-          end
-        end
-      end
-      $display("stopreset8 channel %0d: %0d packets, %0d delivered, %0d cut, %0d lost", c, channel_expected[c],
-               chan_delivered, chan_cut, chan_lost);
-      delivered += chan_delivered;
-      cut += chan_cut;
-      lost += chan_lost;
-    end
+    account_packets8("stopreset8", delivered, cut, lost);
 
     // a packet counted in LOST was being copied when its rec reset fell, so it was lost under that rule
     for (int e = 0; e < events; e++)
@@ -2726,6 +2719,362 @@ module flrx_tb;
       miss($sformatf("stopreset8: %0d core cycles, more than %0d", core_cycles, STOPRESET8_CYCLES));
   endtask
 
+  // smp reset alone, twice, under the eight-channel load of stopreset8
+  localparam int SMP_ALONE_CYCLES = 340000;
+  localparam int SMP_ALONE_HOLD_SLOT = 5500;
+  localparam int SMP_ALONE1_SLOT = 7890;
+  localparam int SMP_ALONE2_SLOT = 12585;
+  localparam int SMP_ALONE_HELD_PACKET = 1;
+  localparam int SMP_ALONE_WAITING_PACKET = 2;
+  localparam int SMP_ALONE_NEXT_PACKET = 18;
+
+  task automatic read_spans8();
+    for (int k = 0; k <= 2 * PACKET_LIMIT; k++)
+      span_mem[k] = 32'hFFFFFFFF;
+    $readmemh({"tests/cases/", case_name, "/spans.hex"}, span_mem);
+    if (span_mem[0] !== expected_total)
+      miss($sformatf("%s: spans.hex lists %0d packets, expected.hex %0d", test, span_mem[0], expected_total));
+    for (int p = 0; p < expected_total; p++) begin
+      span_first[p] = span_mem[1 + 2 * p];
+      span_last[p] = span_mem[2 + 2 * p];
+    end
+    if (expected_total != STOPRESET8_PACKETS || active_channels != 8)
+      miss($sformatf("%s: the case must hold %0d packets on 8 channels, not %0d on %0d", test,
+                     STOPRESET8_PACKETS, expected_total, active_channels));
+  endtask
+
+  // The reset falls and rises at set phases of smp_clk, with no stop, while core, cfg and rec run.
+  task automatic smp_reset_phase(input int round, input real fraction);
+    int index;
+    index = events;
+    events++;
+    event_domain[index] = SMP;
+    event_round[index] = round;
+    event_reset[index] = 1'b1;
+    event_last_slot[index] = -1;
+    lost_delta[index] = 0;
+
+    at_phase(SMP, fraction);
+    set_reset(SMP, 1'b0);
+    event_offset[index] = $realtime - last_rise[SMP];
+    // a sample already on the port is sampled at the next edge, inside the reset
+    event_first_slot[index] = sample_valid === 1'b1 ? slot - 1 : slot;
+    event_held_slot[index] = event_first_slot[index];
+    event_stop_cycle[index] = core_cycles;
+    event_held_cycle[index] = -1;
+    event_reset_cycle[index] = core_cycles;
+    wait_cycles(SMP, 5);
+    at_phase(SMP, fraction + 0.34);
+    set_reset(SMP, 1'b1);
+    event_release_cycle[index] = core_cycles;
+    event_restart_cycle[index] = -1;
+    event_running_cycle[index] = -1;
+    fork
+      begin
+        repeat (32) @(posedge smp_clk);
+        event_last_slot[index] = slot;
+      end
+    join_none
+
+    $display("%s smp round %0d: reset falls %.2f ns after the smp_clk edge at cycle %0d (slot %0d) and rises at %0d",
+             test, round + 1, event_offset[index], event_reset_cycle[index], event_first_slot[index],
+             event_release_cycle[index]);
+  endtask
+
+  // The core keeps running, so the counters and the packets already past the sample FIFO stay,
+  // and the gap that the flush leaves drops lock on every channel.
+  task automatic smp_alone_round(input int round, input real fraction, input bit hold_packet, output int end_slot);
+    int index;
+    int compared_before;
+    int decoded_before;
+    int decoded_after;
+    longint start;
+    realtime began;
+    $display("%s smp round %0d: status_lock %h at slot %0d", test, round + 1, status_lock, slot);
+    read_count(ADDR_DECODED, decoded_before);
+    began = $realtime;
+    index = events;
+    compared_before = compared;
+    fork
+      smp_reset_phase(round, fraction);
+      if (hold_packet) begin
+        wait (smp_rst_n === 1'b0);
+        wait (smp_rst_n === 1'b1);
+        wait_cycles(REC, 10);
+        stall_request = 1'b0;
+        stalled = 1'b0;
+      end
+    join
+    wait_unlock(4000, $sformatf("%s smp round %0d", test, round + 1));
+    if (hold_packet) begin
+      start = core_cycles;
+      while (compared == compared_before && core_cycles - start < 2000)
+        @(posedge core_clk);
+      if (compared == compared_before)
+        miss($sformatf("%s smp round %0d: the packet held across the smp reset did not finish", test, round + 1));
+      else
+        $display("%s smp round %0d: the packet held across the smp reset finished at slot %0d", test, round + 1, slot);
+    end
+
+    gaps_expected++;
+    end_round_group(index, index, began, $sformatf("smp round %0d", round + 1));
+    end_slot = event_last_slot[index];
+    read_count(ADDR_DECODED, decoded_after);
+    $display("%s smp round %0d: DECODED %0d before the reset, %0d after the round", test, round + 1,
+             decoded_before, decoded_after);
+    if (decoded_after < decoded_before)
+      miss($sformatf("%s smp round %0d: DECODED fell from %0d to %0d, an smp reset leaves the core counters",
+                     test, round + 1, decoded_before, decoded_after));
+  endtask
+
+  task automatic run_smp_reset8();
+    int delivered;
+    int cut;
+    int lost;
+    int rounds;
+    int end_slot;
+    int fifo_monitors_expected;
+    int fifo_checks_expected;
+    loss_allowed = 1'b1;
+    check_cuts = 1'b1;
+    ready_mode = 1;
+    stall_request = 1'b0;
+    stalled = 1'b0;
+    events = 0;
+    differed = 0;
+    gaps_expected = 1;
+    lost_expected = 0;
+    for (int p = 0; p < PACKET_LIMIT; p++) begin
+      packet_whole[p] = 1'b0;
+      packet_cut[p] = 1'b0;
+    end
+    stop_figures::fifo_checks = 0;
+    flood = 1'b0;
+    stream_hold = 1'b0;
+    withholding = 1'b0;
+    read_spans8();
+    print_load8(test);
+
+    start_traffic();
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+
+    // Packet 1 is held at beat 5 from soon after its data symbols end until after round 1, and
+    // packet 2 is decoded meanwhile and waits behind it. Both spans end before round 1 begins,
+    // with every channel locked, so no rule allows the loss of either.
+    wait_slot(SMP_ALONE_HOLD_SLOT);
+    stall_request = 1'b1;
+    stall_beat = 5;
+    while (!stalled && slot < SMP_ALONE1_SLOT)
+      @(posedge core_clk);
+    if (!stalled)
+      miss($sformatf("%s smp round 1: no packet reached beat 5 by slot %0d", test, SMP_ALONE1_SLOT));
+    else if (rx_tid !== expected_mem[1 + 14 * SMP_ALONE_HELD_PACKET][2:0]
+             || rx_words[0][15:8] !== expected_mem[1 + 14 * SMP_ALONE_HELD_PACKET][23:16])
+      miss($sformatf("%s smp round 1: the packet at beat 5 is on channel %0d with sequence byte %0d, not packet %0d",
+                     test, rx_tid, rx_words[0][15:8], SMP_ALONE_HELD_PACKET));
+    else
+      $display("%s smp round 1: packet %0d (channel %0d) held at beat 5 from slot %0d", test, SMP_ALONE_HELD_PACKET,
+               rx_tid, slot);
+    wait_slot(SMP_ALONE1_SLOT);
+    if (status_lock !== 8'hFF)
+      miss($sformatf("%s smp round 1: status_lock %h at slot %0d, not every channel locked", test, status_lock, slot));
+    if (span_last[SMP_ALONE_HELD_PACKET] >= slot || span_last[SMP_ALONE_WAITING_PACKET] >= slot)
+      miss($sformatf("%s smp round 1: begins at slot %0d, inside the span of packet %0d or %0d", test, slot,
+                     SMP_ALONE_HELD_PACKET, SMP_ALONE_WAITING_PACKET));
+    if (packet_whole[SMP_ALONE_WAITING_PACKET])
+      miss($sformatf("%s smp round 1: packet %0d passed the held packet", test, SMP_ALONE_WAITING_PACKET));
+    smp_alone_round(0, 0.5, 1'b1, end_slot);
+
+    // round 2 ends shortly before the span of packet 18 begins, so that packet must arrive
+    wait_slot(SMP_ALONE2_SLOT);
+    smp_alone_round(1, 0.73, 1'b0, end_slot);
+    $display("%s smp round 2: ends at slot %0d, %0d slots before packet %0d on channel %0d begins", test, end_slot,
+             span_first[SMP_ALONE_NEXT_PACKET] - end_slot, SMP_ALONE_NEXT_PACKET,
+             expected_mem[1 + 14 * SMP_ALONE_NEXT_PACKET][2:0]);
+    if (end_slot >= span_first[SMP_ALONE_NEXT_PACKET])
+      miss($sformatf("%s: smp round 2 ends at slot %0d, not before slot %0d", test, end_slot,
+                     span_first[SMP_ALONE_NEXT_PACKET]));
+
+    while (!stopreset8_settled() && core_cycles < SMP_ALONE_CYCLES - 2000)
+      @(posedge core_clk);
+    check_irq(test);
+    expect_count(ADDR_DROPPED, 0, {test, " end"});
+    expect_count(ADDR_GAPS, gaps_expected, {test, " end"});
+    expect_count(ADDR_LOST, lost_expected, {test, " end"});
+
+    account_packets8(test, delivered, cut, lost);
+    $display("%s: %0d packets expected, %0d delivered whole and compared with the model, %0d differed, %0d cut, %0d lost",
+             test, expected_total, delivered, differed, cut, lost);
+    rounds = 0;
+    for (int e = 0; e < events; e++)
+      if (event_domain[e] == SMP && event_reset[e])
+        rounds++;
+    if (rounds != 2 || events != 2)
+      miss($sformatf("%s: %0d smp resets in %0d rounds, expected 2 smp resets alone", test, rounds, events));
+
+    // only the sample FIFO is flushed, on both sides, once in each round
+    if (!$value$plusargs("fifo_monitors=%d", fifo_monitors_expected))
+      fifo_monitors_expected = 0;
+    fifo_checks_expected = fifo_monitors_expected == 0 ? 0 : 2;
+    if (stop_figures::fifo_monitors != fifo_monitors_expected)
+      miss($sformatf("%s: %0d FIFO monitors found, %0d expected", test, stop_figures::fifo_monitors,
+                     fifo_monitors_expected));
+    if (stop_figures::fifo_monitors == 0)
+      $display("%s: the FIFO pointers are not observed in this build", test);
+    else begin
+      $display("%s: FIFO pointers at the flush value on both sides in %0d of %0d FIFO flushes", test,
+               stop_figures::fifo_checks, fifo_checks_expected);
+      if (stop_figures::fifo_checks != fifo_checks_expected)
+        miss($sformatf("%s: %0d FIFO flushes checked, expected %0d", test, stop_figures::fifo_checks,
+                       fifo_checks_expected));
+    end
+
+    $display("%s: %0d core cycles", test, core_cycles);
+    if (core_cycles > SMP_ALONE_CYCLES)
+      miss($sformatf("%s: %0d core cycles, more than %0d", test, core_cycles, SMP_ALONE_CYCLES));
+  endtask
+
+  // sample port after a stop and restart
+  localparam int RULE_EDGE = 12;
+
+  // The two clocks slip by 2.006 ns in each smp_clk cycle, so one smp_clk edge in six falls
+  // between phase and phase + 2.006 ns after a core_clk edge.
+  task automatic wait_core_phase(input real phase);
+    realtime offset;
+    do begin
+      @(posedge smp_clk);
+      offset = $realtime - last_rise[CORE];
+    end while (offset < phase || offset >= phase + 2.006);
+  endtask
+
+  // called at an smp_clk edge; the sample is sampled at the next one
+  task automatic present_one(input string text);
+    int presented_before;
+    presented_before = presented;
+    withholding = 1'b0;
+    stream_hold = 1'b0;
+    present_now = 1'b1;
+    @(posedge smp_clk);
+    stream_hold = 1'b1;
+    withholding = 1'b1;
+    if (presented != presented_before + 1 || sample_valid !== 1'b1)
+      miss($sformatf("%s: no sample on the port %s", test, text));
+  endtask
+
+  // One stop, with a reset while held if with_reset. The request falls half an smp_clk period
+  // after an edge at core_phase, and one sample is sampled at take_edge after the acknowledge
+  // falls. The sample carries the gap flag of the stop, of the reset or of the samples dropped at
+  // a full FIFO, so GAPS rises only if it is taken.
+  task automatic restart_probe(input int domain, input bit with_reset, input real core_phase, input int take_edge,
+                               output bit taken);
+    int gaps_before;
+    int gaps_after;
+    read_count(ADDR_GAPS, gaps_before);
+    if (domain == CORE && with_reset)
+      gaps_before = 0;
+
+    async_step();
+    set_stop(domain, 1'b1);
+    wait_ack(domain, 1'b1);
+    // a core stop alone shows at the port only once the sample FIFO overflows
+    if (domain == CORE && !with_reset) begin
+      flood = 1'b1;
+      repeat (20) @(posedge smp_clk);
+      flood = 1'b0;
+    end
+    wait_cycles(domain, 4);
+    if (with_reset) begin
+      async_step();
+      set_reset(domain, 1'b0);
+      wait_cycles(domain, 6);
+      async_step();
+      set_reset(domain, 1'b1);
+      wait_cycles(domain, 4);
+    end
+
+    wait_core_phase(core_phase);
+    #(0.5 * period_of(SMP));
+    set_stop(domain, 1'b0);
+    // An acknowledge that never falls leaves the run to the watchdog. An smp_stop_ack that falls
+    // with an smp_clk edge falls after it, so the edges counted here all follow the fall.
+    if (domain == CORE)
+      @(negedge core_stop_ack);
+    else
+      @(negedge smp_stop_ack);
+    repeat (take_edge - 1) @(posedge smp_clk);
+    present_one($sformatf("at smp_clk edge %0d after %s_stop_ack fell", take_edge, name_of(domain)));
+
+    // a full FIFO takes about 64 smp_clk cycles to drain
+    repeat (domain == CORE && !with_reset ? 100 : 24) @(posedge smp_clk);
+    read_count(ADDR_GAPS, gaps_after);
+    taken = gaps_after == gaps_before + 1;
+    if (!taken && gaps_after != gaps_before)
+      miss($sformatf("%s: GAPS went from %0d to %0d across one restart", test, gaps_before, gaps_after));
+  endtask
+
+  // The rule's edge first, then earlier edges until a sample is dropped, which gives the margin.
+  // A dropped sample leaves its gap pending, so one more sample is taken before the next stop.
+  task automatic restart_edges(input int domain, input bit with_reset, input real core_phase);
+    bit    taken;
+    int    first_taken;
+    int    dropped_at;
+    string kind;
+    if (with_reset)
+      kind = $sformatf("%s stop with a reset while held", name_of(domain));
+    else if (domain == CORE)
+      kind = "core stop with the sample FIFO overfilled";
+    else
+      kind = "smp stop";
+    first_taken = 0;
+    dropped_at = 0;
+    for (int take_edge = RULE_EDGE; take_edge >= 2 && dropped_at == 0; take_edge--) begin
+      restart_probe(domain, with_reset, core_phase, take_edge, taken);
+      if (taken)
+        first_taken = take_edge;
+      else begin
+        dropped_at = take_edge;
+        if (take_edge == RULE_EDGE)
+          miss($sformatf("%s: %s, restarted at core phase %.1f ns: the sample at smp_clk edge %0d after %s_stop_ack fell was dropped",
+                         test, kind, core_phase, take_edge, name_of(domain)));
+        @(posedge smp_clk);
+        present_one("to clear the pending gap");
+        repeat (100) @(posedge smp_clk);
+      end
+    end
+    if (dropped_at == 0)
+      $display("%s: %s, restarted at core phase %.1f ns: samples taken from edge %0d after %s_stop_ack fell, every edge tried",
+               test, kind, core_phase, first_taken, name_of(domain));
+    else if (first_taken > 0)
+      $display("%s: %s, restarted at core phase %.1f ns: samples taken from edge %0d after %s_stop_ack fell, dropped at edge %0d, rule edge %0d",
+               test, kind, core_phase, first_taken, name_of(domain), dropped_at, RULE_EDGE);
+    else
+      $display("%s: %s, restarted at core phase %.1f ns: the sample at edge %0d after %s_stop_ack fell was dropped",
+               test, kind, core_phase, dropped_at, name_of(domain));
+  endtask
+
+  task automatic run_restart_edge();
+    loss_allowed = 1'b1;
+    ready_mode = 0;
+    flood = 1'b0;
+    stream_hold = 1'b0;
+    withholding = 1'b0;
+    start_traffic();
+    wait_slot(8);
+    withhold_stream();
+
+    // Of six core phases 2 ns apart, the first and the second timing of each kind gave the
+    // latest and the earliest first sample taken; the smp stops took theirs at one edge for all.
+    restart_edges(SMP, 1'b0, 0.0);
+    restart_edges(SMP, 1'b0, 6.0);
+    restart_edges(SMP, 1'b1, 0.0);
+    restart_edges(SMP, 1'b1, 6.0);
+    restart_edges(CORE, 1'b0, 2.0);
+    restart_edges(CORE, 1'b0, 4.0);
+    restart_edges(CORE, 1'b1, 0.0);
+    restart_edges(CORE, 1'b1, 8.0);
+    check_irq(test);
+  endtask
+
   task automatic choose_case();
     case (test)
       "workload": case_name = "workload";
@@ -2738,6 +3087,8 @@ module flrx_tb;
       "reset_alone": case_name = "resets";
       "copyout": case_name = "resets";
       "stopreset8": case_name = "stopreset8";
+      "smp_reset8": case_name = "stopreset8";
+      "restart_edge": case_name = "resets";
       default: case_name = "stopreset";
     endcase
   endtask
@@ -2747,6 +3098,8 @@ module flrx_tb;
       "workload": run_workload();
       "stopreset": run_stopreset();
       "stopreset8": run_stopreset8();
+      "smp_reset8": run_smp_reset8();
+      "restart_edge": run_restart_edge();
       "reset_alone": run_reset_alone();
       "aligned": run_strict_case();
       "codeword_end": run_strict_case();
