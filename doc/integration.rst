@@ -174,10 +174,10 @@ Every input of a cluster, the flops' ``CLK``, ``D``, ``SCD``, ``SCE`` and
 cleared and are never clocked. No output is connected. The spare flops are in
 no scan chain and on no clock tree.
 
-On the trial layout of the 1.2 flow there are 70 clusters, or 1,050 spare
+In run r11, the sign-off of release 1.2, there are 70 clusters, or 1,050 spare
 cells, 1.92% of the 54,656 instances placed in the placement stage. The
 clusters stand among the registers, so that every register is within 150 um
-of a complete cluster (142.1 um at worst on that layout). 65 of them lie in
+of a complete cluster (142.1 um at worst, on the placement and on the routed layout). 65 of them lie in
 the central band, over the psync, FFT and tracker logic in the west and the
 centre and the decoder and RS logic in the east, and five lie in the south
 band. None is placed in the keep-out or within 12 um of an SRAM or of the
@@ -187,8 +187,9 @@ core edge. The layout picture marks them in green, and
 A metal-only change uses a spare cell as follows:
 
 * The cell's inputs are disconnected from the tie net. They and its output
-  are then connected to the logic on the upper metal layers. The other
-  inputs of the cluster stay on the tie net.
+  are then connected to the logic by new wires and vias, with no change to
+  the layers below the metal. The other inputs of the cluster stay on the
+  tie net.
 * A spare flop also has its ``CLK`` connected to a leaf net of its domain's
   clock tree and its ``RESET_B`` to the domain's synchronized reset. Its
   ``SCD`` and ``SCE`` stay tied low, because the flop can be taken into a
@@ -198,11 +199,9 @@ A metal-only change uses a spare cell as follows:
 
 Both hand-off netlists contain the spare cells and their tie nets. The cells
 drive nothing and reach no port, so they add no arc to the timing models and
-no pin to the LEF. The sign-off configuration has no entry for them. On a
-trial layout with the spare clusters, sign-off ran 19 of its checks, among
-them structure, equivalence, RTL, constraints, clocks, electrical, slack and
-the placement, routing, grid and IR checks, and every one passed. DRC, LVS
-and the gate-level simulation were not part of that run.
+no pin to the LEF. The sign-off configuration has no entry for them, and
+the whole sign-off of release 1.2 (run r11) passed with them. The spare
+cells draw 5.3 nW, all of it leakage, at the typical corner in that run.
 
 Clocks, resets and stop
 -----------------------

@@ -400,7 +400,10 @@ the FIFO pointers are not observed. In r09 the entry ``stopreset`` followed
 by ``stopreset8`` passed on both netlists of the release layout from all four
 starts, in 20.0 to 26.0 s each. Before the release, ``stopreset8`` alone had
 also passed on the routed netlist of the r07 layout from one random start,
-with the same outcome of 15 packets delivered, one cut and 4 lost.
+with the same outcome of 15 packets delivered, one cut and 4 lost. In r11
+every entry passed on both netlists from all four starts, among them
+``stop_reset_order`` followed by ``smp_reset8`` and ``gap`` followed by
+``restart_edge``.
 
 Bad inputs in ``tests/cases`` show the checks failing. ``make
 stopreset-clocks-bad`` applies each patch to a copy of the RTL and runs the

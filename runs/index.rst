@@ -129,6 +129,26 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 0
      - 54,655
      - :doc:`r09_release_1_1`
+   * - r11
+     - 7640c5e
+     - release 1.2 sign-off from a clean checkout (PASS)
+     - +1.242
+     - 0.00
+     - +0.098
+     - 0
+     - 0
+     - 55,809
+     - :doc:`r11_release_1_2`
+   * - r12
+     - 7640c5e
+     - release bars of release 1.2 (PASS)
+     - +1.242
+     - 0.00
+     - +0.098
+     - 0
+     - 0
+     - 55,809
+     - :doc:`r11_release_1_2`
 
 ``runs/signoff.csv`` holds the figures of the last sign-off run made with
-``--record`` (r09). Sign-off's record check compares every later run with it.
+``--record`` (r11). Sign-off's record check compares every later run with it.

@@ -2,16 +2,16 @@ name,figure,value
 flrx,bench_cycles_per_sample,16
 flrx,bench_stop_ack_cycles_max,4
 flrx,bench_traffic_end_ns,3937
-flrx,cell_area_um2,659967
+flrx,cell_area_um2,674074
 flrx,core_area_um2,6.35156e+06
 flrx,die_area_um2,6.45925e+06
 flrx,excepted_endpoints,442
 flrx,exceptions,17
-flrx,hold_slack_ns,0.099074
+flrx,hold_slack_ns,0.097602
 flrx,max_delays_ns,146
 flrx,period_ns,12
-flrx,power_mw,148.019
-flrx,setup_slack_ns,1.14254
+flrx,power_mw,148.845
+flrx,setup_slack_ns,1.24238
 flrx,synth_cells,44678
 flrx,timed_endpoints,60166
-flrx,wire_length_um,2.49749e+06
+flrx,wire_length_um,2.51592e+06

@@ -151,8 +151,7 @@ trees below each tap. The tap clusters are started from four orders of the
 sinks, and those with the least total distance are kept. The budget, the
 figures of run r08 and the change from 18 to 20 taps are in
 :doc:`clock_tree`. The routed insertion at ss with the late derate was
-3.203 ns in run r08 with 18 taps and is 3.251 ns on the trial layout of the
-1.2 flow, against the limit of 3.5 ns.
+3.203 ns in run r08 with 18 taps and is 3.251 ns in run r11 (release 1.2), against the limit of 3.5 ns.
 
 Routing
 -------
@@ -302,5 +301,5 @@ Open items
   would keep the logic out of their mouths.
 * The insertion margin of ``core_clk`` rests on the tree builder's choice of
   levels in each cluster. In r08 three clusters (taps 7, 10 and 12) take a
-  depth of five, and on the trial layout of the 1.2 flow three (taps 8, 12
+  depth of five, and in run r11 (release 1.2) three (taps 8, 12
   and 14) do.

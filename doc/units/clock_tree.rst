@@ -29,8 +29,7 @@ middle of each macro row, and each band is clustered on its own with a share
 of the taps by its sink count, at least one. On the present placement the
 south band holds 211 sinks and one tap, the north band none, and the central
 band the rest. Sinks nearest a centre are assigned first, and no cluster takes
-more than 1.25 times the mean count over all sinks (635 on the trial layout of
-the 1.2 flow), so a full cluster passes its farthest sinks to their next
+more than 1.25 times the mean count over all sinks (635 in run r11), so a full cluster passes its farthest sinks to their next
 centre. Each cluster gets one tap driver (``core_trunk_tap_N``) at the hub,
 which runs its own wire to the middle of the cluster. The ten drivers of each
 root are packed in three columns on its side of the pin. The tree builder is
@@ -76,7 +75,7 @@ the limit of 3.5 ns. The best of the four orders brought these to 3.362 and
 3.396 ns with 18 taps, but five taps were still at the cap, and the
 ``core_clk`` insertion kept 0.138 ns of the limit, under the 0.15 ns that the
 figures require (see :doc:`own_checks`). With 20 taps the cap falls to 635
-sinks, and the trial layout of the 1.2 flow ends at 3.251 and 3.293 ns, with a
+sinks, and the layout of release 1.2 (run r11) ends at 3.251 and 3.293 ns, with a
 ``core_clk`` skew of 0.350 ns and a ``scan_clk`` spread of 0.369 ns.
 
 The table gives the taps of each layout, routed, in ``func`` at ss with the
@@ -95,8 +94,8 @@ best of four orders     18    709      6         705, 4       3.362 ns      3.39
 best of four orders     20    639      5         635, 5       3.251 ns      3.293 ns
 ======================  ====  =======  ========  ===========  ============  ============
 
-The last three rows are trial layouts of the 1.2 flow, and the last has the
-settings that the flow now uses.
+The second and third rows are trial layouts made while the change was
+judged, and the last is the layout of release 1.2 (run r11).
 
 Sizes and spacing
 -----------------

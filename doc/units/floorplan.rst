@@ -273,7 +273,7 @@ those that serve the fewest first. The search is made for 16 strip offsets
 kept. Each cluster is three rows of about 17 um centred on its site
 (134 um2 of cells).
 
-On the trial layout of the 1.2 flow the search gave 70 sites for 10,978
+In run r11 (release 1.2) the search gave 70 sites for 10,978
 registers, 65 of them in the central band and five in the south band. The
 north band holds no register and gets none.
 
@@ -282,7 +282,7 @@ measured from the register's centre to the centre of each cell of the
 cluster. The 25 um above the search radius cover the extent of the cluster
 (about 11 um from its site to its farthest cell) and the moves of registers
 and spare cells in repair and legalization after the sites are chosen. On
-the trial layout of the 1.2 flow the farthest register was 142.1 um from a
+run r11 the farthest register was 142.1 um from a
 complete cluster.
 
 Trial clock tree
@@ -332,5 +332,5 @@ placed design (one SRAM turned R90 and one tap cell moved into the keep-out)
 and passes only if the check then fails. It then applies
 ``tests/cases/floorplan_spare_removed.tcl``, which removes the cluster that is
 the only one within reach of the most registers, and requires the ``spares``
-item to fail. On the trial layout of the 1.2 flow that is cluster 30, and the
+item to fail. On the placement of run r11 that is cluster 30, and the
 item failed with 233 registers farther than 150 um, the worst at 243.7 um.

@@ -12,56 +12,61 @@ core clock.
 
 ![placed layout](doc/layout.png)
 
-Every figure below comes from run r09 ([runs/r09_release_1_1.rst](runs/r09_release_1_1.rst)):
-commit 2984720, rebuilt from an empty build folder by `make signoff` and signed
-off with SIGNOFF PASS. This is release 1.1. Its routed DEF is identical to
-that of run r08 ([runs/r08_scan_clock.rst](runs/r08_scan_clock.rst)), which
-first signed off the layout with `scan_clk` beside `core_clk`. Timing, power
+Every figure below comes from run r11 ([runs/r11_release_1_2.rst](runs/r11_release_1_2.rst)):
+commit 7640c5e, rebuilt from an empty build folder by `make signoff` and signed
+off with SIGNOFF PASS. This is release 1.2, which adds a fixed pin map, spare
+cells for metal-only changes and two stop and reset cases to release 1.1
+([doc/release_1.2.rst](doc/release_1.2.rst)). The picture marks the spare
+clusters in green. Timing, power
 and IR drop through the SRAMs are estimates, because the SRAMs have
 typical-only views. Times are in ns. Slack, recovery and removal, port skew
 and IR figures are the sign-off's; per-domain clock, reset and port budget
 figures come from the project's checks (`make checks`) on the same layout.
 
-| target | limit | measured (r09, commit 2984720) |
+| target | limit | measured (r11, commit 7640c5e) |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; release bars passed (r10) |
-| setup, `func`, ss / tt / ff | >= 0 at 12 ns | +1.143 / +3.773 / +4.300 |
-| hold, `func`, ss / tt / ff | >= 0 | +0.394 / +0.190 / +0.100 |
-| setup, `shift`, ss / ff | >= 0 at 40 ns | +13.378 / +16.940 |
-| hold, `shift`, ss / ff | >= 0 | +0.394 / +0.102 |
-| recovery / removal, `func`, ss | >= 0 | +3.378 / +0.363 |
-| recovery / removal, `func`, ff | >= 0 | +8.751 / +0.099 |
-| recovery / removal, `shift`, ss | >= 0 | +10.724 / +19.132 |
-| recovery / removal, `shift`, ff | >= 0 | +15.887 / +19.701 |
-| asynchronous pins with both checks | every pin, both modes and corners | 1,601 of 1,601; 8 removal checks in `func` cut with their reason |
-| AXI4-Lite inputs, setup ss / hold ff | 10 ns budget | +11.000 / +0.100 |
-| AXI4-Lite outputs, setup ss / hold ff | 12 ns budget | +8.077 / +0.314 |
-| sample inputs, setup ss / hold ff | 20 ns budget | +25.793 / +0.101 |
-| `m_axis_tready`, setup ss / hold ff | 9 ns budget | +6.609 / +0.245 |
-| AXI4-Stream outputs, setup ss / hold ff | 9 ns budget | +8.646 / +0.255 |
-| `status_lock`, `irq`, setup ss / hold ff | 5.4 ns budget | +4.195 / +0.295 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; release bars passed (r12, 30 checks) |
+| setup, `func`, ss / tt / ff | >= 0 at 12 ns | +1.242 / +3.830 / +4.356 |
+| hold, `func`, ss / tt / ff | >= 0 | +0.362 / +0.174 / +0.099 |
+| setup, `shift`, ss / ff | >= 0 at 40 ns | +12.798 / +16.804 |
+| hold, `shift`, ss / ff | >= 0 | +0.362 / +0.103 |
+| recovery / removal, `func`, ss | >= 0 | +3.163 / +0.356 |
+| recovery / removal, `func`, ff | >= 0 | +8.521 / +0.098 |
+| recovery / removal, `shift`, ss | >= 0 | +10.322 / +19.293 |
+| recovery / removal, `shift`, ff | >= 0 | +15.601 / +19.776 |
+| asynchronous pins with both checks | every pin, both modes and corners | 1,601 of 1,601, spare flops left out; 8 removal checks in `func` cut with their reason |
+| AXI4-Lite inputs, setup ss / hold ff | 10 ns budget | +11.017 / +0.097 |
+| AXI4-Lite outputs, setup ss / hold ff | 12 ns budget | +7.944 / +0.307 |
+| sample inputs, setup ss / hold ff | 20 ns budget | +25.917 / +0.096 |
+| `m_axis_tready`, setup ss / hold ff | 9 ns budget | +7.117 / +0.222 |
+| AXI4-Stream outputs, setup ss / hold ff | 9 ns budget | +8.480 / +0.276 |
+| `status_lock`, `irq`, setup ss / hold ff | 5.4 ns budget | +3.629 / +0.350 |
 | scan ports, `shift` | 40% budgets | met (sign-off slack and port skew pass) |
-| port registers' spread from their mean, ss | core 0.5, cfg 0.72, smp 1.5, rec 0.6, scan 1.2 | core 0.003, cfg 0.128, smp 0.012, rec 0.094, scan 0.185 |
-| skew, ss: core / cfg / smp / rec | <= 0.6 | 0.336 / 0.204 / 0.057 / 0.162 |
-| insertion, ss: core / cfg / smp / rec | <= 3.5 | 3.203 / 1.871 / 1.954 / 1.684 |
-| insertion in `shift` from each mux, ss | <= 3.5 | 3.184 / 1.841 / 2.064 / 1.469 |
-| `scan_clk` insertion from its port / spread over its sinks, `shift`, ss | <= 3.5 / <= 0.6 | 3.299 / 0.400 (1.0: 6.330 / 0.555) |
-| reset release, ss: core / cfg / smp / rec | core 12, others one cycle | 7.886 / 0.612 / 1.059 / 1.310 |
+| port registers' spread from their mean, ss | core 0.5, cfg 0.72, smp 1.5, rec 0.6, scan 1.2 | core 0.002, cfg 0.144, smp 0.007, rec 0.080, scan 0.197 |
+| skew, ss: core / cfg / smp / rec | <= 0.6 | 0.350 / 0.239 / 0.067 / 0.138 |
+| insertion, ss: core / cfg / smp / rec | <= 3.5; core kept <= 3.35 | 3.251 / 1.879 / 1.945 / 1.677 |
+| insertion in `shift` from each mux, ss | <= 3.5 | 3.231 / 1.843 / 2.061 / 1.464 |
+| `scan_clk` insertion from its port / spread over its sinks, `shift`, ss | <= 3.5, kept <= 3.4 / <= 0.6 | 3.293 / 0.369 (1.1: 3.299 / 0.400) |
+| reset release, ss: core / cfg / smp / rec | core 12, others one cycle | 8.140 / 0.595 / 1.134 / 1.287 |
 | stop: edges to a held clock | <= 6 | 4 (`stopreset` and `stopreset8`) |
 | shortest phase after a restart | >= 45% of the period | 50.0% (RTL, clock monitors) |
 | outline | die area 6.39e6 to 6.52e6 um2 | 2892.48 x 2233.12 um, 6.459e6 um2 |
 | aspect | 1.3:1, wider east-west | 1.295:1 |
-| starting utilization | 46% | 46% set; 47.1% after the back end |
+| starting utilization | 46% | 46% set; 47.3% after the back end (1.1: 47.1%) |
 | keep-out, 250 x 200 um north-east | no cells, no met1 to met4 | met5 only (`make handoff-check`, LEF and GDS) |
-| static IR drop, VPWR / VGND | <= 3% | 0.092% / 0.109% (estimate) |
-| placed instances | planned 38,000, corrected to about 53,000 at N = 16 | 54,655 (44,678 after synthesis) |
+| pin map | every pin as in the 1.1 table | 221 of 221 pins equal in layer, shape and position (`make handoff-check`) |
+| spare cells | every register within 150 um of a complete cluster; about 1% to 2% of the placed instances | 70 clusters of 15 cells, 1,050 cells, 1.92% of 54,656 at placement; farthest register 142.1 um (floorplan check) |
+| sample port after a stop and restart | sample at the 12th `smp_clk` edge taken | taken after every `smp` and `core` stop of `restart_edge`, first taken at edge 6 at the latest |
+| `smp` reset alone at the eight-channel load | only packets that the rule allows are lost | 5 of 20 delivered and equal, 15 lost under the `smp` rule, sample FIFO flushed clean twice (`smp_reset8`) |
+| static IR drop, VPWR / VGND | <= 3% | 0.093% / 0.103% (estimate) |
+| placed instances | planned 38,000, corrected to about 53,000 at N = 16 | 55,809 with 1,050 spare cells (44,678 after synthesis) |
 | throughput | <= 16 core cycles per sample | 16.00 |
 | line / branch coverage | >= 90% | 99.9% / 99.3% |
-| testbench in the four-state simulator | every run passes | 13 of 13 (`make bench-four-state`) |
-| metal density, whole block | clear area >= 40% (li1 to met4), >= 24% (met5) | highest metal 40.6% (met5), 34.1% (met2) |
+| testbench in the four-state simulator | every run passes | 13 of 13, `smp_reset8` and `restart_edge` included (`make bench-four-state`) |
+| metal density, whole block | clear area >= 40% (li1 to met4), >= 24% (met5) | highest metal 40.6% (met5), 34.4% (met2) |
 | hand-off netlist against the RTL | equivalent | EQUIVALENT (`make equiv-final`) |
 | mutants caught, all / control | >= 85% / >= 70% | 27 of 30 (90%) / 19 of 20 (95%); 21 and 25 also by unit benches |
-| power, typical corner (estimate) | - | 148.0 mW |
+| power, typical corner (estimate) | - | 148.8 mW: clock network 24.5, registers 41.3, combinational 5.4, SRAMs 77.6, of which leakage 0.13 |
 
 The planned 38,000 instances were an estimate. The trial synthesis put the
 psync with its CORDIC, the tracker and the FFT well above the plan, which had
@@ -78,17 +83,25 @@ N = 16.
 |---|---|---|---|
 | 1.0 | 8916bab | r05 (`make signoff`), r06 (`--release`) | [doc/release_1.0.rst](doc/release_1.0.rst) |
 | 1.1 | 2984720 | r09 (`make signoff`), r10 (`--release`) | [doc/release_1.1.rst](doc/release_1.1.rst) |
+| 1.2 | 7640c5e | r11 (`make signoff`), r12 (`--release`) | [doc/release_1.2.rst](doc/release_1.2.rst) |
 
 A release is the layout that `make signoff` builds from its commit. Later
 commits of a release change documents and run records only.
 
 ## Closed and open
 
-Closed: sign-off from a clean checkout (r09, SIGNOFF PASS, with the die-area
-goal, and the release bars in r10), the `scan_clk` insertion from its port
-(3.299 ns at ss against 3.5 ns, spread 0.400 ns against 0.6 ns, judged by the
-figures check), the `core_clk` insertion margin (0.297 ns against the
-0.15 ns asked), clock, insertion and reset figures per domain in both modes at
+Closed: sign-off of release 1.2 from a clean checkout (r11, SIGNOFF PASS,
+with the die-area goal, and the release bars in r12), the pin map of release
+1.1 kept as a fixed table and checked pin by pin at hand-off
+([doc/integration_pins.rst](doc/integration_pins.rst)), spare clusters for
+metal-only changes with every register within 150 um of one
+([doc/integration.rst](doc/integration.rst)), the `smp` reset alone at the
+eight-channel load and the sample port's 12th-edge rule after `smp` and
+`core` stops ([doc/stop_reset_restart.rst](doc/stop_reset_restart.rst)), the
+`scan_clk` insertion from its port (3.293 ns at ss against 3.5 ns and the
+3.4 ns kept from 1.1, spread 0.369 ns against 0.6 ns, judged by the figures
+check), the `core_clk` insertion margin (0.249 ns against the 0.15 ns
+asked), clock, insertion and reset figures per domain in both modes at
 ss and ff ([doc/units/own_checks.rst](doc/units/own_checks.rst)), recovery and
 removal on every asynchronous pin ([doc/recovery_removal.rst](doc/recovery_removal.rst)),
 the stop, reset and restart runs at one channel and at the eight-channel load
@@ -111,11 +124,21 @@ Open:
 * Metal density is checked over the whole block only (`make density`); the
   windowed and minimum densities depend on the chip's fill. The SRAMs are
   black boxes to DRC and LVS.
-* The sign-off's RTL comparison leaves 365 of 33,635 compare points to random
+* The sign-off's RTL comparison leaves 362 of 33,635 compare points to random
   cycles. The project's own proof of the hand-off netlist covers them, but
   the sign-off does not read it.
-* The sample port's 12th-edge rule is tested at the ports after one `smp`
-  and one `core` reset, each at one timing, and not after a stop.
+* The sample port's 12th-edge rule is tested with one sample presented to
+  an idle port at each restart, not a stream, after stops of one length, at
+  two phases each; the margin below the 12th edge assumes that a sample
+  taken at one edge is taken at every later one.
+* `smp_reset8` begins its first round 13 slots after a span ends, so the
+  loss of a sample taken just before the reset falls, which the `smp` rule
+  does not allow, is not probed.
+* The spare clusters are checked on the placement (the floorplan check, run
+  by CI); on the routed layout of r11 the same item was read once by hand.
+* The spare flops have their scan inputs tied low and stand in no chain, so
+  a spare flop brought into use by a metal change is not scan-tested until
+  a later release stitches it.
 * The rules for packets across a `core` or `rec` reset set no time by which a
   packet must have started, so a loss before such a round is excused by it.
   `LOST` is checked only as a bound and stayed at 0, and no `rec` reset falls
@@ -123,7 +146,8 @@ Open:
   packet that the rules do not allow to be lost. These were found by reading
   the interface against the bench and were not run
   ([doc/stop_reset_restart.rst](doc/stop_reset_restart.rst)).
-* The design is 54,655 placed instances against the plan's 38,000.
+* The design is 55,809 placed instances, 1,050 of them spare cells, against
+  the plan's 38,000.
 * Throughput is exactly 16.00 core cycles per sample, with no margin.
 * The gated clocks and the crossing FIFO pointers are observed only on the
   RTL; on the netlists the stop runs check the acknowledge bound, the
