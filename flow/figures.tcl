@@ -4,8 +4,8 @@ set stage $::env(CHECK_STAGE)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set out_file $::env(CHECK_OUT)
-set build_dir build/flrx
-set view_dir $build_dir/views
+set build_dir [expr {[info exists ::env(CHECK_DIR)] && $::env(CHECK_DIR) ne "" ? $::env(CHECK_DIR) : "build/flrx"}]
+set view_dir [expr {[info exists ::env(CHECK_VIEWS)] && $::env(CHECK_VIEWS) ne "" ? $::env(CHECK_VIEWS) : "build/flrx/views"}]
 
 # one corner a session, so that every arrival read below is that corner's
 set corner_libs [dict create ss $slow_lib ff $fast_lib]
@@ -140,16 +140,69 @@ foreach {clock period} $domains {
     }
 }
 
+# unused spare cells
+# A spare_<n>_* cell is a spare only while every signal input sits on
+# spare_<n>_tie_lo and no output has a load. The tie cell may drive only that
+# net, and the net only inputs of its own cluster. A spare that a metal change
+# has connected is an ordinary cell, and so is every cell without the prefix.
+proc unused_spares {block} {
+    set unused [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> cluster role]} {
+            continue
+        }
+        set tie_net spare_${cluster}_tie_lo
+        set free 1
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            set on_tie [expr {$net ne "NULL" && [$net getName] eq $tie_net}]
+            if {[$mterm getIoType] eq "INPUT" || ($role eq "tie" && [$mterm getName] eq "LO")} {
+                set free [expr {$free && $on_tie}]
+            } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                set free 0
+            }
+        }
+        if {$free && $role eq "tie"} {
+            set net [$block findNet $tie_net]
+            if {[llength [$net getBTerms]]} {
+                set free 0
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] ne $inst && (![$iterm isInputSignal]
+                    || ![string match spare_${cluster}_* [[$iterm getInst] getName]])} {
+                    set free 0
+                }
+            }
+        }
+        if {$free} {
+            dict set unused [$inst getName] $cluster
+        }
+    }
+    return $unused
+}
+set unused_spares [unused_spares $block]
+
 # every register must be a sink of one domain
-# Spare flops (spare_*) have their clock tied low until a metal change uses
-# them, so they are counted apart.
+# Unused spare flops have their clock on the tie net, so they are counted
+# apart. A spare flop in use is a register like any other.
 set unclocked {}
 set spare_flops 0
 foreach pin [all_registers -clock_pins] {
-    if {[string match spare_* [get_full_name $pin]]} {
+    set name [get_full_name $pin]
+    set instance [string range $name 0 [string last / $name]-1]
+    if {[dict exists $unused_spares $instance]} {
         incr spare_flops
-    } elseif {![dict exists $sink_domain [get_full_name $pin]]} {
-        lappend unclocked [get_full_name $pin]
+        continue
+    }
+    if {![dict exists $sink_domain $name]} {
+        lappend unclocked $name
+    } elseif {[string match spare_* $instance]} {
+        puts [format "figures: used spare flop %s in %s, clock arrival %.3f ns" $instance \
+            [dict get $sink_domain $name] [get_property $pin arrival_max_rise]]
     }
 }
 figure unclocked_sinks - [llength $unclocked] - 0 [expr {[llength $unclocked] ? "FAIL" : "pass"}]
@@ -214,17 +267,40 @@ if {$mode eq "shift"} {
 # In func the release is the delay from the synchronizer output to each reset
 # pin, and a pin whose reset comes straight from the port is part of the
 # synchronizer. In shift the synchronizers are bypassed, so every reset pin is
-# timed from its port, within one scan_clk cycle. The spare flops have their
-# reset tied low, like their clock, and are left out.
+# timed from its port, within one scan_clk cycle. Unused spare flops have
+# their reset on the tie net, like their clock, and are left out. A reset pin
+# tied high by a tie cell never releases, so it is counted apart.
 set reset_pins {}
+set tied_pins {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
+    if {[[$inst getMaster] isBlock] || [dict exists $unused_spares [$inst getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+        if {[[$iterm getMTerm] getName] ni {RESET_B SET_B}} {
+            continue
+        }
+        set net [$iterm getNet]
+        set tied 0
+        if {$net ne "NULL"} {
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [[$driver getMTerm] getName] eq "HI"
+                    && [[[$driver getInst] getMaster] getName] eq $tie_cell} {
+                    set tied 1
+                }
+            }
+        }
+        if {$tied} {
+            lappend tied_pins [$inst getName]/[[$iterm getMTerm] getName]
+        } else {
             lappend reset_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         }
+    }
+}
+if {[llength $tied_pins]} {
+    figure tied_reset_pins - [llength $tied_pins] - - count
+    foreach pin $tied_pins {
+        puts "figures: reset pin $pin tied high"
     }
 }
 if {![llength $reset_pins]} {

@@ -67,21 +67,34 @@ $(FLOW_BUILD)/8_place.png: $(FLOW_BUILD)/8_place.odb flow/picture.tcl flow/mark_
 picture: $(FLOW_BUILD)/8_place.png
 
 # floorplan check
-check-floorplan: $(FLOW_BUILD)/8_place.odb
-	CHECK_DEF=$(FLOW_BUILD)/8_place.def $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/check_floorplan.log
+# FLOORPLAN_DIR and FLOORPLAN_STAGE name another layout, whose DEF is read,
+# and FLOORPLAN_LOGS the folder of the logs.
+FLOORPLAN_DIR ?= $(FLOW_BUILD)
+FLOORPLAN_STAGE ?= 8_place
+FLOORPLAN_LOGS ?= $(FLOORPLAN_DIR)
+FLOORPLAN_DEF = $(FLOORPLAN_DIR)/$(FLOORPLAN_STAGE).def
+
+check-floorplan: $(FLOORPLAN_DIR)/$(FLOORPLAN_STAGE).odb
+	CHECK_DEF=$(FLOORPLAN_DEF) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOORPLAN_LOGS)/check_floorplan.log
 
 # The check must fail on the placed design with one SRAM turned R90, a cell
-# moved into the keep-out and a chain without its lockup latch, and on the
-# placed design with one spare cluster removed.
-check-floorplan-bad: $(FLOW_BUILD)/8_place.odb
-	if CHECK_DEF=$(FLOW_BUILD)/8_place.def CHECK_EDIT=tests/cases/floorplan_bad.tcl \
-	    $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1; then \
+# moved into the keep-out and a chain without its lockup latch, on the placed
+# design with one spare cluster removed, and on the placed design with one
+# spare gate removed and another left with an open input.
+check-floorplan-bad: $(FLOORPLAN_DIR)/$(FLOORPLAN_STAGE).odb
+	if CHECK_DEF=$(FLOORPLAN_DEF) CHECK_EDIT=tests/cases/floorplan_bad.tcl \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOORPLAN_LOGS)/check_floorplan_bad.log 2>&1; then \
 	    echo "check_floorplan passed a bad floorplan"; exit 1; fi
-	grep "^check_floorplan: FAIL" $(FLOW_BUILD)/check_floorplan_bad.log
-	if CHECK_DEF=$(FLOW_BUILD)/8_place.def CHECK_EDIT=tests/cases/floorplan_spare_removed.tcl \
-	    $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan_spare.log 2>&1; then \
+	grep "^check_floorplan: FAIL" $(FLOORPLAN_LOGS)/check_floorplan_bad.log
+	if CHECK_DEF=$(FLOORPLAN_DEF) CHECK_EDIT=tests/cases/floorplan_spare_removed.tcl \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOORPLAN_LOGS)/check_floorplan_spare.log 2>&1; then \
 	    echo "check_floorplan passed a floorplan without one spare cluster"; exit 1; fi
-	grep "^floorplan_spare_removed:" $(FLOW_BUILD)/check_floorplan_spare.log
-	grep "^check_floorplan: FAIL spares:" $(FLOW_BUILD)/check_floorplan_spare.log
+	grep "^floorplan_spare_removed:" $(FLOORPLAN_LOGS)/check_floorplan_spare.log
+	grep "^check_floorplan: FAIL spares:" $(FLOORPLAN_LOGS)/check_floorplan_spare.log
+	if CHECK_DEF=$(FLOORPLAN_DEF) CHECK_EDIT=tests/cases/floorplan_spare_cell_lost.tcl \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOORPLAN_LOGS)/check_floorplan_spare_cell.log 2>&1; then \
+	    echo "check_floorplan passed a spare cluster without one gate"; exit 1; fi
+	grep "^floorplan_spare_cell_lost:" $(FLOORPLAN_LOGS)/check_floorplan_spare_cell.log
+	grep "^check_floorplan: FAIL spares: .*spare_1_nand2/A is open.*cluster 0 lacks xor2" $(FLOORPLAN_LOGS)/check_floorplan_spare_cell.log
 
 flow-ci: modes check-floorplan check-floorplan-bad

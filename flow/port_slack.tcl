@@ -3,8 +3,8 @@ source flow/settings.tcl
 set stage $::env(CHECK_STAGE)
 set corner $::env(CHECK_CORNER)
 set out_file $::env(CHECK_OUT)
-set build_dir build/flrx
-set view_dir $build_dir/views
+set build_dir [expr {[info exists ::env(CHECK_DIR)] && $::env(CHECK_DIR) ne "" ? $::env(CHECK_DIR) : "build/flrx"}]
+set view_dir [expr {[info exists ::env(CHECK_VIEWS)] && $::env(CHECK_VIEWS) ne "" ? $::env(CHECK_VIEWS) : "build/flrx/views"}]
 
 # one corner a session
 set corner_libs [dict create ss $slow_lib ff $fast_lib]

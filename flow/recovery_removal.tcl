@@ -3,8 +3,8 @@ source flow/settings.tcl
 set stage $::env(CHECK_STAGE)
 set mode $::env(CHECK_MODE)
 set out_file $::env(CHECK_OUT)
-set build_dir build/flrx
-set view_dir $build_dir/views
+set build_dir [expr {[info exists ::env(CHECK_DIR)] && $::env(CHECK_DIR) ne "" ? $::env(CHECK_DIR) : "build/flrx"}]
+set view_dir [expr {[info exists ::env(CHECK_VIEWS)] && $::env(CHECK_VIEWS) ne "" ? $::env(CHECK_VIEWS) : "build/flrx/views"}]
 set corners {ss ff}
 
 if {$mode ni {func shift}} {
@@ -94,18 +94,70 @@ if {$functions ne [dict get $corner_functions ff]} {
     error "recovery_removal: the asynchronous pins of the ss and ff libraries differ"
 }
 
+# unused spare cells
+# A spare_<n>_* cell is a spare only while every signal input sits on
+# spare_<n>_tie_lo and no output has a load. The tie cell may drive only that
+# net, and the net only inputs of its own cluster. A spare that a metal change
+# has connected is an ordinary cell, and so is every cell without the prefix.
+proc unused_spares {block} {
+    set unused [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> cluster role]} {
+            continue
+        }
+        set tie_net spare_${cluster}_tie_lo
+        set free 1
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            set on_tie [expr {$net ne "NULL" && [$net getName] eq $tie_net}]
+            if {[$mterm getIoType] eq "INPUT" || ($role eq "tie" && [$mterm getName] eq "LO")} {
+                set free [expr {$free && $on_tie}]
+            } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                set free 0
+            }
+        }
+        if {$free && $role eq "tie"} {
+            set net [$block findNet $tie_net]
+            if {[llength [$net getBTerms]]} {
+                set free 0
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] ne $inst && (![$iterm isInputSignal]
+                    || ![string match spare_${cluster}_* [[$iterm getInst] getName]])} {
+                    set free 0
+                }
+            }
+        }
+        if {$free} {
+            dict set unused [$inst getName] $cluster
+        }
+    }
+    return $unused
+}
+
 set block [ord::get_db_block]
+set unused_spares [unused_spares $block]
+
 set async_pins {}
 set function_counts [dict create clear 0 preset 0]
 set name_count 0
+set spare_flops 0
 set spare_pins 0
+set tied_pins [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
 
-    # Spare flops (spare_*) have their clock and reset tied low until a metal
-    # change connects them, so the timer has no check to give on them.
-    if {[string match spare_* [$inst getName]] && [dict exists $functions $master]} {
-        incr spare_pins [dict size [dict get $functions $master]]
+    # Unused spare flops have their clock and reset on the tie net, so the
+    # timer has no check to give on them.
+    if {[dict exists $unused_spares [$inst getName]] && [dict exists $functions $master]} {
+        if {[dict size [dict get $functions $master]]} {
+            incr spare_flops
+            incr spare_pins [dict size [dict get $functions $master]]
+        }
         continue
     }
     if {![dict exists $functions $master]} {
@@ -114,7 +166,27 @@ foreach inst [$block getInsts] {
         }
         continue
     }
+
+    # An active-low pin tied high by a tie cell never releases, so it is
+    # listed apart and kept out of both counts.
+    set held {}
     dict for {pin function} [dict get $functions $master] {
+        set iterm [$inst findITerm $pin]
+        if {![string match *_B $pin] || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [[$driver getMTerm] getName] eq "HI"
+                && [[[$driver getInst] getMaster] getName] eq $tie_cell} {
+                dict set tied_pins [$inst getName]/$pin [$driver getInst]
+                lappend held $pin
+            }
+        }
+    }
+    dict for {pin function} [dict get $functions $master] {
+        if {$pin in $held} {
+            continue
+        }
         if {[$inst findITerm $pin] eq "NULL"} {
             error "recovery_removal: [$inst getName] has no pin $pin of its $function function"
         }
@@ -122,7 +194,7 @@ foreach inst [$block getInsts] {
         dict incr function_counts $function
     }
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+        if {[[$iterm getMTerm] getName] in {RESET_B SET_B} && [[$iterm getMTerm] getName] ni $held} {
             incr name_count
         }
     }
@@ -357,6 +429,10 @@ set report [open $out_file w]
 puts $report "# $stage, mode $mode, parasitics: [join $parasitics {, }]"
 puts $report "# netlist $pin_count asynchronous pins by Liberty function ([dict get $function_counts clear] clear,\
     [dict get $function_counts preset] preset), $name_count by pin name RESET_B and SET_B"
+puts $report "# spare $spare_flops unused spare flops left out with $spare_pins asynchronous pins, [dict size $tied_pins] pins tied high"
+dict for {pin driver} $tied_pins {
+    puts $report "# tied $pin by [$driver getName]"
+}
 puts $report "# slack in ns; bound: recovery timed by a set_max_delay from the reset port; cut: removal cut by a set_false_path -hold"
 dict for {object reason} $cut_objects {
     puts $report "# cut [string map {ports: "port " pins: "pin " clocks: "clock "} $object]: $reason"

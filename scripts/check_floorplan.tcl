@@ -30,7 +30,13 @@ read_lef $cell_lef
 foreach master $sram_masters {
     read_lef $sram_lef_dir/$master.lef
 }
-read_def $::env(CHECK_DEF)
+if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
+    read_def $::env(CHECK_DEF)
+} else {
+    set build_dir [expr {[info exists ::env(CHECK_DIR)] && $::env(CHECK_DIR) ne "" ? $::env(CHECK_DIR) : "build/flrx"}]
+    set stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne "" ? $::env(CHECK_STAGE) : "8_place"}]
+    read_db $build_dir/$stage.odb
+}
 if {[info exists ::env(CHECK_EDIT)]} {
     source $::env(CHECK_EDIT)
 }
@@ -313,7 +319,8 @@ check scan_chains {
 # A register is served by a cluster when every cell of a complete cluster lies
 # within 150 um of it (Manhattan, centre to centre). In coordinates u = x + y
 # and v = x - y that distance is the larger of |du| and |dv|, so each cluster
-# is kept as its extremes in u and v.
+# is kept as its extremes in u and v. A cluster is complete while all its
+# cells are present and unused.
 set spare_mix {
     flop0 sdfrtp flop1 sdfrtp inv0 inv inv1 inv buf0 buf buf1 buf nand2 nand2 nor2 nor2
     and2 and2 or2 or2 xor2 xor2 mux2 mux2 aoi21 a21oi oai21 o21ai tie conb
@@ -325,9 +332,60 @@ proc centre {inst} {
     list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc is_register {master} {
+    regexp {^sky130_fd_sc_hd__(s?e?df|dlx|dlr)} $master
+}
+
+# unused spare cells
+# A spare_<n>_* cell is a spare only while every signal input sits on
+# spare_<n>_tie_lo and no output has a load. The tie cell may drive only that
+# net, and the net only inputs of its own cluster. A spare that a metal change
+# has connected is an ordinary cell, and so is every cell without the prefix.
+proc unused_spares {block} {
+    set unused [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> cluster role]} {
+            continue
+        }
+        set tie_net spare_${cluster}_tie_lo
+        set free 1
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            set on_tie [expr {$net ne "NULL" && [$net getName] eq $tie_net}]
+            if {[$mterm getIoType] eq "INPUT" || ($role eq "tie" && [$mterm getName] eq "LO")} {
+                set free [expr {$free && $on_tie}]
+            } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                set free 0
+            }
+        }
+        if {$free && $role eq "tie"} {
+            set net [$block findNet $tie_net]
+            if {[llength [$net getBTerms]]} {
+                set free 0
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] ne $inst && (![$iterm isInputSignal]
+                    || ![string match spare_${cluster}_* [[$iterm getInst] getName]])} {
+                    set free 0
+                }
+            }
+        }
+        if {$free} {
+            dict set unused [$inst getName] $cluster
+        }
+    }
+    return $unused
+}
+
 check spares {
+    set unused [unused_spares $block]
     set faults {}
     set clusters [dict create]
+    set used [dict create]
     set spare_cells 0
     set instances 0
     foreach inst [$block getInsts] {
@@ -338,25 +396,20 @@ check spares {
         if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> cluster role]} {
             continue
         }
-        incr spare_cells
         if {![dict exists $spare_mix $role] || ![regexp "^sky130_fd_sc_hd__[dict get $spare_mix $role]_\\d+\$" $master]} {
             lappend faults "[$inst getName] is $master"
             continue
         }
         foreach iterm [$inst getITerms] {
-            set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] in {POWER GROUND}} {
-                continue
+            if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}
+                && ([$iterm getNet] eq "NULL" || ([driver_of [$iterm getNet]] eq "" && ![llength [[$iterm getNet] getBTerms]]))} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is open"
             }
-            set net [$iterm getNet]
-            if {[$mterm getIoType] eq "INPUT"} {
-                set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
-                if {$driver eq "" || ![string match *conb* [[[$driver getInst] getMaster] getName]]} {
-                    lappend faults "[$inst getName]/[$mterm getName] is not tied"
-                }
-            } elseif {$role ne "tie" && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-                lappend faults "[$inst getName]/[$mterm getName] drives [$net getName]"
-            }
+        }
+        if {[dict exists $unused [$inst getName]]} {
+            incr spare_cells
+        } else {
+            dict lappend used $cluster $role
         }
         lassign [centre $inst] x y
         set u [expr {$x + $y}]
@@ -368,20 +421,48 @@ check spares {
         dict set clusters $cluster [list [lappend roles $role] [expr {min($u0, $u)}] [expr {max($u1, $u)}] \
             [expr {min($v0, $v)}] [expr {max($v1, $v)}]]
     }
+
+    # A spare flop in use may carry a register name. It is found by a pin that
+    # stays on the tie net of its cluster, such as its scan pins.
+    set renamed [dict create]
+    foreach cluster [dict keys $clusters] {
+        set tie_net [$block findNet spare_${cluster}_tie_lo]
+        if {$tie_net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$tie_net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match spare_* [$inst getName]] && [is_register [[$inst getMaster] getName]]} {
+                dict set renamed $cluster [$inst getName] 1
+            }
+        }
+    }
+
     set complete {}
+    set in_use 0
     dict for {cluster entry} $clusters {
-        set roles [lsort [lindex $entry 0]]
-        if {$roles eq [lsort [dict keys $spare_mix]]} {
+        set roles [lindex $entry 0]
+        set missing [lmap role [dict keys $spare_mix] { expr {$role in $roles ? [continue] : $role} }]
+        set renamed_flops [expr {[dict exists $renamed $cluster] ? [dict keys [dict get $renamed $cluster]] : {}}]
+        set lost_flops [llength [lsearch -all $missing flop*]]
+        if {[llength $missing] > $lost_flops || $lost_flops > [llength $renamed_flops]} {
+            lappend faults "cluster $cluster lacks $missing"
+        }
+        if {![dict exists $used $cluster] && ![llength $missing]} {
             lappend complete [lrange $entry 1 end]
-        } else {
-            lappend faults "cluster $cluster holds $roles"
+            continue
+        }
+        set cells [concat [expr {[dict exists $used $cluster] ? [dict get $used $cluster] : {}}] $renamed_flops]
+        if {[llength $cells]} {
+            incr in_use
+            puts "check_floorplan: spare cluster $cluster uses [join $cells {, }]"
         }
     }
     set registers 0
     set far 0
     set worst 0.0
     foreach inst [$block getInsts] {
-        if {[string match spare_* [$inst getName]] || ![regexp {^sky130_fd_sc_hd__(s?e?df|dlx|dlr)} [[$inst getMaster] getName]]} {
+        if {[dict exists $unused [$inst getName]] || ![is_register [[$inst getMaster] getName]]} {
             continue
         }
         incr registers
@@ -406,9 +487,9 @@ check spares {
     }
     set share [expr {$instances ? 100.0 * $spare_cells / $instances : 0.0}]
     record spares [expr {[llength $complete] && $registers && !$far && ![llength $faults]}] [format \
-        "%d complete clusters, %d spare cells (%.2f%% of %d instances), %d registers, farthest %.1f um (at most %.0f), %d farther, faults: %s" \
-        [llength $complete] $spare_cells $share $instances $registers $worst $spare_reach $far \
-        [expr {[llength $faults] ? [lrange $faults 0 5] : {none}}]]
+        "%d complete clusters, %d in use, %d unused spare cells (%.2f%% of %d instances), %d registers, farthest %.1f um (at most %.0f), %d farther, faults: %s" \
+        [llength $complete] $in_use $spare_cells $share $instances \
+        $registers $worst $spare_reach $far [expr {[llength $faults] ? [lrange $faults 0 5] : {none}}]]
 }
 
 # routing layers

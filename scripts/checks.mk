@@ -1,7 +1,8 @@
-CHECK_BUILD := $(BUILD)/checks
+CHECK_BUILD ?= $(BUILD)/checks
 CHECK_TIMEOUT ?= 1800
-CHECK_STAGES := 9_cts 12_finish 13_eco
-CHECK_STAGE ?= $(or $(basename $(notdir $(lastword $(wildcard $(CHECK_STAGES:%=$(FLOW_BUILD)/%.odb))))),9_cts)
+CHECK_DIR ?= $(FLOW_BUILD)
+CHECK_STAGES := 9_cts 12_finish 13_eco 14_spare_eco
+CHECK_STAGE ?= $(or $(basename $(notdir $(lastword $(wildcard $(CHECK_STAGES:%=$(CHECK_DIR)/%.odb))))),9_cts)
 SCAN_STAGE ?= 6_scan_stitch
 
 .PHONY: checks checks-bad density density-bad density-edited bench-four-state bench-four-state-bad xcheck xcheck-bad scan-shift scan-shift-bad figures figures-bad \
@@ -12,11 +13,12 @@ checks-bad: bench-four-state-bad xcheck-bad scan-shift-bad figures-bad recovery-
 
 # every run of the top-level testbench in the four-state simulator
 # The runs are those that sign-off gives the two-state build, plus pair.
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))') +test=pair
+DESIGN_JSON ?= design.json
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))') +test=pair
 BENCH_PERIOD := +period_ns=12.0
 comma := ,
-FOUR_STATE_RUN = timeout $(CHECK_TIMEOUT) $(SIM_RUN) -f tests/xcheck/files.f $(1) $(filter-out tb/models/%,$(BENCH_FILES)) \
+FOUR_STATE_RUN = timeout $(CHECK_TIMEOUT) $(SIM_RUN) -f tests/xcheck/files.f $(1) $(filter-out tb/models/% %/tb/models/%,$(BENCH_FILES)) \
     $(SIM_TOP) flrx_tb $(2) $(BENCH_PERIOD)
 
 define four_state_bench
@@ -113,10 +115,12 @@ scan-shift-edited:
 
 # clock tree and reset figures, and the recovery and removal report
 # Both read the latest database with a built clock tree and, once the layout
-# is routed, the extracted SPEF of each corner.
-CHECK_SPEF_SS ?= $(wildcard $(FLOW_BUILD)/$(CHECK_STAGE).slow.spef)
-CHECK_SPEF_FF ?= $(wildcard $(FLOW_BUILD)/$(CHECK_STAGE).fast.spef)
-CHECK_ENV = CHECK_STAGE=$(CHECK_STAGE) CHECK_SPEF_SS=$(CHECK_SPEF_SS) CHECK_SPEF_FF=$(CHECK_SPEF_FF)
+# is routed, the extracted SPEF of each corner. CHECK_DIR names another layout
+# folder, whose stages are read with the SRAM views of the main flow.
+CHECK_SPEF_SS ?= $(wildcard $(CHECK_DIR)/$(CHECK_STAGE).slow.spef)
+CHECK_SPEF_FF ?= $(wildcard $(CHECK_DIR)/$(CHECK_STAGE).fast.spef)
+CHECK_ENV = CHECK_DIR=$(CHECK_DIR) CHECK_VIEWS=$(VIEW_BUILD) CHECK_STAGE=$(CHECK_STAGE) \
+    CHECK_SPEF_SS=$(CHECK_SPEF_SS) CHECK_SPEF_FF=$(CHECK_SPEF_FF)
 
 CHECK_MODES := func shift
 CHECK_CORNERS := ss ff
@@ -142,8 +146,9 @@ figures:
 	$(call figures,figures,)
 
 # The figures must fail on the database with one flop taken off its clock,
-# on the database with the tree of rec_clk cut from its mux, and on the
-# database with a slow scan_clk feed to the core_clk mux.
+# on the database with the tree of rec_clk cut from its mux, on the database
+# with a slow scan_clk feed to the core_clk mux, and on the database with a
+# spare flop in use whose reset is left on the tie net.
 figures-bad:
 	mkdir -p $(CHECK_BUILD)
 	if $(MAKE) --no-print-directory figures-edited > $(CHECK_BUILD)/figures_bad.make.log 2>&1; then \
@@ -156,8 +161,12 @@ figures-bad:
 	    echo "figures passed a database with a slow scan_clk feed"; exit 1; fi
 	grep '^insertion_port .* FAIL' $(CHECK_BUILD)/figures_bad_scan_feed.txt
 	grep '^spread .* FAIL' $(CHECK_BUILD)/figures_bad_scan_feed.txt
+	if $(MAKE) --no-print-directory figures-edited-spare > $(CHECK_BUILD)/figures_bad_spare.make.log 2>&1; then \
+	    echo "figures passed a spare flop in use with its reset on the tie net"; exit 1; fi
+	grep -m 1 '^used_spare_left_out:' $(CHECK_BUILD)/figures_bad_spare_func_ss.log
+	grep -h '^figures: no timed path to spare_' $(CHECK_BUILD)/figures_bad_spare_func_ss.log $(CHECK_BUILD)/figures_bad_spare_shift_ss.log
 
-.PHONY: figures-edited figures-edited-domain figures-edited-scan-feed
+.PHONY: figures-edited figures-edited-domain figures-edited-scan-feed figures-edited-spare
 figures-edited:
 	$(call figures,figures_bad,tests/cases/figures_unclocked_flop.tcl)
 
@@ -166,6 +175,9 @@ figures-edited-domain:
 
 figures-edited-scan-feed:
 	$(call figures,figures_bad_scan_feed,tests/cases/figures_slow_scan_feed.tcl)
+
+figures-edited-spare:
+	$(call figures,figures_bad_spare,tests/cases/used_spare_left_out.tcl)
 
 define recovery_removal
 	@test -n "$(PNR_RUN)" || { echo "recovery_removal: the router is not defined"; exit 1; }
@@ -185,9 +197,10 @@ endef
 recovery-removal:
 	$(call recovery_removal,recovery_removal,)
 
-# The check must fail on the database with one reset pin left open, and on
-# one whose removal check at one pin is cut with no reason given. The report
-# must refuse the results of the first.
+# The check must fail on the database with one reset pin left open, on one
+# whose removal check at one pin is cut with no reason given, and on one with
+# a spare flop in use whose reset is left on the tie net. The report must
+# refuse the results of the first and the last.
 recovery-removal-bad: figures
 	mkdir -p $(CHECK_BUILD)
 	if $(MAKE) --no-print-directory recovery-removal-edited > $(CHECK_BUILD)/recovery_removal_bad.make.log 2>&1; then \
@@ -201,17 +214,29 @@ recovery-removal-bad: figures
 	if $(MAKE) --no-print-directory recovery-removal-edited-cut > $(CHECK_BUILD)/recovery_removal_bad_cut.make.log 2>&1; then \
 	    echo "recovery_removal passed a removal check cut with no reason"; exit 1; fi
 	grep -h 'no reason' $(CHECK_BUILD)/recovery_removal_bad_cut_func.log $(CHECK_BUILD)/recovery_removal_bad_cut_shift.log
+	if $(MAKE) --no-print-directory recovery-removal-edited-spare > $(CHECK_BUILD)/recovery_removal_bad_spare.make.log 2>&1; then \
+	    echo "recovery_removal passed a spare flop in use with its reset on the tie net"; exit 1; fi
+	grep -m 1 '^used_spare_left_out:' $(CHECK_BUILD)/recovery_removal_bad_spare_func.log
+	grep '^spare_.*MISSING' $(CHECK_BUILD)/recovery_removal_bad_spare.txt
+	if python3 scripts/recovery_removal_report.py --func $(CHECK_BUILD)/recovery_removal_bad_spare_func.txt \
+	    --shift $(CHECK_BUILD)/recovery_removal_bad_spare_shift.txt --figures $(CHECK_BUILD)/figures.txt \
+	    --out $(CHECK_BUILD)/recovery_removal_bad_spare.rst 2> $(CHECK_BUILD)/recovery_removal_bad_spare_report.log; then \
+	    echo "the recovery and removal report passed a spare flop in use with its reset on the tie net"; exit 1; fi
+	grep -m 2 'pins missing' $(CHECK_BUILD)/recovery_removal_bad_spare_report.log
 
-.PHONY: recovery-removal-edited recovery-removal-edited-cut
+.PHONY: recovery-removal-edited recovery-removal-edited-cut recovery-removal-edited-spare
 recovery-removal-edited:
 	$(call recovery_removal,recovery_removal_bad,tests/cases/reset_pin_open.tcl)
 
 recovery-removal-edited-cut:
 	$(call recovery_removal,recovery_removal_bad_cut,tests/cases/reset_removal_cut.tcl)
 
+recovery-removal-edited-spare:
+	$(call recovery_removal,recovery_removal_bad_spare,tests/cases/used_spare_left_out.tcl)
+
 # the recovery and removal report in doc/, from fresh runs of both checks
 recovery-removal-report: figures recovery-removal
-	python3 scripts/recovery_removal_report.py --func $(CHECK_BUILD)/recovery_removal_func.txt \
+	CHECK_DIR=$(CHECK_DIR) python3 scripts/recovery_removal_report.py --func $(CHECK_BUILD)/recovery_removal_func.txt \
 	    --shift $(CHECK_BUILD)/recovery_removal_shift.txt --figures $(CHECK_BUILD)/figures.txt \
 	    --out doc/recovery_removal.rst
 
@@ -248,7 +273,7 @@ port-slack-edited:
 # The sign-off bench may not reach inside the design, so this build binds
 # monitors onto the gated clocks and the crossing FIFOs of the RTL and runs
 # every stop and reset run of the bench.
-STOPRESET_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+STOPRESET_BENCH = $(BENCH_FILES)
 STOPRESET_BIND := tb/fifo_checker.sv tests/cases/stopreset/clock_monitors.sv tests/cases/stopreset/fifo_monitors.sv
 STOPRESET_RUNS := stopreset,+gated_clocks=4 stopreset8,+gated_clocks=4,+fifo_monitors=2 reset_alone stops \
     stop_reset_order copyout gap registers smp_reset8,+fifo_monitors=2 restart_edge

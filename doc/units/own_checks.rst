@@ -37,12 +37,61 @@ target                          reads                                       pass
 ``checks-bad``                  the bad inputs                              every check fails on each of its bad inputs
 ==============================  ==========================================  =====================================================
 
-The database is the latest of ``9_cts``, ``12_finish`` and ``13_eco`` in
-``build/flrx``, or the stage named by ``CHECK_STAGE``. Extracted parasitics are
-read from ``CHECK_SPEF_SS`` and ``CHECK_SPEF_FF``, which default to the SPEF
-files of that stage where they exist. Without them both corners take the
-platform's layer values on the placement, so the RC corners are then not
-modelled.
+The database is the latest of ``9_cts``, ``12_finish``, ``13_eco`` and
+``14_spare_eco`` in the layout folder ``CHECK_DIR`` (``build/flrx`` by
+default), or the stage named by ``CHECK_STAGE``. The SRAM views are always
+read from ``build/flrx/views``. Extracted parasitics are read from
+``CHECK_SPEF_SS`` and ``CHECK_SPEF_FF``, which default to the SPEF files of
+that stage where they exist. Without them both corners take the platform's
+layer values on the placement, so the RC corners are then not modelled.
+Results go to ``CHECK_BUILD`` (``build/checks`` by default). A metal-only
+release is checked with, for example, ``make figures recovery-removal
+CHECK_DIR=build/flrx_eco1 CHECK_BUILD=build/checks_eco1``. ``port-slack``
+reads ``build/flrx`` only and fails when ``CHECK_DIR`` names another folder.
+
+The floorplan check of :doc:`floorplan` takes ``FLOORPLAN_DIR`` (``build/flrx``),
+``FLOORPLAN_STAGE`` (``8_place``) and ``FLOORPLAN_LOGS`` (the layout folder)
+in the same way, and reads the DEF of that stage.
+
+Spare cells
+-----------
+
+The block holds clusters of 15 spare cells named ``spare_<cluster>_<role>``
+(see :doc:`../integration`). The figures, the recovery and removal check and
+the ``spares`` item of the floorplan check recognise an unused spare by its
+connections. It must carry the ``spare_`` name, every signal input must be on
+the net ``spare_<cluster>_tie_lo`` of its own cluster, and no output may drive
+a load. The tie cell is unused while its ``HI`` output is open, its ``LO``
+output drives that net, and the net reaches only inputs of cells of its
+cluster. Each script holds this rule as the procedure ``unused_spares``.
+
+Every other cell is ordinary logic, and a cell without the ``spare_`` name is
+never a spare. A spare flop that a metal change has connected counts as a
+register in the clock figures, the reset release, the recovery and removal
+check and the register distances of the floorplan check, whether it keeps its
+name or takes a register name. A flop in use may have its ``RESET_B`` tied
+high by the ``HI`` output of a tie cell. Such a pin never releases, so both
+timing checks list it apart and leave it out of their timed pins. A reset pin
+held low on a flop in use has no timed path and fails both.
+
+In the floorplan check a cluster is complete when all 15 cells are present
+and unused, and one line a cluster names the cells in use. A flop that has
+taken a register name is matched to its cluster by a pin that stays on the
+cluster's tie net, normally ``SCD`` and ``SCE``. A missing cell that is not
+such a flop, and an open input on a spare cell, are faults. The limit is
+unchanged: every register within 150 um of a complete cluster. With
+``tests/cases/spare_in_use.tcl`` applied to the release 1.2 placement (flop0,
+inv0, nand2 and the tie cell of cluster 21 in use and flop1 renamed), 99
+registers had no complete cluster within reach, the farthest at 230.1 um, and
+the item failed.
+
+The bad input ``tests/cases/used_spare_left_out.tcl`` clocks the ``flop0`` of
+the cluster nearest a stream FIFO register from that register's clock leaf
+and leaves its reset on the tie net, as if the metal change had forgotten it.
+Both the figures and the recovery and removal check must then fail on its
+reset pin, where the earlier rule by name left the flop out and passed.
+``tests/cases/floorplan_spare_cell_lost.tcl`` removes one gate of cluster 0 and
+opens one input in cluster 1, and the ``spares`` item must name both.
 
 Reset check
 -----------
@@ -151,10 +200,10 @@ figure               mode    definition                                     limi
 ===================  ======  =============================================  ==============================
 utilization          func    standard cells and macros over the core less   46% at the start (reported)
                              the keep-out, taps and fill left out
-unclocked sinks      both    registers that no domain reaches, spare        0
-                             flops left out
-spare flops          both    spare flops (``spare_*``), whose clock pins    counted
-                             are tied low
+unclocked sinks      both    registers that no domain reaches, unused       0
+                             spare flops left out
+spare flops          both    unused spare flops, whose clock pins are on    counted
+                             the tie net
 sinks                both    clock pins of the domain                       at least one
 insertion            func    latest clock arrival at any sink, from the     3.5 ns
                              port through the clock mux and root gate
@@ -171,45 +220,49 @@ insertion from port  shift   latest ``scan_clk`` arrival at any sink,       3.5 
 spread               shift   latest less earliest ``scan_clk`` arrival      0.6 ns
                              over all four domains
 untimed reset pins   both    reset and set pins without a timed path        0
+tied reset pins      both    reset and set pins tied high by a tie cell,    counted
+                             written only when there are any
 reset release        func    delay from the synchronizer output to each     one cycle of the domain
                              reset pin, worst pin of the domain             (``core_clk`` 12 ns)
 reset release        shift   delay from the reset port to each reset pin,   one ``scan_clk`` cycle (40 ns)
                              worst pin of the domain
 ===================  ======  =============================================  ==============================
 
-Sinks are the clock pins of every register, lockup latch and SRAM. Arrivals
-are the late ones with the 5% derate, so insertion and skew are slightly
+Sinks are the clock pins of every register, lockup latch and SRAM. Arrivals are
+the late ones with the 5% derate, so insertion and skew are slightly
 pessimistic. A database without clock buffers has no tree, and the script
 stops. In ``func`` the pins whose reset comes straight from the port belong to
-the reset synchronizer and are left out of the release figure. The spare
-flops' clock and reset pins are on their cluster's tie net, so they are
-counted apart and left out of the sinks and the reset pins. In ``shift`` the
-synchronizers are bypassed and every reset pin counts, grouped by the domain
-whose tree clocks its register. The shift constraints bound the reset
-ports to 20 ns, and that bound is timed by the recovery check below.
+the reset synchronizer and are left out of the release figure. Unused spare
+flops are counted apart and left out of the sinks and the reset pins. The log
+names every flop in use that keeps its ``spare_`` name, with its domain and
+clock arrival. In ``shift`` the synchronizers are bypassed and every reset pin
+counts, grouped by the domain whose tree clocks its register. The shift
+constraints bound the reset ports to 20 ns, and that bound is timed by the
+recovery check below.
 
-Every domain must have its sinks, insertion, skew, reset pins and reset
-release in each mode and at each corner. A figure that cannot be formed is
-written as ``none`` and fails. The file of each session starts with a line
-that names the stage, the mode, the corner and the parasitics. The bad input
-``tests/cases/figures_unclocked_flop.tcl`` moves the clock pin of one scan
-flop to an undriven net, and ``tests/cases/figures_lost_domain.tcl`` cuts the
-output of the ``rec_clk`` mux from its tree.
+Every domain must have its sinks, insertion, skew, reset pins and reset release
+in each mode and at each corner. A figure that cannot be formed is written as
+``none`` and fails. The file of each session starts with a line that names the
+stage, the mode, the corner and the parasitics. The bad input
+``tests/cases/figures_unclocked_flop.tcl`` moves the clock pin of one scan flop
+to an undriven net, ``tests/cases/figures_lost_domain.tcl`` cuts the output of
+the ``rec_clk`` mux from its tree, and ``tests/cases/used_spare_left_out.tcl``
+is described under Spare cells.
 
 Recovery and removal report
 ---------------------------
 
 ``flow/recovery_removal.tcl`` runs once for each mode, with both corners in one
-session, each with its own Liberty and, where given, its own SPEF. It finds
-the asynchronous pins from the Liberty: a pin is asynchronous when it appears
-in the clear or preset function of a flop or latch group of its cell. Every
+session, each with its own Liberty and, where given, its own SPEF. It finds the
+asynchronous pins from the Liberty: a pin is asynchronous when it appears in
+the clear or preset function of a flop or latch group of its cell. Every
 library of both corners is read, and the two corners must agree. Every leaf
 instance of the database is looked up. A master without a Liberty cell stops
 the check unless it is a tap, filler, end cap or antenna cell. The count is
 compared with a count of the ``RESET_B`` and ``SET_B`` pins by name, and every
-pin must be found by the timer. The ``RESET_B`` pins of the spare flops
-(``spare_*``) are on their cluster's tie net, with no path to time, and are
-left out of both counts.
+pin must be found by the timer. The ``RESET_B`` pins of unused spare flops are
+on their cluster's tie net, with no path to time, and pins tied high never
+release. Both are left out of both counts.
 
 For each pin the worst recovery path and the worst removal path are found at
 each corner. The domain of a pin is the clock mux whose tree reaches its
@@ -224,10 +277,12 @@ printed with the exception. Any other pin without a recovery or a removal
 path at a corner is missing.
 
 The table (``build/checks/recovery_removal_func.txt`` and
-``recovery_removal_shift.txt``) starts with the counts by function and by
-name, the cut exceptions with their reasons, the totals of each corner and
-check against the pin count, and the worst slack of each corner and check.
-Then it has one row a pin, with its domain, its four slacks and its reset net.
+``recovery_removal_shift.txt``) starts with the counts by function and by name,
+the number of unused spare flops and tied pins left out (line ``spare``) with
+one ``tied`` line a tied pin, the cut exceptions with their reasons, the totals
+of each corner and check against the pin count, and the worst slack of each
+corner and check. Then it has one row a pin, with its domain, its four slacks
+and its reset net.
 
 ==================  ==================================================================
 entry               meaning
@@ -240,19 +295,22 @@ slack               slack in ns of the worst path to the pin
 ``MISSING``         no path reaches the pin at that corner, and the check fails
 ==================  ==================================================================
 
-The check fails on a missing check, a cut without a reason, counts that
-differ and any negative slack. The bad input ``tests/cases/reset_pin_open.tcl``
-moves one ``RESET_B`` pin to an undriven net, and
-``tests/cases/reset_removal_cut.tcl`` cuts the removal check of one pin with
-an exception that has no comment.
+The check fails on a missing check, a cut without a reason, counts that differ
+and any negative slack. The bad input ``tests/cases/reset_pin_open.tcl`` moves
+one ``RESET_B`` pin to an undriven net, ``tests/cases/reset_removal_cut.tcl``
+cuts the removal check of one pin with an exception that has no comment, and
+``tests/cases/used_spare_left_out.tcl`` leaves the reset of a spare flop in use
+on the tie net, so that its pin is missing at both corners in both modes.
 
 ``make recovery-removal-report`` runs both checks and then
 ``scripts/recovery_removal_report.py``, which writes
 ``doc/recovery_removal.rst``. That page groups the pins of each mode by domain
 and reset net with the worst slack of each group, and states the core reset
-release at ss and the core removal margin at ff. The script fails on a line it
-cannot read, on totals that do not add up to the pin count, on a missing pin
-and on a negative slack. On the results of ``reset_pin_open.tcl`` it fails,
+release at ss and the core removal margin at ff. It names the layout folder
+from ``CHECK_DIR``. The script fails on a line it cannot read, on a missing
+``spare`` line, on totals that do not add up to the pin count, on a missing
+pin, on a negative slack and when the two modes leave out different pins. On
+the results of ``reset_pin_open.tcl`` and ``used_spare_left_out.tcl`` it fails,
 as ``recovery-removal-bad`` shows.
 
 Results
@@ -376,3 +434,15 @@ Limits of the checks
   of a reset.
 * An exception with ``-through`` or with a rise or fall option is not read as
   a cut, so a removal check removed that way is reported as missing.
+* The spare rule is copied into the three scripts, which must be changed
+  together.
+* A reset pin counts as tied high only when the ``HI`` output of a tie cell
+  drives it directly.
+* A renamed spare flop whose every pin has left the tie net is not matched to
+  its cluster, so the floorplan check reports that cluster as lacking a flop.
+* The floorplan check is written for the placement. On the routed ``13_eco`` of
+  release 1.2 its ``keepout_metal`` and ``routing_layers`` items cannot run and
+  ``scan_chains`` fails, so on a routed metal-only stage only its ``spares``
+  item is meaningful.
+* ``scan-shift`` reads the stitched stage of ``build/flrx`` whatever
+  ``CHECK_DIR`` names.
