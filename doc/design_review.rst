@@ -282,3 +282,257 @@ whose figures are in :doc:`units/clock_tree`.
      - Only ``scan_in`` and ``scan_out`` are buffered there, as the document
        now says.
      - figures check (``scan_feed`` of ``core_clk``)
+
+Review of the LOST count (release 1.3)
+--------------------------------------
+
+Release 1.3 is a metal-only change after which a ``rec`` reset also counts in
+``LOST`` the packet cut off on the port and the whole packets flushed from
+the stream FIFO. The rule in :doc:`interface` (Packets counted in LOST), the
+plan in :doc:`units/fifos` (Packets lost to a ``rec`` reset, Crossings) and
+``eco/rtl.patch`` were worked through case by case, with pointer values and
+the edges of both clocks, against the patched ``stream_fifo``,
+``fifo_flush``, synchronizers, ``rs_copier``, ``axis_master``,
+``core_status``, ``clkctl`` and ``flrx``. The patched stream FIFO, its two
+``clkctl`` instances and the AXI4-Stream master were also run in a short
+simulation with a copier model, in a testbench modelled on
+``stream_fifo_tb.sv`` that counts the ``sf_lost`` pulses and the copier's own
+count. That testbench is not in the repository. The simulator samples every
+synchronizer at one instant, so ER1 and ER3 were shown by delaying the
+port flags by 11 ns at the synchronizer inputs, which the 12 ns bound of the
+constraints allows. The top-level bench and the sign-off were not run on the
+patch, and none of the fixes below is in it yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test
+   * - ER1
+     - The read pointer and the two port flags cross in separate
+       synchronizers and are added on the core side, but a packet boundary
+       changes two or three of them at one ``rec_clk`` edge. Beat 12 of
+       packet P is loaded into the output register 8.7 ns before
+       ``core_clk`` edge c with ``tready`` low, and ``rec_rst_n`` falls
+       13 ns after c, so the sum loaded at ``sf_abort`` comes from the
+       samples of c. If ``m_axis_tlast`` reaches its first stage later than
+       ``rd_gray``, c takes the new pointer (no word of P left) and the old
+       ``tlast``, and ``LOST`` does not rise for a cut packet (simulated with
+       ``tlast`` 11 ns late). With the pointer late instead, P is counted
+       twice. When the first beat of the next packet is loaded 300 ns after
+       P left whole, ``tvalid`` rises while ``tlast`` still shows the last
+       beat of P, and ``LOST`` rises by 2 for one cut packet (simulated).
+     - serious
+     - Cross one value in place of three. The AXI4-Stream shell registers on
+       ``rec_clk_free`` a 5-bit Gray count of the words taken on the port
+       (the read pointer less ``m_axis_tvalid``), which moves at most one
+       step an edge and is cleared with the read pointer. The core side
+       subtracts its synchronized value from ``commit_ptr``. One to 13 words
+       not taken are one packet and 14 to 17 are two, and
+       ``u_port_valid_sync`` and ``u_port_last_sync`` are removed. The
+       change takes 29 spare flops in place of 15, five of them clocked by
+       ``rec_clk_free``.
+     - ``stream_fifo_tb`` with an 11 ns delay at the synchronizer input of
+       the port flags, and in a second run of the read pointer. Beat 12 is
+       loaded under back-pressure 8.7 ns before a core edge and
+       ``rec_rst_n`` falls 13 ns after it, and in a second case a first beat
+       is loaded 300 ns after a whole packet with the same timing. One count
+       is expected in each, and the patch gives 0 and 2.
+   * - ER2
+     - A ``core`` reset is followed by a ``rec`` reset before the core side
+       has its answer. Packet P, the first after power-up, is stalled at
+       beat 5 (``rd_bin`` 6) and ``core_rst_n`` is low for 30 ns. The core
+       side then waits in flush with ``commit_ptr`` at 0 while the ``rec``
+       side holds P. When ``rec_rst_n`` falls the sum is 26 words
+       (0 - 6 modulo 32), and ``LOST`` rises by 2 where the rule gives 1
+       (simulated). With ``rec`` stopped, one whole packet waiting
+       (``rd_bin`` 13) and the same two resets, ``LOST`` rises by 2 for a
+       packet that the ``core`` reset had already lost (simulated). Other
+       pointer values give 0 to 3. The plan covers only the other order.
+     - serious
+     - Form no sum while the core side is in flush (``unsent_packets``
+       gated by ``core_clear``, three spare gates). Packets counted in
+       LOST then states that a ``rec`` reset before the flush of a ``core``
+       reset has ended counts nothing, and that the packet which the
+       ``core`` reset lets finish is lost uncounted if the ``rec`` reset
+       cuts it.
+     - ``stream_fifo_tb`` case of a ``rec`` reset while a ``core`` reset
+       waits for the started packet, with the ``sf_lost`` pulses counted
+       (0 expected after the fix), and a new case with ``rec`` stopped and
+       one whole packet waiting across both resets. At the top, ``copyout``
+       with ``rec_rst_n`` pulsed while the packet stalled at beat 5 still
+       holds the ``core`` flush, and ``LOST`` read 40 core cycles later.
+   * - ER3
+     - The window leaves out the crossing delays. The constraints bound each
+       ``rec`` to ``core`` crossing to 12 ns, so the sample taken at E-4 can
+       show ``rec`` state up to 12 ns older. With both flags 11 ns late a
+       packet whose last beat was taken 30 ns before the fall was counted,
+       against the stated 24 ns (16 ns at most with no delay). That the
+       sample predates the reset also needs the reset arrival plus crossing
+       delay of the request to exceed that of ``m_axis_tvalid`` and
+       ``rd_gray`` by less than one core period less the aperture, which
+       nothing bounds. Otherwise a last beat presented is seen cleared and
+       goes uncounted, or a half-cleared pointer is used. While the core
+       domain is stopped the sample is that of the second-last core edge
+       before the stop, so up to two packets that leave whole during a stop
+       of any length are counted (simulated for one). That is not an effect
+       of the asynchronous reset.
+     - moderate
+     - Either bound and state the window. From the fall at the pin it
+       reaches back two core periods plus the delay of the slowest pointer
+       or port crossing less that of the request. A maximum delay of 4 ns on
+       these crossings of the stream FIFO in the ECO constraints, with its
+       reason, makes it at most 28 ns, and a figures item on the ECO
+       database checks the difference of reset arrival plus crossing delay
+       against 8 ns. The core-stop case is stated with its count. Or remove
+       the window. The taken count of ER1 is registered without a reset and
+       held while the ``rec`` request is high, and the core side forms the
+       sum from its sample three
+       cycles after ``sf_abort`` with ``commit_ptr`` latched at
+       ``sf_abort``. Only a beat taken at the ``rec_clk`` edge that meets
+       the fall is then undecided, also across a core stop.
+     - Unit bench sweep of the fall of ``rec_rst_n`` from 2 to 40 ns after
+       the last beat is taken, with the crossings delayed to their bound,
+       that reports the latest take still counted against the stated
+       window. The figures item above, seen to fail on a long request
+       crossing. ``stream_fifo_tb`` core stop with a packet taken whole
+       during the stop and ``rec`` reset before the restart.
+   * - ER4
+     - The patch has no bench change (``eco/eco.mk`` applies
+       ``eco/tb.patch`` only where it exists), and the bench and its
+       documents keep the count of release 1.2. In ``copyout`` the packet is
+       stalled at beat 0 and the next codeword is partly copied behind it
+       when ``rec`` is reset, so release 1.3 counts two (the same state at
+       beat 5 gave two in the simulation), and the check for exactly one
+       more misses. ``end_round_group`` misses whenever a ``rec`` round
+       raises ``LOST`` by more than one. :doc:`stop_reset_restart` (at most
+       one more in a ``rec`` round, a count of the packet being copied only)
+       and :doc:`verification` (``copyout`` adds one) give the old rule.
+       On the patched RTL ``stream_fifo_tb`` would leave ``sf_lost``,
+       ``port_valid`` and ``port_last`` open, and it checks no count.
+     - moderate
+     - An ``eco/tb.patch`` in which ``copyout`` requires two, with a further
+       ``rec`` reset that cuts a packet with nothing behind it and requires
+       one. ``end_round_group`` checks the accounting of :doc:`interface` in
+       place of the bound of one, with ``DECODED`` equal to the packets
+       delivered whole plus ``LOST`` once the output is idle, less those
+       inside the window. The two documents follow, and ``stream_fifo_tb``
+       counts ``sf_lost`` in every reset case.
+     - ``copyout``, ``stopreset`` and ``stopreset8`` in the ECO bench, and
+       ``stream_fifo_tb`` on the patched RTL.
+   * - ER5
+     - The port tables do not match the patch. The stream FIFO table in
+       :doc:`units/fifos` lacks ``sf_lost``, ``port_valid`` and
+       ``port_last``, and the copier table in :doc:`units/rs` lacks
+       ``sf_lost``. There and in :doc:`specification` (Reed-Solomon to
+       stream FIFO, Events to status) ``ev_lost`` is still one pulse after
+       ``sf_abort`` for the packet being copied, though it is now high for
+       up to three cycles in a row. The crossings table calls the port flags
+       levels used only at ``sf_abort``, though they enter the sum with the
+       pointer.
+     - minor
+     - Add the three ports and the copier input, and give ``ev_lost`` as
+       one cycle for each lost packet, up to three in a row after
+       ``sf_abort``.
+     - The tables compared with the port lists of the patched
+       ``stream_fifo`` and ``rs_copier``.
+
+The plan and the patch were revised after this review. ER1 and ER3 are
+fixed together by the second form of the ER3 fix. The ``rec`` side keeps a
+5-bit Gray count of the beats taken on the port (``taken_gray``, on
+``rec_clk_free``, without a reset), cleared only when it clears for a reason
+other than its own request. The core side reads it through two stages in the
+cycle after ``sf_abort``, when it has been stable for a full core cycle, so
+no window is left but a beat at the ``rec_clk`` edge of the fall. The port
+flag synchronizers and ``unsent_q`` are gone, and the patch takes 24 flops.
+ER2 is fixed by ``core_open_q``, which is high when the core side was out of
+flush in the previous cycle and low after reset. It keeps a ``rec`` reset
+that meets a flush of the core side from counting, and :doc:`interface` says
+so. ER4 and ER5 are fixed in the bench
+patch and the documents.
+
+The cases below held for the patch as written, apart from the findings
+above. "Simulated" means the short run described above with no crossing
+delay, and "read" means worked on paper from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - case
+     - result
+     - checked
+   * - First beat presented and not taken, nothing waiting
+     - one packet counted
+     - simulated
+   * - Beat 5 or 7 presented, nothing waiting, also with a 2 ns reset pulse
+     - one packet counted
+     - simulated
+   * - Last beat presented under back-pressure, with and without a whole
+       packet waiting
+     - one and two packets counted
+     - simulated
+   * - Beat 9 presented with a whole packet waiting (16 words stored)
+     - two packets counted
+     - simulated
+   * - Beat 5 presented with the next packet partly written and the FIFO
+       full
+     - two packets counted, one of them by the copier
+     - simulated
+   * - Last beat taken 200 ns before the fall, and taken 2 to 40 ns before
+       it
+     - nothing counted for the first. The others were counted up to 16 ns
+       before the fall, inside the stated window.
+     - simulated
+   * - No packet on the port and one whole waiting (``rec`` stopped)
+     - one packet counted
+     - simulated
+   * - ``rec`` stopped with beat 5 presented, and with the last beat taken
+       while stopped
+     - one packet counted, and none
+     - simulated
+   * - Five words of a packet written, nothing else stored
+     - one packet counted by the copier
+     - simulated
+   * - Fall of ``rec_rst_n`` at 21 offsets from -30 to +30 ns around the
+       commit, and at 17 offsets from -16 to +16 ns around the read of the
+       last word
+     - one packet counted at every offset, by the copier when
+       ``sf_abort`` came first and by the FIFO side otherwise
+     - simulated
+   * - Two ``rec`` resets 40 to 420 ns apart, the second during the first
+       handshake and after it
+     - the second adds nothing
+     - simulated
+   * - ``rec`` reset then ``core`` reset, before or after ``sf_abort``
+     - the ``core`` reset clears ``lost_pending`` and ``LOST``, and the
+       ``sf_abort`` that follows it loads the reset ``unsent_q``
+     - read
+   * - ``rec`` reset right after power-up
+     - nothing counted
+     - simulated
+   * - Metastable request synchronizer, resolved either way
+     - E moves by one edge and the sample still predates the fall
+     - read
+   * - Metastable pointer synchronizer alone, resolved either way
+     - a neighbouring Gray value, inside the window (port flags in ER1)
+     - read
+   * - Copier ``ev_lost`` and the ``LOST`` counter in ``core_status``
+     - ``ev_lost`` carries the copier's count in the cycle after
+       ``sf_abort`` and the FIFO's counts in the cycles after that, one a
+       cycle. ``LOST`` was complete by the 7th core edge after the fall in
+       the simulation, and is by the 8th with the request metastable.
+     - simulated, read
+   * - ``core`` domain stopped, packet taken whole during the stop, then
+       ``rec`` reset
+     - counted, inside the stated window (see ER3)
+     - simulated
+   * - ``scan_mode`` high
+     - not relevant to the count. The resets bypass the synchronizers and
+       every domain runs on ``scan_clk``, and the added flops are spare
+       flops, which are outside the scan chains.
+     - read

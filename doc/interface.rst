@@ -184,8 +184,9 @@ domain       what a reset of this domain alone does
 ``smp``      Samples are dropped during the reset; the sample FIFO is flushed
              and the next sample carries the gap flag.
 ``rec``      ``tvalid`` falls; a packet in progress is cut off. The stream
-             FIFO is flushed, a packet being copied into it is abandoned and
-             counted in ``LOST``, and output resumes with the next codeword.
+             FIFO is flushed, a packet being copied into it is abandoned, and
+             output resumes with the next codeword. ``LOST`` counts the packets
+             lost, as given under `Packets counted in LOST`_.
 ===========  ==================================================================
 
 A domain's reset ends at the fifth rising edge of its clock after its reset
@@ -241,6 +242,48 @@ stop or reset            packets that may be lost
 The beats of a cut packet that were taken are the first beats of that packet.
 A packet that has started on ``m_axis`` when a ``core`` reset input falls is
 finished.
+
+Packets counted in LOST
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet leaves whole when its last beat is taken on ``m_axis``. When
+``rec_rst_n`` falls, ``LOST`` rises by the number of packets that the reset
+keeps from leaving whole, and each of them is counted once:
+
+* the packet cut off on the port, which has a beat presented or taken and its
+  last beat not taken, also where that last beat is the one presented,
+* each whole packet flushed from the stream FIFO,
+* the packet being copied into the stream FIFO, of which at least one word was
+  written.
+
+A packet that has not reached the stream FIFO is sent after the reset and is
+not counted. A beat is taken when ``m_axis_tvalid`` and ``m_axis_tready`` are
+high at a ``rec_clk`` edge before the fall of ``rec_rst_n``. The count is
+exact, with no window of doubt, because the recorder side keeps its count of
+beats taken through the reset until the core side has read it
+(:doc:`units/fifos`). With ``core_clk`` running, ``LOST`` has risen by the 8th
+``core_clk`` edge after the fall of ``rec_rst_n``. A ``rec`` reset that falls
+while a ``core`` reset or the flush that follows it is in progress counts
+nothing, because that ``core`` reset has cleared ``LOST`` and its own rule
+already allows the loss of those packets.
+
+Between two ``core`` resets the host can therefore rely on this accounting.
+Every decoded codeword, corrected or not, is one packet, and a dropped
+codeword is none. Each packet counted in ``DECODED`` is delivered whole,
+counted in ``LOST``, or still on its way in the output queue, the stream FIFO
+or the port. Once the output is idle, with no packet waiting and none
+presented, ``DECODED`` equals the packets delivered whole plus ``LOST``,
+unless a ``rec`` reset fell during the flush of a ``core`` reset. ``DROPPED`` counts
+codewords that never became packets and does not enter the sum. A ``core``
+reset clears all three counters and may lose packets under its own rule
+without counting them. A packet that was started on the port before a
+``core`` reset and finished after it is delivered whole but is not counted in
+the ``DECODED`` that follows.
+
+Release 1.2 counts only the packet being copied. The packet cut off on the
+port and the whole packets flushed from the stream FIFO are lost without being
+counted, so ``DECODED`` cannot be reconciled with the packets received. Release
+1.3 counts as described above.
 
 Scan
 ----

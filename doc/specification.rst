@@ -293,7 +293,9 @@ released to the recorder side when its last word is written. ``sf_abort``
 tells the copier that the recorder side was reset. A packet of which at least
 one word was written is then abandoned and counted as lost, and one of which
 no word was written yet is copied again from its start. No word is written in
-a cycle in which ``sf_abort`` is high.
+a cycle in which ``sf_abort`` is high. From release 1.3 the stream FIFO also
+gives ``sf_lost``, one cycle for each packet cut off on the port or flushed
+whole, and the copier counts it in ``ev_lost``.
 
 Events to status
 ~~~~~~~~~~~~~~~~

@@ -69,21 +69,25 @@ Stream FIFO
 Ports
 ~~~~~
 
-===============  ===  =====  ===================================================
-port             dir  width  meaning
-===============  ===  =====  ===================================================
-``core_clk``     in   1      gated ``core`` clock
-``core_rst_n``   in   1      ``rst_n`` of ``u_clkctl_core``
-``sf_wr_en``     in   1      the copier writes a word while ``sf_wr_ready``
-``sf_wr_data``   in   41     {tuser, tid[2:0], tlast, tkeep[3:0], tdata[31:0]}
-``sf_wr_ready``  out  1      a word can be written
-``sf_abort``     out  1      one-cycle pulse: the ``rec`` side was reset
-``rec_clk``      in   1      gated ``rec`` clock
-``rec_rst_n``    in   1      ``rst_n`` of ``u_clkctl_rec``
-``rec_valid``    out  1      a word of a committed packet is shown
-``rec_data``     out  41     the word, in the format of ``sf_wr_data``
-``rec_pop``      in   1      removes the word shown
-===============  ===  =====  ===================================================
+================  ===  =====  ===================================================
+port              dir  width  meaning
+================  ===  =====  ===================================================
+``core_clk``      in   1      gated ``core`` clock
+``core_rst_n``    in   1      ``rst_n`` of ``u_clkctl_core``
+``sf_wr_en``      in   1      the copier writes a word while ``sf_wr_ready``
+``sf_wr_data``    in   41     {tuser, tid[2:0], tlast, tkeep[3:0], tdata[31:0]}
+``sf_wr_ready``   out  1      a word can be written
+``sf_abort``      out  1      one-cycle pulse: the ``rec`` side was reset
+``sf_lost``       out  1      1.3: one cycle for each packet lost on the port or
+                              in the FIFO at a ``rec`` reset
+``rec_clk``       in   1      gated ``rec`` clock
+``rec_rst_n``     in   1      ``rst_n`` of ``u_clkctl_rec``
+``rec_valid``     out  1      a word of a committed packet is shown
+``rec_data``      out  41     the word, in the format of ``sf_wr_data``
+``rec_pop``       in   1      removes the word shown
+``rec_clk_free``  in   1      1.3: ungated ``rec`` clock
+``port_taken``    in   1      1.3: ``m_axis_tvalid`` and ``m_axis_tready``
+================  ===  =====  ===================================================
 
 Operation
 ~~~~~~~~~
@@ -160,6 +164,75 @@ If a ``core`` reset overlaps a pending ``rec`` request, ``sf_abort`` is given
 again after the ``core`` reset. The copier must therefore count a packet as
 lost only when it has written part of one.
 
+Packets lost to a ``rec`` reset
+-------------------------------
+
+Release 1.3 counts in ``LOST`` every packet that a ``rec`` reset keeps from
+leaving whole (:doc:`../interface`). Every packet that the port takes is
+committed, so at the reset the committed words not yet taken on the port are
+the rest of the packet cut off there and the whole packets waiting, including
+a last beat that is presented and not taken. Packets are 13 words long, and at
+most 16 words are stored and one is presented, so 1 to 13 such words are one
+packet and 14 to 17 are two, one cut and one whole.
+
+The core side holds the committed pointer, but the words taken are known only
+on the ``rec`` side. The read pointer cannot serve, because the reset clears
+it at once, and the read pointer, ``m_axis_tvalid`` and ``m_axis_tlast``
+change at the same ``rec_clk`` edge at a packet boundary, so three separate
+crossings would not be sampled together. The ``rec`` side therefore keeps a
+5-bit Gray count of the beats taken on the port. It runs on ``rec_clk_free``,
+because a presented beat is taken even while the domain is stopped. It has no
+reset, so it stops at the reset with its last value, and it is cleared only
+while the ``rec`` side clears for a reason other than its own request, that is
+once it has seen the core side's answer or while it answers a ``core`` flush.
+The power-up flush clears it before the first packet.
+
+=======================  ======================================================
+register                 function
+=======================  ======================================================
+``taken_gray[4:0]``      ``rec`` side, beats taken on the port since the last
+                         flush
+``taken_gray_sync``      core side, ``taken_gray`` through two stages
+``commit_ptr[4:0]``      write pointer after the last committed word
+``core_open_q``          the core side was out of flush the previous cycle,
+                         0 after reset
+``abort_q``              ``sf_abort`` of a ``rec`` reset that met no flush of
+                         the core side
+``lost_pending[1:0]``    packets still to be counted
+=======================  ======================================================
+
+The core side subtracts the synchronized count from ``commit_ptr`` and loads
+the number of packets into ``lost_pending`` in the cycle after ``sf_abort``.
+``lost_pending`` then gives one pulse a cycle on ``sf_lost`` until it is
+empty, and the copier ORs ``sf_lost`` into its registered ``ev_lost``, which
+still counts the packet being copied at the ``sf_abort`` edge. The two never
+coincide, because ``lost_pending`` is loaded one cycle after that edge. No
+word is written from the ``sf_abort`` cycle on, and ``commit_ptr`` is cleared
+with the other pointers only after ``abort_q``.
+
+The sample is exact. Let E be the core edge that ends the ``sf_abort`` cycle.
+The request passes two stages, so its first stage took it high at E-2, and
+the fall of ``rec_rst_n`` came before E-2 or within that stage's aperture. A
+beat is taken only at a ``rec_clk`` edge before the fall, since the reset
+clears ``m_axis_tvalid``. The count is therefore stable from E-2 on, and the
+first stage of its synchronizer takes it at E-1 after a full ``core_clk``
+cycle of stability, so all five bits are settled and final. The ``rec`` side
+clears the count only after it has seen the answer that the core side gives
+at E, through two ``rec_clk`` stages, which is after E-1. The only doubt
+left is a beat at the ``rec_clk`` edge at which the reset falls, which counts
+as taken exactly when ``m_axis_tvalid`` was still high at that edge. The same
+holds while either domain is stopped, because the edges E-2 to E+1 are edges
+of the running core clock, and a stopped ``rec`` clock leaves the count
+unchanged.
+
+A ``rec`` reset that meets a flush of the core side counts nothing
+(``core_open_q``). After a ``core`` reset ``commit_ptr`` is zero while the
+``rec`` side may still be finishing its started packet, so the difference
+would be wrong. Such a reset is covered by the rule of the ``core`` reset,
+which has cleared ``LOST``. A second ``rec`` reset during the handshake of the
+first changes nothing, because the core side stays in flush and ``sf_abort``
+is given once per handshake.
+
 AXI4-Stream master
 ------------------
 
@@ -193,6 +266,9 @@ sample FIFO ``wr_gray``             smp to core   3       Gray pointer
 sample FIFO ``rd_gray``             core to smp   3       Gray pointer
 stream FIFO ``rd_gray``             rec to core   3       Gray pointer
 stream FIFO ``commit_gray``         core to rec   3       Gray count
+stream FIFO ``taken_gray``          rec to core   2       Gray count, read
+(release 1.3)                                             only after
+                                                          ``sf_abort``
 ``request``, ``done`` of each       both ways     2       level handshake
 ``fifo_flush``
 sample FIFO ``memory`` to           smp to core   none    FIFO word, selected

@@ -45,9 +45,12 @@ port                   dir  width  meaning
 ``sf_wr_data``         out  41     {tuser, tid[2:0], tlast, tkeep[3:0], tdata[31:0]}
 ``sf_wr_ready``        in   1      the stream FIFO takes a word
 ``sf_abort``           in   1      pulse: the recorder side was reset
+``sf_lost``            in   1      1.3: one cycle for each packet that the stream
+                                   FIFO lost at a recorder reset
 ``ev_uncorrectable``   out  1      pulse: an uncorrectable codeword was queued
 ``ev_dropped``         out  1      pulse: a codeword was dropped for lack of room
-``ev_lost``            out  1      pulse: a packet was abandoned on ``sf_abort``
+``ev_lost``            out  1      one cycle for each packet lost: abandoned on
+                                   ``sf_abort``, or ``sf_lost`` (1.3)
 ``ev_corrected``       out  1      pulse: a codeword with at least one corrected byte was queued
 ``ev_decoded``         out  1      pulse: a codeword was queued
 =====================  ===  =====  ==============================================
@@ -236,7 +239,10 @@ On ``sf_abort`` the copier drops its beat and its read in flight. If at least
 one beat of the packet was already written, the packet is abandoned,
 ``ev_lost`` pulses in the next cycle and copying resumes with the next packet.
 If no beat was written yet, the same packet is started again and nothing is
-counted. No word is written in the cycle of ``sf_abort``.
+counted. No word is written in the cycle of ``sf_abort``. From release 1.3
+``ev_lost`` also follows ``sf_lost`` one cycle later, so it is high for up to
+three cycles in a row after a recorder reset. The two never coincide, because
+``sf_lost`` starts two cycles after ``sf_abort``.
 
 Events
 ------
