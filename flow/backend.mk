@@ -116,7 +116,9 @@ pin-map: $(HANDOFF)/flrx.lef
 
 # picture of the final layout
 $(FLOW_BUILD)/$(HANDOFF_STAGE).png: $(FLOW_BUILD)/$(HANDOFF_STAGE).odb flow/picture.tcl flow/mark_spares.py
+	rm -f $(basename $@).used.png
 	PICTURE_DEF=$(FLOW_BUILD)/$(HANDOFF_STAGE).def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(FLOW_BUILD)/picture_final.log
-	$(PYTHON_EXE) flow/mark_spares.py $@ $(basename $@).spares.png $(basename $@).empty.png
+	    $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(basename $@).picture.log
+	$(PYTHON_EXE) flow/mark_spares.py $@ $(basename $@).spares.png $(basename $@).empty.png \
+	    $$(test -f $(basename $@).used.png && echo $(basename $@).used.png)
 layout-picture: $(FLOW_BUILD)/$(HANDOFF_STAGE).png

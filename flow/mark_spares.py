@@ -1,4 +1,8 @@
-"""Marks the spare clusters on a layout picture, from two more views of it."""
+"""Marks the spare clusters on a layout picture, from more views of it.
+
+With a view of the used spares alone, those are marked in a colour of their
+own.
+"""
 
 import sys
 
@@ -6,33 +10,45 @@ from klayout import lay
 
 MARGIN = 3
 COLOUR = 0xFF00FF40
+USED_COLOUR = 0xFFFF2020
+USED_MARGIN = 6
+
+
+def differing(first, second):
+    width, height = first.width(), first.height()
+    return {(x, y) for y in range(height) for x in range(width) if first.pixel(x, y) != second.pixel(x, y)}
+
+
+def paint(picture, pixels, margin, colour):
+    width, height = picture.width(), picture.height()
+    for x, y in pixels:
+        for dx in range(-margin, margin + 1):
+            for dy in range(-margin, margin + 1):
+                if 0 <= x + dx < width and 0 <= y + dy < height:
+                    picture.set_pixel(x + dx, y + dy, colour)
 
 
 def main():
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: mark_spares.py PICTURE SPARES EMPTY [USED]")
     picture_path, spares_path, empty_path = sys.argv[1:4]
-    picture = lay.PixelBuffer.read_png(picture_path)
-    spares = lay.PixelBuffer.read_png(spares_path)
-    empty = lay.PixelBuffer.read_png(empty_path)
-    width, height = picture.width(), picture.height()
-    if (spares.width(), spares.height()) != (width, height) or (empty.width(), empty.height()) != (width, height):
-        sys.exit("mark_spares: the three views differ in size")
-    marked = set()
-    for y in range(height):
-        for x in range(width):
-            if spares.pixel(x, y) != empty.pixel(x, y):
-                marked.add((x, y))
+    views = [lay.PixelBuffer.read_png(path) for path in sys.argv[1:]]
+    picture = views[0]
+    if any((view.width(), view.height()) != (picture.width(), picture.height()) for view in views):
+        sys.exit("mark_spares: the views differ in size")
+    spares, empty = views[1], views[2]
+    marked = differing(spares, empty)
+    used = set()
+    if len(views) == 4:
+        used = differing(views[3], empty)
+        if not used:
+            sys.exit("mark_spares: no used spare cell is seen in the views")
     if not marked:
         sys.exit("mark_spares: no spare cell is seen in the views")
-    painted = set()
-    for x, y in marked:
-        for dx in range(-MARGIN, MARGIN + 1):
-            for dy in range(-MARGIN, MARGIN + 1):
-                if 0 <= x + dx < width and 0 <= y + dy < height:
-                    painted.add((x + dx, y + dy))
-    for x, y in painted:
-        picture.set_pixel(x, y, COLOUR)
+    paint(picture, marked, MARGIN, COLOUR)
+    paint(picture, used, USED_MARGIN, USED_COLOUR)
     picture.write_png(picture_path)
-    print(f"mark_spares: {len(marked)} pixels of spare cells marked")
+    print(f"mark_spares: {len(marked)} pixels of spare cells marked, {len(used)} of them used")
 
 
 if __name__ == "__main__":

@@ -24,18 +24,56 @@ foreach control $hidden {
 save_image -resolution 2.0 {*}$options $image_file
 
 # spare clusters
-# The view is drawn again with the spare cells alone and with no cells, so
-# that the difference of the two marks the clusters on the picture.
+# The view is drawn again with the spare cells alone, with the used ones
+# alone and with no cells, so that their differences from the last mark the
+# spares and, in a colour of their own, the used ones. A used spare has an input off its cluster's tie net, or, renamed by
+# a metal-only change, still has its scan pins on that net.
 set block [ord::get_db_block]
 if {[$block findInst spare_0_tie] ne "NULL"} {
+    set unused {}
+    set used {}
     foreach inst [$block getInsts] {
-        if {![string match spare_* [$inst getName]]} {
-            odb::dbInst_destroy $inst
+        set spare [string match spare_* [$inst getName]]
+        set on_tie 0
+        set off_tie 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match spare_*_tie_lo [$net getName]]} {
+                set on_tie 1
+            } else {
+                set off_tie 1
+            }
+        }
+        if {$spare && $off_tie && ![string match *_tie [$inst getName]]} {
+            lappend used $inst
+        } elseif {$spare} {
+            lappend unused $inst
+        } elseif {$on_tie} {
+            lappend used $inst
         }
     }
+    set others {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $unused $inst] < 0 && [lsearch -exact $used $inst] < 0} {
+            lappend others $inst
+        }
+    }
+    foreach inst $others {
+        odb::dbInst_destroy $inst
+    }
     save_image -resolution 2.0 {*}$options [file rootname $image_file].spares.png
+    if {[llength $used]} {
+        foreach inst $unused {
+            odb::dbInst_destroy $inst
+        }
+        save_image -resolution 2.0 {*}$options [file rootname $image_file].used.png
+    }
     foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
     }
     save_image -resolution 2.0 {*}$options [file rootname $image_file].empty.png
+    puts "picture: [llength $unused] unused and [llength $used] used spare cells"
 }
