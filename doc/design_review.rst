@@ -448,7 +448,7 @@ fixed together by the second form of the ER3 fix. The ``rec`` side keeps a
 other than its own request. The core side reads it through two stages in the
 cycle after ``sf_abort``, when it has been stable for a full core cycle, so
 no window is left but a beat at the ``rec_clk`` edge of the fall. The port
-flag synchronizers and ``unsent_q`` are gone, and the patch takes 24 flops.
+flag synchronizers and ``unsent_q`` are gone, and the word count took 24 flops.
 ER2 is fixed by ``core_open_q``, which is high when the core side was out of
 flush in the previous cycle and low after reset. It keeps a ``rec`` reset
 that meets a flush of the core side from counting, and :doc:`interface` says
@@ -536,3 +536,618 @@ delay, and "read" means worked on paper from the RTL.
        every domain runs on ``scan_clk``, and the added flops are spare
        flops, which are outside the scan chains.
      - read
+
+Second reading of the LOST count
+--------------------------------
+
+The revised plan for release 1.3 was worked through again, case by case, with
+pointer values and the edges of both clocks. It was read against the rule in
+:doc:`interface` (Reset of one domain, Packets across a stop or reset, Packets
+counted in LOST), the plan in :doc:`units/fifos` (Stream FIFO, Flush after a
+reset, Packets lost to a ``rec`` reset, AXI4-Stream master, Crossings),
+:doc:`specification` (Reed-Solomon to stream FIFO) and ``eco/rtl.patch``
+applied to a copy of ``stream_fifo``, ``fifo_flush``, the synchronizers,
+``rs_copier``, ``axis_master``, ``core_status``, ``reset_sync``, ``clkctl``
+and ``flrx``. The patched stream FIFO, its two ``clkctl`` instances and the
+AXI4-Stream master were also run in short simulations with a copier model,
+in testbenches modelled on ``stream_fifo_tb.sv`` that are not in the
+repository. They compare the ``sf_lost`` pulses and the copier's count with
+the packets committed less the packets whose last beat the recorder took.
+The simulator has no gate delays and no metastability, so the crossing and
+reset delays of LR11 and LR12 were put into a copy by hand, and the
+synchronizer cases were worked on paper only. The fixes proposed for LR9 to
+LR11 were tried in a further copy. With them every simulated case gave the
+rule's count, and ``stream_fifo_tb``, with the new ports connected, still
+passed (2,147 checks, 368 packets in the simulator). The top-level bench, the
+ECO bench and the sign-off were not run. The numbers continue those of the
+``scan_clk`` review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test
+   * - LR9
+     - A ``core`` reset while the last beat of packet P is presented under
+       back-pressure (``rd_bin`` 13, ``in_packet`` 0). The ``rec`` side has
+       no packet to finish, so it answers at once and clears ``taken_gray``.
+       The handshake ends with the beat still presented, and when the
+       recorder takes it ``taken_gray`` becomes 1 while ``commit_ptr`` is 0.
+       Until the next flush every count is one word off. An idle ``rec``
+       reset then gives 0 - 1 = 31 words and raises ``LOST`` by 2 with
+       nothing lost. The next packet with its last beat presented gives 0
+       and is not counted, and that beat with a whole packet waiting gives
+       13 and counts 1 for 2. A ``rec`` reset while P's last beat is still
+       presented after the handshake counts 0 for a packet that the rule
+       counts, because the ``core`` flush is over. All four were simulated.
+     - serious
+     - The ``rec`` side holds its answer to a ``core`` flush until the
+       output register is empty (``hold`` = ``in_packet`` or
+       ``m_axis_tvalid``), and ``rec_valid`` ignores the committed count
+       while ``rec_peer_flush`` is high. ``m_axis_tvalid`` becomes an input
+       of ``stream_fifo`` beside ``port_taken``, and an OR2, an AND2 and an
+       inverter come from the spares. ``sf_wr_ready`` then stays low until
+       the recorder takes the last beat of the started packet, and
+       :doc:`interface` should say so under Reset of one domain. The LOST
+       rule should add that a packet started before a ``core`` reset is lost
+       uncounted if a ``rec`` reset cuts it during that flush. The reason
+       now given ("its own rule already allows the loss") does not cover
+       it, because the ``core`` rule says that packet is finished. With the
+       fix the four cases gave 0, 1, 2 and 0, the last because that reset
+       now falls inside the ``core`` flush.
+     - ``stream_fifo_tb``: ``core`` reset with beat 12 presented and
+       ``tready`` held low for 30 ``rec_clk`` cycles after the reset ends,
+       then the beat taken. Follow it with an idle ``rec`` reset (0
+       expected), a next packet cut at its last beat (1), and that packet
+       with a whole one waiting (2), counting ``sf_lost``. At the top, the
+       same ``core`` reset in ``copyout`` followed by an idle ``rec`` reset,
+       with ``LOST`` read 40 core cycles later.
+   * - LR10
+     - A second ``rec`` reset that falls just after the first one's
+       handshake. ``u_rec_flush.request`` falls at a ``rec_clk`` edge, but
+       ``taken_gray`` is cleared only at the next edge, 20 ns later. If the
+       core side has seen the request low at two of its edges in between,
+       its flush ends and the second request gives a new ``sf_abort`` with
+       ``core_open_q`` high. ``commit_ptr`` is 0 and ``taken_gray`` still
+       holds the count from before the first reset, so ``LOST`` rises by 1
+       or 2 with nothing committed or presented. Simulated with the second
+       fall 16.0, 17.5 and 19.0 ns after the request fell (40 offsets from
+       0.5 to 20 ns), and in 3 of 840 random pairs of resets. The same can
+       happen right after the power-up flush, where ``taken_gray`` is still
+       unknown (read). The plan's statement that a second reset during the
+       handshake changes nothing does not hold at its end.
+     - moderate
+     - Clear ``taken_gray`` at the edge that ends the request:
+       ``taken_clear`` = ``rec_clear`` and (not ``rec_request`` or
+       ``peer_done_sync`` of ``u_rec_flush``). ``peer_done_sync`` is high
+       only after the core side has answered at E, so the sample is already
+       taken. The sample of any later ``sf_abort`` then comes at least one
+       core period after that clear, and two with the fix of LR11.
+       The statement in :doc:`units/fifos` follows.
+     - ``stream_fifo_tb``: a ``rec`` reset, then a 2 ns ``rec`` reset at
+       0.5 ns steps from 0.5 to 20 ns after ``u_rec_flush.request`` falls,
+       at two core phases, with ``sf_lost`` counted (0 expected for the
+       second). The same after power-up in the four-state run, where no
+       ``sf_lost`` may be unknown.
+   * - LR11
+     - The claim that the sample is exact rests on delays that nothing
+       bounds. ``taken_gray`` is sampled at E-1, one core period after the
+       request was taken at E-2. Its last change must reach the core side
+       before E-1 less setup. So the reset skew from the request flop to
+       ``m_axis_tvalid``, plus the ``taken_gray`` crossing, less the request
+       crossing, must stay under one core period less setup. The constraints
+       bound the crossing alone to 12 ns, and no constraint or check names
+       the reset paths through the set and clear arcs. With the
+       ``taken_gray`` crossing at 11.9 ns and the reset reaching
+       ``m_axis_tvalid`` 1 ns after the request flop, the recorder took a
+       last beat at the ``rec_clk`` edge 0.9 ns after the fall at the pin.
+       ``LOST`` rose by 1 for that whole packet in 6 of 144 runs (core phase
+       in 0.25 ns steps, three packets) and by 0 in the others (simulated).
+       The reason given for this crossing in the ECO sign-off configuration
+       repeats the claim.
+     - moderate
+     - Load ``lost_pending`` one cycle later from a second flop after
+       ``abort_q``, and hold ``commit_ptr`` while either flop is high. The
+       sample is then taken at E, two core periods after the request, and
+       ``taken_gray`` still cannot clear before E plus two ``rec_clk``
+       periods. That covers the 12 ns crossing bound and a reset skew of up
+       to about 11 ns, which the figures check should report for
+       ``u_axis.m_axis_tvalid`` against ``u_stream_fifo.u_rec_flush.request``.
+       The same 144 runs then all gave 0. The crossing reason and the
+       timing of ``LOST`` in :doc:`interface` (LR13) follow. Sampling at E-1
+       would also do with a 4 ns bound on the ``taken_gray`` crossing and
+       the skew held under 7 ns.
+     - Unit bench with the ``taken_gray`` crossing delayed by 11.9 ns and
+       the reset of the AXI4-Stream master by 1 ns. The fall of
+       ``rec_rst_n`` sweeps from 1 ns before to 1 ns after the edge that
+       takes beat 12, at 48 core phases, and the count is compared with the
+       recorder's takes. The figures item must be seen failing on a
+       stretched reset net.
+   * - LR12
+     - The window is stated three ways. :doc:`interface` says a beat is
+       taken at an edge before the fall of ``rec_rst_n`` and that the count
+       is exact with no window of doubt. :doc:`units/fifos` leaves a doubt
+       at the edge at which the reset falls. The RTL counts a beat when
+       ``m_axis_tvalid`` is still high at the ``taken_gray`` flop. The reset
+       reaches ``m_axis_tvalid`` through the clear arcs of the reset
+       synchronizer and of ``m_axis_tvalid`` and through the reset net, a
+       few ns after the pin, so at an edge in that interval the recorder
+       takes the beat and ``taken_gray`` counts it. That packet leaves whole
+       and is not counted, while a bench written from :doc:`interface`
+       expects a count (the 138 runs of LR11 that gave 0). At the edge where
+       ``m_axis_tvalid`` falls, the recorder and ``taken_gray``, which has
+       no reset, can capture it differently, and one Gray bit can go
+       metastable.
+     - moderate
+     - :doc:`interface` defines a beat as taken when ``m_axis_tvalid`` and
+       ``m_axis_tready`` are high at a ``rec_clk`` edge. It states that
+       ``m_axis_tvalid`` falls within a given time of the fall of
+       ``rec_rst_n``, taken from the ECO database, and that a beat at the
+       one edge in that interval may be counted either way. The words
+       "exact, with no window of doubt" go, and :doc:`units/fifos` uses the
+       same words.
+     - The sweep of LR11 with the bench's own taken beats as reference.
+       Outside the stated interval the count must match. Inside it 0 or 1
+       is accepted and the number of each is reported.
+   * - LR13
+     - "``LOST`` has risen by the 8th ``core_clk`` edge after the fall"
+       assumes the request reaches the core side's first stage before the
+       first edge after the fall. If the fall comes just before that edge,
+       the request can be taken at the second edge, or at the third if
+       that stage goes metastable and resolves low. The second of two FIFO
+       packets is then counted at the 9th edge. The request path from the
+       pin through the set arc is not timed (see LR11).
+     - minor
+     - State the bound from the arrival of the request at the core side, or
+       bound that path to one core period in the figures check and give
+       the 9th edge, or the 10th with the fix of LR11.
+     - Unit bench reading the count at every core edge after the fall, with
+       the request delayed to the stated bound, at 12 core phases.
+   * - LR14
+     - ER5 is only partly fixed. :doc:`units/rs` says ``ev_lost`` is high
+       for up to three cycles in a row after a recorder reset. It is high in
+       the cycle after ``sf_abort`` for the copied packet, low in the next,
+       and high in the third and fourth for the FIFO's packets. Its events
+       table still gives only the copier's cause.
+     - minor
+     - Give the cycles of ``ev_lost`` as above, and the FIFO's packets as a
+       second cause in the events table.
+     - An assertion in a unit bench of the copier on the cycles of
+       ``ev_lost`` after ``sf_abort``, with zero, one and two FIFO packets.
+   * - LR15
+     - :doc:`integration` says a spare flop used by a metal change has its
+       ``RESET_B`` on the domain's synchronized reset. In the patch, 15 of
+       the 24 new flops have no reset (``taken_gray`` and the ``taken``
+       synchronizer). The ECO patch finder ties them high, but a flop wired as
+       the document says would clear ``taken_gray`` at the fall, and every
+       ``rec`` reset would count as if no beat had been taken.
+     - minor
+     - The document says that a register without reset has ``RESET_B``
+       tied high, and names the 1.3 registers.
+     - The ECO netlist check that every ``u_stream_fifo.taken_gray`` and
+       ``g_taken_sync`` flop has ``RESET_B`` on the tie-high net, seen
+       failing on a copy with one wired to ``rec_reset_n``.
+   * - LR16
+     - ER4 is only partly fixed. ``eco/tb.patch`` now changes the top-level
+       bench (not read in full here), but ``stream_fifo_tb`` on the patched
+       RTL leaves ``sf_lost``, ``rec_clk_free`` and ``port_taken`` open, so
+       ``taken_gray`` is never clocked and no count is checked.
+       :doc:`stop_reset_restart` (at most one more in a ``rec`` round) and
+       :doc:`verification` (``copyout`` adds one) still give the rule of
+       release 1.2.
+     - minor
+     - The ECO patch connects the three ports in ``stream_fifo_tb`` and adds
+       the cases of LR9 to LR13. The two documents give the count of release
+       1.3 for the ECO bench.
+     - ``stream_fifo_tb`` on the patched RTL, seen failing on the RTL
+       without the fixes of LR9 and LR10.
+
+The patch was revised again after this reading. LR9 is fixed by clearing the
+count to -1 where a beat is still presented, so that it reads 0 once that
+beat is taken after the flush, which needs no change to the flush protocol.
+LR11 is fixed as proposed, with ``lost_pending`` loaded two cycles after
+``sf_abort`` (``abort_delay``, one more flop) and ``commit_ptr`` cleared at
+that load. LR10 is fixed by the same delay rather than by the proposed clear
+on the answer, which would have added an output to ``fifo_flush`` and changed
+the synthesized form of its request register. A second reset is counted only
+once the core side has left its flush, at least four core cycles after the
+request fell, and the count is cleared at the next ``rec_clk`` edge after
+that fall. LR12 and LR13 are fixed in :doc:`interface`, which now defines a
+beat as taken by ``m_axis_tvalid`` and ``m_axis_tready`` at the port and gives
+the 10th ``core_clk`` edge. LR14 and LR15 are fixed in :doc:`units/rs` and
+:doc:`integration`. LR16 is open, because ``stream_fifo_tb`` is not run on the
+patched RTL.
+
+Both readings were worked on a count of words. Before the bench was run the
+count was simplified further. The ``rec`` side now counts packets taken to
+their last beat in two Gray bits, and the core side subtracts it from its
+committed packet count, which it already holds, in place of subtracting a
+word count from a committed word pointer. Every argument above on the clear,
+the -1 for a beat still presented, the sample two cycles after ``sf_abort``
+and ``core_open_q`` carries over unchanged, because a packet is committed
+whole and taken in order. The change then takes 13 flops and 29 gates in
+place of 25 flops and 92 gates, and the word count's path through 15 spare
+clusters, which missed setup by 16 ns in a trial of the layout stage, is
+gone. The simplified count was read once more below.
+
+The cases below held for the revised patch, apart from the findings above.
+"Simulated" means the short runs described above with no added delay, and
+"read" means worked on paper from the RTL. The random runs made 1,200
+``rec`` resets over three seeds, at random times with random ``tready``.
+One in five fell while ``rec`` was stopped, one in seven while ``core`` was
+stopped, and one in three was a 2 ns pulse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - case
+     - result
+     - checked
+   * - ER1, separate crossings of the pointer and the port flags
+     - fixed. One Gray count crosses, and it held in every random run.
+     - simulated, read
+   * - ER2, a ``rec`` reset while the core side is in a ``core`` flush, in
+       both of its cases
+     - fixed. ``core_open_q`` is low, so ``abort_q`` stays low and nothing
+       is counted (but see LR9 for the end of that flush)
+     - read
+   * - ER3, a packet taken whole during a ``core`` stop
+     - fixed. ``taken_gray`` is held by the request until the core side has
+       answered, and the sample comes from running core edges after the
+       restart (but see LR11 and LR12 for the window)
+     - simulated, read
+   * - Beat 0 to 12 presented and not taken with the FIFO as full as it
+       gets (16 words stored, up to 17 not taken)
+     - 1 for beats 0 to 8 and 2 for beats 9 to 12, and 1 more by the copier
+       where a packet was partly written
+     - simulated
+   * - Beat 5 presented, nothing waiting
+     - 1
+     - simulated
+   * - Last beat taken at the edge before the fall, with and without a whole
+       packet waiting
+     - 1 and 0
+     - read, random runs
+   * - No packet on the port and one whole waiting (``rec`` stopped or the
+       count not yet across)
+     - 1
+     - read, random runs
+   * - During a copy, some words written
+     - 1, by the copier. ``commit_ptr`` leaves out the uncommitted words,
+       so the FIFO side does not count it again
+     - simulated
+   * - ``rec`` stopped with a beat presented, taken or not while stopped,
+       then reset
+     - ``taken_gray`` runs on ``rec_clk_free`` and the count matched
+     - random runs
+   * - ``core`` stopped during the ``rec`` reset
+     - the count matched after the restart
+     - random runs
+   * - ``core`` reset before ``sf_abort``, or between ``sf_abort`` and the
+       last ``sf_lost``
+     - ``abort_q`` and ``lost_pending`` are cleared, ``core_open_q`` is 0
+       after the reset, so the repeated ``sf_abort`` counts nothing, and
+       ``LOST`` is cleared by the synchronous reset
+     - read
+   * - A second ``rec`` reset falling 10 to 640 ns after the first ended
+     - the second added nothing, apart from the window of LR10
+     - simulated
+   * - Reset pulse of 2 ns
+     - the reset synchronizer clears at once, so it acts as a long pulse
+     - random runs
+   * - Fall at 1 ns steps from 0 to 36 ns after the core edge that writes
+       a last word, and after the ``rec_clk`` edge that loads a last word
+       into the output register
+     - every packet counted once, by the copier or by the FIFO side
+     - simulated
+   * - ``rec`` reset during the power-up flush
+     - ``core_open_q`` is 0 from reset, so nothing is counted, and the
+       flush clears ``taken_gray`` for at least two ``rec_clk`` edges
+       (but see LR10 just after it)
+     - read
+   * - Metastable request synchronizer on the core side, resolved either way
+     - E moves by one edge, and ``taken_gray`` is still held
+     - read
+   * - Metastable ``taken_gray`` synchronizer
+     - its input is stable when the first stage samples it, given the bound
+       of LR11
+     - read
+   * - Metastable answer synchronizer on the ``rec`` side
+     - only the clear of ``taken_gray`` moves, and it comes after the
+       sample
+     - read
+   * - Copier ``ev_lost`` and the ``LOST`` counter in ``core_status``
+     - the copier's pulse and the FIFO's never meet in one cycle, and the
+       counter adds one a cycle
+     - read
+   * - ``scan_mode`` high
+     - not relevant to the count. The added flops are spares outside the
+       scan chains, so the scan test does not cover them.
+     - read
+
+Reading of the packet count
+---------------------------
+
+The simplified count of release 1.3 was worked through case by case, with
+pointer values and the edges of both clocks. The ``rec`` side counts packets
+taken to their last beat in ``taken_gray``, and the core side subtracts that
+count from ``commit_held`` two cycles after ``sf_abort``. The reading was made
+against the rule in :doc:`interface` (Reset of one domain, Packets across a
+stop or reset, Packets counted in LOST), the plan in :doc:`units/fifos`
+(Stream FIFO, Flush after a reset, Packets lost to a ``rec`` reset,
+AXI4-Stream master, Crossings), :doc:`specification` (Reed-Solomon to stream
+FIFO) and ``eco/rtl.patch``. The patch was applied to a copy of
+``stream_fifo``, ``fifo_flush``, the synchronizers, ``rs_copier``,
+``axis_master``, ``core_status``, ``reset_sync``, ``clkctl`` and ``flrx``.
+PC1 and PC2 were settled in short simulations of the patched stream FIFO, its
+two ``clkctl`` instances and the AXI4-Stream master with a copier model. The
+testbench was modelled on ``stream_fifo_tb.sv`` and is not in the repository.
+It counts the ``sf_lost`` pulses of each reset. The simulator has no gate
+delays, so the delay of the ``rec`` request into the core side's synchronizer
+was set by hand to 0, 8 and 11 ns in a copy, which is inside the 12 ns bound.
+The proposed fix of PC1 and PC2 was tried in a further copy. All other cases
+were worked on paper. The top-level bench, the ECO bench and the sign-off
+were not run. LR16 is still open, because ``stream_fifo_tb`` leaves the new
+ports open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test
+   * - PC1
+     - LR10 is not fixed by the later sample. A second ``rec`` reset falls
+       less than one ``rec_clk`` period after ``u_rec_flush.request`` of the
+       first has fallen at ``rec_clk`` edge R. The clear of ``taken_gray`` needs the request low
+       at the next ``rec_clk_free`` edge, R + 20 ns, but the second reset
+       has set it again before that edge, so the count keeps its value from
+       before the first reset. If the core side saw the request low at two
+       of its edges, it has one cycle out of flush, and the second
+       ``sf_abort`` comes with ``core_open_q`` high. ``commit_held`` is then
+       0, because at most one word was written, and ``LOST`` rises by 0
+       minus the stale count modulo 4 with nothing lost. With one packet
+       taken before the first reset it rose by 3. This was simulated for 66
+       pairs of resets (second fall 2 to 23 ns after the request fell, three
+       core phases). Four gave 3 with no added delay, and 10 gave 3 with the
+       request delayed by 8 or 11 ns. After power-up with ``rec`` released
+       200 ns before ``core``, a second fall 16 to 19 ns after the request
+       fell left ``lost_pending`` unknown in the four-state simulation. The
+       statements in :doc:`units/fifos` that the count has been cleared by
+       then, and that a second reset during a handshake changes nothing,
+       fail here.
+     - serious
+     - ``core_open_q`` rises only after ``core_clear`` has been low for
+       three cycles in a row (two more flops and a wider AND from the
+       spares). The core side then counts a second request only if the
+       first was seen low at four core edges. That takes more than 24 ns
+       at its source with the 12 ns crossing bound, so a ``rec_clk_free``
+       edge has cleared the count. The fix also covers PC2. With it all 66
+       pairs gave 0 at each delay, and after power-up nothing was unknown
+       (simulated, also with four cycles). The alternative is the clear of
+       LR10 at the edge that ends the request, which covers PC1 only.
+       :doc:`units/fifos` states the new condition.
+     - ``stream_fifo_tb``: one packet taken, an idle ``rec`` reset, then a
+       2 ns ``rec`` reset 2 to 23 ns after ``u_rec_flush.request`` falls at
+       three core phases, with the request crossing delayed by 0 and 11 ns.
+       ``sf_lost`` is counted and 0 is expected for both resets. The same
+       follows power-up with ``rec`` released 200 ns before ``core``, and no
+       ``sf_lost`` may be unknown.
+   * - PC2
+     - The end of a ``core`` flush has an undecided interval that is not
+       stated. A ``core`` reset meets the last beat of packet P presented
+       under back-pressure, so the ``rec`` side answers at once and clears
+       ``taken_gray`` to -1. The core side's request has fallen and
+       ``u_rec_flush.done`` is still high when ``rec_rst_n`` falls. The
+       reset clears ``done`` and sets ``request`` at once, but the two
+       cross in separate synchronizers. If the core side sees the answer
+       fall at an edge before the one at which it sees the request, it
+       leaves flush for a cycle, ``core_open_q`` is high at ``sf_abort``,
+       and ``LOST`` rises by 1 for P. If it sees both at one edge, nothing
+       is counted. :doc:`interface` says that a ``rec`` reset during that
+       flush counts nothing. Of 28 resets that fell while the answer was
+       high, none counted with no added delay, 13 counted with the request
+       8 ns late and 23 with it 11 ns late (simulated). A metastable first
+       stage gives the same spread.
+     - moderate
+     - The fix of PC1, which was tried with the same delays, and no reset
+       that fell during the answer counted. A reset long after the flush
+       still counts P (1 at 100, 200 and 300 ns). :doc:`interface` states
+       the interval in which P may be counted or not. It runs from the fall
+       of the ``rec`` side's answer to three ``core_clk`` cycles plus the
+       crossing and synchronizer delay after it (about 72 ns). Before that
+       interval nothing is counted.
+     - ``stream_fifo_tb``: a ``core`` reset with the last beat held, then a
+       2 ns ``rec`` reset swept in 2 ns steps from the fall of
+       ``u_core_flush.request`` to 80 ns after it, with the request crossing
+       delayed by 0, 8 and 11 ns. Every reset that falls while
+       ``u_rec_flush.done`` is high must give 0. Each later one is reported
+       with its count and must give 1 past the stated interval.
+   * - PC3
+     - LR12 is only partly fixed. :doc:`interface` says that a beat at an
+       edge inside the reset delay "is taken exactly when the port still
+       showed" ``m_axis_tvalid`` and that the count "follows the port in
+       every case". ``taken_gray`` takes ``m_axis_tvalid`` inside the block,
+       while the recorder takes it at the pin after the output path, so at
+       the edge where ``m_axis_tvalid`` falls the two can differ. One
+       ``taken_gray`` bit can also go metastable there. The document gives
+       no figure for the delay from ``rec_rst_n`` to the fall of
+       ``m_axis_tvalid``.
+     - minor
+     - State that a beat at that one edge may be counted either way, and
+       give the delay from the ECO database, as LR12 proposed.
+       :doc:`units/fifos` uses the same words.
+     - The sweep of LR11 and LR12, with the bench's own takes as the
+       reference. Outside the stated delay the count must match, and inside
+       it 0 or 1 is accepted and the number of each is reported.
+   * - PC4
+     - LR11 is only partly fixed. :doc:`units/fifos` says that the sample
+       two cycles after the request covers the 12 ns crossing and "the
+       skew" of the reset net from ``u_stream_fifo.u_rec_flush.request`` to
+       ``u_axis.m_axis_tvalid``. No bound on that skew is given, and no
+       figures or constraint item reports it, although LR11 asked for one.
+       Its margin is one core period less setup.
+     - minor
+     - Add the figures item of LR11 on the ECO database, with a limit of
+       11 ns, and give the limit in :doc:`units/fifos`.
+     - The figures item, seen failing on a copy with a stretched reset net
+       to ``u_axis.m_axis_tvalid``.
+   * - PC5
+     - The accounting in :doc:`interface` misses the packet that straddles
+       a ``core`` reset. P is started before the ``core`` reset and is not in
+       the ``DECODED`` that follows. It is either delivered whole or, after
+       the flush, counted in ``LOST`` when a ``rec`` reset cuts it. Either
+       way "``DECODED`` equals the packets delivered whole plus ``LOST``" is
+       off by one, and only a ``rec`` reset during the flush is named as an
+       exception. The reason given for counting nothing during that flush
+       ("its own rule already allows the loss") does not cover P either,
+       because the ``core`` rule says that P is finished (LR9).
+     - minor
+     - Name the straddling packet as a second exception to the sum. Give
+       as the reason for counting nothing during the flush that the core
+       side's committed count has been cleared, not the ``core`` rule.
+     - ``copyout`` in the ECO bench with P taken whole after the ``core``
+       flush, with ``DECODED``, ``LOST`` and the packets delivered read once
+       the output is idle.
+   * - PC6
+     - The documents lag the simplified patch. :doc:`units/fifos` still
+       names ``commit_ptr`` (A ``rec`` reset that meets a flush), which the
+       RTL no longer has. Its table gives ``commit_held`` as held from
+       ``sf_abort``, but it follows ``commit_bin`` one cycle late and holds
+       for the two cycles after the edge that ends ``sf_abort``. The
+       ``taken_gray`` crossing reason in ``signoff/flrx_eco1.toml`` still
+       describes a count of beats read the cycle after ``sf_abort``.
+     - minor
+     - Use ``commit_bin``, describe ``commit_held`` as above, and give the
+       crossing reason as a 2-bit Gray count of packets read two cycles
+       after ``sf_abort``.
+     - The port and register tables and the crossing reasons compared with
+       the patched RTL.
+
+The cases below held for the patch as written, apart from the findings
+above. "Simulated" means the short runs described above with no added
+delay, and "read" means worked on paper from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - case
+     - result
+     - checked
+   * - Range of the difference, with 16 words stored and one word in the
+       output register
+     - a third packet would need 27 words, so the difference is 0 to 2. After
+       a ``core`` flush with a beat held it is the committed count plus one,
+       at most 2, because that beat blocks the port and 16 words hold one
+       whole packet
+     - read
+   * - A beat presented at a clear of ``taken_gray``
+     - always a last beat. Once ``in_packet`` is low, the last word popped
+       had ``tlast``, and after the ``rec`` side's own request
+       ``m_axis_tvalid`` is low. A beat taken at the clear edge gives 0 and
+       one still held gives -1, which reads 0 once it is taken
+     - read
+   * - First beat presented and not taken, nothing waiting
+     - 1
+     - read
+   * - Beat 5 presented, nothing waiting
+     - 1
+     - simulated
+   * - Last beat held under back-pressure, one whole packet waiting, and
+       nothing waiting
+     - 2 and 1
+     - simulated, read
+   * - Last beat taken at the edge before the fall, with and without a
+       whole packet waiting
+     - 1 and 0, apart from the edge of PC3
+     - read
+   * - No packet on the port and one whole waiting
+     - 1
+     - read
+   * - During a copy, some words written, and with 16 words stored
+     - 1 by the copier, and ``commit_held`` leaves out the uncommitted
+       words. Beat 0 presented with four words of the next packet stored
+       gives 1 and 1, and beat 9 presented with a whole packet stored
+       gives 2
+     - read
+   * - Last word written at the edge before ``sf_abort``, and in the
+       ``sf_abort`` cycle
+     - counted by the FIFO side in the first case and by the copier in the
+       second. No word is written in the ``sf_abort`` cycle, so
+       ``commit_held`` takes its last value at the edge that ends it
+     - read
+   * - Fall just before and just after the ``rec_clk`` edge that loads a
+       last word
+     - 1 either way
+     - read
+   * - Back-to-back packets and the ``tlast`` of a beat
+     - ``packet_taken`` uses the register's ``m_axis_tlast`` before the edge
+       that loads the next beat, and the count moves one step at a time
+     - read
+   * - Straddling packet, ``rec`` reset 100 to 300 ns after the ``core``
+       flush
+     - 1, as :doc:`interface` states
+     - simulated
+   * - ``rec`` stopped with a beat presented, taken or not during the stop,
+       then reset
+     - ``taken_gray`` runs on ``rec_clk_free`` and is held by the request
+     - read
+   * - ``core`` stopped during the ``rec`` reset
+     - the sample and ``commit_held`` use running core edges after the
+       restart
+     - read
+   * - ``core`` reset before ``sf_abort``, before ``lost_pending`` is
+       loaded, or during the ``sf_lost`` pulses
+     - ``abort_delay``, ``lost_pending`` and ``core_open_q`` are cleared at
+       once, and ``LOST`` is cleared by the synchronous reset
+     - read
+   * - ``rec`` reset while the ``rec`` side finishes its packet in a ``core``
+       flush
+     - 0, as stated
+     - read
+   * - Second ``rec`` reset before the first's request falls, or more than
+       one ``rec_clk`` period after it
+     - 0. An answer given before the second reset ends the request, and the
+       later case is cleared first
+     - simulated, read
+   * - Reset pulse of 2 ns
+     - the reset synchronizer and ``async_rst_n_q`` clear at once
+     - simulated
+   * - ``rec`` reset during the power-up flush
+     - 0, because ``core_open_q`` is low
+     - read
+   * - Metastable synchronizers, each resolved either way
+     - the core side's request synchronizer moves E by one edge, and the
+       ``rec`` side's synchronizers move only the clear and the answer.
+       ``taken_gray`` is stable at the sample within the bound of PC4, and
+       the pointer and committed count synchronizers feed only the flags.
+       The core side's answer synchronizer gives PC2
+     - read
+   * - Copier ``ev_lost`` and the counter in ``core_status``
+     - the copier's pulse comes in the cycle after ``sf_abort`` and the
+       FIFO's in the fourth and fifth. The next ``sf_abort`` cannot come
+       before the handshake has crossed twice, so the two never meet, and
+       ``LOST`` is complete by the 10th ``core_clk`` edge
+     - read
+   * - ``scan_mode`` high
+     - not relevant to the count. The added flops are spares outside the
+       scan chains
+     - read
+
+PC1 and PC2 are fixed as proposed, in the four-cycle form: ``core_open_q`` is
+now four flops, and a ``rec`` reset counts only once the core side has been out
+of flush in each of the last four cycles. :doc:`interface` states the
+interval in which a reset counts nothing. PC3, PC5 and PC6 are fixed in
+:doc:`interface`, :doc:`units/fifos` and the crossing's reason. For PC4,
+:doc:`units/fifos` bounds the skew by the ``rec`` reset release figure of the
+layout checks, which is measured on every layout but is not compared with an
+11 ns limit of its own. The patch then takes 16 flops and 32 gates.

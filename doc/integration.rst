@@ -191,11 +191,15 @@ A metal-only change uses a spare cell as follows:
   the layers below the metal. The other inputs of the cluster stay on the
   tie net.
 * A spare flop also has its ``CLK`` connected to a leaf net of its domain's
-  clock tree and its ``RESET_B`` to the domain's synchronized reset. Its
+  clock tree and its ``RESET_B`` to the domain's synchronized reset, or to
+  the cluster tie cell's ``HI`` output for a register without a reset. Its
   ``SCD`` and ``SCE`` stay tied low, because the flop can be taken into a
-  scan chain only by a later release.
-* The spare cells are found by a query on the prefix ``spare_`` in the
-  netlist or the DEF.
+  scan chain only by a later release. A used flop is renamed to the register
+  of the changed RTL.
+* The spare cells are found by the prefix ``spare_`` in the netlist or the
+  DEF. A spare cell is unused only while every input is on its cluster's tie
+  net and no output drives a load, and the project's checks treat every other
+  cell, whatever its name, as ordinary logic.
 
 Both hand-off netlists contain the spare cells and their tie nets. The cells
 drive nothing and reach no port, so they add no arc to the timing models and

@@ -258,14 +258,21 @@ keeps from leaving whole, and each of them is counted once:
 
 A packet that has not reached the stream FIFO is sent after the reset and is
 not counted. A beat is taken when ``m_axis_tvalid`` and ``m_axis_tready`` are
-high at a ``rec_clk`` edge before the fall of ``rec_rst_n``. The count is
-exact, with no window of doubt, because the recorder side keeps its count of
-beats taken through the reset until the core side has read it
-(:doc:`units/fifos`). With ``core_clk`` running, ``LOST`` has risen by the 8th
-``core_clk`` edge after the fall of ``rec_rst_n``. A ``rec`` reset that falls
-while a ``core`` reset or the flush that follows it is in progress counts
-nothing, because that ``core`` reset has cleared ``LOST`` and its own rule
-already allows the loss of those packets.
+high at a ``rec_clk`` edge. ``m_axis_tvalid`` falls asynchronously after
+``rec_rst_n``, within the delay of the reset path, and a last beat at a
+``rec_clk`` edge inside that delay may be counted either way. Outside that
+edge the count follows the port, because the recorder side keeps its count of
+packets taken through the reset until the core side has read it
+(:doc:`units/fifos`). With ``core_clk`` running, ``LOST`` has risen by the
+10th ``core_clk`` edge after the fall of ``rec_rst_n``. A ``rec`` reset counts
+nothing if it falls while a ``core`` reset or the flush that follows it is in
+progress, or while the flush of an earlier ``rec`` reset is in progress, or
+before the core side has been out of either flush for four ``core_clk``
+cycles.
+The first is covered by the rule of the ``core`` reset, which clears ``LOST``
+and allows the loss of every packet not yet started. In the others no packet
+is on its way, because the stream FIFO has just been flushed, except a packet
+that a ``core`` reset let finish.
 
 Between two ``core`` resets the host can therefore rely on this accounting.
 Every decoded codeword, corrected or not, is one packet, and a dropped
@@ -273,12 +280,13 @@ codeword is none. Each packet counted in ``DECODED`` is delivered whole,
 counted in ``LOST``, or still on its way in the output queue, the stream FIFO
 or the port. Once the output is idle, with no packet waiting and none
 presented, ``DECODED`` equals the packets delivered whole plus ``LOST``,
-unless a ``rec`` reset fell during the flush of a ``core`` reset. ``DROPPED`` counts
+unless a ``rec`` reset fell during or just after a flush as above. ``DROPPED`` counts
 codewords that never became packets and does not enter the sum. A ``core``
 reset clears all three counters and may lose packets under its own rule
 without counting them. A packet that was started on the port before a
 ``core`` reset and finished after it is delivered whole but is not counted in
-the ``DECODED`` that follows.
+the ``DECODED`` that follows, and if a later ``rec`` reset cuts it, it is
+counted in ``LOST``, so the sum is then one over.
 
 Release 1.2 counts only the packet being copied. The packet cut off on the
 port and the whole packets flushed from the stream FIFO are lost without being

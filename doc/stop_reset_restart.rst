@@ -15,7 +15,9 @@ the same for one channel at full rate. Both are the result for DR4 of
 the packets across a stop or reset. Two further runs take the cases that
 ``stopreset8`` leaves out: ``smp_reset8`` resets ``smp`` alone at the same
 load, and ``restart_edge`` checks the sample port's 12th-edge rule after
-``smp`` and ``core`` stops.
+``smp`` and ``core`` stops. For release 1.3, ``rec_lost`` resets ``rec``
+eleven times at the same load and checks the rise of ``LOST`` exactly at each
+reset.
 
 Load
 ----
@@ -152,6 +154,16 @@ whose span holds a lost sample and those that an earlier ``core`` reset
 already allowed to lose, because that reset cleared the datapath and the
 output queue. At the end ``DROPPED`` must be zero, and ``GAPS`` and ``LOST`` must still
 read 1 and 0, their values after the last round.
+
+Release 1.3 also counts the packet cut off on the port and every whole packet
+flushed from the stream FIFO. The bench of the patched RTL therefore accepts a
+rise of up to three in a ``rec`` round (one cut, one whole and one being
+copied) and requires at the end that each round raised ``LOST`` by exactly the
+packets cut in it plus the packets lost under its rule. In the run of the
+patched RTL the first round raised it by 0 and the second by 1, for the packet
+of channel 7 that it cut. The same bench expects ``copyout`` to raise
+``LOST`` by two, for the packet whose first beat is presented and the one
+being copied behind it.
 
 The pointers are inside the design, which the sign-off bench may not reach.
 The monitor ``fifo_pointer_monitor`` in ``tb/fifo_checker.sv`` is bound into
@@ -324,6 +336,156 @@ slots of a round, so round 1 loses a packet of every channel. The held
 packet finished at slot 7,898 and packet 2 followed it. The run ends at
 305,383 ``core_clk`` cycles against a limit of 340,000.
 
+``rec`` resets counted in ``LOST``
+----------------------------------
+
+Release 1.3 counts in ``LOST`` every packet that a ``rec`` reset keeps from
+leaving whole: the packet cut off on the port, each whole packet flushed from
+the stream FIFO and the packet being copied into it (see :doc:`interface`).
+``rec_lost`` checks that count at eleven resets of ``rec`` alone, at the load
+of ``stopreset8``, while ``core``, ``cfg`` and ``smp`` run. ``m_axis_tready``
+is high three cycles in four between the resets.
+
+Each reset is aimed at one state of the output. The bench holds
+``m_axis_tready`` low from a chosen beat of the next packet on, or stops
+``rec`` while the port is idle, and waits until the packets that the case
+needs are decoded behind it. A packet with beat k presented has 13 - k words
+left in the stream FIFO and leaves room for k + 3, so from beat 10 on a whole
+packet fits behind it, and below beat 10 the packet behind stays in its copy.
+The reset falls at least 600 ``core_clk`` cycles after ``DECODED`` was last
+seen rising.
+
+=================================  ==============================================  =====
+case                               state when ``rec_rst_n`` falls                  lost
+=================================  ==============================================  =====
+whole packet behind the port       beat 11 or 13 presented, one packet decoded     2
+                                   behind it
+whole packet waiting, port idle    ``rec`` stopped with the port idle, one packet  1
+                                   decoded since
+copy in progress behind the port   beat 1 or 5 presented, one packet decoded       2
+                                   behind it
+cut at an early beat               beat 2 or 3 presented, none decoded behind it   1
+last beat presented                beat 13 presented and not taken, none behind    1
+whole packet and a copy behind     beat 13 presented, two packets decoded behind   3
+the port                           it
+=================================  ==============================================  =====
+
+The reset input falls 1.5 ns after a ``core_clk`` edge (phase A) or 10.5 ns
+after it (phase B). Where that instant lies within 1 ns of a ``rec_clk`` edge,
+the bench takes the next ``core_clk`` cycle. The input rises half a
+``rec_clk`` period after the sixth ``rec_clk`` edge. The first five cases run once at each
+phase and the last once at phase B. In the case with the port idle the reset
+falls and rises while ``rec`` is held, and the request falls 20 cycles later.
+
+At the fall the bench records the beats taken of the packet on the port,
+whether a beat is presented and whether ``rec_stop_ack`` is high. It reads
+``DECODED`` just before the fall. The packets waiting behind the port are
+``DECODED`` less the packets whose last beat was taken, the packets cut and
+those lost in earlier flushes, and ``LOST`` must rise by these plus one for a
+packet on the port. ``LOST`` is read from the 10th ``core_clk`` edge after the
+fall and again 40 ``rec_clk`` cycles later, and both reads must show that
+rise. ``DECODED`` must not change across the fall, and each case requires its
+own port state and number of packets waiting. A packet presented with no beat
+taken is marked as cut, and its presented beat must equal the model's first
+word.
+
+Whether a waiting packet is whole or still being copied is not seen at the
+ports and is inferred. A packet is presented only once it is whole in the
+FIFO, so with the port idle the time from the rise of ``DECODED`` to its first
+beat bounds the copy. The run measures it on the packets that it delivers
+with the port idle and requires the wait before each reset to be at least
+twice the longest. Below
+beat 10 the room behind the port rules out a whole packet, so the packet
+decoded behind it has written some but not all of its words.
+
+The run of the patched RTL gave the following, in the order of the resets.
+Rec edge is the time of the fall after the last ``rec_clk`` edge, and beat is
+the beat presented on the port, with the beats taken one fewer.
+
+=====  ==============================  =====  ========  =======  ====  =======  =======  ====  =====
+reset  case                            phase  rec edge  cycle    beat  DECODED  waiting  LOST  read
+                                              (ns)                                       due
+=====  ==============================  =====  ========  =======  ====  =======  =======  ====  =====
+1      whole packet behind the port    A      12.25     95,814   11    2        1        2     2
+2      whole packet waiting, idle      A      13.03     113,129  idle  3        1        1     1
+3      last beat presented             A      11.57     161,909  13    4        0        1     1
+4      cut at an early beat            A      8.99      166,425  3     5        0        1     1
+5      copy in progress behind         A      7.25      188,301  1     7        1        2     2
+6      cut at an early beat            B      13.30     215,843  2     9        0        1     1
+7      whole packet behind the port    B      16.22     228,277  13    11       1        2     2
+8      copy in progress behind         B      6.01      233,099  5     13       1        2     2
+9      whole packet waiting, idle      B      11.40     257,587  idle  15       1        1     1
+10     last beat presented             B      11.15     270,714  13    16       0        1     1
+11     whole packet and a copy behind  B      8.46      301,799  13    19       2        3     3
+=====  ==============================  =====  ========  =======  ====  =======  =======  ====  =====
+
+``LOST`` rose by the expected number at all 11 resets, by 17 in all, and
+``DECODED`` did not change across any fall. The falls came 625 or 626
+``core_clk`` cycles after ``DECODED`` was last seen rising, against a copy
+time of at most 94 cycles measured on the three packets delivered, at least
+7.6 us after the latest beat taken and at least 3.77 ns from a ``rec_clk``
+edge.
+
+At the end, once every packet is delivered, cut or lost in a flush and the
+port is idle, the bench reads ``DECODED``, ``LOST``, ``DROPPED`` and
+``GAPS``. ``DECODED`` must equal the 20 codewords of the case and the packets
+delivered whole plus ``LOST``, ``DROPPED`` must be zero and ``GAPS`` 1, since
+no sample is lost. Every packet not counted lost must be delivered whole and
+equal to ``expected.hex``, and the taken beats of a cut packet must equal the
+model's first beats. The packets cut must be those on the port at the resets,
+and the packets never presented must number the packets waiting at the
+resets. Which reset flushed a packet that was never presented is not seen at
+the ports.
+
+=======  =======  =========  ===  ===========  ==================================================
+channel  packets  delivered  cut  lost in a    packets not delivered
+                                  flush
+=======  =======  =========  ===  ===========  ==================================================
+0        2        0          0    2            packet 0 never presented; packet 1 never presented
+1        3        1          1    1            packet 1 never presented; packet 2 cut by reset 11
+                                               after 12 beats
+2        2        0          1    1            packet 0 cut by reset 6 after 1 beat; packet 1
+                                               never presented
+3        1        0          1    0            packet 0 cut by reset 10 after 12 beats
+4        4        0          3    1            packet 0 cut by reset 1 after 10 beats; packet 1
+                                               cut by reset 3 after 12 beats; packet 2 cut by
+                                               reset 8 after 4 beats; packet 3 never presented
+5        2        0          1    1            packet 0 never presented; packet 1 cut by reset 7
+                                               after 12 beats
+6        4        2          1    1            packet 0 never presented; packet 1 cut by reset 4
+                                               after 2 beats
+7        2        0          1    1            packet 0 cut by reset 5, first beat presented;
+                                               packet 1 never presented
+=======  =======  =========  ===  ===========  ==================================================
+
+Of 20 packets, 3 were delivered and equal to the model, 9 were cut with
+their taken beats or presented beat equal, and 8 were never presented. At the
+end ``DECODED`` read 20, ``LOST`` 17, ``DROPPED`` 0 and ``GAPS`` 1. The run
+ends at 305,562 ``core_clk`` cycles, when the last packet of the case has
+been delivered, and misses if it passes 340,000. In the Verilator build of
+the sign-off bench ``copyout`` and ``rec_lost`` take 3.0 s together, and
+``rec_lost`` alone takes 1.2 s in the four-state simulator.
+
+In the sign-off bench of the patched design ``rec_lost`` follows ``copyout``
+in one simulation (``+test=copyout +then=rec_lost``), because sign-off takes at
+most twelve runs. ``make eco1-bench`` runs that bench. ``make
+eco1-rec-lost-bad`` runs ``rec_lost`` alone on two inputs that must fail and
+requires the ``LOST`` miss at a set number of resets. The bad input is in
+``tests/cases/rec_lost``.
+
+=========================================  =============================================  ===========================
+input                                      change                                         misses
+=========================================  =============================================  ===========================
+release 1.2 RTL with the patched bench     counts only the packet being copied            ``LOST`` at all 11 resets
+``uncounted_cut.patch``                    on the patched RTL, a packet counts as taken   ``LOST`` at the 9 resets
+                                           once its first beat is presented, so the cut   with a packet on the port,
+                                           packet is not counted and a whole packet       none at the two with the
+                                           flushed still is                               port idle
+=========================================  =============================================  ===========================
+
+On the release 1.2 RTL the run also misses the final sum: ``DECODED`` reads
+20 against 3 packets delivered and a ``LOST`` of 3.
+
 Sample port after a stop and restart
 ------------------------------------
 
@@ -454,11 +616,13 @@ Not checked
 -----------
 
 The gated clocks and the FIFO pointers are observed only on the RTL, never on
-a netlist. The rise of ``LOST`` in a ``rec`` round is bounded by the packets
-that the round loses, not checked exactly, and in this run it was zero in
-both rounds, so no packet abandoned while being copied is counted. No ``rec``
-reset falls while a whole packet waits in the stream FIFO behind the one on
-the port, which ``smp_reset8`` does only for an ``smp`` reset. The end of a
+a netlist. In release 1.2 the rise of ``LOST`` in a ``rec`` round of
+``stopreset8`` is bounded by the packets that the round loses, not checked
+exactly, and in this run it was zero in both rounds, so no packet abandoned
+while being copied is counted. ``stopreset8`` lets no ``rec`` reset fall while
+a whole packet waits in the stream FIFO behind the one on the port. In release
+1.3 ``rec_lost`` runs that case and the others of its section, and
+``stopreset8`` checks its ``rec`` rounds exactly. The end of a
 round is probed at one
 boundary, about 20 slots from each of two spans, and the configuration after
 a ``cfg`` reset is written 16 slots before an S2, not at the last moment that
@@ -483,3 +647,29 @@ port at each restart, not a stream, and takes the margin on the assumption
 that a sample taken at one edge is taken at every later one. Its stops are of
 one length, and the first edge taken after a ``core`` stop that fills the
 FIFO depends on the core's pop schedule, which the run does not set.
+
+``rec_lost`` places each fall at two phases against ``core_clk``, 1.5 ns
+after an edge and 1.5 ns before the next, and its ``rec_clk`` offsets are only
+those that the drift of the clocks gave. It keeps every fall at least 7.6 us
+after the latest beat taken on the port and at least 3.77 ns from a
+``rec_clk`` edge. The interface leaves a beat in doubt only at the ``rec_clk``
+edge at which the reset falls, and no reset comes close to a beat, so a packet
+whose last beat was taken just before the fall, which must not be counted, is
+not probed. An earlier statement of the rule allowed such a packet to be
+counted within 24 ns of the fall, and the margin covers that too. Every
+``rec`` reset falls with ``core`` running, none during a ``core`` stop or
+reset or its flush, and none while another ``rec`` flush is in progress. The
+case with the port idle is reached only by stopping ``rec``, so a whole
+packet that is committed but not yet seen by the running ``rec`` side is not
+probed. The cases hold the port at beats 1, 2, 3, 5, 11 and 13, so beat 10,
+at which a whole packet just fits behind, is not tried. Whether a waiting
+packet is whole or being copied is inferred from
+the room in the FIFO and the measured copy time, which comes from three
+packets, and the packet that each flush lost is not identified at the ports.
+``LOST`` is read from the 10th ``core_clk`` edge on, so the time by which it
+has risen is checked only to within the read. Of 20 packets only three are
+delivered whole after the resets. The run is not in the clock monitor build,
+so the stream FIFO pointers are not watched during it, and it has not been
+run on a netlist. The unit testbench ``stream_fifo_tb.sv``, which could
+place a reset at exact phases, runs on the released RTL and does not cover
+the count of release 1.3.

@@ -86,7 +86,9 @@ port              dir  width  meaning
 ``rec_data``      out  41     the word, in the format of ``sf_wr_data``
 ``rec_pop``       in   1      removes the word shown
 ``rec_clk_free``  in   1      1.3: ungated ``rec`` clock
-``port_taken``    in   1      1.3: ``m_axis_tvalid`` and ``m_axis_tready``
+``port_valid``    in   1      1.3: ``m_axis_tvalid``
+``port_ready``    in   1      1.3: ``m_axis_tready``
+``port_last``     in   1      1.3: ``m_axis_tlast``
 ================  ===  =====  ===================================================
 
 Operation
@@ -169,64 +171,80 @@ Packets lost to a ``rec`` reset
 
 Release 1.3 counts in ``LOST`` every packet that a ``rec`` reset keeps from
 leaving whole (:doc:`../interface`). Every packet that the port takes is
-committed, so at the reset the committed words not yet taken on the port are
-the rest of the packet cut off there and the whole packets waiting, including
-a last beat that is presented and not taken. Packets are 13 words long, and at
-most 16 words are stored and one is presented, so 1 to 13 such words are one
-packet and 14 to 17 are two, one cut and one whole.
+committed, so at the reset the packets that are committed but not yet taken
+to their last beat are the packet cut off on the port, including one whose
+last beat is presented and not taken, and the whole packets waiting. The core
+side already counts the committed packets (``commit_bin``). The ``rec`` side
+counts the packets taken to their last beat, and the difference of the two
+counts is the number lost. It is at most two, one on the port and one
+waiting, so two bits suffice, as for the committed count.
 
-The core side holds the committed pointer, but the words taken are known only
-on the ``rec`` side. The read pointer cannot serve, because the reset clears
-it at once, and the read pointer, ``m_axis_tvalid`` and ``m_axis_tlast``
-change at the same ``rec_clk`` edge at a packet boundary, so three separate
-crossings would not be sampled together. The ``rec`` side therefore keeps a
-5-bit Gray count of the beats taken on the port. It runs on ``rec_clk_free``,
-because a presented beat is taken even while the domain is stopped. It has no
-reset, so it stops at the reset with its last value, and it is cleared only
-while the ``rec`` side clears for a reason other than its own request, that is
-once it has seen the core side's answer or while it answers a ``core`` flush.
-The power-up flush clears it before the first packet.
+The read pointer cannot serve, because the reset clears it at once, and the
+read pointer, ``m_axis_tvalid`` and ``m_axis_tlast`` change at the same
+``rec_clk`` edge at a packet boundary, so separate crossings of them would
+not be sampled together. The ``rec`` side therefore keeps a 2-bit Gray count
+of the last beats taken on the port, ``taken_gray``. It runs on
+``rec_clk_free``, because a presented beat is taken even while the domain is
+stopped. It has no reset, so it stops at the reset with its last value, and
+it is cleared only while the ``rec`` side clears for a reason other than its
+own request, that is once its request has ended or while it answers a
+``core`` flush. A beat still presented when the count is cleared can only be
+the last beat of the packet that the ``rec`` side has just finished, and it
+is counted as -1, so that the count is 0 once that beat is taken after the
+flush. The power-up flush clears the count before the first packet.
 
 =======================  ======================================================
 register                 function
 =======================  ======================================================
-``taken_gray[4:0]``      ``rec`` side, beats taken on the port since the last
-                         flush
+``taken_gray[1:0]``      ``rec`` side, packets taken to their last beat since
+                         the last flush
 ``taken_gray_sync``      core side, ``taken_gray`` through two stages
-``commit_ptr[4:0]``      write pointer after the last committed word
-``core_open_q``          the core side was out of flush the previous cycle,
-                         0 after reset
-``abort_q``              ``sf_abort`` of a ``rec`` reset that met no flush of
-                         the core side
+``commit_held[1:0]``     ``commit_bin``, held from ``sf_abort`` until the count
+                         is formed
+``core_open_q[3:0]``     the core side was out of flush in each of the last
+                         four cycles, 0 after reset
+``abort_delay[1:0]``     ``sf_abort`` of a ``rec`` reset that met no flush of
+                         the core side, delayed by one and two cycles
 ``lost_pending[1:0]``    packets still to be counted
 =======================  ======================================================
 
-The core side subtracts the synchronized count from ``commit_ptr`` and loads
-the number of packets into ``lost_pending`` in the cycle after ``sf_abort``.
+``commit_bin`` is cleared at the end of the ``sf_abort`` cycle, so
+``commit_held`` follows it in every cycle but the two after that edge. The
+core side subtracts the synchronized count from ``commit_held`` and loads the
+difference into ``lost_pending`` two cycles after ``sf_abort``.
 ``lost_pending`` then gives one pulse a cycle on ``sf_lost`` until it is
 empty, and the copier ORs ``sf_lost`` into its registered ``ev_lost``, which
 still counts the packet being copied at the ``sf_abort`` edge. The two never
-coincide, because ``lost_pending`` is loaded one cycle after that edge. No
-word is written from the ``sf_abort`` cycle on, and ``commit_ptr`` is cleared
-with the other pointers only after ``abort_q``.
+coincide, because ``lost_pending`` is loaded two cycles after that edge. No
+word is written from the ``sf_abort`` cycle on, so no packet is committed
+after ``commit_held`` has taken its last value at that edge.
 
-The sample is exact. Let E be the core edge that ends the ``sf_abort`` cycle.
-The request passes two stages, so its first stage took it high at E-2, and
-the fall of ``rec_rst_n`` came before E-2 or within that stage's aperture. A
-beat is taken only at a ``rec_clk`` edge before the fall, since the reset
-clears ``m_axis_tvalid``. The count is therefore stable from E-2 on, and the
-first stage of its synchronizer takes it at E-1 after a full ``core_clk``
-cycle of stability, so all five bits are settled and final. The ``rec`` side
-clears the count only after it has seen the answer that the core side gives
-at E, through two ``rec_clk`` stages, which is after E-1. The only doubt
-left is a beat at the ``rec_clk`` edge at which the reset falls, which counts
-as taken exactly when ``m_axis_tvalid`` was still high at that edge. The same
-holds while either domain is stopped, because the edges E-2 to E+1 are edges
-of the running core clock, and a stopped ``rec`` clock leaves the count
-unchanged.
+The sample follows the port. Let E be the core edge that ends the
+``sf_abort`` cycle. The request passes two stages, so its first stage took it
+high at E-2, and the request had risen before E-2 or within that stage's
+aperture. A beat is taken only while ``m_axis_tvalid`` is high, and the reset
+clears ``m_axis_tvalid`` from the same reset net as the request, so the last
+increment of the count comes at the latest at the ``rec_clk`` edge at which
+the request rises, plus the skew of that net. The first stage of the count's
+synchronizer takes the sample at E, two core cycles (24 ns) later. That covers
+the crossing delay of at most one core period that the constraints allow and
+the skew, so both bits are settled and final. The ``rec`` side clears the
+count only after its request has ended, which is after the core side's
+answer at E, so after the sample. A ``rec`` reset counts only once the core side
+has been out of flush for four cycles in a row (``core_open_q``). A second
+``rec`` reset that falls before the first request has been seen to fall, or
+less than a ``rec_clk`` period after it, would find the count not yet cleared,
+and the core side sees its request at most a few cycles after it left the
+previous flush, so the four cycles cover it with about 16 ns to spare. The
+skew of the reset net between the request register and ``m_axis_tvalid`` is
+bounded by the ``rec`` reset release figure of the layout checks (1.3 ns at ss
+in release 1.2), far below the 12 ns that the sample allows.
+The same holds while either domain is
+stopped, because the edges from E-2 on are edges of the running core clock,
+and a stopped ``rec`` clock leaves the count unchanged.
 
 A ``rec`` reset that meets a flush of the core side counts nothing
-(``core_open_q``). After a ``core`` reset ``commit_ptr`` is zero while the
+(``core_open_q``). After a ``core`` reset ``commit_bin`` is zero while the
 ``rec`` side may still be finishing its started packet, so the difference
 would be wrong. Such a reset is covered by the rule of the ``core`` reset,
 which has cleared ``LOST``. A second ``rec`` reset during the handshake of the

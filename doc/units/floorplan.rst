@@ -320,10 +320,11 @@ macros            ten macros, fixed, inside the core, in an allowed orientation
 scan_chains       eight chains, each from ``scan_in[i]`` to a ``scan_out[i]``
                   gated by ``scan_mode``, with a lockup latch at every change
                   of tree
-spares            every ``spare_*`` cell has its role's master and its inputs on
-                  a ``conb`` output, no output of a gate or flop drives a net,
-                  every cluster is complete, and every register lies within
-                  150 um of a complete cluster
+spares            every cluster has its 15 cells with their roles' masters, a
+                  complete cluster is one whose cells are all unused (every
+                  input on the cluster's tie net, no output driving a load),
+                  a used spare flop counts as a register, and every register
+                  lies within 150 um of a complete cluster
 routing_layers    no signal pin or wire above met4, supply pins on met5
 ================  =============================================================
 

@@ -240,9 +240,9 @@ one beat of the packet was already written, the packet is abandoned,
 ``ev_lost`` pulses in the next cycle and copying resumes with the next packet.
 If no beat was written yet, the same packet is started again and nothing is
 counted. No word is written in the cycle of ``sf_abort``. From release 1.3
-``ev_lost`` also follows ``sf_lost`` one cycle later, so it is high for up to
-three cycles in a row after a recorder reset. The two never coincide, because
-``sf_lost`` starts two cycles after ``sf_abort``.
+``ev_lost`` also follows ``sf_lost`` one cycle later, so it is high in up to
+three cycles after a recorder reset: the cycle after ``sf_abort`` for the
+packet being copied, and then one or two cycles in a row from the fourth.
 
 Events
 ------
