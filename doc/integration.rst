@@ -194,8 +194,8 @@ A metal-only change uses a spare cell as follows:
   clock tree and its ``RESET_B`` to the domain's synchronized reset, or to
   the cluster tie cell's ``HI`` output for a register without a reset. Its
   ``SCD`` and ``SCE`` stay tied low, because the flop can be taken into a
-  scan chain only by a later release. A used flop is renamed to the register
-  of the changed RTL.
+  scan chain only by a later release. A used cell keeps its spare name, and
+  the summary of the change maps each used flop to its register.
 * The spare cells are found by the prefix ``spare_`` in the netlist or the
   DEF. A spare cell is unused only while every input is on its cluster's tie
   net and no output drives a load, and the project's checks treat every other

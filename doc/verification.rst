@@ -210,7 +210,16 @@ run                    case          drives and checks                          
 ``copyout``            resets        ``core`` reset while a packet is stalled at beat 5, after      DR7
                                      which that packet completes and matches; ``rec`` reset
                                      while the next codeword waits behind a stalled packet
-                                     adds one to ``LOST``; output resumes
+                                     adds one to ``LOST`` (two in the bench of release 1.3,
+                                     which also counts the stalled packet); output resumes
+``rec_lost`` (1.3)     stopreset8    the load of ``stopreset8``; eleven ``rec`` resets with a       LOST
+                                     whole packet behind the port, a whole packet and the port
+                                     idle, a copy in progress, an early cut, the last beat
+                                     presented, and a cut with a whole packet and a copy
+                                     behind, at two phases; ``LOST`` checked exactly after
+                                     each, ``DECODED`` equal to the packets delivered whole
+                                     plus ``LOST`` at the end; in the bench of the patched RTL
+                                     (``eco/tb.patch``), after ``copyout``
 ``gap``                stopreset     an ``smp`` stop with the stream paused (no sample lost)        gap
                                      adds one gap, sets ``EVENTS[2]`` and ``EVENTS[0]`` and
                                      drops lock; a 600-cycle ``core`` stop overflows the FIFO
@@ -247,7 +256,8 @@ arrives close to the 50,000-cycle limit.
 Sign-off takes at most twelve runs, so ``corners`` follows ``codeword_end``
 in one simulation, chosen by ``+test=codeword_end +then=corners``, and in the
 same way ``stopreset8`` follows ``stopreset``, ``smp_reset8`` follows
-``stop_reset_order`` and ``restart_edge`` follows ``gap``. Once the first
+``stop_reset_order`` and ``restart_edge`` follows ``gap``. The bench of
+release 1.3 (``eco/design.json``) runs ``rec_lost`` after ``copyout``. Once the first
 run has passed its checks, the bench applies a second power-on reset, loads
 the second run's case and counts its cycles and packets from zero, and the
 watchdog limit applies to each case on its own.

@@ -149,6 +149,28 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 0
      - 55,809
      - :doc:`r11_release_1_2`
+   * - r13
+     - 261dd80
+     - release 1.2 rebuilt and its metal-only change, both signed off (PASS)
+     - +1.242
+     - 0.00
+     - +0.067 (``shift``, ff)
+     - 0
+     - 0
+     - 55,809 (89 spares in use)
+     - :doc:`r13_release_1_3`
+   * - r14
+     - 261dd80
+     - release bars of release 1.3 (PASS)
+     - +1.242
+     - 0.00
+     - +0.067 (``shift``, ff)
+     - 0
+     - 0
+     - 55,809
+     - :doc:`r13_release_1_3`
 
-``runs/signoff.csv`` holds the figures of the last sign-off run made with
-``--record`` (r11). Sign-off's record check compares every later run with it.
+``runs/signoff.csv`` holds the figures of the last sign-off runs made with
+``--record`` (r13), a row set for each configuration, ``flrx`` (release 1.2)
+and ``flrx_eco1`` (release 1.3). Sign-off's record check compares every later
+run with them.

@@ -15,3 +15,19 @@ flrx,setup_slack_ns,1.24238
 flrx,synth_cells,44678
 flrx,timed_endpoints,60166
 flrx,wire_length_um,2.51592e+06
+flrx_eco1,bench_cycles_per_sample,16
+flrx_eco1,bench_stop_ack_cycles_max,4
+flrx_eco1,bench_traffic_end_ns,3937
+flrx_eco1,cell_area_um2,674074
+flrx_eco1,core_area_um2,6.35156e+06
+flrx_eco1,die_area_um2,6.45925e+06
+flrx_eco1,excepted_endpoints,446
+flrx_eco1,exceptions,17
+flrx_eco1,hold_slack_ns,0.067231
+flrx_eco1,max_delays_ns,146
+flrx_eco1,period_ns,12
+flrx_eco1,power_mw,148.942
+flrx_eco1,setup_slack_ns,1.24238
+flrx_eco1,synth_cells,44621
+flrx_eco1,timed_endpoints,60218
+flrx_eco1,wire_length_um,2.52879e+06

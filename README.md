@@ -12,42 +12,44 @@ core clock.
 
 ![placed layout](doc/layout.png)
 
-Every figure below comes from run r11 ([runs/r11_release_1_2.rst](runs/r11_release_1_2.rst)):
-commit 7640c5e, rebuilt from an empty build folder by `make signoff` and signed
-off with SIGNOFF PASS. This is release 1.2, which adds a fixed pin map, spare
-cells for metal-only changes and two stop and reset cases to release 1.1
-([doc/release_1.2.rst](doc/release_1.2.rst)). The picture marks the spare
-clusters in green. Timing, power
-and IR drop through the SRAMs are estimates, because the SRAMs have
+Every figure below comes from run r13 ([runs/r13_release_1_3.rst](runs/r13_release_1_3.rst)):
+commit 261dd80, rebuilt from an empty build folder by `make signoff` and
+signed off with SIGNOFF PASS. This is release 1.3: the base layers of
+release 1.2, rebuilt byte for byte, with a metal-only change on spare cells
+that makes `LOST` count every packet that a recorder reset loses
+([doc/release_1.3.rst](doc/release_1.3.rst)). The picture marks the spare
+clusters in green and the spare cells that the change uses in red. Timing,
+power and IR drop through the SRAMs are estimates, because the SRAMs have
 typical-only views. Times are in ns. Slack, recovery and removal, port skew
 and IR figures are the sign-off's; per-domain clock, reset and port budget
-figures come from the project's checks (`make checks`) on the same layout.
+figures come from the project's checks (`make eco1-checks`) on the same
+layout.
 
-| target | limit | measured (r11, commit 7640c5e) |
+| target | limit | measured (r13, commit 261dd80) |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; release bars passed (r12, 30 checks) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (`flrx_eco1`), and 29 for the rebuilt 1.2 (`flrx`); release bars of the change passed (r14, 31 checks) |
 | setup, `func`, ss / tt / ff | >= 0 at 12 ns | +1.242 / +3.830 / +4.356 |
-| hold, `func`, ss / tt / ff | >= 0 | +0.362 / +0.174 / +0.099 |
-| setup, `shift`, ss / ff | >= 0 at 40 ns | +12.798 / +16.804 |
-| hold, `shift`, ss / ff | >= 0 | +0.362 / +0.103 |
-| recovery / removal, `func`, ss | >= 0 | +3.163 / +0.356 |
+| hold, `func`, ss / tt / ff | >= 0 | +0.381 / +0.186 / +0.099 |
+| setup, `shift`, ss / ff | >= 0 at 40 ns | +12.797 / +16.804 |
+| hold, `shift`, ss / ff | >= 0 | +0.381 / +0.067 |
+| recovery / removal, `func`, ss | >= 0 | +3.133 / +0.356 |
 | recovery / removal, `func`, ff | >= 0 | +8.521 / +0.098 |
-| recovery / removal, `shift`, ss | >= 0 | +10.322 / +19.293 |
-| recovery / removal, `shift`, ff | >= 0 | +15.601 / +19.776 |
-| asynchronous pins with both checks | every pin, both modes and corners | 1,601 of 1,601, spare flops left out; 8 removal checks in `func` cut with their reason |
-| AXI4-Lite inputs, setup ss / hold ff | 10 ns budget | +11.017 / +0.097 |
+| recovery / removal, `shift`, ss | >= 0 | +10.291 / +19.294 |
+| recovery / removal, `shift`, ff | >= 0 | +15.590 / +19.776 |
+| asynchronous pins with both checks | every pin, both modes and corners | 1,611 of 1,611 (10 used spare flops included, unused ones left out); 8 removal checks in `func` cut with their reason |
+| AXI4-Lite inputs, setup ss / hold ff | 10 ns budget | +11.018 / +0.097 |
 | AXI4-Lite outputs, setup ss / hold ff | 12 ns budget | +7.944 / +0.307 |
-| sample inputs, setup ss / hold ff | 20 ns budget | +25.917 / +0.096 |
-| `m_axis_tready`, setup ss / hold ff | 9 ns budget | +7.117 / +0.222 |
-| AXI4-Stream outputs, setup ss / hold ff | 9 ns budget | +8.480 / +0.276 |
-| `status_lock`, `irq`, setup ss / hold ff | 5.4 ns budget | +3.629 / +0.350 |
+| sample inputs, setup ss / hold ff | 20 ns budget | +25.917 / +0.095 |
+| `m_axis_tready`, setup ss / hold ff | 9 ns budget | +7.007 / +0.229 |
+| AXI4-Stream outputs, setup ss / hold ff | 9 ns budget | +7.858 / +0.276 |
+| `status_lock`, `irq`, setup ss / hold ff | 5.4 ns budget | +3.630 / +0.350 |
 | scan ports, `shift` | 40% budgets | met (sign-off slack and port skew pass) |
-| port registers' spread from their mean, ss | core 0.5, cfg 0.72, smp 1.5, rec 0.6, scan 1.2 | core 0.002, cfg 0.144, smp 0.007, rec 0.080, scan 0.197 |
-| skew, ss: core / cfg / smp / rec | <= 0.6 | 0.350 / 0.239 / 0.067 / 0.138 |
-| insertion, ss: core / cfg / smp / rec | <= 3.5; core kept <= 3.35 | 3.251 / 1.879 / 1.945 / 1.677 |
-| insertion in `shift` from each mux, ss | <= 3.5 | 3.231 / 1.843 / 2.061 / 1.464 |
-| `scan_clk` insertion from its port / spread over its sinks, `shift`, ss | <= 3.5, kept <= 3.4 / <= 0.6 | 3.293 / 0.369 (1.1: 3.299 / 0.400) |
-| reset release, ss: core / cfg / smp / rec | core 12, others one cycle | 8.140 / 0.595 / 1.134 / 1.287 |
+| port registers' spread from their mean, ss | core 0.5, cfg 0.72, smp 1.5, rec 0.6, scan 1.2 | core 0.002, cfg 0.144, smp 0.007, rec 0.080, scan 0.197 (r11; the change moves no port register or clock buffer; sign-off's port skew passed in r13) |
+| skew, ss: core / cfg / smp / rec | <= 0.6 | 0.346 / 0.240 / 0.067 / 0.162 |
+| insertion, ss: core / cfg / smp / rec | <= 3.5; core kept <= 3.35 | 3.252 / 1.878 / 1.944 / 1.701 |
+| insertion in `shift` from each mux, ss | <= 3.5 | 3.233 / 1.842 / 2.062 / 1.489 |
+| `scan_clk` insertion from its port / spread over its sinks, `shift`, ss | <= 3.5, kept <= 3.4 / <= 0.6 | 3.296 / 0.373 (1.2: 3.293 / 0.369) |
+| reset release, ss: core / cfg / smp / rec | core 12, others one cycle | 8.182 / 0.595 / 1.134 / 1.289 |
 | stop: edges to a held clock | <= 6 | 4 (`stopreset` and `stopreset8`) |
 | shortest phase after a restart | >= 45% of the period | 50.0% (RTL, clock monitors) |
 | outline | die area 6.39e6 to 6.52e6 um2 | 2892.48 x 2233.12 um, 6.459e6 um2 |
@@ -55,18 +57,20 @@ figures come from the project's checks (`make checks`) on the same layout.
 | starting utilization | 46% | 46% set; 47.3% after the back end (1.1: 47.1%) |
 | keep-out, 250 x 200 um north-east | no cells, no met1 to met4 | met5 only (`make handoff-check`, LEF and GDS) |
 | pin map | every pin as in the 1.1 table | 221 of 221 pins equal in layer, shape and position (`make handoff-check`) |
-| spare cells | every register within 150 um of a complete cluster; about 1% to 2% of the placed instances | 70 clusters of 15 cells, 1,050 cells, 1.92% of 54,656 at placement; farthest register 142.1 um (floorplan check) |
+| spare cells | every register within 150 um of a complete cluster; about 1% to 2% of the placed instances | missed after the change: 89 of 1,050 spare cells in use in 12 of 70 clusters, 58 complete clusters, 2,099 registers farther than 150 um, the farthest 998.6 um (floorplan check by hand; 142.1 um in 1.2) |
+| `LOST` at a `rec` reset | every packet that the reset keeps from leaving whole, counted once | exact at all 11 resets of `rec_lost` (17 of 17; 1.2 RTL: 3 of 17) |
+| metal-only change | spare cells only; no cell added, removed, resized or moved; met4, via3, met5, via4 unchanged | 0 / 0 / 0 / 0 (sign-off goals); li1 to met3 changed, 133 nets rerouted; met4, via3, met5, via4 and base layers unchanged (frozen) |
 | sample port after a stop and restart | sample at the 12th `smp_clk` edge taken | taken after every `smp` and `core` stop of `restart_edge`, first taken at edge 6 at the latest |
 | `smp` reset alone at the eight-channel load | only packets that the rule allows are lost | 5 of 20 delivered and equal, 15 lost under the `smp` rule, sample FIFO flushed clean twice (`smp_reset8`) |
 | static IR drop, VPWR / VGND | <= 3% | 0.093% / 0.103% (estimate) |
-| placed instances | planned 38,000, corrected to about 53,000 at N = 16 | 55,809 with 1,050 spare cells (44,678 after synthesis) |
+| placed instances | planned 38,000, corrected to about 53,000 at N = 16 | 55,809 with 1,050 spare cells, 89 of them in use (44,678 after synthesis of 1.2) |
 | throughput | <= 16 core cycles per sample | 16.00 |
-| line / branch coverage | >= 90% | 99.9% / 99.3% |
-| testbench in the four-state simulator | every run passes | 13 of 13, `smp_reset8` and `restart_edge` included (`make bench-four-state`) |
+| line / branch coverage | >= 90% | 99.9% / 99.2% |
+| testbench in the four-state simulator | every run passes | 13 of 13 on the patched RTL, `rec_lost` included (`make eco1-checks`), and 13 of 13 on 1.2 |
 | metal density, whole block | clear area >= 40% (li1 to met4), >= 24% (met5) | highest metal 40.6% (met5), 34.4% (met2) |
 | hand-off netlist against the RTL | equivalent | EQUIVALENT (`make equiv-final`) |
-| mutants caught, all / control | >= 85% / >= 70% | 27 of 30 (90%) / 19 of 20 (95%); 21 and 25 also by unit benches |
-| power, typical corner (estimate) | - | 148.8 mW: clock network 24.5, registers 41.3, combinational 5.4, SRAMs 77.6, of which leakage 0.13 |
+| mutants caught, all / control | >= 85% / >= 70% | 27 of 30 (90%) / 19 of 20 (95%); survivors 22 and 26 (21 and 25 of 1.2) also by unit benches on the 1.2 RTL |
+| power, typical corner (estimate) | - | 148.9 mW: clock network 24.6, registers 41.3, combinational 5.4, SRAMs 77.6, of which leakage 0.13 |
 
 The planned 38,000 instances were an estimate. The trial synthesis put the
 psync with its CORDIC, the tracker and the FFT well above the plan, which had
@@ -84,13 +88,26 @@ N = 16.
 | 1.0 | 8916bab | r05 (`make signoff`), r06 (`--release`) | [doc/release_1.0.rst](doc/release_1.0.rst) |
 | 1.1 | 2984720 | r09 (`make signoff`), r10 (`--release`) | [doc/release_1.1.rst](doc/release_1.1.rst) |
 | 1.2 | 7640c5e | r11 (`make signoff`), r12 (`--release`) | [doc/release_1.2.rst](doc/release_1.2.rst) |
+| 1.3 | 261dd80 | r13 (`make signoff`, both configurations), r14 (`--release`) | [doc/release_1.3.rst](doc/release_1.3.rst); the base layers of 1.2 with a metal change |
 
 A release is the layout that `make signoff` builds from its commit. Later
-commits of a release change documents and run records only.
+commits of a release change documents and run records only. From 1.3 on,
+`make signoff` builds release 1.2 and the metal-only change on it; a checkout
+of 7640c5e lacks the limits file `signoff/flrx_eco1.limits.toml`, which the
+lock of later releases holds, so its lock check fails until that file is
+copied in.
 
 ## Closed and open
 
-Closed: sign-off of release 1.2 from a clean checkout (r11, SIGNOFF PASS,
+Closed: release 1.3, the metal-only change that makes `LOST` count every
+packet that a `rec` reset keeps from leaving whole, with its rule, three
+readings of the plan ([doc/design_review.rst](doc/design_review.rst)), the
+bench run `rec_lost` that fails on the 1.2 RTL and on a bad patch, the change
+on spare cells alone with met4 and above unchanged, and both configurations
+signed off from a clean checkout (r13, SIGNOFF PASS for `flrx` and
+`flrx_eco1`; release bars of the change in r14); the own checks telling used
+spare cells from unused ones by their connections. From earlier releases:
+sign-off of release 1.2 from a clean checkout (r11, SIGNOFF PASS,
 with the die-area goal, and the release bars in r12), the pin map of release
 1.1 kept as a fixed table and checked pin by pin at hand-off
 ([doc/integration_pins.rst](doc/integration_pins.rst)), spare clusters for
@@ -114,6 +131,25 @@ netlist.
 
 Open:
 
+* Release 1.3 uses 89 spare cells in 12 clusters, so the spare coverage of
+  1.2 is missed: 2,099 registers, around the RS decoder and the stream FIFO,
+  are farther than 150 um from a cluster with every cell unused, the farthest
+  at 998.6 um. 957 spare cells remain unused.
+* The worst slew of the change is at its 0.75 ns limit (sign-off's
+  electrical check passes), and its repeaters were chosen from a placement
+  estimate of the slew.
+* The 16 used spare flops stand in no scan chain, so scan test neither loads
+  nor observes them.
+* `rec_lost` places its resets far from packet boundaries, at two phases
+  against `core_clk`, and no `rec` reset of it meets a `core` stop, a `core`
+  reset or another flush; those cases were worked in the readings of the
+  plan and in short simulations of the stream FIFO, not in the bench.
+  `stream_fifo_tb` is not run on the patched stream FIFO, and the stop and
+  reset runs with the clock and FIFO monitors leave out `rec_lost`.
+* The reset skew between the stream FIFO's request register and
+  `m_axis_tvalid`, on which the count relies, is bounded only by the `rec`
+  reset release figure (1.289 ns), with no limit of its own.
+
 * The sign-off counts four surviving mutants. Mutants 21 and 25 are caught
   only by unit benches (`make -C tests/units/clocking mutant-21` and
   `mutant-25`), which the sign-off does not run, and 2 and 95 are proved to
@@ -135,17 +171,13 @@ Open:
   loss of a sample taken just before the reset falls, which the `smp` rule
   does not allow, is not probed.
 * The spare clusters are checked on the placement (the floorplan check, run
-  by CI); on the routed layout of r11 the same item was read once by hand.
-* The spare flops have their scan inputs tied low and stand in no chain, so
-  a spare flop brought into use by a metal change is not scan-tested until
-  a later release stitches it.
+  by CI); on the routed layouts of r11 and of the change in r13 the same item
+  was read by hand, not by `make signoff`.
 * The rules for packets across a `core` or `rec` reset set no time by which a
-  packet must have started, so a loss before such a round is excused by it.
-  `LOST` is checked only as a bound and stayed at 0, and no `rec` reset falls
-  with a whole packet waiting in the stream FIFO, where a flush may drop a
-  packet that the rules do not allow to be lost. These were found by reading
-  the interface against the bench and were not run
-  ([doc/stop_reset_restart.rst](doc/stop_reset_restart.rst)).
+  packet must have started, so a loss before such a round is excused by it
+  ([doc/stop_reset_restart.rst](doc/stop_reset_restart.rst)). In release 1.2
+  `LOST` misses the packets cut on the port and flushed whole at a `rec`
+  reset; 1.3 counts them.
 * The design is 55,809 placed instances, 1,050 of them spare cells, against
   the plan's 38,000.
 * Throughput is exactly 16.00 core cycles per sample, with no margin.
@@ -154,7 +186,8 @@ Open:
   counters and the packets.
 
 RTL freeze is declared at commit fa5e3e9 (the RTL is that of commit
-84f8ab2). No RTL change has been made since.
+84f8ab2). `rtl/` has not changed since. The change of release 1.3 is the
+patch `eco/rtl.patch`, which make applies to a copy in the build folder.
 
 ## Using the repository
 
@@ -164,7 +197,11 @@ RTL freeze is declared at commit fa5e3e9 (the RTL is that of commit
 | `make bench` | the sign-off checks lock, design and bench on the RTL |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make ci` | what CI runs (`.ci/run`) |
-| `make signoff` | rebuild to GDS and run the whole sign-off and the project's own checks |
+| `make signoff` | rebuild release 1.2 and its metal-only change (1.3) to GDS, and run the whole sign-off and the project's own checks on both |
+| `make eco1-bench` | the sign-off checks lock, design and bench on the patched RTL of 1.3 |
+| `make eco1-rec-lost-bad` | `rec_lost` on the 1.2 RTL and on a bad patch, both of which must fail |
+| `make eco1-layout` | the metal-only change on the routed 1.2 database, with its summary |
+| `make eco1-checks` | the project's own checks on the layout and RTL of 1.3 |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC views, and their check |
 | `make checks` | the project's own checks on the latest layout ([doc/units/own_checks.rst](doc/units/own_checks.rst)) |
 | `make recovery-removal-report` | regenerate [doc/recovery_removal.rst](doc/recovery_removal.rst) |
