@@ -15,9 +15,9 @@ help:
 	@echo "make model     regenerate the test cases from the reference model"
 	@echo "make lint      lint the RTL"
 	@echo "make bench     sign-off checks lock, design and bench on the RTL"
-	@echo "make ci        what CI runs: bench, coverage, mutants, flow to placement, equivalence, early sign-off, floorplan check, and the bench of the metal-only change"
+	@echo "make ci        what CI runs: bench, coverage, mutants, flow to placement, equivalence, early sign-off, floorplan check and the bad inputs of the own checks"
 	@echo "make place     synthesis, floorplan, scan and placement"
-	@echo "make signoff   rebuild release 1.2 and its metal-only change, and run the whole sign-off and the project's own scripts on both"
+	@echo "make signoff   rebuild the layout, and run the whole sign-off and the project's own scripts"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC views, and their check"
 
 include tools/tools.mk
@@ -26,9 +26,6 @@ include flow/flow.mk
 -include tools/equiv.mk
 -include scripts/checks.mk
 -include scripts/mutant_proofs.mk
--include eco/eco.mk
--include eco/release.mk
--include eco/bench.mk
 
 # reference model and cases
 model:
@@ -60,25 +57,19 @@ ci:
 	    "mutant-25=$(MAKE) -C tests/units/clocking mutant-25" \
 	    "mutant-proofs-bad=$(MAKE) mutant-proofs-bad" \
 	    "four-state=$(MAKE) bench-four-state bench-four-state-bad" \
-	    "eco-function=$(MAKE) eco1-bench" \
-	    "eco-rec-lost-bad=$(MAKE) eco1-rec-lost-bad"
+	    "rec-lost-bad=$(MAKE) rec-lost-bad"
 
-# full rebuild and sign-off of release 1.2 and of its metal-only change
-# A failing item is reported, and the own checks still run. The checks of one
-# layout run beside the sign-off of the other, one sign-off at a time.
-# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+# full rebuild and sign-off
+# A failing item is reported, and the own checks still run beside the
+# sign-off. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: eco gds views layout-picture eco1-layout eco1-handoff
+signoff: eco gds views layout-picture
 	verdict=0; \
-	    signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/flrx 2>&1 | tee $(BUILD)/signoff.log || verdict=1; \
 	    { status=0; $(MAKE) checks || status=1; $(MAKE) handoff-check || status=1; $(MAKE) equiv-final || status=1; \
 	      exit $$status; } > $(BUILD)/checks.log 2>&1 & checks=$$!; \
-	    $(MAKE) eco1-signoff || verdict=1; \
-	    wait $$checks || { verdict=1; echo "checks of release 1.2 failed"; }; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/flrx 2>&1 | tee $(BUILD)/signoff.log || verdict=1; \
+	    wait $$checks || { verdict=1; echo "own checks failed"; }; \
 	    tail -40 $(BUILD)/checks.log; \
-	    $(MAKE) eco1-checks || verdict=1; \
-	    $(MAKE) eco1-handoff-check || verdict=1; \
-	    $(MAKE) eco1-equiv-final || verdict=1; \
 	    exit $$verdict
 
 handoff: gds views

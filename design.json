@@ -118,7 +118,7 @@
       "+test=rs_errors",
       "+test=stops",
       "+test=stop_reset_order +then=smp_reset8",
-      "+test=copyout",
+      "+test=copyout +then=rec_lost",
       "+test=gap +then=restart_edge",
       "+test=backpressure",
       "+test=registers"

@@ -575,6 +575,7 @@ module flrx #(
   logic [40:0] sf_wr_data;
   logic        sf_wr_ready;
   logic        sf_abort;
+  logic        sf_lost;
   logic        ev_uncorrectable;
   logic        ev_dropped;
   logic        ev_lost;
@@ -602,6 +603,7 @@ module flrx #(
     .sf_wr_data       (sf_wr_data),
     .sf_wr_ready      (sf_wr_ready),
     .sf_abort         (sf_abort),
+    .sf_lost          (sf_lost),
     .ev_uncorrectable (ev_uncorrectable),
     .ev_dropped       (ev_dropped),
     .ev_lost          (ev_lost),
@@ -631,11 +633,16 @@ module flrx #(
     .sf_wr_data  (sf_wr_data),
     .sf_wr_ready (sf_wr_ready),
     .sf_abort    (sf_abort),
+    .sf_lost     (sf_lost),
     .rec_clk     (rec_clk_gated),
     .rec_rst_n   (rec_reset_n),
     .rec_valid   (rec_valid),
     .rec_data    (rec_data),
-    .rec_pop     (rec_pop)
+    .rec_pop     (rec_pop),
+    .rec_clk_free (rec_clk_free),
+    .port_valid  (m_axis_tvalid),
+    .port_ready  (m_axis_tready),
+    .port_last   (m_axis_tlast)
   );
 
   axis_master u_axis (

@@ -17,6 +17,7 @@ module rs_copier (
   output logic [40:0] sf_wr_data,
   input  logic        sf_wr_ready,
   input  logic        sf_abort,
+  input  logic        sf_lost,
   output logic        ev_lost
 );
 
@@ -62,7 +63,7 @@ module rs_copier (
       ev_lost <= 1'b0;
     end else begin
       read_pipe <= {read_pipe[1:0], mem_grant};
-      ev_lost <= 1'b0;
+      ev_lost <= sf_lost;
 
       if (sf_abort) begin
         // a packet with beats already in the stream fifo is lost. One not yet begun is read again.

@@ -25,6 +25,7 @@ module rs_decoder (
   output logic [40:0] sf_wr_data,
   input  logic        sf_wr_ready,
   input  logic        sf_abort,
+  input  logic        sf_lost,
 
   // events
   output logic        ev_uncorrectable,
@@ -136,6 +137,7 @@ module rs_decoder (
     .sf_wr_data  (sf_wr_data),
     .sf_wr_ready (sf_wr_ready),
     .sf_abort    (sf_abort),
+    .sf_lost     (sf_lost),
     .ev_lost     (ev_lost)
   );
 

@@ -400,3 +400,28 @@ density-bad:
 
 density-edited:
 	$(call density_check,$(CHECK_BUILD)/density_bad/dense_block.gds,dense_block,density_bad)
+
+# rec_lost on a design that must fail
+# The uncounted cut takes a packet as gone once its first beat is presented,
+# so the two resets with the port idle pass and the other nine miss.
+REC_LOST_BAD := $(BUILD)/rec_lost_bad
+REC_LOST_BENCH := tb/axil_checker.sv tb/axis_checker.sv tb/stop_checker.sv tb/flrx_tb.sv
+REC_LOST_MISS := ^MISS .*rec_lost reset [0-9]* (.*): LOST rose by
+REC_LOST_WANT := 9
+
+.PHONY: rec-lost-bad
+rec-lost-bad:
+	@test -n "$(SIM_RUN)" -a -n "$(SIM_TOP)" || { echo "rec_lost: the simulator is not defined"; exit 1; }
+	rm -rf $(REC_LOST_BAD)
+	mkdir -p $(REC_LOST_BAD)
+	cp -r rtl $(REC_LOST_BAD)/
+	patch -d $(REC_LOST_BAD) -p1 --batch --no-backup-if-mismatch < tests/cases/rec_lost/uncounted_cut.patch
+	timeout $(CHECK_TIMEOUT) $(SIM_RUN) -f tests/xcheck/files.f $(REC_LOST_BAD)/rtl/*.sv $(REC_LOST_BENCH) \
+	    $(SIM_TOP) flrx_tb +test=rec_lost +period_ns=12.0 > $(REC_LOST_BAD)/sim.log 2>&1 || true
+	grep '$(REC_LOST_MISS)' $(REC_LOST_BAD)/sim.log || true
+	found=$$(grep -c '$(REC_LOST_MISS)' $(REC_LOST_BAD)/sim.log || true); \
+	last=$$(grep '^BENCH ' $(REC_LOST_BAD)/sim.log | tail -1 || true); \
+	if [ "$$last" = "BENCH PASS" ]; then echo "rec_lost passed on the uncounted cut"; exit 1; fi; \
+	if [ -z "$$last" ]; then echo "rec_lost did not finish on the uncounted cut"; exit 1; fi; \
+	if [ "$$found" -ne $(REC_LOST_WANT) ]; then echo "rec_lost on the uncounted cut: $$found resets missed LOST, expected $(REC_LOST_WANT)"; exit 1; fi; \
+	echo "rec_lost on the uncounted cut: $$last, $$found resets missed LOST, as expected"
