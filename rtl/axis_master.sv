@@ -1,4 +1,5 @@
 module axis_master (
+  input  logic        scan_en,
   input  logic        rec_clk_free,
   input  logic        rec_rst_n,
   input  logic        rec_running,
@@ -29,10 +30,17 @@ module axis_master (
     end
   end
 
-  always_ff @(posedge rec_clk_free) begin
-    if (rec_pop) begin
-      {m_axis_tuser, m_axis_tid, m_axis_tlast, m_axis_tkeep, m_axis_tdata} <= rec_data;
-    end
+  logic beat_clk;
+
+  clock_gate u_cg_beat (
+    .clk         (rec_clk_free),
+    .enable      (rec_pop),
+    .test_enable (scan_en),
+    .clk_gated   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    {m_axis_tuser, m_axis_tid, m_axis_tlast, m_axis_tkeep, m_axis_tdata} <= rec_data;
   end
 
   // the beat holds until it is taken

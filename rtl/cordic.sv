@@ -1,5 +1,7 @@
 module cordic (
+  input  logic        scan_en,
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        in_valid,
   input  logic        in_vector,
   input  logic [17:0] in_x,
@@ -49,18 +51,46 @@ module cordic (
   logic signed [17:0] gain_y;
   logic [15:0]        gain_z;
 
-  // operands are held between issues so that the idle pipeline does not toggle
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      load_vector <= in_vector;
-      load_x      <= {in_x, 3'b000};
-      load_y      <= {in_y, 3'b000};
-      load_z      <= in_z;
+  // Each stage is clocked only in the cycle its operand arrives. Between loads it would
+  // recompute the value it holds, so the results match those of a free-running pipeline.
+  logic [STAGES+2:0] advance;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance <= '0;
+    end else begin
+      advance <= {advance[STAGES+1:0], in_valid};
     end
   end
 
+  // operands are held between issues so that the idle pipeline does not toggle
+  logic load_clk;
+
+  clock_gate u_cg_load (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .clk_gated   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    load_vector <= in_vector;
+    load_x      <= {in_x, 3'b000};
+    load_y      <= {in_y, 3'b000};
+    load_z      <= in_z;
+  end
+
   // quarter turns
-  always_ff @(posedge clk) begin
+  logic quarter_clk;
+
+  clock_gate u_cg_quarter (
+    .clk         (clk),
+    .enable      (advance[0]),
+    .test_enable (scan_en),
+    .clk_gated   (quarter_clk)
+  );
+
+  always_ff @(posedge quarter_clk) begin
     vector[0] <= load_vector;
     if (load_vector) begin
       if (!load_x[20]) begin
@@ -100,10 +130,18 @@ module cordic (
   // micro-rotations
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
     logic up;
+    logic stage_clk;
 
     assign up = vector[stage] ? y[stage][20] : !z[stage][16];
 
-    always_ff @(posedge clk) begin
+    clock_gate u_cg_stage (
+      .clk         (clk),
+      .enable      (advance[stage+1]),
+      .test_enable (scan_en),
+      .clk_gated   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
       vector[stage+1] <= vector[stage];
       if (up) begin
         x[stage+1] <= x[stage] - (y[stage] >>> stage);
@@ -118,7 +156,16 @@ module cordic (
   end
 
   // gain of 1/K as 2^-1 + 2^-3 - 2^-6 - 2^-9, with the rounding constant in the low term
-  always_ff @(posedge clk) begin
+  logic gain_clk;
+
+  clock_gate u_cg_gain (
+    .clk         (clk),
+    .enable      (advance[STAGES+1]),
+    .test_enable (scan_en),
+    .clk_gated   (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
     gain_x_high <= (x[STAGES] >>> 1) + (x[STAGES] >>> 3);
     gain_x_low  <= (x[STAGES] >>> 6) + (x[STAGES] >>> 9) - 21'sd4;
     gain_y_high <= (y[STAGES] >>> 1) + (y[STAGES] >>> 3);
@@ -129,7 +176,16 @@ module cordic (
   assign gain_x = 18'((gain_x_high - gain_x_low) >>> 3);
   assign gain_y = 18'((gain_y_high - gain_y_low) >>> 3);
 
-  always_ff @(posedge clk) begin
+  logic out_clk;
+
+  clock_gate u_cg_out (
+    .clk         (clk),
+    .enable      (advance[STAGES+2]),
+    .test_enable (scan_en),
+    .clk_gated   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     out_x <= gain_x;
     out_y <= gain_y;
     out_z <= gain_z;

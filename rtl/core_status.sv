@@ -1,4 +1,5 @@
 module core_status (
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        srst_n,
 
@@ -64,34 +65,77 @@ module core_status (
   end
 
   // counters
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      count_decoded   <= 32'd0;
-      count_corrected <= 32'd0;
-      count_failed    <= 32'd0;
-      count_dropped   <= 32'd0;
-      count_lost      <= 32'd0;
-      count_gaps      <= 32'd0;
-    end else begin
-      if (ev_decoded) begin
-        count_decoded <= count_decoded + 32'd1;
-      end
-      if (ev_corrected) begin
-        count_corrected <= count_corrected + 32'd1;
-      end
-      if (ev_uncorrectable) begin
-        count_failed <= count_failed + 32'd1;
-      end
-      if (ev_dropped) begin
-        count_dropped <= count_dropped + 32'd1;
-      end
-      if (ev_lost) begin
-        count_lost <= count_lost + 32'd1;
-      end
-      if (ev_gap) begin
-        count_gaps <= count_gaps + 32'd1;
-      end
-    end
+  logic count_decoded_clk;
+  logic count_corrected_clk;
+  logic count_failed_clk;
+  logic count_dropped_clk;
+  logic count_lost_clk;
+  logic count_gaps_clk;
+
+  clock_gate u_cg_count_decoded (
+    .clk         (clk),
+    .enable      (ev_decoded || !srst_n),
+    .test_enable (scan_en),
+    .clk_gated   (count_decoded_clk)
+  );
+
+  clock_gate u_cg_count_corrected (
+    .clk         (clk),
+    .enable      (ev_corrected || !srst_n),
+    .test_enable (scan_en),
+    .clk_gated   (count_corrected_clk)
+  );
+
+  clock_gate u_cg_count_failed (
+    .clk         (clk),
+    .enable      (ev_uncorrectable || !srst_n),
+    .test_enable (scan_en),
+    .clk_gated   (count_failed_clk)
+  );
+
+  clock_gate u_cg_count_dropped (
+    .clk         (clk),
+    .enable      (ev_dropped || !srst_n),
+    .test_enable (scan_en),
+    .clk_gated   (count_dropped_clk)
+  );
+
+  clock_gate u_cg_count_lost (
+    .clk         (clk),
+    .enable      (ev_lost || !srst_n),
+    .test_enable (scan_en),
+    .clk_gated   (count_lost_clk)
+  );
+
+  clock_gate u_cg_count_gaps (
+    .clk         (clk),
+    .enable      (ev_gap || !srst_n),
+    .test_enable (scan_en),
+    .clk_gated   (count_gaps_clk)
+  );
+
+  always_ff @(posedge count_decoded_clk) begin
+    count_decoded <= srst_n ? count_decoded + 32'd1 : 32'd0;
+  end
+
+  always_ff @(posedge count_corrected_clk) begin
+    count_corrected <= srst_n ? count_corrected + 32'd1 : 32'd0;
+  end
+
+  always_ff @(posedge count_failed_clk) begin
+    count_failed <= srst_n ? count_failed + 32'd1 : 32'd0;
+  end
+
+  always_ff @(posedge count_dropped_clk) begin
+    count_dropped <= srst_n ? count_dropped + 32'd1 : 32'd0;
+  end
+
+  always_ff @(posedge count_lost_clk) begin
+    count_lost <= srst_n ? count_lost + 32'd1 : 32'd0;
+  end
+
+  always_ff @(posedge count_gaps_clk) begin
+    count_gaps <= srst_n ? count_gaps + 32'd1 : 32'd0;
   end
 
 endmodule

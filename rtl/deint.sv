@@ -1,4 +1,5 @@
 module deint (
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        rst_n,
 
@@ -115,32 +116,47 @@ module deint (
   end
 
   // counters and queue
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic channel_clk;
+
+  clock_gate u_cg_channel (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .clk_gated   (channel_clk)
+  );
+
+  always_ff @(posedge channel_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 8; c++) begin
         pair_count[c] <= 7'd0;
         block_count[c] <= 2'd0;
         write_ram[c] <= 1'b0;
         dropping[c] <= 1'b0;
-        queued[c] <= 2'b00;
         queued_block[c][0] <= 2'd0;
         queued_block[c][1] <= 2'd0;
+      end
+    end else begin
+      pair_count[in_chan] <= count + 7'd1;
+      block_count[in_chan] <= closing ? block + 2'd1 : block;
+      dropping[in_chan] <= drop;
+      if (closing && !drop) begin
+        queued_block[in_chan][ram] <= block;
+        write_ram[in_chan] <= !ram;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 8; c++) begin
+        queued[c] <= 2'b00;
       end
       reading <= 1'b0;
       reading_chan <= 3'd0;
       reading_ram <= 1'b0;
     end else begin
-      if (in_valid) begin
-        pair_count[in_chan] <= count + 7'd1;
-        block_count[in_chan] <= closing ? block + 2'd1 : block;
-        dropping[in_chan] <= drop;
-        if (closing) begin
-          if (!drop) begin
-            queued[in_chan][ram] <= 1'b1;
-            queued_block[in_chan][ram] <= block;
-            write_ram[in_chan] <= !ram;
-          end
-        end
+      if (in_valid && closing && !drop) begin
+        queued[in_chan][ram] <= 1'b1;
       end
 
       if (part_release) begin

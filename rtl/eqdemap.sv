@@ -1,4 +1,5 @@
 module eqdemap (
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        rst_n,
 
@@ -39,9 +40,11 @@ module eqdemap (
   logic signed [32:0] rounded;
   logic [1:0]         scaled_element;
   logic [1:0]         shifted_element;
+  logic               shifter_load;
   logic signed [13:0] norm_re;
   logic signed [13:0] norm_im;
   logic signed [13:0] norm_energy;
+  logic               norm_load;
 
   // demapping
   logic signed [15:0] boundary;
@@ -74,15 +77,34 @@ module eqdemap (
   endfunction
 
   // control
+  logic job_clk;
+
+  clock_gate u_cg_job (
+    .clk         (clk),
+    .enable      (eqd_valid),
+    .test_enable (scan_en),
+    .clk_gated   (job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      modulation <= 2'd0;
+      channel    <= 3'd0;
+      mantissa   <= 1'b0;
+      shift      <= 5'd0;
+    end else begin
+      modulation <= (eqd_mod == 2'd3) ? 2'd0 : eqd_mod;
+      channel    <= eqd_chan;
+      mantissa   <= eqd_mantissa;
+      shift      <= unclamped_shift[5] ? 5'd0 : unclamped_shift[4:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage       <= 9'd0;
       first_stage <= 9'd0;
       element     <= 2'd0;
-      modulation  <= 2'd0;
-      channel     <= 3'd0;
-      mantissa    <= 1'b0;
-      shift       <= 5'd0;
       pair_index  <= 2'd3;
       llr_valid   <= 1'b0;
       llr_first   <= 1'b0;
@@ -91,12 +113,6 @@ module eqdemap (
       stage       <= {stage[7:0], eqd_valid};
       first_stage <= {first_stage[7:0], eqd_valid && eqd_first};
       element     <= eqd_valid ? 2'd1 : (element == 2'd0 || element == 2'd2) ? 2'd0 : element + 2'd1;
-      if (eqd_valid) begin
-        modulation <= (eqd_mod == 2'd3) ? 2'd0 : eqd_mod;
-        channel    <= eqd_chan;
-        mantissa   <= eqd_mantissa;
-        shift      <= unclamped_shift[5] ? 5'd0 : unclamped_shift[4:0];
-      end
 
       llr_valid <= 1'b0;
       llr_first <= 1'b0;
@@ -138,7 +154,20 @@ module eqdemap (
   // the job values are taken with eqd_valid, so the first element uses the inputs directly
   assign scale_by_three = eqd_valid ? eqd_mantissa : mantissa;
 
-  always_ff @(posedge clk) begin
+  // The inputs and the job values change only with eqd_valid, and the element count
+  // returns to zero two cycles later, so both shifter stages are settled four cycles on.
+  assign shifter_load = eqd_valid || stage[3:0] != 4'd0;
+
+  logic shifter_clk;
+
+  clock_gate u_cg_shifter (
+    .clk         (clk),
+    .enable      (shifter_load),
+    .test_enable (scan_en),
+    .clk_gated   (shifter_clk)
+  );
+
+  always_ff @(posedge shifter_clk) begin
     if (scale_by_three) begin
       scaled <= 33'(selected) + (33'(selected) <<< 1);
     end else begin
@@ -147,7 +176,7 @@ module eqdemap (
     scaled_element <= eqd_valid ? 2'd0 : element;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shifter_clk) begin
     if (shift == 5'd0) begin
       shifted <= scaled;
     end else begin
@@ -158,46 +187,114 @@ module eqdemap (
 
   assign rounded = (shift == 5'd0) ? shifted : (shifted + 33'sd1) >>> 1;
 
-  always_ff @(posedge clk) begin
-    if (stage[1] || stage[2] || stage[3]) begin
-      case (shifted_element)
-        2'd0:    norm_re <= (rounded > 33'(NORM_MAX)) ? NORM_MAX : (rounded < 33'(NORM_MIN)) ? NORM_MIN : 14'(rounded);
-        2'd1:    norm_im <= (rounded > 33'(NORM_MAX)) ? NORM_MAX : (rounded < 33'(NORM_MIN)) ? NORM_MIN : 14'(rounded);
-        default: norm_energy <= (rounded > 33'(NORM_MAX)) ? NORM_MAX : (rounded < 33'(NORM_MIN)) ? NORM_MIN : 14'(rounded);
-      endcase
-    end
+  assign norm_load = stage[1] || stage[2] || stage[3];
+
+  logic norm_re_clk;
+
+  clock_gate u_cg_norm_re (
+    .clk         (clk),
+    .enable      (norm_load && shifted_element == 2'd0),
+    .test_enable (scan_en),
+    .clk_gated   (norm_re_clk)
+  );
+
+  logic norm_im_clk;
+
+  clock_gate u_cg_norm_im (
+    .clk         (clk),
+    .enable      (norm_load && shifted_element == 2'd1),
+    .test_enable (scan_en),
+    .clk_gated   (norm_im_clk)
+  );
+
+  logic norm_energy_clk;
+
+  clock_gate u_cg_norm_energy (
+    .clk         (clk),
+    .enable      (norm_load && shifted_element != 2'd0 && shifted_element != 2'd1),
+    .test_enable (scan_en),
+    .clk_gated   (norm_energy_clk)
+  );
+
+  always_ff @(posedge norm_re_clk) begin
+    norm_re <= (rounded > 33'(NORM_MAX)) ? NORM_MAX : (rounded < 33'(NORM_MIN)) ? NORM_MIN : 14'(rounded);
+  end
+
+  always_ff @(posedge norm_im_clk) begin
+    norm_im <= (rounded > 33'(NORM_MAX)) ? NORM_MAX : (rounded < 33'(NORM_MIN)) ? NORM_MIN : 14'(rounded);
+  end
+
+  always_ff @(posedge norm_energy_clk) begin
+    norm_energy <= (rounded > 33'(NORM_MAX)) ? NORM_MAX : (rounded < 33'(NORM_MIN)) ? NORM_MIN : 14'(rounded);
   end
 
   // boundaries near 4/sqrt(10) and 8/sqrt(42) of the energy, halved for the third bit
-  always_ff @(posedge clk) begin
-    if (stage[4]) begin
-      if (modulation == 2'd1) begin
-        boundary <= 16'(norm_energy) + 16'(norm_energy >>> 2) + 16'(norm_energy >>> 6);
-      end else begin
-        boundary <= 16'(norm_energy) + 16'(norm_energy >>> 2) - 16'(norm_energy >>> 6);
-      end
-      magnitude_re <= magnitude(16'(norm_re));
-      magnitude_im <= magnitude(16'(norm_im));
-      soft_re      <= 16'(norm_re);
-      soft_im      <= 16'(norm_im);
+  logic boundary_clk;
+
+  clock_gate u_cg_boundary (
+    .clk         (clk),
+    .enable      (stage[4]),
+    .test_enable (scan_en),
+    .clk_gated   (boundary_clk)
+  );
+
+  logic ring_clk;
+
+  clock_gate u_cg_ring (
+    .clk         (clk),
+    .enable      (stage[5]),
+    .test_enable (scan_en),
+    .clk_gated   (ring_clk)
+  );
+
+  logic outer_clk;
+
+  clock_gate u_cg_outer (
+    .clk         (clk),
+    .enable      (stage[6]),
+    .test_enable (scan_en),
+    .clk_gated   (outer_clk)
+  );
+
+  logic llr_clk;
+
+  clock_gate u_cg_llr (
+    .clk         (clk),
+    .enable      (stage[7]),
+    .test_enable (scan_en),
+    .clk_gated   (llr_clk)
+  );
+
+  always_ff @(posedge boundary_clk) begin
+    if (modulation == 2'd1) begin
+      boundary <= 16'(norm_energy) + 16'(norm_energy >>> 2) + 16'(norm_energy >>> 6);
+    end else begin
+      boundary <= 16'(norm_energy) + 16'(norm_energy >>> 2) - 16'(norm_energy >>> 6);
     end
-    if (stage[5]) begin
-      ring_re <= magnitude_re - boundary;
-      ring_im <= magnitude_im - boundary;
-      inner   <= boundary >>> 1;
-    end
-    if (stage[6]) begin
-      outer_re <= magnitude(ring_re) - inner;
-      outer_im <= magnitude(ring_im) - inner;
-    end
-    if (stage[7]) begin
-      llr[0] <= quantize(soft_re);
-      llr[1] <= quantize(soft_im);
-      llr[2] <= quantize(ring_re);
-      llr[3] <= quantize(ring_im);
-      llr[4] <= quantize(outer_re);
-      llr[5] <= quantize(outer_im);
-    end
+    magnitude_re <= magnitude(16'(norm_re));
+    magnitude_im <= magnitude(16'(norm_im));
+    soft_re      <= 16'(norm_re);
+    soft_im      <= 16'(norm_im);
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_re <= magnitude_re - boundary;
+    ring_im <= magnitude_im - boundary;
+    inner   <= boundary >>> 1;
+  end
+
+  always_ff @(posedge outer_clk) begin
+    outer_re <= magnitude(ring_re) - inner;
+    outer_im <= magnitude(ring_im) - inner;
+  end
+
+  always_ff @(posedge llr_clk) begin
+    llr[0] <= quantize(soft_re);
+    llr[1] <= quantize(soft_im);
+    llr[2] <= quantize(ring_re);
+    llr[3] <= quantize(ring_im);
+    llr[4] <= quantize(outer_re);
+    llr[5] <= quantize(outer_im);
   end
 
   // pairs in sent order, {c1, c0}

@@ -1,4 +1,5 @@
 module fft (
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        rst_n,
 
@@ -94,6 +95,7 @@ module fft (
   logic [5:0]         diff_offset_last;
   logic signed [16:0] mult_diff_cos;
   logic signed [16:0] mult_diff_sin;
+  logic               multiplier_load;
   logic signed [32:0] product_cos;
   logic signed [32:0] product_sin;
   logic signed [15:0] rot_re;
@@ -129,9 +131,18 @@ module fft (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sym_done) begin
-      queue[queue_tail] <= {sym_chan, sym_slot, sym_valid, eq_valid, eq_mod, eq_first};
+  for (genvar i = 0; i < 8; i++) begin : g_queue
+    logic queue_clk;
+
+    clock_gate u_cg_queue (
+      .clk         (clk),
+      .enable      (sym_done && queue_tail == 3'(i)),
+      .test_enable (scan_en),
+      .clk_gated   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue[i] <= {sym_chan, sym_slot, sym_valid, eq_valid, eq_mod, eq_first};
     end
   end
 
@@ -189,10 +200,17 @@ module fft (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_take) begin
-      {trk_chan, trk_slot, trk_valid, trk_eq_valid, trk_eq_mod, trk_eq_first} <= queue[queue_head];
-    end
+  logic job_clk;
+
+  clock_gate u_cg_job (
+    .clk         (clk),
+    .enable      (queue_take),
+    .test_enable (scan_en),
+    .clk_gated   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    {trk_chan, trk_slot, trk_valid, trk_eq_valid, trk_eq_mod, trk_eq_first} <= queue[queue_head];
   end
 
   assign job_chan = trk_chan;
@@ -244,12 +262,19 @@ module fft (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_high) begin
-      age1_low      <= low_offset;
-      age1_high     <= high_offset;
-      age1_half_exponent <= half_exponent;
-    end
+  logic age1_clk;
+
+  clock_gate u_cg_age1 (
+    .clk         (clk),
+    .enable      (issue_high),
+    .test_enable (scan_en),
+    .clk_gated   (age1_clk)
+  );
+
+  always_ff @(posedge age1_clk) begin
+    age1_low      <= low_offset;
+    age1_high     <= high_offset;
+    age1_half_exponent <= half_exponent;
   end
 
   assign win_rd_en   = (state == TRACK) ? trk_rd_en : (issue_low || issue_high);
@@ -265,11 +290,18 @@ module fft (
   end
 
   // the low word arrives one cycle before the high word
-  always_ff @(posedge clk) begin
-    if (age[0]) begin
-      low_re <= slot_data[31:16];
-      low_im <= slot_data[15:0];
-    end
+  logic low_clk;
+
+  clock_gate u_cg_low (
+    .clk         (clk),
+    .enable      (age[0]),
+    .test_enable (scan_en),
+    .clk_gated   (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_re <= slot_data[31:16];
+    low_im <= slot_data[15:0];
   end
 
   always_comb begin
@@ -405,22 +437,29 @@ module fft (
     endcase
   end
 
+  logic butterfly_clk;
+
+  clock_gate u_cg_butterfly (
+    .clk         (clk),
+    .enable      (age[1]),
+    .test_enable (scan_en),
+    .clk_gated   (butterfly_clk)
+  );
+
+  always_ff @(posedge butterfly_clk) begin
+    sum_re      <= 16'((17'(low_re) + 17'($signed(slot_data[31:16])) + 17'sd1) >>> 1);
+    sum_im      <= 16'((17'(low_im) + 17'($signed(slot_data[15:0])) + 17'sd1) >>> 1);
+    diff_re     <= 17'(low_re) - 17'($signed(slot_data[31:16]));
+    diff_im     <= 17'(low_im) - 17'($signed(slot_data[15:0]));
+    coef_cos    <= twiddle_cos;
+    coef_sin    <= twiddle_sin;
+    sum_offset  <= age1_low;
+    diff_offset <= age1_high;
+  end
+
   always_ff @(posedge clk) begin
-    if (age[1]) begin
-      sum_re      <= 16'((17'(low_re) + 17'($signed(slot_data[31:16])) + 17'sd1) >>> 1);
-      sum_im      <= 16'((17'(low_im) + 17'($signed(slot_data[15:0])) + 17'sd1) >>> 1);
-      diff_re     <= 17'(low_re) - 17'($signed(slot_data[31:16]));
-      diff_im     <= 17'(low_im) - 17'($signed(slot_data[15:0]));
-      coef_cos    <= twiddle_cos;
-      coef_sin    <= twiddle_sin;
-      sum_offset  <= age1_low;
-      diff_offset <= age1_high;
-    end
     if (age[3]) begin
       diff_offset_late <= diff_offset;
-    end
-    if (age[5]) begin
-      diff_offset_last <= diff_offset_late;
     end
   end
 
@@ -428,15 +467,22 @@ module fft (
   assign mult_diff_cos = age[2] ? diff_re : diff_im;
   assign mult_diff_sin = age[2] ? diff_im : diff_re;
 
+  // the operands change only in age 2 and 3, and the last stage settles in age 5
+  assign multiplier_load = age[2] || age[3] || age[4] || age[5];
+
   fft_multiplier u_multiplier_cos (
+    .scan_en (scan_en),
     .clk     (clk),
+    .enable  (multiplier_load),
     .a       (mult_diff_cos),
     .b       (coef_cos),
     .product (product_cos)
   );
 
   fft_multiplier u_multiplier_sin (
+    .scan_en (scan_en),
     .clk     (clk),
+    .enable  (multiplier_load),
     .a       (mult_diff_sin),
     .b       (coef_sin),
     .product (product_sin)
@@ -452,13 +498,30 @@ module fft (
   assign rot_sum_high        = rot_sum[32:15];
   assign rot_difference_high = rot_difference[32:15];
 
-  always_ff @(posedge clk) begin
-    if (age[5]) begin
-      rot_re <= rot_sum_high[15:0];
-    end
-    if (age[6]) begin
-      rot_im <= rot_difference_high[15:0];
-    end
+  logic rot_re_clk;
+  logic rot_im_clk;
+
+  clock_gate u_cg_rot_re (
+    .clk         (clk),
+    .enable      (age[5]),
+    .test_enable (scan_en),
+    .clk_gated   (rot_re_clk)
+  );
+
+  clock_gate u_cg_rot_im (
+    .clk         (clk),
+    .enable      (age[6]),
+    .test_enable (scan_en),
+    .clk_gated   (rot_im_clk)
+  );
+
+  always_ff @(posedge rot_re_clk) begin
+    rot_re           <= rot_sum_high[15:0];
+    diff_offset_last <= diff_offset_late;
+  end
+
+  always_ff @(posedge rot_im_clk) begin
+    rot_im <= rot_difference_high[15:0];
   end
 
   // write queue on port 0, behind the stage-one writes of the psync
@@ -494,9 +557,18 @@ module fft (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push && !bypass) begin
-      wq[wq_tail] <= push_word;
+  for (genvar i = 0; i < 8; i++) begin : g_wq
+    logic wq_clk;
+
+    clock_gate u_cg_wq (
+      .clk         (clk),
+      .enable      (push && !bypass && wq_tail == 3'(i)),
+      .test_enable (scan_en),
+      .clk_gated   (wq_clk)
+    );
+
+    always_ff @(posedge wq_clk) begin
+      wq[i] <= push_word;
     end
   end
 

@@ -165,6 +165,7 @@ module flrx #(
   regs #(
     .ACS_UNITS (ACS_UNITS)
   ) u_regs (
+    .scan_en (scan_en),
     .clk_free        (cfg_clk_free),
     .clk             (cfg_clk_gated),
     .rst_n           (cfg_reset_n),
@@ -209,6 +210,7 @@ module flrx #(
   logic        fifo_pop;
 
   sample_fifo u_sample_fifo (
+    .scan_en (scan_en),
     .smp_clk_free (smp_clk_free),
     .smp_clk      (smp_clk_gated),
     .smp_rst_n    (smp_reset_n),
@@ -245,6 +247,7 @@ module flrx #(
   logic        ev_gap;
 
   psync u_psync (
+    .scan_en (scan_en),
     .clk           (core_clk_gated),
     .rst_n         (core_reset_n),
     .fifo_valid    (fifo_valid),
@@ -275,6 +278,7 @@ module flrx #(
   );
 
   sram_256x32 psync_ram (
+    .scan_en (scan_en),
     .clk   (core_clk_gated),
     .en    (psync_ram_en),
     .we    (psync_ram_we),
@@ -303,6 +307,7 @@ module flrx #(
   logic        trk_done;
 
   fft u_fft (
+    .scan_en (scan_en),
     .clk          (core_clk_gated),
     .rst_n        (core_reset_n),
     .st1_we       (st1_we),
@@ -338,6 +343,7 @@ module flrx #(
   );
 
   sram_512x32 window_ram0 (
+    .scan_en (scan_en),
     .clk     (core_clk_gated),
     .wr_en   (win_wr_en[0]),
     .wr_addr (win_wr_addr),
@@ -348,6 +354,7 @@ module flrx #(
   );
 
   sram_512x32 window_ram1 (
+    .scan_en (scan_en),
     .clk     (core_clk_gated),
     .wr_en   (win_wr_en[1]),
     .wr_addr (win_wr_addr),
@@ -358,6 +365,7 @@ module flrx #(
   );
 
   sram_512x32 window_ram2 (
+    .scan_en (scan_en),
     .clk     (core_clk_gated),
     .wr_en   (win_wr_en[2]),
     .wr_addr (win_wr_addr),
@@ -368,6 +376,7 @@ module flrx #(
   );
 
   sram_512x32 window_ram3 (
+    .scan_en (scan_en),
     .clk     (core_clk_gated),
     .wr_en   (win_wr_en[3]),
     .wr_addr (win_wr_addr),
@@ -393,6 +402,7 @@ module flrx #(
   logic        llr_first;
 
   tracker u_tracker (
+    .scan_en (scan_en),
     .clk          (core_clk_gated),
     .rst_n        (core_reset_n),
     .trk_start    (trk_start),
@@ -421,6 +431,7 @@ module flrx #(
   );
 
   eqdemap u_eqdemap (
+    .scan_en (scan_en),
     .clk          (core_clk_gated),
     .rst_n        (core_reset_n),
     .eqd_valid    (eqd_valid),
@@ -455,6 +466,7 @@ module flrx #(
   logic        ev_overrun;
 
   deint u_deint (
+    .scan_en (scan_en),
     .clk            (core_clk_gated),
     .rst_n          (core_reset_n),
     .llr_valid      (llr_valid),
@@ -474,6 +486,7 @@ module flrx #(
   );
 
   sram_1024x8 deint_ram0 (
+    .scan_en (scan_en),
     .clk     (core_clk_gated),
     .wr_en   (dram_wr_en[0]),
     .wr_addr (dram_wr_addr),
@@ -484,6 +497,7 @@ module flrx #(
   );
 
   sram_1024x8 deint_ram1 (
+    .scan_en (scan_en),
     .clk     (core_clk_gated),
     .wr_en   (dram_wr_en[1]),
     .wr_addr (dram_wr_addr),
@@ -514,6 +528,7 @@ module flrx #(
   viterbi #(
     .ACS_UNITS (ACS_UNITS)
   ) u_viterbi (
+    .scan_en (scan_en),
     .clk            (core_clk_gated),
     .rst_n          (core_reset_n),
     .part_ready     (part_ready),
@@ -545,6 +560,7 @@ module flrx #(
   );
 
   sram_256x32 survivor_ram0 (
+    .scan_en (scan_en),
     .clk   (core_clk_gated),
     .en    (surv_en[0]),
     .we    (surv_we[0]),
@@ -555,6 +571,7 @@ module flrx #(
   );
 
   sram_256x32 survivor_ram1 (
+    .scan_en (scan_en),
     .clk   (core_clk_gated),
     .en    (surv_en[1]),
     .we    (surv_we[1]),
@@ -583,6 +600,7 @@ module flrx #(
   logic        ev_decoded;
 
   rs_decoder u_rs (
+    .scan_en (scan_en),
     .clk              (core_clk_gated),
     .rst_n            (core_reset_n),
     .dec_valid        (dec_valid),
@@ -612,6 +630,7 @@ module flrx #(
   );
 
   sram_256x32 rs_ram (
+    .scan_en (scan_en),
     .clk   (core_clk_gated),
     .en    (rs_ram_en),
     .we    (rs_ram_we),
@@ -627,6 +646,7 @@ module flrx #(
   logic        rec_pop;
 
   stream_fifo u_stream_fifo (
+    .scan_en (scan_en),
     .core_clk    (core_clk_gated),
     .core_rst_n  (core_reset_n),
     .sf_wr_en    (sf_wr_en),
@@ -646,6 +666,7 @@ module flrx #(
   );
 
   axis_master u_axis (
+    .scan_en (scan_en),
     .rec_clk_free  (rec_clk_free),
     .rec_rst_n     (rec_reset_n),
     .rec_running   (rec_running),
@@ -663,6 +684,7 @@ module flrx #(
 
   // status and interrupt
   core_status u_status (
+    .scan_en (scan_en),
     .clk              (core_clk_gated),
     .srst_n           (core_reset_sync_n),
     .lock             (lock),

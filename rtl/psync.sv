@@ -1,4 +1,5 @@
 module psync (
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        rst_n,
 
@@ -229,13 +230,20 @@ module psync (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      in_gap  <= fifo_data[27];
-      in_chan <= fifo_data[26:24];
-      in_i    <= fifo_data[23:12];
-      in_q    <= fifo_data[11:0];
-    end
+  logic input_clk;
+
+  clock_gate u_cg_input (
+    .clk         (clk),
+    .enable      (fifo_pop),
+    .test_enable (scan_en),
+    .clk_gated   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    in_gap  <= fifo_data[27];
+    in_chan <= fifo_data[26:24];
+    in_i    <= fifo_data[23:12];
+    in_q    <= fifo_data[11:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -255,41 +263,103 @@ module psync (
   assign freq_now    = apply_freq ? freq_next[in_chan] : freq[in_chan];
   assign trusted_now = !in_gap && (fill[in_chan] == 6'd32);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 8; c++) begin
+  for (genvar c = 0; c < 8; c++) begin : g_oscillator
+    logic sample_load;
+    logic oscillator_clk;
+    logic freq_clk;
+    logic freq_next_clk;
+
+    assign sample_load = in_valid && in_chan == 3'(c);
+
+    // The reset terms clock the reset banks while rst_n is low. A simulation that starts
+    // in reset sees no edge on rst_n, and the gated flops would otherwise keep their start value.
+    clock_gate u_cg_oscillator (
+      .clk         (clk),
+      .enable      (sample_load || !rst_n),
+      .test_enable (scan_en),
+      .clk_gated   (oscillator_clk)
+    );
+
+    clock_gate u_cg_freq (
+      .clk         (clk),
+      .enable      ((sample_load && apply_freq) || !rst_n),
+      .test_enable (scan_en),
+      .clk_gated   (freq_clk)
+    );
+
+    clock_gate u_cg_freq_next (
+      .clk         (clk),
+      .enable      ((phase == PH_DONE && result_valid && result_chan == 3'(c)) || !rst_n),
+      .test_enable (scan_en),
+      .clk_gated   (freq_next_clk)
+    );
+
+    always_ff @(posedge oscillator_clk or negedge rst_n) begin
+      if (!rst_n) begin
         acc[c]          <= 21'd0;
-        freq[c]         <= 16'd0;
-        freq_next[c]    <= 16'd0;
-        freq_index[c]   <= 3'd0;
         sample_index[c] <= 3'd0;
         pointer[c]      <= 5'd0;
-        fill[c]         <= 6'd0;
+      end else begin
+        acc[c]          <= acc[c] - 21'(signed'(freq_now));
+        sample_index[c] <= sample_index[c] + 3'd1;
+        pointer[c]      <= pointer[c] + 5'd1;
       end
+    end
+
+    always_ff @(posedge freq_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        freq[c] <= 16'd0;
+      end else begin
+        freq[c] <= freq_next[c];
+      end
+    end
+
+    always_ff @(posedge freq_next_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        freq_next[c]  <= 16'd0;
+        freq_index[c] <= 3'd0;
+      end else begin
+        freq_next[c]  <= freq[c] + cordic_out_z;
+        freq_index[c] <= result_index + 3'd4;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       freq_pending <= 8'd0;
     end else begin
-      if (in_valid) begin
-        acc[in_chan]          <= acc[in_chan] - 21'(signed'(freq_now));
-        sample_index[in_chan] <= sample_index[in_chan] + 3'd1;
-        pointer[in_chan]      <= pointer[in_chan] + 5'd1;
-        if (apply_freq) begin
-          freq[in_chan]         <= freq_next[in_chan];
-          freq_pending[in_chan] <= 1'b0;
-        end
-        if (in_gap) begin
-          for (int c = 0; c < 8; c++) begin
-            fill[c] <= 6'd0;
-          end
-          fill[in_chan] <= 6'd1;
-        end else if (fill[in_chan] != 6'd32) begin
-          fill[in_chan] <= fill[in_chan] + 6'd1;
-        end
+      if (in_valid && apply_freq) begin
+        freq_pending[in_chan] <= 1'b0;
       end
       if (phase == PH_DONE && result_valid) begin
-        freq_next[result_chan]    <= freq[result_chan] + cordic_out_z;
         freq_pending[result_chan] <= 1'b1;
-        freq_index[result_chan]   <= result_index + 3'd4;
       end
+    end
+  end
+
+  // fill counters, all cleared by a gap word
+  logic fill_clk;
+
+  clock_gate u_cg_fill (
+    .clk         (clk),
+    .enable      (in_valid || !rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 8; c++) begin
+        fill[c] <= 6'd0;
+      end
+    end else if (in_gap) begin
+      for (int c = 0; c < 8; c++) begin
+        fill[c] <= 6'd0;
+      end
+      fill[in_chan] <= 6'd1;
+    end else if (fill[in_chan] != 6'd32) begin
+      fill[in_chan] <= fill[in_chan] + 6'd1;
     end
   end
 
@@ -306,23 +376,30 @@ module psync (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == PH_ROTATE) begin
-      ctx_a_gap     <= in_gap;
-      ctx_a_trusted <= trusted_now;
-      ctx_a_chan    <= in_chan;
-      ctx_a_pointer <= pointer[in_chan];
-      ctx_a_index   <= sample_index[in_chan];
-      ctx_b_gap     <= ctx_a_gap;
-      ctx_b_trusted <= ctx_a_trusted;
-      ctx_b_chan    <= ctx_a_chan;
-      ctx_b_pointer <= ctx_a_pointer;
-      ctx_b_index   <= ctx_a_index;
-      ctx_c_gap     <= ctx_b_gap;
-      ctx_c_trusted <= ctx_b_trusted;
-      ctx_c_chan    <= ctx_b_chan;
-      ctx_c_index   <= ctx_b_index;
-    end
+  logic context_clk;
+
+  clock_gate u_cg_context (
+    .clk         (clk),
+    .enable      (phase == PH_ROTATE),
+    .test_enable (scan_en),
+    .clk_gated   (context_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
+    ctx_a_gap     <= in_gap;
+    ctx_a_trusted <= trusted_now;
+    ctx_a_chan    <= in_chan;
+    ctx_a_pointer <= pointer[in_chan];
+    ctx_a_index   <= sample_index[in_chan];
+    ctx_b_gap     <= ctx_a_gap;
+    ctx_b_trusted <= ctx_a_trusted;
+    ctx_b_chan    <= ctx_a_chan;
+    ctx_b_pointer <= ctx_a_pointer;
+    ctx_b_index   <= ctx_a_index;
+    ctx_c_gap     <= ctx_b_gap;
+    ctx_c_trusted <= ctx_b_trusted;
+    ctx_c_chan    <= ctx_b_chan;
+    ctx_c_index   <= ctx_b_index;
   end
 
   // the delay line read takes the oldest sample, which the new one overwrites 18 cycles later
@@ -343,25 +420,39 @@ module psync (
 
   assign ram_wmask = 4'hf;
 
-  always_ff @(posedge clk) begin
-    if (phase == PH_PAST) begin
-      past_re <= ctx_a_trusted ? ram_rdata[31:16] : 16'd0;
-      past_im <= ctx_a_trusted ? ram_rdata[15:0] : 16'd0;
-      now_re  <= cordic_out_x[15:0];
-      now_im  <= cordic_out_y[15:0];
-      old_re  <= past_re;
-      old_im  <= past_im;
-    end
+  logic past_clk;
+
+  clock_gate u_cg_past (
+    .clk         (clk),
+    .enable      (phase == PH_PAST),
+    .test_enable (scan_en),
+    .clk_gated   (past_clk)
+  );
+
+  always_ff @(posedge past_clk) begin
+    past_re <= ctx_a_trusted ? ram_rdata[31:16] : 16'd0;
+    past_im <= ctx_a_trusted ? ram_rdata[15:0] : 16'd0;
+    now_re  <= cordic_out_x[15:0];
+    now_im  <= cordic_out_y[15:0];
+    old_re  <= past_re;
+    old_im  <= past_im;
   end
 
   // stage-one operands
-  always_ff @(posedge clk) begin
-    if (phase == PH_TWIDDLE) begin
-      sum_re  <= 16'((17'(old_re) + 17'(now_re) + 17'sd1) >>> 1);
-      sum_im  <= 16'((17'(old_im) + 17'(now_im) + 17'sd1) >>> 1);
-      diff_re <= 17'(old_re) - 17'(now_re);
-      diff_im <= 17'(old_im) - 17'(now_im);
-    end
+  logic twiddle_clk;
+
+  clock_gate u_cg_twiddle (
+    .clk         (clk),
+    .enable      (phase == PH_TWIDDLE),
+    .test_enable (scan_en),
+    .clk_gated   (twiddle_clk)
+  );
+
+  always_ff @(posedge twiddle_clk) begin
+    sum_re  <= 16'((17'(old_re) + 17'(now_re) + 17'sd1) >>> 1);
+    sum_im  <= 16'((17'(old_im) + 17'(now_im) + 17'sd1) >>> 1);
+    diff_re <= 17'(old_re) - 17'(now_re);
+    diff_im <= 17'(old_im) - 17'(now_im);
   end
 
   // correlation products, one per cycle
@@ -403,33 +494,78 @@ module psync (
   end
 
   psync_multiplier u_multiplier (
-    .clk     (clk),
-    .a       (mult_a),
-    .b       (mult_b),
-    .product (product)
+    .scan_en  (scan_en),
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_valid (phase >= 4'd4 && phase <= 4'd11),
+    .a        (mult_a),
+    .b        (mult_b),
+    .product  (product)
   );
 
-  always_ff @(posedge clk) begin
-    case (phase)
-      4'd6:  prod_re <= 25'(product);
-      4'd7:  prod_re <= prod_re + 25'(product);
-      4'd8:  prod_im <= 25'(product);
-      4'd9:  prod_im <= prod_im - 25'(product);
-      4'd10: prod_energy <= 26'(product);
-      4'd11: prod_energy <= prod_energy + 26'(product);
-      4'd12: prod_energy <= prod_energy + 26'(product);
-      4'd13: prod_energy <= prod_energy + 26'(product);
-      default: ;
-    endcase
+  logic prod_re_clk;
+  logic prod_im_clk;
+  logic prod_energy_clk;
+
+  clock_gate u_cg_prod_re (
+    .clk         (clk),
+    .enable      (phase == 4'd6 || phase == 4'd7),
+    .test_enable (scan_en),
+    .clk_gated   (prod_re_clk)
+  );
+
+  clock_gate u_cg_prod_im (
+    .clk         (clk),
+    .enable      (phase == 4'd8 || phase == 4'd9),
+    .test_enable (scan_en),
+    .clk_gated   (prod_im_clk)
+  );
+
+  clock_gate u_cg_prod_energy (
+    .clk         (clk),
+    .enable      (phase >= 4'd10 && phase <= 4'd13),
+    .test_enable (scan_en),
+    .clk_gated   (prod_energy_clk)
+  );
+
+  always_ff @(posedge prod_re_clk) begin
+    if (phase == 4'd6) begin
+      prod_re <= 25'(product);
+    end else begin
+      prod_re <= prod_re + 25'(product);
+    end
+  end
+
+  always_ff @(posedge prod_im_clk) begin
+    if (phase == 4'd8) begin
+      prod_im <= 25'(product);
+    end else begin
+      prod_im <= prod_im - 25'(product);
+    end
+  end
+
+  always_ff @(posedge prod_energy_clk) begin
+    if (phase == 4'd10) begin
+      prod_energy <= 26'(product);
+    end else begin
+      prod_energy <= prod_energy + 26'(product);
+    end
   end
 
   // leaky sums over about four samples
-  always_ff @(posedge clk) begin
-    if (phase == PH_LEAK) begin
-      step_re    <= 26'(prod_re) - 26'(corr_re[ctx_b_chan]);
-      step_im    <= 26'(prod_im) - 26'(corr_im[ctx_b_chan]);
-      step_power <= (prod_energy >>> 1) - 26'(power[ctx_b_chan]);
-    end
+  logic step_clk;
+
+  clock_gate u_cg_step (
+    .clk         (clk),
+    .enable      (phase == PH_LEAK),
+    .test_enable (scan_en),
+    .clk_gated   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    step_re    <= 26'(prod_re) - 26'(corr_re[ctx_b_chan]);
+    step_im    <= 26'(prod_im) - 26'(corr_im[ctx_b_chan]);
+    step_power <= (prod_energy >>> 1) - 26'(power[ctx_b_chan]);
   end
 
   logic signed [24:0] leak_re;
@@ -440,15 +576,39 @@ module psync (
   assign leak_im    = ctx_b_trusted ? corr_im[ctx_b_chan] + 25'(step_im >>> 2) : 25'sd0;
   assign leak_power = ctx_b_trusted ? power[ctx_b_chan] + 25'(step_power >>> 2) : 25'(prod_energy >>> 1);
 
-  always_ff @(posedge clk) begin
-    if (phase == PH_UPDATE && ctx_b_valid) begin
-      corr_re[ctx_b_chan] <= leak_re;
-      corr_im[ctx_b_chan] <= leak_im;
-      power[ctx_b_chan]   <= leak_power;
-      new_re              <= leak_re;
-      new_im              <= leak_im;
-      new_power           <= leak_power[23:0];
+  logic update;
+  logic update_clk;
+
+  assign update = phase == PH_UPDATE && ctx_b_valid;
+
+  for (genvar c = 0; c < 8; c++) begin : g_correlation
+    logic correlation_clk;
+
+    clock_gate u_cg_correlation (
+      .clk         (clk),
+      .enable      (update && ctx_b_chan == 3'(c)),
+      .test_enable (scan_en),
+      .clk_gated   (correlation_clk)
+    );
+
+    always_ff @(posedge correlation_clk) begin
+      corr_re[c] <= leak_re;
+      corr_im[c] <= leak_im;
+      power[c]   <= leak_power;
     end
+  end
+
+  clock_gate u_cg_update (
+    .clk         (clk),
+    .enable      (update),
+    .test_enable (scan_en),
+    .clk_gated   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    new_re    <= leak_re;
+    new_im    <= leak_im;
+    new_power <= leak_power[23:0];
   end
 
   // level of the correlation against the power
@@ -458,38 +618,61 @@ module psync (
   assign abs_re = new_re[24] ? 24'(-new_re) : new_re[23:0];
   assign abs_im = new_im[24] ? 24'(-new_im) : new_im[23:0];
 
-  always_ff @(posedge clk) begin
-    if (phase == PH_ABS) begin
-      larger        <= (abs_re > abs_im) ? abs_re : abs_im;
-      smaller      <= (abs_re > abs_im) ? abs_im : abs_re;
-      power_five <= 28'(new_power) + (28'(new_power) << 2);
-    end
-    if (phase == PH_LEVEL) begin
-      level <= 25'(larger) + 25'(smaller >> 2) + 25'(smaller >> 3);
-    end
+  logic magnitude_clk;
+  logic level_clk;
+
+  clock_gate u_cg_magnitude (
+    .clk         (clk),
+    .enable      (phase == PH_ABS),
+    .test_enable (scan_en),
+    .clk_gated   (magnitude_clk)
+  );
+
+  clock_gate u_cg_level (
+    .clk         (clk),
+    .enable      (phase == PH_LEVEL),
+    .test_enable (scan_en),
+    .clk_gated   (level_clk)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
+    larger     <= (abs_re > abs_im) ? abs_re : abs_im;
+    smaller    <= (abs_re > abs_im) ? abs_im : abs_re;
+    power_five <= 28'(new_power) + (28'(new_power) << 2);
+  end
+
+  always_ff @(posedge level_clk) begin
+    level <= 25'(larger) + 25'(smaller >> 2) + 25'(smaller >> 3);
   end
 
   // detector and frame state of the channel
-  always_ff @(posedge clk) begin
-    if (phase == PH_COMPARE) begin
-      high            <= ctx_c_trusted && ((28'(level) << 3) >= power_five);
-      keep            <= ctx_c_trusted && ((28'(level) << 3) >= (28'(new_power) << 2));
-      cur_locked      <= locked[ctx_c_chan] && !ctx_c_gap;
-      cur_run         <= ctx_c_gap ? 5'd0 : run[ctx_c_chan];
-      cur_since_rise  <= since_rise[ctx_c_chan];
-      cur_position    <= position[ctx_c_chan];
-      cur_symbol      <= symbol[ctx_c_chan];
-      cur_len         <= frame_len[ctx_c_chan];
-      cur_mod         <= modulation[ctx_c_chan];
-      cur_transformed <= transformed[ctx_c_chan];
-      cur_slot        <= slot[ctx_c_chan];
-      cur_history_new <= history_new[ctx_c_chan];
-      cur_history_old <= history_old[ctx_c_chan];
-      cur_snap_re     <= snap_re[ctx_c_chan];
-      cur_snap_im     <= snap_im[ctx_c_chan];
-      cur_in_sync     <= symbol[ctx_c_chan] == 7'(frame_len[ctx_c_chan]) + 7'd1;
-      cur_after_sync  <= symbol[ctx_c_chan] == 7'(frame_len[ctx_c_chan]) + 7'd2;
-    end
+  logic compare_clk;
+
+  clock_gate u_cg_compare (
+    .clk         (clk),
+    .enable      (phase == PH_COMPARE),
+    .test_enable (scan_en),
+    .clk_gated   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    high            <= ctx_c_trusted && ((28'(level) << 3) >= power_five);
+    keep            <= ctx_c_trusted && ((28'(level) << 3) >= (28'(new_power) << 2));
+    cur_locked      <= locked[ctx_c_chan] && !ctx_c_gap;
+    cur_run         <= ctx_c_gap ? 5'd0 : run[ctx_c_chan];
+    cur_since_rise  <= since_rise[ctx_c_chan];
+    cur_position    <= position[ctx_c_chan];
+    cur_symbol      <= symbol[ctx_c_chan];
+    cur_len         <= frame_len[ctx_c_chan];
+    cur_mod         <= modulation[ctx_c_chan];
+    cur_transformed <= transformed[ctx_c_chan];
+    cur_slot        <= slot[ctx_c_chan];
+    cur_history_new <= history_new[ctx_c_chan];
+    cur_history_old <= history_old[ctx_c_chan];
+    cur_snap_re     <= snap_re[ctx_c_chan];
+    cur_snap_im     <= snap_im[ctx_c_chan];
+    cur_in_sync     <= symbol[ctx_c_chan] == 7'(frame_len[ctx_c_chan]) + 7'd1;
+    cur_after_sync  <= symbol[ctx_c_chan] == 7'(frame_len[ctx_c_chan]) + 7'd2;
   end
 
   logic               armed;
@@ -588,10 +771,35 @@ module psync (
   assign info        = {data_symbol, data_symbol ? cur_mod : 2'd0, data_symbol && stage_symbol == 7'd0};
   assign valid_now   = {stage_transformed != 2'd0, stage_transformed[1], stage_transformed == 2'd3};
 
+  logic decide;
+
+  assign decide = phase == PH_DECIDE && ctx_c_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       locked <= 8'd0;
-      for (int c = 0; c < 8; c++) begin
+    end else if (decide) begin
+      if (ctx_c_gap) begin
+        locked <= 8'd0;
+      end
+      locked[ctx_c_chan] <= next_locked;
+    end
+  end
+
+  // a gap word clears the run counters of the other channels
+  for (genvar c = 0; c < 8; c++) begin : g_frame
+    logic frame_clk;
+    logic snap_clk;
+
+    clock_gate u_cg_frame (
+      .clk         (clk),
+      .enable      ((decide && (ctx_c_gap || ctx_c_chan == 3'(c))) || !rst_n),
+      .test_enable (scan_en),
+      .clk_gated   (frame_clk)
+    );
+
+    always_ff @(posedge frame_clk or negedge rst_n) begin
+      if (!rst_n) begin
         run[c]         <= 5'd0;
         since_rise[c]  <= 7'd0;
         position[c]    <= 7'd0;
@@ -602,48 +810,48 @@ module psync (
         slot[c]        <= 2'd0;
         history_new[c] <= 4'd0;
         history_old[c] <= 4'd0;
-      end
-    end else if (phase == PH_DECIDE && ctx_c_valid) begin
-      if (ctx_c_gap) begin
-        locked <= 8'd0;
-        for (int c = 0; c < 8; c++) begin
-          run[c] <= 5'd0;
+      end else if (ctx_c_chan != 3'(c)) begin
+        run[c] <= 5'd0;
+      end else begin
+        run[c]        <= next_run;
+        since_rise[c] <= next_since_rise;
+        if (enabled && accept) begin
+          frame_len[c]  <= take_len;
+          modulation[c] <= take_mod;
         end
-      end
-      run[ctx_c_chan]        <= next_run;
-      since_rise[ctx_c_chan] <= next_since_rise;
-      locked[ctx_c_chan] <= next_locked;
-      if (enabled && accept) begin
-        frame_len[ctx_c_chan]  <= take_len;
-        modulation[ctx_c_chan] <= take_mod;
-      end
-      if (next_locked) begin
-        if (stage_position == SYMBOL_LAST) begin
-          position[ctx_c_chan] <= 7'd0;
-          symbol[ctx_c_chan]   <= stage_symbol + 7'd1;
-        end else begin
-          position[ctx_c_chan] <= stage_position + 7'd1;
-          symbol[ctx_c_chan]   <= stage_symbol;
-        end
-        transformed[ctx_c_chan] <= stage_transformed;
-        history_new[ctx_c_chan] <= stage_history_new;
-        history_old[ctx_c_chan] <= stage_history_old;
-        if (done_now) begin
-          slot[ctx_c_chan]        <= cur_slot + 2'd1;
-          history_new[ctx_c_chan] <= info;
-          history_old[ctx_c_chan] <= stage_history_new;
-          if (stage_transformed != 2'd3) begin
-            transformed[ctx_c_chan] <= stage_transformed + 2'd1;
+        if (next_locked) begin
+          if (stage_position == SYMBOL_LAST) begin
+            position[c] <= 7'd0;
+            symbol[c]   <= stage_symbol + 7'd1;
+          end else begin
+            position[c] <= stage_position + 7'd1;
+            symbol[c]   <= stage_symbol;
+          end
+          transformed[c] <= stage_transformed;
+          history_new[c] <= stage_history_new;
+          history_old[c] <= stage_history_old;
+          if (done_now) begin
+            slot[c]        <= cur_slot + 2'd1;
+            history_new[c] <= info;
+            history_old[c] <= stage_history_new;
+            if (stage_transformed != 2'd3) begin
+              transformed[c] <= stage_transformed + 2'd1;
+            end
           end
         end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (phase == PH_DECIDE && ctx_c_valid) begin
-      snap_re[ctx_c_chan] <= next_snap_re;
-      snap_im[ctx_c_chan] <= next_snap_im;
+    clock_gate u_cg_snap (
+      .clk         (clk),
+      .enable      (decide && ctx_c_chan == 3'(c)),
+      .test_enable (scan_en),
+      .clk_gated   (snap_clk)
+    );
+
+    always_ff @(posedge snap_clk) begin
+      snap_re[c] <= next_snap_re;
+      snap_im[c] <= next_snap_im;
     end
   end
 
@@ -671,21 +879,37 @@ module psync (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == PH_DECIDE) begin
-      dec_chan    <= ctx_c_chan;
-      dec_offset  <= offset;
-      dec_slot    <= cur_slot;
-      dec_valid   <= valid_now;
-      dec_history <= stage_history_old;
-    end
-    if (phase == PH_HANDOVER) begin
-      late_chan    <= dec_chan;
-      late_offset  <= dec_offset;
-      late_slot    <= dec_slot;
-      late_valid   <= dec_valid;
-      late_history <= dec_history;
-    end
+  logic decision_clk;
+  logic handover_clk;
+
+  clock_gate u_cg_decision (
+    .clk         (clk),
+    .enable      (phase == PH_DECIDE),
+    .test_enable (scan_en),
+    .clk_gated   (decision_clk)
+  );
+
+  clock_gate u_cg_handover (
+    .clk         (clk),
+    .enable      (phase == PH_HANDOVER),
+    .test_enable (scan_en),
+    .clk_gated   (handover_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
+    dec_chan    <= ctx_c_chan;
+    dec_offset  <= offset;
+    dec_slot    <= cur_slot;
+    dec_valid   <= valid_now;
+    dec_history <= stage_history_old;
+  end
+
+  always_ff @(posedge handover_clk) begin
+    late_chan    <= dec_chan;
+    late_offset  <= dec_offset;
+    late_slot    <= dec_slot;
+    late_valid   <= dec_valid;
+    late_history <= dec_history;
   end
 
   // stage-one writes, the sum at once and the rotated difference after the cordic
@@ -703,13 +927,21 @@ module psync (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage_one_clk;
+
+  clock_gate u_cg_stage_one (
+    .clk         (clk),
+    .enable      (phase == PH_DECIDE || phase == PH_SECOND),
+    .test_enable (scan_en),
+    .clk_gated   (stage_one_clk)
+  );
+
+  always_ff @(posedge stage_one_clk) begin
     if (phase == PH_DECIDE) begin
       st1_slot <= cur_slot;
       st1_addr <= {ctx_c_chan, 1'b0, offset};
       st1_data <= {sum_re, sum_im};
-    end
-    if (phase == PH_SECOND) begin
+    end else begin
       st1_slot <= late_slot;
       st1_addr <= {late_chan, 1'b1, late_offset};
       st1_data <= {round_x[15:0], round_y[15:0]};
@@ -724,15 +956,22 @@ module psync (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == PH_DONE) begin
-      sym_chan  <= late_chan;
-      sym_slot  <= late_slot;
-      sym_older <= late_valid;
-      eq_valid  <= late_history[3];
-      eq_mod    <= late_history[2:1];
-      eq_first  <= late_history[0];
-    end
+  logic descriptor_clk;
+
+  clock_gate u_cg_descriptor (
+    .clk         (clk),
+    .enable      (phase == PH_DONE),
+    .test_enable (scan_en),
+    .clk_gated   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    sym_chan  <= late_chan;
+    sym_slot  <= late_slot;
+    sym_older <= late_valid;
+    eq_valid  <= late_history[3];
+    eq_mod    <= late_history[2:1];
+    eq_first  <= late_history[0];
   end
 
   // vectoring of the summed correlation, scaled below 2^15 in steps of two bits
@@ -789,17 +1028,25 @@ module psync (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == PH_DECIDE && enabled && accept) begin
-      vec_chan  <= ctx_c_chan;
-      vec_index <= ctx_c_index;
-      vec_re    <= next_snap_re;
-      vec_im    <= next_snap_im;
-    end
-    if (phase == PH_TWIDDLE) begin
-      vec_x <= 18'(vec_re >>> vec_shift);
-      vec_y <= 18'(vec_im >>> vec_shift);
-    end
+  logic vec_clk;
+
+  clock_gate u_cg_vec (
+    .clk         (clk),
+    .enable      (phase == PH_DECIDE && enabled && accept),
+    .test_enable (scan_en),
+    .clk_gated   (vec_clk)
+  );
+
+  always_ff @(posedge vec_clk) begin
+    vec_chan  <= ctx_c_chan;
+    vec_index <= ctx_c_index;
+    vec_re    <= next_snap_re;
+    vec_im    <= next_snap_im;
+  end
+
+  always_ff @(posedge twiddle_clk) begin
+    vec_x <= 18'(vec_re >>> vec_shift);
+    vec_y <= 18'(vec_im >>> vec_shift);
   end
 
   // cordic issue slots
@@ -831,7 +1078,9 @@ module psync (
   end
 
   cordic u_cordic (
+    .scan_en   (scan_en),
     .clk       (clk),
+    .rst_n     (rst_n),
     .in_valid  (cordic_valid),
     .in_vector (cordic_vector),
     .in_x      (cordic_x),

@@ -1,6 +1,7 @@
 module regs #(
   parameter int ACS_UNITS = 16
 ) (
+  input  logic        scan_en,
   input  logic        clk_free,
   input  logic        clk,
   input  logic        rst_n,
@@ -120,17 +121,42 @@ module regs #(
     end
   end
 
-  always_ff @(posedge clk_free) begin
-    if (s_axil_awvalid && s_axil_awready) begin
-      wr_word <= s_axil_awaddr[11:2];
-    end
-    if (s_axil_wvalid && s_axil_wready) begin
-      wr_data <= s_axil_wdata;
-      wr_strb <= s_axil_wstrb;
-    end
-    if (s_axil_arvalid && s_axil_arready) begin
-      rd_word <= s_axil_araddr[11:2];
-    end
+  logic wr_word_clk;
+  logic wr_data_clk;
+  logic rd_word_clk;
+
+  clock_gate u_cg_wr_word (
+    .clk         (clk_free),
+    .enable      (s_axil_awvalid && s_axil_awready),
+    .test_enable (scan_en),
+    .clk_gated   (wr_word_clk)
+  );
+
+  clock_gate u_cg_wr_data (
+    .clk         (clk_free),
+    .enable      (s_axil_wvalid && s_axil_wready),
+    .test_enable (scan_en),
+    .clk_gated   (wr_data_clk)
+  );
+
+  clock_gate u_cg_rd_word (
+    .clk         (clk_free),
+    .enable      (s_axil_arvalid && s_axil_arready),
+    .test_enable (scan_en),
+    .clk_gated   (rd_word_clk)
+  );
+
+  always_ff @(posedge wr_word_clk) begin
+    wr_word <= s_axil_awaddr[11:2];
+  end
+
+  always_ff @(posedge wr_data_clk) begin
+    wr_data <= s_axil_wdata;
+    wr_strb <= s_axil_wstrb;
+  end
+
+  always_ff @(posedge rd_word_clk) begin
+    rd_word <= s_axil_araddr[11:2];
   end
 
   // register file on the gated clock
@@ -194,19 +220,36 @@ module regs #(
   end
 
   // the core domain reads these, so they take the synchronized reset at a clock edge
-  always_ff @(posedge clk) begin
+  // chcfg changes only at a write or reset, exactly as without the gate
+  logic chcfg_write;
+  logic chcfg_clk;
+
+  assign chcfg_write = execute && op_write && op_word >= 10'h004 && op_word <= 10'h00b;
+
+  clock_gate u_cg_chcfg (
+    .clk         (clk),
+    .enable      (chcfg_write || !srst_n),
+    .test_enable (scan_en),
+    .clk_gated   (chcfg_clk)
+  );
+
+  always_ff @(posedge chcfg_clk) begin
     if (!srst_n) begin
       for (int channel = 0; channel < 8; channel++) begin
         chcfg[channel] <= CHCFG_RESET;
       end
+    end else begin
+      chcfg[op_channel] <= (chcfg[op_channel] & ~(write_mask[13:0] & CHCFG_WRITABLE)) | (wr_data[13:0] & write_mask[13:0] & CHCFG_WRITABLE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       irq_enable   <= 4'd0;
       clear_wanted <= 4'd0;
       clear_req    <= 4'd0;
     end else begin
       if (execute && op_write) begin
-        if (op_word >= 10'h004 && op_word <= 10'h00b) begin
-          chcfg[op_channel] <= (chcfg[op_channel] & ~(write_mask[13:0] & CHCFG_WRITABLE)) | (wr_data[13:0] & write_mask[13:0] & CHCFG_WRITABLE);
-        end
         if (op_word == 10'h012) begin
           irq_enable <= (irq_enable & ~write_mask[3:0]) | (wr_data[3:0] & write_mask[3:0]);
         end
@@ -238,11 +281,18 @@ module regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (execute) begin
-      response      <= (op_write ? write_mapped : read_mapped) ? 2'b00 : 2'b10;
-      response_data <= (op_write || !read_mapped) ? 32'd0 : read_value;
-    end
+  logic response_clk;
+
+  clock_gate u_cg_response (
+    .clk         (clk),
+    .enable      (execute),
+    .test_enable (scan_en),
+    .clk_gated   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response      <= (op_write ? write_mapped : read_mapped) ? 2'b00 : 2'b10;
+    response_data <= (op_write || !read_mapped) ? 32'd0 : read_value;
   end
 
   assign s_axil_bresp = response;

@@ -1,4 +1,5 @@
 module rs_berlekamp (
+  input  logic            scan_en,
   input  logic            clk,
   input  logic            rst_n,
   input  logic            start,
@@ -126,62 +127,117 @@ module rs_berlekamp (
   assign change_length = (delta != 8'd0) && ({length, 1'b0} <= {1'b0, step});
 
   // datapath
-  always_ff @(posedge clk) begin
-    case (state)
-      IDLE: begin
-        if (start) begin
-          locator <= {40'd0, 8'd1};
-          backup <= {40'd0, 8'd1};
-          window <= {40'd0, syndrome[0]};
-          gamma <= 8'd1;
-          length <= 4'd0;
-        end
-      end
+  logic start_load;
+  logic product_clk;
+  logic delta_clk;
+  logic locator_clk;
+  logic backup_clk;
+  logic window_clk;
+  logic gamma_clk;
+  logic omega_clk;
 
-      DISCREPANCY: begin
-        product <= multiplied;
-      end
+  assign start_load = (state == IDLE) && start;
 
-      SCALE: begin
-        delta <= product_sum;
-        product <= multiplied;
-      end
+  clock_gate u_cg_product (
+    .clk         (clk),
+    .enable      ((state == DISCREPANCY) || (state == SCALE) || (state == SHIFT) || (state == EVALUATOR)),
+    .test_enable (scan_en),
+    .clk_gated   (product_clk)
+  );
 
-      SHIFT: begin
-        product <= multiplied;
-        locator <= product;
-        if (change_length) begin
-          backup <= locator;
-          length <= step + 4'd1 - length;
-          gamma <= delta;
-        end else begin
-          backup <= {backup[4:0], 8'd0};
-        end
-      end
+  clock_gate u_cg_delta (
+    .clk         (clk),
+    .enable      (state == SCALE),
+    .test_enable (scan_en),
+    .clk_gated   (delta_clk)
+  );
 
-      UPDATE: begin
-        for (int i = 0; i < 6; i++) begin
-          locator[i] <= locator[i] ^ product[i];
-        end
-        if (step == 4'd9) begin
-          window <= {40'd0, syndrome[0]};
-        end else begin
-          window <= {window[4:0], next_syndrome};
-        end
-      end
+  clock_gate u_cg_locator (
+    .clk         (clk),
+    .enable      (start_load || (state == SHIFT) || (state == UPDATE)),
+    .test_enable (scan_en),
+    .clk_gated   (locator_clk)
+  );
 
-      EVALUATOR: begin
-        // omega(i) uses the same products as the discrepancy of step i
-        product <= multiplied;
-        window <= {window[4:0], next_syndrome};
-        if (step != 4'd0) begin
-          omega <= {product_sum, omega[4:1]};
-        end
-      end
+  clock_gate u_cg_backup (
+    .clk         (clk),
+    .enable      (start_load || (state == SHIFT)),
+    .test_enable (scan_en),
+    .clk_gated   (backup_clk)
+  );
 
-      default: begin
+  clock_gate u_cg_window (
+    .clk         (clk),
+    .enable      (start_load || (state == UPDATE) || (state == EVALUATOR)),
+    .test_enable (scan_en),
+    .clk_gated   (window_clk)
+  );
+
+  clock_gate u_cg_gamma (
+    .clk         (clk),
+    .enable      (start_load || ((state == SHIFT) && change_length)),
+    .test_enable (scan_en),
+    .clk_gated   (gamma_clk)
+  );
+
+  clock_gate u_cg_omega (
+    .clk         (clk),
+    .enable      ((state == EVALUATOR) && (step != 4'd0)),
+    .test_enable (scan_en),
+    .clk_gated   (omega_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product <= multiplied;
+  end
+
+  always_ff @(posedge delta_clk) begin
+    delta <= product_sum;
+  end
+
+  always_ff @(posedge locator_clk) begin
+    if (state == IDLE) begin
+      locator <= {40'd0, 8'd1};
+    end else if (state == SHIFT) begin
+      locator <= product;
+    end else begin
+      for (int i = 0; i < 6; i++) begin
+        locator[i] <= locator[i] ^ product[i];
       end
-    endcase
+    end
+  end
+
+  always_ff @(posedge backup_clk) begin
+    if (state == IDLE) begin
+      backup <= {40'd0, 8'd1};
+    end else if (change_length) begin
+      backup <= locator;
+    end else begin
+      backup <= {backup[4:0], 8'd0};
+    end
+  end
+
+  always_ff @(posedge window_clk) begin
+    if (state == IDLE || (state == UPDATE && step == 4'd9)) begin
+      window <= {40'd0, syndrome[0]};
+    end else begin
+      window <= {window[4:0], next_syndrome};
+    end
+  end
+
+  always_ff @(posedge gamma_clk) begin
+    if (state == IDLE) begin
+      gamma <= 8'd1;
+      length <= 4'd0;
+    end else begin
+      gamma <= delta;
+      length <= step + 4'd1 - length;
+    end
+  end
+
+  // omega(i) uses the same products as the discrepancy of step i
+  always_ff @(posedge omega_clk) begin
+    omega <= {product_sum, omega[4:1]};
   end
 
 endmodule

@@ -1,4 +1,5 @@
 module rs_chien_forney (
+  input  logic            scan_en,
   input  logic            clk,
   input  logic            rst_n,
   input  logic            start,
@@ -133,37 +134,62 @@ module rs_chien_forney (
   end
 
   // datapath
-  always_ff @(posedge clk) begin
-    case (state)
-      IDLE: begin
-        if (start) begin
-          term <= locator;
-          omega_term <= omega;
-        end
-      end
+  logic term_clk;
+  logic root_clk;
+  logic power_clk;
+  logic error_clk;
 
-      SCAN: begin
-        term <= term_next;
-        omega_term <= omega_term_next;
-        if (root) begin
-          root_position <= position;
-          root_odd <= odd_sum;
-          root_omega <= omega_sum;
-          power <= odd_sum;
-        end
-      end
+  clock_gate u_cg_term (
+    .clk         (clk),
+    .enable      (((state == IDLE) && start) || (state == SCAN)),
+    .test_enable (scan_en),
+    .clk_gated   (term_clk)
+  );
 
-      FORNEY: begin
-        power <= forney_product;
-        if (forney_step == 3'd6) begin
-          error_position[error_count] <= root_position;
-          error_value[error_count] <= forney_product;
-        end
-      end
+  clock_gate u_cg_root (
+    .clk         (clk),
+    .enable      ((state == SCAN) && root),
+    .test_enable (scan_en),
+    .clk_gated   (root_clk)
+  );
 
-      default: begin
-      end
-    endcase
+  clock_gate u_cg_power (
+    .clk         (clk),
+    .enable      (((state == SCAN) && root) || (state == FORNEY)),
+    .test_enable (scan_en),
+    .clk_gated   (power_clk)
+  );
+
+  clock_gate u_cg_error (
+    .clk         (clk),
+    .enable      ((state == FORNEY) && (forney_step == 3'd6)),
+    .test_enable (scan_en),
+    .clk_gated   (error_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    if (state == SCAN) begin
+      term <= term_next;
+      omega_term <= omega_term_next;
+    end else begin
+      term <= locator;
+      omega_term <= omega;
+    end
+  end
+
+  always_ff @(posedge root_clk) begin
+    root_position <= position;
+    root_odd <= odd_sum;
+    root_omega <= omega_sum;
+  end
+
+  always_ff @(posedge power_clk) begin
+    power <= (state == FORNEY) ? forney_product : odd_sum;
+  end
+
+  always_ff @(posedge error_clk) begin
+    error_position[error_count] <= root_position;
+    error_value[error_count] <= forney_product;
   end
 
   // a nonzero locator of degree five or less has at most five roots

@@ -1,4 +1,5 @@
 module rs_copier (
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        rst_n,
 
@@ -101,15 +102,24 @@ module rs_copier (
   end
 
   // datapath
+  logic beat_data_clk;
+
+  clock_gate u_cg_beat_data (
+    .clk         (clk),
+    .enable      (read_arrives && read_index != 4'd1),
+    .test_enable (scan_en),
+    .clk_gated   (beat_data_clk)
+  );
+
   always_ff @(posedge clk) begin
-    if (read_arrives) begin
-      if (read_index == 4'd1) begin
-        packet_chan <= ram_rdata[18:16];
-        packet_uncorrectable <= ram_rdata[19];
-      end else begin
-        beat_data <= (read_index == 4'd14) ? {16'd0, ram_rdata[15:0]} : ram_rdata;
-      end
+    if (read_arrives && read_index == 4'd1) begin
+      packet_chan <= ram_rdata[18:16];
+      packet_uncorrectable <= ram_rdata[19];
     end
+  end
+
+  always_ff @(posedge beat_data_clk) begin
+    beat_data <= (read_index == 4'd14) ? {16'd0, ram_rdata[15:0]} : ram_rdata;
   end
 
 endmodule

@@ -1,4 +1,5 @@
 module rs_decoder (
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        rst_n,
 
@@ -64,14 +65,27 @@ module rs_decoder (
   assign blocks_next = (dec_done_block == 2'd0) ? 4'b0001 : (blocks_seen[dec_done_chan] | (4'b0001 << dec_done_block));
   assign codeword_complete = dec_done && (dec_done_block == 2'd3) && (blocks_next == 4'b1111);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic blocks_seen_clk;
+
+  clock_gate u_cg_blocks_seen (
+    .clk         (clk),
+    .enable      (dec_done || !rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (blocks_seen_clk)
+  );
+
+  always_ff @(posedge blocks_seen_clk or negedge rst_n) begin
     if (!rst_n) begin
       blocks_seen <= '0;
+    end else begin
+      blocks_seen[dec_done_chan] <= (dec_done_block == 2'd3) ? 4'b0000 : blocks_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       rs_slot_held <= 8'd0;
     end else begin
-      if (dec_done) begin
-        blocks_seen[dec_done_chan] <= (dec_done_block == 2'd3) ? 4'b0000 : blocks_next;
-      end
       if (release_slot) begin
         rs_slot_held[release_chan] <= 1'b0;
       end
@@ -84,17 +98,30 @@ module rs_decoder (
   // codewords waiting for the sequencer, oldest first
   assign pending_valid = (pending_count != 4'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pending_clk;
+
+  clock_gate u_cg_pending (
+    .clk         (clk),
+    .enable      (codeword_complete || !rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
-      pending_head <= 3'd0;
       pending_tail <= 3'd0;
+    end else begin
+      pending[pending_tail] <= dec_done_chan;
+      pending_tail <= pending_tail + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_head <= 3'd0;
       pending_count <= 4'd0;
     end else begin
-      if (codeword_complete) begin
-        pending[pending_tail] <= dec_done_chan;
-        pending_tail <= pending_tail + 3'd1;
-      end
       if (pending_take) begin
         pending_head <= pending_head + 3'd1;
       end
@@ -103,6 +130,7 @@ module rs_decoder (
   end
 
   rs_sequencer u_sequencer (
+    .scan_en          (scan_en),
     .clk              (clk),
     .rst_n            (rst_n),
     .pending_valid    (pending_valid),
@@ -125,6 +153,7 @@ module rs_decoder (
   );
 
   rs_copier u_copier (
+    .scan_en     (scan_en),
     .clk         (clk),
     .rst_n       (rst_n),
     .queue_end   (queue_end),

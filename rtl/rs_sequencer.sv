@@ -1,4 +1,5 @@
 module rs_sequencer (
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        rst_n,
 
@@ -113,6 +114,7 @@ module rs_sequencer (
   end
 
   rs_syndrome u_syndrome (
+    .scan_en    (scan_en),
     .clk        (clk),
     .clear      (syndrome_clear),
     .byte_valid (byte_valid),
@@ -121,6 +123,7 @@ module rs_sequencer (
   );
 
   rs_berlekamp u_berlekamp (
+    .scan_en  (scan_en),
     .clk      (clk),
     .rst_n    (rst_n),
     .start    (berlekamp_start),
@@ -132,6 +135,7 @@ module rs_sequencer (
   );
 
   rs_chien_forney u_chien_forney (
+    .scan_en        (scan_en),
     .clk            (clk),
     .rst_n          (rst_n),
     .start          (chien_start),
@@ -335,25 +339,32 @@ module rs_sequencer (
   end
 
   // word register
-  always_ff @(posedge clk) begin
-    if (read_arrives) begin
-      case (state)
-        CORRECT: begin
-          sram_word <= ram_rdata ^ ({24'd0, fix_value} << (8 * fix_position[1:0]));
-        end
-        COPY: begin
-          if (word_index == 4'd12) begin
-            // lanes 2 and 3 hold parity here, so they carry the packet header instead
-            sram_word <= {8'd0, 4'd0, uncorrectable, chan, ram_rdata[15:0]};
-          end else begin
-            sram_word <= ram_rdata;
-          end
-        end
-        default: begin
+  logic sram_word_clk;
+
+  clock_gate u_cg_sram_word (
+    .clk         (clk),
+    .enable      (read_arrives),
+    .test_enable (scan_en),
+    .clk_gated   (sram_word_clk)
+  );
+
+  always_ff @(posedge sram_word_clk) begin
+    case (state)
+      CORRECT: begin
+        sram_word <= ram_rdata ^ ({24'd0, fix_value} << (8 * fix_position[1:0]));
+      end
+      COPY: begin
+        if (word_index == 4'd12) begin
+          // lanes 2 and 3 hold parity here, so they carry the packet header instead
+          sram_word <= {8'd0, 4'd0, uncorrectable, chan, ram_rdata[15:0]};
+        end else begin
           sram_word <= ram_rdata;
         end
-      endcase
-    end
+      end
+      default: begin
+        sram_word <= ram_rdata;
+      end
+    endcase
   end
 
 endmodule

@@ -1,4 +1,5 @@
 module rs_syndrome (
+  input  logic            scan_en,
   input  logic            clk,
   input  logic            clear,
   input  logic            byte_valid,
@@ -10,6 +11,15 @@ module rs_syndrome (
 
   logic [9:0][7:0] scaled;
 
+  logic syndrome_clk;
+
+  clock_gate u_cg_syndrome (
+    .clk         (clk),
+    .enable      (clear || byte_valid),
+    .test_enable (scan_en),
+    .clk_gated   (syndrome_clk)
+  );
+
   // horner step per byte, first byte is the highest power
   for (genvar j = 0; j < 10; j++) begin : g_root
     rs_gf_mul u_scale (
@@ -18,12 +28,8 @@ module rs_syndrome (
       .product (scaled[j])
     );
 
-    always_ff @(posedge clk) begin
-      if (clear) begin
-        syndrome[j] <= 8'd0;
-      end else if (byte_valid) begin
-        syndrome[j] <= scaled[j] ^ byte_in;
-      end
+    always_ff @(posedge syndrome_clk) begin
+      syndrome[j] <= clear ? 8'd0 : scaled[j] ^ byte_in;
     end
   end
 

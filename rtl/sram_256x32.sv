@@ -1,4 +1,5 @@
 module sram_256x32 (
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        en,
   input  logic        we,
@@ -11,15 +12,34 @@ module sram_256x32 (
   logic [31:0] dout;
   logic        read_pending;
 
+  logic        port0_clk;
+  logic        capture_clk;
+
+  // macro and capture clocks
+  // port 1 is never selected, so its clock pin shares the gate of port 0
+  clock_gate u_cg_port0 (
+    .clk         (clk),
+    .enable      (en),
+    .test_enable (scan_en),
+    .clk_gated   (port0_clk)
+  );
+
+  clock_gate u_cg_capture (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .clk_gated   (capture_clk)
+  );
+
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0   (clk),
+    .clk0   (port0_clk),
     .csb0   (~en),
     .web0   (~we),
     .wmask0 (wmask),
     .addr0  (addr),
     .din0   (wdata),
     .dout0  (dout),
-    .clk1   (clk),
+    .clk1   (port0_clk),
     .csb1   (1'b1),
     .addr1  (8'd0),
     .dout1  ()
@@ -28,9 +48,10 @@ module sram_256x32 (
   // read data follows the falling edge; capture it at the next rising edge
   always_ff @(posedge clk) begin
     read_pending <= en & ~we;
-    if (read_pending) begin
-      rdata <= dout;
-    end
+  end
+
+  always_ff @(posedge capture_clk) begin
+    rdata <= dout;
   end
 
 endmodule

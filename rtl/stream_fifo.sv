@@ -1,4 +1,5 @@
 module stream_fifo (
+  input  logic        scan_en,
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        sf_wr_en,
@@ -142,9 +143,19 @@ module stream_fifo (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (write) begin
-      memory[wr_bin[3:0]] <= sf_wr_data;
+  // each word is clocked only when it is written
+  for (genvar word = 0; word < 16; word++) begin : g_memory
+    logic memory_clk;
+
+    clock_gate u_cg_memory (
+      .clk         (core_clk),
+      .enable      (write && wr_bin[3:0] == 4'(word)),
+      .test_enable (scan_en),
+      .clk_gated   (memory_clk)
+    );
+
+    always_ff @(posedge memory_clk) begin
+      memory[word] <= sf_wr_data;
     end
   end
 

@@ -1,4 +1,5 @@
 module tracker (
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        rst_n,
 
@@ -121,6 +122,7 @@ module tracker (
   logic [5:0]         position;
   logic [7:0]         turn;
   logic [7:0]         angle;
+  logic               phasor_load;
   logic signed [11:0] cosine;
   logic signed [11:0] minus_sine;
   logic signed [15:0] difference_re;
@@ -152,6 +154,8 @@ module tracker (
   logic signed [33:0] sum_a;
   logic signed [33:0] sum_b;
   logic signed [33:0] rounding;
+  logic               pipeline_load;
+  logic               accumulator_clear;
 
   assign next_item = lead ? 6'd0 : period + 6'd1;
 
@@ -296,10 +300,17 @@ module tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step == 2'd0) begin
-      trk_rd_addr <= {job_chan, (state == EQUALIZE) ? data_offset : pilot_offset};
-    end
+  logic trk_rd_addr_clk;
+
+  clock_gate u_cg_trk_rd_addr (
+    .clk         (clk),
+    .enable      (step == 2'd0),
+    .test_enable (scan_en),
+    .clk_gated   (trk_rd_addr_clk)
+  );
+
+  always_ff @(posedge trk_rd_addr_clk) begin
+    trk_rd_addr <= {job_chan, (state == EQUALIZE) ? data_offset : pilot_offset};
   end
 
   assign window[0] = win_rd_data0;
@@ -315,11 +326,18 @@ module tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == CORRELATE && step == 2'd2) begin
-      previous_re <= symbol_re[1];
-      previous_im <= symbol_im[1];
-    end
+  logic previous_clk;
+
+  clock_gate u_cg_previous (
+    .clk         (clk),
+    .enable      (state == CORRELATE && step == 2'd2),
+    .test_enable (scan_en),
+    .clk_gated   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous_re <= symbol_re[1];
+    previous_im <= symbol_im[1];
   end
 
   // phasor of the subcarrier two cycles after its position
@@ -333,27 +351,59 @@ module tracker (
 
   assign turn = 8'(slope * $signed({1'b0, position}));
 
-  always_ff @(posedge clk) begin
+  // slope is loaded as ESTIMATE starts and position only inside ESTIMATE and EQUALIZE,
+  // so the angle and the phasor a cycle behind it settle before EQUALIZE ends
+  assign phasor_load = state == ESTIMATE || state == EQUALIZE;
+
+  logic angle_clk;
+
+  clock_gate u_cg_angle (
+    .clk         (clk),
+    .enable      (phasor_load),
+    .test_enable (scan_en),
+    .clk_gated   (angle_clk)
+  );
+
+  always_ff @(posedge angle_clk) begin
     angle <= turn;
   end
 
   tracker_phasor u_phasor (
+    .scan_en    (scan_en),
     .clk        (clk),
+    .enable     (phasor_load),
     .angle      (angle),
     .cosine     (cosine),
     .minus_sine (minus_sine)
   );
 
   // neighbouring pilots of the next data subcarrier
-  always_ff @(posedge clk) begin
-    if (state == EQUALIZE && step == 2'd1) begin
-      left          <= data_left;
-      interpolation_weight <= data_weight;
-    end
-    if (state == EQUALIZE && step == 2'd2) begin
-      difference_re <= 16'(channel_re[3'(left + 3'd1)]) - 16'(channel_re[left]);
-      difference_im <= 16'(channel_im[3'(left + 3'd1)]) - 16'(channel_im[left]);
-    end
+  logic left_clk;
+
+  clock_gate u_cg_left (
+    .clk         (clk),
+    .enable      (state == EQUALIZE && step == 2'd1),
+    .test_enable (scan_en),
+    .clk_gated   (left_clk)
+  );
+
+  logic difference_clk;
+
+  clock_gate u_cg_difference (
+    .clk         (clk),
+    .enable      (state == EQUALIZE && step == 2'd2),
+    .test_enable (scan_en),
+    .clk_gated   (difference_clk)
+  );
+
+  always_ff @(posedge left_clk) begin
+    left          <= data_left;
+    interpolation_weight <= data_weight;
+  end
+
+  always_ff @(posedge difference_clk) begin
+    difference_re <= 16'(channel_re[3'(left + 3'd1)]) - 16'(channel_re[left]);
+    difference_im <= 16'(channel_im[3'(left + 3'd1)]) - 16'(channel_im[left]);
   end
 
   // operations issued in each step
@@ -480,7 +530,21 @@ module tracker (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  // idle operands are zero and stay zero down the pipeline, so a stage needs its clock
+  // only while an operation is in it or has just left it
+  assign pipeline_load = issue.op != OP_NONE || tag_operands.op != OP_NONE || tag_partial.op != OP_NONE ||
+                         tag_product.op != OP_NONE || tag_pair.op != OP_NONE;
+
+  logic pipeline_clk;
+
+  clock_gate u_cg_pipeline (
+    .clk         (clk),
+    .enable      (pipeline_load),
+    .test_enable (scan_en),
+    .clk_gated   (pipeline_clk)
+  );
+
+  always_ff @(posedge pipeline_clk) begin
     operand_a <= factor_a;
     operand_b <= factor_b;
   end
@@ -501,7 +565,9 @@ module tracker (
 
   for (genvar i = 0; i < 4; i++) begin : g_multiplier
     tracker_multiplier u_multiplier (
+      .scan_en (scan_en),
       .clk     (clk),
+      .enable  (pipeline_load),
       .a       (operand_a[i]),
       .b       (operand_b[i]),
       .product (product[i])
@@ -539,69 +605,190 @@ module tracker (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     pair_a <= sum_a + rounding;
     pair_b <= sum_b + rounding;
     pair_c <= 28'(product[1] + product[3]);
   end
 
   // consumers
-  always_ff @(posedge clk) begin
-    if (state == IDLE) begin
-      lag1        <= 37'sd0;
-      lag2        <= 36'sd0;
-      energy      <= 36'sd0;
+  // The sums are cleared in the first idle cycle and again at the start rather than in
+  // every idle cycle, so that their gates stay shut while idle.
+  assign accumulator_clear = state == IDLE && (trk_start || trk_done);
+
+  logic lag1_clk;
+
+  clock_gate u_cg_lag1 (
+    .clk         (clk),
+    .enable      (accumulator_clear || tag_pair.op == OP_LAG1),
+    .test_enable (scan_en),
+    .clk_gated   (lag1_clk)
+  );
+
+  logic lag2_clk;
+
+  clock_gate u_cg_lag2 (
+    .clk         (clk),
+    .enable      (accumulator_clear || tag_pair.op == OP_LAG2),
+    .test_enable (scan_en),
+    .clk_gated   (lag2_clk)
+  );
+
+  logic spacing8_clk;
+
+  clock_gate u_cg_spacing8 (
+    .clk         (clk),
+    .enable      (accumulator_clear || tag_pair.op == OP_SPACING8),
+    .test_enable (scan_en),
+    .clk_gated   (spacing8_clk)
+  );
+
+  logic spacing4_clk;
+
+  clock_gate u_cg_spacing4 (
+    .clk         (clk),
+    .enable      (accumulator_clear || tag_pair.op == OP_SPACING4),
+    .test_enable (scan_en),
+    .clk_gated   (spacing4_clk)
+  );
+
+  always_ff @(posedge lag1_clk) begin
+    if (tag_pair.op == OP_LAG1) begin
+      lag1 <= lag1 + 37'(pair_a) + 37'(pair_b);
+    end else begin
+      lag1 <= 37'sd0;
+    end
+  end
+
+  always_ff @(posedge lag2_clk) begin
+    if (tag_pair.op == OP_LAG2) begin
+      lag2   <= lag2 + 36'(pair_a);
+      energy <= energy + 36'(pair_b);
+    end else begin
+      lag2   <= 36'sd0;
+      energy <= 36'sd0;
+    end
+  end
+
+  always_ff @(posedge spacing8_clk) begin
+    if (tag_pair.op == OP_SPACING8) begin
+      spacing8_re <= spacing8_re + pair_a;
+      spacing8_im <= spacing8_im + pair_b;
+    end else begin
       spacing8_re <= 34'sd0;
       spacing8_im <= 34'sd0;
+    end
+  end
+
+  always_ff @(posedge spacing4_clk) begin
+    if (tag_pair.op == OP_SPACING4) begin
+      spacing4_re <= spacing4_re + pair_a;
+      spacing4_im <= spacing4_im + pair_b;
+    end else begin
       spacing4_re <= 34'sd0;
       spacing4_im <= 34'sd0;
     end
-    case (tag_pair.op)
-      OP_LAG1: begin
-        lag1 <= lag1 + 37'(pair_a) + 37'(pair_b);
-      end
-      OP_LAG2: begin
-        lag2   <= lag2 + 36'(pair_a);
-        energy <= energy + 36'(pair_b);
-      end
-      OP_SPACING8: begin
-        spacing8_re <= spacing8_re + pair_a;
-        spacing8_im <= spacing8_im + pair_b;
-      end
-      OP_SPACING4: begin
-        spacing4_re <= spacing4_re + pair_a;
-        spacing4_im <= spacing4_im + pair_b;
-      end
-      OP_TAPS_LOW: begin
-        part_re <= 27'(pair_a);
-        part_im <= 27'(pair_b);
-      end
-      OP_TAPS_HIGH: begin
-        pilot_re <= 16'((part_re + 27'(pair_a)) >>> 9);
-        pilot_im <= 16'((part_im + 27'(pair_b)) >>> 9);
-      end
-      OP_ROTATE_PILOT: begin
-        channel_re[tag_pair.index] <= 16'(pair_a >>> 12);
-        channel_im[tag_pair.index] <= 16'(pair_b >>> 12);
-      end
-      OP_ROTATE_DATA: begin
-        rotated_re <= 16'(pair_a >>> 12);
-        rotated_im <= 16'(pair_b >>> 12);
-      end
-      OP_INTERPOLATE: begin
-        held_gain_re <= gain_re;
-        held_gain_im <= gain_im;
-        if (tag_pair.interpolate) begin
-          gain_re <= channel_re[tag_pair.index] + 16'(pair_a >>> 6);
-          gain_im <= channel_im[tag_pair.index] + 16'(pair_b >>> 6);
-        end
-        if (tag_pair.energy) begin
-          gain_energy <= pair_c;
-        end
-      end
-      default: begin
-      end
-    endcase
+  end
+
+  // pilot estimates
+  logic part_clk;
+
+  clock_gate u_cg_part (
+    .clk         (clk),
+    .enable      (tag_pair.op == OP_TAPS_LOW),
+    .test_enable (scan_en),
+    .clk_gated   (part_clk)
+  );
+
+  logic pilot_clk;
+
+  clock_gate u_cg_pilot (
+    .clk         (clk),
+    .enable      (tag_pair.op == OP_TAPS_HIGH),
+    .test_enable (scan_en),
+    .clk_gated   (pilot_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
+    part_re <= 27'(pair_a);
+    part_im <= 27'(pair_b);
+  end
+
+  always_ff @(posedge pilot_clk) begin
+    pilot_re <= 16'((part_re + 27'(pair_a)) >>> 9);
+    pilot_im <= 16'((part_im + 27'(pair_b)) >>> 9);
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_channel
+    logic channel_clk;
+
+    clock_gate u_cg_channel (
+      .clk         (clk),
+      .enable      (tag_pair.op == OP_ROTATE_PILOT && tag_pair.index == 3'(i)),
+      .test_enable (scan_en),
+      .clk_gated   (channel_clk)
+    );
+
+    always_ff @(posedge channel_clk) begin
+      channel_re[i] <= 16'(pair_a >>> 12);
+      channel_im[i] <= 16'(pair_b >>> 12);
+    end
+  end
+
+  // data subcarriers
+  logic rotated_clk;
+
+  clock_gate u_cg_rotated (
+    .clk         (clk),
+    .enable      (tag_pair.op == OP_ROTATE_DATA),
+    .test_enable (scan_en),
+    .clk_gated   (rotated_clk)
+  );
+
+  logic held_gain_clk;
+
+  clock_gate u_cg_held_gain (
+    .clk         (clk),
+    .enable      (tag_pair.op == OP_INTERPOLATE),
+    .test_enable (scan_en),
+    .clk_gated   (held_gain_clk)
+  );
+
+  logic gain_clk;
+
+  clock_gate u_cg_gain (
+    .clk         (clk),
+    .enable      (tag_pair.op == OP_INTERPOLATE && tag_pair.interpolate),
+    .test_enable (scan_en),
+    .clk_gated   (gain_clk)
+  );
+
+  logic gain_energy_clk;
+
+  clock_gate u_cg_gain_energy (
+    .clk         (clk),
+    .enable      (tag_pair.op == OP_INTERPOLATE && tag_pair.energy),
+    .test_enable (scan_en),
+    .clk_gated   (gain_energy_clk)
+  );
+
+  always_ff @(posedge rotated_clk) begin
+    rotated_re <= 16'(pair_a >>> 12);
+    rotated_im <= 16'(pair_b >>> 12);
+  end
+
+  always_ff @(posedge held_gain_clk) begin
+    held_gain_re <= gain_re;
+    held_gain_im <= gain_im;
+  end
+
+  always_ff @(posedge gain_clk) begin
+    gain_re <= channel_re[tag_pair.index] + 16'(pair_a >>> 6);
+    gain_im <= channel_im[tag_pair.index] + 16'(pair_b >>> 6);
+  end
+
+  always_ff @(posedge gain_energy_clk) begin
+    gain_energy <= pair_c;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -614,12 +801,19 @@ module tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_pair.op == OP_PRODUCT) begin
-      eqd_re     <= 30'(pair_a);
-      eqd_im     <= 30'(pair_b);
-      eqd_energy <= gain_energy;
-    end
+  logic eqd_clk;
+
+  clock_gate u_cg_eqd (
+    .clk         (clk),
+    .enable      (tag_pair.op == OP_PRODUCT),
+    .test_enable (scan_en),
+    .clk_gated   (eqd_clk)
+  );
+
+  always_ff @(posedge eqd_clk) begin
+    eqd_re     <= 30'(pair_a);
+    eqd_im     <= 30'(pair_b);
+    eqd_energy <= gain_energy;
   end
 
   assign eqd_mod      = job_mod;
@@ -628,41 +822,71 @@ module tracker (
   assign eqd_mantissa = mantissa;
 
   // doppler class, signal level and timing slope
+  logic level_clk;
+
+  clock_gate u_cg_level (
+    .clk         (clk),
+    .enable      (state == VECTOR && period == 6'd0),
+    .test_enable (scan_en),
+    .clk_gated   (level_clk)
+  );
+
+  logic weight_clk;
+
+  clock_gate u_cg_weight (
+    .clk         (clk),
+    .enable      (state == VECTOR && period == 6'd2),
+    .test_enable (scan_en),
+    .clk_gated   (weight_clk)
+  );
+
+  logic angle8_clk;
+
+  clock_gate u_cg_angle8 (
+    .clk         (clk),
+    .enable      (state == VECTOR && period == 6'd10),
+    .test_enable (scan_en),
+    .clk_gated   (angle8_clk)
+  );
+
+  always_ff @(posedge level_clk) begin
+    level    <= 6'd0;
+    mantissa <= 1'b0;
+    for (int i = 1; i < 36; i++) begin
+      if (energy[i]) begin
+        level    <= 6'(i);
+        mantissa <= energy[i - 1];
+      end
+    end
+    if (lag1 > 0 && (37'(lag2) <<< 1) + (lag1 >>> 6) >= lag1) begin
+      doppler_class <= 2'd0;
+    end else if (lag1 > 0 && (37'(lag2) <<< 1) + (lag1 >>> 4) >= lag1) begin
+      doppler_class <= 2'd1;
+    end else if (lag1 > 0 && (37'(lag2) <<< 1) + (lag1 >>> 2) >= lag1) begin
+      doppler_class <= 2'd2;
+    end else begin
+      doppler_class <= 2'd3;
+    end
+  end
+
+  always_ff @(posedge weight_clk) begin
+    case ({doppler_class, job_four_taps})
+      3'b00_0: weight <= '{10'sd0, 10'sd172, 10'sd86, -10'sd2};
+      3'b00_1: weight <= '{10'sd96, 10'sd75, 10'sd54, 10'sd31};
+      3'b01_0: weight <= '{10'sd0, 10'sd201, 10'sd85, -10'sd30};
+      3'b01_1: weight <= '{10'sd94, 10'sd83, 10'sd58, 10'sd21};
+      3'b10_0: weight <= '{10'sd0, 10'sd220, 10'sd71, -10'sd35};
+      3'b10_1: weight <= '{10'sd63, 10'sd119, 10'sd89, -10'sd15};
+      3'b11_0: weight <= '{10'sd0, 10'sd243, 10'sd32, -10'sd19};
+      default: weight <= '{10'sd44, 10'sd155, 10'sd92, -10'sd35};
+    endcase
+  end
+
+  always_ff @(posedge angle8_clk) begin
+    angle8 <= vector_angle;
+  end
+
   always_ff @(posedge clk) begin
-    if (state == VECTOR && period == 6'd0) begin
-      level    <= 6'd0;
-      mantissa <= 1'b0;
-      for (int i = 1; i < 36; i++) begin
-        if (energy[i]) begin
-          level    <= 6'(i);
-          mantissa <= energy[i - 1];
-        end
-      end
-      if (lag1 > 0 && (37'(lag2) <<< 1) + (lag1 >>> 6) >= lag1) begin
-        doppler_class <= 2'd0;
-      end else if (lag1 > 0 && (37'(lag2) <<< 1) + (lag1 >>> 4) >= lag1) begin
-        doppler_class <= 2'd1;
-      end else if (lag1 > 0 && (37'(lag2) <<< 1) + (lag1 >>> 2) >= lag1) begin
-        doppler_class <= 2'd2;
-      end else begin
-        doppler_class <= 2'd3;
-      end
-    end
-    if (state == VECTOR && period == 6'd2) begin
-      case ({doppler_class, job_four_taps})
-        3'b00_0: weight <= '{10'sd0, 10'sd172, 10'sd86, -10'sd2};
-        3'b00_1: weight <= '{10'sd96, 10'sd75, 10'sd54, 10'sd31};
-        3'b01_0: weight <= '{10'sd0, 10'sd201, 10'sd85, -10'sd30};
-        3'b01_1: weight <= '{10'sd94, 10'sd83, 10'sd58, 10'sd21};
-        3'b10_0: weight <= '{10'sd0, 10'sd220, 10'sd71, -10'sd35};
-        3'b10_1: weight <= '{10'sd63, 10'sd119, 10'sd89, -10'sd15};
-        3'b11_0: weight <= '{10'sd0, 10'sd243, 10'sd32, -10'sd19};
-        default: weight <= '{10'sd44, 10'sd155, 10'sd92, -10'sd35};
-      endcase
-    end
-    if (state == VECTOR && period == 6'd10) begin
-      angle8 <= vector_angle;
-    end
     if (state == VECTOR && period == 6'd19) begin
       slope <= 7'((14'(turns) + 14'sd64) >>> 7);
     end
@@ -690,12 +914,13 @@ module tracker (
   end
 
   tracker_vector u_vector (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (state == VECTOR && (period == 6'd1 || period == 6'd10)),
-    .x_in  (vector_x),
-    .y_in  (vector_y),
-    .angle (vector_angle)
+    .scan_en (scan_en),
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .start   (state == VECTOR && (period == 6'd1 || period == 6'd10)),
+    .x_in    (vector_x),
+    .y_in    (vector_y),
+    .angle   (vector_angle)
   );
 
 endmodule

@@ -1,5 +1,7 @@
 module tracker_multiplier (
+  input  logic               scan_en,
   input  logic               clk,
+  input  logic               enable,
   input  logic signed [15:0] a,
   input  logic signed [15:0] b,
   output logic signed [31:0] product
@@ -14,12 +16,21 @@ module tracker_multiplier (
   assign high_product = a * $signed(b[15:8]);
   assign low_product  = a * $signed({1'b0, b[7:0]});
 
-  always_ff @(posedge clk) begin
+  logic pipeline_clk;
+
+  clock_gate u_cg_pipeline (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .clk_gated   (pipeline_clk)
+  );
+
+  always_ff @(posedge pipeline_clk) begin
     high_part <= high_product;
     low_part  <= low_product;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     product <= (32'(high_part) <<< 8) + 32'(low_part);
   end
 

@@ -1,5 +1,7 @@
 module tracker_phasor (
+  input  logic               scan_en,
   input  logic               clk,
+  input  logic               enable,
   input  logic [7:0]         angle,
   output logic signed [11:0] cosine,
   output logic signed [11:0] minus_sine
@@ -89,7 +91,16 @@ module tracker_phasor (
   assign mirror   = sine_table(7'd64 - {1'b0, index});
 
   // e^(-j angle), angle in 1/256 turn
-  always_ff @(posedge clk) begin
+  logic phasor_clk;
+
+  clock_gate u_cg_phasor (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .clk_gated   (phasor_clk)
+  );
+
+  always_ff @(posedge phasor_clk) begin
     case (quadrant)
       2'd0: begin
         cosine     <= $signed({1'b0, mirror});

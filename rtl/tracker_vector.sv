@@ -1,4 +1,5 @@
 module tracker_vector (
+  input  logic               scan_en,
   input  logic               clk,
   input  logic               rst_n,
   input  logic               start,
@@ -48,7 +49,16 @@ module tracker_vector (
   end
 
   // fold the left half-plane first, then rotate y towards zero
-  always_ff @(posedge clk) begin
+  logic vector_clk;
+
+  clock_gate u_cg_vector (
+    .clk         (clk),
+    .enable      (start || busy),
+    .test_enable (scan_en),
+    .clk_gated   (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk) begin
     if (start) begin
       if (x_in < 0) begin
         x     <= -18'(x_in);
@@ -59,7 +69,7 @@ module tracker_vector (
         y     <= 18'(y_in);
         angle <= 12'sd0;
       end
-    end else if (busy) begin
+    end else begin
       if (y >= 0) begin
         x     <= x + y_shifted;
         y     <= y - x_shifted;

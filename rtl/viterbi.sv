@@ -1,6 +1,7 @@
 module viterbi #(
   parameter int ACS_UNITS = 16
 ) (
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        rst_n,
 
@@ -184,10 +185,20 @@ module viterbi #(
     end
   end
 
+  logic dram_rd_addr_clk;
+
+  clock_gate u_cg_dram_rd_addr (
+    .clk         (clk),
+    .enable      (fetch_slot),
+    .test_enable (scan_en),
+    .clk_gated   (dram_rd_addr_clk)
+  );
+
+  always_ff @(posedge dram_rd_addr_clk) begin
+    dram_rd_addr <= fetch_active ? {fetch_chan, fetch_step} : {candidate_chan, 7'd0};
+  end
+
   always_ff @(posedge clk) begin
-    if (fetch_slot) begin
-      dram_rd_addr <= fetch_active ? {fetch_chan, fetch_step} : {candidate_chan, 7'd0};
-    end
     pipe_step[0] <= fetch_active ? fetch_step : 7'd0;
     pipe_ram[0] <= fetch_active ? fetch_ram : candidate_ram;
     pipe_step[1] <= pipe_step[0];
@@ -249,7 +260,26 @@ module viterbi #(
   assign first_next = step_load ? arriving_first : step_first;
   assign tb_start = step_load && step_valid && step_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the reset is in the enables of gated flops with an asynchronous reset,
+  // so that a reset held from power-up still reaches them at a clock edge
+  logic step_clk;
+  logic branch_clk;
+
+  clock_gate u_cg_step (
+    .clk         (clk),
+    .enable      (step_load || !rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (step_clk)
+  );
+
+  clock_gate u_cg_branch (
+    .clk         (clk),
+    .enable      (step_load),
+    .test_enable (scan_en),
+    .clk_gated   (branch_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
       step_index <= 7'd0;
@@ -259,6 +289,25 @@ module viterbi #(
       prev_valid <= 1'b0;
       prev_step <= 7'd0;
       prev_bank <= 1'b0;
+    end else begin
+      step_valid <= pipe_valid[2];
+      step_index <= pipe_step[2];
+      step_first <= arriving_first;
+      step_forced <= pipe_valid[2] && pipe_step[2] < 7'(FORCED_STEPS);
+      step_last <= pipe_valid[2] && pipe_step[2] == 7'd127;
+      prev_valid <= step_valid;
+      prev_step <= step_index;
+      prev_bank <= acs_bank;
+    end
+  end
+
+  always_ff @(posedge branch_clk) begin
+    branch <= branch_next;
+    offset <= offset_next;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       acs_active <= 1'b0;
       acs_chan <= 3'd0;
       acs_block <= 2'd0;
@@ -266,14 +315,6 @@ module viterbi #(
       group_select <= '0;
     end else begin
       if (step_load) begin
-        step_valid <= pipe_valid[2];
-        step_index <= pipe_step[2];
-        step_first <= arriving_first;
-        step_forced <= pipe_valid[2] && pipe_step[2] < 7'(FORCED_STEPS);
-        step_last <= pipe_valid[2] && pipe_step[2] == 7'd127;
-        prev_valid <= step_valid;
-        prev_step <= step_index;
-        prev_bank <= acs_bank;
         if (arriving_first) begin
           acs_active <= 1'b1;
           acs_chan <= fetch_chan;
@@ -288,13 +329,6 @@ module viterbi #(
       for (int c = 0; c < GROUPS; c++) begin
         group_select[c] <= phase_next == PHASE_BITS'(c) && !first_next;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (step_load) begin
-      branch <= branch_next;
-      offset <= offset_next;
     end
   end
 
@@ -345,26 +379,34 @@ module viterbi #(
 
   // new metrics of states below 32 go straight back, because the group that
   // held them has already been read, and the upper half waits for the last phase
-  always_ff @(posedge clk) begin
-    if (step_valid) begin
-      for (int k = 0; k < 32; k++) begin
-        if (phase == PHASE_BITS'(k / BUTTERFLIES)) begin
-          metric[k] <= low_metric[k % BUTTERFLIES];
-          decision_low[k] <= low_decision[k % BUTTERFLIES];
-          decision_high[k] <= high_decision[k % BUTTERFLIES];
+  for (genvar p = 0; p < GROUPS; p++) begin : g_phase
+    logic metric_clk;
+
+    clock_gate u_cg_metric (
+      .clk         (clk),
+      .enable      (step_valid && phase == PHASE_BITS'(p)),
+      .test_enable (scan_en),
+      .clk_gated   (metric_clk)
+    );
+
+    for (genvar j = 0; j < BUTTERFLIES; j++) begin : g_low
+      always_ff @(posedge metric_clk) begin
+        metric[p*BUTTERFLIES + j] <= low_metric[j];
+        decision_low[p*BUTTERFLIES + j] <= low_decision[j];
+        decision_high[p*BUTTERFLIES + j] <= high_decision[j];
+      end
+
+      if (p*BUTTERFLIES + j < STAGED) begin : g_staged
+        always_ff @(posedge metric_clk) begin
+          staged[p*BUTTERFLIES + j] <= high_metric[j];
         end
       end
-      for (int k = 0; k < STAGED; k++) begin
-        if (phase == PHASE_BITS'(k / BUTTERFLIES)) begin
-          staged[k] <= high_metric[k % BUTTERFLIES];
-        end
-      end
-      if (step_load) begin
-        for (int k = 0; k < STAGED; k++) begin
-          metric[32 + k] <= staged[k];
-        end
-        for (int k = STAGED; k < 32; k++) begin
-          metric[32 + k] <= high_metric[k % BUTTERFLIES];
+    end
+
+    if (p == LAST_PHASE) begin : g_high
+      for (genvar k = 0; k < 32; k++) begin : g_state
+        always_ff @(posedge metric_clk) begin
+          metric[32 + k] <= (k < STAGED) ? staged[k % STAGED] : high_metric[k % BUTTERFLIES];
         end
       end
     end
@@ -396,6 +438,7 @@ module viterbi #(
 
   // traceback
   viterbi_traceback u_traceback (
+    .scan_en        (scan_en),
     .clk            (clk),
     .rst_n          (rst_n),
     .start          (tb_start),

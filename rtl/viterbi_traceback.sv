@@ -1,4 +1,5 @@
 module viterbi_traceback (
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        rst_n,
 
@@ -108,15 +109,27 @@ module viterbi_traceback (
   end
 
   // path and bytes
+  logic byte_clk;
+
+  clock_gate u_cg_byte (
+    .clk         (clk),
+    .enable      (arriving && !start),
+    .test_enable (scan_en),
+    .clk_gated   (byte_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (start) begin
       state <= 6'd0;
     end else if (arriving) begin
       state <= {state[4:0], decision};
-      byte_shift <= {state[5], byte_shift[6:1]};
-      dec_byte <= {state[5], byte_shift};
-      dec_pos <= block_base + {2'b00, arrive_step[6:3]};
     end
+  end
+
+  always_ff @(posedge byte_clk) begin
+    byte_shift <= {state[5], byte_shift[6:1]};
+    dec_byte <= {state[5], byte_shift};
+    dec_pos <= block_base + {2'b00, arrive_step[6:3]};
   end
 
   assign dec_chan = chan;

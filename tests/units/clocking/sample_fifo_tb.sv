@@ -62,6 +62,7 @@ module sample_fifo_tb;
   );
 
   sample_fifo dut (
+    .scan_en (1'b0),
     .smp_clk_free (smp_clk_free),
     .smp_clk      (smp_clk),
     .smp_rst_n    (smp_rst_n),

@@ -69,6 +69,7 @@ module psync_fft_tb;
   logic        trk_done = 1'b0;
 
   psync dut_psync (
+    .scan_en (1'b0),
     .clk           (clk),
     .rst_n         (rst_n),
     .fifo_valid    (fifo_valid),
@@ -99,6 +100,7 @@ module psync_fft_tb;
   );
 
   sram_256x32 psync_ram (
+    .scan_en (1'b0),
     .clk   (clk),
     .en    (ram_en),
     .we    (ram_we),
@@ -109,6 +111,7 @@ module psync_fft_tb;
   );
 
   fft dut_fft (
+    .scan_en (1'b0),
     .clk          (clk),
     .rst_n        (rst_n),
     .st1_we       (st1_we),
@@ -145,6 +148,7 @@ module psync_fft_tb;
 
   for (genvar w = 0; w < 4; w++) begin : g_window
     sram_512x32 window_ram (
+      .scan_en (1'b0),
       .clk     (clk),
       .wr_en   (win_wr_en[w]),
       .wr_addr (win_wr_addr),

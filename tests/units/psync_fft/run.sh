@@ -8,6 +8,10 @@ mkdir -p "$build"
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module psync_fft_tb -Mdir "$build/obj" -o psync_fft_tb \
+  -DFUNCTIONAL -DUNIT_DELAY=#0 \
+  "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v" \
+  "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v" \
+  "$root/rtl/clock_gate.sv" \
   "$root/tb/models/sram_1rw1r_model.sv" \
   "$root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv" \
   "$root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv" \

@@ -33,9 +33,13 @@ module rs_decoder_tb;
 
   always #6 clk = ~clk;
 
+  logic        scan_en = 1'b0;
+  logic        sf_lost = 1'b0;
+
   rs_decoder dut (.*);
 
   sram_256x32 u_ram (
+    .scan_en (1'b0),
     .clk   (clk),
     .en    (ram_en),
     .we    (ram_we),

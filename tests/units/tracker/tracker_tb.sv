@@ -37,6 +37,7 @@ module tracker_tb;
 
   for (genvar w = 0; w < 4; w++) begin : g_window
     sram_512x32 u_window (
+      .scan_en (1'b0),
       .clk     (clk),
       .wr_en   (wr_en),
       .wr_addr (wr_addr),
@@ -48,6 +49,7 @@ module tracker_tb;
   end
 
   tracker u_tracker (
+    .scan_en (1'b0),
     .clk          (clk),
     .rst_n        (rst_n),
     .trk_start    (trk_start),
@@ -86,6 +88,7 @@ module tracker_tb;
   logic        eqd_first;
 
   eqdemap u_eqdemap (
+    .scan_en (1'b0),
     .clk          (clk),
     .rst_n        (rst_n),
     .eqd_valid    (eqd_valid),

@@ -55,6 +55,7 @@ module tb_viterbi #(
   logic [1:0]  dec_done_block;
 
   deint u_deint (
+    .scan_en (1'b0),
     .clk            (clk),
     .rst_n          (rst_n),
     .llr_valid      (llr_valid),
@@ -74,6 +75,7 @@ module tb_viterbi #(
   );
 
   viterbi #(.ACS_UNITS(ACS_UNITS)) u_viterbi (
+    .scan_en (1'b0),
     .clk            (clk),
     .rst_n          (rst_n),
     .part_ready     (part_ready),
@@ -105,6 +107,7 @@ module tb_viterbi #(
   );
 
   sram_1024x8 u_deint_ram0 (
+    .scan_en (1'b0),
     .clk     (clk),
     .wr_en   (dram_wr_en[0]),
     .wr_addr (dram_wr_addr),
@@ -115,6 +118,7 @@ module tb_viterbi #(
   );
 
   sram_1024x8 u_deint_ram1 (
+    .scan_en (1'b0),
     .clk     (clk),
     .wr_en   (dram_wr_en[1]),
     .wr_addr (dram_wr_addr),
@@ -125,6 +129,7 @@ module tb_viterbi #(
   );
 
   sram_256x32 u_survivor_ram0 (
+    .scan_en (1'b0),
     .clk   (clk),
     .en    (surv_en[0]),
     .we    (surv_we[0]),
@@ -135,6 +140,7 @@ module tb_viterbi #(
   );
 
   sram_256x32 u_survivor_ram1 (
+    .scan_en (1'b0),
     .clk   (clk),
     .en    (surv_en[1]),
     .we    (surv_we[1]),
