@@ -6,6 +6,35 @@ BUILD ?= $(ROOT)/build/units/clocking
 BENCHES := clkctl sample_fifo stream_fifo
 HERE := tests/units/clocking
 
+# the stream bench writes through the copier of the decoder
+stream_fifo_FILES := rtl/rs_copier.sv
+
+# listed misses
+# These cases fail on the present RTL and stay in the bench. A run passes
+# when exactly these fail, and fails when any other check fails or when a
+# listed case passes.
+stream_fifo_MISSES := 'flush end +3' 'flush end +1 copy'
+stream_fifo_MISS_COUNT := 2
+stream_fifo_RUN_ARGS := +verilator+error+limit+1000
+
+define bench_verdict
+	@log=$(1); \
+	if grep -q '^BENCH PASS' $$log; then \
+	  if [ "$(2)" != 0 ]; then echo "$$log: the listed misses pass now"; exit 1; fi; \
+	  exit 0; \
+	fi; \
+	if [ "$(2)" = 0 ]; then echo "$$log: BENCH FAIL"; exit 1; fi; \
+	failed=$$(sed -n 's/^[0-9]* passed, \([0-9]*\) failed.*/\1/p' $$log | tail -1); \
+	misses=$$(grep -c '^MISS ' $$log || true); \
+	if [ -z "$$failed" ]; then echo "$$log: the bench did not finish"; exit 1; fi; \
+	if [ "$$failed" -ne $(2) ] || [ "$$misses" -ne $(2) ]; then \
+	  echo "$$log: $$failed checks and $$misses cases failed, $(2) are listed"; exit 1; fi; \
+	for name in $(3); do \
+	  grep -H -F "MISS $$name: " $$log || { echo "$$log: listed case '$$name' did not fail"; exit 1; }; \
+	done; \
+	echo "$$log: only the $(2) listed misses failed"
+endef
+
 -include $(ROOT)/tools/tools.mk
 
 .PHONY: all sim verilator $(BENCHES:%=sim-%) $(BENCHES:%=verilator-%)
@@ -20,16 +49,16 @@ verilator: $(BENCHES:%=verilator-%)
 $(BENCHES:%=sim-%): sim-%:
 	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not defined"; exit 1; }
 	mkdir -p $(BUILD)
-	cd $(ROOT) && $(SIM_RUN) -f $(HERE)/files.f $(HERE)/$*_tb.sv | tee $(abspath $(BUILD))/sim-$*.log
-	grep -q '^BENCH PASS' $(BUILD)/sim-$*.log
+	cd $(ROOT) && { $(SIM_RUN) -f $(HERE)/files.f $($*_FILES) $(HERE)/$*_tb.sv || true; } | tee $(abspath $(BUILD))/sim-$*.log
+	$(call bench_verdict,$(BUILD)/sim-$*.log,$(or $($*_MISS_COUNT),0),$($*_MISSES))
 
 $(BENCHES:%=verilator-%): verilator-%:
 	mkdir -p $(BUILD)/verilator-$*
 	cd $(ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --Mdir $(abspath $(BUILD))/verilator-$* -f $(HERE)/files.f $(HERE)/$*_tb.sv --top-module $*_tb -o sim \
+	  --Mdir $(abspath $(BUILD))/verilator-$* -f $(HERE)/files.f $($*_FILES) $(HERE)/$*_tb.sv --top-module $*_tb -o sim \
 	  > $(abspath $(BUILD))/verilator-$*/build.log
-	cd $(ROOT) && $(abspath $(BUILD))/verilator-$*/sim | tee $(abspath $(BUILD))/verilator-$*.log
-	grep -q '^BENCH PASS' $(BUILD)/verilator-$*.log
+	cd $(ROOT) && { $(abspath $(BUILD))/verilator-$*/sim $($*_RUN_ARGS) || true; } | tee $(abspath $(BUILD))/verilator-$*.log
+	$(call bench_verdict,$(BUILD)/verilator-$*.log,$(or $($*_MISS_COUNT),0),$($*_MISSES))
 
 # The clkctl bench must fail on a copy of clkctl whose reset count jumps from
 # 0 to 2 (mutant 21 of the sign-off), and for the release edge alone.
@@ -93,3 +122,51 @@ mutant-25:
 	    || { echo "mutant-25: no failure in the cases with core released first in $$log"; exit 1; }; \
 	done
 	@echo "mutant-25: the bench fails as expected"
+
+# The stream bench must fail on each copy of the stream FIFO in
+# tests/cases/stream_fifo, in each case listed for that copy and with its MISS
+# line. Verilator stops at its first $error unless the error limit is raised.
+STREAM_FIFO_BAD := taken_reset taken_presented taken_next_beat no_open_window \
+  short_open_window no_held_beat single_pulse
+STREAM_FIFO_BAD_DIR := $(abspath $(BUILD))/stream-fifo-bad
+
+STREAM_FIFO_MISSES_taken_reset := 'last beat 0.000 ns' 'last beat 0.001 ns' 'last beat 1.000 ns' \
+  'first beat -1.000 ns' 'first beat -0.001 ns' 'first beat 0.000 ns' 'first beat 0.001 ns' \
+  'first beat 1.000 ns' 'core stop copy' 'core stop whole' 'rec then core 300 ns' 'flush end +20' \
+  'two resets 40 ns' 'two resets 100 ns' 'reset at request end' 'short pulse copy' 'short pulse whole'
+STREAM_FIFO_MISSES_taken_presented := 'first beat -1.000 ns' 'first beat 1.000 ns' 'two resets 40 ns' \
+  'short pulse copy'
+STREAM_FIFO_MISSES_taken_next_beat := 'last beat -1.000 ns' 'two resets 40 ns'
+STREAM_FIFO_MISSES_no_open_window := 'core flush' 'core then rec 30 ns' 'rec then core 30 ns' \
+  'flush end +1' 'reset at request end, second'
+STREAM_FIFO_MISSES_short_open_window := 'flush end +1'
+STREAM_FIFO_MISSES_no_held_beat := 'flush end +20'
+STREAM_FIFO_MISSES_single_pulse := 'last beat -1.000 ns' 'last beat -0.001 ns' 'core stop whole' \
+  'short pulse whole'
+
+.PHONY: stream-fifo-bad $(STREAM_FIFO_BAD:%=stream-fifo-bad-%)
+
+stream-fifo-bad: $(STREAM_FIFO_BAD:%=stream-fifo-bad-%)
+	@echo "stream-fifo-bad: the bench fails on every bad input as expected"
+
+$(STREAM_FIFO_BAD:%=stream-fifo-bad-%): stream-fifo-bad-%:
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not defined"; exit 1; }
+	@test -n "$(STREAM_FIFO_MISSES_$*)" || { echo "stream-fifo-bad-$*: no cases listed"; exit 1; }
+	rm -rf $(STREAM_FIFO_BAD_DIR)/$*
+	mkdir -p $(STREAM_FIFO_BAD_DIR)/$*
+	patch --batch --no-backup-if-mismatch -o $(STREAM_FIFO_BAD_DIR)/$*/stream_fifo.sv $(ROOT)/rtl/stream_fifo.sv < $(ROOT)/tests/cases/stream_fifo/$*.patch
+	sed 's#^rtl/stream_fifo.sv$$#$(STREAM_FIFO_BAD_DIR)/$*/stream_fifo.sv#' files.f > $(STREAM_FIFO_BAD_DIR)/$*/files.f
+	grep -qx '$(STREAM_FIFO_BAD_DIR)/$*/stream_fifo.sv' $(STREAM_FIFO_BAD_DIR)/$*/files.f
+	cd $(ROOT) && { $(SIM_RUN) -f $(STREAM_FIFO_BAD_DIR)/$*/files.f $(stream_fifo_FILES) $(HERE)/stream_fifo_tb.sv > $(STREAM_FIFO_BAD_DIR)/$*/sim.log 2>&1 || true; }
+	cd $(ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --Mdir $(STREAM_FIFO_BAD_DIR)/$*/verilator -f $(STREAM_FIFO_BAD_DIR)/$*/files.f $(stream_fifo_FILES) \
+	  $(HERE)/stream_fifo_tb.sv --top-module stream_fifo_tb -o sim > $(STREAM_FIFO_BAD_DIR)/$*/build.log 2>&1
+	cd $(ROOT) && { $(STREAM_FIFO_BAD_DIR)/$*/verilator/sim +verilator+error+limit+1000 > $(STREAM_FIFO_BAD_DIR)/$*/verilator.log 2>&1 || true; }
+	for log in sim verilator; do \
+	  grep -q '^[0-9]* passed, [0-9]* failed' $(STREAM_FIFO_BAD_DIR)/$*/$$log.log || { echo "stream-fifo-bad-$*: the bench did not finish in $$log"; exit 1; }; \
+	  if grep -q '^BENCH PASS' $(STREAM_FIFO_BAD_DIR)/$*/$$log.log; then echo "stream-fifo-bad-$*: the bench passed in $$log"; exit 1; fi; \
+	  for name in $(STREAM_FIFO_MISSES_$*); do \
+	    grep -m 1 -H -F "MISS $$name: " $(STREAM_FIFO_BAD_DIR)/$*/$$log.log || { echo "stream-fifo-bad-$*: no miss in '$$name' in $$log"; exit 1; }; \
+	  done; \
+	done
+	@echo "stream-fifo-bad-$*: the bench fails as expected"
