@@ -135,7 +135,8 @@ proc net_driver {net} {
     return NULL
 }
 
-# All nets of a clock tree below one net, through the tree's own buffers.
+# All nets of a clock tree below one net, through the tree's own buffers and
+# the bank clock gates.
 proc tree_nets {net} {
     global clock_buffers
     set nets [list $net]
@@ -144,7 +145,9 @@ proc tree_nets {net} {
             continue
         }
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] ni $clock_buffers} {
+        set master [[$inst getMaster] getName]
+        set bank_gate [expr {[string match sky130_fd_sc_hd__sdlclkp* $master] && ![string match u_clkctl_* [$inst getName]]}]
+        if {$master ni $clock_buffers && !$bank_gate} {
             continue
         }
         foreach output [$inst getITerms] {
@@ -205,7 +208,7 @@ proc remove_port_buffers {} {
     global clock_buffers
     set gates {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match sky130_fd_sc_hd__sdlclkp* [[$inst getMaster] getName]]} {
+        if {[string match u_clkctl_*.u_clock_gate.u_gate [$inst getName]]} {
             lappend gates $inst
         }
     }
@@ -245,7 +248,7 @@ proc buffer_bare_branches {} {
     global clock_buffers
     set nets {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match sky130_fd_sc_hd__sdlclkp* [[$inst getMaster] getName]]} {
+        if {![string match u_clkctl_*.u_clock_gate.u_gate [$inst getName]]} {
             continue
         }
         lappend nets [[$inst findITerm GCLK] getNet] [[$inst findITerm CLK] getNet]
@@ -276,7 +279,7 @@ proc balance_scan_clock {cell {estimate 1}} {
     set block [ord::get_db_block]
     set domains {}
     foreach gate [$block getInsts] {
-        if {[string match sky130_fd_sc_hd__sdlclkp* [[$gate getMaster] getName]]} {
+        if {[string match u_clkctl_*.u_clock_gate.u_gate [$gate getName]]} {
             set mux [[net_driver [[$gate findITerm CLK] getNet]] getInst]
             lappend domains [$mux getName] [$gate getName]
         }
@@ -383,7 +386,9 @@ proc buffer_scan_ports {cell} {
 }
 
 # The SRAM clock pins are taken off their nets before the tree is built, so
-# that the builder does not put the macros on a tree of their own.
+# that the builder does not put the macros on a tree of their own. For a pin
+# behind its port's clock gate, the clock pin of the gate is taken off, and
+# the gate then stands in for the pin.
 proc detach_sram_clocks {} {
     set detached {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -393,6 +398,15 @@ proc detach_sram_clocks {} {
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match clk* [[$iterm getMTerm] getName]]} {
                 set net [$iterm getNet]
+                set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+                if {$driver ne "NULL" && [string match sky130_fd_sc_hd__sdlclkp* [[[$driver getInst] getMaster] getName]]
+                    && ![string match u_clkctl_* [[$driver getInst] getName]]} {
+                    set iterm [[$driver getInst] findITerm CLK]
+                    set net [$iterm getNet]
+                    if {[lsearch -exact $detached $iterm] >= 0} {
+                        continue
+                    }
+                }
                 if {$net ne "NULL"} {
                     lappend detached $iterm [$net getName]
                     $iterm disconnect
@@ -403,8 +417,26 @@ proc detach_sram_clocks {} {
     return $detached
 }
 
+# A net that drives clock gates or buffers and no register, one stage above
+# the registers.
+proc drives_stages {net} {
+    set found 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![string match sky130_fd_sc_hd__sdlclkp* $master] && ![string match sky130_fd_sc_hd__clkbuf* $master]} {
+            return 0
+        }
+        set found 1
+    }
+    return $found
+}
+
 # Each SRAM clock pin then joins the leaf net of its own tree whose driver is
-# nearest, so that it is clocked with the registers around it. A pin far from
+# nearest, so that it is clocked with the registers around it, and a port
+# gate the nearest net that drives gates and leaf buffers. A pin far from
 # every leaf driver gets a buffer of its own beside it, fed from the net above
 # that leaf, because the long wire would slow the clock at the leaf's
 # registers.
@@ -415,12 +447,13 @@ proc attach_sram_clocks {detached} {
         lassign [pin_location $iterm] pin_x pin_y
         set best NULL
         set best_distance 0
+        set stage [expr {![[[$iterm getInst] getMaster] isBlock]}]
         foreach net [tree_nets [$block findNet $net_name]] {
-            if {![llength [register_sinks $net]]} {
+            if {![llength [register_sinks $net]] || ($stage && ![drives_stages $net])} {
                 continue
             }
             set driver [net_driver $net]
-            if {$driver eq "NULL"} {
+            if {$driver eq "NULL" || [string match sky130_fd_sc_hd__sdlclkp* [[[$driver getInst] getMaster] getName]]} {
                 continue
             }
             lassign [pin_location $driver] x y
@@ -485,7 +518,7 @@ proc report_stage {name} {
         puts "$name: corner $corner"
         report_clock_latency -corner $corner
         report_clock_skew -corner $corner
-        report_check_types -corner $corner -max_delay -min_delay -recovery -removal -format end
+        report_check_types -corner $corner -max_delay -min_delay -recovery -removal -format end -digits 4
     }
     foreach side {max min} {
         report_wns -$side

@@ -22,6 +22,10 @@ set tap_step_share 1.0
 set free_step_share 0.0
 set sram_step_share 0.5
 
+# The core ungated branch stops short of the insertion margin (3.35 ns), with
+# room for the routed wires.
+set free_core_limit 3.28
+
 proc trunk_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
@@ -291,6 +295,37 @@ foreach cluster $clusters {
     puts [format "clock trunk: tap %d for %d sinks around %.0f %.0f" $index [llength $members] {*}$centre]
 }
 
+# spokes
+# Below each tap, the gates and leaf buffers of its cluster are split among
+# spokes of about eight stages each, one buffer at the middle of each
+# group, so that a register lies three stages below its tap: spoke, gate or
+# leaf, register. The tree builder would put two levels there and reach the
+# gates early.
+set spoke_cell sky130_fd_sc_hd__clkbuf_16
+set spoke_fanout 8
+set spoke_count 0
+foreach tap_net $tap_nets {
+    set members {}
+    foreach iterm [$tap_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [pin_location $iterm] x y
+            lappend members [list $iterm [microns $x] [microns $y]]
+        }
+    }
+    set count [expr {max(1, int(ceil(double([llength $members]) / $spoke_fanout)))}]
+    set capacity [expr {int(ceil(1.25 * [llength $members] / $count))}]
+    foreach group [best_sink_clusters $members $count $trunk_rounds $capacity] {
+        lassign $group centre iterms
+        set spoke_net [trunk_buffer [$tap_net getName]_spoke_$spoke_count $spoke_cell {*}$centre $tap_net]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $spoke_net
+        }
+        incr spoke_count
+    }
+}
+puts "clock trunk: $spoke_count spokes below [llength $tap_nets] taps"
+
 # trunk wiring
 # The trunk nets are routed on met3 and met4 at twice the spacing, which keeps
 # coupling off them. They keep the default width, because the trunk wires act
@@ -379,7 +414,7 @@ proc return_tap_drivers {} {
 # nets for the tree builder
 # Below each tap the tree builder makes the leaves. The other domains are
 # small and keep their own trees, one on each branch after the clock mux.
-set clock_tree_nets [lmap net [concat $tap_nets $free_nets] { $net getName }]
+set clock_tree_nets [lmap net $free_nets { $net getName }]
 foreach domain {cfg smp rec} {
     lappend clock_tree_nets [[output_net [trunk_inst u_clkctl_$domain.u_clock_gate.u_gate]] getName]
 }
@@ -454,7 +489,7 @@ proc delay_behind {driver skip target cell name share measure limit} {
         }
         set loads {}
         foreach iterm [[output_net $driver] getITerms] {
-            if {[$iterm isInputSignal] && $iterm ne $skip} {
+            if {[$iterm isInputSignal] && [lsearch -exact $skip $iterm] < 0} {
                 lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             }
         }
@@ -472,8 +507,10 @@ proc delay_behind {driver skip target cell name share measure limit} {
         $name [llength $buffers] $measure $start [$measure $registers] $target]
 }
 
-# Each far SRAM clock pin is driven from the first level of the leaf tree of
-# the nearest tap, beside the root buffer of that tree.
+# Each far SRAM clock pin is driven from the tap net of the nearest tap,
+# beside one of its spokes, by a buffer of its own, one stage above the
+# registers' gates and leaves. A port gate is moved beside that spoke in the
+# same way, and the buffer after it drives the long wire to its pins.
 proc hang_far_sram_pins {} {
     global far_sram_pins far_sram_taps tap_drivers tap_centres trunk_cell clock_buffers
     set far_sram_taps {}
@@ -492,23 +529,60 @@ proc hang_far_sram_pins {} {
         }
         lappend far_sram_taps $best
         set source [output_net $best]
+        set place [net_driver $source]
         foreach load [$source getITerms] {
             set cell [$load getInst]
             if {[$load isInputSignal] && [[$cell getMaster] getName] in $clock_buffers} {
-                set source [output_net $cell]
+                set place [net_driver [output_net $cell]]
                 break
             }
         }
-        lassign [pin_location [net_driver $source]] x y
-        set net [trunk_buffer core_sram_clock_$index $trunk_cell [microns $x] [microns $y] $source]
-        $iterm connect $net
-        set_dont_touch [get_cells core_sram_clock_$index]
+        lassign [pin_location $place] x y
+        set gate [$iterm getInst]
+        if {[[$gate getMaster] isBlock]} {
+            set net [trunk_buffer core_sram_clock_$index $trunk_cell [microns $x] [microns $y] $source]
+            $iterm connect $net
+        } else {
+            # the gate stands at the tap, and a buffer after it drives the long wire
+            set gated_net [[$gate findITerm GCLK] getNet]
+            set pins [lmap sink [$gated_net getITerms] { expr {[$sink isInputSignal] ? $sink : [continue]} }]
+            move_cell $gate [microns $x] [microns $y]
+            $iterm connect $source
+            set net [trunk_buffer core_sram_clock_$index $trunk_cell [microns $x] [microns $y] $gated_net]
+            foreach pin $pins {
+                $pin disconnect
+                $pin connect $net
+            }
+        }
         puts [format "clock trunk: %s/%s on %s, %.0f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
             [$source getName] [expr {abs([microns $x] - $pin_x) + abs([microns $y] - $pin_y)}]]
         incr index
     }
     global_connect
     detailed_placement
+}
+
+# A port gate stands for the SRAM pins behind it, and is timed at the first,
+# through the buffers after it.
+proc sram_clock_pin {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        return $iterm
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} {
+                continue
+            }
+            if {[[[$sink getInst] getMaster] isBlock]} {
+                return $sink
+            }
+            set net [output_net [$sink getInst]]
+            break
+        }
+    }
+    error "clock trunk: [$inst getName] drives no SRAM pin"
 }
 
 # A far SRAM pin skips the leaf level, and its one stage is quicker than the
@@ -521,14 +595,15 @@ proc delay_far_sram_pins {latest} {
     set index 0
     foreach iterm $far_sram_pins tap $far_sram_taps {
         set driver core_sram_clock_$index
+        set measured [sram_clock_pin $iterm]
         set target [mean_arrival [branch_registers [output_net $tap]]]
-        set start [mean_arrival [list $iterm]]
+        set start [mean_arrival [list $measured]]
         lassign [pin_location [cell_pin [trunk_inst $driver] A]] x y
         set step $first_delay_step
         set buffers {}
         unset_dont_touch [get_cells $driver]
         while {[llength $buffers] < 8} {
-            set before [mean_arrival [list $iterm]]
+            set before [mean_arrival [list $measured]]
             if {$target - $before <= $sram_step_share * $step || $before + $step > $latest} {
                 break
             }
@@ -536,13 +611,13 @@ proc delay_far_sram_pins {latest} {
                 -location [list [microns $x] [microns $y]] -buffer_name ${driver}_delay -net_name ${driver}_delay]
             detailed_placement
             estimate_parasitics -placement
-            set step [expr {[mean_arrival [list $iterm]] - $before}]
+            set step [expr {[mean_arrival [list $measured]] - $before}]
         }
         foreach buffer [concat [get_cells $driver] $buffers] {
             set_dont_touch $buffer
         }
         puts [format "clock trunk: %s %d delay cells, arrival %.3f to %.3f ns against %.3f ns" \
-            $driver [llength $buffers] $start [mean_arrival [list $iterm]] $target]
+            $driver [llength $buffers] $start [mean_arrival [list $measured]] $target]
         incr index
     }
 }
@@ -552,7 +627,7 @@ proc delay_far_sram_pins {latest} {
 # pins and then each ungated branch are delayed to the mean register arrival
 # behind their tap or gate.
 proc balance_clock_branches {} {
-    global tap_drivers trunk_cell free_branch_cell tap_step_share free_step_share
+    global tap_drivers trunk_cell free_branch_cell tap_step_share free_step_share free_core_limit
     hang_far_sram_pins
     estimate_parasitics -placement
     set latest 0.0
@@ -567,7 +642,7 @@ proc balance_clock_branches {} {
         set mux [trunk_inst u_clkctl_$domain.u_clock_mux.u_mux]
         set gate [trunk_inst u_clkctl_$domain.u_clock_gate.u_gate]
         set target [mean_arrival [branch_registers [output_net $gate]]]
-        set limit [expr {$domain eq "core" ? $latest : "Inf"}]
+        set limit [expr {$domain eq "core" ? min($latest, $free_core_limit) : "Inf"}]
         delay_behind $mux [cell_pin $gate CLK] $target $free_branch_cell ${domain}_free_delay $free_step_share mean_arrival $limit
     }
 }

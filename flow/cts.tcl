@@ -36,10 +36,11 @@ buffer_ports -buffer_cell $port_buffer
 # trees
 # The clock muxes and root gates keep their drive strength, because repair
 # would size them for data slack.
-foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"] {
+foreach gate [get_cells u_clkctl_*.u_clock_gate.u_gate] {
     set_dont_touch $gate
     set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == input && name == CLK"]] -filter "direction == output"]]
 }
+source flow/clock_gates.tcl
 set sram_clock_pins [detach_sram_clocks]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 source flow/clock_trunk.tcl
@@ -53,6 +54,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -clk_nets $clock_tree_nets \
     {*}[tree_builder_options $cts_max_skew $cts_max_slew]
 return_tap_drivers
+restore_bank_gates
 attach_sram_clocks $sram_clock_pins
 remove_port_buffers
 buffer_bare_branches

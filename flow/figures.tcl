@@ -233,6 +233,15 @@ foreach {clock period} $domains {
         incr count
     }
     figure sinks $clock $count - - [expr {$count ? "count" : "FAIL"}]
+    set gated 0
+    foreach pin [dict get $sinks $clock] {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver ne "" && [string match *sdlclkp* [get_property [get_cells -of_objects $driver] ref_name]]
+            && ![string match u_clkctl_* [get_full_name [get_cells -of_objects $driver]]]} {
+            incr gated
+        }
+    }
+    figure gated_sinks $clock $gated - - count
     if {$count == 0} {
         continue
     }

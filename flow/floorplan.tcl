@@ -31,22 +31,21 @@ set cell_area [expr {$cell_area / $dbu_per_um / $dbu_per_um}]
 set macro_area [expr {$macro_area / $dbu_per_um / $dbu_per_um}]
 
 # core outline
-# The keep-out is added on top of the area at the target utilization, so the
-# utilization is taken over the core less the keep-out.
+# The core keeps the outline of release 1.1, on which the pin map is drawn.
+# That outline was sized for the target utilization over the core less the
+# keep-out, and the utilization of the present netlist is reported against it.
 set row_height 2.72
 set site_width 0.46
 set keepout_area [expr {$keepout_width * $keepout_height}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization + $keepout_area}]
-set core_width [expr {sqrt($core_area * $core_aspect)}]
-set core_height [expr {$core_width / $core_aspect}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_x0}]
 set die_y1 [expr {$core_y1 + $core_y0}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_area)}]
+puts [format "floorplan: starting utilization %.2f%% against the target %.0f%%" \
+    [expr {100.0 * $start_utilization}] [expr {100.0 * $core_utilization}]]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 
 initialize_floorplan -site $site \

@@ -92,14 +92,23 @@ proc ends_chain_well {inst root} {
     return 1
 }
 
-# The tree of a flop is the cell or port that drives its clock pin: the root
-# gate for the gated tree, the clock mux for the ungated branch.
+# The tree of a flop is the root gate for the gated tree and the clock mux
+# for the ungated branch. A bank's clock gate is passed through, because it
+# is open in shift and its registers are balanced with the rest of the tree.
 proc clock_tree {inst} {
-    lassign [net_driver [[$inst findITerm CLK] getNet]] kind driver
-    if {$kind eq "cell"} {
-        return [[$driver getInst] getName]
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        lassign [net_driver $net] kind driver
+        if {$kind ne "cell"} {
+            return $driver
+        }
+        set cell [$driver getInst]
+        if {![string match *clkp* [[$cell getMaster] getName]] || [string match u_clkctl_* [$cell getName]]} {
+            return [$cell getName]
+        }
+        set net [[$cell findITerm CLK] getNet]
     }
-    return $driver
+    error "scan: no clock tree found for [$inst getName]"
 }
 
 # flops by clock domain

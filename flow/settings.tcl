@@ -28,6 +28,8 @@ set site unithd
 # floorplan
 set core_utilization 0.46
 set core_aspect 1.3
+set core_width 2872.24
+set core_height 2211.36
 set core_margin 10.0
 set keepout_width 250.0
 set keepout_height 200.0
