@@ -57,7 +57,10 @@ ci:
 	    "mutant-25=$(MAKE) -C tests/units/clocking mutant-25" \
 	    "mutant-proofs-bad=$(MAKE) mutant-proofs-bad" \
 	    "four-state=$(MAKE) bench-four-state bench-four-state-bad" \
-	    "rec-lost-bad=$(MAKE) rec-lost-bad"
+	    "rec-lost-bad=$(MAKE) rec-lost-bad" \
+	    "stream-fifo-bad=$(MAKE) -C tests/units/clocking stream-fifo-bad" \
+	    "spare-summary-bad=$(MAKE) spare-summary-bad" \
+	    "power-breakdown-bad=$(MAKE) power-breakdown-bad"
 
 # full rebuild and sign-off
 # A failing item is reported, and the own checks still run beside the

@@ -39,6 +39,10 @@ def slacks(text, path):
         if match and corner and check:
             key = (corner,) + check
             value = float(match.group(1))
+            # The timer marks a slack VIOLATED from its unrounded value, so a
+            # negative slack that prints as -0.00 still counts below zero.
+            if match.group(2) == "VIOLATED":
+                value = min(value, -1e-9)
             found[key] = min(value, found.get(key, value))
     if not found:
         FAULTS.append(f"no slack found in {path}")
@@ -48,7 +52,20 @@ def slacks(text, path):
 FAULTS = []
 
 
+def check_report(path):
+    """Judges the slacks of one report_stage log alone."""
+    for key, value in sorted(slacks(read(path, "report"), path).items()):
+        print(f"{' '.join(key)} {value:.4f}")
+        if value < 0:
+            FAULTS.append(f"{' '.join(key)}: slack {value:.4f}, below zero")
+    for fault in FAULTS:
+        print(f"FAIL {fault}")
+    sys.exit(1 if FAULTS else 0)
+
+
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--check-report":
+        check_report(sys.argv[2])
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
     parser.add_argument("--stage", required=True)
@@ -143,7 +160,7 @@ def main():
             if new is None:
                 FAULTS.append(f"{mode} {corner} {check} {group}: no slack reported")
             elif new < 0:
-                FAULTS.append(f"{mode} {corner} {check} {group}: slack {new:.2f}")
+                FAULTS.append(f"{mode} {corner} {check} {group}: slack {new:.4f}, below zero")
         for corner in ("slow", "fast"):
             for check in ("setup", "hold"):
                 if not any(key[0] == corner and key[1] == check for key in after):

@@ -146,6 +146,7 @@ figures:
 	$(call figures,figures,)
 
 # The figures must fail on the database with one flop taken off its clock,
+# on the database with one bank gate taken off its tree,
 # on the database with the tree of rec_clk cut from its mux, on the database
 # with a slow scan_clk feed to the core_clk mux, and on the database with a
 # spare flop in use whose reset is left on the tie net.
@@ -154,6 +155,10 @@ figures-bad:
 	if $(MAKE) --no-print-directory figures-edited > $(CHECK_BUILD)/figures_bad.make.log 2>&1; then \
 	    echo "figures passed a database with an unclocked flop"; exit 1; fi
 	grep -m 3 '^figures: unclocked sink' $(CHECK_BUILD)/figures_bad_func_ss.log $(CHECK_BUILD)/figures_bad_shift_ss.log
+	if $(MAKE) --no-print-directory figures-edited-gate > $(CHECK_BUILD)/figures_bad_gate.make.log 2>&1; then \
+	    echo "figures passed a database with a bank gate off its tree"; exit 1; fi
+	grep -m 1 '^figures_gated_flop_lost:' $(CHECK_BUILD)/figures_bad_gate_func_ss.log
+	grep -m 3 '^figures: unclocked sink' $(CHECK_BUILD)/figures_bad_gate_func_ss.log $(CHECK_BUILD)/figures_bad_gate_shift_ss.log
 	if $(MAKE) --no-print-directory figures-edited-domain > $(CHECK_BUILD)/figures_bad_domain.make.log 2>&1; then \
 	    echo "figures passed a database with a domain that has no tree"; exit 1; fi
 	grep '^sinks .* FAIL\|none .* FAIL' $(CHECK_BUILD)/figures_bad_domain.txt
@@ -166,9 +171,12 @@ figures-bad:
 	grep -m 1 '^used_spare_left_out:' $(CHECK_BUILD)/figures_bad_spare_func_ss.log
 	grep -h '^figures: no timed path to spare_' $(CHECK_BUILD)/figures_bad_spare_func_ss.log $(CHECK_BUILD)/figures_bad_spare_shift_ss.log
 
-.PHONY: figures-edited figures-edited-domain figures-edited-scan-feed figures-edited-spare
+.PHONY: figures-edited figures-edited-gate figures-edited-domain figures-edited-scan-feed figures-edited-spare
 figures-edited:
 	$(call figures,figures_bad,tests/cases/figures_unclocked_flop.tcl)
+
+figures-edited-gate:
+	$(call figures,figures_bad_gate,tests/cases/figures_gated_flop_lost.tcl)
 
 figures-edited-domain:
 	$(call figures,figures_bad_domain,tests/cases/figures_lost_domain.tcl)
@@ -274,9 +282,10 @@ port-slack-edited:
 # monitors onto the gated clocks and the crossing FIFOs of the RTL and runs
 # every stop and reset run of the bench.
 STOPRESET_BENCH = $(BENCH_FILES)
-STOPRESET_BIND := tb/fifo_checker.sv tests/cases/stopreset/clock_monitors.sv tests/cases/stopreset/fifo_monitors.sv
+STOPRESET_BIND := tb/fifo_checker.sv tests/cases/stopreset/clock_monitors.sv tests/cases/stopreset/fifo_monitors.sv \
+    tests/cases/stopreset/leaf_clock_monitors.sv
 STOPRESET_RUNS := stopreset,+gated_clocks=4 stopreset8,+gated_clocks=4,+fifo_monitors=2 reset_alone stops \
-    stop_reset_order copyout gap registers smp_reset8,+fifo_monitors=2 restart_edge
+    stop_reset_order copyout gap registers smp_reset8,+fifo_monitors=2 restart_edge rec_lost
 
 define stopreset_clocks
 	mkdir -p $(CHECK_BUILD)
@@ -291,8 +300,9 @@ define stopreset_clocks
 	    log=$(CHECK_BUILD)/$(1)_$$test.run.log; \
 	    timeout $(CHECK_TIMEOUT) $(CHECK_BUILD)/$(1)/bench +test=$${run//$(comma)/ } +period_ns=12 > $$log 2>&1 || true; \
 	    cat $$log >> $(CHECK_BUILD)/$(1).log; \
-	    grep '^stopreset\|^fifo pointers\|^FIGURE\|^MISS\|^BENCH' $$log | sed "s/^/$$test: /" || true; \
+	    grep '^stopreset\|^fifo pointers\|^leaf clocks\|^FIGURE\|^MISS\|^BENCH' $$log | sed "s/^/$$test: /" || true; \
 	    test "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" || verdict=1; \
+	    grep -q '^leaf clocks: [1-9][0-9]* bank gates, .*, 0 misses$$' $$log || { echo "$$test: no leaf clock figures"; verdict=1; }; \
 	done; \
 	exit $$verdict
 endef
@@ -307,7 +317,8 @@ endef
 stopreset-clocks:
 	$(call stopreset_clocks,stopreset_clocks,$(RTL_FILES))
 
-# The runs must fail on the RTL with a late root gate that cuts pulses, on the RTL whose rec
+# The runs must fail on the RTL whose bank clock gate is made of logic and cuts pulses at the
+# leaves, on the RTL with a late root gate that cuts pulses, on the RTL whose rec
 # reset also flushes the sample FIFO, on the RTLs whose flush of the sample FIFO or of the
 # stream FIFO leaves a gray pointer behind, on the RTL that drops samples at a full sample FIFO
 # without the gap flag, on the RTL that counts every rec reset in LOST, on the RTLs whose smp
@@ -316,6 +327,11 @@ stopreset-clocks:
 # In stopreset8 every flush of the sample FIFO comes with a core reset, which clears the
 # pointer anyway, so that fault shows in the smp resets of reset_alone and smp_reset8.
 stopreset-clocks-bad:
+	$(call stopreset_patched,stopreset_logic_gate)
+	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset_logic_gate \
+	    > $(CHECK_BUILD)/stopreset_logic_gate.make.log 2>&1; then \
+	    echo "stopreset passed a clock gate made of logic"; exit 1; fi
+	grep -m 3 '^MISS .* leaf clock .* for [0-9.]*% of the period' $(CHECK_BUILD)/stopreset_logic_gate.log
 	$(call stopreset_patched,stopreset_late_gate)
 	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset_late_gate \
 	    > $(CHECK_BUILD)/stopreset_late_gate.make.log 2>&1; then \
@@ -425,3 +441,23 @@ rec-lost-bad:
 	if [ -z "$$last" ]; then echo "rec_lost did not finish on the uncounted cut"; exit 1; fi; \
 	if [ "$$found" -ne $(REC_LOST_WANT) ]; then echo "rec_lost on the uncounted cut: $$found resets missed LOST, expected $(REC_LOST_WANT)"; exit 1; fi; \
 	echo "rec_lost on the uncounted cut: $$last, $$found resets missed LOST, as expected"
+
+# The spare stage summary must fail on a report whose only negative slack
+# prints as -0.00.
+.PHONY: spare-summary-bad
+spare-summary-bad:
+	mkdir -p $(CHECK_BUILD)
+	if $(PYTHON_EXE) eco/spare_eco_summary.py --check-report tests/cases/spare_eco/rounded_slack.log \
+	    > $(CHECK_BUILD)/spare_summary_bad.log 2>&1; then \
+	    echo "spare_eco_summary passed a slack printed as -0.00"; exit 1; fi
+	grep "^FAIL slow setup core_clk: slack -0.0000, below zero" $(CHECK_BUILD)/spare_summary_bad.log
+
+# The power breakdown must stop on a per-instance table cut off in a line.
+.PHONY: power-breakdown-bad
+power-breakdown-bad:
+	mkdir -p $(CHECK_BUILD)
+	if $(PYTHON_EXE) scripts/power_breakdown.py --power tests/cases/power/truncated --activity none --netlist none \
+	    --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	    > $(CHECK_BUILD)/power_breakdown_bad.log 2>&1; then \
+	    echo "power_breakdown passed a truncated table"; exit 1; fi
+	grep "instances.tsv:41: 3 fields, expected 6" $(CHECK_BUILD)/power_breakdown_bad.log
