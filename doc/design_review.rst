@@ -1151,3 +1151,187 @@ interval in which a reset counts nothing. PC3, PC5 and PC6 are fixed in
 :doc:`units/fifos` bounds the skew by the ``rec`` reset release figure of the
 layout checks, which is measured on every layout but is not compared with an
 11 ns limit of its own. The patch then takes 16 flops and 32 gates.
+
+Review of the clock-gating plan (release 2.0)
+---------------------------------------------
+
+Release 2.0 adds enable-based clock gates to the register banks and the SRAM
+ports, on new base layers (see :doc:`power`). The plan was read afresh
+against the requirements, :doc:`interface` and :doc:`power`, together with
+the three SRAM wrappers, the gated RTL of commit d3967eb, ``func.sdc`` and
+``shift.sdc``, and ``flow/clock_gates.tcl``, ``flow/clock_trunk.tcl`` and
+``flow/cts.tcl`` as they stood then. The SRAM macro LEF and netlist were read
+from the PDK. Every case was worked by hand from the code. Nothing was
+simulated, synthesized or timed, so each figure below is an estimate unless
+its source is named. G1 is a fault. W1 to W4 are weaknesses for which no
+failing case could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test
+   * - G1
+     - Port 1 of the four 32x256 macros is never selected (``csb1`` tied
+       high), and :doc:`power` counted its clock at no edges. The RTL
+       clocked ``clk1`` from the gate of port 0, so it toggled in every
+       cycle in which port 0 was selected, and the saving table was
+       overstated by 1.598 mW times the summed select probabilities of the
+       four macros (0.2546), about 0.41 mW. The ``clk1`` pin lies at the far
+       corner of the macro, about 820 um from ``clk0`` (macro LEF). Port
+       gates are split at 100 um, so each of these macros took a second copy
+       of ``u_cg_port0`` and about 1 mm of clock route, only to clock a port
+       that is never used.
+     - minor
+     - ``clk1`` of ``sram_256x32`` stays ungated (``rtl/sram_256x32.sv``).
+       Behind a gate, the far pin was the latest ``core_clk`` sink of a
+       trial layout at 3.37 ns, past the 3.35 ns that the figures keep
+       (placement estimate, see :doc:`units/clock_tree`).
+     - figures check (``insertion_kept``), power run of release 2.0
+   * - W1
+     - ``scan_en`` is a constant in both modes (0 in ``func.sdc``, 1 in
+       ``shift.sdc``), and no capture mode is timed. Its paths to the test
+       enables of the 214 bank gates and of their copies are therefore
+       never timed, neither for setup before the capture edge nor for hold
+       after the last shift edge. The scan enables of the flops had the same
+       gap before release 2.0. A late test enable spoils a capture only, so
+       the result is a test escape, not a functional fault.
+     - minor
+     - None. The gap is the same as for the flops and is listed. A
+       ``shift`` session with ``scan_en`` left free and an input delay on
+       ``scan_clk`` would time these paths.
+     - none
+   * - W2
+     - With the macro clock gated by its select, a port keeps ``cs``
+       registered high after its last access, and its clock stays low until
+       the next one. In the macro netlist the word line enable is
+       ``clk_bar & cs``, so the last row accessed keeps its word line on,
+       and a write port its write drivers, for the whole idle time. Without
+       gating, the next deselected edge would clear ``cs``. A core stop did
+       the same before release 2.0. No DC path was found in the control
+       netlist, and the held write drives the value already written, so no
+       wrong read could be shown. The macro is characterized only with a
+       running clock, at the typical corner.
+     - minor
+     - None. Not simulated, and listed. A circuit simulation of one macro
+       from the PDK netlist (a write, 10 us with the clock held low, then
+       reads of that row and of a neighbouring row on both ports) would
+       settle it.
+     - none
+   * - W3
+     - In the plan as read, ``restore_bank_gates`` put each gate copy in
+       place of a leaf of the tree builder, fed from the leaf's input, and
+       only ``balance_clock_branches`` ran afterwards, which balances taps
+       and not leaves. A leaf that kept ungated registers and lost its gated
+       ones to a copy then had two arrival times, about 0.1 to 0.3 ns apart
+       at ss (the gate against a clock buffer, from the Liberty). That is
+       inside the 0.6 ns skew limit, but nothing checked it after the copies
+       were made. A copy behind a trunk or tap driver added a whole gate
+       delay.
+     - minor
+     - The ``core_clk`` tree was rebuilt so that every register lies three
+       stages below its tap (spoke, bank gate or leaf buffer, register). See
+       :doc:`units/clock_tree` (Bank clock gates).
+     - figures check, skew of each domain
+   * - W4
+     - The reset term is applied unevenly. The gates of psync, of the
+       Viterbi step bank and of the RS decoder have ``|| !rst_n`` in their
+       enables, so that a simulation that starts in reset without an edge on
+       ``rst_n`` still resets their banks. ``u_deint.u_cg_channel`` and
+       ``u_eqdemap.u_cg_job`` gate banks with an asynchronous reset and have
+       no such term. The case was worked through with a random start and
+       ``core_rst_n`` low from time zero. In the deinterleaver
+       ``pair_count``, ``block_count`` and ``dropping`` keep their start
+       values, but ``count``, ``block`` and ``drop`` are taken from
+       ``in_first`` at the first LLR of every job, and a block written first
+       to RAM 1 is also read from RAM 1. The equalizer's job registers are
+       loaded before use. No wrong output could be shown.
+     - minor
+     - None. The uneven rule is listed as a trap for a later bank whose
+       reset value is used. In silicon these terms do nothing on banks with
+       an asynchronous reset and only put the reset net on the enable paths.
+     - none
+
+The cases below were worked by hand and held for the plan as read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - case
+     - result
+     - checked
+   * - Enable timing at ss, with the gate up to 0.6 ns early
+     - the deepest enables (psync ``u_cg_vec``, the tracker pipeline and its
+       multipliers, the Chien search root, the stream FIFO words) take
+       about 6 to 12 levels, roughly 3 to 5 ns, against about 10.1 ns
+     - read, not timed
+   * - Reset release through the ``|| !rst_n`` terms
+     - about 2.4 ns of margin at ss on the path into the gate, estimated
+       from the recorded core reset release, and at the release edge each
+       bank behaves as without its gate
+     - read, not timed
+   * - Scan shift and capture
+     - every gate is open in shift, a change of ``scan_en`` cannot cut a
+       pulse because of the latch, and the chains are grouped through the
+       bank gates as before
+     - read
+   * - Stop, reset and restart with the gates open or closed
+     - the bank gates sit below the root gate, so a held root clock keeps
+       every leaf low and a restart begins with a whole high phase
+     - read
+   * - Crossings
+     - Gray pointers, synchronizers, flush handshakes and the ``LOST``
+       count stay ungated, and a FIFO word is written at least two reader
+       cycles before its pointer is seen
+     - read
+   * - Random start
+     - every enable found comes from flops that are reset, and no gate was
+       found whose enable depends on its own bank, but not every enable was
+       traced
+     - read
+   * - Other structure
+     - no gated clock reaches logic, each gated net has one driver, copies
+       share the enable and test enable, and no gate has a constant enable
+       apart from the port gate of G1
+     - read
+
+Findings of the stream FIFO testbench
+-------------------------------------
+
+``stream_fifo_tb`` now writes through the copier of the decoder and compares
+the rise of ``LOST`` at every ``rec`` reset with the rule of :doc:`interface`
+(Packets counted in LOST), which answers LR16 (commit 4aa3790). The cases
+were written from the rule and not from the RTL, and :doc:`units/fifos` lists
+them. Two fail on the RTL. Release 2.0 keeps the function of release 1.3, so
+the RTL is kept, and both cases stay in the testbench as listed misses. ``make
+-C tests/units/clocking`` passes only when exactly these two fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test
+   * - SF1
+     - ``flush end +3``. A ``rec`` reset falls three ``core_clk`` cycles
+       after the core side's flush ends. The rule counts nothing before the
+       core side has been out of flush for four cycles, but the RTL raises
+       ``LOST`` by one through ``sf_lost``.
+     - minor
+     - None, open. The RTL keeps the count of release 1.3.
+     - listed miss of ``stream_fifo_tb``, which must fail
+   * - SF2
+     - ``flush end +1 copy``. A ``rec`` reset falls one ``core_clk`` cycle
+       after the flush ends, with a copy started at its end. The copier
+       counts that packet in ``LOST``, which the rule excludes.
+     - minor
+     - None, open, as SF1.
+     - listed miss of ``stream_fifo_tb``, which must fail

@@ -15,9 +15,9 @@ the same for one channel at full rate. Both are the result for DR4 of
 the packets across a stop or reset. Two further runs take the cases that
 ``stopreset8`` leaves out: ``smp_reset8`` resets ``smp`` alone at the same
 load, and ``restart_edge`` checks the sample port's 12th-edge rule after
-``smp`` and ``core`` stops. For release 1.3, ``rec_lost`` resets ``rec``
-eleven times at the same load and checks the rise of ``LOST`` exactly at each
-reset.
+``smp`` and ``core`` stops. ``rec_lost`` resets ``rec`` eleven times at the
+same load and checks the rise of ``LOST`` exactly at each reset, by the count
+that release 1.3 introduced.
 
 Load
 ----
@@ -155,13 +155,13 @@ already allowed to lose, because that reset cleared the datapath and the
 output queue. At the end ``DROPPED`` must be zero, and ``GAPS`` and ``LOST`` must still
 read 1 and 0, their values after the last round.
 
-Release 1.3 also counts the packet cut off on the port and every whole packet
-flushed from the stream FIFO. The bench of the patched RTL therefore accepts a
-rise of up to three in a ``rec`` round (one cut, one whole and one being
+Since release 1.3 the RTL also counts the packet cut off on the port and
+every whole packet flushed from the stream FIFO. The bench therefore accepts
+a rise of up to three in a ``rec`` round (one cut, one whole and one being
 copied) and requires at the end that each round raised ``LOST`` by exactly the
-packets cut in it plus the packets lost under its rule. In the run of the
-patched RTL the first round raised it by 0 and the second by 1, for the packet
-of channel 7 that it cut. The same bench expects ``copyout`` to raise
+packets cut in it plus the packets lost under its rule. In the run on the
+release 1.3 RTL the first round raised it by 0 and the second by 1, for the
+packet of channel 7 that it cut. The bench expects ``copyout`` to raise
 ``LOST`` by two, for the packet whose first beat is presented and the one
 being copied behind it.
 
@@ -226,7 +226,7 @@ to the one at which the acknowledge rises, and misses above six.
 The gated clocks are inside the design as well. ``make stopreset-clocks``
 compiles in Verilator the kit's functional cell models (``primitives.v`` and
 ``sky130_fd_sc_hd.v``), the RTL, the bench files of ``design.json``, the FIFO
-monitor and the two bind files in ``tests/cases/stopreset``. The monitor
+monitor and the three bind files in ``tests/cases/stopreset``. The monitor
 ``gated_clock_monitor`` in ``tb/stop_checker.sv`` is bound into the four
 ``clkctl`` instances. It counts the edges of the ungated clock from the
 request to the first edge that the gated clock does not follow, and judges
@@ -239,8 +239,16 @@ than 45% of the period are misses. The build runs ``stopreset`` and
 ``stopreset8`` with ``+gated_clocks=4``, which requires all four monitors and
 the stops of the schedule (three of ``core`` in ``stopreset8``), and then the
 other runs that stop or reset a domain: ``reset_alone``, ``stops``,
-``stop_reset_order``, ``copyout``, ``gap`` and ``registers``. The monitors
-are active in every run.
+``stop_reset_order``, ``copyout``, ``gap``, ``registers``, ``smp_reset8``,
+``restart_edge`` and ``rec_lost``. The monitors are active in every run.
+
+Since release 2.0 the register banks have clock gates of their own below the
+root gate. ``leaf_clock_monitors.sv`` binds a monitor into every
+``clock_gate`` instance, and those outside ``clkctl`` judge each pulse and
+each gap of their gate's output against the period of its input clock. A
+phase shorter than 45% of the period is a miss, and each run must report its
+leaf figures without a miss (see :doc:`units/own_checks`). No run of the
+build with the leaf monitors is recorded here yet.
 
 =============================  ===========  ===========  =====  ===========================
 figure                         stopreset8   stopreset    limit  build
@@ -398,7 +406,7 @@ twice the longest. Below
 beat 10 the room behind the port rules out a whole packet, so the packet
 decoded behind it has written some but not all of its words.
 
-The run of the patched RTL gave the following, in the order of the resets.
+The run on the release 1.3 RTL gave the following, in the order of the resets.
 Rec edge is the time of the fall after the last ``rec_clk`` edge, and beat is
 the beat presented on the port, with the beats taken one fewer.
 
@@ -466,25 +474,20 @@ been delivered, and misses if it passes 340,000. In the Verilator build of
 the sign-off bench ``copyout`` and ``rec_lost`` take 3.0 s together, and
 ``rec_lost`` alone takes 1.2 s in the four-state simulator.
 
-In the sign-off bench of the patched design ``rec_lost`` follows ``copyout``
-in one simulation (``+test=copyout +then=rec_lost``), because sign-off takes at
-most twelve runs. ``make eco1-bench`` runs that bench. ``make
-eco1-rec-lost-bad`` runs ``rec_lost`` alone on two inputs that must fail and
-requires the ``LOST`` miss at a set number of resets. The bad input is in
-``tests/cases/rec_lost``.
+In the sign-off bench ``rec_lost`` follows ``copyout`` in one simulation
+(``+test=copyout +then=rec_lost``). ``make rec-lost-bad`` runs ``rec_lost``
+alone on a copy of the RTL with ``tests/cases/rec_lost/uncounted_cut.patch``
+applied, and requires the ``LOST`` miss at exactly 9 resets. With the patch
+a packet counts as taken once its first beat is presented, so the cut packet
+is not counted while a whole packet flushed still is. ``LOST`` then misses at
+the 9 resets with a packet on the port and at neither of the two with the
+port idle.
 
-=========================================  =============================================  ===========================
-input                                      change                                         misses
-=========================================  =============================================  ===========================
-release 1.2 RTL with the patched bench     counts only the packet being copied            ``LOST`` at all 11 resets
-``uncounted_cut.patch``                    on the patched RTL, a packet counts as taken   ``LOST`` at the 9 resets
-                                           once its first beat is presented, so the cut   with a packet on the port,
-                                           packet is not counted and a whole packet       none at the two with the
-                                           flushed still is                               port idle
-=========================================  =============================================  ===========================
-
-On the release 1.2 RTL the run also misses the final sum: ``DECODED`` reads
-20 against 3 packets delivered and a ``LOST`` of 3.
+While the count was still a patch, at release 1.3 (commit 261dd80), the run
+was also made on the release 1.2 RTL. It missed ``LOST`` at all 11 resets,
+because that RTL counts only the packet being copied, and it missed the final
+sum (``DECODED`` 20 against 3 packets delivered and a ``LOST`` of 3). That
+input left the repository when the count was folded into ``rtl/``.
 
 Sample port after a stop and restart
 ------------------------------------
@@ -546,8 +549,9 @@ The figures come from run r11, the sign-off of release 1.2, whose ``make
 checks`` ran the clock monitor build; those of the runs that release 1.1 had
 were the same in its run r09. In the sign-off bench ``stopreset8`` follows
 ``stopreset`` in one simulation (``+test=stopreset +then=stopreset8``),
-``smp_reset8`` follows ``stop_reset_order`` and ``restart_edge`` follows
-``gap``, because sign-off takes at most twelve runs. The second power-on reset puts its clocks at another phase, so the
+``smp_reset8`` follows ``stop_reset_order``, ``restart_edge`` follows ``gap``
+and ``rec_lost`` follows ``copyout``, because sign-off takes at most twelve
+runs. The second power-on reset puts its clocks at another phase, so the
 cycles of its later rounds can differ by a few and their slots by one from the
 tables, which come from the clock monitor build where ``stopreset8`` runs
 alone. The packet outcomes are the same in both. In the RTL build of the
@@ -574,6 +578,9 @@ clock monitor build on it.
 ==========================================  ==================================================  ==================================================
 bad input                                   change to the RTL                                   misses
 ==========================================  ==================================================  ==================================================
+``stopreset_logic_gate.patch``              ``clock_gate`` made of an AND of the clock and the  the leaf clock monitors report pulses under 45% of
+                                            enables, which cuts a pulse when an enable falls    the period
+                                            while the clock is high
 ``stopreset_late_gate.patch``               root gate without latch, enable 2 ns late, four     acknowledge at edge 8, and in the clock monitor
                                             more stages before the enable, RTL assertions       build hold at edge 7 and phases below 45% before
                                             removed                                             the hold and after a restart
@@ -668,8 +675,8 @@ the room in the FIFO and the measured copy time, which comes from three
 packets, and the packet that each flush lost is not identified at the ports.
 ``LOST`` is read from the 10th ``core_clk`` edge on, so the time by which it
 has risen is checked only to within the read. Of 20 packets only three are
-delivered whole after the resets. The run is not in the clock monitor build,
-so the stream FIFO pointers are not watched during it, and it has not been
-run on a netlist. The unit testbench ``stream_fifo_tb.sv``, which could
-place a reset at exact phases, runs on the released RTL and does not cover
-the count of release 1.3.
+delivered whole after the resets. In the clock monitor build the FIFO
+monitors watch the pointers during the run, but it requires no count of
+flushes from them. The unit testbench ``stream_fifo_tb.sv`` places resets at
+exact phases against the count and leaves two cases as listed misses (SF1
+and SF2 in :doc:`design_review`).

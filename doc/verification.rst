@@ -210,16 +210,16 @@ run                    case          drives and checks                          
 ``copyout``            resets        ``core`` reset while a packet is stalled at beat 5, after      DR7
                                      which that packet completes and matches; ``rec`` reset
                                      while the next codeword waits behind a stalled packet
-                                     adds one to ``LOST`` (two in the bench of release 1.3,
-                                     which also counts the stalled packet); output resumes
-``rec_lost`` (1.3)     stopreset8    the load of ``stopreset8``; eleven ``rec`` resets with a       LOST
+                                     adds two to ``LOST``, one for the stalled packet and one
+                                     for the codeword being copied; output resumes
+``rec_lost``           stopreset8    the load of ``stopreset8``; eleven ``rec`` resets with a       LOST
                                      whole packet behind the port, a whole packet and the port
                                      idle, a copy in progress, an early cut, the last beat
                                      presented, and a cut with a whole packet and a copy
                                      behind, at two phases; ``LOST`` checked exactly after
                                      each, ``DECODED`` equal to the packets delivered whole
-                                     plus ``LOST`` at the end; in the bench of the patched RTL
-                                     (``eco/tb.patch``), after ``copyout``
+                                     plus ``LOST`` at the end; runs after ``copyout`` in the
+                                     same simulation
 ``gap``                stopreset     an ``smp`` stop with the stream paused (no sample lost)        gap
                                      adds one gap, sets ``EVENTS[2]`` and ``EVENTS[0]`` and
                                      drops lock; a 600-cycle ``core`` stop overflows the FIFO
@@ -256,8 +256,8 @@ arrives close to the 50,000-cycle limit.
 Sign-off takes at most twelve runs, so ``corners`` follows ``codeword_end``
 in one simulation, chosen by ``+test=codeword_end +then=corners``, and in the
 same way ``stopreset8`` follows ``stopreset``, ``smp_reset8`` follows
-``stop_reset_order`` and ``restart_edge`` follows ``gap``. The bench of
-release 1.3 (``eco/design.json``) runs ``rec_lost`` after ``copyout``. Once the first
+``stop_reset_order``, ``restart_edge`` follows ``gap`` and ``rec_lost``
+follows ``copyout``. Once the first
 run has passed its checks, the bench applies a second power-on reset, loads
 the second run's case and counts its cycles and packets from zero, and the
 watchdog limit applies to each case on its own.
@@ -479,19 +479,49 @@ The bench cannot reach inside the design, so the assertions asked for by DR2
 (no SRAM port driven by two units in a cycle) and DR3 (no write to a held
 codeword slot) must be in the RTL. This bench only sees their effect on the
 packets. The 45% minimum pulse width after a restart is not visible at the
-ports. Reserved register bits are not checked because the interface does not
+ports. It is checked on the RTL at the root gates and at every bank gate by
+the monitors of ``make stopreset-clocks`` (see :doc:`stop_reset_restart`).
+Reserved register bits are not checked because the interface does not
 define them. The case where an event's cause falls in the cycle in which its
 clear is taken, and the loss of a pending clear on a ``cfg`` reset, cannot be
 timed from the ports. DR8 to DR11 are timing and layout faults and are
 covered by sign-off, not by this bench.
 
+Bad inputs
+----------
+
+Each check of the bench and of the project is seen to fail on inputs made to
+break it. The bad inputs are in ``tests/cases``, and :doc:`units/own_checks`
+describes each target.
+
+* ``make rec-lost-bad`` runs ``rec_lost`` on the RTL with
+  ``rec_lost/uncounted_cut.patch``, which counts a cut packet as taken (see
+  :doc:`stop_reset_restart`).
+* ``make -C tests/units/clocking stream-fifo-bad`` runs ``stream_fifo_tb`` on
+  seven bad copies of the stream FIFO (see :doc:`units/fifos`).
+* ``make stopreset-clocks-bad`` runs the stop and reset build on patched
+  copies of the RTL, among them ``stopreset_logic_gate.patch``, a clock gate
+  made of logic that the leaf clock monitors must catch.
+* ``make figures-bad`` includes ``figures_gated_flop_lost.tcl``, a bank gate
+  taken off its tree.
+* ``make spare-summary-bad`` and ``make power-breakdown-bad`` show the spare
+  stage summary failing on a slack printed as -0.00 and the power breakdown
+  failing on a truncated table.
+
+``make ci`` runs ``rec-lost-bad``, ``stream-fifo-bad``, ``spare-summary-bad``
+and ``power-breakdown-bad``. ``figures-bad`` needs a layout database and is
+run with ``stopreset-clocks-bad`` by ``make checks-bad``.
+
 Results
 -------
 
-Every run was built on the current RTL and run in Verilator as sign-off
-builds it. The fifteen runs pass. Sign-off runs the twelve entries of
-``design.json``, of which ``codeword_end`` is followed by ``corners`` and
-``stopreset`` by ``stopreset8``, and does not list ``pair``. Its bench group
+The table below predates release 1.2. Every run in it was built on the RTL
+of that time and run in Verilator as sign-off builds it, and the fifteen runs
+passed. The runs added since (``smp_reset8``, ``restart_edge`` and
+``rec_lost``) are reported in :doc:`stop_reset_restart`. Sign-off runs the
+twelve entries of ``design.json``, of which ``codeword_end`` is followed by
+``corners`` and ``stopreset`` by ``stopreset8``, and does not list ``pair``.
+Its bench group
 passed with them in run r09 (191 s with the build, 15.5 s of simulation).
 ``make bench-four-state`` runs the twelve and ``pair`` in the four-state
 simulator, and all thirteen passed in r09.

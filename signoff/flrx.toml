@@ -9,6 +9,16 @@ synth = "build/flrx/synth.v"
 def = "build/flrx/13_eco.def"
 gds = "build/flrx/handoff/flrx.gds"
 
+# release 2.0 power targets, at the typical corner on the workload
+[[goal]]
+figure = "power_mw"
+max = 126.0
+
+[[goal]]
+figure = "clock_and_register_power_mw"
+value = "clock_power_mw + sequential_power_mw"
+max = 43.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

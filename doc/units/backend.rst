@@ -49,7 +49,9 @@ views           ``views.tcl``                   LEF, netlist, SDC per mode, SPEF
 
 The make targets are ``cts``, ``grt``, ``route``, ``finish``, ``eco``,
 ``gds``, ``views`` and ``layout-picture``. The hand-off files are collected in
-``build/flrx/handoff/``.
+``build/flrx/handoff/``. A metal-only change adds a stage ``14_spare_eco`` on
+the routed database of a release, made by the scripts in ``eco/`` (see
+:doc:`metal_only_change`).
 
 Clock trees
 -----------
@@ -76,7 +78,9 @@ slew aim at the sinks      0.13 ns at ss                    Extracted slews came
                                                             150 ps at the typical corner.
 leaf clusters              24 sinks, 100 um                 Leaves of 40 sinks over 150 um reached
                                                             238 ps at the typical corner.
-gate copies                none                             Every domain keeps its one root gate.
+gate copies                bank gates only                  Every domain keeps its one root gate. A
+                                                            bank gate is copied for each further group
+                                                            of its registers (:doc:`clock_tree`).
 clock muxes, root gates    ``dont_touch``                   Repair would size them for data slack.
 =========================  ===============================  =========================================
 
@@ -146,9 +150,11 @@ repairs the slew of the scan outputs and chain wires and the hold of the shift
 paths.
 
 The ``core_clk`` tree is a trunk of two roots and 20 taps built by
-``flow/clock_trunk.tcl`` before the builder runs, with the builder's leaf
-trees below each tap. The tap clusters are started from four orders of the
-sinks, and those with the least total distance are kept. The budget, the
+``flow/clock_trunk.tcl`` before the builder runs. Up to release 1.3 the
+builder's leaf trees hung below each tap. In release 2.0 each tap drives
+spokes, the spokes drive the bank clock gates and the leaf buffers of the
+ungated registers, and the builder builds no ``core_clk`` tree. The tap clusters are started from
+four orders of the sinks, and those with the least total distance are kept. The budget, the
 figures of run r08 and the change from 18 to 20 taps are in
 :doc:`clock_tree`. The routed insertion at ss with the late derate was
 3.203 ns in run r08 with 18 taps and is 3.251 ns in run r11 (release 1.2), against the limit of 3.5 ns.

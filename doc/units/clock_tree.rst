@@ -6,7 +6,10 @@ placed by ``flow/clock_trunk.tcl`` from the placed sinks, with leaves built by
 the tree builder below each tap. The ``cfg``, ``smp`` and ``rec`` trees are
 small and are built by the tree builder alone. In every domain the ungated
 branch (``clk_free``) is delayed after the tree is built to the mean register
-arrival of the gated tree, so that both branches form one skew group.
+arrival of the gated tree, so that both branches form one skew group. In
+release 2.0 each ``core_clk`` tap drives spokes instead of the tree
+builder's leaves, and the spokes drive the bank clock gates of the RTL and
+the leaf buffers of the ungated registers (see Bank clock gates).
 
 Core trunk
 ----------
@@ -61,6 +64,72 @@ of the nearest tap, driven from that root. The pin therefore skips the level
 and leaf that the registers pass, and it is delayed as described under
 Balancing. The other three pins lie among registers and are hung on the
 nearest leaf by the clock stage.
+
+Bank clock gates
+----------------
+
+Release 2.0 gates the register banks and the SRAM ports in the RTL (see
+:doc:`../power`). Each gate is the ``sdlclkp_4`` of a ``clock_gate`` instance,
+and most sit below the root gate of their domain. ``flow/clock_gates.tcl`` lays the
+gates out before the trees are built, ``flow/clock_trunk.tcl`` adds the
+spokes and hangs the SRAM port gates, and ``flow/cts.tcl`` runs both around
+the tree builder.
+
+Each bank gate drives groups of at most 16 registers spanning at most 100 um
+(width plus height of their box). A bank is split at the median of the longer
+side of its box until every group fits. The gate from the RTL drives the
+first group and is placed at its middle. Each further group gets a copy of
+the gate, with the same enable and test enable, placed among its registers
+and named after the gate (``u_gate_1`` and so on). The ungated ``core_clk``
+registers are split into groups in the same way, and each group gets a leaf
+buffer (``clkbuf_8``, ``core_leaf_N``) at its middle.
+
+While the trees are built, the registers are taken off their gates, so the
+gates are sinks like registers. ``restore_bank_gates`` returns the registers
+once the trees exist and stops if any of their clock pins was connected in the
+meantime. With the registers left on, the tree builder reached a gate early
+and delayed the registers around it, which made the trees two levels deeper
+and cost about 0.5 ns more insertion in a trial.
+
+Below each ``core_clk`` tap the gates and leaf buffers of its cluster are
+split among spokes, each a ``clkbuf_16`` at the middle of about eight stages
+(``core_trunk_tap_N_net_spoke_M``). The groups are formed like the tap
+clusters, with a cap of 1.25 times their mean size. A register then lies
+three stages below its tap (spoke, gate or leaf buffer, register), where
+release 1.2 had the tree builder's root, level and leaf. The tree builder
+no longer builds below the core taps. It still builds the ``cfg``, ``smp``
+and ``rec`` trees and the ungated branches, with the gates as sinks.
+
+The port gate of an SRAM stands in for the macro pins behind it.
+``detach_sram_clocks`` takes the clock pin of the gate off its net instead of
+the macro pin. A far port gate is moved beside the first buffer below the
+nearest tap and driven from the tap net itself, and a ``clkbuf_16``
+(``core_sram_clock_N``) after it drives the long wire to the macro. Its delay
+cells go before that buffer as described under Balancing, and its arrival is
+measured at the macro pin. A near port gate joins the nearest net that drives
+gates and leaf buffers. ``clk1`` of the 32x256 macros stays ungated and is
+hung like a far pin of release 1.2, because port 1 is never selected and a
+gate in front of that far pin ended past the insertion margin (see the
+clock-gating review in :doc:`../design_review`).
+
+The table gives the latest ``core_clk`` register at ss for each structure
+tried. Every row is a placement estimate of a trial layout made on the gated
+RTL, not a figure of the release.
+
+=====================================================  ===============
+structure below the taps                               latest register
+=====================================================  ===============
+tree builder, gates as sinks as it takes them          3.91 ns
+gates in place of the tree builder's leaves            3.83 ns
+tree builder, registers taken off the gates            3.79 ns
+spokes                                                 3.33 ns
+=====================================================  ===============
+
+With the gates in place of the leaves, 3,500 gate copies overloaded the nets
+above them. With spokes, a far port gate on ``clk1`` of a 32x256 macro was
+the latest sink at 3.37 ns, against the 3.35 ns that the figures keep, until
+that pin was left ungated. The figures of the release 2.0 layout will come
+from run r15.
 
 Tap count
 ---------
@@ -252,16 +321,21 @@ mux drove that wire until the chain was added, and the gated tree then moved
 Use in the clock stage
 ----------------------
 
-The script is sourced by ``flow/cts.tcl`` after the SRAM clock pins are
-detached, and it sets ``clock_tree_nets`` for ``-clk_nets``. It takes the far
+The script is sourced by ``flow/cts.tcl`` after the bank gates are laid out
+and the SRAM clock pins are detached. It sets ``clock_tree_nets`` for
+``-clk_nets``, which in release 2.0 holds the ungated branches and the roots
+of the ``cfg``, ``smp`` and ``rec`` trees only. It takes the far
 SRAM pins out of ``sram_clock_pins``, so ``attach_sram_clocks`` handles only
 the near ones. ``balance_clock_branches`` is called once the constraints are
 read with propagated clocks and before any repair::
 
+    source flow/clock_gates.tcl
     set sram_clock_pins [detach_sram_clocks]
     set_placement_padding -masters $tie_cell -left 1 -right 1
     source flow/clock_trunk.tcl
     clock_tree_synthesis ... -clk_nets $clock_tree_nets
+    return_tap_drivers
+    restore_bank_gates
     attach_sram_clocks $sram_clock_pins
     ...
     set_propagated_clock [all_clocks]
@@ -330,4 +404,6 @@ Limits of these figures
 The balancing is judged on placement estimates. The taps, the hub and the
 delay cells follow the placement, so a new placement gives new taps and the
 balancing is redone each time. The SRAM views are typical only, so the SRAM
-clock pins carry the same input load at every corner.
+clock pins carry the same input load at every corner. The bank gate
+structure of release 2.0 has so far been judged only on placement estimates
+of trial layouts.

@@ -118,6 +118,32 @@ channels give the sizing case of 688 cycles per channel-symbol for the FFT and
 the tracker together, so the tracker must take at most 688 - 377 = 311
 cycles from ``trk_start`` to ``trk_done``.
 
+Clock gates
+-----------
+
+The butterfly pipeline is gated stage by stage from the ``age`` shift
+register, which carries ``issue_high`` one bit further each cycle, and the two
+multipliers are enabled while any of ``age[2]`` to ``age[5]`` is set. Each
+word of the descriptor queue and of the write queue has a gate of its own,
+enabled by a write at its tail. See :doc:`../power` for the load of each gate.
+Every gate takes ``scan_en`` as its test enable, which opens it during scan
+shift.
+
+==================================  =============================================================  ======
+instance                            enable                                                         flops
+==================================  =============================================================  ======
+``g_queue[0..7].u_cg_queue``        ``sym_done`` with ``queue_tail`` = i                           8 x 13
+``g_wq[0..7].u_cg_wq``              queued result (``push``, not ``bypass``) with ``wq_tail`` = i  8 x 38
+``u_cg_age1``                       ``issue_high``                                                 16
+``u_cg_butterfly``                  ``age[1]``                                                     110
+``u_cg_job``                        ``queue_take``                                                 13
+``u_cg_low``                        ``age[0]``                                                     32
+``u_cg_rot_im``                     ``age[6]``                                                     16
+``u_cg_rot_re``                     ``age[5]``                                                     22
+``u_multiplier_cos.u_cg_pipeline``  ``age[2]`` to ``age[5]``                                       173
+``u_multiplier_sin.u_cg_pipeline``  ``age[2]`` to ``age[5]``                                       173
+==================================  =============================================================  ======
+
 Checks in the RTL
 -----------------
 

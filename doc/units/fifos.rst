@@ -274,6 +274,27 @@ guarantees to pass the gate. A presented beat stays unchanged until
 ``m_axis_tready``, also while the domain is stopped. No new beat is loaded
 while it is stopped or in reset. ``m_axis_tvalid`` is cleared by the reset.
 
+Clock gates
+-----------
+
+Each memory word of both FIFOs has a gate of its own, enabled by a write at
+that word, so a word is clocked once for every word written. The input
+register of the sample FIFO and the output register of the stream master run
+on the free clock of their domain and are gated by the take of a sample and by
+``rec_pop``. The pointers, their synchronizers, the flush handshakes,
+``taken_gray`` and the rest of the LOST count stay ungated (see
+:doc:`../power`). Every gate takes ``scan_en`` as its test enable, which opens
+it during scan shift.
+
+=============================================  ===================================================  =======
+instance                                       enable                                               flops
+=============================================  ===================================================  =======
+``u_sample_fifo.g_memory[0..15].u_cg_memory``  write of an accepted sample at word i (``smp_clk``)  16 x 28
+``u_sample_fifo.u_cg_in_word``                 ``accept`` (``smp_clk_free``)                        28
+``u_stream_fifo.g_memory[0..15].u_cg_memory``  ``write`` at word i (``core_clk``)                   16 x 41
+``u_axis.u_cg_beat``                           ``rec_pop`` (``rec_clk_free``)                       41
+=============================================  ===================================================  =======
+
 Crossings
 ---------
 
@@ -322,8 +343,8 @@ pointers at zero while a side requests, waits or answers. Six overlapping
 reset cases, each at four release phases, offer a sample at every edge and
 log the ``smp_clk`` edge of the first sample taken.
 
-``stream_fifo_tb.sv`` writes 13-word packets with a copier that abandons its
-packet on ``sf_abort`` and receives them with random ``tready``. It checks
+``stream_fifo_tb.sv`` writes 13-word packets through the copier of the
+decoder (``rs_copier``) and receives them with random ``tready``. It checks
 every beat, whole packets in order, a cut packet only after a ``rec`` reset,
 beats held until ``tready``, and that output resumes after every event. It
 watches the registers of each side as the sample FIFO testbench does. It
@@ -332,15 +353,61 @@ with a started packet stalled, a ``rec`` reset during copy-out, a ``rec``
 reset while a ``core`` reset waits for the started packet, four other orders
 of resets, a reset of each domain while the other is stopped, and a core stop.
 
-The counts are those of ``make -C tests/units/clocking`` on commit 2fb45ab.
+At every ``rec`` reset the testbench compares the rise of ``LOST`` with the
+rule of release 1.3 (:doc:`../interface`) and prints a ``MISS`` line for a
+case that breaks it. The cases are:
+
+* the last beat taken 1 ns, 1 ps and 0 before and after the fall of the
+  reset, and the first beat of a packet at the same offsets,
+* a ``rec`` reset during a core stop, with a copy behind and with a whole
+  packet behind,
+* ``core`` and ``rec`` resets overlapping in both orders, 30 ns and 300 ns
+  apart,
+* a ``rec`` reset while the core side flushes, and 1, 3 and 20 core cycles
+  after the flush ends, the first with a copy started at its end as well,
+* two ``rec`` resets 40 ns and 100 ns apart, and one at the end of the
+  first one's request,
+* reset pulses shorter than a ``rec_clk`` cycle (2 ns and 0.5 ns).
+
+Two cases fail on the RTL and stay in as listed misses. In ``flush end +3``
+and ``flush end +1 copy`` the reset falls within four core cycles of the end
+of the core side's flush, where the written rule counts nothing, and the RTL
+counts one packet (through ``sf_lost`` in the first and through the copier
+in the second). The make target passes when exactly these two
+fail and fails when any other check fails or when a listed case passes.
+
+``make -C tests/units/clocking stream-fifo-bad`` runs the testbench on seven
+bad copies of the stream FIFO in ``tests/cases/stream_fifo/`` and requires
+each to fail in the cases listed for it:
+
+=========================  ==================================================
+copy                       change
+=========================  ==================================================
+``taken_reset``            ``taken_gray`` cleared by the ``rec`` reset
+``taken_presented``        a packet counted as taken once its last beat is
+                           presented
+``taken_next_beat``        a packet counted at the beat after its last beat
+``no_open_window``         a ``rec`` reset counted however soon it follows a
+                           flush of the core side
+``short_open_window``      one cycle out of flush instead of four
+``no_held_beat``           a last beat still presented at the clear not
+                           counted as -1
+``single_pulse``           at most one ``sf_lost`` pulse a reset
+=========================  ==================================================
+
+The counts are those of ``make -C tests/units/clocking`` on commit 4aa3790.
+The stream testbench ends with ``BENCH FAIL`` on its two listed misses, which
+the make target accepts.
 
 ==================  ============================  =============================
 testbench           simulator                     Verilator
 ==================  ============================  =============================
 ``sample_fifo_tb``  2137 checks passed,           2137 checks passed,
                     2026 words                    2026 words
-``stream_fifo_tb``  2150 checks passed,           2134 checks passed,
-                    368 packets                   368 packets
+``stream_fifo_tb``  1925 checks passed, 2 failed  1903 checks passed, 2 failed
+                    (the listed misses),          (the listed misses),
+                    242 packets, 35 ``rec``       242 packets, 35 ``rec``
+                    resets                        resets
 ==================  ============================  =============================
 
 The stream testbench counts differ between the simulator and Verilator

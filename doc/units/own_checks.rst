@@ -29,8 +29,9 @@ target                          reads                                       pass
 ``port-slack``                  the same database, ``func``                 every port budget has timed paths at ss and ff, and
                                                                             its worst setup and hold slack is not negative
 ``stopreset-clocks``            the RTL, the bench, monitors bound onto     every stop holds its clock within six cycles, no
-                                the gated clocks                            phase after a restart is under 45% of the period,
-                                                                            and every packet meets the stop and reset rule
+                                the root and bank clock gates and the       phase after a restart is under 45% of the period,
+                                FIFOs                                       no bank gate passes a pulse or gap under 45%, and
+                                                                            every packet meets the stop and reset rule
 ``density``                     the hand-off GDS                            the kit's clear-area density deck reports no
                                                                             violation and gives a figure for every layer
 ``checks``                      all eight checks
@@ -44,9 +45,11 @@ read from ``build/flrx/views``. Extracted parasitics are read from
 ``CHECK_SPEF_SS`` and ``CHECK_SPEF_FF``, which default to the SPEF files of
 that stage where they exist. Without them both corners take the platform's
 layer values on the placement, so the RC corners are then not modelled.
-Results go to ``CHECK_BUILD`` (``build/checks`` by default). A metal-only
-release is checked with, for example, ``make figures recovery-removal
-CHECK_DIR=build/flrx_eco1 CHECK_BUILD=build/checks_eco1``. ``port-slack``
+Results go to ``CHECK_BUILD`` (``build/checks`` by default). A layout in
+another folder, such as the stage of a metal-only change (see
+:doc:`metal_only_change`), is checked with, for example, ``make figures
+recovery-removal CHECK_DIR=build/flrx_eco1 CHECK_STAGE=14_spare_eco
+CHECK_BUILD=build/checks_eco1``. ``port-slack``
 reads ``build/flrx`` only and fails when ``CHECK_DIR`` names another folder.
 
 The floorplan check of :doc:`floorplan` takes ``FLOORPLAN_DIR`` (``build/flrx``),
@@ -205,6 +208,8 @@ unclocked sinks      both    registers that no domain reaches, unused       0
 spare flops          both    unused spare flops, whose clock pins are on    counted
                              the tie net
 sinks                both    clock pins of the domain                       at least one
+gated sinks          both    clock pins of the domain driven directly by a  counted
+                             bank or port gate or a copy of one
 insertion            func    latest clock arrival at any sink, from the     3.5 ns
                              port through the clock mux and root gate
 insertion kept       func    the same for ``core_clk`` alone                3.35 ns, the margin that
@@ -245,7 +250,10 @@ in each mode and at each corner. A figure that cannot be formed is written as
 ``none`` and fails. The file of each session starts with a line that names the
 stage, the mode, the corner and the parasitics. The bad input
 ``tests/cases/figures_unclocked_flop.tcl`` moves the clock pin of one scan flop
-to an undriven net, ``tests/cases/figures_lost_domain.tcl`` cuts the output of
+to an undriven net, ``tests/cases/figures_gated_flop_lost.tcl`` moves the
+clock pin of one bank gate to an undriven net, so that its registers
+must be reported as unclocked sinks in both modes,
+``tests/cases/figures_lost_domain.tcl`` cuts the output of
 the ``rec_clk`` mux from its tree, and ``tests/cases/used_spare_left_out.tcl``
 is described under Spare cells.
 
@@ -404,15 +412,56 @@ Stop, reset and restart
 -----------------------
 
 The sign-off bench may not reach inside the design, so ``make
-stopreset-clocks`` builds the bench in Verilator with
-``tests/cases/stopreset/clock_monitors.sv``, which binds a monitor onto the
-gated clock of each ``clkctl``, and runs ``+test=stopreset +gated_clocks=4``.
-The run and its figures are described in :doc:`../stop_reset_restart`. The
-bad inputs ``tests/cases/stopreset_late_gate.patch`` (a late root gate that
-cuts pulses) and ``tests/cases/stopreset_rec_flush.patch`` (a ``rec`` reset
-that also flushes the sample FIFO) each make it fail, as
-``make stopreset-clocks-bad`` shows. The monitors need the RTL's hierarchy,
-so the gated clocks are not observed on a netlist.
+stopreset-clocks`` builds the bench in Verilator with three bind files from
+``tests/cases/stopreset``. ``clock_monitors.sv`` binds a monitor onto the
+gated clock of each ``clkctl``, ``fifo_monitors.sv`` one onto each crossing
+FIFO, and ``leaf_clock_monitors.sv`` one onto every ``clock_gate`` instance.
+The build runs every stop and reset run of the bench, ``rec_lost``
+included. The runs and their figures are described in
+:doc:`../stop_reset_restart`.
+
+The leaf monitor judges the output of every bank gate against the period of
+its input clock. A pulse or a gap shorter than 45% of that period is a miss,
+and an input clock that pauses for more than 1.5 periods does not set the
+period. The monitors of the root gates inside ``clkctl`` are left out, since
+``clock_monitors.sv`` judges those. The first leaf monitor prints one line at
+the end of each run::
+
+    leaf clocks: N bank gates, P pulses, shortest high H% and low L% of the period, M misses
+
+A run passes only with ``BENCH PASS``, at least one bank gate and no miss, so
+a run without this line fails. ``make stopreset-clocks-bad`` applies each
+patch of the table in :doc:`../stop_reset_restart` to a copy of the RTL, and
+the build must fail on each. ``tests/cases/stopreset_logic_gate.patch``
+replaces the gate cell of ``clock_gate`` by an AND of the clock and the
+enables, which cuts a pulse when an enable falls while the clock is high, and
+the leaf monitors must report it. The monitors need the RTL's hierarchy, so
+the gated clocks are not observed on a netlist.
+
+Other bad inputs
+----------------
+
+These targets show scripts outside the eight checks failing on bad inputs.
+Each is an entry of ``make ci``.
+
+===================================================  ============================================  ============================================
+target                                               bad input                                     passes when
+===================================================  ============================================  ============================================
+``rec-lost-bad``                                     ``tests/cases/rec_lost/uncounted_cut.patch``  ``rec_lost`` ends without ``BENCH PASS`` and
+                                                     on a copy of ``rtl/``, which counts a packet  misses ``LOST`` at exactly 9 resets, those
+                                                     as gone once its first beat is presented      with a packet on the port
+``spare-summary-bad``                                ``tests/cases/spare_eco/rounded_slack.log``,  ``eco/spare_eco_summary.py --check-report``
+                                                     a setup slack of -0.004 ns printed as         fails with ``slow setup core_clk: slack
+                                                     ``-0.00 (VIOLATED)``                          -0.0000, below zero``
+``power-breakdown-bad``                              ``tests/cases/power/truncated``, a            ``scripts/power_breakdown.py`` stops on line
+                                                     per-instance power table cut off in line 41   41 of ``instances.tsv`` (3 fields, expected 6)
+``make -C tests/units/clocking stream-fifo-bad``     seven bad copies of the stream FIFO in        ``stream_fifo_tb`` fails in every case
+                                                     ``tests/cases/stream_fifo``                   listed for each copy (see :doc:`fifos`)
+===================================================  ============================================  ============================================
+
+``rec-lost-bad`` runs in the four-state simulator on a copy of ``rtl/`` with
+the bench in ``tb/``. The slack rule of the spare summary is given in
+:doc:`metal_only_change`.
 
 Limits of the checks
 --------------------
@@ -446,3 +495,9 @@ Limits of the checks
   item is meaningful.
 * ``scan-shift`` reads the stitched stage of ``build/flrx`` whatever
   ``CHECK_DIR`` names.
+* ``gated_sinks`` is counted and has no limit. A bank gate that loses its
+  tree shows only through its registers among the unclocked sinks, and a
+  register moved from a gate to an ungated net is not found.
+* The leaf monitors measure ideal clocks in a simulation without delays, so
+  they find a gate that cuts or adds an edge, not the duty cycle of the built
+  tree.

@@ -229,7 +229,7 @@ CORDIC
 vectoring), ``in_x`` and ``in_y`` (s18) and ``in_z`` (16 bits, 2^16 per
 turn). The results ``out_x``, ``out_y`` (s18) and ``out_z`` are valid 18
 cycles after the issue. Operands are held in the input register between
-issues, so an idle pipeline does not toggle.
+issues, and each stage is clocked only when an operation passes it.
 
 The inputs are shifted left by three guard bits into 21 bits. A quarter turn
 brings the angle (rotation) or the vector (vectoring) within 90 degrees, then
@@ -240,6 +240,55 @@ stages), which leaves a gain of 1.0003, and the result is rounded back to
 the input scale. Rotation of random inputs below 2^14 per part was within 8.3
 LSB of exact (the gain error is most of it), and vectoring of inputs below
 2^15 per part (magnitude at least 50) within 4.4 angle units.
+
+Clock gates
+-----------
+
+Every bank that holds its value in most cycles is clocked through a
+``clock_gate`` (see :doc:`../power`). A bank of the sample slot is enabled in
+the phase that loads it, and a per-channel bank only by the steps of its own
+channel. The CORDIC stages follow ``advance``, the issue flag delayed by one
+cycle a stage, so an operation clocks each stage once as it passes. Gates of
+banks with an asynchronous reset have ``!rst_n`` in their enable. ``phase``,
+the valid flags, ``advance``, ``part_valid`` and groups under 8 flops stay on
+``clk``. Every gate takes ``scan_en`` as its test enable, which opens it
+during scan shift.
+
+========================================  ======================================================  =======
+instance                                  enable                                                  flops
+========================================  ======================================================  =======
+``g_correlation[0..7].u_cg_correlation``  ``update`` for channel c                                8 x 75
+``g_frame[0..7].u_cg_frame``              ``decide`` for channel c or a gap word, or reset        8 x 46
+``g_frame[0..7].u_cg_snap``               ``decide`` for channel c                                8 x 60
+``g_oscillator[0..7].u_cg_freq``          sample of channel c with ``apply_freq``, or reset       8 x 16
+``g_oscillator[0..7].u_cg_freq_next``     vectoring result of channel c in ``PH_DONE``, or reset  8 x 19
+``g_oscillator[0..7].u_cg_oscillator``    sample of channel c, or reset                           8 x 29
+``u_cg_compare``                          ``PH_COMPARE``                                          111
+``u_cg_context``                          ``PH_ROTATE``                                           34
+``u_cg_decision``                         ``PH_DECIDE``                                           17
+``u_cg_descriptor``                       ``PH_DONE``                                             12
+``u_cg_fill``                             ``in_valid``, or reset                                  48
+``u_cg_handover``                         ``PH_HANDOVER``                                         17
+``u_cg_input``                            ``fifo_pop``                                            28
+``u_cg_level``                            ``PH_LEVEL``                                            25
+``u_cg_magnitude``                        ``PH_ABS``                                              76
+``u_cg_past``                             ``PH_PAST``                                             96
+``u_cg_prod_energy``                      phases 10 to 13                                         26
+``u_cg_prod_im``                          phases 8 and 9                                          25
+``u_cg_prod_re``                          phases 6 and 7                                          25
+``u_cg_stage_one``                        ``PH_DECIDE`` or ``PH_SECOND``                          43
+``u_cg_step``                             ``PH_LEAK``                                             78
+``u_cg_twiddle``                          ``PH_TWIDDLE``                                          102
+``u_cg_update``                           ``update`` (``PH_UPDATE`` with a valid sample)          74
+``u_cg_vec``                              accepted S2 in ``PH_DECIDE``                            66
+``u_cordic.g_stage[0..13].u_cg_stage``    ``advance[k+1]``                                        14 x 60
+``u_cordic.u_cg_gain``                    ``advance[15]``                                         100
+``u_cordic.u_cg_load``                    ``in_valid``, CORDIC issue                              59
+``u_cordic.u_cg_out``                     ``advance[16]``                                         52
+``u_cordic.u_cg_quarter``                 ``advance[0]``, issue delayed one cycle                 60
+``u_multiplier.u_cg_part``                ``in_valid``, phases 4 to 11                            38
+``u_multiplier.u_cg_product``             ``part_valid``, phases 5 to 12                          24
+========================================  ======================================================  =======
 
 Checks in the RTL
 -----------------

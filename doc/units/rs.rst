@@ -258,6 +258,36 @@ event                  raised (one cycle after)
 ``ev_lost``            a packet with beats in the stream FIFO is abandoned
 =====================  ========================================================
 
+Clock gates
+-----------
+
+Each bank of the syndrome, Berlekamp-Massey and Chien-Forney blocks is enabled
+by the states that load it, and the word registers by the arrival of a read.
+``blocks_seen`` and ``pending`` have an asynchronous reset, which is part of
+their enable. See :doc:`../power` for the load of each gate. Every gate takes
+``scan_en`` as its test enable, which opens it during scan shift.
+
+=============================  ====================================================  =====
+instance                       enable                                                flops
+=============================  ====================================================  =====
+``u_cg_blocks_seen``           ``dec_done``, or reset                                32
+``u_cg_pending``               ``codeword_complete``, or reset                       27
+``u_copier.u_cg_beat_data``    ``read_arrives``, ``read_index`` not 1                32
+``u_berlekamp.u_cg_backup``    ``start_load``, ``SHIFT``                             40
+``u_berlekamp.u_cg_delta``     ``SCALE``                                             8
+``u_berlekamp.u_cg_gamma``     ``start_load``, ``SHIFT`` with ``change_length``      12
+``u_berlekamp.u_cg_locator``   ``start_load``, ``SHIFT``, ``UPDATE``                 48
+``u_berlekamp.u_cg_omega``     ``EVALUATOR``, step not 0                             40
+``u_berlekamp.u_cg_product``   ``DISCREPANCY``, ``SCALE``, ``SHIFT``, ``EVALUATOR``  48
+``u_berlekamp.u_cg_window``    ``start_load``, ``UPDATE``, ``EVALUATOR``             48
+``u_cg_sram_word``             ``read_arrives``                                      32
+``u_chien_forney.u_cg_error``  ``FORNEY``, step 6                                    70
+``u_chien_forney.u_cg_power``  ``root`` in ``SCAN``, ``FORNEY``                      8
+``u_chien_forney.u_cg_root``   ``root`` in ``SCAN``                                  22
+``u_chien_forney.u_cg_term``   ``start`` in ``IDLE``, ``SCAN``                       88
+``u_syndrome.u_cg_syndrome``   ``clear`` or ``byte_valid``                           80
+=============================  ====================================================  =====
+
 Timing
 ------
 

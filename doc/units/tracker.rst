@@ -219,6 +219,56 @@ long as ``level`` is at least ``g`` (a pilot amplitude of 16 LSB for
 estimate ``G`` has two bits less resolution than the input, which at an input
 amplitude of 100 LSB still leaves about 35 dB of quantization signal-to-noise.
 
+Clock gates
+-----------
+
+The operand registers and the four multipliers share ``pipeline_load``, which
+is high while an operation is issued or still in the tags. Each result bank is
+enabled by the operation in ``tag_pair`` that writes it, and the accumulators
+also by ``accumulator_clear``. The equalizer and demapper stages are enabled
+by their bit of ``stage``. See :doc:`../power` for the load of each gate.
+``u_eqdemap.u_cg_job`` clocks flops with an asynchronous reset but has no
+reset term in its enable. Every gate takes ``scan_en`` as its test enable,
+which opens it during scan shift.
+
+=================================================  ======================================================  ======
+instance                                           enable                                                  flops
+=================================================  ======================================================  ======
+``g_channel[0..7].u_cg_channel``                   ``OP_ROTATE_PILOT`` for pilot i                         8 x 32
+``g_multiplier[0..3].u_multiplier.u_cg_pipeline``  ``pipeline_load``                                       4 x 81
+``u_cg_angle``                                     ``phasor_load`` (``ESTIMATE`` or ``EQUALIZE``)          8
+``u_cg_angle8``                                    ``VECTOR``, period 10                                   12
+``u_cg_difference``                                ``EQUALIZE``, step 2                                    32
+``u_cg_eqd``                                       ``OP_PRODUCT``                                          88
+``u_cg_gain``                                      ``OP_INTERPOLATE`` with ``interpolate``                 32
+``u_cg_gain_energy``                               ``OP_INTERPOLATE`` with ``energy``                      28
+``u_cg_held_gain``                                 ``OP_INTERPOLATE``                                      32
+``u_cg_lag1``                                      ``accumulator_clear`` or ``OP_LAG1``                    37
+``u_cg_lag2``                                      ``accumulator_clear`` or ``OP_LAG2``                    72
+``u_cg_left``                                      ``EQUALIZE``, step 1                                    10
+``u_cg_level``                                     ``VECTOR``, period 0                                    9
+``u_cg_part``                                      ``OP_TAPS_LOW``                                         54
+``u_cg_pilot``                                     ``OP_TAPS_HIGH``                                        32
+``u_cg_pipeline``                                  ``pipeline_load`` (an operation issued or in the tags)  224
+``u_cg_previous``                                  ``CORRELATE``, step 2                                   32
+``u_cg_rotated``                                   ``OP_ROTATE_DATA``                                      32
+``u_cg_spacing4``                                  ``accumulator_clear`` or ``OP_SPACING4``                68
+``u_cg_spacing8``                                  ``accumulator_clear`` or ``OP_SPACING8``                68
+``u_cg_trk_rd_addr``                               step 0                                                  9
+``u_cg_weight``                                    ``VECTOR``, period 2                                    40
+``u_phasor.u_cg_phasor``                           ``phasor_load``                                         24
+``u_vector.u_cg_vector``                           ``start`` or ``busy``                                   48
+``u_eqdemap.u_cg_boundary``                        ``stage[4]``                                            80
+``u_eqdemap.u_cg_job``                             ``eqd_valid``                                           11
+``u_eqdemap.u_cg_llr``                             ``stage[7]``                                            24
+``u_eqdemap.u_cg_norm_energy``                     ``norm_load``, element 2 or 3                                14
+``u_eqdemap.u_cg_norm_im``                         ``norm_load``, element 1                                14
+``u_eqdemap.u_cg_norm_re``                         ``norm_load``, element 0                                14
+``u_eqdemap.u_cg_outer``                           ``stage[6]``                                            32
+``u_eqdemap.u_cg_ring``                            ``stage[5]``                                            48
+``u_eqdemap.u_cg_shifter``                         ``shifter_load``                                        70
+=================================================  ======================================================  ======
+
 Verification
 ------------
 

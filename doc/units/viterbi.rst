@@ -256,6 +256,28 @@ unit                            cells    registers  slack at 12.0 ns
 ``deint``                       667      175        1.07 ns
 ==============================  =======  =========  ==================
 
+Clock gates
+-----------
+
+The path metrics are gated by phase: the gate of phase ``p`` opens in the
+valid steps of that phase and clocks the metrics, decisions and staged values
+of its group, and the gate of phase 3 also clocks the upper half
+(``metric[32..63]``). The deinterleaver's counters and queue share one gate,
+enabled by ``in_valid``. Its flops have an asynchronous reset that is not in
+the enable. See :doc:`../power` for the load of each gate. Every gate takes
+``scan_en`` as its test enable, which opens it during scan shift.
+
+=======================================  ==============================  ============
+instance                                 enable                          flops
+=======================================  ==============================  ============
+``u_deint.u_cg_channel``                 ``in_valid``                    120
+``u_viterbi.g_phase[0..3].u_cg_metric``  ``step_valid`` in phase p       3 x 144, 336
+``u_viterbi.u_cg_branch``                ``step_load``                   44
+``u_viterbi.u_cg_dram_rd_addr``          ``fetch_slot``                  10
+``u_viterbi.u_cg_step``                  ``step_load``, or reset         20
+``u_viterbi.u_traceback.u_cg_byte``      ``arriving`` and not ``start``  21
+=======================================  ==============================  ============
+
 Assertions
 ----------
 
