@@ -16,7 +16,9 @@ module sram_256x32 (
   logic        capture_clk;
 
   // macro and capture clocks
-  // port 1 is never selected, so its clock pin shares the gate of port 0
+  // Port 1 is never selected, and its clock pin stays ungated. The pin lies
+  // at the far corner of the macro, where a gate would end the clock past
+  // the insertion limit.
   clock_gate u_cg_port0 (
     .clk         (clk),
     .enable      (en),
@@ -39,7 +41,7 @@ module sram_256x32 (
     .addr0  (addr),
     .din0   (wdata),
     .dout0  (dout),
-    .clk1   (port0_clk),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (8'd0),
     .dout1  ()
