@@ -1,6 +1,6 @@
 # core trunk
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_tap_count 20
+set trunk_tap_count 18
 set trunk_layers met3-met4
 set trunk_rounds 20
 set trunk_tap_share 1.25

@@ -38,10 +38,13 @@ module cordic (
   logic signed [20:0] load_y;
   logic [15:0]        load_z;
 
-  logic               vector [STAGES+1];
-  logic signed [20:0] x [STAGES+1];
-  logic signed [20:0] y [STAGES+1];
-  logic signed [16:0] z [STAGES+1];
+  typedef logic signed [20:0] xy_word_t;
+  typedef logic signed [16:0] angle_word_t;
+
+  logic [STAGES:0]        vector;
+  xy_word_t [STAGES:0]    x;
+  xy_word_t [STAGES:0]    y;
+  angle_word_t [STAGES:0] z;
 
   logic signed [20:0] gain_x_high;
   logic signed [20:0] gain_x_low;

@@ -50,7 +50,7 @@ module fft (
   state_t state;
 
   // descriptor queue
-  logic [12:0] queue [8];
+  logic [7:0][12:0] queue;
   logic [2:0]  queue_head;
   logic [2:0]  queue_tail;
   logic [3:0]  queue_count;
@@ -102,7 +102,7 @@ module fft (
   logic signed [15:0] rot_im;
 
   // write queue
-  logic [37:0] wq [8];
+  logic [7:0][37:0] wq;
   logic [2:0]  wq_head;
   logic [2:0]  wq_tail;
   logic [3:0]  wq_count;

@@ -82,11 +82,13 @@ module psync (
   logic [5:0]  fill [8];
 
   // per-channel correlator
-  logic signed [24:0] corr_re [8];
-  logic signed [24:0] corr_im [8];
-  logic signed [24:0] power [8];
-  logic signed [29:0] snap_re [8];
-  logic signed [29:0] snap_im [8];
+  typedef logic signed [24:0] corr_word_t;
+  typedef logic signed [29:0] snap_word_t;
+  corr_word_t [7:0] corr_re;
+  corr_word_t [7:0] corr_im;
+  corr_word_t [7:0] power;
+  snap_word_t [7:0] snap_re;
+  snap_word_t [7:0] snap_im;
   logic [4:0]         run [8];
   logic [6:0]         since_rise [8];
 

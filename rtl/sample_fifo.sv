@@ -34,7 +34,7 @@ module sample_fifo (
   logic [4:0]  wr_next_gray;
   logic [4:0]  wr_gray_sync;
   logic        full;
-  logic [27:0] memory [16];
+  logic [15:0][27:0] memory;
 
   logic [4:0]  rd_bin;
   logic [4:0]  rd_gray;

@@ -36,7 +36,7 @@ module stream_fifo (
   logic [1:0]  commit_gray_sync;
   logic [4:0]  rd_gray_sync;
   logic        full;
-  logic [40:0] memory [16];
+  logic [15:0][40:0] memory;
   logic [1:0]  taken_gray;
   logic [1:0]  taken_next_bin;
   logic        taken_clear;

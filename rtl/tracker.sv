@@ -107,8 +107,9 @@ module tracker (
   logic signed [26:0] part_im;
   logic signed [15:0] pilot_re;
   logic signed [15:0] pilot_im;
-  logic signed [15:0] channel_re [8];
-  logic signed [15:0] channel_im [8];
+  typedef logic signed [15:0] channel_word_t;
+  channel_word_t [7:0] channel_re;
+  channel_word_t [7:0] channel_im;
 
   // subcarrier tables and phasor
   logic [5:0]         pilot_offset;

@@ -333,8 +333,8 @@ module viterbi #(
   end
 
   // add-compare-select units
-  logic [7:0]  metric [64];
-  logic [7:0]  staged [STAGED];
+  logic [63:0][7:0] metric;
+  logic [STAGED-1:0][7:0] staged;
   logic [7:0]  low_metric [BUTTERFLIES];
   logic [7:0]  high_metric [BUTTERFLIES];
   logic [BUTTERFLIES-1:0] low_decision;

@@ -75,6 +75,11 @@ reason = "Gray-coded FIFO pointers and the committed-packet count, three stages 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_stream_fifo.taken_gray"]
+reason = "the 2-bit Gray count of packets taken on the port to their last beat, two stages; it has no reset and stops at a rec reset, and the core side reads it two cycles after sf_abort, when it has been stable for two core cycles"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_sample_fifo.u_core_flush.request", "u_sample_fifo.u_core_flush.done", "u_sample_fifo.u_smp_flush.request", "u_sample_fifo.u_smp_flush.done", "u_stream_fifo.u_core_flush.request", "u_stream_fifo.u_core_flush.done", "u_stream_fifo.u_rec_flush.request", "u_stream_fifo.u_rec_flush.done"]
 reason = "flush requests and their answers are levels held until the other side has answered"
 
@@ -105,12 +110,12 @@ reason = "scan_mode is held at 0 in functional mode, and the scan arm of the res
 
 [[coverage.exclude]]
 module = "rs_berlekamp"
-text = ["default: state <= IDLE;", "default: begin"]
+text = ["default: state <= IDLE;"]
 reason = "state is reset to IDLE and only ever assigned its six named codes, so the two spare codes of its three bits never occur"
 
 [[coverage.exclude]]
 module = "rs_chien_forney"
-text = ["default: state <= IDLE;", "default: begin"]
+text = ["default: state <= IDLE;"]
 reason = "state is reset to IDLE and only ever assigned IDLE, SCAN or FORNEY, so the spare code of its two bits never occurs"
 
 [[coverage.exclude]]
