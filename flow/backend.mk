@@ -14,7 +14,7 @@ $(VIEW_BUILD)/%.antenna.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 	awk '/^ *PIN /{pin=1} /DIRECTION INPUT/{print; if (pin) print "    ANTENNAGATEAREA 0.06 ;"; next} /^ *END /{pin=0} {print}' $< > $@
 
 # clock trees
-STAGE_INPUTS_9_cts = flow/cts.tcl flow/cts_shift.tcl flow/clock_trunk.tcl $(BACKEND_COMMON)
+STAGE_INPUTS_9_cts = flow/cts.tcl flow/cts_shift.tcl flow/clock_trunk.tcl flow/clock_gates.tcl $(BACKEND_COMMON)
 $(FLOW_BUILD)/9_cts.odb: $(FLOW_BUILD)/9_cts.hash $(FLOW_BUILD)/8_place.odb
 	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/9_cts.log
 	$(PNR_RUN) flow/cts_shift.tcl 2>&1 | tee $(FLOW_BUILD)/9_cts_shift.log

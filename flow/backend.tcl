@@ -526,3 +526,79 @@ proc report_stage {name} {
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# tap delays on the routed layout
+# The taps are balanced on placement estimates, and the routed wires make
+# some taps later than others. A tap whose latest register lies past the
+# target loses balancing buffers from the end of its chain, about 0.2 ns
+# each, but never so many that its earliest register would come before the
+# earliest of the domain, so that the insertion comes down and the skew does
+# not grow.
+set tap_trim_target 3.27
+set tap_delay_step 0.2
+proc trim_tap_delays {target} {
+    global tap_delay_step
+    set block [ord::get_db_block]
+    set removed 0
+    set domain_earliest Inf
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            set domain_earliest [expr {min($domain_earliest, $arrival)}]
+        }
+    }
+    foreach tap [lsort [lmap inst [$block getInsts] { expr {[regexp {^core_trunk_tap_\d+$} [$inst getName]] ? [$inst getName] : [continue]} }]] {
+        set chain {}
+        set net [[[$block findInst $tap] findITerm X] getNet]
+        while 1 {
+            set next ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [string match ${tap}_delay* [[$iterm getInst] getName]]} {
+                    set next [$iterm getInst]
+                }
+            }
+            if {$next eq ""} {
+                break
+            }
+            lappend chain $next
+            set net [[$next findITerm X] getNet]
+        }
+        set latest 0.0
+        set earliest Inf
+        foreach tree_net [tree_nets $net] {
+            foreach iterm [register_sinks $tree_net] {
+                if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+                    continue
+                }
+                set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+                if {[string is double -strict $arrival]} {
+                    set latest [expr {max($latest, $arrival)}]
+                    set earliest [expr {min($earliest, $arrival)}]
+                }
+            }
+        }
+        set count [expr {min([llength $chain], int(ceil(($latest - $target) / $tap_delay_step)),
+            int(floor(($earliest - $domain_earliest) / $tap_delay_step)))}]
+        for {set index 0} {$index < $count} {incr index} {
+            set buffer [lindex $chain end-$index]
+            set input_net [[$buffer findITerm A] getNet]
+            set output_net [[$buffer findITerm X] getNet]
+            foreach iterm [$output_net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $input_net
+                }
+            }
+            if {[$input_net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$input_net getWire]
+            }
+            $buffer setDoNotTouch 0
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output_net
+            incr removed
+        }
+        puts [format "eco: %s latest register %.3f ns, %d of %d balancing buffers removed" $tap $latest [expr {max($count, 0)}] [llength $chain]]
+    }
+    puts "eco: $removed tap balancing buffers removed"
+}
+

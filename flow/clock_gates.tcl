@@ -8,6 +8,13 @@
 # then sinks like registers, a level above their own registers.
 set gate_group_size 16
 set gate_group_span 100.0
+
+# A gate's load is estimated from its clock pins (1.8 fF each) and the half
+# perimeter of their box (0.3 fF/um), and kept to 45 fF, under which the gate
+# stays within the clock slew limit of 0.15 ns at tt.
+set gate_pin_load 1.8
+set gate_wire_load 0.3
+set gate_load_limit 45.0
 set port_gate_span 100.0
 
 proc is_root_gate {inst} {
@@ -37,7 +44,9 @@ proc split_sinks {sinks size span} {
     set ys [lmap sink $sinks { lindex $sink 2 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] < 2 || ([llength $sinks] <= $size && $width + $height <= $span)} {
+    global gate_pin_load gate_wire_load gate_load_limit
+    set load [expr {$gate_pin_load * [llength $sinks] + $gate_wire_load * ($width + $height)}]
+    if {[llength $sinks] < 2 || ([llength $sinks] <= $size && $width + $height <= $span && $load <= $gate_load_limit)} {
         return [list $sinks]
     }
     set axis [expr {$width >= $height ? 1 : 2}]
@@ -96,6 +105,11 @@ proc bank_gates {} {
 }
 
 # before the trees
+# Only the core_clk gates lose their registers while the trees are built. The
+# cfg, smp and rec trees are small, and the tree builder balances their gates
+# against their ungated registers itself.
+set block [ord::get_db_block]
+set core_root_net [[[$block findInst u_clkctl_core.u_clock_gate.u_gate] findITerm GCLK] getNet]
 set gate_copies [dict create]
 set gate_registers [dict create]
 set port_gates 0
@@ -123,6 +137,9 @@ foreach gate [bank_gates] {
         incr port_gates
         continue
     }
+    if {[[$gate findITerm CLK] getNet] ne $core_root_net} {
+        continue
+    }
     foreach {stage group} $stages {
         dict set gate_registers [$stage getName] [lmap sink $group {
             list [[[lindex $sink 0] getInst] getName] [[[lindex $sink 0] getMTerm] getName]
@@ -143,8 +160,6 @@ puts [format "clock gates: %d port gates, %d register gates and copies for %d re
 # The core trunk ends in spokes that drive the last stages directly, so the
 # ungated core_clk registers get leaf buffers in groups like the gated ones.
 set leaf_cell sky130_fd_sc_hd__clkbuf_8
-set block [ord::get_db_block]
-set core_root_net [[[$block findInst u_clkctl_core.u_clock_gate.u_gate] findITerm GCLK] getNet]
 set ungated {}
 foreach sink [stage_sinks $core_root_net] {
     set inst [[lindex $sink 0] getInst]

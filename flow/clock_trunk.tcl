@@ -297,12 +297,14 @@ foreach cluster $clusters {
 
 # spokes
 # Below each tap, the gates and leaf buffers of its cluster are split among
-# spokes of about eight stages each, one buffer at the middle of each
-# group, so that a register lies three stages below its tap: spoke, gate or
-# leaf, register. The tree builder would put two levels there and reach the
-# gates early.
+# spokes of about eight stages each, one buffer at the middle of each group,
+# so that a register lies three stages below its tap: spoke, gate or leaf,
+# register. The tree builder would put two levels there and reach the gates
+# early. No tap drives more than 12 spokes, because more pins broke the slew
+# limit at the far end of a tap's wire.
 set spoke_cell sky130_fd_sc_hd__clkbuf_16
 set spoke_fanout 8
+set spoke_count_max 12
 set spoke_count 0
 foreach tap_net $tap_nets {
     set members {}
@@ -312,7 +314,7 @@ foreach tap_net $tap_nets {
             lappend members [list $iterm [microns $x] [microns $y]]
         }
     }
-    set count [expr {max(1, int(ceil(double([llength $members]) / $spoke_fanout)))}]
+    set count [expr {min($spoke_count_max, max(1, int(ceil(double([llength $members]) / $spoke_fanout))))}]
     set capacity [expr {int(ceil(1.25 * [llength $members] / $count))}]
     foreach group [best_sink_clusters $members $count $trunk_rounds $capacity] {
         lassign $group centre iterms

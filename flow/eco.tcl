@@ -28,6 +28,9 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+if {$mode eq "func"} {
+    trim_tap_delays $tap_trim_target
+}
 if {$mode eq "shift"} {
     balance_scan_clock $clock_delay_cell 0
 }

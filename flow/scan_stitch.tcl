@@ -151,7 +151,9 @@ for {set given [dict size $domains]} {$given < $scan_chain_count} {incr given} {
 # order by location
 # Flops are taken tree by tree, the ungated branch first, and within a tree in
 # bands 100 um high from north to south, alternately west to east and back, so
-# that neighbours in a chain are neighbours on the die.
+# that neighbours in a chain are neighbours on the die. Synchronizer flops come
+# first in each tree, so that the lockup latch at the change of tree never
+# takes the output of a synchronizer's first stage.
 proc chain_order {flops} {
     set dbu_per_um [[ord::get_db_block] getDbUnitsPerMicron]
     set keyed {}
@@ -161,9 +163,10 @@ proc chain_order {flops} {
         set gated [expr {$driver ne "NULL" && [string match *clkp* [[$driver getMaster] getName]]}]
         set band [expr {-int($y / (100.0 * $dbu_per_um))}]
         set along [expr {$band % 2 ? -$x : $x}]
-        lappend keyed [list $gated $band $along $inst $tree]
+        set sync [expr {[string match *sync* [$inst getName]] ? 0 : 1}]
+        lappend keyed [list $gated $band $along $inst $tree $sync]
     }
-    set sorted [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]]
+    set sorted [lsort -integer -index 0 [lsort -integer -index 5 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]]]
     lmap item $sorted { list [lindex $item 3] [lindex $item 4] }
 }
 
