@@ -119,6 +119,9 @@ $(FLOW_BUILD)/$(HANDOFF_STAGE).png: $(FLOW_BUILD)/$(HANDOFF_STAGE).odb flow/pict
 	rm -f $(basename $@).used.png
 	PICTURE_DEF=$(FLOW_BUILD)/$(HANDOFF_STAGE).def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(basename $@).picture.log
+	PICTURE_DEF=$(FLOW_BUILD)/$(HANDOFF_STAGE).def PICTURE_FILE=$@ PICTURE_GATES=$(basename $@).gates.png \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(basename $@).gates.log
 	$(PYTHON_EXE) flow/mark_spares.py $@ $(basename $@).spares.png $(basename $@).empty.png \
-	    $$(test -f $(basename $@).used.png && echo $(basename $@).used.png)
+	    $$(test -f $(basename $@).used.png && echo $(basename $@).used.png) \
+	    --gates $(basename $@).gates.png $(basename $@).gates.empty.png
 layout-picture: $(FLOW_BUILD)/$(HANDOFF_STAGE).png

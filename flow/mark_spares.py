@@ -1,7 +1,8 @@
 """Marks the spare clusters on a layout picture, from more views of it.
 
 With a view of the used spares alone, those are marked in a colour of their
-own.
+own, and with a view of the bank clock gates alone and its empty view, the
+gates in a third colour.
 """
 
 import sys
@@ -12,6 +13,8 @@ MARGIN = 3
 COLOUR = 0xFF00FF40
 USED_COLOUR = 0xFFFF2020
 USED_MARGIN = 6
+GATE_COLOUR = 0xFF2060FF
+GATE_MARGIN = 1
 
 
 def differing(first, second):
@@ -29,13 +32,27 @@ def paint(picture, pixels, margin, colour):
 
 
 def main():
-    if len(sys.argv) not in (4, 5):
-        sys.exit("usage: mark_spares.py PICTURE SPARES EMPTY [USED]")
-    picture_path, spares_path, empty_path = sys.argv[1:4]
-    views = [lay.PixelBuffer.read_png(path) for path in sys.argv[1:]]
+    args = sys.argv[1:]
+    gate_views = []
+    if "--gates" in args:
+        index = args.index("--gates")
+        gate_views = args[index + 1:index + 3]
+        args = args[:index] + args[index + 3:]
+        if len(gate_views) != 2:
+            sys.exit("mark_spares: --gates takes the view of the gates and its empty view")
+    if len(args) not in (3, 4):
+        sys.exit("usage: mark_spares.py PICTURE SPARES EMPTY [USED] [--gates GATES GATES_EMPTY]")
+    picture_path = args[0]
+    views = [lay.PixelBuffer.read_png(path) for path in args + gate_views]
     picture = views[0]
     if any((view.width(), view.height()) != (picture.width(), picture.height()) for view in views):
         sys.exit("mark_spares: the views differ in size")
+    gates = set()
+    if gate_views:
+        gates = differing(views[-2], views[-1])
+        if not gates:
+            sys.exit("mark_spares: no bank clock gate is seen in the views")
+        views = views[:-2]
     spares, empty = views[1], views[2]
     marked = differing(spares, empty)
     used = set()
@@ -47,8 +64,10 @@ def main():
         sys.exit("mark_spares: no spare cell is seen in the views")
     paint(picture, marked, MARGIN, COLOUR)
     paint(picture, used, USED_MARGIN, USED_COLOUR)
+    paint(picture, gates, GATE_MARGIN, GATE_COLOUR)
     picture.write_png(picture_path)
-    print(f"mark_spares: {len(marked)} pixels of spare cells marked, {len(used)} of them used")
+    print(f"mark_spares: {len(marked)} pixels of spare cells marked, {len(used)} of them used, "
+          f"{len(gates)} pixels of bank clock gates")
 
 
 if __name__ == "__main__":

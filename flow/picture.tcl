@@ -21,6 +21,28 @@ set options {}
 foreach control $hidden {
     lappend options -display_option [list $control false]
 }
+# bank clock gates
+# In a session of its own the view is drawn with the bank clock gates alone
+# and with no cells, so that their difference marks the gates.
+if {[info exists ::env(PICTURE_GATES)] && $::env(PICTURE_GATES) ne ""} {
+    set block [ord::get_db_block]
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {[string match sky130_fd_sc_hd__sdlclkp* [[$inst getMaster] getName]] && ![string match u_clkctl_* [$inst getName]]} {
+            incr gates
+        } else {
+            odb::dbInst_destroy $inst
+        }
+    }
+    save_image -resolution 2.0 {*}$options $::env(PICTURE_GATES)
+    foreach inst [$block getInsts] {
+        odb::dbInst_destroy $inst
+    }
+    save_image -resolution 2.0 {*}$options [file rootname $::env(PICTURE_GATES)].empty.png
+    puts "picture: $gates bank clock gates"
+    exit 0
+}
+
 save_image -resolution 2.0 {*}$options $image_file
 
 # spare clusters
