@@ -189,9 +189,10 @@ total                                         37.457      34.300
 
 The four ``sram_256x32`` macros never use port 1 (``csb1`` tied high). The
 table counts their ``clk1`` as gated by ``csb1``, which would remove all of
-its 6.39 mW, but the RTL clocks it from the gate of port 0 (see the gates
-below), which gives 33.86 mW for all ports with the cost of the gates instead
-of 34.30 mW. The
+its 6.39 mW. The RTL leaves that pin ungated, because it lies at the far
+corner of the macro, where a gate put the clock past the insertion margin in
+a trial layout (see ``doc/units/clock_tree.rst``). The macro ports therefore
+save 27.87 mW with the cost of the gates, instead of 34.30 mW. The
 stated 4.0 mW per macro is not affected by any of this. Note that the saving is
 that of the Liberty model. The Liberty gives one energy for every condition,
 so it does not tell how much a deselected edge really draws.
@@ -406,6 +407,12 @@ added before each gate, which costs, are both left out.
    "u_chien_forney.u_cg_term", "term, omega_term", "core_clk", "``start`` in ``IDLE``, ``SCAN``", "88", "0.0053", "0.431"
    "u_syndrome.u_cg_syndrome", "syndrome", "core_clk", "``clear`` or ``byte_valid``", "80", "0.0053", "0.391"
 
+The smp side of the sample FIFO (its 16 memory words and its input
+register, 476 flops at 20 MHz, an expected 0.54 mW) was gated in a first
+layout and is not gated in release 2.0. Its gates made the ``smp_clk`` tree
+deeper, and ``scan_clk``, which reaches that tree over its longest feed, came
+to 3.709 ns from its port in shift, past the limit of 3.5 ns (trial run r16).
+
 .. csv-table:: FIFOs, stream master, status and registers
    :header: "gate", "bank", "domain", "enable (source)", "flops", "load", "saving mW"
    :widths: 24, 26, 9, 26, 7, 8, 8
@@ -416,8 +423,6 @@ added before each gate, which costs, are both left out.
    "u_cg_response", "response, response_data", "cfg_clk", "``execute``", "34", "0.01", "0.082"
    "u_cg_wr_data", "wr_data, wr_strb", "cfg_clk free", "write data accepted", "36", "0.01", "0.087"
    "u_cg_wr_word", "wr_word", "cfg_clk free", "write address accepted", "10", "0.01", "0.023"
-   "g_memory[0..15].u_cg_memory", "sample FIFO word", "smp_clk", "write of an accepted sample at the word", "16 x 28", "0.014", "0.512"
-   "u_cg_in_word", "in_word, in_gap", "smp_clk free", "``accept``", "28", "0.23", "0.025"
    "u_cg_count_corrected", "count_corrected", "core_clk", "``ev_corrected``, or synchronous reset", "32", "0.00009", "0.155"
    "u_cg_count_decoded", "count_decoded", "core_clk", "``ev_decoded``, or synchronous reset", "32", "0.00009", "0.155"
    "u_cg_count_dropped", "count_dropped", "core_clk", "``ev_dropped (with ev_overrun)``, or synchronous reset", "32", "0", "0.155"
@@ -434,18 +439,18 @@ added before each gate, which costs, are both left out.
    "deint_ram0..1.u_cg_port0", "``clk0`` of the macro", "core_clk", "``wr_en``", "macro pins", "0.0223 to 0.0257", "3.051"
    "deint_ram0..1.u_cg_port1", "``clk1`` of the macro", "core_clk", "``rd_en``", "macro pins", "0.0223", "3.056"
    "psync_ram.u_cg_capture", "rdata", "core_clk", "``read_pending``", "32", "0.0555", "0.146"
-   "psync_ram.u_cg_port0", "``clk0`` and ``clk1`` of the macro", "core_clk", "``en``", "macro pins", "0.1111", "2.840"
+   "psync_ram.u_cg_port0", "``clk0`` of the macro", "core_clk", "``en``", "macro pins", "0.1111", "1.420"
    "rs_ram.u_cg_capture", "rdata", "core_clk", "``read_pending``", "32", "0.0036", "0.155"
-   "rs_ram.u_cg_port0", "``clk0`` and ``clk1`` of the macro", "core_clk", "``en``", "macro pins", "0.0099", "3.165"
+   "rs_ram.u_cg_port0", "``clk0`` of the macro", "core_clk", "``en``", "macro pins", "0.0099", "1.582"
    "survivor_ram0..1.u_cg_capture", "rdata", "core_clk", "``read_pending``", "2 x 32", "0.0223", "0.303"
-   "survivor_ram0..1.u_cg_port0", "``clk0`` and ``clk1`` of the macro", "core_clk", "``en``", "macro pins", "0.0668", "5.965"
+   "survivor_ram0..1.u_cg_port0", "``clk0`` of the macro", "core_clk", "``en``", "macro pins", "0.0668", "2.982"
    "window_ram0..3.u_cg_capture", "rd_data", "core_clk", "``read_pending``", "4 x 32", "0.2247", "0.474"
    "window_ram0..3.u_cg_port0", "``clk0`` of the macro", "core_clk", "``wr_en``", "macro pins", "0.0541 to 0.0615", "8.660"
    "window_ram0..3.u_cg_port1", "``clk1`` of the macro", "core_clk", "``rd_en``", "macro pins", "0.2247", "7.125"
 
-Gates of the 32x256 wrappers (``psync_ram``, ``rs_ram``, ``survivor_ram0``
-and ``survivor_ram1``) clock both macro pins, as described under resets and
-enables below.
+The ``clk1`` pins of the 32x256 wrappers (``psync_ram``, ``rs_ram``,
+``survivor_ram0`` and ``survivor_ram1``) stay ungated, as described under
+resets and enables below.
 
 .. table:: Totals of the gate tables
 
@@ -458,11 +463,11 @@ enables below.
    deinterleaver                               1      120     0.55
    Viterbi decoder                             8      863     3.99
    Reed-Solomon decoder                        16     635     3.12
-   FIFOs, stream master, status, registers     45     1,567   5.28
-   register banks                              223    10,062  43.99
+   FIFOs, stream master, status, registers     28     1,063   4.74
+   register banks                              206    9,558   43.45
    SRAM read-data capture                      10     272     1.15
-   SRAM macro ports (estimate)                 16             33.86
-   total                                       249    10,334  79.00
+   SRAM macro ports (estimate)                 16             27.87
+   total                                       232    9,830   72.47
    ==========================================  =====  ======  =========
 
 Resets and enables
@@ -479,9 +484,10 @@ asynchronous reset and have no reset term.
 
 No gate has a constant enable. A gate tied off would leave its macro pin
 without a clock, so ``clk1`` of the 32x256 macros, whose port 1 is never
-selected, shares the gate of port 0 instead of being tied low. Its edges
-then follow ``csb0``, which gives 0.89 of the saving of a tied-low pin for
-``psync_ram``, the busiest of the four.
+selected, is not tied low. It stays on the ungated clock, because its pin
+lies at the far corner of the macro and a gate copy there ended the clock
+0.02 ns past the insertion margin in a trial layout. That gives up 6.0 mW of
+the estimated saving of the macro ports.
 
 Registers left on the free clock
 --------------------------------
@@ -549,7 +555,7 @@ deselected clock edge as much as an access.
    ================================  ==========  =========  ====
    clock network plus registers      65.80       20.7       43
    total without macro port gates    148.85      103.7
-   total with macro port gates       148.85      69.8       126
+   total with macro port gates       148.85      75.8       126
    ================================  ==========  =========  ====
 
 Both goals are expected to be met. The register goal is met by the register

@@ -531,22 +531,26 @@ proc report_stage {name} {
 # The taps are balanced on placement estimates, and the routed wires make
 # some taps later than others. A tap whose latest register lies past the
 # target loses balancing buffers from the end of its chain, about 0.2 ns
-# each, but never so many that its earliest register would come before the
-# earliest of the domain, so that the insertion comes down and the skew does
-# not grow.
+# each, but never so many that its earliest register would come more than
+# 0.55 ns before the domain's latest, so that the insertion comes down and
+# the skew stays within its limit of 0.6 ns.
 set tap_trim_target 3.27
 set tap_delay_step 0.2
+set skew_budget 0.55
 proc trim_tap_delays {target} {
-    global tap_delay_step
+    global tap_delay_step skew_budget
     set block [ord::get_db_block]
     set removed 0
     set domain_earliest Inf
+    set domain_latest 0.0
     foreach pin [all_registers -clock core_clk -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
         if {[string is double -strict $arrival]} {
             set domain_earliest [expr {min($domain_earliest, $arrival)}]
+            set domain_latest [expr {max($domain_latest, $arrival)}]
         }
     }
+    set floor [expr {min($domain_earliest, $domain_latest - $skew_budget)}]
     foreach tap [lsort [lmap inst [$block getInsts] { expr {[regexp {^core_trunk_tap_\d+$} [$inst getName]] ? [$inst getName] : [continue]} }]] {
         set chain {}
         set net [[[$block findInst $tap] findITerm X] getNet]
@@ -578,7 +582,7 @@ proc trim_tap_delays {target} {
             }
         }
         set count [expr {min([llength $chain], int(ceil(($latest - $target) / $tap_delay_step)),
-            int(floor(($earliest - $domain_earliest) / $tap_delay_step)))}]
+            int(floor(($earliest - $floor) / $tap_delay_step)))}]
         for {set index 0} {$index < $count} {incr index} {
             set buffer [lindex $chain end-$index]
             set input_net [[$buffer findITerm A] getNet]

@@ -277,11 +277,12 @@ while it is stopped or in reset. ``m_axis_tvalid`` is cleared by the reset.
 Clock gates
 -----------
 
-Each memory word of both FIFOs has a gate of its own, enabled by a write at
-that word, so a word is clocked once for every word written. The input
-register of the sample FIFO and the output register of the stream master run
-on the free clock of their domain and are gated by the take of a sample and by
-``rec_pop``. The pointers, their synchronizers, the flush handshakes,
+Each memory word of the stream FIFO has a gate of its own, enabled by a
+write at that word, so a word is clocked once for every word written. The
+output register of the stream master runs on the free clock of its domain and
+is gated by ``rec_pop``. The sample FIFO has no gate: its smp side keeps its
+enables, because gates there made the ``smp_clk`` tree too deep for the
+``scan_clk`` insertion limit in shift (see :doc:`../power`). The pointers, their synchronizers, the flush handshakes,
 ``taken_gray`` and the rest of the LOST count stay ungated (see
 :doc:`../power`). Every gate takes ``scan_en`` as its test enable, which opens
 it during scan shift.
@@ -289,8 +290,6 @@ it during scan shift.
 =============================================  ===================================================  =======
 instance                                       enable                                               flops
 =============================================  ===================================================  =======
-``u_sample_fifo.g_memory[0..15].u_cg_memory``  write of an accepted sample at word i (``smp_clk``)  16 x 28
-``u_sample_fifo.u_cg_in_word``                 ``accept`` (``smp_clk_free``)                        28
 ``u_stream_fifo.g_memory[0..15].u_cg_memory``  ``write`` at word i (``core_clk``)                   16 x 41
 ``u_axis.u_cg_beat``                           ``rec_pop`` (``rec_clk_free``)                       41
 =============================================  ===================================================  =======
