@@ -169,6 +169,16 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 0
      - 55,809
      - :doc:`r13_release_1_3`
+   * - r16
+     - 89a6049
+     - first full build of the gated release 2.0 (FAIL: clocks, electrical)
+     - +0.619
+     - 0.00
+     - +0.088 (``func``, ff)
+     - 0
+     - 0
+     - 56,326
+     - :doc:`r16_release_2_0_trial`
 
 ``runs/signoff.csv`` holds the figures of the last sign-off runs made with
 ``--record`` (r13), a row set for each configuration, ``flrx`` (release 1.2)

@@ -12,6 +12,20 @@ core clock.
 
 ![placed layout](doc/layout.png)
 
+**State of release 2.0 (not signed off).** The RTL now holds the 1.3 change
+and enable-based clock gating ([doc/power.rst](doc/power.rst)). Its first
+full build, run r16 on commit 89a6049
+([runs/r16_release_2_0_trial.rst](runs/r16_release_2_0_trial.rst)), met both
+power goals (76.4 mW against 126, clock plus registers 21.7 mW against 43, at
+the typical corner, SRAM figures estimated) and passed 26 sign-off checks, but
+ended SIGNOFF FAIL on clock slew (153 ps against 150 at tt) and slew at the
+spokes of one tap (0.807 ns against 0.75 at ss); the own checks missed the
+`core_clk` insertion margin (3.364 ns against 3.35), the `scan_clk` insertion
+from its port (3.709 ns against 3.5) and spread, and the hand-off equivalence
+gave no answer. Changes made after r16 are not built yet. The picture is that
+of r16, with the bank clock gates in blue and the spare clusters in green.
+The table below is still that of release 1.3.
+
 Every figure below comes from run r13 ([runs/r13_release_1_3.rst](runs/r13_release_1_3.rst)):
 commit 261dd80, rebuilt from an empty build folder by `make signoff` and
 signed off with SIGNOFF PASS. This is release 1.3: the base layers of
@@ -98,6 +112,22 @@ lock of later releases holds, so its lock check fails until that file is
 copied in.
 
 ## Closed and open
+
+Release 2.0, open: the layout does not sign off yet (see the state above and
+the run record r16). Done for 2.0: the locked 1.3 testbench passes on the
+folded and gated RTL (19 of 19, `rec_lost` after `copyout`); the power
+breakdown and gating plan with its review ([doc/power.rst](doc/power.rst),
+[doc/design_review.rst](doc/design_review.rst)); bank gates through the
+`clock_gate` wrapper with `scan_en` as test enable; `stream_fifo_tb` on the 1.3
+rule with the new reset cases, two of them listed misses where the RTL
+counts a packet that the written rule excludes (`flush end +3`, `flush end
++1 copy`), and seven bad inputs; leaf clock monitors in the stop and reset
+runs; the spare summary taking -0.00 VIOLATED as below zero. The checkouts
+of 7640c5e (1.2) and 261dd80 (1.3) fail the lock check against the present
+lock: 7640c5e differs in `signoff/flrx_eco1.limits.toml` (missing) and
+`tb/flrx_tb.sv`, 261dd80 in `tb/flrx_tb.sv`. The starting utilization of the
+gated netlist at the kept 1.1 outline is 45.0% against the planned 46%.
+
 
 Closed: release 1.3, the metal-only change that makes `LOST` count every
 packet that a `rec` reset keeps from leaving whole, with its rule, three
