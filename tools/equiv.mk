@@ -3,7 +3,7 @@ EQUIV_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 EQUIV_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_VIEWS)
 EQUIV_REF_RUN = gatesyn ref --threads $(THREADS)
 EQUIV_SCAN_OUTPUTS := scan_out
-EQUIV_SWAP_NET := s_axil_rdata[0]
+EQUIV_SWAP_NET := s_axil_awready
 
 # Hints from the stages of synthesis cost time here, and stale ones cost more,
 # so they are taken only when named (EQUIV_STAGES=build/flrx/stages).
