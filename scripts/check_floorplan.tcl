@@ -297,7 +297,22 @@ check scan_chains {
                 lappend faults "chain $index passes $master [$inst getName]"
                 break
             }
-            set clock_net [[lindex [through_buffers [[$inst findITerm CLK] getNet]] 0] getName]
+            # a bank clock gate is open in shift, so its registers share the tree above it
+            set clock [lindex [through_buffers [[$inst findITerm CLK] getNet]] 0]
+            for {set depth 0} {$depth < 4} {incr depth} {
+                set gate ""
+                foreach iterm [$clock getITerms] {
+                    if {[$iterm isOutputSignal] && [string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]
+                        && ![string match u_clkctl_* [[$iterm getInst] getName]]} {
+                        set gate [$iterm getInst]
+                    }
+                }
+                if {$gate eq ""} {
+                    break
+                }
+                set clock [lindex [through_buffers [[$gate findITerm CLK] getNet]] 0]
+            }
+            set clock_net [$clock getName]
             if {$tree ne "" && $clock_net ne $tree && !$latched} {
                 lappend faults "chain $index changes tree at [$inst getName] without a lockup latch"
             }

@@ -52,6 +52,7 @@ module viterbi_rs_pair (
   logic [1:0] dec_done_block;
 
   viterbi u_viterbi (
+    .scan_en (1'b0),
     .clk            (clk),
     .rst_n          (rst_n),
     .part_ready     (part_ready),
@@ -83,6 +84,7 @@ module viterbi_rs_pair (
   );
 
   rs_decoder u_rs (
+    .scan_en (1'b0),
     .clk              (clk),
     .rst_n            (rst_n),
     .dec_valid        (dec_valid),
