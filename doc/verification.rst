@@ -472,6 +472,18 @@ mutant  change                          why no run catches it                   
                                                                                     checker gave no answer on it.
 ======  ==============================  ==========================================  ==============================
 
+Release 2.0 holds ``blocks_seen`` and ``in_gap`` with clock gates and has no
+hold path for them, so mutants 2 and 95 as drawn above can no longer be made,
+and their proofs (``make mutant-2-proof`` and ``mutant-95-proof``) were
+retired with their patches and invariants. The harness stays for the next
+proof, with its bad inputs (``make mutant-proofs-bad``): a mutant that changes
+an output must give a trace in which an output differs, and the induction must
+not pass it. The proofs take one solver step as one clock cycle, so the
+harness reads each ``clock_gate`` as a black box and turns it into the enable
+of the registers behind it (``scripts/gates_to_enables.py``), which refuses a
+gated clock that reaches anything but a register's or a gate's clock pin
+(``tests/cases/gated_clock_into_logic.sv``).
+
 Not checked by the bench
 ------------------------
 

@@ -235,7 +235,7 @@ patch `eco/rtl.patch`, which make applies to a copy in the build folder.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC views, and their check |
 | `make checks` | the project's own checks on the latest layout ([doc/units/own_checks.rst](doc/units/own_checks.rst)) |
 | `make recovery-removal-report` | regenerate [doc/recovery_removal.rst](doc/recovery_removal.rst) |
-| `make mutant-proofs` | the equivalence proofs of mutants 2 and 95 (about 18 minutes each) |
+| `make mutant-proofs-bad` | the harness of the mutant proofs on its bad inputs: an output difference found, an induction that does not pass, a gated clock into logic refused |
 | `make -C tests/units/clocking mutant-21 mutant-25` | the unit benches that catch mutants 21 and 25 |
 | `make equiv-final` | prove the hand-off netlist equal to the RTL |
 
