@@ -6,7 +6,9 @@ set cts_cluster_size 24
 set cts_cluster_diameter 100.0
 set cts_max_slew 0.13
 set sram_clock_reach 100.0
-set scan_clock_step 3000.0
+# A feed longer than this gets a repeater part-way: at 3 mm the rec feed (2.3
+# mm) had one driver at the port, and the slew repair stacked buffers there.
+set scan_clock_step 1500.0
 set scan_branch_cell sky130_fd_sc_hd__clkbuf_8
 set scan_feed_cell sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -587,10 +589,15 @@ proc trim_tap_delays {target} {
             set buffer [lindex $chain end-$index]
             set input_net [[$buffer findITerm A] getNet]
             set output_net [[$buffer findITerm X] getNet]
+            # a far SRAM pin's driver, kept from repair, may hang on the chain
             foreach iterm [$output_net getITerms] {
                 if {[$iterm isInputSignal]} {
+                    set load [$iterm getInst]
+                    set kept [$load isDoNotTouch]
+                    $load setDoNotTouch 0
                     $iterm disconnect
                     $iterm connect $input_net
+                    $load setDoNotTouch $kept
                 }
             }
             if {[$input_net getWire] ne "NULL"} {

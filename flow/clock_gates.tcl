@@ -10,11 +10,12 @@ set gate_group_size 16
 set gate_group_span 100.0
 
 # A gate's load is estimated from its clock pins (1.8 fF each) and the half
-# perimeter of their box (0.3 fF/um), and kept to 45 fF, under which the gate
-# stays within the clock slew limit of 0.15 ns at tt.
+# perimeter of their box (0.3 fF/um), and kept to 38 fF, under which the gate
+# stays within the clock slew limit of 0.15 ns at tt. At 45 fF two gates of 12
+# and 13 registers reached 0.156 ns at tt once routed.
 set gate_pin_load 1.8
 set gate_wire_load 0.3
-set gate_load_limit 45.0
+set gate_load_limit 38.0
 set port_gate_span 100.0
 
 proc is_root_gate {inst} {
@@ -159,7 +160,13 @@ puts [format "clock gates: %d port gates, %d register gates and copies for %d re
 # ungated core registers
 # The core trunk ends in spokes that drive the last stages directly, so the
 # ungated core_clk registers get leaf buffers in groups like the gated ones.
+# The leaves are slow cells on purpose: a bank gate takes about 0.45 ns at ss
+# and a clkbuf_8 leaf 0.23 ns, so the ungated registers of a tap came a
+# quarter of a nanosecond before its gated ones and set the domain's skew.
 set leaf_cell sky130_fd_sc_hd__clkbuf_8
+set small_leaf_cell sky130_fd_sc_hd__clkbuf_2
+set large_leaf_cell sky130_fd_sc_hd__clkbuf_4
+set small_leaf_size 6
 set ungated {}
 foreach sink [stage_sinks $core_root_net] {
     set inst [[lindex $sink 0] getInst]
@@ -170,7 +177,8 @@ foreach sink [stage_sinks $core_root_net] {
 set leaf_count 0
 foreach group [split_sinks $ungated $gate_group_size $gate_group_span] {
     set name core_leaf_$leaf_count
-    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_cell] $name]
+    set cell [expr {[llength $group] <= $small_leaf_size ? $small_leaf_cell : $large_leaf_cell}]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$leaf findITerm A] connect $core_root_net

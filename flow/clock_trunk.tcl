@@ -1,6 +1,11 @@
 # core trunk
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_tap_count 18
+# 20 taps: with 18 the westernmost tap drove 1.2 mm and 13 spokes, with
+# 0.743 ns of slew at ss (limit 0.75), and its registers came 3.368 ns after
+# the port (kept limit 3.35); smaller clusters brought the latest tap to
+# 3.27 ns at placement, and a repeater half-way on the long taps made them
+# later, not earlier.
+set trunk_tap_count 20
 set trunk_layers met3-met4
 set trunk_rounds 20
 set trunk_tap_share 1.25
@@ -9,7 +14,9 @@ set hub_columns 3
 set hub_column_pitch 12.0
 set row_height 2.72
 set free_branch_cell sky130_fd_sc_hd__clkbuf_4
-set free_root_cell sky130_fd_sc_hd__clkbuf_8
+# clkbuf_16: in cfg, smp and rec the branch root drives its leaf buffers and
+# bank gates directly, up to 13 loads over 200 um (0.37 ns of slew with clkbuf_8)
+set free_root_cell sky130_fd_sc_hd__clkbuf_16
 
 # A tap takes another balancing buffer only while the shortfall of its latest
 # register exceeds a whole buffer delay, so no tap ends later than the latest
@@ -416,7 +423,47 @@ proc return_tap_drivers {} {
 # nets for the tree builder
 # Below each tap the tree builder makes the leaves. The other domains are
 # small and keep their own trees, one on each branch after the clock mux.
-set clock_tree_nets [lmap net $free_nets { $net getName }]
+# The ungated branches of cfg, smp and rec get leaf buffers in groups, as the
+# ungated core registers do, and no tree from the tree builder. For the 57
+# ungated rec_clk sinks (230 by 160 um) it built four to five levels, padded
+# with single-load buffers, 1.26 to 1.31 ns after the branch root at ss, which
+# took scan_clk 3.5 to 3.6 ns from its port through the rec mux. Two levels
+# (branch root and leaves) reach them in about half that, and the balancing
+# below delays the branch as a whole where it comes early.
+set clock_tree_nets {}
+foreach net $free_nets domain {core cfg smp rec} {
+    if {$domain eq "core"} {
+        lappend clock_tree_nets [$net getName]
+        continue
+    }
+    # Bank gates stay on the branch root, a level above the registers, so
+    # that the registers behind them come about as late as those behind a
+    # leaf buffer.
+    set sinks {}
+    set gate_count 0
+    foreach sink [stage_sinks $net] {
+        if {[is_bank_gate [[lindex $sink 0] getInst]]} {
+            incr gate_count
+        } else {
+            lappend sinks $sink
+        }
+    }
+    set leaf_count 0
+    foreach group [split_sinks $sinks $gate_group_size $gate_group_span] {
+        set name ${domain}_free_leaf_$leaf_count
+        set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_cell] $name]
+        set leaf_net [odb::dbNet_create $block ${name}_net]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $net
+        [$leaf findITerm X] connect $leaf_net
+        move_sinks $group $leaf_net
+        place_at_centre $leaf $group
+        incr leaf_count
+    }
+    puts "clock trunk: $leaf_count leaf buffers for [llength $sinks] ungated $domain registers, $gate_count bank gates on the branch root"
+}
+global_connect
+detailed_placement
 foreach domain {cfg smp rec} {
     lappend clock_tree_nets [[output_net [trunk_inst u_clkctl_$domain.u_clock_gate.u_gate]] getName]
 }

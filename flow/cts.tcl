@@ -7,6 +7,50 @@ read_constraints constraints/func.sdc
 set_wire_values
 check_constrained
 
+# clock mux and root gate of smp
+# Global placement leaves each small domain's clock mux and root gate beside
+# its clock port, where the stop logic is. The 479 registers behind the smp
+# gate stand about 400 um east of it, so its tree spent a level and a long
+# wire to reach them, the ungated branch was delayed to match, and scan_clk,
+# which comes to that mux over 2.3 mm from its port, reached the smp registers
+# 3.65 ns after its port at ss (kept limit 3.4). A mux whose gate is more than
+# root_gate_reach from the middle of the gate's registers is moved with its
+# gate to that middle: the feed from the scan_clk port is then shorter, the
+# gated tree starts among its registers, and the long wires are on the clock
+# port's net and on the ungated branch, which has slack to the skew limit.
+# The cfg and rec gates stand within 170 um of their registers and stay.
+# The stop enable of a moved gate has a whole 50 ns period to cross the gap.
+set root_gate_reach 250.0
+foreach domain {cfg smp rec} {
+    set block [ord::get_db_block]
+    set gate [$block findInst u_clkctl_$domain.u_clock_gate.u_gate]
+    set mux [$block findInst u_clkctl_$domain.u_clock_mux.u_mux]
+    set xs {}
+    set ys {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [pin_location $iterm] x y
+            lappend xs [microns $x]
+            lappend ys [microns $y]
+        }
+    }
+    if {[llength $xs] == 0} {
+        error "cts: root gate of $domain drives no pin"
+    }
+    set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]
+    set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]
+    lassign [pin_location [$gate findITerm CLK]] gate_x gate_y
+    set distance [expr {abs($x - [microns $gate_x]) + abs($y - [microns $gate_y])}]
+    if {$distance > $root_gate_reach} {
+        $mux setLocation [dbu $x] [dbu $y]
+        $mux setPlacementStatus PLACED
+        $gate setLocation [dbu [expr {$x + 8.0}]] [dbu $y]
+        $gate setPlacementStatus PLACED
+        puts [format "cts: clock mux and root gate of %s moved %.0f um to %.0f %.0f" $domain $distance $x $y]
+    }
+}
+detailed_placement
+
 # scan clock
 # The trees are built under the functional constraints, where scan_clk is a
 # constant, and repair in shift leaves clock nets alone, so its feeds are
