@@ -408,10 +408,17 @@ added before each gate, which costs, are both left out.
    "u_syndrome.u_cg_syndrome", "syndrome", "core_clk", "``clear`` or ``byte_valid``", "80", "0.0053", "0.391"
 
 The smp side of the sample FIFO (its 16 memory words and its input
-register, 476 flops at 20 MHz, an expected 0.54 mW) was gated in a first
-layout and is not gated in release 2.0. Its gates made the ``smp_clk`` tree
-deeper, and ``scan_clk``, which reaches that tree over its longest feed, came
-to 3.709 ns from its port in shift, past the limit of 3.5 ns (trial run r16).
+register, 476 flops at 20 MHz, an expected 0.54 mW; the load of a word is
+the bank's 0.0145 over its 16 words) is gated: one gate for
+each word, enabled by the write at that word, and one for the input register,
+enabled by ``accept``. In the trial layout of run r16 these gates made the
+``smp_clk`` tree deeper, and ``scan_clk``, which reaches that tree over its
+longest feed, came to 3.709 ns from its port in shift, past the limit of
+3.5 ns. Commit 2abc08e took the gates out again. The flow now moves the
+``smp_clk`` mux and root gate to the middle of the registers behind them,
+which shortens the feed and the tree (see :doc:`units/clock_tree`), and the
+gates were put back as planned. The mutant draw of the RTL without them is
+recorded in :doc:`verification`.
 
 .. csv-table:: FIFOs, stream master, status and registers
    :header: "gate", "bank", "domain", "enable (source)", "flops", "load", "saving mW"
@@ -430,6 +437,8 @@ to 3.709 ns from its port in shift, past the limit of 3.5 ns (trial run r16).
    "u_cg_count_gaps", "count_gaps", "core_clk", "``ev_gap``, or synchronous reset", "32", "0", "0.155"
    "u_cg_count_lost", "count_lost", "core_clk", "``ev_lost``, or synchronous reset", "32", "0", "0.155"
    "g_memory[0..15].u_cg_memory", "stream FIFO word", "core_clk", "``write`` at the word", "16 x 41", "0.00007", "3.197"
+   "u_sample_fifo.u_cg_in_word", "in_word, in_gap", "smp_clk free", "``accept``", "28", "0.0145", "0.032"
+   "u_sample_fifo.g_memory[0..15].u_cg_memory", "sample FIFO word", "smp_clk", "``in_valid``, not clearing, at the word", "16 x 28", "0.0009", "0.508"
 
 .. csv-table:: SRAM wrappers (macro port savings are estimates from the typical-only macro Liberty)
    :header: "gate", "bank", "domain", "enable (source)", "flops", "load", "saving mW"
@@ -463,11 +472,11 @@ resets and enables below.
    deinterleaver                               1      120     0.55
    Viterbi decoder                             8      863     3.99
    Reed-Solomon decoder                        16     635     3.12
-   FIFOs, stream master, status, registers     28     1,063   4.74
-   register banks                              206    9,558   43.45
+   FIFOs, stream master, status, registers     45     1,539   5.28
+   register banks                              223    10,034  43.99
    SRAM read-data capture                      10     272     1.15
    SRAM macro ports (estimate)                 16             27.87
-   total                                       232    9,830   72.47
+   total                                       249    10,306  73.01
    ==========================================  =====  ======  =========
 
 Resets and enables

@@ -100,15 +100,18 @@ module sample_fifo (
     end
   end
 
-  // The smp side keeps its enables and no clock gate. Its gates made the smp
-  // tree so much deeper that scan_clk, which reaches that tree over the
-  // longest feed, came past its insertion limit in shift, and at 20 MHz they
-  // saved well under 1 mW.
-  always_ff @(posedge smp_clk_free) begin
-    if (accept) begin
-      in_gap  <= gap_pending;
-      in_word <= {sample_chan, sample_i, sample_q};
-    end
+  logic in_word_clk;
+
+  clock_gate u_cg_in_word (
+    .clk         (smp_clk_free),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .clk_gated   (in_word_clk)
+  );
+
+  always_ff @(posedge in_word_clk) begin
+    in_gap  <= gap_pending;
+    in_word <= {sample_chan, sample_i, sample_q};
   end
 
   // write side
@@ -125,9 +128,18 @@ module sample_fifo (
     end
   end
 
-  always_ff @(posedge smp_clk) begin
-    if (in_valid && !smp_clear) begin
-      memory[wr_bin[3:0]] <= {in_gap, in_word};
+  for (genvar word = 0; word < 16; word++) begin : g_memory
+    logic memory_clk;
+
+    clock_gate u_cg_memory (
+      .clk         (smp_clk),
+      .enable      (in_valid && !smp_clear && wr_bin[3:0] == 4'(word)),
+      .test_enable (scan_en),
+      .clk_gated   (memory_clk)
+    );
+
+    always_ff @(posedge memory_clk) begin
+      memory[word] <= {in_gap, in_word};
     end
   end
 
