@@ -1,4 +1,6 @@
-THREADS ?= 4
+# The layouts of the run records are made with 8 threads; the thread count is
+# pinned so that a rebuild repeats them.
+THREADS ?= 8
 
 SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -exit -threads $(THREADS)
