@@ -149,7 +149,8 @@ proc tree_nets {net} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set bank_gate [expr {[string match sky130_fd_sc_hd__sdlclkp* $master] && ![string match u_clkctl_* [$inst getName]]}]
-        if {$master ni $clock_buffers && !$bank_gate} {
+        set leaf_delay [string match core_leaf_*_delay [$inst getName]]
+        if {$master ni $clock_buffers && !$bank_gate && !$leaf_delay} {
             continue
         }
         foreach output [$inst getITerms] {
@@ -270,11 +271,13 @@ proc buffer_bare_branches {} {
 }
 
 # In shift, scan_clk reaches each domain through that domain's own mux and
-# tree, and the core_clk tree is the longest. The other domains get delay
-# cells before the scan input of their mux until their latest register is
-# within one delay cell of the latest core_clk register. No domain is left
-# past it, because insertion binds harder than the spread, so a late domain
-# loses a delay cell where it has one. The delay of a cell is taken at
+# tree. The domains get delay cells before the scan input of their mux until
+# their latest register is within one delay cell of the latest register of
+# the latest domain, the core_clk domain included. A delayed domain left
+# past all others by more than half a cell loses a delay cell, because
+# insertion binds harder than the spread. With only the other domains
+# delayed toward core_clk, a deeper smp tree left the spread from the earliest
+# core_clk register at 0.596 ns (limit 0.6). The delay of a cell is taken at
 # 0.2 ns until one is timed. Before routing the wires are estimated from the
 # placement, and on a routed layout the extracted parasitics are kept.
 proc balance_scan_clock {cell {estimate 1}} {
@@ -320,7 +323,7 @@ proc balance_scan_clock {cell {estimate 1}} {
         if {![dict exists $latest $core_mux]} {
             error "clock: no core_clk mux among the clock gates"
         }
-        set target [dict get $latest $core_mux]
+        set target [tcl::mathfunc::max {*}[dict values $latest]]
         set early {}
         set late {}
         dict for {mux_name arrival} $latest {
@@ -329,11 +332,11 @@ proc balance_scan_clock {cell {estimate 1}} {
             }
             set step [expr {[dict exists $steps $mux_name] ? [dict get $steps $mux_name] : 0.2}]
             set feed [net_driver [[[$block findInst $mux_name] findITerm A1] getNet]]
-            if {$mux_name eq $core_mux} {
-                continue
-            } elseif {$arrival > $target && $feed ne "NULL" && [string match scan_delay* [[$feed getInst] getName]]} {
+            set delayed [expr {$feed ne "NULL" && [string match scan_delay* [[$feed getInst] getName]]}]
+            set others [tcl::mathfunc::max -Inf {*}[dict values [dict remove $latest $mux_name]]]
+            if {$delayed && $arrival >= $target && $arrival - $others > $step / 2.0} {
                 lappend late $mux_name
-            } elseif {$arrival <= $target && $target - $arrival > $step} {
+            } elseif {$target - $arrival > $step} {
                 lappend early $mux_name
             }
         }

@@ -160,13 +160,13 @@ puts [format "clock gates: %d port gates, %d register gates and copies for %d re
 # ungated core registers
 # The core trunk ends in spokes that drive the last stages directly, so the
 # ungated core_clk registers get leaf buffers in groups like the gated ones.
-# The leaves are slow cells on purpose: a bank gate takes about 0.45 ns at ss
-# and a clkbuf_8 leaf 0.23 ns, so the ungated registers of a tap came a
-# quarter of a nanosecond before its gated ones and set the domain's skew.
+# A bank gate takes about 0.45 ns at ss and a clkbuf_8 leaf 0.23 ns, so the
+# ungated registers of a tap came a quarter of a nanosecond before its gated
+# ones and set the domain's skew. Each leaf therefore has a delay cell
+# (clock_delay_cell, about 0.2 ns) in front of it. Slower leaf cells instead
+# (clkbuf_2 and clkbuf_4) broke the clock slew limit of 0.15 ns at tt, up to
+# 0.166 ns.
 set leaf_cell sky130_fd_sc_hd__clkbuf_8
-set small_leaf_cell sky130_fd_sc_hd__clkbuf_2
-set large_leaf_cell sky130_fd_sc_hd__clkbuf_4
-set small_leaf_size 6
 set ungated {}
 foreach sink [stage_sinks $core_root_net] {
     set inst [[lindex $sink 0] getInst]
@@ -177,14 +177,19 @@ foreach sink [stage_sinks $core_root_net] {
 set leaf_count 0
 foreach group [split_sinks $ungated $gate_group_size $gate_group_span] {
     set name core_leaf_$leaf_count
-    set cell [expr {[llength $group] <= $small_leaf_size ? $small_leaf_cell : $large_leaf_cell}]
-    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_cell] $name]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_cell] ${name}_delay]
     set net [odb::dbNet_create $block ${name}_net]
+    set delay_net [odb::dbNet_create $block ${name}_delay_net]
     $net setSigType CLOCK
-    [$leaf findITerm A] connect $core_root_net
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $core_root_net
+    [$delay findITerm X] connect $delay_net
+    [$leaf findITerm A] connect $delay_net
     [$leaf findITerm X] connect $net
     move_sinks $group $net
     place_at_centre $leaf $group
+    place_at_centre $delay $group
     incr leaf_count
 }
 puts "clock gates: $leaf_count leaf buffers for [llength $ungated] ungated core_clk registers"

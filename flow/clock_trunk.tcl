@@ -335,6 +335,53 @@ foreach tap_net $tap_nets {
 }
 puts "clock trunk: $spoke_count spokes below [llength $tap_nets] taps"
 
+# far taps
+# A tap whose cluster lies farther than tap_split_reach from the hub gets a
+# second driver beside the first, from the same root, and the two share its
+# spokes, split at the median of the longer side of their box. Each driver
+# then runs its own wire. One driver for the westernmost tap drove 1.2 mm and
+# twelve spokes, and the slew at the far spokes was 0.769 ns at ss (limit
+# 0.75). A repeater half-way instead added a stage and made the tap later.
+set tap_split_reach 900.0
+set split_count 0
+foreach tap_net [lrange $tap_nets 0 end] driver [lrange $tap_drivers 0 end] {
+    lassign [pin_location [cell_pin $driver X]] hub_x hub_y
+    set hub_x [microns $hub_x]
+    set hub_y [microns $hub_y]
+    set spokes {}
+    foreach iterm [$tap_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [pin_location $iterm] x y
+            lappend spokes [list $iterm [microns $x] [microns $y]]
+        }
+    }
+    set centre [centroid [concat {*}[lmap spoke $spokes { lrange $spoke 1 2 }]]]
+    if {[llength $spokes] < 4 || abs([lindex $centre 0] - $hub_x) + abs([lindex $centre 1] - $hub_y) <= $tap_split_reach} {
+        continue
+    }
+    set xs [lmap spoke $spokes { lindex $spoke 1 }]
+    set ys [lmap spoke $spokes { lindex $spoke 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $spokes]
+    set half [expr {[llength $sorted] / 2}]
+    set index [llength $tap_nets]
+    set root_net [[cell_pin $driver A] getNet]
+    set clone_net [trunk_buffer core_trunk_tap_$index $trunk_cell [expr {$hub_x + $hub_column_pitch / 2.0}] $hub_y $root_net]
+    foreach spoke [lrange $sorted $half end] {
+        [lindex $spoke 0] disconnect
+        [lindex $spoke 0] connect $clone_net
+    }
+    set kept_centre [centroid [concat {*}[lmap spoke [lrange $sorted 0 [expr {$half - 1}]] { lrange $spoke 1 2 }]]]
+    set clone_centre [centroid [concat {*}[lmap spoke [lrange $sorted $half end] { lrange $spoke 1 2 }]]]
+    lset tap_centres [lsearch -exact $tap_drivers $driver] $kept_centre
+    lappend tap_nets $clone_net
+    lappend tap_drivers [trunk_inst core_trunk_tap_$index]
+    lappend tap_centres $clone_centre
+    incr split_count
+    puts [format "clock trunk: %s shares its %d spokes with core_trunk_tap_%d, %.0f um from the hub" \
+        [$driver getName] [llength $spokes] $index [expr {abs([lindex $centre 0] - $hub_x) + abs([lindex $centre 1] - $hub_y)}]]
+}
+
 # trunk wiring
 # The trunk nets are routed on met3 and met4 at twice the spacing, which keeps
 # coupling off them. They keep the default width, because the trunk wires act
@@ -690,8 +737,18 @@ proc balance_clock_branches {} {
     foreach domain {core cfg smp rec} {
         set mux [trunk_inst u_clkctl_$domain.u_clock_mux.u_mux]
         set gate [trunk_inst u_clkctl_$domain.u_clock_gate.u_gate]
-        set target [mean_arrival [branch_registers [output_net $gate]]]
-        set limit [expr {$domain eq "core" ? min($latest, $free_core_limit) : "Inf"}]
-        delay_behind $mux [cell_pin $gate CLK] $target $free_branch_cell ${domain}_free_delay $free_step_share mean_arrival $limit
+        if {$domain eq "core"} {
+            set target [mean_arrival [branch_registers [output_net $gate]]]
+            set limit [expr {min($latest, $free_core_limit)}]
+            delay_behind $mux [cell_pin $gate CLK] $target $free_branch_cell ${domain}_free_delay $free_step_share mean_arrival $limit
+        } else {
+            # In cfg, smp and rec the branch is delayed toward the latest gated
+            # register and never past it: balanced on the mean, the smp branch,
+            # whose bank gates stand 440 um from its root, ended 0.18 ns after
+            # the gated registers, and scan_clk reached it 3.467 ns after its
+            # port at ss.
+            set target [latest_arrival [branch_registers [output_net $gate]]]
+            delay_behind $mux [cell_pin $gate CLK] $target $free_branch_cell ${domain}_free_delay $free_step_share latest_arrival $target
+        }
     }
 }
