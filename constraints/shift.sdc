@@ -29,8 +29,14 @@ set_output_delay {*}$scan_arrival -max 16.0 [get_ports scan_out*]
 set_output_delay {*}$scan_arrival -min 0.0 [get_ports scan_out*]
 
 # functional ports
-# The tester holds the functional inputs low in shift.
-set_case_analysis 0 [get_ports -filter {direction == input} {sample_* s_axil_* m_axis_* *_stop_req}]
+# The tester holds the functional inputs steady in shift. They are timed from
+# scan_clk like the scan inputs, not held by case analysis: held at 0, they
+# made the enables of some bank clock gates constant 0, and OpenSTA then took
+# those gates as closed although their test enable (scan_en) is 1, so that
+# 61 registers had no clock in shift when the hand-off views were read.
+set functional_inputs [get_ports -filter {direction == input} {sample_* s_axil_* m_axis_* *_stop_req}]
+set_input_delay {*}$scan_arrival -max 16.0 $functional_inputs
+set_input_delay {*}$scan_arrival -min 0.0 $functional_inputs
 
 # The functional outputs only follow the shifting flops and are not strobed
 # in shift. They take a zero delay on scan_clk so that their paths are timed,

@@ -47,6 +47,15 @@ name = ["core_rst_n", "cfg_rst_n", "smp_rst_n", "rec_rst_n"]
 modes = ["shift"]
 input_pct = [50.0, 50.0]
 
+# In shift the tester holds the functional inputs steady; they are timed from
+# scan_clk with the budget of the scan inputs, rather than held by case
+# analysis, which made some bank gate enables constant and closed those gates
+# in OpenSTA although their test enable is 1 (constraints/shift.sdc).
+[[timing.port]]
+name = ["sample_*", "s_axil_*", "m_axis_*", "*_stop_req"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the SRAM views limit address and mask slew to 0.04 ns, which no cell meets; these pins are held to the constraints' 0.75 ns"

@@ -38,9 +38,8 @@ Modes
 In ``func`` the case analysis holds ``scan_mode``, ``scan_en``, ``scan_in`` and
 ``scan_clk`` at 0, which selects the functional clock at each clock mux and the
 synchronized resets. In ``shift`` it holds ``scan_mode`` and ``scan_en`` at 1,
-and the four functional clocks and the functional inputs at 0, so that
-``scan_clk`` drives every tree, every root gate is open and the reset
-synchronizers are bypassed.
+and the four functional clocks at 0, so that ``scan_clk`` drives every tree,
+every root gate is open and the reset synchronizers are bypassed.
 
 Port budgets
 ------------
@@ -57,11 +56,21 @@ ports                                           mode   clock     input ns    out
 ``m_axis_*``                                    func   rec_clk   9.0         9.0
 ``status_lock``, ``irq``                        func   core_clk              5.4
 ``scan_in``, ``scan_out``                       shift  scan_clk  16.0        16.0
+functional inputs (``sample_*``, ``s_axil_*``,  shift  scan_clk  16.0
+``m_axis_*``, ``*_stop_req``)
 ==============================================  =====  ========  ==========  ===========
 
-In ``shift`` the functional inputs are held at 0 by case analysis, and the
-functional outputs are bounded like asynchronous outputs (below), since the
-specification gives them no budget in that mode.
+In ``shift`` the tester holds the functional inputs steady, and they are timed
+from ``scan_clk`` with the budget of the scan inputs. Release 2.0 first held
+them at 0 by case analysis, as 1.3 did. That made the enables of some bank
+clock gates constant 0 (the AXI4-Lite write and read address and data
+registers, the sample FIFO input register), and OpenSTA, reading the hand-off
+views, then took those gates as closed although their test enable
+(``scan_en``) is 1: 61 registers had no clock and 509 endpoints were
+unconstrained in ``shift`` (``make handoff-check``). The sign-off's timer
+propagated the clock through the same gates. The functional outputs are
+bounded like asynchronous outputs (below), since the specification gives them
+no budget in that mode.
 
 Exceptions
 ----------
