@@ -484,6 +484,38 @@ of the registers behind it (``scripts/gates_to_enables.py``), which refuses a
 gated clock that reaches anything but a register's or a gate's clock pin
 (``tests/cases/gated_clock_into_logic.sv``).
 
+The draw of release 2.0 (sign-off's default seed, the locked bench alone)
+catches 26 of 30 mutants over all modules (24 caught, 2 hung) and 20 of 20 in
+control logic (18 caught, 2 hung; mutant 101, an enable term of a clock gate,
+set aside by the sign-off's rule and redrawn). Mutant 0 is proved to change
+no output. The four survivors are listed with the test that would catch them.
+The first two are least significant bits of the datapath that the
+synchronizer's thresholds and the decoders absorb; no test written so far
+reaches them through the block's ports.
+
+======  ==============================================  ==========================================
+mutant  change                                          test that would catch it
+======  ==============================================  ==========================================
+2       ``psync.sv:596``, ``corr_im[100]`` bit 0 stuck  none yet: a unit bench of ``psync`` that
+        at 0                                            compares the correlation sums exactly
+18      ``tracker_vector.sv:61``, ``y[0]`` inverted     none yet: a unit bench of the CORDIC
+                                                        vectoring that compares its outputs exactly
+26      ``clkctl.sv:78``, ``reset_edges[0]`` inverted   the ``clkctl`` unit bench
+        in the count of ``rec`` reset edges             (``make -C tests/units/clocking
+                                                        mutant-21``), which the sign-off does not run
+29      ``fifo_flush.sv:39``, ``done`` of the smp       the sample FIFO unit bench (``make -C
+        flush never reset                               tests/units/clocking mutant-25``), which the
+                                                        sign-off does not run
+======  ==============================================  ==========================================
+
+Commit 2abc08e, which took the clock gates off the smp side of the sample
+FIFO for a while (see :doc:`power`), drew a fifth survivor there, mutant 13:
+bit 14 of ``memory[14]`` (a bit of a sample's I value) stuck at 1, so the
+sign-off counted 25 of 30, under its bar. With the gates back the draw holds
+another mutant at that place, but the weakness stands: a stuck bit in a
+sample word is not seen at the ports by the locked bench, because the
+decoders absorb it. It is listed here and not tested.
+
 Not checked by the bench
 ------------------------
 

@@ -398,12 +398,67 @@ Before the far SRAM pins were delayed, the routed ``core_clk`` skew at ss was
 0.720 ns. Twelve of those pins arrived between 2.73 and 2.99 ns,
 while the registers spanned 3.14 to 3.45 ns.
 
+Release 2.0 trees
+-----------------
+
+The bank gates changed the loads below the taps and the shapes of the small
+trees, and the first full build of 2.0 (run r16) missed the kept margins and
+two slew limits. The changes below were each judged on the placed and then
+the routed layout of the same commit; the figures of the release are in the
+run record of 2.0 (see ``runs/index.rst``).
+
+* ``smp_clk`` mux and root gate. Global placement left them beside the
+  ``smp_clk`` port, while the 479 registers behind the gate stand about
+  400 um east. The tree spent a level and a long wire reaching them, and
+  ``scan_clk``, which comes to that mux over 2.3 mm from its port, reached the
+  smp registers 3.65 ns after its port at ss. ``flow/cts.tcl`` now moves a
+  small domain's mux and root gate to the middle of the gate's registers when
+  they stand more than 250 um away (``smp`` only; ``cfg`` and ``rec`` are
+  within 170 um). The scan feed is then shorter and the gated tree starts
+  among its registers.
+* Ungated branches of ``cfg``, ``smp`` and ``rec``. The tree builder split the
+  57 ungated ``rec_clk`` sinks (230 by 160 um) into enough clusters for four
+  levels and padded every branch with single-load buffers to that depth,
+  1.26 to 1.31 ns after the branch root at ss. These branches now get leaf
+  buffers (``clkbuf_8``, ``<domain>_free_leaf_N``) in groups like the ungated
+  core registers, with their bank gates on the branch root, whose buffer is a
+  ``clkbuf_16``. The branch is delayed toward the latest gated register of its
+  domain and not past it. Delayed to the mean, as before, the ``smp`` branch,
+  whose bank gates stand 440 um from its root, ended 0.18 ns after the gated
+  registers.
+* Ungated core registers. A bank gate takes about 0.45 ns at ss and a
+  ``clkbuf_8`` leaf 0.23 ns, so the ungated registers of a tap came a quarter
+  of a nanosecond before its gated ones and set the skew. Each leaf now has a
+  delay cell (``clkbuf_2``, ``core_leaf_N_delay``) in front of it. Slower leaf
+  cells (``clkbuf_2`` and ``clkbuf_4`` as the leaf) broke the clock slew limit
+  of 0.15 ns at tt, up to 0.166 ns.
+* Bank gate loads. A gate is kept to an estimated 38 fF (45 fF in r16, where
+  two gates of 12 and 13 registers reached 0.156 ns of clock slew at tt).
+* Taps. There are 20 tap clusters again, and a tap whose cluster lies more
+  than 900 um from the hub gets a second driver beside the first, from the
+  same root, which takes half of its spokes (split at the median of the longer
+  side of their box). With 18 taps the westernmost tap drove 1.2 mm and 13
+  spokes (0.743 ns of slew at ss against 0.75) and its registers were the
+  latest of ``core_clk`` at 3.368 ns, against the kept 3.35 ns; with 20 taps
+  and one driver its far spokes still saw 0.769 ns. A repeater half-way on a
+  long tap wire was tried and made the tap later, not earlier.
+* Scan feeds. A feed longer than 1.5 mm gets a repeater part-way
+  (``scan_clock_step``); with one driver at the port, the slew repair stacked
+  buffers there. The feeds' slew is repaired before the domains are balanced,
+  since a repair buffer added after the balancing took the ``rec`` feed
+  0.21 ns past the rest. ``balance_scan_clock`` now delays every domain,
+  ``core_clk`` included, toward the latest register of the latest domain,
+  which keeps the spread over the ``scan_clk`` sinks near the skew of
+  ``core_clk``.
+
 Limits of these figures
 -----------------------
 
 The balancing is judged on placement estimates. The taps, the hub and the
 delay cells follow the placement, so a new placement gives new taps and the
 balancing is redone each time. The SRAM views are typical only, so the SRAM
-clock pins carry the same input load at every corner. The bank gate
-structure of release 2.0 has so far been judged only on placement estimates
-of trial layouts.
+clock pins carry the same input load at every corner. The trees of
+release 2.0 meet the kept margins with less room than those of 1.3: the
+routed figures of its run record leave about 0.14 ns of the kept
+``core_clk`` margin and 0.09 ns of the kept ``scan_clk`` margin, and a
+change of placement can move a tap by more than that.
