@@ -1300,6 +1300,58 @@ The cases below were worked by hand and held for the plan as read.
        apart from the port gate of G1
      - read
 
+Findings while closing the layout of release 2.0
+------------------------------------------------
+
+These came from the checks of the trial layout r16 and of the layouts that
+followed it on the way to run r17, not from a reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test
+   * - L1
+     - In ``shift`` the functional inputs were held at 0 by case analysis.
+       That made the enables of some bank gates constant 0 (AXI4-Lite
+       address and data registers, the sample FIFO input register), and
+       OpenSTA, reading the hand-off netlist and SDC, took those gates as
+       closed although their test enable is 1: 61 registers without a clock
+       and 509 unconstrained endpoints in ``shift``. The sign-off's timer
+       propagated the clock through the same gates.
+     - major
+     - The functional inputs are timed from ``scan_clk`` in ``shift``
+       (``constraints/shift.sdc``), with a port budget entry in
+       ``signoff/flrx.toml``.
+     - ``make handoff-check`` (``read_handoff_sdc`` in both modes)
+   * - L2
+     - The gates of the smp side of the sample FIFO deepened the
+       ``smp_clk`` tree, whose mux stood at the ``smp_clk`` port 400 um from
+       the gated registers, and ``scan_clk`` reached them 3.709 ns after its
+       port at ss (kept 3.4 ns).
+     - major
+     - The clock stage moves that mux and its root gate to the middle of the
+       registers behind them (:doc:`units/clock_tree`); the gates stay.
+     - figures check (``insertion_port_kept``, ``spread``)
+   * - L3
+     - Two bank gates with 12 and 13 registers, kept to an estimated 45 fF,
+       gave 0.156 ns of clock slew at tt (limit 0.15 ns).
+     - major
+     - Gates are kept to 38 fF.
+     - sign-off ``clocks`` (slew at tt)
+   * - L4
+     - The harness of the mutant proofs read the RTL without a model of
+       ``clock_gate``, so its bad inputs could not run once the RTL was
+       gated (CI failed on them).
+     - minor
+     - ``scripts/gates_to_enables.py`` turns each gate into the enable of
+       its registers for the proofs.
+     - ``make mutant-proofs-bad``, with a gated clock into logic refused
+
 Findings of the stream FIFO testbench
 -------------------------------------
 

@@ -6,7 +6,36 @@ sky130hd. Its signals and its own wiring use met1 to met4, its supply pins are
 met5 straps, and a corner of 250 x 200 um is kept free for the front end's
 trim fuse bank. The ports and registers are specified in :doc:`interface`.
 The figures on this page come from the layout signed off in run r08 (flow
-and RTL of commit dccfd85), from its views and from its sign-off report.
+and RTL of commit dccfd85), from its views and from its sign-off report,
+unless a figure names another run. Release 2.0 (run r17, commit 5472391)
+keeps the outline, the pin map, the keep-out, the supply straps and the views
+of 1.1; its own figures are gathered under Release 2.0 below.
+
+Release 2.0
+-----------
+
+==================================  ===========================================
+figure, run r17                     value
+==================================  ===========================================
+``core_clk`` insertion, ss / ff     3.213 / 1.139 ns (derates included)
+``scan_clk`` insertion from its     3.311 / 1.146 ns, spread 0.556 / 0.202 ns
+port, ss / ff
+setup slack ``func``, ss            +1.062 ns (estimate through the SRAMs)
+hold slack ``func``, ff             +0.100 ns (estimate through the SRAMs)
+power, typical corner               78.69 mW (estimate, SRAM power from the
+                                    typical view and 4.0 mW per macro stated)
+static IR drop, worst rail          4.50 mV, 0.250% of 1.8 V (estimate)
+spare clusters                      67, 1,005 cells, 1.88% of the placed
+                                    instances, every register within 140.4 um
+                                    of one (placement)
+==================================  ===========================================
+
+The clock gates of 2.0 sit inside the block, below each domain's root gate,
+with ``scan_en`` as their test enable. In ``shift`` the chip holds
+``scan_en`` high, which opens every gate. The hand-off ``shift`` SDC times
+the functional inputs from ``scan_clk``; it no longer holds them at 0, since
+held at 0 some gate enables were constant and OpenSTA then took those gates
+as closed (:doc:`units/constraints`).
 
 Views
 -----

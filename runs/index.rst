@@ -179,8 +179,28 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 0
      - 56,326
      - :doc:`r16_release_2_0_trial`
+   * - r17
+     - 5472391
+     - release 2.0, new base layers with clock gating, signed off (PASS)
+     - +1.062
+     - 0.00
+     - +0.100 (``func``, ff)
+     - 0
+     - 0
+     - 57,053
+     - :doc:`r17_release_2_0`
+   * - r18
+     - 5472391
+     - release bars of release 2.0 (PASS, 30 checks)
+     - +1.062
+     - 0.00
+     - +0.100 (``func``, ff)
+     - 0
+     - 0
+     - 57,053
+     - :doc:`r17_release_2_0`
 
 ``runs/signoff.csv`` holds the figures of the last sign-off runs made with
-``--record`` (r13), a row set for each configuration, ``flrx`` (release 1.2)
-and ``flrx_eco1`` (release 1.3). Sign-off's record check compares every later
-run with them.
+``--record``: those of ``flrx`` from r17 (release 2.0), and those of
+``flrx_eco1`` (release 1.3) from r13, a configuration that the head no longer
+has. Sign-off's record check compares every later run of ``flrx`` with them.
