@@ -168,7 +168,8 @@ Open
 * ``make equiv-final`` gave no answer: the checker found no relation between
   the registers of the hand-off netlist and those of the reference, and
   listed 205 gate copies without a partner. Settings tried on the same netlist (copies of clock gates allowed,
-  clock gates read as enables, the settled mode) gave no answer either. The
+  clock gates read as enables, the settled mode, the four resets named)
+  gave no answer either. The
   sign-off's own RTL comparison passed (``equiv``, 6 of 6), and the placed
   netlist, which has no gate copies, is proved equal to the RTL by ``make
   equiv`` in CI.
