@@ -9,7 +9,7 @@ EQUIV_SWAP_NET := s_axil_awready
 # so they are taken only when named (EQUIV_STAGES=build/flrx/stages).
 EQUIV_STAGES ?=
 
-.PHONY: equiv equiv-bad
+.PHONY: equiv equiv-bad equiv-synth equiv-synth-bad
 
 # placed netlist
 $(EQUIV_BUILD)/flrx.v: $(FLOW_BUILD)/8_place.odb tools/equiv/netlist.tcl
@@ -60,3 +60,23 @@ equiv-final-bad: $(EQUIV_BUILD)/final.v $(EQUIV_BUILD)/ref.v
 	    $(EQUIV_BUILD)/ref.v "" $(EQUIV_LIBS) || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "equiv-final-bad: FAIL, the swapped gate was not found (exit $$status)"; exit 1; fi; \
 	echo "equiv-final-bad: PASS, the swapped gate was found"
+
+# The synthesized netlist (files.synth of the sign-off) against the RTL: the
+# first link of the chain by which the hand-off netlist is proved equal to
+# the RTL. The sign-off's equiv check is the second link, which proves the
+# hand-off netlist equal to this netlist and fails on any undecided point.
+$(EQUIV_BUILD)/synth.v: $(FLOW_BUILD)/synth.v tools/equiv/drop_ports.py
+	@mkdir -p $(@D)
+	python3 tools/equiv/drop_ports.py $< $@ $(EQUIV_SCAN_OUTPUTS)
+
+equiv-synth: $(EQUIV_BUILD)/synth.v $(EQUIV_BUILD)/ref.v
+	EQUIV_RUN="$(EQUIV_RUN)" tools/equiv/run.sh $(EQUIV_BUILD)/synth $< $(EQUIV_BUILD)/ref.v "" $(EQUIV_LIBS)
+
+# The link must prove a difference (exit 1) on the synthesized netlist with
+# the gate behind one read-data bit swapped. A pass or no answer fails.
+equiv-synth-bad: $(EQUIV_BUILD)/synth.v $(EQUIV_BUILD)/ref.v
+	python3 tools/equiv/swap_gate.py $< $(EQUIV_BUILD)/synth_swapped.v '$(EQUIV_SWAP_NET)'
+	status=0; EQUIV_RUN="$(EQUIV_RUN)" tools/equiv/run.sh $(EQUIV_BUILD)/synth_swapped $(EQUIV_BUILD)/synth_swapped.v \
+	    $(EQUIV_BUILD)/ref.v "" $(EQUIV_LIBS) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "equiv-synth-bad: FAIL, the swapped gate was not found (exit $$status)"; exit 1; fi; \
+	echo "equiv-synth-bad: PASS, the swapped gate was found"
