@@ -50,6 +50,8 @@ ci:
 	    "flow=$(MAKE) flow-ci" \
 	    "equivalence=$(MAKE) equiv" \
 	    "equivalence-bad=$(MAKE) equiv-bad" \
+	    "equivalence-synth=$(MAKE) equiv-synth" \
+	    "equivalence-synth-bad=$(MAKE) equiv-synth-bad" \
 	    "early=$(MAKE) sram-lefs && signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_BUILD)/8_place.def --out $(BUILD)/signoff/ci-early" \
 	    "handoff-check-bad=$(MAKE) handoff-check-bad" \
 	    "clocking-units=$(MAKE) -C tests/units/clocking" \
@@ -65,10 +67,13 @@ ci:
 # full rebuild and sign-off
 # A failing item is reported, and the own checks still run beside the
 # sign-off. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# The hand-off netlist is proved equal to the RTL in two links: equiv-synth
+# proves the synthesized netlist equal to the RTL, and the sign-off's equiv
+# check proves the hand-off netlist equal to the synthesized one.
 SIGNOFF_FLAGS ?=
 signoff: eco gds views layout-picture
 	verdict=0; \
-	    { status=0; $(MAKE) checks || status=1; $(MAKE) handoff-check || status=1; $(MAKE) equiv-final || status=1; \
+	    { status=0; $(MAKE) checks || status=1; $(MAKE) handoff-check || status=1; $(MAKE) equiv-synth || status=1; \
 	      exit $$status; } > $(BUILD)/checks.log 2>&1 & checks=$$!; \
 	    signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/flrx 2>&1 | tee $(BUILD)/signoff.log || verdict=1; \
 	    wait $$checks || { verdict=1; echo "own checks failed"; }; \
