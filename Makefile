@@ -52,6 +52,8 @@ ci:
 	    "equivalence-bad=$(MAKE) equiv-bad" \
 	    "equivalence-synth=$(MAKE) equiv-synth" \
 	    "equivalence-synth-bad=$(MAKE) equiv-synth-bad" \
+	    "area=$(MAKE) area" \
+	    "area-bad=$(MAKE) area-bad" \
 	    "early=$(MAKE) sram-lefs && signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_BUILD)/8_place.def --out $(BUILD)/signoff/ci-early" \
 	    "handoff-check-bad=$(MAKE) handoff-check-bad" \
 	    "clocking-units=$(MAKE) -C tests/units/clocking" \

@@ -8,8 +8,8 @@ SCAN_STAGE ?= 6_scan_stitch
 .PHONY: checks checks-bad density density-bad density-edited bench-four-state bench-four-state-bad xcheck xcheck-bad scan-shift scan-shift-bad figures figures-bad \
     recovery-removal recovery-removal-bad recovery-removal-report
 
-checks: bench-four-state xcheck scan-shift figures recovery-removal port-slack stopreset-clocks density
-checks-bad: bench-four-state-bad xcheck-bad scan-shift-bad figures-bad recovery-removal-bad port-slack-bad stopreset-clocks-bad density-bad
+checks: bench-four-state xcheck scan-shift figures recovery-removal port-slack stopreset-clocks density area
+checks-bad: bench-four-state-bad xcheck-bad scan-shift-bad figures-bad recovery-removal-bad port-slack-bad stopreset-clocks-bad density-bad area-bad
 
 # every run of the top-level testbench in the four-state simulator
 # The runs are those that sign-off gives the two-state build, plus pair.
@@ -461,3 +461,32 @@ power-breakdown-bad:
 	    > $(CHECK_BUILD)/power_breakdown_bad.log 2>&1; then \
 	    echo "power_breakdown passed a truncated table"; exit 1; fi
 	grep "instances.tsv:41: 3 fields, expected 6" $(CHECK_BUILD)/power_breakdown_bad.log
+
+# starting utilization
+# The floorplan's measure of the synthesized netlist, with the spare cells
+# of the placement added, must be within the 46% that the core is sized for.
+AREA_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+    $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(master).lef)
+AREA_LIMIT := 46.00
+AREA_RUN = python3 scripts/area_report.py $(foreach lef,$(AREA_LEFS),--lef $(lef)) --settings flow/settings.tcl \
+    --def $(FLOW_BUILD)/8_place.def --limit $(AREA_LIMIT)
+
+.PHONY: area area-bad
+
+area: $(FLOW_BUILD)/8_place.odb
+	mkdir -p $(CHECK_BUILD)
+	$(AREA_RUN) --netlist $(FLOW_BUILD)/synth.v --floorplan-log $(FLOW_BUILD)/1_floorplan.log --units \
+	    $(if $(wildcard $(FLOW_BUILD)/13_eco.def),--backend $(FLOW_BUILD)/13_eco.def) | tee $(CHECK_BUILD)/area.txt
+
+# The check must fail on the netlist with every plain flop placed twice, and
+# on a floorplan log whose figure differs from its own.
+area-bad: $(FLOW_BUILD)/8_place.odb
+	mkdir -p $(CHECK_BUILD)/area_bad
+	python3 tests/cases/area_extra_flops.py $(FLOW_BUILD)/synth.v $(CHECK_BUILD)/area_bad/synth.v
+	if $(AREA_RUN) --netlist $(CHECK_BUILD)/area_bad/synth.v > $(CHECK_BUILD)/area_bad/grown.log; then \
+	    echo "area: passed a netlist with every flop placed twice"; exit 1; fi
+	grep "^area_report: FAIL" $(CHECK_BUILD)/area_bad/grown.log
+	sed 's/starting utilization [0-9.]*%/starting utilization 44.00%/' $(FLOW_BUILD)/1_floorplan.log > $(CHECK_BUILD)/area_bad/floorplan.log
+	if $(AREA_RUN) --netlist $(FLOW_BUILD)/synth.v --floorplan-log $(CHECK_BUILD)/area_bad/floorplan.log \
+	    > $(CHECK_BUILD)/area_bad/log.log; then echo "area: passed a floorplan log with another figure"; exit 1; fi
+	grep "^area_report: FAIL" $(CHECK_BUILD)/area_bad/log.log
