@@ -199,6 +199,16 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 0
      - 57,053
      - :doc:`r17_release_2_0`
+   * - r19
+     - 261dd80 and 5472391
+     - 1.3 rebuilt to ``13_eco`` and both netlists measured for area; timing not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0
+     - 55,809 (1.3)
+     - :doc:`r19_area_measure`
 
 ``runs/signoff.csv`` holds the figures of the last sign-off runs made with
 ``--record``: those of ``flrx`` from r17 (release 2.0), and those of

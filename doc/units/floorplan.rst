@@ -70,6 +70,9 @@ script takes the cell area from the netlist, so the outline follows the design
 as it grows. The first netlist of the complete design has 0.58 mm2 of cells
 once scanned, which gives a core of 2.87 mm by 2.21 mm. The core is snapped to whole sites (0.46 um) and rows (2.72 um),
 and the die has a margin of 10 um on each side.
+From release 1.1 on the outline is kept, and the floorplan stage prints the
+utilization of each new netlist against it. :doc:`../area` gives the figure
+of each release by class and by unit, and ``make area`` fails above 46.00%.
 
 Keep-out
 --------

@@ -1,0 +1,181 @@
+Area
+====
+
+The core keeps the outline of release 1.1, 2872.24 x 2211.36 um, sized for a
+starting utilization of 46% at 1.3:1. Utilization is the area of the standard
+cells and the macros over the core less the 250 x 200 um keep-out, which
+leaves 6,301,556.65 um2. The starting figure is taken on the synthesized
+netlist as the floorplan stage measures it: flops at the area of their scan
+twins, because they are swapped after the floorplan, the spare cells that
+placement adds counted in, and taps and fill left out.
+
+``scripts/area_report.py`` computes that figure from the synthesized netlist,
+the LEF sizes and the spare cells of the placed DEF, and ``make area`` (part
+of ``make checks`` and of CI) fails when it is above 46.00% or when the
+floorplan log prints another figure for the netlist alone. ``make area-bad``
+shows it failing on the netlist with every plain flop placed twice (49.06%)
+and on a floorplan log that prints 44.00%.
+
+Figures
+-------
+
+The figures of 1.3 come from run r19, a rebuild of commit 261dd80 with its
+own flow to ``13_eco``. Release 1.3 is the netlist of 1.2 with a metal-only
+change on spare cells, so its netlist is that of 1.2. The figures of 2.0 come
+from the build of commit 5472391 that run r17 signed off; the build of commit
+ccb93ed gives the same netlist.
+
+=============================================  ========  ========
+measure                                        1.3       2.0
+=============================================  ========  ========
+netlist at its scan twins with the macros      45.95%    45.05%
+the same with the spare cells (the figure)     46.10%    45.19%
+scanned netlist before placement, spares in    46.13%    45.22%
+placed, with placement repair, taps out        46.96%    45.96%
+placed, with placement repair and taps         48.01%    47.01%
+after the back end, taps and fill out          47.32%    47.01%
+=============================================  ========  ========
+
+The 47.0% that the record of release 2.0 gave as its starting utilization is
+the placer's design area after placement (``Design area 2962436 um^2 47%
+utilization`` in ``8_place.log``). That figure counts the 52,922 taps
+(66,216 um2) and the 46,598 um2 of buffers and remapped cells that placement
+repair adds, so it is no starting figure. Measured as the floorplan measures
+it, release 2.0 lies at 45.19% and release 1.3 at 46.10%. Release 1.3 was
+above the target by 0.10 points, which its record did not show, because it
+gave the target as the figure.
+
+By class
+--------
+
+Cell area of the synthesized netlist in um2, flops at their scan twins.
+
+======================  =======  ============  =======  ============  ==========
+class                   1.3                    2.0                    change
+----------------------  ---------------------  ---------------------  ----------
+\                       cells    area          cells    area          area
+======================  =======  ============  =======  ============  ==========
+flops                   10,974   357,801.91    11,008   298,901.67    -58,900.24
+clock gates             4        90.09         253      5,697.96      +5,607.87
+adder cells             1,560    30,351.61     1,733    33,848.71     +3,497.10
+buffers and inverters   3,425    15,621.23     3,058    13,963.39     -1,657.84
+other logic and ties    28,715   184,162.88    28,336   178,882.82    -5,280.06
+spare cells             1,050    9,371.49      1,005    8,969.85      -401.64
+all cells               45,728   597,399.20    45,393   540,264.41    -57,134.79
+macros                  10       2,307,550.57  10       2,307,550.57  0.00
+======================  =======  ============  =======  ============  ==========
+
+Adder cells are the full and half adders and majority cells (``fa``, ``ha``,
+``maj3``), which carry the adders and the compressor trees of the multipliers.
+The partial products of a multiplier are simple gates and count as other
+logic, so multipliers have no class of their own.
+
+The area fell by 57,135 um2 from 1.3 to 2.0, and the enable flops account for
+all of it. In 1.3 synthesis mapped 6,107 registers with a hold path to the
+enable flop ``edfxtp_1``, whose scan twin ``sedfxtp_1`` takes 36.28 um2
+against 26.28 um2 for ``sdfxtp_1``. With the 249 bank gates of 2.0 those
+registers load only when their gate opens, so 5,986 of them became plain
+flops (-59,915 um2). The gates added 5,608 um2. The flops counted 34 more,
+among them the registers of the 1.3 change, which 1.3 put on 16 spare flops
+and which 2.0 has in its RTL. Flops fed back from their own output through a
+single cell fell from 1,299 to 689.
+
+The adder cells rose by 3,497 um2, 3,084 um2 of it in ``psync``. For its
+gates, 2.0 updates the per-channel state of ``psync`` (``acc``,
+``sample_index``, ``pointer``, ``symbol``, ``position``, ``slot``) in one
+block per channel, each with its own adder, where 1.3 had one adder and
+wrote its result to the selected channel.
+
+By unit
+-------
+
+A register, clock gate or macro belongs to the unit that its instance name
+begins with. Combinational cells carry no unit in the flat netlist, so each
+is counted with the units of the first named cells that its output reaches,
+in equal shares, and with ``top`` where it reaches only ports. The memory
+wrappers are the registers and gates around the ten SRAMs. The ``top`` row
+holds the logic that reaches only the ports.
+
+====================  ============  ============  ==========
+unit                  1.3           2.0           change
+====================  ============  ============  ==========
+``u_psync``           212,226.56    196,108.83    -16,117.73
+``u_tracker``         115,131.03    107,265.97    -7,865.06
+``u_fft``             51,881.16     46,194.88     -5,686.28
+``u_viterbi``         49,326.76     42,034.91     -7,291.85
+``u_rs``              44,671.70     41,777.39     -2,894.31
+``u_stream_fifo``     26,389.83     20,805.08     -5,584.75
+``u_eqdemap``         20,062.17     17,855.75     -2,206.42
+``u_sample_fifo``     19,617.03     15,238.36     -4,378.67
+memory wrappers       10,386.16     8,234.33      -2,151.83
+``u_regs``            9,602.79      8,952.20      -650.59
+``u_status``          9,757.48      8,732.12      -1,025.36
+``u_deint``           7,981.64      7,886.96      -94.68
+``u_axis``            5,061.82      4,739.60      -322.22
+``top``               4,107.74      3,649.90      -457.84
+``u_clkctl_*``        1,823.85      1,818.28      -5.57
+spare cells           9,371.49      8,969.85      -401.64
+====================  ============  ============  ==========
+
+Every unit lost area. The flops fell in every unit that gained bank gates.
+``u_status``, whose registers were plain flops in 1.3 already, lost logic
+alone (986 um2).
+
+After the back end
+------------------
+
+``make area`` also sorts the cells of the routed DEF by the step that added
+them. Synthesized cells are counted at their final size, so the row differs
+from the netlist figure by the sizing and the cells that placement remapped.
+
+=========================  ======  ==========  ======  ==========
+cells                      1.3                 2.0
+-------------------------  ------------------  ------------------
+\                          cells   area um2    cells   area um2
+=========================  ======  ==========  ======  ==========
+synthesized cells          43,071  582,006.94  43,060  529,866.93
+gate copies                0       0.00        1,919   43,207.69
+clock tree                 937     20,689.84   688     11,285.82
+hold buffers               139     650.62      224     993.45
+antenna repair             210     1,019.73    206     868.33
+scan insertion             28      228.97      29      240.23
+placement repair           10,302  59,836.14   9,850   58,828.92
+tie cells                  72      270.26      72      270.26
+spare cells                1,050   9,371.49    1,005   8,969.85
+taps                       52,922  66,216.01   52,922  66,216.01
+=========================  ======  ==========  ======  ==========
+
+The gate copies are made by the clock stage (``flow/clock_gates.tcl``): a
+bank whose registers span more than one group of 16 within 100 um gets a copy
+of its gate for each further group, and 1,916 of the copies are
+``sdlclkp_4``. The copies drive their registers without a tree below them,
+and 2.0 has 249 fewer tree cells than 1.3. Placement repair is the largest addition in both
+releases: about 7,400 buffers (``rebuffer``) and 1,600 remapped cells.
+
+Candidates
+----------
+
+Release 2.0 meets the 46.00% with 0.81 points to spare, so no recovery is
+built for it, and none of the candidates below changes the design. Each is
+listed with its first estimate of the area at the starting figure.
+
+======================  ============  =======================================================
+candidate               estimate      basis
+======================  ============  =======================================================
+keep policy             12,372 um2    synthesis of the same RTL without the policy that keeps
+                        (0.20 pt)     registers equal or constant after reset (207 fewer
+                                      flops); the sign-off's register comparison pairs flops
+                                      by name, so each merged register would need a listing
+shared adders in        about         the adder cells that ``psync`` gained in 2.0, from one
+``psync``               3,000 um2     adder for each channel's state where 1.3 shared one
+hold paths left         up to         689 flops fed back through one cell (6,142 um2 of such
+                        6,142 um2     cells) and 121 enable flops, 90 of them in ``u_rs``
+                                      (10.01 um2 each against a plain flop), less the gates
+                                      that would hold them
+gate drive              633 um2       ``sdlclkp_2`` in place of ``sdlclkp_4`` saves 2.50 um2
+                                      on each of the 253 gates, and 4,795 um2 more on the
+                                      1,916 copies after the back end
+======================  ============  =======================================================
+
+Word lengths were not narrowed. The candidates together come to about
+22,000 um2, or 0.35 points.
