@@ -622,3 +622,37 @@ packets 0, 1, 2 and 4 of channel 1 in ``rs_errors``    RTL       an out-of-range
 differ from the model, on the RTL as read by the                 vectoring scale read x, which that reading took
 mutant check                                                     as 1; the level is now zero-extended to 16 bits
 =====================================================  ========  ====================================================
+
+Equivalence
+-----------
+
+The hand-off netlist is proved equal to the RTL by a chain of two complete
+proofs. Each link compares in functional mode, with ``scan_en`` and
+``scan_mode`` held at 0, and takes the ten SRAMs as boxes compared at their
+pins.
+
+====  ==========================  ===============================================  ====================================
+link  compares                    proves                                           bad input
+====  ==========================  ===============================================  ====================================
+1     the synthesized netlist     every output and every register's next state     ``make equiv-synth-bad``: the gate
+      (``build/flrx/synth.v``,    equal to the RTL's, from a start state of the    behind ``s_axil_awready`` swapped,
+      the sign-off's              RTL that matches the netlist's; registers need   found not equivalent
+      ``files.synth``) with the   not pair one to one. ``make equiv-synth`` runs
+      RTL                         it, in ``make signoff`` and in CI
+2     the hand-off netlist with   register by register, with each register's       none of the project's, because the
+      the synthesized netlist     clock, edge, reset and set; clock gates and      check is the sign-off's own
+                                  their copies are proved as enables, and any
+                                  undecided point fails. The sign-off's
+                                  ``equiv`` check runs it
+====  ==========================  ===============================================  ====================================
+
+The hand-off netlist (``flrx.v``) is written from ``13_eco``, the database
+whose DEF the sign-off reads, so link 2 compares the netlist that is handed
+off. ``make equiv`` proves the placed netlist, with its scan chains, against
+the RTL in the same way as link 1.
+
+The direct comparison of the hand-off netlist with the RTL (``make
+equiv-final``) gives no answer, because the 1,919 copies of the bank gates
+have no partner in the RTL. It is kept as a target and is not part of ``make
+signoff``. The sign-off's ``rtl`` check leaves 333 of its compare points to
+random cycles; the chain proves those points through the synthesized netlist.

@@ -229,6 +229,7 @@ def main():
     parser.add_argument("--floorplan-log", help="floorplan log, whose figure must match")
     parser.add_argument("--limit", type=float, help="highest starting utilization in percent")
     parser.add_argument("--units", action="store_true", help="print the table by unit")
+    parser.add_argument("--scanned", help="DEF of the scanned netlist before placement, for a second figure")
     parser.add_argument("--backend", help="routed DEF, whose cells are counted by the step that added them")
     args = parser.parse_args()
 
@@ -293,6 +294,17 @@ def main():
             row = by_unit[unit]
             print(f"{unit:14s} " + " ".join(f"{row[c]:11.2f}" for c in columns) + f" {sum(row.values()):11.2f}")
         print()
+
+    if args.scanned:
+        text = open(args.scanned).read()
+        start = text.find("\nCOMPONENTS")
+        end = text.find("END COMPONENTS")
+        if start < 0 or end < 0:
+            sys.exit(f"area_report: no components in {args.scanned}")
+        scanned = sum(area(master) for name, master in COMPONENT.findall(text[start:end])
+                      if not name.startswith("TAP_"))
+        print(f"area_report: scanned netlist before placement {100.0 * (scanned + spare_area) / free:.2f}% "
+              f"with the spare cells")
 
     if args.backend:
         added = backend(args.backend, sizes, cells)

@@ -476,6 +476,7 @@ AREA_RUN = python3 scripts/area_report.py $(foreach lef,$(AREA_LEFS),--lef $(lef
 area: $(FLOW_BUILD)/8_place.odb
 	mkdir -p $(CHECK_BUILD)
 	$(AREA_RUN) --netlist $(FLOW_BUILD)/synth.v --floorplan-log $(FLOW_BUILD)/1_floorplan.log --units \
+	    --scanned $(FLOW_BUILD)/6_scan_stitch.def \
 	    $(if $(wildcard $(FLOW_BUILD)/13_eco.def),--backend $(FLOW_BUILD)/13_eco.def) | tee $(CHECK_BUILD)/area.txt
 
 # The check must fail on the netlist with every plain flop placed twice, and
