@@ -34,7 +34,7 @@ equiv: $(EQUIV_BUILD)/net.v $(EQUIV_BUILD)/ref.v
 	EQUIV_RUN="$(EQUIV_RUN)" tools/equiv/run.sh $(EQUIV_BUILD)/netlist $< $(EQUIV_BUILD)/ref.v "$(EQUIV_STAGES)" $(EQUIV_LIBS)
 
 # The check must prove a difference (exit 1) on the netlist with the gate
-# behind one read-data bit swapped. A pass or no answer fails this target.
+# behind s_axil_awready swapped. A pass or no answer fails this target.
 equiv-bad: $(EQUIV_BUILD)/net.v $(EQUIV_BUILD)/ref.v
 	python3 tools/equiv/swap_gate.py $< $(EQUIV_BUILD)/swapped.v '$(EQUIV_SWAP_NET)'
 	status=0; EQUIV_RUN="$(EQUIV_RUN)" tools/equiv/run.sh $(EQUIV_BUILD)/swapped $(EQUIV_BUILD)/swapped.v $(EQUIV_BUILD)/ref.v \
@@ -73,7 +73,7 @@ equiv-synth: $(EQUIV_BUILD)/synth.v $(EQUIV_BUILD)/ref.v
 	EQUIV_RUN="$(EQUIV_RUN)" tools/equiv/run.sh $(EQUIV_BUILD)/synth $< $(EQUIV_BUILD)/ref.v "" $(EQUIV_LIBS)
 
 # The link must prove a difference (exit 1) on the synthesized netlist with
-# the gate behind one read-data bit swapped. A pass or no answer fails.
+# the gate behind s_axil_awready swapped. A pass or no answer fails.
 equiv-synth-bad: $(EQUIV_BUILD)/synth.v $(EQUIV_BUILD)/ref.v
 	python3 tools/equiv/swap_gate.py $< $(EQUIV_BUILD)/synth_swapped.v '$(EQUIV_SWAP_NET)'
 	status=0; EQUIV_RUN="$(EQUIV_RUN)" tools/equiv/run.sh $(EQUIV_BUILD)/synth_swapped $(EQUIV_BUILD)/synth_swapped.v \
