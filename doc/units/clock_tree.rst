@@ -128,8 +128,8 @@ spokes                                                 3.33 ns
 With the gates in place of the leaves, 3,500 gate copies overloaded the nets
 above them. With spokes, a far port gate on ``clk1`` of a 32x256 macro was
 the latest sink at 3.37 ns, against the 3.35 ns that the figures keep, until
-that pin was left ungated. The figures of the release 2.0 layout will come
-from run r15.
+that pin was left ungated. The figures of the release 2.0 layout come from
+run r17 (:doc:`../../runs/r17_release_2_0`).
 
 Tap count
 ---------
