@@ -5,45 +5,31 @@ Integration
 sky130hd. Its signals and its own wiring use met1 to met4, its supply pins are
 met5 straps, and a corner of 250 x 200 um is kept free for the front end's
 trim fuse bank. The ports and registers are specified in :doc:`interface`.
-The figures on this page come from the layout signed off in run r08 (flow
-and RTL of commit dccfd85), from its views and from its sign-off report,
-unless a figure names another run. Release 2.0 (run r17, commit 5472391)
-keeps the outline, the pin map, the keep-out, the supply straps and the views
-of 1.1; its own figures are gathered under Release 2.0 below.
 
-Release 2.0
------------
+This page describes release 2.1. Its RTL, constraints and flow are those of
+release 2.0, so it has the same layout, netlist and views, and it adds tests,
+an area check and the equivalence chain of the hand-off netlist. Release 2.1
+has no sign-off run of its own yet. Every figure here comes from run r17, the
+sign-off of that layout on commit 5472391, from its hand-off views or from its
+sign-off report.
 
-==================================  ===========================================
-figure, run r17                     value
-==================================  ===========================================
-``core_clk`` insertion, ss / ff     3.213 / 1.139 ns (derates included)
-``scan_clk`` insertion from its     3.311 / 1.146 ns, spread 0.556 / 0.202 ns
-port, ss / ff
-setup slack ``func``, ss            +1.062 ns (estimate through the SRAMs)
-hold slack ``func``, ff             +0.100 ns (estimate through the SRAMs)
-power, typical corner               78.69 mW (estimate, SRAM power from the
-                                    typical view and 4.0 mW per macro stated)
-static IR drop, worst rail          4.50 mV, 0.250% of 1.8 V (estimate)
-spare clusters                      67, 1,005 cells, 1.88% of the placed
-                                    instances, every register within 140.4 um
-                                    of one (placement)
-==================================  ===========================================
-
-The clock gates of 2.0 sit inside the block, below each domain's root gate,
-with ``scan_en`` as their test enable. In ``shift`` the chip holds
-``scan_en`` high, which opens every gate. The hand-off ``shift`` SDC times
-the functional inputs from ``scan_clk``; it no longer holds them at 0, since
-held at 0 some gate enables were constant and OpenSTA then took those gates
-as closed (:doc:`units/constraints`).
+The core is 2872.24 x 2211.36 um and lies 10.12 um inside the die on each
+side. Measured as the floorplan stage measures it, with flops at their scan
+twins and the spare cells counted in, the cells and macros of the netlist of
+run r17 fill 45.19% of the core less the keep-out (:doc:`area`). The 47.0%
+given in the record of release 2.0 is the placer's figure after placement,
+which counts the taps and the cells of placement repair.
 
 Views
 -----
 
 ``make handoff`` writes the views from the signed-off database ``13_eco`` into
-``build/flrx/handoff/`` and then runs ``make handoff-check``. The router
-writes each view in a session of its own. The GDS is built by ``flow/gds.py``
-with KLayout from the DEF and the kit's layouts.
+``build/flrx/handoff/`` and then runs ``make handoff-check``. ``make signoff``
+writes the same views and runs the check beside the sign-off. The router
+writes the LEF and both netlists in one session, each timing model with the
+SPEF of its corner in a session of its own, and each SDC in a session of its
+own. The GDS is built by ``flow/gds.py`` with KLayout from the DEF and the
+kit's layouts.
 
 ====================  ================================================  ================================================
 file                  content                                           left out
@@ -86,6 +72,47 @@ own.
 
 Both netlists instantiate ``sky130_fd_sc_hd`` cells and the three
 ``sky130_sram_macros`` masters, whose models and layouts come from the kit.
+They contain the bank clock gates and the copies that the clock stage makes of
+them (see Clock gates).
+
+Equivalence
+-----------
+
+The hand-off netlist is proved equal to the RTL as a chain of two links, and
+``make signoff`` runs both.
+
+=====  ======================================  ===================================  ==============================================
+link   netlist                                 reference                            run by
+=====  ======================================  ===================================  ==============================================
+1      synthesized netlist (``synth.v``)       RTL                                  ``make equiv-synth``, also in CI
+2      netlist of the routed layout            synthesized netlist                  the sign-off's ``equiv`` check, which fails on
+       (``13_eco``), as handed off                                                  any undecided point
+=====  ======================================  ===================================  ==============================================
+
+Both links leave ``scan_out`` out, and the sign-off's check compares the
+functional mode only, with ``scan_en`` and ``scan_mode`` at 0. The scan
+chains are covered by the scan shift simulation of the netlist instead. CI
+also runs ``make equiv-synth-bad``, which must find the synthesized netlist
+with the gate behind ``s_axil_awready`` swapped not equivalent.
+
+.. FIGURES r17
+
+=====================================  ==============================
+item of the ``equiv`` check, run r17   result
+=====================================  ==============================
+ports                                  the same port bits
+outputs                                96 of 96 proved equal
+registers' next states                 11,025 of 11,025 proved equal
+registers' clocks and edges            11,008 of 11,008 proved equal
+registers' resets and sets             11,008 of 11,008 proved equal
+macro inputs                           532 of 532 proved equal
+=====================================  ==============================
+
+Run r17 was made before the chain was set up, so its record holds the second
+link only. A direct comparison of the hand-off netlist with the RTL
+(``make equiv-final``) gave no answer in that run. It found no relation
+between the registers of the two netlists and listed gate copies without a
+partner, so it was left out of the chain.
 
 Checks
 ------
@@ -124,28 +151,20 @@ OpenSTA read               each SDC reads with every query matched, and
                            of spare flops as unclocked
 =========================  ==========================================================
 
-``make handoff-check-bad`` passes only when the check fails on the view folder
-``tests/cases/handoff_bad``. That folder lacks the GDS and the fast model, its
-LEF lacks ``irq``, has ``core_rst_n`` 9.2 um east of the row in the folder's
-own pin table and obstructs the keep-out, its slow model lacks
-``status_lock[1]`` and its ``func`` constraints source a file and call the
-helper. The target adds a line naming the checkout's own path to the ``shift``
-constraints and requires a failure for each of these faults, with
+In run r17 the check passed inside ``make signoff``. The ``pin_table`` item
+found all 221 signal pins as in ``flow/pin_table.csv``, and OpenSTA read the
+``func`` constraints with their four clocks and the ``shift`` constraints with
+``scan_clk``, with nothing unclocked but the spare flops.
+
+``make handoff-check-bad``, which CI runs, passes only when the check fails
+on the view folder ``tests/cases/handoff_bad``. That folder lacks the GDS and
+the fast model, its LEF lacks ``irq``, has ``core_rst_n`` 9.2 um east of the
+row in the folder's own pin table and obstructs the keep-out, its slow model
+lacks ``status_lock[1]`` and its ``func`` constraints source a file and call
+the helper. The target adds a line naming the checkout's own path to the
+``shift`` constraints and requires a failure for each of these faults, with
 ``core_rst_n`` named by the ``pin_table`` item. OpenSTA must also refuse the
 ``func`` constraints of that folder.
-
-In run r08 the check passed 22 of its 23 items and failed the pin map, which
-still gave the pins of the 1.0 layout, so the OpenSTA reads did not run. With
-the pin map generated again from the LEF of r08, the check run afterwards on
-the same views passed all 23 items, and both OpenSTA reads passed. On the bad
-folder the check failed nine items, the seven planted faults and the two that
-follow from the missing files, and OpenSTA stopped at the helper call. The bad
-folder was not run again for r08.
-
-The ``pin_table`` item was added after release 1.1. Run on the views of
-release 1.1 (run r09) with ``flow/pin_table.csv``, the check passed all 24
-items and both OpenSTA reads passed. On the bad folder it failed ten items, among them ``pin_table`` with
-``core_rst_n`` moved and ``irq`` missing.
 
 Pins
 ----
@@ -153,11 +172,12 @@ Pins
 Pins lie on the edge that their interface faces. :doc:`integration_pins` is
 generated from the LEF and gives the position of every port.
 
-The pin map is fixed from release 1.1 (commit 2984720) on. The flow places
-every signal pin from ``flow/pin_table.csv``, which is generated from the LEF of
-that release, and the ``pin_table`` item of the hand-off check fails on a pin
-that has moved, changed shape, gone or been added. A later release keeps this
-pin map unless its release note says otherwise.
+The pin map is fixed from release 1.1 (commit 2984720) on, and release 2.1
+keeps it. The flow places every signal pin from ``flow/pin_table.csv``, which
+is generated from the LEF of release 1.1, and the ``pin_table`` item of the
+hand-off check fails on a pin that has moved, changed shape, gone or been
+added. A later release keeps this pin map unless its release note says
+otherwise.
 
 =====  =====  ====  ==================================================================
 edge   layer  pins  ports
@@ -169,6 +189,124 @@ north  met2   18    ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``, in th
                     west half
 east   met3   47    ``m_axis_*``, ``rec_*``
 =====  =====  ====  ==================================================================
+
+Clocks, resets and stop
+-----------------------
+
+The chip drives ``core_clk``, ``cfg_clk``, ``smp_clk`` and ``rec_clk`` at the
+periods given in :doc:`interface` (Clocks and resets). ``cfg_clk`` must be
+``core_clk`` divided by two with rising edges aligned, because the block times
+the paths between the two domains as synchronous. ``smp_clk`` and ``rec_clk``
+may have any phase. Each clock passes the block's own scan mux and root gate,
+so the chip drives it straight from its source.
+
+Clock gates
+~~~~~~~~~~~
+
+The RTL gates register banks and SRAM ports with 249 bank clock gates, most
+of them below the root gate of their domain. Each is the kit's latch-based
+integrated clock gate (``sdlclkp``) in the wrapper ``rtl/clock_gate.sv``,
+with ``scan_en`` as its test enable. Where a gate alone holds a register,
+the register has no hold path of its own, so the gate enable is functional
+and ``scan_en`` must stay low in functional use. ``clk1`` of the four
+32x256 macros is not gated.
+
+The clock stage splits each bank into groups of at most 16 registers,
+spanning at most 100 um and loading the gate with an estimated 38 fF at
+most. The gate from the RTL drives the first group, and every further group
+gets a copy with the same enable and test enable, named after the gate
+(``u_gate_1`` and so on). :doc:`units/clock_tree`
+describes the trees and :doc:`power` the gates with their banks.
+
+.. FIGURES r17
+
+==============================  ======================================  =====
+clock gate cells, run r17       cells in ``flrx.v``                     count
+==============================  ======================================  =====
+root gates, one per domain      ``sdlclkp_4``                           4
+bank gates from the RTL         248 ``sdlclkp_4``, one ``sdlclkp_1``    249
+copies of bank gates            1,916 ``sdlclkp_4``, 3 ``sdlclkp_1``    1,919
+==============================  ======================================  =====
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The timing models carry the insertion delay of each domain as its clock tree
+paths. A chip tree that is balanced against the block uses these values. The
+table gives them for an ideal edge at the pin and without derates, with the
+pin load of each clock in the slow model. The models are those of ``func``
+and carry no tree path for ``scan_clk``.
+
+.. FIGURES r17
+
+=============  ====================  ====================  ==================
+clock          ss, rise (ns)         ff, rise (ns)         pin load, ss (fF)
+=============  ====================  ====================  ==================
+``core_clk``   2.55 to 3.01          0.88 to 1.07          5.6
+``cfg_clk``    1.66 to 1.90          0.59 to 0.64          6.1
+``smp_clk``    1.65 to 1.85          0.57 to 0.63          120.1
+``rec_clk``    0.92 to 1.22          0.32 to 0.41          50.3
+``scan_clk``   none                  none                  9.8
+=============  ====================  ====================  ==================
+
+The ``smp_clk`` pin has the largest load of the clock pins, because it
+drives the wire to its mux and root gate, which stand among the registers
+behind them about 400 um east of the pin. The chip's driver adds its own
+delay into that load, and the tree paths of an ideal edge do not contain
+it. The constraints drive every input, the clocks
+included, with ``buf_4``.
+
+The project's figures check measures the latest sink of each domain on the
+routed layout at ss, with the late derate of 5% and every register, gated or
+not, included. The insertion limit is 3.5 ns, of which the figures keep
+3.35 ns for ``core_clk`` and 3.4 ns for ``scan_clk`` from its port, and the
+skew limit is 0.6 ns.
+
+.. FIGURES r17
+
+=====================================  ===============  ===============
+clock, routed, ss, run r17             insertion (ns)   skew (ns)
+=====================================  ===============  ===============
+``core_clk``                           3.213            0.480
+``cfg_clk``                            2.046            0.244
+``smp_clk``                            2.555            0.213
+``rec_clk``                            1.560            0.317
+``scan_clk`` in ``shift``, from its    3.311            0.556 (spread
+port                                                    over its sinks)
+=====================================  ===============  ===============
+
+Resets and stop
+~~~~~~~~~~~~~~~
+
+A domain's reset may be asserted at any time and for any length, and resets
+of different domains need not be related. The block synchronizes each release
+on its own. A clock is stopped only through its ``*_stop_req`` pin, and the
+chip may stop the source clock only after ``*_stop_ack`` has risen.
+``smp_stop_req`` must be raised before a front-end retune stops ``smp_clk`` at
+its source, so that the first sample after the retune carries the gap flag.
+The ports and their behaviour while a domain is stopped or reset are given in
+:doc:`interface` (Clock stop, Reset of one domain). The constraints treat the
+stop requests, the acknowledges and the resets as asynchronous, each bounded
+to one period of its domain.
+
+Scan and shift
+~~~~~~~~~~~~~~
+
+In functional use ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in``
+must be tied low. ``scan_mode`` is static, since changing it while the clocks
+run can cut a clock pulse short. For shift, ``scan_mode`` and ``scan_en`` are
+held high, which opens every bank gate, the functional clocks are held low,
+the functional inputs are held steady and the resets are released. The eight
+chains run from ``scan_in[i]`` to ``scan_out[i]`` on ``scan_clk`` (40 ns). The
+tester changes the resets only at a falling edge of ``scan_clk``.
+
+The ``shift`` constraints time the functional inputs from ``scan_clk`` with
+the 16 ns budget of the scan inputs, and they do not hold them at 0 by case
+analysis. Held at 0, the inputs made some gate enables constant (the
+AXI4-Lite address and data registers, the sample FIFO input register), and
+OpenSTA then took those gates as closed although ``scan_en`` is 1. Chip-level
+shift constraints should time these inputs in the same way, or registers of
+the block lose their clock in the timer (:doc:`units/constraints`).
 
 Spare cells
 -----------
@@ -203,15 +341,22 @@ Every input of a cluster, the flops' ``CLK``, ``D``, ``SCD``, ``SCE`` and
 cleared and are never clocked. No output is connected. The spare flops are in
 no scan chain and on no clock tree.
 
-In run r11, the sign-off of release 1.2, there are 70 clusters, or 1,050 spare
-cells, 1.92% of the 54,656 instances placed in the placement stage. The
-clusters stand among the registers, so that every register is within 150 um
-of a complete cluster (142.1 um at worst, on the placement and on the routed layout). 65 of them lie in
-the central band, over the psync, FFT and tracker logic in the west and the
-centre and the decoder and RS logic in the east, and five lie in the south
-band. None is placed in the keep-out or within 12 um of an SRAM or of the
-core edge. The layout picture marks them in green, and
+The clusters stand among the registers, so that every register is within
+150 um of a complete cluster. None is placed in the keep-out or within 12 um
+of an SRAM or of the core edge. The layout picture marks them in green, and
 :doc:`units/floorplan` (Spare clusters) describes how the sites are chosen.
+
+.. FIGURES r17
+
+================================================  ================================
+spare cells, run r17                              value
+================================================  ================================
+clusters                                          67
+spare cells                                       1,005, none in use
+share of the instances placed in placement        1.88%
+farthest register from a complete cluster         140.4 um (floorplan check, on
+                                                  the placement)
+================================================  ================================
 
 A metal-only change uses a spare cell as follows:
 
@@ -232,55 +377,8 @@ A metal-only change uses a spare cell as follows:
 
 Both hand-off netlists contain the spare cells and their tie nets. The cells
 drive nothing and reach no port, so they add no arc to the timing models and
-no pin to the LEF. The sign-off configuration has no entry for them, and
-the whole sign-off of release 1.2 (run r11) passed with them. The spare
-cells draw 5.3 nW, all of it leakage, at the typical corner in that run.
-
-Clocks, resets and stop
------------------------
-
-The chip drives ``core_clk``, ``cfg_clk``, ``smp_clk`` and ``rec_clk`` at the
-periods given in :doc:`interface` (Clocks and resets). ``cfg_clk`` must be
-``core_clk`` divided by two with rising edges aligned, because the block times
-the paths between the two domains as synchronous. ``smp_clk`` and ``rec_clk``
-may have any phase. Each clock passes the block's own scan mux and root gate,
-so the chip drives it straight from its source.
-
-The timing models carry the insertion delay of each domain as its clock tree
-paths. A chip tree that is balanced against the block uses these values. They
-are given here for an ideal edge at the pin and without derates. The sign-off
-figure of the ``core_clk`` insertion at ss in run r08 is 3.203 ns, derates
-included, against the limit of 3.5 ns. In ``shift`` the latest register is
-3.299 ns from the ``scan_clk`` port at ss and 1.160 ns at ff, derates
-included, against the same limit. The models are those of ``func`` and carry
-no tree path for ``scan_clk``.
-
-=============  ====================  ====================
-clock          ss, rise (ns)         ff, rise (ns)
-=============  ====================  ====================
-``core_clk``   2.68 to 3.00          0.95 to 1.08
-``cfg_clk``    1.54 to 1.73          0.52 to 0.62
-``smp_clk``    1.66 to 1.72          0.59 to 0.61
-``rec_clk``    1.23 to 1.38          0.41 to 0.49
-=============  ====================  ====================
-
-A domain's reset may be asserted at any time and for any length, and resets
-of different domains need not be related. The block synchronizes each release
-on its own. A clock is stopped only through its ``*_stop_req`` pin, and the
-chip may stop the source clock only after ``*_stop_ack`` has risen.
-``smp_stop_req`` must be raised before a front-end retune stops ``smp_clk`` at
-its source, so that the first sample after the retune carries the gap flag.
-The ports and their behaviour while a domain is stopped or reset are given in
-:doc:`interface` (Clock stop, Reset of one domain). The constraints treat the
-stop requests, the acknowledges and the resets as asynchronous, each bounded
-to one period of its domain.
-
-In functional use ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in``
-must be tied low. ``scan_mode`` is static, since changing it while the clocks
-run can cut a clock pulse short. For shift, ``scan_mode`` and ``scan_en`` are
-held high, the functional clocks and inputs low and the resets released, and
-the eight chains run from ``scan_in[i]`` to ``scan_out[i]`` on ``scan_clk``
-(40 ns).
+no pin to the LEF. The sign-off configuration has no entry for them, and the
+sign-off of run r17 passed with them in place.
 
 Keep-out
 --------
@@ -321,28 +419,63 @@ block has no supply pin on any other layer.
 
 The specification limits the static drop to 3% of the supply (54 mV) on each
 rail over the whole chip, and the drops of the chip grid and of the block add.
-In run r08 the sign-off found a worst static drop inside the block of 1.96 mV
-on ``VGND`` (0.109% of 1.8 V, at ``core_trunk_tap_1``) and 1.66 mV on ``VPWR``
-(0.092%, at ``core_trunk_tap_14``). It fed each net with ideal supplies on
-its 22 met5 straps and took 148.0 mW of total power. The block therefore uses
-3.6% of the budget and leaves 52.0 mV (2.89% of the supply) to the chip grid
-up to the straps.
+The sign-off feeds each net with ideal supplies on its 22 met5 straps. The
+drop rests on the power of the same run, so it is an estimate as well.
 
-Estimates
----------
+.. FIGURES r17
+
+=====  ==========================  ======================
+rail   worst static drop, run r17  place
+=====  ==========================  ======================
+VPWR   4.5 mV, 0.250% of 1.8 V     ``core_trunk_tap_14``
+VGND   3.9 mV, 0.217% of 1.8 V     ``core_trunk_tap_1``
+=====  ==========================  ======================
+
+The block therefore uses 8.3% of the budget and leaves 49.5 mV (2.75% of the
+supply) to the chip grid up to the straps.
+
+Power and estimates
+-------------------
 
 The SRAMs have typical views only, so every figure that depends on their
-timing or power is an estimate. The figures below are those of run r08.
+timing or power is an estimate. Power is taken at the typical corner on the
+workload run of the testbench, with the activity of the final netlist. The
+SRAM power is the part that their Liberty gives plus 4.0 mW per macro that is
+stated outside it, 40.0 mW for the ten macros.
 
-==================================  ===========  ==============================================
-figure                              value        basis
-==================================  ===========  ==============================================
-setup slack, ss                     +1.143 ns    estimate for paths through the SRAMs
-hold slack, ff                      +0.099 ns    estimate for paths through the SRAMs
-power, typical corner               148.0 mW     estimate, SRAM power from the typical view
-static IR drop, worst rail          1.96 mV      estimate, from the power above
-timing models at ss and ff          see above    SRAM arcs from the typical view at both corners
-``core_clk`` insertion, ss          3.203 ns     no SRAM delay on the clock path
-``scan_clk`` insertion, ss and ff   3.299 ns,    no SRAM delay on the clock path
-                                    1.160 ns
-==================================  ===========  ==============================================
+.. FIGURES r17
+
+===============================  ===========  ===========================================
+group, typical corner, run r17   power (mW)   basis
+===============================  ===========  ===========================================
+clock network                    18.79        cell Liberty
+registers                        5.12         cell Liberty
+combinational                    5.05         cell Liberty
+SRAMs, from their Liberty        9.72         estimate, typical-only SRAM models
+SRAMs, stated                    40.00        stated, 4.0 mW per macro
+total                            78.69        estimate, holds the SRAM power
+===============================  ===========  ===========================================
+
+Leakage is 0.13 mW of the total. The goals of the release are at most 126 mW
+in all and at most 43 mW for the clock network and the registers together,
+which draw 23.91 mW. The activity comes from a simulation without cell
+delays, so glitch power is left out.
+
+The sign-off times every path that touches an SRAM from the typical view at
+each corner, with the SRAM cell delays derated by 10% instead of 5%, and
+takes the slack of those paths as estimates. The SRAM arcs of both timing
+models come from the same typical view. The clock trees contain no SRAM
+delay, but the SRAM clock pins load them with their typical capacitance at
+every corner.
+
+.. FIGURES r17
+
+===========  ===================  ===================  =======================================
+mode         setup, worst (ns)    hold, worst (ns)     recovery and removal, worst (ns)
+===========  ===================  ===================  =======================================
+``func``     +1.062 (ss)          +0.103 (ff)          +5.947 (ss), +0.100 (ff)
+``shift``    +9.529 (ss)          +0.103 (ff)          +10.215 (ss), +19.197 (ss)
+===========  ===================  ===================  =======================================
+
+Slack is the worst over the ss, tt and ff corners, with the corner in
+parentheses. Paths through the SRAMs are estimates as above.

@@ -143,3 +143,44 @@ below the cut. The sign-off read the layout built with 2.5 mm. The hand-off
 equivalence step at the end of the run found the flow changed and rebuilt
 the back end with 3 mm, and wrote a DEF identical to the signed-off one
 (sha256 48a7ef0d...), since no feed is cut at either length.
+
+Integration figures of r08
+--------------------------
+
+These figures stood in the integration notes while the layout of r08 was the
+hand-off layout. They come from the views and the sign-off report of r08.
+
+The timing models carry the insertion delay of each domain as its clock tree
+paths. The table gives them for an ideal edge at the pin and without
+derates. The models are those of ``func`` and carry no tree path for
+``scan_clk``.
+
+=============  ====================  ====================
+clock          ss, rise (ns)         ff, rise (ns)
+=============  ====================  ====================
+``core_clk``   2.68 to 3.00          0.95 to 1.08
+``cfg_clk``    1.54 to 1.73          0.52 to 0.62
+``smp_clk``    1.66 to 1.72          0.59 to 0.61
+``rec_clk``    1.23 to 1.38          0.41 to 0.49
+=============  ====================  ====================
+
+The sign-off fed each supply net with ideal supplies on its 22 met5 straps
+and took 148.0 mW of total power (an estimate, SRAM power from the typical
+view). Against the 3% of the supply (54 mV) that the specification allows
+over the whole chip, the block used 3.6% and left 52.0 mV (2.89% of the
+supply) to the chip grid.
+
+=====  ==========================  ======================
+rail   worst static drop           place
+=====  ==========================  ======================
+VGND   1.96 mV, 0.109% of 1.8 V    ``core_trunk_tap_1``
+VPWR   1.66 mV, 0.092% of 1.8 V    ``core_trunk_tap_14``
+=====  ==========================  ======================
+
+The hand-off check passed 22 of its 23 items and failed the pin map, which
+still gave the pins of the 1.0 layout, so the OpenSTA reads did not run.
+With the pin map generated again from the LEF of r08, the check run
+afterwards on the same views passed all 23 items, and both OpenSTA reads
+passed. On the bad view folder the check failed nine items, the seven
+planted faults and the two that follow from the missing files, and OpenSTA
+stopped at the helper call. The bad folder was not run again for r08.
