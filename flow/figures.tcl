@@ -67,9 +67,10 @@ proc within {value limit} {
     expr {$value <= $limit ? "pass" : "FAIL"}
 }
 
-# utilization
+# utilization after the back end
 # Taps and fill are left out. The database carries the repair and clock
-# buffers, so the figure lies above the starting utilization of the netlist.
+# buffers, so the figure lies above the starting utilization, which the area
+# check judges on the netlist.
 if {$mode eq "func"} {
     set dbu [$block getDbUnitsPerMicron]
     set cell_area 0.0
@@ -86,8 +87,8 @@ if {$mode eq "func"} {
     set core [$block getCoreArea]
     set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
     set free_area [expr {$core_area - $keepout_width * $keepout_height}]
-    figure utilization - [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $free_area}]] % \
-        [format %.1f [expr {100.0 * $core_utilization}]] "start"
+    figure utilization - [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $free_area}]] % - \
+        "after the back end"
 }
 
 # built tree

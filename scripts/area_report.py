@@ -8,7 +8,8 @@ import collections
 import re
 import sys
 
-CELL = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
+CELL = re.compile(r"(?:(?<=;)|^)\s*(sky130_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
+STATEMENT = re.compile(r"(?:(?<=;)|^)\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*\.", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", re.S)
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)", re.M)
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "COUT", "SUM", "HI", "LO"}
@@ -109,6 +110,13 @@ def read_netlist(path):
         cells.append((clean(match.group(2)), match.group(1), pins))
     if not cells:
         sys.exit(f"area_report: no cells read from {path}")
+
+    # every instance statement must be read as a cell of the kit
+    statements = STATEMENT.findall(text)
+    if len(statements) != len(cells):
+        others = collections.Counter(kind for kind, _ in statements if not kind.startswith("sky130_"))
+        sys.exit(f"area_report: {len(statements)} instances in {path}, {len(cells)} read as cells"
+                 + (f" ({', '.join(f'{n} {k}' for k, n in others.most_common(3))})" if others else ""))
     return cells
 
 
@@ -295,16 +303,25 @@ def main():
             print(f"{unit:14s} " + " ".join(f"{row[c]:11.2f}" for c in columns) + f" {sum(row.values()):11.2f}")
         print()
 
+    figures = {"synthesized netlist": utilization}
     if args.scanned:
         text = open(args.scanned).read()
         start = text.find("\nCOMPONENTS")
         end = text.find("END COMPONENTS")
         if start < 0 or end < 0:
             sys.exit(f"area_report: no components in {args.scanned}")
-        scanned = sum(area(master) for name, master in COMPONENT.findall(text[start:end])
-                      if not name.startswith("TAP_"))
-        print(f"area_report: scanned netlist before placement {100.0 * (scanned + spare_area) / free:.2f}% "
-              f"with the spare cells")
+        scanned = 0.0
+        taps = 0.0
+        for name, master in COMPONENT.findall(text[start:end]):
+            if name.startswith("TAP_"):
+                taps += area(master)
+            else:
+                scanned += area(master)
+        if scanned <= by_class["macros"]:
+            sys.exit(f"area_report: no cells in {args.scanned}")
+        figures["scanned netlist"] = 100.0 * (scanned + spare_area) / free
+        print(f"area_report: scanned netlist before placement {figures['scanned netlist']:.2f}% with the spare "
+              f"cells, {100.0 * (scanned + spare_area + taps) / free:.2f}% with the taps as well")
 
     if args.backend:
         added = backend(args.backend, sizes, cells)
@@ -319,19 +336,22 @@ def main():
 
     status = 0
     if args.floorplan_log:
-        figures = re.findall(r"floorplan: starting utilization ([\d.]+)%", open(args.floorplan_log).read())
-        if not figures:
+        printed = re.findall(r"floorplan: starting utilization ([\d.]+)%", open(args.floorplan_log).read())
+        if not printed:
             print(f"area_report: FAIL, no starting utilization in {args.floorplan_log}")
             status = 1
-        elif abs(float(figures[-1]) - round(netlist_only, 2)) > 0.005:
-            print(f"area_report: FAIL, the floorplan gives {figures[-1]}%, this measure {netlist_only:.2f}%")
+        elif abs(float(printed[-1]) - round(netlist_only, 2)) > 0.005:
+            print(f"area_report: FAIL, the floorplan gives {printed[-1]}%, this measure {netlist_only:.2f}%")
             status = 1
     if args.limit is not None:
-        if round(utilization, 2) > args.limit:
-            print(f"area_report: FAIL, starting utilization {utilization:.2f}% is above {args.limit:.2f}%")
-            status = 1
-        else:
-            print(f"area_report: PASS, starting utilization {utilization:.2f}% is within {args.limit:.2f}%")
+        for name, value in figures.items():
+            if round(value, 2) > args.limit:
+                print(f"area_report: FAIL, starting utilization of the {name} {value:.2f}% is above "
+                      f"{args.limit:.2f}%")
+                status = 1
+    if status == 0 and args.limit is not None:
+        print(f"area_report: PASS, starting utilization {max(figures.values()):.2f}% at most, within "
+              f"{args.limit:.2f}%")
     return status
 
 

@@ -479,15 +479,23 @@ area: $(FLOW_BUILD)/8_place.odb
 	    --scanned $(FLOW_BUILD)/6_scan_stitch.def \
 	    $(if $(wildcard $(FLOW_BUILD)/13_eco.def),--backend $(FLOW_BUILD)/13_eco.def) | tee $(CHECK_BUILD)/area.txt
 
-# The check must fail on the netlist with every plain flop placed twice, and
-# on a floorplan log whose figure differs from its own.
+# The check must fail on the netlist with every plain flop placed twice, on
+# a floorplan log whose figure differs from its own, on a netlist with cells
+# of an unknown library and on a scanned layout with 5,000 more scan-enable
+# buffers, each for its own reason.
+AREA_BAD := $(CHECK_BUILD)/area_bad
+define area_bad_case
+	if $(AREA_RUN) $(1) > $(AREA_BAD)/$(2).log 2>&1; then echo "area: passed $(3)"; exit 1; fi
+	grep -H "$(4)" $(AREA_BAD)/$(2).log
+endef
+
 area-bad: $(FLOW_BUILD)/8_place.odb
-	mkdir -p $(CHECK_BUILD)/area_bad
-	python3 tests/cases/area_extra_flops.py $(FLOW_BUILD)/synth.v $(CHECK_BUILD)/area_bad/synth.v
-	if $(AREA_RUN) --netlist $(CHECK_BUILD)/area_bad/synth.v > $(CHECK_BUILD)/area_bad/grown.log; then \
-	    echo "area: passed a netlist with every flop placed twice"; exit 1; fi
-	grep "^area_report: FAIL" $(CHECK_BUILD)/area_bad/grown.log
-	sed 's/starting utilization [0-9.]*%/starting utilization 44.00%/' $(FLOW_BUILD)/1_floorplan.log > $(CHECK_BUILD)/area_bad/floorplan.log
-	if $(AREA_RUN) --netlist $(FLOW_BUILD)/synth.v --floorplan-log $(CHECK_BUILD)/area_bad/floorplan.log \
-	    > $(CHECK_BUILD)/area_bad/log.log; then echo "area: passed a floorplan log with another figure"; exit 1; fi
-	grep "^area_report: FAIL" $(CHECK_BUILD)/area_bad/log.log
+	mkdir -p $(AREA_BAD)
+	python3 tests/cases/area_bad_inputs.py grown $(FLOW_BUILD)/synth.v $(AREA_BAD)/grown.v
+	$(call area_bad_case,--netlist $(AREA_BAD)/grown.v,grown,a netlist with every flop placed twice,FAIL$(comma) starting utilization of the synthesized netlist)
+	sed 's/starting utilization [0-9.]*%/starting utilization 44.00%/' $(FLOW_BUILD)/1_floorplan.log > $(AREA_BAD)/floorplan.log
+	$(call area_bad_case,--netlist $(FLOW_BUILD)/synth.v --floorplan-log $(AREA_BAD)/floorplan.log,log,a floorplan log with another figure,FAIL$(comma) the floorplan gives 44.00%)
+	python3 tests/cases/area_bad_inputs.py unknown $(FLOW_BUILD)/synth.v $(AREA_BAD)/unknown.v
+	$(call area_bad_case,--netlist $(AREA_BAD)/unknown.v,unknown,a netlist with unknown cells,read as cells (4000 other_lib__nand2_1))
+	python3 tests/cases/area_bad_inputs.py scan_tree $(FLOW_BUILD)/6_scan_stitch.def $(AREA_BAD)/scanned.def
+	$(call area_bad_case,--netlist $(FLOW_BUILD)/synth.v --scanned $(AREA_BAD)/scanned.def,scanned,a scanned layout with 5$(comma)000 more buffers,FAIL$(comma) starting utilization of the scanned netlist)
