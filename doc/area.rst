@@ -4,17 +4,24 @@ Area
 The core keeps the outline of release 1.1, 2872.24 x 2211.36 um, sized for a
 starting utilization of 46% at 1.3:1. Utilization is the area of the standard
 cells and the macros over the core less the 250 x 200 um keep-out, which
-leaves 6,301,556.65 um2. The starting figure is taken on the synthesized
-netlist as the floorplan stage measures it: flops at the area of their scan
-twins, because they are swapped after the floorplan, the spare cells that
-placement adds counted in, and taps and fill left out.
+leaves 6,301,556.65 um2. The starting figure is that of the scanned netlist
+before placement. The floorplan stage measures it on the synthesized netlist
+with flops at the area of their scan twins, because they are swapped after
+the floorplan. Taps and fill are left out, because the core was sized from
+the cells and the macros alone: (0.40 + 2.31) mm2 / 0.46 + 0.05 mm2 gives
+the 5.94 mm2 of the plan with no room for taps. The spare cells that
+placement adds are counted in.
 
-``scripts/area_report.py`` computes that figure from the synthesized netlist,
-the LEF sizes and the spare cells of the placed DEF, and ``make area`` (part
-of ``make checks`` and of CI) fails when it is above 46.00% or when the
-floorplan log prints another figure for the netlist alone. ``make area-bad``
-shows it failing on the netlist with every plain flop placed twice (49.06%)
-and on a floorplan log that prints 44.00%.
+``scripts/area_report.py`` computes the figure twice: on the synthesized
+netlist at its scan twins, and on the scanned layout (``6_scan_stitch``),
+which also holds the scan-enable buffers and the lockup latches, each with
+the spare cells of the placed DEF. ``make area`` (part of ``make checks`` and
+of CI) fails when either is above 46.00%, when the floorplan log prints
+another figure for the netlist alone, or when an instance of the netlist is
+not read as a cell of the kit. ``make area-bad`` shows each reason on its
+own input: the netlist with every plain flop placed twice (49.06%), a
+floorplan log that prints 44.00%, 4,000 gates renamed to another library,
+and the scanned layout with 5,000 more scan-enable buffers (46.41%).
 
 Figures
 -------
@@ -22,28 +29,34 @@ Figures
 The figures of 1.3 come from run r19, a rebuild of commit 261dd80 with its
 own flow to ``13_eco``. Release 1.3 is the netlist of 1.2 with a metal-only
 change on spare cells, so its netlist is that of 1.2. The figures of 2.0 come
-from the build of commit 5472391 that run r17 signed off; the build of commit
-ccb93ed gives the same netlist.
+from the build of commit 5472391 that run r17 signed off. ``rtl/`` has not
+changed since, and the synthesized netlist of a later build has the same
+sha256.
 
 =============================================  ========  ========
 measure                                        1.3       2.0
 =============================================  ========  ========
-netlist at its scan twins with the macros      45.95%    45.05%
-the same with the spare cells (the figure)     46.10%    45.19%
-scanned netlist before placement, spares in    46.13%    45.22%
+netlist at its scan twins (the floorplan's)    45.95%    45.05%
+the same with the spare cells                  46.10%    45.19%
+scanned netlist with the spare cells           46.13%    45.22%
+the same with the taps                         47.18%    46.27%
 placed, with placement repair, taps out        46.96%    45.96%
 placed, with placement repair and taps         48.01%    47.01%
 after the back end, taps and fill out          47.32%    47.01%
 =============================================  ========  ========
 
 The 47.0% that the record of release 2.0 gave as its starting utilization is
-the placer's design area after placement (``Design area 2962436 um^2 47%
-utilization`` in ``8_place.log``). That figure counts the 52,922 taps
-(66,216 um2) and the 46,598 um2 of buffers and remapped cells that placement
-repair adds, so it is no starting figure. Measured as the floorplan measures
-it, release 2.0 lies at 45.19% and release 1.3 at 46.10%. Release 1.3 was
-above the target by 0.10 points, which its record did not show, because it
-gave the target as the figure.
+a figure of the layout, not of the netlist. Two figures of the 2.0 build
+round to it: the placer's design area after placement (``Design area 2962436
+um^2 47% utilization`` in ``8_place.log``, 47.01%), which counts the 52,922
+taps (66,216 um2) and the 46,598 um2 of buffers and remapped cells that
+placement repair adds, and the utilization after the back end that the
+figures check printed beside the starting target (47.01%). The 47.7% after
+the back end in the README of 2.0 is the sign-off's figure, taps included,
+over the whole core. Measured as the floorplan measures it, release 2.0 lies
+at 45.22% at most and release 1.3 at 46.13%. The layout of release 1.2,
+which 1.3 keeps, was above the target by 0.13 points, which its records did
+not show, because they gave the target as the figure.
 
 By class
 --------
@@ -75,16 +88,19 @@ all of it. In 1.3 synthesis mapped 6,107 registers with a hold path to the
 enable flop ``edfxtp_1``, whose scan twin ``sedfxtp_1`` takes 36.28 um2
 against 26.28 um2 for ``sdfxtp_1``. With the 249 bank gates of 2.0 those
 registers load only when their gate opens, so 5,986 of them became plain
-flops (-59,915 um2). The gates added 5,608 um2. The flops counted 34 more,
+flops (-59,917 um2). The gates added 5,608 um2. The flops counted 34 more,
 among them the registers of the 1.3 change, which 1.3 put on 16 spare flops
 and which 2.0 has in its RTL. Flops fed back from their own output through a
 single cell fell from 1,299 to 689.
 
 The adder cells rose by 3,497 um2, 3,084 um2 of it in ``psync``. For its
-gates, 2.0 updates the per-channel state of ``psync`` (``acc``,
-``sample_index``, ``pointer``, ``symbol``, ``position``, ``slot``) in one
-block per channel, each with its own adder, where 1.3 had one adder and
-wrote its result to the selected channel.
+gates, 2.0 updates the per-channel state of ``psync`` in one block per
+channel, each with its own arithmetic, where 1.3 had one adder and wrote its
+result to the selected channel. The adder cells that reach ``freq_next`` grew
+by 1,974 um2 and those that reach ``acc`` by 831 um2. The other per-channel
+counters use ``xor`` and ``inv`` cells. The combinational logic of ``psync``
+as a whole grew by only 700 um2, because the multiplexers that wrote the
+selected channel went.
 
 By unit
 -------
@@ -117,9 +133,10 @@ memory wrappers       10,386.16     8,234.33      -2,151.83
 spare cells           9,371.49      8,969.85      -401.64
 ====================  ============  ============  ==========
 
-Every unit lost area. The flops fell in every unit that gained bank gates.
-``u_status``, whose registers were plain flops in 1.3 already, lost logic
-alone (986 um2).
+Every unit lost area. The flops fell in every unit that gained bank gates
+apart from ``u_status``, whose registers were plain flops in 1.3 already. It
+gained six gates (135 um2) and lost 986 um2 of logic and 175 um2 of
+buffers.
 
 After the back end
 ------------------
@@ -150,32 +167,45 @@ bank whose registers span more than one group of 16 within 100 um gets a copy
 of its gate for each further group, and 1,916 of the copies are
 ``sdlclkp_4``. The copies drive their registers without a tree below them,
 and 2.0 has 249 fewer tree cells than 1.3. Placement repair is the largest addition in both
-releases: about 7,400 buffers (``rebuffer``) and 1,600 remapped cells.
+releases: 7,420 buffers (``rebuffer``) and 1,608 remapped cells in 2.0, and
+8,053 and 1,869 in 1.3.
 
 Candidates
 ----------
 
-Release 2.0 meets the 46.00% with 0.81 points to spare, so no recovery is
-built for it, and none of the candidates below changes the design. Each is
-listed with its first estimate of the area at the starting figure.
+Release 2.0 meets the 46.00% with 0.78 points to spare at the higher of its
+two figures, so no recovery is built for it, and none of the candidates below
+changes the design. Each is listed with its first estimate at the starting
+figure and with what the review of the plan (:doc:`design_review`, AR4 to
+AR7) found against it.
 
 ======================  ============  =======================================================
-candidate               estimate      basis
+candidate               estimate      basis and finding
 ======================  ============  =======================================================
 keep policy             12,372 um2    synthesis of the same RTL without the policy that keeps
-                        (0.20 pt)     registers equal or constant after reset (207 fewer
-                                      flops); the sign-off's register comparison pairs flops
-                                      by name, so each merged register would need a listing
-shared adders in        about         the adder cells that ``psync`` gained in 2.0, from one
-``psync``               3,000 um2     adder for each channel's state where 1.3 shared one
-hold paths left         up to         689 flops fed back through one cell (6,142 um2 of such
-                        6,142 um2     cells) and 121 enable flops, 90 of them in ``u_rs``
-                                      (10.01 um2 each against a plain flop), less the gates
-                                      that would hold them
-gate drive              633 um2       ``sdlclkp_2`` in place of ``sdlclkp_4`` saves 2.50 um2
-                                      on each of the 253 gates, and 4,795 um2 more on the
-                                      1,916 copies after the back end
+                        (0.20 pt)     registers equal or constant after reset: 207 fewer
+                                      flops, and the 121 enable flops mapped to plain flops
+                                      (about 1,211 um2 of the figure). Rejected as it
+                                      stands, because bit 4 of three Gray pointers merges
+                                      into the binary pointers that the crossings do not
+                                      list, and one ``read_pending`` would serve four SRAM
+                                      wrappers 0.9 mm apart (AR5)
+shared adders in        700 to        the adder cells of ``freq_next`` and ``acc`` less the
+``psync``               2,800 um2     multiplexers that one shared adder needs again; no case
+                                      was found that breaks the 16-cycle slot (AR6)
+hold paths left         about         395 ``a22o_1`` hold multiplexers (3,460 um2) and the 121
+                        4,500 um2     enable flops, 90 of them in ``u_rs`` (10.01 um2 each
+                                      against a plain flop), less the gates that would hold
+                                      them. The other flops fed back through one cell are
+                                      counters, adders and registers kept on the free clock,
+                                      such as the reset registers of ``u_clkctl_*`` (AR7)
+gate drive              623 um2       ``sdlclkp_2`` in place of ``sdlclkp_4`` saves 2.50 um2
+                                      on each of the 249 bank gates. Rejected, because at the
+                                      38 fF of a group it gives 0.202 ns of clock slew at tt
+                                      against the limit of 0.15 ns, and each gated register
+                                      would come about 0.068 ns later at ss, against
+                                      0.089 ns of kept ``scan_clk`` margin (AR4)
 ======================  ============  =======================================================
 
-Word lengths were not narrowed. The candidates together come to about
-22,000 um2, or 0.35 points.
+Word lengths were not narrowed. The two candidates that the review left open
+come to between 5,200 and 7,300 um2, or about 0.1 points.

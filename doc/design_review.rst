@@ -1300,6 +1300,141 @@ The cases below were worked by hand and held for the plan as read.
        apart from the port gate of G1
      - read
 
+Review of the area plan (release 2.1)
+-------------------------------------
+
+The area plan of release 2.1 (:doc:`area`) was read afresh against the
+requirements, the architecture's measure of utilization and
+:doc:`specification`, with ``scripts/area_report.py``, ``make area`` and
+``make area-bad``. The figures were recomputed with separate parsers of the
+LEF, DEF and Verilog on the build of release 2.0, on the rebuild of 1.3 in
+run r19 and on the 2.0 RTL synthesized without the keep policy, and the scan
+twin of every flop was compared by instance with the scan swap. Gate slews
+come from the Liberty tables of the kit at tt and ss, without wire. Nothing
+was placed, timed or signed off for the review, and the crossings check was
+not run on the netlist without the keep policy. AR4 and AR5 are faults of
+candidates that the plan does not build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test
+   * - AR1
+     - Taps are inserted with the supply grid, before scan, so the scanned
+       layout ``6_scan_stitch`` holds 52,922 of them (66,216 um2). Counted
+       as cells they put 2.0 at 46.27% with the spare cells, the one reading
+       above 46%. The plan left taps out without a reason.
+     - minor
+     - :doc:`area` says that taps are out because the plan sized the core
+       from cells and macros alone, with no room for taps, and gives the
+       figure with taps beside it.
+     - ``make area`` prints the scanned figure with and without taps
+   * - AR2
+     - The limit was held on the synthesized netlist with the spare cells,
+       and the scanned figure was printed but not judged. Scan adds
+       1,836.76 um2 in 2.0 (114 ``buf_8`` of the scan-enable tree, five
+       lockup latches, eight scan-out gates). A netlist at 45.90% whose
+       scan-enable tree grew by 10,000 um2 would read 46.09% scanned and
+       still pass.
+     - minor
+     - The check holds the limit on the larger of the two figures.
+     - ``make area-bad``, the scanned layout with 5,000 more scan-enable
+       buffers (46.41%)
+   * - AR3
+     - The figures check printed the utilization after the back end
+       (47.006%) in a row whose limit column gave the starting target, and
+       the placer's design area with taps is 47.011%. Both round to the
+       47.0% of the 2.0 record, so the source of that figure cannot be told.
+     - minor
+     - :doc:`area` names both. The figures check labels its figure as after
+       the back end, with no limit beside it.
+     - figures check output
+   * - AR4
+     - ``sdlclkp_2`` in place of ``sdlclkp_4``: at 38 fF and tt with
+       0.12 ns input slew the table gives 0.202 ns of rise transition
+       against the limit of 0.15 ns (``sdlclkp_4``: 0.126 ns). With the same
+       margin it drives about 22 fF, while 16 ``sdfxtp_1`` clock pins take
+       28.4 fF. At ss each gated register comes about 0.068 ns later,
+       against 0.044 ns of ``scan_clk`` spread and 0.089 ns of insertion
+       margin left.
+     - serious (candidate)
+     - Rejected. The estimate counted the four root gates as well, so it is
+       623 um2 for the bank gates.
+     - figures check (clock slew at tt, insertion and spread at ss) on any
+       layout that tries it
+   * - AR5
+     - Without the keep policy 207 flops go, among them bit 4 of
+       ``u_sample_fifo.rd_gray`` and ``wr_gray`` and of
+       ``u_stream_fifo.rd_gray``, which merge into the binary pointers. The
+       synchronizers of bit 4 would then sample registers that the crossing
+       list does not name. ``window_ram1`` to ``window_ram3`` would lose
+       ``read_pending`` to the one of ``window_ram0``, so one flop would
+       enable capture gates about 0.9 mm apart, and ``m_axis_tlast`` would
+       become an inverter of ``m_axis_tkeep[2]``. The same run also mapped
+       the 121 enable flops to plain flops, so the 12,372 um2 is not due to
+       the 207 flops alone. Every register of ``u_clkctl_*`` stays.
+     - serious (candidate)
+     - Rejected as it stands. A later attempt would keep the crossing
+       sources, the wrapper registers and the port registers by a list, and
+       be estimated again.
+     - sign-off's crossings and register comparison on that netlist
+   * - AR6
+     - The adder cells that ``psync`` gained reach ``freq_next``
+       (+1,974 um2) and ``acc`` (+831 um2), not the counters that the plan
+       named, which use ``xor`` and ``inv`` cells. The combinational logic
+       of ``psync`` grew by only 700 um2 net, so the 3,000 um2 left out the
+       multiplexers that a shared adder brings back. No case was found that
+       breaks the 16-cycle slot: a word is popped only in phase 0 and
+       ``freq_next`` is written for one channel a slot.
+     - minor
+     - Estimate of 700 to 2,800 um2, based on ``freq_next`` and ``acc``.
+     - synthesis of the shared form and the ``psync`` unit bench
+   * - AR7
+     - The 689 flops fed back through one cell include the arithmetic
+       itself (39 full adders of ``acc``, 808 um2, and 83 counter cells) and
+       registers that the gating keeps on the free clock, such as
+       ``u_clkctl_core.async_rst_n_q``, whose hold path taken away would put
+       the register that releases the core reset behind a gate enabled by
+       the release logic. The hold multiplexers are mostly 395 ``a22o_1``
+       (3,460 um2).
+     - minor
+     - Estimate of about 4,500 um2 before gates, from the multiplexers of
+       gated units and the enable flops.
+     - a list of the candidate registers checked against the gating rules
+   * - AR8
+     - :doc:`area` said that the flops fell in every unit that gained gates
+       (``u_status`` gained six and kept its flops), gave -59,915 um2 for
+       -59,917, gave the 2.0 repair counts for both releases and put the
+       miss of the target on 1.3 where it is the layout of 1.2, which 1.3
+       keeps. The README, the 2.0 release note and r17 give 47.0% as the
+       starting figure.
+     - minor
+     - Corrected in :doc:`area`; the README of 2.1 gives the measured
+       figure, and the 2.0 note and r17 carry a correction.
+     - none
+   * - AR9
+     - When the floorplan figure differed, the script still ended with a
+       PASS line and returned 1. Both bad cases grepped any FAIL line. A
+       netlist with 4,000 cells written after the statement before them on
+       one line read 43.50% and passed the limit, caught only by the
+       floorplan comparison, which no bad input covered.
+     - minor
+     - One verdict line. Cells are read after a semicolon as well, and every
+       instance statement must be read as a cell of the kit. Each bad case
+       greps its own message.
+     - ``make area-bad``, 4,000 gates of another library
+
+The review found the recount of both netlists equal to the floorplan's
+prints (531,294.55 um2 and 588,027.72 um2 of cells at their scan twins),
+every flop of both netlists equal to its twin at the scan swap, the rows left
+after the keep-out cut within 0.003 points of the measure, and every figure
+of the tables of :doc:`area` equal to the script's output.
+
 Findings while closing the layout of release 2.0
 ------------------------------------------------
 

@@ -60,7 +60,8 @@ Open
   (``make equiv-final``) gives no answer on the gate copies, so ``make
   signoff`` exits 1 while the sign-off passes.
 * The starting utilization at the kept outline is 47.0%, against the 46% of
-  the plan.
+  the plan. Corrected in release 2.1: that figure is one of the layout, and
+  the netlist of 2.0 lies at 45.22% at the floorplan's measure (:doc:`area`).
 * The kept clock margins hold with 0.137 ns (``core_clk``) and 0.089 ns
   (``scan_clk``) to spare.
 * Four mutants survive the locked bench (26 of 30 caught); two least

@@ -178,3 +178,7 @@ Open
   spread is 0.556 ns against 0.6 ns.
 * The starting utilization at the kept outline is 47.0% against the plan's
   46%; the gates and their copies add cells and the outline stays that of 1.1.
+  Corrected in run r19: 47.0% is a figure of the layout (taps and placement
+  repair in), the netlist of this run lies at 45.22% at the floorplan's
+  measure, and the 46% of the r11 and r13 columns is the target, not a
+  measure (:doc:`../doc/area`).
