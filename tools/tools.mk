@@ -4,7 +4,7 @@ THREADS ?= 8
 
 SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -exit -threads $(THREADS)
-SIM_RUN = poppy sim
+SIM_RUN = poppy sim --threads 4 --build-threads 4
 EQUIV_RUN = eqcheck --config
 
 # simulator options that the project's own checks use
