@@ -123,6 +123,57 @@ mutant-25:
 	done
 	@echo "mutant-25: the bench fails as expected"
 
+# The sample FIFO bench must fail on a copy in which bit 14 of memory entry 14
+# reads as 1 (mutant 13 of the draw on commit 2abc08e), in the data case that
+# compares every word taken with the word put in, and in its check that every
+# entry held every bit at 0. The sequence cases fail on it first, so the error
+# limit of Verilator is raised past their failures.
+MUTANT_13 := $(abspath $(BUILD))/mutant-13
+MUTANT_13_LINES := ': data, [a-z0-9 ,]*: word [0-9a-f]* taken, [0-9a-f]* put in$$' ': data: entry 14 saw bits'
+
+.PHONY: mutant-13
+
+mutant-13:
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not defined"; exit 1; }
+	rm -rf $(MUTANT_13)
+	mkdir -p $(MUTANT_13)
+	patch --batch --no-backup-if-mismatch -o $(MUTANT_13)/sample_fifo.sv $(ROOT)/rtl/sample_fifo.sv < $(ROOT)/tests/cases/sample_fifo_mutant_13.patch
+	sed 's#^rtl/sample_fifo.sv$$#$(MUTANT_13)/sample_fifo.sv#' files.f > $(MUTANT_13)/files.f
+	grep -qx '$(MUTANT_13)/sample_fifo.sv' $(MUTANT_13)/files.f
+	cd $(ROOT) && { $(SIM_RUN) -f $(MUTANT_13)/files.f $(HERE)/sample_fifo_tb.sv > $(MUTANT_13)/sim.log 2>&1 || true; }
+	cd $(ROOT) && verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --Mdir $(MUTANT_13)/verilator -f $(MUTANT_13)/files.f $(HERE)/sample_fifo_tb.sv --top-module sample_fifo_tb -o sim \
+	  > $(MUTANT_13)/build.log
+	cd $(ROOT) && { $(MUTANT_13)/verilator/sim +verilator+error+limit+100000 > $(MUTANT_13)/verilator.log 2>&1 || true; }
+	for log in sim verilator; do \
+	  grep -q '^[0-9]* passed, [0-9]* failed' $(MUTANT_13)/$$log.log || { echo "mutant-13: the bench did not finish in $$log"; exit 1; }; \
+	  if grep -q '^BENCH PASS' $(MUTANT_13)/$$log.log; then echo "mutant-13: the bench passed in $$log"; exit 1; fi; \
+	  for line in $(MUTANT_13_LINES); do \
+	    grep -m 1 -H "$$line" $(MUTANT_13)/$$log.log || { echo "mutant-13: no '$$line' in $$log"; exit 1; }; \
+	  done; \
+	  grep -H '^[0-9]* passed, [0-9]* failed' $(MUTANT_13)/$$log.log; \
+	done
+	@echo "mutant-13: the bench fails as expected"
+
+# The clear of taken_gray with a beat still presented, the then arm of
+# beat_held in rtl/stream_fifo.sv, is left unreached by the top-level bench.
+# The stream bench must reach it, seen in Verilator's line and branch coverage.
+TAKEN_HELD := $(abspath $(BUILD))/taken-held
+TAKEN_HELD_LINE := taken_gray <= beat_held ? 2'b10 : 2'b00;
+
+.PHONY: taken-held-coverage
+
+taken-held-coverage:
+	rm -rf $(TAKEN_HELD)
+	mkdir -p $(TAKEN_HELD)
+	cd $(ROOT) && verilator --binary --timing --coverage-line -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --Mdir $(TAKEN_HELD)/verilator -f $(HERE)/files.f $(stream_fifo_FILES) $(HERE)/stream_fifo_tb.sv \
+	  --top-module stream_fifo_tb -o sim > $(TAKEN_HELD)/build.log 2>&1 || { tail -20 $(TAKEN_HELD)/build.log; exit 1; }
+	cd $(ROOT) && { $(TAKEN_HELD)/verilator/sim $(stream_fifo_RUN_ARGS) +verilator+coverage+file+$(TAKEN_HELD)/coverage.dat \
+	  > $(TAKEN_HELD)/verilator.log 2>&1 || true; }
+	$(call bench_verdict,$(TAKEN_HELD)/verilator.log,$(stream_fifo_MISS_COUNT),$(stream_fifo_MISSES))
+	python3 ../coverage_point.py $(TAKEN_HELD)/coverage.dat $(ROOT)/rtl/stream_fifo.sv "$(TAKEN_HELD_LINE)" cond_then
+
 # The stream bench must fail on each copy of the stream FIFO in
 # tests/cases/stream_fifo, in each case listed for that copy and with its MISS
 # line. Verilator stops at its first $error unless the error limit is raised.

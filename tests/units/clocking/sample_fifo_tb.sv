@@ -90,19 +90,43 @@ module sample_fifo_tb;
     end
   endtask
 
-  // sample source with a sequence number in i and q
+  // sample source with a sequence number in i and q, or a data pattern
   int next_seq = 1;
   int sample_spacing = 4;
   bit source_on = 1'b0;
+  bit pattern_on = 1'b0;
+  int pattern_start = 0;
+
+  // 16 sweeps of a walking one and of a walking zero over the 27 bits, then
+  // random words; a sweep of 27 moves the FIFO entry of each bit by 11 of 16
+  localparam int Sweeps = 16;
+
+  function automatic logic [26:0] pattern_word(input int index);
+    logic [31:0] mixed;
+    if (index < 27 * Sweeps) begin
+      return 27'd1 << (index % 27);
+    end else if (index < 2 * 27 * Sweeps) begin
+      return ~(27'd1 << (index % 27));
+    end
+    mixed = 32'(index) * 32'h9e3779b1;
+    mixed = mixed ^ (mixed >> 15);
+    mixed = mixed * 32'h85ebca6b;
+    mixed = mixed ^ (mixed >> 13);
+    return mixed[26:0];
+  endfunction
 
   // stimulus changes on the falling edge, away from the sampling edge
   always @(negedge smp_clk_in) begin
     int wait_cycles;
     if (source_on) begin
       sample_valid <= 1'b1;
-      sample_i     <= 12'(next_seq >> 12);
-      sample_q     <= 12'(next_seq);
-      sample_chan  <= 3'(next_seq);
+      if (pattern_on) begin
+        {sample_chan, sample_i, sample_q} <= pattern_word(next_seq - pattern_start);
+      end else begin
+        sample_i    <= 12'(next_seq >> 12);
+        sample_q    <= 12'(next_seq);
+        sample_chan <= 3'(next_seq);
+      end
       next_seq++;
       wait_cycles = sample_spacing - 1;
     end else begin
@@ -136,7 +160,7 @@ module sample_fifo_tb;
   int gaps = 0;
 
   always @(posedge core_clk) begin
-    if (fifo_pop) begin
+    if (fifo_pop && !pattern_on) begin
       int seq;
       bit gap;
       seq = {fifo_data[23:12], fifo_data[11:0]};
@@ -160,6 +184,78 @@ module sample_fifo_tb;
         passed++;
       end
       last_seq = seq;
+    end
+  end
+
+  // every word taken against the word put in
+  // A word is put in at the smp_clk_free edge that accepts it, with the gap flag
+  // pending then. A taken word may pass over words put in only when it carries
+  // the gap flag and a flush of either side began after they were put in.
+  typedef struct packed {
+    logic [27:0] word;
+    logic [31:0] flush;
+  } put_t;
+
+  put_t put_in [$];
+  int flushes = 0;
+  int lost_words = 0;
+  string data_case = "power-up";
+  logic [27:0] seen_one [16];
+  logic [27:0] seen_zero [16];
+
+  always @(posedge dut.smp_clear) flushes++;
+  always @(posedge dut.core_clear) flushes++;
+
+  always @(posedge smp_clk_free) begin
+    if (dut.accept === 1'b1) begin
+      put_in.push_back('{{dut.gap_pending, sample_chan, sample_i, sample_q}, 32'(flushes)});
+    end
+  end
+
+  function automatic int live_words();
+    int count = 0;
+    foreach (put_in[index]) begin
+      count += int'(put_in[index].flush == 32'(flushes));
+    end
+    return count;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (fifo_pop) begin
+      int match;
+      int entry;
+      entry = int'(dut.rd_bin[3:0]);
+      seen_one[entry]  = seen_one[entry] | fifo_data;
+      seen_zero[entry] = seen_zero[entry] | ~fifo_data;
+      match = -1;
+      foreach (put_in[index]) begin
+        if (match < 0 && put_in[index].word === fifo_data) begin
+          match = index;
+        end
+      end
+      if (match == 0) begin
+        passed++;
+      end else if (match > 0 && fifo_data[27]) begin
+        for (int index = 0; index < match; index++) begin
+          if (put_in[index].flush == 32'(flushes)) begin
+            check(0, $sformatf("%s: word %07h taken, %07h put in before it and lost without a flush",
+                               data_case, fifo_data, put_in[index].word));
+          end
+        end
+        lost_words += match;
+        passed++;
+      end else begin
+        check(0, $sformatf("%s: word %07h taken, %07h put in", data_case, fifo_data,
+                           put_in.size() > 0 ? put_in[0].word : 28'hx));
+      end
+      if (match < 0) begin
+        match = 0;
+      end
+      repeat (match + 1) begin
+        if (put_in.size() > 0) begin
+          void'(put_in.pop_front());
+        end
+      end
     end
   end
 
@@ -290,6 +386,16 @@ module sample_fifo_tb;
       @(posedge smp_clk_in);
     end
     check(last_seq == next_seq - 1, $sformatf("%s: flow resumes (last %0d, sent %0d)", what, last_seq, next_seq - 1));
+    check(!fifo_valid, $sformatf("%s: empty after draining", what));
+  endtask
+
+  task automatic drain_words(input string what);
+    source_on = 1'b0;
+    repeat (4) @(posedge smp_clk_in);
+    for (int cycle = 0; cycle < 400 && (live_words() > 0 || fifo_valid); cycle++) begin
+      @(posedge smp_clk_in);
+    end
+    check(live_words() == 0, $sformatf("%s: %0d words put in since the last flush not taken", what, live_words()));
     check(!fifo_valid, $sformatf("%s: empty after draining", what));
   endtask
 
@@ -495,6 +601,106 @@ module sample_fifo_tb;
     end
     sample_spacing = 4;
     pop_spacing = 16;
+
+    // every bit of every entry at 0 and at 1, across stops and resets
+    pattern_on = 1'b1;
+    pattern_start = next_seq;
+    lost_words = 0;
+    for (int entry = 0; entry < 16; entry++) begin
+      seen_one[entry] = '0;
+      seen_zero[entry] = '0;
+    end
+    data_case = "data, walking bits";
+    sample_spacing = 1;
+    pop_spacing = 1;
+    source_on = 1'b1;
+    wait (next_seq - pattern_start >= 2 * 27 * Sweeps + 200);
+    drain_words(data_case);
+
+    data_case = "data, core stop";
+    source_on = 1'b1;
+    core_stop_req = 1'b1;
+    repeat (60) @(posedge smp_clk_in);
+    core_stop_req = 1'b0;
+    repeat (20) @(posedge smp_clk_in);
+    drain_words(data_case);
+
+    // the first word after each stop carries the gap flag into the next entry
+    data_case = "data, smp stops";
+    for (int stop = 0; stop < 32; stop++) begin
+      source_on = 1'b1;
+      repeat (3 + stop % 5) @(posedge smp_clk_in);
+      smp_stop_req = 1'b1;
+      @(posedge smp_stop_ack);
+      repeat (3) @(posedge smp_clk_in);
+      smp_stop_req = 1'b0;
+      wait (!smp_stop_ack);
+    end
+    drain_words(data_case);
+
+    // resets into a full FIFO
+    sample_spacing = 2;
+    pop_spacing = 16;
+    for (int pass = 0; pass < 6; pass++) begin
+      data_case = $sformatf("data, reset pass %0d", pass);
+      source_on = 1'b1;
+      repeat (30 + pass * 5) @(posedge smp_clk_in);
+      #(3.0 + pass * 7.5);
+      case (pass % 3)
+        0: begin
+          core_rst_in_n = 1'b0;
+          #(pass < 3 ? 200 : 2) core_rst_in_n = 1'b1;
+        end
+        1: begin
+          smp_rst_in_n = 1'b0;
+          #(pass < 3 ? 300 : 2) smp_rst_in_n = 1'b1;
+        end
+        default: begin
+          core_rst_in_n = 1'b0;
+          #70 smp_rst_in_n = 1'b0;
+          #90 core_rst_in_n = 1'b1;
+          #40 smp_rst_in_n = 1'b1;
+        end
+      endcase
+      repeat (60) @(posedge smp_clk_in);
+      drain_words(data_case);
+    end
+
+    // a reset of each side while that side is stopped
+    for (int side = 0; side < 2; side++) begin
+      data_case = side == 0 ? "data, core reset while stopped" : "data, smp reset while stopped";
+      source_on = 1'b1;
+      core_stop_req = side == 0;
+      smp_stop_req = side == 1;
+      repeat (10) @(posedge smp_clk_in);
+      if (side == 0) begin
+        core_rst_in_n = 1'b0;
+        #100 core_rst_in_n = 1'b1;
+      end else begin
+        smp_rst_in_n = 1'b0;
+        #120 smp_rst_in_n = 1'b1;
+      end
+      repeat (30) @(posedge smp_clk_in);
+      core_stop_req = 1'b0;
+      smp_stop_req = 1'b0;
+      repeat (40) @(posedge smp_clk_in);
+      drain_words(data_case);
+    end
+
+    begin
+      int complete = 0;
+      for (int entry = 0; entry < 16; entry++) begin
+        if (&seen_one[entry] && &seen_zero[entry]) begin
+          complete++;
+        end else begin
+          check(0, $sformatf("data: entry %0d saw bits %07h at 1 and %07h at 0",
+                             entry, seen_one[entry], seen_zero[entry]));
+        end
+      end
+      $display("data: %0d words offered, %0d of 16 entries saw every bit at 0 and at 1, %0d words lost at flushes",
+               next_seq - pattern_start, complete, lost_words);
+    end
+    sample_spacing = 4;
 
     foreach (earliest_edge[what]) begin
       $display("first sample after %s: smp_clk edge %0d to %0d", what, earliest_edge[what], latest_edge[what]);
