@@ -59,6 +59,13 @@ ci:
 	    "clocking-units=$(MAKE) -C tests/units/clocking" \
 	    "mutant-21=$(MAKE) -C tests/units/clocking mutant-21" \
 	    "mutant-25=$(MAKE) -C tests/units/clocking mutant-25" \
+	    "psync-unit=$(MAKE) -C tests/units/psync" \
+	    "mutant-2=$(MAKE) -C tests/units/psync mutant-2" \
+	    "tracker-vector-unit=$(MAKE) -C tests/units/tracker_vector" \
+	    "mutant-18=$(MAKE) -C tests/units/tracker_vector mutant-18" \
+	    "mutant-13=$(MAKE) -C tests/units/clocking mutant-13" \
+	    "taken-held-coverage=$(MAKE) -C tests/units/clocking taken-held-coverage" \
+	    "norm-energy-proof=$(MAKE) -C tests/units/eqdemap" \
 	    "mutant-proofs-bad=$(MAKE) mutant-proofs-bad" \
 	    "four-state=$(MAKE) bench-four-state bench-four-state-bad" \
 	    "rec-lost-bad=$(MAKE) rec-lost-bad" \
