@@ -337,12 +337,15 @@ control mutants   18 of 20 caught                                 19 of 20 caugh
 ``eqdemap.sv:98``, ``164``, ``165`` and the upper one of ``166``, and Doppler
 class 3 in ``tracker.sv:645``, ``659`` and ``660``. Every point that the
 coverage run with ``corners`` left uncovered, and every exclusion, is listed
-below. A point is excluded only where no legal input sequence in functional
-mode can reach it, and the exclusions are kept in ``signoff/flrx.toml``. An
-exclusion matches the text of a whole line, so two points that cannot be
-reached are kept in the count, because an exclusion for them would also
-remove points that can be reached. Every point marked "not reached" is a miss
-of the bench.
+below, at its line in the present RTL. That RTL is the one of the r17
+sign-off (commit 5472391), whose coverage report leaves eight points
+unreached, each of them in the table. A point is excluded only where no legal
+input sequence in functional mode can reach it, and the exclusions are kept in
+``signoff/flrx.toml``. An exclusion matches the text of a whole line, so two
+points that cannot be reached are kept in the count, because an exclusion for
+them would also remove points that can be reached. Every point marked "not
+reached" is a miss of the bench. The figures count only the top-level bench,
+so a point that a unit bench reaches stays unreached in them.
 
 ==============================  =================  ============================================================
 place                           kind               answer
@@ -350,49 +353,69 @@ place                           kind               answer
 ``rtl/clkctl.sv:99``            cond_then          Excluded, because ``scan_mode`` is held at 0 in functional
                                                    mode and only scan shift uses this arm.
 ``rtl/clkctl.sv:100``           cond_then          Excluded, as line 99.
-``rtl/deint.sv:66``             cond_then          Not reached. Both partitions of a channel must be full at
+``rtl/deint.sv:67``             cond_then          Not reached. Both partitions of a channel must be full at
                                                    once, and the decoder is sized (DR1) so that legal input at
                                                    the ports may never do this. A bench of ``deint`` alone that
                                                    withholds ``part_take`` across two blocks of one channel
                                                    would reach it.
-``rtl/deint.sv:138``            else               Not reached. A refused block (an overrun) must close, which
-                                                   the same sizing should prevent at the ports. The decoder's
-                                                   unit case is written to refuse one block, but the coverage
-                                                   figures count only the top-level bench.
-``rtl/eqdemap.sv:95``           cond_then          Excluded, because ``eqd_mod`` is the tracker's ``job_mod``,
+``rtl/deint.sv:142``            else               Reached, but it is no longer the point that was listed. The
+                                                   close of a refused block (an overrun) was a branch of its
+                                                   own at line 138 of commit 8916bab. The queue now takes a
+                                                   block only on ``closing && !drop``, so that close falls in
+                                                   the else of this line, which every pair that does not close
+                                                   a block also takes. Whether the bench closes a refused block
+                                                   is no longer measured.
+``rtl/eqdemap.sv:96``           cond_then          Excluded, because ``eqd_mod`` is the tracker's ``job_mod``,
                                                    which is reset to 0 and loaded only through its own clamp of
                                                    3 to 0.
-``rtl/eqdemap.sv:166``          cond_then (lower)  Unreachable, kept. The energy is zero-extended and never
-                                                   negative. It is not excluded because an exclusion matches
-                                                   the whole line and would hide the upper clamp as well.
+``rtl/eqdemap.sv:228``          cond_then (lower)  Unreachable, kept. The energy is zero-extended and never
+                                                   negative, so ``norm_energy`` never takes ``NORM_MIN``.
+                                                   ``make -C tests/units/eqdemap norm-energy-proof`` proves it
+                                                   by k-induction (depth 12) in SymbiYosys on ``eqdemap`` with
+                                                   free inputs from reset, and shows the upper clamp of the
+                                                   same line reached. With the energy sign-extended
+                                                   (``tests/cases/eqdemap_energy_signed.patch``) the proof
+                                                   fails (``norm-energy-proof-bad``). It is not excluded
+                                                   because an exclusion matches the whole line and would hide
+                                                   the upper clamp as well.
 ``rtl/reset_sync.sv:21``        cond_then          Excluded, as ``clkctl.sv:99``.
-``rtl/rs_berlekamp.sv:77``      case               Excluded, because ``state`` is reset to IDLE and only
+``rtl/rs_berlekamp.sv:78``      case               Excluded, because ``state`` is reset to IDLE and only
                                                    assigned its six named codes.
-``rtl/rs_berlekamp.sv:182``     case               Excluded, as line 77.
-``rtl/rs_chien_forney.sv:130``  case               Excluded, because ``state`` only holds IDLE, SCAN or FORNEY.
-``rtl/rs_chien_forney.sv:164``  case               Excluded, as line 130.
-``rtl/rs_sequencer.sv:270``     else               Not reached. A correction read must be refused because a
+``rtl/rs_chien_forney.sv:131``  case               Excluded, because ``state`` only holds IDLE, SCAN or FORNEY.
+``rtl/rs_sequencer.sv:274``     else               Not reached. A correction read must be refused because a
                                                    decoded byte takes the port in the same cycle. With
                                                    ``ACS_UNITS`` at 16 a codeword seems to be corrected and
                                                    copied between two of the decoder's byte bursts, so this may
                                                    be unreachable in this build, which has not been proved. A
                                                    build with 32 units, whose blocks take half as long, could
                                                    reach it.
-``rtl/rs_sequencer.sv:280``     else               Not reached. The same for a correction write.
-``rtl/rs_sequencer.sv:305``     else               Not reached. The same for a copy read.
-``rtl/rs_sequencer.sv:315``     else               Not reached. The same for a copy write.
-``rtl/rs_sequencer.sv:332``     case               Excluded, because ``state`` is reset to IDLE and only
+``rtl/rs_sequencer.sv:284``     else               Not reached. The same for a correction write.
+``rtl/rs_sequencer.sv:309``     else               Not reached. The same for a copy read.
+``rtl/rs_sequencer.sv:319``     else               Not reached. The same for a copy write.
+``rtl/rs_sequencer.sv:336``     case               Excluded, because ``state`` is reset to IDLE and only
                                                    assigned its seven named codes.
-``rtl/tracker.sv:192``          cond_then          Excluded, because ``trk_eq_mod`` carries the modulation that
-                                                   the psync took through its own clamp (``psync.sv:531``) and
+``rtl/stream_fifo.sv:240``      cond_then          Not reached by the top-level bench, which never holds a beat
+                                                   on the port (``m_axis_tready`` low) while the ``rec`` side
+                                                   clears ``taken_gray``, that is while it answers a ``core``
+                                                   flush or after its own request has ended. The stream FIFO
+                                                   unit bench reaches it 16 times in Verilator's coverage
+                                                   (``make -C tests/units/clocking taken-held-coverage``), and
+                                                   catches the bad copy ``no_held_beat``, which leaves this arm
+                                                   out. It stays unreached in the sign-off's figure.
+``rtl/tracker.sv:197``          cond_then          Excluded, because ``trk_eq_mod`` carries the modulation that
+                                                   the psync took through its own clamp (``psync.sv:716``) and
                                                    is never 3.
-``rtl/tracker.sv:240``          case               Unreachable, kept. ``state`` only holds its five named
+``rtl/tracker.sv:245``          case               Unreachable, kept. ``state`` only holds its five named
                                                    codes, but the text of the line (``default: begin``) also
-                                                   matches seven covered lines of the module.
-``rtl/tracker_phasor.sv:81``    case               Excluded, because the table is only read at positions 0 to
+                                                   matches six covered lines of the module.
+``rtl/tracker_phasor.sv:83``    case               Excluded, because the table is only read at positions 0 to
                                                    64.
-
 ==============================  =================  ============================================================
+
+The second ``case`` of the state in ``rs_berlekamp`` (line 182 of commit
+8916bab) and in ``rs_chien_forney`` (line 164) went with the clock gating of
+release 2.0 (commit d3967eb), which moved their datapath registers into gated
+banks, and their exclusions went with them.
 
 Six mutants survived run r04. In run r05 the bench catches two of them
 (22 by ``corners``, 93 by the AXI4-Lite checker), and the sign-off still
@@ -490,16 +513,26 @@ control logic (18 caught, 2 hung; mutant 101, an enable term of a clock gate,
 set aside by the sign-off's rule and redrawn). Mutant 0 is proved to change
 no output. The four survivors are listed with the test that would catch them.
 The first two are least significant bits of the datapath that the
-synchronizer's thresholds and the decoders absorb; no test written so far
-reaches them through the block's ports.
+synchronizer's thresholds and the decoders absorb, so the locked bench does
+not see them at the ports. Unit benches, which the sign-off does not run,
+catch all four.
 
 ======  ==============================================  ==========================================
 mutant  change                                          test that would catch it
 ======  ==============================================  ==========================================
-2       ``psync.sv:596``, ``corr_im[100]`` bit 0 stuck  none yet: a unit bench of ``psync`` that
-        at 0                                            compares the correlation sums exactly
-18      ``tracker_vector.sv:61``, ``y[0]`` inverted     none yet: a unit bench of the CORDIC
-                                                        vectoring that compares its outputs exactly
+2       ``psync.sv:596``, ``corr_im[100]`` bit 0 stuck  the ``psync`` unit bench (``make -C
+        at 0                                            tests/units/psync mutant-2``), which
+                                                        compares ``corr_re``, ``corr_im`` and
+                                                        ``power`` with the model at every update.
+                                                        Only channel 4 fails, first at update 276
+                                                        (``corr_im`` 222852 against 222853). The
+                                                        sign-off does not run it.
+18      ``tracker_vector.sv:61``, ``y[0]`` inverted     the ``tracker_vector`` unit bench (``make
+                                                        -C tests/units/tracker_vector
+                                                        mutant-18``), which compares the angle of
+                                                        4,724 vectors exactly. 841 of 7,873 checks
+                                                        fail, the first on (1, 0). The sign-off
+                                                        does not run it.
 26      ``clkctl.sv:78``, ``reset_edges[0]`` inverted   the ``clkctl`` unit bench
         in the count of ``rec`` reset edges             (``make -C tests/units/clocking
                                                         mutant-21``), which the sign-off does not run
@@ -512,9 +545,14 @@ Commit 2abc08e, which took the clock gates off the smp side of the sample
 FIFO for a while (see :doc:`power`), drew a fifth survivor there, mutant 13:
 bit 14 of ``memory[14]`` (a bit of a sample's I value) stuck at 1, so the
 sign-off counted 25 of 30, under its bar. With the gates back the draw holds
-another mutant at that place, but the weakness stands: a stuck bit in a
-sample word is not seen at the ports by the locked bench, because the
-decoders absorb it. It is listed here and not tested.
+another mutant at that place. The locked bench does not see a stuck bit in a
+sample word at the ports, because the decoders absorb it. The sample FIFO
+unit bench now compares every word taken with the word put in, and its data
+case requires every bit of every entry to be seen at 0 and at 1 (see
+:doc:`units/fifos`). ``make -C tests/units/clocking mutant-13`` makes bit 14
+of entry 14 read as 1, and both checks fail in both simulators, the first on
+a walking one taken as ``0004800`` where ``0000800`` was put in. The sign-off
+does not run this bench.
 
 Not checked by the bench
 ------------------------
@@ -552,8 +590,20 @@ describes each target.
   stage summary failing on a slack printed as -0.00 and the power breakdown
   failing on a truncated table.
 
-``make ci`` runs ``rec-lost-bad``, ``stream-fifo-bad``, ``spare-summary-bad``
-and ``power-breakdown-bad``. ``figures-bad`` needs a layout database and is
+* ``make -C tests/units/psync mutant-2``, ``make -C tests/units/tracker_vector
+  mutant-18`` and ``make -C tests/units/clocking mutant-13`` run the unit
+  benches on copies of the RTL with the mutants named in Coverage and
+  mutants, and pass only when each bench fails on its copy.
+* ``make -C tests/units/eqdemap`` includes ``norm-energy-proof-bad``, the
+  proof of the clamp of ``norm_energy`` on a copy whose energy is
+  sign-extended.
+* ``make area-bad`` shows the area check failing for each of its reasons
+  (see :doc:`area`), and ``make equiv-synth-bad`` shows the first link of the
+  equivalence chain finding a swapped gate.
+
+``make ci`` runs ``rec-lost-bad``, ``stream-fifo-bad``, ``spare-summary-bad``,
+``power-breakdown-bad``, ``area-bad``, ``equiv-synth-bad`` and the unit
+mutant targets. ``figures-bad`` needs a layout database and is
 run with ``stopreset-clocks-bad`` by ``make checks-bad``.
 
 Results

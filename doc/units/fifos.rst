@@ -280,9 +280,10 @@ Clock gates
 Each memory word of the stream FIFO has a gate of its own, enabled by a
 write at that word, so a word is clocked once for every word written. The
 output register of the stream master runs on the free clock of its domain and
-is gated by ``rec_pop``. The sample FIFO has no gate: its smp side keeps its
-enables, because gates there made the ``smp_clk`` tree too deep for the
-``scan_clk`` insertion limit in shift (see :doc:`../power`). The pointers, their synchronizers, the flush handshakes,
+is gated by ``rec_pop``. The sample FIFO has a gate for each of its 16
+memory words (``g_memory[i].u_cg_memory``), enabled by a write at that word,
+and one for its input register (``u_cg_in_word``), enabled by ``accept``.
+The pointers, their synchronizers, the flush handshakes,
 ``taken_gray`` and the rest of the LOST count stay ungated (see
 :doc:`../power`). Every gate takes ``scan_en`` as its test enable, which opens
 it during scan shift.
@@ -342,6 +343,22 @@ pointers at zero while a side requests, waits or answers. Six overlapping
 reset cases, each at four release phases, offer a sample at every edge and
 log the ``smp_clk`` edge of the first sample taken.
 
+Every word taken is also compared with the word put in. The testbench
+records each sample at the ``smp_clk_free`` edge that accepts it, with the gap
+flag pending then, and a word taken must equal the oldest word recorded. A
+flush is the only way for the FIFO to lose a word that it has accepted, so a
+taken word may pass over recorded words only when it carries the gap flag and
+a flush of either side began after they were put in. A data case at the end
+sends words that toggle every bit: 16 sweeps of a walking one and of a
+walking zero over the 27 bits of channel, I and Q, then random words. A sweep
+of 27 words moves each bit on by 11 of the 16 entries, so the sweeps place
+each bit alone at 1 and alone at 0 in every entry. The words then pass a core
+stop that fills the FIFO, 32 ``smp`` stops, six resets into a full FIFO (long
+and 2 ns resets of each side, and overlapping resets) and a reset of each side
+while it is stopped. After each step every word put in since the last flush
+must have been taken, and at the end every entry must have shown each of its
+28 bits at 0 and at 1, the gap flag included.
+
 ``stream_fifo_tb.sv`` writes 13-word packets through the copier of the
 decoder (``rs_copier``) and receives them with random ``tready``. It checks
 every beat, whole packets in order, a cut packet only after a ``rec`` reset,
@@ -394,15 +411,19 @@ copy                       change
 ``single_pulse``           at most one ``sf_lost`` pulse a reset
 =========================  ==================================================
 
-The counts are those of ``make -C tests/units/clocking`` on commit 4aa3790.
-The stream testbench ends with ``BENCH FAIL`` on its two listed misses, which
-the make target accepts.
+The counts are those of ``make -C tests/units/clocking`` on commit 4aa3790,
+and for ``sample_fifo_tb`` with the word comparison and the data case, on
+the RTL of the r17 sign-off (commit 5472391). The stream testbench ends with
+``BENCH FAIL`` on its two listed misses, which the make target accepts.
 
 ==================  ============================  =============================
 testbench           simulator                     Verilator
 ==================  ============================  =============================
-``sample_fifo_tb``  2137 checks passed,           2137 checks passed,
-                    2026 words                    2026 words
+``sample_fifo_tb``  5759 checks passed,           5759 checks passed,
+                    2026 sequence words taken,    2026 sequence words taken,
+                    1989 data words offered, 16   1989 data words offered, 16
+                    of 16 entries with every bit  of 16 entries with every bit
+                    at 0 and at 1                 at 0 and at 1
 ``stream_fifo_tb``  1925 checks passed, 2 failed  1903 checks passed, 2 failed
                     (the listed misses),          (the listed misses),
                     242 packets, 35 ``rec``       242 packets, 35 ``rec``
@@ -419,7 +440,13 @@ testbenches were seen to fail on changed copies of the RTL:
 * a flush request that falls after one cycle instead of being held until its
   answer,
 * the answer of the ``smp`` side without its reset (mutant 25 of the
-  sign-off, ``make -C tests/units/clocking mutant-25``).
+  sign-off, ``make -C tests/units/clocking mutant-25``),
+* bit 14 of sample FIFO entry 14 read as 1 (mutant 13 of the draw on commit
+  2abc08e, ``make -C tests/units/clocking mutant-13``), which fails the word
+  comparison and the check of entry 14 in the data case,
+* a taken sample dropped before it is written, with the gap flag on the next
+  one (tried once by hand, no make target), which fails the word comparison
+  as a word lost without a flush.
 
 Metastability is not simulated, and a pointer that is sampled while it changes
 is not modelled.

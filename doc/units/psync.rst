@@ -332,6 +332,18 @@ simulator (``staggered`` was run in Verilator only). The
 ``aligned`` stream found the two vectorings in flight, which the first
 version did not allow, when the assertion on waiting requests stopped the run.
 
+``tests/units/psync`` runs ``psync`` alone on 6,108 sample words written by
+``stimulus.py`` into ``tests/cases/psync_unit`` from the model: random and
+full-scale words, small words whose leak rounds a negative sum, a gap word,
+two frame streams that lock and move the frequency, and idle slots between
+words. At every update the bench compares ``corr_re``, ``corr_im`` and
+``power`` of the updated channel exactly with ``model/psync.py`` and checks
+that the other seven channels keep theirs. ``make -C tests/units/psync``
+checks that the committed case is what the model writes today and runs the
+bench in the simulator and in Verilator. ``make -C tests/units/psync
+mutant-2`` shows it failing on bit 0 of channel 4's ``corr_im`` stuck at 0,
+on channel 4 alone.
+
 ``tests/units/psync_fft/detector.py`` runs the model alone on 30
 single-channel streams for each modulation and noise level (random CFO within
 +-0.3 spacing, frames of 2 to 8 data symbols, three frames and the closing

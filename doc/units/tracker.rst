@@ -292,6 +292,19 @@ one expected value changed                   fails, 1 mismatch
 interpolation rounding constant set to zero  fails, 74 mismatches
 ===========================================  =============================
 
+``tests/units/tracker_vector`` runs the CORDIC vectoring of the tracker
+(``tracker_vector``) on 4,724 vectors written by ``vectors.py`` into
+``tests/cases/tracker_vector``: zero, the axes and diagonals, full scale,
+negative x, random vectors over the tracker's range and over the whole port,
+starts cut short by a new start, back-to-back starts and held results. The
+expected angle comes from a model of the unit's 18-bit registers, which the
+generator compares with ``vector_angle`` of ``model/tracker.py`` wherever no
+register wraps. Inputs above a magnitude of about 79,600 wrap the registers
+(66 of the vectors), where the angle differs from the floating model; the
+tracker keeps both inputs below 2^15 by its scaling, which this bench does
+not check. ``make -C tests/units/tracker_vector mutant-18`` shows the bench
+failing with every read of ``y[0]`` inverted.
+
 ``python3 model/tracker.py`` runs the model on flat Rayleigh fading (16
 paths) or a static channel with a random phase, over 200 symbols. The table
 gives the raw bit error rate of the tracker with the window on time and four
