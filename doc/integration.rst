@@ -8,17 +8,17 @@ trim fuse bank. The ports and registers are specified in :doc:`interface`.
 
 This page describes release 2.1. Its RTL, constraints and flow are those of
 release 2.0, so it has the same layout, netlist and views, and it adds tests,
-an area check and the equivalence chain of the hand-off netlist. Release 2.1
-has no sign-off run of its own yet. Every figure here comes from run r17, the
-sign-off of that layout on commit 5472391, from its hand-off views or from its
-sign-off report.
+an area check and the equivalence chain of the hand-off netlist. Every
+figure here comes from run r20, the sign-off of release 2.1 on commit
+bff7f92, from its hand-off views or from its sign-off report. Its routed
+layout is byte for byte that of run r17 (release 2.0).
 
 The core is 2872.24 x 2211.36 um and lies 10.12 um inside the die on each
 side. Measured as the floorplan stage measures it, with flops at their scan
-twins and the spare cells counted in, the cells and macros of the netlist of
-run r17 fill 45.19% of the core less the keep-out (:doc:`area`). The 47.0%
-given in the record of release 2.0 is the placer's figure after placement,
-which counts the taps and the cells of placement repair.
+twins and the spare cells counted in, the cells and macros fill 45.19% of
+the core less the keep-out, and 45.22% on the scanned netlist (:doc:`area`).
+The 47.0% given in the record of release 2.0 is a figure of the layout, which
+counts the taps and the cells of placement repair.
 
 Views
 -----
@@ -95,10 +95,8 @@ chains are covered by the scan shift simulation of the netlist instead. CI
 also runs ``make equiv-synth-bad``, which must find the synthesized netlist
 with the gate behind ``s_axil_awready`` swapped not equivalent.
 
-.. FIGURES r17
-
 =====================================  ==============================
-item of the ``equiv`` check, run r17   result
+item of the ``equiv`` check, run r20   result
 =====================================  ==============================
 ports                                  the same port bits
 outputs                                96 of 96 proved equal
@@ -108,11 +106,10 @@ registers' resets and sets             11,008 of 11,008 proved equal
 macro inputs                           532 of 532 proved equal
 =====================================  ==============================
 
-Run r17 was made before the chain was set up, so its record holds the second
-link only. A direct comparison of the hand-off netlist with the RTL
-(``make equiv-final``) gave no answer in that run. It found no relation
-between the registers of the two netlists and listed gate copies without a
-partner, so it was left out of the chain.
+In run r20 both links passed inside ``make signoff``. A direct comparison of
+the hand-off netlist with the RTL (``make equiv-final``) gave no answer in
+run r17. It found no relation between the registers of the two netlists and
+listed gate copies without a partner, so it is not part of the chain.
 
 Checks
 ------
@@ -151,7 +148,7 @@ OpenSTA read               each SDC reads with every query matched, and
                            of spare flops as unclocked
 =========================  ==========================================================
 
-In run r17 the check passed inside ``make signoff``. The ``pin_table`` item
+In run r20 the check passed inside ``make signoff``. The ``pin_table`` item
 found all 221 signal pins as in ``flow/pin_table.csv``, and OpenSTA read the
 ``func`` constraints with their four clocks and the ``shift`` constraints with
 ``scan_clk``, with nothing unclocked but the spare flops.
@@ -218,10 +215,8 @@ gets a copy with the same enable and test enable, named after the gate
 (``u_gate_1`` and so on). :doc:`units/clock_tree`
 describes the trees and :doc:`power` the gates with their banks.
 
-.. FIGURES r17
-
 ==============================  ======================================  =====
-clock gate cells, run r17       cells in ``flrx.v``                     count
+clock gate cells, run r20       cells in ``flrx.v``                     count
 ==============================  ======================================  =====
 root gates, one per domain      ``sdlclkp_4``                           4
 bank gates from the RTL         248 ``sdlclkp_4``, one ``sdlclkp_1``    249
@@ -236,8 +231,6 @@ paths. A chip tree that is balanced against the block uses these values. The
 table gives them for an ideal edge at the pin and without derates, with the
 pin load of each clock in the slow model. The models are those of ``func``
 and carry no tree path for ``scan_clk``.
-
-.. FIGURES r17
 
 =============  ====================  ====================  ==================
 clock          ss, rise (ns)         ff, rise (ns)         pin load, ss (fF)
@@ -262,10 +255,8 @@ not, included. The insertion limit is 3.5 ns, of which the figures keep
 3.35 ns for ``core_clk`` and 3.4 ns for ``scan_clk`` from its port, and the
 skew limit is 0.6 ns.
 
-.. FIGURES r17
-
 =====================================  ===============  ===============
-clock, routed, ss, run r17             insertion (ns)   skew (ns)
+clock, routed, ss, run r20             insertion (ns)   skew (ns)
 =====================================  ===============  ===============
 ``core_clk``                           3.213            0.480
 ``cfg_clk``                            2.046            0.244
@@ -346,10 +337,8 @@ The clusters stand among the registers, so that every register is within
 of an SRAM or of the core edge. The layout picture marks them in green, and
 :doc:`units/floorplan` (Spare clusters) describes how the sites are chosen.
 
-.. FIGURES r17
-
 ================================================  ================================
-spare cells, run r17                              value
+spare cells, run r20                              value
 ================================================  ================================
 clusters                                          67
 spare cells                                       1,005, none in use
@@ -378,7 +367,7 @@ A metal-only change uses a spare cell as follows:
 Both hand-off netlists contain the spare cells and their tie nets. The cells
 drive nothing and reach no port, so they add no arc to the timing models and
 no pin to the LEF. The sign-off configuration has no entry for them, and the
-sign-off of run r17 passed with them in place.
+sign-off of run r20 passed with them in place.
 
 Keep-out
 --------
@@ -422,10 +411,8 @@ rail over the whole chip, and the drops of the chip grid and of the block add.
 The sign-off feeds each net with ideal supplies on its 22 met5 straps. The
 drop rests on the power of the same run, so it is an estimate as well.
 
-.. FIGURES r17
-
 =====  ==========================  ======================
-rail   worst static drop, run r17  place
+rail   worst static drop, run r20  place
 =====  ==========================  ======================
 VPWR   4.5 mV, 0.250% of 1.8 V     ``core_trunk_tap_14``
 VGND   3.9 mV, 0.217% of 1.8 V     ``core_trunk_tap_1``
@@ -443,10 +430,8 @@ workload run of the testbench, with the activity of the final netlist. The
 SRAM power is the part that their Liberty gives plus 4.0 mW per macro that is
 stated outside it, 40.0 mW for the ten macros.
 
-.. FIGURES r17
-
 ===============================  ===========  ===========================================
-group, typical corner, run r17   power (mW)   basis
+group, typical corner, run r20   power (mW)   basis
 ===============================  ===========  ===========================================
 clock network                    18.79        cell Liberty
 registers                        5.12         cell Liberty
@@ -467,8 +452,6 @@ takes the slack of those paths as estimates. The SRAM arcs of both timing
 models come from the same typical view. The clock trees contain no SRAM
 delay, but the SRAM clock pins load them with their typical capacitance at
 every corner.
-
-.. FIGURES r17
 
 ===========  ===================  ===================  =======================================
 mode         setup, worst (ns)    hold, worst (ns)     recovery and removal, worst (ns)
