@@ -209,8 +209,28 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 0
      - 55,809 (1.3)
      - :doc:`r19_area_measure`
+   * - r20
+     - bff7f92
+     - release 2.1, the layout of 2.0 rebuilt byte for byte, signed off (PASS), ``make signoff`` exit 0
+     - +1.062
+     - 0.00
+     - +0.100 (``func``, ff)
+     - 0
+     - 0
+     - 57,053
+     - :doc:`r20_release_2_1`
+   * - r21
+     - bff7f92
+     - release bars of release 2.1
+     - +1.062
+     - 0.00
+     - +0.100 (``func``, ff)
+     - 0
+     - 0
+     - 57,053
+     - :doc:`r20_release_2_1`
 
 ``runs/signoff.csv`` holds the figures of the last sign-off runs made with
-``--record``: those of ``flrx`` from r17 (release 2.0), and those of
+``--record``: those of ``flrx`` from r20 (release 2.1, equal to those of r17), and those of
 ``flrx_eco1`` (release 1.3) from r13, a configuration that the head no longer
 has. Sign-off's record check compares every later run of ``flrx`` with them.

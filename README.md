@@ -12,36 +12,40 @@ core clock.
 
 ![placed layout](doc/layout.png)
 
-**Release 2.0** is signed off: SIGNOFF PASS in run r17
-([runs/r17_release_2_0.rst](runs/r17_release_2_0.rst)), on commit 5472391,
+**Release 2.1** is signed off: SIGNOFF PASS in run r20
+([runs/r20_release_2_1.rst](runs/r20_release_2_1.rst)), on commit bff7f92,
 rebuilt from an empty build folder by `make signoff SIGNOFF_FLAGS=--record`,
-and SIGNOFF PASS with the release bars (`--release`) in run r18 on the same
-build.
-It is new base layers with the pin map and outline of release 1.1, the
-function of release 1.3 (its `LOST` rule, folded into `rtl/`), and
-enable-based clock gating for power: 249 bank clock gates in the RTL, each an
-integrated clock gate (`sdlclkp`) with `scan_en` as its test enable
-([doc/power.rst](doc/power.rst), [doc/release_2.0.rst](doc/release_2.0.rst)).
+which exited 0 with the project's checks, the hand-off check and the
+equivalence of the hand-off netlist with the RTL passing inside it, and
+SIGNOFF PASS with the release bars (`--release`) in run r21 on the same
+build. Release 2.1 is the base layers of 2.0, rebuilt byte for byte from the
+same RTL, constraints and flow: the pin map and outline of release 1.1, the
+function of release 1.3 and the enable-based clock gating of release 2.0, with
+249 bank clock gates in the RTL, each an integrated clock gate (`sdlclkp`)
+with `scan_en` as its test enable ([doc/power.rst](doc/power.rst)). It adds
+the area check and its analysis ([doc/area.rst](doc/area.rst)), the proof
+chain of the hand-off netlist, unit benches for the test holes of 2.0 and
+the integration notes of 2.1 ([doc/release_2.1.rst](doc/release_2.1.rst)).
 At the typical corner on the workload the block draws 78.7 mW (goal 126,
 1.2: 148.9), of which the clock network and the registers 23.9 mW (goal 43,
-1.2: 65.8). The picture is the layout of r17, with the bank clock gates and
+1.2: 65.8). The picture is the layout of r20, with the bank clock gates and
 their copies in blue and the spare clusters in green.
 
-Every figure below comes from run r17 on commit 5472391. Timing, power and
+Every figure below comes from run r20 on commit bff7f92. Timing, power and
 IR drop through the SRAMs are estimates, because the SRAMs have typical-only
 views; SRAM power is their Liberty part plus 4.0 mW per macro stated outside
-it. Times are in ns. Slack, recovery and removal, port skew, clock slew, IR
-and power figures are the sign-off's; per-domain clock, reset and port
-budget figures come from the project's checks (`make checks`) on the same
-layout, which `make signoff` runs beside the sign-off.
+it. Times are in ns. Slack, port skew, clock slew, IR and power figures are
+the sign-off's; recovery and removal pin by pin, per-domain clock, reset and
+port budget figures and the area come from the project's checks (`make
+checks`) on the same layout, which `make signoff` runs beside the sign-off.
 
-| target | limit | measured (r17, commit 5472391) |
+| target | limit | measured (r20, commit bff7f92) |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (r17); release bars SIGNOFF PASS, 30 checks passed (r18, same build) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 with nothing to judge (r20); release bars SIGNOFF PASS, 30 checks passed, the record check against r20 included (r21, same build) |
 | power, typical corner, workload (estimate) | <= 126 mW | 78.69 mW: clock network 18.79, registers 5.12, combinational 5.05, SRAMs 49.72 (9.72 from their Liberty, 40.0 stated), of which leakage 0.13 |
 | clock network plus registers | <= 43 mW | 23.91 mW |
 | setup, `func`, ss / tt / ff | >= 0 at 12 ns | +1.062 / +4.074 / +4.477 |
-| hold, `func`, ss / tt / ff | >= 0 | +0.360 / +0.176 / +0.100 |
+| hold and removal, `func`, ss / tt / ff (the sign-off's hold figure) | >= 0 | +0.360 / +0.176 / +0.100 |
 | setup, `shift`, ss / tt / ff | >= 0 at 40 ns | +9.529 / +13.940 / +15.662 |
 | hold, `shift`, ss / tt / ff | >= 0 | +0.438 / +0.213 / +0.103 |
 | recovery, `func`, ss / ff | >= 0 | worst +5.793 / +9.584; 1,629 of 1,629 asynchronous pins checked |
@@ -64,7 +68,7 @@ layout, which `make signoff` runs beside the sign-off.
 | shortest phase after a restart, at the root and at every gated leaf | >= 45% of the period | 50.0% (RTL, clock monitors; 249 bank gates, 2,684,573 leaf pulses, 0 misses) |
 | outline | die area 6.39e6 to 6.52e6 um2 | 2892.48 x 2233.12 um, 6.459e6 um2 (that of 1.1) |
 | aspect | 1.3:1, wider east-west | 1.295:1 |
-| starting utilization | 46% | 47.0% at the kept outline (missed, see Open); 47.7% after the back end |
+| starting utilization, cells and macros over the core less the keep-out | <= 46.00% | 45.22% on the scanned netlist, 45.19% on the synthesized netlist at its scan twins, both with the spare cells (`make area`); 47.01% after the back end, taps and fill out |
 | keep-out, 250 x 200 um north-east | no cells, no met1 to met4 | met5 only (`make handoff-check`, LEF and GDS) |
 | pin map | every pin as in the 1.1 table | 221 of 221 pins equal in layer, shape and position (`make handoff-check`) |
 | spare cells | every register within 150 um of a complete cluster; about 1% to 2% of the placed instances | 67 clusters, 1,005 cells (1.88%), none in use, farthest register 140.4 um (floorplan check, placement) |
@@ -76,8 +80,8 @@ layout, which `make signoff` runs beside the sign-off.
 | line / branch coverage | >= 90% | 99.9% / 99.2% |
 | testbench in the four-state simulator | every run passes | 13 of 13 (`make checks`) |
 | metal density, whole block | clear area >= 40% (li1 to met4), >= 24% (met5) | highest metal 40.6% (met5), 34.6% (met2) |
-| hand-off netlist against the RTL | equivalent | sign-off's `equiv` and `rtl` pass; the project's `make equiv-final` gives no answer (see Open) |
-| mutants caught, all / control | >= 85% / >= 70% | 26 of 30 (86.7%) / 20 of 20 (100%); survivors listed in [doc/verification.rst](doc/verification.rst) |
+| hand-off netlist against the RTL | equivalent | proved by a chain: the synthesized netlist against the RTL (`make equiv-synth`) and the hand-off netlist against the synthesized one (sign-off's `equiv`, 6 of 6 items, no point undecided) |
+| mutants caught, all / control | >= 85% / >= 70% | 26 of 30 (86.7%) / 20 of 20 (100%) by the locked bench; the four survivors and the stuck sample-word bit of commit 2abc08e are caught by unit benches ([doc/verification.rst](doc/verification.rst)) |
 
 The planned 38,000 instances were an estimate. The trial synthesis put the
 psync with its CORDIC, the tracker and the FFT well above the plan, which had
@@ -86,7 +90,7 @@ at N = 16 add-compare-select units ([runs/r01_trial_netlist.rst](runs/r01_trial_
 N = 8 cannot carry the load. Eight symbol-aligned 64-QAM channels complete 16
 Viterbi blocks in one symbol, which must be decoded within about 15,000 core
 cycles. At N = 8 that takes 16,384 cycles before any overhead, and 8,192 at
-N = 16. Release 2.0 places 57,053 instances, the clock gates and their copies
+N = 16. Release 2.1 places 57,053 instances, the clock gates and their copies
 included.
 
 ## Releases
@@ -98,79 +102,77 @@ included.
 | 1.2 | 7640c5e | r11 (`make signoff`), r12 (`--release`) | [doc/release_1.2.rst](doc/release_1.2.rst) |
 | 1.3 | 261dd80 | r13 (`make signoff`, both configurations), r14 (`--release`) | [doc/release_1.3.rst](doc/release_1.3.rst); the base layers of 1.2 with a metal change |
 | 2.0 | 5472391 | r17 (`make signoff`), r18 (`--release`) | [doc/release_2.0.rst](doc/release_2.0.rst); new base layers with the pin map of 1.1 and the function of 1.3 |
+| 2.1 | bff7f92 | r20 (`make signoff`, exit 0), r21 (`--release`) | [doc/release_2.1.rst](doc/release_2.1.rst); new base layers with the pin map of 1.1, the function of 1.3 and the gating of 2.0, equal to those of 2.0 |
 
 A release is the layout that `make signoff` builds from its commit. Later
 commits of a release change documents and run records only. At the head,
-`make signoff` builds and signs off release 2.0 alone. Release 1.3 is rebuilt
+`make signoff` builds and signs off release 2.1 alone. Release 1.3 is rebuilt
 from commit 261dd80 and 1.2 from 7640c5e, but both checkouts fail the lock
 check against the present lock, which holds the testbench of 1.3: 7640c5e
 differs in `signoff/flrx_eco1.limits.toml` (missing) and `tb/flrx_tb.sv`,
 261dd80 in `tb/flrx_tb.sv` (seen with `signoff lock` on both checkouts).
-`runs/signoff.csv` holds the figures recorded by r17 for `flrx` and, from
+`runs/signoff.csv` holds the figures recorded by r20 for `flrx` and, from
 r13, those of the configuration `flrx_eco1` of 1.3, which the head no longer
 has.
 
 ## Closed and open
 
-Closed in release 2.0: the 1.3 change folded into `rtl/`, with `rec_lost`
-run after `copyout` and the locked 1.3 testbench passing (19 of 19 bench
-items); the scripts of `eco/` kept as the flow for the next metal-only change
-([doc/units/metal_only_change.rst](doc/units/metal_only_change.rst));
-`stream_fifo_tb` on the 1.3 rule with the reset cases that 1.3 left open, each
-shown failing on a bad input; the spare summary comparing the unrounded slack;
-the power breakdown by unit and bank and the gating plan
-([doc/power.rst](doc/power.rst)) with its review
-([doc/design_review.rst](doc/design_review.rst)); 249 bank gates through the
-`clock_gate` wrapper, no new timing exception, gates timed from their
-Liberty in both modes at ss and ff; trees balanced through the gates with
-every register of a domain in its skew; the figures check counting gated
-registers and failing on a gated register left out of its domain; leaf clock
-monitors in the stop and reset runs; both power goals; every 1.3 target with
-its limit, the kept `core_clk` and `scan_clk` insertion margins, the pin map,
-outline and die of 1.1, spare clusters placed again, and every register in a
-scan chain; SIGNOFF PASS from a clean checkout (r17). From earlier releases:
-the `LOST` rule of 1.3, the `smp` reset alone at the eight-channel load and
-the sample port's 12th-edge rule after `smp` and `core` stops
+Closed in release 2.1: the starting utilization measured as the floorplan
+measures it, 45.22% at most against 46.00%, with a check in `make checks`
+and CI that fails above 46.00% and is shown failing on four bad inputs; the
+area of 1.3 and 2.0 by class and by unit, before and after the back end
+([doc/area.rst](doc/area.rst)), with the recovery candidates and their review
+([doc/design_review.rst](doc/design_review.rst)), none built because the
+target is met; `make signoff` exits 0 from a clean checkout, with the
+hand-off netlist proved equal to the RTL by a chain of two complete proofs,
+the first link shown failing on a swapped gate
+([doc/verification.rst](doc/verification.rst)); unit benches that catch
+mutants 2 and 18 and a stuck sample-word bit, each with a make target that
+CI runs; the lower clamp of `norm_energy` (`rtl/eqdemap.sv:228`) proved
+unreachable and `taken_gray`'s held-beat arm (`rtl/stream_fifo.sv:240`)
+reached by the stream FIFO bench, with the older coverage reasons at their
+present line numbers; the integration notes of 2.1 alone
+([doc/integration.rst](doc/integration.rst)). Every 2.0 figure is kept, since
+the layout is the same (routed DEF sha256 f872dc2c...). From earlier
+releases: the 1.3 change in `rtl/` and the locked 1.3 testbench (19 of 19),
+249 bank gates with every register of a domain in its skew, both power
+goals, the kept `core_clk` and `scan_clk` insertion margins, the pin map,
+outline and die of 1.1, spare clusters, every register in a scan chain, the
+`LOST` rule of 1.3, the `smp` reset alone at the eight-channel load and the
+sample port's 12th-edge rule
 ([doc/stop_reset_restart.rst](doc/stop_reset_restart.rst)), recovery and
 removal on every asynchronous pin ([doc/recovery_removal.rst](doc/recovery_removal.rst)),
-the hand-off views ([doc/integration.rst](doc/integration.rst)), the sample
-port's rule after a reset ([doc/interface.rst](doc/interface.rst)), and the
-testbench in the four-state simulator.
+the hand-off views and the testbench in the four-state simulator.
 
 Open:
 
-* `make equiv-final` gives no answer on the hand-off netlist of 2.0: the
-  equivalence checker finds no relation between its registers and the
-  reference's, and lists 205 copies of clock gates without a partner (r17).
-  So `make signoff` exits 1 although the sign-off passes. The sign-off's own
-  comparisons pass, but its RTL check leaves 333 of 33,753 compare points to
-  20,000 random cycles, which no proof of the project now covers.
-* The starting utilization at the kept 1.1 outline is 47.0% against the
-  planned 46%: the gates and their copies add cells, and the outline, the
-  pin map and the die-area goal stay those of 1.1. The plan's figure, not the
-  design, would have to change.
+* The 46% of the plan was reported for 1.2 and 1.3 as their figure, and 47.0%
+  for 2.0, where both were figures of something else. At the floorplan's
+  measure the netlist of 1.2, which 1.3 keeps, lay at 46.13%, above the
+  target. Those releases stay as signed off.
+* The sign-off's `rtl` check still leaves 333 compare points to random
+  cycles. The chain of `make equiv-synth` and the sign-off's `equiv` check
+  proves them, and the direct comparison of the hand-off netlist with the
+  RTL (`make equiv-final`) gives no answer on the 1,919 gate copies, so it is
+  not part of `make signoff`.
 * The kept clock margins hold with less room than in 1.3: 0.137 ns of the
   3.35 ns kept for `core_clk` insertion, 0.089 ns of the 3.4 ns kept for
   `scan_clk` from its port, and a `scan_clk` spread of 0.556 ns against 0.6.
   A new placement can move a tap by more than that.
-* Four mutants survive the locked bench (26 of 30 caught): two datapath
-  least significant bits (`psync` `corr_im`, the tracker's CORDIC `y[0]`)
-  that the decoders absorb and that no test reaches, and two that only the
-  unit benches catch (`make -C tests/units/clocking mutant-21` and
-  `mutant-25`), which the sign-off does not run. A stuck bit in a sample word
-  of the sample FIFO, drawn while its gates were out (commit 2abc08e), is not
-  caught either ([doc/verification.rst](doc/verification.rst)).
+* The locked bench still catches 26 of 30 mutants; the four survivors are
+  caught only by unit benches, which the sign-off does not run.
 * `stream_fifo_tb` lists two misses, `flush end +3` and `flush end +1 copy`,
   where the RTL counts a packet that the written rule excludes.
+* Eight branch points stay unreached in the sign-off's coverage of the
+  top-level bench, each with its reason in
+  [doc/verification.rst](doc/verification.rst); `rtl/stream_fifo.sv:240` is
+  reached only by a unit bench.
+* The tracker's CORDIC vectoring wraps its 18-bit registers for inputs above
+  a magnitude of about 79,600, which its 17-bit port allows; the tracker is
+  taken to keep both inputs below 2^15 by its scaling, which no test checks.
 * The reset skew between the stream FIFO's request register and
   `m_axis_tvalid`, on which the `LOST` count relies, is bounded only by the
   `rec` reset release figure (1.145 ns), with no limit of its own.
-* Eight branch points stay unreached in r17 (coverage/uncovered.txt of the
-  run). [doc/verification.rst](doc/verification.rst) gives the reasons for
-  those that earlier releases had, at their older line numbers; two are new
-  in 2.0 and have no written reason yet: `rtl/eqdemap.sv:228` (a clamp of
-  `norm_energy`) and `rtl/stream_fifo.sv:240` (`taken_gray` of the 1.3
-  change).
 * Metal density is checked over the whole block only (`make density`); the
   windowed and minimum densities depend on the chip's fill. The SRAMs are
   black boxes to DRC and LVS.
@@ -194,8 +196,10 @@ Open:
   counters and the packets.
 * Synthesis warns (SV-265) on the per-word gated arrays of
   `rs_chien_forney`; the sign-off's RTL check maps them.
+* `runs/signoff.csv` keeps the rows of `flrx_eco1`, which no configuration
+  of the head reads.
 
-The RTL of release 2.0 is that of commit 22707c6 (the smp side of the sample
+The RTL of release 2.1 is that of commit 22707c6 (the smp side of the sample
 FIFO gated again); `rtl/` has not changed since.
 
 ## Using the repository
@@ -206,14 +210,18 @@ FIFO gated again); `rtl/` has not changed since.
 | `make bench` | the sign-off checks lock, design and bench on the RTL |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make ci` | what CI runs (`.ci/run`) |
-| `make signoff` | rebuild release 2.0 to GDS, and run the whole sign-off and the project's own checks |
+| `make signoff` | rebuild release 2.1 to GDS, and run the whole sign-off, the project's own checks and the first link of the equivalence chain |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC views, and their check |
 | `make checks` | the project's own checks on the latest layout ([doc/units/own_checks.rst](doc/units/own_checks.rst)) |
 | `make recovery-removal-report` | regenerate [doc/recovery_removal.rst](doc/recovery_removal.rst) |
 | `make mutant-proofs-bad` | the harness of the mutant proofs on its bad inputs: an output difference found, an induction that does not pass, a gated clock into logic refused |
 | `make -C tests/units/clocking` | the unit benches of the clocking and FIFO blocks, `stream_fifo_tb` among them |
 | `make -C tests/units/clocking mutant-21 mutant-25` | the unit benches that catch surviving mutants 26 and 29 of 2.0 (21 and 25 of 1.0) |
-| `make equiv-final` | compare the hand-off netlist with the RTL (no answer on 2.0) |
+| `make -C tests/units/psync mutant-2`, `make -C tests/units/tracker_vector mutant-18`, `make -C tests/units/clocking mutant-13` | the unit benches that catch surviving mutants 2 and 18 of 2.0 and the stuck sample-word bit |
+| `make -C tests/units/eqdemap` | the proof that the lower clamp of `norm_energy` is never taken, and its bad input |
+| `make area`, `make area-bad` | the starting utilization and the area by class and unit ([doc/area.rst](doc/area.rst)), and the check on its bad inputs |
+| `make equiv-synth`, `make equiv-synth-bad` | the synthesized netlist against the RTL, the first link of the hand-off netlist's proof, and the link on a swapped gate |
+| `make equiv-final` | compare the hand-off netlist with the RTL directly (no answer on the gate copies) |
 
 The test command is `.ci/run`. The project needs the installed sign-off
 command `signoff`, whose verdict is the project's sign-off, and the tools
