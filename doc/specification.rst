@@ -151,7 +151,7 @@ clock          period     uncertainty   relation
 ``cfg_clk``    24.0 ns    0.72 ns       ``core_clk`` / 2, edges aligned
 ``smp_clk``    50.0 ns    1.50 ns       asynchronous
 ``rec_clk``    20.0 ns    0.60 ns       asynchronous
-``scan_clk``   40.0 ns    1.20 ns       shift mode only
+``scan_clk``   40.0 ns    1.20 ns       scan shift and capture only
 =============  =========  ============  ==================================
 
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Each
@@ -165,7 +165,7 @@ budget                                 value
 =====================================  ==============================================
 skew within a domain                   0.6 ns, free-running branch included
 insertion delay                        3.5 ns at most, mux and root gate included
-``scan_clk`` in shift mode             every register is in its domain: insertion
+``scan_clk`` in shift and capture      every register is in its domain: insertion
                                        3.5 ns from the ``scan_clk`` port, and the
                                        spread over all registers within 0.6 ns
 reset release                          within one cycle of the domain, core 12 ns at ss
@@ -185,12 +185,78 @@ sample             smp     20 ns      none       50 - 20 - 1.5 = 28.5 ns
 AXI4-Lite          cfg     10 ns      12 ns      24 - 10 - 0.72 = 13.3 ns in, 11.3 ns out
 AXI4-Stream        rec     9 ns       9 ns       20 - 9 - 0.6 = 10.4 ns each way
 status, ``irq``    core    none       5.4 ns     12 - 5.4 - 0.36 = 6.24 ns, registered outputs
-scan               scan    40%        40%        40 - 16 - 1.2 = 22.8 ns each way in shift mode
-resets, shift      scan    50%        none       40 - 20 - 1.2 = 18.8 ns to the next rising edge
+scan               scan    40%        40%        40 - 16 - 1.2 = 22.8 ns each way in shift and capture
+``scan_en``        scan    40%        none       40 - 16 - 1.2 = 22.8 ns to the capture edge
+functional, test   scan    40%        none       22.8 ns in; outputs not strobed in shift or capture
+resets, test       scan    50%        none       40 - 20 - 1.2 = 18.8 ns to the next rising edge
 =================  ======  =========  =========  =============================================
 
 Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives
 20 fF. Stop requests are asynchronous and are bounded by a maximum delay.
+In scan test (rows scan to resets) every port is timed on ``scan_clk``.
+
+Scan test
+---------
+
+Every register is a scan flop on one of eight chains, each bank and SRAM
+port clock gate takes ``scan_en`` as its test enable, and the four root gates
+take ``scan_mode``. The tester holds ``scan_mode`` at 1 for the whole test.
+This selects ``scan_clk`` at the four clock muxes, opens the root gates and
+passes the raw resets around the reset synchronizers, so that every register
+runs on ``scan_clk``. A pattern is loaded in shift, captured in one cycle and
+unloaded in shift while the next pattern is loaded. The test is a stuck-at
+test at 25 MHz.
+
+=========  ===========  ===============================  ===================================================
+phase      ``scan_en``  ``scan_clk``                     what the block does
+=========  ===========  ===============================  ===================================================
+shift      1            one pulse a bit, 40 ns period    each chain moves one bit on every rising edge, and
+                                                         every bank and SRAM port clock gate is open
+capture    0            exactly one pulse, 40 ns period  each flop takes its functional input where its bank
+                                                         gate's functional enable is 1, and keeps its value
+                                                         where the enable is 0
+=========  ===========  ===============================  ===================================================
+
+The tester drives the ports as follows, with times counted from a rising
+edge of ``scan_clk``.
+
+===========================  =========================================================================
+port                         tester
+===========================  =========================================================================
+``scan_mode``                1 for the whole test
+``core_clk`` and the other   held low for the whole test
+functional clocks
+``scan_in``                  changes at most 16 ns (40%) after a rising edge
+``scan_en``                  falls at most 16 ns after the last shift edge, and rises at most 16 ns
+                             after the capture edge, so that it is stable 22.8 ns before the capture
+                             edge and the first unload edge
+``scan_out``                 strobed 16 ns (40%) before the rising edge that follows the one that moved it
+functional inputs            part of each pattern, with the budget of ``scan_in``, and held until the
+                             pattern is unloaded
+stop requests                as the functional inputs. The root gates stay open whatever their value.
+functional outputs           not strobed
+resets                       released for the whole test, changed only at a falling edge, so that a
+                             reset can clear the block before the first pattern
+===========================  =========================================================================
+
+Because ``scan_en`` is not held in capture, its paths to every scan enable
+and test enable are timed for setup to the capture edge and for hold after
+the last shift edge. In capture every path between two registers runs on
+``scan_clk``, those between the functional domains included, and each has its
+setup and hold check, with no clock groups.
+
+The SRAMs run on ``scan_clk`` behind their port gates. In shift the gates are
+open, so each macro is clocked at every shift edge with the address, select
+and data that the shifting registers present. A scan test therefore never
+preserves memory content, and the macros themselves are not tested by the
+scan patterns. In capture a port is clocked only where its functional select
+is 1. A write then takes place and a read starts, but read data follow the
+falling edge, so no capture takes data read in the same cycle. The
+read-capture registers take the macro outputs left by the reads of the last
+shift, which the patterns do not control, so their bits are masked in the
+expected unload.
+
+At-speed (transition) capture on the functional clocks is not provided.
 
 
 Pipeline and unit boundaries
@@ -324,7 +390,7 @@ page                      content
 :doc:`units/rs`           Reed-Solomon decoder, output queue and copier
 :doc:`units/clocking`     clock control, stop handshake, reset synchronizers
 :doc:`units/fifos`        crossing FIFOs and port shells
-:doc:`units/constraints`  constraints of both modes
+:doc:`units/constraints`  constraints of the three modes
 :doc:`units/floorplan`    floorplan, pins, power grid, scan and placement
 :doc:`units/clock_tree`   clock trunk and balancing
 :doc:`units/backend`      clock trees, routing, fill, ECO and hand-off views
