@@ -53,11 +53,11 @@ $(FLOW_BUILD)/cts_trial.rpt: $(FLOW_BUILD)/cts_trial.hash $(FLOW_BUILD)/8_place.
 	$(PNR_RUN) flow/cts_trial.tcl 2>&1 | tee $(FLOW_BUILD)/cts_trial.log
 cts-trial: $(FLOW_BUILD)/cts_trial.rpt
 
-# both modes on the placement
+# every mode on the placement
 $(FLOW_BUILD)/mode_%.log: $(FLOW_BUILD)/8_place.odb flow/check_mode.tcl constraints/%.sdc constraints/electrical.sdc
 	FLOW_MODE=$* $(PNR_RUN) flow/check_mode.tcl > $@.new 2>&1 || (cat $@.new; exit 1)
 	mv $@.new $@
-modes: $(FLOW_BUILD)/mode_func.log $(FLOW_BUILD)/mode_shift.log
+modes: $(FLOW_BUILD)/mode_func.log $(FLOW_BUILD)/mode_shift.log $(FLOW_BUILD)/mode_capture.log
 
 # picture of the placement
 $(FLOW_BUILD)/8_place.png: $(FLOW_BUILD)/8_place.odb flow/picture.tcl flow/mark_spares.py

@@ -15,6 +15,7 @@ VIEWS = [
     f"{TOP}.pg.v",
     f"{TOP}.func.sdc",
     f"{TOP}.shift.sdc",
+    f"{TOP}.capture.sdc",
     f"{TOP}_slow.lib",
     f"{TOP}_fast.lib",
     f"{TOP}.slow.spef",
@@ -331,7 +332,7 @@ def sdc_commands(text):
 
 
 def check_sdc(folder):
-    for mode in ("func", "shift"):
+    for mode in ("func", "shift", "capture"):
         def body(mode=mode):
             with open(os.path.join(folder, f"{TOP}.{mode}.sdc")) as sdc:
                 text = sdc.read()

@@ -27,6 +27,35 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# scan capture: scan_mode at 1, scan_en timed from scan_clk, one capture pulse
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# scan_en, scan_in and scan_out take the 40% budget of the scan ports in
+# capture as in shift (specification, scan test)
+[[timing.port]]
+name = ["scan_*"]
+modes = ["capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["sample_*", "s_axil_*", "m_axis_*", "*_stop_req"]
+modes = ["capture"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["core_rst_n", "cfg_rst_n", "smp_rst_n", "rec_rst_n"]
+modes = ["capture"]
+input_pct = [50.0, 50.0]
+
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flrx/views/sky130_sram_1kbyte_1rw1r_32x256_8.antenna.lef"
