@@ -1193,18 +1193,20 @@ failing case could be shown.
        (placement estimate, see :doc:`units/clock_tree`).
      - figures check (``insertion_kept``), power run of release 2.0
    * - W1
-     - ``scan_en`` is a constant in both modes (0 in ``func.sdc``, 1 in
-       ``shift.sdc``), and no capture mode is timed. Its paths to the test
-       enables of the 214 bank gates and of their copies are therefore
+     - ``scan_en`` was a constant in both modes (0 in ``func.sdc``, 1 in
+       ``shift.sdc``), and no capture mode was timed. Its paths to the test
+       enables of the 214 bank gates and of their copies were therefore
        never timed, neither for setup before the capture edge nor for hold
        after the last shift edge. The scan enables of the flops had the same
        gap before release 2.0. A late test enable spoils a capture only, so
        the result is a test escape, not a functional fault.
      - minor
-     - None. The gap is the same as for the flops and is listed. A
-       ``shift`` session with ``scan_en`` left free and an input delay on
-       ``scan_clk`` would time these paths.
-     - none
+     - Closed in release 2.2. ``capture.sdc`` times ``scan_en`` from
+       ``scan_clk`` with the 40% budget, to every scan enable and test
+       enable, and the sign-off checks a third mode, ``capture``. The
+       ``scan_en`` tree is built in four levels and left to repair on the
+       final places. See the review of the capture plan below.
+     - sign-off ``capture`` mode, ``capture-report``, ``scan-capture``
    * - W2
      - With the macro clock gated by its select, a port keeps ``cs``
        registered high after its last access, and its clock stays low until
@@ -1522,3 +1524,162 @@ the RTL is kept, and both cases stay in the testbench as listed misses. ``make
      - minor
      - None, open, as SF1.
      - listed miss of ``stream_fifo_tb``, which must fail
+
+Review of the scan capture plan (release 2.2)
+---------------------------------------------
+
+Release 2.2 adds the ``capture`` mode, the ``scan_en`` buffer tree and hold
+repair in all three modes. The plan was read afresh before the layout: the
+test protocol of :doc:`specification`, ``capture.sdc`` beside the other
+SDC files, the flow changes (``scan_stitch.tcl``, ``clock_gates.tcl``,
+``cts.tcl``, ``cts_shift.tcl``, ``eco.tcl``, ``backend.tcl``) and
+``signoff/flrx.toml``. Three cases were worked with numbers from the layout of
+release 2.1 timed in ``capture`` at ss and ff, one corner a session, and from
+the stitched stage of the new flow at ss. The clocking, clock tree and FIFO
+pages, two of the three SRAM wrappers and the new tests were not read. No
+flow stage and no sign-off was run for the review. C1 to C3 are faults, the
+rest weaknesses or notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test
+   * - C1
+     - The planned tree breaks the 0.75 ns slew limit at its root and
+       trunks, and was ``dont_touch``. Measured on the stitched stage in
+       ``capture`` at ss: ``scan_en_root/X`` drives 0.941 pF with a slew of
+       1.369 ns, the trunk inputs see 1.44 to 1.81 ns and some branch inputs
+       1.07 ns. A 1440 um trunk tile takes about 3 mm of wire.
+     - serious
+     - The tree of the scan stage only serves placement and the area
+       figures and stays ``dont_touch``. The clock stage builds it again and
+       leaves it to repair, which puts repeaters on its long nets with the
+       case analysis of ``scan_en`` lifted.
+     - no slew violation in the stage reports of ``13_eco`` in any mode,
+       sign-off ``electrical`` in ``capture``
+   * - C2
+     - In the plan as first written the bank gate copies joined the leaf net
+       of their original. Estimated on the layout of release 2.1: the worst
+       leaf would reach 135 pins, about 2.2 mm and 634 fF, and 38 of 353
+       leaves would pass 300 fF.
+     - serious
+     - The clock stage builds the tree again after the copies are made. Its
+       buffers are legalized with every other cell locked, because a first
+       run that legalized everything lost 0.4 ns of ``core_clk`` setup.
+     - ``capture-report`` (every enable on the tree), stage reports
+   * - C3
+     - The protocol gave ``scan_en`` and ``scan_in`` no lower bound. The
+       SDC's minimum of 0 ns counts from the mean register arrival, 2.9 ns
+       (ss) and 1.0 ns (ff) after the port edge, so a tester that moves
+       ``scan_en`` at its own clock edge would be up to 3 ns earlier than the
+       timed hold, and fail at both corners.
+     - serious
+     - The specification states the tester's times from the register edge
+       and referred to the port: an input changes between 3.5 ns and 16 ns
+       after the edge at the ``scan_clk`` port, and ``scan_out`` is strobed
+       from 27.5 ns after its edge to the next edge. 3.5 ns lies above the
+       kept limit of 3.4 ns on the ``scan_clk`` insertion from its port.
+     - ``figures`` (``insertion_port`` within 3.4 ns), sign-off hold in
+       ``capture``
+   * - C4
+     - "stable 22.8 ns before the capture edge" mixed the tester's 24 ns with
+       the block's budget after the 1.2 ns uncertainty.
+     - minor
+     - Reworded.
+     - none
+   * - C5
+     - The count of cells for capture alone measured nothing: the only paths
+       that capture adds end on ``dont_touch`` nets, and no stage stopped on
+       a scene that still failed.
+     - minor
+     - The final tree is free for repair, and the clock stage stops if any
+       endpoint of a loaded mode still fails after repair. The count is 0 in
+       the clock stage and in the ECO of the release layout, because
+       ``shift`` already times every register path of capture (C11).
+     - stage logs of run r22
+   * - C6
+     - A ``capture`` scene loaded beside ``shift`` takes another port
+       reference register than a session of ``capture`` alone, as the
+       sign-off runs it. Worst port hold at ss read +0.441 ns there against
+       +0.394 ns alone, so an ECO margin of 0 could leave port hold up to
+       0.047 ns short.
+     - minor
+     - The ECO mends hold at the ends under 0.1 ns, as the clock stage does.
+     - sign-off hold in ``capture``
+   * - C7
+     - In the ECO the ``func`` and ``capture`` scenes were loaded after the
+       scan clock balancing and the limit repair had changed nets, so they
+       read stale parasitics on the ``scan_clk`` feeds, which set the skew
+       between domains.
+     - minor
+     - The ECO has three passes. Each loads all of its modes before
+       anything changes, and ``capture`` has a pass of its own.
+     - stage logs of run r22
+   * - C8
+     - The flow document named the crossings and SRAM paths as the risk of
+       capture, and a comment still called ``scan_en`` constant in both
+       modes.
+     - minor
+     - Rewritten (:doc:`units/backend`, ``repair_limits``).
+     - none
+   * - C9
+     - Masking every ``rd_data`` bit is broader than needed, since a
+       read-capture register whose enable is loaded as 0 keeps a known value,
+       and the protocol did not say that the macros are unknown outputs for
+       pattern generation.
+     - minor
+     - The specification states both. The capture check masks by the
+       propagation of X from the macro outputs, so such registers are
+       compared where their enable is 0.
+     - ``scan-capture``
+   * - C10
+     - The protocol did not say that ``scan_mode`` may change only while
+       every clock is low (the clock muxes are plain multiplexers), nor give
+       the chain lengths and lockup latches.
+     - minor
+     - Added to the specification.
+     - none
+   * - C11
+     - With ``scan_en`` free, ``capture`` times every path that ``shift``
+       times: the scan flops' checks on ``D``, ``SCD`` and ``SCE`` carry no
+       condition on the scan enable in the cell library. Capture adds only
+       the paths from ``scan_en``.
+     - note
+     - Stated in :doc:`specification` and :doc:`units/backend`.
+     - none
+   * - C12
+     - Nine of 38 branches drove one leaf, and the root stood at the port,
+       outside the rows.
+     - note
+     - A group of one above the leaves gets no buffer, and the root is
+       placed on the core.
+     - ``check_placement`` of each stage
+
+The worked cases, on the layout of release 2.1:
+
+* A Gray pointer bit into its first synchronizer flop across the ``core``
+  and ``rec`` trees (``u_stream_fifo.commit_gray[1]`` into
+  ``g_commit_sync[1].u_commit_sync.u_sync.stage1``). The rec tree reaches the
+  capture flop 0.137 ns after the core leaf at ff. The hold buffer on the
+  path came from the repair of ``shift``, which times the same path. Hold
+  slack in ``capture`` was +0.617 ns at ss and +0.134 ns at ff, setup
+  +37.1 ns and +38.3 ns. All 31 first stages had +0.119 ns or more at ff.
+* ``scan_en`` to the test enable of the bank gate farthest from the port
+  (``u_stream_fifo.g_memory[6].u_cg_memory.u_gate_3``, 2.8 mm). Setup
+  +15.7 ns at ss and hold +1.8 ns at ff on the repair-built net of 2.1,
+  about +17 ns and +1.1 ns estimated for the planned tree. The gate's latch
+  holds ``GATE | SCE`` while the clock is high, so a test enable that
+  changes too early or too late adds or drops one pulse for that bank and
+  never glitches the clock. Setup and hold at the rising edge are the checks
+  that exclude it.
+* A read-capture register (``window_ram3.rd_data[6]``). In capture it takes
+  the output of the read made at the last shift edge, and only where its
+  enable is loaded as 1. The read started at the capture edge gives data
+  after the falling edge, which no later edge takes through ``D``. Setup
+  +17.6 ns and hold +20.3 ns at ss, +18.1 ns and +20.3 ns at ff (typical
+  macro view with the 10% derate, so estimates).

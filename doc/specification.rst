@@ -217,44 +217,74 @@ capture    0            exactly one pulse, 40 ns period  each flop takes its fun
                                                          where the enable is 0
 =========  ===========  ===============================  ===================================================
 
-The tester drives the ports as follows, with times counted from a rising
-edge of ``scan_clk``.
+The chains, in the order of the stitch, are:
+
+=====  ======  ==============  ======================
+chain  flops   lockup latches  domain
+=====  ======  ==============  ======================
+0      2,039   2               ``core``
+1 - 3  2,039   0               ``core``
+4      2,037   0               ``core``
+5      83      1               ``rec``
+6      211     1               ``cfg``
+7      521     1               ``smp``
+=====  ======  ==============  ======================
+
+A load or unload takes 2,039 shift pulses. A lockup latch holds a bit for the
+low half of the period where a chain passes from one clock tree to another,
+and adds no bit to the chain.
+
+The tester drives the ports as follows. Times count from the rising edge of
+``scan_clk`` at the register clock pins, as the port budgets do. The layout
+puts that edge 1.0 ns (ff) to 2.9 ns (ss) after the edge at the ``scan_clk``
+port, and its limit is 3.4 ns. Referred to the port, an input therefore
+changes between 3.5 ns and 16 ns after a rising edge, and ``scan_out`` is
+strobed between 27.5 ns after the edge that moved it and the next edge.
 
 ===========================  =========================================================================
 port                         tester
 ===========================  =========================================================================
-``scan_mode``                1 for the whole test
+``scan_mode``                1 for the whole test, changed only while every clock is low, because the
+                             clock muxes are plain multiplexers
 ``core_clk`` and the other   held low for the whole test
 functional clocks
-``scan_in``                  changes at most 16 ns (40%) after a rising edge
-``scan_en``                  falls at most 16 ns after the last shift edge, and rises at most 16 ns
-                             after the capture edge, so that it is stable 22.8 ns before the capture
-                             edge and the first unload edge
-``scan_out``                 strobed 16 ns (40%) before the rising edge that follows the one that moved it
-functional inputs            part of each pattern, with the budget of ``scan_in``, and held until the
-                             pattern is unloaded
+``scan_in``                  changes at most 16 ns (40%) after a rising edge, and not before it
+``scan_en``                  falls after the last shift edge and rises after the capture edge, each
+                             time at most 16 ns after the edge and not before it, so that it is
+                             stable 24 ns before the capture edge and the first unload edge
+``scan_out``                 strobed at least 16 ns before the rising edge that follows the one that
+                             moved it
+functional inputs            part of each pattern, applied during its load with the timing of
+                             ``scan_in`` and held through its capture
 stop requests                as the functional inputs. The root gates stay open whatever their value.
 functional outputs           not strobed
 resets                       released for the whole test, changed only at a falling edge, so that a
                              reset can clear the block before the first pattern
 ===========================  =========================================================================
 
-Because ``scan_en`` is not held in capture, its paths to every scan enable
-and test enable are timed for setup to the capture edge and for hold after
-the last shift edge. In capture every path between two registers runs on
-``scan_clk``, those between the functional domains included, and each has its
-setup and hold check, with no clock groups.
+Inside the block each input budget leaves 40 - 16 - 1.2 = 22.8 ns after the
+setup uncertainty. Because ``scan_en`` is not held in capture, its paths to
+every scan enable and test enable are timed for setup to the capture edge and
+for hold after the last shift edge. A late or early test enable at a bank gate
+adds or drops one pulse for that bank, which these checks exclude. In capture
+every path between two registers runs on ``scan_clk``, those between the
+functional domains included, and each has its setup and hold check, with no
+clock groups. The scan flops' setup and hold checks on the functional input do
+not depend on the scan enable in the cell library, so ``shift`` times the
+same register paths. Capture adds the paths from ``scan_en``.
 
 The SRAMs run on ``scan_clk`` behind their port gates. In shift the gates are
 open, so each macro is clocked at every shift edge with the address, select
 and data that the shifting registers present. A scan test therefore never
 preserves memory content, and the macros themselves are not tested by the
-scan patterns. In capture a port is clocked only where its functional select
-is 1. A write then takes place and a read starts, but read data follow the
-falling edge, so no capture takes data read in the same cycle. The
-read-capture registers take the macro outputs left by the reads of the last
-shift, which the patterns do not control, so their bits are masked in the
-expected unload.
+scan patterns. For pattern generation the macros are black boxes whose
+outputs are unknown (X). In capture a port is clocked only where its
+functional select is 1. A write then takes place and a read starts, but read
+data follow the falling edge, so no capture takes data read in the same
+cycle. A read-capture register (``rd_data``) takes the macro output left by
+the read of the last shift edge where its enable (a read in the cycle before)
+is loaded as 1, and its bits are then unknown. Where the enable is loaded as
+0 it keeps its loaded value.
 
 At-speed (transition) capture on the functional clocks is not provided.
 
