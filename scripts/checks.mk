@@ -8,8 +8,8 @@ SCAN_STAGE ?= 6_scan_stitch
 .PHONY: checks checks-bad density density-bad density-edited bench-four-state bench-four-state-bad xcheck xcheck-bad scan-shift scan-shift-bad figures figures-bad \
     recovery-removal recovery-removal-bad recovery-removal-report
 
-checks: bench-four-state xcheck scan-shift figures recovery-removal port-slack stopreset-clocks density area
-checks-bad: bench-four-state-bad xcheck-bad scan-shift-bad figures-bad recovery-removal-bad port-slack-bad stopreset-clocks-bad density-bad area-bad
+checks: bench-four-state xcheck scan-shift scan-capture figures capture-report recovery-removal port-slack stopreset-clocks density area
+checks-bad: bench-four-state-bad xcheck-bad scan-shift-bad scan-capture-bad figures-bad capture-report-bad recovery-removal-bad port-slack-bad stopreset-clocks-bad density-bad area-bad
 
 # every run of the top-level testbench in the four-state simulator
 # The runs are those that sign-off gives the two-state build, plus pair.
@@ -144,6 +144,45 @@ endef
 
 figures:
 	$(call figures,figures,)
+
+# scan_en paths and the hold cells of capture
+# Each corner is read in a session of its own. CAPTURE_POWER names the power
+# table of a sign-off run, whose figures are then added.
+CAPTURE_POWER ?=
+define capture_report
+	@test -n "$(PNR_RUN)" || { echo "capture report: the router is not defined"; exit 1; }
+	mkdir -p $(CHECK_BUILD)
+	rm -f $(CHECK_BUILD)/$(1).txt $(CHECK_BUILD)/$(1)_ss.txt $(CHECK_BUILD)/$(1)_ff.txt
+	status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    $(CHECK_ENV) CHECK_EDIT=$(2) CHECK_CORNER=$$corner CHECK_OUT=$(CHECK_BUILD)/$(1)_$$corner.txt CAPTURE_POWER=$(3) \
+	        timeout $(CHECK_TIMEOUT) $(PNR_RUN) flow/capture_report.tcl > $(CHECK_BUILD)/$(1)_$$corner.log 2>&1 || status=1; \
+	    grep '^capture_report' $(CHECK_BUILD)/$(1)_$$corner.log || true; \
+	    cat $(CHECK_BUILD)/$(1)_$$corner.txt >> $(CHECK_BUILD)/$(1).txt || status=1; \
+	done; \
+	cat $(CHECK_BUILD)/$(1).txt; \
+	exit $$status
+endef
+
+capture-report:
+	$(call capture_report,capture_report,,)
+
+capture-power:
+	$(call capture_report,capture_power,,$(or $(CAPTURE_POWER),$(BUILD)/signoff/flrx/power/instances.tsv))
+
+# The report must fail on the database with one bank gate's test enable
+# taken off the scan_en tree.
+capture-report-bad:
+	mkdir -p $(CHECK_BUILD)
+	if $(MAKE) --no-print-directory capture-report-edited > $(CHECK_BUILD)/capture_report_bad.make.log 2>&1; then \
+	    echo "capture report passed a test enable off the scan_en tree"; exit 1; fi
+	grep -m 1 '^scan_enable_cut:' $(CHECK_BUILD)/capture_report_bad_ss.log
+	grep -m 1 '^capture_report: .*/SCE is not on the scan_en tree' $(CHECK_BUILD)/capture_report_bad_ss.log
+	grep '^enable_pins_off_tree .* FAIL' $(CHECK_BUILD)/capture_report_bad.txt
+
+.PHONY: capture-report capture-power capture-report-bad capture-report-edited
+capture-report-edited:
+	$(call capture_report,capture_report_bad,tests/cases/scan_enable_cut.tcl,)
 
 # The figures must fail on the database with one flop taken off its clock,
 # on the database with one bank gate taken off its tree,
@@ -499,3 +538,4 @@ area-bad: $(FLOW_BUILD)/8_place.odb
 	$(call area_bad_case,--netlist $(AREA_BAD)/unknown.v,unknown,a netlist with unknown cells,read as cells (4000 other_lib__nand2_1))
 	python3 tests/cases/area_bad_inputs.py scan_tree $(FLOW_BUILD)/6_scan_stitch.def $(AREA_BAD)/scanned.def
 	$(call area_bad_case,--netlist $(FLOW_BUILD)/synth.v --scanned $(AREA_BAD)/scanned.def,scanned,a scanned layout with 5$(comma)000 more buffers,FAIL$(comma) starting utilization of the scanned netlist)
+include tests/scan/capture.mk

@@ -1,9 +1,11 @@
 Project checks
 ==============
 
-Eight checks cover what the sign-off command does not measure: a four-state
+Ten checks cover what the sign-off command does not measure: a four-state
 reset simulation of the RTL, every run of the top-level testbench in the
-four-state simulator, a scan shift simulation through every chain, the
+four-state simulator, a scan shift simulation through every chain, a scan
+capture simulation of the hand-off netlist, the ``scan_en`` tree and its
+slack in capture, the
 clock tree and reset figures of a built tree, the recovery and removal
 report, the worst slack of each port budget, the stop, reset and restart
 run with the gated clocks observed, and the metal density of the GDS. Each is a make target in ``scripts/checks.mk`` and writes its results
@@ -20,6 +22,10 @@ target                          reads                                       pass
 ``bench-four-state``            the RTL, the top-level testbench            every run of ``design.json`` and ``pair`` ends in
                                                                             ``BENCH PASS`` in the four-state simulator
 ``scan-shift``                  the stitched stage and its chain report     every chain returns its pattern after its length
+``scan-capture``                the hand-off netlist, the synthesized       every unloaded bit that is not X equals the value
+                                netlist, the stitched stage                 computed from the synthesized netlist
+``capture-report``              a database with a built clock tree          every scan and test enable is on the ``scan_en``
+                                                                            tree and has no negative slack in ``capture``
 ``figures``                     a database with a built clock tree          every domain has every figure, each within its limit,
                                                                             in ``func`` and ``shift`` at ss and ff
 ``recovery-removal``            the same database                           every asynchronous pin has a recovery and a removal
@@ -34,7 +40,7 @@ target                          reads                                       pass
                                                                             every packet meets the stop and reset rule
 ``density``                     the hand-off GDS                            the kit's clear-area density deck reports no
                                                                             violation and gives a figure for every layer
-``checks``                      all eight checks
+``checks``                      every check above and ``area``
 ``checks-bad``                  the bad inputs                              every check fails on each of its bad inputs
 ==============================  ==========================================  =====================================================
 
@@ -179,6 +185,87 @@ length cannot match by chance.
 The bad input ``tests/cases/scan_skipped_flop.tcl`` takes the second flop out
 of chain 3 before the netlist is written. The traced chain is then one flop
 shorter than the report and the pattern arrives one shift early.
+
+Scan capture
+------------
+
+``make scan-capture`` gives the hand-off netlist (``CAPTURE_NETLIST``, by
+default ``build/flrx/handoff/flrx.v``) one capture cycle after a random load
+and compares every unloaded bit with an expected value computed without that
+netlist. ``scripts/capture_reference.py`` evaluates the synthesized netlist
+(``build/flrx/synth.v``), which is taken before scan insertion and layout and
+which ``make equiv-synth`` proves equal to the RTL, for one clock cycle from
+the loaded state. Only the register names and the chain order come from the
+layout side, and both are checked.
+
+* The cell functions are read from the kit's typical Liberty: the function of
+  every output, the next state, clear and preset of every flop and the state
+  table of the clock gates. A cell without a readable function stops the
+  check.
+* Each net carries two words of pattern bits (can be 1, can be 0), so that 0,
+  1 and X are evaluated for every pattern in one pass. The sources are the
+  loaded registers, the functional inputs (random for each pattern), the
+  controls of capture (``scan_mode`` 1, ``scan_en`` 0, resets released,
+  functional clocks 0) and the SRAM outputs, which are X.
+* The clock of every register is traced back to ``scan_clk``. The clock muxes
+  must pass ``scan_clk`` in every pattern, and a clock gate passes the pulse
+  where ``GATE`` or ``SCE`` is 1. A register behind a closed gate keeps its
+  loaded value, and an unknown enable makes it X. An active clear or preset
+  stops the check.
+* Every X bit is masked in the expected unload and counted with its reason,
+  and every register with an unknown next state must have an SRAM output in
+  its logic cone.
+* The chain order is that of the stitched stage, traced by
+  ``scripts/scan_chains.tcl``. The reference traces that netlist and the one
+  under test from ``scan_in`` to the ``scan_out`` gates, through buffers,
+  inverter pairs and lockup latches, and the two orders must agree flop for
+  flop. Every chain flop must carry the name of a synthesized register of the
+  unscanned type, every synthesized register must be in a chain, and every
+  other flop must have all its inputs tied (the spare flops).
+
+``tests/scan/capture_tb.sv`` runs the netlist under test with the kit's cell
+models at 40 ns, with ``scan_en`` falling 10 ns after the last shift edge and
+rising 10 ns after the capture edge. The unload of each pattern overlaps the
+load of the next, and ``scan_out`` is read at every falling edge. The run uses
+32 patterns (``CAPTURE_PATTERNS``) and fails unless every chain position has
+been loaded at both values.
+
+``make scan-capture-bad`` edits two copies of the hand-off netlist with
+``tests/cases/capture_bad_netlist.py``: the ``SCE`` pin of one flop of chain 3
+tied to 1, and the ``D`` pin of another tied to 0. The script picks the flop
+nearest the middle of the chain whose expected unload shows the fault in the
+most patterns, and the target passes only when the check fails with a
+mismatch at that chain and position.
+
+The check runs with unit delays, so it finds no hold race, and it covers one
+capture pulse on ``scan_clk`` only. Registers whose bank gate stays closed in
+every pattern have their held value checked but not their functional input,
+and positions that see one value only in all patterns would pass a path stuck
+at that value. The SRAM reads and writes are not checked.
+
+``scan_en`` in capture
+----------------------
+
+``make capture-report`` opens the database (as ``figures`` does) in
+``capture`` at ss and at ff, one corner a session, and reports:
+
+* that every scan enable of a flop and every test enable of a bank or SRAM
+  port gate, the copies included, is driven from the ``scan_en`` port through
+  buffers alone, and fails on any pin off that tree;
+* the worst setup and hold slack from ``scan_en`` to the flops' scan enables
+  and to the gates' test enables, and fails on a negative slack;
+* the cells that the capture repair of the clock stage and of the ECO added
+  (``9_cts.capture_hold.txt``, ``13_eco.capture_hold.txt``), their area and
+  class (``cross-domain``, ``sram``, ``domain`` or ``port``, by the worst
+  capture hold path through each), and fails on a cell whose path cannot be
+  classed.
+
+``make capture-power`` adds the power of those cells at the typical corner,
+summed from the per-instance table of the sign-off's power run
+(``CAPTURE_POWER``, by default ``build/signoff/flrx/power/instances.tsv``).
+The bad input ``tests/cases/scan_enable_cut.tcl`` moves one bank gate's test
+enable onto ``scan_mode``, and ``make capture-report-bad`` passes only when
+the report names that pin as off the tree.
 
 Clock and reset figures
 -----------------------
