@@ -43,8 +43,10 @@ STAGE_INPUTS_13_eco = flow/eco.tcl flow/report.tcl $(BACKEND_COMMON)
 $(FLOW_BUILD)/13_eco.odb: $(FLOW_BUILD)/13_eco.hash $(FLOW_BUILD)/12_finish.odb
 	ECO_MODE=func $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/13_eco.log
 	ECO_MODE=shift $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/13_eco_shift.log
+	ECO_MODE=capture $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/13_eco_capture.log
 	REPORT_STAGE=13_eco REPORT_MODE=func $(PNR_RUN) flow/report.tcl 2>&1 | tee $(FLOW_BUILD)/13_eco.func.log
 	REPORT_STAGE=13_eco REPORT_MODE=shift $(PNR_RUN) flow/report.tcl 2>&1 | tee $(FLOW_BUILD)/13_eco.shift.log
+	REPORT_STAGE=13_eco REPORT_MODE=capture $(PNR_RUN) flow/report.tcl 2>&1 | tee $(FLOW_BUILD)/13_eco.capture.log
 eco: $(FLOW_BUILD)/13_eco.odb
 
 # gds
@@ -63,7 +65,7 @@ $(HANDOFF)/flrx_%.lib $(HANDOFF)/flrx.%.spef &: $(VIEW_INPUTS)
 $(HANDOFF)/flrx.%.sdc: $(VIEW_INPUTS) $(HANDOFF)/flrx.slow.spef
 	VIEW_KIND=sdc VIEW_MODE=$* $(VIEW_RUN) 2>&1 | tee $(FLOW_BUILD)/views_sdc_$*.log
 
-VIEWS := $(addprefix $(HANDOFF)/,flrx.lef flrx.v flrx.pg.v flrx.func.sdc flrx.shift.sdc \
+VIEWS := $(addprefix $(HANDOFF)/,flrx.lef flrx.v flrx.pg.v flrx.func.sdc flrx.shift.sdc flrx.capture.sdc \
     flrx_slow.lib flrx_fast.lib flrx.slow.spef flrx.fast.spef)
 views: $(VIEWS) $(SRAM_ANTENNA_LEFS)
 
@@ -76,7 +78,7 @@ handoff-check:
 	@mkdir -p $(FLOW_BUILD)
 	$(HANDOFF_CHECK) --pin-map doc/integration_pins.rst --pin-table flow/pin_table.csv $(HANDOFF) 2>&1 \
 	    | tee $(FLOW_BUILD)/handoff_check.log
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	    log=$(FLOW_BUILD)/handoff_sdc_$$mode.log; \
 	    HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode $(STA) -no_init -exit scripts/read_handoff_sdc.tcl > $$log 2>&1 \
 	        || { tail -20 $$log; exit 1; }; \

@@ -16,8 +16,13 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_cell sky130_fd_sc_hd__clkbuf_2
 
 # repair
+# The ECO mends only the ends under its hold margin, which also covers the
+# 0.047 ns by which port hold read better with several modes loaded, where
+# the port budgets take another reference register than in a session of one
+# mode.
 set setup_margin 0.1
 set hold_margin 0.1
+set eco_hold_margin 0.1
 
 # routing
 set port_buffer sky130_fd_sc_hd__buf_4
@@ -64,8 +69,53 @@ proc open_mode {name mode {corners {slow fast}}} {
     set_thread_count $threads
     open_corners $name $corners
     set ::clock_tree_built 1
+    set_mode $mode
     read_constraints constraints/$mode.sdc
     set_wire_values
+}
+
+# Another mode in the same session, with a scene for each corner, so that
+# repair keeps every loaded mode. The scenes are made before the constraints
+# are read, because the port budgets take the mean clock arrival of the mode.
+# On a routed stage each scene reads the stage's extracted parasitics.
+proc add_mode {mode {spef_stage ""} {corners {slow fast}}} {
+    global slow_lib fast_lib sram_masters build_dir
+    set_mode $mode
+    foreach corner $corners {
+        set libraries [list [file rootname [file tail [set ${corner}_lib]]]]
+        foreach master $sram_masters {
+            lappend libraries ${master}_TT_1p8V_25C_lib
+        }
+        define_scene ${mode}_$corner -mode $mode -liberty $libraries
+        if {$spef_stage ne ""} {
+            read_spef -corner ${mode}_$corner $build_dir/$spef_stage.$corner.spef
+        }
+    }
+    read_constraints constraints/$mode.sdc
+    set_wire_values
+}
+
+# The names of every cell, and those of the cells made since, which are
+# written to a file.
+proc cell_names {} {
+    lmap inst [[ord::get_db_block] getInsts] { $inst getName }
+}
+
+proc write_new_cells {before file} {
+    set known [dict create]
+    foreach name $before {
+        dict set known $name 1
+    }
+    set new {}
+    foreach name [cell_names] {
+        if {![dict exists $known $name]} {
+            lappend new $name
+        }
+    }
+    set channel [open $file w]
+    puts $channel [join $new \n]
+    close $channel
+    return [llength $new]
 }
 
 # Parasitics of the routed layout, with the kit's maximum rules for the slow
@@ -509,13 +559,43 @@ proc set_sram_gate_area {area} {
     }
 }
 
-# scan_mode and scan_en are constants in both modes, and repair leaves nets
-# with no switching alone, however slow. Their case analysis is lifted while
-# the limits are repaired, and the constraints are then read again.
+# scan_mode is a constant in every mode and scan_en in func and shift, and
+# repair leaves nets with no switching alone, however slow. Their case
+# analysis is lifted while the limits are repaired, and the constraints are
+# then read again.
 proc repair_limits {mode} {
     unset_case_analysis [get_ports {scan_mode scan_en}]
     repair_design
     read_constraints constraints/$mode.sdc
+}
+
+# worst setup and hold of every loaded mode and corner, and the count of
+# failing endpoints
+proc report_scenes {name} {
+    set total 0
+    foreach scene [sta::get_scenes] {
+        set scene [get_name $scene]
+        set line "$name: $scene"
+        foreach side {max min} {
+            set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack]
+            set worst [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+            set failing [llength [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 -slack_max 0.0]]
+            append line " $side $worst ($failing failing)"
+            incr total $failing
+        }
+        puts $line
+    }
+    return $total
+}
+
+# the endpoints of each loaded mode and corner under a hold margin
+proc report_hold_ends {name margin} {
+    foreach scene [sta::get_scenes] {
+        set scene [get_name $scene]
+        foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 -slack_max $margin] {
+            puts [format "%s: %s %s %.3f" $name $scene [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+        }
+    }
 }
 
 proc report_stage {name} {

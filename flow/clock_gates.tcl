@@ -83,8 +83,14 @@ proc gate_copy {gate clock_net} {
     set index [dict get $gate_copies [$gate getName]]
     set name [$gate getName]_$index
     set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    # the test enable nets belong to the scan_en tree, which is kept from
+    # repair, so they are opened for the connection only
     foreach pin {GATE SCE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        set net [[$gate findITerm $pin] getNet]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$copy findITerm $pin] connect $net
+        $net setDoNotTouch $kept
     }
     [$copy findITerm CLK] connect $clock_net
     set net [odb::dbNet_create $block [string map {.u_gate .gated_clock} $name]]

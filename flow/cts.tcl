@@ -21,6 +21,7 @@ check_constrained
 # The cfg and rec gates stand within 170 um of their registers and stay.
 # The stop enable of a moved gate has a whole 50 ns period to cross the gap.
 set root_gate_reach 250.0
+set moved_domains {}
 foreach domain {cfg smp rec} {
     set block [ord::get_db_block]
     set gate [$block findInst u_clkctl_$domain.u_clock_gate.u_gate]
@@ -47,6 +48,7 @@ foreach domain {cfg smp rec} {
         $gate setLocation [dbu [expr {$x + 8.0}]] [dbu $y]
         $gate setPlacementStatus PLACED
         puts [format "cts: clock mux and root gate of %s moved %.0f um to %.0f %.0f" $domain $distance $x $y]
+        lappend moved_domains $domain
     }
 }
 detailed_placement
@@ -101,7 +103,34 @@ return_tap_drivers
 restore_bank_gates
 attach_sram_clocks $sram_clock_pins
 remove_port_buffers
+
+# A moved mux leaves a long port net, which the driver of the outside
+# reaches with a slew of 0.80 ns at ss (limit 0.75). Such a port gets a clock
+# buffer of its own beside it.
+foreach domain $moved_domains {
+    set port [[ord::get_db_block] findBTerm ${domain}_clk]
+    insert_buffer -buffer_cell $scan_branch_cell -net [get_nets [[$port getNet] getName]] \
+        -location [list [microns [[$port getBBox] xCenter]] [microns [[$port getBBox] yCenter]]] \
+        -buffer_name ${domain}_clock_port_buffer
+}
 buffer_bare_branches
+
+# scan enable tree
+# Built again on the final places, now that the bank gates have their copies.
+# Its buffers are legalized with every other cell locked, because moving the
+# logic around them cost the core 0.4 ns of setup.
+build_scan_enable_tree 0
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match scan_en_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 # repair against the built trees
 set ::clock_tree_built 1
@@ -111,7 +140,6 @@ estimate_parasitics -placement
 balance_clock_branches
 repair_limits func
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -150,3 +150,137 @@ proc check_supplies {} {
         check_power_grid -net $net
     }
 }
+
+# scan enable tree
+# scan_en is timed in capture, from the tester's edge to the scan enable of
+# every flop and the test enable of every bank gate. Each level of its tree
+# groups its loads by tile and puts one buffer at the middle of each group:
+# leaves of at most 40 pins in 120 um tiles, branches of at most 16 leaves in
+# 480 um tiles, trunks in 1440 um tiles, and one root at the port. A group of
+# one above the leaves gets no buffer. An earlier tree is taken out first, so
+# that the tree can be built again once the bank gates have their copies and
+# the cells their places.
+# The tree of the scan stage is kept out of repair, which takes apart a tree
+# on a net that a mode holds constant (placement runs in func). The tree of
+# the clock stage is left to repair, which then puts repeaters on its long
+# nets, with the case analysis of scan_en lifted, and hold cells where
+# capture needs them.
+proc scan_enable_level {loads tile limit master prefix} {
+    set block [ord::get_db_block]
+    set tile [dbu $tile]
+    set groups [dict create]
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        dict lappend groups [list [expr {$x / $tile}] [expr {$y / $tile}]] [list $x $y $iterm]
+    }
+    set inputs {}
+    set count 0
+    dict for {key members} $groups {
+        set members [lsort -integer -index 0 $members]
+        for {set start 0} {$start < [llength $members]} {incr start $limit} {
+            set chunk [lrange $members $start [expr {$start + $limit - 1}]]
+            if {[llength $chunk] == 1 && ![string match *_leaf $prefix]} {
+                lappend inputs [lindex $chunk 0 2]
+                continue
+            }
+            set buffer [odb::dbInst_create $block $master ${prefix}_$count]
+            set net [odb::dbNet_create $block ${prefix}_$count]
+            set sum_x 0
+            set sum_y 0
+            foreach member $chunk {
+                lassign $member x y iterm
+                $iterm disconnect
+                $iterm connect $net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            [$buffer findITerm X] connect $net
+            $buffer setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
+            $buffer setPlacementStatus PLACED
+            lappend inputs [$buffer findITerm A]
+            incr count
+        }
+    }
+    return $inputs
+}
+
+proc build_scan_enable_tree {keep} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [[$block findBTerm scan_en] getNet]
+
+    set tree {}
+    foreach inst [$block getInsts] {
+        if {[string match scan_en_* [$inst getName]]} {
+            lappend tree $inst
+        }
+    }
+    foreach inst $tree {
+        $inst setDoNotTouch 0
+        [[$inst findITerm X] getNet] setDoNotTouch 0
+    }
+    set loads {}
+    foreach inst $tree {
+        set net [[$inst findITerm X] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![string match scan_en_* [[$iterm getInst] getName]]} {
+                lappend loads $iterm
+            }
+        }
+    }
+    foreach inst $tree {
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    foreach iterm $loads {
+        $iterm connect $enable
+    }
+
+    set loads {}
+    foreach iterm [$enable getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set pins [llength $loads]
+    foreach {name tile limit cell} {
+        leaf 120.0 40 sky130_fd_sc_hd__buf_8
+        branch 480.0 16 sky130_fd_sc_hd__buf_8
+        trunk 1440.0 16 sky130_fd_sc_hd__buf_16
+    } {
+        set loads [scan_enable_level $loads $tile $limit [$db findMaster $cell] scan_en_$name]
+    }
+    set root_net [odb::dbNet_create $block scan_en_root]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    set root [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_16] scan_en_root]
+    [$root findITerm A] connect $enable
+    [$root findITerm X] connect $root_net
+    set port_box [[$block findBTerm scan_en] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax], [$port_box xCenter]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [[$root getMaster] getHeight], [$port_box yCenter]))}]
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+
+    set counts [dict create leaf 0 branch 0 trunk 0 root 0]
+    foreach inst [$block getInsts] {
+        if {[regexp {^scan_en_([a-z]+)} [$inst getName] -> level]} {
+            dict incr counts $level
+            if {$keep} {
+                $inst setDoNotTouch 1
+                [[$inst findITerm X] getNet] setDoNotTouch 1
+            }
+        }
+    }
+    puts "scan: scan_en tree of [dict get $counts leaf] leaf, [dict get $counts branch] branch and\
+        [dict get $counts trunk] trunk buffers and a root for $pins pins"
+}

@@ -238,49 +238,10 @@ foreach chain $chains {
 puts "scan: $lockups lockup latches"
 
 # scan enable tree
-# scan_en reaches every flop and is held constant in both modes, so repair
-# would leave it as one net. It is given a two-level tree here: a leaf buffer
-# for each 150 um tile of flops and a branch buffer for each 4 by 4 tiles.
-set tile [dbu 150.0]
-set enable [port_net scan_en]
-set leaves [dict create]
-foreach iterm [$enable getITerms] {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    dict lappend leaves [list [expr {$x / $tile}] [expr {$y / $tile}]] $iterm
-}
-set branches [dict create]
-set buffer_master [$db findMaster sky130_fd_sc_hd__buf_8]
-set count 0
-dict for {key iterms} $leaves {
-    lassign $key column row
-    set buffer [odb::dbInst_create $block $buffer_master scan_en_leaf_$count]
-    set net [odb::dbNet_create $block scan_en_leaf_$count]
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    [$buffer findITerm X] connect $net
-    $buffer setLocation [expr {$column * $tile + $tile / 2}] [expr {$row * $tile + $tile / 2}]
-    $buffer setPlacementStatus PLACED
-    dict lappend branches [list [expr {$column / 4}] [expr {$row / 4}]] $buffer
-    incr count
-}
-set branch_count 0
-dict for {key buffers} $branches {
-    lassign $key column row
-    set buffer [odb::dbInst_create $block $buffer_master scan_en_branch_$branch_count]
-    set net [odb::dbNet_create $block scan_en_branch_$branch_count]
-    foreach leaf $buffers {
-        [$leaf findITerm A] connect $net
-    }
-    [$buffer findITerm X] connect $net
-    [$buffer findITerm A] connect $enable
-    $buffer setLocation [expr {(4 * $column + 2) * $tile}] [expr {(4 * $row + 2) * $tile}]
-    $buffer setPlacementStatus PLACED
-    incr branch_count
-}
-puts "scan: scan_en tree of $branch_count branch and $count leaf buffers"
+# Built here so that placement and the area figures take it into account,
+# and built again in the clock stage on the final places.
+build_scan_enable_tree 1
+
 global_connect
 
 save_stage 6_scan_stitch

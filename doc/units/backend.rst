@@ -141,13 +141,31 @@ than the core. Balancing on the mean arrival to within 0.3 ns, as in release
 1.0, let a small domain with a wide tree end after the core. The functional
 clocks do not pass these cells.
 
-``scan_mode`` and ``scan_en`` are constants in both modes, and repair leaves a
-net that never switches alone however slow it is. Their case analysis is
-lifted while slew, capacitance and fanout are repaired, and the constraints
-are then read again. Setup is repaired with a margin of 0.1 ns at ss and hold
-with 0.1 ns at ff. The second session of the stage reads ``shift.sdc`` and
-repairs the slew of the scan outputs and chain wires and the hold of the shift
-paths.
+``scan_mode`` is a constant in every mode, and ``scan_en`` in ``func`` and
+``shift``, and repair leaves a net that never switches alone however slow it
+is. Their case analysis is lifted while slew, capacitance and fanout are
+repaired, and the constraints are then read again. The ``scan_en`` tree of the
+scan stage is built again after the bank gate copies are made, on the final
+places (see :doc:`floorplan`), and this tree is left to repair, which puts
+repeaters on its long nets. Setup is repaired in ``func`` with a margin of
+0.1 ns at ss. The second session of the stage reads ``shift.sdc``, repairs the
+slew of the scan outputs and chain wires, balances the scan clock and then
+repairs hold.
+
+Hold is repaired for all three modes in one session that holds each mode with
+a scene for each corner. ``func`` is loaded beside ``shift`` and hold is
+repaired with a margin of 0.1 ns at both corners and a setup margin of 0.1 ns,
+so that no hold cell takes setup below that margin in any loaded mode.
+``capture`` is then loaded as well and hold is repaired again with the same
+margins. The cells added in that second repair are those that capture alone
+needs, and their names are written to ``9_cts.capture_hold.txt``. The stage
+stops if any endpoint of a loaded mode still fails. The scan flops' setup and
+hold checks on D do not depend on the scan enable in the cell library, so
+``shift`` already times every register path of capture, those between
+domains and those to and from the SRAMs included, and its repair pads them.
+What capture adds are the paths from ``scan_en`` to the scan enables and test
+enables, which a buffer tree of four levels keeps far above their hold
+requirement. Hold is never met by an exception.
 
 The ``core_clk`` tree is a trunk of two roots and 20 taps built by
 ``flow/clock_trunk.tcl`` before the builder runs. Up to release 1.3 the
@@ -220,14 +238,21 @@ extracted parasitics of ``12_finish``, removes the filler cells and the metal
 fill, and repairs the limits, setup and hold inside an incremental routing
 session. Cells that the repair did not change are locked during legalization,
 so only new and resized cells move. The detailed router then routes the
-touched nets, and the finish steps run again. There is one pass for each
-mode: the ``func`` pass starts from ``12_finish`` and the ``shift`` pass from
-its result, each with the parasitics of the database that it reads. The
-``shift`` pass first balances the ``scan_clk`` domains again, as described
-under the clock stage. On the
-first placement of the integrated design no path missed before the ECO. The
-``shift`` pass added 45 hold buffers at ends that met hold narrowly, and the
-``func`` pass none.
+touched nets, and the finish steps run again. There are three passes, the
+first from ``12_finish`` and each later one from the result of the one
+before, each with the parasitics of the database that it reads, and each
+loads all of its modes before anything changes. The ``func`` pass repairs
+setup. The ``shift`` pass balances the ``scan_clk`` domains again, as described
+under the clock stage, and repairs hold in ``shift`` and ``func``. The
+``capture`` pass loads all three modes and repairs hold, and the cells that it
+adds are written to ``13_eco.capture_hold.txt``. Before it repairs, it lists
+the ends under the hold margin in each mode and corner, so that a cell added
+for an end of ``shift`` or ``func`` left narrow by the routing of the pass
+before is seen as such. Hold is mended only at the
+ends under a margin of 0.1 ns, as in the clock stage. The margin also covers
+the 0.047 ns by which port hold read better with several modes loaded, where
+the port budgets take another reference register than in a session of one
+mode.
 
 GDS
 ---

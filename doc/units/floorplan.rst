@@ -239,9 +239,18 @@ gives the locations by which the eight chains are stitched.
   whose reset comes from a port is moved away from the end.
 * ``scan_out`` is driven by an AND of ``scan_mode`` and the last flop, so it
   is 0 in functional use.
-* ``scan_en`` is held constant in both modes, so repair would leave it as one
-  net. It gets a two-level tree of ``buf_8`` cells: a leaf for each 150 um tile
-  of flops and a branch for each 4 x 4 tiles.
+* ``scan_en`` gets a buffer tree after stitching. Each level groups its
+  loads by tile and puts one buffer at the middle of each group. Leaves
+  (``buf_8``) take at most 40 scan and test enables in a 120 um tile,
+  branches (``buf_8``) at most 16 leaves in a 480 um tile and trunks
+  (``buf_16``) at most 16 branches in a 1440 um tile, a group of one above
+  the leaves gets no buffer, and a root ``buf_16`` stands on the core beside
+  the port. The tree of this stage is ``dont_touch``, because placement
+  repairs in ``func``, which holds ``scan_en`` at 0, and repair takes apart a
+  tree on a constant net, as it did to the two-level tree of releases 1.0 to
+  2.1 and left ``scan_en`` to its own buffering. The clock stage builds the
+  tree again by the same rule on the final places, with the copies of the
+  bank gates, and leaves it to repair (see :doc:`backend`).
 
 Placement
 ---------
