@@ -43,9 +43,11 @@ file                  content                                           left out
 ``flrx.pg.v``         netlist with ``VPWR`` and ``VGND`` connections    fill cells
 ``flrx.func.sdc``     ``func`` constraints as plain SDC                 the flow's helper script and sourced files
 ``flrx.shift.sdc``    ``shift`` constraints as plain SDC                as for ``func``
+``flrx.capture.sdc``  ``capture`` constraints as plain SDC              as for ``func``
 ``flrx.slow.spef``    parasitics of every net, the kit's maximum rules
 ``flrx.fast.spef``    parasitics of every net, the kit's minimum rules
-``flrx_slow.lib``     timing model of ``func`` at ss, 100 C, 1.60 V     ``shift``, driving cells, exceptions that name
+``flrx_slow.lib``     timing model of ``func`` at ss, 100 C, 1.60 V     ``shift`` and ``capture``, driving cells,
+                                                                        exceptions that name
                                                                         a ``-to`` or ``-through`` point
 ``flrx_fast.lib``     timing model of ``func`` at ff, -40 C, 1.95 V     as for ``flrx_slow.lib``
 ====================  ================================================  ================================================
@@ -280,23 +282,53 @@ The ports and their behaviour while a domain is stopped or reset are given in
 stop requests, the acknowledges and the resets as asynchronous, each bounded
 to one period of its domain.
 
-Scan and shift
-~~~~~~~~~~~~~~
+Scan test
+~~~~~~~~~
 
 In functional use ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in``
-must be tied low. ``scan_mode`` is static, since changing it while the clocks
-run can cut a clock pulse short. For shift, ``scan_mode`` and ``scan_en`` are
-held high, which opens every bank gate, the functional clocks are held low,
-the functional inputs are held steady and the resets are released. The eight
-chains run from ``scan_in[i]`` to ``scan_out[i]`` on ``scan_clk`` (40 ns). The
-tester changes the resets only at a falling edge of ``scan_clk``.
+must be tied low. ``scan_mode`` is static, and changes only while every clock
+is low, since the clock muxes are plain multiplexers and a change while a
+clock runs can cut a pulse short. The test protocol is given in
+:doc:`specification` (Scan test). In short, the tester holds ``scan_mode``
+high and the functional clocks low for the whole test and keeps the resets
+released. A pattern is loaded with ``scan_en`` high and 2,039 pulses of
+``scan_clk`` (40 ns), captured with ``scan_en`` low and exactly one pulse,
+and unloaded while the next one is loaded. The eight chains run from
+``scan_in[i]`` to ``scan_out[i]``, with five lockup latches where a chain
+passes from one clock tree to another. The tester changes ``scan_in``,
+``scan_en`` and the functional inputs between 3.5 ns and 16 ns after a
+rising edge at the ``scan_clk`` port, strobes ``scan_out`` from 27.5 ns after
+its edge to the next edge, does not strobe the functional outputs, and
+changes the resets only at a falling edge. The SRAMs are clocked at every
+shift edge, so a scan test destroys their content. For pattern generation
+they are black boxes with unknown outputs. The capture is a stuck-at capture
+at 25 MHz. At-speed capture on the functional clocks is not provided.
 
-The ``shift`` constraints time the functional inputs from ``scan_clk`` with
+The block has three sets of constraints, one for each mode:
+
+====================  ================================================  ==================================================
+file                  holds                                             times
+====================  ================================================  ==================================================
+``flrx.func.sdc``     ``scan_mode``, ``scan_en``, ``scan_in`` and       the four functional clocks and their ports
+                      ``scan_clk`` at 0
+``flrx.shift.sdc``    ``scan_mode`` and ``scan_en`` at 1, the           ``scan_clk`` on every tree, the scan ports, the
+                      functional clocks at 0                            functional inputs and the resets from ``scan_clk``
+``flrx.capture.sdc``  ``scan_mode`` at 1, the functional clocks at 0    as ``shift``, and ``scan_en`` from ``scan_clk``
+                                                                        with the 16 ns budget, to every scan enable and
+                                                                        test enable
+====================  ================================================  ==================================================
+
+In ``capture`` every path between registers runs on ``scan_clk``, the paths
+between the four functional domains and to and from the SRAMs included, with
+no clock group and no exception between registers. The functional outputs are
+bounded to one period with no hold check in ``shift`` and ``capture``.
+
+The test-mode constraints time the functional inputs from ``scan_clk`` with
 the 16 ns budget of the scan inputs, and they do not hold them at 0 by case
 analysis. Held at 0, the inputs made some gate enables constant (the
 AXI4-Lite address and data registers, the sample FIFO input register), and
 OpenSTA then took those gates as closed although ``scan_en`` is 1. Chip-level
-shift constraints should time these inputs in the same way, or registers of
+test constraints should time these inputs in the same way, or registers of
 the block lose their clock in the timer (:doc:`units/constraints`).
 
 Spare cells

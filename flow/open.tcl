@@ -159,7 +159,8 @@ proc check_supplies {} {
 # 480 um tiles, trunks in 1440 um tiles, and one root at the port. A group of
 # one above the leaves gets no buffer. An earlier tree is taken out first, so
 # that the tree can be built again once the bank gates have their copies and
-# the cells their places.
+# the cells their places. Nets and cells take different names, because a
+# parasitics file that names a cell and a net alike maps the net to the cell.
 # The tree of the scan stage is kept out of repair, which takes apart a tree
 # on a net that a mode holds constant (placement runs in func). The tree of
 # the clock stage is left to repair, which then puts repeaters on its long
@@ -189,7 +190,7 @@ proc scan_enable_level {loads tile limit master prefix} {
                 continue
             }
             set buffer [odb::dbInst_create $block $master ${prefix}_$count]
-            set net [odb::dbNet_create $block ${prefix}_$count]
+            set net [odb::dbNet_create $block ${prefix}_net_$count]
             set sum_x 0
             set sum_y 0
             foreach member $chunk {
@@ -256,7 +257,7 @@ proc build_scan_enable_tree {keep} {
     } {
         set loads [scan_enable_level $loads $tile $limit [$db findMaster $cell] scan_en_$name]
     }
-    set root_net [odb::dbNet_create $block scan_en_root]
+    set root_net [odb::dbNet_create $block scan_en_root_net]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $root_net
