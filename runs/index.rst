@@ -229,6 +229,16 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 0
      - 57,053
      - :doc:`r20_release_2_1`
+   * - r22
+     - 93f93be
+     - first layout with the ``capture`` mode and the ``scan_en`` tree, sign-off timing group only (PASS)
+     - +0.905
+     - 0.00
+     - +0.097 (``func``, ff)
+     - not run
+     - not run
+     - not counted
+     - :doc:`r22_capture_layout`
 
 ``runs/signoff.csv`` holds the figures of the last sign-off runs made with
 ``--record``: those of ``flrx`` from r20 (release 2.1, equal to those of r17), and those of

@@ -31,6 +31,19 @@ At the typical corner on the workload the block draws 78.7 mW (goal 126,
 1.2: 65.8). The picture is the layout of r20, with the bank clock gates and
 their copies in blue and the spare clusters in green.
 
+**Release 2.2** (scan capture timed and closed) is built but not yet signed
+off as a whole. It adds a third timing mode, `capture`, in which `scan_en`
+is timed from `scan_clk` to the scan enable of every flop and the test
+enable of every bank gate, with the test protocol in the specification, a
+four-level `scan_en` buffer tree, hold repair in all three modes together,
+and a capture cycle simulated on the hand-off netlist (`make
+scan-capture`). Run r22 built its layout from commit 93f93be and passed the
+sign-off's timing group in all three modes
+([runs/r22_capture_layout.rst](runs/r22_capture_layout.rst)); the whole
+sign-off of 2.2 from a clean checkout had not ended when this page was
+written. The rows marked r22 below come from that run; the rest are those of
+release 2.1.
+
 Every figure below comes from run r20 on commit bff7f92. Timing, power and
 IR drop through the SRAMs are estimates, because the SRAMs have typical-only
 views; SRAM power is their Liberty part plus 4.0 mW per macro stated outside
@@ -57,6 +70,12 @@ checks`) on the same layout, which `make signoff` runs beside the sign-off.
 | AXI4-Stream outputs, setup ss / hold ff | 9 ns budget | +8.759 / +0.216 |
 | `status_lock`, `irq`, setup ss / hold ff | 5.4 ns budget | +3.826 / +0.340 |
 | scan ports and, in `shift`, the functional inputs | 40% budgets | met (sign-off slack, sdc and port skew pass) |
+| setup, `capture`, ss / tt / ff (r22, commit 93f93be) | >= 0 at 40 ns | +7.351 / +12.658 / +14.833 |
+| hold, `capture`, ss / tt / ff (r22) | >= 0 | +0.424 / +0.211 / +0.098 |
+| `scan_en` to scan enables, setup ss / hold ff (r22, `make capture-report`) | 40% budget | +14.153 / +0.628 |
+| `scan_en` to test enables of bank gates and copies, setup ss / hold ff (r22) | 40% budget | +13.966 / +0.782 |
+| hold cells that capture alone needs (r22) | none set | 0 in the clock stage and the ECO; the ECO's capture pass added 2 `clkbuf_1` (7.51 um2) for two `shift` port ends |
+| capture cycle on the hand-off netlist (r22, `make scan-capture`) | every known bit as the synthesized netlist predicts | 32 patterns, 0 mismatches, 10,836 of 11,008 positions compared at both values, bits behind SRAM reads masked and counted |
 | port registers' spread from their mean | core 0.5, cfg 0.72, smp 1.5, rec 0.6, scan 1.2 | worst 0.297 (sign-off's port skew) |
 | skew, ss: core / cfg / smp / rec, every register gated or not | <= 0.6 | 0.480 / 0.244 / 0.213 / 0.317 |
 | insertion, ss: core / cfg / smp / rec, bank gates as stages | <= 3.5; core kept <= 3.35 | 3.213 / 2.046 / 2.555 / 1.560 |
@@ -144,8 +163,33 @@ sample port's 12th-edge rule
 removal on every asynchronous pin ([doc/recovery_removal.rst](doc/recovery_removal.rst)),
 the hand-off views and the testbench in the four-state simulator.
 
+Closed in the work of release 2.2, signed off only in the timing group so
+far (r22): the test protocol in the specification (`scan_mode` held, shift,
+one capture pulse at 25 MHz, the tester's times for `scan_en`, `scan_in`,
+`scan_out`, the functional ports, resets, stop requests and the SRAMs); the
+`capture` mode in the sign-off and the hand-off views with its clock and port
+budgets; the `scan_en` buffer tree, timed to 11,008 scan enables and 2,083
+test enables; hold repaired in all three modes together with the cells of
+capture counted (none needed); a fresh review of the plan with its findings
+(C1 to C12, [doc/design_review.rst](doc/design_review.rst)); the capture
+simulation on the hand-off netlist with its two bad inputs; the worst paths
+of each mode on record.
+
 Open:
 
+* Release 2.2 is not yet signed off by a whole sign-off from a clean
+  checkout (`make signoff SIGNOFF_FLAGS=--record` and `--release`); its run
+  record, release note, power figures and layout picture wait for that run.
+  The integration notes describe the three SDC files and the test protocol,
+  but their figures are still those of r20.
+* At-speed (transition) capture on the functional clocks is not provided.
+* In r22, `func` setup at ss is +0.905 ns and `func` removal at ff
+  +0.097 ns, against +1.062 and +0.100 in release 2.1, and the sign-off's
+  clock skew figure is 0.593 ns against the 0.6 ns kept.
+* The capture simulation runs with unit delays on one capture pulse; 3,282
+  registers sit behind bank gates that stay closed in every pattern, and 172
+  positions see one value only in 32 patterns. `make checks` runs it, CI
+  does not, because CI builds no routed layout.
 * The 46% of the plan was reported for 1.2 and 1.3 as their figure, and 47.0%
   for 2.0, where both were figures of something else. At the floorplan's
   measure the netlist of 1.2, which 1.3 keeps, lay at 46.13%, above the
@@ -221,6 +265,8 @@ FIFO gated again); `rtl/` has not changed since.
 | `make -C tests/units/eqdemap` | the proof that the lower clamp of `norm_energy` is never taken, and its bad input |
 | `make area`, `make area-bad` | the starting utilization and the area by class and unit ([doc/area.rst](doc/area.rst)), and the check on its bad inputs |
 | `make equiv-synth`, `make equiv-synth-bad` | the synthesized netlist against the RTL, the first link of the hand-off netlist's proof, and the link on a swapped gate |
+| `make scan-capture`, `make scan-capture-bad` | a capture cycle on the hand-off netlist against the synthesized netlist, and the check on a flop's scan enable tied high and a broken D pin |
+| `make capture-report`, `make capture-power` | `scan_en` slack to every scan and test enable in `capture`, the hold cells of capture by class, and their power from a sign-off run |
 | `make equiv-final` | compare the hand-off netlist with the RTL directly (no answer on the gate copies) |
 
 The test command is `.ci/run`. The project needs the installed sign-off
