@@ -33,17 +33,24 @@ from the build of commit 5472391 that run r17 signed off. ``rtl/`` has not
 changed since, and the synthesized netlist of a later build has the same
 sha256.
 
-=============================================  ========  ========
-measure                                        1.3       2.0
-=============================================  ========  ========
-netlist at its scan twins (the floorplan's)    45.95%    45.05%
-the same with the spare cells                  46.10%    45.19%
-scanned netlist with the spare cells           46.13%    45.22%
-the same with the taps                         47.18%    46.27%
-placed, with placement repair, taps out        46.96%    45.96%
-placed, with placement repair and taps         48.01%    47.01%
-after the back end, taps and fill out          47.32%    47.01%
-=============================================  ========  ========
+=============================================  ========  ========  ========
+measure                                        1.3       2.0       2.2
+=============================================  ========  ========  ========
+netlist at its scan twins (the floorplan's)    45.95%    45.05%    45.05%
+the same with the spare cells                  46.10%    45.19%    45.19%
+scanned netlist with the spare cells           46.13%    45.22%    45.29%
+the same with the taps                         47.18%    46.27%    46.34%
+placed, with placement repair, taps out        46.96%    45.96%    45.95%
+placed, with placement repair and taps         48.01%    47.01%    47.00%
+after the back end, taps and fill out          47.32%    47.01%    46.94%
+=============================================  ========  ========  ========
+
+The figures of 2.2 come from the build of commit 9cf4b91 that run r23
+signed off, by ``make area`` and from the placer's design area in
+``8_place.log`` (2,961,846 um2) less the 66,216 um2 of taps. The scanned
+netlist of 2.2 holds the ``scan_en`` tree that the scan stage builds before
+placement, which adds 0.07 points to the starting figure. Release 2.1 has
+the figures of 2.0, since its layout is the same.
 
 The 47.0% that the record of release 2.0 gave as its starting utilization is
 a figure of the layout, not of the netlist. Two figures of the 2.0 build

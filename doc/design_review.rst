@@ -1601,7 +1601,7 @@ rest weaknesses or notes.
        endpoint of a loaded mode still fails after repair. The count is 0 in
        the clock stage and in the ECO of the release layout, because
        ``shift`` already times every register path of capture (C11).
-     - stage logs of run r22
+     - stage logs of runs r22 and r23
    * - C6
      - A ``capture`` scene loaded beside ``shift`` takes another port
        reference register than a session of ``capture`` alone, as the
@@ -1619,7 +1619,7 @@ rest weaknesses or notes.
      - minor
      - The ECO has three passes. Each loads all of its modes before
        anything changes, and ``capture`` has a pass of its own.
-     - stage logs of run r22
+     - stage logs of runs r22 and r23
    * - C8
      - The flow document named the crossings and SRAM paths as the risk of
        capture, and a comment still called ``scan_en`` constant in both

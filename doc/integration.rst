@@ -6,17 +6,18 @@ sky130hd. Its signals and its own wiring use met1 to met4, its supply pins are
 met5 straps, and a corner of 250 x 200 um is kept free for the front end's
 trim fuse bank. The ports and registers are specified in :doc:`interface`.
 
-This page describes release 2.1. Its RTL, constraints and flow are those of
-release 2.0, so it has the same layout, netlist and views, and it adds tests,
-an area check and the equivalence chain of the hand-off netlist. Every
-figure here comes from run r20, the sign-off of release 2.1 on commit
-bff7f92, from its hand-off views or from its sign-off report. Its routed
-layout is byte for byte that of run r17 (release 2.0).
+This page describes release 2.2. Its RTL is that of release 2.1, and its
+constraints, flow and layout are new: a third timing mode, ``capture``, a
+buffer tree for ``scan_en`` and hold repaired in all three modes. Every
+figure here comes from run r23, the sign-off of release 2.2 on commit
+9cf4b91, from its hand-off views, its sign-off report or the project's
+checks that ran inside it.
 
 The core is 2872.24 x 2211.36 um and lies 10.12 um inside the die on each
 side. Measured as the floorplan stage measures it, with flops at their scan
 twins and the spare cells counted in, the cells and macros fill 45.19% of
-the core less the keep-out, and 45.22% on the scanned netlist (:doc:`area`).
+the core less the keep-out, and 45.29% on the scanned netlist with the
+``scan_en`` tree of the scan stage (:doc:`area`).
 The 47.0% given in the record of release 2.0 is a figure of the layout, which
 counts the taps and the cells of placement repair.
 
@@ -98,7 +99,7 @@ also runs ``make equiv-synth-bad``, which must find the synthesized netlist
 with the gate behind ``s_axil_awready`` swapped not equivalent.
 
 =====================================  ==============================
-item of the ``equiv`` check, run r20   result
+item of the ``equiv`` check, run r23   result
 =====================================  ==============================
 ports                                  the same port bits
 outputs                                96 of 96 proved equal
@@ -108,7 +109,7 @@ registers' resets and sets             11,008 of 11,008 proved equal
 macro inputs                           532 of 532 proved equal
 =====================================  ==============================
 
-In run r20 both links passed inside ``make signoff``. A direct comparison of
+In run r23 both links passed inside ``make signoff``. A direct comparison of
 the hand-off netlist with the RTL (``make equiv-final``) gave no answer in
 run r17. It found no relation between the registers of the two netlists and
 listed gate copies without a partner, so it is not part of the chain.
@@ -123,7 +124,7 @@ An item that cannot run fails.
 =========================  ==========================================================
 item                       passes when
 =========================  ==========================================================
-``view/*``                 each of the ten files exists and is not empty
+``view/*``                 each of the eleven files exists and is not empty
 ``netlist/*``              ``flrx.v`` has no supply port and no fill cell, and
                            ``flrx.pg.v`` has the same signal ports, ``VPWR`` and
                            ``VGND`` and no fill cell
@@ -150,10 +151,11 @@ OpenSTA read               each SDC reads with every query matched, and
                            of spare flops as unclocked
 =========================  ==========================================================
 
-In run r20 the check passed inside ``make signoff``. The ``pin_table`` item
-found all 221 signal pins as in ``flow/pin_table.csv``, and OpenSTA read the
-``func`` constraints with their four clocks and the ``shift`` constraints with
-``scan_clk``, with nothing unclocked but the spare flops.
+In run r23 the check passed inside ``make signoff`` (26 items). The
+``pin_table`` item found all 221 signal pins as in ``flow/pin_table.csv``, and
+OpenSTA read the ``func`` constraints with their four clocks and the
+``shift`` and ``capture`` constraints with ``scan_clk``, with nothing
+unclocked but the spare flops.
 
 ``make handoff-check-bad``, which CI runs, passes only when the check fails
 on the view folder ``tests/cases/handoff_bad``. That folder lacks the GDS and
@@ -171,7 +173,7 @@ Pins
 Pins lie on the edge that their interface faces. :doc:`integration_pins` is
 generated from the LEF and gives the position of every port.
 
-The pin map is fixed from release 1.1 (commit 2984720) on, and release 2.1
+The pin map is fixed from release 1.1 (commit 2984720) on, and release 2.2
 keeps it. The flow places every signal pin from ``flow/pin_table.csv``, which
 is generated from the LEF of release 1.1, and the ``pin_table`` item of the
 hand-off check fails on a pin that has moved, changed shape, gone or been
@@ -218,11 +220,11 @@ gets a copy with the same enable and test enable, named after the gate
 describes the trees and :doc:`power` the gates with their banks.
 
 ==============================  ======================================  =====
-clock gate cells, run r20       cells in ``flrx.v``                     count
+clock gate cells, run r23       cells in ``flrx.v``                     count
 ==============================  ======================================  =====
 root gates, one per domain      ``sdlclkp_4``                           4
-bank gates from the RTL         248 ``sdlclkp_4``, one ``sdlclkp_1``    249
-copies of bank gates            1,916 ``sdlclkp_4``, 3 ``sdlclkp_1``    1,919
+bank gates from the RTL         247 ``sdlclkp_4``, 2 ``sdlclkp_1``      249
+copies of bank gates            1,830 ``sdlclkp_4``, 4 ``sdlclkp_1``    1,834
 ==============================  ======================================  =====
 
 Insertion delay
@@ -237,18 +239,20 @@ and carry no tree path for ``scan_clk``.
 =============  ====================  ====================  ==================
 clock          ss, rise (ns)         ff, rise (ns)         pin load, ss (fF)
 =============  ====================  ====================  ==================
-``core_clk``   2.55 to 3.01          0.88 to 1.07          5.6
-``cfg_clk``    1.66 to 1.90          0.59 to 0.64          6.1
-``smp_clk``    1.65 to 1.85          0.57 to 0.63          120.1
-``rec_clk``    0.92 to 1.22          0.32 to 0.41          50.3
-``scan_clk``   none                  none                  9.8
+``core_clk``   2.65 to 3.02          0.90 to 1.07          5.5
+``cfg_clk``    1.50 to 1.75          0.53 to 0.58          6.1
+``smp_clk``    2.23 to 2.51          0.76 to 0.84          5.6
+``rec_clk``    1.02 to 1.17          0.35 to 0.40          60.6
+``scan_clk``   none                  none                  11.0
 =============  ====================  ====================  ==================
 
-The ``smp_clk`` pin has the largest load of the clock pins, because it
-drives the wire to its mux and root gate, which stand among the registers
-behind them about 400 um east of the pin. The chip's driver adds its own
-delay into that load, and the tree paths of an ideal edge do not contain
-it. The constraints drive every input, the clocks
+The ``rec_clk`` pin has the largest load of the clock pins, because it
+drives the wire to its mux directly. The ``smp_clk`` pin drives a clock
+buffer beside the port, since its mux and root gate stand among the
+registers behind them about 400 um east of the pin; in release 2.1 it drove
+that wire itself and loaded the chip's driver with 120.1 fF. The chip's
+driver adds its own delay into the pin load, and the tree paths of an ideal
+edge do not contain it. The constraints drive every input, the clocks
 included, with ``buf_4``.
 
 The project's figures check measures the latest sink of each domain on the
@@ -258,13 +262,13 @@ not, included. The insertion limit is 3.5 ns, of which the figures keep
 skew limit is 0.6 ns.
 
 =====================================  ===============  ===============
-clock, routed, ss, run r20             insertion (ns)   skew (ns)
+clock, routed, ss, run r23             insertion (ns)   skew (ns)
 =====================================  ===============  ===============
-``core_clk``                           3.213            0.480
-``cfg_clk``                            2.046            0.244
-``smp_clk``                            2.555            0.213
-``rec_clk``                            1.560            0.317
-``scan_clk`` in ``shift``, from its    3.311            0.556 (spread
+``core_clk``                           3.223            0.394
+``cfg_clk``                            1.897            0.266
+``smp_clk``                            2.687            0.289
+``rec_clk``                            1.557            0.153
+``scan_clk`` in ``shift``, from its    3.327            0.469 (spread
 port                                                    over its sinks)
 =====================================  ===============  ===============
 
@@ -370,12 +374,12 @@ of an SRAM or of the core edge. The layout picture marks them in green, and
 :doc:`units/floorplan` (Spare clusters) describes how the sites are chosen.
 
 ================================================  ================================
-spare cells, run r20                              value
+spare cells, run r23                              value
 ================================================  ================================
-clusters                                          67
-spare cells                                       1,005, none in use
-share of the instances placed in placement        1.88%
-farthest register from a complete cluster         140.4 um (floorplan check, on
+clusters                                          68
+spare cells                                       1,020, none in use
+share of the instances placed in placement        1.94%
+farthest register from a complete cluster         140.3 um (floorplan check, on
                                                   the placement)
 ================================================  ================================
 
@@ -399,7 +403,7 @@ A metal-only change uses a spare cell as follows:
 Both hand-off netlists contain the spare cells and their tie nets. The cells
 drive nothing and reach no port, so they add no arc to the timing models and
 no pin to the LEF. The sign-off configuration has no entry for them, and the
-sign-off of run r20 passed with them in place.
+sign-off of run r23 passed with them in place.
 
 Keep-out
 --------
@@ -444,13 +448,13 @@ The sign-off feeds each net with ideal supplies on its 22 met5 straps. The
 drop rests on the power of the same run, so it is an estimate as well.
 
 =====  ==========================  ======================
-rail   worst static drop, run r20  place
+rail   worst static drop, run r23  place
 =====  ==========================  ======================
-VPWR   4.5 mV, 0.250% of 1.8 V     ``core_trunk_tap_14``
-VGND   3.9 mV, 0.217% of 1.8 V     ``core_trunk_tap_1``
+VPWR   4.1 mV, 0.228% of 1.8 V     ``core_trunk_tap_15``
+VGND   3.0 mV, 0.166% of 1.8 V     ``core_trunk_tap_4``
 =====  ==========================  ======================
 
-The block therefore uses 8.3% of the budget and leaves 49.5 mV (2.75% of the
+The block therefore uses 7.6% of the budget and leaves 49.9 mV (2.77% of the
 supply) to the chip grid up to the straps.
 
 Power and estimates
@@ -463,19 +467,19 @@ SRAM power is the part that their Liberty gives plus 4.0 mW per macro that is
 stated outside it, 40.0 mW for the ten macros.
 
 ===============================  ===========  ===========================================
-group, typical corner, run r20   power (mW)   basis
+group, typical corner, run r23   power (mW)   basis
 ===============================  ===========  ===========================================
-clock network                    18.79        cell Liberty
-registers                        5.12         cell Liberty
+clock network                    18.55        cell Liberty
+registers                        5.11         cell Liberty
 combinational                    5.05         cell Liberty
 SRAMs, from their Liberty        9.72         estimate, typical-only SRAM models
 SRAMs, stated                    40.00        stated, 4.0 mW per macro
-total                            78.69        estimate, holds the SRAM power
+total                            78.43        estimate, holds the SRAM power
 ===============================  ===========  ===========================================
 
 Leakage is 0.13 mW of the total. The goals of the release are at most 126 mW
 in all and at most 43 mW for the clock network and the registers together,
-which draw 23.91 mW. The activity comes from a simulation without cell
+which draw 23.66 mW. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
 The sign-off times every path that touches an SRAM from the typical view at
@@ -488,8 +492,9 @@ every corner.
 ===========  ===================  ===================  =======================================
 mode         setup, worst (ns)    hold, worst (ns)     recovery and removal, worst (ns)
 ===========  ===================  ===================  =======================================
-``func``     +1.062 (ss)          +0.103 (ff)          +5.947 (ss), +0.100 (ff)
-``shift``    +9.529 (ss)          +0.103 (ff)          +10.215 (ss), +19.197 (ss)
+``func``     +0.905 (ss)          +0.098 (ff)          +5.129 (ss), +0.097 (ff)
+``shift``    +7.351 (ss)          +0.098 (ff)          +9.238 (ss), +19.296 (ss)
+``capture``  +7.351 (ss)          +0.098 (ff)          +9.238 (ss), +19.296 (ss)
 ===========  ===================  ===================  =======================================
 
 Slack is the worst over the ss, tt and ff corners, with the corner in

@@ -702,7 +702,9 @@ off. ``make equiv`` proves the placed netlist, with its scan chains, against
 the RTL in the same way as link 1.
 
 The direct comparison of the hand-off netlist with the RTL (``make
-equiv-final``) gives no answer, because the 1,919 copies of the bank gates
-have no partner in the RTL. It is kept as a target and is not part of ``make
-signoff``. The sign-off's ``rtl`` check leaves 333 of its compare points to
-random cycles; the chain proves those points through the synthesized netlist.
+equiv-final``) gave no answer on release 2.0 (run r17), because the 1,919
+copies of the bank gates had no partner in the RTL; release 2.2 has 1,834
+such copies, and the comparison was not run on it. It is kept as a target
+and is not part of ``make signoff``. The sign-off's ``rtl`` check leaves 332
+of its compare points to random cycles in run r23 (333 in r20); the chain
+proves those points through the synthesized netlist.
