@@ -239,8 +239,28 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - not run
      - not counted
      - :doc:`r22_capture_layout`
+   * - r23
+     - 9cf4b91
+     - release 2.2, new base layers with the ``capture`` mode and the ``scan_en`` tree, signed off (PASS), ``make signoff`` exit 0
+     - +0.905
+     - 0.00
+     - +0.097 (``func``, ff)
+     - 0
+     - 0
+     - 56,226
+     - :doc:`r23_release_2_2`
+   * - r24
+     - 9cf4b91
+     - release bars of release 2.2
+     - +0.905
+     - 0.00
+     - +0.097 (``func``, ff)
+     - 0
+     - 0
+     - 56,226
+     - :doc:`r23_release_2_2`
 
 ``runs/signoff.csv`` holds the figures of the last sign-off runs made with
-``--record``: those of ``flrx`` from r20 (release 2.1, equal to those of r17), and those of
+``--record``: those of ``flrx`` from r23 (release 2.2), and those of
 ``flrx_eco1`` (release 1.3) from r13, a configuration that the head no longer
 has. Sign-off's record check compares every later run of ``flrx`` with them.

@@ -2,20 +2,20 @@ name,figure,value
 flrx,bench_cycles_per_sample,16
 flrx,bench_stop_ack_cycles_max,4
 flrx,bench_traffic_end_ns,3937
-flrx,cell_area_um2,654531
-flrx,clock_and_register_power_mw,23.9149
+flrx,cell_area_um2,650375
+flrx,clock_and_register_power_mw,23.6619
 flrx,core_area_um2,6.35156e+06
 flrx,die_area_um2,6.45925e+06
-flrx,excepted_endpoints,446
-flrx,exceptions,16
-flrx,hold_slack_ns,0.100301
+flrx,excepted_endpoints,640
+flrx,exceptions,20
+flrx,hold_slack_ns,0.096933
 flrx,max_delays_ns,146
 flrx,period_ns,12
-flrx,power_mw,78.6908
-flrx,setup_slack_ns,1.06199
+flrx,power_mw,78.4321
+flrx,setup_slack_ns,0.905038
 flrx,synth_cells,44388
-flrx,timed_endpoints,52848
-flrx,wire_length_um,2.60657e+06
+flrx,timed_endpoints,92112
+flrx,wire_length_um,2.52555e+06
 flrx_eco1,bench_cycles_per_sample,16
 flrx_eco1,bench_stop_ack_cycles_max,4
 flrx_eco1,bench_traffic_end_ns,3937
