@@ -138,10 +138,10 @@ setup ``shift`` ss / tt / ff                +9.529 / +13.940 / +15.662        +7
 hold ``shift`` ss / tt / ff                 +0.438 / +0.213 / +0.103          +0.424 / +0.211 / +0.098
 setup ``capture`` ss / tt / ff              not timed                         +7.351 / +12.658 / +14.833
 hold ``capture`` ss / tt / ff               not timed                         +0.424 / +0.211 / +0.098
-``scan_en`` to scan enables, setup ss /     not timed                         +14.153 / +0.628 (hold at ss
-hold ff                                                                       +1.984)
-``scan_en`` to test enables, setup ss /     not timed                         +13.966 / +0.782 (hold at ss
-hold ff                                                                       +2.539)
+``scan_en`` to scan enables, setup ss /     not timed                         +14.153 / +0.628 (setup at ff
+hold ff                                                                       +20.008, hold at ss +1.984)
+``scan_en`` to test enables, setup ss /     not timed                         +13.966 / +0.782 (setup at ff
+hold ff                                                                       +19.961, hold at ss +2.539)
 enable pins on the ``scan_en`` tree         no tree                           11,008 scan, 2,083 test, 0 off
 hold cells that capture alone needs         not timed                         0 (no area, 0.0000 mW at tt)
 recovery ``func`` ss / ff                   +5.793 / +9.584                   +4.920 / +9.272

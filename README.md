@@ -54,8 +54,8 @@ signoff` runs beside the sign-off.
 | hold, `shift`, ss / tt / ff | >= 0 | +0.424 / +0.211 / +0.098 |
 | setup, `capture`, ss / tt / ff | >= 0 at 40 ns | +7.351 / +12.658 / +14.833 |
 | hold, `capture`, ss / tt / ff | >= 0 | +0.424 / +0.211 / +0.098 |
-| `scan_en` to the 11,008 scan enables, setup ss / hold ff (`make capture-report`) | 40% budget | +14.153 / +0.628 (hold at ss +1.984) |
-| `scan_en` to the 2,083 test enables of bank gates and copies, setup ss / hold ff | 40% budget | +13.966 / +0.782 (hold at ss +2.539) |
+| `scan_en` to the 11,008 scan enables, setup ss / hold ff (`make capture-report`) | 40% budget | +14.153 / +0.628 (setup at ff +20.008, hold at ss +1.984) |
+| `scan_en` to the 2,083 test enables of bank gates and copies, setup ss / hold ff | 40% budget | +13.966 / +0.782 (setup at ff +19.961, hold at ss +2.539) |
 | enable pins off the `scan_en` tree | none | 0 |
 | hold cells that capture alone needs, by class (`make capture-power`) | counted | 0 cross-domain, 0 SRAM, 0 within one domain: 0 um2, 0.0000 mW at tt; the ECO's capture pass added 2 `clkbuf_1` (7.51 um2) for two `shift` port ends |
 | capture cycle on the hand-off netlist (`make scan-capture`) | every known bit as the synthesized netlist predicts; every position at both values | 32 patterns, 0 mismatches, 347,880 bits compared, 4,376 masked behind SRAM reads, 10,836 of 11,008 positions compared at both values (all 11,008 loaded at both) |
