@@ -6,6 +6,10 @@ BUILD ?= build
 JOBS ?= 8
 export TMPDIR ?= /tmp
 
+# The two speed grades share one layout: flrx_100mhz (core_clk at 10 ns), for
+# which the layout is built, and flrx (83.3 MHz, 12 ns), judged on the same
+# layout. SIGNOFF_CONFIG is the first for the quick checks.
+SIGNOFF_CONFIGS := signoff/flrx_100mhz.toml signoff/flrx.toml
 SIGNOFF_CONFIG := signoff/flrx.toml
 KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
@@ -38,7 +42,9 @@ lint:
 	    2>&1 | grep -v "sky130_fd_sc_hd.v\|primitives.v" | grep "^%" || true
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run $$config -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_$$(basename $$config .toml); \
+	done
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
@@ -47,6 +53,9 @@ mutants:
 ci:
 	scripts/ci.sh \
 	    "function=signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function" \
+	    "bench-100mhz=signoff run signoff/flrx_100mhz.toml -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-bench-100mhz" \
+	    "design-grade=python3 scripts/design_grade.py --check design.json design_100mhz.json" \
+	    "design-grade-bad=$(MAKE) design-grade-bad" \
 	    "flow=$(MAKE) flow-ci" \
 	    "equivalence=$(MAKE) equiv" \
 	    "equivalence-bad=$(MAKE) equiv-bad" \
@@ -75,7 +84,8 @@ ci:
 
 # full rebuild and sign-off
 # A failing item is reported, and the own checks still run beside the
-# sign-off. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# sign-offs of both grades, one after the other. SIGNOFF_FLAGS=--record writes
+# each run's figures to runs/signoff.csv.
 # The hand-off netlist is proved equal to the RTL in two links: equiv-synth
 # proves the synthesized netlist equal to the RTL, and the sign-off's equiv
 # check proves the hand-off netlist equal to the synthesized one.
@@ -84,7 +94,11 @@ signoff: eco gds views layout-picture
 	verdict=0; \
 	    { status=0; $(MAKE) checks || status=1; $(MAKE) handoff-check || status=1; $(MAKE) equiv-synth || status=1; \
 	      exit $$status; } > $(BUILD)/checks.log 2>&1 & checks=$$!; \
-	    signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/flrx 2>&1 | tee $(BUILD)/signoff.log || verdict=1; \
+	    for config in $(SIGNOFF_CONFIGS); do \
+	        name=$$(basename $$config .toml); \
+	        signoff run $$config -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name 2>&1 \
+	            | tee $(BUILD)/signoff_$$name.log || verdict=1; \
+	    done; \
 	    wait $$checks || { verdict=1; echo "own checks failed"; }; \
 	    tail -40 $(BUILD)/checks.log; \
 	    exit $$verdict
@@ -94,6 +108,14 @@ handoff: gds views
 
 # the SRAM LEFs with antenna gate areas that sign-off reads
 sram-lefs: $(SRAM_ANTENNA_LEFS)
+
+# design_100mhz.json is written by scripts/design_grade.py from design.json;
+# the check must fail on a copy whose core period was left at 12 ns.
+design-grade-bad:
+	mkdir -p $(BUILD)
+	sed 's/"period_ns": 10.0/"period_ns": 12.0/' design_100mhz.json > $(BUILD)/design_100mhz_bad.json
+	if python3 scripts/design_grade.py --check design.json $(BUILD)/design_100mhz_bad.json; then \
+	    echo "design_grade passed a stale design file"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/flrx $(BUILD)/signoff $(BUILD)/ci

@@ -1,12 +1,26 @@
+# speed grade
+# The block has two speed grades on one layout: core_clk at 12 ns (83.3 MHz)
+# and at 10 ns (100 MHz), cfg_clk at twice the core period in each. The
+# layout is built at 10 ns, the faster grade, and the sign-off of each grade
+# sets CORE_PERIOD_NS. Setup uncertainty is 3% of each period.
+set core_period 10.0
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+}
+if {$core_period != 12.0 && $core_period != 10.0} {
+    error "func.sdc: CORE_PERIOD_NS is $core_period ns, and the grades are 12.0 and 10.0 ns"
+}
+set cfg_period [expr {2.0 * $core_period}]
+
 # clocks
-create_clock -name core_clk -period 12.0 [get_ports core_clk]
-set_clock_uncertainty -setup 0.36 [get_clocks core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # cfg_clk is core_clk divided by two outside the block, rising edges aligned,
 # so it is timed against core_clk with no clock group.
-create_clock -name cfg_clk -period 24.0 -waveform {0 12} [get_ports cfg_clk]
-set_clock_uncertainty -setup 0.72 [get_clocks cfg_clk]
+create_clock -name cfg_clk -period $cfg_period -waveform [list 0 $core_period] [get_ports cfg_clk]
+set_clock_uncertainty -setup [expr {0.03 * $cfg_period}] [get_clocks cfg_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks cfg_clk]
 
 create_clock -name smp_clk -period 50.0 [get_ports smp_clk]
@@ -66,7 +80,7 @@ set_output_delay {*}$core_arrival -min 0.0 $status_outputs
 # stop requests, acknowledges and resets
 # The asynchronous ports take a zero delay on their domain's clock only so
 # that they start or end timed paths for the bounds below.
-foreach {domain period} {core 12.0 cfg 24.0 smp 50.0 rec 20.0} {
+foreach {domain period} [list core $core_period cfg $cfg_period smp 50.0 rec 20.0] {
     set_input_delay 0.0 -clock ${domain}_clk [get_ports [list ${domain}_stop_req ${domain}_rst_n]]
 
     # A stop request is asynchronous and enters a two-flop synchronizer, so it
@@ -92,6 +106,6 @@ foreach {launch capture} {smp_clk core_clk core_clk smp_clk core_clk rec_clk rec
     # Gray pointers and packet counts cross between asynchronous clocks into
     # two-flop synchronizers. The bound of one core_clk period keeps the bits
     # of a pointer within one capture cycle of each other.
-    set_max_delay -ignore_clock_latency 12.0 -from [get_clocks $launch] -to [get_clocks $capture]
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks $launch] -to [get_clocks $capture]
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }

@@ -62,10 +62,16 @@ $(HANDOFF)/flrx.lef $(HANDOFF)/flrx.v $(HANDOFF)/flrx.pg.v &: $(VIEW_INPUTS)
 	VIEW_KIND=abstract $(VIEW_RUN) 2>&1 | tee $(FLOW_BUILD)/views_abstract.log
 $(HANDOFF)/flrx_%.lib $(HANDOFF)/flrx.%.spef &: $(VIEW_INPUTS)
 	VIEW_KIND=timing VIEW_CORNER=$* $(VIEW_RUN) 2>&1 | tee $(FLOW_BUILD)/views_timing_$*.log
-$(HANDOFF)/flrx.%.sdc: $(VIEW_INPUTS) $(HANDOFF)/flrx.slow.spef
-	VIEW_KIND=sdc VIEW_MODE=$* $(VIEW_RUN) 2>&1 | tee $(FLOW_BUILD)/views_sdc_$*.log
+# The func constraints are written for each grade: flrx.func.sdc at 83.3 MHz
+# and flrx_100mhz.func.sdc at 100 MHz. The test modes serve both grades.
+$(HANDOFF)/flrx.func.sdc: $(VIEW_INPUTS) $(HANDOFF)/flrx.slow.spef
+	CORE_PERIOD_NS=12.0 VIEW_KIND=sdc VIEW_MODE=func VIEW_SDC=flrx.func.sdc $(VIEW_RUN) 2>&1 | tee $(FLOW_BUILD)/views_sdc_func.log
+$(HANDOFF)/flrx_100mhz.func.sdc: $(VIEW_INPUTS) $(HANDOFF)/flrx.slow.spef
+	CORE_PERIOD_NS=10.0 VIEW_KIND=sdc VIEW_MODE=func VIEW_SDC=flrx_100mhz.func.sdc $(VIEW_RUN) 2>&1 | tee $(FLOW_BUILD)/views_sdc_func_100mhz.log
+$(HANDOFF)/flrx.shift.sdc $(HANDOFF)/flrx.capture.sdc: $(HANDOFF)/flrx.%.sdc: $(VIEW_INPUTS) $(HANDOFF)/flrx.slow.spef
+	VIEW_KIND=sdc VIEW_MODE=$* VIEW_SDC=flrx.$*.sdc $(VIEW_RUN) 2>&1 | tee $(FLOW_BUILD)/views_sdc_$*.log
 
-VIEWS := $(addprefix $(HANDOFF)/,flrx.lef flrx.v flrx.pg.v flrx.func.sdc flrx.shift.sdc flrx.capture.sdc \
+VIEWS := $(addprefix $(HANDOFF)/,flrx.lef flrx.v flrx.pg.v flrx.func.sdc flrx_100mhz.func.sdc flrx.shift.sdc flrx.capture.sdc \
     flrx_slow.lib flrx_fast.lib flrx.slow.spef flrx.fast.spef)
 views: $(VIEWS) $(SRAM_ANTENNA_LEFS)
 
@@ -78,9 +84,9 @@ handoff-check:
 	@mkdir -p $(FLOW_BUILD)
 	$(HANDOFF_CHECK) --pin-map doc/integration_pins.rst --pin-table flow/pin_table.csv $(HANDOFF) 2>&1 \
 	    | tee $(FLOW_BUILD)/handoff_check.log
-	for mode in func shift capture; do \
-	    log=$(FLOW_BUILD)/handoff_sdc_$$mode.log; \
-	    HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode $(STA) -no_init -exit scripts/read_handoff_sdc.tcl > $$log 2>&1 \
+	for sdc in flrx.func.sdc flrx_100mhz.func.sdc flrx.shift.sdc flrx.capture.sdc; do \
+	    log=$(FLOW_BUILD)/handoff_sdc_$${sdc%.sdc}.log; \
+	    HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$$sdc $(STA) -no_init -exit scripts/read_handoff_sdc.tcl > $$log 2>&1 \
 	        || { tail -20 $$log; exit 1; }; \
 	    if grep "^Warning\|^Error" $$log; then exit 1; fi; \
 	    grep "^read_handoff_sdc: PASS" $$log; \
@@ -108,9 +114,9 @@ handoff-check-bad:
 	done
 	grep -q "^check_handoff: FAIL pin_table: .*moved or reshaped (core_rst_n" $(HANDOFF_BAD).log \
 	    || { echo "check_handoff missed the moved pin core_rst_n"; exit 1; }
-	if HANDOFF_DIR=$(HANDOFF_BAD) HANDOFF_MODE=func $(STA) -no_init -exit scripts/read_handoff_sdc.tcl \
+	if HANDOFF_DIR=$(HANDOFF_BAD) HANDOFF_SDC=flrx.func.sdc $(STA) -no_init -exit scripts/read_handoff_sdc.tcl \
 	    > $(HANDOFF_BAD)_sdc.log 2>&1; then echo "read_handoff_sdc read bad constraints"; exit 1; fi
-	grep "^read_handoff_sdc: FAIL func" $(HANDOFF_BAD)_sdc.log
+	grep "^read_handoff_sdc: FAIL flrx.func.sdc" $(HANDOFF_BAD)_sdc.log
 
 # pin map of the abstract for the integration notes
 pin-map: $(HANDOFF)/flrx.lef

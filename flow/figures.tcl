@@ -107,7 +107,9 @@ if {$tree_buffers == 0} {
 # domain through that domain's clock mux, so the sinks of a domain are the
 # register clock pins in the fan-out of its mux, and its insertion is counted
 # from the scan input of the mux.
-set domains {core_clk 12.0 cfg_clk 24.0 smp_clk 50.0 rec_clk 20.0}
+# The layout is built for the 100 MHz grade, whose periods bind: core_clk at
+# 10 ns and cfg_clk at 20 ns (constraints/func.sdc).
+set domains {core_clk 10.0 cfg_clk 20.0 smp_clk 50.0 rec_clk 20.0}
 set scan_period 40.0
 set scan_sinks [dict create]
 if {$mode eq "shift"} {

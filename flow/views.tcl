@@ -84,12 +84,13 @@ if {$kind eq "abstract"} {
     # so the parasitics are read before the constraints and that register is
     # chosen on the extracted layout. Only the slow corner is loaded, or every
     # driving cell would be written bound to the slow library.
+    # VIEW_SDC names the file; in func, CORE_PERIOD_NS gives the grade.
     set mode $::env(VIEW_MODE)
     open_corners $stage slow
     read_spef $handoff_dir/$design_top.slow.spef
     set ::clock_tree_built 1
     read_constraints constraints/$mode.sdc
-    write_sdc -map_hpins $handoff_dir/$design_top.$mode.sdc
+    write_sdc -map_hpins $handoff_dir/$::env(VIEW_SDC)
 
 } else {
     # One corner a session, because with both loaded the fast view takes the

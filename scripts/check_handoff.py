@@ -14,6 +14,7 @@ VIEWS = [
     f"{TOP}.v",
     f"{TOP}.pg.v",
     f"{TOP}.func.sdc",
+    f"{TOP}_100mhz.func.sdc",
     f"{TOP}.shift.sdc",
     f"{TOP}.capture.sdc",
     f"{TOP}_slow.lib",
@@ -331,10 +332,15 @@ def sdc_commands(text):
             yield start, stripped
 
 
+# the constraint files: func of the 83.3 MHz grade, func of the 100 MHz
+# grade, and the two test modes that both grades share
+SDC_FILES = [f"{TOP}.func.sdc", f"{TOP}_100mhz.func.sdc", f"{TOP}.shift.sdc", f"{TOP}.capture.sdc"]
+
+
 def check_sdc(folder):
-    for mode in ("func", "shift", "capture"):
-        def body(mode=mode):
-            with open(os.path.join(folder, f"{TOP}.{mode}.sdc")) as sdc:
+    for name in SDC_FILES:
+        def body(name=name):
+            with open(os.path.join(folder, name)) as sdc:
                 text = sdc.read()
             problems = []
             commands = 0
@@ -365,7 +371,7 @@ def check_sdc(folder):
                 problems.append("holds no command")
             shown = "; ".join(problems[:5]) + (f"; and {len(problems) - 5} more" if len(problems) > 5 else "")
             return not problems, shown or f"{commands} commands, all SDC, no source line, no path"
-        check(f"standalone/{TOP}.{mode}.sdc", body)
+        check(f"standalone/{name}", body)
 
 
 def main():

@@ -1,7 +1,7 @@
 source flow/open.tcl
 
 set handoff_dir $::env(HANDOFF_DIR)
-set mode $::env(HANDOFF_MODE)
+set sdc $::env(HANDOFF_SDC)
 set kit_dir $pdk_dir/libs.ref
 
 # the kit's own views, not the flow's copies
@@ -12,14 +12,14 @@ foreach master $sram_masters {
 read_verilog $handoff_dir/$design_top.v
 link_design $design_top
 
-if {[catch {read_constraints $handoff_dir/$design_top.$mode.sdc} message]} {
-    puts "read_handoff_sdc: FAIL $mode: $message"
+if {[catch {read_constraints $handoff_dir/$sdc} message]} {
+    puts "read_handoff_sdc: FAIL $sdc: $message"
     exit 1
 }
 set report [setup_findings]
 if {$report ne ""} {
     puts $report
-    puts "read_handoff_sdc: FAIL $mode: check_setup reports open paths"
+    puts "read_handoff_sdc: FAIL $sdc: check_setup reports open paths"
     exit 1
 }
-puts "read_handoff_sdc: PASS $mode: [llength [all_clocks]] clocks"
+puts "read_handoff_sdc: PASS $sdc: [llength [all_clocks]] clocks"

@@ -9,7 +9,8 @@ MODES = ("func", "shift")
 CORNERS = ("ss", "ff")
 CHECKS = ("recovery", "removal")
 DOMAINS = ("core_clk", "cfg_clk", "smp_clk", "rec_clk")
-CORE_RELEASE_LIMIT = 12.0
+# one core cycle of the 100 MHz grade; the 83.3 MHz grade allows 12 ns
+CORE_RELEASE_LIMIT = 10.0
 
 
 class ReportError(Exception):
@@ -252,7 +253,7 @@ def main():
 
     out += ["Core reset", "----------", ""]
     out += prose(f"At ss the release of the core reset reaches its last pin {release:.3f} ns after",
-                 f"the synchronizer output switches. The limit is {CORE_RELEASE_LIMIT:.0f} ns, so the margin is "
+                 f"the synchronizer output switches. The limit is one core cycle, {CORE_RELEASE_LIMIT:.0f} ns in the 100 MHz grade (12 ns in the 83.3 MHz grade), so the margin is "
                  f"{CORE_RELEASE_LIMIT - release:.3f} ns.",
                  "At ff the worst removal slack of the ``core_clk`` pins is",
                  f"{core_worst['slacks']['ff', 'removal']:.3f} ns, at ``{core_worst['pin']}``, and that slack is the",
