@@ -210,14 +210,16 @@ proc scan_enable_level {loads tile limit master prefix} {
     return $inputs
 }
 
-proc build_scan_enable_tree {keep} {
+# A tree of buffers on a net of many loads. The buffers and nets of an
+# earlier tree of the same prefix are taken out first, and its loads joined
+# again to the net at its root.
+proc build_buffer_tree {source prefix root_x root_y keep} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set enable [[$block findBTerm scan_en] getNet]
 
     set tree {}
     foreach inst [$block getInsts] {
-        if {[string match scan_en_* [$inst getName]]} {
+        if {[string match ${prefix}_* [$inst getName]]} {
             lappend tree $inst
         }
     }
@@ -229,7 +231,7 @@ proc build_scan_enable_tree {keep} {
     foreach inst $tree {
         set net [[$inst findITerm X] getNet]
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && ![string match scan_en_* [[$iterm getInst] getName]]} {
+            if {[$iterm isInputSignal] && ![string match ${prefix}_* [[$iterm getInst] getName]]} {
                 lappend loads $iterm
             }
         }
@@ -240,11 +242,11 @@ proc build_scan_enable_tree {keep} {
         odb::dbNet_destroy $net
     }
     foreach iterm $loads {
-        $iterm connect $enable
+        $iterm connect $source
     }
 
     set loads {}
-    foreach iterm [$enable getITerms] {
+    foreach iterm [$source getITerms] {
         if {[$iterm isInputSignal]} {
             lappend loads $iterm
         }
@@ -255,26 +257,25 @@ proc build_scan_enable_tree {keep} {
         branch 480.0 16 sky130_fd_sc_hd__buf_8
         trunk 1440.0 16 sky130_fd_sc_hd__buf_16
     } {
-        set loads [scan_enable_level $loads $tile $limit [$db findMaster $cell] scan_en_$name]
+        set loads [scan_enable_level $loads $tile $limit [$db findMaster $cell] ${prefix}_$name]
     }
-    set root_net [odb::dbNet_create $block scan_en_root_net]
+    set root_net [odb::dbNet_create $block ${prefix}_root_net]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $root_net
     }
-    set root [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_16] scan_en_root]
-    [$root findITerm A] connect $enable
+    set root [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_16] ${prefix}_root]
+    [$root findITerm A] connect $source
     [$root findITerm X] connect $root_net
-    set port_box [[$block findBTerm scan_en] getBBox]
     set core [$block getCoreArea]
-    set x [expr {max([$core xMin], min([$core xMax], [$port_box xCenter]))}]
-    set y [expr {max([$core yMin], min([$core yMax] - [[$root getMaster] getHeight], [$port_box yCenter]))}]
+    set x [expr {max([$core xMin], min([$core xMax], $root_x))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [[$root getMaster] getHeight], $root_y))}]
     $root setLocation $x $y
     $root setPlacementStatus PLACED
 
     set counts [dict create leaf 0 branch 0 trunk 0 root 0]
     foreach inst [$block getInsts] {
-        if {[regexp {^scan_en_([a-z]+)} [$inst getName] -> level]} {
+        if {[regexp "^${prefix}_(leaf|branch|trunk|root)" [$inst getName] -> level]} {
             dict incr counts $level
             if {$keep} {
                 $inst setDoNotTouch 1
@@ -282,6 +283,94 @@ proc build_scan_enable_tree {keep} {
             }
         }
     }
-    puts "scan: scan_en tree of [dict get $counts leaf] leaf, [dict get $counts branch] branch and\
+    puts "tree: $prefix tree of [dict get $counts leaf] leaf, [dict get $counts branch] branch and\
         [dict get $counts trunk] trunk buffers and a root for $pins pins"
+}
+
+proc build_scan_enable_tree {keep} {
+    set block [ord::get_db_block]
+    set port_box [[$block findBTerm scan_en] getBBox]
+    build_buffer_tree [[$block findBTerm scan_en] getNet] scan_en [$port_box xCenter] [$port_box yCenter] $keep
+}
+
+# reset trees
+# Synthesis leaves each domain's reset as one net from the synchronizer's
+# scan mux to every asynchronous pin, and placement's repair made a chain of
+# repeaters of it (eleven in series to the far psync pins). Each domain's net
+# gets a planned tree instead, rooted at its driver. In the scan stage the
+# net is found from the synchronizer's register through the mux and its
+# buffers, in the clock stage from the tree's root.
+proc reset_source {domain} {
+    set block [ord::get_db_block]
+    set root [$block findInst reset_${domain}_root]
+    if {$root ne "NULL"} {
+        return [list [[$root findITerm A] getNet] ""]
+    }
+    set register [$block findInst "u_clkctl_${domain}.async_rst_n_q\$_DFFE_PP0P_"]
+    if {$register eq "NULL"} {
+        error "reset tree: no reset register in u_clkctl_$domain"
+    }
+    set best NULL
+    set best_count 0
+    set frontier [list [[$register findITerm Q] getNet]]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+                    continue
+                }
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[regexp {__(buf|inv|clkbuf|mux2i|mux2)_} $master]} {
+                    foreach output [[$iterm getInst] getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+            set count 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+                    incr count
+                }
+            }
+            if {$count > $best_count} {
+                set best $net
+                set best_count $count
+            }
+        }
+        set frontier $next
+    }
+    if {$best eq "NULL"} {
+        error "reset tree: the reset of $domain reaches no asynchronous pin"
+    }
+    return [list $best $best_count]
+}
+
+# A domain whose reset net has fewer than 64 asynchronous pins is left to
+# repair.
+proc build_reset_trees {keep} {
+    foreach domain {core cfg smp rec} {
+        lassign [reset_source $domain] source count
+        if {$count ne "" && $count < 64} {
+            puts "tree: the reset of $domain reaches $count asynchronous pins on its widest net, and is left to repair"
+            continue
+        }
+        set driver [net_driver_inst $source]
+        set box [$driver getBBox]
+        build_buffer_tree $source reset_$domain [$box xCenter] [$box yCenter] $keep
+    }
+}
+
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "reset tree: net [$net getName] has no driver"
 }

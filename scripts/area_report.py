@@ -33,6 +33,7 @@ ADDED = [
     ("hold buffers", r"hold\d+"),
     ("antenna repair", r"(ANTENNA|antbuf|antload).*"),
     ("scan insertion", r"(scan_lockup|scan_out_gate|scan_en_|scan_port_buffer).*"),
+    ("reset trees", r"reset_(core|cfg|smp|rec)_.*"),
     ("repair", r"(rebuffer|remap|load_slew|max_cap|input|output|split|wire)\d+|.*\$_DFF\w*_\d+"),
     ("tie cells", r".*\.u_macro_\d+"),
     ("spare cells", r"spare_\d+_.*"),
