@@ -61,7 +61,9 @@ VIEW_INPUTS = $(FLOW_BUILD)/$(HANDOFF_STAGE).odb flow/views.tcl $(BACKEND_COMMON
 $(HANDOFF)/flrx.lef $(HANDOFF)/flrx.v $(HANDOFF)/flrx.pg.v &: $(VIEW_INPUTS)
 	VIEW_KIND=abstract $(VIEW_RUN) 2>&1 | tee $(FLOW_BUILD)/views_abstract.log
 $(HANDOFF)/flrx_%.lib $(HANDOFF)/flrx.%.spef &: $(VIEW_INPUTS)
-	VIEW_KIND=timing VIEW_CORNER=$* $(VIEW_RUN) 2>&1 | tee $(FLOW_BUILD)/views_timing_$*.log
+	CORE_PERIOD_NS=12.0 VIEW_KIND=timing VIEW_CORNER=$* $(VIEW_RUN) 2>&1 | tee $(FLOW_BUILD)/views_timing_$*.log
+$(HANDOFF)/flrx_100mhz_%.lib: $(VIEW_INPUTS) $(HANDOFF)/flrx.%.spef
+	CORE_PERIOD_NS=10.0 VIEW_GRADE=100mhz VIEW_KIND=timing VIEW_CORNER=$* $(VIEW_RUN) 2>&1 | tee $(FLOW_BUILD)/views_timing_100mhz_$*.log
 # The func constraints are written for each grade: flrx.func.sdc at 83.3 MHz
 # and flrx_100mhz.func.sdc at 100 MHz. The test modes serve both grades.
 $(HANDOFF)/flrx.func.sdc: $(VIEW_INPUTS) $(HANDOFF)/flrx.slow.spef
@@ -72,7 +74,7 @@ $(HANDOFF)/flrx.shift.sdc $(HANDOFF)/flrx.capture.sdc: $(HANDOFF)/flrx.%.sdc: $(
 	VIEW_KIND=sdc VIEW_MODE=$* VIEW_SDC=flrx.$*.sdc $(VIEW_RUN) 2>&1 | tee $(FLOW_BUILD)/views_sdc_$*.log
 
 VIEWS := $(addprefix $(HANDOFF)/,flrx.lef flrx.v flrx.pg.v flrx.func.sdc flrx_100mhz.func.sdc flrx.shift.sdc flrx.capture.sdc \
-    flrx_slow.lib flrx_fast.lib flrx.slow.spef flrx.fast.spef)
+    flrx_slow.lib flrx_fast.lib flrx_100mhz_slow.lib flrx_100mhz_fast.lib flrx.slow.spef flrx.fast.spef)
 views: $(VIEWS) $(SRAM_ANTENNA_LEFS)
 
 # hand-off check

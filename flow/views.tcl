@@ -95,10 +95,18 @@ if {$kind eq "abstract"} {
 } else {
     # One corner a session, because with both loaded the fast view takes the
     # slow clock-to-output.
+    # The 83.3 MHz model extracts the parasitics, and the 100 MHz model
+    # (VIEW_GRADE) reads them, because the stop, reset and crossing bounds
+    # of the constraints follow the core period.
     set corner $::env(VIEW_CORNER)
     open_corners $stage $corner
-    extract_parasitics -ext_model_file $extraction_rules($corner)
-    write_spef $handoff_dir/$design_top.$corner.spef
+    set library ${design_top}_$corner
+    if {[info exists ::env(VIEW_GRADE)]} {
+        set library ${design_top}_$::env(VIEW_GRADE)_$corner
+    } else {
+        extract_parasitics -ext_model_file $extraction_rules($corner)
+        write_spef $handoff_dir/$design_top.$corner.spef
+    }
     read_spef $handoff_dir/$design_top.$corner.spef
 
     # The driving cells are left out, or the model would count the port
@@ -106,5 +114,5 @@ if {$kind eq "abstract"} {
     proc set_driving_cell {args} {}
     set ::clock_tree_built 1
     read_constraints constraints/func.sdc
-    write_timing_model -corner $corner -library_name ${design_top}_$corner $handoff_dir/${design_top}_$corner.lib
+    write_timing_model -corner $corner -library_name $library $handoff_dir/$library.lib
 }

@@ -19,10 +19,13 @@ VIEWS = [
     f"{TOP}.capture.sdc",
     f"{TOP}_slow.lib",
     f"{TOP}_fast.lib",
+    f"{TOP}_100mhz_slow.lib",
+    f"{TOP}_100mhz_fast.lib",
     f"{TOP}.slow.spef",
     f"{TOP}.fast.spef",
 ]
-CORNERS = {f"{TOP}_slow.lib": (1.60, 100.0), f"{TOP}_fast.lib": (1.95, -40.0)}
+CORNERS = {f"{TOP}_slow.lib": (1.60, 100.0), f"{TOP}_fast.lib": (1.95, -40.0),
+           f"{TOP}_100mhz_slow.lib": (1.60, 100.0), f"{TOP}_100mhz_fast.lib": (1.95, -40.0)}
 SUPPLY_LAYER = "met5"
 KEEPOUT = (250.0, 200.0)
 SUPPLIES = {"VPWR": "POWER", "VGND": "GROUND"}
