@@ -134,8 +134,9 @@ instance                  macro                                  ports used     
 Each macro stands behind a wrapper (``sram_256x32``, ``sram_512x32``,
 ``sram_1024x8``) that ties an unused port inactive and holds the read-capture
 register. The macro registers its inputs on the rising edge and gives read
-data after the falling edge, so a read has the 6 ns low phase, less the
-macro's own delay, to reach the capture register. The capture register is
+data after the falling edge, so a read has the low phase of the core clock
+(6 ns in the 83.3 MHz grade, 5 ns in the 100 MHz grade), less the macro's own
+delay, to reach the capture register. The capture register is
 placed at the macro's data pins and takes data only in the cycle after a
 read. Nothing is computed before it. Reads of locations not yet written in
 the current frame are never used. The SRAMs have typical timing views only,
@@ -144,21 +145,25 @@ so every figure that depends on them is an estimate.
 Clocking and resets
 -------------------
 
-=============  =========  ============  ==================================
-clock          period     uncertainty   relation
-=============  =========  ============  ==================================
-``core_clk``   12.0 ns    0.36 ns       main clock
-``cfg_clk``    24.0 ns    0.72 ns       ``core_clk`` / 2, edges aligned
-``smp_clk``    50.0 ns    1.50 ns       asynchronous
-``rec_clk``    20.0 ns    0.60 ns       asynchronous
-``scan_clk``   40.0 ns    1.20 ns       scan shift and capture only
-=============  =========  ============  ==================================
+The block comes in two speed grades on one layout. The layout is built for
+the 100 MHz grade, and the 83.3 MHz grade is signed off on the same layout.
 
-Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Each
-domain has a scan mux, one root gate and its own reset synchronizer (see
-:doc:`units/clocking`). A domain can be stopped, reset and restarted while the
-others run, and the crossing FIFOs return empty and coherent on both sides
-(see :doc:`units/fifos`). The clock budgets are:
+=============  ==================  ==================  ==================================
+clock          83.3 MHz grade      100 MHz grade       relation
+=============  ==================  ==================  ==================================
+``core_clk``   12.0 ns, 0.36 ns    10.0 ns, 0.30 ns    main clock
+``cfg_clk``    24.0 ns, 0.72 ns    20.0 ns, 0.60 ns    ``core_clk`` / 2, edges aligned
+``smp_clk``    50.0 ns, 1.50 ns    50.0 ns, 1.50 ns    asynchronous
+``rec_clk``    20.0 ns, 0.60 ns    20.0 ns, 0.60 ns    asynchronous
+``scan_clk``   40.0 ns, 1.20 ns    40.0 ns, 1.20 ns    scan shift and capture only
+=============  ==================  ==================  ==================================
+
+Each entry gives the period and the setup uncertainty, which is 3% of the
+period. Hold uncertainty is 50 ps. Each domain has a scan mux, one root gate
+and its own reset synchronizer (see :doc:`units/clocking`). A domain can be
+stopped, reset and restarted while the others run, and the crossing FIFOs
+return empty and coherent on both sides (see :doc:`units/fifos`). The clock
+budgets are the same in both grades, except where a cycle is named:
 
 =====================================  ==============================================
 budget                                 value
@@ -168,32 +173,79 @@ insertion delay                        3.5 ns at most, mux and root gate include
 ``scan_clk`` in shift and capture      every register is in its domain: insertion
                                        3.5 ns from the ``scan_clk`` port, and the
                                        spread over all registers within 0.6 ns
-reset release                          within one cycle of the domain, core 12 ns at ss
+reset release                          within one cycle of the domain at ss: core
+                                       12 ns in the 83.3 MHz grade, 10 ns in the
+                                       100 MHz grade
 stop                                   clock held low within six cycles of the request
 restart                                no pulse shorter than 45% of the period
 =====================================  ==============================================
+
+The layout keeps a margin of 1.1 within the clock budgets: core insertion at
+most 3.35 ns, ``scan_clk`` insertion from its port at most 3.4 ns, and a spread
+of at most 0.6 ns over every register in shift.
 
 Port budgets
 ------------
 
 Port delays count from the mean clock arrival at the port registers.
 
-=================  ======  =========  =========  =============================================
-interface          clock   input      output     budget inside the block
-=================  ======  =========  =========  =============================================
-sample             smp     20 ns      none       50 - 20 - 1.5 = 28.5 ns
-AXI4-Lite          cfg     10 ns      12 ns      24 - 10 - 0.72 = 13.3 ns in, 11.3 ns out
-AXI4-Stream        rec     9 ns       9 ns       20 - 9 - 0.6 = 10.4 ns each way
-status, ``irq``    core    none       5.4 ns     12 - 5.4 - 0.36 = 6.24 ns, registered outputs
-scan               scan    40%        40%        40 - 16 - 1.2 = 22.8 ns each way in shift and capture
-``scan_en``        scan    40%        none       40 - 16 - 1.2 = 22.8 ns to the capture edge
-functional, test   scan    40%        none       22.8 ns in; outputs not strobed in shift or capture
-resets, test       scan    50%        none       40 - 20 - 1.2 = 18.8 ns to the next rising edge
-=================  ======  =========  =========  =============================================
+==================  ======  ======  ======  ===================================  ===================================
+interface           clock   input   output  inside, 83.3 MHz grade               inside, 100 MHz grade
+==================  ======  ======  ======  ===================================  ===================================
+sample              smp     20 ns   none    50 - 20 - 1.5 = 28.5 ns              28.5 ns
+AXI4-Lite           cfg     10 ns   12 ns   24 - 10 - 0.72 = 13.3 ns in,         20 - 10 - 0.6 = 9.4 ns in,
+                                            11.3 ns out                          7.4 ns out
+AXI4-Stream         rec     9 ns    9 ns    20 - 9 - 0.6 = 10.4 ns each way      10.4 ns each way
+status, ``irq``     core    none    5.4 ns  12 - 5.4 - 0.36 = 6.24 ns,           10 - 5.4 - 0.3 = 4.3 ns,
+                                            registered outputs                   registered outputs
+scan                scan    40%     40%     40 - 16 - 1.2 = 22.8 ns each way     22.8 ns each way
+``scan_en``         scan    40%     none    22.8 ns to the capture edge          22.8 ns to the capture edge
+functional, test    scan    40%     none    22.8 ns in; outputs not strobed      22.8 ns in; outputs not strobed
+resets, test        scan    50%     none    40 - 20 - 1.2 = 18.8 ns to the       18.8 ns to the next rising edge
+                                            next rising edge
+==================  ======  ======  ======  ===================================  ===================================
+
+The port delays are the same in ns in both grades, because the wiring outside
+the block does not speed up with the core clock. The scan rows hold in shift
+and capture.
 
 Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives
 20 fF. Stop requests are asynchronous and are bounded by a maximum delay.
 In scan test (rows scan to resets) every port is timed on ``scan_clk``.
+
+Timing of the 100 MHz grade
+---------------------------
+
+The layout of release 2.2, timed at 10 ns, misses setup at ss on 526 of
+26,411 endpoints (worst -1.035 ns, run r25). Every failing endpoint lies on
+a path between registers, and the same netlist placed and repaired with the
+10 ns constraints meets 10 ns (run r25). The misses come from a layout sized
+and repaired for 12 ns, not from logic deeper than the cycle, so the grade is
+reached by running synthesis, placement, the clock stage and repair with the
+10 ns constraints. The function, the schedule within a sample's 16 cycles and
+the RTL are those of release 2.2. No path has a multicycle exception.
+
+=============================  =========================================  ==========================================
+path class                     cause                                      fix
+=============================  =========================================  ==========================================
+inside a unit                  cells sized for 12 ns; the psync           synthesis and repair at 10 ns; the psync
+                               frequency update is a 16-bit ripple add    update is split over phases 7 and 8 if
+                               from the CORDIC angle                      its slack at ss falls below +0.3 ns
+between units                  as above (tracker to eqdemap)              as above
+SRAM read into capture         half cycle, 5 ns low phase                 none needed (above +2 ns, estimate)
+into an SRAM                   address and data fan-out                   none needed
+bank gate enables              the reset term of the enable               the planned reset tree
+reset recovery                 the core reset reached its pins through a  a planned buffer tree from the
+                               chain of repair's repeaters                synchronizer, built in the clock stage
+ports                          budgets in ns are unchanged                none needed
+=============================  =========================================  ==========================================
+
+The add-compare-select recursion of the Viterbi decoder stays at one cycle.
+The core reset is distributed by a tree of leaf buffers (40 pins at most in
+120 um tiles), branch buffers (16 leaves at most in 480 um tiles), trunk
+buffers and a root at the synchronizer's scan mux. It is kept out of repair,
+which otherwise takes it apart. The other domains' resets reach fewer than
+64 asynchronous pins and are buffered by repair.
 
 Scan test
 ---------

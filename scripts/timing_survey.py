@@ -132,7 +132,7 @@ def summary(end):
     kind_text = ", ".join(f"{count} {kind}" for kind, count in kinds.most_common())
     launch = stages[0][0]
     return (f"{cells} cells ({kind_text}); {cell_time:.2f} ns in cells, {wire_time:.2f} ns on wires, "
-            f"launched at {launch:.2f} ns")
+            f"data leaves its register at {launch:.2f} ns")
 
 
 def table(rows, header):
