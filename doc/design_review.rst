@@ -1683,3 +1683,340 @@ The worked cases, on the layout of release 2.1:
   after the falling edge, which no later edge takes through ``D``. Setup
   +17.6 ns and hold +20.3 ns at ss, +18.1 ns and +20.3 ns at ff (typical
   macro view with the 10% derate, so estimates).
+
+
+Review of the 100 MHz plan (release 3.0)
+----------------------------------------
+
+This review covers the timing-closure plan for the 100 MHz grade (core_clk
+10 ns, cfg_clk 20 ns). The 10 ns trial layout (re-synthesized netlist) and
+the 2.2 layout (run r23) were timed in ``func`` at ss with the slow
+parasitics, CORE_PERIOD_NS=10.0, propagated clocks and recovery checks on. The
+timing survey was run again on the 10 ns trial layout. The RTL of ``psync``
+and ``cordic`` was read for the frequency update schedule.
+
+Not run in this review: ``shift`` and ``capture`` modes, hold at ff, the
+12 ns grade, and any sign-off run. The 32-buffer reset path of run r23 in
+``shift`` is quoted from the plan and was not timed again.
+
+The survey of the 10 ns trial layout gave 26,539 endpoints, none failing,
+WNS +0.559 ns (``u_tracker.lag1[5]`` to ``u_tracker.doppler_class[0]``) and
+1,197 endpoints within 1.5 ns, of which 268 lie between +0.5 and +1.0 ns.
+
+Findings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 10 40
+
+   * - No.
+     - What was seen
+     - Severity
+     - What should be done
+   * - F1
+     - The core reset distribution is a chain, not a tree, on both layouts.
+       On the 10 ns trial layout 172 repeaters carry the synchronizer output
+       to 1,508 ``RESET_B`` pins in up to 22 repeater levels (mean 15.4). On
+       the 2.2 layout (run r23) 158 repeaters reach 1,555 pins in up to 16
+       levels (mean 12.0). A tree of fanout 10 would need four levels. The
+       worst trial path has 21 repeaters after the scan mux. The first 15
+       drive one to three loads each, and the last six are ``buf_2`` and
+       ``inv_4`` cells in series that each drive 9 to 16 loads and the next
+       repeater. Recovery slack fell from +3.19 ns on the 2.2 layout to
+       +1.72 ns on the trial layout.
+     - serious
+     - Build the planned tree of item 5 in the clock stage. Run a trial
+       layout with it, then count levels and repeaters per level from the
+       synchronizer and time recovery and the gate enables at ss. Also time
+       the ``core_rst_n`` port path in ``shift``, which was 9.62 ns on run
+       r23 against a 10 ns bound.
+   * - F2
+     - The same chain drives the ``!rst_n`` term of the bank-gate enables.
+       That term sets the worst ``core_clk`` gate check of the design.
+       ``u_psync.g_oscillator[2].u_cg_freq.u_gate_4/GATE`` has +1.354 ns on
+       the trial layout and ``u_gate_3`` +1.30 ns on the 2.2 layout. The
+       survey files these endpoints as "between units" and reports 0 gate
+       enables and 0 recovery endpoints within 1.5 ns. So the survey
+       understates both classes.
+     - minor
+     - Class endpoints on a ``GATE`` pin as gate enables, whatever the
+       startpoint, and class paths from a reset synchronizer as reset paths.
+   * - F3
+     - The phase-8 fallback for the ``psync`` frequency update does not
+       shorten the timed path. A held angle register feeding
+       ``freq_next[c] <= freq[c] + angle`` at phase 8 still puts the whole
+       16-bit ripple add in one cycle. The worst path on the trial layout
+       starts at ``freq[c][0]`` and not at ``out_z``, so a register on the
+       angle does not touch it. The held register is also redundant. The
+       vectoring result reaches ``out_z`` for phase 7 and stays there until
+       the rotation result replaces it after phase 2 of the next slot.
+     - serious
+     - Make the fallback a real pipeline stage. Add the low byte and
+       register its carry at phase 7, then add the high byte at phase 8.
+       Check it with the simulator regression and an equivalence check at
+       the sample level, and keep the assertion that a new frequency is ready
+       before the sample that takes it. Time the two half-adds on a trial
+       layout before the release layout, not after a miss.
+   * - F4
+     - The "no pipeline" decision rests on a margin the plan overstates. The
+       plan quotes +0.81 ns for the frequency update on the trial layout.
+       This review measured +0.587 ns at ``freq_next[2][14]`` (from
+       ``freq[2][0]``) and +0.62 ns for the worst path from ``out_z``. Six
+       ``fa_2`` carries take 0.72 to 0.80 ns each, and the ``sdfrtp_1``
+       capture flop needs 0.67 ns of setup. On the 2.2 layout the same
+       endpoint fails by 1.03 ns.
+     - minor
+     - Quote the measured margin. Decide the pipeline of F3 on the margin at
+       the release layout, with a threshold stated in advance.
+   * - F5
+     - Item 5 states the reset requirement as "release within one core
+       cycle, 10 ns at ss". The checks that decide it are the recovery check
+       at each flop and the gate-enable setup at each bank gate. Both include
+       clock skew, 0.31 ns of recovery time and 0.48 ns of gate setup. On the
+       trial layout the release reaches the last ``RESET_B`` 7.12 ns after
+       the synchronizer output changes, 10.88 ns after the clock source
+       edge.
+     - minor
+     - State the requirement as non-negative recovery and gate-enable slack
+       at ss, and report both.
+   * - F6
+     - SRAM read into the capture register has +2.11 ns or more on the trial
+       layout and +2.57 ns or more on the 2.2 layout. The figures use the
+       typical macro views, so they are estimates.
+     - note
+     - No change. Keep the figures marked as estimates.
+   * - F7
+     - The AXI4-Lite outputs have +5.30 ns and the status outputs +2.63 ns
+       on the trial layout.
+     - note
+     - No change.
+
+Case a, the ``psync`` frequency update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``freq_next[c]`` is clocked by ``u_cg_freq_next``, which is enabled at
+``PH_DONE`` (phase 7) for the channel of a valid result. The shared cordic has
+a start-to-output latency of 18 cycles. It is
+started at phases 1 (rotate), 4 (twiddle) and 5 (vector). So ``out_z`` holds
+the vectoring angle from phase 7 until the rotation result replaces it after
+phase 2 of the next slot. ``freq[c]`` changes only after phase 1, and
+``result_chan``, ``result_index`` and ``result_valid`` change only at the end
+of phase 8. ``freq_next`` is read only through ``freq_now`` at phase 1. An
+update moved to phase 8 is therefore correct against the 16-cycle schedule,
+with or without a held angle. ``freq_pending`` and ``freq_index`` may stay at
+phase 7. A split add across phases 7 and 8 is correct for the same reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Worst ``freq_next`` endpoint
+     - Startpoint
+     - Slack (ns)
+   * - 10 ns trial layout
+     - ``u_psync.freq_next[2][14]``
+     - ``u_psync.freq[2][0]``
+     - +0.587
+   * - 10 ns trial layout
+     - ``u_psync.freq_next[1][15]``
+     - ``u_psync.u_cordic.out_z``
+     - +0.62
+   * - 2.2 layout (run r23)
+     - ``u_psync.freq_next[6][14]``
+     - ``u_psync.u_cordic.out_z[1]``
+     - -1.03
+
+The worst path on the trial layout launches at 2.97 ns and leaves the flop at
+3.81 ns. Data arrives at 11.21 ns against a required time of 11.79 ns. That
+required time is the capture clock at 12.57 ns, less 0.30 ns of uncertainty
+and 0.67 ns of setup, plus 0.19 ns of reconvergence credit.
+
+Case b, a bank-gate enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst ``core_clk`` gate check was taken as the case. A search for the gate
+farthest from its leaves by distance was not made. The gate's ``CLK`` comes
+straight from a trunk spoke. The flops it feeds see the clock after the gate,
+and on the paths timed here the gate added 0.29 to 0.44 ns. So the enable has
+that much less time than a register at the leaves would have.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Gate
+     - Enable term
+     - Gate ``CLK`` (ns)
+     - Arrival (ns)
+     - Slack (ns)
+   * - 10 ns trial layout
+     - ``u_psync.g_oscillator[2].u_cg_freq.u_gate_4``
+     - ``!rst_n`` from ``u_clkctl_core.async_rst_n_q``, 20 cells
+     - 12.265
+     - 10.168
+     - +1.354
+   * - 2.2 layout (run r23)
+     - ``u_psync.g_oscillator[2].u_cg_freq.u_gate_3``
+     - ``!rst_n``, same source
+     - not recorded
+     - 10.23
+     - +1.30
+
+The worst ``cfg_clk`` gate check is ``u_regs.u_cg_wr_data.u_gate_1`` at
++7.44 ns, from ``s_axil_wvalid``.
+
+Case c, the core reset release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_clkctl_core.async_rst_n_q`` is clocked on the free-running branch
+(``CLK`` at 3.077 ns) and its ``Q`` changes at 3.762 ns. The release passes
+the scan mux ``_039071_`` and 21 repeaters to ``u_psync.acc[7][10]/RESET_B``
+at 10.882 ns. The required time is 12.605 ns, so the slack is +1.724 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stages after the scan mux (trial layout)
+     - Repeaters
+     - Loads per stage
+   * - 1 to 15
+     - ``rebuffer6628`` to ``load_slew12434``
+     - 1 to 3
+   * - 16 to 21
+     - ``rebuffer6608`` (``inv_4``), then five ``buf_2``
+     - 16, 10, 10, 11, 10, 9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Repeaters in the net
+     - ``RESET_B`` pins reached
+     - Deepest level
+     - Mean level
+     - Single-load repeaters
+     - Recovery slack (ns)
+   * - 10 ns trial layout
+     - 172
+     - 1,508
+     - 22
+     - 15.4
+     - 20, at most 5 in series
+     - +1.724
+   * - 2.2 layout (run r23)
+     - 158
+     - 1,555
+     - 16
+     - 12.0
+     - 8, at most 2 in series
+     - +3.19
+
+Levels were counted through buffers, inverters and multiplexers from the
+synchronizer output. Pins behind other logic, such as the gate-enable terms,
+are not in the ``RESET_B`` count. The distribution is a chain. Leaves sit 5
+to 22 levels deep, and the deep stages are repeaters in series, each driving
+about ten leaves and the next repeater. Single-load repeaters are few, so the
+chain is one of loaded repeaters rather than a string of bare ones.
+
+Case d, SRAM read into the capture register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro gives data after the falling edge (5.0 ns). It has the low phase,
+less its own delay, to reach the capture flop at the next rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Capture endpoint (trial layout)
+     - Slack trial (ns)
+     - Slack 2.2 (ns)
+   * - ``window_ram0``
+     - ``rd_data[18]``
+     - +2.11
+     - +2.57
+   * - ``window_ram1``
+     - ``rd_data[14]``
+     - +2.82
+     - +2.91
+   * - ``window_ram2``
+     - ``rd_data[5]``
+     - +3.07
+     - +3.29
+   * - ``window_ram3``
+     - ``rd_data[23]``
+     - +3.29
+     - +3.24
+   * - ``deint_ram0``
+     - ``rd_data[3]``
+     - +3.31
+     - +3.15
+   * - ``deint_ram1``
+     - ``rd_data[4]``
+     - +3.27
+     - +3.55
+
+On ``deint_ram0`` the macro clock falls at 7.90 ns, ``dout1[3]`` changes at
+8.32 ns and the data reaches the flop at 8.81 ns. The capture clock rises at
+12.64 ns. ``psync_ram``, ``rs_ram`` and the two ``survivor_ram`` macros gave
+no path through ``dout1``, and their ``dout0`` was not timed. All figures use
+the typical macro views and are estimates.
+
+Case e, AXI4-Lite outputs at 20 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Worst output
+     - Startpoint
+     - Arrival (ns)
+     - Required (ns)
+     - Slack (ns)
+   * - 10 ns trial layout
+     - ``s_axil_awready``
+     - ``u_clkctl_cfg.sync_rst_n_q``
+     - 4.009
+     - 9.313
+     - +5.304
+   * - 2.2 layout (run r23)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - +4.814
+
+The required time is the 20 ns edge with the mean clock arrival (1.913 ns),
+less 0.60 ns of uncertainty and the 12 ns output delay. The path leaves its
+flop 2.23 ns after that flop's clock and passes six cells. The worst status
+output is ``status_lock[1]`` at +2.63 ns on the trial layout and
+``status_lock[3]`` at +1.94 ns on the 2.2 layout.
+
+Response
+~~~~~~~~
+
+=======  ==========================================================================
+finding  what was done
+=======  ==========================================================================
+F1       The core reset is built as a planned tree (leaf, branch and trunk buffers
+         rooted at the synchronizer's mux) in the scan stage and again in the
+         clock stage, kept out of repair. The third trial layout of run r25
+         releases the reset 3.64 ns after the synchronizer over four buffer
+         levels, with recovery at +5.136 ns and the worst gate enable at
+         +2.373 ns. Run r26 gives the figures of the release layout, ``shift``
+         included.
+F2       ``scripts/timing_survey.py`` read instance names with escaped brackets
+         and missed the masters of bank gates inside generate blocks. It now
+         reads them unescaped, and run r25 files the ten reset-driven enables
+         as gate enables.
+F3       The fallback in the specification is the split add: the low byte and
+         its carry registered at phase 7, the high byte added at phase 8.
+F4       The margin is quoted as measured (+0.559 ns on the third trial). The
+         split add is taken if the release layout leaves the frequency update
+         below +0.3 ns at ss, a threshold fixed before that layout.
+F5       The reset requirement is judged by the recovery check at every flop and
+         the enable check at every bank gate, at ss, beside the release time.
+F6, F7   No change.
+=======  ==========================================================================

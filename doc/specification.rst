@@ -229,8 +229,9 @@ the RTL are those of release 2.2. No path has a multicycle exception.
 path class                     cause                                      fix
 =============================  =========================================  ==========================================
 inside a unit                  cells sized for 12 ns; the psync           synthesis and repair at 10 ns; the psync
-                               frequency update is a 16-bit ripple add    update is split over phases 7 and 8 if
-                               from the CORDIC angle                      its slack at ss falls below +0.3 ns
+                               frequency update is a 16-bit ripple add    add is split (low byte and carry at
+                               from the CORDIC angle                      phase 7, high byte at phase 8) if its
+                                                                          slack at ss falls below +0.3 ns
 between units                  as above (tracker to eqdemap)              as above
 SRAM read into capture         half cycle, 5 ns low phase                 none needed (above +2 ns, estimate)
 into an SRAM                   address and data fan-out                   none needed
@@ -244,7 +245,9 @@ The add-compare-select recursion of the Viterbi decoder stays at one cycle.
 The core reset is distributed by a tree of leaf buffers (40 pins at most in
 120 um tiles), branch buffers (16 leaves at most in 480 um tiles), trunk
 buffers and a root at the synchronizer's scan mux. It is kept out of repair,
-which otherwise takes it apart. The other domains' resets reach fewer than
+which otherwise takes it apart. The release is judged by the recovery check
+at every flop and the enable check at every bank gate, each with
+non-negative slack at ss. The other domains' resets reach fewer than
 64 asynchronous pins and are buffered by repair.
 
 Scan test

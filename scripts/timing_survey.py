@@ -177,9 +177,20 @@ def main():
     print(table(rows, ("slack (ns)", "endpoints")))
     print()
 
+    for end in ends:
+        end["class"] = classify(end, cells)
+    rows = []
+    for key, text in CLASSES:
+        group = [end for end in ends if end["class"] == key]
+        worst = f"{min(end['slack'] for end in group):+.3f}" if group else "none"
+        rows.append((key, len(group), worst))
+    print("Every endpoint by class:")
+    print()
+    print(table(rows, ("class", "endpoints", "worst slack (ns)")))
+    print()
+
     near = [end for end in ends if end["slack"] < args.window]
     for end in near:
-        end["class"] = classify(end, cells)
         end["unit"] = unit_of(end["endpoint"])
     units = sorted({end["unit"] for end in near})
     header = ["unit"] + [key for key, _ in CLASSES] + ["all", "failing"]
