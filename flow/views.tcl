@@ -96,8 +96,8 @@ if {$kind eq "abstract"} {
     # One corner a session, because with both loaded the fast view takes the
     # slow clock-to-output.
     # The 83.3 MHz model extracts the parasitics, and the 100 MHz model
-    # (VIEW_GRADE) reads them, because the stop, reset and crossing bounds
-    # of the constraints follow the core period.
+    # (VIEW_GRADE) reads them. The two record another minimum period for
+    # core_clk and cfg_clk.
     set corner $::env(VIEW_CORNER)
     open_corners $stage $corner
     set library ${design_top}_$corner
