@@ -116,13 +116,14 @@ foreach domain $moved_domains {
 buffer_bare_branches
 
 # scan enable and reset trees
-# Built again on the final places, now that the bank gates have their copies.
+# The scan_en tree is built again on the final places, now that the bank
+# gates have their copies, and the reset tree is built here.
 # Its buffers are legalized with every other cell locked, because moving the
 # logic around them cost the core 0.4 ns of setup.
 build_scan_enable_tree 0
 
-# The reset tree stays out of repair here as well, because repair took its
-# root and branches apart and strung its leaves in series.
+# The reset tree is kept out of repair, which took its root and branches
+# apart and strung its leaves in series.
 build_reset_trees 1
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -213,13 +213,13 @@ proc scan_enable_level {loads tile limit master prefix} {
 # A tree of buffers on a net of many loads. The buffers and nets of an
 # earlier tree of the same prefix are taken out first, and its loads joined
 # again to the net at its root.
-proc build_buffer_tree {source prefix root_x root_y keep} {
+proc build_buffer_tree {source prefix root_x root_y keep {branch_cell sky130_fd_sc_hd__buf_8}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
 
     set tree {}
     foreach inst [$block getInsts] {
-        if {[string match ${prefix}_* [$inst getName]]} {
+        if {[regexp "^${prefix}_(leaf|branch|trunk|root)" [$inst getName]]} {
             lappend tree $inst
         }
     }
@@ -231,7 +231,7 @@ proc build_buffer_tree {source prefix root_x root_y keep} {
     foreach inst $tree {
         set net [[$inst findITerm X] getNet]
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && ![string match ${prefix}_* [[$iterm getInst] getName]]} {
+            if {[$iterm isInputSignal] && ![regexp "^${prefix}_(leaf|branch|trunk|root)" [[$iterm getInst] getName]]} {
                 lappend loads $iterm
             }
         }
@@ -252,11 +252,10 @@ proc build_buffer_tree {source prefix root_x root_y keep} {
         }
     }
     set pins [llength $loads]
-    foreach {name tile limit cell} {
-        leaf 120.0 40 sky130_fd_sc_hd__buf_8
-        branch 480.0 16 sky130_fd_sc_hd__buf_8
-        trunk 1440.0 16 sky130_fd_sc_hd__buf_16
-    } {
+    foreach {name tile limit cell} [list \
+        leaf 120.0 40 sky130_fd_sc_hd__buf_8 \
+        branch 480.0 16 $branch_cell \
+        trunk 1440.0 16 sky130_fd_sc_hd__buf_16] {
         set loads [scan_enable_level $loads $tile $limit [$db findMaster $cell] ${prefix}_$name]
     }
     set root_net [odb::dbNet_create $block ${prefix}_root_net]
@@ -296,81 +295,131 @@ proc build_scan_enable_tree {keep} {
 # reset trees
 # Synthesis leaves each domain's reset as one net from the synchronizer's
 # scan mux to every asynchronous pin, and placement's repair made a chain of
-# repeaters of it (eleven in series to the far psync pins). Each domain's net
-# gets a planned tree instead, rooted at its driver. In the scan stage the
-# net is found from the synchronizer's register through the mux and its
-# buffers, in the clock stage from the tree's root.
-proc reset_source {domain} {
+# repeaters of it (up to 22 levels to the far psync pins). In the clock
+# stage the repeaters between the mux and the pins are taken out, and a
+# domain with 64 asynchronous pins or more gets a planned tree from one
+# inverter at the mux. It is built after placement, because a tree held
+# through placement moved the smp registers apart and gave their branch a
+# fourth level.
+proc reset_network {domain} {
     set block [ord::get_db_block]
-    set root [$block findInst reset_${domain}_root]
-    if {$root ne "NULL"} {
-        return [list [[$root findITerm A] getNet] ""]
-    }
     set register [$block findInst "u_clkctl_${domain}.async_rst_n_q\$_DFFE_PP0P_"]
     if {$register eq "NULL"} {
         error "reset tree: no reset register in u_clkctl_$domain"
     }
-    set best NULL
-    set best_count 0
+    set mux NULL
     set frontier [list [[$register findITerm Q] getNet]]
-    for {set depth 0} {$depth < 4} {incr depth} {
+    set seen [dict create]
+    while {$mux eq "NULL" && [llength $frontier]} {
         set next {}
         foreach net $frontier {
             foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]]} {
                     continue
                 }
-                if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {RESET_B SET_B}} {
-                    continue
+                dict set seen [$inst getName] 1
+                if {[regexp {__mux2i_} $master] && [[$iterm getMTerm] getName] eq "A0"} {
+                    set mux $inst
+                } elseif {[regexp {__(buf|clkbuf)_} $master]} {
+                    lappend next [[$inst findITerm X] getNet]
                 }
-                set master [[[$iterm getInst] getMaster] getName]
-                if {[regexp {__(buf|inv|clkbuf|mux2i|mux2)_} $master]} {
-                    foreach output [[$iterm getInst] getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend next [$output getNet]
-                        }
-                    }
-                }
-            }
-            set count 0
-            foreach iterm [$net getITerms] {
-                if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {RESET_B SET_B}} {
-                    incr count
-                }
-            }
-            if {$count > $best_count} {
-                set best $net
-                set best_count $count
             }
         }
         set frontier $next
     }
-    if {$best eq "NULL"} {
-        error "reset tree: the reset of $domain reaches no asynchronous pin"
+    if {$mux eq "NULL"} {
+        return [list NULL NULL {} [dict create 0 {} 1 {}] 0]
     }
-    return [list $best $best_count]
+    set mux_net [[$mux findITerm Y] getNet]
+
+    # repeaters and loads by the number of inversions from the mux
+    set repeaters {}
+    set loads [dict create 0 {} 1 {}]
+    set asynchronous 0
+    set frontier [list [list $mux_net 0]]
+    while {[llength $frontier]} {
+        set next {}
+        foreach entry $frontier {
+            lassign $entry net polarity
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {__(buf|clkbuf|inv|clkinv)_\d+$} $master] && ![$inst isDoNotTouch]} {
+                    lappend repeaters $inst
+                    set output NULL
+                    foreach term [$inst getITerms] {
+                        if {[$term isOutputSignal]} {
+                            set output $term
+                        }
+                    }
+                    set flip [regexp {__(inv|clkinv)_} $master]
+                    lappend next [list [$output getNet] [expr {$polarity ^ $flip}]]
+                } else {
+                    dict lappend loads $polarity $iterm
+                    if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+                        incr asynchronous
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [list $mux $mux_net $repeaters $loads $asynchronous]
 }
 
-# A domain whose reset net has fewer than 64 asynchronous pins is left to
-# repair.
 proc build_reset_trees {keep} {
+    set block [ord::get_db_block]
     foreach domain {core cfg smp rec} {
-        lassign [reset_source $domain] source count
-        if {$count ne "" && $count < 64} {
-            puts "tree: the reset of $domain reaches $count asynchronous pins on its widest net, and is left to repair"
+        lassign [reset_network $domain] mux mux_net repeaters loads asynchronous
+        if {$mux eq "NULL"} {
+            puts "tree: the reset of $domain has no inverting scan mux, and is left to repair"
             continue
         }
-        set driver [net_driver_inst $source]
-        set box [$driver getBBox]
-        build_buffer_tree $source reset_$domain [$box xCenter] [$box yCenter] $keep
+        if {$asynchronous < 64} {
+            puts "tree: the reset of $domain reaches $asynchronous asynchronous pins, and is left to repair"
+            continue
+        }
+        foreach polarity {0 1} {
+            foreach iterm [dict get $loads $polarity] {
+                $iterm disconnect
+            }
+        }
+        foreach inst $repeaters {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                    odb::dbInst_destroy $inst
+                    odb::dbNet_destroy $net
+                    break
+                }
+            }
+        }
+        set invert [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__inv_4] reset_${domain}_invert]
+        set source [odb::dbNet_create $block reset_${domain}_net]
+        [$invert findITerm A] connect $mux_net
+        [$invert findITerm Y] connect $source
+        set box [$mux getBBox]
+        $invert setLocation [$box xMax] [$box yMin]
+        $invert setPlacementStatus PLACED
+        foreach iterm [dict get $loads 0] {
+            $iterm connect $mux_net
+        }
+        foreach iterm [dict get $loads 1] {
+            $iterm connect $source
+        }
+        puts "tree: the reset of $domain loses [llength $repeaters] repeaters; [llength [dict get $loads 1]] loads behind the inverter, [llength [dict get $loads 0]] on the mux"
+        # Repair does not reach this tree, and a buf_8 branch gave 0.83 ns
+        # of slew at ss into its leaves (limit 0.75).
+        build_buffer_tree $source reset_$domain [$box xCenter] [$box yCenter] $keep sky130_fd_sc_hd__buf_16
+        if {$keep} {
+            $invert setDoNotTouch 1
+            $source setDoNotTouch 1
+        }
     }
 }
 
-proc net_driver_inst {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    error "reset tree: net [$net getName] has no driver"
-}

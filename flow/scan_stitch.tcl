@@ -237,11 +237,10 @@ foreach chain $chains {
 }
 puts "scan: $lockups lockup latches"
 
-# scan enable and reset trees
-# Built here so that placement and the area figures take them into account,
+# scan enable tree
+# Built here so that placement and the area figures take it into account,
 # and built again in the clock stage on the final places.
 build_scan_enable_tree 1
-build_reset_trees 1
 
 global_connect
 
