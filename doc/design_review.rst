@@ -2000,13 +2000,17 @@ Response
 =======  ==========================================================================
 finding  what was done
 =======  ==========================================================================
-F1       The core reset is built as a planned tree (leaf, branch and trunk buffers
-         rooted at the synchronizer's mux) in the scan stage and again in the
-         clock stage, kept out of repair. The third trial layout of run r25
-         releases the reset 3.64 ns after the synchronizer over four buffer
-         levels, with recovery at +5.136 ns and the worst gate enable at
-         +2.373 ns. Run r26 gives the figures of the release layout, ``shift``
-         included.
+F1       The core reset is built as a planned tree (an inverter at the
+         synchronizer's mux, then root, trunk, branch and leaf buffers), kept
+         out of repair. The third trial layout of run r25, with the tree
+         built before placement, released the reset 3.64 ns after the
+         synchronizer over four buffer levels, with recovery at +5.136 ns and
+         the worst gate enable at +2.373 ns. That layout put ``scan_clk``
+         3.496 ns from its port (kept 3.4), because the tree held through
+         placement moved the smp registers apart and their branch took a
+         fourth level (run r26). The release flow builds the tree in the clock
+         stage instead, after taking out placement's repeaters. The release
+         record gives its figures, ``shift`` included.
 F2       ``scripts/timing_survey.py`` read instance names with escaped brackets
          and missed the masters of bank gates inside generate blocks. It now
          reads them unescaped, and run r25 files the ten reset-driven enables

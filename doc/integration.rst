@@ -42,7 +42,10 @@ file                  content                                           left out
                       areas, supply straps, obstructions                obstructed over the die (see Keep-out)
 ``flrx.v``            netlist of cells and SRAM macros                  fill and tap cells, supply connections
 ``flrx.pg.v``         netlist with ``VPWR`` and ``VGND`` connections    fill cells
-``flrx.func.sdc``     ``func`` constraints as plain SDC                 the flow's helper script and sourced files
+``flrx.func.sdc``     ``func`` constraints of the 83.3 MHz grade as     the flow's helper script and sourced files
+                      plain SDC
+``flrx_100mhz.func.   ``func`` constraints of the 100 MHz grade         as for ``flrx.func.sdc``
+sdc``
 ``flrx.shift.sdc``    ``shift`` constraints as plain SDC                as for ``func``
 ``flrx.capture.sdc``  ``capture`` constraints as plain SDC              as for ``func``
 ``flrx.slow.spef``    parasitics of every net, the kit's maximum rules
@@ -51,7 +54,24 @@ file                  content                                           left out
                                                                         exceptions that name
                                                                         a ``-to`` or ``-through`` point
 ``flrx_fast.lib``     timing model of ``func`` at ff, -40 C, 1.95 V     as for ``flrx_slow.lib``
+``flrx_100mhz_slow.   timing model of ``func`` of the 100 MHz grade     as for ``flrx_slow.lib``
+lib``                 at ss
+``flrx_100mhz_fast.   timing model of ``func`` of the 100 MHz grade     as for ``flrx_slow.lib``
+lib``                 at ff
 ====================  ================================================  ================================================
+
+Speed grades
+~~~~~~~~~~~~
+
+One layout serves both grades. The GDS, the LEF, the netlists, the SPEF files
+and the test constraints are the same for both. The chip uses
+``flrx.func.sdc`` with ``flrx_slow.lib`` and ``flrx_fast.lib`` for a part
+whose core clock runs at 83.3 MHz (12 ns), and ``flrx_100mhz.func.sdc`` with
+``flrx_100mhz_slow.lib`` and ``flrx_100mhz_fast.lib`` for a part at 100 MHz
+(10 ns). In both ``cfg_clk`` is the core clock divided by two, with rising
+edges aligned. On a trial layout of this flow the two slow models differed
+only in the minimum period that they record for ``core_clk`` and
+``cfg_clk``, and every delay, setup and hold arc was equal.
 
 Each timing model is written with only its own corner loaded. With both
 loaded, the fast model would take the slow clock-to-output and hide hold

@@ -244,8 +244,9 @@ ports                          budgets in ns are unchanged                none n
 The add-compare-select recursion of the Viterbi decoder stays at one cycle.
 The core reset is distributed by a tree of leaf buffers (40 pins at most in
 120 um tiles), branch buffers (16 leaves at most in 480 um tiles), trunk
-buffers and a root at the synchronizer's scan mux. It is kept out of repair,
-which otherwise takes it apart. The release is judged by the recovery check
+buffers and a root, fed by one inverter at the synchronizer's scan mux. The
+clock stage builds it after removing the repeaters that placement put on the
+reset net, and keeps it out of repair, which otherwise takes it apart. The release is judged by the recovery check
 at every flop and the enable check at every bank gate, each with
 non-negative slack at ss. The other domains' resets reach fewer than
 64 asynchronous pins and are buffered by repair.
