@@ -33,17 +33,17 @@ from the build of commit 5472391 that run r17 signed off. ``rtl/`` has not
 changed since, and the synthesized netlist of a later build has the same
 sha256.
 
-=============================================  ========  ========  ========
-measure                                        1.3       2.0       2.2
-=============================================  ========  ========  ========
-netlist at its scan twins (the floorplan's)    45.95%    45.05%    45.05%
-the same with the spare cells                  46.10%    45.19%    45.19%
-scanned netlist with the spare cells           46.13%    45.22%    45.29%
-the same with the taps                         47.18%    46.27%    46.34%
-placed, with placement repair, taps out        46.96%    45.96%    45.95%
-placed, with placement repair and taps         48.01%    47.01%    47.00%
-after the back end, taps and fill out          47.32%    47.01%    46.94%
-=============================================  ========  ========  ========
+=============================================  ========  ========  ========  ========
+measure                                        1.3       2.0       2.2       3.0
+=============================================  ========  ========  ========  ========
+netlist at its scan twins (the floorplan's)    45.95%    45.05%    45.05%    45.18%
+the same with the spare cells                  46.10%    45.19%    45.19%    45.32%
+scanned netlist with the spare cells           46.13%    45.22%    45.29%    45.42%
+the same with the taps                         47.18%    46.27%    46.34%    46.47%
+placed, with placement repair, taps out        46.96%    45.96%    45.95%    45.98%
+placed, with placement repair and taps         48.01%    47.01%    47.00%    47.03%
+after the back end, taps and fill out          47.32%    47.01%    46.94%    46.95%
+=============================================  ========  ========  ========  ========
 
 The figures of 2.2 come from the build of commit 9cf4b91 that run r23
 signed off, by ``make area`` and from the placer's design area in
@@ -51,6 +51,14 @@ signed off, by ``make area`` and from the placer's design area in
 netlist of 2.2 holds the ``scan_en`` tree that the scan stage builds before
 placement, which adds 0.07 points to the starting figure. Release 2.1 has
 the figures of 2.0, since its layout is the same.
+
+The figures of 3.0 come from the build of commit 1c8c34a in run r27, by ``make
+area`` and from ``8_place.log`` (2,963,651 um2 less the taps). The netlist of
+3.0 is synthesized at 10 ns: 46,711 cells against 44,398 at 12 ns, with the
+same 11,008 registers, and 0.13 points more at the floorplan's measure. The
+core reset tree of the clock stage (90 cells, 1,505 um2) is not in the
+starting figure, since the clock stage builds it after placement. The grade
+adds no logic of its own, and the RTL is that of 2.2.
 
 The 47.0% that the record of release 2.0 gave as its starting utilization is
 a figure of the layout, not of the netlist. Two figures of the 2.0 build

@@ -6,17 +6,17 @@ sky130hd. Its signals and its own wiring use met1 to met4, its supply pins are
 met5 straps, and a corner of 250 x 200 um is kept free for the front end's
 trim fuse bank. The ports and registers are specified in :doc:`interface`.
 
-This page describes release 2.2. Its RTL is that of release 2.1, and its
-constraints, flow and layout are new: a third timing mode, ``capture``, a
-buffer tree for ``scan_en`` and hold repaired in all three modes. Every
-figure here comes from run r23, the sign-off of release 2.2 on commit
-9cf4b91, from its hand-off views, its sign-off report or the project's
-checks that ran inside it.
+This page describes release 3.0. Its RTL and function are those of release
+2.2, and its layout is new: one layout, built at 10 ns, serves a grade at
+83.3 MHz and a grade at 100 MHz on the core clock (see Speed grades). Every
+figure here comes from run r27, the sign-off of release 3.0 on commit
+1c8c34a, from its hand-off views, its sign-off reports or the project's
+checks that ran inside it, unless a table names another run.
 
 The core is 2872.24 x 2211.36 um and lies 10.12 um inside the die on each
 side. Measured as the floorplan stage measures it, with flops at their scan
-twins and the spare cells counted in, the cells and macros fill 45.19% of
-the core less the keep-out, and 45.29% on the scanned netlist with the
+twins and the spare cells counted in, the cells and macros fill 45.32% of
+the core less the keep-out, and 45.42% on the scanned netlist with the
 ``scan_en`` tree of the scan stage (:doc:`area`).
 The 47.0% given in the record of release 2.0 is a figure of the layout, which
 counts the taps and the cells of placement repair.
@@ -240,11 +240,11 @@ gets a copy with the same enable and test enable, named after the gate
 describes the trees and :doc:`power` the gates with their banks.
 
 ==============================  ======================================  =====
-clock gate cells, run r23       cells in ``flrx.v``                     count
+clock gate cells, run r27       cells in ``flrx.v``                     count
 ==============================  ======================================  =====
 root gates, one per domain      ``sdlclkp_4``                           4
-bank gates from the RTL         247 ``sdlclkp_4``, 2 ``sdlclkp_1``      249
-copies of bank gates            1,830 ``sdlclkp_4``, 4 ``sdlclkp_1``    1,834
+bank gates from the RTL         249 ``sdlclkp_4``                       249
+copies of bank gates            1,958 ``sdlclkp_4``, 3 ``sdlclkp_1``    1,961
 ==============================  ======================================  =====
 
 Insertion delay
@@ -253,7 +253,8 @@ Insertion delay
 The timing models carry the insertion delay of each domain as its clock tree
 paths. A chip tree that is balanced against the block uses these values. The
 table gives them for an ideal edge at the pin and without derates, with the
-pin load of each clock in the slow model. The models are those of ``func``
+pin load of each clock in the slow model, as read from the models of release
+2.2 (run r23); the models of release 3.0 were not read for this table. The models are those of ``func``
 and carry no tree path for ``scan_clk``.
 
 =============  ====================  ====================  ==================
@@ -282,13 +283,13 @@ not, included. The insertion limit is 3.5 ns, of which the figures keep
 skew limit is 0.6 ns.
 
 =====================================  ===============  ===============
-clock, routed, ss, run r23             insertion (ns)   skew (ns)
+clock, routed, ss, run r27             insertion (ns)   skew (ns)
 =====================================  ===============  ===============
-``core_clk``                           3.223            0.394
-``cfg_clk``                            1.897            0.266
-``smp_clk``                            2.687            0.289
-``rec_clk``                            1.557            0.153
-``scan_clk`` in ``shift``, from its    3.327            0.469 (spread
+``core_clk``                           3.168            0.419
+``cfg_clk``                            1.970            0.180
+``smp_clk``                            2.622            0.207
+``rec_clk``                            1.621            0.137
+``scan_clk`` in ``shift``, from its    3.312            0.545 (spread
 port                                                    over its sinks)
 =====================================  ===============  ===============
 

@@ -259,8 +259,49 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 0
      - 56,226
      - :doc:`r23_release_2_2`
+   * - r25
+     - 7ece902
+     - survey of the 100 MHz grade: the 2.2 layout timed at 10 ns, a placement of its netlist at 10 ns and three trial layouts
+     - -1.035 at 10 ns (2.2 layout); +0.559 (third trial)
+     - -139.25 (2.2 layout)
+     - +0.081 (third trial, ff)
+     - not run
+     - not run
+     - not counted
+     - :doc:`r25_survey_100mhz`
+   * - r26
+     - 6c875f3
+     - first build of release 3.0, stopped: ``scan_clk`` 3.496 ns from its port in ``shift`` (kept 3.4); ``flrx_100mhz`` open on the testbench
+     - +0.559 at 10 ns
+     - 0.00
+     - +0.081 (``func``, ff)
+     - 0
+     - 0
+     - 58,142
+     - :doc:`r27_release_3_0`
+   * - r27
+     - 1c8c34a
+     - release 3.0, new base layers for two grades; ``flrx`` SIGNOFF PASS, 29 checks passed, ``flrx_100mhz`` SIGNOFF OPEN
+     - +0.678 at 10 ns; +2.618 at 12 ns
+     - 0.00
+     - +0.062 (``shift``, ff)
+     - 0
+     - 0
+     - 57,698
+     - :doc:`r27_release_3_0`
+   * - r28
+     - 1c8c34a
+     - release bars of ``flrx`` (83.3 MHz) on the build of r27
+     - +2.618 at 12 ns
+     - 0.00
+     - +0.062 (``shift``, ff)
+     - 0
+     - 0
+     - 57,698
+     - :doc:`r27_release_3_0`
 
 ``runs/signoff.csv`` holds the figures of the last sign-off runs made with
-``--record``: those of ``flrx`` from r23 (release 2.2), and those of
-``flrx_eco1`` (release 1.3) from r13, a configuration that the head no longer
-has. Sign-off's record check compares every later run of ``flrx`` with them.
+``--record``: those of ``flrx`` and ``flrx_100mhz`` from r27 (release 3.0),
+and those of ``flrx_eco1`` (release 1.3) from r13, a configuration that the
+head no longer has. Sign-off's record check compares every later run of
+``flrx`` and ``flrx_100mhz`` with them.

@@ -2,20 +2,36 @@ name,figure,value
 flrx,bench_cycles_per_sample,16
 flrx,bench_stop_ack_cycles_max,4
 flrx,bench_traffic_end_ns,3937
-flrx,cell_area_um2,650375
-flrx,clock_and_register_power_mw,23.6619
+flrx,cell_area_um2,650963
+flrx,clock_and_register_power_mw,23.9453
 flrx,core_area_um2,6.35156e+06
 flrx,die_area_um2,6.45925e+06
 flrx,excepted_endpoints,640
 flrx,exceptions,20
-flrx,hold_slack_ns,0.096933
+flrx,hold_slack_ns,0.061937
 flrx,max_delays_ns,146
 flrx,period_ns,12
-flrx,power_mw,78.4321
-flrx,setup_slack_ns,0.905038
-flrx,synth_cells,44388
-flrx,timed_endpoints,92112
-flrx,wire_length_um,2.52555e+06
+flrx,power_mw,78.6996
+flrx,setup_slack_ns,2.6181
+flrx,synth_cells,46701
+flrx,timed_endpoints,92620
+flrx,wire_length_um,2.5782e+06
+flrx_100mhz,bench_cycles_per_sample,16
+flrx_100mhz,bench_traffic_end_ns,3934
+flrx_100mhz,cell_area_um2,650963
+flrx_100mhz,clock_and_register_power_mw,28.1548
+flrx_100mhz,core_area_um2,6.35156e+06
+flrx_100mhz,die_area_um2,6.45925e+06
+flrx_100mhz,excepted_endpoints,640
+flrx_100mhz,exceptions,20
+flrx_100mhz,hold_slack_ns,0.061937
+flrx_100mhz,max_delays_ns,120
+flrx_100mhz,period_ns,10
+flrx_100mhz,power_mw,84.6911
+flrx_100mhz,setup_slack_ns,0.678098
+flrx_100mhz,synth_cells,46701
+flrx_100mhz,timed_endpoints,92620
+flrx_100mhz,wire_length_um,2.5782e+06
 flrx_eco1,bench_cycles_per_sample,16
 flrx_eco1,bench_stop_ack_cycles_max,4
 flrx_eco1,bench_traffic_end_ns,3937
