@@ -32,33 +32,32 @@ SPEF of its corner in a session of its own, and each SDC in a session of its
 own. The GDS is built by ``flow/gds.py`` with KLayout from the DEF and the
 kit's layouts.
 
-====================  ================================================  ================================================
-file                  content                                           left out
-====================  ================================================  ================================================
-``flrx.gds``          the whole layout with the kit's cell and SRAM     placement and routing blockages
-                      layouts, metal fill, pins on the pin and
-                      drawing purposes
-``flrx.lef``          outline, 221 signal pins with their antenna       every inner shape, since each layer in use is
-                      areas, supply straps, obstructions                obstructed over the die (see Keep-out)
-``flrx.v``            netlist of cells and SRAM macros                  fill and tap cells, supply connections
-``flrx.pg.v``         netlist with ``VPWR`` and ``VGND`` connections    fill cells
-``flrx.func.sdc``     ``func`` constraints of the 83.3 MHz grade as     the flow's helper script and sourced files
-                      plain SDC
-``flrx_100mhz.func.   ``func`` constraints of the 100 MHz grade         as for ``flrx.func.sdc``
-sdc``
-``flrx.shift.sdc``    ``shift`` constraints as plain SDC                as for ``func``
-``flrx.capture.sdc``  ``capture`` constraints as plain SDC              as for ``func``
-``flrx.slow.spef``    parasitics of every net, the kit's maximum rules
-``flrx.fast.spef``    parasitics of every net, the kit's minimum rules
-``flrx_slow.lib``     timing model of ``func`` at ss, 100 C, 1.60 V     ``shift`` and ``capture``, driving cells,
-                                                                        exceptions that name
-                                                                        a ``-to`` or ``-through`` point
-``flrx_fast.lib``     timing model of ``func`` at ff, -40 C, 1.95 V     as for ``flrx_slow.lib``
-``flrx_100mhz_slow.   timing model of ``func`` of the 100 MHz grade     as for ``flrx_slow.lib``
-lib``                 at ss
-``flrx_100mhz_fast.   timing model of ``func`` of the 100 MHz grade     as for ``flrx_slow.lib``
-lib``                 at ff
-====================  ================================================  ================================================
+========================  ================================================  ================================================
+file                      content                                           left out
+========================  ================================================  ================================================
+``flrx.gds``              the whole layout with the kit's cell and SRAM     placement and routing blockages
+                          layouts, metal fill, pins on the pin and
+                          drawing purposes
+``flrx.lef``              outline, 221 signal pins with their antenna       every inner shape, since each layer in use is
+                          areas, supply straps, obstructions                obstructed over the die (see Keep-out)
+``flrx.v``                netlist of cells and SRAM macros                  fill and tap cells, supply connections
+``flrx.pg.v``             netlist with ``VPWR`` and ``VGND`` connections    fill cells
+``flrx.func.sdc``         ``func`` constraints of the 83.3 MHz grade as     the flow's helper script and sourced files
+                          plain SDC
+``flrx_100mhz.func.sdc``  ``func`` constraints of the 100 MHz grade         as for ``flrx.func.sdc``
+``flrx.shift.sdc``        ``shift`` constraints as plain SDC                as for ``func``
+``flrx.capture.sdc``      ``capture`` constraints as plain SDC              as for ``func``
+``flrx.slow.spef``        parasitics of every net, the kit's maximum rules
+``flrx.fast.spef``        parasitics of every net, the kit's minimum rules
+``flrx_slow.lib``         timing model of ``func`` at ss, 100 C, 1.60 V     ``shift`` and ``capture``, driving cells,
+                                                                            exceptions that name
+                                                                            a ``-to`` or ``-through`` point
+``flrx_fast.lib``         timing model of ``func`` at ff, -40 C, 1.95 V     as for ``flrx_slow.lib``
+``flrx_100mhz_slow.lib``  timing model of ``func`` of the 100 MHz grade     as for ``flrx_slow.lib``
+                          at ss
+``flrx_100mhz_fast.lib``  timing model of ``func`` of the 100 MHz grade     as for ``flrx_slow.lib``
+                          at ff
+========================  ================================================  ================================================
 
 Speed grades
 ~~~~~~~~~~~~
@@ -395,12 +394,12 @@ of an SRAM or of the core edge. The layout picture marks them in green, and
 :doc:`units/floorplan` (Spare clusters) describes how the sites are chosen.
 
 ================================================  ================================
-spare cells, run r23                              value
+spare cells, run r27                              value
 ================================================  ================================
-clusters                                          68
-spare cells                                       1,020, none in use
-share of the instances placed in placement        1.94%
-farthest register from a complete cluster         140.3 um (floorplan check, on
+clusters                                          69
+spare cells                                       1,035, none in use
+share of the instances placed in placement        1.90%
+farthest register from a complete cluster         139.6 um (floorplan check, on
                                                   the placement)
 ================================================  ================================
 
@@ -424,7 +423,7 @@ A metal-only change uses a spare cell as follows:
 Both hand-off netlists contain the spare cells and their tie nets. The cells
 drive nothing and reach no port, so they add no arc to the timing models and
 no pin to the LEF. The sign-off configuration has no entry for them, and the
-sign-off of run r23 passed with them in place.
+sign-offs of run r27 passed with them in place.
 
 Keep-out
 --------
@@ -468,15 +467,16 @@ rail over the whole chip, and the drops of the chip grid and of the block add.
 The sign-off feeds each net with ideal supplies on its 22 met5 straps. The
 drop rests on the power of the same run, so it is an estimate as well.
 
-=====  ==========================  ======================
-rail   worst static drop, run r23  place
-=====  ==========================  ======================
-VPWR   4.1 mV, 0.228% of 1.8 V     ``core_trunk_tap_15``
-VGND   3.0 mV, 0.166% of 1.8 V     ``core_trunk_tap_4``
-=====  ==========================  ======================
+=====  ==============================  ==============================  =============================
+rail   worst static drop, 83.3 MHz     worst static drop, 100 MHz      place
+=====  ==============================  ==============================  =============================
+VPWR   4.72 mV, 0.262% of 1.8 V        5.66 mV, 0.315% of 1.8 V        ``core_trunk_tap_11_delay9458``
+VGND   3.64 mV, 0.202% of 1.8 V        4.36 mV, 0.242% of 1.8 V        ``core_trunk_tap_1``
+=====  ==============================  ==============================  =============================
 
-The block therefore uses 7.6% of the budget and leaves 49.9 mV (2.77% of the
-supply) to the chip grid up to the straps.
+The figures are those of run r27. At 100 MHz the block uses 10.5% of the
+budget and leaves 48.3 mV (2.69% of the supply) to the chip grid up to the
+straps.
 
 Power and estimates
 -------------------
@@ -487,21 +487,21 @@ workload run of the testbench, with the activity of the final netlist. The
 SRAM power is the part that their Liberty gives plus 4.0 mW per macro that is
 stated outside it, 40.0 mW for the ten macros.
 
-===============================  ===========  ===========================================
-group, typical corner, run r23   power (mW)   basis
-===============================  ===========  ===========================================
-clock network                    18.55        cell Liberty
-registers                        5.11         cell Liberty
-combinational                    5.05         cell Liberty
-SRAMs, from their Liberty        9.72         estimate, typical-only SRAM models
-SRAMs, stated                    40.00        stated, 4.0 mW per macro
-total                            78.43        estimate, holds the SRAM power
-===============================  ===========  ===========================================
+=================================  ===========  ===========  =====================================
+group, typical corner, run r27     83.3 MHz     100 MHz      basis
+=================================  ===========  ===========  =====================================
+clock network                      18.82        22.38        cell Liberty
+registers                          5.12         5.77         cell Liberty
+combinational                      5.04         5.49         cell Liberty
+SRAMs, from their Liberty          9.71         11.04        estimate, typical-only SRAM models
+SRAMs, stated                      40.00        40.00        stated, 4.0 mW per macro
+total                              78.70        84.69        estimate, holds the SRAM power
+=================================  ===========  ===========  =====================================
 
-Leakage is 0.13 mW of the total. The goals of the release are at most 126 mW
+Leakage is 0.13 mW of the total. The goals of each grade are at most 126 mW
 in all and at most 43 mW for the clock network and the registers together,
-which draw 23.66 mW. The activity comes from a simulation without cell
-delays, so glitch power is left out.
+which draw 23.95 mW at 83.3 MHz and 28.15 mW at 100 MHz. The activity comes
+from a simulation without cell delays, so glitch power is left out.
 
 The sign-off times every path that touches an SRAM from the typical view at
 each corner, with the SRAM cell delays derated by 10% instead of 5%, and
@@ -510,13 +510,17 @@ models come from the same typical view. The clock trees contain no SRAM
 delay, but the SRAM clock pins load them with their typical capacitance at
 every corner.
 
-===========  ===================  ===================  =======================================
-mode         setup, worst (ns)    hold, worst (ns)     recovery and removal, worst (ns)
-===========  ===================  ===================  =======================================
-``func``     +0.905 (ss)          +0.098 (ff)          +5.129 (ss), +0.097 (ff)
-``shift``    +7.351 (ss)          +0.098 (ff)          +9.238 (ss), +19.296 (ss)
-``capture``  +7.351 (ss)          +0.098 (ff)          +9.238 (ss), +19.296 (ss)
-===========  ===================  ===================  =======================================
+===========  ==========================  ===================  =============================
+mode         setup, worst (ns)           hold, worst (ns)     recovery, worst (ns)
+===========  ==========================  ===================  =============================
+``func``     +0.678 at 10 ns, +2.618     +0.099 (ff)          +5.530 (ss) at 10 ns
+             at 12 ns (ss)
+``shift``    +11.249 (ss)                +0.062 (ff)          not read for this table
+``capture``  +11.249 (ss)                +0.062 (ff)          not read for this table
+===========  ==========================  ===================  =============================
+
+The figures are those of run r27; the recovery figure is that of ``make
+recovery-removal``, whose worst removal in ``func`` is +0.109 ns at ff.
 
 Slack is the worst over the ss, tt and ff corners, with the corner in
 parentheses. Paths through the SRAMs are estimates as above.
