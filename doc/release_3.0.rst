@@ -11,7 +11,7 @@ configurations on the one layout, and run r28 judged the 83.3 MHz grade on
 the same build with the release bars (``runs/r27_release_3_0.rst``).
 
 The 83.3 MHz configuration (``signoff/flrx.toml``) gave SIGNOFF PASS with
-29 checks passed in r27 and @RELEASE@ with the release bars in r28. The
+29 checks passed in r27 and SIGNOFF PASS (30 checks, the record check against r27 included) with the release bars in r28. The
 100 MHz configuration (``signoff/flrx_100mhz.toml``) gave SIGNOFF OPEN and is
 not signed off: its timing, layout, power and physical checks pass, and four
 runs of the locked testbench miss at 10 ns, with gatesim, coverage and

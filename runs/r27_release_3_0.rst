@@ -7,7 +7,8 @@ default), which ran for 4,582 s and exited 0. The command builds the one
 layout at 10 ns and signs off both configurations on it, ``flrx_100mhz``
 first and then ``flrx``, with ``make checks``, ``make handoff-check`` and
 ``make equiv-synth`` beside them. Every layout figure below is from this
-build. Run r28 then judged the same build with the release bars.
+build. Run r28 then judged the same build with the release bars, ``signoff run
+signoff/flrx.toml -j 12 --release --out build/signoff/release``, in 2,219 s.
 
 ======================  ==============================================================
 configuration           verdict
@@ -15,7 +16,7 @@ configuration           verdict
 ``flrx`` (83.3 MHz)     SIGNOFF PASS: 29 passed, 5 with nothing to judge
 ``flrx_100mhz``         SIGNOFF OPEN: 25 passed, open bench, coverage, mutants and
 (100 MHz)               gatesim (tb/pending), 4 with nothing to judge
-``flrx``, release bars  @RELEASE_VERDICT@
+``flrx``, release bars  SIGNOFF PASS: 30 passed, the record check (19 of 19) included, 4 with nothing to judge
 (r28)
 ======================  ==============================================================
 

@@ -19,7 +19,7 @@ pins, function, RTL and test protocol of release 2.2. Run r27
 1c8c34a from an empty build folder with `make signoff SIGNOFF_FLAGS=--record`,
 which signed off both configurations on the one layout:
 
-* **83.3 MHz (`signoff/flrx.toml`): SIGNOFF PASS, 29 checks passed**, and @RELEASE_SHORT@
+* **83.3 MHz (`signoff/flrx.toml`): SIGNOFF PASS, 29 checks passed**, and SIGNOFF PASS, 30 checks passed with the record check
   with the release bars in run r28 on the same build.
 * **100 MHz (`signoff/flrx_100mhz.toml`): SIGNOFF OPEN**, not signed off.
   Every timing, layout, power and physical check passes at 10 ns (setup
@@ -46,7 +46,7 @@ unless the row says otherwise.
 
 | target | 83.3 MHz limit | 83.3 MHz measured | 100 MHz limit | 100 MHz measured |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (r27); release bars @RELEASE_SHORT@ (r28) | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; bench 15 of 19, gatesim 16 of 24, coverage and mutants not run, all listed in `tb/pending` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (r27); release bars SIGNOFF PASS, 30 checks passed with the record check (r28) | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; bench 15 of 19, gatesim 16 of 24, coverage and mutants not run, all listed in `tb/pending` |
 | power, typical corner, workload (estimate) | <= 126 mW | 78.70 mW: clock network 18.82, registers 5.12, combinational 5.04, SRAMs 49.71 | <= 126 mW | 84.69 mW: clock network 22.38, registers 5.77, combinational 5.49, SRAMs 51.04 |
 | clock network plus registers | <= 43 mW | 23.95 mW | <= 43 mW | 28.15 mW |
 | setup, `func`, ss / tt / ff | >= 0 at 12 ns | +2.618 / +4.141 / +4.495 | >= 0 at 10 ns | +0.678 / +3.201 / +3.555 |
