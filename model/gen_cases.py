@@ -41,7 +41,7 @@ CASES = [
         lane(7, QAM64, 21, 1, 30, -0.04, 33),
     ]),
     dict(name="stopreset", stream="full", seed=12, spans=True, lanes=[
-        lane(0, QAM64, 5, 5, 30, 0.02, 9),
+        lane(0, QAM64, 5, 4, 30, 0.02, 9),
     ]),
     dict(name="stopreset8", stream="shared", seed=19, spans=True, lanes=[
         lane(0, QAM64, 9, 1, 30, 0.02, 724),

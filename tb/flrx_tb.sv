@@ -274,7 +274,21 @@ module flrx_tb;
     end
   end
 
+  // A bound on a wait that the sample stream paces is written in ns, because the stream keeps its
+  // pace in ns at every core_clk period, and it is counted in core_clk cycles of the run's period.
+  // The bounds in ns are the bounds in cycles of earlier releases times 12 ns, so at 12 ns every
+  // bound is the same number of cycles as before.
+  function automatic int stream_cycles(input real ns);
+    return int'($ceil(ns / period_ns));
+  endfunction
+
   // smp and rec drift slowly against core, so the crossings see every phase
+  // A retune stops smp_clk at its source at the end of a low phase, while smp_source_stop is
+  // set, and starts it again with a rising edge at smp_restart_at.
+  bit      smp_source_stop = 1'b0;
+  bit      smp_source_stopped = 1'b0;
+  realtime smp_restart_at = 0.0;
+
   initial begin
     #(7.3);
     forever begin
@@ -283,6 +297,12 @@ module flrx_tb;
       #(25.003);
       smp_clk = 1'b0;
       #(25.003);
+      if (smp_source_stop) begin
+        smp_source_stopped = 1'b1;
+        wait (!smp_source_stop);
+        #(smp_restart_at - $realtime);
+        smp_source_stopped = 1'b0;
+      end
     end
   end
 
@@ -1056,7 +1076,7 @@ module flrx_tb;
   task automatic wait_before_frame(input int skip, input string text);
     int target;
     if (lock_rise_slot < 0)
-      wait_lock(4 * 16 * frame_slots, text);
+      wait_lock(stream_cycles(768.0 * frame_slots), text);
     target = lock_rise_slot + (1 + skip) * frame_slots - active_channels * 200;
     while (target < slot + 8)
       target += frame_slots;
@@ -1173,7 +1193,7 @@ module flrx_tb;
     // EVENTS[2] may still be set from an earlier gap, so the count itself is awaited
     start = core_cycles;
     new_count = old_count;
-    while (new_count == old_count && core_cycles - start < 2000)
+    while (new_count == old_count && core_cycles - start < stream_cycles(24000.0))
       read_count(ADDR_GAPS, new_count);
     if (new_count != old_count + 1)
       miss($sformatf("%s: GAPS went from %0d to %0d, expected one more", text, old_count, new_count));
@@ -1224,10 +1244,10 @@ module flrx_tb;
     reg_write(ADDR_IRQ_ENABLE, 32'hF);
     start_traffic();
     expect_config();
-    wait_lock(200000, "workload");
+    wait_lock(stream_cycles(2400000.0), "workload");
     check_lock_register("workload locked");
     check_irq("workload locked");
-    wait_all_packets(300000, "workload");
+    wait_all_packets(stream_cycles(3600000.0), "workload");
     $display("FIGURE traffic_end_ns %0d", longint'($time / 1000));
     check_clean_counters("workload");
     check_irq("workload end");
@@ -1239,7 +1259,7 @@ module flrx_tb;
     reg_write(ADDR_IRQ_ENABLE, 32'hF);
     start_traffic();
     expect_config();
-    wait_all_packets(200000, test);
+    wait_all_packets(stream_cycles(2400000.0), test);
     check_clean_counters(test);
     check_irq(test);
   endtask
@@ -1306,10 +1326,11 @@ module flrx_tb;
     $display("stopreset load: tready high three cycles in four, and held low from beat 5 of the packet on the port at each core and smp round until the core reset");
   endtask
 
-  // Five frames of one packet each. In each round cfg is stopped and reset in the data of a
-  // frame whose packet must arrive. Core and smp follow while that packet is held at beat 5, so
-  // it must still finish, and the next frame's packet is lost. Rec follows in the data of the
-  // frame after that, whose packet must arrive too.
+  // Four frames of one packet each. Each round takes two frames. Rec and then cfg are stopped
+  // and reset in the data of the first frame, whose packet must arrive. Core and smp follow
+  // while that packet is held at beat 5, so it must still finish, and the packet of the second
+  // frame is lost. Four frames fit the 50,000 core_clk cycles at 10 ns as well as at 12 ns,
+  // because the samples come at their pace in ns.
   task automatic run_stopreset();
     int delivered;
     int cut;
@@ -1350,13 +1371,15 @@ module flrx_tb;
       if (p > 0 && span_first[p] - span_first[p - 1] != frame_slots)
         miss($sformatf("stopreset: packet %0d does not start a frame after packet %0d", p, p - 1));
     end
-    if (expected_total != 5 || active_channels != 1)
-      miss($sformatf("stopreset: the case must hold five frames of one packet on one channel, not %0d packets on %0d channels",
+    if (expected_total != 4 || active_channels != 1)
+      miss($sformatf("stopreset: the case must hold four frames of one packet on one channel, not %0d packets on %0d channels",
                      expected_total, active_channels));
     print_load();
 
     start_traffic();
     for (int round = 0; round < 2; round++) begin
+      wait_slot(span_first[2 * round] + 250);
+      stop_reset_start(REC, 20, round);
       wait_slot(span_first[2 * round] + 400);
       stop_reset_start(CFG, 10, round);
       program_config();
@@ -1392,9 +1415,6 @@ module flrx_tb;
         @(posedge core_clk);
       if (held && compared == compared_before)
         miss($sformatf("stopreset round %0d: the packet held across the core reset did not finish", round + 1));
-
-      wait_slot(span_first[2 * round + 2] + 250);
-      stop_reset_start(REC, 20, round);
     end
 
     while (!stopreset_settled() && core_cycles < STOPRESET_CYCLES - 400)
@@ -1556,7 +1576,7 @@ module flrx_tb;
     loss_allowed = 1'b1;
     ready_mode = 1;
     start_traffic();
-    wait_lock(200000, "reset_alone");
+    wait_lock(stream_cycles(2400000.0), "reset_alone");
 
     // cfg
     falls = lock_falls;
@@ -1594,8 +1614,8 @@ module flrx_tb;
     read_count(ADDR_GAPS, new_count);
     if (new_count != old_count + 1)
       miss($sformatf("after smp reset: GAPS went from %0d to %0d, expected one more", old_count, new_count));
-    wait_lock(4 * 16 * frame_slots, "after smp reset");
-    wait_packets(1, 200000, "after smp reset");
+    wait_lock(stream_cycles(768.0 * frame_slots), "after smp reset");
+    wait_packets(1, stream_cycles(2400000.0), "after smp reset");
 
     // core, with reads while it is held in reset
     wait_before_frame(0, "before core reset");
@@ -1624,8 +1644,8 @@ module flrx_tb;
     reg_read(ADDR_EVENTS, value);
     if (value[1] !== 1'b0 || value[3] !== 1'b0)
       miss($sformatf("after core reset: EVENTS %h", value));
-    wait_lock(4 * 16 * frame_slots, "after core reset");
-    wait_packets(1, 200000, "after core reset");
+    wait_lock(stream_cycles(768.0 * frame_slots), "after core reset");
+    wait_packets(1, stream_cycles(2400000.0), "after core reset");
     check_irq("reset_alone");
   endtask
 
@@ -1637,7 +1657,7 @@ module flrx_tb;
     loss_allowed = 1'b1;
     ready_mode = 0;
     start_traffic();
-    wait_lock(200000, "stops");
+    wait_lock(stream_cycles(2400000.0), "stops");
 
     // cfg stop at every phase of a read and of a write
     for (int offset = 0; offset < 12; offset++) begin
@@ -1732,8 +1752,8 @@ module flrx_tb;
     if (new_count != old_count + 1)
       miss($sformatf("smp stop: GAPS went from %0d to %0d, expected one more", old_count, new_count));
     expect_event(2, 1'b1, "smp stop");
-    wait_lock(4 * 16 * frame_slots, "after smp stop");
-    wait_packets(1, 200000, "after smp stop");
+    wait_lock(stream_cycles(768.0 * frame_slots), "after smp stop");
+    wait_packets(1, stream_cycles(2400000.0), "after smp stop");
     check_irq("stops");
   endtask
 
@@ -1746,7 +1766,7 @@ module flrx_tb;
     loss_allowed = 1'b1;
     ready_mode = 1;
     start_traffic();
-    wait_lock(200000, "stop_reset_order");
+    wait_lock(stream_cycles(2400000.0), "stop_reset_order");
 
     for (int k = 0; k < 4; k++) begin
       int domain;
@@ -1831,8 +1851,8 @@ module flrx_tb;
       rec_rst_n = 1'b1;
       first_cycle_access(CORE, 32'(order));
     end
-    wait_lock(4 * 16 * frame_slots, "stop_reset_order");
-    wait_packets(1, 200000, "stop_reset_order");
+    wait_lock(stream_cycles(768.0 * frame_slots), "stop_reset_order");
+    wait_packets(1, stream_cycles(2400000.0), "stop_reset_order");
     check_irq("stop_reset_order");
   endtask
 
@@ -1845,13 +1865,13 @@ module flrx_tb;
     loss_allowed = 1'b1;
     ready_mode = 0;
     start_traffic();
-    wait_lock(200000, "copyout");
+    wait_lock(stream_cycles(2400000.0), "copyout");
 
     // core reset while a packet is stalled at beat 5
     stall_request = 1'b1;
     stall_beat = 5;
     start = core_cycles;
-    while (!stalled && core_cycles - start < 200000)
+    while (!stalled && core_cycles - start < stream_cycles(2400000.0))
       @(posedge core_clk);
     if (!stalled)
       miss("copyout: no packet to stall");
@@ -1864,7 +1884,7 @@ module flrx_tb;
     if (compared != old_count + 1)
       miss("copyout: the stalled packet did not complete after a core reset");
     expect_count(ADDR_DECODED, 0, "after core reset");
-    wait_lock(4 * 16 * frame_slots, "copyout relock");
+    wait_lock(stream_cycles(768.0 * frame_slots), "copyout relock");
 
     // rec reset while the next codeword is being copied behind a stalled packet
     // The first beat of the stalled packet is presented, so that packet is lost
@@ -1872,12 +1892,12 @@ module flrx_tb;
     stall_request = 1'b1;
     stall_beat = 0;
     start = core_cycles;
-    while (!stalled && core_cycles - start < 200000)
+    while (!stalled && core_cycles - start < stream_cycles(2400000.0))
       @(posedge core_clk);
     read_count(ADDR_DECODED, decoded);
     value = decoded;
     start = core_cycles;
-    while (value == decoded && core_cycles - start < 40000)
+    while (value == decoded && core_cycles - start < stream_cycles(480000.0))
       read_count(ADDR_DECODED, value);
     if (value == decoded)
       miss("copyout: no codeword followed the stalled packet");
@@ -1891,7 +1911,7 @@ module flrx_tb;
     if (new_count != old_count + 2)
       miss($sformatf("copyout: LOST went from %0d to %0d on a rec reset during copy-out, expected %0d",
                      old_count, new_count, old_count + 2));
-    wait_packets(1, 200000, "after rec reset during copy-out");
+    wait_packets(1, stream_cycles(2400000.0), "after rec reset during copy-out");
 
     check_irq("copyout");
   endtask
@@ -1903,7 +1923,7 @@ module flrx_tb;
     ready_mode = 0;
     start_traffic();
     reg_write(ADDR_IRQ_ENABLE, 32'h4);
-    wait_lock(200000, "gap");
+    wait_lock(stream_cycles(2400000.0), "gap");
     reg_write(ADDR_EVENTS, 32'hF);
     expect_event(2, 1'b0, "gap cleared");
 
@@ -1917,7 +1937,7 @@ module flrx_tb;
     check_irq("gap cleared");
 
     // overflow: a long core stop fills the sample FIFO
-    wait_lock(4 * 16 * frame_slots, "gap relock");
+    wait_lock(stream_cycles(768.0 * frame_slots), "gap relock");
     read_count(ADDR_GAPS, old_count);
     stop_domain(CORE);
     wait_core(600);
@@ -1928,8 +1948,8 @@ module flrx_tb;
       miss($sformatf("overflow: GAPS went from %0d to %0d, expected one more", old_count, new_count));
     expect_event(2, 1'b1, "overflow");
     check_irq("overflow");
-    wait_lock(4 * 16 * frame_slots, "after overflow");
-    wait_packets(1, 200000, "after overflow");
+    wait_lock(stream_cycles(768.0 * frame_slots), "after overflow");
+    wait_packets(1, stream_cycles(2400000.0), "after overflow");
   endtask
 
   task automatic run_backpressure();
@@ -1941,7 +1961,7 @@ module flrx_tb;
     reg_write(ADDR_IRQ_ENABLE, 32'h8);
     dropped = 0;
     start = core_cycles;
-    while (dropped == 0 && core_cycles - start < 300000) begin
+    while (dropped == 0 && core_cycles - start < stream_cycles(3600000.0)) begin
       wait_core(1000);
       read_count(ADDR_DROPPED, dropped);
     end
@@ -1951,7 +1971,7 @@ module flrx_tb;
     check_irq("backpressure");
     ready_mode = 0;
     wait_packets(2, 4000, "backpressure release");
-    wait_packets(1, 200000, "after backpressure");
+    wait_packets(1, stream_cycles(2400000.0), "after backpressure");
     reg_write(ADDR_EVENTS, 32'h8);
     expect_event(3, 1'b0, "dropped cleared");
     check_irq("dropped cleared");
@@ -2054,14 +2074,14 @@ module flrx_tb;
     loss_allowed = 1'b0;
     ready_mode = 1;
     start_traffic();
-    wait_lock(200000, "registers");
+    wait_lock(stream_cycles(2400000.0), "registers");
     wait_event(0, 2000, "lock change");
     reg_write(ADDR_IRQ_ENABLE, 32'hF);
     check_irq("lock change");
     reg_write(ADDR_EVENTS, 32'h0);
     expect_event(0, 1'b1, "write of zero to EVENTS");
     check_lock_register("registers");
-    wait_packets(1, 200000, "registers");
+    wait_packets(1, stream_cycles(2400000.0), "registers");
 
     // a cfg reset alone leaves traffic undisturbed
     falls = lock_falls;
@@ -2070,7 +2090,7 @@ module flrx_tb;
     reg_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFFFFFF, "cfg reset alone");
     program_config();
     reg_write(ADDR_IRQ_ENABLE, 32'hF);
-    wait_packets(2, 200000, "after cfg reset alone");
+    wait_packets(2, stream_cycles(2400000.0), "after cfg reset alone");
     if (lock_falls != falls)
       miss("cfg reset alone dropped lock");
 
@@ -2148,14 +2168,14 @@ module flrx_tb;
     if (lost_slot >= sample_slots)
       miss($sformatf("corners: lock of channel %0d fell at slot %0d, after the stream", ABSENT_SYNC_CHANNEL, lost_slot));
 
-    wait_all_packets(200000, test);
+    wait_all_packets(stream_cycles(2400000.0), test);
     check_clean_counters(test);
     expect_event(1, 1'b1, "corners");
     check_irq(test);
   endtask
 
   // stop, reset and restart of every domain under the eight-channel load
-  localparam int STOPRESET8_CYCLES = 340000;
+  localparam real STOPRESET8_NS = 4080000.0;
   localparam int STOPRESET8_PACKETS = 20;
 
   // slots of the case that the schedule is aimed at
@@ -2661,7 +2681,7 @@ module flrx_tb;
     wait_slot(REC2_SLOT);
     rec_round(1, 0.01, 1'b1);
 
-    while (!stopreset8_settled() && core_cycles < STOPRESET8_CYCLES - 2000)
+    while (!stopreset8_settled() && core_cycles < stream_cycles(STOPRESET8_NS) - 2000)
       @(posedge core_clk);
     check_irq("stopreset8");
     expect_count(ADDR_DROPPED, 0, "stopreset8 end");
@@ -2720,12 +2740,12 @@ module flrx_tb;
     end
 
     $display("stopreset8: %0d core cycles", core_cycles);
-    if (core_cycles > STOPRESET8_CYCLES)
-      miss($sformatf("stopreset8: %0d core cycles, more than %0d", core_cycles, STOPRESET8_CYCLES));
+    if (core_cycles > stream_cycles(STOPRESET8_NS))
+      miss($sformatf("stopreset8: %0d core cycles, more than %0d", core_cycles, stream_cycles(STOPRESET8_NS)));
   endtask
 
   // smp reset alone, twice, under the eight-channel load of stopreset8
-  localparam int SMP_ALONE_CYCLES = 340000;
+  localparam real SMP_ALONE_NS = 4080000.0;
   localparam int SMP_ALONE_HOLD_SLOT = 5500;
   localparam int SMP_ALONE1_SLOT = 7890;
   localparam int SMP_ALONE2_SLOT = 12585;
@@ -2900,7 +2920,7 @@ module flrx_tb;
       miss($sformatf("%s: smp round 2 ends at slot %0d, not before slot %0d", test, end_slot,
                      span_first[SMP_ALONE_NEXT_PACKET]));
 
-    while (!stopreset8_settled() && core_cycles < SMP_ALONE_CYCLES - 2000)
+    while (!stopreset8_settled() && core_cycles < stream_cycles(SMP_ALONE_NS) - 2000)
       @(posedge core_clk);
     check_irq(test);
     expect_count(ADDR_DROPPED, 0, {test, " end"});
@@ -2935,21 +2955,87 @@ module flrx_tb;
     end
 
     $display("%s: %0d core cycles", test, core_cycles);
-    if (core_cycles > SMP_ALONE_CYCLES)
-      miss($sformatf("%s: %0d core cycles, more than %0d", test, core_cycles, SMP_ALONE_CYCLES));
+    if (core_cycles > stream_cycles(SMP_ALONE_NS))
+      miss($sformatf("%s: %0d core cycles, more than %0d", test, core_cycles, stream_cycles(SMP_ALONE_NS)));
   endtask
 
   // sample port after a stop and restart
   localparam int RULE_EDGE = 12;
 
-  // The two clocks slip by 2.006 ns in each smp_clk cycle, so one smp_clk edge in six falls
-  // between phase and phase + 2.006 ns after a core_clk edge.
+  // An smp_clk edge is at a core phase when it falls between the phase and the phase plus
+  // PHASE_WINDOW_NS after a core_clk edge. From one smp_clk edge to the next the phase moves by
+  // the slip, the part of smp_clk's period above a whole number of core_clk periods: 2.006 ns at
+  // 12 ns, so that one edge in six is in the window, but 6 ps at 10 ns, where a phase can take
+  // 1,700 edges to come. Where the slip does not bring every phase within PHASE_EDGES edges, the
+  // bench stops smp_clk at its source while smp is held and starts it again with an edge
+  // PHASE_START_NS into the window. Eight edges later the phase has moved by 8 slips at most.
+  localparam real PHASE_WINDOW_NS = 2.006;
+  localparam real PHASE_START_NS = 0.25;
+  localparam int  PHASE_EDGES = 8;
+
+  function automatic real smp_slip_ns();
+    return period_of(SMP) - period_ns * $floor(period_of(SMP) / period_ns);
+  endfunction
+
+  // the window is the slip at 12 ns, so the two are compared to within 1 ps
+  function automatic bit slip_gives_phase();
+    return smp_slip_ns() < PHASE_WINDOW_NS + 0.001 && smp_slip_ns() * PHASE_EDGES >= period_ns;
+  endfunction
+
+  // Called while smp_stop_ack is high, as the specification requires before the source stops.
+  // The source stops after its next low phase and starts again with a rising edge at the phase
+  // after a core_clk edge that is at least one smp_clk period away.
+  task automatic restart_smp_source(input real core_phase);
+    realtime start_at;
+    if (smp_stop_ack !== 1'b1)
+      miss($sformatf("%s: smp_clk stopped at its source with smp_stop_ack low", test));
+    smp_source_stop = 1'b1;
+    wait (smp_source_stopped);
+    start_at = last_rise[CORE] + core_phase;
+    while (start_at < $realtime + period_of(SMP))
+      start_at += period_ns;
+    smp_restart_at = start_at;
+    smp_source_stop = 1'b0;
+    $display("%s: smp_clk stopped at its source at %.3f ns, to start again at %.3f ns", test, $realtime, start_at);
+  endtask
+
+  // A retune: smp_stop_req rises, the source stops once smp_stop_ack is high and starts again at
+  // the phase, and the request falls. The first sample after it carries the gap flag, so one
+  // sample is taken before the probe counts GAPS, at an edge past the rule's.
+  task automatic retune_smp(input real core_phase);
+    int gaps_before;
+    int gaps_after;
+    read_count(ADDR_GAPS, gaps_before);
+    async_step();
+    smp_stop_req = 1'b1;
+    wait_ack(SMP, 1'b1);
+    restart_smp_source(core_phase);
+    wait_cycles(SMP, 4);
+    async_step();
+    smp_stop_req = 1'b0;
+    wait_ack(SMP, 1'b0);
+    repeat (2 * RULE_EDGE) @(posedge smp_clk);
+    present_one("after a retune");
+    repeat (24) @(posedge smp_clk);
+    read_count(ADDR_GAPS, gaps_after);
+    if (gaps_after != gaps_before + 1)
+      miss($sformatf("%s: GAPS went from %0d to %0d across a retune, expected one more", test, gaps_before,
+                     gaps_after));
+  endtask
+
+  // The first smp_clk edge at the core phase, within PHASE_EDGES edges; none is a miss.
   task automatic wait_core_phase(input real phase);
     realtime offset;
+    int      edges;
+    edges = 0;
     do begin
       @(posedge smp_clk);
       offset = $realtime - last_rise[CORE];
-    end while (offset < phase || offset >= phase + 2.006);
+      edges++;
+    end while ((offset < phase || offset >= phase + PHASE_WINDOW_NS) && edges < PHASE_EDGES);
+    if (offset < phase || offset >= phase + PHASE_WINDOW_NS)
+      miss($sformatf("%s: no smp_clk edge at core phase %.1f ns in %0d edges, the last %.3f ns after a core_clk edge",
+                     test, phase, PHASE_EDGES, offset));
   endtask
 
   // called at an smp_clk edge; the sample is sampled at the next one
@@ -2974,6 +3060,9 @@ module flrx_tb;
                                output bit taken);
     int gaps_before;
     int gaps_after;
+    // smp runs through a core probe, so it is retuned to the phase before the core stop
+    if (domain == CORE && !slip_gives_phase())
+      retune_smp(core_phase + PHASE_START_NS);
     read_count(ADDR_GAPS, gaps_before);
     if (domain == CORE && with_reset)
       gaps_before = 0;
@@ -2997,6 +3086,9 @@ module flrx_tb;
       wait_cycles(domain, 4);
     end
 
+    // smp is held in an smp probe, so its source restarts at the phase
+    if (domain == SMP && !slip_gives_phase())
+      restart_smp_source(core_phase + PHASE_START_NS);
     wait_core_phase(core_phase);
     #(0.5 * period_of(SMP));
     set_stop(domain, 1'b0);
@@ -3081,12 +3173,15 @@ module flrx_tb;
   endtask
 
   // rec resets at the eight-channel load of stopreset8, each with LOST checked exactly
-  localparam int REC_LOST_CYCLES = 340000;
+  localparam real REC_LOST_NS = 4080000.0;
   localparam int REC_LOST_RESETS = 11;
   localparam int REC_LOST_SETTLE = 600;
   localparam real REC_LOST_QUIET_NS = 240.0;
+  // phase A is early in the core_clk cycle and phase B late, 1.5 ns from either edge: 10.5 ns
+  // after the edge at 12 ns and 8.5 ns at 10 ns
   localparam real PHASE_A_NS = 1.5;
-  localparam real PHASE_B_NS = 10.5;
+  localparam real PHASE_B_BEFORE_NS = 1.5;
+  localparam int  REC_EDGE_TRIES = 8;
 
   localparam int WHOLE_BEHIND = 0;
   localparam int WHOLE_IDLE = 1;
@@ -3212,7 +3307,7 @@ module flrx_tb;
 
     read_count(ADDR_LOST, lost_before);
     read_decoded(decoded_before);
-    for (int tries = 0; tries < 8; tries++) begin
+    for (int tries = 0; tries < REC_EDGE_TRIES; tries++) begin
       @(posedge core_clk);
       #(phase_ns);
       rec_offset = $realtime - last_rise[REC];
@@ -3220,6 +3315,9 @@ module flrx_tb;
         break;
     end
     core_offset = $realtime - last_rise[CORE];
+    if (rec_offset < 1.0 || period_of(REC) - rec_offset < 1.0)
+      miss($sformatf("rec_lost reset %0d: no core_clk cycle in %0d gave phase %s at least 1 ns from a rec_clk edge",
+                     index + 1, REC_EDGE_TRIES, phase));
 
     presented = m_axis_tvalid === 1'b1;
     taken = rx_beat;
@@ -3325,16 +3423,17 @@ module flrx_tb;
     stall_request = 1'b1;
     stall_beat = stall_at;
     start = core_cycles;
-    while (!stalled && core_cycles - start < 100000)
+    while (!stalled && core_cycles - start < stream_cycles(1200000.0))
       @(posedge core_clk);
     if (!stalled)
-      miss($sformatf("rec_lost %s: no packet reached beat %0d in 100000 cycles", scenario_name[kind], stall_at + 1));
+      miss($sformatf("rec_lost %s: no packet reached beat %0d in %0d cycles", scenario_name[kind], stall_at + 1,
+                     stream_cycles(1200000.0)));
     read_decoded(decoded);
     if (behind > 0) begin
-      wait_decoded(decoded + behind - 1, 60000, seen);
+      wait_decoded(decoded + behind - 1, stream_cycles(720000.0), seen);
       if (!seen)
-        miss($sformatf("rec_lost %s: %0d packets not decoded behind the held one in 60000 cycles", scenario_name[kind],
-                       behind));
+        miss($sformatf("rec_lost %s: %0d packets not decoded behind the held one in %0d cycles", scenario_name[kind],
+                       behind, stream_cycles(720000.0)));
     end
     wait_core(REC_LOST_SETTLE);
     rec_lost_reset(kind, phase, phase_ns);
@@ -3348,7 +3447,7 @@ module flrx_tb;
     rec_stop_req = 1'b1;
     wait_ack(REC, 1'b1);
     read_decoded(decoded);
-    wait_decoded(decoded, 60000, seen);
+    wait_decoded(decoded, stream_cycles(720000.0), seen);
     if (!seen)
       miss("rec_lost: no packet decoded while rec was stopped");
     wait_core(REC_LOST_SETTLE);
@@ -3373,7 +3472,7 @@ module flrx_tb;
       started = packets_started;
       compared_before = compared;
       read_decoded(decoded);
-      wait_decoded(decoded, 60000, seen);
+      wait_decoded(decoded, stream_cycles(720000.0), seen);
       idle = !port_busy && m_axis_tvalid !== 1'b1;
       start = core_cycles;
       while (packets_started == started && core_cycles - start < 4000)
@@ -3397,6 +3496,7 @@ module flrx_tb;
     int flushed;
     int decoded;
     int lost;
+    real phase_b_ns;
     scenario_name[WHOLE_BEHIND] = "whole packet behind the port";
     scenario_name[WHOLE_IDLE] = "whole packet waiting, port idle";
     scenario_name[COPY_BEHIND] = "copy in progress behind the port";
@@ -3438,19 +3538,20 @@ module flrx_tb;
     rec_lost_stalled(EARLY_CUT, 2, 0, "A", PHASE_A_NS);
     rec_lost_stalled(COPY_BEHIND, 0, 1, "A", PHASE_A_NS);
     rec_lost_deliver(1);
-    rec_lost_stalled(EARLY_CUT, 1, 0, "B", PHASE_B_NS);
-    rec_lost_stalled(WHOLE_BEHIND, 12, 1, "B", PHASE_B_NS);
-    rec_lost_stalled(COPY_BEHIND, 4, 1, "B", PHASE_B_NS);
+    phase_b_ns = period_ns - PHASE_B_BEFORE_NS;
+    rec_lost_stalled(EARLY_CUT, 1, 0, "B", phase_b_ns);
+    rec_lost_stalled(WHOLE_BEHIND, 12, 1, "B", phase_b_ns);
+    rec_lost_stalled(COPY_BEHIND, 4, 1, "B", phase_b_ns);
     rec_lost_deliver(1);
-    rec_lost_stopped("B", PHASE_B_NS);
-    rec_lost_stalled(LAST_BEAT, 12, 0, "B", PHASE_B_NS);
+    rec_lost_stopped("B", phase_b_ns);
+    rec_lost_stalled(LAST_BEAT, 12, 0, "B", phase_b_ns);
 
     // the most that one reset can lose: the last beat on the port, a whole packet and a copy
-    rec_lost_stalled(TWO_BEHIND, 12, 2, "B", PHASE_B_NS);
+    rec_lost_stalled(TWO_BEHIND, 12, 2, "B", phase_b_ns);
     rec_lost_deliver(1);
 
     // the output is idle once every packet is delivered, cut or lost in a flush
-    while (compared + cuts_total + flushed_total < expected_total && core_cycles < REC_LOST_CYCLES - 2000)
+    while (compared + cuts_total + flushed_total < expected_total && core_cycles < stream_cycles(REC_LOST_NS) - 2000)
       @(posedge core_clk);
     wait_cycles(REC, 100);
     check_irq(test);
@@ -3524,8 +3625,8 @@ module flrx_tb;
              quiet_min_ns, edge_min_ns);
 
     $display("%s: %0d core cycles", test, core_cycles);
-    if (core_cycles > REC_LOST_CYCLES)
-      miss($sformatf("%s: %0d core cycles, more than %0d", test, core_cycles, REC_LOST_CYCLES));
+    if (core_cycles > stream_cycles(REC_LOST_NS))
+      miss($sformatf("%s: %0d core cycles, more than %0d", test, core_cycles, stream_cycles(REC_LOST_NS)));
   endtask
 
   task automatic choose_case();
@@ -3638,8 +3739,10 @@ module flrx_tb;
     string run_name;
     if (!$value$plusargs("test=%s", run_name))
       run_name = "workload";
+    // the period is read at time zero by the clock process
+    #(1.0);
     if (!$value$plusargs("limit_cycles=%d", limit_cycles))
-      limit_cycles = (run_name == "workload") ? 1500000 : 400000;
+      limit_cycles = (run_name == "workload") ? stream_cycles(18000000.0) : stream_cycles(4800000.0);
     wait (core_cycles >= limit_cycles);
     if (!finished) begin
       miss($sformatf("watchdog: run %s passed %0d core cycles", run_name, limit_cycles));
