@@ -12,14 +12,15 @@ checks: bench-four-state xcheck scan-shift scan-capture figures capture-report r
 checks-bad: bench-four-state-bad xcheck-bad scan-shift-bad scan-capture-bad figures-bad capture-report-bad recovery-removal-bad port-slack-bad stopreset-clocks-bad density-bad area-bad
 
 # every run of the top-level testbench in the four-state simulator
-# The runs are those that sign-off gives the two-state build, plus pair.
+# The runs are those that sign-off gives the two-state build, plus pair, each at the core_clk
+# period of both grades, 12 ns and 10 ns.
 DESIGN_JSON ?= design.json
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))') +test=pair
-BENCH_PERIOD := +period_ns=12.0
+BENCH_PERIODS := 12 10
 comma := ,
 FOUR_STATE_RUN = timeout $(CHECK_TIMEOUT) $(SIM_RUN) -f tests/xcheck/files.f $(1) $(filter-out tb/models/% %/tb/models/%,$(BENCH_FILES)) \
-    $(SIM_TOP) flrx_tb $(2) $(BENCH_PERIOD)
+    $(SIM_TOP) flrx_tb $(2)
 
 define four_state_bench
 	@test -n "$(SIM_RUN)" -a -n "$(SIM_TOP)" || { echo "four-state bench: the simulator is not defined"; exit 1; }
@@ -27,16 +28,18 @@ define four_state_bench
 	rm -rf $(CHECK_BUILD)/$(1)
 	mkdir -p $(CHECK_BUILD)/$(1)
 	verdict=0; \
+	for period in $(BENCH_PERIODS); do \
 	for run in $(3); do \
-	    log=$(CHECK_BUILD)/$(1)/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
+	    log=$(CHECK_BUILD)/$(1)/$$(echo $$run | tr -c 'a-z0-9_\n' '_')_$${period}ns.log; \
 	    status=0; \
-	    $(call FOUR_STATE_RUN,$(2),$${run//$(comma)/ }) > $$log 2>&1 || status=$$?; \
+	    $(call FOUR_STATE_RUN,$(2),$${run//$(comma)/ } +period_ns=$$period) > $$log 2>&1 || status=$$?; \
 	    last=$$(grep '^BENCH ' $$log | tail -1); \
 	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	        echo "four-state bench: $$run passed"; \
+	        echo "four-state bench: $$run at $$period ns passed"; \
 	    else \
-	        echo "four-state bench: $$run failed (exit $$status): $$last"; verdict=1; \
+	        echo "four-state bench: $$run at $$period ns failed (exit $$status): $$last"; verdict=1; \
 	    fi; \
+	done; \
 	done; \
 	exit $$verdict
 endef
@@ -319,10 +322,12 @@ port-slack-edited:
 # stop, reset and restart runs with the gated clocks and the FIFO pointers observed
 # The sign-off bench may not reach inside the design, so this build binds
 # monitors onto the gated clocks and the crossing FIFOs of the RTL and runs
-# every stop and reset run of the bench.
+# every stop and reset run of the bench, at each core_clk period of STOPRESET_PERIODS.
+# The logs of the 12 ns runs keep their names, and those at another period name it.
 STOPRESET_BENCH = $(BENCH_FILES)
 STOPRESET_BIND := tb/fifo_checker.sv tests/cases/stopreset/clock_monitors.sv tests/cases/stopreset/fifo_monitors.sv \
     tests/cases/stopreset/leaf_clock_monitors.sv
+STOPRESET_PERIODS ?= 12 10
 STOPRESET_RUNS := stopreset,+gated_clocks=4 stopreset8,+gated_clocks=4,+fifo_monitors=2 reset_alone stops \
     stop_reset_order copyout gap registers smp_reset8,+fifo_monitors=2 restart_edge rec_lost
 
@@ -334,14 +339,17 @@ define stopreset_clocks
 	    $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(2) $(STOPRESET_BENCH) $(STOPRESET_BIND) \
 	    > $(CHECK_BUILD)/$(1)_build.log 2>&1 || { tail -20 $(CHECK_BUILD)/$(1)_build.log; exit 1; }
 	verdict=0; \
+	for period in $(STOPRESET_PERIODS); do \
+	suffix=$$(test $$period = 12 || echo _$${period}ns); \
 	for run in $(STOPRESET_RUNS); do \
 	    test=$${run%%,*}; \
-	    log=$(CHECK_BUILD)/$(1)_$$test.run.log; \
-	    timeout $(CHECK_TIMEOUT) $(CHECK_BUILD)/$(1)/bench +test=$${run//$(comma)/ } +period_ns=12 > $$log 2>&1 || true; \
+	    log=$(CHECK_BUILD)/$(1)_$$test$$suffix.run.log; \
+	    timeout $(CHECK_TIMEOUT) $(CHECK_BUILD)/$(1)/bench +test=$${run//$(comma)/ } +period_ns=$$period > $$log 2>&1 || true; \
 	    cat $$log >> $(CHECK_BUILD)/$(1).log; \
-	    grep '^stopreset\|^fifo pointers\|^leaf clocks\|^FIGURE\|^MISS\|^BENCH' $$log | sed "s/^/$$test: /" || true; \
+	    grep '^stopreset\|^fifo pointers\|^leaf clocks\|^FIGURE\|^MISS\|^BENCH' $$log | sed "s/^/$$test at $$period ns: /" || true; \
 	    test "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" || verdict=1; \
-	    grep -q '^leaf clocks: [1-9][0-9]* bank gates, .*, 0 misses$$' $$log || { echo "$$test: no leaf clock figures"; verdict=1; }; \
+	    grep -q '^leaf clocks: [1-9][0-9]* bank gates, .*, 0 misses$$' $$log || { echo "$$test at $$period ns: no leaf clock figures"; verdict=1; }; \
+	done; \
 	done; \
 	exit $$verdict
 endef
@@ -365,52 +373,54 @@ stopreset-clocks:
 # waits 16 edges after an smp restart.
 # In stopreset8 every flush of the sample FIFO comes with a core reset, which clears the
 # pointer anyway, so that fault shows in the smp resets of reset_alone and smp_reset8.
+# The faults run at 12 ns, and the late sample port at 10 ns too, where restart_edge
+# restarts smp_clk at its source to reach its phases.
 stopreset-clocks-bad:
 	$(call stopreset_patched,stopreset_logic_gate)
-	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset_logic_gate \
+	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_PERIODS=12 BAD=stopreset_logic_gate \
 	    > $(CHECK_BUILD)/stopreset_logic_gate.make.log 2>&1; then \
 	    echo "stopreset passed a clock gate made of logic"; exit 1; fi
 	grep -m 3 '^MISS .* leaf clock .* for [0-9.]*% of the period' $(CHECK_BUILD)/stopreset_logic_gate.log
 	$(call stopreset_patched,stopreset_late_gate)
-	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset_late_gate \
+	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_PERIODS=12 BAD=stopreset_late_gate \
 	    > $(CHECK_BUILD)/stopreset_late_gate.make.log 2>&1; then \
 	    echo "stopreset passed a late root gate"; exit 1; fi
 	grep -m 3 'held only at edge 7\|after a restart' $(CHECK_BUILD)/stopreset_late_gate.log
 	$(call stopreset_patched,stopreset_rec_flush)
-	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset_rec_flush \
+	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_PERIODS=12 BAD=stopreset_rec_flush \
 	    > $(CHECK_BUILD)/stopreset_rec_flush.make.log 2>&1; then \
 	    echo "stopreset passed a rec reset that flushes the sample FIFO"; exit 1; fi
 	grep -m 3 'no stop or reset allows its loss' $(CHECK_BUILD)/stopreset_rec_flush_stopreset.run.log
 	grep -m 3 'rec round 1: GAPS reads' $(CHECK_BUILD)/stopreset_rec_flush_stopreset8.run.log
 	grep -m 3 'no stop or reset allows its loss' $(CHECK_BUILD)/stopreset_rec_flush_stopreset8.run.log
 	$(call stopreset_patched,stopreset8_sample_pointer_behind)
-	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset8_sample_pointer_behind \
+	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_PERIODS=12 BAD=stopreset8_sample_pointer_behind \
 	    > $(CHECK_BUILD)/stopreset8_sample_pointer_behind.make.log 2>&1; then \
 	    echo "stopreset8 passed a sample FIFO flush that leaves a pointer behind"; exit 1; fi
 	grep -m 3 'sample FIFO core side after its flush' $(CHECK_BUILD)/stopreset8_sample_pointer_behind_reset_alone.run.log
 	grep -m 3 'sample FIFO core side after its flush' $(CHECK_BUILD)/stopreset8_sample_pointer_behind_smp_reset8.run.log
 	$(call stopreset_patched,stopreset8_stream_pointer_behind)
-	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset8_stream_pointer_behind \
+	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_PERIODS=12 BAD=stopreset8_stream_pointer_behind \
 	    > $(CHECK_BUILD)/stopreset8_stream_pointer_behind.make.log 2>&1; then \
 	    echo "stopreset8 passed a stream FIFO flush that leaves a pointer behind"; exit 1; fi
 	grep -m 3 'stream FIFO core side after its flush' $(CHECK_BUILD)/stopreset8_stream_pointer_behind_stopreset8.run.log
 	$(call stopreset_patched,stopreset8_gap_on_full)
-	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset8_gap_on_full \
+	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_PERIODS=12 BAD=stopreset8_gap_on_full \
 	    > $(CHECK_BUILD)/stopreset8_gap_on_full.make.log 2>&1; then \
 	    echo "stopreset8 passed samples dropped at a full FIFO without the gap flag"; exit 1; fi
 	grep -m 3 'core stop without reset: GAPS' $(CHECK_BUILD)/stopreset8_gap_on_full_stopreset8.run.log
 	$(call stopreset_patched,stopreset8_lost_every_reset)
-	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset8_lost_every_reset \
+	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_PERIODS=12 BAD=stopreset8_lost_every_reset \
 	    > $(CHECK_BUILD)/stopreset8_lost_every_reset.make.log 2>&1; then \
 	    echo "stopreset8 passed LOST counted on every rec reset"; exit 1; fi
 	grep -m 3 'LOST rose by .*, but only' $(CHECK_BUILD)/stopreset8_lost_every_reset_stopreset8.run.log
 	$(call stopreset_patched,smp_reset8_stream_flush)
-	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=smp_reset8_stream_flush \
+	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_PERIODS=12 BAD=smp_reset8_stream_flush \
 	    > $(CHECK_BUILD)/smp_reset8_stream_flush.make.log 2>&1; then \
 	    echo "smp_reset8 passed an smp reset that also resets the stream FIFO"; exit 1; fi
 	grep -m 3 'no stop or reset allows its loss' $(CHECK_BUILD)/smp_reset8_stream_flush_smp_reset8.run.log
 	$(call stopreset_patched,smp_reset8_status_reset)
-	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=smp_reset8_status_reset \
+	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_PERIODS=12 BAD=smp_reset8_status_reset \
 	    > $(CHECK_BUILD)/smp_reset8_status_reset.make.log 2>&1; then \
 	    echo "smp_reset8 passed an smp reset that clears the core counters"; exit 1; fi
 	grep -m 3 'smp round 1: GAPS reads 1, expected 2' $(CHECK_BUILD)/smp_reset8_status_reset_smp_reset8.run.log
@@ -421,6 +431,8 @@ stopreset-clocks-bad:
 	    echo "restart_edge passed a sample port that waits 16 edges after an smp restart"; exit 1; fi
 	grep -m 3 'smp stop, restarted at core phase .* edge 12 after smp_stop_ack fell was dropped' \
 	    $(CHECK_BUILD)/restart_edge_late_take_restart_edge.run.log
+	grep -m 3 'smp stop, restarted at core phase .* edge 12 after smp_stop_ack fell was dropped' \
+	    $(CHECK_BUILD)/restart_edge_late_take_restart_edge_10ns.run.log
 
 .PHONY: stopreset-clocks stopreset-clocks-bad stopreset-clocks-edited
 stopreset-clocks-edited:
@@ -458,7 +470,7 @@ density-edited:
 
 # rec_lost on a design that must fail
 # The uncounted cut takes a packet as gone once its first beat is presented,
-# so the two resets with the port idle pass and the other nine miss.
+# so the two resets with the port idle pass and the other nine miss, at both periods.
 REC_LOST_BAD := $(BUILD)/rec_lost_bad
 REC_LOST_BENCH := tb/axil_checker.sv tb/axis_checker.sv tb/stop_checker.sv tb/flrx_tb.sv
 REC_LOST_MISS := ^MISS .*rec_lost reset [0-9]* (.*): LOST rose by
@@ -471,15 +483,18 @@ rec-lost-bad:
 	mkdir -p $(REC_LOST_BAD)
 	cp -r rtl $(REC_LOST_BAD)/
 	patch -d $(REC_LOST_BAD) -p1 --batch --no-backup-if-mismatch < tests/cases/rec_lost/uncounted_cut.patch
-	timeout $(CHECK_TIMEOUT) $(SIM_RUN) -f tests/xcheck/files.f $(REC_LOST_BAD)/rtl/*.sv $(REC_LOST_BENCH) \
-	    $(SIM_TOP) flrx_tb +test=rec_lost +period_ns=12.0 > $(REC_LOST_BAD)/sim.log 2>&1 || true
-	grep '$(REC_LOST_MISS)' $(REC_LOST_BAD)/sim.log || true
-	found=$$(grep -c '$(REC_LOST_MISS)' $(REC_LOST_BAD)/sim.log || true); \
-	last=$$(grep '^BENCH ' $(REC_LOST_BAD)/sim.log | tail -1 || true); \
-	if [ "$$last" = "BENCH PASS" ]; then echo "rec_lost passed on the uncounted cut"; exit 1; fi; \
-	if [ -z "$$last" ]; then echo "rec_lost did not finish on the uncounted cut"; exit 1; fi; \
-	if [ "$$found" -ne $(REC_LOST_WANT) ]; then echo "rec_lost on the uncounted cut: $$found resets missed LOST, expected $(REC_LOST_WANT)"; exit 1; fi; \
-	echo "rec_lost on the uncounted cut: $$last, $$found resets missed LOST, as expected"
+	for period in $(BENCH_PERIODS); do \
+	    log=$(REC_LOST_BAD)/sim_$${period}ns.log; \
+	    timeout $(CHECK_TIMEOUT) $(SIM_RUN) -f tests/xcheck/files.f $(REC_LOST_BAD)/rtl/*.sv $(REC_LOST_BENCH) \
+	        $(SIM_TOP) flrx_tb +test=rec_lost +period_ns=$$period > $$log 2>&1 || true; \
+	    grep '$(REC_LOST_MISS)' $$log || true; \
+	    found=$$(grep -c '$(REC_LOST_MISS)' $$log || true); \
+	    last=$$(grep '^BENCH ' $$log | tail -1 || true); \
+	    if [ "$$last" = "BENCH PASS" ]; then echo "rec_lost at $$period ns passed on the uncounted cut"; exit 1; fi; \
+	    if [ -z "$$last" ]; then echo "rec_lost at $$period ns did not finish on the uncounted cut"; exit 1; fi; \
+	    if [ "$$found" -ne $(REC_LOST_WANT) ]; then echo "rec_lost at $$period ns on the uncounted cut: $$found resets missed LOST, expected $(REC_LOST_WANT)"; exit 1; fi; \
+	    echo "rec_lost at $$period ns on the uncounted cut: $$last, $$found resets missed LOST, as expected"; \
+	done
 
 # The spare stage summary must fail on a report whose only negative slack
 # prints as -0.00.
