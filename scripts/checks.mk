@@ -373,8 +373,11 @@ stopreset-clocks:
 # waits 16 edges after an smp restart.
 # In stopreset8 every flush of the sample FIFO comes with a core reset, which clears the
 # pointer anyway, so that fault shows in the smp resets of reset_alone and smp_reset8.
-# The faults run at 12 ns, and the late sample port at 10 ns too, where restart_edge
-# restarts smp_clk at its source to reach its phases.
+# The last round of stopreset must be followed by a lock on the closing sync symbols, which
+# the sample port that takes nothing after the second core reset never gives.
+# The faults run at 12 ns. The rec reset that flushes the sample FIFO runs at 10 ns too,
+# because the schedule of stopreset moves with the period, and so does the late sample port,
+# because restart_edge restarts smp_clk at its source at 10 ns to reach its phases.
 stopreset-clocks-bad:
 	$(call stopreset_patched,stopreset_logic_gate)
 	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_PERIODS=12 BAD=stopreset_logic_gate \
@@ -387,12 +390,21 @@ stopreset-clocks-bad:
 	    echo "stopreset passed a late root gate"; exit 1; fi
 	grep -m 3 'held only at edge 7\|after a restart' $(CHECK_BUILD)/stopreset_late_gate.log
 	$(call stopreset_patched,stopreset_rec_flush)
-	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_PERIODS=12 BAD=stopreset_rec_flush \
+	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset_rec_flush \
 	    > $(CHECK_BUILD)/stopreset_rec_flush.make.log 2>&1; then \
 	    echo "stopreset passed a rec reset that flushes the sample FIFO"; exit 1; fi
-	grep -m 3 'no stop or reset allows its loss' $(CHECK_BUILD)/stopreset_rec_flush_stopreset.run.log
+	grep -m 3 'stopreset rec round 1: GAPS went from' $(CHECK_BUILD)/stopreset_rec_flush_stopreset.run.log
+	grep -m 3 'stopreset rec round 1: GAPS went from' $(CHECK_BUILD)/stopreset_rec_flush_stopreset_10ns.run.log
 	grep -m 3 'rec round 1: GAPS reads' $(CHECK_BUILD)/stopreset_rec_flush_stopreset8.run.log
 	grep -m 3 'no stop or reset allows its loss' $(CHECK_BUILD)/stopreset_rec_flush_stopreset8.run.log
+	$(call stopreset_patched,stopreset_dead_after_reset)
+	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_RUNS=stopreset,+gated_clocks=4 BAD=stopreset_dead_after_reset \
+	    > $(CHECK_BUILD)/stopreset_dead_after_reset.make.log 2>&1; then \
+	    echo "stopreset passed a sample port that takes nothing after the second core reset"; exit 1; fi
+	grep -m 3 'stopreset: channel 0 not locked again after the last round' \
+	    $(CHECK_BUILD)/stopreset_dead_after_reset_stopreset.run.log
+	grep -m 3 'stopreset: channel 0 not locked again after the last round' \
+	    $(CHECK_BUILD)/stopreset_dead_after_reset_stopreset_10ns.run.log
 	$(call stopreset_patched,stopreset8_sample_pointer_behind)
 	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_PERIODS=12 BAD=stopreset8_sample_pointer_behind \
 	    > $(CHECK_BUILD)/stopreset8_sample_pointer_behind.make.log 2>&1; then \

@@ -1332,6 +1332,8 @@ module flrx_tb;
   // frame is lost. Four frames fit the 50,000 core_clk cycles at 10 ns as well as at 12 ns,
   // because the samples come at their pace in ns.
   task automatic run_stopreset();
+    int gaps_before;
+    int gaps_after;
     int delivered;
     int cut;
     int lost;
@@ -1378,8 +1380,17 @@ module flrx_tb;
 
     start_traffic();
     for (int round = 0; round < 2; round++) begin
+      // a rec round leaves the sample stream alone, and the core round that follows would
+      // excuse a packet that it lost, so GAPS is read on either side of it
       wait_slot(span_first[2 * round] + 250);
+      read_count(ADDR_GAPS, gaps_before);
       stop_reset_start(REC, 20, round);
+      while (event_last_slot[events - 1] < 0)
+        @(posedge smp_clk);
+      read_count(ADDR_GAPS, gaps_after);
+      if (gaps_after != gaps_before)
+        miss($sformatf("stopreset rec round %0d: GAPS went from %0d to %0d, a rec reset must leave the sample stream",
+                       round + 1, gaps_before, gaps_after));
       wait_slot(span_first[2 * round] + 400);
       stop_reset_start(CFG, 10, round);
       program_config();
@@ -1419,6 +1430,19 @@ module flrx_tb;
 
     while (!stopreset_settled() && core_cycles < STOPRESET_CYCLES - 400)
       @(posedge core_clk);
+
+    // The last round loses the last packet, so the receiver shows that it takes the stream
+    // again by locking on the closing sync symbols of the case, with GAPS at the one gap since
+    // the core reset.
+    while (status_lock[first_channel] !== 1'b1 && core_cycles < STOPRESET_CYCLES - 400)
+      @(posedge core_clk);
+    if (status_lock[first_channel] !== 1'b1)
+      miss($sformatf("stopreset: channel %0d not locked again after the last round by cycle %0d (slot %0d of %0d)",
+                     first_channel, core_cycles, slot, sample_slots));
+    else
+      $display("stopreset: channel %0d locked again after the last round at cycle %0d (slot %0d of %0d)",
+               first_channel, core_cycles, slot, sample_slots);
+    expect_count(ADDR_GAPS, 1, "stopreset after the last round");
     check_irq("stopreset");
 
     // every expected packet is delivered whole, cut as the rule allows, or lost as it allows
@@ -2967,11 +2991,20 @@ module flrx_tb;
   // the slip, the part of smp_clk's period above a whole number of core_clk periods: 2.006 ns at
   // 12 ns, so that one edge in six is in the window, but 6 ps at 10 ns, where a phase can take
   // 1,700 edges to come. Where the slip does not bring every phase within PHASE_EDGES edges, the
-  // bench stops smp_clk at its source while smp is held and starts it again with an edge
-  // PHASE_START_NS into the window. Eight edges later the phase has moved by 8 slips at most.
+  // bench stops smp_clk at its source while smp is held and starts it again with an edge inside
+  // the window.
   localparam real PHASE_WINDOW_NS = 2.006;
-  localparam real PHASE_START_NS = 0.25;
+  localparam real PHASE_START_NS = 0.1;
+  localparam real PHASE_STEP_NS = 0.4;
   localparam int  PHASE_EDGES = 8;
+
+  // successive restarts start at 0.1, 0.5, 0.9 and 1.3 ns into the window, as the slip spreads
+  // them over it at 12 ns; a core probe adds up to 0.5 ns of slip before its restart
+  int phase_restarts = 0;
+
+  function automatic real phase_start_ns();
+    return PHASE_START_NS + PHASE_STEP_NS * (phase_restarts % 4);
+  endfunction
 
   function automatic real smp_slip_ns();
     return period_of(SMP) - period_ns * $floor(period_of(SMP) / period_ns);
@@ -3061,8 +3094,10 @@ module flrx_tb;
     int gaps_before;
     int gaps_after;
     // smp runs through a core probe, so it is retuned to the phase before the core stop
-    if (domain == CORE && !slip_gives_phase())
-      retune_smp(core_phase + PHASE_START_NS);
+    if (domain == CORE && !slip_gives_phase()) begin
+      retune_smp(core_phase + phase_start_ns());
+      phase_restarts++;
+    end
     read_count(ADDR_GAPS, gaps_before);
     if (domain == CORE && with_reset)
       gaps_before = 0;
@@ -3087,8 +3122,10 @@ module flrx_tb;
     end
 
     // smp is held in an smp probe, so its source restarts at the phase
-    if (domain == SMP && !slip_gives_phase())
-      restart_smp_source(core_phase + PHASE_START_NS);
+    if (domain == SMP && !slip_gives_phase()) begin
+      restart_smp_source(core_phase + phase_start_ns());
+      phase_restarts++;
+    end
     wait_core_phase(core_phase);
     #(0.5 * period_of(SMP));
     set_stop(domain, 1'b0);
@@ -3169,6 +3206,8 @@ module flrx_tb;
     restart_edges(CORE, 1'b0, 4.0);
     restart_edges(CORE, 1'b1, 0.0);
     restart_edges(CORE, 1'b1, 8.0);
+    if (phase_restarts > 0)
+      $display("%s: smp_clk restarted at its source %0d times to reach a phase", test, phase_restarts);
     check_irq(test);
   endtask
 
