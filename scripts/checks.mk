@@ -375,20 +375,22 @@ stopreset-clocks:
 # pointer anyway, so that fault shows in the smp resets of reset_alone and smp_reset8.
 # The last round of stopreset must be followed by a lock on the closing sync symbols, which
 # the sample port that takes nothing after the second core reset never gives.
-# The faults run at 12 ns. The rec reset that flushes the sample FIFO runs at 10 ns too,
-# because the schedule of stopreset moves with the period, and so does the late sample port,
-# because restart_edge restarts smp_clk at its source at 10 ns to reach its phases.
+# Every fault runs at 12 and at 10 ns, and each miss is read from the runs at both periods.
 stopreset-clocks-bad:
 	$(call stopreset_patched,stopreset_logic_gate)
-	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_PERIODS=12 BAD=stopreset_logic_gate \
+	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset_logic_gate \
 	    > $(CHECK_BUILD)/stopreset_logic_gate.make.log 2>&1; then \
 	    echo "stopreset passed a clock gate made of logic"; exit 1; fi
 	grep -m 3 '^MISS .* leaf clock .* for [0-9.]*% of the period' $(CHECK_BUILD)/stopreset_logic_gate.log
+	grep -m 3 '^MISS .* leaf clock .* for [0-9.]*% of the period' $(CHECK_BUILD)/stopreset_logic_gate_stopreset_10ns.run.log
 	$(call stopreset_patched,stopreset_late_gate)
-	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_PERIODS=12 BAD=stopreset_late_gate \
+	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset_late_gate \
 	    > $(CHECK_BUILD)/stopreset_late_gate.make.log 2>&1; then \
 	    echo "stopreset passed a late root gate"; exit 1; fi
-	grep -m 3 'held only at edge 7\|after a restart' $(CHECK_BUILD)/stopreset_late_gate.log
+	grep -m 3 'acknowledged only at edge 8' $(CHECK_BUILD)/stopreset_late_gate_stopreset.run.log
+	grep -m 3 'acknowledged only at edge 8' $(CHECK_BUILD)/stopreset_late_gate_stopreset_10ns.run.log
+	grep -m 3 'clock held from edge 7' $(CHECK_BUILD)/stopreset_late_gate_stopreset.run.log
+	grep -m 3 'clock held from edge 7' $(CHECK_BUILD)/stopreset_late_gate_stopreset_10ns.run.log
 	$(call stopreset_patched,stopreset_rec_flush)
 	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset_rec_flush \
 	    > $(CHECK_BUILD)/stopreset_rec_flush.make.log 2>&1; then \
@@ -396,7 +398,9 @@ stopreset-clocks-bad:
 	grep -m 3 'stopreset rec round 1: GAPS went from' $(CHECK_BUILD)/stopreset_rec_flush_stopreset.run.log
 	grep -m 3 'stopreset rec round 1: GAPS went from' $(CHECK_BUILD)/stopreset_rec_flush_stopreset_10ns.run.log
 	grep -m 3 'rec round 1: GAPS reads' $(CHECK_BUILD)/stopreset_rec_flush_stopreset8.run.log
+	grep -m 3 'rec round 1: GAPS reads' $(CHECK_BUILD)/stopreset_rec_flush_stopreset8_10ns.run.log
 	grep -m 3 'no stop or reset allows its loss' $(CHECK_BUILD)/stopreset_rec_flush_stopreset8.run.log
+	grep -m 3 'no stop or reset allows its loss' $(CHECK_BUILD)/stopreset_rec_flush_stopreset8_10ns.run.log
 	$(call stopreset_patched,stopreset_dead_after_reset)
 	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_RUNS=stopreset,+gated_clocks=4 BAD=stopreset_dead_after_reset \
 	    > $(CHECK_BUILD)/stopreset_dead_after_reset.make.log 2>&1; then \
@@ -406,37 +410,45 @@ stopreset-clocks-bad:
 	grep -m 3 'stopreset: channel 0 not locked again after the last round' \
 	    $(CHECK_BUILD)/stopreset_dead_after_reset_stopreset_10ns.run.log
 	$(call stopreset_patched,stopreset8_sample_pointer_behind)
-	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_PERIODS=12 BAD=stopreset8_sample_pointer_behind \
+	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset8_sample_pointer_behind \
 	    > $(CHECK_BUILD)/stopreset8_sample_pointer_behind.make.log 2>&1; then \
 	    echo "stopreset8 passed a sample FIFO flush that leaves a pointer behind"; exit 1; fi
 	grep -m 3 'sample FIFO core side after its flush' $(CHECK_BUILD)/stopreset8_sample_pointer_behind_reset_alone.run.log
+	grep -m 3 'sample FIFO core side after its flush' $(CHECK_BUILD)/stopreset8_sample_pointer_behind_reset_alone_10ns.run.log
 	grep -m 3 'sample FIFO core side after its flush' $(CHECK_BUILD)/stopreset8_sample_pointer_behind_smp_reset8.run.log
+	grep -m 3 'sample FIFO core side after its flush' $(CHECK_BUILD)/stopreset8_sample_pointer_behind_smp_reset8_10ns.run.log
 	$(call stopreset_patched,stopreset8_stream_pointer_behind)
-	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_PERIODS=12 BAD=stopreset8_stream_pointer_behind \
+	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset8_stream_pointer_behind \
 	    > $(CHECK_BUILD)/stopreset8_stream_pointer_behind.make.log 2>&1; then \
 	    echo "stopreset8 passed a stream FIFO flush that leaves a pointer behind"; exit 1; fi
 	grep -m 3 'stream FIFO core side after its flush' $(CHECK_BUILD)/stopreset8_stream_pointer_behind_stopreset8.run.log
+	grep -m 3 'stream FIFO core side after its flush' $(CHECK_BUILD)/stopreset8_stream_pointer_behind_stopreset8_10ns.run.log
 	$(call stopreset_patched,stopreset8_gap_on_full)
-	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_PERIODS=12 BAD=stopreset8_gap_on_full \
+	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset8_gap_on_full \
 	    > $(CHECK_BUILD)/stopreset8_gap_on_full.make.log 2>&1; then \
 	    echo "stopreset8 passed samples dropped at a full FIFO without the gap flag"; exit 1; fi
 	grep -m 3 'core stop without reset: GAPS' $(CHECK_BUILD)/stopreset8_gap_on_full_stopreset8.run.log
+	grep -m 3 'core stop without reset: GAPS' $(CHECK_BUILD)/stopreset8_gap_on_full_stopreset8_10ns.run.log
 	$(call stopreset_patched,stopreset8_lost_every_reset)
-	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_PERIODS=12 BAD=stopreset8_lost_every_reset \
+	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=stopreset8_lost_every_reset \
 	    > $(CHECK_BUILD)/stopreset8_lost_every_reset.make.log 2>&1; then \
 	    echo "stopreset8 passed LOST counted on every rec reset"; exit 1; fi
-	grep -m 3 'LOST rose by .*, but only' $(CHECK_BUILD)/stopreset8_lost_every_reset_stopreset8.run.log
+	grep -m 3 'LOST rose by .*, but .* packets were cut' $(CHECK_BUILD)/stopreset8_lost_every_reset_stopreset8.run.log
+	grep -m 3 'LOST rose by .*, but .* packets were cut' $(CHECK_BUILD)/stopreset8_lost_every_reset_stopreset8_10ns.run.log
 	$(call stopreset_patched,smp_reset8_stream_flush)
-	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_PERIODS=12 BAD=smp_reset8_stream_flush \
+	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=smp_reset8_stream_flush \
 	    > $(CHECK_BUILD)/smp_reset8_stream_flush.make.log 2>&1; then \
 	    echo "smp_reset8 passed an smp reset that also resets the stream FIFO"; exit 1; fi
 	grep -m 3 'no stop or reset allows its loss' $(CHECK_BUILD)/smp_reset8_stream_flush_smp_reset8.run.log
+	grep -m 3 'no stop or reset allows its loss' $(CHECK_BUILD)/smp_reset8_stream_flush_smp_reset8_10ns.run.log
 	$(call stopreset_patched,smp_reset8_status_reset)
-	if $(MAKE) --no-print-directory stopreset-clocks-edited STOPRESET_PERIODS=12 BAD=smp_reset8_status_reset \
+	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=smp_reset8_status_reset \
 	    > $(CHECK_BUILD)/smp_reset8_status_reset.make.log 2>&1; then \
 	    echo "smp_reset8 passed an smp reset that clears the core counters"; exit 1; fi
 	grep -m 3 'smp round 1: GAPS reads 1, expected 2' $(CHECK_BUILD)/smp_reset8_status_reset_smp_reset8.run.log
+	grep -m 3 'smp round 1: GAPS reads 1, expected 2' $(CHECK_BUILD)/smp_reset8_status_reset_smp_reset8_10ns.run.log
 	grep -m 3 'DECODED fell from' $(CHECK_BUILD)/smp_reset8_status_reset_smp_reset8.run.log
+	grep -m 3 'DECODED fell from' $(CHECK_BUILD)/smp_reset8_status_reset_smp_reset8_10ns.run.log
 	$(call stopreset_patched,restart_edge_late_take)
 	if $(MAKE) --no-print-directory stopreset-clocks-edited BAD=restart_edge_late_take \
 	    > $(CHECK_BUILD)/restart_edge_late_take.make.log 2>&1; then \
