@@ -2024,3 +2024,152 @@ F5       The reset requirement is judged by the recovery check at every flop and
          the enable check at every bank gate, at ss, beside the release time.
 F6, F7   No change.
 =======  ==========================================================================
+
+Review of the testbench at both grades (release 3.1)
+----------------------------------------------------
+
+The testbench of release 3.0 was set up at 12 ns, and four of its runs
+missed at 10 ns. Release 3.1 bounds the waits that the sample stream paces
+in ns, shortens the case of ``stopreset`` to four frames and moves each of
+its ``rec`` rounds into the first frame of the round, defines phase B of
+``rec_lost`` from the period, and lets ``restart_edge`` restart ``smp_clk``
+at its source where the slip of 6 ps a cycle at 10 ns cannot bring a phase.
+A reviewer who had not written the change read the diff of
+``tb/flrx_tb.sv``, the case generator, the case and the check targets
+against release 3.0 (commit b2ded48), ran the clock monitor build of that
+diff at both periods, and added two faults to a copy of the RTL to test the
+schedule. The review worked four cases at 10 ns.
+
+=============================  ===========  ==================================================
+case at 10 ns                  verdict      what the runs showed
+=============================  ===========  ==================================================
+``restart_edge``, ``core``     right        every wait takes its first edge inside the window
+stop with a reset at phases                 and keeps the phase up to the 12th edge; the
+0 and 8 ns, ``smp`` probes at               first sample is taken at edge 4 after both
+0 and 6 ns                                  ``core`` resets, 2 after the ``smp`` stops and 6
+                                            after the ``smp`` resets
+``rec_lost`` at phase B        right        every fall 8.50 ns after a ``core_clk`` edge and
+                                            at least 1.84 ns from a ``rec_clk`` edge;
+                                            ``LOST`` rose as expected at 11 of 11 resets
+``smp_reset8`` round 1         right        the held packet finished at slot 7,897, ``GAPS``
+                                            2 and ``LOST`` 0 after the round, 366,135 cycles
+                                            against 408,000
+``stopreset``, last restart    wrong        the run ended about 200 cycles after the last
+and end against 50,000                      restart, with the stream unfinished (R1, R2)
+=============================  ===========  ==================================================
+
+Findings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 10 35
+
+   * - No.
+     - What was seen
+     - Severity
+     - What should be done
+   * - R1
+     - With four frames the last round of ``stopreset`` loses the last
+       packet under its rule, so the run settled as soon as the ``smp``
+       round ended and required nothing after the last restart. A fault
+       that takes no sample after the second ``core`` reset passed at both
+       grades, and the five-frame schedule of release 3.0 caught it.
+     - serious
+     - After the run settles, require channel 0 to lock again on the
+       closing sync symbols and ``GAPS`` to read 1.
+   * - R2
+     - Each ``rec`` round now comes before the ``core`` round of its round,
+       whose rule excuses every packet not yet started whose span has
+       ended. A ``rec`` reset that also flushes the sample FIFO
+       (``stopreset_rec_flush.patch``) still failed the run, but only on
+       the held packet, and the packet-rule miss that the bad-input target
+       reads no longer came.
+     - serious
+     - Read ``GAPS`` on either side of each ``rec`` round, as
+       ``stopreset8`` does, and point the bad-input target at that miss.
+   * - R3
+     - ``stopreset`` now ends at another time, so the second power-on reset
+       of the sign-off entry ``stopreset`` then ``stopreset8`` falls at
+       another phase, and at 12 ns that ``stopreset8`` gives other cycles
+       (305,386 against 305,388) and one request a slot later. Packet
+       outcomes and figures are the same.
+     - serious by the 12 ns rule
+     - State it in the run record.
+   * - R4
+     - At 10 ns each ``core`` probe of ``restart_edge`` begins with a retune,
+       so the run stops ``smp`` 75 times against 38 at 12 ns.
+     - minor
+     - Document the extra stops as part of the method at 10 ns.
+   * - R5
+     - At 10 ns every restart put the edge 0.25 ns into the 2.006 ns window,
+       where at 12 ns the edges fall anywhere in it, and both ``core`` reset
+       phases gave edge 4.
+     - note
+     - Step the start across the window, or say that only its start is
+       probed.
+   * - R6
+     - Nine of the ten bad inputs of the clock monitor build ran at 12 ns
+       only, although the 10 ns runs of the same build take seconds.
+     - minor
+     - Run every bad input at both periods.
+   * - R7
+     - The documents did not yet state R1 to R4.
+     - minor
+     - Bring them up to date.
+   * - R8
+     - The pending rows of gatesim, coverage and mutants were removed before
+       a run showed them passing at 10 ns.
+     - note
+     - Remove them only after such a run.
+   * - R9
+     - ``gap``, ``stops``, ``stop_reset_order`` and ``registers`` read the
+       regenerated samples of ``stopreset``. Their figures at 12 ns are
+       those of release 3.0.
+     - note
+     - Mention it in the run record.
+   * - R10
+     - The four-state bench names its 12 ns logs with the period and the
+       clock monitor build does not.
+     - note
+     - None needed.
+
+Response
+~~~~~~~~
+
+=======  ==========================================================================
+finding  what was done
+=======  ==========================================================================
+R1       ``stopreset`` waits, once settled, for channel 0 to lock again, which
+         must come before cycle 49,600, and then reads ``GAPS`` at 1. The
+         release 3.1 runs relocked at cycle 37,907 (slot 2,265 of 2,267) at
+         12 ns and 45,453 (slot 2,264) at 10 ns. The fault of the review is
+         the new bad input ``stopreset_dead_after_reset.patch``. On it the
+         run misses at both periods: ``channel 0 not locked again after the
+         last round by cycle 49600`` and ``GAPS`` 0. A relock shows the sync
+         search working after the last restart, which is less than a decoded
+         packet.
+R2       ``stopreset`` reads ``GAPS`` before each ``rec`` round and after its
+         end and misses on a change. On ``stopreset_rec_flush.patch`` both
+         rounds miss at both periods (``GAPS went from 1 to 2``), and the
+         bad-input target reads that line from the runs at 12 and 10 ns.
+R3       Stated in the release run record with the chained figures of the
+         release run. The runs alone are unchanged at 12 ns.
+R4       The run prints how often it restarted the source (74 times at
+         10 ns, none at 12 ns), and :doc:`stop_reset_restart` gives the
+         stops of both grades.
+R5       The restarts put the edge 0.1, 0.5, 0.9 and 1.3 ns into the window
+         in turn. The first edges taken after the ``core`` stops that fill the
+         FIFO are then 7 and 5, and after the ``core`` resets 4 and 4.
+R6       Every bad input of the clock monitor build now runs at both periods,
+         and the target reads each miss from the logs of both. Each of the
+         eight others missed at 10 ns as at 12 ns. Two patterns of the target
+         no longer matched what the runs print and were corrected (run record
+         r29).
+R7       :doc:`stop_reset_restart`, :doc:`verification` and the case list
+         give the schedule, the checks and the figures of both grades.
+R8       The full sign-off of both grades (run r29) ran gatesim, coverage and
+         mutants at 10 ns before the release.
+R9       Stated in the release run record.
+R10      No change.
+=======  ==========================================================================

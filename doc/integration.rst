@@ -6,12 +6,14 @@ sky130hd. Its signals and its own wiring use met1 to met4, its supply pins are
 met5 straps, and a corner of 250 x 200 um is kept free for the front end's
 trim fuse bank. The ports and registers are specified in :doc:`interface`.
 
-This page describes release 3.0. Its RTL and function are those of release
-2.2, and its layout is new: one layout, built at 10 ns, serves a grade at
-83.3 MHz and a grade at 100 MHz on the core clock (see Speed grades). Every
-figure here comes from run r27, the sign-off of release 3.0 on commit
-1c8c34a, from its hand-off views, its sign-off reports or the project's
-checks that ran inside it, unless a table names another run.
+This page describes release 3.1, whose RTL, layout and views are those of
+release 3.0: one layout, built at 10 ns, serves a grade at 83.3 MHz and a
+grade at 100 MHz on the core clock (see Speed grades), and release 3.1 signs
+off both. Run r29, the sign-off of release 3.1 on commit 55f8f5b, rebuilt
+the routed DEF and every view but the GDS byte for byte as run r27 (release
+3.0) built them. The GDS is streamed again from that DEF. Figures come from
+run r27 or run r29 as each table names, from the hand-off views, the sign-off
+reports or the project's checks that ran inside the run.
 
 The core is 2872.24 x 2211.36 um and lies 10.12 um inside the die on each
 side. Measured as the floorplan stage measures it, with flops at their scan
@@ -118,7 +120,7 @@ also runs ``make equiv-synth-bad``, which must find the synthesized netlist
 with the gate behind ``s_axil_awready`` swapped not equivalent.
 
 =====================================  ==============================
-item of the ``equiv`` check, run r23   result
+item of the ``equiv`` check, run r29   result
 =====================================  ==============================
 ports                                  the same port bits
 outputs                                96 of 96 proved equal
@@ -128,10 +130,12 @@ registers' resets and sets             11,008 of 11,008 proved equal
 macro inputs                           532 of 532 proved equal
 =====================================  ==============================
 
-In run r23 both links passed inside ``make signoff``. A direct comparison of
-the hand-off netlist with the RTL (``make equiv-final``) gave no answer in
-run r17. It found no relation between the registers of the two netlists and
-listed gate copies without a partner, so it is not part of the chain.
+In run r29 both links passed inside ``make signoff``. The sign-offs of both
+grades ran the ``equiv`` check on the same netlist and gave the same items. A
+direct comparison of the hand-off netlist with the RTL (``make equiv-final``)
+gave no answer in run r17. It found no relation between the registers of the
+two netlists and listed gate copies without a partner, so it is not part of
+the chain.
 
 Checks
 ------
@@ -143,7 +147,7 @@ An item that cannot run fails.
 =========================  ==========================================================
 item                       passes when
 =========================  ==========================================================
-``view/*``                 each of the eleven files exists and is not empty
+``view/*``                 each of the fourteen files exists and is not empty
 ``netlist/*``              ``flrx.v`` has no supply port and no fill cell, and
                            ``flrx.pg.v`` has the same signal ports, ``VPWR`` and
                            ``VGND`` and no fill cell
@@ -170,10 +174,10 @@ OpenSTA read               each SDC reads with every query matched, and
                            of spare flops as unclocked
 =========================  ==========================================================
 
-In run r23 the check passed inside ``make signoff`` (26 items). The
+In run r29 the check passed inside ``make signoff`` (32 items). The
 ``pin_table`` item found all 221 signal pins as in ``flow/pin_table.csv``, and
-OpenSTA read the ``func`` constraints with their four clocks and the
-``shift`` and ``capture`` constraints with ``scan_clk``, with nothing
+OpenSTA read the ``func`` constraints of both grades with their four clocks
+and the ``shift`` and ``capture`` constraints with ``scan_clk``, with nothing
 unclocked but the spare flops.
 
 ``make handoff-check-bad``, which CI runs, passes only when the check fails
@@ -252,28 +256,29 @@ Insertion delay
 The timing models carry the insertion delay of each domain as its clock tree
 paths. A chip tree that is balanced against the block uses these values. The
 table gives them for an ideal edge at the pin and without derates, with the
-pin load of each clock in the slow model, as read from the models of release
-2.2 (run r23); the models of release 3.0 were not read for this table. The models are those of ``func``
-and carry no tree path for ``scan_clk``.
+pin load of each clock in the slow model, as read from the models of both
+grades of run r29, which give the same values. The models are those of
+``func`` and carry no tree path for ``scan_clk``.
 
 =============  ====================  ====================  ==================
 clock          ss, rise (ns)         ff, rise (ns)         pin load, ss (fF)
 =============  ====================  ====================  ==================
-``core_clk``   2.65 to 3.02          0.90 to 1.07          5.5
-``cfg_clk``    1.50 to 1.75          0.53 to 0.58          6.1
-``smp_clk``    2.23 to 2.51          0.76 to 0.84          5.6
-``rec_clk``    1.02 to 1.17          0.35 to 0.40          60.6
-``scan_clk``   none                  none                  11.0
+``core_clk``   2.57 to 2.97          0.88 to 1.04          5.6
+``cfg_clk``    1.66 to 1.83          0.57 to 0.63          5.1
+``smp_clk``    1.65 to 1.85          0.58 to 0.62          134.3
+``rec_clk``    1.06 to 1.19          0.36 to 0.40          69.8
+``scan_clk``   none                  none                  9.2
 =============  ====================  ====================  ==================
 
-The ``rec_clk`` pin has the largest load of the clock pins, because it
-drives the wire to its mux directly. The ``smp_clk`` pin drives a clock
-buffer beside the port, since its mux and root gate stand among the
-registers behind them about 400 um east of the pin; in release 2.1 it drove
-that wire itself and loaded the chip's driver with 120.1 fF. The chip's
-driver adds its own delay into the pin load, and the tree paths of an ideal
-edge do not contain it. The constraints drive every input, the clocks
-included, with ``buf_4``.
+The ``smp_clk`` and ``rec_clk`` pins have the largest loads of the clock
+pins, because each drives the wire to its mux directly, with no buffer
+beside the port. The ``smp_clk`` load is the larger, since its mux and root
+gate stand about 610 um east and 150 um south of the pin. In run r23
+(release 2.2) a clock buffer beside the port held that pin at 5.6 fF. In
+release 2.1 the pin drove the wire itself, as in run r29, and loaded the
+chip's driver with 120.1 fF. The chip's driver adds its own delay into the
+pin load, and the tree paths of an ideal edge do not contain it. The
+constraints drive every input, the clocks included, with ``buf_4``.
 
 The project's figures check measures the latest sink of each domain on the
 routed layout at ss, with the late derate of 5% and every register, gated or

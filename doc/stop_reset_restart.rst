@@ -100,8 +100,8 @@ whose span has ended, so these rounds all come before slot 11,234. Every
 span of the frames that follow ends after that, and their packets must all
 arrive.
 
-The table gives the times of the run in ``core_clk`` cycles, with the sample
-slot at the request and the slot at which the round ends, the 32nd
+The table gives the times of the run at 12 ns in ``core_clk`` cycles, with
+the sample slot at the request and the slot at which the round ends, the 32nd
 ``smp_clk`` cycle after the acknowledge falls.
 
 ======  =====  ======  ========  =======  =======  =======  =======  =======  =======  ======
@@ -153,7 +153,7 @@ than the number of packets lost under that round's rule, leaving out those
 whose span holds a lost sample and those that an earlier ``core`` reset
 already allowed to lose, because that reset cleared the datapath and the
 output queue. At the end ``DROPPED`` must be zero, and ``GAPS`` and ``LOST`` must still
-read 1 and 0, their values after the last round.
+read their values after the last round.
 
 Since release 1.3 the RTL also counts the packet cut off on the port and
 every whole packet flushed from the stream FIFO. The bench therefore accepts
@@ -177,7 +177,7 @@ through the package ``stop_figures``. For each FIFO with a domain among them,
 both sides must have ended a flush since the round began without a fault, and
 neither FIFO may hold more than 16 words. With ``+fifo_monitors=2`` the run
 requires both monitors and six such flushes, two in each ``core`` and ``smp``
-round and one in each ``rec`` round. All six were clean.
+round and one in each ``rec`` round. All six were clean at both periods.
 
 Packets
 -------
@@ -212,9 +212,18 @@ channel 4 was held at beat 5 across the first ``core`` reset and arrived
 whole. Packet 0 of channel 7 began 21 slots before the second ``core`` and
 ``smp`` round ended, so its loss was allowed, but it was received and then cut
 by the second ``rec`` round. The ``core`` stop lost no packet of its own,
-because every span that it holds also holds the first round. Both ``rec``
-rounds left ``LOST`` at zero. The run ends when every packet is accounted
-for, at 305,391 ``core_clk`` cycles, and misses if it passes 340,000.
+because every span that it holds also holds the first round. The first
+``rec`` round left ``LOST`` at zero, and the second raised it by one for the
+packet that it cut. The run ends when every packet is accounted for, at
+305,391 ``core_clk`` cycles, against a bound of 340,000.
+
+At 10 ns the rounds come at the slots of the table with two exceptions. The
+first ``core`` and ``smp`` round begins at slot 5,449, because the held packet
+reaches beat 5 in fewer slots, and the second ``rec`` round begins at slot
+11,204, again at beat 2 of the packet of channel 7. The second ``core`` and
+``smp`` round ends at slot 5,772 as at 12 ns. Every packet has the outcome of
+the table, except that packet 0 of channel 7 is cut after 7 beats. The run
+ends at 366,137 cycles against a bound of 408,000.
 
 Clock figures
 -------------
@@ -240,24 +249,29 @@ than 45% of the period are misses. The build runs ``stopreset`` and
 the stops of the schedule (three of ``core`` in ``stopreset8``), and then the
 other runs that stop or reset a domain: ``reset_alone``, ``stops``,
 ``stop_reset_order``, ``copyout``, ``gap``, ``registers``, ``smp_reset8``,
-``restart_edge`` and ``rec_lost``. The monitors are active in every run.
+``restart_edge`` and ``rec_lost``. The monitors are active in every run. The
+build runs this list with ``core_clk`` at 12 ns and then again at 10 ns.
 
 Since release 2.0 the register banks have clock gates of their own below the
 root gate. ``leaf_clock_monitors.sv`` binds a monitor into every
 ``clock_gate`` instance, and those outside ``clkctl`` judge each pulse and
 each gap of their gate's output against the period of its input clock. A
 phase shorter than 45% of the period is a miss, and each run must report its
-leaf figures without a miss (see :doc:`units/own_checks`). No run of the
-build with the leaf monitors is recorded here yet.
+leaf figures without a miss (see :doc:`units/own_checks`). The build with
+the leaf monitors ran in release 3.0 (run r27) at 12 ns and in the runs of
+release 3.1 at both periods. In every run the leaf monitors found 249 bank
+gates and no miss, and the shortest high and low phases were 50.0% of the
+period.
 
-=============================  ===========  ===========  =====  ===========================
-figure                         stopreset8   stopreset    limit  build
-=============================  ===========  ===========  =====  ===========================
-``stop_ack_cycles_max``        4            4            6      sign-off bench (RTL)
-``stop_cycles_max``            4            4            6      clock monitors (RTL)
-``stop_pulse_min_pct``         50.0         50.0         45     clock monitors (RTL)
-``restart_pulse_min_pct``      50.0         50.0         45     clock monitors (RTL)
-=============================  ===========  ===========  =====  ===========================
+=============================  ==========  ==========  ==========  ==========  =====  ========================
+figure                         stopreset8  stopreset8  stopreset   stopreset   limit  build
+                               12 ns       10 ns       12 ns       10 ns
+=============================  ==========  ==========  ==========  ==========  =====  ========================
+``stop_ack_cycles_max``        4           4           4           4           6      sign-off bench (RTL)
+``stop_cycles_max``            4           4           4           4           6      clock monitors (RTL)
+``stop_pulse_min_pct``         50.0        50.0        50.0        50.0        45     clock monitors (RTL)
+``restart_pulse_min_pct``      50.0        50.0        50.0        50.0        45     clock monitors (RTL)
+=============================  ==========  ==========  ==========  ==========  =====  ========================
 
 Every domain reached the same values in each of its stops. The phases are
 those of ideal clocks in a simulation without delays, so 50% shows that no
@@ -268,13 +282,53 @@ Single channel at full rate
 ---------------------------
 
 ``stopreset`` runs the case ``tests/cases/stopreset``, in which channel 0
-has every slot at 64-QAM with five frames of one packet each. ``cfg`` is
-stopped and reset inside the data of the frame whose packet is held next,
-``core`` and ``smp`` together while that packet is held at beat 5, and
-``rec`` in the frame after the next, twice each. Of five packets, three were
-delivered and equal, none was cut, and packets 1 and 3 were lost because their
-spans hold the slots of the ``core`` and ``smp`` rounds. The run ends at
-48,085 ``core_clk`` cycles against a limit of 50,000.
+has every slot at 64-QAM with four frames of one packet each. Each of the two
+rounds takes two frames. ``rec`` and then ``cfg`` are stopped and reset in the
+data of the first frame, 250 and 400 slots after the start of its packet's
+span, and ``core`` and ``smp`` together once that packet is held at beat 5.
+The held packet must still arrive, and the packet of the second frame may be
+lost. Every domain is therefore stopped, reset and restarted twice. The case
+has four frames so that the run fits its bound of 50,000 ``core_clk`` cycles
+at 10 ns as well, since the frames keep their length in ns.
+
+A ``rec`` reset must leave the sample stream alone, but a packet lost by a
+``rec`` reset would be excused by the ``core`` reset that follows it in the
+same round. ``GAPS`` is therefore read before each ``rec`` round and again at
+its end, the 32nd ``smp_clk`` cycle after the acknowledge falls, and the two
+reads must be equal.
+
+The last round loses the last packet, so no packet shows that the receiver
+takes samples after the second ``core`` reset. Once every packet is accounted
+for, channel 0 must lock again by cycle 49,600, 400 cycles short of the bound,
+on the synchronization symbols that close the case. ``GAPS`` must then read 1,
+for the gap of the last restart, because the ``core`` reset cleared the count.
+A lock shows that samples are taken and that a frame start is found after the
+last round, but it is weaker evidence than a decoded packet, since no data
+symbol is decoded after that round.
+
+==========================  ==============  ==============
+event                       slot at 12 ns   slot at 10 ns
+==========================  ==============  ==============
+``rec`` 1                   259             259
+``cfg`` 1                   409             409
+``core`` and ``smp`` 1      771             757
+``rec`` 2                   1,309           1,309
+``cfg`` 2                   1,459           1,459
+``core`` and ``smp`` 2      1,820           1,806
+channel 0 locked again      2,265           2,264
+==========================  ==============  ==============
+
+The slot of a round is that of its request. The ``core`` and ``smp`` rounds
+come earlier at 10 ns, where the core brings the packet to beat 5 in fewer
+slots. At both periods packets 0 and 2 were delivered and equal to the model,
+none was cut, and packets 1 and 3 were lost as the interface allows, because
+their spans (slots 534 to 1,208 and 1,584 to 2,258) hold the slots of the
+``core`` and ``smp`` rounds. ``GAPS`` did not change across either ``rec``
+round. The closing S2 ends at slot 2,258, the last of the span of packet 3,
+and the stream holds 2,267 slots. Channel 0 locked again at cycle 37,907 at
+12 ns and at cycle 45,453 at 10 ns, and ``GAPS`` then read 1. The run ends at
+37,971 ``core_clk`` cycles at 12 ns and at 45,517 at 10 ns, against 50,000 at
+both.
 
 ``smp`` reset alone at the eight-channel load
 ---------------------------------------------
@@ -319,7 +373,7 @@ answers the flush handshake and clears its read pointer. At the first edge
 after each flush the pointers and the synchronized copy of the other side's
 pointer must be zero. The stream FIFO is not flushed and may hold no more
 than 16 words. With ``+fifo_monitors=2`` the run requires two such flushes,
-one in each round, and both were clean.
+one in each round, and both were clean at both periods.
 
 =======  =======  =========  ===  ====  ==================================================
 channel  packets  delivered  cut  lost  packets not delivered
@@ -342,7 +396,10 @@ packet 2, whose span ended 13 slots before it, and packets 18 and 19, whose
 spans began after round 2. At full load every frame in progress holds the
 slots of a round, so round 1 loses a packet of every channel. The held
 packet finished at slot 7,898 and packet 2 followed it. The run ends at
-305,383 ``core_clk`` cycles against a limit of 340,000.
+305,383 ``core_clk`` cycles against a limit of 340,000. At 10 ns both rounds
+begin at the slots of the table, the packet is held from slot 5,691 and
+finishes at slot 7,897, and every packet has the same outcome. That run ends
+at 366,135 cycles against a limit of 408,000.
 
 ``rec`` resets counted in ``LOST``
 ----------------------------------
@@ -378,12 +435,15 @@ whole packet and a copy behind     beat 13 presented, two packets decoded behind
 the port                           it
 =================================  ==============================================  =====
 
-The reset input falls 1.5 ns after a ``core_clk`` edge (phase A) or 10.5 ns
-after it (phase B). Where that instant lies within 1 ns of a ``rec_clk`` edge,
-the bench takes the next ``core_clk`` cycle. The input rises half a
-``rec_clk`` period after the sixth ``rec_clk`` edge. The first five cases run once at each
-phase and the last once at phase B. In the case with the port idle the reset
-falls and rises while ``rec`` is held, and the request falls 20 cycles later.
+The reset input falls 1.5 ns after a ``core_clk`` edge (phase A) or 1.5 ns
+before the next one (phase B), which is 10.5 ns after the edge at 12 ns and
+8.5 ns at 10 ns. Where that instant lies within 1 ns of a ``rec_clk`` edge,
+the bench takes the next ``core_clk`` cycle. If none of eight cycles puts the
+fall at least 1 ns from a ``rec_clk`` edge, the reset is a miss. The input
+rises half a ``rec_clk`` period after the sixth ``rec_clk`` edge. The first
+five cases run once at each phase and the last once at phase B. In the case
+with the port idle the reset falls and rises while ``rec`` is held, and the
+request falls 20 cycles later.
 
 At the fall the bench records the beats taken of the packet on the port,
 whether a beat is presented and whether ``rec_stop_ack`` is high. It reads
@@ -434,6 +494,14 @@ time of at most 94 cycles measured on the three packets delivered, at least
 7.6 us after the latest beat taken and at least 3.77 ns from a ``rec_clk``
 edge.
 
+In the runs of release 3.1 each reset found the same port state, packets
+waiting and rise of ``LOST`` at 12 ns and at 10 ns, and ``LOST`` rose by the
+expected number at all 11 resets at both periods. The falls came at least
+1.39 ns from a ``rec_clk`` edge at 12 ns and 1.84 ns at 10 ns, and at least
+7.6 us and 6.3 us after the latest beat taken. The copy time measured was at
+most 91 cycles at 12 ns and 93 at 10 ns, and every fall came 625 or 626
+cycles after ``DECODED`` was last seen rising.
+
 At the end, once every packet is delivered, cut or lost in a flush and the
 port is idle, the bench reads ``DECODED``, ``LOST``, ``DROPPED`` and
 ``GAPS``. ``DECODED`` must equal the 20 codewords of the case and the packets
@@ -470,18 +538,20 @@ Of 20 packets, 3 were delivered and equal to the model, 9 were cut with
 their taken beats or presented beat equal, and 8 were never presented. At the
 end ``DECODED`` read 20, ``LOST`` 17, ``DROPPED`` 0 and ``GAPS`` 1. The run
 ends at 305,562 ``core_clk`` cycles, when the last packet of the case has
-been delivered, and misses if it passes 340,000. In the Verilator build of
+been delivered, and misses if it passes 340,000 (408,000 at 10 ns). The
+packets had the same outcomes at 10 ns. In the Verilator build of
 the sign-off bench ``copyout`` and ``rec_lost`` take 3.0 s together, and
 ``rec_lost`` alone takes 1.2 s in the four-state simulator.
 
 In the sign-off bench ``rec_lost`` follows ``copyout`` in one simulation
 (``+test=copyout +then=rec_lost``). ``make rec-lost-bad`` runs ``rec_lost``
 alone on a copy of the RTL with ``tests/cases/rec_lost/uncounted_cut.patch``
-applied, and requires the ``LOST`` miss at exactly 9 resets. With the patch
-a packet counts as taken once its first beat is presented, so the cut packet
-is not counted while a whole packet flushed still is. ``LOST`` then misses at
-the 9 resets with a packet on the port and at neither of the two with the
-port idle.
+applied, at 12 ns and at 10 ns, and requires the ``LOST`` miss at exactly
+9 resets at each. With the patch a packet counts as taken once its first beat
+is presented, so the cut packet is not counted while a whole packet flushed
+still is. ``LOST`` then misses at the 9 resets with a packet on the port and
+at neither of the two with the port idle. In the runs of release 3.1 at 10 ns
+it missed at resets 1, 3 to 8, 10 and 11.
 
 While the count was still a patch, at release 1.3 (commit 261dd80), the run
 was also made on the release 1.2 RTL. It missed ``LOST`` at all 11 resets,
@@ -509,54 +579,131 @@ at earlier edges until a sample is dropped, which gives the margin. After a
 dropped sample one more sample is taken with every domain running, to clear
 the gap that it leaves.
 
-====================================  =================  ====================  ===================
-stop                                  restart phase      first edge taken      rule edge
-====================================  =================  ====================  ===================
-``smp`` stop                          0.0 and 6.0 ns     2 and 2 (earliest     12, taken
-                                                         tried)
-``smp`` stop, ``smp`` reset while     0.0 and 6.0 ns     6 and 6               12, taken
+The request falls half an ``smp_clk`` period after the first ``smp_clk``
+edge at the restart phase, that is an edge that falls between the phase and
+2.006 ns after it, counted from a ``core_clk`` edge. The restart phase sets
+where the crossings of the flush handshake and of the FIFO pointers fall
+against ``core_clk``, which is what moves the first edge taken. At 12 ns the
+clocks slip by 2.006 ns in each ``smp_clk`` cycle, so one edge in six is at
+the phase and the bench waits for it. At 10 ns the slip is only 6 ps a cycle,
+and a phase can take about 1,700 edges to come round. There the bench stops
+``smp_clk`` at its source and starts it again with a rising edge inside that
+2.006 ns window. The restarts place this edge 0.1, 0.5, 0.9 and 1.3 ns after
+the phase in turn, because at 12 ns the slip spreads the edges over the
+window. In an ``smp`` probe the restart is made while ``smp_stop_ack`` is
+high, after the reset where there is one. In a ``core`` probe ``smp`` keeps
+running, so it is retuned before the ``core`` stop. ``smp_stop_req`` rises,
+the source stops once the acknowledge is high and starts again in the window,
+and the request falls. One sample is taken 24 edges after the acknowledge
+falls, to carry the gap flag of the retune, and ``GAPS`` must then have risen
+by exactly one. The ``core`` stop that follows lets the edges slip by up to
+about 0.5 ns more before the ``core`` restart. At either period a probe that
+finds no edge at its phase within 8 edges is a miss. The run prints how often
+it restarted the source, and prints nothing where it never did, as at 12 ns.
+
+====================================  ===============  ===============  ===============  ==========
+stop                                  restart phase    first edge       first edge       rule edge
+                                                       taken, 12 ns     taken, 10 ns
+====================================  ===============  ===============  ===============  ==========
+``smp`` stop                          0.0 and 6.0 ns   2 and 2          2 and 2          12, taken
+                                                       (earliest        (earliest
+                                                       tried)           tried)
+``smp`` stop, ``smp`` reset while     0.0 and 6.0 ns   6 and 6          6 and 6          12, taken
 held
-``core`` stop, sample FIFO            2.0 and 4.0 ns     5 and 5               12, taken
+``core`` stop, sample FIFO            2.0 and 4.0 ns   5 and 5          7 and 5          12, taken
 overfilled
-``core`` stop, ``core`` reset while   0.0 and 8.0 ns     5 and 4               12, taken
+``core`` stop, ``core`` reset while   0.0 and 8.0 ns   5 and 4          4 and 4          12, taken
 held
-====================================  =================  ====================  ===================
+====================================  ===============  ===============  ===============  ==========
 
 The first edge taken is the earliest edge at which the sample was taken; at
 the edge before it the sample was dropped, except for the ``smp`` stop alone,
-which took its sample at every edge down to the second. The request falls
-half an ``smp_clk`` period after the first ``smp_clk`` edge that falls
-between the restart phase and 2.006 ns after a ``core_clk`` edge. The clocks
-slip by 2.006 ns in each ``smp_clk`` cycle, so one edge in six qualifies. The
-restart phase sets where the crossings of the flush handshake and of the FIFO
-pointers fall against ``core_clk``, which is what moves the first edge taken.
-The phases were chosen with a scratch copy of the bench that tried six phases
-2 ns apart and is not kept, so its figures are not given here: for the
-``core`` stops the two phases are those that gave the latest and the
-earliest first sample taken. For the ``core`` stop that fills the FIFO, the
-first edge taken also depends on where the core's pop schedule of one sample
-in 16 cycles stood when it stopped, which the ports do not show. The FIFO is
-filled by 20 samples presented while ``core`` is held, so at least four are
-dropped. The reset while held falls four cycles after the acknowledge rises
-and is released six cycles later, four cycles before the request falls.
-Every restart took its sample at the 12th edge, with a margin of at least six
-edges. The run ends at 25,939 ``core_clk`` cycles.
+which took its sample at every edge down to the second. The phases were
+chosen at 12 ns with a scratch copy of the bench that tried six phases 2 ns
+apart and is not kept, so its figures are not given here. For the ``core``
+stops the two phases are those that gave the latest and the earliest first
+sample taken, and the bench probes the same phases at 10 ns. For the ``core``
+stop that fills the FIFO, the first edge taken also depends on where the
+core's pop schedule of one sample in 16 cycles stood when it stopped, which
+the ports do not show. The FIFO is filled by 20 samples presented while
+``core`` is held, so at least four are dropped. The reset while held falls
+four cycles after the acknowledge rises and is released six cycles later,
+four cycles before the request falls. Every restart took its sample at the
+12th edge at both periods, with a margin of at least six edges at 12 ns and
+five at 10 ns. The run ends at 25,939 ``core_clk`` cycles at 12 ns and at
+41,127 at 10 ns. At 10 ns it restarted the source of ``smp_clk`` 74 times,
+once in each probe, so it stops ``smp`` 74 times there against 38 at 12 ns.
 
 Runs
 ----
 
-The figures come from run r11, the sign-off of release 1.2, whose ``make
-checks`` ran the clock monitor build; those of the runs that release 1.1 had
-were the same in its run r09. In the sign-off bench ``stopreset8`` follows
-``stopreset`` in one simulation (``+test=stopreset +then=stopreset8``),
-``smp_reset8`` follows ``stop_reset_order``, ``restart_edge`` follows ``gap``
-and ``rec_lost`` follows ``copyout``, because sign-off takes at most twelve
-runs. The second power-on reset puts its clocks at another phase, so the
-cycles of its later rounds can differ by a few and their slots by one from the
-tables, which come from the clock monitor build where ``stopreset8`` runs
-alone. The packet outcomes are the same in both. In the RTL build of the
+The figures on this page come from the clock monitor build in the runs of
+release 3.1, at 12 ns unless 10 ns is named, except those given for another
+run or release. The build ran on the present bench, which reads ``GAPS``
+around the ``rec`` rounds of ``stopreset``, requires the lock after its last
+round and spreads the source restarts of ``restart_edge`` over the phase
+window. It runs each run of the bench alone. At 12 ns every run but
+``stopreset`` gave the same cycles, packets and figures as in release 3.0 (run
+r27).
+
+The table gives the ``core_clk`` cycle at which each run ended, against its
+bound at that period. The bound of ``stopreset`` is 50,000 cycles at both
+periods. The bounds of ``stopreset8``, ``smp_reset8`` and ``rec_lost`` and
+the watchdog that bounds the other runs are set in ns (see
+:doc:`verification`), so they are 1.2 times as many cycles at 10 ns as at
+12 ns.
+
+======================  ==========  ==========  ==========  ==========
+run                     cycles at   bound at    cycles at   bound at
+                        12 ns       12 ns       10 ns       10 ns
+======================  ==========  ==========  ==========  ==========
+``stopreset``           37,971      50,000      45,517      50,000
+``stopreset8``          305,391     340,000     366,137     408,000
+``smp_reset8``          305,383     340,000     366,135     408,000
+``rec_lost``            305,561     340,000     366,345     408,000
+``restart_edge``        25,939      400,000     41,127      480,000
+``reset_alone``         48,171      400,000     57,505      480,000
+``stops``               30,549      400,000     36,335      480,000
+``stop_reset_order``    21,827      400,000     25,857      480,000
+``copyout``             48,217      400,000     57,545      480,000
+``gap``                 30,594      400,000     36,396      480,000
+``registers``           34,701      400,000     40,691      480,000
+======================  ==========  ==========  ==========  ==========
+
+In the sign-off bench ``stopreset8`` follows ``stopreset`` in one simulation
+(``+test=stopreset +then=stopreset8``), ``smp_reset8`` follows
+``stop_reset_order``, ``restart_edge`` follows ``gap`` and ``rec_lost``
+follows ``copyout``, because sign-off takes at most twelve runs. The second
+run begins with a second power-on reset at the time at which the first run
+ended, so its clocks stand at another phase than when it runs alone. The
+cycles of its later rounds can then differ by a few and their slots by one
+from the tables, which come from the clock monitor build where each run is
+alone, and a packet cut by a ``rec`` reset can be cut after another number of
+beats. In the runs recorded here the outcome of every packet and the reads of
+``GAPS`` and ``LOST`` were the same in both. A change to the first run can
+therefore move the figures of the second. With the case of ``stopreset``
+shortened to four frames, ``stopreset8`` after it ended at 305,378 cycles at
+12 ns in the sign-off bench of run r29 instead of the 305,388 of release 3.0
+(run r27), and packet 0 of channel 7 was cut after 7 beats instead of 6, with
+15 packets delivered, one cut and 4 lost as before. In the RTL build of the
 sign-off bench the pair of runs takes about 4 s, of which ``stopreset8``
 takes 3.4 s.
+
+Sign-off runs the bench at the ``core_clk`` period of its grade, 12 ns for the
+83.3 MHz grade and 10 ns for the 100 MHz grade, and the four-state bench
+runs every entry at both periods. In run r29 every entry passed in both, and
+the second run of each entry ended as follows, the same in the four-state
+bench and in the sign-off bench of the grade.
+
+====================================  ================  ==========  ==========
+entry                                 second run        cycles at   cycles at
+                                                        12 ns       10 ns
+====================================  ================  ==========  ==========
+``stopreset``, ``stopreset8``         ``stopreset8``    305,378     366,142
+``stop_reset_order``, ``smp_reset8``  ``smp_reset8``    305,380     366,130
+``copyout``, ``rec_lost``             ``rec_lost``      305,562     366,338
+``gap``, ``restart_edge``             ``restart_edge``  24,235      42,137
+====================================  ================  ==========  ==========
 
 Sign-off's gatesim check runs every bench run on the synthesized and the
 routed netlist, from three random starts and from all ones. A netlist has no
@@ -573,7 +720,14 @@ every entry passed on both netlists from all four starts, among them
 
 Bad inputs in ``tests/cases`` show the checks failing. ``make
 stopreset-clocks-bad`` applies each patch to a copy of the RTL and runs the
-clock monitor build on it.
+clock monitor build on it at 12 ns. Three patches run at 10 ns as well. The
+schedule of ``stopreset`` moves with the period, so
+``stopreset_rec_flush.patch`` and ``stopreset_dead_after_reset.patch`` run at
+both, the latter on ``stopreset`` alone. The late sample port of
+``restart_edge_late_take.patch`` runs at both because ``restart_edge`` reaches
+its phases at 10 ns by restarting ``smp_clk`` at its source. In the runs of
+release 3.1 the two ``stopreset`` patches gave the misses of the table at both
+periods.
 
 ==========================================  ==================================================  ==================================================
 bad input                                   change to the RTL                                   misses
@@ -584,9 +738,14 @@ bad input                                   change to the RTL                   
 ``stopreset_late_gate.patch``               root gate without latch, enable 2 ns late, four     acknowledge at edge 8, and in the clock monitor
                                             more stages before the enable, RTL assertions       build hold at edge 7 and phases below 45% before
                                             removed                                             the hold and after a restart
-``stopreset_rec_flush.patch``               a ``rec`` reset also flushes the sample FIFO        packets lost that no rule allows in both runs,
-                                                                                                and ``GAPS`` one up after the first ``rec`` round
-                                                                                                of ``stopreset8``
+``stopreset_rec_flush.patch``               a ``rec`` reset also flushes the sample FIFO        in ``stopreset`` ``GAPS`` goes from 1 to 2 across
+                                                                                                each ``rec`` round and the packet of the round
+                                                                                                does not reach beat 5, and in ``stopreset8``
+                                                                                                ``GAPS`` is one up after the first ``rec`` round
+                                                                                                and packets are lost that no rule allows
+``stopreset_dead_after_reset.patch``        the sample port takes no sample after the third     channel 0 of ``stopreset`` does not lock again
+                                            fall of ``core_rst_n``, the second ``core`` reset   after the last round, and ``GAPS`` reads 0
+                                            of ``stopreset``
 ``stopreset8_stream_pointer_behind.patch``  the ``core`` side flush of the stream FIFO clears   the FIFO monitor finds the gray write pointer
                                             the binary write pointer but not the gray one       not at zero at the end of the flush in
                                                                                                 ``stopreset8``
@@ -605,39 +764,44 @@ bad input                                   change to the RTL                   
                                             and counters                                        ``smp_reset8`` and ``DECODED`` falls to zero
 ``restart_edge_late_take.patch``            the sample port takes no sample for 16 edges after  the sample at the 12th edge after
                                             ``smp_running`` rises, unless it rises at the end   ``smp_stop_ack`` falls is dropped after both
-                                            of an ``smp`` reset                                 ``smp`` stops of ``restart_edge``
+                                            of an ``smp`` reset                                 ``smp`` stops of ``restart_edge``, at 12 ns
+                                                                                                and at 10 ns
 ==========================================  ==================================================  ==================================================
 
 In ``stopreset8`` every flush of the sample FIFO comes with a ``core`` reset,
 which clears its read pointer whatever the flush does, so the fault in the
 flush alone shows only where ``smp`` is reset by itself, in ``reset_alone``
 and ``smp_reset8``. The stream FIFO fault shows only because a whole packet
-waits behind the one on the port when the ``smp`` reset falls. The late
-sample port takes no longer after an ``smp`` reset, so ``reset_alone``
-passes on it. After an ``smp`` stop with a reset while held it takes the
-sample from edge 6, as without the fault, so only the two ``smp`` stops
-without a reset miss. No bad input makes a ``core`` restart of ``restart_edge``
-miss its edge.
+waits behind the one on the port when the ``smp`` reset falls. The late sample
+port takes no longer after an ``smp`` reset, so ``reset_alone`` passes on it.
+After an ``smp`` stop with a reset while held it takes the sample from edge 6,
+as without the fault, so only the two ``smp`` stops without a reset miss. No
+bad input makes a ``core`` restart of ``restart_edge`` miss its edge. Without
+the lock check after the last round, ``stopreset`` passed the sample port that
+stops after the second ``core`` reset at both periods, because that round may
+lose the last packet. Without the reads of ``GAPS`` around the ``rec`` rounds,
+it caught the ``rec`` reset that flushes the sample FIFO only by the packet
+that did not reach beat 5 (see :doc:`design_review`).
 
 Not checked
 -----------
 
 The gated clocks and the FIFO pointers are observed only on the RTL, never on
-a netlist. In release 1.2 the rise of ``LOST`` in a ``rec`` round of
-``stopreset8`` is bounded by the packets that the round loses, not checked
-exactly, and in this run it was zero in both rounds, so no packet abandoned
-while being copied is counted. ``stopreset8`` lets no ``rec`` reset fall while
-a whole packet waits in the stream FIFO behind the one on the port. In release
-1.3 ``rec_lost`` runs that case and the others of its section, and
-``stopreset8`` checks its ``rec`` rounds exactly. The end of a
-round is probed at one
-boundary, about 20 slots from each of two spans, and the configuration after
-a ``cfg`` reset is written 16 slots before an S2, not at the last moment that
-the design would take it. The rule for a ``core`` stop is applied from
-14 slots after the hold, which is an estimate of the first dropped sample
-that the ports do not show. Rounds of ``rec`` or ``cfg`` do not overlap a
-``core`` or ``smp`` round. The schedule is fixed, so each round is run at one
-phase of the asynchronous clocks.
+a netlist, and no run at 10 ns on a netlist is recorded here. In release 1.2
+the rise of ``LOST`` in a ``rec`` round of ``stopreset8`` is bounded by the
+packets that the round loses, not checked exactly, and in this run it was zero
+in both rounds, so no packet abandoned while being copied is counted.
+``stopreset8`` lets no ``rec`` reset fall while a whole packet waits in the
+stream FIFO behind the one on the port. In release 1.3 ``rec_lost`` runs that
+case and the others of its section, and ``stopreset8`` checks its ``rec``
+rounds exactly. The end of a round is probed at one boundary, about 20 slots
+from each of two spans, and the configuration after a ``cfg`` reset is written
+16 slots before an S2, not at the last moment that the design would take it.
+The rule for a ``core`` stop is applied from 14 slots after the hold, which is
+an estimate of the first dropped sample that the ports do not show. Rounds of
+``rec`` or ``cfg`` do not overlap a ``core`` or ``smp`` round. The schedule is
+fixed, so each round is run at one phase of the asynchronous clocks at each
+period.
 
 The rules for a ``core`` or ``rec`` reset allow the loss of every packet not
 yet started whose span ends before the reset is over, and the interface sets
@@ -655,28 +819,45 @@ that a sample taken at one edge is taken at every later one. Its stops are of
 one length, and the first edge taken after a ``core`` stop that fills the
 FIFO depends on the core's pop schedule, which the run does not set.
 
-``rec_lost`` places each fall at two phases against ``core_clk``, 1.5 ns
-after an edge and 1.5 ns before the next, and its ``rec_clk`` offsets are only
-those that the drift of the clocks gave. It keeps every fall at least 7.6 us
-after the latest beat taken on the port and at least 3.77 ns from a
-``rec_clk`` edge. The interface leaves a beat in doubt only at the ``rec_clk``
-edge at which the reset falls, and no reset comes close to a beat, so a packet
-whose last beat was taken just before the fall, which must not be counted, is
-not probed. An earlier statement of the rule allowed such a packet to be
-counted within 24 ns of the fall, and the margin covers that too. Every
+At 10 ns ``restart_edge`` reaches its phases by restarting ``smp_clk`` at its
+source, so every probe there follows a source stop, and in a ``core`` probe a
+retune of ``smp`` comes just before the ``core`` stop. After the restart the
+``smp_clk`` edges move by only 6 ps at each edge against ``core_clk``, while
+at 12 ns they move on by 2.006 ns at every edge and come back to the phase
+every six edges. The crossings after a restart therefore meet ``core_clk`` at
+other phases at the two periods. At 10 ns the edge at the phase starts only at
+the four points given above, in turn, so the edges tried for one stop are
+tried at different points of the window. Where the edge lies in the window
+moves the first edge taken. A bench that started every edge 0.25 ns into the
+window, before the review of :doc:`design_review`, took the first sample of
+the ``core`` stop that overfills the FIFO at edges 5 and 6 at 10 ns, against
+7 and 5 with the four start points. The phases probed at 10 ns are those chosen at
+12 ns, and whether they give the latest and the earliest first edge at 10 ns
+is not shown.
+
+``rec_lost`` places each fall at two phases against ``core_clk``, 1.5 ns after
+an edge and 1.5 ns before the next, and its ``rec_clk`` offsets are only those
+that the drift of the clocks gave. At 10 ns that drift is 2 ps in each
+``rec_clk`` cycle, against 4.002 ns at 12 ns. The bench keeps every fall at
+least 1 ns from a ``rec_clk`` edge. In the runs of release 3.1 every fall came
+at least 6.3 us after the latest beat taken on the port and at least 1.39 ns
+from a ``rec_clk`` edge. The interface leaves a beat in doubt only at the
+``rec_clk`` edge at which the reset falls, and no reset comes close to a beat,
+so a packet whose last beat was taken just before the fall, which must not be
+counted, is not probed. An earlier statement of the rule allowed such a packet
+to be counted within 24 ns of the fall, and the margin covers that too. Every
 ``rec`` reset falls with ``core`` running, none during a ``core`` stop or
 reset or its flush, and none while another ``rec`` flush is in progress. The
-case with the port idle is reached only by stopping ``rec``, so a whole
-packet that is committed but not yet seen by the running ``rec`` side is not
-probed. The cases hold the port at beats 1, 2, 3, 5, 11 and 13, so beat 10,
-at which a whole packet just fits behind, is not tried. Whether a waiting
-packet is whole or being copied is inferred from
-the room in the FIFO and the measured copy time, which comes from three
-packets, and the packet that each flush lost is not identified at the ports.
-``LOST`` is read from the 10th ``core_clk`` edge on, so the time by which it
-has risen is checked only to within the read. Of 20 packets only three are
-delivered whole after the resets. In the clock monitor build the FIFO
-monitors watch the pointers during the run, but it requires no count of
-flushes from them. The unit testbench ``stream_fifo_tb.sv`` places resets at
-exact phases against the count and leaves two cases as listed misses (SF1
-and SF2 in :doc:`design_review`).
+case with the port idle is reached only by stopping ``rec``, so a whole packet
+that is committed but not yet seen by the running ``rec`` side is not probed.
+The cases hold the port at beats 1, 2, 3, 5, 11 and 13, so beat 10, at which a
+whole packet just fits behind, is not tried. Whether a waiting packet is whole
+or being copied is inferred from the room in the FIFO and the measured copy
+time, which comes from three packets, and the packet that each flush lost is
+not identified at the ports. ``LOST`` is read from the 10th ``core_clk`` edge
+on, so the time by which it has risen is checked only to within the read. Of
+20 packets only three are delivered whole after the resets. In the clock
+monitor build the FIFO monitors watch the pointers during the run, but it
+requires no count of flushes from them. The unit testbench
+``stream_fifo_tb.sv`` places resets at exact phases against the count and
+leaves two cases as listed misses (SF1 and SF2 in :doc:`design_review`).

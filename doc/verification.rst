@@ -18,7 +18,8 @@ Clocks and drive timing
 ==============  ==============================================================
 clock           bench source
 ==============  ==============================================================
-``core_clk``    ``+period_ns`` (12.0 ns), first rising edge at 2 ns
+``core_clk``    ``+period_ns`` (12.0 ns by default, 10.0 ns for the 100 MHz
+                grade), first rising edge at 2 ns
 ``cfg_clk``     ``core_clk`` divided by two in the same process, so both rising
                 edges fall in one time step
 ``smp_clk``     50.006 ns, first rising edge at 7.3 ns
@@ -27,9 +28,15 @@ clock           bench source
 ==============  ==============================================================
 
 The small offsets of ``smp_clk`` and ``rec_clk`` make their phase drift
-against ``core_clk``, so the crossings see every phase within a run. Every
-periodic input changes 1 ns after the edge of its clock and every output is
-sampled at the edge. Inputs are not changed at the edge itself because a
+against ``core_clk``, so the crossings see every phase within a run. At
+12 ns ``smp_clk`` moves by 2.006 ns against ``core_clk`` in each of its
+cycles and ``rec_clk`` by 4.002 ns. At 10 ns both periods are close to whole
+multiples of the ``core_clk`` period, so ``smp_clk`` moves by only 6 ps a
+cycle and ``rec_clk`` by 2 ps. A phase then comes round about every 1,700
+``smp_clk`` cycles and every 5,000 ``rec_clk`` cycles.
+
+Every periodic input changes 1 ns after the edge of its clock and every output
+is sampled at the edge. Inputs are not changed at the edge itself because a
 flop behind a clock gate would then see the new value in Verilator. Stop
 requests and resets change between edges at offsets that vary from call to
 call. The power-on reset falls at 0.5 ns, so that every asynchronous reset
@@ -112,8 +119,28 @@ the fall of the acknowledge, so a ready or a beat between the two is not a
 miss. The
 readies are sampled 0.5 ns after each ``cfg_clk`` edge, before the bench
 moves its valids, and must be unchanged at the next edge, so a ready that
-follows a valid in the same cycle is a miss. A watchdog ends a run after
-400,000 core cycles (1,500,000 for ``workload``) and counts as a miss.
+follows a valid in the same cycle is a miss. A watchdog ends a run once its
+``core_clk`` cycles reach 4.8 ms (18 ms for ``workload``), and that counts as
+a miss.
+
+The samples keep their pace in ns at any ``core_clk`` period. A bound on a
+wait that the stream paces (lock, packets, the watchdog and the bounds of
+``stopreset8``, ``smp_reset8`` and ``rec_lost``) is therefore written in ns
+and counted in cycles of the run's period. Each is the bound of earlier
+releases in cycles times 12 ns, so at 12 ns it is the same number of cycles
+as before.
+
+================================================  ============  ==========  ==========
+bound                                             ns            cycles at   cycles at
+                                                                12 ns       10 ns
+================================================  ============  ==========  ==========
+watchdog, ``workload``                            18,000,000    1,500,000   1,800,000
+watchdog, every other run                         4,800,000     400,000     480,000
+``stopreset8``, ``smp_reset8`` and ``rec_lost``   4,080,000     340,000     408,000
+================================================  ============  ==========  ==========
+
+Other bounds stay in core cycles at both periods, among them the 50,000
+cycles of ``stopreset``.
 
 Throughput
 ----------
@@ -121,18 +148,19 @@ Throughput
 The sample port has no ready, so the rate at which the core takes samples is
 measured through ``GAPS``. At the end of ``workload`` the bench presents a
 sample in every ``smp_clk`` cycle, 3.8 times the rate at which the core takes
-them. After 2,000 cycles the sample FIFO is full, every sample that it accepts
-follows a dropped one and carries the gap flag, and ``GAPS`` therefore counts
-the samples taken. ``GAPS`` is read back to back until it changes, which marks
-the start of a window of about 32,000 core cycles, and again at its end. The
-figure is the window length divided by the increase of ``GAPS``. Each end of
-the window is known within one read (about eight core cycles), so the figure
-is good to about 0.01. The run prints ``FIGURE cycles_per_sample`` to two
-decimals and misses if the printed value is above 16.00. A design that takes
-exactly one sample every 16 cycles reads between 15.99 and 16.01 from run to
-run, so the check judges the printed value, which is also what the sign-off
-goal reads. It also prints ``FIGURE traffic_end_ns``, the end
-of the compared traffic, which can bound the activity window for power.
+them at 12 ns and 3.2 times at 10 ns. After 2,000 cycles the sample FIFO is
+full, every sample that it accepts follows a dropped one and carries the gap
+flag, and ``GAPS`` therefore counts the samples taken. ``GAPS`` is read back
+to back until it changes, which marks the start of a window of about 32,000
+core cycles, and again at its end. The figure is the window length divided by
+the increase of ``GAPS``. Each end of the window is known within one read
+(about eight core cycles), so the figure is good to about 0.01. The run prints
+``FIGURE cycles_per_sample`` to two decimals and misses if the printed value
+is above 16.00. A design that takes exactly one sample every 16 cycles reads
+between 15.99 and 16.01 from run to run, so the check judges the printed
+value, which is also what the sign-off goal reads. It also prints
+``FIGURE traffic_end_ns``, the end of the compared traffic, which can bound
+the activity window for power.
 
 Runs
 ----
@@ -144,11 +172,14 @@ run                    case          drives and checks                          
                                      ``DECODED``, ``FAILED``, no drop, no loss, one gap (the
                                      first sample); then the throughput figure
 ``stopreset``          stopreset     each domain stopped, reset and restarted twice within         DR4
-                                     50,000 core cycles: ``core`` and ``smp`` together about
-                                     50 slots before frames 2 and 4, ``cfg`` (with the
-                                     configuration written again) and ``rec`` in between;
-                                     packets may be lost; prints the packets compared and
-                                     requires at least 2
+                                     50,000 core cycles at either period: in frames 1 and 3
+                                     ``rec`` and then ``cfg`` (with the configuration written
+                                     again) in the data, then ``core`` and ``smp`` together
+                                     while the frame's packet is held at beat 5; ``GAPS``
+                                     unchanged across each ``rec`` round; packets 0 and 2
+                                     must arrive, 1 and 3 may be lost; after the last round
+                                     channel 0 locks again on the closing synchronization
+                                     symbols and ``GAPS`` reads 1
 ``stopreset8``         stopreset8    eight channels from QPSK to 64-QAM, random ``tready``; each   DR4
                                      domain stopped, reset and restarted twice, and a ``core``
                                      stop that fills the sample FIFO; ``GAPS`` and ``LOST``
@@ -246,12 +277,14 @@ run                    case          drives and checks                          
 =====================  ============  ===========================================================  ==========
 
 ``rec`` reset during copy-out assumes that the copier writes words as the
-stream FIFO frees them, which ``sf_wr_ready`` in :doc:`specification`
-implies. ``stopreset`` requires at least 2 compared packets because the case
-holds five frames with one packet each, and each of the two ``core`` and
-``smp`` rounds loses the packet whose last data symbols need the next
-frame's synchronization symbols. Packets 0, 2 and 4 can arrive. Packet 4
-arrives close to the 50,000-cycle limit.
+stream FIFO frees them, which ``sf_wr_ready`` in :doc:`specification` implies.
+The case of ``stopreset`` holds four frames with one packet each, and each of
+the two ``core`` and ``smp`` rounds loses the packet whose last data symbols
+need the next frame's synchronization symbols. A fifth frame would not fit the
+50,000-cycle limit at 10 ns, since the frames keep their length in ns. No
+packet is therefore decoded after the last round, and the lock on the closing
+synchronization symbols is what shows that the receiver takes samples again
+(see :doc:`stop_reset_restart`).
 
 Sign-off takes at most twelve runs, so ``corners`` follows ``codeword_end``
 in one simulation, chosen by ``+test=codeword_end +then=corners``, and in the
@@ -562,7 +595,8 @@ The bench cannot reach inside the design, so the assertions asked for by DR2
 codeword slot) must be in the RTL. This bench only sees their effect on the
 packets. The 45% minimum pulse width after a restart is not visible at the
 ports. It is checked on the RTL at the root gates and at every bank gate by
-the monitors of ``make stopreset-clocks`` (see :doc:`stop_reset_restart`).
+the monitors of ``make stopreset-clocks``, at 12 ns and at 10 ns (see
+:doc:`stop_reset_restart`).
 Reserved register bits are not checked because the interface does not
 define them. The case where an event's cause falls in the cycle in which its
 clear is taken, and the loss of a pending clear on a ``cfg`` reset, cannot be
@@ -577,13 +611,17 @@ break it. The bad inputs are in ``tests/cases``, and :doc:`units/own_checks`
 describes each target.
 
 * ``make rec-lost-bad`` runs ``rec_lost`` on the RTL with
-  ``rec_lost/uncounted_cut.patch``, which counts a cut packet as taken (see
-  :doc:`stop_reset_restart`).
+  ``rec_lost/uncounted_cut.patch``, which counts a cut packet as taken, at
+  12 ns and at 10 ns (see :doc:`stop_reset_restart`).
 * ``make -C tests/units/clocking stream-fifo-bad`` runs ``stream_fifo_tb`` on
   seven bad copies of the stream FIFO (see :doc:`units/fifos`).
 * ``make stopreset-clocks-bad`` runs the stop and reset build on patched
   copies of the RTL, among them ``stopreset_logic_gate.patch``, a clock gate
-  made of logic that the leaf clock monitors must catch.
+  made of logic that the leaf clock monitors must catch,
+  ``stopreset_rec_flush.patch``, a ``rec`` reset that also flushes the sample
+  FIFO, and ``stopreset_dead_after_reset.patch``, a sample port that takes
+  nothing after the second ``core`` reset of ``stopreset`` (see
+  :doc:`stop_reset_restart`).
 * ``make figures-bad`` includes ``figures_gated_flop_lost.tcl``, a bank gate
   taken off its tree.
 * ``make spare-summary-bad`` and ``make power-breakdown-bad`` show the spare
@@ -618,7 +656,8 @@ twelve entries of ``design.json``, of which ``codeword_end`` is followed by
 Its bench group
 passed with them in run r09 (191 s with the build, 15.5 s of simulation).
 ``make bench-four-state`` runs the twelve and ``pair`` in the four-state
-simulator, and all thirteen passed in r09.
+simulator, at 12 ns and again at 10 ns. All thirteen passed in r09 at 12 ns,
+and all 26 runs passed in run r29 (release 3.1).
 ``FIGURE cycles_per_sample`` is 16.00 and ``FIGURE traffic_end_ns`` is 3,937.
 The wall time is the Verilator run alone, without the build. The cycles of
 ``corners`` are those of the sign-off run, where it follows ``codeword_end``,
@@ -645,6 +684,17 @@ run                    core        packets   skipped  wall time
 ``backpressure``       135,049     4         0        1.5
 ``registers``          34,701      3         0        0.6
 =====================  ==========  ========  =======  ==========
+
+In run r29 (release 3.1) the four-state simulator gave at 12 ns the cycles
+and packets of the table for every run but two. The case of ``stopreset``
+now holds four frames, and that run ended at 37,971 cycles with 2 packets
+compared and 1 skipped. ``stopreset8``, which follows it, ended at 305,378
+cycles with the same packets. At 10 ns ``FIGURE cycles_per_sample`` is 16.00
+and ``FIGURE traffic_end_ns`` is 3,934. Sign-off ran the twelve entries at
+the period of its grade in r29, and every entry ended in ``BENCH PASS`` at
+12 ns for the 83.3 MHz grade and at 10 ns for the 100 MHz grade, with the
+cycles of the four-state runs. The cycles of every run at both periods are
+given in :doc:`stop_reset_restart`.
 
 The first access after the ``cfg`` reset of ``reset_alone`` is taken after
 5 ``cfg`` cycles, and after 1 cycle for the other domains. The same 5 cycles

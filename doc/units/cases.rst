@@ -163,7 +163,7 @@ K-factor.
 case          stream      slots   cycles   packets  purpose
 ============  ==========  ======  =======  =======  ===================================
 workload      shared      19680   314880   31       sustained mixed load, throughput
-stopreset     full rate   2792    44672    5        stop, reset and restart of each domain
+stopreset     full rate   2267    36272    4        stop, reset and restart of each domain
 stopreset8    shared      18304   292864   20       the same with all eight channels
 resets        full rate   5425    86800    10       resets alone and during copy-out
 aligned       shared      7992    127872   16       decoder load of aligned channels
@@ -192,7 +192,7 @@ workload      4        QPSK        13   2       2        20    +0.04   0.03     
 workload      5        16-QAM      28   1       4        25    -0.02   none           0
 workload      6        64-QAM      13   2       6        30    +0.03   0.01     20    52
 workload      7        64-QAM      21   1       5        30    -0.04   none           33
-stopreset     0        64-QAM      5    5       5        30    +0.02   none           9
+stopreset     0        64-QAM      5    4       4        30    +0.02   none           9
 stopreset8    0        64-QAM      9    1       2        30    +0.02   none           724
 stopreset8    1        64-QAM      13   1       3        30    -0.015  none           760
 stopreset8    2        16-QAM      13   1       2        25    +0.03   none           780
@@ -250,12 +250,16 @@ activity for power.
 stopreset
 ~~~~~~~~~
 
-Channel 0 has every slot and sends frames of five 64-QAM data symbols, each
-carrying one codeword. A frame lasts 525 slots (8,400 core cycles), so a
-channel that has lost lock finds the next frame start soon. The stream ends
-after 44,672 core cycles, within the 50,000 of the run. The testbench
-places its stops and resets itself and must expect to lose the packets of
-every frame in which the receiver drops lock.
+Channel 0 has every slot and sends four frames of five 64-QAM data symbols,
+each carrying one codeword. A frame lasts 525 slots, so a channel that has
+lost lock finds the next frame start soon. The testbench presents a slot every
+four ``smp_clk`` cycles, about 200 ns, so the stream takes the same time at
+both grades. Four frames are the most that fit the 50,000 core cycles of the
+run at 10 ns. The packet of the last frame is lost to the last round of the
+run, which then waits for channel 0 to lock on the two synchronization symbols
+that close the stream and ends at 37,971 core cycles at 12 ns and 45,517 at
+10 ns. The testbench places its stops and resets itself and must expect to
+lose the packets of every frame in which the receiver drops lock.
 
 stopreset8
 ~~~~~~~~~~
@@ -272,7 +276,7 @@ resets
 Channel 5 has every slot and sends ten frames like those of ``stopreset``. The
 runs that reset one domain at a time, or reset during copy-out, lose a frame
 at each lock-dropping event and still need a packet after the last one, which
-the five frames of ``stopreset`` do not always leave.
+the four frames of ``stopreset`` do not always leave.
 
 aligned
 ~~~~~~~

@@ -20,7 +20,8 @@ target                          reads                                       pass
 ==============================  ==========================================  =====================================================
 ``xcheck``                      the RTL, ``tests/xcheck/xcheck_tb.sv``      no control signal is unknown after reset
 ``bench-four-state``            the RTL, the top-level testbench            every run of ``design.json`` and ``pair`` ends in
-                                                                            ``BENCH PASS`` in the four-state simulator
+                                                                            ``BENCH PASS`` in the four-state simulator, with
+                                                                            ``core_clk`` at 12 ns and at 10 ns
 ``scan-shift``                  the stitched stage and its chain report     every chain returns its pattern after its length
 ``scan-capture``                the hand-off netlist, the synthesized       every unloaded bit that is not X equals the value
                                 netlist, the stitched stage                 computed from the synthesized netlist
@@ -37,7 +38,8 @@ target                          reads                                       pass
 ``stopreset-clocks``            the RTL, the bench, monitors bound onto     every stop holds its clock within six cycles, no
                                 the root and bank clock gates and the       phase after a restart is under 45% of the period,
                                 FIFOs                                       no bank gate passes a pulse or gap under 45%, and
-                                                                            every packet meets the stop and reset rule
+                                                                            every packet meets the stop and reset rule, with
+                                                                            ``core_clk`` at 12 ns and at 10 ns
 ``density``                     the hand-off GDS                            the kit's clear-area density deck reports no
                                                                             violation and gives a figure for every layer
 ``checks``                      every check above and ``area``
@@ -138,9 +140,10 @@ Testbench in four states
 Sign-off runs the top-level testbench in a two-state build, where an unknown
 value cannot appear. ``bench-four-state`` runs the same sources in the
 four-state simulator with the kit's cell models, once for each entry of the
-bench's ``plusargs`` in ``design.json`` and once for ``pair``, at the core
-period of sign-off (12.0 ns). A run passes when the simulator exits without an
-error, its last ``BENCH`` line is ``BENCH PASS`` and it prints no
+bench's ``plusargs`` in ``design.json`` and once for ``pair``, at the
+``core_clk`` period of each grade, 12 ns and then 10 ns (``BENCH_PERIODS``).
+The log of each run names its period. A run passes when the simulator exits
+without an error, its last ``BENCH`` line is ``BENCH PASS`` and it prints no
 ``BENCH FAIL``. An
 unknown value on a checked port is a miss in the bench's own checks, so it
 fails the run there. With the same lost reset as the reset check, the
@@ -504,7 +507,9 @@ stopreset-clocks`` builds the bench in Verilator with three bind files from
 gated clock of each ``clkctl``, ``fifo_monitors.sv`` one onto each crossing
 FIFO, and ``leaf_clock_monitors.sv`` one onto every ``clock_gate`` instance.
 The build runs every stop and reset run of the bench, ``rec_lost``
-included. The runs and their figures are described in
+included, at each ``core_clk`` period of ``STOPRESET_PERIODS``, 12 ns and then
+10 ns by default. The logs of the 12 ns runs keep their names, and those at
+another period name it. The runs and their figures are described in
 :doc:`../stop_reset_restart`.
 
 The leaf monitor judges the output of every bank gate against the period of
@@ -519,11 +524,20 @@ the end of each run::
 A run passes only with ``BENCH PASS``, at least one bank gate and no miss, so
 a run without this line fails. ``make stopreset-clocks-bad`` applies each
 patch of the table in :doc:`../stop_reset_restart` to a copy of the RTL, and
-the build must fail on each. ``tests/cases/stopreset_logic_gate.patch``
-replaces the gate cell of ``clock_gate`` by an AND of the clock and the
-enables, which cuts a pulse when an enable falls while the clock is high, and
-the leaf monitors must report it. The monitors need the RTL's hierarchy, so
-the gated clocks are not observed on a netlist.
+the build must fail on each at 12 ns. Three patches must fail at 10 ns as
+well. ``stopreset_rec_flush.patch`` and ``stopreset_dead_after_reset.patch``
+run there because the schedule of ``stopreset`` moves with the period, the
+second on ``stopreset`` alone, and ``restart_edge_late_take.patch`` because
+``restart_edge`` restarts ``smp_clk`` at its source to reach its phases at
+10 ns. In the logs of ``stopreset`` at both periods the target requires the
+``GAPS`` miss after the first ``rec`` round for ``stopreset_rec_flush.patch``
+and the miss of the lock after the last round for
+``stopreset_dead_after_reset.patch``.
+``tests/cases/stopreset_logic_gate.patch`` replaces the gate cell of
+``clock_gate`` by an AND of the clock and the enables, which cuts a pulse when
+an enable falls while the clock is high, and the leaf monitors must report it.
+The monitors need the RTL's hierarchy, so the gated clocks are not observed on
+a netlist.
 
 Other bad inputs
 ----------------
@@ -536,7 +550,8 @@ target                                               bad input                  
 ===================================================  ============================================  ============================================
 ``rec-lost-bad``                                     ``tests/cases/rec_lost/uncounted_cut.patch``  ``rec_lost`` ends without ``BENCH PASS`` and
                                                      on a copy of ``rtl/``, which counts a packet  misses ``LOST`` at exactly 9 resets, those
-                                                     as gone once its first beat is presented      with a packet on the port
+                                                     as gone once its first beat is presented      with a packet on the port, at 12 ns and
+                                                                                                   at 10 ns
 ``spare-summary-bad``                                ``tests/cases/spare_eco/rounded_slack.log``,  ``eco/spare_eco_summary.py --check-report``
                                                      a setup slack of -0.004 ns printed as         fails with ``slow setup core_clk: slack
                                                      ``-0.00 (VIOLATED)``                          -0.0000, below zero``
@@ -547,8 +562,8 @@ target                                               bad input                  
 ===================================================  ============================================  ============================================
 
 ``rec-lost-bad`` runs in the four-state simulator on a copy of ``rtl/`` with
-the bench in ``tb/``. The slack rule of the spare summary is given in
-:doc:`metal_only_change`.
+the bench in ``tb/``, once at each period. The slack rule of the spare
+summary is given in :doc:`metal_only_change`.
 
 Limits of the checks
 --------------------
