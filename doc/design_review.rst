@@ -2034,7 +2034,7 @@ in ns, shortens the case of ``stopreset`` to four frames and moves each of
 its ``rec`` rounds into the first frame of the round, defines phase B of
 ``rec_lost`` from the period, and lets ``restart_edge`` restart ``smp_clk``
 at its source where the slip of 6 ps a cycle at 10 ns cannot bring a phase.
-A reviewer who had not written the change read the diff of
+This review, made apart from the writing of the change, read the diff of
 ``tb/flrx_tb.sv``, the case generator, the case and the check targets
 against release 3.0 (commit b2ded48), ran the clock monitor build of that
 diff at both periods, and added two faults to a copy of the RTL to test the

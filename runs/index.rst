@@ -299,9 +299,39 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 0
      - 57,698
      - :doc:`r27_release_3_0`
+   * - r29
+     - 55f8f5b
+     - release 3.1, the layout of 3.0 with the testbench at both grades; ``flrx`` and ``flrx_100mhz`` SIGNOFF PASS, 29 checks passed each
+     - +0.678 at 10 ns; +2.618 at 12 ns
+     - 0.00
+     - +0.062 (``shift``, ff)
+     - 0
+     - 0
+     - 57,698
+     - :doc:`r29_release_3_1`
+   * - r30
+     - 55f8f5b
+     - release bars of ``flrx`` (83.3 MHz) on the build of r29
+     - +2.618 at 12 ns
+     - 0.00
+     - +0.062 (``shift``, ff)
+     - 0
+     - 0
+     - 57,698
+     - :doc:`r29_release_3_1`
+   * - r31
+     - 55f8f5b
+     - release bars of ``flrx_100mhz`` (100 MHz) on the build of r29
+     - +0.678 at 10 ns
+     - 0.00
+     - +0.062 (``shift``, ff)
+     - 0
+     - 0
+     - 57,698
+     - :doc:`r29_release_3_1`
 
 ``runs/signoff.csv`` holds the figures of the last sign-off runs made with
-``--record``: those of ``flrx`` and ``flrx_100mhz`` from r27 (release 3.0),
+``--record``: those of ``flrx`` and ``flrx_100mhz`` from r29 (release 3.1),
 and those of ``flrx_eco1`` (release 1.3) from r13, a configuration that the
 head no longer has. Sign-off's record check compares every later run of
 ``flrx`` and ``flrx_100mhz`` with them.

@@ -17,6 +17,7 @@ flrx,synth_cells,46701
 flrx,timed_endpoints,92620
 flrx,wire_length_um,2.5782e+06
 flrx_100mhz,bench_cycles_per_sample,16
+flrx_100mhz,bench_stop_ack_cycles_max,4
 flrx_100mhz,bench_traffic_end_ns,3934
 flrx_100mhz,cell_area_um2,650963
 flrx_100mhz,clock_and_register_power_mw,28.1548

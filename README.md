@@ -12,30 +12,31 @@ grades: 83.3 MHz and 100 MHz on the core clock.
 
 ![routed layout](doc/layout.png)
 
-**Release 3.0** is new base layers for both grades
-([doc/release_3.0.rst](doc/release_3.0.rst)), built at 10 ns on the outline,
-pins, function, RTL and test protocol of release 2.2. Run r27
-([runs/r27_release_3_0.rst](runs/r27_release_3_0.rst)) rebuilt commit
-1c8c34a from an empty build folder with `make signoff SIGNOFF_FLAGS=--record`,
-which signed off both configurations on the one layout:
+**Release 3.1** signs off both grades on the layout of release 3.0
+([doc/release_3.1.rst](doc/release_3.1.rst)). Its testbench runs at both
+grades: the waits that the sample stream paces are bounded in ns, the
+`stopreset` case has four frames, and the phase probes reach their phases at
+10 ns by restarting `smp_clk` at its source. The RTL, the flow and the routed
+layout are those of release 3.0. Run r29
+([runs/r29_release_3_1.rst](runs/r29_release_3_1.rst)) rebuilt commit
+55f8f5b from an empty build folder with `make signoff SIGNOFF_FLAGS=--record`,
+and runs r30 and r31 judged the same build with the release bars:
 
-* **83.3 MHz (`signoff/flrx.toml`): SIGNOFF PASS, 29 checks passed**, and SIGNOFF PASS, 30 checks passed with the record check
-  with the release bars in run r28 on the same build.
-* **100 MHz (`signoff/flrx_100mhz.toml`): SIGNOFF OPEN**, not signed off.
-  Every timing, layout, power and physical check passes at 10 ns (setup
-  +0.678 ns at ss, hold +0.062 ns at ff). Four runs of the locked testbench
-  miss at 10 ns, and with them gatesim, coverage and mutants, because the
-  testbench bounds its runs in core cycles calibrated at 12 ns and waits for
-  clock phases that barely move at 10 ns, while the samples keep their pace
-  in ns (`tb/pending`, and the run record). The locked testbench cannot be
-  changed here, so the grade stays open and cannot pass the release bars.
+* **83.3 MHz (`signoff/flrx.toml`): SIGNOFF PASS, 29 checks passed** (r29),
+  and SIGNOFF PASS, 30 checks passed with the record check, with the release
+  bars (r30).
+* **100 MHz (`signoff/flrx_100mhz.toml`): SIGNOFF PASS, 29 checks passed**
+  (r29), and SIGNOFF PASS, 30 checks passed with the record check, with the
+  release bars (r31).
 
-`make signoff` exited 0 after 4,582 s. The project's checks, the capture simulation, the
-hand-off check of both grades and the equivalence of the hand-off netlist
-with the RTL pass inside it. The picture is the layout of r27, with the bank
-clock gates and their copies in blue and the spare clusters in green.
+`make signoff` exited 0 after 5,354 s. The project's checks, the capture
+simulation, the hand-off check of both grades and the equivalence of the
+hand-off netlist with the RTL pass inside it. The routed DEF equals that of
+release 3.0 (run r27) byte for byte, and so does the picture that r29 drew
+of it, with the bank clock gates and their copies in blue and the spare
+clusters in green.
 
-Every figure below comes from run r27 on commit 1c8c34a, from the sign-off
+Every figure below comes from run r29 on commit 55f8f5b, from the sign-off
 of the grade named or from the project's checks on the same layout. Timing,
 power and IR drop through the SRAMs are estimates, because the SRAMs have
 typical-only views; SRAM power is their Liberty part plus 4.0 mW per macro
@@ -46,7 +47,7 @@ unless the row says otherwise.
 
 | target | 83.3 MHz limit | 83.3 MHz measured | 100 MHz limit | 100 MHz measured |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (r27); release bars SIGNOFF PASS, 30 checks passed with the record check (r28) | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; bench 15 of 19, gatesim 16 of 24, coverage and mutants not run, all listed in `tb/pending` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (r29); release bars SIGNOFF PASS, 30 checks passed with the record check (r30) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (r29); release bars SIGNOFF PASS, 30 checks passed with the record check (r31) |
 | power, typical corner, workload (estimate) | <= 126 mW | 78.70 mW: clock network 18.82, registers 5.12, combinational 5.04, SRAMs 49.71 | <= 126 mW | 84.69 mW: clock network 22.38, registers 5.77, combinational 5.49, SRAMs 51.04 |
 | clock network plus registers | <= 43 mW | 23.95 mW | <= 43 mW | 28.15 mW |
 | setup, `func`, ss / tt / ff | >= 0 at 12 ns | +2.618 / +4.141 / +4.495 | >= 0 at 10 ns | +0.678 / +3.201 / +3.555 |
@@ -72,8 +73,8 @@ unless the row says otherwise.
 | clock slew at tt (sign-off) | <= 150 ps | 136.9 ps | <= 150 ps | 136.9 ps |
 | core reset release at ss | 12 ns | 3.252 | 10 ns | 3.252 (planned tree) |
 | reset release at ss: cfg / smp / rec | one cycle | 0.889 / 1.260 / 1.200 | one cycle | the same |
-| stop: edges to a held clock | <= 6 | 4 (`stopreset`, `stopreset8`) | <= 6 | 4 in the same runs, which then miss for the testbench's bounds |
-| shortest phase after a restart, root and every gated leaf | >= 45% | 50.0% (RTL clock monitors at 12 ns, 249 bank gates, 0 misses) | >= 45% | not run at 10 ns |
+| stop: edges to a held clock | <= 6 | 4 (`stopreset`, `stopreset8` at 12 ns) | <= 6 | 4 (`stopreset`, `stopreset8` at 10 ns) |
+| shortest phase after a restart, root and every gated leaf | >= 45% | 50.0% (RTL clock monitors at 12 ns, 249 bank gates, 0 misses) | >= 45% | 50.0% (RTL clock monitors at 10 ns, 249 bank gates, 0 misses) |
 | outline, aspect | die 6.39e6 to 6.52e6 um2, 1.3:1 | 2892.48 x 2233.12 um (6.459e6 um2), 1.295:1, that of 1.1 | the same | the same |
 | starting utilization | <= 46.00% | 45.42% on the scanned netlist, 45.32% on the synthesized netlist at its scan twins, both with the spare cells (`make area`); 46.95% after the back end | the same | the same |
 | pin map | as the 1.1 table | 221 of 221 pins (`make handoff-check`) | the same | the same |
@@ -82,8 +83,9 @@ unless the row says otherwise.
 | static IR drop, worst rail | <= 3% | 0.262% (estimate) | <= 3% | 0.315% (estimate) |
 | placed instances | planned about 53,000 | 57,698 with 1,035 spare cells (46,711 after synthesis, 11,008 registers) | the same | the same |
 | throughput | <= 16 core cycles per sample | 16.00 | <= 16 | 16.00 |
-| line / branch coverage | >= 90% | 99.9% / 99.2% (2,240 of 2,242 lines, 989 of 997 branches) | >= 90% | not run (tb/pending) |
-| mutants caught, all / control | >= 85% / >= 70% | 26 of 30 (86.7%) / 20 of 20 (100%) by the locked testbench; the four survivors are caught by unit benches | the same | not run (tb/pending) |
+| sample port after a restart: first sample taken / rule edge | taken at edge 12 | every restart of `restart_edge` took the 12th-edge sample, first edges 2 to 6 | taken at edge 12 | every restart took the 12th-edge sample, first edges 2 to 7 |
+| line / branch coverage | >= 90% | 99.9% / 99.2% (2,240 of 2,242 lines, 989 of 997 branches) at 12 ns | >= 90% | 99.9% / 99.2% (2,240 of 2,242 lines, 989 of 997 branches) at 10 ns |
+| mutants caught, all / control | >= 85% / >= 70% | 26 of 30 (86.7%) / 20 of 20 (100%) at 12 ns; the four survivors are caught by unit benches | >= 85% / >= 70% | 26 of 30 (86.7%) / 20 of 20 (100%) at 10 ns, the same four survivors, caught by unit benches |
 | hand-off netlist against the RTL | equivalent | proved by the chain of `make equiv-synth` and the sign-off's `equiv` (6 of 6) | the same | the same netlist, `equiv` 6 of 6 |
 | metal density, whole block | clear >= 40% (li1 to met4), >= 24% (met5) | highest metal 40.6% (met5), 34.5% (met2) | the same | the same |
 
@@ -109,10 +111,17 @@ included.
 | 2.1 | bff7f92 | r20 (`make signoff`, exit 0), r21 (`--release`) | [doc/release_2.1.rst](doc/release_2.1.rst); new base layers with the pin map of 1.1, the function of 1.3 and the gating of 2.0, equal to those of 2.0 |
 | 2.2 | 9cf4b91 | r23 (`make signoff`, exit 0), r24 (`--release`) | [doc/release_2.2.rst](doc/release_2.2.rst); new base layers with the pin map of 1.1, the function of 1.3, the gating of 2.0 and the `capture` mode, the `scan_en` tree and the hold of three modes |
 | 3.0 | 1c8c34a | r27 (`make signoff`, both grades), r28 (`--release`, 83.3 MHz) | [doc/release_3.0.rst](doc/release_3.0.rst); new base layers for two grades, 83.3 MHz signed off and 100 MHz open, with the pin map of 1.1, the RTL and function of 2.2, and a planned core reset tree |
+| 3.1 | 55f8f5b | r29 (`make signoff`, both grades), r30 and r31 (`--release`, each grade) | [doc/release_3.1.rst](doc/release_3.1.rst); the base layers of 3.0, both grades signed off, with the testbench at both grades |
 
 A release is the layout that `make signoff` builds from its commit. Later
-commits of a release change documents and run records only. At the head,
-`make signoff` builds release 3.0 and signs off both of its configurations.
+commits of a release change documents and run records only, and for 3.1 also
+the bad-input target of the clock monitor build (commit 1a75096), which no
+build or sign-off reads. At the head,
+`make signoff` builds release 3.1 and signs off both of its configurations.
+Release 3.0 is rebuilt from commit 1c8c34a, with the same routed DEF; its
+sign-off lock check passes against the present lock (seen with `signoff lock`
+on that checkout), but its testbench is that of 3.0, so its 100 MHz
+configuration stays open there.
 Release 2.2 is rebuilt from commit 9cf4b91, whose flow builds it unchanged;
 its sign-off lock check fails against the present lock, which now holds
 `signoff/flrx_100mhz.limits.toml` as well, and passes with that file copied
@@ -121,64 +130,72 @@ from commit 261dd80 and 1.2 from 7640c5e, but both checkouts fail the lock
 check against the present lock, which holds the testbench of 1.3: 7640c5e
 differs in `signoff/flrx_eco1.limits.toml` (missing) and `tb/flrx_tb.sv`,
 261dd80 in `tb/flrx_tb.sv` (seen with `signoff lock` on both checkouts).
-`runs/signoff.csv` holds the figures recorded by r27 for `flrx` and
+`runs/signoff.csv` holds the figures recorded by r29 for `flrx` and
 `flrx_100mhz` and, from r13, those of the configuration `flrx_eco1` of 1.3,
 which the head no longer has.
 
 ## Closed and open
 
-Closed in release 3.0: the survey of the 100 MHz grade (run r25: the 2.2
-layout at 10 ns, its histogram, the endpoints near failing by unit and path
-class with the two worst paths of each, and a placement of the 2.2 netlist
-at 10 ns); the closure plan by path class in the specification and the
-review of the plan with five worked cases
-([doc/design_review.rst](doc/design_review.rst)); synthesis, placement, the
-clock stage and repair at 10 ns, with every timing check of both grades met
-at every corner in `func`, `shift` and `capture`; the core reset as a
-planned buffer tree (release 3.252 ns at ss against 10); the kept clock
-margins, skew, insertion, clock slew, pins, outline, spare clusters, scan
-chains, IR drop and power of both grades; the specification and the
-integration notes with the constraints and timing models of each grade;
-`make signoff` signing off both configurations on one layout; CI running the
-testbench of both configurations. The RTL, the function at the sample level
-and the 16 cycles per sample are those of 2.2. No multicycle path was added.
+Closed in release 3.1: the testbench runs at both grades. Every wait that
+the sample stream paces is bounded in ns and counted at the run's period,
+so at 12 ns every bound is the number of cycles of 3.0. `stopreset` runs a
+case of four frames (cut at the case generator, every other case
+regenerated byte for byte) within 50,000 core cycles at both grades, with
+each domain stopped, reset and restarted twice and a relock required after
+the last round. `rec_lost` takes phase B 1.5 ns before the next core edge,
+and `restart_edge` restarts `smp_clk` at its source at the probed phase
+where the slip at 10 ns cannot bring it. A fresh review of the change found
+two weakened checks in `stopreset`, both fixed with a bad input each
+([doc/design_review.rst](doc/design_review.rst)). At 12 ns every run but
+`stopreset` gives the figures of 3.0. The clock monitors of `make checks`,
+the four-state testbench, gatesim on both netlists, coverage and mutants run
+at 10 ns as well as at 12 ns, and `tb/pending` is empty. The 100 MHz grade
+is signed off.
+
+Closed in release 3.0: the survey of the 100 MHz grade (run r25), the
+closure plan by path class and its review, synthesis, placement, the clock
+stage and repair at 10 ns with every timing check of both grades met, the
+core reset as a planned buffer tree, and the specification and integration
+notes with the constraints and timing models of each grade.
 
 Open:
 
-* The 100 MHz configuration is SIGNOFF OPEN, not signed off, and cannot pass
-  the release bars. Four runs of the locked testbench (`stopreset` with
-  `stopreset8`, `stop_reset_order` with `smp_reset8`, `copyout` with
-  `rec_lost`, `gap` with `restart_edge`) miss at 10 ns: the testbench bounds
-  them in core cycles calibrated at 12 ns and waits for phases between
-  `core_clk` and the `smp` and `rec` clocks that move by a few ps a cycle at
-  10 ns, while the sample stream keeps its pace in ns. The same four miss on
-  both netlists (gatesim), and coverage and mutants, which need every run to
-  pass, do not run. The rows are in `tb/pending`. In these runs at 10 ns
-  every stop was acknowledged by edge 4 and every restart probe took its
-  sample at the rule's 12th edge, and the misses are the testbench's bounds
-  or its stimulus running out; no other test checks the design in these
-  cases at 10 ns.
-* The restart phases at the gated leaves (the clock monitors of `make
-  checks`) and the four-state testbench run at 12 ns only.
+* `stopreset`, shortened to fit 50,000 core cycles at 10 ns, loses its last
+  packet to its last round, so after that round it requires a relock on the
+  closing sync symbols, not a decoded packet. In the sign-off entry
+  `stopreset` then `stopreset8`, the second run starts at another clock phase
+  than in 3.0, so at 12 ns its cycles and one cut beat differ from r27 with
+  the same packets, `GAPS` and `LOST` (run record r29).
+* At 10 ns `restart_edge` reaches its phases by restarting `smp_clk` at its
+  source, so its `smp` stops are 74 against 38 at 12 ns, and the phases that
+  it probes are those chosen at 12 ns.
+* `make stopreset-clocks-bad` runs every bad input of the clock monitor
+  build at both periods from commit 1a75096 on, after the release build.
+  Two of its patterns had stopped matching what the runs print; each pattern
+  was found in runs of its fault at both periods (run record r29).
 * The sign-off's clock skew figure is 0.621 ns in both grades, a figure with no limit of its
   own; every domain's skew is 0.419 ns at most.
+* The `smp_clk` pin carries 134.3 fF of the chip's load in the slow model,
+  because it drives the wire to its mux without a buffer beside the port
+  ([doc/integration.rst](doc/integration.rst)).
 * The psync frequency update is the worst path at 10 ns (+0.678 ns at ss). The
   specification splits its add over two phases if a later layout leaves it
   below +0.3 ns.
 * At-speed (transition) capture on the functional clocks is not provided.
   The capture is a stuck-at capture at 25 MHz on `scan_clk`.
-* Release 2.2 is rebuilt from commit 9cf4b91, whose flow is unchanged; its
-  sign-off lock check fails against the present lock only because the lock
-  now holds `signoff/flrx_100mhz.limits.toml`, which that checkout's
-  configuration does not read (with the file copied in, `signoff lock`
-  passes on that checkout).
+* Release 3.0 at commit 1c8c34a keeps its testbench, so its 100 MHz
+  configuration stays open there. Release 2.2 is rebuilt from commit
+  9cf4b91, whose flow is unchanged; its sign-off lock check fails against the
+  present lock only because the lock now holds
+  `signoff/flrx_100mhz.limits.toml`, which that checkout's configuration does
+  not read (with the file copied in, `signoff lock` passes on that checkout).
 * Kept from release 2.2: the capture simulation runs with unit delays on one
   capture pulse, and CI does not run it; the ECO's capture pass can mend
   `shift` ends left by the pass before; the sign-off's `rtl` check leaves 332
   compare points to random cycles, proved by the equivalence chain, and
-  `make equiv-final` was not run on release 3.0; the four survivors of the
-  locked testbench's mutants are caught only by unit benches; the other
-  items listed for release 2.2 below stand unchanged.
+  `make equiv-final` was not run on release 3.1; the four survivors of the
+  testbench's mutants, the same at both grades, are caught only by unit
+  benches; the other items listed for release 2.2 below stand unchanged.
 
 Open since earlier releases:
 
@@ -229,11 +246,8 @@ Open since earlier releases:
 * `runs/signoff.csv` keeps the rows of `flrx_eco1`, which no configuration
   of the head reads.
 
-The RTL of releases 2.1 and 2.2 is that of commit 22707c6 (the smp side of
-the sample FIFO gated again); `rtl/` has not changed since.
-
-The RTL of releases 2.1, 2.2 and 3.0 is that of commit 22707c6 (the smp side of
-the sample FIFO gated again); `rtl/` has not changed since.
+The RTL of releases 2.1, 2.2, 3.0 and 3.1 is that of commit 22707c6 (the smp
+side of the sample FIFO gated again); `rtl/` has not changed since.
 
 ## Using the repository
 
@@ -243,7 +257,7 @@ the sample FIFO gated again); `rtl/` has not changed since.
 | `make bench` | the sign-off checks lock, design and bench on the RTL, for both grades |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make ci` | what CI runs (`.ci/run`) |
-| `make signoff` | rebuild release 3.0 to GDS, sign off both grades one after the other, and run the project's own checks and the first link of the equivalence chain |
+| `make signoff` | rebuild release 3.1 to GDS, sign off both grades one after the other, and run the project's own checks and the first link of the equivalence chain |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC views, and their check |
 | `make checks` | the project's own checks on the latest layout ([doc/units/own_checks.rst](doc/units/own_checks.rst)) |
 | `make recovery-removal-report` | regenerate [doc/recovery_removal.rst](doc/recovery_removal.rst) |
