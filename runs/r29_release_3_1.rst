@@ -270,7 +270,7 @@ Not checked
   probed are those chosen at 12 ns.
 * The ``rec_clk`` offsets of the ``rec_lost`` falls at 10 ns are those that
   the drift of 2 ps a cycle gave.
-* ``make stopreset-clocks-bad`` as amended in commit 1a75096 was started
-  after the release run; its patterns were each found in runs of their
-  faults at both periods before that commit.
+* ``make stopreset-clocks-bad`` as amended in commit 1a75096 ran whole after
+  the release run, on the same RTL and testbench, and passed: every fault
+  failed the runs at both periods with the miss that the target reads.
 * ``make equiv-final`` was not run.
