@@ -171,6 +171,7 @@ module flrx #(
     .rst_n           (cfg_reset_n),
     .srst_n          (cfg_reset_sync_n),
     .running         (cfg_running),
+    .core_rst_n      (core_reset_n),
     .s_axil_awaddr   (s_axil_awaddr),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),

@@ -7,6 +7,7 @@ module regs #(
   input  logic        rst_n,
   input  logic        srst_n,
   input  logic        running,
+  input  logic        core_rst_n,
 
   input  logic [11:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
@@ -164,6 +165,7 @@ module regs #(
   logic [3:0]  clear_wanted;
   logic [31:0] read_value;
   logic        read_mapped;
+  logic        read_core;
   logic        write_mapped;
   logic        execute;
   logic [9:0]  op_word;
@@ -206,6 +208,9 @@ module regs #(
       default: read_mapped = 1'b0;
     endcase
   end
+
+  // LOCK, EVENTS, IRQ_STATUS and the counters
+  assign read_core = op_word == 10'h010 || op_word == 10'h011 || (op_word >= 10'h013 && op_word <= 10'h019);
 
   always_comb begin
     case (op_word)
@@ -290,9 +295,12 @@ module regs #(
     .clk_gated   (response_clk)
   );
 
+  // The core registers clear only at core_clk edges, and not at all while that
+  // clock is stopped, so their reads are masked by the core reset itself. Its
+  // fall is asynchronous, so a read taken in that cfg_clk cycle may see either.
   always_ff @(posedge response_clk) begin
     response      <= (op_write ? write_mapped : read_mapped) ? 2'b00 : 2'b10;
-    response_data <= (op_write || !read_mapped) ? 32'd0 : read_value;
+    response_data <= (op_write || !read_mapped || (read_core && !core_rst_n)) ? 32'd0 : read_value;
   end
 
   assign s_axil_bresp = response;
