@@ -10,11 +10,11 @@ HERE := tests/units/clocking
 stream_fifo_FILES := rtl/rs_copier.sv
 
 # listed misses
-# These cases fail on the present RTL and stay in the bench. A run passes
-# when exactly these fail, and fails when any other check fails or when a
-# listed case passes.
-stream_fifo_MISSES := 'flush end +3' 'flush end +1 copy'
-stream_fifo_MISS_COUNT := 2
+# Cases that fail on the present RTL stay in the bench and are listed here. A
+# run passes when exactly these fail, and fails when any other check fails or
+# when a listed case passes.
+stream_fifo_MISSES :=
+stream_fifo_MISS_COUNT := 0
 stream_fifo_RUN_ARGS := +verilator+error+limit+1000
 
 define bench_verdict

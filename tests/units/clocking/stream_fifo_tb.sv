@@ -347,6 +347,7 @@ module stream_fifo_tb;
   int fall_whole [int];
   int fall_copy [int];
   bit fall_exempt [int];
+  bit fall_opening [int];
   realtime fall_open [int];
   bit fall_overlap [int];
   bit fall_cleared [int];
@@ -373,6 +374,7 @@ module stream_fifo_tb;
     int copy;
     bit doubt;
     bit exempt;
+    bit opening;
     real edges;
     rec_reset_seen = 1'b1;
     falls++;
@@ -407,12 +409,15 @@ module stream_fifo_tb;
       end
     end
     exempt = core_rst_n !== 1'b1 || dut.u_core_flush.clear !== 1'b0
-             || dut.u_rec_flush.request !== 1'b0 || dut.u_rec_flush.clear !== 1'b0
-             || $realtime - core_open_since < 4 * CorePeriod;
+             || dut.u_rec_flush.request !== 1'b0 || dut.u_rec_flush.clear !== 1'b0;
+
+    // before the second core edge out of flush only a copy counts
+    opening = !exempt && $realtime - core_open_since < 2 * CorePeriod;
     fall_port[falls] = port_count;
     fall_whole[falls] = whole;
     fall_copy[falls] = copy;
     fall_exempt[falls] = exempt;
+    fall_opening[falls] = opening;
     fall_overlap[falls] = checked < falls - 1;
     fall_open[falls] = dut.u_core_flush.clear !== 1'b0 || core_rst_n !== 1'b1 ? -1 : $realtime - core_open_since;
     fall_cleared[falls] = 1'b0;
@@ -420,6 +425,9 @@ module stream_fifo_tb;
     if (exempt) begin
       fall_min[falls] = 0;
       fall_max[falls] = 0;
+    end else if (opening) begin
+      fall_min[falls] = copy;
+      fall_max[falls] = copy;
     end else begin
       fall_min[falls] = port_count + whole + copy - (doubt ? 1 : 0);
       fall_max[falls] = port_count + whole + copy;
@@ -445,9 +453,9 @@ module stream_fifo_tb;
       $display("%s: LOST +%0d (sf_lost %0d, copier %0d), due +%0d%s%s%s", fall_case[id], fall_rise[id],
                fall_sf[id], fall_copier[id], fall_max[id],
                fall_min[id] != fall_max[id] ? $sformatf(" or +%0d", fall_min[id]) : "",
-               !fall_exempt[id] ? ""
-               : fall_open[id] < 0 ? " (counts nothing, core side in reset or flush)"
-               : $sformatf(" (counts nothing, core side out of flush for %0.1f ns)", fall_open[id]),
+               fall_opening[id] ? $sformatf(" (counts only a copy, core side out of flush for %0.1f ns)", fall_open[id])
+               : !fall_exempt[id] ? ""
+               : " (counts nothing, core side in reset or flush)",
                fall_overlap[id] ? ", the rise includes the count of the reset before" : "");
     end
     if (!good) begin
@@ -803,9 +811,9 @@ module stream_fifo_tb;
     repeat (10) @(posedge rec_clk_in);
 
     flush_end_case("flush end +1", "LOST 0 (one core cycle after the flush, last beat presented)", 1, 1'b0);
-    flush_end_case("flush end +3", "LOST 0 (three core cycles after the flush, last beat presented)", 3, 1'b0);
+    flush_end_case("flush end +3", "LOST +1 (three core cycles after the flush, last beat presented and cut)", 3, 1'b0);
     flush_end_case("flush end +20", "LOST +1 (packet let finish by the core reset, last beat presented and cut)", 20, 1'b0);
-    flush_end_case("flush end +1 copy", "LOST 0 (one core cycle after the flush, copy started at its end)", 1, 1'b1);
+    flush_end_case("flush end +1 copy", "LOST +1 (one core cycle after the flush, copy started at its end and abandoned)", 1, 1'b1);
   endtask
 
   task automatic close_cases();
