@@ -303,7 +303,9 @@ Resets and stop
 A domain's reset may be asserted at any time and for any length, and resets
 of different domains need not be related. The block synchronizes each release
 on its own. A clock is stopped only through its ``*_stop_req`` pin, and the
-chip may stop the source clock only after ``*_stop_ack`` has risen.
+chip may stop the source clock only after ``*_stop_ack`` has risen. A request
+stays high until its acknowledge has risen, and rises again only after the
+acknowledge has fallen.
 ``smp_stop_req`` must be raised before a front-end retune stops ``smp_clk`` at
 its source, so that the first sample after the retune carries the gap flag.
 The ports and their behaviour while a domain is stopped or reset are given in

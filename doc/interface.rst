@@ -56,11 +56,12 @@ no effect.
 The slave handles one transaction at a time. It takes a write address and
 its data independently, in either order or in the same cycle: ``awready`` is
 high while no write address is held and ``wready`` while no write data is
-held, and both are low while a transaction is in progress. ``arready`` is low
-while any part of a write is held. When a read and a write are taken in the
-same cycle, the write is done first, so the read returns the value after the
-write. The readies never depend on the valids in the same cycle. There are no
-protection signals.
+held. ``awready`` and ``wready`` are low while a transaction executes or waits
+for its response to be taken. ``arready`` is low while any part of a write is
+held. A write is done before a read only if both its address and its data were
+taken by the cycle in which the read address was taken; otherwise the read is
+done first and returns the value before the write. The readies never depend on
+the valids in the same cycle. There are no protection signals.
 
 Registers
 ~~~~~~~~~
@@ -83,6 +84,8 @@ address   name            access  reset       fields
 0x064     ``GAPS``        RO      0           samples that carried the gap flag
 ========  ==============  ======  ==========  =================================================================================
 
+Bits outside the fields read as zero, and writes to them have no effect.
+
 ``CHCFG`` modulation is 0 for QPSK, 1 for 16-QAM and 2 for 64-QAM; 3 is taken as
 QPSK. Frame length is the number of data symbols (2 to 63; smaller values are
 taken as 2). A channel takes its configuration when it detects the second
@@ -90,8 +93,10 @@ synchronization symbol of a frame and keeps it to the frame's end, so a write
 never changes a frame in progress. A disabled channel does not lock.
 
 The counters wrap at 2^32 and are cleared by a core reset. ``LOCK``, the
-counters and ``EVENTS`` are kept in the core domain. While the core domain is
-in reset they read as zero.
+counters, ``EVENTS`` and ``IRQ_STATUS`` are kept in the core domain. They read
+as zero from the fall of ``core_rst_n`` until the core domain's reset ends,
+also while ``core_clk`` is stopped. A read executed at the first ``cfg_clk``
+edge after that fall may return the value before the reset.
 
 Events and interrupt
 ~~~~~~~~~~~~~~~~~~~~
@@ -129,13 +134,15 @@ When the output queue cannot take a whole codeword, the codeword is dropped,
 counted in ``DROPPED`` and raised as an event. A coded block that finds no free
 deinterleaver partition is refused and counted the same way, because its
 codeword can no longer complete. Neither happens at the sustained rate of the
-specification.
+specification while the recorder takes every beat.
 
 Status and interrupt
 --------------------
 
 ``status_lock[7:0]`` is the ``LOCK`` register and ``irq`` the interrupt, both
-registered on ``core_clk``.
+registered on ``core_clk``. At a ``core`` reset ``status_lock`` is zero from
+the first and ``irq`` from the fourth ``core_clk`` edge after ``core_rst_n``
+falls; while ``core_clk`` is stopped both hold until it runs.
 
 Clock stop
 ----------
@@ -143,7 +150,8 @@ Clock stop
 ``core_stop_req``, ``cfg_stop_req``, ``smp_stop_req`` and ``rec_stop_req`` are
 asynchronous. While a request is high the domain's clock is held low from a
 rising edge at most six of its cycles after the request, and the matching
-``*_stop_ack`` rises once it is held. When the request falls the clock runs
+``*_stop_ack`` rises once it is held. A request stays high until its
+acknowledge has risen, and rises again only after the acknowledge has fallen. When the request falls the clock runs
 again from a whole high phase, and the acknowledge falls. A stop is neither
 cancelled nor delayed by a reset. A stopped domain keeps its state.
 
@@ -190,9 +198,10 @@ domain       what a reset of this domain alone does
 ===========  ==================================================================
 
 A domain's reset ends at the fifth rising edge of its clock after its reset
-input rises, or the sixth after a reset pulse shorter than one cycle, and
-every port of the domain accepts transfers from that edge on. Crossing FIFOs are empty and coherent on both sides after any
-reset, in any order of resets.
+input rises, or the sixth after a reset pulse during which the clock has no
+rising edge. Its ports' readies and valids are low up to that edge, so the
+first transfer is taken at the next edge at the earliest. Crossing FIFOs are
+empty and coherent on both sides after any reset, in any order of resets.
 
 The sample port is the one exception, because a reset of ``smp`` or ``core``
 flushes the sample FIFO, and samples are dropped until the flush handshake
@@ -217,6 +226,8 @@ reset input, whichever comes first, to the 32nd ``smp_clk`` cycle after the
 later of the fall of ``*_stop_ack`` and the rise of the reset input. The 32
 cycles cover a reset that ends only once the restarted clock has run, and the
 flush of the sample FIFO. A packet may be lost only as the table below allows.
+Such a packet may instead be delivered with ``tuser`` set and content other
+than the reference model's, and is then counted in ``DECODED`` and ``FAILED``.
 Every other packet is delivered whole and in order, with the content that the
 reference model gives for the samples presented. A lost packet is never sent
 later.
@@ -227,21 +238,24 @@ stop or reset            packets that may be lost
 ``smp`` stop or reset    every packet of every channel whose span holds a sample
                          presented during the stop or reset
 ``core`` reset           the same as for ``smp``, and every packet not yet started on
-                         ``m_axis`` when the reset input falls whose span ends before
-                         the reset is over
+                         ``m_axis`` by the third ``rec_clk`` edge after the reset input
+                         falls whose span ends before the reset is over
 ``core`` stop            none while the sample FIFO has room, and from the first
                          dropped sample on the same as for an ``smp`` stop
 ``rec`` reset            the packet in progress, which is cut off after the beats
-                         already taken, and every packet not yet started when the reset
-                         input falls whose span ends before the reset is over
-``rec`` stop             none
+                         already taken, and every packet waiting in the stream FIFO or
+                         being copied into it when the reset input falls (see `Packets
+                         counted in LOST`_)
+``rec`` stop             none while the output queue has room (nine codewords besides
+                         those in the stream FIFO); a codeword that finds it full is
+                         dropped and counted in ``DROPPED``
 ``cfg`` stop or reset    none, provided ``CHCFG`` is written again after a reset before
                          the next S2 of each enabled channel
 =======================  ==============================================================
 
 The beats of a cut packet that were taken are the first beats of that packet.
-A packet that has started on ``m_axis`` when a ``core`` reset input falls is
-finished.
+A packet whose first beat is presented at or before the third ``rec_clk`` edge
+after the ``core`` reset input falls is finished.
 
 Packets counted in LOST
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,13 +280,14 @@ packets taken through the reset until the core side has read it
 (:doc:`units/fifos`). With ``core_clk`` running, ``LOST`` has risen by the
 10th ``core_clk`` edge after the fall of ``rec_rst_n``. A ``rec`` reset counts
 nothing if it falls while a ``core`` reset or the flush that follows it is in
-progress, or while the flush of an earlier ``rec`` reset is in progress, or
-before the core side has been out of either flush for four ``core_clk``
-cycles.
-The first is covered by the rule of the ``core`` reset, which clears ``LOST``
-and allows the loss of every packet not yet started. In the others no packet
-is on its way, because the stream FIFO has just been flushed, except a packet
-that a ``core`` reset let finish.
+progress, or while the flush of an earlier ``rec`` reset is in progress. The
+flush that follows a ``core`` reset ends a few ``core_clk`` cycles after the
+last beat of the packet that the reset let finish is presented, so a ``rec``
+reset that cuts that packet before its last beat is presented counts nothing.
+After either flush, a ``rec`` reset that falls before the second ``core_clk``
+edge after the flush ends counts only a packet being copied into the stream
+FIFO, and one that falls later counts as above, a presented last beat of the
+packet that the ``core`` reset let finish included.
 
 Between two ``core`` resets the host can therefore rely on this accounting.
 Every decoded codeword, corrected or not, is one packet, and a dropped
@@ -283,15 +298,10 @@ presented, ``DECODED`` equals the packets delivered whole plus ``LOST``,
 unless a ``rec`` reset fell during or just after a flush as above. ``DROPPED`` counts
 codewords that never became packets and does not enter the sum. A ``core``
 reset clears all three counters and may lose packets under its own rule
-without counting them. A packet that was started on the port before a
-``core`` reset and finished after it is delivered whole but is not counted in
-the ``DECODED`` that follows, and if a later ``rec`` reset cuts it, it is
-counted in ``LOST``, so the sum is then one over.
-
-Release 1.2 counts only the packet being copied. The packet cut off on the
-port and the whole packets flushed from the stream FIFO are lost without being
-counted, so ``DECODED`` cannot be reconciled with the packets received. Release
-1.3 counts as described above.
+without counting them. A packet whose first beat is presented at or before
+the third ``rec_clk`` edge after the ``core`` reset input falls is delivered
+whole but is not counted in the ``DECODED`` that follows, and if a later
+``rec`` reset cuts it, it is counted in ``LOST``, so the sum is then one over.
 
 Scan
 ----

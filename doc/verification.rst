@@ -597,8 +597,8 @@ packets. The 45% minimum pulse width after a restart is not visible at the
 ports. It is checked on the RTL at the root gates and at every bank gate by
 the monitors of ``make stopreset-clocks``, at 12 ns and at 10 ns (see
 :doc:`stop_reset_restart`).
-Reserved register bits are not checked because the interface does not
-define them. The case where an event's cause falls in the cycle in which its
+Register bits outside the fields, which read as zero and ignore writes, are
+not checked by this bench. The case where an event's cause falls in the cycle in which its
 clear is taken, and the loss of a pending clear on a ``cfg`` reset, cannot be
 timed from the ports. DR8 to DR11 are timing and layout faults and are
 covered by sign-off, not by this bench.

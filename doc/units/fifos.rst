@@ -415,7 +415,7 @@ copy                       change
 The counts of ``sample_fifo_tb`` are those of ``make -C tests/units/clocking``
 with the word comparison and the data case, on the RTL of the r17 sign-off
 (commit 5472391). Those of ``stream_fifo_tb`` come from the same target on
-commit STREAMCOMMIT.
+commit 18e7f58.
 
 ==================  ============================  =============================
 testbench           simulator                     Verilator
@@ -425,7 +425,7 @@ testbench           simulator                     Verilator
                     1989 data words offered, 16   1989 data words offered, 16
                     of 16 entries with every bit  of 16 entries with every bit
                     at 0 and at 1                 at 0 and at 1
-``stream_fifo_tb``  1927 checks passed, none     1905 checks passed, none
+``stream_fifo_tb``  1927 checks passed, none      1905 checks passed, none
                     failed, 242 packets, 35       failed, 242 packets, 35
                     ``rec`` resets                ``rec`` resets
 ==================  ============================  =============================

@@ -208,8 +208,6 @@ Open since earlier releases:
   `scan_clk` from its port, with a `scan_clk` spread of 0.545 ns against 0.6.
   A new placement can move a tap by more than that (run r26 went 0.096 ns
   over the `scan_clk` margin).
-* `stream_fifo_tb` lists two misses, `flush end +3` and `flush end +1 copy`,
-  where the RTL counts a packet that the written rule excludes.
 * Eight branch points stay unreached in the sign-off's coverage of the
   top-level bench, each with its reason in
   [doc/verification.rst](doc/verification.rst); `rtl/stream_fifo.sv:240` is
