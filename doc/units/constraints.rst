@@ -29,7 +29,10 @@ clock          mode     period ns  setup ns     hold ns     notes
 ``cfg_clk`` is ``core_clk`` divided by two outside the block with its rising
 edges aligned. It is declared as its own clock on its port and is timed
 against ``core_clk`` with no clock group, so paths between the AXI4-Lite
-registers and the core are checked as synchronous paths. Clocks are ideal
+registers and the core are checked as synchronous paths. One of them is the
+core domain's reset, which masks the reads of the core registers: its release
+is timed from ``core_clk`` into the read data register like the other reads,
+and its fall from ``core_rst_n`` comes under the bound of that port. Clocks are ideal
 until the variable ``clock_tree_built`` is set, after which the SDC propagates
 them and must be sourced again so that the port budgets take a reference pin.
 
