@@ -79,7 +79,6 @@ ci:
 	    "four-state=$(MAKE) bench-four-state bench-four-state-bad" \
 	    "rec-lost-bad=$(MAKE) rec-lost-bad" \
 	    "stream-fifo-bad=$(MAKE) -C tests/units/clocking stream-fifo-bad" \
-	    "spare-summary-bad=$(MAKE) spare-summary-bad" \
 	    "power-breakdown-bad=$(MAKE) power-breakdown-bad"
 
 # full rebuild and sign-off

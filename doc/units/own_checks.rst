@@ -543,7 +543,9 @@ Other bad inputs
 ----------------
 
 These targets show scripts outside the eight checks failing on bad inputs.
-Each is an entry of ``make ci``.
+Each is an entry of ``make ci``, except ``spare-summary-bad``, whose script
+serves only the metal-only change of release 1.3 (commit 261dd80), which the
+present layout does not run.
 
 ===================================================  ============================================  ============================================
 target                                               bad input                                     passes when
