@@ -79,20 +79,23 @@ ci:
 	    "four-state=$(MAKE) bench-four-state bench-four-state-bad" \
 	    "rec-lost-bad=$(MAKE) rec-lost-bad" \
 	    "stream-fifo-bad=$(MAKE) -C tests/units/clocking stream-fifo-bad" \
-	    "power-breakdown-bad=$(MAKE) power-breakdown-bad"
+	    "power-breakdown-bad=$(MAKE) power-breakdown-bad" \
+	    "recovery-removal-commit-bad=$(MAKE) recovery-removal-commit-bad"
 
 # full rebuild and sign-off
 # A failing item is reported, and the own checks still run beside the
 # sign-offs of both grades, one after the other. SIGNOFF_FLAGS=--record writes
 # each run's figures to runs/signoff.csv.
+# The checks write doc/recovery_removal.rst from their own runs on the routed
+# layout, and the page is then held to the layout's commit.
 # The hand-off netlist is proved equal to the RTL in two links: equiv-synth
 # proves the synthesized netlist equal to the RTL, and the sign-off's equiv
 # check proves the hand-off netlist equal to the synthesized one.
 SIGNOFF_FLAGS ?=
 signoff: eco gds views layout-picture
 	verdict=0; \
-	    { status=0; $(MAKE) checks || status=1; $(MAKE) handoff-check || status=1; $(MAKE) equiv-synth || status=1; \
-	      exit $$status; } > $(BUILD)/checks.log 2>&1 & checks=$$!; \
+	    { status=0; $(MAKE) checks recovery-removal-report || status=1; $(MAKE) recovery-removal-commit || status=1; \
+	      $(MAKE) handoff-check || status=1; $(MAKE) equiv-synth || status=1; exit $$status; } > $(BUILD)/checks.log 2>&1 & checks=$$!; \
 	    for config in $(SIGNOFF_CONFIGS); do \
 	        name=$$(basename $$config .toml); \
 	        signoff run $$config -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name 2>&1 \

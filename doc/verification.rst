@@ -639,10 +639,11 @@ describes each target.
   (see :doc:`area`), and ``make equiv-synth-bad`` shows the first link of the
   equivalence chain finding a swapped gate.
 
-``make ci`` runs ``rec-lost-bad``, ``stream-fifo-bad``, ``spare-summary-bad``,
-``power-breakdown-bad``, ``area-bad``, ``equiv-synth-bad`` and the unit
-mutant targets. ``figures-bad`` needs a layout database and is
-run with ``stopreset-clocks-bad`` by ``make checks-bad``.
+``make ci`` runs ``rec-lost-bad``, ``stream-fifo-bad``,
+``power-breakdown-bad``, ``area-bad``, ``equiv-synth-bad``,
+``recovery-removal-commit-bad`` and the unit mutant targets. ``figures-bad``
+needs a layout database and is run with ``stopreset-clocks-bad`` by ``make
+checks-bad``.
 
 Results
 -------

@@ -425,8 +425,12 @@ foreach pin [lsort $async_pins] {
 
 set width [tcl::mathfunc::max {*}[lmap pin $async_pins { string length $pin }]]
 set row_format "%-${width}s  %-8s %11s %11s %11s %11s  %-44s %s"
+set grade ""
+if {$mode eq "func"} {
+    set grade ", core_clk [format %.1f [get_property [get_clocks core_clk] period]] ns"
+}
 set report [open $out_file w]
-puts $report "# $stage, mode $mode, parasitics: [join $parasitics {, }]"
+puts $report "# $stage, mode $mode$grade, parasitics: [join $parasitics {, }]"
 puts $report "# netlist $pin_count asynchronous pins by Liberty function ([dict get $function_counts clear] clear,\
     [dict get $function_counts preset] preset), $name_count by pin name RESET_B and SET_B"
 puts $report "# spare $spare_flops unused spare flops left out with $spare_pins asynchronous pins, [dict size $tied_pins] pins tied high"

@@ -6,10 +6,10 @@ CHECK_STAGE ?= $(or $(basename $(notdir $(lastword $(wildcard $(CHECK_STAGES:%=$
 SCAN_STAGE ?= 6_scan_stitch
 
 .PHONY: checks checks-bad density density-bad density-edited bench-four-state bench-four-state-bad xcheck xcheck-bad scan-shift scan-shift-bad figures figures-bad \
-    recovery-removal recovery-removal-bad recovery-removal-report
+    recovery-removal recovery-removal-bad recovery-removal-report layout-commit recovery-removal-commit recovery-removal-commit-bad
 
 checks: bench-four-state xcheck scan-shift scan-capture figures capture-report recovery-removal port-slack stopreset-clocks density area
-checks-bad: bench-four-state-bad xcheck-bad scan-shift-bad scan-capture-bad figures-bad capture-report-bad recovery-removal-bad port-slack-bad stopreset-clocks-bad density-bad area-bad
+checks-bad: bench-four-state-bad xcheck-bad scan-shift-bad scan-capture-bad figures-bad capture-report-bad recovery-removal-bad recovery-removal-commit-bad port-slack-bad stopreset-clocks-bad density-bad area-bad
 
 # every run of the top-level testbench in the four-state simulator
 # The runs are those that sign-off gives the two-state build, plus pair, each at the core_clk
@@ -229,66 +229,115 @@ figures-edited-scan-feed:
 figures-edited-spare:
 	$(call figures,figures_bad_spare,tests/cases/used_spare_left_out.tcl)
 
+# recovery and removal of every asynchronous pin
+# A run is a mode, and func runs name the core_clk period of their grade
+# (func_12ns for 83.3 MHz, func_10ns for 100 MHz). shift serves both grades.
+RECOVERY_REMOVAL_RUNS := func_12ns func_10ns shift
+
 define recovery_removal
 	@test -n "$(PNR_RUN)" || { echo "recovery_removal: the router is not defined"; exit 1; }
 	mkdir -p $(CHECK_BUILD)
-	rm -f $(CHECK_BUILD)/$(1).txt $(foreach mode,$(CHECK_MODES),$(CHECK_BUILD)/$(1)_$(mode).txt)
+	rm -f $(CHECK_BUILD)/$(1).txt $(foreach run,$(3),$(CHECK_BUILD)/$(1)_$(run).txt)
 	status=0; \
-	for mode in $(CHECK_MODES); do \
-	    $(CHECK_ENV) CHECK_EDIT=$(2) CHECK_MODE=$$mode CHECK_OUT=$(CHECK_BUILD)/$(1)_$$mode.txt \
-	        timeout $(CHECK_TIMEOUT) $(PNR_RUN) flow/recovery_removal.tcl > $(CHECK_BUILD)/$(1)_$$mode.log 2>&1 \
-	        || { grep '^Error' $(CHECK_BUILD)/$(1)_$$mode.log; status=1; }; \
-	    cat $(CHECK_BUILD)/$(1)_$$mode.txt >> $(CHECK_BUILD)/$(1).txt || status=1; \
-	    grep '^# \(netlist\|cut\|total\|worst\)' $(CHECK_BUILD)/$(1)_$$mode.txt || true; \
+	for run in $(3); do \
+	    period=$$(echo $$run | sed -n 's/^func_\([0-9]*\)ns$$/\1.0/p'); \
+	    env $${period:+CORE_PERIOD_NS=$$period} $(CHECK_ENV) CHECK_EDIT=$(2) CHECK_MODE=$${run%%_*} \
+	        CHECK_OUT=$(CHECK_BUILD)/$(1)_$$run.txt \
+	        timeout $(CHECK_TIMEOUT) $(PNR_RUN) flow/recovery_removal.tcl > $(CHECK_BUILD)/$(1)_$$run.log 2>&1 \
+	        || { grep '^Error' $(CHECK_BUILD)/$(1)_$$run.log; status=1; }; \
+	    cat $(CHECK_BUILD)/$(1)_$$run.txt >> $(CHECK_BUILD)/$(1).txt || status=1; \
+	    grep '^# \(netlist\|cut\|total\|worst\)' $(CHECK_BUILD)/$(1)_$$run.txt || true; \
 	done; \
 	exit $$status
 endef
 
 recovery-removal:
-	$(call recovery_removal,recovery_removal,)
+	$(call recovery_removal,recovery_removal,,$(RECOVERY_REMOVAL_RUNS))
 
 # The check must fail on the database with one reset pin left open, on one
 # whose removal check at one pin is cut with no reason given, and on one with
 # a spare flop in use whose reset is left on the tie net. The report must
-# refuse the results of the first and the last.
+# refuse the results of the first and the last. The faults do not depend on
+# the period, so func runs at 10 ns only.
+RECOVERY_REMOVAL_BAD_RUNS := func_10ns shift
+RECOVERY_REMOVAL_BAD_REPORT = python3 scripts/recovery_removal_report.py --commit $$(git rev-parse --short HEAD) \
+    --func $(CHECK_BUILD)/$(1)_func_10ns.txt --shift $(CHECK_BUILD)/$(1)_shift.txt --figures $(CHECK_BUILD)/figures.txt \
+    --out $(CHECK_BUILD)/$(1).rst 2> $(CHECK_BUILD)/$(1)_report.log
+
 recovery-removal-bad: figures
 	mkdir -p $(CHECK_BUILD)
 	if $(MAKE) --no-print-directory recovery-removal-edited > $(CHECK_BUILD)/recovery_removal_bad.make.log 2>&1; then \
 	    echo "recovery_removal passed a database with an open reset pin"; exit 1; fi
 	grep -m 3 'MISSING' $(CHECK_BUILD)/recovery_removal_bad.txt
-	if python3 scripts/recovery_removal_report.py --func $(CHECK_BUILD)/recovery_removal_bad_func.txt \
-	    --shift $(CHECK_BUILD)/recovery_removal_bad_shift.txt --figures $(CHECK_BUILD)/figures.txt \
-	    --out $(CHECK_BUILD)/recovery_removal_bad.rst 2> $(CHECK_BUILD)/recovery_removal_bad_report.log; then \
+	if $(call RECOVERY_REMOVAL_BAD_REPORT,recovery_removal_bad); then \
 	    echo "the recovery and removal report passed an open reset pin"; exit 1; fi
 	grep -m 2 'pins missing' $(CHECK_BUILD)/recovery_removal_bad_report.log
 	if $(MAKE) --no-print-directory recovery-removal-edited-cut > $(CHECK_BUILD)/recovery_removal_bad_cut.make.log 2>&1; then \
 	    echo "recovery_removal passed a removal check cut with no reason"; exit 1; fi
-	grep -h 'no reason' $(CHECK_BUILD)/recovery_removal_bad_cut_func.log $(CHECK_BUILD)/recovery_removal_bad_cut_shift.log
+	grep -h 'no reason' $(CHECK_BUILD)/recovery_removal_bad_cut_func_10ns.log $(CHECK_BUILD)/recovery_removal_bad_cut_shift.log
 	if $(MAKE) --no-print-directory recovery-removal-edited-spare > $(CHECK_BUILD)/recovery_removal_bad_spare.make.log 2>&1; then \
 	    echo "recovery_removal passed a spare flop in use with its reset on the tie net"; exit 1; fi
-	grep -m 1 '^used_spare_left_out:' $(CHECK_BUILD)/recovery_removal_bad_spare_func.log
+	grep -m 1 '^used_spare_left_out:' $(CHECK_BUILD)/recovery_removal_bad_spare_func_10ns.log
 	grep '^spare_.*MISSING' $(CHECK_BUILD)/recovery_removal_bad_spare.txt
-	if python3 scripts/recovery_removal_report.py --func $(CHECK_BUILD)/recovery_removal_bad_spare_func.txt \
-	    --shift $(CHECK_BUILD)/recovery_removal_bad_spare_shift.txt --figures $(CHECK_BUILD)/figures.txt \
-	    --out $(CHECK_BUILD)/recovery_removal_bad_spare.rst 2> $(CHECK_BUILD)/recovery_removal_bad_spare_report.log; then \
+	if $(call RECOVERY_REMOVAL_BAD_REPORT,recovery_removal_bad_spare); then \
 	    echo "the recovery and removal report passed a spare flop in use with its reset on the tie net"; exit 1; fi
 	grep -m 2 'pins missing' $(CHECK_BUILD)/recovery_removal_bad_spare_report.log
 
 .PHONY: recovery-removal-edited recovery-removal-edited-cut recovery-removal-edited-spare
 recovery-removal-edited:
-	$(call recovery_removal,recovery_removal_bad,tests/cases/reset_pin_open.tcl)
+	$(call recovery_removal,recovery_removal_bad,tests/cases/reset_pin_open.tcl,$(RECOVERY_REMOVAL_BAD_RUNS))
 
 recovery-removal-edited-cut:
-	$(call recovery_removal,recovery_removal_bad_cut,tests/cases/reset_removal_cut.tcl)
+	$(call recovery_removal,recovery_removal_bad_cut,tests/cases/reset_removal_cut.tcl,$(RECOVERY_REMOVAL_BAD_RUNS))
 
 recovery-removal-edited-spare:
-	$(call recovery_removal,recovery_removal_bad_spare,tests/cases/used_spare_left_out.tcl)
+	$(call recovery_removal,recovery_removal_bad_spare,tests/cases/used_spare_left_out.tcl,$(RECOVERY_REMOVAL_BAD_RUNS))
 
-# the recovery and removal report in doc/, from fresh runs of both checks
-recovery-removal-report: figures recovery-removal
-	CHECK_DIR=$(CHECK_DIR) python3 scripts/recovery_removal_report.py --func $(CHECK_BUILD)/recovery_removal_func.txt \
+# inputs of the layout
+# The layout's commit is the last commit that changed a file whose content
+# decides a stage of the flow up to the hand-off stage, or a make file that
+# holds those stages. The RTL and the constraints are given as patterns, as
+# the flow takes them, so that a removed file counts too.
+LAYOUT_STAGES := synth $(foreach stage,$(STAGES),$(firstword $(subst :, ,$(stage)))) 9_cts 10_grt 11_route 12_finish 13_eco
+LAYOUT_INPUTS = 'rtl/*.sv' 'constraints/*.sdc' flow/flow.mk flow/backend.mk tools/tools.mk \
+    $(filter-out rtl/% constraints/%,$(sort $(foreach stage,$(LAYOUT_STAGES),$(STAGE_INPUTS_$(stage)))))
+
+layout-commit:
+	python3 scripts/layout_commit.py $(LAYOUT_INPUTS)
+
+# the recovery and removal page in doc/
+# It is written from fresh runs of both checks on the hand-off stage of
+# build/flrx, read with its extracted SPEF, and names the layout's commit. It
+# is refused while the layout's inputs have uncommitted changes.
+RECOVERY_REMOVAL_PAGE := doc/recovery_removal.rst
+
+recovery-removal-report: layout-commit figures recovery-removal
+	@test "$(CHECK_DIR)" = "$(FLOW_BUILD)" || { echo "recovery-removal-report: the page is of $(FLOW_BUILD), not $(CHECK_DIR)"; exit 1; }
+	commit=$$(python3 scripts/layout_commit.py $(LAYOUT_INPUTS)) || exit 1; \
+	CHECK_DIR=$(CHECK_DIR) python3 scripts/recovery_removal_report.py --commit $$commit --stage $(HANDOFF_STAGE) \
+	    $(foreach run,$(filter func_%,$(RECOVERY_REMOVAL_RUNS)),--func $(CHECK_BUILD)/recovery_removal_$(run).txt) \
 	    --shift $(CHECK_BUILD)/recovery_removal_shift.txt --figures $(CHECK_BUILD)/figures.txt \
-	    --out doc/recovery_removal.rst
+	    --out $(RECOVERY_REMOVAL_PAGE)
+
+# The page must name the layout's commit, and nothing else.
+recovery-removal-commit:
+	python3 scripts/layout_commit.py --page $(RECOVERY_REMOVAL_PAGE) $(LAYOUT_INPUTS)
+
+# The check must fail on a page that names the commit of release 2.2, on a
+# page that names no commit and on a page that is not there. It reads only
+# the page and git, so it runs without a layout.
+RECOVERY_REMOVAL_COMMIT_BAD := tests/cases/recovery_removal_page
+define recovery_removal_commit_bad
+	if python3 scripts/layout_commit.py --page $(1) $(LAYOUT_INPUTS) > $(CHECK_BUILD)/$(2).log 2>&1; then \
+	    echo "layout_commit passed $(3)"; exit 1; fi
+	grep '^layout_commit: FAIL $(4)' $(CHECK_BUILD)/$(2).log
+endef
+
+recovery-removal-commit-bad:
+	mkdir -p $(CHECK_BUILD)
+	$(call recovery_removal_commit_bad,$(RECOVERY_REMOVAL_COMMIT_BAD)/other_commit.rst,recovery_removal_commit_other,a page of another commit,.*names commit 9cf4b91$(comma) and the layout is that of commit)
+	$(call recovery_removal_commit_bad,$(RECOVERY_REMOVAL_COMMIT_BAD)/no_commit.rst,recovery_removal_commit_none,a page without a commit,.*no_commit.rst names no commit)
+	$(call recovery_removal_commit_bad,$(CHECK_BUILD)/no_such_page.rst,recovery_removal_commit_missing,a missing page,.*no_such_page.rst: No such file)
 
 # worst slack of each port budget in func
 define port_slack

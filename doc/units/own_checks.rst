@@ -1,13 +1,14 @@
 Project checks
 ==============
 
-Ten checks cover what the sign-off command does not measure: a four-state
+Eleven checks cover what the sign-off command does not measure: a four-state
 reset simulation of the RTL, every run of the top-level testbench in the
 four-state simulator, a scan shift simulation through every chain, a scan
 capture simulation of the hand-off netlist, the ``scan_en`` tree and its
 slack in capture, the
 clock tree and reset figures of a built tree, the recovery and removal
-report, the worst slack of each port budget, the stop, reset and restart
+report, the commit named by the recovery and removal page, the worst slack
+of each port budget, the stop, reset and restart
 run with the gated clocks observed, and the metal density of the GDS. Each is a make target in ``scripts/checks.mk`` and writes its results
 under ``build/checks``. Each has one or more bad inputs in ``tests/cases`` and
 a target that passes only when the check fails on every one of them. A check
@@ -30,9 +31,13 @@ target                          reads                                       pass
 ``figures``                     a database with a built clock tree          every domain has every figure, each within its limit,
                                                                             in ``func`` and ``shift`` at ss and ff
 ``recovery-removal``            the same database                           every asynchronous pin has a recovery and a removal
-                                                                            check in both modes at ss and ff, a removal check is
-                                                                            cut only with a stated reason, no slack < 0
-``recovery-removal-report``     the outputs of the last two, run first      writes ``doc/recovery_removal.rst``
+                                                                            check in both modes at ss and ff, with ``func`` at
+                                                                            12 ns and at 10 ns, a removal check is cut only with
+                                                                            a stated reason, no slack < 0
+``recovery-removal-report``     the outputs of the last two, run first on   writes ``doc/recovery_removal.rst``, naming the
+                                ``13_eco`` with its SPEF                    layout's commit
+``recovery-removal-commit``     ``doc/recovery_removal.rst``, the history   the page names the layout's commit and no other, and
+                                of the layout's inputs                      the layout's inputs are committed
 ``port-slack``                  the same database, ``func``                 every port budget has timed paths at ss and ff, and
                                                                             its worst setup and hold slack is not negative
 ``stopreset-clocks``            the RTL, the bench, monitors bound onto     every stop holds its clock within six cycles, no
@@ -42,7 +47,8 @@ target                          reads                                       pass
                                                                             ``core_clk`` at 12 ns and at 10 ns
 ``density``                     the hand-off GDS                            the kit's clear-area density deck reports no
                                                                             violation and gives a figure for every layer
-``checks``                      every check above and ``area``
+``checks``                      every check above and ``area``, but the
+                                page and its commit
 ``checks-bad``                  the bad inputs                              every check fails on each of its bad inputs
 ==============================  ==========================================  =====================================================
 
@@ -350,12 +356,13 @@ is described under Spare cells.
 Recovery and removal report
 ---------------------------
 
-``flow/recovery_removal.tcl`` runs once for each mode, with both corners in one
-session, each with its own Liberty and, where given, its own SPEF. It finds the
-asynchronous pins from the Liberty: a pin is asynchronous when it appears in
-the clear or preset function of a flop or latch group of its cell. Every
-library of both corners is read, and the two corners must agree. Every leaf
-instance of the database is looked up. A master without a Liberty cell stops
+``flow/recovery_removal.tcl`` runs once for ``shift`` and once for ``func`` at
+each grade, with ``CORE_PERIOD_NS`` at 12.0 (83.3 MHz) and at 10.0 (100 MHz).
+Each run has both corners in one session, each with its own Liberty and, where
+given, its own SPEF. It finds the asynchronous pins from the Liberty: a pin is
+asynchronous when it appears in the clear or preset function of a flop or
+latch group of its cell. Every library of both corners is read, and the two
+corners must agree. Every leaf instance of the database is looked up. A master without a Liberty cell stops
 the check unless it is a tap, filler, end cap or antenna cell. The count is
 compared with a count of the ``RESET_B`` and ``SET_B`` pins by name, and every
 pin must be found by the timer. The ``RESET_B`` pins of unused spare flops are
@@ -374,8 +381,10 @@ comment above that exception in the mode's SDC must give the reason, which is
 printed with the exception. Any other pin without a recovery or a removal
 path at a corner is missing.
 
-The table (``build/checks/recovery_removal_func.txt`` and
-``recovery_removal_shift.txt``) starts with the counts by function and by name,
+The table of each run (``build/checks/recovery_removal_func_12ns.txt``,
+``recovery_removal_func_10ns.txt`` and ``recovery_removal_shift.txt``) starts
+with a line that names the stage, the mode, the ``core_clk`` period in
+``func`` and the parasitics. It goes on with the counts by function and by name,
 the number of unused spare flops and tied pins left out (line ``spare``) with
 one ``tied`` line a tied pin, the cut exceptions with their reasons, the totals
 of each corner and check against the pin count, and the worst slack of each
@@ -398,18 +407,39 @@ and any negative slack. The bad input ``tests/cases/reset_pin_open.tcl`` moves
 one ``RESET_B`` pin to an undriven net, ``tests/cases/reset_removal_cut.tcl``
 cuts the removal check of one pin with an exception that has no comment, and
 ``tests/cases/used_spare_left_out.tcl`` leaves the reset of a spare flop in use
-on the tie net, so that its pin is missing at both corners in both modes.
+on the tie net, so that its pin is missing at both corners in both modes. The
+bad inputs run ``func`` at 10 ns only, since none of these faults depends on
+the period.
 
 ``make recovery-removal-report`` runs both checks and then
 ``scripts/recovery_removal_report.py``, which writes
-``doc/recovery_removal.rst``. That page groups the pins of each mode by domain
-and reset net with the worst slack of each group, and states the core reset
-release at ss and the core removal margin at ff. It names the layout folder
-from ``CHECK_DIR``. The script fails on a line it cannot read, on a missing
-``spare`` line, on totals that do not add up to the pin count, on a missing
-pin, on a negative slack and when the two modes leave out different pins. On
-the results of ``reset_pin_open.tcl`` and ``used_spare_left_out.tcl`` it fails,
-as ``recovery-removal-bad`` shows.
+``doc/recovery_removal.rst``. ``make signoff`` runs it beside the sign-off,
+after the other checks. The page groups the pins of each run by domain and
+reset net with the worst slack of each group, and states the core reset
+release at ss against one core cycle of each grade and the core removal
+margin at ff. The script fails on a line it cannot read, on a missing
+``spare`` line, on a ``func`` run without its period, on totals that do not
+add up to the pin count, on a missing pin, on a negative slack and when the
+runs leave out different pins. For the page it also fails when a run or the
+figures read another stage than ``13_eco`` of ``build/flrx`` or no extracted
+SPEF. On the results of ``reset_pin_open.tcl`` and ``used_spare_left_out.tcl``
+it fails, as ``recovery-removal-bad`` shows.
+
+The page names the commit of the layout that it describes. That is the last
+commit that changed an input of the layout, which ``scripts/layout_commit.py``
+finds in the history of ``LAYOUT_INPUTS`` (``scripts/checks.mk``): the RTL
+(``rtl/*.sv``), the constraints (``constraints/*.sdc``), every file whose hash
+decides a stage from synthesis to ``13_eco``, and the make files that hold
+those stages (``flow/flow.mk``, ``flow/backend.mk`` and ``tools/tools.mk``). A
+later commit that changes only documents, run records or check scripts keeps
+the layout's commit. The page is refused while git cannot run or any of these
+inputs has an uncommitted change. ``make recovery-removal-commit`` fails when
+the page names another commit or none, when it cannot be read, and when the
+inputs have uncommitted changes. ``make signoff`` runs it once the page is
+written. ``recovery-removal-commit-bad`` needs no layout, so CI runs it. The
+check must fail on ``tests/cases/recovery_removal_page/other_commit.rst``,
+which names the commit that release 2.2 was built from, on ``no_commit.rst``
+beside it, which names none, and on a page that is not there.
 
 Results
 -------

@@ -255,10 +255,10 @@ side of the sample FIFO gated again); `rtl/` has not changed since.
 | `make bench` | the sign-off checks lock, design and bench on the RTL, for both grades |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make ci` | what CI runs (`.ci/run`) |
-| `make signoff` | rebuild release 3.1 to GDS, sign off both grades one after the other, and run the project's own checks and the first link of the equivalence chain |
+| `make signoff` | rebuild release 3.1 to GDS, sign off both grades one after the other, and run the project's own checks, which write [doc/recovery_removal.rst](doc/recovery_removal.rst), and the first link of the equivalence chain |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC views, and their check |
 | `make checks` | the project's own checks on the latest layout ([doc/units/own_checks.rst](doc/units/own_checks.rst)) |
-| `make recovery-removal-report` | regenerate [doc/recovery_removal.rst](doc/recovery_removal.rst) |
+| `make recovery-removal-report` | regenerate [doc/recovery_removal.rst](doc/recovery_removal.rst) from the routed layout, as `make signoff` does; `make recovery-removal-commit` checks that it names the layout's commit |
 | `make mutant-proofs-bad` | the harness of the mutant proofs on its bad inputs: an output difference found, an induction that does not pass, a gated clock into logic refused |
 | `make -C tests/units/clocking` | the unit benches of the clocking and FIFO blocks, `stream_fifo_tb` among them |
 | `make -C tests/units/clocking mutant-21 mutant-25` | the unit benches that catch surviving mutants 26 and 29 of 2.0 (21 and 25 of 1.0) |
