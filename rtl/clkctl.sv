@@ -8,6 +8,7 @@ module clkctl (
   output logic clk_gated,
   output logic rst_n,
   output logic rst_sync_n,
+  output logic in_reset,
   output logic stop_ack,
   output logic running
 );
@@ -98,6 +99,9 @@ module clkctl (
   // outputs
   assign rst_n      = scan_mode ? rst_in_n : async_rst_n_q;
   assign rst_sync_n = scan_mode ? rst_in_n : sync_rst_n_q;
+
+  // taken from the register, so that the reset net keeps only its reset pins
+  assign in_reset   = ~async_rst_n_q;
 
   // Running falls with the synchronizer output, one edge before the gate
   // enable, so a transfer taken at any edge while it is high is seen by the

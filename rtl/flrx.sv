@@ -70,6 +70,7 @@ module flrx #(
   logic core_clk_gated;
   logic core_reset_n;
   logic core_reset_sync_n;
+  logic core_in_reset;
   logic core_running;
   logic cfg_clk_free;
   logic cfg_clk_gated;
@@ -97,6 +98,7 @@ module flrx #(
     .clk_gated  (core_clk_gated),
     .rst_n      (core_reset_n),
     .rst_sync_n (core_reset_sync_n),
+    .in_reset   (core_in_reset),
     .stop_ack   (core_stop_ack),
     .running    (core_running)
   );
@@ -111,6 +113,7 @@ module flrx #(
     .clk_gated  (cfg_clk_gated),
     .rst_n      (cfg_reset_n),
     .rst_sync_n (cfg_reset_sync_n),
+    .in_reset   (),
     .stop_ack   (cfg_stop_ack),
     .running    (cfg_running)
   );
@@ -125,6 +128,7 @@ module flrx #(
     .clk_gated  (smp_clk_gated),
     .rst_n      (smp_reset_n),
     .rst_sync_n (smp_reset_sync_n),
+    .in_reset   (),
     .stop_ack   (smp_stop_ack),
     .running    (smp_running)
   );
@@ -139,6 +143,7 @@ module flrx #(
     .clk_gated  (rec_clk_gated),
     .rst_n      (rec_reset_n),
     .rst_sync_n (rec_reset_sync_n),
+    .in_reset   (),
     .stop_ack   (rec_stop_ack),
     .running    (rec_running)
   );
@@ -171,7 +176,7 @@ module flrx #(
     .rst_n           (cfg_reset_n),
     .srst_n          (cfg_reset_sync_n),
     .running         (cfg_running),
-    .core_rst_n      (core_reset_n),
+    .core_in_reset   (core_in_reset),
     .s_axil_awaddr   (s_axil_awaddr),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),

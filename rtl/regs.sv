@@ -7,7 +7,7 @@ module regs #(
   input  logic        rst_n,
   input  logic        srst_n,
   input  logic        running,
-  input  logic        core_rst_n,
+  input  logic        core_in_reset,
 
   input  logic [11:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
@@ -296,11 +296,12 @@ module regs #(
   );
 
   // The core registers clear only at core_clk edges, and not at all while that
-  // clock is stopped, so their reads are masked by the core reset itself. Its
-  // fall is asynchronous, so a read taken in that cfg_clk cycle may see either.
+  // clock is stopped, so their reads are masked while the core domain is in
+  // reset. That state is entered asynchronously, so a read taken in that
+  // cfg_clk cycle may see either.
   always_ff @(posedge response_clk) begin
     response      <= (op_write ? write_mapped : read_mapped) ? 2'b00 : 2'b10;
-    response_data <= (op_write || !read_mapped || (read_core && !core_rst_n)) ? 32'd0 : read_value;
+    response_data <= (op_write || !read_mapped || (read_core && core_in_reset)) ? 32'd0 : read_value;
   end
 
   assign s_axil_bresp = response;
