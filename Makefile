@@ -70,6 +70,7 @@ ci:
 	    "mutant-25=$(MAKE) -C tests/units/clocking mutant-25" \
 	    "psync-unit=$(MAKE) -C tests/units/psync" \
 	    "mutant-2=$(MAKE) -C tests/units/psync mutant-2" \
+	    "psync-rules-before=$(MAKE) -C tests/units/psync rules-before" \
 	    "tracker-vector-unit=$(MAKE) -C tests/units/tracker_vector" \
 	    "mutant-18=$(MAKE) -C tests/units/tracker_vector mutant-18" \
 	    "mutant-13=$(MAKE) -C tests/units/clocking mutant-13" \

@@ -11,10 +11,14 @@ ARM_COUNT = 16
 WINDOW_START = 8
 FALL_POSITION = 1
 RISE_POSITION = 37
-RISE_LIMIT = 12
-CONFIRM_SLACK = 12
+# last position of the symbol after S2 at which a fall is timed by the rise or confirms a lock,
+# and the least power of a high sample; doc/units/psync.rst derives both
+FALL_LAST = 30
+RISE_LIMIT = FALL_LAST
+CONFIRM_SLACK = FALL_LAST
 HIGH_EIGHTHS = 5
 KEEP_EIGHTHS = 4
+MIN_POWER = 128
 FREQ_DELAY = 4
 
 SEARCH = 0
@@ -130,7 +134,7 @@ class Psync:
 
         # detector; the correlation is summed over the high samples for the frequency estimate
         level = magnitude(channel.corr_re, channel.corr_im)
-        high = trusted and 8 * level >= HIGH_EIGHTHS * channel.power
+        high = trusted and 8 * level >= HIGH_EIGHTHS * channel.power and channel.power >= MIN_POWER
         keep = trusted and 8 * level >= KEEP_EIGHTHS * channel.power
         armed = channel.run == ARM_COUNT
         fall = armed and not keep
@@ -162,7 +166,9 @@ class Psync:
                 accept = True
             elif channel.symbol == channel.frame_len + 2 and channel.position <= FALL_POSITION + CONFIRM_SLACK:
                 accept = True
-        if not enabled:
+        if accept and not enabled:
+            # the enable is taken with the configuration at the S2: a disabled channel does not
+            # lock, and one that was locked keeps its frame and drops the lock at its next S2
             if channel.state == LOCKED:
                 self.events.append((sample, "drop", number))
             channel.state = SEARCH

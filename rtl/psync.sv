@@ -40,10 +40,12 @@ module psync (
   localparam logic [6:0] SECOND_HALF   = WINDOW_START + 7'd32;
   localparam logic [6:0] BODY_LAST     = WINDOW_START + 7'd63;
   localparam logic [6:0] FALL_POSITION = 7'd1;
-  localparam logic [6:0] CONFIRM_LAST  = FALL_POSITION + 7'd12;
+  localparam logic [6:0] FALL_LAST     = 7'd30;
+  localparam logic [6:0] CONFIRM_LAST  = FALL_POSITION + FALL_LAST;
   localparam logic [6:0] RISE_FIRST    = SYMBOL_LAST + 7'd1 - 7'd37;
-  localparam logic [6:0] RISE_LAST     = RISE_FIRST + 7'd12;
+  localparam logic [6:0] RISE_LAST     = RISE_FIRST + FALL_LAST;
   localparam logic [4:0] ARM_COUNT     = 5'd16;
+  localparam logic [23:0] MIN_POWER    = 24'd128;
 
   // phases of the 16-cycle sample slot
   localparam logic [3:0] PH_POP        = 4'd0;
@@ -150,6 +152,7 @@ module psync (
   logic [23:0]        larger;
   logic [23:0]        smaller;
   logic [27:0]        power_five;
+  logic               powered;
   logic [24:0]        level;
   logic               high;
   logic               keep;
@@ -641,6 +644,8 @@ module psync (
     larger     <= (abs_re > abs_im) ? abs_re : abs_im;
     smaller    <= (abs_re > abs_im) ? abs_im : abs_re;
     power_five <= 28'(new_power) + (28'(new_power) << 2);
+    // silence and noise of a few LSB hold the ratio up through the floor of the shifts
+    powered    <= new_power >= MIN_POWER;
   end
 
   always_ff @(posedge level_clk) begin
@@ -658,7 +663,7 @@ module psync (
   );
 
   always_ff @(posedge compare_clk) begin
-    high            <= ctx_c_trusted && ((28'(level) << 3) >= power_five);
+    high            <= ctx_c_trusted && powered && ((28'(level) << 3) >= power_five);
     keep            <= ctx_c_trusted && ((28'(level) << 3) >= (28'(new_power) << 2));
     cur_locked      <= locked[ctx_c_chan] && !ctx_c_gap;
     cur_run         <= ctx_c_gap ? 5'd0 : run[ctx_c_chan];
@@ -726,7 +731,8 @@ module psync (
   assign next_snap_re = high ? snap_base_re + 30'(new_re) : snap_base_re;
   assign next_snap_im = high ? snap_base_im + 30'(new_im) : snap_base_im;
 
-  // samples since the high run began, which happens 37 or 38 samples into S2 whatever the data
+  // samples since the high run began, which happens 37 or 38 samples into S2 whatever the data;
+  // a run that has not restarted times the frame for a fall up to FALL_LAST into the next symbol
   assign next_since_rise = (high && cur_run == 5'd0) ? 7'd0 : (cur_since_rise == 7'd127) ? cur_since_rise : cur_since_rise + 7'd1;
   assign rise_timed      = next_since_rise >= RISE_FIRST && next_since_rise <= RISE_LAST;
   assign rise_position   = next_since_rise - RISE_FIRST;
@@ -741,7 +747,8 @@ module psync (
     end
   end
 
-  // lock, confirmation and loss
+  // lock, confirmation and loss; the enable is taken with the configuration at an accepted S2,
+  // so a disabled channel does not lock and a locked one keeps its frame to its next S2
   always_comb begin
     next_locked       = cur_locked;
     stage_position    = cur_position;
@@ -749,9 +756,7 @@ module psync (
     stage_transformed = cur_transformed;
     stage_history_new = cur_history_new;
     stage_history_old = cur_history_old;
-    if (!enabled) begin
-      next_locked = 1'b0;
-    end else if (accept) begin
+    if (accept && enabled) begin
       next_locked    = 1'b1;
       stage_position = rise_timed ? rise_position : FALL_POSITION;
       stage_symbol   = 7'd0;
@@ -760,7 +765,7 @@ module psync (
         stage_history_new = 4'd0;
         stage_history_old = 4'd0;
       end
-    end else if (cur_locked && miss) begin
+    end else if (accept || (cur_locked && miss)) begin
       next_locked = 1'b0;
     end
   end

@@ -26,7 +26,7 @@ port                   dir  width  use
 ``fifo_valid``         in   1      a word is shown by the sample FIFO
 ``fifo_data``          in   28     {gap, chan[2:0], i[11:0], q[11:0]}
 ``fifo_pop``           out  1      takes the word shown, only in phase 0 of the sample slot
-``cfg_chan_en``        in   8      channel enables, read for every sample of the channel
+``cfg_chan_en``        in   8      channel enables, taken at S2 detection
 ``cfg_chan_mod``       in   16     two bits a channel, taken at S2 detection
 ``cfg_frame_len``      in   48     six bits a channel, taken at S2 detection
 ``ram_en``             out  1      ``psync_ram`` port 0 select
@@ -130,7 +130,7 @@ term                  value
 ``e``                 ``(|rr|^2 + |dr|^2) >> 1``, 25 bits
 ``P``, ``R``          ``P += (p - P) >> 2``, ``R += (e - R) >> 2`` (arithmetic shifts)
 ``level``             ``max(|Pre|,|Pim|) + (min >> 2) + (min >> 3)``, within -3% and +7% of ``|P|``
-``high``              ``8 level >= 5 R``
+``high``              ``8 level >= 5 R`` and ``R >= 128``
 ``keep``              ``8 level >= 4 R``
 ====================  ===========================================================
 
@@ -147,15 +147,121 @@ plateau of ``r[n] conj(r[n-32])`` lasts 43 samples, and the sum over it gives
 the frequency estimate. Before vectoring, both parts of the sum are shifted
 right by the smallest even amount that brings them below 2^15.
 
-Positions count 0 to 74 from the start of a symbol. The fall marks the end
-of S2 only roughly, because the first samples of the next symbol can hold the
-ratio up for a while. With 64-QAM data at 30 dB it came 0 to 5 samples after
-S2, and once 11. The start of the high run depends only on S1, S2, noise and
-the channel, and came 37 or 38 samples into S2 in 636 of 638 model runs at 20
-and 30 dB. The detector therefore counts the samples since the run began,
-and at the fall takes the run start as position 37 of S2 when that places the
-fall sample at position 0 to 12 of the next symbol. Otherwise (a dip in the
-plateau restarted the run) the fall sample is taken as position 1.
+Minimum power
+~~~~~~~~~~~~~
+
+``high`` needs ``R >= MIN_POWER = 128``. The comparison is made on the new
+power in ``PH_ABS`` and registered beside ``power_five``. Since ``rr`` is
+about ``x / 2`` for an input ``x`` in LSB, ``R`` is a leaky mean of
+``(|x[n]|^2 + |x[n-32]|^2) / 8``, and a steady input of complex rms ``a``
+gives ``R = a^2 / 4``; 128 is an rms of 22.6 LSB.
+
+Without the minimum the ratio passes on silence and on noise of a few LSB:
+with ``P = R = 0`` the test reads ``0 >= 0``, and the leak, which rounds
+``(e - R) >> 2`` down, holds ``R`` at 0 for every ``e`` below 4 and keeps
+``P`` and ``R`` at a few units, where a bias of a fraction of an LSB left by
+the floor of ``>> 4`` correlates with itself. Such a channel arms, and the
+first sample of S1 is taken as a fall. ``tests/units/psync/min_power.py``
+measures ``R`` on 400,000 samples of uniform integer noise of +-k LSB on I and
+Q, and counts the runs of 16 samples in a row that pass the ratio of ``high``
+without the minimum, each of which would arm the channel:
+
+=====================  ==========  =====================  ==============
+input                  largest R   largest R in a run     runs of 16
+=====================  ==========  =====================  ==============
+silence, +-1, +-2 LSB  0           0                      24,998
++-3 LSB                4           3                      21,341
++-4 LSB                5           5                      9,814
++-5 LSB                9           7                      2,638
++-6 LSB                12          10                     280
++-8 LSB                21          16                     21
++-12 LSB               46          33                     1
++-16 LSB               82          none                   0
++-32, +-80 LSB         328, 1,941  none                   0
+=====================  ==========  =====================  ==============
+
+On frames of S1, S2 and two random data symbols (500 S2 a row, every
+modulation) the smallest ``R`` of the 16 samples that arm the detector is
+0.0616 ``A^2`` without noise (S2 is fixed) and at least 0.0423 ``A^2`` at 10
+dB, for data symbols of rms ``A``; S2 carries 24 of the 50 subcarriers, so its
+mean ``R`` is 0.12 ``A^2``.
+
+Every case sends its data symbols at an rms of 400 LSB or more (level 1 or
+1.3, :doc:`model`), which gives at least 9,856 without noise and 6,768 at
+10 dB on the arming samples. The threshold of 128 lies
+
+- 11.5 dB above the largest ``R`` of noise up to +-5 LSB (9), where a run of
+  16 comes every 150 samples or sooner, and 5.9 dB above the largest ``R`` of any run of noise that
+  passed the ratio 16 times (33, at +-12 LSB);
+- 17.2 dB below the weakest arming sample of the cases' level at 10 dB (18.9
+  dB without noise), 11.2 dB below it at the transmitter's default rms of 200
+  LSB, and 8.7 dB below it at the 150 LSB of the detector study below.
+
+Below a data-symbol rms of about 34 LSB (21 dB under the cases' level) a
+channel does not lock. Without noise, 100 frames at 33 LSB gave no S2, at 34
+LSB 40 and at 35 LSB all 100; at 20 dB, 22, 98 and 100 at 33, 35 and 36 LSB.
+Noise adds to ``R``, so at 10 dB some S2 are found down to 30 LSB.
+
+Timing from the rise
+~~~~~~~~~~~~~~~~~~~~
+
+Positions count 0 to 74 from the start of a symbol. The fall marks the end of
+S2 only roughly, because the first samples of the next symbol can hold the
+ratio up for a while. The start of the high run depends only on S1, S2, noise
+and the channel, and comes 37 or 38 samples into S2 unless a dip in the
+plateau restarts the run. The detector counts the samples since the run
+began (``since_rise``, up to 127), and at the fall takes the run start as
+position 37 of S2 when that places the fall sample at position 0 to
+``FALL_LAST = 30`` of the next symbol (``since_rise`` from 38 to 68), that is
+whenever the run has not restarted. Otherwise (a restarted run, which is
+shorter) the fall sample is taken as position 1 (``FALL_POSITION``).
+
+The window has an upper bound in the structure. The stage-one writes of the
+first data symbol start at position ``SECOND_HALF = 40``: a searching channel
+must be timed before then, and a locked channel must confirm before then,
+because it writes the symbol after S2 from position 40 with its old timing.
+A locked channel's position is at most one sample ahead of the true one (after
+a frame timed by a fall at position 0), so it accepts up to
+``CONFIRM_LAST = FALL_POSITION + FALL_LAST``, one more than the rise, and
+``CONFIRM_LAST <= 39`` gives ``FALL_LAST <= 38``.
+Within that, a fall by position 36 has the new frequency, which takes effect
+four samples later, on the whole second half of the window, and
+``since_rise`` reaches 68 of its 127.
+
+The needed length comes from the delay of the fall on random data.
+``tests/units/psync/fall_delay.py`` runs the model on frames of S1, S2 and two
+data symbols of uniformly random bits, back to back at an rms of 400 LSB
+with a random offset of up to 0.3 subcarrier, 4,000 S2 a row (seed 2024), and
+on frames of the transmitter with one codeword each:
+
+=======  =========  ======  ==============  ==============  ================
+data     noise      S2      run start at    falls past 12   largest fall
+                            37 or 38
+=======  =========  ======  ==============  ==============  ================
+QPSK     none       4,000   4,000           5               22
+QPSK     30 dB      4,000   4,000           4               16
+QPSK     20 dB      4,000   3,982           3               14
+QPSK     10 dB      4,000   845             2               15
+QPSK     frames     4,040   4,040           0               11
+16-QAM   none       4,000   4,000           4               17
+16-QAM   30 dB      4,000   4,000           2               13
+16-QAM   20 dB      4,000   3,980           4               17
+16-QAM   10 dB      4,000   907             5               16
+16-QAM   frames     4,040   4,040           0               11
+64-QAM   none       4,000   4,000           2               16
+64-QAM   30 dB      4,000   4,000           2               14
+64-QAM   20 dB      4,000   3,988           2               13
+64-QAM   10 dB      4,000   860             3               16
+64-QAM   frames     4,040   4,040           5               16
+=======  =========  ======  ==============  ==============  ================
+
+The largest delay seen is 22 samples. A run of 20,000 S2 a row (240,000 S2
+of random data) gave the same largest value; past 12 the share of falls
+drops by about 1.6 a sample, from 7.7e-4 beyond 12 to 1.2e-5 at 22 or more,
+which extrapolates to about 2e-7 an S2 for a fall past 30. ``FALL_LAST = 30`` leaves 8 samples over
+the largest delay seen and 8 under the bound (``CONFIRM_LAST`` 31 against
+39). At 10 dB most runs restart on the plateau, and those frames are timed by
+the fall.
 
 Frame tracking
 --------------
@@ -163,15 +269,24 @@ Frame tracking
 ======================  =====================================================================
 event                   action
 ======================  =====================================================================
-fall while searching    lock, with the fall sample in data symbol 0 at the position given
-                        above, the configuration taken, ``sym_valid`` and descriptor
-                        history cleared
+fall while searching    accepted: if the channel is enabled, lock, with the fall sample in
+                        data symbol 0 at the position given above, the configuration taken,
+                        ``sym_valid`` and descriptor history cleared
 fall while locked       accepted in the S2 of the frame after position 71, or in the next
-                        symbol up to position 13, then as above with history kept
-no fall by position 13  lock lost, at position 13 of the symbol after the expected S2
-channel disabled        lock lost on the channel's next sample
+                        symbol up to position 31 (``CONFIRM_LAST``); if the channel is
+                        enabled, then as above with history kept
+accepted fall, channel  no lock: a searching channel stays searching, a locked one loses
+disabled                its lock at the fall; no frequency estimate, configuration kept
+no fall by position 31  lock lost, at position 31 of the symbol after the expected S2
 gap word                lock lost on every channel, run counters and fill counters cleared
 ======================  =====================================================================
+
+``cfg_chan_en`` is read only at an accepted fall, with modulation and frame
+length, so an enable written during a frame changes nothing until the next
+S2: a channel disabled after its S2 tracks the frame to its end and loses its
+lock at the fall of the next S2 (or at position 31 after it if none is
+found), and a channel enabled during a frame locks at its next S2. The frequency estimate is requested only at an accepted fall of
+an enabled channel.
 
 A frame of ``D`` data symbols is tracked as symbols 0 to ``D - 1`` (data),
 ``D`` (S1) and ``D + 1`` (S2). Falls outside the acceptance window are
@@ -271,7 +386,7 @@ instance                                  enable                                
 ``u_cg_handover``                         ``PH_HANDOVER``                                         17
 ``u_cg_input``                            ``fifo_pop``                                            28
 ``u_cg_level``                            ``PH_LEVEL``                                            25
-``u_cg_magnitude``                        ``PH_ABS``                                              76
+``u_cg_magnitude``                        ``PH_ABS``                                              77
 ``u_cg_past``                             ``PH_PAST``                                             96
 ``u_cg_prod_energy``                      phases 10 to 13                                         26
 ``u_cg_prod_im``                          phases 8 and 9                                          25
@@ -316,8 +431,8 @@ stream         content                                                       wor
 ``shared``     eight channels with 0 to 19 idle cycles between words,        7680   51       match
                20 dB, CFO -0.3 to +0.3, channel 6 disabled, a gap word
 ``aligned``    eight symbol-aligned channels at 20 dB, frames of 2           6640   64       match
-``low``        channel 5 alone at 10 dB, 64-QAM, two frames timed by the     1345   15       match
-               rise and two by the fall
+``low``        channel 5 alone at 10 dB, 64-QAM, every S2 timed by the       1345   15       match
+               fall
 ``staggered``  odd channels half a symbol (37 samples) behind even ones,     6640   64       match
                so that stage-one writes meet transform results on port 0
                of the same SRAM; 500 such cycles, longest job 377 cycles
@@ -332,17 +447,54 @@ simulator (``staggered`` was run in Verilator only). The
 ``aligned`` stream found the two vectorings in flight, which the first
 version did not allow, when the assertion on waiting requests stopped the run.
 
-``tests/units/psync`` runs ``psync`` alone on 6,108 sample words written by
-``stimulus.py`` into ``tests/cases/psync_unit`` from the model: random and
-full-scale words, small words whose leak rounds a negative sum, a gap word,
-two frame streams that lock and move the frequency, and idle slots between
-words. At every update the bench compares ``corr_re``, ``corr_im`` and
-``power`` of the updated channel exactly with ``model/psync.py`` and checks
-that the other seven channels keep theirs. ``make -C tests/units/psync``
+``tests/units/psync`` runs ``psync`` alone on 17,658 sample words written by
+``stimulus.py`` into ``tests/cases/psync_unit`` from the model. The first
+6,108 are random and full-scale words, small words whose leak rounds a
+negative sum, a gap word, two frame streams that lock and move the frequency,
+and idle slots between words. The other 11,550 start with a gap word and give
+six channels, in turn, frames of three data symbols that show the rules of
+the detector and the frame tracker:
+
+=======  ===========================================================================  ============
+channel  stream                                                                       rule
+=======  ===========================================================================  ============
+0        150 zero samples, two frames and the closing S1 and S2, then zeros           ``R >= 128``
+2        the same with uniform noise of +-3 LSB for the zeros                         ``R >= 128``
+3        a random data symbol, then two frames whose first data symbol makes the      window
+         fall come 16 samples into it: locked and confirmed, both timed by the rise
+5        three frames at an rms of 80 LSB and 20 dB, which lock                       ``R >= 128``
+6        three frames, disabled 100 samples after the first S2 and enabled 100        enable
+         after the second: the first frame is tracked, the lock is lost at the
+         second S2 and taken again at the third
+7        three frames, disabled to 100 samples after the first S2: locked at the      enable
+         second
+=======  ===========================================================================  ============
+
+Channels 6 and 7 also lead with 150 zero samples (7 disabled). Every channel ends in zeros or noise long
+enough for the lock to be lost after the closing sync symbols. The case holds
+the enable of every word, which the bench shows on ``cfg_chan_en`` while the
+word is decided. At every update the bench compares ``corr_re``, ``corr_im``
+and ``power`` of the updated channel exactly with ``model/psync.py`` and
+checks that the other seven channels keep theirs; after every decision it
+compares the lock of all eight channels and the position, symbol, frame
+length and modulation of the decided channel. ``make -C tests/units/psync``
 checks that the committed case is what the model writes today and runs the
 bench in the simulator and in Verilator. ``make -C tests/units/psync
 mutant-2`` shows it failing on bit 0 of channel 4's ``corr_im`` stuck at 0,
-on channel 4 alone.
+on channel 4 alone. ``make -C tests/units/psync rules-before`` runs it in
+Verilator on the RTL with each rule undone
+(``tests/cases/psync_rules/before_*.patch``), and checks
+that it fails on the channels of the rule and first on one of them:
+
+===============  ===================================  ================================================
+patch            RTL                                  first failure; channels that fail
+===============  ===================================  ================================================
+``min_power``    ``high`` without ``R >= 128``        word 6,505, channel 2 locked in noise; 0, 2, 6
+``fall_window``  ``FALL_LAST = 12``                   word 7,556, channel 3 timed by the fall; 3, and
+                                                      every channel at its loss of lock after the end
+``enable``       lock dropped on every sample of a    word 8,511, channel 6 unlocked in its frame; 6
+                 disabled channel
+===============  ===================================  ================================================
 
 ``tests/units/psync_fft/detector.py`` runs the model alone on 30
 single-channel streams for each modulation and noise level (random CFO within
@@ -354,12 +506,12 @@ the window moved to positions 11 to 74.
 =======  =====  ======  ======  =====  =======  =========================  =================
 data     SNR    S2      missed  false  by rise  window start: count        CFO error rms/max
 =======  =====  ======  ======  =====  =======  =========================  =================
-QPSK     20 dB  120     0       0      115      6: 1, 7: 5, 8: 48, 9: 66   0.0071 / 0.0170
-QPSK     15 dB  120     0       0      90       6: 1, 7: 19, 8: 39, 9: 61  0.0128 / 0.0304
-QPSK     10 dB  120     1       0      23       4 to 9: 114, 10 to 12: 5   0.0248 / 0.0561
-64-QAM   20 dB  120     0       0      102      6: 1, 7: 18, 8: 48, 9: 53  0.0069 / 0.0176
-64-QAM   15 dB  120     0       0      89       6: 1, 7: 24, 8: 34, 9: 61  0.0130 / 0.0304
-64-QAM   10 dB  120     2       0      21       4 to 9: 106, 10 to 12: 12  0.0248 / 0.0561
+QPSK     20 dB  120     0       0      65       6: 1, 7: 55, 8: 49, 9: 15  0.0070 / 0.0159
+QPSK     15 dB  120     0       0      51       6: 1, 7: 65, 8: 32, 9: 22  0.0129 / 0.0301
+QPSK     10 dB  120     2       0      17       4 to 9: 114, 10 to 12: 4   0.0247 / 0.0554
+64-QAM   20 dB  120     0       0      83       6: 1, 7: 37, 8: 48, 9: 34  0.0068 / 0.0159
+64-QAM   15 dB  120     0       0      70       6: 1, 7: 46, 8: 32, 9: 41  0.0129 / 0.0301
+64-QAM   10 dB  120     2       0      18       4 to 9: 108, 10 to 12: 10  0.0247 / 0.0556
 =======  =====  ======  ======  =====  =======  =========================  =================
 
 The window start is the sample of the symbol at which the FFT window begins,
@@ -367,9 +519,8 @@ and the body proper begins at 11. Channel delay spread, fading and sample
 clock offset were not part of these runs.
 
 The chain of unit models in ``model/receiver.py``, run with ``model/fft.py``
-for stages 2 to 6, decoded all 68 packets of the cases ``workload``,
-``stopreset``, ``aligned``, ``codeword_end``, ``rs_errors`` and ``pair`` in
-``tests/cases/``, which include fading and CFO up to 0.04 spacing.
+for stages 2 to 6, decodes all 123 packets of the nine cases in
+``tests/cases/``, which include fading and CFO up to 0.75 spacing.
 
 Limits
 ------
@@ -378,10 +529,15 @@ Limits
   (4,000 registers), of which the CORDIC is 4,900, and met 12 ns by the
   estimate of the tool. Most of the rest is the state of eight channels (about
   245 bits each) with its read multiplexers.
-- The window starts 2 to 3 samples early in the usual case and up to 5 early
+- The window starts 2 to 4 samples early in the usual case and up to 5 early
   at 15 and 20 dB. At 10 dB the frame is mostly timed by the fall, and a
   window can start up to one sample late.
 - A channel that carries a steady 32-periodic signal stays armed, and its
   frequency sum wraps. No such signal is expected on the air.
-- After the sync symbols that end a transmission, the lock is lost at
-  position 13 of the symbol after the next expected S2.
+- After the sync symbols that end a transmission, the channel tracks one more
+  frame of its length ``D`` and loses the lock at position 31 of the symbol
+  after that frame's expected S2: with the closing S2 timed by the rise, on
+  the ``75 (D + 2) + 32``-th sample after the closing S2.
+- A searching channel holds the frequency of its last lock (0 after a reset)
+  until four samples after the fall, so a late fall leaves more of the first
+  data symbol's window derotated with it.

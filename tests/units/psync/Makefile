@@ -11,3 +11,40 @@ MUTANT_LINE := ^MISMATCH update [0-9]* channel 4:
 MUTANT_ONLY := ^MISMATCH update [0-9]* channel 4: 
 
 include ../unit.mk
+
+# The bench on the RTL as it was before each rule of the detector and the frame
+# tracker (tests/cases/psync_rules/before_RULE.patch), in Verilator: it must fail on every channel whose
+# stream shows the rule, and first on one of them. The window also moves the
+# loss of lock after the closing sync symbols, so that other channels fail
+# later as well.
+RULES := min_power fall_window enable
+channels_min_power := 0 2 6
+channels_fall_window := 3
+channels_enable := 6
+RULES_DIR := $(abspath $(BUILD))/rules
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: rules-before $(RULES:%=rule-before-%)
+
+rules-before: $(RULES:%=rule-before-%)
+
+$(RULES:%=rule-before-%): rule-before-%:
+	rm -rf $(RULES_DIR)/$*
+	mkdir -p $(RULES_DIR)/$*
+	patch --batch --no-backup-if-mismatch -o $(RULES_DIR)/$*/psync.sv $(ROOT)/rtl/psync.sv < $(ROOT)/tests/cases/psync_rules/before_$*.patch
+	sed 's#^rtl/psync.sv$$#$(RULES_DIR)/$*/psync.sv#' files.f > $(RULES_DIR)/$*/files.f
+	grep -qx '$(RULES_DIR)/$*/psync.sv' $(RULES_DIR)/$*/files.f
+	$(call verilate,$(RULES_DIR)/$*,$(RULES_DIR)/$*/files.f)
+	cd $(ROOT) && { $(RULES_DIR)/$*/verilator/sim > $(RULES_DIR)/$*/verilator.log 2>&1 || true; }
+	log=$(RULES_DIR)/$*/verilator.log; \
+	grep -q '^[0-9]* passed, [0-9]* failed' $$log || { echo "rule-before-$*: the bench did not finish"; exit 1; }; \
+	if grep -q '^BENCH PASS' $$log; then echo "rule-before-$*: the bench passed"; exit 1; fi; \
+	for channel in $(channels_$*); do \
+	  grep -q "^FAILED channel $$channel: " $$log || { echo "rule-before-$*: channel $$channel did not fail"; exit 1; }; \
+	done; \
+	grep -m 1 '^MISMATCH' $$log | grep -q '^MISMATCH update [0-9]* channel [$(subst $(space),,$(channels_$*))]: ' \
+	  || { echo "rule-before-$*: the first failure is not on channels $(channels_$*)"; exit 1; }; \
+	grep -H -m 1 '^MISMATCH' $$log; \
+	grep -H '^FAILED channel\|^[0-9]* passed, [0-9]* failed' $$log
+	@echo "rule-before-$*: the bench fails as expected"

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import os
 import sys
 
@@ -8,6 +9,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 import channel as chan  # noqa: E402
+import format as fmt  # noqa: E402
 import psync  # noqa: E402
 import transmitter  # noqa: E402
 
@@ -19,6 +21,8 @@ SAMPLE_MAX = 2047
 ENABLE = 0xFF
 MODULATION = sum((number % 3) << (2 * number) for number in range(8))
 FRAME_LEN = sum(3 << (6 * number) for number in range(8))
+DATA_SYMBOLS = 3
+RULES_RMS = 400.0
 
 # full-scale and least-significant corners, each held for a run of samples
 CORNERS = [
@@ -29,6 +33,46 @@ CORNERS = [
 
 def word(number, i, q, gap=0):
     return (gap << 27) | (int(number) << 24) | ((int(i) & 0xFFF) << 12) | (int(q) & 0xFFF)
+
+
+def symbols_samples(symbols, rms=RULES_RMS):
+    return np.concatenate([transmitter.ofdm_symbol(bins, rms) for bins in symbols])
+
+
+def random_symbol(rng, modulation=fmt.MOD_64QAM):
+    bits = rng.integers(0, 2, size=(fmt.pairs_per_symbol(modulation), 2))
+    return transmitter.data_symbol_bins([(int(a), int(b)) for a, b in bits], modulation)
+
+
+def frames(rng, count, first=None):
+    # frames of S1, S2 and random data, the first data symbol given if first is set, and the
+    # closing S1 and S2
+    symbols = []
+    for _ in range(count):
+        symbols.extend([fmt.S1_BINS, fmt.S2_BINS])
+        symbols.extend([first if first is not None else random_symbol(rng)]
+                       + [random_symbol(rng) for _ in range(DATA_SYMBOLS - 1)])
+    return symbols + [fmt.S1_BINS, fmt.S2_BINS]
+
+
+def late_symbol(rng):
+    # a data symbol after which the S2 run falls late, past position 12 of the symbol, with no
+    # noise; the rise times it, which a window of 12 samples did not
+    unit = psync.Psync()
+    lead = chan.quantize(symbols_samples([random_symbol(rng), fmt.S1_BINS, fmt.S2_BINS]))
+    for value in lead:
+        unit.push(word(0, value.real, value.imag))
+    while True:
+        symbol = random_symbol(rng)
+        trial = copy.deepcopy(unit)
+        channel = trial.channels[0]
+        for position, value in enumerate(chan.quantize(symbols_samples([symbol]))):
+            armed = channel.run == psync.ARM_COUNT
+            trial.push(word(0, value.real, value.imag))
+            if armed and channel.run == 0:
+                break
+        if 13 <= position <= psync.FALL_LAST - 8:
+            return symbol, position
 
 
 def noise(rng, count):
@@ -83,33 +127,92 @@ def stream(rng):
     return words
 
 
+def rules(rng):
+    # Six channels from a gap word on, each with its own delay line and frames of three data
+    # symbols at an rms of 400 LSB unless said:
+    #   0: 150 zero samples, two frames, the closing sync symbols and zeros (minimum power)
+    #   2: the same with uniform noise of +-3 LSB for the zeros (minimum power)
+    #   3: two frames whose first data symbols make the S2 fall late (window timed by the rise)
+    #   5: three frames at an rms of 80 LSB and 20 dB, which must lock (minimum power)
+    #   6: three frames, disabled after the first S2 and enabled again after the second (enable)
+    #   7: three frames, disabled until after the first S2 (enable)
+    # Each ends with zeros long enough for the lock to be lost after the closing S2.
+    lead = 150
+    tail = 500
+    late, fall = late_symbol(rng)
+    streams = {
+        0: np.concatenate([np.zeros(lead), chan.quantize(symbols_samples(frames(rng, 2))), np.zeros(tail)]),
+        2: np.concatenate([rng.integers(-3, 4, lead) + 1j * rng.integers(-3, 4, lead),
+                           chan.quantize(symbols_samples(frames(rng, 2))),
+                           rng.integers(-3, 4, tail) + 1j * rng.integers(-3, 4, tail)]),
+        3: np.concatenate([chan.quantize(symbols_samples([random_symbol(rng)] + frames(rng, 2, late))),
+                           np.zeros(tail)]),
+        6: np.concatenate([np.zeros(lead), chan.quantize(symbols_samples(frames(rng, 3))), np.zeros(tail)]),
+        7: np.concatenate([np.zeros(lead), chan.quantize(symbols_samples(frames(rng, 3))), np.zeros(tail)]),
+    }
+    weak = transmitter.transmit(transmitter.ChannelPlan(5, 0, DATA_SYMBOLS, 3, 51), 80.0)[0]
+    streams[5] = chan.quantize(chan.apply_channel(weak, lead + len(weak) + tail, lead, 20.0, 0.1, rms=80.0, seed=52))
+    length = max(len(stream) for stream in streams.values())
+    words = []
+    enables = []
+    frame = (DATA_SYMBOLS + 2) * fmt.SYMBOL_LEN
+    for index in range(length):
+        enable = ENABLE
+        # channel 6 from 100 samples after its first S2 to 100 after its second
+        if lead + 2 * fmt.SYMBOL_LEN + 100 <= index < lead + frame + 2 * fmt.SYMBOL_LEN + 100:
+            enable &= ~(1 << 6)
+        # channel 7 up to 100 samples after its first S2
+        if index < lead + 2 * fmt.SYMBOL_LEN + 100:
+            enable &= ~(1 << 7)
+        for number, stream in streams.items():
+            value = stream[index] if index < len(stream) else 0
+            words.append(word(number, value.real, value.imag, gap=int(index == 0 and number == 0)))
+            enables.append(enable)
+    return words, enables, fall
+
+
 def main(folder):
     rng = np.random.default_rng(SEED)
     words = stream(rng)
 
     # idle cycles before a word is shown, mostly none
     slack = [int(rng.integers(1, 40)) if rng.random() < 0.25 else 0 for _ in words]
+    enables = [ENABLE] * len(words)
+
+    # the rules of the detector and the frame tracker, every word shown at once
+    first_rule = len(words)
+    more, more_enables, fall = rules(rng)
+    words += more
+    enables += more_enables
+    slack += [0] * len(more)
 
     unit = psync.Psync()
     expected = []
-    for data in words:
-        unit.push(data, ENABLE, MODULATION, FRAME_LEN)
+    placed = []
+    for data, enable in zip(words, enables):
+        before = len(unit.events)
+        unit.push(data, enable, MODULATION, FRAME_LEN)
         number = (data >> 24) & 7
         sums = unit.channels[number]
+        # the position that an accepted fall gave to its own sample
+        placed += [(event, sums.position - 1) for event in unit.events[before:] if event[1] in ("lock", "confirm")]
+        # the sums, then the lock of every channel and the frame state of this one
         expected.append((number << 84) | ((sums.corr_re & 0x1FFFFFF) << 56)
-                        | ((sums.corr_im & 0x1FFFFFF) << 28) | (sums.power & 0x1FFFFFF))
+                        | ((sums.corr_im & 0x1FFFFFF) << 28) | (sums.power & 0x1FFFFFF)
+                        | (unit.lock() << 88) | (sums.position << 96) | (sums.symbol << 104)
+                        | (sums.frame_len << 112) | (sums.modulation << 120))
         assert -(1 << 24) <= sums.corr_re < (1 << 24) and -(1 << 24) <= sums.corr_im < (1 << 24)
         assert 0 <= sums.power < (1 << 24)
 
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "words.hex"), "w") as handle:
         print(HEADER, file=handle)
-        for data, idle in zip(words, slack):
-            print(f"{idle:02x}{data:07x}", file=handle)
+        for data, idle, enable in zip(words, slack, enables):
+            print(f"{enable:02x}{idle:02x}{data:07x}", file=handle)
     with open(os.path.join(folder, "expected.hex"), "w") as handle:
         print(HEADER, file=handle)
         for value in expected:
-            print(f"{value:022x}", file=handle)
+            print(f"{value:032x}", file=handle)
     with open(os.path.join(folder, "config.hex"), "w") as handle:
         print(HEADER, file=handle)
         for value in (len(words), ENABLE, MODULATION, FRAME_LEN):
@@ -118,6 +221,14 @@ def main(folder):
     locks = [event for event in unit.events if event[1] in ("lock", "confirm")]
     print(f"{len(words)} words, {len(locks)} locks and confirmations, "
           f"frequencies {[c.freq for c in unit.channels]}")
+    print(f"rules from word {first_rule}, late fall at position {fall}")
+    for event in unit.events:
+        if event[0] >= first_rule:
+            print("event", *event, *[position for other, position in placed if other == event])
+    # channel 3 must lock and confirm on late falls timed by the rise
+    late = [(event[1], position) for event, position in placed
+            if event[0] >= first_rule and event[2] == 3 and event[3] == "rise" and position > 12]
+    assert ("lock", fall) in late and ("confirm", fall) in late, late
 
 
 if __name__ == "__main__":
