@@ -90,7 +90,31 @@ Bits outside the fields read as zero, and writes to them have no effect.
 QPSK. Frame length is the number of data symbols (2 to 63; smaller values are
 taken as 2). A channel takes its configuration when it detects the second
 synchronization symbol of a frame and keeps it to the frame's end, so a write
-never changes a frame in progress. A disabled channel does not lock.
+never changes a frame in progress. The enable is taken with it: a disabled
+channel does not lock, and a channel disabled during a frame delivers that
+frame and loses its lock at its next S2.
+
+Lock and frames
+~~~~~~~~~~~~~~~
+
+A channel locks at the S2 of a frame and keeps its lock while each following
+S2 comes where the frame length puts it, up to 31 samples late. It does not
+lock on silence, nor on input weaker than a data-symbol rms of about 34 LSB
+(:doc:`units/psync`). After the S1 and S2 that close a transmission, the
+channel keeps its lock through one more frame of its configured length ``D``,
+and loses it at the channel's sample ``75 (D + 2) + 32`` or ``+ 33`` counted
+from the first sample after the closing S2. A gap word drops the lock of every
+channel.
+
+A frame whose first data symbol carries no pilots gives no packet, and neither
+does any later frame of the channel until a frame's first data symbol has
+pilots again. A first data symbol is taken as having pilots when, summed over
+its eight pilots ``P1`` and those of the two symbols after it (``P2``,
+``P3``), ``Re(P1 conj(P2) + P2 conj(P3))`` is at least 3/4 of ``|P1|^2`` and
+``|P1|^2`` is at least 2^9, in the units of :doc:`units/tracker` (Frame
+presence). Silence after a closing S2 therefore gives no packet. Noise gives
+none in most windows, and in a few per cent of them passes and gives packets
+with ``tuser`` set.
 
 The counters wrap at 2^32 and are cleared by a core reset. ``LOCK``, the
 counters, ``EVENTS`` and ``IRQ_STATUS`` are kept in the core domain. They read
