@@ -5,6 +5,7 @@
     "rtl/clkctl.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/reset_mux.sv",
     "rtl/cordic.sv",
     "rtl/core_status.sv",
     "rtl/deint.sv",

@@ -21,6 +21,7 @@ module clkctl (
   logic       release_ready;
   logic       sync_rst_n_q;
   logic       async_rst_n_q;
+  logic       reset;
 
   // clock selection and root gate
   clock_mux u_clock_mux (
@@ -97,7 +98,14 @@ module clkctl (
   end
 
   // outputs
-  assign rst_n      = scan_mode ? rst_in_n : async_rst_n_q;
+  reset_mux u_reset_mux (
+    .rst0_n (async_rst_n_q),
+    .rst1_n (rst_in_n),
+    .select (scan_mode),
+    .reset  (reset)
+  );
+
+  assign rst_n      = ~reset;
   assign rst_sync_n = scan_mode ? rst_in_n : sync_rst_n_q;
 
   // taken from the register, so that the reset net keeps only its reset pins
