@@ -127,7 +127,7 @@ reason = "byte addresses are word aligned, and no register has fields in these d
 
 [[coverage.exclude]]
 module = "clkctl"
-text = ["scan_mode ? rst_in_n : async_rst_n_q", "scan_mode ? rst_in_n : sync_rst_n_q"]
+text = ["scan_mode ? rst_in_n : sync_rst_n_q"]
 reason = "scan_mode is held at 0 in functional mode, and the scan arm of the reset select serves scan test alone, which the scan shift check simulates on the netlist rather than the RTL"
 
 [[coverage.exclude]]
