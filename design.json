@@ -113,15 +113,15 @@
     "plusargs": [
       "+test=workload",
       "+test=stopreset +then=stopreset8",
-      "+test=reset_alone",
-      "+test=aligned",
+      "+test=reset_alone +then=reset_reads",
+      "+test=aligned +then=lead_zero+lead_noise",
       "+test=codeword_end +then=corners",
-      "+test=rs_errors",
-      "+test=stops",
+      "+test=rs_errors +then=tail_zero+tail_noise20+tail_noise40",
+      "+test=stops +then=late_first+late_locked",
       "+test=stop_reset_order +then=smp_reset8",
       "+test=copyout +then=rec_lost",
       "+test=gap +then=restart_edge",
-      "+test=backpressure",
+      "+test=backpressure +then=disable",
       "+test=registers"
     ]
   },

@@ -274,6 +274,38 @@ run                    case          drives and checks                          
                                      written while ``core`` is stopped, and one accepted as
                                      ``cfg`` stops (six offsets), each acts exactly once;
                                      ``CHCFG`` defaults after a ``cfg`` reset while stopped
+``lead_zero``          lead_zero     channel 0 at full rate after 100 samples of zeros; both      psync
+                                     packets with ``tuser`` clear, ``DECODED``, ``FAILED`` 0,
+                                     no drop, no loss, one gap
+``lead_noise``         lead_noise    the same after 100 samples of uniform noise of +-4 LSB       psync
+``tail_zero``          tail_zero     channel 0 at full rate, one frame and the closing            psync
+                                     synchronization symbols, then 900 samples of zeros; one
+                                     packet, ``LOCK[0]`` low at the end of the stream, and
+                                     50 us later ``DECODED`` 1, ``FAILED`` 0, ``EVENTS[1]``
+                                     and ``EVENTS[3]`` clear and ``irq`` low with
+                                     ``IRQ_ENABLE`` at 0xA
+``tail_noise20``       tail_noise20  the same with uniform noise of +-20 LSB in the tail           psync
+``tail_noise40``       tail_noise40  the same with uniform noise of +-40 LSB in the tail           psync
+``late_first``         late_first    channel 0 at full rate, three frames, the high run of the      psync
+                                     detector ending 17 samples into data symbol 0 at the first
+                                     S2; every packet, no drop, no loss, one gap
+``late_locked``        late_locked   the same with the run ending 15 samples into data symbol 0    psync
+                                     at the S2 of frame 1, while the channel is locked
+``disable``            disable       channel 2 at full rate; ``CHCFG[2]`` written with enable 0    interface
+                                     at sample 160 of frame 0, 800 of frame 2 and 1200 of frame
+                                     4, and with enable 1 again at sample 400 of the frame
+                                     that follows; the lock holds to the next S2, is low 150
+                                     samples after its start and stays low while the channel
+                                     is disabled; the packets of frames 0, 2 and 4 and no others
+``reset_reads``        reset_reads   channel 6 at full rate; after the first packet (``LOCK``,      interface
+                                     ``EVENTS`` 0x5, ``DECODED`` 1, ``GAPS`` 1) a ``core``
+                                     reset asserted while ``core`` is stopped, with ``LOCK``,
+                                     ``EVENTS``, ``IRQ_STATUS`` and the six counters read 1 us
+                                     later; after the lock on the closing synchronization
+                                     symbols a ``core`` reset with the clock running, falling
+                                     after the ``core_clk`` edge in the middle of a ``cfg_clk``
+                                     cycle, with the same reads taken from the second
+                                     ``cfg_clk`` edge after the fall; every read zero with OKAY
 =====================  ============  ===========================================================  ==========
 
 ``rec`` reset during copy-out assumes that the copier writes words as the
@@ -290,9 +322,13 @@ Sign-off takes at most twelve runs, so ``corners`` follows ``codeword_end``
 in one simulation, chosen by ``+test=codeword_end +then=corners``, and in the
 same way ``stopreset8`` follows ``stopreset``, ``smp_reset8`` follows
 ``stop_reset_order``, ``restart_edge`` follows ``gap`` and ``rec_lost``
-follows ``copyout``. Once the first
-run has passed its checks, the bench applies a second power-on reset, loads
-the second run's case and counts its cycles and packets from zero, and the
+follows ``copyout``. Several runs can follow, joined by ``+``: ``lead_zero``
+and ``lead_noise`` follow ``aligned`` (``+test=aligned
++then=lead_zero+lead_noise``), the three tail runs follow ``rs_errors``,
+``late_first`` and ``late_locked`` follow ``stops``, ``disable`` follows
+``backpressure`` and ``reset_reads`` follows ``reset_alone``. Once a
+run has passed its checks, the bench applies another power-on reset, loads
+the next run's case and counts its cycles and packets from zero, and the
 watchdog limit applies to each case on its own.
 
 The case ``corners`` gathers conditions that no other case produces. Its four
@@ -331,9 +367,9 @@ to the write. The cycles are counted from the first ``cfg_clk`` edge after the
 reset input rises, at which the write is presented. A ``cfg`` reset ends at
 the fifth edge, where the readies rise, so the write must be taken at the
 sixth edge, 5 cycles after the first. Every strict run (``workload``,
-``aligned``, ``codeword_end``, ``rs_errors``, ``pair``, ``corners``) also
-compares ``DECODED``, ``CORRECTED`` and ``FAILED`` with ``counters.hex`` of
-its case.
+``aligned``, ``codeword_end``, ``rs_errors``, ``pair``, ``corners`` and the
+runs added after them, from ``lead_zero`` to ``disable``) also compares
+``DECODED``, ``CORRECTED`` and ``FAILED`` with ``counters.hex`` of its case.
 After a reset of another domain the ``cfg`` port is not reset, and the limit
 of six cycles is kept as a bound.
 

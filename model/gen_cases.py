@@ -23,10 +23,11 @@ RESERVED = 3
 
 
 def lane(channel, modulation, frame_len, frames, snr, cfo, offset, doppler=0.0, k_factor=None, corrupt=None,
-         noisy=False, absent_sync=(), bursts=(), level=1.0):
+         noisy=False, absent_sync=(), bursts=(), level=1.0, lead=None, tail=None, disabled=(), reference="chain"):
     return dict(channel=channel, modulation=modulation, frame_len=frame_len, frames=frames, snr=snr,
                 cfo=cfo, offset=offset, doppler=doppler, k_factor=k_factor, corrupt=corrupt or {}, noisy=noisy,
-                absent_sync=absent_sync, bursts=bursts, level=level)
+                absent_sync=absent_sync, bursts=bursts, level=level, lead=lead, tail=tail, disabled=disabled,
+                reference=reference)
 
 
 CASES = [
@@ -76,7 +77,40 @@ CASES = [
         lane(0, QAM64, 13, 2, 40, 0.01, 17, bursts=((0, 2),), level=1.3),
         lane(5, QAM64, 13, 2, 25, 0.02, 41, 0.08, 3),
     ]),
+    dict(name="lead_zero", stream="full", seed=20, lanes=[
+        lane(0, QPSK, 13, 2, 30, 0.01, 100, lead=0, reference="float"),
+    ]),
+    dict(name="lead_noise", stream="full", seed=21, lanes=[
+        lane(0, QPSK, 13, 2, 30, 0.01, 100, lead=4, reference="float"),
+    ]),
+    dict(name="tail_zero", stream="full", seed=22, lanes=[
+        lane(0, QAM64, 5, 1, 30, 0.01, 9, tail=(900, 0), reference="float"),
+    ]),
+    dict(name="tail_noise20", stream="full", seed=23, lanes=[
+        lane(0, QAM64, 5, 1, 30, 0.01, 9, tail=(900, 20), reference="float"),
+    ]),
+    dict(name="tail_noise40", stream="full", seed=24, lanes=[
+        lane(0, QAM64, 5, 1, 30, 0.01, 9, tail=(900, 40), reference="float"),
+    ]),
+    # the seeds give a fall of the S2 detector 17 samples into data symbol 0 at the first S2 (late_first)
+    # and 15 samples in at the S2 of frame 1 (late_locked)
+    dict(name="late_first", stream="full", seed=661, lanes=[
+        lane(0, QAM64, 5, 3, 30, 0.01, 9, reference="float"),
+    ]),
+    dict(name="late_locked", stream="full", seed=1353, lanes=[
+        lane(0, QAM64, 5, 3, 30, 0.01, 9, reference="float"),
+    ]),
+    dict(name="disable", stream="full", seed=25, lanes=[
+        lane(2, QPSK, 13, 5, 30, 0.01, 0, disabled=(1, 3)),
+    ]),
+    dict(name="reset_reads", stream="full", seed=26, lanes=[
+        lane(6, QPSK, 13, 2, 30, 0.01, 20),
+    ]),
 ]
+
+
+def uniform_noise(rng, count, amplitude):
+    return rng.integers(-amplitude, amplitude + 1, count) + 1j * rng.integers(-amplitude, amplitude + 1, count)
 
 
 def expected_packet(codeword):
@@ -121,7 +155,8 @@ def build(case):
                               lane_spec["frames"], seed * 16 + lane_spec["channel"], lane_spec["corrupt"],
                               lane_spec["absent_sync"], lane_spec["bursts"])
         sent[lane_spec["channel"]] = tx.transmit(plan, RMS * lane_spec["level"])
-    ends = {spec["channel"]: spec["offset"] + len(sent[spec["channel"]][0]) + TAIL for spec in lanes}
+    ends = {spec["channel"]: spec["offset"] + len(sent[spec["channel"]][0]) + (spec["tail"] or (TAIL,))[0]
+            for spec in lanes}
     length = max(ends.values())
 
     received = {}
@@ -130,6 +165,17 @@ def build(case):
         air = chan.apply_channel(samples, length, spec["offset"], spec["snr"], spec["cfo"], spec["doppler"],
                                  spec["k_factor"], RMS * spec["level"], seed * 16 + 8 + spec["channel"])
         received[spec["channel"]] = chan.quantize(air)
+
+    # a lead or a tail given as (samples, amplitude) replaces the channel's noise with uniform noise
+    # of that amplitude in LSB, or with zeros at amplitude 0
+    for spec in lanes:
+        channel = spec["channel"]
+        rng = np.random.default_rng((seed, channel))
+        if spec["lead"] is not None:
+            received[channel][:spec["offset"]] = uniform_noise(rng, spec["offset"], spec["lead"])
+        if spec["tail"] is not None:
+            start = spec["offset"] + len(sent[channel][0])
+            received[channel][start:ends[channel]] = uniform_noise(rng, *spec["tail"])
 
     # a channel falls silent shortly after its closing S2, because the receiver would take any
     # further noise as the data symbols of a new frame and could deliver it as packets
@@ -160,12 +206,20 @@ def build(case):
         # a frame without its S2 is not received, and the lock is lost once in its place
         codewords = [codeword for codeword in sent[spec["channel"]][2] if codeword.frame not in spec["absent_sync"]]
         misses = sum(1 for event in events if event[1] == "miss" and event[2] == spec["channel"])
-        if misses != len(spec["absent_sync"]):
-            raise RuntimeError(f"{case['name']}: channel {spec['channel']} loses lock {misses} times in the "
-                               f"bit-accurate chain, expected {len(spec['absent_sync'])}")
         delivered = chain[spec["channel"]]
         from_chain = spec["noisy"] or bool(spec["bursts"])
-        if len(delivered) != len(codewords):
+        from_float = spec["reference"] == "float"
+        if from_float:
+            # the lane is judged by the floating-point receiver alone, and the chain is only reported
+            equal = sum(1 for (data, tuser, _), codeword in zip(delivered, codewords)
+                        if list(data) == list(expected_packet(codeword)[0]) and tuser == expected_packet(codeword)[1])
+            print(f"note: {case['name']}: channel {spec['channel']} gives {len(delivered)} packets in the "
+                  f"bit-accurate chain, {equal} of them as sent, and loses lock {misses} times; the case "
+                  f"expects the codewords sent ({len(codewords)})")
+        elif misses != len(spec["absent_sync"]):
+            raise RuntimeError(f"{case['name']}: channel {spec['channel']} loses lock {misses} times in the "
+                               f"bit-accurate chain, expected {len(spec['absent_sync'])}")
+        elif len(delivered) != len(codewords):
             raise RuntimeError(f"{case['name']}: channel {spec['channel']} gives {len(delivered)} of "
                                f"{len(codewords)} codewords in the bit-accurate chain")
         if not from_chain:
@@ -173,15 +227,22 @@ def build(case):
                                                spec["frame_len"], spec["frames"])
             decoded = [decoded[codeword.sequence] for codeword in codewords]
         for index, codeword in enumerate(codewords):
-            data, tuser, fixed = delivered[index]
+            if not from_float:
+                data, tuser, fixed = delivered[index]
             if not from_chain:
                 sequence, float_data, failed, errors = decoded[index]
                 expected, expected_tuser = expected_packet(codeword)
                 channel_errors = not failed and errors != len(codeword.corrupted)
+                if from_float:
+                    data, tuser, fixed = expected, expected_tuser, int(bool(errors))
                 if (list(float_data) != list(expected) or int(failed) != expected_tuser or channel_errors
                         or list(data) != list(expected) or tuser != expected_tuser):
                     raise RuntimeError(f"{case['name']}: channel {codeword.channel} packet {sequence} "
                                        f"does not decode in the reference receiver")
+
+            # the testbench holds the channel disabled while the S2 that opens such a frame passes
+            if codeword.frame in spec["disabled"]:
+                continue
             corrected += fixed
             slot = int(slot_of[codeword.channel][spec["offset"] + codeword.last_sample])
 

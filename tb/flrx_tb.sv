@@ -3668,6 +3668,163 @@ module flrx_tb;
       miss($sformatf("%s: %0d core cycles, more than %0d", test, core_cycles, stream_cycles(REC_LOST_NS)));
   endtask
 
+  // a channel followed by noise or silence after its closing S2 must lose lock and give nothing more
+  localparam real TAIL_QUIET_NS = 50000.0;
+
+  task automatic run_tail();
+    logic [31:0] value;
+    ready_mode = 1;
+    reg_write(ADDR_IRQ_ENABLE, 32'hA);
+    start_traffic();
+    expect_config();
+    wait_all_packets(stream_cycles(2400000.0), test);
+    wait_slot(sample_slots);
+
+    // the tail is long enough for the lock to fall inside it
+    wait_cycles(SMP, 8);
+    if (status_lock[first_channel] !== 1'b0)
+      miss($sformatf("%s: lock of channel %0d still set at the end of the tail", test, first_channel));
+    check_lock_register(test);
+
+    // a codeword made of the tail would be decoded within this time
+    wait_core(stream_cycles(TAIL_QUIET_NS));
+    check_clean_counters(test);
+    reg_read(ADDR_EVENTS, value);
+    if (value[1] !== 1'b0 || value[3] !== 1'b0)
+      miss($sformatf("%s: EVENTS %h after the tail", test, value));
+    if (irq !== 1'b0)
+      miss($sformatf("%s: irq is high with IRQ_ENABLE 0xA", test));
+    check_irq(test);
+  endtask
+
+  // CHCFG written with enable 0 during a frame; the frame keeps its configuration to its end
+  localparam int DISABLE_CHANNEL = 2;
+
+  function automatic logic [31:0] configured_value(input int chan);
+    logic [31:0] value;
+    value = CHCFG_RESET;
+    for (int k = 0; k < config_writes; k++)
+      if (config_mem[1 + 2 * k][11:0] == ADDR_CHCFG + 12'(4 * chan))
+        value = config_mem[2 + 2 * k];
+    return value;
+  endfunction
+
+  task automatic disable_in_frame(input int frame, input int sample);
+    logic [31:0] enabled;
+    int next_s2;
+    int edges;
+    string text;
+    enabled = configured_value(DISABLE_CHANNEL);
+    text = $sformatf("disable at sample %0d of frame %0d", sample, frame);
+    next_s2 = (frame + 1) * frame_slots + 75;
+    wait_channel_lock(DISABLE_CHANNEL, 1'b1, stream_cycles(200.0 * 2 * frame_slots), text);
+    wait_slot(frame * frame_slots + sample);
+    if (status_lock[DISABLE_CHANNEL] !== 1'b1)
+      miss($sformatf("%s: channel %0d not locked at slot %0d", text, DISABLE_CHANNEL, slot));
+    reg_write(ADDR_CHCFG + 12'(4 * DISABLE_CHANNEL), enabled & ~32'h1);
+
+    // lock holds to the next S2 and is low a symbol after it starts
+    while (slot < next_s2 - 4 && status_lock[DISABLE_CHANNEL] === 1'b1)
+      @(posedge smp_clk);
+    if (slot < next_s2 - 4)
+      miss($sformatf("%s: lock of channel %0d fell at slot %0d, before the S2 at slot %0d", text,
+                     DISABLE_CHANNEL, slot, next_s2));
+    edges = 0;
+    while (edges < 4 * (next_s2 + 150 - slot) && status_lock[DISABLE_CHANNEL] === 1'b1) begin
+      @(posedge smp_clk);
+      edges++;
+    end
+    if (status_lock[DISABLE_CHANNEL] !== 1'b0)
+      miss($sformatf("%s: lock of channel %0d still set 150 samples after the start of its next S2", text,
+                     DISABLE_CHANNEL));
+    else
+      $display("%s: %s, lock of channel %0d low at slot %0d, next S2 from slot %0d", test, text, DISABLE_CHANNEL,
+               slot, next_s2);
+  endtask
+
+  // no lock while disabled, then enabled again in the data of the frame that it missed
+  task automatic enable_after(input int frame);
+    string text;
+    text = $sformatf("enable in frame %0d", frame);
+    wait_slot(frame * frame_slots + 400);
+    if (status_lock[DISABLE_CHANNEL] !== 1'b0)
+      miss($sformatf("%s: channel %0d locked while disabled", text, DISABLE_CHANNEL));
+    check_lock_register(text);
+    reg_write(ADDR_CHCFG + 12'(4 * DISABLE_CHANNEL), configured_value(DISABLE_CHANNEL));
+  endtask
+
+  task automatic run_disable();
+    ready_mode = 1;
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    start_traffic();
+    expect_config();
+    disable_in_frame(0, 160);
+    enable_after(1);
+    disable_in_frame(2, 800);
+    enable_after(3);
+    disable_in_frame(4, 1200);
+    wait_all_packets(stream_cycles(2400000.0), test);
+    if (status_lock[DISABLE_CHANNEL] !== 1'b0)
+      miss($sformatf("%s: channel %0d locked while disabled", test, DISABLE_CHANNEL));
+    check_clean_counters(test);
+    check_irq(test);
+  endtask
+
+  // LOCK, EVENTS, IRQ_STATUS and the counters read zero while the core domain is in reset
+  task automatic expect_core_zero(input string text);
+    logic [11:0] addresses [9];
+    logic [31:0] value;
+    logic [1:0]  resp;
+    addresses = '{ADDR_LOCK, ADDR_EVENTS, ADDR_IRQ_STATUS, ADDR_DECODED, ADDR_CORRECTED, ADDR_FAILED,
+                  ADDR_DROPPED, ADDR_LOST, ADDR_GAPS};
+    foreach (addresses[k]) begin
+      reg_read_resp(addresses[k], value, resp);
+      if (resp !== 2'b00 || value !== 32'h0)
+        miss($sformatf("%s: register %h reads %h with response %b, expected zero", text, addresses[k], value, resp));
+    end
+  endtask
+
+  task automatic run_reset_reads();
+    loss_allowed = 1'b1;
+    ready_mode = 1;
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    start_traffic();
+    wait_packets(1, stream_cycles(2400000.0), test);
+    reg_expect(ADDR_LOCK, 32'(1) << first_channel, 32'hFF, "before the core reset");
+    reg_expect(ADDR_EVENTS, 32'h5, 32'hF, "before the core reset");
+    expect_count(ADDR_DECODED, 1, "before the core reset");
+    expect_count(ADDR_GAPS, 1, "before the core reset");
+
+    // reset asserted while core_clk is stopped, read 1 us later
+    stop_domain(CORE);
+    async_step();
+    core_rst_n = 1'b0;
+    #(1000.0);
+    expect_core_zero("core reset while core is stopped");
+    start_domain(CORE);
+    wait_core(8);
+    async_step();
+    core_rst_n = 1'b1;
+
+    // lock again on the closing S1 and S2
+    wait_channel_lock(first_channel, 1'b1, stream_cycles(200.0 * 2 * frame_slots), test);
+    reg_expect(ADDR_LOCK, 32'(1) << first_channel, 32'hFF, "before the second core reset");
+    reg_expect(ADDR_EVENTS, 32'h5, 32'hF, "before the second core reset");
+    expect_count(ADDR_GAPS, 1, "before the second core reset");
+
+    // The reset falls after the core_clk edge in the middle of a cfg_clk cycle. The first read is
+    // presented at the next cfg_clk edge, so its address is taken at the second edge after the
+    // fall, the earliest at which the value must be zero.
+    @(posedge cfg_clk);
+    #(1.3 * period_ns);
+    core_rst_n = 1'b0;
+    expect_core_zero("core reset with core_clk running");
+    async_step();
+    core_rst_n = 1'b1;
+    wait_core(20);
+    check_irq(test);
+  endtask
+
   task automatic choose_case();
     case (test)
       "workload": case_name = "workload";
@@ -3683,6 +3840,15 @@ module flrx_tb;
       "smp_reset8": case_name = "stopreset8";
       "restart_edge": case_name = "resets";
       "rec_lost": case_name = "stopreset8";
+      "lead_zero": case_name = "lead_zero";
+      "lead_noise": case_name = "lead_noise";
+      "tail_zero": case_name = "tail_zero";
+      "tail_noise20": case_name = "tail_noise20";
+      "tail_noise40": case_name = "tail_noise40";
+      "late_first": case_name = "late_first";
+      "late_locked": case_name = "late_locked";
+      "disable": case_name = "disable";
+      "reset_reads": case_name = "reset_reads";
       default: case_name = "stopreset";
     endcase
   endtask
@@ -3707,12 +3873,21 @@ module flrx_tb;
       "gap": run_gap();
       "backpressure": run_backpressure();
       "registers": run_registers();
+      "lead_zero": run_strict_case();
+      "lead_noise": run_strict_case();
+      "tail_zero": run_tail();
+      "tail_noise20": run_tail();
+      "tail_noise40": run_tail();
+      "late_first": run_strict_case();
+      "late_locked": run_strict_case();
+      "disable": run_disable();
+      "reset_reads": run_reset_reads();
       default: miss({"unknown test ", test});
     endcase
   endtask
 
-  // a test named by +then= follows in the same simulation after a second power-on reset,
-  // because sign-off takes at most twelve runs, and counts its cycles and packets afresh
+  // the tests named by +then= (several joined by +) follow in the same simulation, each after a
+  // power-on reset, because sign-off takes at most twelve runs, and count their cycles and packets afresh
   task automatic restart_bench(input string next_test);
     $display("run %s: %0d core cycles, %0d packets compared, %0d skipped, then %s",
              test, core_cycles, compared, skipped, next_test);
@@ -3734,6 +3909,7 @@ module flrx_tb;
 
   initial begin : main
     string next_test;
+    string following;
     misses = 0;
     finished = 1'b0;
     for (int c = 0; c < 8; c++)
@@ -3744,7 +3920,15 @@ module flrx_tb;
     load_case();
     power_on_reset();
     run_test();
-    if ($value$plusargs("then=%s", next_test)) begin
+    if (!$value$plusargs("then=%s", following))
+      following = "";
+    while (following.len() > 0) begin
+      int cut;
+      cut = 0;
+      while (cut < following.len() && following[cut] != "+")
+        cut++;
+      next_test = following.substr(0, cut - 1);
+      following = following.substr(cut + 1, following.len() - 1);
       restart_bench(next_test);
       choose_case();
       load_case();

@@ -125,6 +125,12 @@ a codeword in the chain. It also stops unless the chain loses lock on a
 channel exactly as often as the channel sends a frame without its S2, so a
 channel without such a frame must never lose lock.
 
+A lane whose ``reference`` is ``float`` is judged by the floating-point
+receiver alone, and its expected packets are the codewords sent. The
+generator runs the bit-accurate chain on it all the same and prints how many
+packets the chain gives, how many of them equal those sent and how often it
+loses lock. The lead, tail and late cases are written this way.
+
 Stream structure
 ----------------
 
@@ -139,7 +145,7 @@ Every channel is placed in the stream in one of two ways:
 A channel begins with noise for its start offset, then sends whole frames back
 to back with its configured frame length, and ends with the two
 synchronization symbols of a frame without data and eight samples of noise.
-After that its slots are empty. A receiver locked on the closing S2 would
+After that its slots are empty, unless the lane has a tail. A receiver locked on the closing S2 would
 otherwise take the following noise as data symbols and could deliver packets
 that no model can predict. Symbol timing in the stream is an integer number of
 samples, so the receiver sees sample 0 of a symbol exactly at the offset given
@@ -153,7 +159,7 @@ against the 12-bit limit of 2,047.
 Cases
 -----
 
-Nine cases are written. The signal-to-noise ratio is the mean power of a data
+Eighteen cases are written. The signal-to-noise ratio is the mean power of a data
 symbol sample over the complex noise power per sample, in the 625 kHz band of
 a channel. The frequency offset is a fraction of the subcarrier spacing
 (9.766 kHz). Fading is flat and Rician, given by its Doppler frequency and its
@@ -171,6 +177,15 @@ codeword_end  full rate   2417    38672    6        a symbol that ends and opens
 rs_errors     two lanes   4876    78016    12       corrected and uncorrectable codewords
 pair          two lanes   2647    42352    4        two channels at 2.5 MS/s, empty slots
 corners       four lanes  14252   228032   20       large CFO, lost lock, burst symbol
+lead_zero     full rate   2508    40128    2        a transmission after zeros
+lead_noise    full rate   2508    40128    2        a transmission after weak noise
+tail_zero     full rate   1584    25344    1        zeros after the closing S2
+tail_noise20  full rate   1584    25344    1        noise after the closing S2
+tail_noise40  full rate   1584    25344    1        stronger noise after the closing S2
+late_first    full rate   1742    27872    3        late end of the S2 run at acquisition
+late_locked   full rate   1742    27872    3        late end of the S2 run while locked
+disable       full rate   5783    92528    3        channel disabled during frames
+reset_reads   full rate   2428    38848    2        register reads during core resets
 ============  ==========  ======  =======  =======  ===================================
 
 The cycle count is the number of slots times 16 ``core_clk`` cycles. It is the
@@ -212,6 +227,15 @@ corners       6        64-QAM      13   2       6        30    -0.75   none     
 corners       3        3 as QPSK   13   3       2        20    +0.75   none           30
 corners       0        64-QAM      13   2       6        40    +0.01   none           17
 corners       5        64-QAM      13   2       6        25    +0.02   0.08     3     41
+lead_zero     0        QPSK        13   2       2        30    +0.01   none           100
+lead_noise    0        QPSK        13   2       2        30    +0.01   none           100
+tail_zero     0        64-QAM      5    1       1        30    +0.01   none           9
+tail_noise20  0        64-QAM      5    1       1        30    +0.01   none           9
+tail_noise40  0        64-QAM      5    1       1        30    +0.01   none           9
+late_first    0        64-QAM      5    3       3        30    +0.01   none           9
+late_locked   0        64-QAM      5    3       3        30    +0.01   none           9
+disable       2        QPSK        13   5       3        30    +0.01   none           0
+reset_reads   6        QPSK        13   2       2        30    +0.01   none           20
 ============  =======  ==========  ===  ======  =======  ====  ======  =======  ====  ======
 
 SNR is in dB, CFO and Doppler are fractions of the subcarrier spacing, and K
@@ -233,6 +257,15 @@ option           scope  effect
 ``bursts``       lane   data symbols replaced by a burst symbol, given as
                         (frame, data symbol), packets from the chain
 ``level``        lane   signal and noise amplitude scaled by this factor
+``lead``         lane   the offset samples are uniform noise of this
+                        amplitude in LSB, or zeros at 0
+``tail``         lane   the closing S2 is followed by this number of samples
+                        of uniform noise of the given amplitude, in place of
+                        the eight samples of noise
+``disabled``     lane   frames whose S2 passes while the testbench holds the
+                        channel disabled, giving no packets
+``reference``    lane   ``float``: packets judged by the floating-point
+                        receiver alone
 ===============  =====  ===================================================
 
 Frames and data symbols are counted from 0 within a lane. A lane's
@@ -358,3 +391,54 @@ The case expects 20 packets, ``CORRECTED`` = 1 and ``FAILED`` = 2. The
 largest sample is 1,370 LSB, on channel 0. The run ``corners`` takes every
 packet of the case and follows ``codeword_end`` in the same simulation (see
 :doc:`../verification`).
+
+lead_zero and lead_noise
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channel 0 has every slot and sends two QPSK frames of 13 data symbols, one
+codeword each. The 100 samples before the first S1 are zeros in
+``lead_zero`` and uniform noise of +-4 LSB in ``lead_noise``, in place of the
+channel's noise. The runs of the same names take every packet, with
+``tuser`` clear.
+
+tail_zero, tail_noise20 and tail_noise40
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channel 0 has every slot and sends one 64-QAM frame of five data symbols
+with one codeword. The closing S1 and S2 are followed by 900 samples on
+channel 0: zeros, or uniform noise of +-20 or +-40 LSB. A locked channel
+must lose its lock one frame of the configured length (525 samples) after
+the closing S2 ends, plus up to about 40 samples, so the lock is gone well
+before the stream ends, and the tail gives no packet.
+
+late_first and late_locked
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channel 0 has every slot and sends three 64-QAM frames of five data symbols
+at 30 dB. The seeds were chosen with the detector of ``model/psync.py`` so
+that ``keep`` holds long into data symbol 0 after one S2. In ``late_first``
+(seed 661) the high run at the first S2 starts at position 37 of S2 and ends
+17 samples into data symbol 0, 55 samples after it started, while the
+channel is still searching. In ``late_locked`` (seed 1353) the run at the
+S2 of frame 1 ends 15 samples into data symbol 0, 53 samples after it
+started, while the channel is locked. Every other S2 of the two cases ends
+its run 0 to 5 samples into data symbol 0.
+
+disable
+~~~~~~~
+
+Channel 2 has every slot and sends five QPSK frames of 13 data symbols from
+slot 0, so frame ``f`` starts at slot 1125 ``f``, its S2 ends at slot
+1125 ``f`` + 149 and its data at 1125 ``f`` + 1124. The run ``disable``
+clears the enable of ``CHCFG[2]`` during frames 0, 2 and 4, which must still
+deliver their codewords, and sets it again after the S2 of frames 1 and 3
+has passed, so those two frames give no packets (option ``disabled``). The
+S2 that follows frame 4 is the closing one. The case expects sequence
+numbers 0, 2 and 4, and ``DECODED`` = 3.
+
+reset_reads
+~~~~~~~~~~~
+
+Channel 6 has every slot and sends two QPSK frames of 13 data symbols. The
+run ``reset_reads`` resets the core domain after the first packet, so the
+second frame is lost, and the channel locks again on the closing S1 and S2.
