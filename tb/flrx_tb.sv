@@ -3729,10 +3729,10 @@ module flrx_tb;
     if (slot < next_s2 - 4)
       miss($sformatf("%s: lock of channel %0d fell at slot %0d, before the S2 at slot %0d", text,
                      DISABLE_CHANNEL, slot, next_s2));
-    edges = 0;
-    while (edges < 4 * (next_s2 + 150 - slot) && status_lock[DISABLE_CHANNEL] === 1'b1) begin
+    edges = 4 * (next_s2 + 150 - slot);
+    while (edges > 0 && status_lock[DISABLE_CHANNEL] === 1'b1) begin
       @(posedge smp_clk);
-      edges++;
+      edges--;
     end
     if (status_lock[DISABLE_CHANNEL] !== 1'b0)
       miss($sformatf("%s: lock of channel %0d still set 150 samples after the start of its next S2", text,
