@@ -3907,33 +3907,36 @@ module flrx_tb;
     lock_falls = 0;
   endtask
 
+  // Each test is called from one place, because the simulator's C++ build inlines every task at
+  // every call, and the build time grows faster than the code.
   initial begin : main
     string next_test;
     string following;
+    bit more;
+    int cut;
     misses = 0;
     finished = 1'b0;
     for (int c = 0; c < 8; c++)
       next_packet[c] = 0;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    choose_case();
-    load_case();
-    power_on_reset();
-    run_test();
     if (!$value$plusargs("then=%s", following))
       following = "";
-    while (following.len() > 0) begin
-      int cut;
-      cut = 0;
-      while (cut < following.len() && following[cut] != "+")
-        cut++;
-      next_test = following.substr(0, cut - 1);
-      following = following.substr(cut + 1, following.len() - 1);
-      restart_bench(next_test);
+    more = 1'b1;
+    while (more) begin
       choose_case();
       load_case();
       power_on_reset();
       run_test();
+      more = following.len() > 0;
+      if (more) begin
+        cut = 0;
+        while (cut < following.len() && following[cut] != "+")
+          cut++;
+        next_test = following.substr(0, cut - 1);
+        following = following.substr(cut + 1, following.len() - 1);
+        restart_bench(next_test);
+      end
     end
     finish_run();
   end
