@@ -3853,35 +3853,37 @@ module flrx_tb;
     endcase
   endtask
 
+  // Each test runs in a fork of its own, which the simulator's C++ build makes a function of its
+  // own. Inlined into one function, the tests took over 20 CPU minutes to compile.
   task automatic run_test();
     case (test)
-      "workload": run_workload();
-      "stopreset": run_stopreset();
-      "stopreset8": run_stopreset8();
-      "smp_reset8": run_smp_reset8();
-      "restart_edge": run_restart_edge();
-      "rec_lost": run_rec_lost();
-      "reset_alone": run_reset_alone();
-      "aligned": run_strict_case();
-      "codeword_end": run_strict_case();
-      "pair": run_strict_case();
-      "rs_errors": run_rs_errors();
-      "corners": run_corners();
-      "stops": run_stops();
-      "stop_reset_order": run_stop_reset_order();
-      "copyout": run_copyout();
-      "gap": run_gap();
-      "backpressure": run_backpressure();
-      "registers": run_registers();
-      "lead_zero": run_strict_case();
-      "lead_noise": run_strict_case();
-      "tail_zero": run_tail();
-      "tail_noise20": run_tail();
-      "tail_noise40": run_tail();
-      "late_first": run_strict_case();
-      "late_locked": run_strict_case();
-      "disable": run_disable();
-      "reset_reads": run_reset_reads();
+      "workload": fork run_workload(); join
+      "stopreset": fork run_stopreset(); join
+      "stopreset8": fork run_stopreset8(); join
+      "smp_reset8": fork run_smp_reset8(); join
+      "restart_edge": fork run_restart_edge(); join
+      "rec_lost": fork run_rec_lost(); join
+      "reset_alone": fork run_reset_alone(); join
+      "aligned": fork run_strict_case(); join
+      "codeword_end": fork run_strict_case(); join
+      "pair": fork run_strict_case(); join
+      "rs_errors": fork run_rs_errors(); join
+      "corners": fork run_corners(); join
+      "stops": fork run_stops(); join
+      "stop_reset_order": fork run_stop_reset_order(); join
+      "copyout": fork run_copyout(); join
+      "gap": fork run_gap(); join
+      "backpressure": fork run_backpressure(); join
+      "registers": fork run_registers(); join
+      "lead_zero": fork run_strict_case(); join
+      "lead_noise": fork run_strict_case(); join
+      "tail_zero": fork run_tail(); join
+      "tail_noise20": fork run_tail(); join
+      "tail_noise40": fork run_tail(); join
+      "late_first": fork run_strict_case(); join
+      "late_locked": fork run_strict_case(); join
+      "disable": fork run_disable(); join
+      "reset_reads": fork run_reset_reads(); join
       default: miss({"unknown test ", test});
     endcase
   endtask
@@ -3907,8 +3909,7 @@ module flrx_tb;
     lock_falls = 0;
   endtask
 
-  // Each test is called from one place, because the simulator's C++ build inlines every task at
-  // every call, and the build time grows faster than the code.
+  // each test is called from one place, since every call inlines it
   initial begin : main
     string next_test;
     string following;
