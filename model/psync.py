@@ -20,6 +20,11 @@ HIGH_EIGHTHS = 5
 KEEP_EIGHTHS = 4
 MIN_POWER = 128
 FREQ_DELAY = 4
+# a data symbol 0 with fewer than QUIET_BOUND samples from position QUIET_FIRST on whose power
+# reaches that of the fall over 2^QUIET_SHIFT drops the lock; doc/units/psync.rst derives them
+QUIET_FIRST = WINDOW_START + HALF
+QUIET_SHIFT = 4
+QUIET_BOUND = 16
 
 SEARCH = 0
 LOCKED = 1
@@ -60,6 +65,8 @@ class Channel:
     snap_im: int = 0
     run: int = 0
     since_rise: int = 0
+    reference: int = 0
+    loud: int = 0
     state: int = SEARCH
     position: int = 0
     symbol: int = 0
@@ -187,6 +194,8 @@ class Psync:
             channel.symbol = 0
             channel.frame_len = length
             channel.modulation = mode
+            channel.reference = channel.power >> QUIET_SHIFT
+            channel.loud = 0
             shift = self.snap_shift(channel)
             residual = cordic.vector(channel.snap_re >> shift, channel.snap_im >> shift)
             channel.freq_next = wrap(channel.freq + residual, 16)
@@ -196,6 +205,13 @@ class Psync:
             if channel.symbol == channel.frame_len + 2 and channel.position == FALL_POSITION + CONFIRM_SLACK:
                 channel.state = SEARCH
                 self.events.append((sample, "miss", number))
+            elif channel.symbol == 0 and channel.position >= QUIET_FIRST:
+                # the delay line holds S2 up to about position 30, and the leak needs a few samples more
+                if channel.power >= channel.reference:
+                    channel.loud = min(channel.loud + 1, QUIET_BOUND)
+                if channel.position == SYMBOL_LEN - 1 and channel.loud < QUIET_BOUND:
+                    channel.state = SEARCH
+                    self.events.append((sample, "quiet", number))
 
         if channel.state == LOCKED:
             self.stage_one(number, channel, d_re, d_im, r_re, r_im)

@@ -46,6 +46,10 @@ module psync (
   localparam logic [6:0] RISE_LAST     = RISE_FIRST + FALL_LAST;
   localparam logic [4:0] ARM_COUNT     = 5'd16;
   localparam logic [23:0] MIN_POWER    = 24'd128;
+  // R holds S2 through the sample 32 back until about position 38 of the next symbol
+  localparam logic [6:0] QUIET_FIRST   = SECOND_HALF;
+  localparam int         QUIET_SHIFT   = 4;
+  localparam logic [4:0] QUIET_BOUND   = 5'd16;
 
   // phases of the 16-cycle sample slot
   localparam logic [3:0] PH_POP        = 4'd0;
@@ -104,6 +108,8 @@ module psync (
   logic [1:0]  slot [8];
   logic [3:0]  history_new [8];
   logic [3:0]  history_old [8];
+  logic [23-QUIET_SHIFT:0] reference [8];
+  logic [4:0]  loud_count [8];
 
   // sample context, one generation per slot
   logic        ctx_a_valid;
@@ -153,6 +159,7 @@ module psync (
   logic [23:0]        smaller;
   logic [27:0]        power_five;
   logic               powered;
+  logic               loud;
   logic [24:0]        level;
   logic               high;
   logic               keep;
@@ -173,6 +180,9 @@ module psync (
   logic signed [29:0] cur_snap_im;
   logic        cur_in_sync;
   logic        cur_after_sync;
+  logic        cur_counted;
+  logic [4:0]  cur_loud_count;
+  logic        cur_quiet;
 
   logic        dec_stage;
   logic        dec_done;
@@ -646,6 +656,7 @@ module psync (
     power_five <= 28'(new_power) + (28'(new_power) << 2);
     // silence and noise of a few LSB hold the ratio up through the floor of the shifts
     powered    <= new_power >= MIN_POWER;
+    loud       <= new_power >= 24'(reference[ctx_b_chan]);
   end
 
   always_ff @(posedge level_clk) begin
@@ -680,6 +691,9 @@ module psync (
     cur_snap_im     <= snap_im[ctx_c_chan];
     cur_in_sync     <= symbol[ctx_c_chan] == 7'(frame_len[ctx_c_chan]) + 7'd1;
     cur_after_sync  <= symbol[ctx_c_chan] == 7'(frame_len[ctx_c_chan]) + 7'd2;
+    cur_counted     <= symbol[ctx_c_chan] == 7'd0 && position[ctx_c_chan] >= QUIET_FIRST;
+    cur_loud_count  <= loud_count[ctx_c_chan] + 5'(loud && loud_count[ctx_c_chan] != QUIET_BOUND);
+    cur_quiet       <= symbol[ctx_c_chan] == 7'd0 && position[ctx_c_chan] == SYMBOL_LAST && loud_count[ctx_c_chan] + 5'(loud) < QUIET_BOUND;
   end
 
   logic               armed;
@@ -767,6 +781,8 @@ module psync (
       end
     end else if (accept || (cur_locked && miss)) begin
       next_locked = 1'b0;
+    end else if (cur_locked && cur_quiet) begin
+      next_locked = 1'b0;
     end
   end
 
@@ -817,6 +833,8 @@ module psync (
         slot[c]        <= 2'd0;
         history_new[c] <= 4'd0;
         history_old[c] <= 4'd0;
+        reference[c]   <= '0;
+        loud_count[c]  <= 5'd0;
       end else if (ctx_c_chan != 3'(c)) begin
         run[c] <= 5'd0;
       end else begin
@@ -825,6 +843,10 @@ module psync (
         if (enabled && accept) begin
           frame_len[c]  <= take_len;
           modulation[c] <= take_mod;
+          reference[c]  <= new_power[23:QUIET_SHIFT];
+          loud_count[c] <= 5'd0;
+        end else if (cur_locked && cur_counted) begin
+          loud_count[c] <= cur_loud_count;
         end
         if (next_locked) begin
           if (stage_position == SYMBOL_LAST) begin

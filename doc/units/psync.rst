@@ -263,6 +263,105 @@ the largest delay seen and 8 under the bound (``CONFIRM_LAST`` 31 against
 39). At 10 dB most runs restart on the plateau, and those frames are timed by
 the fall.
 
+Quiet symbol after S2
+~~~~~~~~~~~~~~~~~~~~~
+
+A transmission ends with the S1 and S2 of a frame without data, after which
+the channel carries zeros or noise. The power of data symbol 0 is therefore
+checked against that of the S2, and a channel whose symbol 0 is quiet loses
+its lock before the frame gives a data symbol to the tracker.
+
+=================  ======  =========================================================
+name               value   use
+=================  ======  =========================================================
+``QUIET_SHIFT``    4       ``reference = R >> 4`` of the fall sample, 12 dB below it
+``QUIET_FIRST``    40      first position of symbol 0 that is counted
+``QUIET_BOUND``    16      least count of loud samples that keeps the lock
+=================  ======  =========================================================
+
+At every accepted fall of an enabled channel, first lock and confirmation
+alike, ``reference`` (20 bits) is taken from the new power ``R`` of the fall
+sample, and ``loud_count`` (5 bits, saturating at 16) is cleared. Both are
+held in the frame bank of the channel. Every sample compares its ``R`` with
+the reference of its channel in ``PH_ABS``, beside ``powered``. From position
+40 to 74 of data symbol 0, which is 35 samples, ``loud_count`` counts the
+samples whose ``R`` reaches the reference. At position 74 a channel with fewer
+than 16 loud samples loses its lock, as at a miss. Its last descriptor is that
+of symbol 0, which describes the preceding S1 (``eq_valid`` low), so the frame
+gives no tracker job with data and no packet.
+
+The count starts at position 40 because ``R`` contains the sample 32 back.
+Up to about position 30 that sample lies in S2, so ``R`` stays near half the
+power of S2 on any input, and the leak takes about eight more samples to fall
+12 dB. Counted from the sample after the fall, zeros after a closing S2 gave 35
+to 36 loud samples before position 40.
+
+``tests/units/psync/quiet_symbol.py`` runs the model on frames of S1, S2 and
+two data symbols of random bits, back to back at an rms of 400 LSB with a
+random offset of up to 0.3 subcarrier (2,000 S2 a row, seed 2025), with AWGN
+and with the flat fading of ``model/channel.py`` at a doppler of 0.08
+spacing, K = 3 dB and Rayleigh. It also runs a frame and its closing S1 and S2
+followed by four quiet symbols (500 a row). The count is that of positions 40
+to 74 (35 at most), and an S2 is taken when the detector accepts it. Each
+entry of the first table gives the S2 taken and the least count among them:
+
+=======  =================  =============  =============  =============
+noise    fading             QPSK           16-QAM         64-QAM
+=======  =================  =============  =============  =============
+none     none               2,000 / 35     2,000 / 35     2,000 / 35
+none     Rician, K = 3 dB   1,996 / 35     1,995 / 33     1,996 / 35
+none     Rayleigh           1,968 / 35     1,975 / 30     1,962 / 32
+30 dB    none               2,000 / 35     2,000 / 35     2,000 / 35
+30 dB    Rician, K = 3 dB   1,992 / 35     1,990 / 35     1,994 / 35
+30 dB    Rayleigh           1,970 / 35     1,974 / 34     1,964 / 34
+20 dB    none               2,000 / 35     2,000 / 35     2,000 / 35
+20 dB    Rician, K = 3 dB   1,953 / 35     1,945 / 35     1,935 / 35
+20 dB    Rayleigh           1,892 / 35     1,878 / 35     1,863 / 33
+10 dB    none               1,941 / 35     1,932 / 35     1,916 / 35
+10 dB    Rician, K = 3 dB   1,461 / 35     1,460 / 35     1,472 / 35
+10 dB    Rayleigh           1,265 / 35     1,295 / 35     1,255 / 35
+=======  =================  =============  =============  =============
+
+==========================  ========================  =====  ===========  =========
+after the closing S2        level under the signal    taken  count most   dropped
+==========================  ========================  =====  ===========  =========
+zeros                                                 500    0            500
+uniform +-2 LSB             46.0 dB                   500    0            500
+uniform +-5 LSB             39.0 dB                   500    0            500
+uniform +-10 LSB            33.4 dB                   500    0            500
+uniform +-20 LSB            27.6 dB                   500    0            500
+uniform +-40 LSB            21.7 dB                   500    6            500
+uniform +-50 LSB            19.7 dB                   500    35           474
+uniform +-60 LSB            18.2 dB                   500    35           328
+uniform +-70 LSB            16.8 dB                   500    35           2
+uniform +-80 LSB            15.7 dB                   500    35           0
+AWGN                        10 dB                     469    35           0
+AWGN                        6 dB                      114    35           0
+==========================  ========================  =====  ===========  =========
+
+Uniform noise of +-k LSB has an rms of ``sqrt(2 k (k + 1) / 3)``, and its
+level is given against the rms of 400 LSB of the data symbols.
+
+None of the 67,239 real S2 taken lost its lock, nor any of 1,945 taken at a
+data-symbol rms of 40 LSB, near the least that locks (QPSK, no noise). This
+bounds the rate of false drops at about 4e-5 an S2 (three over the count),
+against frames lost because their S2 is not found at all: 0.2% with Rician
+fading and no noise, 1.6% to 1.9% with Rayleigh fading and no noise, and up
+to 37% with Rayleigh fading at 10 dB. The least count is 30 (16-QAM, Rayleigh,
+no noise), 14 over the bound. The data symbols of a frame lie about 15 dB
+above the reference on average (``R`` near 21,000 at the fall of an S2 at 400
+LSB, and near 40,000 in the data), so a real symbol 0 falls under the bound
+only where the signal fades by about 15 dB between S2 and the second half of
+symbol 0.
+
+After a closing S2 at 400 LSB the fall sample has ``R`` near 10,700, which
+gives a reference near 670. Uniform noise of +-k LSB has a mean ``R`` of
+``k (k + 1) / 6``, which reaches it at +-63 LSB. Zeros and noise up to +-40
+LSB (21.7 dB under the signal) dropped every lock, with at most 6 loud
+samples, 10 under the bound. Noise within about 17 dB of the signal, and
+AWGN 10 or 6 dB under it, keeps the lock, and the phantom frame is left to the
+pilot test of the tracker (:doc:`tracker`).
+
 Frame tracking
 --------------
 
@@ -278,6 +377,7 @@ fall while locked       accepted in the S2 of the frame after position 71, or in
 accepted fall, channel  no lock: a searching channel stays searching, a locked one loses
 disabled                its lock at the fall; no frequency estimate, configuration kept
 no fall by position 31  lock lost, at position 31 of the symbol after the expected S2
+quiet data symbol 0     lock lost at its position 74 (see below)
 gap word                lock lost on every channel, run counters and fill counters cleared
 ======================  =====================================================================
 
@@ -373,12 +473,12 @@ during scan shift.
 instance                                  enable                                                  flops
 ========================================  ======================================================  =======
 ``g_correlation[0..7].u_cg_correlation``  ``update`` for channel c                                8 x 75
-``g_frame[0..7].u_cg_frame``              ``decide`` for channel c or a gap word, or reset        8 x 46
+``g_frame[0..7].u_cg_frame``              ``decide`` for channel c or a gap word, or reset        8 x 71
 ``g_frame[0..7].u_cg_snap``               ``decide`` for channel c                                8 x 60
 ``g_oscillator[0..7].u_cg_freq``          sample of channel c with ``apply_freq``, or reset       8 x 16
 ``g_oscillator[0..7].u_cg_freq_next``     vectoring result of channel c in ``PH_DONE``, or reset  8 x 19
 ``g_oscillator[0..7].u_cg_oscillator``    sample of channel c, or reset                           8 x 29
-``u_cg_compare``                          ``PH_COMPARE``                                          111
+``u_cg_compare``                          ``PH_COMPARE``                                          118
 ``u_cg_context``                          ``PH_ROTATE``                                           34
 ``u_cg_decision``                         ``PH_DECIDE``                                           17
 ``u_cg_descriptor``                       ``PH_DONE``                                             12
@@ -386,7 +486,7 @@ instance                                  enable                                
 ``u_cg_handover``                         ``PH_HANDOVER``                                         17
 ``u_cg_input``                            ``fifo_pop``                                            28
 ``u_cg_level``                            ``PH_LEVEL``                                            25
-``u_cg_magnitude``                        ``PH_ABS``                                              77
+``u_cg_magnitude``                        ``PH_ABS``                                              78
 ``u_cg_past``                             ``PH_PAST``                                             96
 ``u_cg_prod_energy``                      phases 10 to 13                                         26
 ``u_cg_prod_im``                          phases 8 and 9                                          25
@@ -447,12 +547,12 @@ simulator (``staggered`` was run in Verilator only). The
 ``aligned`` stream found the two vectorings in flight, which the first
 version did not allow, when the assertion on waiting requests stopped the run.
 
-``tests/units/psync`` runs ``psync`` alone on 17,658 sample words written by
+``tests/units/psync`` runs ``psync`` alone on 21,508 sample words written by
 ``stimulus.py`` into ``tests/cases/psync_unit`` from the model. The first
 6,108 are random and full-scale words, small words whose leak rounds a
 negative sum, a gap word, two frame streams that lock and move the frequency,
-and idle slots between words. The other 11,550 start with a gap word and give
-six channels, in turn, frames of three data symbols that show the rules of
+and idle slots between words. The other 15,400 start with a gap word and give
+eight channels, in turn, frames of three data symbols that show the rules of
 the detector and the frame tracker:
 
 =======  ===========================================================================  ============
@@ -468,6 +568,11 @@ channel  stream                                                                 
          second S2 and taken again at the third
 7        three frames, disabled to 100 samples after the first S2: locked at the      enable
          second
+1        one frame and the closing S1 and S2, then uniform noise of +-20 LSB: the     quiet symbol
+         frame is kept, and the lock is lost at position 74 of the next symbol
+         (word 10,906)
+4        150 zero samples, two frames at an rms of 40 LSB, near the least that        quiet symbol
+         locks, and the closing S1 and S2, then zeros: both frames are kept
 =======  ===========================================================================  ============
 
 Channels 6 and 7 also lead with 150 zero samples (7 disabled). Every channel ends in zeros or noise long
@@ -486,15 +591,18 @@ Verilator on the RTL with each rule undone
 (``tests/cases/psync_rules/before_*.patch``), and checks
 that it fails on the channels of the rule and first on one of them:
 
-===============  ===================================  ================================================
-patch            RTL                                  first failure; channels that fail
-===============  ===================================  ================================================
-``min_power``    ``high`` without ``R >= 128``        word 6,505, channel 2 locked in noise; 0, 2, 6
-``fall_window``  ``FALL_LAST = 12``                   word 7,556, channel 3 timed by the fall; 3, and
-                                                      every channel at its loss of lock after the end
-``enable``       lock dropped on every sample of a    word 8,511, channel 6 unlocked in its frame; 6
-                 disabled channel
-===============  ===================================  ================================================
+================  ===================================  ================================================
+patch             RTL                                  first failure; channels that fail
+================  ===================================  ================================================
+``min_power``     ``high`` without ``R >= 128``        word 6,685, channel 2 locked in noise; 0, 2, 4,
+                                                       6
+``fall_window``   ``FALL_LAST = 12``                   word 8,038, channel 3 timed by the fall; 3
+``enable``        lock dropped on every sample of a    word 9,311, channel 6 unlocked in its frame; 6
+                  disabled channel
+``quiet_symbol``  no loss of lock after a quiet        word 1,634, channel 2 locked on held corner
+                  symbol 0                             values; every channel, channel 1 first of the
+                                                       rule streams (word 10,906)
+================  ===================================  ================================================
 
 ``tests/units/psync_fft/detector.py`` runs the model alone on 30
 single-channel streams for each modulation and noise level (random CFO within
@@ -534,10 +642,15 @@ Limits
   window can start up to one sample late.
 - A channel that carries a steady 32-periodic signal stays armed, and its
   frequency sum wraps. No such signal is expected on the air.
-- After the sync symbols that end a transmission, the channel tracks one more
-  frame of its length ``D`` and loses the lock at position 31 of the symbol
-  after that frame's expected S2: with the closing S2 timed by the rise, on
-  the ``75 (D + 2) + 32``-th sample after the closing S2.
+- After the sync symbols that end a transmission, a channel loses its lock at
+  position 74 of the next symbol when the input there is quiet. With the
+  closing S2 timed by the rise, that is the 75th sample after the closing S2
+  (the 76th when the run starts 38 samples into S2). Noise within about 17 dB
+  of the signal keeps the lock. The channel then tracks one more frame of its
+  length ``D`` and loses the lock at position 31 of the symbol after that
+  frame's expected S2, on the ``75 (D + 2) + 32``-th sample after the closing
+  S2, and the pilot test of the tracker (:doc:`tracker`) suppresses that
+  frame's soft values.
 - A searching channel holds the frequency of its last lock (0 after a reset)
   until four samples after the fall, so a late fall leaves more of the first
   data symbol's window derotated with it.

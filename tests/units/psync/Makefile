@@ -14,13 +14,14 @@ include ../unit.mk
 
 # The bench on the RTL as it was before each rule of the detector and the frame
 # tracker (tests/cases/psync_rules/before_RULE.patch), in Verilator: it must fail on every channel whose
-# stream shows the rule, and first on one of them. The window also moves the
-# loss of lock after the closing sync symbols, so that other channels fail
-# later as well.
-RULES := min_power fall_window enable
-channels_min_power := 0 2 6
+# stream shows the rule, and first on one of them. Without the quiet symbol
+# every channel keeps its lock after the closing sync symbols, and channel 2
+# fails first, on the corner values of the first part.
+RULES := min_power fall_window enable quiet_symbol
+channels_min_power := 0 2 4 6
 channels_fall_window := 3
 channels_enable := 6
+channels_quiet_symbol := 1 2
 RULES_DIR := $(abspath $(BUILD))/rules
 empty :=
 space := $(empty) $(empty)

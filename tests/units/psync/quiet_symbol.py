@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+"""Loud samples of the symbol after an accepted S2, on real frames and on quiet input.
+
+For every S2 that model/psync.py accepts, the script counts the samples of data
+symbol 0 whose power R reaches that of the fall over 2^QUIET_SHIFT, from
+position QUIET_FIRST to 74 (the count of the rule) and from the sample after
+the fall to position QUIET_FIRST - 1, and notes whether the symbol dropped the
+lock. Real frames are S1, S2 and two data symbols of random bits, back to back
+at an rms of 400 LSB, with AWGN and with the flat fading of model/channel.py.
+Quiet input follows a frame and its closing S1 and S2: zeros, uniform noise of
++-k LSB, or AWGN 10 and 6 dB under the signal. The script fails if a real frame
+without fading or noise loses its lock, or if zeros or noise of +-40 LSB keep it.
+Run from the top of the repository: python3 tests/units/psync/quiet_symbol.py [FRAMES]
+"""
+import os
+import sys
+from multiprocessing import Pool
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
+import channel as chan  # noqa: E402
+import format as fmt  # noqa: E402
+import psync  # noqa: E402
+import transmitter  # noqa: E402
+
+SEED = 2025
+FRAMES = 2000
+CHUNK = 100
+NUMBER = 0
+RMS = 400.0
+WEAK_RMS = 40.0
+NOISES = (None, 30.0, 20.0, 10.0)
+MODULATIONS = (fmt.MOD_QPSK, fmt.MOD_16QAM, fmt.MOD_64QAM)
+# doppler in subcarrier spacings and K in dB; a K of -60 dB is Rayleigh fading
+FADINGS = ((0.0, None), (0.08, 3.0), (0.08, -60.0))
+QUIET = ("zeros", 2, 5, 10, 20, 40, 50, 60, 70, 80, "10 dB", "6 dB")
+QUIET_SYMBOLS = 4
+THREADS = 4
+
+
+def random_symbol(rng, modulation):
+    count = fmt.pairs_per_symbol(modulation)
+    bits = rng.integers(0, 2, size=(count, 2))
+    return transmitter.data_symbol_bins([(int(a), int(b)) for a, b in bits], modulation)
+
+
+def saturate(air):
+    return np.clip(np.rint(air.real), -2048, 2047) + 1j * np.clip(np.rint(air.imag), -2048, 2047)
+
+
+def measure(stream):
+    # per accepted S2: sample, loud samples before and from QUIET_FIRST, lock dropped
+    unit = psync.Psync()
+    channel = unit.channels[NUMBER]
+    results = []
+    current = None
+    for sample, value in enumerate(stream):
+        counted = channel.state == psync.LOCKED and channel.symbol == 0
+        position = channel.position
+        before = len(unit.events)
+        unit.push((NUMBER << 24) | ((int(value.real) & 0xFFF) << 12) | (int(value.imag) & 0xFFF))
+        events = [event[1] for event in unit.events[before:]]
+        if "lock" in events or "confirm" in events:
+            current = [sample, 0, 0, False]
+            results.append(current)
+        elif counted and current is not None:
+            loud = channel.power >= channel.reference
+            current[1 if position < psync.QUIET_FIRST else 2] += loud
+            current[3] = "quiet" in events
+    return results
+
+
+def real_job(job):
+    modulation, noise, fading, rms, index = job
+    rng = np.random.default_rng([SEED, modulation, 0 if noise is None else int(noise), FADINGS.index(fading),
+                                 int(rms), index])
+    symbols = []
+    for _ in range(CHUNK):
+        symbols.extend([fmt.S1_BINS, fmt.S2_BINS, random_symbol(rng, modulation), random_symbol(rng, modulation)])
+    samples = np.concatenate([transmitter.ofdm_symbol(bins, rms) for bins in symbols])
+    doppler, k_factor = fading
+    cfo = float(rng.uniform(-0.3, 0.3))
+    snr = 200.0 if noise is None else noise
+    air = chan.apply_channel(samples, len(samples) + fmt.SYMBOL_LEN, 0, snr, cfo, doppler, k_factor, rms,
+                             seed=int(rng.integers(1 << 30)))
+    return ("real", modulation, noise, fading, rms), measure(saturate(air)), CHUNK
+
+
+def quiet_job(job):
+    kind, index = job
+    rng = np.random.default_rng([SEED, QUIET.index(kind), index])
+    block = 6 + QUIET_SYMBOLS
+    symbols = []
+    for _ in range(CHUNK):
+        symbols.extend([fmt.S1_BINS, fmt.S2_BINS, random_symbol(rng, fmt.MOD_64QAM), random_symbol(rng, fmt.MOD_64QAM),
+                        fmt.S1_BINS, fmt.S2_BINS] + [None] * QUIET_SYMBOLS)
+    samples = np.concatenate([transmitter.ofdm_symbol(bins, RMS) if bins is not None
+                              else np.zeros(fmt.SYMBOL_LEN, dtype=complex) for bins in symbols])
+    snr = float(kind.split()[0]) if isinstance(kind, str) and kind.endswith("dB") else 200.0
+    air = saturate(chan.apply_channel(samples, len(samples), 0, snr, float(rng.uniform(-0.3, 0.3)), rms=RMS,
+                                      seed=int(rng.integers(1 << 30))))
+    if isinstance(kind, int):
+        for start in range(6 * fmt.SYMBOL_LEN, len(air), block * fmt.SYMBOL_LEN):
+            count = QUIET_SYMBOLS * fmt.SYMBOL_LEN
+            air[start:start + count] = rng.integers(-kind, kind + 1, count) + 1j * rng.integers(-kind, kind + 1, count)
+    # keep the closing S2 of each block, whose fall lies in the first quiet symbol
+    results = [result for result in measure(air)
+               if (result[0] // fmt.SYMBOL_LEN) % block == 6]
+    return ("quiet", kind), results, CHUNK
+
+
+def run(job):
+    return real_job(job) if job[0] != "quiet" else quiet_job(job[1:])
+
+
+def main(frames):
+    chunks = (frames + CHUNK - 1) // CHUNK
+    jobs = [(modulation, noise, fading, RMS, index) for modulation in MODULATIONS for noise in NOISES
+            for fading in FADINGS for index in range(chunks)]
+    jobs += [(fmt.MOD_QPSK, None, FADINGS[0], WEAK_RMS, index) for index in range(chunks)]
+    jobs += [("quiet", kind, index) for kind in QUIET for index in range(max(1, chunks // 4))]
+    with Pool(THREADS) as pool:
+        done = pool.map(run, jobs)
+    table = {}
+    for key, results, count in done:
+        entry = table.setdefault(key, [0, []])
+        entry[0] += count
+        entry[1].extend(results)
+
+    failed = False
+    print(f"{'input':28s} {'S2':>6s} {'taken':>6s} {'dropped':>7s} {'count min':>9s} {'count max':>9s} "
+          f"{'count < 35':>10s} {'before min':>10s} {'before max':>10s}")
+    for key, (count, results) in table.items():
+        if key[0] == "real":
+            _, modulation, noise, (doppler, k_factor), rms = key
+            fading = "flat" if k_factor is None else "Rayleigh" if k_factor < -20 else f"K {k_factor:.0f} dB"
+            level = "none" if noise is None else f"{noise:.0f} dB"
+            name = f"{fmt.MOD_NAMES[modulation]} {level} {fading}" + (f" rms {rms:.0f}" if rms != RMS else "")
+        else:
+            kind = key[1]
+            name = "quiet " + (kind if isinstance(kind, str) else f"+-{kind} LSB")
+        loud = np.array([result[2] for result in results])
+        early = np.array([result[1] for result in results])
+        dropped = sum(result[3] for result in results)
+        full = psync.SYMBOL_LEN - psync.QUIET_FIRST
+        print(f"{name:28s} {count:6d} {len(results):6d} {dropped:7d} {int(loud.min()):9d} {int(loud.max()):9d} "
+              f"{int(np.sum(loud < full)):10d} {int(early.min()):10d} {int(early.max()):10d}")
+        if key[0] == "real" and key[2] is None and key[3][1] is None and dropped:
+            print(f"FAILED {name}: a real frame without noise or fading lost its lock")
+            failed = True
+        if key[0] == "quiet" and key[1] in ("zeros", 20, 40) and dropped != len(results):
+            print(f"FAILED {name}: a quiet symbol kept the lock")
+            failed = True
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(int(sys.argv[1]) if len(sys.argv) > 1 else FRAMES))
