@@ -231,7 +231,7 @@ def transform_slot(memory):
     return [split_word(result[fmt.bitrev6(b)]) for b in range(fmt.N)]
 
 
-def run_chain(samples, config, jobs=None):
+def run_chain(samples, config):
     import deint
     import psync
     import rs
@@ -240,7 +240,6 @@ def run_chain(samples, config, jobs=None):
 
     enable, modulation, frame_len = config
     unit = psync.Psync()
-    jobs = jobs or tracker.Tracker()
     window = {}
     bins = {}
     received = {channel: [] for channel in range(8)}
@@ -259,7 +258,7 @@ def run_chain(samples, config, jobs=None):
             slots = [bins.get((channel, (slot - 3 + index) & 3)) for index in range(4)]
             if slots[0] is None:
                 slots[0] = [(0, 0)] * fmt.N
-            pairs = jobs.job(channel, slots, valid, eq_mod, bool(eq_first))
+            pairs = tracker.track(slots, valid, eq_mod, bool(eq_first))
             for index, pair in enumerate(pairs):
                 received[channel].append((pair, bool(eq_first) and index == 0))
         unit.done.clear()

@@ -22,11 +22,6 @@ SPACING4_PILOT = 4
 # doppler classes, compared as 2 lag2 >= lag1 - (lag1 >> shift)
 CLASS_SHIFTS = (6, 4, 2)
 
-# a frame is present when its first data symbol has lag1 >= 3/4 energy and energy >= 2^9
-PRESENT_SHIFT = 2
-PRESENT_FLOOR = 1 << 9
-CHANNELS = 8
-
 # time weights, 8 fractional bits, [class][s-3 valid][tap for s-3 .. s]
 TIME_WEIGHTS = (
     ((0, 172, 86, -2), (96, 75, 54, 31)),
@@ -191,10 +186,6 @@ def demap(z_real, z_imag, energy, modulation):
             (quantize_llr(imag_amplitude), quantize_llr(abs(imag_amplitude) - inner))]
 
 
-def frame_present(lag1, energy):
-    return energy >= PRESENT_FLOOR and lag1 >= energy - (energy >> PRESENT_SHIFT)
-
-
 def modulation_of(code):
     return code if code in (MOD_QPSK, MOD_16QAM, MOD_64QAM) else MOD_QPSK
 
@@ -281,31 +272,10 @@ def track(slots, valid, modulation, first=False, trace=None):
         pairs.extend(demap(normalise(z_real), normalise(z_imag), normalise(subcarrier_energy), modulation))
 
     if trace is not None:
-        trace.update(lag1=lag1, lag2=lag2, energy=energy, spacing8=spacing8, present=frame_present(lag1, energy),
+        trace.update(lag1=lag1, lag2=lag2, energy=energy, spacing8=spacing8,
                      doppler_class=doppler_class, level=level, mantissa=mantissa,
                      angle8=angle8, angle4=angle4, slope=slope, derotated=derotated)
     return pairs
-
-
-class Tracker:
-    """Jobs of all channels in arrival order.
-
-    The first data symbol of a frame decides whether the frame is present.
-    A channel whose frame is absent gives no pairs until the first data symbol
-    of a later frame is found present. A new instance stands for a reset.
-    """
-
-    def __init__(self):
-        self.absent = [False] * CHANNELS
-        self.decisions = []
-
-    def job(self, channel, slots, valid, modulation, first=False, trace=None):
-        trace = {} if trace is None else trace
-        pairs = track(slots, valid, modulation, first, trace)
-        if first:
-            self.absent[channel] = not trace["present"]
-            self.decisions.append((channel, trace["lag1"], trace["energy"]))
-        return [] if self.absent[channel] else pairs
 
 
 def pack_pair(pair):
@@ -396,69 +366,7 @@ def simulate(modulation, snr_db, doppler, timing, symbols=200, amplitude=3000.0,
     return errors / count, genie_errors / count
 
 
-# figures behind the presence thresholds
-
-def noise_window(rng, amplitude):
-    # uniform noise on I and Q through the derotator, the first stage and the FFT models
-    import cordic
-    import fft
-    samples = rng.integers(-amplitude, amplitude + 1, (64, 2))
-    angle = int(rng.integers(0, 65536)) - 32768
-    rotated = [cordic.rotate(int(i) << 3, int(q) << 3, angle) for i, q in samples]
-    memory = [0] * 64
-    for offset in range(32):
-        d_re, d_im = rotated[offset]
-        r_re, r_im = rotated[offset + 32]
-        memory[offset] = fft.join((d_re + r_re + 1) >> 1, (d_im + r_im + 1) >> 1)
-        b_re, b_im = cordic.rotate(d_re - r_re, d_im - r_im, fft.wrap(-offset * 1024, 16))
-        memory[offset + 32] = fft.join((b_re + 1) >> 1, (b_im + 1) >> 1)
-    words = fft.transform(memory)
-    return [fft.split(words[bitrev6(b)]) for b in range(64)]
-
-
-def presence_row(name, sums):
-    energies = [energy for _, energy in sums]
-    ratios = [lag1 / energy for lag1, energy in sums if energy]
-    ratio = f"{min(ratios):6.3f} {max(ratios):6.3f}" if ratios else "     -      -"
-    present = sum(1 for lag1, energy in sums if frame_present(lag1, energy))
-    print(f"{name:14s} {len(sums):6d} {min(energies):9d} {max(energies):9d} {ratio} {present:7d}")
-
-
-def presence_figures(trials=2000, seed=5):
-    import os
-    import receiver
-    print(f"{'source':14s} {'first':>6s} {'energy':>9s} {'':9s} {'ratio':>6s} {'':6s} {'present':>7s}")
-    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-    for name in sorted(os.listdir(root)):
-        if os.path.exists(os.path.join(root, name, "samples.hex")):
-            samples, config, _ = receiver.read_case(os.path.join(root, name))
-            jobs = Tracker()
-            receiver.run_chain(samples, config, jobs)
-            presence_row(name, [(lag1, energy) for _, lag1, energy in jobs.decisions])
-    rng = np.random.default_rng(seed)
-    for amplitude in (0, 2, 5, 10, 20, 40, 80, 200):
-        sums = []
-        for _ in range(trials):
-            slots = [[(0, 0)] * 64] + [noise_window(rng, amplitude) for _ in range(3)]
-            trace = {}
-            track(slots, 0xF, MOD_QPSK, True, trace)
-            sums.append((trace["lag1"], trace["energy"]))
-        presence_row(f"noise +-{amplitude}", sums)
-
-    # flat Rayleigh fading of 16 paths, no noise
-    rng = np.random.default_rng(3)
-    for doppler in (0.005, 0.02, 0.05, 0.1, 0.15):
-        angles = rng.uniform(0, 2 * np.pi, (20000, 16))
-        phases = rng.uniform(0, 2 * np.pi, (20000, 16))
-        gain = [np.exp(1j * (2 * np.pi * doppler * np.cos(angles) * s + phases)).sum(1) / 4 for s in range(3)]
-        ratio = (np.real(gain[0] * np.conj(gain[1])) + np.real(gain[1] * np.conj(gain[2]))) / np.abs(gain[0]) ** 2
-        print(f"fading fd T {doppler:5.3f}: {np.mean(ratio < 1 - 2.0 ** -PRESENT_SHIFT):.4f} below the ratio")
-    return 0
-
-
 def main():
-    if sys.argv[1:] == ["presence"]:
-        return presence_figures()
     derived = derive_time_weights()
     if derived != TIME_WEIGHTS:
         print("time weights differ from their derivation:", derived)

@@ -74,11 +74,6 @@ module tracker (
   logic [1:0] job_mod;
   logic       job_first;
 
-  // frame presence of each channel
-  logic [7:0] absent;
-  logic       present;
-  logic       deliver;
-
   // symbols s-3 .. s from the window SRAMs
   logic [31:0]        window [4];
   logic signed [15:0] symbol_re [4];
@@ -797,16 +792,13 @@ module tracker (
     gain_energy <= pair_c;
   end
 
-  // a channel whose frame is absent gives no subcarriers until a first data symbol passes
-  assign deliver = tag_pair.op == OP_PRODUCT && !absent[job_chan];
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eqd_valid <= 1'b0;
       eqd_first <= 1'b0;
     end else begin
-      eqd_valid <= deliver;
-      eqd_first <= deliver && tag_pair.first;
+      eqd_valid <= tag_pair.op == OP_PRODUCT;
+      eqd_first <= tag_pair.op == OP_PRODUCT && tag_pair.first;
     end
   end
 
@@ -814,7 +806,7 @@ module tracker (
 
   clock_gate u_cg_eqd (
     .clk         (clk),
-    .enable      (deliver),
+    .enable      (tag_pair.op == OP_PRODUCT),
     .test_enable (scan_en),
     .clk_gated   (eqd_clk)
   );
@@ -875,18 +867,6 @@ module tracker (
       doppler_class <= 2'd2;
     end else begin
       doppler_class <= 2'd3;
-    end
-  end
-
-  // A frame's first data symbol gives lag1 near 2 x energy. Silence fails the floor, and
-  // noise rarely reaches lag1 >= 3/4 x energy.
-  assign present = energy[35:9] != 27'd0 && lag1 >= 37'(energy) - 37'(energy >>> 2);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      absent <= 8'd0;
-    end else if (state == VECTOR && period == 6'd0 && job_first) begin
-      absent[job_chan] <= !present;
     end
   end
 

@@ -5,10 +5,8 @@ The channel tracker (``tracker``, instance ``u_tracker``) estimates the channel
 of one channel-symbol from the pilots of the four window slots, equalizes the
 data subcarriers of symbol ``s - 2`` and hands them to the demapper
 (``eqdemap``, instance ``u_tracker.u_eqdemap``), which turns them into 4-bit
-soft values for the deinterleaver. The pilots of each frame's first data
-symbol also decide whether a frame is there at all, and a channel whose frame
-is absent gives no soft values. Both units run on the gated ``core_clk`` with
-the synchronized core reset. The bit-accurate model is ``model/tracker.py``.
+soft values for the deinterleaver. Both run on the gated ``core_clk`` with the
+synchronized core reset. The bit-accurate model is ``model/tracker.py``.
 
 =========================  ==============================================================
 module                     function
@@ -210,79 +208,6 @@ For an average channel a QPSK value is about 2.8 to 4.2, and one level step of
 16-QAM or 64-QAM about 5 to 7.5 before rounding. The spread comes from the
 mantissa, which leaves a factor of 1.5.
 
-Frame presence
---------------
-
-The job of a frame's first data symbol (``trk_eq_first``) takes the frame as
-present when the sums of its correlate pass meet both bounds:
-
-* ``energy >= 2^9``
-* ``lag1 >= energy - (energy >> 2)``, about 3/4 of ``energy``
-
-The decision is made in the first cycle of the vector pass and kept in a flag
-of the channel, which the core reset clears. While the flag marks the frame as
-absent, every job of the channel runs its four passes and raises ``trk_done``
-at the usual cycle, but ``eqd_valid`` stays low, so the demapper presents no
-pair and no ``llr_first``. The flag changes only at the next job with
-``trk_eq_first``. The deinterleaver therefore sees nothing of an absent frame,
-and the partial block that it holds from the frame before is discarded at the
-first pair of the next present frame.
-
-A frame with pilots adds about ``2 |H|^2`` to ``lag1`` and ``|H|^2`` to
-``energy`` for each pilot, so the ratio is near 2 and falls with Doppler and
-noise. Silence gives zero for both and fails the floor. Noise gives ``lag1`` a
-mean of zero, but over eight pilots its spread is still of the order of
-``energy``, so a few noise windows pass. The floor is the level at which the
-demapper starts to scale for QPSK (``g`` = 9).
-
-The table gives the sums of the bit-accurate models, as printed by
-``python3 model/tracker.py presence``: the first data symbol of every frame in
-the cases, and 2,000 first symbols (seed 5) of zeros and of uniform noise on I
-and Q, each window taken through the derotator at a random phase, the first
-stage and the FFT. The ratio is ``lag1 / energy``.
-
-==================  ======  ===================  ===============  =======
-source              count   energy               ratio            present
-==================  ======  ===================  ===============  =======
-cases, 9            70      1,060,963-2,779,982  1.006 to 2.243   70
-zeros               2,000   0                    none             0
-noise ±2 LSB        2,000   9-87                 -1.08 to 2.67    0
-noise ±5 LSB        2,000   33-428               -2.13 to 1.84    0
-noise ±10 LSB       2,000   143-1,494            -1.82 to 2.37    18
-noise ±20 LSB       2,000   673-5,868            -1.84 to 1.91    56
-noise ±40 LSB       2,000   2,025-22,101         -1.96 to 1.64    49
-noise ±80 LSB       2,000   8,352-87,243         -2.38 to 1.71    68
-noise ±200 LSB      2,000   58,122-507,178       -2.26 to 1.92    75
-==================  ======  ===================  ===============  =======
-
-No frame of the cases is taken as absent. The smallest ratio, 1.006, belongs
-to channel 0 of ``corners``, whose third data symbol is a burst without
-pilots, so that only ``Re(P1 conj(P2))`` is left. It lies 34% above the bound.
-Every other frame has a ratio of 1.70 or more, 2.3 times the bound, and the
-smallest energy of a frame is 2,072 times the floor (33 dB). Noise of ±5 LSB
-or less never reaches the floor. Above the floor no bound on the ratio
-separates noise from frames, and noise windows pass at the rate of the last
-column, up to 3.8% at ±200 LSB.
-
-Because ``energy`` comes from ``P1`` alone, a fade between ``P1`` and the two
-later symbols lowers the ratio of a real frame. Flat Rayleigh fading of 16
-paths without noise (20,000 draws, seed 3, also printed by the command above)
-puts this share of first symbols below the bound:
-
-=========  =======
-fd T       below
-=========  =======
-0.005      0.03%
-0.02       0.7%
-0.05       4.4%
-0.1        13%
-0.15       23%
-=========  =======
-
-A frame taken as absent is lost whole. A first data symbol without pilots is
-still taken as present when the two symbols after it have pilots, because
-``Re(P2 conj(P3))`` does not contain ``P1``.
-
 Scale and overflow
 ------------------
 
@@ -303,7 +228,7 @@ enabled by the operation in ``tag_pair`` that writes it, and the accumulators
 also by ``accumulator_clear``. The equalizer and demapper stages are enabled
 by their bit of ``stage``. See :doc:`../power` for the load of each gate.
 ``u_eqdemap.u_cg_job`` clocks flops with an asynchronous reset but has no
-reset term in its enable. The eight presence flags are not gated. Every gate takes ``scan_en`` as its test enable,
+reset term in its enable. Every gate takes ``scan_en`` as its test enable,
 which opens it during scan shift.
 
 =================================================  ======================================================  ======
@@ -314,7 +239,7 @@ instance                                           enable                       
 ``u_cg_angle``                                     ``phasor_load`` (``ESTIMATE`` or ``EQUALIZE``)          8
 ``u_cg_angle8``                                    ``VECTOR``, period 10                                   12
 ``u_cg_difference``                                ``EQUALIZE``, step 2                                    32
-``u_cg_eqd``                                       ``OP_PRODUCT`` of a present frame                       88
+``u_cg_eqd``                                       ``OP_PRODUCT``                                          88
 ``u_cg_gain``                                      ``OP_INTERPOLATE`` with ``interpolate``                 32
 ``u_cg_gain_energy``                               ``OP_INTERPOLATE`` with ``energy``                      28
 ``u_cg_held_gain``                                 ``OP_INTERPOLATE``                                      32
@@ -348,43 +273,24 @@ Verification
 ------------
 
 ``tests/units/tracker`` loads the four window SRAMs behind their wrappers,
-runs 28 jobs and compares every pair, with its channel and first flag, against
+runs 18 jobs and compares every pair, with its channel and first flag, against
 ``model/tracker.py``. The jobs are written by ``stimulus.py`` into
 ``tests/cases/tracker_unit``. They cover the three modulations and code 3,
 every Doppler class, both weight sets, a job without ``trk_eq_valid``, timing
 offsets from two late to four early with both outcomes of the turn decision,
 a two-path channel, inputs near full scale, tiny inputs, noise alone and an
-all-zero window. A descriptor bit resets the tracker before its job. The jobs
-of frame presence are, in order:
-
-* job 18: a first data symbol in an all-zero window, absent by the floor
-* job 19: a later job of the same channel, no pairs
-* job 20: a job of another channel, delivered
-* job 21: a job of the absent channel without ``trk_eq_valid``
-* jobs 22 and 23: the next first data symbol with pilots and its next job,
-  delivered
-* jobs 24 and 25: a first data symbol whose window has data but no pilots,
-  absent by the ratio, and its next job
-* job 26: a reset, then a job of that channel, delivered
-* job 27: a first data symbol whose symbol ``s`` has no pilots (ratio 1.008),
-  delivered
-
-Job 8, the first data symbol of a frame at fd T 0.12, has a ratio of 0.14 and
-is taken as absent. ``make -C tests/units/tracker`` checks that the committed
+all-zero window. ``make -C tests/units/tracker`` checks that the committed
 case is what the model writes today, then runs the testbench in the simulator
 and in Verilator.
 
-============================================  ===============================
-check                                         result
-============================================  ===============================
-pairs equal to the model, 28 jobs             2,058 of 2,058, both simulators
-cycles from ``trk_start`` to ``trk_done``     228 (budget 250)
-one expected value changed                    fails, 1 mismatch
-interpolation rounding constant set to zero   fails, 86 mismatches
-presence flag never set                       fails, jobs 8, 18, 19, 24, 25
-energy floor left out                         fails, jobs 18 and 19
-ratio bound left out                          fails, jobs 8, 24 and 25
-============================================  ===============================
+===========================================  =============================
+check                                        result
+===========================================  =============================
+pairs equal to the model, 18 jobs            1,596 of 1,596, both simulators
+cycles from ``trk_start`` to ``trk_done``    228 (budget 250)
+one expected value changed                   fails, 1 mismatch
+interpolation rounding constant set to zero  fails, 74 mismatches
+===========================================  =============================
 
 ``tests/units/tracker_vector`` runs the CORDIC vectoring of the tracker
 (``tracker_vector``) on 4,724 vectors written by ``vectors.py`` into
@@ -427,7 +333,5 @@ Synthesis of ``tracker`` with ``eqdemap`` at ss, 100 C, 1.60 V with the
 12.0 ns clock gives 11,793 cells, 1,983 of them registers, and 118,220 um2,
 with the clock met by the layout estimate (0.16 ns to spare). Each multiplier
 is 759 cells, the vectoring CORDIC 542 and the demapper 1,582. The estimate
-leaves the buffering of wide register enables to the layout. These figures
-do not include the presence flags and their comparator, which have not been
-synthesized on their own. No gate-level simulation, layout or equivalence
-check of the unit has been run.
+leaves the buffering of wide register enables to the layout. No gate-level
+simulation, layout or equivalence check of the unit has been run.

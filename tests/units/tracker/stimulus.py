@@ -13,7 +13,7 @@ CASE = os.path.join(ROOT, "tests", "cases", "tracker_unit")
 SEED = 11
 
 
-def symbols(rng, modulation, amplitude, doppler, timing, snr_db, paths=((0, 1.0),), offset=0, pilotless=()):
+def symbols(rng, modulation, amplitude, doppler, timing, snr_db, paths=((0, 1.0),), offset=0):
     """Four received symbols s-3 .. s as 64 bins of (re, im) integers."""
     k_all = np.arange(64)
     k_signed = np.where(k_all >= 32, k_all - 64, k_all)
@@ -29,7 +29,7 @@ def symbols(rng, modulation, amplitude, doppler, timing, snr_db, paths=((0, 1.0)
         bins = np.zeros(64, dtype=complex)
         width = 2 * (modulation + 1)
         for k in tracker.PILOT_K:
-            bins[k % 64] = 0.0 if s in pilotless else 1.0
+            bins[k % 64] = 1.0
         for k in tracker.DATA_K:
             bits = list(rng.integers(0, 2, width))
             bins[k % 64] = tracker.map_subcarrier(bits, modulation)
@@ -40,7 +40,7 @@ def symbols(rng, modulation, amplitude, doppler, timing, snr_db, paths=((0, 1.0)
 
 
 def jobs(rng):
-    # (chan, slot, valid, eq_valid, mod, first, grid), and a reset before the job where the tuple has it
+    # (chan, slot, valid, eq_valid, mod, first, grid)
     cases = []
     cases.append((0, 3, 0xF, 1, 0, 1, symbols(rng, 0, 3000, 0.0, 0, 12)))
     cases.append((5, 1, 0xF, 1, 1, 0, symbols(rng, 1, 2500, 0.05, 2, 20)))
@@ -60,18 +60,6 @@ def jobs(rng):
     cases.append((1, 0, 0xE, 1, 1, 0, symbols(rng, 1, 4000, 0.035, 1, 40)))
     cases.append((3, 3, 0xF, 1, 2, 0, symbols(rng, 2, 4000, 0.0, 4, 35)))
     cases.append((5, 0, 0xF, 1, 2, 1, symbols(rng, 2, 4000, 0.0, -2, 35)))
-
-    # frame presence
-    cases.append((4, 2, 0xF, 1, 2, 1, [[(0, 0)] * 64 for _ in range(4)]))
-    cases.append((4, 3, 0xF, 1, 2, 0, symbols(rng, 2, 4000, 0.01, 0, 30)))
-    cases.append((1, 1, 0xF, 1, 1, 0, symbols(rng, 1, 4000, 0.01, 0, 30)))
-    cases.append((4, 0, 0xF, 0, 2, 0, symbols(rng, 2, 4000, 0.0, 0, 30)))
-    cases.append((4, 1, 0xE, 1, 2, 1, symbols(rng, 2, 4000, 0.01, 1, 30)))
-    cases.append((4, 2, 0xF, 1, 2, 0, symbols(rng, 2, 4000, 0.01, 1, 30)))
-    cases.append((7, 3, 0xE, 1, 1, 1, symbols(rng, 1, 4000, 0.0, 0, 30, pilotless=(1, 2, 3))))
-    cases.append((7, 0, 0xF, 1, 1, 0, symbols(rng, 1, 4000, 0.01, 0, 30)))
-    cases.append((7, 1, 0xF, 1, 1, 0, symbols(rng, 1, 4000, 0.01, 0, 30), "reset"))
-    cases.append((3, 2, 0xE, 1, 2, 1, symbols(rng, 2, 4000, 0.0, 0, 30, pilotless=(3,))))
     return cases
 
 
@@ -79,14 +67,11 @@ def write(folder):
     rng = np.random.default_rng(SEED)
     os.makedirs(folder, exist_ok=True)
     all_jobs = jobs(rng)
-    unit = tracker.Tracker()
     job_lines = ["// written by tests/units/tracker/stimulus.py", f"{len(all_jobs):08x}"]
     expected_lines = ["// written by tests/units/tracker/stimulus.py"]
     summary = []
-    for chan, slot, valid, eq_valid, modulation, first, grid, *reset in all_jobs:
-        if reset:
-            unit = tracker.Tracker()
-        descriptor = chan | slot << 3 | valid << 5 | eq_valid << 9 | modulation << 10 | first << 12 | bool(reset) << 13
+    for chan, slot, valid, eq_valid, modulation, first, grid in all_jobs:
+        descriptor = chan | slot << 3 | valid << 5 | eq_valid << 9 | modulation << 10 | first << 12
         job_lines.append(f"{descriptor:08x}")
         # symbol s-3+i sits in slot (slot + 1 + i) mod 4, bins at bitrev6 offsets
         for window in range(4):
@@ -94,13 +79,13 @@ def write(folder):
             for offset in range(64):
                 job_lines.append(f"{tracker.pack_bin(grid[symbol][tracker.bitrev6(offset)]):08x}")
         trace = {}
-        pairs = unit.job(chan, grid, valid, modulation, bool(first), trace) if eq_valid else []
+        pairs = tracker.track(grid, valid, modulation, bool(first), trace) if eq_valid else []
         expected_lines.append(f"{len(pairs):03x}")
         for index, pair in enumerate(pairs):
             flag = int(first and index == 0)
             expected_lines.append(f"{flag << 11 | chan << 8 | tracker.pack_pair(pair):03x}")
         summary.append((chan, modulation, eq_valid, len(pairs), trace.get("doppler_class"), trace.get("slope"),
-                        trace.get("level"), trace.get("lag1"), trace.get("energy"), trace.get("present")))
+                        trace.get("level")))
     with open(os.path.join(folder, "jobs.hex"), "w") as handle:
         handle.write("\n".join(job_lines) + "\n")
     with open(os.path.join(folder, "expected.hex"), "w") as handle:
@@ -110,9 +95,9 @@ def write(folder):
 
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else CASE
-    for chan, modulation, eq_valid, count, doppler_class, slope, level, lag1, energy, present in write(folder):
+    for chan, modulation, eq_valid, count, doppler_class, slope, level in write(folder):
         print(f"job chan {chan} mod {modulation} eq_valid {eq_valid}: {count} pairs, "
-              f"class {doppler_class}, slope {slope}, level {level}, lag1 {lag1}, energy {energy}, present {present}")
+              f"class {doppler_class}, slope {slope}, level {level}")
 
 
 if __name__ == "__main__":

@@ -191,13 +191,6 @@ module tracker_tb;
       word = 1 + job * JOB_WORDS;
       descriptor = job_words[word];
 
-      if (descriptor[13]) begin
-        rst_n <= 1'b0;
-        repeat (4) @(posedge clk);
-        rst_n <= 1'b1;
-        repeat (2) @(posedge clk);
-      end
-
       // load the four slots of the channel
       for (int offset = 0; offset < 64; offset++) begin
         wr_en   <= 1'b1;
