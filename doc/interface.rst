@@ -104,28 +104,23 @@ lock on silence, nor on input weaker than a data-symbol rms of about 34 LSB
 last 35 samples of the next symbol with that of the S2, and loses its lock at
 that symbol's last sample if fewer than 16 of them reach 1/16 of it. After
 the S1 and S2 that close a transmission, silence and noise 22 dB or more
-under the signal therefore drop the lock at the channel's sample 75
-(76 when the S2 was found one sample late), counted from the first sample
-after the closing S2. Input that keeps the lock there is tracked as one more
-frame of the configured length ``D``, and the lock is lost at sample
-``75 (D + 2) + 32`` or ``+ 33``. A gap word drops the lock of every channel.
+under the signal therefore drop the lock at the channel's sample 75 counted
+from the first sample after the closing S2. Input that keeps the lock there
+is tracked as one more frame of the configured length ``D``, and the lock is
+lost at sample ``75 (D + 2) + 32``. Both figures hold for an S2 timed from
+the start of its high run, and are one sample later when that run began 38
+samples into the S2. An S2 timed by its fall, which happens at low SNR,
+places the frame up to four samples early, or late by the delay of the fall,
+and both figures move with it. A gap word drops the lock of every channel.
 
-A frame whose first data symbol carries no pilots gives no packet, and neither
-does any later frame of the channel until a frame's first data symbol has
-pilots again. This applies to a frame that keeps its lock through its first
-symbol. A first data symbol is taken as having pilots when, summed over
-its eight pilots ``P1`` and those of the two symbols after it (``P2``,
-``P3``), ``Re(P1 conj(P2) + P2 conj(P3))`` is at least 3/4 of ``|P1|^2`` and
-``|P1|^2`` is at least 2^9, in the units of :doc:`units/tracker` (Frame
-presence). Noise close enough to the signal to keep the lock gives no packet
-in most windows, and in a few per cent of them passes and gives packets with
-``tuser`` set.
+Input that keeps the lock after a closing S2 is decoded as a frame, and its
+packets are delivered, as a rule with ``tuser`` set.
 
 The counters wrap at 2^32 and are cleared by a core reset. ``LOCK``, the
 counters, ``EVENTS`` and ``IRQ_STATUS`` are kept in the core domain. They read
 as zero from the fall of ``core_rst_n`` until the core domain's reset ends,
 also while ``core_clk`` is stopped. A read executed at the first ``cfg_clk``
-edge after that fall may return the value before the reset.
+edge after that fall may return each bit as before the reset or as zero.
 
 Events and interrupt
 ~~~~~~~~~~~~~~~~~~~~

@@ -359,8 +359,8 @@ gives a reference near 670. Uniform noise of +-k LSB has a mean ``R`` of
 ``k (k + 1) / 6``, which reaches it at +-63 LSB. Zeros and noise up to +-40
 LSB (21.7 dB under the signal) dropped every lock, with at most 6 loud
 samples, 10 under the bound. Noise within about 17 dB of the signal, and
-AWGN 10 or 6 dB under it, keeps the lock, and the phantom frame is left to the
-pilot test of the tracker (:doc:`tracker`).
+AWGN 10 or 6 dB under it, keeps the lock, and the frame that the channel
+then tracks is decoded from that input.
 
 Frame tracking
 --------------
@@ -649,8 +649,8 @@ Limits
   of the signal keeps the lock. The channel then tracks one more frame of its
   length ``D`` and loses the lock at position 31 of the symbol after that
   frame's expected S2, on the ``75 (D + 2) + 32``-th sample after the closing
-  S2, and the pilot test of the tracker (:doc:`tracker`) suppresses that
-  frame's soft values.
+  S2. That frame is decoded from the input and gives packets, as a rule
+  with ``tuser`` set.
 - A searching channel holds the frequency of its last lock (0 after a reset)
   until four samples after the fall, so a late fall leaves more of the first
   data symbol's window derotated with it.
