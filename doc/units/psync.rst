@@ -220,10 +220,12 @@ The window has an upper bound in the structure. The stage-one writes of the
 first data symbol start at position ``SECOND_HALF = 40``: a searching channel
 must be timed before then, and a locked channel must confirm before then,
 because it writes the symbol after S2 from position 40 with its old timing.
-A locked channel's position is at most one sample ahead of the true one (after
-a frame timed by a fall at position 0), so it accepts up to
-``CONFIRM_LAST = FALL_POSITION + FALL_LAST``, one more than the rise, and
-``CONFIRM_LAST <= 39`` gives ``FALL_LAST <= 38``.
+A locked channel accepts up to ``CONFIRM_LAST = FALL_POSITION + FALL_LAST``
+(31) by its own count, which must stay under 40, so ``FALL_LAST <= 38``. Its
+count is one sample ahead of the true one after a frame timed by a fall at
+position 0, and up to four ahead after a fall taken at position 72 to 74 of
+its S2 and timed as position 1, which happens at low SNR. Such a channel
+confirms a fall up to 27 samples late.
 Within that, a fall by position 36 has the new frequency, which takes effect
 four samples later, on the whole second half of the window, and
 ``since_rise`` reaches 68 of its 127.
