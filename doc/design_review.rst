@@ -2173,3 +2173,75 @@ R8       The full sign-off of both grades (run r29) ran gatesim, coverage and
 R9       Stated in the release run record.
 R10      No change.
 =======  ==========================================================================
+
+Review of the repairs of release 3.2
+------------------------------------
+
+Release 3.2 repairs five faults seen at the ports: a minimum power for the
+psync's detector, a wider window for a late S2 fall timed from the start of
+the high run, the channel enable taken at an accepted S2, the reads of the
+core registers masked during a core reset, and, for the frame that closes a
+transmission, a pilot test in the tracker and a test of the power of the
+symbol after every S2 in the psync. This review, made apart from the writing
+of the change, read the diff of the RTL, the model and the interface against
+release 3.1 (commit df199a4) at commit f8452bb, and ran the bit-accurate model
+on frames of its own. It ran no RTL simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 10 35
+
+   * - No.
+     - What was seen
+     - Severity
+     - What should be done
+   * - Q1
+     - The tracker's pilot test took real frames as absent under fading,
+       because it judged ``lag1`` against the pilot energy of the first data
+       symbol alone. With Rician fading at K = 3 dB and doppler 0.08 (the
+       fading of channel 5 of ``corners``), QPSK at 30 dB, 11 of 474 frames
+       of 24 seeds were lost whole (457 correct packets against 468 without
+       the test), and with Rayleigh fading 71 of 464.
+     - serious
+     - Drop the test, since the psync's quiet-symbol rule already handles
+       silence and noise well under the signal, or keep it only as a second
+       condition.
+   * - Q2
+     - A burst in place of data symbol 1 made the pilot test lose a frame
+       whose first data symbol has pilots, and the interface and the
+       tracker page described the test differently.
+     - moderate
+     - Reword both, or follow Q1.
+   * - Q3
+     - The lock-loss samples after a closing S2 that the interface gives
+       (75, and ``75 (D + 2) + 32``) hold for an S2 timed by its high run.
+       At 10 dB the quiet drop came at samples 70 to 77, since an S2 timed by
+       its fall places the frame up to four samples early (a fall taken at
+       position 72 to 74 of the S2) or late by the fall's delay. The psync
+       page said a locked channel is at most one sample ahead.
+     - minor
+     - State the spread.
+   * - Q4
+     - The read mask follows the core reset asynchronously, and every bit of
+       the read data register samples it on its own, so a read executed at
+       the ``cfg_clk`` edge of the fall can return any mix of old bits and
+       zeros, where the interface said the value before the reset.
+     - minor
+     - Say that each bit may read as before or as zero.
+
+Response
+~~~~~~~~
+
+=======  ==========================================================================
+finding  what was done
+=======  ==========================================================================
+Q1       The tracker's test was taken out (commit afa3fdb reverts b5b86c8), and
+         the tracker is that of release 3.1. ``tail_zero``, ``tail_noise20``
+         and ``tail_noise40`` give one packet each in the model chain and in
+         the testbench at both grades with the psync's rule alone. Input
+         within about 17 dB of the signal after a closing S2 keeps the lock
+         and is decoded as a frame, which the interface states.
+Q2       Gone with Q1.
+Q3       The interface and the psync page give the spread and the count ahead.
+Q4       The interface says so.
+=======  ==========================================================================
