@@ -1,11 +1,11 @@
 # core trunk
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-# 20 taps: with 18 the westernmost tap drove 1.2 mm and 13 spokes, with
-# 0.743 ns of slew at ss (limit 0.75), and its registers came 3.368 ns after
-# the port (kept limit 3.35); smaller clusters brought the latest tap to
-# 3.27 ns at placement, and a repeater half-way on the long taps made them
-# later, not earlier.
-set trunk_tap_count 20
+# 22 taps: with 18 the westernmost tap drove 1.2 mm and 13 spokes, with
+# 0.743 ns of slew at ss (limit 0.75), and a repeater half-way on the long
+# taps made them later, not earlier. With 20, a tap of 16 loads took 0.8 ns,
+# and the latest core registers came 3.352 ns after the port (kept limit
+# 3.35) and scan_clk 3.538 ns (limit 3.5).
+set trunk_tap_count 22
 set trunk_layers met3-met4
 set trunk_rounds 20
 set trunk_tap_share 1.25
@@ -304,13 +304,15 @@ foreach cluster $clusters {
 
 # spokes
 # Below each tap, the gates and leaf buffers of its cluster are split among
-# spokes of about eight stages each, one buffer at the middle of each group,
+# spokes of about six stages each, one buffer at the middle of each group,
 # so that a register lies three stages below its tap: spoke, gate or leaf,
 # register. The tree builder would put two levels there and reach the gates
 # early. No tap drives more than 12 spokes, because more pins broke the slew
 # limit at the far end of a tap's wire.
+# Spokes of eight left 3.331 ns to the latest gated registers of the FFT;
+# spokes of six took the core tree to 3.232 ns and scan_clk to 3.467 ns.
 set spoke_cell sky130_fd_sc_hd__clkbuf_16
-set spoke_fanout 8
+set spoke_fanout 6
 set spoke_count_max 12
 set spoke_count 0
 foreach tap_net $tap_nets {
