@@ -87,15 +87,15 @@ ci:
 # A failing item is reported, and the own checks still run beside the
 # sign-offs of both grades, one after the other. SIGNOFF_FLAGS=--record writes
 # each run's figures to runs/signoff.csv.
-# The checks write doc/recovery_removal.rst from their own runs on the routed
-# layout, and the page is then held to the layout's commit.
+# Every own check runs even when one fails. doc/recovery_removal.rst is then
+# written from their runs on the routed layout and held to its commit.
 # The hand-off netlist is proved equal to the RTL in two links: equiv-synth
 # proves the synthesized netlist equal to the RTL, and the sign-off's equiv
 # check proves the hand-off netlist equal to the synthesized one.
 SIGNOFF_FLAGS ?=
 signoff: eco gds views layout-picture
 	verdict=0; \
-	    { status=0; $(MAKE) checks recovery-removal-report || status=1; $(MAKE) recovery-removal-commit || status=1; \
+	    { status=0; $(MAKE) -k checks || status=1; $(MAKE) recovery-removal-page || status=1; $(MAKE) recovery-removal-commit || status=1; \
 	      $(MAKE) handoff-check || status=1; $(MAKE) equiv-synth || status=1; exit $$status; } > $(BUILD)/checks.log 2>&1 & checks=$$!; \
 	    for config in $(SIGNOFF_CONFIGS); do \
 	        name=$$(basename $$config .toml); \

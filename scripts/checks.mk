@@ -311,7 +311,14 @@ layout-commit:
 # is refused while the layout's inputs have uncommitted changes.
 RECOVERY_REMOVAL_PAGE := doc/recovery_removal.rst
 
-recovery-removal-report: layout-commit figures recovery-removal
+recovery-removal-report: figures recovery-removal
+	$(MAKE) --no-print-directory recovery-removal-page
+
+# The page from the outputs that the two checks have just written. make
+# signoff calls it after make checks, so that a miss of another figure does
+# not keep the page from being written.
+.PHONY: recovery-removal-page
+recovery-removal-page: layout-commit
 	@test "$(CHECK_DIR)" = "$(FLOW_BUILD)" || { echo "recovery-removal-report: the page is of $(FLOW_BUILD), not $(CHECK_DIR)"; exit 1; }
 	commit=$$(python3 scripts/layout_commit.py $(LAYOUT_INPUTS)) || exit 1; \
 	CHECK_DIR=$(CHECK_DIR) python3 scripts/recovery_removal_report.py --commit $$commit --stage $(HANDOFF_STAGE) \
