@@ -167,13 +167,13 @@ What capture adds are the paths from ``scan_en`` to the scan enables and test
 enables, which a buffer tree of four levels keeps far above their hold
 requirement. Hold is never met by an exception.
 
-The ``core_clk`` tree is a trunk of two roots and 20 taps built by
+The ``core_clk`` tree is a trunk of two roots and 22 taps built by
 ``flow/clock_trunk.tcl`` before the builder runs. Up to release 1.3 the
 builder's leaf trees hung below each tap. In release 2.0 each tap drives
 spokes, the spokes drive the bank clock gates and the leaf buffers of the
 ungated registers, and the builder builds no ``core_clk`` tree. The tap clusters are started from
 four orders of the sinks, and those with the least total distance are kept. The budget, the
-figures of run r08 and the change from 18 to 20 taps are in
+figures of run r08 and the changes from 18 to 20 and to 22 taps are in
 :doc:`clock_tree`. The routed insertion at ss with the late derate was
 3.203 ns in run r08 with 18 taps and is 3.251 ns in run r11 (release 1.2), against the limit of 3.5 ns.
 

@@ -92,7 +92,7 @@ and delayed the registers around it, which made the trees two levels deeper
 and cost about 0.5 ns more insertion in a trial.
 
 Below each ``core_clk`` tap the gates and leaf buffers of its cluster are
-split among spokes, each a ``clkbuf_16`` at the middle of about eight stages
+split among spokes, each a ``clkbuf_16`` at the middle of about six stages
 (``core_trunk_tap_N_net_spoke_M``). The groups are formed like the tap
 clusters, with a cap of 1.25 times their mean size. A register then lies
 three stages below its tap (spoke, gate or leaf buffer, register), where
@@ -146,6 +146,15 @@ the limit of 3.5 ns. The best of the four orders brought these to 3.362 and
 figures require (see :doc:`own_checks`). With 20 taps the cap falls to 635
 sinks, and the layout of release 1.2 (run r11) ends at 3.251 and 3.293 ns, with a
 ``core_clk`` skew of 0.350 ns and a ``scan_clk`` spread of 0.369 ns.
+
+Release 3.2 adds about 200 registers to the psync. With 20 taps and spokes
+of about eight stages its layout (run r32) had a tap of 16 loads that took
+0.8 ns, and the latest ``core_clk`` register arrived at 3.352 ns at ss,
+against the kept 3.35 ns, and the latest ``scan_clk`` register 3.538 ns from
+its port, against the limit of 3.5 ns. On the same placement 22 taps with
+spokes of about six stages gave 3.232 and 3.467 ns, with every skew and
+spread within its limit, and the layout of run r33 gives the same. The
+``scan_clk`` figure is over the 3.4 ns that the figures check keeps.
 
 The table gives the taps of each layout, routed, in ``func`` at ss with the
 late derate. The ``scan_clk`` insertion is that of ``shift``. The sink counts
@@ -434,7 +443,7 @@ run record of 2.0 (see ``runs/index.rst``).
   of 0.15 ns at tt, up to 0.166 ns.
 * Bank gate loads. A gate is kept to an estimated 38 fF (45 fF in r16, where
   two gates of 12 and 13 registers reached 0.156 ns of clock slew at tt).
-* Taps. There are 20 tap clusters again, and a tap whose cluster lies more
+* Taps. There are 22 tap clusters (20 up to release 3.1), and a tap whose cluster lies more
   than 900 um from the hub gets a second driver beside the first, from the
   same root, which takes half of its spokes (split at the median of the longer
   side of their box). With 18 taps the westernmost tap drove 1.2 mm and 13
