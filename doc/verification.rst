@@ -406,9 +406,8 @@ control mutants   18 of 20 caught                                 19 of 20 caugh
 ``eqdemap.sv:98``, ``164``, ``165`` and the upper one of ``166``, and Doppler
 class 3 in ``tracker.sv:645``, ``659`` and ``660``. Every point that the
 coverage run with ``corners`` left uncovered, and every exclusion, is listed
-below, at its line in the present RTL. That RTL is the one of the r17
-sign-off (commit 5472391), whose coverage report leaves eight points
-unreached, each of them in the table. A point is excluded only where no legal
+below, at its line in the present RTL. The coverage report of run r33 leaves
+eight points unreached, each of them in the table. A point is excluded only where no legal
 input sequence in functional mode can reach it, and the exclusions are kept in
 ``signoff/flrx.toml``. An exclusion matches the text of a whole line, so two
 points that cannot be reached are kept in the count, because an exclusion for
@@ -419,9 +418,10 @@ so a point that a unit bench reaches stays unreached in them.
 ==============================  =================  ============================================================
 place                           kind               answer
 ==============================  =================  ============================================================
-``rtl/clkctl.sv:99``            cond_then          Excluded, because ``scan_mode`` is held at 0 in functional
-                                                   mode and only scan shift uses this arm.
-``rtl/clkctl.sv:100``           cond_then          Excluded, as line 99.
+``rtl/clkctl.sv:109``           cond_then          Excluded, because ``scan_mode`` is held at 0 in functional
+                                                   mode and only scan shift uses this arm. The select of the
+                                                   asynchronous reset is the ``reset_mux`` cell, which has no
+                                                   point.
 ``rtl/deint.sv:67``             cond_then          Not reached. Both partitions of a channel must be full at
                                                    once, and the decoder is sized (DR1) so that legal input at
                                                    the ports may never do this. A bench of ``deint`` alone that
@@ -447,7 +447,7 @@ place                           kind               answer
                                                    fails (``norm-energy-proof-bad``). It is not excluded
                                                    because an exclusion matches the whole line and would hide
                                                    the upper clamp as well.
-``rtl/reset_sync.sv:21``        cond_then          Excluded, as ``clkctl.sv:99``.
+``rtl/reset_sync.sv:21``        cond_then          Excluded, as ``clkctl.sv:109``.
 ``rtl/rs_berlekamp.sv:78``      case               Excluded, because ``state`` is reset to IDLE and only
                                                    assigned its six named codes.
 ``rtl/rs_chien_forney.sv:131``  case               Excluded, because ``state`` only holds IDLE, SCAN or FORNEY.
@@ -589,7 +589,7 @@ catch all four.
 ======  ==============================================  ==========================================
 mutant  change                                          test that would catch it
 ======  ==============================================  ==========================================
-2       ``psync.sv:596``, ``corr_im[100]`` bit 0 stuck  the ``psync`` unit bench (``make -C
+2       ``psync.sv:609``, ``corr_im[100]`` bit 0 stuck  the ``psync`` unit bench (``make -C
         at 0                                            tests/units/psync mutant-2``), which
                                                         compares ``corr_re``, ``corr_im`` and
                                                         ``power`` with the model at every update.
