@@ -329,9 +329,29 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 0
      - 57,698
      - :doc:`r29_release_3_1`
+   * - r32
+     - 0ff5df4
+     - release 3.2, first build of the repaired RTL; ``flrx_100mhz`` SIGNOFF PASS, stopped in the 83.3 MHz sign-off after the figures check failed on the clock insertion (``core_clk`` 3.352, ``scan_clk`` 3.538 ns)
+     - +0.374 at 10 ns
+     - 0.00
+     - +0.095 (``shift``, ff)
+     - 0
+     - 0
+     - 59,137
+     - :doc:`r33_release_3_2`
+   * - r33
+     - 32f1f3f
+     - release 3.2, core trunk of 22 taps; ``flrx`` and ``flrx_100mhz`` SIGNOFF PASS, own checks fail on the ``scan_clk`` kept margin (3.467 against 3.4 ns)
+     - +0.435 at 10 ns; +2.375 at 12 ns
+     - 0.00
+     - +0.083 (``shift``, ff)
+     - 0
+     - 0
+     - 59,060
+     - :doc:`r33_release_3_2`
 
 ``runs/signoff.csv`` holds the figures of the last sign-off runs made with
-``--record``: those of ``flrx`` and ``flrx_100mhz`` from r29 (release 3.1),
+``--record``: those of ``flrx`` and ``flrx_100mhz`` from r33 (release 3.2),
 and those of ``flrx_eco1`` (release 1.3) from r13, a configuration that the
 head no longer has. Sign-off's record check compares every later run of
 ``flrx`` and ``flrx_100mhz`` with them.
