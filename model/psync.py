@@ -12,18 +12,17 @@ WINDOW_START = 8
 FALL_POSITION = 1
 RISE_POSITION = 37
 # last position of the symbol after S2 at which a fall is timed by the rise or confirms a lock,
-# and the least power of a high sample; doc/units/psync.rst derives both
+# and the least mean power of the samples that arm the detector; doc/units/psync.rst derives both
 FALL_LAST = 30
 RISE_LIMIT = FALL_LAST
 CONFIRM_SLACK = FALL_LAST
 HIGH_EIGHTHS = 5
 KEEP_EIGHTHS = 4
-MIN_POWER = 128
+MIN_POWER = 64
 FREQ_DELAY = 4
-# a data symbol 0 with fewer than QUIET_BOUND samples from position QUIET_FIRST on whose power
-# reaches that of the fall over 2^QUIET_SHIFT drops the lock; doc/units/psync.rst derives them
+# data symbols 0 and 1 each with fewer than QUIET_BOUND samples from position QUIET_FIRST on whose
+# power reaches 3/8 of the arming mean drop the lock; doc/units/psync.rst derives them
 QUIET_FIRST = WINDOW_START + HALF
-QUIET_SHIFT = 4
 QUIET_BOUND = 16
 
 SEARCH = 0
@@ -65,8 +64,10 @@ class Channel:
     snap_im: int = 0
     run: int = 0
     since_rise: int = 0
+    arming: int = 0
     reference: int = 0
     loud: int = 0
+    faint: bool = False
     state: int = SEARCH
     position: int = 0
     symbol: int = 0
@@ -141,13 +142,14 @@ class Psync:
 
         # detector; the correlation is summed over the high samples for the frequency estimate
         level = magnitude(channel.corr_re, channel.corr_im)
-        high = trusted and 8 * level >= HIGH_EIGHTHS * channel.power and channel.power >= MIN_POWER
+        high = trusted and 8 * level >= HIGH_EIGHTHS * channel.power
         keep = trusted and 8 * level >= KEEP_EIGHTHS * channel.power
         armed = channel.run == ARM_COUNT
         fall = armed and not keep
         if channel.run == 0:
             channel.snap_re = 0
             channel.snap_im = 0
+            channel.arming = 0
         if high and channel.run == 0:
             channel.since_rise = 0
         else:
@@ -155,6 +157,8 @@ class Psync:
         if high:
             channel.snap_re = wrap(channel.snap_re + channel.corr_re, 30)
             channel.snap_im = wrap(channel.snap_im + channel.corr_im, 30)
+        if high and not armed:
+            channel.arming += channel.power >> 4
         if fall or not (high or armed):
             channel.run = 0
         elif high and not armed:
@@ -165,8 +169,9 @@ class Psync:
         length = max(2, (frame_len >> (6 * number)) & 63)
         mode = (modulation >> (2 * number)) & 3
         mode = 0 if mode == 3 else mode
+        # silence and noise of a few LSB pass the ratio, but never with this much power
         accept = False
-        if fall:
+        if fall and channel.arming >= MIN_POWER:
             if channel.state == SEARCH:
                 accept = True
             elif channel.symbol == channel.frame_len + 1 and channel.position > WINDOW_START + 63:
@@ -194,8 +199,9 @@ class Psync:
             channel.symbol = 0
             channel.frame_len = length
             channel.modulation = mode
-            channel.reference = channel.power >> QUIET_SHIFT
+            channel.reference = (channel.arming >> 2) + (channel.arming >> 3)
             channel.loud = 0
+            channel.faint = False
             shift = self.snap_shift(channel)
             residual = cordic.vector(channel.snap_re >> shift, channel.snap_im >> shift)
             channel.freq_next = wrap(channel.freq + residual, 16)
@@ -205,13 +211,16 @@ class Psync:
             if channel.symbol == channel.frame_len + 2 and channel.position == FALL_POSITION + CONFIRM_SLACK:
                 channel.state = SEARCH
                 self.events.append((sample, "miss", number))
-            elif channel.symbol == 0 and channel.position >= QUIET_FIRST:
+            elif channel.symbol <= 1 and channel.position >= QUIET_FIRST:
                 # the delay line holds S2 up to about position 30, and the leak needs a few samples more
                 if channel.power >= channel.reference:
                     channel.loud = min(channel.loud + 1, QUIET_BOUND)
-                if channel.position == SYMBOL_LEN - 1 and channel.loud < QUIET_BOUND:
-                    channel.state = SEARCH
-                    self.events.append((sample, "quiet", number))
+                if channel.position == SYMBOL_LEN - 1:
+                    if channel.symbol == 1 and channel.faint and channel.loud < QUIET_BOUND:
+                        channel.state = SEARCH
+                        self.events.append((sample, "quiet", number))
+                    channel.faint = channel.loud < QUIET_BOUND
+                    channel.loud = 0
 
         if channel.state == LOCKED:
             self.stage_one(number, channel, d_re, d_im, r_re, r_im)

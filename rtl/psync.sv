@@ -45,10 +45,9 @@ module psync (
   localparam logic [6:0] RISE_FIRST    = SYMBOL_LAST + 7'd1 - 7'd37;
   localparam logic [6:0] RISE_LAST     = RISE_FIRST + FALL_LAST;
   localparam logic [4:0] ARM_COUNT     = 5'd16;
-  localparam logic [23:0] MIN_POWER    = 24'd128;
+  localparam logic [23:0] MIN_POWER    = 24'd64;
   // R holds S2 through the sample 32 back until about position 38 of the next symbol
   localparam logic [6:0] QUIET_FIRST   = SECOND_HALF;
-  localparam int         QUIET_SHIFT   = 4;
   localparam logic [4:0] QUIET_BOUND   = 5'd16;
 
   // phases of the 16-cycle sample slot
@@ -97,6 +96,7 @@ module psync (
   snap_word_t [7:0] snap_im;
   logic [4:0]         run [8];
   logic [6:0]         since_rise [8];
+  logic [23:0]        arming [8];
 
   // per-channel frame tracking
   logic [7:0]  locked;
@@ -108,8 +108,9 @@ module psync (
   logic [1:0]  slot [8];
   logic [3:0]  history_new [8];
   logic [3:0]  history_old [8];
-  logic [23-QUIET_SHIFT:0] reference [8];
+  logic [22:0] reference [8];
   logic [4:0]  loud_count [8];
+  logic        faint [8];
 
   // sample context, one generation per slot
   logic        ctx_a_valid;
@@ -158,7 +159,6 @@ module psync (
   logic [23:0]        larger;
   logic [23:0]        smaller;
   logic [27:0]        power_five;
-  logic               powered;
   logic               loud;
   logic [24:0]        level;
   logic               high;
@@ -168,6 +168,7 @@ module psync (
   logic        cur_locked;
   logic [4:0]  cur_run;
   logic [6:0]  cur_since_rise;
+  logic [23:0] cur_arming;
   logic [6:0]  cur_position;
   logic [6:0]  cur_symbol;
   logic [5:0]  cur_len;
@@ -182,6 +183,7 @@ module psync (
   logic        cur_after_sync;
   logic        cur_counted;
   logic [4:0]  cur_loud_count;
+  logic        cur_faint;
   logic        cur_quiet;
 
   logic        dec_stage;
@@ -654,8 +656,6 @@ module psync (
     larger     <= (abs_re > abs_im) ? abs_re : abs_im;
     smaller    <= (abs_re > abs_im) ? abs_im : abs_re;
     power_five <= 28'(new_power) + (28'(new_power) << 2);
-    // silence and noise of a few LSB hold the ratio up through the floor of the shifts
-    powered    <= new_power >= MIN_POWER;
     loud       <= new_power >= 24'(reference[ctx_b_chan]);
   end
 
@@ -674,11 +674,12 @@ module psync (
   );
 
   always_ff @(posedge compare_clk) begin
-    high            <= ctx_c_trusted && powered && ((28'(level) << 3) >= power_five);
+    high            <= ctx_c_trusted && ((28'(level) << 3) >= power_five);
     keep            <= ctx_c_trusted && ((28'(level) << 3) >= (28'(new_power) << 2));
     cur_locked      <= locked[ctx_c_chan] && !ctx_c_gap;
     cur_run         <= ctx_c_gap ? 5'd0 : run[ctx_c_chan];
     cur_since_rise  <= since_rise[ctx_c_chan];
+    cur_arming      <= arming[ctx_c_chan];
     cur_position    <= position[ctx_c_chan];
     cur_symbol      <= symbol[ctx_c_chan];
     cur_len         <= frame_len[ctx_c_chan];
@@ -691,9 +692,11 @@ module psync (
     cur_snap_im     <= snap_im[ctx_c_chan];
     cur_in_sync     <= symbol[ctx_c_chan] == 7'(frame_len[ctx_c_chan]) + 7'd1;
     cur_after_sync  <= symbol[ctx_c_chan] == 7'(frame_len[ctx_c_chan]) + 7'd2;
-    cur_counted     <= symbol[ctx_c_chan] == 7'd0 && position[ctx_c_chan] >= QUIET_FIRST;
+    cur_counted     <= symbol[ctx_c_chan] <= 7'd1 && position[ctx_c_chan] >= QUIET_FIRST;
     cur_loud_count  <= loud_count[ctx_c_chan] + 5'(loud && loud_count[ctx_c_chan] != QUIET_BOUND);
-    cur_quiet       <= symbol[ctx_c_chan] == 7'd0 && position[ctx_c_chan] == SYMBOL_LAST && loud_count[ctx_c_chan] + 5'(loud) < QUIET_BOUND;
+    cur_faint       <= loud_count[ctx_c_chan] + 5'(loud) < QUIET_BOUND;
+    cur_quiet       <= symbol[ctx_c_chan] == 7'd1 && position[ctx_c_chan] == SYMBOL_LAST && faint[ctx_c_chan]
+                       && loud_count[ctx_c_chan] + 5'(loud) < QUIET_BOUND;
   end
 
   logic               armed;
@@ -711,6 +714,9 @@ module psync (
   logic signed [29:0] next_snap_im;
   logic [4:0]         next_run;
   logic [6:0]         next_since_rise;
+  logic [23:0]        arming_base;
+  logic [23:0]        next_arming;
+  logic               charged;
   logic               rise_timed;
   logic [6:0]         rise_position;
   logic               next_locked;
@@ -735,7 +741,10 @@ module psync (
   assign take_mod = (cfg_mod == 2'd3) ? 2'd0 : cfg_mod;
   assign take_len = (cfg_len < 6'd2) ? 6'd2 : cfg_len;
 
-  assign accept = fall && (!cur_locked
+  // silence and noise of a few LSB hold the ratio up through the floor of the shifts, but their
+  // arming samples never carry this much power, and the run itself times the frame as before
+  assign charged = cur_arming >= MIN_POWER;
+  assign accept = fall && charged && (!cur_locked
                            || (cur_in_sync && cur_position > BODY_LAST)
                            || (cur_after_sync && cur_position <= CONFIRM_LAST));
   assign miss   = cur_after_sync && cur_position == CONFIRM_LAST;
@@ -744,6 +753,10 @@ module psync (
   assign snap_base_im = (cur_run == 5'd0) ? 30'sd0 : cur_snap_im;
   assign next_snap_re = high ? snap_base_re + 30'(new_re) : snap_base_re;
   assign next_snap_im = high ? snap_base_im + 30'(new_im) : snap_base_im;
+
+  // sum of R / 16 over the 16 samples that arm the detector, that is their mean power
+  assign arming_base = (cur_run == 5'd0) ? 24'd0 : cur_arming;
+  assign next_arming = (high && !armed) ? arming_base + 24'(new_power[23:4]) : arming_base;
 
   // samples since the high run began, which happens 37 or 38 samples into S2 whatever the data;
   // a run that has not restarted times the frame for a fall up to FALL_LAST into the next symbol
@@ -825,6 +838,7 @@ module psync (
       if (!rst_n) begin
         run[c]         <= 5'd0;
         since_rise[c]  <= 7'd0;
+        arming[c]      <= 24'd0;
         position[c]    <= 7'd0;
         symbol[c]      <= 7'd0;
         frame_len[c]   <= 6'd2;
@@ -835,16 +849,23 @@ module psync (
         history_old[c] <= 4'd0;
         reference[c]   <= '0;
         loud_count[c]  <= 5'd0;
+        faint[c]       <= 1'b0;
       end else if (ctx_c_chan != 3'(c)) begin
         run[c] <= 5'd0;
       end else begin
         run[c]        <= next_run;
         since_rise[c] <= next_since_rise;
+        arming[c]     <= next_arming;
         if (enabled && accept) begin
           frame_len[c]  <= take_len;
           modulation[c] <= take_mod;
-          reference[c]  <= new_power[23:QUIET_SHIFT];
+          // 3/8 of the arming mean
+          reference[c]  <= 23'(cur_arming >> 2) + 23'(cur_arming >> 3);
           loud_count[c] <= 5'd0;
+          faint[c]      <= 1'b0;
+        end else if (cur_locked && cur_counted && cur_position == SYMBOL_LAST) begin
+          loud_count[c] <= 5'd0;
+          faint[c]      <= cur_faint;
         end else if (cur_locked && cur_counted) begin
           loud_count[c] <= cur_loud_count;
         end
