@@ -113,16 +113,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stopreset +then=stopreset8",
-      "+test=reset_alone +then=reset_reads",
+      "+test=reset_alone +then=reset_reads+tail_awgn15+tail_awgn10",
       "+test=aligned +then=lead_zero+lead_noise",
       "+test=codeword_end +then=corners",
       "+test=rs_errors +then=tail_zero+tail_noise20+tail_noise40",
-      "+test=stops +then=late_first+late_locked",
+      "+test=stops +then=late_first+late_locked+weak36_qam16",
       "+test=stop_reset_order +then=smp_reset8",
       "+test=copyout +then=rec_lost",
       "+test=gap +then=restart_edge",
       "+test=backpressure +then=disable",
-      "+test=registers"
+      "+test=registers +then=weak40+weak36_qam64"
     ]
   },
   "spec": "doc/specification.rst",

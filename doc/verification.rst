@@ -282,15 +282,26 @@ run                    case          drives and checks                          
                                      synchronization symbols, then 900 samples of zeros; one
                                      packet, ``LOCK[0]`` low at the end of the stream, and
                                      50 us later ``DECODED`` 1, ``FAILED`` 0, ``EVENTS[1]``
-                                     and ``EVENTS[3]`` clear and ``irq`` low with
-                                     ``IRQ_ENABLE`` at 0xA
+                                     and ``EVENTS[3]`` clear with ``IRQ_ENABLE`` at 0xA,
+                                     and ``irq`` low once ``EVENTS[0]`` and ``EVENTS[2]``
+                                     are cleared
 ``tail_noise20``       tail_noise20  the same with uniform noise of +-20 LSB in the tail           psync
 ``tail_noise40``       tail_noise40  the same with uniform noise of +-40 LSB in the tail           psync
+``tail_awgn15``        tail_awgn15   channel 0 at full rate, two QPSK frames at 15 dB and the     psync
+                                     closing synchronization symbols, then 1,275 more samples
+                                     of the same noise, with ``IRQ_ENABLE`` at 0xF; both
+                                     packets and the checks of ``tail_zero``, with ``DECODED`` 2
+``tail_awgn10``        tail_awgn10   the same at 10 dB                                            psync
 ``late_first``         late_first    channel 0 at full rate, three frames, the high run of the      psync
                                      detector ending 17 samples into data symbol 0 at the first
                                      S2; every packet, no drop, no loss, one gap
 ``late_locked``        late_locked   the same with the run ending 15 samples into data symbol 0    psync
                                      at the S2 of frame 1, while the channel is locked
+``weak40``             weak40        channel 0 at full rate without noise, two QPSK frames at a   psync
+                                     data-symbol rms of 40 LSB; every packet with ``tuser``
+                                     clear, ``DECODED``, ``FAILED`` 0, no drop, no loss, one gap
+``weak36_qam64``       weak36_qam64  the same with four 64-QAM frames at 36 LSB                   psync
+``weak36_qam16``       weak36_qam16  the same with four 16-QAM frames at 36 LSB                   psync
 ``disable``            disable       channel 2 at full rate; ``CHCFG[2]`` written with enable 0    interface
                                      at sample 160 of frame 0, 800 of frame 2 and 1200 of frame
                                      4, and with enable 1 again at sample 400 of the frame
@@ -324,10 +335,12 @@ same way ``stopreset8`` follows ``stopreset``, ``smp_reset8`` follows
 ``stop_reset_order``, ``restart_edge`` follows ``gap`` and ``rec_lost``
 follows ``copyout``. Several runs can follow, joined by ``+``: ``lead_zero``
 and ``lead_noise`` follow ``aligned`` (``+test=aligned
-+then=lead_zero+lead_noise``), the three tail runs follow ``rs_errors``,
-``late_first`` and ``late_locked`` follow ``stops``, ``disable`` follows
-``backpressure`` and ``reset_reads`` follows ``reset_alone``. Once a
-run has passed its checks, the bench applies another power-on reset, loads
++then=lead_zero+lead_noise``), ``tail_zero``, ``tail_noise20`` and
+``tail_noise40`` follow ``rs_errors``, ``late_first``, ``late_locked`` and
+``weak36_qam16`` follow ``stops``, ``disable`` follows ``backpressure``,
+``reset_reads``, ``tail_awgn15`` and ``tail_awgn10`` follow ``reset_alone``,
+and ``weak40`` and ``weak36_qam64`` follow ``registers``. Once a run has
+made its checks, the bench applies another power-on reset, loads
 the next run's case and counts its cycles and packets from zero, and the
 watchdog limit applies to each case on its own.
 

@@ -92,6 +92,22 @@ CASES = [
     dict(name="tail_noise40", stream="full", seed=24, lanes=[
         lane(0, QAM64, 5, 1, 30, 0.01, 9, tail=(900, 40), reference="float"),
     ]),
+    dict(name="tail_awgn15", stream="full", seed=27, lanes=[
+        lane(0, QPSK, 13, 2, 15, 0.01, 9, tail=(1275, None), reference="float"),
+    ]),
+    dict(name="tail_awgn10", stream="full", seed=30, lanes=[
+        lane(0, QPSK, 13, 2, 10, 0.01, 9, tail=(1275, None), reference="float"),
+    ]),
+    # weak lanes without noise, an SNR of 200 dB leaving only the rounding of the samples
+    dict(name="weak40", stream="full", seed=87, lanes=[
+        lane(0, QPSK, 13, 2, 200, 0.01, 9, level=0.1, reference="float"),
+    ]),
+    dict(name="weak36_qam64", stream="full", seed=52, lanes=[
+        lane(0, QAM64, 5, 4, 200, 0.01, 9, level=0.09, reference="float"),
+    ]),
+    dict(name="weak36_qam16", stream="full", seed=42, lanes=[
+        lane(0, QAM16, 7, 4, 200, 0.01, 9, level=0.09, reference="float"),
+    ]),
     # the seeds give a fall of the S2 detector 17 samples into data symbol 0 at the first S2 (late_first)
     # and 15 samples in at the S2 of frame 1 (late_locked)
     dict(name="late_first", stream="full", seed=661, lanes=[
@@ -167,13 +183,13 @@ def build(case):
         received[spec["channel"]] = chan.quantize(air)
 
     # a lead or a tail given as (samples, amplitude) replaces the channel's noise with uniform noise
-    # of that amplitude in LSB, or with zeros at amplitude 0
+    # of that amplitude in LSB, or with zeros at amplitude 0, and a tail of amplitude None keeps it
     for spec in lanes:
         channel = spec["channel"]
         rng = np.random.default_rng((seed, channel))
         if spec["lead"] is not None:
             received[channel][:spec["offset"]] = uniform_noise(rng, spec["offset"], spec["lead"])
-        if spec["tail"] is not None:
+        if spec["tail"] is not None and spec["tail"][1] is not None:
             start = spec["offset"] + len(sent[channel][0])
             received[channel][start:ends[channel]] = uniform_noise(rng, *spec["tail"])
 

@@ -3671,10 +3671,10 @@ module flrx_tb;
   // a channel followed by noise or silence after its closing S2 must lose lock and give nothing more
   localparam real TAIL_QUIET_NS = 50000.0;
 
-  task automatic run_tail();
+  task automatic run_tail(input logic [31:0] irq_enable);
     logic [31:0] value;
     ready_mode = 1;
-    reg_write(ADDR_IRQ_ENABLE, 32'hA);
+    reg_write(ADDR_IRQ_ENABLE, irq_enable);
     start_traffic();
     expect_config();
     wait_all_packets(stream_cycles(2400000.0), test);
@@ -3692,9 +3692,14 @@ module flrx_tb;
     reg_read(ADDR_EVENTS, value);
     if (value[1] !== 1'b0 || value[3] !== 1'b0)
       miss($sformatf("%s: EVENTS %h after the tail", test, value));
-    if (irq !== 1'b0)
-      miss($sformatf("%s: irq is high with IRQ_ENABLE 0xA", test));
     check_irq(test);
+
+    // the lock change and the gap are expected, and once they are cleared irq must be low
+    reg_write(ADDR_EVENTS, 32'h5);
+    reg_read(ADDR_EVENTS, value);
+    check_irq(test);
+    if (irq !== 1'b0)
+      miss($sformatf("%s: irq is high with IRQ_ENABLE %h and EVENTS %h", test, irq_enable, value));
   endtask
 
   // CHCFG written with enable 0 during a frame; the frame keeps its configuration to its end
@@ -3845,6 +3850,11 @@ module flrx_tb;
       "tail_zero": case_name = "tail_zero";
       "tail_noise20": case_name = "tail_noise20";
       "tail_noise40": case_name = "tail_noise40";
+      "tail_awgn15": case_name = "tail_awgn15";
+      "tail_awgn10": case_name = "tail_awgn10";
+      "weak40": case_name = "weak40";
+      "weak36_qam64": case_name = "weak36_qam64";
+      "weak36_qam16": case_name = "weak36_qam16";
       "late_first": case_name = "late_first";
       "late_locked": case_name = "late_locked";
       "disable": case_name = "disable";
@@ -3877,9 +3887,14 @@ module flrx_tb;
       "registers": fork run_registers(); join
       "lead_zero": fork run_strict_case(); join
       "lead_noise": fork run_strict_case(); join
-      "tail_zero": fork run_tail(); join
-      "tail_noise20": fork run_tail(); join
-      "tail_noise40": fork run_tail(); join
+      "tail_zero": fork run_tail(32'hA); join
+      "tail_noise20": fork run_tail(32'hA); join
+      "tail_noise40": fork run_tail(32'hA); join
+      "tail_awgn15": fork run_tail(32'hF); join
+      "tail_awgn10": fork run_tail(32'hF); join
+      "weak40": fork run_strict_case(); join
+      "weak36_qam64": fork run_strict_case(); join
+      "weak36_qam16": fork run_strict_case(); join
       "late_first": fork run_strict_case(); join
       "late_locked": fork run_strict_case(); join
       "disable": fork run_disable(); join

@@ -129,7 +129,7 @@ A lane whose ``reference`` is ``float`` is judged by the floating-point
 receiver alone, and its expected packets are the codewords sent. The
 generator runs the bit-accurate chain on it all the same and prints how many
 packets the chain gives, how many of them equal those sent and how often it
-loses lock. The lead, tail and late cases are written this way.
+loses lock. The lead, tail, late and weak cases are written this way.
 
 Stream structure
 ----------------
@@ -152,14 +152,14 @@ samples, so the receiver sees sample 0 of a symbol exactly at the offset given
 below. Only whole codewords are sent in a frame. The rest of the frame
 carries PRBS7 padding restarted at every frame, as the specification requires,
 so no data symbol puts all its subcarriers on one point. A data symbol has a
-complex rms of 400 LSB before the channel, or 520 LSB on channel 0 of
-``corners``, and the largest sample of any case is 1,387 LSB (``workload``)
-against the 12-bit limit of 2,047.
+complex rms of 400 LSB before the channel times the lane's level (1.0 unless
+a case below gives another). The largest sample of any case is 1,387 LSB
+(``workload``) against the 12-bit limit of 2,047.
 
 Cases
 -----
 
-Eighteen cases are written. The signal-to-noise ratio is the mean power of a data
+Twenty-three cases are written. The signal-to-noise ratio is the mean power of a data
 symbol sample over the complex noise power per sample, in the 625 kHz band of
 a channel. The frequency offset is a fraction of the subcarrier spacing
 (9.766 kHz). Fading is flat and Rician, given by its Doppler frequency and its
@@ -182,8 +182,13 @@ lead_noise    full rate   2508    40128    2        a transmission after weak no
 tail_zero     full rate   1584    25344    1        zeros after the closing S2
 tail_noise20  full rate   1584    25344    1        noise after the closing S2
 tail_noise40  full rate   1584    25344    1        stronger noise after the closing S2
+tail_awgn15   full rate   3684    58944    2        own noise after the closing S2
+tail_awgn10   full rate   3684    58944    2        the same at 10 dB
 late_first    full rate   1742    27872    3        late end of the S2 run at acquisition
 late_locked   full rate   1742    27872    3        late end of the S2 run while locked
+weak40        full rate   2417    38672    2        QPSK at 40 LSB without noise
+weak36_qam64  full rate   2267    36272    4        64-QAM at 36 LSB without noise
+weak36_qam16  full rate   2867    45872    4        16-QAM at 36 LSB without noise
 disable       full rate   5783    92528    3        channel disabled during frames
 reset_reads   full rate   2428    38848    2        register reads during core resets
 ============  ==========  ======  =======  =======  ===================================
@@ -232,8 +237,13 @@ lead_noise    0        QPSK        13   2       2        30    +0.01   none     
 tail_zero     0        64-QAM      5    1       1        30    +0.01   none           9
 tail_noise20  0        64-QAM      5    1       1        30    +0.01   none           9
 tail_noise40  0        64-QAM      5    1       1        30    +0.01   none           9
+tail_awgn15   0        QPSK        13   2       2        15    +0.01   none           9
+tail_awgn10   0        QPSK        13   2       2        10    +0.01   none           9
 late_first    0        64-QAM      5    3       3        30    +0.01   none           9
 late_locked   0        64-QAM      5    3       3        30    +0.01   none           9
+weak40        0        QPSK        13   2       2        200   +0.01   none           9
+weak36_qam64  0        64-QAM      5    4       4        200   +0.01   none           9
+weak36_qam16  0        16-QAM      7    4       4        200   +0.01   none           9
 disable       2        QPSK        13   5       3        30    +0.01   none           0
 reset_reads   6        QPSK        13   2       2        30    +0.01   none           20
 ============  =======  ==========  ===  ======  =======  ====  ======  =======  ====  ======
@@ -261,7 +271,8 @@ option           scope  effect
                         amplitude in LSB, or zeros at 0
 ``tail``         lane   the closing S2 is followed by this number of samples
                         of uniform noise of the given amplitude, in place of
-                        the eight samples of noise
+                        the eight samples of noise, or of the channel's own
+                        noise when the amplitude is ``None``
 ``disabled``     lane   frames whose S2 passes while the testbench holds the
                         channel disabled, giving no packets
 ``reference``    lane   ``float``: packets judged by the floating-point
@@ -411,6 +422,18 @@ must lose its lock one frame of the configured length (525 samples) after
 the closing S2 ends, plus up to about 40 samples, so the lock is gone well
 before the stream ends, and the tail gives no packet.
 
+tail_awgn15 and tail_awgn10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channel 0 has every slot and sends two QPSK frames of 13 data symbols, one
+codeword each, through white Gaussian noise at 15 dB in ``tail_awgn15``
+(seed 27) and at 10 dB in ``tail_awgn10`` (seed 30). The noise continues
+unchanged for 1,275 samples after the closing S1 and S2, the length of one
+more frame of the configured length with its S1 and S2. A lock that the
+noise holds past data symbol 0 is lost at sample 75 (D + 2) + 32 after the
+closing S2 (see :doc:`../interface`), which is 1,157 for D = 13, so the lock
+must fall within the tail. Only the two codewords sent may be delivered.
+
 late_first and late_locked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -423,6 +446,27 @@ channel is still searching. In ``late_locked`` (seed 1353) the run at the
 S2 of frame 1 ends 15 samples into data symbol 0, 53 samples after it
 started, while the channel is locked. Every other S2 of the two cases ends
 its run 0 to 5 samples into data symbol 0.
+
+weak40, weak36_qam64 and weak36_qam16
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channel 0 has every slot, and its lane is scaled just above the data-symbol
+rms of about 34 LSB that :doc:`../interface` gives as the weakest input on
+which a channel locks. The SNR of 200 dB leaves no noise but the rounding of
+the samples.
+
+============  ====  =====  ======  ==========  ======  ==============
+case          seed  level  rms     modulation  D       frames
+============  ====  =====  ======  ==========  ======  ==============
+weak40        87    0.10   40 LSB  QPSK        13      2
+weak36_qam64  52    0.09   36 LSB  64-QAM      5       4
+weak36_qam16  42    0.09   36 LSB  16-QAM      7       4
+============  ====  =====  ======  ==========  ======  ==============
+
+Each frame carries one codeword, and the last one ends at the closing S1 and
+S2. The channel must hold its lock from the first S2 to the closing one, so
+every codeword sent is expected with ``tuser`` clear. The largest sample is
+107 LSB.
 
 disable
 ~~~~~~~
