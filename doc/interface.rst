@@ -99,22 +99,32 @@ Lock and frames
 
 A channel locks at the S2 of a frame and keeps its lock while each following
 S2 comes where the frame length puts it, up to 31 samples late. It does not
-lock on silence, nor on input weaker than a data-symbol rms of about 34 LSB
-(:doc:`units/psync`). After each S2 the channel compares the power of the
-last 35 samples of the next symbol with that of the S2, and loses its lock at
-that symbol's last sample if fewer than 16 of them reach 1/16 of it. After
-the S1 and S2 that close a transmission, silence and noise 22 dB or more
-under the signal therefore drop the lock at the channel's sample 75 counted
-from the first sample after the closing S2. Input that keeps the lock there
-is tracked as one more frame of the configured length ``D``, and the lock is
-lost at sample ``75 (D + 2) + 32``. Both figures hold for an S2 timed from
-the start of its high run, and are one sample later when that run began 38
-samples into the S2. An S2 timed by its fall, which happens at low SNR,
-places the frame up to four samples early, or late by the delay of the fall,
-and both figures move with it. A gap word drops the lock of every channel.
+lock on silence, nor on an S2 whose 16 arming samples (the first of the
+detector's high run) have a mean power under the detector's floor. Without
+noise no S2 under a data-symbol rms of about 27 LSB is taken, and every
+frame is delivered from 32 LSB, without noise and with noise 20 dB or more
+under the signal (:doc:`units/psync`). Noise adds to the power, so noisier
+input can lock at lower levels. The floor does not move the timing of an
+S2.
 
-Input that keeps the lock after a closing S2 is decoded as a frame, and its
-packets are delivered, as a rule with ``tuser`` set.
+After each S2 the channel compares the power of the last 35 samples of each
+of the next two symbols with 3/8 of the power of the S2's arming samples, and
+loses its lock at the last sample of the second symbol if fewer than 16
+samples of each symbol reach it. After the S1 and S2 that close a
+transmission, silence and noise 10 dB or more under the signal, the
+transmission's own noise included, therefore drop the lock at the channel's
+sample 150 counted from the first sample after the closing S2, and give no
+packet. The figure holds for an S2 timed from the start of its high run, and
+is one sample later when that run began 38 samples into the S2. An S2 timed
+by its fall, which happens at low SNR, places the frame up to four samples
+early, or late by the delay of the fall, and the figure moves with it. Noise
+less than 10 dB under the signal can keep the lock. The channel then tracks
+one more frame of the configured length ``D`` and loses the lock at sample
+``75 (D + 2) + 32``. A real frame loses the lock in the same way when the
+channel fades by more than about 9 dB between its S2 and the two symbols
+after it. In the model that dropped about 0.2% of the S2 taken under flat
+Rician (K = 3 dB) or Rayleigh fading at a doppler of 0.08 spacing, and none
+without fading. A gap word drops the lock of every channel.
 
 The counters wrap at 2^32 and are cleared by a core reset. ``LOCK``, the
 counters, ``EVENTS`` and ``IRQ_STATUS`` are kept in the core domain. They read

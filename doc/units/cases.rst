@@ -429,10 +429,11 @@ Channel 0 has every slot and sends two QPSK frames of 13 data symbols, one
 codeword each, through white Gaussian noise at 15 dB in ``tail_awgn15``
 (seed 27) and at 10 dB in ``tail_awgn10`` (seed 30). The noise continues
 unchanged for 1,275 samples after the closing S1 and S2, the length of one
-more frame of the configured length with its S1 and S2. A lock that the
-noise holds past data symbol 0 is lost at sample 75 (D + 2) + 32 after the
-closing S2 (see :doc:`../interface`), which is 1,157 for D = 13, so the lock
-must fall within the tail. Only the two codewords sent may be delivered.
+more frame of the configured length with its S1 and S2. The lock must fall
+at sample 150 after the closing S2 (see :doc:`../interface`). A lock that
+the noise held would be lost at sample 75 (D + 2) + 32, which is 1,157 for
+D = 13, so the lock falls within the tail either way, and only the two
+codewords sent may be delivered.
 
 late_first and late_locked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -450,10 +451,9 @@ its run 0 to 5 samples into data symbol 0.
 weak40, weak36_qam64 and weak36_qam16
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Channel 0 has every slot, and its lane is scaled just above the data-symbol
-rms of about 34 LSB that :doc:`../interface` gives as the weakest input on
-which a channel locks. The SNR of 200 dB leaves no noise but the rounding of
-the samples.
+Channel 0 has every slot, and its lane is scaled above the data-symbol rms
+of 32 LSB from which :doc:`../interface` has every frame delivered. The SNR
+of 200 dB leaves no noise but the rounding of the samples.
 
 ============  ====  =====  ======  ==========  ======  ==============
 case          seed  level  rms     modulation  D       frames

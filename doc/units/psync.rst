@@ -130,7 +130,7 @@ term                  value
 ``e``                 ``(|rr|^2 + |dr|^2) >> 1``, 25 bits
 ``P``, ``R``          ``P += (p - P) >> 2``, ``R += (e - R) >> 2`` (arithmetic shifts)
 ``level``             ``max(|Pre|,|Pim|) + (min >> 2) + (min >> 3)``, within -3% and +7% of ``|P|``
-``high``              ``8 level >= 5 R`` and ``R >= 128``
+``high``              ``8 level >= 5 R``
 ``keep``              ``8 level >= 4 R``
 ====================  ===========================================================
 
@@ -145,16 +145,22 @@ first sample without ``keep`` (the fall). While ``high``, ``P`` is added into a
 30-bit sum (wrapping), which restarts when the run counter is zero. The S2
 plateau of ``r[n] conj(r[n-32])`` lasts 43 samples, and the sum over it gives
 the frequency estimate. Before vectoring, both parts of the sum are shifted
-right by the smallest even amount that brings them below 2^15.
+right by the smallest even amount that brings them below 2^15. In the same
+way ``R >> 4`` of each ``high`` sample is added into ``arming`` (24 bits)
+until the channel is armed, so at the fall ``arming`` holds the mean power of
+the 16 samples that armed it (the arming mean).
 
 Minimum power
 ~~~~~~~~~~~~~
 
-``high`` needs ``R >= MIN_POWER = 128``. The comparison is made on the new
-power in ``PH_ABS`` and registered beside ``power_five``. Since ``rr`` is
-about ``x / 2`` for an input ``x`` in LSB, ``R`` is a leaky mean of
+A fall is accepted only when the arming mean reaches ``MIN_POWER = 64``. The
+comparison is made on the registered ``arming`` of the channel in
+``PH_DECIDE``. Power takes no part in ``high``, ``keep`` or the run count, so
+the run of a weak S2 starts, restarts and falls exactly where the ratio puts
+it, and the frame is timed as that of a strong one. Since ``rr`` is about
+``x / 2`` for an input ``x`` in LSB, ``R`` is a leaky mean of
 ``(|x[n]|^2 + |x[n-32]|^2) / 8``, and a steady input of complex rms ``a``
-gives ``R = a^2 / 4``; 128 is an rms of 22.6 LSB.
+gives ``R = a^2 / 4``.
 
 Without the minimum the ratio passes on silence and on noise of a few LSB:
 with ``P = R = 0`` the test reads ``0 >= 0``, and the leak, which rounds
@@ -163,44 +169,68 @@ with ``P = R = 0`` the test reads ``0 >= 0``, and the leak, which rounds
 the floor of ``>> 4`` correlates with itself. Such a channel arms, and the
 first sample of S1 is taken as a fall. ``tests/units/psync/min_power.py``
 measures ``R`` on 400,000 samples of uniform integer noise of +-k LSB on I and
-Q, and counts the runs of 16 samples in a row that pass the ratio of ``high``
-without the minimum, each of which would arm the channel:
+Q, and counts the runs of 16 samples in a row that pass the ratio of
+``high``, each of which arms the channel:
 
-=====================  ==========  =====================  ==============
-input                  largest R   largest R in a run     runs of 16
-=====================  ==========  =====================  ==============
-silence, +-1, +-2 LSB  0           0                      24,998
-+-3 LSB                4           3                      21,341
-+-4 LSB                5           5                      9,814
-+-5 LSB                9           7                      2,638
-+-6 LSB                12          10                     280
-+-8 LSB                21          16                     21
-+-12 LSB               46          33                     1
-+-16 LSB               82          none                   0
-+-32, +-80 LSB         328, 1,941  none                   0
-=====================  ==========  =====================  ==============
+=====================  ==========  =============  ==========  ===================
+input                  largest R   largest R of   runs of 16  largest arming mean
+                                   a high sample
+=====================  ==========  =============  ==========  ===================
+silence, +-1, +-2 LSB  0           0              24,998      0
++-3 LSB                4           3              21,341      0
++-4 LSB                5           5              9,814       0
++-5 LSB                9           8              2,638       0
++-6 LSB                12          12             280         0
++-7 LSB                16          16             55          0
++-8 LSB                21          20             21          2
++-9 LSB                27          25             8           10
++-10 LSB               31          30             2           11
++-11 LSB               39          39             2           14
++-12 LSB               46          42             1           17
++-16 LSB               82          80             0           none
++-32, +-80 LSB         328, 1,941  303, 1,873     0           none
+=====================  ==========  =============  ==========  ===================
 
 On frames of S1, S2 and two random data symbols (500 S2 a row, every
-modulation) the smallest ``R`` of the 16 samples that arm the detector is
-0.0616 ``A^2`` without noise (S2 is fixed) and at least 0.0423 ``A^2`` at 10
-dB, for data symbols of rms ``A``; S2 carries 24 of the 50 subcarriers, so its
-mean ``R`` is 0.12 ``A^2``.
+modulation) the arming mean is 0.0877 ``A^2`` to 0.0918 ``A^2`` without noise
+(S2 is fixed, and the run starts 37 or 38 samples into it), at least 0.082
+``A^2`` at 20 dB and 0.093 ``A^2`` at 10 dB, for data symbols of rms ``A``.
+Noise adds to it. At the 400 LSB of the cases (level 1, :doc:`model`) that is
+at least 13,100 at 20 dB. The threshold of 64 lies
 
-Every case sends its data symbols at an rms of 400 LSB or more (level 1 or
-1.3, :doc:`model`), which gives at least 9,856 without noise and 6,768 at
-10 dB on the arming samples. The threshold of 128 lies
+- 5.8 dB above the largest arming mean of any noise run (17, at +-12 LSB), and
+  above every ``R`` of noise up to +-12 LSB (46);
+- 23.1 dB below the weakest arming mean of the cases' level at 20 dB.
 
-- 11.5 dB above the largest ``R`` of noise up to +-5 LSB (9), where a run of
-  16 comes every 150 samples or sooner, and 5.9 dB above the largest ``R`` of any run of noise that
-  passed the ratio 16 times (33, at +-12 LSB);
-- 17.2 dB below the weakest arming sample of the cases' level at 10 dB (18.9
-  dB without noise), 11.2 dB below it at the transmitter's default rms of 200
-  LSB, and 8.7 dB below it at the 150 LSB of the detector study below.
+The least arming mean without noise, 0.0877 ``A^2``, reaches 64 at a
+data-symbol rms of 27 LSB. The model accepted no S2 of 100 at 22, 24 and 26
+LSB, 54 at 28 LSB (72 at 20 dB), and every S2 from 30 LSB, without noise and
+at 20 dB. ``tests/units/psync/weak_lanes.py`` runs the model chain on 12 runs
+of 16 frames of 13 data symbols for each level, noise and modulation, and
+counts the codewords delivered as sent:
 
-Below a data-symbol rms of about 34 LSB (21 dB under the cases' level) a
-channel does not lock. Without noise, 100 frames at 33 LSB gave no S2, at 34
-LSB 40 and at 35 LSB all 100; at 20 dB, 22, 98 and 100 at 33, 35 and 36 LSB.
-Noise adds to ``R``, so at 10 dB some S2 are found down to 30 LSB.
+=========  ===============  ===============  ===============  ===============
+rms (LSB)  no noise         30 dB            20 dB            10 dB
+=========  ===============  ===============  ===============  ===============
+24         0 / 0            0 / 0            0 / 0            457 / 101
+26         0 / 0            0 / 0            3 / 1            588 / 38
+28         615 / 62         628 / 63         662 / 113        602 / 24
+30         1,152 / 0        1,152 / 0        1,152 / 0        614 / 30
+32         1,152 / 0        1,152 / 0        1,152 / 0        641 / 22
+34         1,152 / 0        1,152 / 0        1,152 / 0        632 / 23
+36         1,152 / 0        1,152 / 0        1,152 / 0        624 / 21
+40         1,152 / 0        1,152 / 0        1,152 / 0        645 / 24
+44         1,152 / 0        1,152 / 0        1,152 / 0        653 / 22
+=========  ===============  ===============  ===============  ===============
+
+Each entry gives the codewords delivered as sent, of 1,152 sent (three
+modulations, 12 runs each), and the S2 that a locked channel missed. Every
+frame is delivered from 30 LSB without noise and at 30 and 20 dB, and the
+script asks for it from ``MINIMUM_RMS = 32`` LSB, which leaves a margin of
+0.5 dB. At 28 LSB about half the S2 are taken and a locked channel misses
+the others. At 10 dB the outcome hardly depends on the level: noise adds to
+the arming mean, the detector misses about 1 S2 in 25 whatever the level,
+and 64-QAM does not decode.
 
 Timing from the rise
 ~~~~~~~~~~~~~~~~~~~~
@@ -265,104 +295,113 @@ the largest delay seen and 8 under the bound (``CONFIRM_LAST`` 31 against
 39). At 10 dB most runs restart on the plateau, and those frames are timed by
 the fall.
 
-Quiet symbol after S2
-~~~~~~~~~~~~~~~~~~~~~
+Quiet symbols after S2
+~~~~~~~~~~~~~~~~~~~~~~
 
 A transmission ends with the S1 and S2 of a frame without data, after which
-the channel carries zeros or noise. The power of data symbol 0 is therefore
-checked against that of the S2, and a channel whose symbol 0 is quiet loses
-its lock before the frame gives a data symbol to the tracker.
+the channel carries zeros or noise, at worst the noise that the transmission
+itself had. The power of data symbols 0 and 1 is therefore checked against
+that of the S2, and a channel whose two symbols are both quiet loses its lock
+before the frame gives a data symbol to the tracker.
 
 =================  ======  =========================================================
 name               value   use
 =================  ======  =========================================================
-``QUIET_SHIFT``    4       ``reference = R >> 4`` of the fall sample, 12 dB below it
-``QUIET_FIRST``    40      first position of symbol 0 that is counted
-``QUIET_BOUND``    16      least count of loud samples that keeps the lock
+``reference``      3/8     of the arming mean, 4.3 dB under it
+``QUIET_FIRST``    40      first position of symbols 0 and 1 that is counted
+``QUIET_BOUND``    16      least count of loud samples that keeps a symbol loud
 =================  ======  =========================================================
 
 At every accepted fall of an enabled channel, first lock and confirmation
-alike, ``reference`` (20 bits) is taken from the new power ``R`` of the fall
-sample, and ``loud_count`` (5 bits, saturating at 16) is cleared. Both are
-held in the frame bank of the channel. Every sample compares its ``R`` with
-the reference of its channel in ``PH_ABS``, beside ``powered``. From position
-40 to 74 of data symbol 0, which is 35 samples, ``loud_count`` counts the
-samples whose ``R`` reaches the reference. At position 74 a channel with fewer
-than 16 loud samples loses its lock, as at a miss. Its last descriptor is that
-of symbol 0, which describes the preceding S1 (``eq_valid`` low), so the frame
-gives no tracker job with data and no packet.
+alike, ``reference`` (23 bits) is set to ``(arming >> 2) + (arming >> 3)``,
+and ``loud_count`` (5 bits, saturating at 16) and ``faint`` are cleared. All
+three are held in the frame bank of the channel. Every sample compares its
+``R`` with the reference of its channel in ``PH_ABS``. From position 40 to 74
+of data symbols 0 and 1, which is 35 samples each, ``loud_count`` counts the
+samples whose ``R`` reaches the reference. At position 74 of symbol 0,
+``faint`` records whether fewer than 16 were loud, and the count restarts. At
+position 74 of symbol 1 a channel with ``faint`` set and fewer than 16 loud
+samples loses its lock, as at a miss. Its last descriptors are those of
+symbols 0 and 1, which describe the preceding S1 and S2 (``eq_valid`` low),
+so the frame gives no tracker job with data and no packet.
 
 The count starts at position 40 because ``R`` contains the sample 32 back.
 Up to about position 30 that sample lies in S2, so ``R`` stays near half the
-power of S2 on any input, and the leak takes about eight more samples to fall
-12 dB. Counted from the sample after the fall, zeros after a closing S2 gave 35
-to 36 loud samples before position 40.
+power of S2 on any input, and the leak takes about eight more samples to
+follow the input.
+
+The arming mean measures S2 over the same 16 samples whatever follows it. A
+data symbol carries about 2.8 times the power of S2 (``R`` near ``A^2 / 4``
+against an arming mean near ``0.088 A^2``), 8.8 dB above the reference.
+Noise 10 dB under the signal has a mean ``R`` near ``0.025 A^2`` against an
+arming mean near ``0.14 A^2`` at that SNR, 3.2 dB under the reference. The
+count over 35 samples takes the fluctuation of ``R`` out of the decision, and
+asking both symbols to be quiet keeps a real frame whose symbol 0 alone
+fades.
 
 ``tests/units/psync/quiet_symbol.py`` runs the model on frames of S1, S2 and
 two data symbols of random bits, back to back at an rms of 400 LSB with a
 random offset of up to 0.3 subcarrier (2,000 S2 a row, seed 2025), with AWGN
 and with the flat fading of ``model/channel.py`` at a doppler of 0.08
 spacing, K = 3 dB and Rayleigh. It also runs a frame and its closing S1 and S2
-followed by four quiet symbols (500 a row). The count is that of positions 40
-to 74 (35 at most), and an S2 is taken when the detector accepts it. Each
-entry of the first table gives the S2 taken and the least count among them:
+followed by four quiet symbols (500 a row), where AWGN is the noise of the
+whole transmission going on after it. An S2 is taken when the detector
+accepts it. Each entry of the first table gives the S2 taken and those whose
+lock the rule dropped:
 
 =======  =================  =============  =============  =============
 noise    fading             QPSK           16-QAM         64-QAM
 =======  =================  =============  =============  =============
-none     none               2,000 / 35     2,000 / 35     2,000 / 35
-none     Rician, K = 3 dB   1,996 / 35     1,995 / 33     1,996 / 35
-none     Rayleigh           1,968 / 35     1,975 / 30     1,962 / 32
-30 dB    none               2,000 / 35     2,000 / 35     2,000 / 35
-30 dB    Rician, K = 3 dB   1,992 / 35     1,990 / 35     1,994 / 35
-30 dB    Rayleigh           1,970 / 35     1,974 / 34     1,964 / 34
-20 dB    none               2,000 / 35     2,000 / 35     2,000 / 35
-20 dB    Rician, K = 3 dB   1,953 / 35     1,945 / 35     1,935 / 35
-20 dB    Rayleigh           1,892 / 35     1,878 / 35     1,863 / 33
-10 dB    none               1,941 / 35     1,932 / 35     1,916 / 35
-10 dB    Rician, K = 3 dB   1,461 / 35     1,460 / 35     1,472 / 35
-10 dB    Rayleigh           1,265 / 35     1,295 / 35     1,255 / 35
+none     none               2,000 / 0      2,000 / 0      2,000 / 0
+none     Rician, K = 3 dB   1,998 / 5      1,996 / 4      1,998 / 4
+none     Rayleigh           1,969 / 4      1,977 / 7      1,967 / 5
+30 dB    none               2,000 / 0      2,000 / 0      2,000 / 0
+30 dB    Rician, K = 3 dB   1,993 / 5      1,991 / 1      1,995 / 4
+30 dB    Rayleigh           1,971 / 6      1,976 / 6      1,965 / 6
+20 dB    none               2,000 / 0      2,000 / 0      2,000 / 0
+20 dB    Rician, K = 3 dB   1,953 / 4      1,946 / 3      1,935 / 1
+20 dB    Rayleigh           1,892 / 2      1,878 / 3      1,863 / 2
+10 dB    none               1,941 / 0      1,932 / 0      1,916 / 0
+10 dB    Rician, K = 3 dB   1,461 / 0      1,460 / 0      1,472 / 0
+10 dB    Rayleigh           1,266 / 1      1,295 / 0      1,255 / 1
 =======  =================  =============  =============  =============
 
-==========================  ========================  =====  ===========  =========
-after the closing S2        level under the signal    taken  count most   dropped
-==========================  ========================  =====  ===========  =========
-zeros                                                 500    0            500
-uniform +-2 LSB             46.0 dB                   500    0            500
-uniform +-5 LSB             39.0 dB                   500    0            500
-uniform +-10 LSB            33.4 dB                   500    0            500
-uniform +-20 LSB            27.6 dB                   500    0            500
-uniform +-40 LSB            21.7 dB                   500    6            500
-uniform +-50 LSB            19.7 dB                   500    35           474
-uniform +-60 LSB            18.2 dB                   500    35           328
-uniform +-70 LSB            16.8 dB                   500    35           2
-uniform +-80 LSB            15.7 dB                   500    35           0
-AWGN                        10 dB                     469    35           0
-AWGN                        6 dB                      114    35           0
-==========================  ========================  =====  ===========  =========
+==========================  ========================  =====  =========
+after the closing S2        level under the signal    taken  dropped
+==========================  ========================  =====  =========
+zeros                                                 500    500
+uniform +-2 LSB             46.0 dB                   500    500
+uniform +-5 LSB             39.0 dB                   500    500
+uniform +-10 LSB            33.4 dB                   500    500
+uniform +-20 LSB            27.6 dB                   500    500
+uniform +-40 LSB            21.7 dB                   500    500
+uniform +-60 LSB            18.2 dB                   500    500
+uniform +-80 LSB            15.7 dB                   500    500
+AWGN                        20 dB                     500    500
+AWGN                        17 dB                     500    500
+AWGN                        15 dB                     500    500
+AWGN                        12 dB                     495    495
+AWGN                        10 dB                     468    468
+AWGN                        8 dB                      351    346
+AWGN                        6 dB                      133    102
+==========================  ========================  =====  =========
 
 Uniform noise of +-k LSB has an rms of ``sqrt(2 k (k + 1) / 3)``, and its
 level is given against the rms of 400 LSB of the data symbols.
 
-None of the 67,239 real S2 taken lost its lock, nor any of 1,945 taken at a
-data-symbol rms of 40 LSB, near the least that locks (QPSK, no noise). This
-bounds the rate of false drops at about 4e-5 an S2 (three over the count),
-against frames lost because their S2 is not found at all: 0.2% with Rician
-fading and no noise, 1.6% to 1.9% with Rayleigh fading and no noise, and up
-to 37% with Rayleigh fading at 10 dB. The least count is 30 (16-QAM, Rayleigh,
-no noise), 14 over the bound. The data symbols of a frame lie about 15 dB
-above the reference on average (``R`` near 21,000 at the fall of an S2 at 400
-LSB, and near 40,000 in the data), so a real symbol 0 falls under the bound
-only where the signal fades by about 15 dB between S2 and the second half of
-symbol 0.
+Without fading no real S2 taken lost its lock (23,789 S2), nor any of 2,000
+taken at a data-symbol rms of 40 LSB (QPSK, no noise). Under fading the rule
+drops a real frame whose channel fades by about 9 dB between the S2 and the
+second halves of symbols 0 and 1: 31 of 17,805 S2 taken (0.17%) with Rician
+fading at 20 dB or more, 41 of 17,458 (0.23%) with Rayleigh fading, and 2 of
+8,209 at 10 dB. Frames whose S2 is not found at all are about as many with
+Rician fading (0.13% without noise) and more with Rayleigh fading (1.5%
+without noise, 36% at 10 dB).
 
-After a closing S2 at 400 LSB the fall sample has ``R`` near 10,700, which
-gives a reference near 670. Uniform noise of +-k LSB has a mean ``R`` of
-``k (k + 1) / 6``, which reaches it at +-63 LSB. Zeros and noise up to +-40
-LSB (21.7 dB under the signal) dropped every lock, with at most 6 loud
-samples, 10 under the bound. Noise within about 17 dB of the signal, and
-AWGN 10 or 6 dB under it, keeps the lock, and the frame that the channel
-then tracks is decoded from that input.
+Zeros, uniform noise up to +-80 LSB (15.7 dB under the signal) and AWGN 10 dB
+or more under it dropped the lock after every closing S2 taken. AWGN 8 dB
+under the signal kept 5 of 351 locks, and 6 dB kept 31 of 133. A lock that
+is kept tracks one more frame from that input.
 
 Frame tracking
 --------------
@@ -379,7 +418,8 @@ fall while locked       accepted in the S2 of the frame after position 71, or in
 accepted fall, channel  no lock: a searching channel stays searching, a locked one loses
 disabled                its lock at the fall; no frequency estimate, configuration kept
 no fall by position 31  lock lost, at position 31 of the symbol after the expected S2
-quiet data symbol 0     lock lost at its position 74 (see below)
+quiet data symbols 0    lock lost at position 74 of symbol 1
+and 1
 gap word                lock lost on every channel, run counters and fill counters cleared
 ======================  =====================================================================
 
@@ -560,21 +600,23 @@ the detector and the frame tracker:
 =======  ===========================================================================  ============
 channel  stream                                                                       rule
 =======  ===========================================================================  ============
-0        150 zero samples, two frames and the closing S1 and S2, then zeros           ``R >= 128``
-2        the same with uniform noise of +-3 LSB for the zeros                         ``R >= 128``
+0        150 zero samples, two frames and the closing S1 and S2, then zeros           minimum power
+2        the same with uniform noise of +-3 LSB for the zeros                         minimum power
 3        a random data symbol, then two frames whose first data symbol makes the      window
          fall come 16 samples into it: locked and confirmed, both timed by the rise
-5        three frames at an rms of 80 LSB and 20 dB, which lock                       ``R >= 128``
+5        three frames at an rms of 80 LSB and 20 dB, which lock                       minimum power
 6        three frames, disabled 100 samples after the first S2 and enabled 100        enable
          after the second: the first frame is tracked, the lock is lost at the
          second S2 and taken again at the third
 7        three frames, disabled to 100 samples after the first S2: locked at the      enable
          second
-1        one frame and the closing S1 and S2, then uniform noise of +-20 LSB: the     quiet symbol
-         frame is kept, and the lock is lost at position 74 of the next symbol
-         (word 10,906)
-4        150 zero samples, two frames at an rms of 40 LSB, near the least that        quiet symbol
-         locks, and the closing S1 and S2, then zeros: both frames are kept
+1        two frames through AWGN 12 dB under the signal, which goes on for 500        quiet symbols
+         samples after the closing S1 and S2: both frames are kept, and the lock
+         is lost at position 74 of the second symbol after the closing S2
+         (word 14,506)
+4        150 zero samples, two frames at an rms of 32 LSB, the least at which         minimum power
+         every frame is delivered, and the closing S1 and S2, then zeros: both
+         frames are kept
 =======  ===========================================================================  ============
 
 Channels 6 and 7 also lead with 150 zero samples (7 disabled). Every channel ends in zeros or noise long
@@ -593,18 +635,21 @@ Verilator on the RTL with each rule undone
 (``tests/cases/psync_rules/before_*.patch``), and checks
 that it fails on the channels of the rule and first on one of them:
 
-================  ===================================  ================================================
-patch             RTL                                  first failure; channels that fail
-================  ===================================  ================================================
-``min_power``     ``high`` without ``R >= 128``        word 6,685, channel 2 locked in noise; 0, 2, 4,
-                                                       6
-``fall_window``   ``FALL_LAST = 12``                   word 8,038, channel 3 timed by the fall; 3
-``enable``        lock dropped on every sample of a    word 9,311, channel 6 unlocked in its frame; 6
-                  disabled channel
-``quiet_symbol``  no loss of lock after a quiet        word 1,634, channel 2 locked on held corner
-                  symbol 0                             values; every channel, channel 1 first of the
-                                                       rule streams (word 10,906)
-================  ===================================  ================================================
+===================  ===================================  ================================================
+patch                RTL                                  first failure; channels that fail
+===================  ===================================  ================================================
+``min_power``        a fall accepted whatever its         word 6,637, channel 2 locked in noise; 0, 2, 4,
+                     arming mean                          6
+``arming_power``     ``high`` needs ``R >= 128``          word 8,515, channel 4 not locked at its first
+                                                          S2; 4
+``fall_window``      ``FALL_LAST = 12``                   word 8,038, channel 3 timed by the fall; 3
+``enable``           lock dropped on every sample of a    word 9,311, channel 6 unlocked in its frame; 6
+                     disabled channel
+``quiet_symbol``     no loss of lock after quiet          word 14,506, channel 1 locked in the noise
+                     symbols                              after its closing S2; every channel
+``quiet_reference``  data symbol 0 alone against the      word 1,634, channel 2 unlocked one symbol
+                     power of the fall over 16            early on held corner values; every channel
+===================  ===================================  ================================================
 
 ``tests/units/psync_fft/detector.py`` runs the model alone on 30
 single-channel streams for each modulation and noise level (random CFO within
@@ -645,14 +690,18 @@ Limits
 - A channel that carries a steady 32-periodic signal stays armed, and its
   frequency sum wraps. No such signal is expected on the air.
 - After the sync symbols that end a transmission, a channel loses its lock at
-  position 74 of the next symbol when the input there is quiet. With the
-  closing S2 timed by the rise, that is the 75th sample after the closing S2
-  (the 76th when the run starts 38 samples into S2). Noise within about 17 dB
-  of the signal keeps the lock. The channel then tracks one more frame of its
-  length ``D`` and loses the lock at position 31 of the symbol after that
-  frame's expected S2, on the ``75 (D + 2) + 32``-th sample after the closing
-  S2. That frame is decoded from the input and gives packets, as a rule
-  with ``tuser`` set.
+  position 74 of the second symbol after the closing S2 when the input there
+  is quiet. With the closing S2 timed by the rise, that is the 150th sample
+  after the closing S2 (the 151st when the run starts 38 samples into S2).
+  Noise less than 10 dB under the signal can keep the lock. The channel then
+  tracks one more frame of its length ``D`` and loses the lock at position 31
+  of the symbol after that frame's expected S2, on the ``75 (D + 2) + 32``-th
+  sample after the closing S2.
+- A real frame whose channel fades by about 9 dB between its S2 and the two
+  symbols after it loses its lock (about 0.2% of the S2 taken under flat
+  fading at a doppler of 0.08 spacing, K = 3 dB or Rayleigh).
+- No S2 under a data-symbol rms of about 27 LSB is taken. The floor applies
+  to the arming samples, so a weak S2 is timed as a strong one.
 - A searching channel holds the frequency of its last lock (0 after a reset)
   until four samples after the fall, so a late fall leaves more of the first
   data symbol's window derotated with it.

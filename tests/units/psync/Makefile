@@ -15,8 +15,9 @@ include ../unit.mk
 # The bench on the RTL as it was before each rule of the detector and the frame
 # tracker (tests/cases/psync_rules/before_RULE.patch), in Verilator: it must fail on every channel whose
 # stream shows the rule, and first on one of them. Without the quiet symbols
-# every channel keeps its lock after the closing sync symbols, and channel 2
-# fails first, on the corner values of the first part.
+# every channel keeps its lock after the closing sync symbols. With symbol 0
+# alone measured against the fall, every channel loses it a symbol early, and
+# channel 2 fails first, on the corner values of the first part.
 RULES := min_power arming_power fall_window enable quiet_symbol quiet_reference
 channels_min_power := 0 2 4 6
 channels_arming_power := 4

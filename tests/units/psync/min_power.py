@@ -3,16 +3,16 @@
 
 Noise: one channel carries uniform integer noise of +-k LSB on I and Q. For
 each k the script gives the mean and largest R, the largest R of a sample that
-passes the ratio test of ``high`` (8 level >= 5 R), and the runs of 16 such
-samples in a row, which arm the detector unless ``high`` also needs
-R >= MIN_POWER.
+passes the ratio test of ``high`` (8 level >= 5 R), the runs of 16 such samples
+in a row, each of which arms the detector, and the largest arming mean (the sum
+of R / 16 over the 16 samples) of these runs, which MIN_POWER must exceed.
 
 Signal: one channel carries frames of S1, S2 and two random data symbols at a
-data-symbol rms of A LSB. For every S2 the script takes the smallest R over
-the 16 samples that arm the detector, as a fraction of A^2.
+data-symbol rms of A LSB. For every S2 the script takes the arming mean of the
+run that arms the detector, as a fraction of A^2.
 
-Lock: the same frames at lower levels; the share of S2 that arm the detector
-and fall within 40 samples of the S2 end, with MIN_POWER as in the model.
+Lock: the same frames at lower levels; the S2 whose fall the model accepts
+within 40 samples of the S2 end.
 
 Run from the top of the repository: python3 tests/units/psync/min_power.py
 """
@@ -37,7 +37,7 @@ FRAMES = 500
 SIGNAL_RMS = 400.0
 SNRS = (None, 20.0, 10.0)
 NUMBER = 0
-LOCK_LEVELS = (30.0, 35.0, 40.0, 45.0, 50.0, 55.0, 60.0, 70.0, 80.0)
+LOCK_LEVELS = (22.0, 24.0, 26.0, 28.0, 30.0, 32.0, 34.0, 40.0)
 LOCK_FRAMES = 100
 
 
@@ -70,7 +70,7 @@ def noise(level):
             streak.append(channel.power)
             if len(streak) == psync.ARM_COUNT:
                 arms += 1
-                arm_max = max(arm_max, max(streak))
+                arm_max = max(arm_max, sum(power >> 4 for power in streak))
                 streak = []
         else:
             streak = []
@@ -99,7 +99,7 @@ def signal(job):
         if trusted and not armed and ratio_high(channel):
             streak.append(channel.power)
             if len(streak) == psync.ARM_COUNT:
-                smallest.append(min(streak) / SIGNAL_RMS ** 2)
+                smallest.append(sum(power >> 4 for power in streak) / SIGNAL_RMS ** 2)
         else:
             streak = []
     return modulation, snr, smallest
@@ -120,9 +120,9 @@ def detected(job):
     frame = 4 * fmt.SYMBOL_LEN
     found = set()
     for sample, value in enumerate(stream):
-        armed = channel.run == psync.ARM_COUNT
+        before = len(unit.events)
         unit.push(word(value.real, value.imag))
-        if armed and channel.run == 0:
+        if any(event[1] in ("lock", "confirm") for event in unit.events[before:]):
             end = int(round((sample - 2 * fmt.SYMBOL_LEN) / frame)) * frame + 2 * fmt.SYMBOL_LEN
             if 0 <= sample - end < 40:
                 found.add(end)
@@ -137,10 +137,10 @@ def main():
         signal_rows = pool.map(signal, jobs)
         lock_rows = pool.map(detected, [(rms, snr) for snr in (None, 20.0) for rms in LOCK_LEVELS])
     print(f"noise, {NOISE_SAMPLES} samples each, R without the minimum power")
-    print(f"{'+-LSB':>6s} {'mean R':>8s} {'max R':>6s} {'max R high':>10s} {'arms':>5s} {'max R arming':>12s}")
+    print(f"{'+-LSB':>6s} {'mean R':>8s} {'max R':>6s} {'max R high':>10s} {'arms':>5s} {'max arming mean':>15s}")
     for level, mean, largest, high_max, arms, arm_max in noise_rows:
-        print(f"{level:6d} {mean:8.2f} {largest:6d} {high_max:10d} {arms:5d} {arm_max:12d}")
-    print(f"signal, smallest R of the 16 arming samples of each S2 over A^2 (A = {SIGNAL_RMS:.0f} LSB)")
+        print(f"{level:6d} {mean:8.2f} {largest:6d} {high_max:10d} {arms:5d} {arm_max:15d}")
+    print(f"signal, arming mean of each S2 over A^2 (A = {SIGNAL_RMS:.0f} LSB)")
     table = {}
     for modulation, snr, smallest in signal_rows:
         table.setdefault((modulation, snr), []).extend(smallest)
@@ -151,8 +151,8 @@ def main():
         lowest = min(lowest, float(values.min()))
         print(f"{fmt.MOD_NAMES[modulation]:6s} {level:>6s} {len(values):5d} arming runs, "
               f"median {float(np.median(values)):.4f}, smallest {float(values.min()):.4f}")
-    print(f"FIGURE arming_power_min_over_a2 {lowest:.4f}")
-    print(f"S2 detected of {LOCK_FRAMES}, QPSK data, MIN_POWER {psync.MIN_POWER}")
+    print(f"FIGURE arming_mean_min_over_a2 {lowest:.4f}")
+    print(f"S2 accepted of {LOCK_FRAMES}, QPSK data, MIN_POWER {psync.MIN_POWER}")
     for rms, snr, found in lock_rows:
         level = "none" if snr is None else f"{snr:.0f} dB"
         print(f"  rms {rms:4.0f} LSB, noise {level:>6s}: {found:3d}")

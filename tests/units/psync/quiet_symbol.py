@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
-"""Loud samples of the symbol after an accepted S2, on real frames and on quiet input.
+"""Loud samples of the two symbols after an accepted S2, on real frames and on quiet input.
 
 For every S2 that model/psync.py accepts, the script counts the samples of data
-symbol 0 whose power R reaches that of the fall over 2^QUIET_SHIFT, from
-position QUIET_FIRST to 74 (the count of the rule) and from the sample after
-the fall to position QUIET_FIRST - 1, and notes whether the symbol dropped the
-lock. Real frames are S1, S2 and two data symbols of random bits, back to back
-at an rms of 400 LSB, with AWGN and with the flat fading of model/channel.py.
-Quiet input follows a frame and its closing S1 and S2: zeros, uniform noise of
-+-k LSB, or AWGN 10 and 6 dB under the signal. The script fails if a real frame
-without fading or noise loses its lock, or if zeros or noise of +-40 LSB keep it.
+symbols 0 and 1 from position QUIET_FIRST to 74 whose power R reaches the
+reference of the rule (3/8 of the arming mean), and notes whether the lock was
+dropped. Real frames are S1, S2 and two data symbols of random bits, back to
+back at an rms of 400 LSB, with AWGN and with the flat fading of
+model/channel.py. Quiet input follows a frame and its closing S1 and S2: zeros,
+uniform noise of +-k LSB, or the AWGN of the transmission, which goes on after
+the closing S2 at the same level. The script fails if a real frame without
+fading or noise loses its lock, or if zeros, noise of +-20 or +-40 LSB, or AWGN
+10 dB or more under the signal keep it.
 Run from the top of the repository: python3 tests/units/psync/quiet_symbol.py [FRAMES]
 """
 import os
@@ -35,9 +36,9 @@ NOISES = (None, 30.0, 20.0, 10.0)
 MODULATIONS = (fmt.MOD_QPSK, fmt.MOD_16QAM, fmt.MOD_64QAM)
 # doppler in subcarrier spacings and K in dB; a K of -60 dB is Rayleigh fading
 FADINGS = ((0.0, None), (0.08, 3.0), (0.08, -60.0))
-QUIET = ("zeros", 2, 5, 10, 20, 40, 50, 60, 70, 80, "10 dB", "6 dB")
+QUIET = ("zeros", 2, 5, 10, 20, 40, 60, 80, "20 dB", "17 dB", "15 dB", "12 dB", "10 dB", "8 dB", "6 dB")
 QUIET_SYMBOLS = 4
-THREADS = 4
+THREADS = 6
 
 
 def random_symbol(rng, modulation):
@@ -51,14 +52,15 @@ def saturate(air):
 
 
 def measure(stream):
-    # per accepted S2: sample, loud samples before and from QUIET_FIRST, lock dropped
+    # per accepted S2: sample, loud samples of symbols 0 and 1 from QUIET_FIRST, lock dropped
     unit = psync.Psync()
     channel = unit.channels[NUMBER]
     results = []
     current = None
     for sample, value in enumerate(stream):
-        counted = channel.state == psync.LOCKED and channel.symbol == 0
-        position = channel.position
+        counted = (channel.state == psync.LOCKED and channel.symbol <= 1
+                   and channel.position >= psync.QUIET_FIRST)
+        symbol = channel.symbol
         before = len(unit.events)
         unit.push((NUMBER << 24) | ((int(value.real) & 0xFFF) << 12) | (int(value.imag) & 0xFFF))
         events = [event[1] for event in unit.events[before:]]
@@ -66,9 +68,8 @@ def measure(stream):
             current = [sample, 0, 0, False]
             results.append(current)
         elif counted and current is not None:
-            loud = channel.power >= channel.reference
-            current[1 if position < psync.QUIET_FIRST else 2] += loud
-            current[3] = "quiet" in events
+            current[1 + symbol] += channel.power >= channel.reference
+            current[3] = current[3] or "quiet" in events
     return results
 
 
@@ -130,8 +131,8 @@ def main(frames):
         entry[1].extend(results)
 
     failed = False
-    print(f"{'input':28s} {'S2':>6s} {'taken':>6s} {'dropped':>7s} {'count min':>9s} {'count max':>9s} "
-          f"{'count < 35':>10s} {'before min':>10s} {'before max':>10s}")
+    print(f"{'input':28s} {'S2':>6s} {'taken':>6s} {'dropped':>7s} {'0 min':>6s} {'0 max':>6s} {'0 < 16':>6s} "
+          f"{'1 min':>6s} {'1 max':>6s} {'1 < 16':>6s}")
     for key, (count, results) in table.items():
         if key[0] == "real":
             _, modulation, noise, (doppler, k_factor), rms = key
@@ -141,16 +142,18 @@ def main(frames):
         else:
             kind = key[1]
             name = "quiet " + (kind if isinstance(kind, str) else f"+-{kind} LSB")
-        loud = np.array([result[2] for result in results])
-        early = np.array([result[1] for result in results])
+        first = np.array([result[1] for result in results])
+        second = np.array([result[2] for result in results])
         dropped = sum(result[3] for result in results)
-        full = psync.SYMBOL_LEN - psync.QUIET_FIRST
-        print(f"{name:28s} {count:6d} {len(results):6d} {dropped:7d} {int(loud.min()):9d} {int(loud.max()):9d} "
-              f"{int(np.sum(loud < full)):10d} {int(early.min()):10d} {int(early.max()):10d}")
+        bound = psync.QUIET_BOUND
+        print(f"{name:28s} {count:6d} {len(results):6d} {dropped:7d} {int(first.min()):6d} {int(first.max()):6d} "
+              f"{int(np.sum(first < bound)):6d} {int(second.min()):6d} {int(second.max()):6d} "
+              f"{int(np.sum(second < bound)):6d}")
         if key[0] == "real" and key[2] is None and key[3][1] is None and dropped:
             print(f"FAILED {name}: a real frame without noise or fading lost its lock")
             failed = True
-        if key[0] == "quiet" and key[1] in ("zeros", 20, 40) and dropped != len(results):
+        strong_noise = isinstance(key[1], str) and key[1].endswith("dB") and float(key[1].split()[0]) >= 10.0
+        if key[0] == "quiet" and (key[1] in ("zeros", 20, 40) or strong_noise) and dropped != len(results):
             print(f"FAILED {name}: a quiet symbol kept the lock")
             failed = True
     return 1 if failed else 0
