@@ -213,7 +213,7 @@ proc scan_enable_level {loads tile limit master prefix} {
 # A tree of buffers on a net of many loads. The buffers and nets of an
 # earlier tree of the same prefix are taken out first, and its loads joined
 # again to the net at its root.
-proc build_buffer_tree {source prefix root_x root_y keep {branch_cell sky130_fd_sc_hd__buf_8}} {
+proc build_buffer_tree {source prefix root_x root_y keep {branch_cell sky130_fd_sc_hd__buf_8} {root_at_loads 0}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
 
@@ -259,9 +259,18 @@ proc build_buffer_tree {source prefix root_x root_y keep {branch_cell sky130_fd_
         set loads [scan_enable_level $loads $tile $limit [$db findMaster $cell] ${prefix}_$name]
     }
     set root_net [odb::dbNet_create $block ${prefix}_root_net]
+    set sum_x 0.0
+    set sum_y 0.0
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $root_net
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + [$box xCenter]}]
+        set sum_y [expr {$sum_y + [$box yCenter]}]
+    }
+    if {$root_at_loads && [llength $loads]} {
+        set root_x [expr {round($sum_x / [llength $loads])}]
+        set root_y [expr {round($sum_y / [llength $loads])}]
     }
     set root [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_16] ${prefix}_root]
     [$root findITerm A] connect $source
@@ -414,8 +423,9 @@ proc build_reset_trees {keep} {
         }
         puts "tree: the reset of $domain loses [llength $repeaters] repeaters; [llength [dict get $loads 1]] loads behind the inverter, [llength [dict get $loads 0]] on the mux"
         # Repair does not reach this tree, and a buf_8 branch gave 0.83 ns
-        # of slew at ss into its leaves (limit 0.75).
-        build_buffer_tree $source reset_$domain [$box xCenter] [$box yCenter] $keep sky130_fd_sc_hd__buf_16
+        # of slew at ss into its leaves (limit 0.75). The root sits among its
+        # trunks, because from a mux placed 700 um away it gave them 0.82 ns.
+        build_buffer_tree $source reset_$domain [$box xCenter] [$box yCenter] $keep sky130_fd_sc_hd__buf_16 1
         if {$keep} {
             $invert setDoNotTouch 1
             $source setDoNotTouch 1
