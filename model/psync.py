@@ -171,6 +171,7 @@ class Psync:
         mode = 0 if mode == 3 else mode
         # silence and noise of a few LSB pass the ratio, but never with this much power
         accept = False
+        fresh = channel.state == SEARCH
         if fall and channel.arming >= MIN_POWER:
             if channel.state == SEARCH:
                 accept = True
@@ -178,6 +179,10 @@ class Psync:
                 accept = True
             elif channel.symbol == channel.frame_len + 2 and channel.position <= FALL_POSITION + CONFIRM_SLACK:
                 accept = True
+            elif channel.faint and channel.symbol >= 1 and channel.arming >= channel.reference:
+                # after a quiet symbol 0 the S2 of a new transmission may come at any time
+                accept = True
+                fresh = True
         if accept and not enabled:
             # the enable is taken with the configuration at the S2: a disabled channel does not
             # lock, and one that was locked keeps its frame and drops the lock at its next S2
@@ -188,7 +193,7 @@ class Psync:
             # the start of the high run times the frame when it agrees with the fall, which varies with the data
             rise = RISE_POSITION + channel.since_rise - SYMBOL_LEN
             timed_by = "rise" if 0 <= rise <= RISE_LIMIT else "fall"
-            if channel.state == SEARCH:
+            if fresh:
                 channel.transformed = 0
                 channel.history = [(0, 0, 0), (0, 0, 0)]
                 self.events.append((sample, "lock", number, timed_by))
@@ -216,10 +221,11 @@ class Psync:
                 if channel.power >= channel.reference:
                     channel.loud = min(channel.loud + 1, QUIET_BOUND)
                 if channel.position == SYMBOL_LEN - 1:
-                    if channel.symbol == 1 and channel.faint and channel.loud < QUIET_BOUND:
+                    if channel.symbol == 0:
+                        channel.faint = channel.loud < QUIET_BOUND
+                    elif channel.faint and channel.loud < QUIET_BOUND:
                         channel.state = SEARCH
                         self.events.append((sample, "quiet", number))
-                    channel.faint = channel.loud < QUIET_BOUND
                     channel.loud = 0
 
         if channel.state == LOCKED:

@@ -184,6 +184,7 @@ module psync (
   logic        cur_counted;
   logic [4:0]  cur_loud_count;
   logic        cur_faint;
+  logic        cur_after_faint;
   logic        cur_quiet;
 
   logic        dec_stage;
@@ -695,6 +696,7 @@ module psync (
     cur_counted     <= symbol[ctx_c_chan] <= 7'd1 && position[ctx_c_chan] >= QUIET_FIRST;
     cur_loud_count  <= loud_count[ctx_c_chan] + 5'(loud && loud_count[ctx_c_chan] != QUIET_BOUND);
     cur_faint       <= loud_count[ctx_c_chan] + 5'(loud) < QUIET_BOUND;
+    cur_after_faint <= faint[ctx_c_chan] && symbol[ctx_c_chan] != 7'd0 && arming[ctx_c_chan] >= 24'(reference[ctx_c_chan]);
     cur_quiet       <= symbol[ctx_c_chan] == 7'd1 && position[ctx_c_chan] == SYMBOL_LAST && faint[ctx_c_chan]
                        && loud_count[ctx_c_chan] + 5'(loud) < QUIET_BOUND;
   end
@@ -702,6 +704,8 @@ module psync (
   logic               armed;
   logic               fall;
   logic               accept;
+  logic               window;
+  logic               fresh;
   logic               miss;
   logic               enabled;
   logic [1:0]         cfg_mod;
@@ -744,9 +748,12 @@ module psync (
   // silence and noise of a few LSB hold the ratio up through the floor of the shifts, but their
   // arming samples never carry this much power, and the run itself times the frame as before
   assign charged = cur_arming >= MIN_POWER;
-  assign accept = fall && charged && (!cur_locked
-                           || (cur_in_sync && cur_position > BODY_LAST)
-                           || (cur_after_sync && cur_position <= CONFIRM_LAST));
+  assign window  = (cur_in_sync && cur_position > BODY_LAST) || (cur_after_sync && cur_position <= CONFIRM_LAST);
+
+  // after a quiet symbol 0 the S2 of a new transmission may come at any time, and starts a frame
+  // afresh when its arming mean reaches the reference of the last one
+  assign fresh   = !cur_locked || !window;
+  assign accept  = fall && charged && (!cur_locked || window || cur_after_faint);
   assign miss   = cur_after_sync && cur_position == CONFIRM_LAST;
 
   assign snap_base_re = (cur_run == 5'd0) ? 30'sd0 : cur_snap_re;
@@ -787,7 +794,7 @@ module psync (
       next_locked    = 1'b1;
       stage_position = rise_timed ? rise_position : FALL_POSITION;
       stage_symbol   = 7'd0;
-      if (!cur_locked) begin
+      if (fresh) begin
         stage_transformed = 2'd0;
         stage_history_new = 4'd0;
         stage_history_old = 4'd0;
@@ -865,7 +872,9 @@ module psync (
           faint[c]      <= 1'b0;
         end else if (cur_locked && cur_counted && cur_position == SYMBOL_LAST) begin
           loud_count[c] <= 5'd0;
-          faint[c]      <= cur_faint;
+          if (cur_symbol == 7'd0) begin
+            faint[c] <= cur_faint;
+          end
         end else if (cur_locked && cur_counted) begin
           loud_count[c] <= cur_loud_count;
         end

@@ -24,6 +24,7 @@ FRAME_LEN = sum(3 << (6 * number) for number in range(8))
 DATA_SYMBOLS = 3
 RULES_RMS = 400.0
 WEAK_RMS = 32.0
+GAP = 100
 
 # full-scale and least-significant corners, each held for a run of samples
 CORNERS = [
@@ -137,7 +138,8 @@ def rules(rng):
     #   5: three frames at an rms of 80 LSB and 20 dB, which must lock (minimum power)
     #   6: three frames, disabled after the first S2 and enabled again after the second (enable)
     #   7: three frames, disabled until after the first S2 (enable)
-    #   1: two frames through AWGN 12 dB under the signal, which goes on after the closing S2 (quiet symbol)
+    #   1: two frames through AWGN 12 dB under the signal, which goes on after the closing S2, and
+    #      100 samples later a transmission of one frame (quiet symbol, new transmission)
     #   4: two frames at an rms of 32 LSB, the least that keeps every frame, then zeros (minimum power)
     # Each ends with zeros or noise long enough for the lock to be lost after the closing S2.
     lead = 150
@@ -155,7 +157,7 @@ def rules(rng):
     }
     weak = transmitter.transmit(transmitter.ChannelPlan(5, 0, DATA_SYMBOLS, 3, 51), 80.0)[0]
     streams[5] = chan.quantize(chan.apply_channel(weak, lead + len(weak) + tail, lead, 20.0, 0.1, rms=80.0, seed=52))
-    noisy = symbols_samples(frames(rng, 2))
+    noisy = np.concatenate([symbols_samples(frames(rng, 2)), np.zeros(GAP), symbols_samples(frames(rng, 1))])
     streams[1] = chan.quantize(chan.apply_channel(noisy, len(noisy) + tail, 0, 12.0, -0.1, rms=RULES_RMS, seed=53))
     streams[4] = np.concatenate([np.zeros(lead), chan.quantize(symbols_samples(frames(rng, 2), WEAK_RMS)),
                                  np.zeros(tail)])
@@ -237,10 +239,12 @@ def main(folder):
             if event[0] >= first_rule and event[2] == 3 and event[3] == "rise" and position > 12]
     assert ("lock", fall) in late and ("confirm", fall) in late, late
 
-    # channels 1 and 4 keep every frame and lose the lock at the end of the second symbol after the closing S2
-    for number, frame_count in ((1, 2), (4, 2)):
+    # channels 1 and 4 keep every frame and lose the lock at the end of the second symbol after the closing S2,
+    # and channel 1 locks at the first S2 of its second transmission
+    expected = {1: ["lock", "confirm", "confirm", "lock", "confirm", "quiet"], 4: ["lock", "confirm", "confirm", "quiet"]}
+    for number, events in expected.items():
         seen = [event[1] for event in unit.events if event[0] >= first_rule and event[1:2] != ("gap",) and event[2] == number]
-        assert seen == ["lock"] + ["confirm"] * frame_count + ["quiet"], (number, seen)
+        assert seen == events, (number, seen)
 
 
 if __name__ == "__main__":
