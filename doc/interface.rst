@@ -124,7 +124,13 @@ one more frame of the configured length ``D`` and loses the lock at sample
 channel fades by more than about 9 dB between its S2 and the two symbols
 after it. In the model that dropped about 0.2% of the S2 taken under flat
 Rician (K = 3 dB) or Rayleigh fading at a doppler of 0.08 spacing, and none
-without fading. A gap word drops the lock of every channel.
+without fading.
+
+A channel whose first symbol after an S2 was quiet takes the next S2 as a new
+lock wherever it comes. A transmission that begins about 65 samples or more
+after the previous closing S2 is therefore locked at its first S2 and
+delivered whole. One that begins sooner loses its first frame, which gives
+one packet with ``tuser`` set. A gap word drops the lock of every channel.
 
 The counters wrap at 2^32 and are cleared by a core reset. ``LOCK``, the
 counters, ``EVENTS`` and ``IRQ_STATUS`` are kept in the core domain. They read

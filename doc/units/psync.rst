@@ -325,6 +325,13 @@ samples loses its lock, as at a miss. Its last descriptors are those of
 symbols 0 and 1, which describe the preceding S1 and S2 (``eq_valid`` low),
 so the frame gives no tracker job with data and no packet.
 
+A quiet symbol 0 is followed by a loud symbol 1 when a new transmission
+begins within symbol 1, and its S1 fills the counted samples. A channel whose
+symbol 0 was quiet therefore accepts a fall from symbol 1 on at any position
+and takes it as a new lock, so the first S2 of that transmission times its
+frame. The frame's own S2 is still taken in the window as a confirmation,
+with its history kept.
+
 The count starts at position 40 because ``R`` contains the sample 32 back.
 Up to about position 30 that sample lies in S2, so ``R`` stays near half the
 power of S2 on any input, and the leak takes about eight more samples to
@@ -363,7 +370,7 @@ none     Rayleigh           1,969 / 4      1,977 / 7      1,967 / 5
 20 dB    Rayleigh           1,892 / 2      1,878 / 3      1,863 / 2
 10 dB    none               1,941 / 0      1,932 / 0      1,916 / 0
 10 dB    Rician, K = 3 dB   1,461 / 0      1,460 / 0      1,472 / 0
-10 dB    Rayleigh           1,266 / 1      1,295 / 0      1,255 / 1
+10 dB    Rayleigh           1,266 / 1      1,296 / 0      1,256 / 1
 =======  =================  =============  =============  =============
 
 ==========================  ========================  =====  =========
@@ -394,7 +401,7 @@ taken at a data-symbol rms of 40 LSB (QPSK, no noise). Under fading the rule
 drops a real frame whose channel fades by about 9 dB between the S2 and the
 second halves of symbols 0 and 1: 31 of 17,805 S2 taken (0.17%) with Rician
 fading at 20 dB or more, 41 of 17,458 (0.23%) with Rayleigh fading, and 2 of
-8,209 at 10 dB. Frames whose S2 is not found at all are about as many with
+8,211 at 10 dB. Frames whose S2 is not found at all are about as many with
 Rician fading (0.13% without noise) and more with Rayleigh fading (1.5%
 without noise, 36% at 10 dB).
 
@@ -415,6 +422,8 @@ fall while searching    accepted: if the channel is enabled, lock, with the fall
 fall while locked       accepted in the S2 of the frame after position 71, or in the next
                         symbol up to position 31 (``CONFIRM_LAST``); if the channel is
                         enabled, then as above with history kept
+fall after a quiet      accepted anywhere from symbol 1 of the frame on, as a new lock
+symbol 0                with history cleared
 accepted fall, channel  no lock: a searching channel stays searching, a locked one loses
 disabled                its lock at the fall; no frequency estimate, configuration kept
 no fall by position 31  lock lost, at position 31 of the symbol after the expected S2
@@ -515,12 +524,12 @@ during scan shift.
 instance                                  enable                                                  flops
 ========================================  ======================================================  =======
 ``g_correlation[0..7].u_cg_correlation``  ``update`` for channel c                                8 x 75
-``g_frame[0..7].u_cg_frame``              ``decide`` for channel c or a gap word, or reset        8 x 71
+``g_frame[0..7].u_cg_frame``              ``decide`` for channel c or a gap word, or reset        8 x 99
 ``g_frame[0..7].u_cg_snap``               ``decide`` for channel c                                8 x 60
 ``g_oscillator[0..7].u_cg_freq``          sample of channel c with ``apply_freq``, or reset       8 x 16
 ``g_oscillator[0..7].u_cg_freq_next``     vectoring result of channel c in ``PH_DONE``, or reset  8 x 19
 ``g_oscillator[0..7].u_cg_oscillator``    sample of channel c, or reset                           8 x 29
-``u_cg_compare``                          ``PH_COMPARE``                                          118
+``u_cg_compare``                          ``PH_COMPARE``                                          144
 ``u_cg_context``                          ``PH_ROTATE``                                           34
 ``u_cg_decision``                         ``PH_DECIDE``                                           17
 ``u_cg_descriptor``                       ``PH_DONE``                                             12
@@ -528,7 +537,7 @@ instance                                  enable                                
 ``u_cg_handover``                         ``PH_HANDOVER``                                         17
 ``u_cg_input``                            ``fifo_pop``                                            28
 ``u_cg_level``                            ``PH_LEVEL``                                            25
-``u_cg_magnitude``                        ``PH_ABS``                                              78
+``u_cg_magnitude``                        ``PH_ABS``                                              77
 ``u_cg_past``                             ``PH_PAST``                                             96
 ``u_cg_prod_energy``                      phases 10 to 13                                         26
 ``u_cg_prod_im``                          phases 8 and 9                                          25
@@ -589,11 +598,11 @@ simulator (``staggered`` was run in Verilator only). The
 ``aligned`` stream found the two vectorings in flight, which the first
 version did not allow, when the assertion on waiting requests stopped the run.
 
-``tests/units/psync`` runs ``psync`` alone on 21,508 sample words written by
+``tests/units/psync`` runs ``psync`` alone on 22,308 sample words written by
 ``stimulus.py`` into ``tests/cases/psync_unit`` from the model. The first
 6,108 are random and full-scale words, small words whose leak rounds a
 negative sum, a gap word, two frame streams that lock and move the frequency,
-and idle slots between words. The other 15,400 start with a gap word and give
+and idle slots between words. The other 16,200 start with a gap word and give
 eight channels, in turn, frames of three data symbols that show the rules of
 the detector and the frame tracker:
 
@@ -610,10 +619,11 @@ channel  stream                                                                 
          second S2 and taken again at the third
 7        three frames, disabled to 100 samples after the first S2: locked at the      enable
          second
-1        two frames through AWGN 12 dB under the signal, which goes on for 500        quiet symbols
-         samples after the closing S1 and S2: both frames are kept, and the lock
-         is lost at position 74 of the second symbol after the closing S2
-         (word 14,506)
+1        two frames through AWGN 12 dB under the signal, which goes on, and 100       quiet symbols,
+         samples after the closing S1 and S2 a transmission of one frame: the lock    new
+         is kept through the gap and taken afresh at the first S2 of the second       transmission
+         transmission, every frame is kept, and the lock is lost at position 74
+         of the second symbol after the last closing S2
 4        150 zero samples, two frames at an rms of 32 LSB, the least at which         minimum power
          every frame is delivered, and the closing S1 and S2, then zeros: both
          frames are kept
@@ -635,21 +645,23 @@ Verilator on the RTL with each rule undone
 (``tests/cases/psync_rules/before_*.patch``), and checks
 that it fails on the channels of the rule and first on one of them:
 
-===================  ===================================  ================================================
-patch                RTL                                  first failure; channels that fail
-===================  ===================================  ================================================
-``min_power``        a fall accepted whatever its         word 6,637, channel 2 locked in noise; 0, 2, 4,
-                     arming mean                          6
-``arming_power``     ``high`` needs ``R >= 128``          word 8,515, channel 4 not locked at its first
-                                                          S2; 4
-``fall_window``      ``FALL_LAST = 12``                   word 8,038, channel 3 timed by the fall; 3
-``enable``           lock dropped on every sample of a    word 9,311, channel 6 unlocked in its frame; 6
-                     disabled channel
-``quiet_symbol``     no loss of lock after quiet          word 14,506, channel 1 locked in the noise
-                     symbols                              after its closing S2; every channel
-``quiet_reference``  data symbol 0 alone against the      word 1,634, channel 2 unlocked one symbol
-                     power of the fall over 16            early on held corner values; every channel
-===================  ===================================  ================================================
+=====================  ===================================  ================================================
+patch                  RTL                                  first failure; channels that fail
+=====================  ===================================  ================================================
+``min_power``          a fall accepted whatever its         word 6,685, channel 2 locked in noise; 0, 2, 4,
+                       arming mean                          6
+``arming_power``       ``high`` needs ``R >= 128``          word 8,515, channel 4 not locked at its first
+                                                            S2; 4
+``fall_window``        ``FALL_LAST = 12``                   word 8,038, channel 3 timed by the fall; 3
+``enable``             lock dropped on every sample of a    word 9,311, channel 6 unlocked in its frame; 6
+                       disabled channel
+``quiet_symbol``       no loss of lock after quiet          word 15,102, channel 3 locked in the zeros
+                       symbols                              after its closing S2; every channel
+``quiet_reference``    data symbol 0 alone against the      word 1,634, channel 2 unlocked one symbol
+                       power of the fall over 16            early on held corner values; every channel
+``new_transmission``   no new lock after a quiet symbol 0   word 2,178, channel 2 on held corner values;
+                                                            2, and 1 at the S2 after its gap
+=====================  ===================================  ================================================
 
 ``tests/units/psync_fft/detector.py`` runs the model alone on 30
 single-channel streams for each modulation and noise level (random CFO within
@@ -680,10 +692,12 @@ for stages 2 to 6, decodes all 123 packets of the nine cases in
 Limits
 ------
 
-- Trial synthesis of the unit alone at the slow corner gave 16,600 cells
-  (4,000 registers), of which the CORDIC is 4,900, and met 12 ns by the
-  estimate of the tool. Most of the rest is the state of eight channels (about
-  245 bits each) with its read multiplexers.
+- A trial synthesis of an earlier version of the unit alone, with about 245
+  bits of state per channel, gave 16,600 cells (4,000 registers) at the slow
+  corner, of which the CORDIC is 4,900, and met 12 ns by the estimate of the
+  tool. Most of the rest is the state of eight channels with its read
+  multiplexers, now about 273 bits each. The unit was not synthesized alone
+  again.
 - The window starts 2 to 4 samples early in the usual case and up to 5 early
   at 15 and 20 dB. At 10 dB the frame is mostly timed by the fall, and a
   window can start up to one sample late.
