@@ -110,7 +110,7 @@ module psync (
   logic [3:0]  history_old [8];
   logic [22:0] reference [8];
   logic [4:0]  loud_count [8];
-  logic        faint [8];
+  logic [7:0]  faint;
 
   // sample context, one generation per slot
   logic        ctx_a_valid;
