@@ -2245,3 +2245,72 @@ Q2       Gone with Q1.
 Q3       The interface and the psync page give the spread and the count ahead.
 Q4       The interface says so.
 =======  ==========================================================================
+
+Review of the repairs of release 3.3
+------------------------------------
+
+Release 3.3 moves the psync's power floor from every high sample to the mean
+of the 16 samples that arm the detector, and measures data symbols 0 and 1
+after every S2 against 3/8 of that mean. This review, made apart from the
+writing of the change, read the diff of the RTL, the model and the pages at
+commit 73f6fcd, ran the bit-accurate model on streams of its own, and ran the
+psync unit bench in Verilator with a further comparison of ``arming``,
+``reference``, ``loud_count`` and ``faint`` on all eight channels after every
+decision, on the committed case and on nine streams of 32,000 words with gap
+words at the arming and fall samples and at the ends of symbols 0 and 1,
+weak S2, noise, fading and random disables. The RTL and the model agreed on
+all of them. It did not run the top-level testbench, synthesis or timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 10 35
+
+   * - No.
+     - What was seen
+     - Severity
+     - What should be done
+   * - R1
+     - With the lock held through symbol 1, a new transmission whose S1
+       fills the counted samples of symbol 1 keeps the lock, its S2 comes
+       outside the window, and its first frame is lost with one packet of
+       ``tuser`` 1. At 30 dB that happened for gaps of up to 134 samples after
+       the previous closing S2, against about 60 with the rule of release
+       3.2; at 15 dB release 3.2 lost the first frame at every gap tried.
+     - serious
+     - State the least gap and test it, or accept a fall after a quiet
+       symbol 0 as a new lock.
+   * - R2
+     - The flop counts of the frame, compare and magnitude banks on the psync
+       page and its bits per channel predate the change, and the unit was not
+       synthesized again.
+     - minor
+     - Update the counts, and synthesize and time the new adder.
+   * - R3
+     - The widths of ``arming`` (24 bits), ``reference`` (23 bits) and the
+       saturation of ``loud_count`` are enough for the largest ``R``.
+     - note
+     - None.
+   * - R4
+     - Gaps under about 60 samples lose the next transmission's first frame
+       with the rule of release 3.2 and with the change alike.
+     - note
+     - State it with R1.
+
+Response
+~~~~~~~~
+
+=======  ==========================================================================
+finding  what was done
+=======  ==========================================================================
+R1       A channel whose symbol 0 after an S2 was quiet takes a later fall as a
+         new lock when its arming mean reaches the reference (commit 5d4e644).
+         The model chain delivers every frame from a gap of 60 samples at
+         30 dB and 65 at 15 dB, the interface gives the gap, and channel 1 of
+         the unit stimulus carries a second transmission 100 samples after
+         its closing S2, which ``before_new_transmission`` fails on.
+R2       The counts are those of the RTL now. The layout's synthesis and the
+         sign-off's timing of both grades cover the new logic; the unit alone
+         was not synthesized again, which the psync page says.
+R3       None.
+R4       The interface states the gap of about 65 samples.
+=======  ==========================================================================

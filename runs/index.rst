@@ -349,9 +349,29 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 0
      - 59,060
      - :doc:`r33_release_3_2`
+   * - r34
+     - 28c2c7c
+     - release 3.3, first build; stopped in the ``flrx_100mhz`` sign-off after its ``rtl`` check failed on the ten registers that read the unpacked ``faint``; own checks fail on the ``scan_clk`` kept margin (3.404 against 3.4 ns)
+     - passed; +0.549 at 10 ns in a trial from the same layout inputs
+     - 0.00
+     - +0.083 (``shift``, ff), same trial
+     - 0
+     - not reached
+     - not kept
+     - :doc:`r35_release_3_3`
+   * - r35
+     - bde5c36
+     - release 3.3; ``flrx`` and ``flrx_100mhz`` SIGNOFF PASS, every own check passes (``scan_clk`` 3.318 ns)
+     - +1.067 at 10 ns; +3.007 at 12 ns
+     - 0.00
+     - +0.082 (``shift``, ff)
+     - 0
+     - 0
+     - 59,994
+     - :doc:`r35_release_3_3`
 
 ``runs/signoff.csv`` holds the figures of the last sign-off runs made with
-``--record``: those of ``flrx`` and ``flrx_100mhz`` from r33 (release 3.2),
+``--record``: those of ``flrx`` and ``flrx_100mhz`` from r35 (release 3.3),
 and those of ``flrx_eco1`` (release 1.3) from r13, a configuration that the
 head no longer has. Sign-off's record check compares every later run of
 ``flrx`` and ``flrx_100mhz`` with them.

@@ -2,37 +2,37 @@ name,figure,value
 flrx,bench_cycles_per_sample,16
 flrx,bench_stop_ack_cycles_max,4
 flrx,bench_traffic_end_ns,3937
-flrx,cell_area_um2,671465
-flrx,clock_and_register_power_mw,24.6033
+flrx,cell_area_um2,689259
+flrx,clock_and_register_power_mw,24.9834
 flrx,core_area_um2,6.35156e+06
 flrx,die_area_um2,6.45925e+06
-flrx,excepted_endpoints,638
+flrx,excepted_endpoints,640
 flrx,exceptions,20
-flrx,hold_slack_ns,0.083025
+flrx,hold_slack_ns,0.08234
 flrx,max_delays_ns,146
 flrx,period_ns,12
-flrx,power_mw,79.581
-flrx,setup_slack_ns,2.37518
-flrx,synth_cells,47698
-flrx,timed_endpoints,94730
-flrx,wire_length_um,2.62509e+06
+flrx,power_mw,79.9517
+flrx,setup_slack_ns,3.00695
+flrx,synth_cells,47984
+flrx,timed_endpoints,97474
+flrx,wire_length_um,2.65487e+06
 flrx_100mhz,bench_cycles_per_sample,16
 flrx_100mhz,bench_stop_ack_cycles_max,4
 flrx_100mhz,bench_traffic_end_ns,3934
-flrx_100mhz,cell_area_um2,671465
-flrx_100mhz,clock_and_register_power_mw,28.9526
+flrx_100mhz,cell_area_um2,689259
+flrx_100mhz,clock_and_register_power_mw,29.3911
 flrx_100mhz,core_area_um2,6.35156e+06
 flrx_100mhz,die_area_um2,6.45925e+06
-flrx_100mhz,excepted_endpoints,638
+flrx_100mhz,excepted_endpoints,640
 flrx_100mhz,exceptions,20
-flrx_100mhz,hold_slack_ns,0.083025
+flrx_100mhz,hold_slack_ns,0.08234
 flrx_100mhz,max_delays_ns,120
 flrx_100mhz,period_ns,10
-flrx_100mhz,power_mw,85.7243
-flrx_100mhz,setup_slack_ns,0.43518
-flrx_100mhz,synth_cells,47698
-flrx_100mhz,timed_endpoints,94730
-flrx_100mhz,wire_length_um,2.62509e+06
+flrx_100mhz,power_mw,86.1677
+flrx_100mhz,setup_slack_ns,1.06695
+flrx_100mhz,synth_cells,47984
+flrx_100mhz,timed_endpoints,97474
+flrx_100mhz,wire_length_um,2.65487e+06
 flrx_eco1,bench_cycles_per_sample,16
 flrx_eco1,bench_stop_ack_cycles_max,4
 flrx_eco1,bench_traffic_end_ns,3937

@@ -153,8 +153,12 @@ of about eight stages its layout (run r32) had a tap of 16 loads that took
 against the kept 3.35 ns, and the latest ``scan_clk`` register 3.538 ns from
 its port, against the limit of 3.5 ns. On the same placement 22 taps with
 spokes of about six stages gave 3.232 and 3.467 ns, with every skew and
-spread within its limit, and the layout of run r33 gives the same. The
-``scan_clk`` figure is over the 3.4 ns that the figures check keeps.
+spread within its limit, and the layout of run r33 gives the same, with
+the ``scan_clk`` figure over the 3.4 ns that the figures check keeps. The
+layout of release 3.3 (run r35), with about 250 more psync registers on the
+same trunk, ends at 3.239 and 3.318 ns. The ``scan_clk`` figure is that of
+the latest domain after its feed is balanced to the core's, and moved by up
+to 0.18 ns between layouts of this release whose core tree moved by 0.03 ns.
 
 The table gives the taps of each layout, routed, in ``func`` at ss with the
 late derate. The ``scan_clk`` insertion is that of ``shift``. The sink counts

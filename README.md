@@ -12,32 +12,27 @@ grades: 83.3 MHz and 100 MHz on the core clock.
 
 ![routed layout](doc/layout.png)
 
-**Release 3.2** repairs five faults seen at the ports and lays the block out
-again, with the recovery and removal report generated from its own layout
-([doc/release_3.2.rst](doc/release_3.2.rst)). A channel no longer locks on
-silence or on noise of a few LSB, an S2 whose fall comes up to 30 samples
-late keeps its frame's timing, the channel enable is taken at an S2 like the
-rest of the configuration, the frame that closes a transmission gives no
-packet when silence or noise well under the signal follows it, and the
-core-domain registers read zero through a whole core reset. Each fault has a
-run of the testbench that failed on release 3.1 and passes now. Run r33
-([runs/r33_release_3_2.rst](runs/r33_release_3_2.rst)) rebuilt commit
-32f1f3f from an empty build folder with `make signoff SIGNOFF_FLAGS=--record`:
+**Release 3.3** repairs two faults of the preamble synchronizer and lays the
+block out again ([doc/release_3.3.rst](doc/release_3.3.rst)). After the S1
+and S2 that close a transmission, silence and noise 10 dB or more under the
+signal, the transmission's own noise included, drop the lock and give no
+packet, and weak lanes keep every frame from a data-symbol rms of 32 LSB,
+because the detector's power floor no longer moves the timing of an S2. Each
+fault has runs of the testbench that failed on release 3.2 and pass now. Run
+r35 ([runs/r35_release_3_3.rst](runs/r35_release_3_3.rst)) rebuilt commit
+bde5c36 from an empty build folder with `make signoff SIGNOFF_FLAGS=--record`
+in 4,551 s, and exited 0:
 
-* **83.3 MHz (`signoff/flrx.toml`): SIGNOFF PASS, 29 checks passed** (r33).
-* **100 MHz (`signoff/flrx_100mhz.toml`): SIGNOFF PASS, 29 checks passed** (r33).
-* **The project's own checks pass except one figure**: `scan_clk` reaches
-  its latest register 3.467 ns after its port at ss, within the
-  specification's 3.5 ns but over the 3.4 ns margin that the figures check
-  keeps, so `make signoff` exited 1 and the release is not signed off by the
-  project's own rule. The miss stands in `tb/pending`.
+* **83.3 MHz (`signoff/flrx.toml`): SIGNOFF PASS, 29 checks passed** (r35).
+* **100 MHz (`signoff/flrx_100mhz.toml`): SIGNOFF PASS, 29 checks passed** (r35).
+* **The project's own checks pass**, the `scan_clk` margin included.
 
 The recovery and removal page, the capture simulation, the hand-off check of
 both grades, the clock monitors and the equivalence of the hand-off netlist
 with the RTL pass in the same run, and the picture above is of its layout.
 
-Every figure below comes from run r33 on commit 32f1f3f (layout commit
-d5e6223), from the sign-off of the grade named or from the project's checks
+Every figure below comes from run r35 on commit bde5c36 (layout commit
+bde5c36), from the sign-off of the grade named or from the project's checks
 on the same layout. Timing, power and IR drop through the SRAMs are
 estimates, because the SRAMs have typical-only views; SRAM power is their
 Liberty part plus 4.0 mW per macro stated outside it. Times are in ns.
@@ -47,45 +42,45 @@ of the 100 MHz grade unless the row says otherwise.
 
 | target | 83.3 MHz limit | 83.3 MHz measured | 100 MHz limit | 100 MHz measured |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (r33) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (r33) |
-| power, typical corner, workload (estimate) | <= 126 mW | 79.58 mW: clock network 19.47, registers 5.13, combinational 5.26, SRAMs 49.72 | <= 126 mW | 85.72 mW: clock network 23.17, registers 5.78, combinational 5.72, SRAMs 51.05 |
-| clock network plus registers | <= 43 mW | 24.60 mW | <= 43 mW | 28.95 mW |
-| setup, `func`, ss / tt / ff | >= 0 at 12 ns | +2.375 / +4.196 / +4.543 | >= 0 at 10 ns | +0.435 / +3.041 / +3.477 |
-| hold and removal, `func`, ss / tt / ff | >= 0 | +0.361 / +0.176 / +0.101 | >= 0 | +0.361 / +0.176 / +0.101 |
-| setup, `shift` and `capture`, ss / tt / ff | >= 0 at 40 ns | +11.181 / +14.749 / +16.155 | >= 0 at 40 ns | +11.181 / +14.749 / +16.155 |
-| hold, `shift` and `capture`, ss / tt / ff | >= 0 | +0.405 / +0.186 / +0.083 | >= 0 | +0.405 / +0.186 / +0.083 |
-| `scan_en` to the 11,217 scan enables, setup ss / hold ff | 40% budget | as 100 MHz | 40% budget | +13.856 / +0.478 (`make capture-report`) |
-| `scan_en` to the 2,222 test enables of bank gates and copies, setup ss / hold ff | 40% budget | as 100 MHz | 40% budget | +13.773 / +0.693; 0 enable pins off the tree |
-| hold cells that capture alone needs | counted | as 100 MHz | counted | 1 (a port path), none across domains, at the SRAMs or within a domain |
-| capture cycle on the hand-off netlist (`make scan-capture`) | every known bit as predicted | as 100 MHz | as 83.3 MHz | 32 patterns, 0 mismatches, 11,166 of 11,217 positions at both values |
-| recovery, `func`, ss / ff | >= 0 | worst +7.444 / +10.134; 1,829 of 1,829 asynchronous pins | >= 0 | worst +5.504 / +8.194; 1,829 of 1,829 asynchronous pins ([doc/recovery_removal.rst](doc/recovery_removal.rst)) |
-| removal, `func`, ss / ff | >= 0 | worst +0.379 / +0.107; 1,821 of 1,829, 8 cut with their reason | >= 0 | the same |
-| AXI4-Lite inputs, setup ss / hold ff | 10 ns budget | not measured at 12 ns; the 10 ns figure bounds it | 10 ns budget, 9.4 inside | +7.227 / +0.222 |
-| AXI4-Lite outputs, setup ss / hold ff | 12 ns budget | not measured at 12 ns; the 10 ns figure bounds it | 12 ns budget, 7.4 inside | +4.400 / +0.231 |
-| sample inputs, setup ss / hold ff | 20 ns budget | +25.261 / +0.189 | 20 ns budget | +25.261 / +0.189 |
-| `m_axis_tready`, setup ss / hold ff | 9 ns budget | +7.781 / +0.232 | 9 ns budget | +7.781 / +0.232 |
-| AXI4-Stream outputs, setup ss / hold ff | 9 ns budget | +8.668 / +0.250 | 9 ns budget | +8.668 / +0.250 |
-| `status_lock`, `irq`, setup ss / hold ff | 5.4 ns budget | not measured at 12 ns; the 10 ns figure bounds it | 5.4 ns budget, 4.3 inside | +1.707 / +0.439 |
-| port registers' spread from their mean (sign-off's port skew) | per domain | 0.281 | per domain | 0.281 |
-| skew, ss: core / cfg / smp / rec | <= 0.6 | 0.424 / 0.245 / 0.375 / 0.217 | <= 0.6 | the same layout and trees |
-| insertion, ss: core / cfg / smp / rec | <= 3.5; core kept <= 3.35 | 3.232 / 2.039 / 2.336 / 1.653 | the same | the same |
-| `scan_clk` from its port / spread, `shift`, ss | <= 3.5, kept <= 3.4 / <= 0.6 | **3.467, over the kept 3.4** / 0.469 | the same | the same |
-| clock slew at tt (sign-off) | <= 150 ps | 124.8 ps | <= 150 ps | 124.8 ps |
-| core reset release at ss | 12 ns | 3.248 | 10 ns | 3.248 (planned tree) |
-| reset release at ss: cfg / smp / rec | one cycle | 0.995 / 1.166 / 1.353 | one cycle | the same |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (r35) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (r35) |
+| power, typical corner, workload (estimate) | <= 126 mW | 79.95 mW: clock network 19.82, registers 5.16, combinational 5.26, SRAMs 49.71 | <= 126 mW | 86.17 mW: clock network 23.58, registers 5.81, combinational 5.73, SRAMs 51.04 |
+| clock network plus registers | <= 43 mW | 24.98 mW | <= 43 mW | 29.39 mW |
+| setup, `func`, ss / tt / ff | >= 0 at 12 ns | +3.007 / +4.265 / +4.651 | >= 0 at 10 ns | +1.067 / +3.325 / +3.702 |
+| hold and removal, `func`, ss / tt / ff | >= 0 | +0.372 / +0.178 / +0.095 | >= 0 | +0.372 / +0.178 / +0.095 |
+| setup, `shift` and `capture`, ss / tt / ff | >= 0 at 40 ns | +11.140 / +14.764 / +16.192 | >= 0 at 40 ns | +11.140 / +14.764 / +16.192 |
+| hold, `shift` and `capture`, ss / tt / ff | >= 0 | +0.404 / +0.168 / +0.082 | >= 0 | +0.404 / +0.168 / +0.082 |
+| `scan_en` to the 11,466 scan enables, setup ss / hold ff | 40% budget | as 100 MHz | 40% budget | +13.711 / +0.675 (`make capture-report`) |
+| `scan_en` to the 2,304 test enables of bank gates and copies, setup ss / hold ff | 40% budget | as 100 MHz | 40% budget | +13.582 / +0.830; 0 enable pins off the tree |
+| hold cells that capture alone needs | counted | as 100 MHz | counted | none, across domains, at the SRAMs, within a domain or on a port path |
+| capture cycle on the hand-off netlist (`make scan-capture`) | every known bit as predicted | as 100 MHz | as 83.3 MHz | 32 patterns, 0 mismatches, 11,269 of 11,466 positions at both values |
+| recovery, `func`, ss / ff | >= 0 | worst +5.571 / +9.508; 2,053 of 2,053 asynchronous pins | >= 0 | worst +3.631 / +7.568; 2,053 of 2,053 asynchronous pins ([doc/recovery_removal.rst](doc/recovery_removal.rst)) |
+| removal, `func`, ss / ff | >= 0 | worst +0.388 / +0.108; 2,045 of 2,053, 8 cut with their reason | >= 0 | the same |
+| AXI4-Lite inputs, setup ss / hold ff | 10 ns budget | not measured at 12 ns; the 10 ns figure bounds it | 10 ns budget, 9.4 inside | +7.290 / +0.201 |
+| AXI4-Lite outputs, setup ss / hold ff | 12 ns budget | not measured at 12 ns; the 10 ns figure bounds it | 12 ns budget, 7.4 inside | +4.838 / +0.230 |
+| sample inputs, setup ss / hold ff | 20 ns budget | +24.927 / +0.305 | 20 ns budget | +24.927 / +0.305 |
+| `m_axis_tready`, setup ss / hold ff | 9 ns budget | +7.406 / +0.283 | 9 ns budget | +7.406 / +0.283 |
+| AXI4-Stream outputs, setup ss / hold ff | 9 ns budget | +8.549 / +0.205 | 9 ns budget | +8.549 / +0.205 |
+| `status_lock`, `irq`, setup ss / hold ff | 5.4 ns budget | not measured at 12 ns; the 10 ns figure bounds it | 5.4 ns budget, 4.3 inside | +2.329 / +0.257 |
+| port registers' spread from their mean (sign-off's port skew) | per domain | 0.229 | per domain | 0.229 |
+| skew, ss: core / cfg / smp / rec | <= 0.6 | 0.396 / 0.249 / 0.256 / 0.148 | <= 0.6 | the same layout and trees |
+| insertion, ss: core / cfg / smp / rec | <= 3.5; core kept <= 3.35 | 3.239 / 2.044 / 2.558 / 1.636 | the same | the same |
+| `scan_clk` from its port / spread, `shift`, ss | <= 3.5, kept <= 3.4 / <= 0.6 | 3.318 / 0.456 | the same | the same |
+| clock slew at tt (sign-off) | <= 150 ps | 144.1 ps | <= 150 ps | 144.1 ps |
+| core reset release at ss | 12 ns | 5.261 | 10 ns | 5.261 (planned tree) |
+| reset release at ss: cfg / smp / rec | one cycle | 0.815 / 0.885 / 1.211 | one cycle | the same |
 | stop: edges to a held clock | <= 6 | 4 (`stopreset`, `stopreset8` at 12 ns) | <= 6 | 4 (`stopreset`, `stopreset8` at 10 ns) |
 | shortest phase after a restart, root and every gated leaf | >= 45% | 50.0% (RTL clock monitors at 12 ns, 249 bank gates, 0 misses) | >= 45% | 50.0% (RTL clock monitors at 10 ns, 249 bank gates, 0 misses) |
 | outline, aspect | die 6.39e6 to 6.52e6 um2, 1.3:1 | 2892.48 x 2233.12 um (6.459e6 um2), 1.295:1, that of 1.1 | the same | the same |
-| starting utilization | <= 46.00% | 45.63% on the scanned netlist with the spare cells (`make area`); 47.27% after the back end | the same | the same |
+| starting utilization | <= 46.00% | 45.78% on the scanned netlist with the spare cells (`make area`); 47.56% after the back end | the same | the same |
 | pin map | as the 1.1 table | 221 of 221 pins (`make handoff-check`) | the same | the same |
 | every register in a scan chain | all | 8 chains; scan shift simulated on the netlist (`SCAN PASS`) | the same | the same |
-| static IR drop, worst rail | <= 3% | 0.166% (estimate) | <= 3% | 0.199% (estimate) |
-| placed instances | planned about 53,000 | 59,060 with 1,050 spare cells (47,385 after synthesis, 11,217 registers) | the same | the same |
+| static IR drop, worst rail | <= 3% | 0.206% (estimate) | <= 3% | 0.247% (estimate) |
+| placed instances | planned about 53,000 | 59,994 with 1,065 spare cells (47,696 after synthesis, 11,466 registers) | the same | the same |
 | throughput | <= 16 core cycles per sample | 16.00 | <= 16 | 16.00 |
 | line / branch coverage | >= 90% | 99.9% / 99.2% at 12 ns | >= 90% | 99.9% / 99.2% at 10 ns |
 | mutants caught, all / control | >= 85% / >= 70% | 86.7% / 100% at 12 ns; the four survivors are caught by unit benches | >= 85% / >= 70% | 86.7% / 100% at 10 ns, the same four survivors |
 | hand-off netlist against the RTL | equivalent | proved by the chain of `make equiv-synth` and the sign-off's `equiv` (6 of 6) | the same | the same netlist, `equiv` 6 of 6 |
-| metal density, whole block | clear >= 40% (li1 to met4), >= 24% (met5) | highest metal 40.6% (met5), 34.8% (met2) | the same | the same |
+| metal density, whole block | clear >= 40% (li1 to met4), >= 24% (met5) | highest metal 40.6% (met5), 34.4% (met2) | the same | the same |
 
 The planned 38,000 instances were an estimate. The trial synthesis put the
 psync with its CORDIC, the tracker and the FFT well above the plan, which had
@@ -94,7 +89,7 @@ at N = 16 add-compare-select units ([runs/r01_trial_netlist.rst](runs/r01_trial_
 N = 8 cannot carry the load. Eight symbol-aligned 64-QAM channels complete 16
 Viterbi blocks in one symbol, which must be decoded within about 15,000 core
 cycles. At N = 8 that takes 16,384 cycles before any overhead, and 8,192 at
-N = 16. Release 3.2 places 59,060 instances, the clock gates and their copies
+N = 16. Release 3.3 places 59,994 instances, the clock gates and their copies
 included.
 
 ## Releases
@@ -111,41 +106,48 @@ included.
 | 3.0 | 1c8c34a | r27 (`make signoff`, both grades), r28 (`--release`, 83.3 MHz) | [doc/release_3.0.rst](doc/release_3.0.rst); new base layers for two grades, 83.3 MHz signed off and 100 MHz open, with the pin map of 1.1, the RTL and function of 2.2, and a planned core reset tree |
 | 3.1 | 55f8f5b | r29 (`make signoff`, both grades), r30 and r31 (`--release`, each grade) | [doc/release_3.1.rst](doc/release_3.1.rst); the base layers of 3.0, both grades signed off, with the testbench at both grades |
 | 3.2 | 32f1f3f | r33 (`make signoff`, both grades, exit 1 on the `scan_clk` kept margin) | [doc/release_3.2.rst](doc/release_3.2.rst); new base layers with the repairs of five faults, a core trunk of 22 taps and the recovery and removal report of the layout; not signed off by the project's own rule |
+| 3.3 | bde5c36 | r35 (`make signoff`, both grades, exit 0) | [doc/release_3.3.rst](doc/release_3.3.rst); new base layers with the repairs of two faults of the preamble synchronizer and the core reset root among its trunks |
 
 A release is the layout that `make signoff` builds from its commit. Later
 commits of a release change documents and run records only. At the head,
-`make signoff` builds release 3.2 and signs off both of its configurations.
+`make signoff` builds release 3.3 and signs off both of its configurations.
 The scripts of the metal-only change of release 1.3 (`eco/`, and
 `tools/eco_hooks.tcl`) stay in the tree, outside the build and CI; they run
-at commit 261dd80. Release 3.1 is rebuilt from commit 55f8f5b, release 3.0
+at commit 261dd80. Release 3.2 is rebuilt from commit 32f1f3f, release 3.1
+from 55f8f5b, release 3.0
 from 1c8c34a and 2.2 from 9cf4b91, whose flows build them unchanged; their
 lock checks were not run again against the present lock in this release.
-`runs/signoff.csv` holds the figures recorded by r33 for `flrx` and
+`runs/signoff.csv` holds the figures recorded by r35 for `flrx` and
 `flrx_100mhz` and, from r13, those of the configuration `flrx_eco1` of 1.3,
 which the head no longer has.
 
 ## Closed and open
 
-Closed in release 3.2: five faults seen at the ports. A channel no longer
-locks on silence or on noise of a few LSB, because a high sample of the S2
-detector needs a power of 128 or more (a data-symbol rms of about 34 LSB). A
-fall up to 30 samples into the symbol after an S2 is timed from the start of
-the high run. The channel enable is taken with the modulation and frame
-length at an accepted S2, so a channel disabled during a frame delivers it.
-After every S2 the psync drops the lock when fewer than 16 of the last 35
-samples of the next symbol reach 1/16 of the S2's power, so the frame that
-closes a transmission gives no packet when silence or noise 22 dB or more
-under the signal follows it. The reads of `LOCK`, `EVENTS`, `IRQ_STATUS` and
-the counters are zero through the whole core reset, also while `core_clk` is
-stopped. Each fault has a run of the testbench that failed on release 3.1
-(run record r33). The recovery and removal report is generated by `make
-signoff` from the handed-over layout for both grades and names the layout's
-commit, which `make recovery-removal-commit` checks. The interface states
-the outcomes and boundaries that it left open or stated wrongly, and the
-stream FIFO unit bench expects the window of the RTL, so it lists no misses.
-The core reset's scan mux is a cell of its own, so that the planned core
-reset tree no longer depends on what synthesis makes of the loads, and the
-core clock trunk has 22 taps with spokes of about six stages.
+Closed in release 3.3: two faults of the preamble synchronizer seen at the
+ports. After every S2 the psync compares data symbols 0 and 1 with 3/8 of the
+mean power of the S2's 16 arming samples, so after the S1 and S2 that close a
+transmission, silence and noise 10 dB or more under the signal, the
+transmission's own noise included, drop the lock at the 150th sample and give
+no packet (`tail_awgn15`, `tail_awgn10`). The detector's power floor applies
+to that arming mean instead of to every high sample, so a weak S2 is timed as
+a strong one and every frame is delivered from a data-symbol rms of 32 LSB
+without noise and with noise 20 dB or more under the signal (`weak40`,
+`weak36_qam64`, `weak36_qam16`). Each of these runs failed on release 3.2
+(run record r35). A channel whose symbol 0 after an S2 was quiet takes the
+next S2 as a new lock, so a transmission that begins about 65 samples or more
+after the previous closing S2 is delivered whole. The root of the planned
+core reset tree sits among its trunks, and the `scan_clk` margin that the
+figures check keeps is met (3.318 ns against 3.4).
+
+Closed in release 3.2: a transmission after silence no longer loses its
+first frame, an S2 whose fall comes up to 30 samples late keeps its frame's
+timing, the channel enable is taken at an accepted S2, and the reads of
+`LOCK`, `EVENTS`, `IRQ_STATUS` and the counters are zero through the whole
+core reset, also while `core_clk` is stopped. The recovery and removal report
+is generated by `make signoff` from the handed-over layout for both grades
+and names the layout's commit, which `make recovery-removal-commit` checks.
+The interface states the outcomes and boundaries that it left open or stated
+wrongly, and the stream FIFO unit bench expects the window of the RTL.
 
 Closed in release 3.1: the testbench runs at both grades, with every wait
 that the sample stream paces bounded in ns, and both grades were signed off
@@ -153,49 +155,54 @@ on the layout of release 3.0 (run r29).
 
 Open:
 
-* The `scan_clk` margin: the latest `scan_clk` register is reached 3.467 ns
-  after the port at ss, within the specification's 3.5 ns but over the
-  3.4 ns that the figures check keeps, so `make checks` fails on that figure
-  and `make signoff` exits 1 (`tb/pending`). The psync's new registers made
-  the core tree later; a trunk of 22 taps with spokes of six brought the
-  core's latest register from 3.352 to 3.232 ns, and the scan feeds of the
-  other domains are balanced to the core's.
-* Input that keeps the lock after a closing S2, noise within about 17 dB of
-  the signal, is decoded as one more frame and gives packets, as a rule with
-  `tuser` set. A pilot test in the tracker was tried against it and taken
-  out, because it lost real frames under fading (review finding Q1).
-* The quiet-symbol rule drops a real frame whose next symbol fades more than
-  12 dB under its S2 within a symbol. None of 67,239 model S2 under Rician
-  and Rayleigh fading at doppler 0.08 was dropped, which bounds the rate only
-  to about 4e-5.
-* A channel does not lock on a signal weaker than a data-symbol rms of about
-  34 LSB, the price of the minimum power of the detector.
+* The quiet-symbol rule drops a real frame whose channel fades by about 9 dB
+  between its S2 and the two symbols after it. In the model that was 31 of
+  17,805 S2 taken (0.17%) under flat Rician fading at K = 3 dB and 41 of
+  17,458 (0.23%) under Rayleigh fading, at a doppler of 0.08 spacing and
+  20 dB or more, and none without fading. Fading at that doppler is that of
+  channel 5 of `workload`.
+* Noise less than 10 dB under the signal after a closing S2 can keep the
+  lock (5 of 351 closing S2 at 8 dB, 31 of 133 at 6 dB, in the model), and
+  the channel then tracks and decodes one more frame.
+* A transmission that begins less than about 65 samples after the previous
+  closing S2 loses its first frame, which gives one packet with `tuser`
+  set, as with release 3.2 under about 60 samples.
+* Without noise no S2 under a data-symbol rms of about 27 LSB is taken, and
+  between 27 and 30 LSB a locked channel can miss an S2 and lose its frame.
+  At 10 dB the detector misses about 1 S2 in 25 at every level in the model
+  chain, and loses the frame after it; this is not new in 3.3.
 * The lock-loss samples after a closing S2 hold for an S2 timed by its high
   run; an S2 timed by its fall at low SNR moves them by a few samples.
+* The core reset reaches its last pin 5.261 ns after the synchronizer at ss
+  (3.248 in release 3.2), within one cycle of either grade, because the
+  inverter at the scan mux now drives the wire to the root among the trunks.
+  The sign-off's clock slew is 144.1 ps against 150, and its clock skew
+  figure 0.716 ns, a figure with no limit of its own; every domain's skew is
+  0.396 ns at most.
 * A read executed at the `cfg_clk` edge at which `core_rst_n` falls may
   return any mix of old bits and zeros.
 * The running-clock half of `reset_reads` did not fail on release 3.1,
   whose registers had already cleared when the read data was taken.
-* The psync page's trial-synthesis figures predate the new registers.
-* `make -k checks` in `make signoff` now runs every own check even after a
-  failure; the recovery and removal page says that `make signoff` writes it
-  with `make recovery-removal-report`, where it calls the page step of that
+* The psync page's trial synthesis of the unit alone is that of an earlier
+  version; the unit was not synthesized alone again.
+* The recovery and removal page says that `make signoff` writes it with
+  `make recovery-removal-report`, where it calls the page step of that
   target.
-* The `--release` runs of the sign-off were not made for 3.2.
+* The `--release` runs of the sign-off were not made for 3.2 or 3.3.
 * `stopreset`, shortened to fit 50,000 core cycles at 10 ns, requires a
   relock after its last round, not a decoded packet, and at 10 ns
-  `restart_edge` restarts `smp_clk` at its source (74 stops against 38 at
-  12 ns), as in release 3.1.
-* The sign-off's clock skew figure is 0.624 ns in both grades, a figure with
-  no limit of its own; every domain's skew is 0.424 ns at most.
+  `restart_edge` restarts `smp_clk` at its source, as in release 3.1.
 * The `smp_clk` pin drives the wire to its mux without a buffer beside the
   port ([doc/integration.rst](doc/integration.rst)).
+* The integration notes' tables of models, equivalence and clock insertion
+  cite runs r27 and r29 (releases 3.0 and 3.1) and were not renewed for the
+  layouts of 3.2 and 3.3; the views themselves are those of run r35.
 * At-speed (transition) capture on the functional clocks is not provided.
   The capture is a stuck-at capture at 25 MHz on `scan_clk`.
 * Kept from release 2.2: the capture simulation runs with unit delays on one
   capture pulse, and CI does not run it; the sign-off's `rtl` check leaves
   335 compare points to random cycles, proved by the equivalence chain, and
-  `make equiv-final` was not run on release 3.2; the four survivors of the
+  `make equiv-final` was not run on release 3.3; the four survivors of the
   testbench's mutants, the same at both grades, are caught only by unit
   benches.
 
@@ -242,7 +249,7 @@ Open since earlier releases:
   of the head reads.
 
 The RTL of releases 2.1, 2.2, 3.0 and 3.1 is that of commit 22707c6 (the smp
-side of the sample FIFO gated again). Release 3.2 changes it.
+side of the sample FIFO gated again). Releases 3.2 and 3.3 change it.
 
 ## Using the repository
 
@@ -252,7 +259,7 @@ side of the sample FIFO gated again). Release 3.2 changes it.
 | `make bench` | the sign-off checks lock, design and bench on the RTL, for both grades |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make ci` | what CI runs (`.ci/run`) |
-| `make signoff` | rebuild release 3.2 to GDS, sign off both grades one after the other, and run the project's own checks, which write [doc/recovery_removal.rst](doc/recovery_removal.rst), and the first link of the equivalence chain |
+| `make signoff` | rebuild release 3.3 to GDS, sign off both grades one after the other, and run the project's own checks, which write [doc/recovery_removal.rst](doc/recovery_removal.rst), and the first link of the equivalence chain |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC views, and their check |
 | `make checks` | the project's own checks on the latest layout ([doc/units/own_checks.rst](doc/units/own_checks.rst)) |
 | `make recovery-removal-report` | regenerate [doc/recovery_removal.rst](doc/recovery_removal.rst) from the routed layout, as `make signoff` does; `make recovery-removal-commit` checks that it names the layout's commit |
