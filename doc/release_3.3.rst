@@ -15,7 +15,9 @@ own checks                 all passed
 =========================  ========================================
 
 ``make signoff`` exited 0, so the release is signed off by the project's own
-rule as well.
+rule as well. On the same build the release bars passed for ``flrx`` (run
+r36, 30 checks with the record check) and ``flrx_100mhz`` (run r37,
+SIGNOFF PASS, 30 checks).
 
 What changed
 ------------

@@ -369,6 +369,26 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 0
      - 59,994
      - :doc:`r35_release_3_3`
+   * - r36
+     - bde5c36
+     - release bar of ``flrx`` on the build of r35: SIGNOFF PASS, 30 checks, record 19 of 19
+     - +3.007 at 12 ns
+     - 0.00
+     - +0.082 (``shift``, ff)
+     - 0
+     - 0
+     - 59,994
+     - :doc:`r35_release_3_3`
+   * - r37
+     - bde5c36
+     - release bar of ``flrx_100mhz`` on the build of r35: SIGNOFF PASS, 30 checks, record 19 of 19
+     - +1.067 at 10 ns
+     - 0.00
+     - +0.082 (``shift``, ff)
+     - 0
+     - 0
+     - 59,994
+     - :doc:`r35_release_3_3`
 
 ``runs/signoff.csv`` holds the figures of the last sign-off runs made with
 ``--record``: those of ``flrx`` and ``flrx_100mhz`` from r35 (release 3.3),

@@ -101,6 +101,19 @@ paired each flop with another channel's. A module of eight such bits showed
 the same order. ``faint`` is now packed, as the project's other per-channel
 arrays behind clock gates are (bde5c36).
 
+Release bars
+------------
+
+On the build of r35, ``signoff run CONFIG --release`` judged each grade
+with the record check against ``runs/signoff.csv`` as r35 wrote it:
+
+=====  =================  ==========================================  =======
+run    configuration      verdict                                     seconds
+=====  =================  ==========================================  =======
+r36    ``flrx``           SIGNOFF PASS, 30 checks, record 19 of 19    2,207
+r37    ``flrx_100mhz``    SIGNOFF PASS, 30 checks, record 19 of 19    1,953
+=====  =================  ==========================================  =======
+
 Clock insertion
 ---------------
 
@@ -167,7 +180,6 @@ psync's new state is 249 registers (``arming``, the wider ``reference``,
 Not run or not met
 ------------------
 
-* The ``--release`` runs of the sign-off were not made for this release.
 * The quiet-symbol rule drops about 0.2% of the real S2 taken under flat
   fading at a doppler of 0.08 spacing (model runs above); the review's R1
   is answered, and the fade drops stand as an open item.
@@ -179,4 +191,5 @@ Not run or not met
   ``recovery-removal-commit-bad`` ran in the CI rehearsal on 28c2c7c, which
   passed every step in 1,870 s. Commit bde5c36 changes only the declaration
   of ``faint`` after it, and its unit bench, rules-before and the top-level
-  bench passed again.
+  bench passed again. A second rehearsal on 2234f8a, with the records of
+  r35, passed every step in 1,823 s.
