@@ -24,6 +24,10 @@ FREQ_DELAY = 4
 # power reaches 3/8 of the arming mean drop the lock; doc/units/psync.rst derives them
 QUIET_FIRST = WINDOW_START + HALF
 QUIET_BOUND = 16
+# a fall outside the window of a locked frame starts a frame only after this many samples in a row
+# that held keep, which the S2 plateau gives and noise almost never does; doc/units/psync.rst
+STEADY_MIN = 32
+STEADY_LIMIT = 63
 
 SEARCH = 0
 LOCKED = 1
@@ -37,6 +41,11 @@ def magnitude(re, im):
     high = max(abs(re), abs(im))
     low = min(abs(re), abs(im))
     return high + (low >> 2) + (low >> 3)
+
+
+def aligned(channel):
+    # the correlation within 45 degrees of zero phase, a residual within a quarter spacing
+    return channel.snap_re > 0 and abs(channel.snap_im) <= channel.snap_re
 
 
 def word(re, im):
@@ -64,6 +73,7 @@ class Channel:
     snap_im: int = 0
     run: int = 0
     since_rise: int = 0
+    steady: int = 0
     arming: int = 0
     reference: int = 0
     loud: int = 0
@@ -104,6 +114,7 @@ class Psync:
             for other in self.channels:
                 other.fill = 0
                 other.run = 0
+                other.steady = 0
                 other.state = SEARCH
             self.events.append((sample, "gap"))
 
@@ -146,6 +157,8 @@ class Psync:
         keep = trusted and 8 * level >= KEEP_EIGHTHS * channel.power
         armed = channel.run == ARM_COUNT
         fall = armed and not keep
+        steady = channel.steady >= STEADY_MIN
+        channel.steady = min(channel.steady + 1, STEADY_LIMIT) if keep else 0
         if channel.run == 0:
             channel.snap_re = 0
             channel.snap_im = 0
@@ -171,18 +184,20 @@ class Psync:
         mode = 0 if mode == 3 else mode
         # silence and noise of a few LSB pass the ratio, but never with this much power
         accept = False
-        fresh = channel.state == SEARCH
+        fresh = True
         if fall and channel.arming >= MIN_POWER:
-            if channel.state == SEARCH:
+            if channel.state == LOCKED and channel.symbol == channel.frame_len + 1 \
+                    and channel.position > WINDOW_START + 63:
                 accept = True
-            elif channel.symbol == channel.frame_len + 1 and channel.position > WINDOW_START + 63:
+                fresh = False
+            elif channel.state == LOCKED and channel.symbol == channel.frame_len + 2 \
+                    and channel.position <= FALL_POSITION + CONFIRM_SLACK:
                 accept = True
-            elif channel.symbol == channel.frame_len + 2 and channel.position <= FALL_POSITION + CONFIRM_SLACK:
+                fresh = False
+            elif steady and (channel.state == SEARCH or aligned(channel)):
+                # a first lock, or the S2 of a new transmission wherever it comes, on the
+                # frequency of the channel
                 accept = True
-            elif channel.faint and channel.symbol >= 1 and channel.arming >= channel.reference:
-                # after a quiet symbol 0 the S2 of a new transmission may come at any time
-                accept = True
-                fresh = True
         if accept and not enabled:
             # the enable is taken with the configuration at the S2: a disabled channel does not
             # lock, and one that was locked keeps its frame and drops the lock at its next S2

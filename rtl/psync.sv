@@ -49,6 +49,7 @@ module psync (
   // R holds S2 through the sample 32 back until about position 38 of the next symbol
   localparam logic [6:0] QUIET_FIRST   = SECOND_HALF;
   localparam logic [4:0] QUIET_BOUND   = 5'd16;
+  localparam logic [5:0] STEADY_MIN    = 6'd32;
 
   // phases of the 16-cycle sample slot
   localparam logic [3:0] PH_POP        = 4'd0;
@@ -96,6 +97,7 @@ module psync (
   snap_word_t [7:0] snap_im;
   logic [4:0]         run [8];
   logic [6:0]         since_rise [8];
+  logic [5:0]         steady [8];
   logic [23:0]        arming [8];
 
   // per-channel frame tracking
@@ -168,6 +170,7 @@ module psync (
   logic        cur_locked;
   logic [4:0]  cur_run;
   logic [6:0]  cur_since_rise;
+  logic [5:0]  cur_steady;
   logic [23:0] cur_arming;
   logic [6:0]  cur_position;
   logic [6:0]  cur_symbol;
@@ -184,7 +187,6 @@ module psync (
   logic        cur_counted;
   logic [4:0]  cur_loud_count;
   logic        cur_faint;
-  logic        cur_after_faint;
   logic        cur_quiet;
 
   logic        dec_stage;
@@ -680,6 +682,7 @@ module psync (
     cur_locked      <= locked[ctx_c_chan] && !ctx_c_gap;
     cur_run         <= ctx_c_gap ? 5'd0 : run[ctx_c_chan];
     cur_since_rise  <= since_rise[ctx_c_chan];
+    cur_steady      <= ctx_c_gap ? 6'd0 : steady[ctx_c_chan];
     cur_arming      <= arming[ctx_c_chan];
     cur_position    <= position[ctx_c_chan];
     cur_symbol      <= symbol[ctx_c_chan];
@@ -696,7 +699,6 @@ module psync (
     cur_counted     <= symbol[ctx_c_chan] <= 7'd1 && position[ctx_c_chan] >= QUIET_FIRST;
     cur_loud_count  <= loud_count[ctx_c_chan] + 5'(loud && loud_count[ctx_c_chan] != QUIET_BOUND);
     cur_faint       <= loud_count[ctx_c_chan] + 5'(loud) < QUIET_BOUND;
-    cur_after_faint <= faint[ctx_c_chan] && symbol[ctx_c_chan] != 7'd0 && arming[ctx_c_chan] >= 24'(reference[ctx_c_chan]);
     cur_quiet       <= symbol[ctx_c_chan] == 7'd1 && position[ctx_c_chan] == SYMBOL_LAST && faint[ctx_c_chan]
                        && loud_count[ctx_c_chan] + 5'(loud) < QUIET_BOUND;
   end
@@ -718,6 +720,10 @@ module psync (
   logic signed [29:0] next_snap_im;
   logic [4:0]         next_run;
   logic [6:0]         next_since_rise;
+  logic [5:0]         next_steady;
+  logic               plateau;
+  logic               aligned;
+  logic        [29:0] snap_im_abs;
   logic [23:0]        arming_base;
   logic [23:0]        next_arming;
   logic               charged;
@@ -750,11 +756,17 @@ module psync (
   assign charged = cur_arming >= MIN_POWER;
   assign window  = (cur_in_sync && cur_position > BODY_LAST) || (cur_after_sync && cur_position <= CONFIRM_LAST);
 
-  // after a quiet symbol 0 the S2 of a new transmission may come at any time, and starts a frame
-  // afresh when its arming mean reaches the reference of the last one
-  assign fresh   = !cur_locked || !window;
-  assign accept  = fall && charged && (!cur_locked || window || cur_after_faint);
+  // outside the window of a locked frame a fall needs the keep run of an S2 plateau, and then starts
+  // a frame afresh, so a new transmission is taken at its first S2 whatever came before it; a locked
+  // channel also asks for the correlation within 45 degrees of zero phase, which a burst on odd
+  // subcarriers (phase 180 degrees) never gives
+  assign plateau = cur_steady >= STEADY_MIN;
+  assign fresh   = !(cur_locked && window);
+  assign accept  = fall && charged && (!fresh || (plateau && (!cur_locked || aligned)));
   assign miss   = cur_after_sync && cur_position == CONFIRM_LAST;
+
+  assign snap_im_abs = cur_snap_im[29] ? 30'(-cur_snap_im) : 30'(cur_snap_im);
+  assign aligned     = !cur_snap_re[29] && cur_snap_re != 30'sd0 && snap_im_abs <= 30'(cur_snap_re);
 
   assign snap_base_re = (cur_run == 5'd0) ? 30'sd0 : cur_snap_re;
   assign snap_base_im = (cur_run == 5'd0) ? 30'sd0 : cur_snap_im;
@@ -770,6 +782,9 @@ module psync (
   assign next_since_rise = (high && cur_run == 5'd0) ? 7'd0 : (cur_since_rise == 7'd127) ? cur_since_rise : cur_since_rise + 7'd1;
   assign rise_timed      = next_since_rise >= RISE_FIRST && next_since_rise <= RISE_LAST;
   assign rise_position   = next_since_rise - RISE_FIRST;
+
+  // samples in a row that held keep
+  assign next_steady = !keep ? 6'd0 : (cur_steady == 6'd63) ? cur_steady : cur_steady + 6'd1;
 
   always_comb begin
     if (fall || !(high || armed)) begin
@@ -845,6 +860,7 @@ module psync (
       if (!rst_n) begin
         run[c]         <= 5'd0;
         since_rise[c]  <= 7'd0;
+        steady[c]      <= 6'd0;
         arming[c]      <= 24'd0;
         position[c]    <= 7'd0;
         symbol[c]      <= 7'd0;
@@ -858,10 +874,12 @@ module psync (
         loud_count[c]  <= 5'd0;
         faint[c]       <= 1'b0;
       end else if (ctx_c_chan != 3'(c)) begin
-        run[c] <= 5'd0;
+        run[c]    <= 5'd0;
+        steady[c] <= 6'd0;
       end else begin
         run[c]        <= next_run;
         since_rise[c] <= next_since_rise;
+        steady[c]     <= next_steady;
         arming[c]     <= next_arming;
         if (enabled && accept) begin
           frame_len[c]  <= take_len;

@@ -14,19 +14,20 @@ include ../unit.mk
 
 # The bench on the RTL as it was before each rule of the detector and the frame
 # tracker (tests/cases/psync_rules/before_RULE.patch), in Verilator: it must fail on every channel whose
-# stream shows the rule, and first on one of them. Without the quiet symbols
-# every channel keeps its lock after the closing sync symbols. With symbol 0
-# alone measured against the fall, every channel loses it a symbol early, and
-# channel 2 fails first, on the corner values of the first part, as it does
-# without the new lock after a quiet symbol 0.
-RULES := min_power arming_power fall_window enable quiet_symbol quiet_reference new_transmission
+# stream shows the rule, and first on one of them. Without the quiet symbols, or
+# with symbol 0 alone measured against the fall, every channel loses its lock
+# at another sample, and channel 3 fails first. Without the keep run of a
+# plateau, noise of the first part locks channels 0 and 2.
+RULES := min_power arming_power fall_window enable quiet_symbol quiet_reference new_transmission plateau aligned
 channels_min_power := 0 2 4 6
 channels_arming_power := 4
 channels_fall_window := 3
 channels_enable := 6
 channels_quiet_symbol := 1 2 3
-channels_quiet_reference := 1 2
-channels_new_transmission := 1 2
+channels_quiet_reference := 1 2 3
+channels_new_transmission := 1
+channels_plateau := 0 2
+channels_aligned := 0
 RULES_DIR := $(abspath $(BUILD))/rules
 empty :=
 space := $(empty) $(empty)

@@ -24,7 +24,7 @@ FRAME_LEN = sum(3 << (6 * number) for number in range(8))
 DATA_SYMBOLS = 3
 RULES_RMS = 400.0
 WEAK_RMS = 32.0
-GAP = 100
+GAP = 28
 
 # full-scale and least-significant corners, each held for a run of samples
 CORNERS = [
@@ -55,6 +55,11 @@ def frames(rng, count, first=None):
         symbols.extend([first if first is not None else random_symbol(rng)]
                        + [random_symbol(rng) for _ in range(DATA_SYMBOLS - 1)])
     return symbols + [fmt.S1_BINS, fmt.S2_BINS]
+
+
+def burst(symbols):
+    # data symbol 1 of the first frame replaced by a burst on four odd subcarriers
+    return symbols[:3] + [transmitter.burst_bins()] + symbols[4:]
 
 
 def late_symbol(rng):
@@ -132,21 +137,22 @@ def stream(rng):
 def rules(rng):
     # Eight channels from a gap word on, each with its own delay line and frames of three data
     # symbols at an rms of 400 LSB unless said:
-    #   0: 150 zero samples, two frames, the closing sync symbols and zeros (minimum power)
+    #   0: 150 zero samples, two frames with a burst for data symbol 1 of the first, the closing
+    #      sync symbols and zeros (minimum power, aligned correlation)
     #   2: the same with uniform noise of +-3 LSB for the zeros (minimum power)
     #   3: two frames whose first data symbols make the S2 fall late (window timed by the rise)
     #   5: three frames at an rms of 80 LSB and 20 dB, which must lock (minimum power)
     #   6: three frames, disabled after the first S2 and enabled again after the second (enable)
     #   7: three frames, disabled until after the first S2 (enable)
     #   1: two frames through AWGN 12 dB under the signal, which goes on after the closing S2, and
-    #      100 samples later a transmission of one frame (quiet symbol, new transmission)
+    #      28 samples later a transmission of one frame (quiet symbol, new transmission)
     #   4: two frames at an rms of 32 LSB, the least that keeps every frame, then zeros (minimum power)
     # Each ends with zeros or noise long enough for the lock to be lost after the closing S2.
     lead = 150
     tail = 500
     late, fall = late_symbol(rng)
     streams = {
-        0: np.concatenate([np.zeros(lead), chan.quantize(symbols_samples(frames(rng, 2))), np.zeros(tail)]),
+        0: np.concatenate([np.zeros(lead), chan.quantize(symbols_samples(burst(frames(rng, 2)))), np.zeros(tail)]),
         2: np.concatenate([rng.integers(-3, 4, lead) + 1j * rng.integers(-3, 4, lead),
                            chan.quantize(symbols_samples(frames(rng, 2))),
                            rng.integers(-3, 4, tail) + 1j * rng.integers(-3, 4, tail)]),
