@@ -1,5 +1,6 @@
 import os
 import sys
+from collections import namedtuple
 
 import numpy as np
 
@@ -23,11 +24,18 @@ RESERVED = 3
 
 
 def lane(channel, modulation, frame_len, frames, snr, cfo, offset, doppler=0.0, k_factor=None, corrupt=None,
-         noisy=False, absent_sync=(), bursts=(), level=1.0, lead=None, tail=None, disabled=(), reference="chain"):
+         noisy=False, absent_sync=(), bursts=(), level=1.0, lead=None, tail=None, disabled=(), reference="chain",
+         again=None, lcg=None):
     return dict(channel=channel, modulation=modulation, frame_len=frame_len, frames=frames, snr=snr,
                 cfo=cfo, offset=offset, doppler=doppler, k_factor=k_factor, corrupt=corrupt or {}, noisy=noisy,
                 absent_sync=absent_sync, bursts=bursts, level=level, lead=lead, tail=tail, disabled=disabled,
-                reference=reference)
+                reference=reference, again=again, lcg=lcg)
+
+
+def noise_lane(channel, modulation, frame_len, samples, amplitude, start):
+    # no transmission at all, only uniform noise from the linear congruential generator
+    return lane(channel, modulation, frame_len, 0, 30, 0.0, 0, tail=(samples, amplitude), lcg=start,
+                reference="float")
 
 
 CASES = [
@@ -125,8 +133,18 @@ CASES = [
 ]
 
 
-def uniform_noise(rng, count, amplitude):
-    return rng.integers(-amplitude, amplitude + 1, count) + 1j * rng.integers(-amplitude, amplitude + 1, count)
+def congruential(state):
+    # the 64-bit generator of Knuth's MMIX, giving bits 63:33 of each new state
+    while True:
+        state = (6364136223846793005 * state + 1442695040888963407) % (1 << 64)
+        yield state >> 33
+
+
+def uniform_noise(rng, count, amplitude, values=None):
+    if values is None:
+        return rng.integers(-amplitude, amplitude + 1, count) + 1j * rng.integers(-amplitude, amplitude + 1, count)
+    steps = [next(values) % (2 * amplitude + 1) - amplitude for _ in range(2 * count)]
+    return np.array(steps[0::2]) + 1j * np.array(steps[1::2])
 
 
 def expected_packet(codeword):
@@ -162,36 +180,69 @@ def chain_config(config):
     return enable, modulation, frame_len
 
 
+Piece = namedtuple("Piece", "start first_frame frames level noise_seed samples codewords")
+
+
+def transmissions(spec, seed):
+    # The lane's transmission begins at its offset. With again = (gap, frames, level) a second one
+    # follows gap samples of zeros after the first one's closing S2, and continues its sequence
+    # numbers and frame count. A lane of no frames carries noise alone.
+    channel = spec["channel"]
+    plan = tx.ChannelPlan(channel, spec["modulation"], spec["frame_len"], spec["frames"], seed * 16 + channel,
+                          spec["corrupt"], spec["absent_sync"], spec["bursts"])
+    samples, _, codewords = tx.transmit(plan, RMS * spec["level"]) if spec["frames"] else (np.zeros(0), [], [])
+    pieces = [Piece(spec["offset"], 0, spec["frames"], spec["level"], seed * 16 + 8 + channel, samples, codewords)]
+    if spec["again"] is not None:
+        gap, frames, level = spec["again"]
+        plan = tx.ChannelPlan(channel, spec["modulation"], spec["frame_len"], frames, (seed * 16 + channel, 1),
+                              spec["corrupt"], spec["absent_sync"], spec["bursts"], len(codewords), spec["frames"])
+        samples, _, codewords = tx.transmit(plan, RMS * level)
+        start = spec["offset"] + len(pieces[0].samples) + gap
+        pieces.append(Piece(start, spec["frames"], frames, level, (seed * 16 + 8 + channel, 1), samples, codewords))
+
+    # sample numbers in the lane, of the end of the codeword's last symbol and of the start of its frame
+    frame_symbols = fmt.SYNC_SYMBOLS + fmt.frame_len_of(spec["frame_len"])
+    for piece in pieces:
+        for codeword in piece.codewords:
+            codeword.last_sample += piece.start
+            codeword.frame_start = piece.start + (codeword.frame - piece.first_frame) * frame_symbols * fmt.SYMBOL_LEN
+    return pieces
+
+
 def build(case):
     seed = case["seed"]
     lanes = case["lanes"]
-    sent = {}
-    for lane_spec in lanes:
-        plan = tx.ChannelPlan(lane_spec["channel"], lane_spec["modulation"], lane_spec["frame_len"],
-                              lane_spec["frames"], seed * 16 + lane_spec["channel"], lane_spec["corrupt"],
-                              lane_spec["absent_sync"], lane_spec["bursts"])
-        sent[lane_spec["channel"]] = tx.transmit(plan, RMS * lane_spec["level"])
-    ends = {spec["channel"]: spec["offset"] + len(sent[spec["channel"]][0]) + (spec["tail"] or (TAIL,))[0]
-            for spec in lanes}
+    pieces = {spec["channel"]: transmissions(spec, seed) for spec in lanes}
+    sent_end = {channel: parts[-1].start + len(parts[-1].samples) for channel, parts in pieces.items()}
+    ends = {spec["channel"]: sent_end[spec["channel"]] + (spec["tail"] or (TAIL,))[0] for spec in lanes}
     length = max(ends.values())
 
+    # each transmission passes the channel with its own level and noise, and the gap before a
+    # second one holds zeros
     received = {}
     for spec in lanes:
-        samples = sent[spec["channel"]][0]
-        air = chan.apply_channel(samples, length, spec["offset"], spec["snr"], spec["cfo"], spec["doppler"],
-                                 spec["k_factor"], RMS * spec["level"], seed * 16 + 8 + spec["channel"])
-        received[spec["channel"]] = chan.quantize(air)
+        channel = spec["channel"]
+        received[channel] = np.zeros(length, dtype=complex)
+        begin = 0
+        for index, piece in enumerate(pieces[channel]):
+            air = chan.apply_channel(piece.samples, length, piece.start, spec["snr"], spec["cfo"], spec["doppler"],
+                                     spec["k_factor"], RMS * piece.level, piece.noise_seed)
+            end = length if index == len(pieces[channel]) - 1 else piece.start + len(piece.samples)
+            received[channel][begin:end] = chan.quantize(air)[begin:end]
+            if index + 1 < len(pieces[channel]):
+                begin = pieces[channel][index + 1].start
 
-    # a lead or a tail given as (samples, amplitude) replaces the channel's noise with uniform noise
-    # of that amplitude in LSB, or with zeros at amplitude 0, and a tail of amplitude None keeps it
+    # A lead or a tail given as (samples, amplitude) replaces the channel's noise with uniform noise
+    # of that amplitude in LSB, or with zeros at amplitude 0, and a tail of amplitude None keeps it.
+    # The noise comes from the 64-bit congruential generator when the lane gives its start.
     for spec in lanes:
         channel = spec["channel"]
         rng = np.random.default_rng((seed, channel))
+        values = None if spec["lcg"] is None else congruential(spec["lcg"])
         if spec["lead"] is not None:
-            received[channel][:spec["offset"]] = uniform_noise(rng, spec["offset"], spec["lead"])
+            received[channel][:spec["offset"]] = uniform_noise(rng, spec["offset"], spec["lead"], values)
         if spec["tail"] is not None and spec["tail"][1] is not None:
-            start = spec["offset"] + len(sent[channel][0])
-            received[channel][start:ends[channel]] = uniform_noise(rng, *spec["tail"])
+            received[channel][sent_end[channel]:ends[channel]] = uniform_noise(rng, *spec["tail"], values)
 
     # a channel falls silent shortly after its closing S2, because the receiver would take any
     # further noise as the data symbols of a new frame and could deliver it as packets
@@ -220,7 +271,8 @@ def build(case):
     corrected = 0
     for spec in lanes:
         # a frame without its S2 is not received, and the lock is lost once in its place
-        codewords = [codeword for codeword in sent[spec["channel"]][2] if codeword.frame not in spec["absent_sync"]]
+        sent = [codeword for piece in pieces[spec["channel"]] for codeword in piece.codewords]
+        codewords = [codeword for codeword in sent if codeword.frame not in spec["absent_sync"]]
         misses = sum(1 for event in events if event[1] == "miss" and event[2] == spec["channel"])
         delivered = chain[spec["channel"]]
         from_chain = spec["noisy"] or bool(spec["bursts"])
@@ -239,36 +291,36 @@ def build(case):
             raise RuntimeError(f"{case['name']}: channel {spec['channel']} gives {len(delivered)} of "
                                f"{len(codewords)} codewords in the bit-accurate chain")
         if not from_chain:
-            decoded = receiver.receive_channel(received[spec["channel"]], spec["offset"], spec["modulation"],
-                                               spec["frame_len"], spec["frames"])
+            decoded = []
+            for piece in pieces[spec["channel"]]:
+                decoded += receiver.receive_channel(received[spec["channel"]], piece.start, spec["modulation"],
+                                                    spec["frame_len"], piece.frames)
             decoded = [decoded[codeword.sequence] for codeword in codewords]
         for index, codeword in enumerate(codewords):
             if not from_float:
                 data, tuser, fixed = delivered[index]
             if not from_chain:
-                sequence, float_data, failed, errors = decoded[index]
+                _, float_data, failed, errors = decoded[index]
                 expected, expected_tuser = expected_packet(codeword)
                 channel_errors = not failed and errors != len(codeword.corrupted)
                 if from_float:
                     data, tuser, fixed = expected, expected_tuser, int(bool(errors))
                 if (list(float_data) != list(expected) or int(failed) != expected_tuser or channel_errors
                         or list(data) != list(expected) or tuser != expected_tuser):
-                    raise RuntimeError(f"{case['name']}: channel {codeword.channel} packet {sequence} "
+                    raise RuntimeError(f"{case['name']}: channel {codeword.channel} packet {codeword.sequence} "
                                        f"does not decode in the reference receiver")
 
             # the testbench holds the channel disabled while the S2 that opens such a frame passes
             if codeword.frame in spec["disabled"]:
                 continue
             corrected += fixed
-            slot = int(slot_of[codeword.channel][spec["offset"] + codeword.last_sample])
+            slot = int(slot_of[codeword.channel][codeword.last_sample])
 
             # the samples that the packet needs run from its frame's S1 to the end of the next S2
             frame_symbols = fmt.SYNC_SYMBOLS + fmt.frame_len_of(spec["frame_len"])
-            frame = codeword.sequence // fmt.codewords_per_frame(fmt.modulation_of(spec["modulation"]),
-                                                                 spec["frame_len"])
-            first = spec["offset"] + frame * frame_symbols * fmt.SYMBOL_LEN
-            last = spec["offset"] + ((frame + 1) * frame_symbols + fmt.SYNC_SYMBOLS) * fmt.SYMBOL_LEN - 1
-            codeword.span = (int(slot_of[codeword.channel][first]), int(slot_of[codeword.channel][last]))
+            last = codeword.frame_start + (frame_symbols + fmt.SYNC_SYMBOLS) * fmt.SYMBOL_LEN - 1
+            codeword.span = (int(slot_of[codeword.channel][codeword.frame_start]),
+                             int(slot_of[codeword.channel][last]))
             packets.append((slot, codeword, data, tuser))
     packets.sort(key=lambda packet: (packet[0], packet[1].channel))
     counters = (len(packets), corrected, sum(packet[3] for packet in packets))

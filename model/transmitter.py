@@ -36,6 +36,8 @@ class ChannelPlan:
     corrupt: dict = field(default_factory=dict)
     absent_sync: tuple = ()
     bursts: tuple = ()
+    first_sequence: int = 0
+    first_frame: int = 0
 
 
 def make_payload(channel, sequence, rng):
@@ -141,8 +143,8 @@ def transmit(plan, rms=200.0):
     per_symbol = fmt.pairs_per_symbol(modulation)
     symbols = []
     codewords = []
-    sequence = 0
-    for frame in range(plan.frames):
+    sequence = plan.first_sequence
+    for frame in range(plan.first_frame, plan.first_frame + plan.frames):
         frame_start = len(symbols)
         sent = []
         for index in range(per_frame):
