@@ -117,12 +117,12 @@
       "+test=aligned +then=lead_zero+lead_noise",
       "+test=codeword_end +then=corners",
       "+test=rs_errors +then=tail_zero+tail_noise20+tail_noise40",
-      "+test=stops +then=late_first+late_locked+weak36_qam16",
+      "+test=stops +then=late_first+late_locked+weak36_qam16+next28_qam64",
       "+test=stop_reset_order +then=smp_reset8",
       "+test=copyout +then=rec_lost",
-      "+test=gap +then=restart_edge",
+      "+test=gap +then=restart_edge+noise_alone",
       "+test=backpressure +then=disable",
-      "+test=registers +then=weak40+weak36_qam64"
+      "+test=registers +then=weak40+weak36_qam64+next98_qam16"
     ]
   },
   "spec": "doc/specification.rst",

@@ -130,6 +130,16 @@ CASES = [
     dict(name="reset_reads", stream="full", seed=26, lanes=[
         lane(6, QPSK, 13, 2, 30, 0.01, 20),
     ]),
+    # noise alone on an enabled channel, and a second transmission soon after a closing S2
+    dict(name="noise_alone", stream="full", seed=31, lanes=[
+        noise_lane(3, QAM16, 7, 12000, 64, 87),
+    ]),
+    dict(name="next98_qam16", stream="full", seed=33, lanes=[
+        lane(3, QAM16, 7, 1, 30, 0.01, 9, again=(98, 2, 0.5), reference="float"),
+    ]),
+    dict(name="next28_qam64", stream="full", seed=34, lanes=[
+        lane(0, QAM64, 5, 2, 30, 0.01, 9, again=(28, 2, 1.0), reference="float"),
+    ]),
 ]
 
 

@@ -363,8 +363,9 @@ module flrx_tb;
       config_writes = 0;
     end
 
+    // a case of noise alone expects no packet, and an unread file leaves the count at -1
     expected_total = expected_mem[0];
-    if ($isunknown(expected_mem[0]) || expected_total <= 0 || expected_total > PACKET_LIMIT) begin
+    if ($isunknown(expected_mem[0]) || expected_total < 0 || expected_total > PACKET_LIMIT) begin
       miss({"no packets read from ", dir, "expected.hex"});
       expected_total = 0;
     end
@@ -3859,6 +3860,9 @@ module flrx_tb;
       "late_locked": case_name = "late_locked";
       "disable": case_name = "disable";
       "reset_reads": case_name = "reset_reads";
+      "noise_alone": case_name = "noise_alone";
+      "next98_qam16": case_name = "next98_qam16";
+      "next28_qam64": case_name = "next28_qam64";
       default: case_name = "stopreset";
     endcase
   endtask
@@ -3899,6 +3903,9 @@ module flrx_tb;
       "late_locked": fork run_strict_case(); join
       "disable": fork run_disable(); join
       "reset_reads": fork run_reset_reads(); join
+      "noise_alone": fork run_tail(32'h0); join
+      "next98_qam16": fork run_strict_case(); join
+      "next28_qam64": fork run_strict_case(); join
       default: miss({"unknown test ", test});
     endcase
   endtask
@@ -3910,6 +3917,9 @@ module flrx_tb;
              test, core_cycles, compared, skipped, next_test);
     test = next_test;
     stream_on = 1'b0;
+    // restart_edge ends with the stream withheld
+    stream_hold = 1'b0;
+    withholding = 1'b0;
     slot = 0;
     smp_phase = 0;
     loss_allowed = 1'b0;
