@@ -308,6 +308,18 @@ run                    case          drives and checks                          
                                      that follows; the lock holds to the next S2, is low 150
                                      samples after its start and stays low while the channel
                                      is disabled; the packets of frames 0, 2 and 4 and no others
+``noise_alone``        noise_alone   channel 3 at full rate with 12,000 samples of uniform noise   psync
+                                     of +-64 LSB and no transmission, ``IRQ_ENABLE`` at 0; no
+                                     packet, ``LOCK[3]`` low at the end of the stream, and 50 us
+                                     later ``DECODED`` and ``FAILED`` 0 and ``EVENTS[1]`` and
+                                     ``EVENTS[3]`` clear
+``next98_qam16``       next98_qam16  channel 3 at full rate, one 16-QAM frame and its closing      psync
+                                     synchronization symbols, 98 zero samples, then two frames
+                                     at half the level; every packet in order with ``tuser``
+                                     clear, ``DECODED`` 3, ``FAILED`` 0, no drop, no loss, one
+                                     gap
+``next28_qam64``       next28_qam64  the same with two transmissions of two 64-QAM frames, the     psync
+                                     second 28 samples after the first one's closing S2
 ``reset_reads``        reset_reads   channel 6 at full rate; after the first packet (``LOCK``,      interface
                                      ``EVENTS`` 0x5, ``DECODED`` 1, ``GAPS`` 1) a ``core``
                                      reset asserted while ``core`` is stopped, with ``LOCK``,
@@ -332,16 +344,17 @@ synchronization symbols is what shows that the receiver takes samples again
 Sign-off takes at most twelve runs, so ``corners`` follows ``codeword_end``
 in one simulation, chosen by ``+test=codeword_end +then=corners``, and in the
 same way ``stopreset8`` follows ``stopreset``, ``smp_reset8`` follows
-``stop_reset_order``, ``restart_edge`` follows ``gap`` and ``rec_lost``
-follows ``copyout``. Several runs can follow, joined by ``+``: ``lead_zero``
-and ``lead_noise`` follow ``aligned`` (``+test=aligned
-+then=lead_zero+lead_noise``), ``tail_zero``, ``tail_noise20`` and
-``tail_noise40`` follow ``rs_errors``, ``late_first``, ``late_locked`` and
-``weak36_qam16`` follow ``stops``, ``disable`` follows ``backpressure``,
-``reset_reads``, ``tail_awgn15`` and ``tail_awgn10`` follow ``reset_alone``,
-and ``weak40`` and ``weak36_qam64`` follow ``registers``. Once a run has
-made its checks, the bench applies another power-on reset, loads
-the next run's case and counts its cycles and packets from zero, and the
+``stop_reset_order`` and ``rec_lost`` follows ``copyout``. Several runs can
+follow, joined by ``+``: ``lead_zero`` and ``lead_noise`` follow ``aligned``
+(``+test=aligned +then=lead_zero+lead_noise``), ``tail_zero``,
+``tail_noise20`` and ``tail_noise40`` follow ``rs_errors``, ``late_first``,
+``late_locked``, ``weak36_qam16`` and ``next28_qam64`` follow ``stops``,
+``disable`` follows ``backpressure``, ``reset_reads``, ``tail_awgn15`` and
+``tail_awgn10`` follow ``reset_alone``, ``restart_edge`` and ``noise_alone``
+follow ``gap``, and ``weak40``, ``weak36_qam64`` and ``next98_qam16`` follow
+``registers``. Once a run has made its checks, the bench applies another
+power-on reset, loads the next run's case, releases a stream that the run
+left withheld and counts its cycles and packets from zero, and the
 watchdog limit applies to each case on its own.
 
 The case ``corners`` gathers conditions that no other case produces. Its four
@@ -381,7 +394,7 @@ reset input rises, at which the write is presented. A ``cfg`` reset ends at
 the fifth edge, where the readies rise, so the write must be taken at the
 sixth edge, 5 cycles after the first. Every strict run (``workload``,
 ``aligned``, ``codeword_end``, ``rs_errors``, ``pair``, ``corners`` and the
-runs added after them, from ``lead_zero`` to ``disable``) also compares
+runs added after them, from ``lead_zero`` to ``next28_qam64``) also compares
 ``DECODED``, ``CORRECTED`` and ``FAILED`` with ``counters.hex`` of its case.
 After a reset of another domain the ``cfg`` port is not reset, and the limit
 of six cycles is kept as a bound.

@@ -129,7 +129,8 @@ A lane whose ``reference`` is ``float`` is judged by the floating-point
 receiver alone, and its expected packets are the codewords sent. The
 generator runs the bit-accurate chain on it all the same and prints how many
 packets the chain gives, how many of them equal those sent and how often it
-loses lock. The lead, tail, late and weak cases are written this way.
+loses lock. The lead, tail, late, weak, noise and next-transmission cases
+are written this way.
 
 Stream structure
 ----------------
@@ -159,7 +160,7 @@ a case below gives another). The largest sample of any case is 1,387 LSB
 Cases
 -----
 
-Twenty-three cases are written. The signal-to-noise ratio is the mean power of a data
+Twenty-six cases are written. The signal-to-noise ratio is the mean power of a data
 symbol sample over the complex noise power per sample, in the 625 kHz band of
 a channel. The frequency offset is a fraction of the subcarrier spacing
 (9.766 kHz). Fading is flat and Rician, given by its Doppler frequency and its
@@ -191,6 +192,9 @@ weak36_qam64  full rate   2267    36272    4        64-QAM at 36 LSB without noi
 weak36_qam16  full rate   2867    45872    4        16-QAM at 36 LSB without noise
 disable       full rate   5783    92528    3        channel disabled during frames
 reset_reads   full rate   2428    38848    2        register reads during core resets
+noise_alone   full rate   12000   192000   0        noise alone on an enabled channel
+next98_qam16  full rate   2440    39040    3        a weaker transmission 98 samples later
+next28_qam64  full rate   2445    39120    4        a second transmission 28 samples later
 ============  ==========  ======  =======  =======  ===================================
 
 The cycle count is the number of slots times 16 ``core_clk`` cycles. It is the
@@ -246,11 +250,15 @@ weak36_qam64  0        64-QAM      5    4       4        200   +0.01   none     
 weak36_qam16  0        16-QAM      7    4       4        200   +0.01   none           9
 disable       2        QPSK        13   5       3        30    +0.01   none           0
 reset_reads   6        QPSK        13   2       2        30    +0.01   none           20
+noise_alone   3        16-QAM      7    0       0        note  note    none           0
+next98_qam16  3        16-QAM      7    3       3        30    +0.01   none           9
+next28_qam64  0        64-QAM      5    4       4        30    +0.01   none           9
 ============  =======  ==========  ===  ======  =======  ====  ======  =======  ====  ======
 
 SNR is in dB, CFO and Doppler are fractions of the subcarrier spacing, and K
 is the Rician K-factor in dB. In ``aligned`` channel ``c`` has a CFO of
-0.01 (c - 3.5) of the spacing.
+0.01 (c - 3.5) of the spacing. ``noise_alone`` carries no signal, so it has
+neither SNR nor CFO.
 
 A case and its lanes can also take the options below in
 ``model/gen_cases.py``. The transmitter and channel side of each is described
@@ -277,7 +285,18 @@ option           scope  effect
                         channel disabled, giving no packets
 ``reference``    lane   ``float``: packets judged by the floating-point
                         receiver alone
+``again``        lane   the closing S2 is followed by a gap of zero samples
+                        and a second transmission, given as (gap, frames,
+                        level), with its own closing S1 and S2
+``lcg``          lane   the uniform noise of the lead and the tail comes
+                        from the 64-bit congruential generator, started at
+                        this state
 ===============  =====  ===================================================
+
+A lane of no frames sends nothing, not even a closing S1 and S2, and carries
+only its tail (``noise_lane`` in the generator). A second transmission
+passes the channel on its own, at its own level and with the lane's SNR and
+CFO, and continues the lane's sequence numbers and frame count.
 
 Frames and data symbols are counted from 0 within a lane. A lane's
 modulation is the value written to ``CHCFG``, and the transmitter sends code
@@ -486,3 +505,36 @@ reset_reads
 Channel 6 has every slot and sends two QPSK frames of 13 data symbols. The
 run ``reset_reads`` resets the core domain after the first packet, so the
 second frame is lost, and the channel locks again on the closing S1 and S2.
+
+noise_alone
+~~~~~~~~~~~
+
+Channel 3 is enabled with 16-QAM and a frame length of 7, and the other
+channels are disabled. Channel 3 has every slot, and its 12,000 samples carry
+uniform noise of +-64 LSB (an rms of 53 LSB) and no transmission. The stream
+ends after them. The noise comes from the generator
+``x <- 6364136223846793005 x + 1442695040888963407 (mod 2^64)``, started at
+``x = 87`` and stepped twice for each sample, first for I and then for Q.
+Each step gives ``((x >> 33) mod 129) - 64``. The lock may rise for a while,
+but the channel must deliver no packet, and ``DECODED`` and ``FAILED`` must
+stay zero.
+
+next98_qam16 and next28_qam64
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One channel has every slot and sends two transmissions at 30 dB, each with
+its own closing S1 and S2. The second follows the first one's closing S2
+after a gap of zero samples.
+
+============  =======  ====  ==========  ==  ===================  ===  ===================
+case          channel  seed  modulation  D   first                gap  second
+============  =======  ====  ==========  ==  ===================  ===  ===================
+next98_qam16  3        33    16-QAM      7   1 frame, level 1.0   98   2 frames, level 0.5
+next28_qam64  0        34    64-QAM      5   2 frames, level 1.0  28   2 frames, level 1.0
+============  =======  ====  ==========  ==  ===================  ===  ===================
+
+Each frame carries one codeword. The channel must deliver every codeword of
+both transmissions in order with ``tuser`` clear, and no other packet. The
+second transmission of ``next98_qam16`` has a data-symbol rms of 200 LSB,
+well above the 32 LSB from which :doc:`../interface` has every frame
+delivered.

@@ -165,6 +165,10 @@ Each channel passes its own impairments, in this order:
 Doppler and offset are given per sample of the channel, not per second, so the
 same case is valid whether a channel has every slot or every eighth one.
 
+A lane with a second transmission passes each transmission through these
+steps on its own, the second at its own level, and the samples between the
+first one's closing S2 and the second one's S1 are zeros.
+
 The channels are then placed into slots. In the shared stream each of the
 eight channels has every eighth slot, in tag order. In the full-rate stream
 one channel has every slot, or up to eight channels take the slots in turn in
