@@ -44,8 +44,8 @@ def magnitude(re, im):
 
 
 def aligned(channel):
-    # the correlation within 45 degrees of zero phase, a residual within a quarter spacing
-    return channel.snap_re > 0 and abs(channel.snap_im) <= channel.snap_re
+    # the correlation within 90 degrees of zero phase, a residual within half a spacing
+    return channel.snap_re > 0
 
 
 def word(re, im):

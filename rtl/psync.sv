@@ -723,7 +723,6 @@ module psync (
   logic [5:0]         next_steady;
   logic               plateau;
   logic               aligned;
-  logic        [29:0] snap_im_abs;
   logic [23:0]        arming_base;
   logic [23:0]        next_arming;
   logic               charged;
@@ -758,15 +757,14 @@ module psync (
 
   // outside the window of a locked frame a fall needs the keep run of an S2 plateau, and then starts
   // a frame afresh, so a new transmission is taken at its first S2 whatever came before it; a locked
-  // channel also asks for the correlation within 45 degrees of zero phase, which a burst on odd
-  // subcarriers (phase 180 degrees) never gives
+  // channel also asks for a positive real part of the correlation, which a burst on odd subcarriers
+  // (phase 180 degrees) never gives
   assign plateau = cur_steady >= STEADY_MIN;
   assign fresh   = !(cur_locked && window);
   assign accept  = fall && charged && (!fresh || (plateau && (!cur_locked || aligned)));
   assign miss   = cur_after_sync && cur_position == CONFIRM_LAST;
 
-  assign snap_im_abs = cur_snap_im[29] ? 30'(-cur_snap_im) : 30'(cur_snap_im);
-  assign aligned     = !cur_snap_re[29] && cur_snap_re != 30'sd0 && snap_im_abs <= 30'(cur_snap_re);
+  assign aligned = !cur_snap_re[29] && cur_snap_re != 30'sd0;
 
   assign snap_base_re = (cur_run == 5'd0) ? 30'sd0 : cur_snap_re;
   assign snap_base_im = (cur_run == 5'd0) ? 30'sd0 : cur_snap_im;
