@@ -2314,3 +2314,84 @@ R2       The counts are those of the RTL now. The layout's synthesis and the
 R3       None.
 R4       The interface states the gap of about 65 samples.
 =======  ==========================================================================
+
+Review of the repairs of release 3.4
+------------------------------------
+
+Release 3.4 asks a new frame, a first lock or a new lock of a locked channel
+outside its window, for a keep run of 32 samples before its fall, and lets a
+locked channel take such a fall as a new transmission at any symbol when its
+summed correlation lies within 45 degrees of zero phase. This review, made
+apart from the writing of the change, read the diff of the RTL and the model
+at commit ffa8132 with the draft pages, ran the bit-accurate model and the
+model chain on streams of its own (frequency steps between two transmissions,
+frame lengths 2 and 3, tones, DC offsets, clipped full-scale noise, 10 dB)
+and reduced runs of the new scripts. It did not run the RTL, the top-level
+testbench, ``noise_lock.py``, ``quiet_symbol.py`` or ``weak_lanes.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 10 35
+
+   * - No.
+     - What was seen
+     - Severity
+     - What should be done
+   * - R1
+     - A second transmission 0.26 spacing or more off the first is turned
+       down on phase. Its S1 keeps the old lock for gaps under about 134
+       samples, the old frame runs to its missed S2 with one packet of
+       ``tuser`` 1, and the first frame of the new transmission is lost
+       (16-QAM, 20 dB, gaps 0, 28 and 98).
+     - serious
+     - Widen the phase test, which must still turn down the burst at 180
+       degrees, or state the loss.
+   * - R2
+     - Noise with a DC offset of about its rms or more locks and gives
+       packets (Gaussian noise of 24 LSB rms with 24 LSB of DC: 14 locks and
+       9 packets in 30,000 samples; 0.7 times the rms gave none). A DC offset
+       is periodic to the detector.
+     - serious if the channelizer leaves DC
+     - Limit the statement to zero-mean noise and state the DC case.
+   * - R3
+     - At 10 dB the fall of a frame's own S2 came at positions 69 to 71 of
+       the S2 by the frame's count in about 3% of the S2, before the window.
+       It is taken as a new lock, the S2 completes no symbol, and the
+       codeword that ends in the last data symbol is lost. Over 400 codewords
+       at 10 dB the change lost 36 with 19 other packets, where release 3.3
+       lost 84 with 78.
+     - moderate
+     - State it, or take such a fall as a confirmation.
+   * - R4
+     - The result of ``noise_lock.py`` was a placeholder in the draft page.
+     - minor
+     - Run it and give its result.
+   * - R5
+     - The pages claimed delivery after any gap from runs with one frequency,
+       no noise or 20 dB and 13 data symbols, and gave the rate of noise locks
+       from two events as a single figure. A tone as strong as the data on an
+       even subcarrier can restart a frame.
+     - minor
+     - Qualify the claims.
+
+Response
+~~~~~~~~
+
+=======  ==========================================================================
+finding  what was done
+=======  ==========================================================================
+R1       The phase test asks for a positive real part of the correlation, 90
+         degrees either way, which passes a transmitter within half a spacing
+         (commit 8fba1e3). The review's runs deliver every frame up to 0.48
+         spacing either way, and fail as before at 0.55. The interface and the
+         psync page state the loss beyond half a spacing.
+R2       The interface and the psync page speak of zero-mean noise and state
+         that noise with a DC offset of about its rms or more can lock. Left
+         open, since the channelizer is taken to remove DC.
+R3       Stated as a limit of the psync page and in the README. Left open.
+R4       ``noise_lock.py`` ran on 2.2 x 10^8 samples and its result is on the
+         psync page.
+R5       The pages give the gaps, levels and noise of ``next_transmission.py``,
+         the 10 dB case, the rate as an order of magnitude with its interval,
+         and the tone.
+=======  ==========================================================================

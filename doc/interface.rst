@@ -100,12 +100,28 @@ Lock and frames
 A channel locks at the S2 of a frame and keeps its lock while each following
 S2 comes where the frame length puts it, up to 31 samples late. It does not
 lock on silence, nor on an S2 whose 16 arming samples (the first of the
-detector's high run) have a mean power under the detector's floor. Without
-noise no S2 under a data-symbol rms of about 27 LSB is taken, and every
-frame is delivered from 32 LSB, without noise and with noise 20 dB or more
-under the signal (:doc:`units/psync`). Noise adds to the power, so noisier
-input can lock at lower levels. The floor does not move the timing of an
-S2.
+detector's high run) have a mean power under the detector's floor, nor on one
+before whose fall fewer than 32 samples in a row held the detector's keep
+ratio (the S2 plateau gives about 40). Without noise no S2 under a
+data-symbol rms of about 27 LSB is taken, and every frame is delivered from 32
+LSB, without noise and with noise 20 dB or more under the signal
+(:doc:`units/psync`). Noise adds to the power, so noisier input can lock at
+lower levels. The floor does not move the timing of an S2. At 10 dB the
+first S2 of a transmission is turned down about once in 20 (once in 6 to 7
+under fast fading), and the transmission is then locked at a later S2.
+
+An enabled channel that receives zero-mean noise alone, of any level and
+distribution, stays unlocked and gives no packet and no count. The detector
+arms on white noise about once in 5 million samples, but such a run rarely
+follows 32 samples of the keep ratio. In the model no lock came in 1.1 x 10^8
+samples of Gaussian noise from the floor (16 LSB rms) to full scale and as
+many of uniform noise, and a faster rendering of the detector found two such
+falls in 10^10 samples. Noise can therefore raise ``LOCK`` in the order of
+once in 5 x 10^9 samples, hours of a channel. Such a lock is kept like that
+of a real S2, because the noise is as loud as the noise that set its
+reference, and its frame gives a packet with ``tuser`` set. A DC offset is a
+periodic signal to the detector, and noise with a DC offset of about its rms
+or more can lock and give packets.
 
 After each S2 the channel compares the power of the last 35 samples of each
 of the next two symbols with 3/8 of the power of the S2's arming samples, and
@@ -126,11 +142,19 @@ after it. In the model that dropped about 0.2% of the S2 taken under flat
 Rician (K = 3 dB) or Rayleigh fading at a doppler of 0.08 spacing, and none
 without fading.
 
-A channel whose first symbol after an S2 was quiet takes the next S2 as a new
-lock wherever it comes. A transmission that begins about 65 samples or more
-after the previous closing S2 is therefore locked at its first S2 and
-delivered whole. One that begins sooner loses its first frame, which gives
-one packet with ``tuser`` set. A gap word drops the lock of every channel.
+A locked channel takes an S2 outside the place of its frame's next S2 as the
+first S2 of a new transmission, at any symbol and level, when the same 32
+samples of the keep ratio precede its fall and its correlation lies within 90
+degrees of the phase that the channel's frequency gives, that is, for a
+transmitter within half a spacing of the channel's last S2. A transmission on
+that frequency that follows a closing S2 after any gap is therefore locked at
+its first S2 and delivered whole, with no other packet, in the model at every
+gap from 0 to 300 samples and every level from 32 LSB, without noise and at
+20 dB (:doc:`units/psync`). At 10 dB its first S2 can be turned down, as
+above. A transmission further off in frequency is locked only after the old
+lock is lost, and if its S1 keeps the old lock, the old frame gives one
+packet with ``tuser`` set at its missed S2 and the new transmission's first
+frame is lost. A gap word drops the lock of every channel.
 
 The counters wrap at 2^32 and are cleared by a core reset. ``LOCK``, the
 counters, ``EVENTS`` and ``IRQ_STATUS`` are kept in the core domain. They read

@@ -150,6 +150,12 @@ way ``R >> 4`` of each ``high`` sample is added into ``arming`` (24 bits)
 until the channel is armed, so at the fall ``arming`` holds the mean power of
 the 16 samples that armed it (the arming mean).
 
+A second counter, ``steady`` (6 bits, saturating at 63), counts the samples
+in a row that hold ``keep``, high or not. A sample without ``keep``, an
+untrusted delay line and a gap word clear it. The fall sample never holds
+``keep``, so at a fall ``steady`` is the length of the keep run that ended
+there.
+
 Minimum power
 ~~~~~~~~~~~~~
 
@@ -212,15 +218,15 @@ counts the codewords delivered as sent:
 =========  ===============  ===============  ===============  ===============
 rms (LSB)  no noise         30 dB            20 dB            10 dB
 =========  ===============  ===============  ===============  ===============
-24         0 / 0            0 / 0            0 / 0            457 / 101
-26         0 / 0            0 / 0            3 / 1            588 / 38
-28         615 / 62         628 / 63         662 / 113        602 / 24
-30         1,152 / 0        1,152 / 0        1,152 / 0        614 / 30
-32         1,152 / 0        1,152 / 0        1,152 / 0        641 / 22
-34         1,152 / 0        1,152 / 0        1,152 / 0        632 / 23
-36         1,152 / 0        1,152 / 0        1,152 / 0        624 / 21
-40         1,152 / 0        1,152 / 0        1,152 / 0        645 / 24
-44         1,152 / 0        1,152 / 0        1,152 / 0        653 / 22
+24         0 / 0            0 / 0            0 / 0            463 / 82
+26         0 / 0            0 / 0            3 / 1            592 / 16
+28         615 / 62         628 / 63         662 / 113        611 / 8
+30         1,152 / 0        1,152 / 0        1,152 / 0        629 / 12
+32         1,152 / 0        1,152 / 0        1,152 / 0        652 / 4
+34         1,152 / 0        1,152 / 0        1,152 / 0        644 / 5
+36         1,152 / 0        1,152 / 0        1,152 / 0        632 / 6
+40         1,152 / 0        1,152 / 0        1,152 / 0        656 / 5
+44         1,152 / 0        1,152 / 0        1,152 / 0        669 / 3
 =========  ===============  ===============  ===============  ===============
 
 Each entry gives the codewords delivered as sent, of 1,152 sent (three
@@ -229,8 +235,8 @@ frame is delivered from 30 LSB without noise and at 30 and 20 dB, and the
 script asks for it from ``MINIMUM_RMS = 32`` LSB, which leaves a margin of
 0.5 dB. At 28 LSB about half the S2 are taken and a locked channel misses
 the others. At 10 dB the outcome hardly depends on the level: noise adds to
-the arming mean, the detector misses about 1 S2 in 25 whatever the level,
-and 64-QAM does not decode.
+the arming mean, a locked channel misses about 1 S2 in 120 from 30 LSB, and
+64-QAM does not decode.
 
 Timing from the rise
 ~~~~~~~~~~~~~~~~~~~~
@@ -295,6 +301,100 @@ the largest delay seen and 8 under the bound (``CONFIRM_LAST`` 31 against
 39). At 10 dB most runs restart on the plateau, and those frames are timed by
 the fall.
 
+New frames
+~~~~~~~~~~
+
+A fall starts a frame, as a first lock or as a new lock of a locked channel,
+only when at least ``STEADY_MIN = 32`` samples in a row held ``keep`` before
+it. The plateau of a real S2 is 43 samples long, and its keep run is about 40
+at high SNR. White noise holds ``keep`` only for short stretches, and a noise
+run that arms the detector rarely comes with a long keep run. A fall inside
+the window of a locked frame confirms it without this test, so a tracked
+frame keeps its lock at low SNR as before.
+
+A locked channel takes a fall outside the window of its frame as the S2 of a
+new transmission, at any symbol, when the keep run reaches 32 and the summed
+correlation of the run has a positive real part, that is, lies within 90
+degrees of zero phase. Its frequency was corrected at its last S2, and the
+phase of the correlation is 180 degrees per spacing of offset, so the S2 of
+a transmitter within half a spacing of it passes. A burst on odd subcarriers
+correlates at 180 degrees and does not restart the frame (``corners``,
+channel 0). The new frame starts with ``sym_valid`` and
+the descriptor history cleared, as a first lock. A searching channel takes
+any phase, because its frequency is not yet known.
+
+``tests/units/psync/next_transmission.py`` runs the model chain on one frame
+at 400 LSB with its closing S1 and S2, a gap of zeros and a second
+transmission of two frames with its closing S1 and S2 at 400, 200, 100, 50 or
+32 LSB, 13 data symbols a frame, each transmission through its own AWGN at
+the same frequency. Over gaps of 0 to 300 samples in steps of 3, without
+noise and at 20 dB, in QPSK, 16-QAM and 64-QAM (3,030 runs, 18,180 codewords)
+every codeword was delivered as sent and no other packet came. On the model of
+the previous release the script failed at every gap up to 50 samples at 400
+LSB and up to 110 samples at 200 LSB (steps of 10), each time with the first
+frame of the second transmission lost and one packet with ``tuser`` set.
+
+``tests/units/psync/first_lock.py`` starts a searching channel on 150
+samples of its own noise, followed by S1, S2 and two data symbols of random
+bits, with a random offset of up to 0.3 subcarrier (2,000 trials a row, seed
+2028). A fall is an armed run that ends with the arming power:
+
+=====  =====  ==========  =====  =====  ===========  ==============
+rms    noise  fading      falls  locks  turned down  least keep run
+=====  =====  ==========  =====  =====  ===========  ==============
+400    none   none        2,000  2,000  0            40
+400    none   K = 3 dB    1,996  1,995  1            33
+400    none   Rayleigh    1,976  1,962  14           32
+400    20 dB  none        2,000  2,000  0            38
+400    20 dB  K = 3 dB    1,958  1,941  17           32
+400    20 dB  Rayleigh    1,907  1,875  32           32
+400    10 dB  none        1,997  1,896  101          32
+400    10 dB  K = 3 dB    1,548  1,326  222          32
+400    10 dB  Rayleigh    1,353  1,118  235          32
+32     none   none        2,000  2,000  0            38
+32     20 dB  none        2,000  2,000  0            37
+32     10 dB  none        1,996  1,887  109          32
+=====  =====  ==========  =====  =====  ===========  ==============
+
+At 30 dB the counts lie between those without noise and at 20 dB. Fading at
+32 LSB takes the S2 under the arming floor in about half the trials, and
+every fall was taken. The keep run costs first locks at low SNR: about 5% of
+the S2 at 10 dB, 14% to 17% at 10 dB with fading and up to 1.7% at 20 dB
+with Rayleigh fading wait for a later S2. A locked frame loses nothing, since
+its S2 are confirmations.
+
+``tests/units/psync/noise_rate.py`` renders the detector of the model in
+numpy on 4,000 streams side by side (without the derotation, which noise does
+not notice) and counts the falls of noise with the arming power and their keep
+runs. On 10^10 samples of Gaussian noise of 24, 200 and 1,200 LSB rms and
+uniform noise of +-24 and +-64 LSB (2 x 10^9 samples each) it found 2,148
+falls, which would each have locked the detector of the previous release, and
+the keep run before them:
+
+==========  ==  ==  ==  ==  ==  ==  ==  ==  ==
+keep run    24  25  26  27  28  29  30  31  32
+==========  ==  ==  ==  ==  ==  ==  ==  ==  ==
+falls       62  49  16  12  7   8   5   4   2
+==========  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+Two falls reached 32 (Gaussian 200 LSB rms and uniform +-24 LSB), and none
+went further, so zero-mean noise raises a lock in the order of once in 5 x
+10^9 samples (between once in 1.4 x 10^9 and once in 4 x 10^10 for two events
+at 95% confidence), that is, hours of a channel at 625 kS/s, against once in
+about 5 million samples before. Each sample of keep run leaves about 70% of
+the falls. ``tests/units/psync/noise_lock.py`` runs the model itself on an
+enabled channel (16-QAM, 7 data symbols) with 1.1 x 10^8 samples of Gaussian
+noise (11 levels from 16 LSB rms, the arming floor, to 1,448 LSB rms, full
+scale) and as many of uniform noise (10 levels from +-12 to +-2,047 LSB). No
+lock came and no data symbol was handed to the tracker. The script fails when
+a data symbol is handed over, and it failed so on the model of the previous
+release with 3 x 10^7 samples of each kind, where 6 locks each handed over a
+frame of 7 data symbols.
+
+A DC offset is a 32-periodic signal to the detector. Noise with a DC offset
+of about its own rms or more still arms it, and can lock and give packets
+(0.7 times the rms did not). The channelizer is taken to remove DC.
+
 Quiet symbols after S2
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -325,12 +425,9 @@ samples loses its lock, as at a miss. Its last descriptors are those of
 symbols 0 and 1, which describe the preceding S1 and S2 (``eq_valid`` low),
 so the frame gives no tracker job with data and no packet.
 
-A quiet symbol 0 is followed by a loud symbol 1 when a new transmission
-begins within symbol 1, and its S1 fills the counted samples. A channel whose
-symbol 0 was quiet therefore accepts a fall from symbol 1 on at any position
-and takes it as a new lock, so the first S2 of that transmission times its
-frame. The frame's own S2 is still taken in the window as a confirmation,
-with its history kept.
+A transmission that begins within about 134 samples of the closing S2 fills
+the counted samples of symbol 0 or 1 with its S1, and the lock is kept. Its
+first S2 is then taken as a new frame (see above), wherever it comes.
 
 The count starts at position 40 because ``R`` contains the sample 32 back.
 Up to about position 30 that sample lies in S2, so ``R`` stays near half the
@@ -361,16 +458,16 @@ noise    fading             QPSK           16-QAM         64-QAM
 =======  =================  =============  =============  =============
 none     none               2,000 / 0      2,000 / 0      2,000 / 0
 none     Rician, K = 3 dB   1,998 / 5      1,996 / 4      1,998 / 4
-none     Rayleigh           1,969 / 4      1,977 / 7      1,967 / 5
+none     Rayleigh           1,971 / 4      1,979 / 7      1,967 / 5
 30 dB    none               2,000 / 0      2,000 / 0      2,000 / 0
-30 dB    Rician, K = 3 dB   1,993 / 5      1,991 / 1      1,995 / 4
-30 dB    Rayleigh           1,971 / 6      1,976 / 6      1,965 / 6
+30 dB    Rician, K = 3 dB   1,994 / 5      1,992 / 2      1,995 / 4
+30 dB    Rayleigh           1,973 / 6      1,977 / 6      1,966 / 6
 20 dB    none               2,000 / 0      2,000 / 0      2,000 / 0
-20 dB    Rician, K = 3 dB   1,953 / 4      1,946 / 3      1,935 / 1
-20 dB    Rayleigh           1,892 / 2      1,878 / 3      1,863 / 2
-10 dB    none               1,941 / 0      1,932 / 0      1,916 / 0
-10 dB    Rician, K = 3 dB   1,461 / 0      1,460 / 0      1,472 / 0
-10 dB    Rayleigh           1,266 / 1      1,296 / 0      1,256 / 1
+20 dB    Rician, K = 3 dB   1,957 / 4      1,948 / 4      1,942 / 1
+20 dB    Rayleigh           1,899 / 2      1,881 / 3      1,873 / 2
+10 dB    none               1,983 / 0      1,981 / 0      1,969 / 0
+10 dB    Rician, K = 3 dB   1,411 / 0      1,420 / 0      1,414 / 0
+10 dB    Rayleigh           1,206 / 1      1,230 / 0      1,180 / 1
 =======  =================  =============  =============  =============
 
 ==========================  ========================  =====  =========
@@ -387,27 +484,27 @@ uniform +-80 LSB            15.7 dB                   500    500
 AWGN                        20 dB                     500    500
 AWGN                        17 dB                     500    500
 AWGN                        15 dB                     500    500
-AWGN                        12 dB                     495    495
-AWGN                        10 dB                     468    468
-AWGN                        8 dB                      351    346
-AWGN                        6 dB                      133    102
+AWGN                        12 dB                     500    500
+AWGN                        10 dB                     476    476
+AWGN                        8 dB                      333    327
+AWGN                        6 dB                      87     65
 ==========================  ========================  =====  =========
 
 Uniform noise of +-k LSB has an rms of ``sqrt(2 k (k + 1) / 3)``, and its
 level is given against the rms of 400 LSB of the data symbols.
 
-Without fading no real S2 taken lost its lock (23,789 S2), nor any of 2,000
+Without fading no real S2 taken lost its lock (23,933 S2), nor any of 2,000
 taken at a data-symbol rms of 40 LSB (QPSK, no noise). Under fading the rule
 drops a real frame whose channel fades by about 9 dB between the S2 and the
-second halves of symbols 0 and 1: 31 of 17,805 S2 taken (0.17%) with Rician
-fading at 20 dB or more, 41 of 17,458 (0.23%) with Rayleigh fading, and 2 of
-8,211 at 10 dB. Frames whose S2 is not found at all are about as many with
-Rician fading (0.13% without noise) and more with Rayleigh fading (1.5%
-without noise, 36% at 10 dB).
+second halves of symbols 0 and 1: 33 of 17,820 S2 taken (0.19%) with Rician
+fading at 20 dB or more, 41 of 17,486 (0.23%) with Rayleigh fading, and 2 of
+7,861 at 10 dB. Frames whose S2 is not found at all are about as many with
+Rician fading (0.13% without noise) and more with Rayleigh fading (1.4%
+without noise, 40% at 10 dB).
 
 Zeros, uniform noise up to +-80 LSB (15.7 dB under the signal) and AWGN 10 dB
 or more under it dropped the lock after every closing S2 taken. AWGN 8 dB
-under the signal kept 5 of 351 locks, and 6 dB kept 31 of 133. A lock that
+under the signal kept 6 of 333 locks, and 6 dB kept 22 of 87. A lock that
 is kept tracks one more frame from that input.
 
 Frame tracking
@@ -416,14 +513,15 @@ Frame tracking
 ======================  =====================================================================
 event                   action
 ======================  =====================================================================
-fall while searching    accepted: if the channel is enabled, lock, with the fall sample in
-                        data symbol 0 at the position given above, the configuration taken,
-                        ``sym_valid`` and descriptor history cleared
+fall while searching    accepted after a keep run of 32: if the channel is enabled, lock,
+                        with the fall sample in data symbol 0 at the position given above,
+                        the configuration taken, ``sym_valid`` and descriptor history cleared
 fall while locked       accepted in the S2 of the frame after position 71, or in the next
                         symbol up to position 31 (``CONFIRM_LAST``); if the channel is
                         enabled, then as above with history kept
-fall after a quiet      accepted anywhere from symbol 1 of the frame on, as a new lock
-symbol 0                with history cleared
+fall while locked,      accepted after a keep run of 32 with the correlation within 45
+outside the window      degrees of zero phase, at any symbol, as a new lock with history
+                        cleared
 accepted fall, channel  no lock: a searching channel stays searching, a locked one loses
 disabled                its lock at the fall; no frequency estimate, configuration kept
 no fall by position 31  lock lost, at position 31 of the symbol after the expected S2
@@ -524,12 +622,12 @@ during scan shift.
 instance                                  enable                                                  flops
 ========================================  ======================================================  =======
 ``g_correlation[0..7].u_cg_correlation``  ``update`` for channel c                                8 x 75
-``g_frame[0..7].u_cg_frame``              ``decide`` for channel c or a gap word, or reset        8 x 99
+``g_frame[0..7].u_cg_frame``              ``decide`` for channel c or a gap word, or reset        8 x 105
 ``g_frame[0..7].u_cg_snap``               ``decide`` for channel c                                8 x 60
 ``g_oscillator[0..7].u_cg_freq``          sample of channel c with ``apply_freq``, or reset       8 x 16
 ``g_oscillator[0..7].u_cg_freq_next``     vectoring result of channel c in ``PH_DONE``, or reset  8 x 19
 ``g_oscillator[0..7].u_cg_oscillator``    sample of channel c, or reset                           8 x 29
-``u_cg_compare``                          ``PH_COMPARE``                                          144
+``u_cg_compare``                          ``PH_COMPARE``                                          149
 ``u_cg_context``                          ``PH_ROTATE``                                           34
 ``u_cg_decision``                         ``PH_DECIDE``                                           17
 ``u_cg_descriptor``                       ``PH_DONE``                                             12
@@ -598,18 +696,20 @@ simulator (``staggered`` was run in Verilator only). The
 ``aligned`` stream found the two vectorings in flight, which the first
 version did not allow, when the assertion on waiting requests stopped the run.
 
-``tests/units/psync`` runs ``psync`` alone on 22,308 sample words written by
+``tests/units/psync`` runs ``psync`` alone on 21,732 sample words written by
 ``stimulus.py`` into ``tests/cases/psync_unit`` from the model. The first
 6,108 are random and full-scale words, small words whose leak rounds a
 negative sum, a gap word, two frame streams that lock and move the frequency,
-and idle slots between words. The other 16,200 start with a gap word and give
+and idle slots between words. The other 15,624 start with a gap word and give
 eight channels, in turn, frames of three data symbols that show the rules of
 the detector and the frame tracker:
 
 =======  ===========================================================================  ============
 channel  stream                                                                       rule
 =======  ===========================================================================  ============
-0        150 zero samples, two frames and the closing S1 and S2, then zeros           minimum power
+0        150 zero samples, two frames and the closing S1 and S2, then zeros; data     minimum power,
+         symbol 1 of the first frame is a burst on four odd subcarriers, which holds  phase
+         keep for the whole symbol and must not restart the frame
 2        the same with uniform noise of +-3 LSB for the zeros                         minimum power
 3        a random data symbol, then two frames whose first data symbol makes the      window
          fall come 16 samples into it: locked and confirmed, both timed by the rise
@@ -619,7 +719,7 @@ channel  stream                                                                 
          second S2 and taken again at the third
 7        three frames, disabled to 100 samples after the first S2: locked at the      enable
          second
-1        two frames through AWGN 12 dB under the signal, which goes on, and 100       quiet symbols,
+1        two frames through AWGN 12 dB under the signal, which goes on, and 28        quiet symbols,
          samples after the closing S1 and S2 a transmission of one frame: the lock    new
          is kept through the gap and taken afresh at the first S2 of the second       transmission
          transmission, every frame is kept, and the lock is lost at position 74
@@ -648,7 +748,7 @@ that it fails on the channels of the rule and first on one of them:
 =====================  ===================================  ================================================
 patch                  RTL                                  first failure; channels that fail
 =====================  ===================================  ================================================
-``min_power``          a fall accepted whatever its         word 6,685, channel 2 locked in noise; 0, 2, 4,
+``min_power``          a fall accepted whatever its         word 6,765, channel 2 locked in noise; 0, 2, 4,
                        arming mean                          6
 ``arming_power``       ``high`` needs ``R >= 128``          word 8,515, channel 4 not locked at its first
                                                             S2; 4
@@ -657,10 +757,14 @@ patch                  RTL                                  first failure; chann
                        disabled channel
 ``quiet_symbol``       no loss of lock after quiet          word 15,102, channel 3 locked in the zeros
                        symbols                              after its closing S2; every channel
-``quiet_reference``    data symbol 0 alone against the      word 1,634, channel 2 unlocked one symbol
-                       power of the fall over 16            early on held corner values; every channel
-``new_transmission``   no new lock after a quiet symbol 0   word 2,178, channel 2 on held corner values;
-                                                            2, and 1 at the S2 after its gap
+``quiet_reference``    data symbol 0 alone against the      word 14,502, channel 3 unlocked one symbol
+                       power of the fall over 16            early; every channel
+``new_transmission``   no fall outside the window taken     word 14,738, channel 1 keeps the old frame at
+                       by a locked channel                  the first S2 after its gap; 1
+``plateau``            no keep run asked for                word 1,050, channel 2 locked in the random
+                                                            words; 0, 1, 2
+``aligned``            any phase taken by a locked channel  word 9,724, channel 0 restarted by the burst;
+                                                            0
 =====================  ===================================  ================================================
 
 ``tests/units/psync_fft/detector.py`` runs the model alone on 30
@@ -696,7 +800,7 @@ Limits
   bits of state per channel, gave 16,600 cells (4,000 registers) at the slow
   corner, of which the CORDIC is 4,900, and met 12 ns by the estimate of the
   tool. Most of the rest is the state of eight channels with its read
-  multiplexers, now about 273 bits each. The unit was not synthesized alone
+  multiplexers, now about 279 bits each. The unit was not synthesized alone
   again.
 - The window starts 2 to 4 samples early in the usual case and up to 5 early
   at 15 and 20 dB. At 10 dB the frame is mostly timed by the fall, and a
@@ -714,6 +818,28 @@ Limits
 - A real frame whose channel fades by about 9 dB between its S2 and the two
   symbols after it loses its lock (about 0.2% of the S2 taken under flat
   fading at a doppler of 0.08 spacing, K = 3 dB or Rayleigh).
+- Zero-mean noise raises a lock in the order of once in 5 x 10^9 samples of a
+  channel, when the detector arms on it with a keep run of 32 or more. Such a
+  lock is kept like that of a real S2, because the noise is loud against its
+  own arming mean, and its frame gives a packet with ``tuser`` set at the
+  missed S2. Noise with a DC offset of about its rms or more locks far more
+  often.
+- The keep run turns down about 5% of the first S2 of a transmission at 10 dB
+  and 14% to 17% at 10 dB with fading, which then lock at a later S2.
+- A transmission more than half a spacing off the frequency of a locked
+  channel is taken only after that lock is lost. If its S1 keeps the old lock
+  through the quiet-symbol rule, the old frame is tracked to its missed S2,
+  gives one packet with ``tuser`` set, and the first frame of the new
+  transmission is lost.
+- At low SNR the fall of a frame's own S2 can come at positions 69 to 71 of
+  the S2 by the frame's count, before the window. It is then taken as a new
+  lock, the S2 completes no symbol, and the descriptor of the last data
+  symbol is not sent, so the codeword that ends there is lost (about 3% of
+  the S2 at 10 dB). The release before lost the next frame instead.
+- A fall of noise or data with a keep run of 32 and the phase of the channel
+  restarts a tracked frame. For noise and data that is about as rare as a lock
+  on noise. A steady tone on an even subcarrier, about as strong as the data,
+  can do it.
 - No S2 under a data-symbol rms of about 27 LSB is taken. The floor applies
   to the arming samples, so a weak S2 is timed as a strong one.
 - A searching channel holds the frequency of its last lock (0 after a reset)
