@@ -56,24 +56,55 @@ detailed_placement
 # scan clock
 # The trees are built under the functional constraints, where scan_clk is a
 # constant, and repair in shift leaves clock nets alone, so its feeds are
-# built here. The core_clk mux stands beside the port and shares the port net
-# with one small buffer only, because its tree is the longest and a heavier
-# port net is slower. That buffer starts the feeds of the other three muxes,
-# each with few strong repeaters, since at ss a repeater costs far more than a
-# millimetre of trunk wire.
+# built here. The core_clk mux stands beside the port, and its tree is the
+# longest, so the port net carries it and one strong repeater only: every
+# further load on that net delayed the core registers. That repeater starts
+# the feed of the smp mux, whose tree is the deepest of the far domains,
+# because a branch buffer before it cost the smp registers a quarter of a
+# nanosecond. The other feeds hang on its output, and each has few strong
+# repeaters, since at ss a repeater costs far more than a millimetre of trunk
+# wire.
 set scan_port [[ord::get_db_block] findBTerm scan_clk]
 set port_x [microns [[$scan_port getBBox] xCenter]]
 set port_y [microns [[$scan_port getBBox] yCenter]]
-set feed_pins {}
+set first_pin u_clkctl_smp.u_clock_mux.u_mux/A1
+set far_pins {}
+set other_pins {}
 foreach pin [get_pins -of_objects [get_nets scan_clk] -filter "direction == input"] {
-    if {[get_full_name $pin] ne "u_clkctl_core.u_clock_mux.u_mux/A1"} {
-        lappend feed_pins [get_full_name $pin]
+    set name [get_full_name $pin]
+    if {$name in {u_clkctl_core.u_clock_mux.u_mux/A1 u_clkctl_smp.u_clock_mux.u_mux/A1}} {
+        continue
+    }
+    lappend other_pins $name
+}
+foreach pin [concat $first_pin $other_pins] {
+    lassign [split $pin /] inst_name mterm_name
+    lassign [pin_location [[[ord::get_db_block] findInst $inst_name] findITerm $mterm_name]] x y
+    if {abs([microns $x] - $port_x) + abs([microns $y] - $port_y) > $scan_clock_step} {
+        lappend far_pins $pin
     }
 }
-insert_buffer -buffer_cell $scan_branch_cell -load_pins [get_pins $feed_pins] \
-    -location [list $port_x [expr {$port_y + 10.0}]] -buffer_name scan_clkbranch
-foreach pin $feed_pins {
+repeat_to_pin $first_pin $port_x $port_y $scan_clock_step $scan_feed_cell
+set tap_net ""
+foreach pin [get_pins -of_objects [get_nets scan_clk] -filter "direction == input"] {
+    if {[get_full_name $pin] ni [concat u_clkctl_core.u_clock_mux.u_mux/A1 $other_pins]} {
+        set tap_net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]]]
+    }
+}
+if {$tap_net eq ""} {
+    error "cts: no repeater at the scan_clk port"
+}
+foreach pin $other_pins {
+    lassign [split $pin /] inst_name mterm_name
+    set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $mterm_name]
+    $iterm disconnect
+    $iterm connect $tap_net
     repeat_to_pin $pin $port_x $port_y $scan_clock_step $scan_feed_cell
+}
+
+# the muxes of the far domains drive their root gates and ungated branches harder
+foreach pin $far_pins {
+    replace_cell [get_cells [lindex [split $pin /] 0]] sky130_fd_sc_hd__mux2_8
 }
 
 # port buffers
