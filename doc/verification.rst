@@ -427,12 +427,12 @@ control mutants   18 of 20 caught                                 19 of 20 caugh
 ================  ==============================================  ==============================================
 
 ``corners`` reaches 16 of the points that r04 left: both arms of
-``cordic.sv:70``, ``psync.sv:531``, ``psync.sv:578`` and ``psync.sv:745``,
+``cordic.sv:70``, ``psync.sv:533``, ``psync.sv:580`` and ``psync.sv:750``,
 ``rs_sequencer.sv:242`` and ``rs_chien_forney.sv:121``, the clamps of
 ``eqdemap.sv:98``, ``164``, ``165`` and the upper one of ``166``, and Doppler
 class 3 in ``tracker.sv:645``, ``659`` and ``660``. Every point that the
 coverage run with ``corners`` left uncovered, and every exclusion, is listed
-below, at its line in the present RTL. The coverage report of run r35 leaves
+below, at its line in the present RTL. The coverage report of run r40 leaves
 eight points unreached, each of them in the table. A point is excluded only where no legal
 input sequence in functional mode can reach it, and the exclusions are kept in
 ``signoff/flrx.toml``. An exclusion matches the text of a whole line, so two
@@ -498,7 +498,7 @@ place                           kind               answer
                                                    catches the bad copy ``no_held_beat``, which leaves this arm
                                                    out. It stays unreached in the sign-off's figure.
 ``rtl/tracker.sv:197``          cond_then          Excluded, because ``trk_eq_mod`` carries the modulation that
-                                                   the psync took through its own clamp (``psync.sv:745``) and
+                                                   the psync took through its own clamp (``psync.sv:750``) and
                                                    is never 3.
 ``rtl/tracker.sv:245``          case               Unreachable, kept. ``state`` only holds its five named
                                                    codes, but the text of the line (``default: begin``) also
@@ -581,7 +581,7 @@ mutant  change                          why no run catches it                   
                                                                                     states. The sign-off's
                                                                                     mutant run caught it in
                                                                                     ``stop_reset_order``.
-95      ``psync.sv:261``, ``in_gap``    ``in_gap`` then toggles in every cycle      Proved to change no output.
+95      ``psync.sv:263``, ``in_gap``    ``in_gap`` then toggles in every cycle      Proved to change no output.
         inverted in its hold path       without a pop. It is read only in the       ``make mutant-95-proof`` proves
                                         cycle after a pop, when it has just been    by k-induction that no output
                                         loaded, or into the context of a slot       of ``psync`` differs in any
@@ -615,7 +615,7 @@ catch all four.
 ======  ==============================================  ==========================================
 mutant  change                                          test that would catch it
 ======  ==============================================  ==========================================
-2       ``psync.sv:612``, ``corr_im[100]`` bit 0 stuck  the ``psync`` unit bench (``make -C
+2       ``psync.sv:614``, ``corr_im[100]`` bit 0 stuck  the ``psync`` unit bench (``make -C
         at 0                                            tests/units/psync mutant-2``), which
                                                         compares ``corr_re``, ``corr_im`` and
                                                         ``power`` with the model at every update.

@@ -390,8 +390,39 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 59,994
      - :doc:`r35_release_3_3`
 
+   * - r38
+     - ffa8132
+     - release 3.4, first build; stopped in the ``flrx_100mhz`` sign-off when the review found a second transmission a quarter spacing off the first losing its first frame
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not kept
+     - :doc:`r40_release_3_4`
+   * - r39
+     - 8fba1e3
+     - release 3.4, second build; ``flrx_100mhz`` passed every check up to its mutants, and the figures check failed on ``scan_clk`` at 3.766 ns against 3.5; stopped in the ``flrx`` sign-off
+     - passed at 10 ns
+     - 0.00
+     - passed
+     - 0
+     - not reached
+     - not kept
+     - :doc:`r40_release_3_4`
+   * - r40
+     - 1faf1eb
+     - release 3.4; ``flrx`` and ``flrx_100mhz`` SIGNOFF PASS, every own check passes (``scan_clk`` 3.323 ns)
+     - +0.907 at 10 ns; +2.847 at 12 ns
+     - 0.00
+     - +0.075 (``shift``, ff)
+     - 0
+     - 0
+     - 60,134
+     - :doc:`r40_release_3_4`
+
 ``runs/signoff.csv`` holds the figures of the last sign-off runs made with
-``--record``: those of ``flrx`` and ``flrx_100mhz`` from r35 (release 3.3),
+``--record``: those of ``flrx`` and ``flrx_100mhz`` from r40 (release 3.4),
 and those of ``flrx_eco1`` (release 1.3) from r13, a configuration that the
 head no longer has. Sign-off's record check compares every later run of
 ``flrx`` and ``flrx_100mhz`` with them.

@@ -160,6 +160,21 @@ same trunk, ends at 3.239 and 3.318 ns. The ``scan_clk`` figure is that of
 the latest domain after its feed is balanced to the core's, and moved by up
 to 0.18 ns between layouts of this release whose core tree moved by 0.03 ns.
 
+In the first layout of release 3.4 global placement put the ``smp`` logic
+against the west edge, 2.3 mm of feed from the ``scan_clk`` port, and the
+``smp`` registers came 3.645 ns after the port in ``shift`` at ss. The
+balancing delayed the other feeds to match, and the ``rec`` registers ended
+at 3.766 ns. The feed of ``smp`` had passed a ``clkbuf_8`` branch at the port
+before its own repeaters. The port net now carries the ``core_clk`` mux and
+one ``clkbuf_16``, which starts the ``smp`` feed, and the ``cfg`` and
+``rec`` feeds hang on that repeater's output. The ``smp`` and ``rec`` muxes,
+which drive a root gate and an ungated branch at the end of a long feed,
+are ``mux2_8``. Every other load on the port net delays the ``core_clk``
+mux, and four loads cost it 0.066 ns in a trial. On the same placement the
+latest ``scan_clk`` register then came 3.323 ns after the port, with the
+``core_clk``, ``smp``, ``rec`` and ``cfg`` registers at 3.313, 3.323, 3.282
+and 3.218 ns.
+
 The table gives the taps of each layout, routed, in ``func`` at ss with the
 late derate. The ``scan_clk`` insertion is that of ``shift``. The sink counts
 are those of the routed trees, which can hold a few sinks more than the

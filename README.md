@@ -12,28 +12,29 @@ grades: 83.3 MHz and 100 MHz on the core clock.
 
 ![routed layout](doc/layout.png)
 
-**Release 3.3** repairs two faults of the preamble synchronizer and lays the
-block out again ([doc/release_3.3.rst](doc/release_3.3.rst)). After the S1
-and S2 that close a transmission, silence and noise 10 dB or more under the
-signal, the transmission's own noise included, drop the lock and give no
-packet, and weak lanes keep every frame from a data-symbol rms of 32 LSB,
-because the detector's power floor no longer moves the timing of an S2. Each
-fault has runs of the testbench that failed on release 3.2 and pass now. Run
-r35 ([runs/r35_release_3_3.rst](runs/r35_release_3_3.rst)) rebuilt commit
-bde5c36 from an empty build folder with `make signoff SIGNOFF_FLAGS=--record`
-in 4,551 s, and exited 0:
+**Release 3.4** mends two faults of the preamble synchronizer and lays the
+block out again ([doc/release_3.4.rst](doc/release_3.4.rst)). A fall of the S2
+detector starts a frame only after 32 samples in a row that held its keep
+ratio, which the S2 plateau gives and zero-mean noise almost never does, so
+an enabled channel that receives noise alone gives no packet and no count.
+A locked channel takes the S2 of a new transmission on its frequency
+wherever it comes, so a transmission that follows a closing S2 after any gap
+is delivered whole. Each fault has runs of the testbench that failed on
+release 3.3 and pass now. Run r40 ([runs/r40_release_3_4.rst](runs/r40_release_3_4.rst))
+rebuilt commit 1faf1eb from an empty build folder with
+`make signoff SIGNOFF_FLAGS=--record` in 5,563 s, and exited 0:
 
-* **83.3 MHz (`signoff/flrx.toml`): SIGNOFF PASS, 29 checks passed** (r35).
-* **100 MHz (`signoff/flrx_100mhz.toml`): SIGNOFF PASS, 29 checks passed** (r35).
+* **83.3 MHz (`signoff/flrx.toml`): SIGNOFF PASS, 29 checks passed** (r40).
+* **100 MHz (`signoff/flrx_100mhz.toml`): SIGNOFF PASS, 29 checks passed** (r40).
 * **The project's own checks pass**, the `scan_clk` margin included.
-* **Release bars (`--release`) on the same build**: r36 `flrx` SIGNOFF PASS, 30 checks with the record check (19 of 19 figures within their bounds); r37 `flrx_100mhz` SIGNOFF PASS, 30 checks, record 19 of 19.
+* **Release bars (`--release`)** were not run on this build.
 
 The recovery and removal page, the capture simulation, the hand-off check of
 both grades, the clock monitors and the equivalence of the hand-off netlist
 with the RTL pass in the same run, and the picture above is of its layout.
 
-Every figure below comes from run r35 on commit bde5c36 (layout commit
-bde5c36), from the sign-off of the grade named or from the project's checks
+Every figure below comes from run r40 on commit 1faf1eb (layout commit
+1faf1eb), from the sign-off of the grade named or from the project's checks
 on the same layout. Timing, power and IR drop through the SRAMs are
 estimates, because the SRAMs have typical-only views; SRAM power is their
 Liberty part plus 4.0 mW per macro stated outside it. Times are in ns.
@@ -43,45 +44,45 @@ of the 100 MHz grade unless the row says otherwise.
 
 | target | 83.3 MHz limit | 83.3 MHz measured | 100 MHz limit | 100 MHz measured |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (r35) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (r35) |
-| power, typical corner, workload (estimate) | <= 126 mW | 79.95 mW: clock network 19.82, registers 5.16, combinational 5.26, SRAMs 49.71 | <= 126 mW | 86.17 mW: clock network 23.58, registers 5.81, combinational 5.73, SRAMs 51.04 |
-| clock network plus registers | <= 43 mW | 24.98 mW | <= 43 mW | 29.39 mW |
-| setup, `func`, ss / tt / ff | >= 0 at 12 ns | +3.007 / +4.265 / +4.651 | >= 0 at 10 ns | +1.067 / +3.325 / +3.702 |
-| hold and removal, `func`, ss / tt / ff | >= 0 | +0.372 / +0.178 / +0.095 | >= 0 | +0.372 / +0.178 / +0.095 |
-| setup, `shift` and `capture`, ss / tt / ff | >= 0 at 40 ns | +11.140 / +14.764 / +16.192 | >= 0 at 40 ns | +11.140 / +14.764 / +16.192 |
-| hold, `shift` and `capture`, ss / tt / ff | >= 0 | +0.404 / +0.168 / +0.082 | >= 0 | +0.404 / +0.168 / +0.082 |
-| `scan_en` to the 11,466 scan enables, setup ss / hold ff | 40% budget | as 100 MHz | 40% budget | +13.711 / +0.675 (`make capture-report`) |
-| `scan_en` to the 2,304 test enables of bank gates and copies, setup ss / hold ff | 40% budget | as 100 MHz | 40% budget | +13.582 / +0.830; 0 enable pins off the tree |
-| hold cells that capture alone needs | counted | as 100 MHz | counted | none, across domains, at the SRAMs, within a domain or on a port path |
-| capture cycle on the hand-off netlist (`make scan-capture`) | every known bit as predicted | as 100 MHz | as 83.3 MHz | 32 patterns, 0 mismatches, 11,269 of 11,466 positions at both values |
-| recovery, `func`, ss / ff | >= 0 | worst +5.571 / +9.508; 2,053 of 2,053 asynchronous pins | >= 0 | worst +3.631 / +7.568; 2,053 of 2,053 asynchronous pins ([doc/recovery_removal.rst](doc/recovery_removal.rst)) |
-| removal, `func`, ss / ff | >= 0 | worst +0.388 / +0.108; 2,045 of 2,053, 8 cut with their reason | >= 0 | the same |
-| AXI4-Lite inputs, setup ss / hold ff | 10 ns budget | not measured at 12 ns; the 10 ns figure bounds it | 10 ns budget, 9.4 inside | +7.290 / +0.201 |
-| AXI4-Lite outputs, setup ss / hold ff | 12 ns budget | not measured at 12 ns; the 10 ns figure bounds it | 12 ns budget, 7.4 inside | +4.838 / +0.230 |
-| sample inputs, setup ss / hold ff | 20 ns budget | +24.927 / +0.305 | 20 ns budget | +24.927 / +0.305 |
-| `m_axis_tready`, setup ss / hold ff | 9 ns budget | +7.406 / +0.283 | 9 ns budget | +7.406 / +0.283 |
-| AXI4-Stream outputs, setup ss / hold ff | 9 ns budget | +8.549 / +0.205 | 9 ns budget | +8.549 / +0.205 |
-| `status_lock`, `irq`, setup ss / hold ff | 5.4 ns budget | not measured at 12 ns; the 10 ns figure bounds it | 5.4 ns budget, 4.3 inside | +2.329 / +0.257 |
-| port registers' spread from their mean (sign-off's port skew) | per domain | 0.229 | per domain | 0.229 |
-| skew, ss: core / cfg / smp / rec | <= 0.6 | 0.396 / 0.249 / 0.256 / 0.148 | <= 0.6 | the same layout and trees |
-| insertion, ss: core / cfg / smp / rec | <= 3.5; core kept <= 3.35 | 3.239 / 2.044 / 2.558 / 1.636 | the same | the same |
-| `scan_clk` from its port / spread, `shift`, ss | <= 3.5, kept <= 3.4 / <= 0.6 | 3.318 / 0.456 | the same | the same |
-| clock slew at tt (sign-off) | <= 150 ps | 144.1 ps | <= 150 ps | 144.1 ps |
-| core reset release at ss | 12 ns | 5.261 | 10 ns | 5.261 (planned tree) |
-| reset release at ss: cfg / smp / rec | one cycle | 0.815 / 0.885 / 1.211 | one cycle | the same |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (r40) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (r40) |
+| power, typical corner, workload (estimate) | <= 126 mW | 79.86 mW: clock network 19.72, registers 5.16, combinational 5.25, SRAMs 49.72 | <= 126 mW | 86.04 mW: clock network 23.45, registers 5.81, combinational 5.72, SRAMs 51.06 |
+| clock network plus registers | <= 43 mW | 24.88 mW | <= 43 mW | 29.26 mW |
+| setup, `func`, ss / tt / ff | >= 0 at 12 ns | +2.847 / +4.180 / +4.535 | >= 0 at 10 ns | +0.907 / +3.066 / +3.501 |
+| hold and removal, `func`, ss / tt / ff | >= 0 | +0.363 / +0.174 / +0.093 | >= 0 | +0.363 / +0.174 / +0.093 |
+| setup, `shift` and `capture`, ss / tt / ff | >= 0 at 40 ns | +9.911 / +14.086 / +15.720 | >= 0 at 40 ns | +9.911 / +14.086 / +15.720 |
+| hold, `shift` and `capture`, ss / tt / ff | >= 0 | +0.342 / +0.146 / +0.075 | >= 0 | +0.342 / +0.146 / +0.075 |
+| `scan_en` to the 11,519 scan enables, setup ss / hold ff | 40% budget | as 100 MHz | 40% budget | +14.254 / +0.592 (`make capture-report`) |
+| `scan_en` to the 2,294 test enables of bank gates and copies, setup ss / hold ff | 40% budget | as 100 MHz | 40% budget | +14.138 / +0.759; 0 enable pins off the tree |
+| hold cells that capture alone needs | counted | as 100 MHz | counted | one `clkbuf_1` (3.75 um2) on a port path; none across domains, at the SRAMs or within a domain |
+| capture cycle on the hand-off netlist (`make scan-capture`) | every known bit as predicted | as 100 MHz | as 83.3 MHz | 32 patterns, 0 mismatches, 11,357 of 11,519 positions at both values |
+| recovery, `func`, ss / ff | >= 0 | worst +6.866 / +10.007; 2,101 of 2,101 asynchronous pins | >= 0 | worst +4.926 / +8.067; 2,101 of 2,101 asynchronous pins ([doc/recovery_removal.rst](doc/recovery_removal.rst)) |
+| removal, `func`, ss / ff | >= 0 | worst +0.379 / +0.106; 2,093 of 2,101, 8 cut with their reason | >= 0 | the same |
+| AXI4-Lite inputs, setup ss / hold ff | 10 ns budget | not measured at 12 ns; the 10 ns figure bounds it | 10 ns budget, 9.4 inside | +7.431 / +0.156 |
+| AXI4-Lite outputs, setup ss / hold ff | 12 ns budget | not measured at 12 ns; the 10 ns figure bounds it | 12 ns budget, 7.4 inside | +4.647 / +0.315 |
+| sample inputs, setup ss / hold ff | 20 ns budget | +26.113 / +0.244 | 20 ns budget | +26.113 / +0.244 |
+| `m_axis_tready`, setup ss / hold ff | 9 ns budget | +7.348 / +0.257 | 9 ns budget | +7.348 / +0.257 |
+| AXI4-Stream outputs, setup ss / hold ff | 9 ns budget | +8.607 / +0.214 | 9 ns budget | +8.607 / +0.214 |
+| `status_lock`, `irq`, setup ss / hold ff | 5.4 ns budget | not measured at 12 ns; the 10 ns figure bounds it | 5.4 ns budget, 4.3 inside | +1.697 / +0.266 |
+| port registers' spread from their mean (sign-off's port skew) | per domain | 0.319 | per domain | 0.319 |
+| skew, ss: core / cfg / smp / rec | <= 0.6 | 0.381 / 0.165 / 0.242 / 0.349 | <= 0.6 | the same layout and trees |
+| insertion, ss: core / cfg / smp / rec | <= 3.5; core kept <= 3.35 | 3.268 / 2.006 / 2.256 / 1.502 | the same | the same |
+| `scan_clk` from its port / spread, `shift`, ss | <= 3.5, kept <= 3.4 / <= 0.6 | 3.323 / 0.391 | the same | the same |
+| clock slew at tt (sign-off) | <= 150 ps | 123.5 ps | <= 150 ps | 123.5 ps |
+| core reset release at ss | 12 ns | 3.814 | 10 ns | 3.814 (planned tree) |
+| reset release at ss: cfg / smp / rec | one cycle | 0.826 / 1.053 / 1.609 | one cycle | the same |
 | stop: edges to a held clock | <= 6 | 4 (`stopreset`, `stopreset8` at 12 ns) | <= 6 | 4 (`stopreset`, `stopreset8` at 10 ns) |
 | shortest phase after a restart, root and every gated leaf | >= 45% | 50.0% (RTL clock monitors at 12 ns, 249 bank gates, 0 misses) | >= 45% | 50.0% (RTL clock monitors at 10 ns, 249 bank gates, 0 misses) |
 | outline, aspect | die 6.39e6 to 6.52e6 um2, 1.3:1 | 2892.48 x 2233.12 um (6.459e6 um2), 1.295:1, that of 1.1 | the same | the same |
-| starting utilization | <= 46.00% | 45.78% on the scanned netlist with the spare cells (`make area`); 47.56% after the back end | the same | the same |
+| starting utilization | <= 46.00% | 45.70% on the scanned netlist with the spare cells (`make area`); 47.58% after the back end | the same | the same |
 | pin map | as the 1.1 table | 221 of 221 pins (`make handoff-check`) | the same | the same |
 | every register in a scan chain | all | 8 chains; scan shift simulated on the netlist (`SCAN PASS`) | the same | the same |
-| static IR drop, worst rail | <= 3% | 0.206% (estimate) | <= 3% | 0.247% (estimate) |
-| placed instances | planned about 53,000 | 59,994 with 1,065 spare cells (47,696 after synthesis, 11,466 registers) | the same | the same |
+| static IR drop, worst rail | <= 3% | 0.200% (estimate) | <= 3% | 0.240% (estimate) |
+| placed instances | planned about 53,000 | 60,134 with 1,050 spare cells (47,579 logic cells after synthesis, 11,519 registers) | the same | the same |
 | throughput | <= 16 core cycles per sample | 16.00 | <= 16 | 16.00 |
 | line / branch coverage | >= 90% | 99.9% / 99.2% at 12 ns | >= 90% | 99.9% / 99.2% at 10 ns |
 | mutants caught, all / control | >= 85% / >= 70% | 86.7% / 100% at 12 ns; the four survivors are caught by unit benches | >= 85% / >= 70% | 86.7% / 100% at 10 ns, the same four survivors |
 | hand-off netlist against the RTL | equivalent | proved by the chain of `make equiv-synth` and the sign-off's `equiv` (6 of 6) | the same | the same netlist, `equiv` 6 of 6 |
-| metal density, whole block | clear >= 40% (li1 to met4), >= 24% (met5) | highest metal 40.6% (met5), 34.4% (met2) | the same | the same |
+| metal density, whole block | clear >= 40% (li1 to met4), >= 24% (met5) | highest metal 40.6% (met5), 35.1% (met2) | the same | the same |
 
 The planned 38,000 instances were an estimate. The trial synthesis put the
 psync with its CORDIC, the tracker and the FFT well above the plan, which had
@@ -90,7 +91,7 @@ at N = 16 add-compare-select units ([runs/r01_trial_netlist.rst](runs/r01_trial_
 N = 8 cannot carry the load. Eight symbol-aligned 64-QAM channels complete 16
 Viterbi blocks in one symbol, which must be decoded within about 15,000 core
 cycles. At N = 8 that takes 16,384 cycles before any overhead, and 8,192 at
-N = 16. Release 3.3 places 59,994 instances, the clock gates and their copies
+N = 16. Release 3.4 places 60,134 instances, the clock gates and their copies
 included.
 
 ## Releases
@@ -108,21 +109,38 @@ included.
 | 3.1 | 55f8f5b | r29 (`make signoff`, both grades), r30 and r31 (`--release`, each grade) | [doc/release_3.1.rst](doc/release_3.1.rst); the base layers of 3.0, both grades signed off, with the testbench at both grades |
 | 3.2 | 32f1f3f | r33 (`make signoff`, both grades, exit 1 on the `scan_clk` kept margin) | [doc/release_3.2.rst](doc/release_3.2.rst); new base layers with the repairs of five faults, a core trunk of 22 taps and the recovery and removal report of the layout; not signed off by the project's own rule |
 | 3.3 | bde5c36 | r35 (`make signoff`, both grades, exit 0), r36 and r37 (`--release`, each grade) | [doc/release_3.3.rst](doc/release_3.3.rst); new base layers with the repairs of two faults of the preamble synchronizer and the core reset root among its trunks |
+| 3.4 | 1faf1eb | r40 (`make signoff`, both grades, exit 0); no `--release` run | [doc/release_3.4.rst](doc/release_3.4.rst); new base layers with the mends of two faults of the preamble synchronizer and a scan_clk feed that starts the smp feed at the port |
 
 A release is the layout that `make signoff` builds from its commit. Later
 commits of a release change documents and run records only. At the head,
-`make signoff` builds release 3.3 and signs off both of its configurations.
+`make signoff` builds release 3.4 and signs off both of its configurations.
 The scripts of the metal-only change of release 1.3 (`eco/`, and
 `tools/eco_hooks.tcl`) stay in the tree, outside the build and CI; they run
-at commit 261dd80. Release 3.2 is rebuilt from commit 32f1f3f, release 3.1
+at commit 261dd80. Release 3.3 is rebuilt from commit bde5c36, release 3.2 from 32f1f3f, release 3.1
 from 55f8f5b, release 3.0
 from 1c8c34a and 2.2 from 9cf4b91, whose flows build them unchanged; their
 lock checks were not run again against the present lock in this release.
-`runs/signoff.csv` holds the figures recorded by r35 for `flrx` and
+`runs/signoff.csv` holds the figures recorded by r40 for `flrx` and
 `flrx_100mhz` and, from r13, those of the configuration `flrx_eco1` of 1.3,
 which the head no longer has.
 
 ## Closed and open
+
+Closed in release 3.4: two faults of the preamble synchronizer seen at the
+ports. A fall of the S2 detector starts a frame, as a first lock or as a new
+lock of a locked channel, only after 32 samples in a row that held the keep
+ratio. Zero-mean noise of any level and distribution on an enabled channel
+gives no packet and no count (`noise_alone`, and in the model no lock in
+2.2 x 10^8 samples of Gaussian and uniform noise from the arming floor to
+full scale). A locked channel takes a fall outside its window as the S2 of a
+new transmission, at any symbol and level, when its correlation has a
+positive real part, so a transmission within half a spacing of the last one
+that follows a closing S2 after any gap is delivered whole with no other
+packet (`next98_qam16`, `next28_qam64`, and in the model chain every gap from
+0 to 300 samples at 32 to 400 LSB). Each of these runs failed on release 3.3
+(run record r40). The feed of `scan_clk` starts the `smp` feed at the port,
+and the `scan_clk` margin that the figures check keeps is met (3.323 ns
+against 3.4).
 
 Closed in release 3.3: two faults of the preamble synchronizer seen at the
 ports. After every S2 the psync compares data symbols 0 and 1 with 3/8 of the
@@ -134,9 +152,7 @@ to that arming mean instead of to every high sample, so a weak S2 is timed as
 a strong one and every frame is delivered from a data-symbol rms of 32 LSB
 without noise and with noise 20 dB or more under the signal (`weak40`,
 `weak36_qam64`, `weak36_qam16`). Each of these runs failed on release 3.2
-(run record r35). A channel whose symbol 0 after an S2 was quiet takes the
-next S2 as a new lock, so a transmission that begins about 65 samples or more
-after the previous closing S2 is delivered whole. The root of the planned
+(run record r35). The root of the planned
 core reset tree sits among its trunks, and the `scan_clk` margin that the
 figures check keeps is met (3.318 ns against 3.4).
 
@@ -156,30 +172,44 @@ on the layout of release 3.0 (run r29).
 
 Open:
 
+* Zero-mean noise can still raise a lock, in the order of once in 5 x 10^9
+  samples of a channel (two falls with the keep run of 32 in 10^10 samples
+  of a numpy rendering of the detector, none in 2.2 x 10^8 samples of the
+  model). Such a lock is kept like that of a real S2, because the noise is as
+  loud as the noise that set its reference, and its frame gives a packet with
+  `tuser` set, so the fault's "never" holds only to that rate, and a lock
+  that noise raises is not dropped before its frame reaches the tracker.
+* Noise with a DC offset of about its rms or more is a periodic signal to the
+  detector and can lock and give packets; the channelizer is taken to remove
+  DC.
+* The keep run turns down about 5% of the first S2 of a transmission at 10 dB
+  (14% to 17% with fading at a doppler of 0.08 spacing, up to 1.7% at 20 dB
+  with Rayleigh fading), which then lock at a later S2.
+* A new transmission more than half a spacing off the frequency of a locked
+  channel whose lock its S1 keeps loses its first frame and gives one packet
+  with `tuser` set.
+* At 10 dB the fall of a frame's own S2 can come just before its window, in
+  about 3% of the S2 in the model, and is taken as a new lock; the codeword
+  that ends in the frame's last data symbol is lost.
 * The quiet-symbol rule drops a real frame whose channel fades by about 9 dB
-  between its S2 and the two symbols after it. In the model that was 31 of
-  17,805 S2 taken (0.17%) under flat Rician fading at K = 3 dB and 41 of
-  17,458 (0.23%) under Rayleigh fading, at a doppler of 0.08 spacing and
+  between its S2 and the two symbols after it. In the model that was 33 of
+  17,820 S2 taken (0.19%) under flat Rician fading at K = 3 dB and 41 of
+  17,486 (0.23%) under Rayleigh fading, at a doppler of 0.08 spacing and
   20 dB or more, and none without fading. Fading at that doppler is that of
   channel 5 of `workload`.
 * Noise less than 10 dB under the signal after a closing S2 can keep the
-  lock (5 of 351 closing S2 at 8 dB, 31 of 133 at 6 dB, in the model), and
+  lock (6 of 333 closing S2 at 8 dB, 22 of 87 at 6 dB, in the model), and
   the channel then tracks and decodes one more frame.
-* A transmission that begins less than about 65 samples after the previous
-  closing S2 loses its first frame, which gives one packet with `tuser`
-  set, as with release 3.2 under about 60 samples.
 * Without noise no S2 under a data-symbol rms of about 27 LSB is taken, and
   between 27 and 30 LSB a locked channel can miss an S2 and lose its frame.
-  At 10 dB the detector misses about 1 S2 in 25 at every level in the model
-  chain, and loses the frame after it; this is not new in 3.3.
+  At 10 dB a locked channel misses about 1 S2 in 120 from 30 LSB in the
+  model chain, and loses the frame after it.
 * The lock-loss samples after a closing S2 hold for an S2 timed by its high
   run; an S2 timed by its fall at low SNR moves them by a few samples.
-* The core reset reaches its last pin 5.261 ns after the synchronizer at ss
-  (3.248 in release 3.2), within one cycle of either grade, because the
-  inverter at the scan mux now drives the wire to the root among the trunks.
-  The sign-off's clock slew is 144.1 ps against 150, and its clock skew
-  figure 0.716 ns, a figure with no limit of its own; every domain's skew is
-  0.396 ns at most.
+* The sign-off's clock skew figure is 0.577 ns, a figure with no limit of
+  its own; every domain's skew is 0.381 ns at most.
+* The capture mode alone needs one hold cell on a port path (a `clkbuf_1`
+  of 3.75 um2); the cells that only one mode needs are counted, not limited.
 * A read executed at the `cfg_clk` edge at which `core_rst_n` falls may
   return any mix of old bits and zeros.
 * The running-clock half of `reset_reads` did not fail on release 3.1,
@@ -189,7 +219,7 @@ Open:
 * The recovery and removal page says that `make signoff` writes it with
   `make recovery-removal-report`, where it calls the page step of that
   target.
-* The `--release` runs of the sign-off were not made for 3.2.
+* The `--release` runs of the sign-off were not made for 3.2 and 3.4.
 * `stopreset`, shortened to fit 50,000 core cycles at 10 ns, requires a
   relock after its last round, not a decoded packet, and at 10 ns
   `restart_edge` restarts `smp_clk` at its source, as in release 3.1.
@@ -197,13 +227,13 @@ Open:
   port ([doc/integration.rst](doc/integration.rst)).
 * The integration notes' tables of models, equivalence and clock insertion
   cite runs r27 and r29 (releases 3.0 and 3.1) and were not renewed for the
-  layouts of 3.2 and 3.3; the views themselves are those of run r35.
+  layouts of 3.2 to 3.4; the views themselves are those of run r40.
 * At-speed (transition) capture on the functional clocks is not provided.
   The capture is a stuck-at capture at 25 MHz on `scan_clk`.
 * Kept from release 2.2: the capture simulation runs with unit delays on one
   capture pulse, and CI does not run it; the sign-off's `rtl` check leaves
   335 compare points to random cycles, proved by the equivalence chain, and
-  `make equiv-final` was not run on release 3.3; the four survivors of the
+  `make equiv-final` was not run on releases 3.3 and 3.4; the four survivors of the
   testbench's mutants, the same at both grades, are caught only by unit
   benches.
 
@@ -238,7 +268,7 @@ Open since earlier releases:
 * The rules for packets across a `core` or `rec` reset set no time by which a
   packet must have started, so a loss before such a round is excused by it
   ([doc/stop_reset_restart.rst](doc/stop_reset_restart.rst)).
-* The design is 57,698 placed instances, 1,035 of them spare cells, against
+* The design is 60,134 placed instances, 1,050 of them spare cells, against
   the plan's 38,000.
 * Throughput is exactly 16.00 core cycles per sample, with no margin.
 * The gated clocks and the crossing FIFO pointers are observed only on the
@@ -250,7 +280,7 @@ Open since earlier releases:
   of the head reads.
 
 The RTL of releases 2.1, 2.2, 3.0 and 3.1 is that of commit 22707c6 (the smp
-side of the sample FIFO gated again). Releases 3.2 and 3.3 change it.
+side of the sample FIFO gated again). Releases 3.2, 3.3 and 3.4 change it.
 
 ## Using the repository
 
@@ -260,7 +290,7 @@ side of the sample FIFO gated again). Releases 3.2 and 3.3 change it.
 | `make bench` | the sign-off checks lock, design and bench on the RTL, for both grades |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make ci` | what CI runs (`.ci/run`) |
-| `make signoff` | rebuild release 3.3 to GDS, sign off both grades one after the other, and run the project's own checks, which write [doc/recovery_removal.rst](doc/recovery_removal.rst), and the first link of the equivalence chain |
+| `make signoff` | rebuild release 3.4 to GDS, sign off both grades one after the other, and run the project's own checks, which write [doc/recovery_removal.rst](doc/recovery_removal.rst), and the first link of the equivalence chain |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC views, and their check |
 | `make checks` | the project's own checks on the latest layout ([doc/units/own_checks.rst](doc/units/own_checks.rst)) |
 | `make recovery-removal-report` | regenerate [doc/recovery_removal.rst](doc/recovery_removal.rst) from the routed layout, as `make signoff` does; `make recovery-removal-commit` checks that it names the layout's commit |
