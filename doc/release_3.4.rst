@@ -15,7 +15,9 @@ own checks                 all passed
 =========================  ========================================
 
 ``make signoff`` exited 0 after 5,563 s, so the release is signed off by the
-project's own rule as well. The release bars (``--release``) were not run on this build.
+project's own rule as well. On the same build the release bar of ``flrx``
+passed (run r41, SIGNOFF PASS, 30 checks with the record check, 19 of 19
+figures). The bar of ``flrx_100mhz`` was not run.
 
 What changed
 ------------

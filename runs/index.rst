@@ -420,6 +420,16 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 0
      - 60,134
      - :doc:`r40_release_3_4`
+   * - r41
+     - 1faf1eb
+     - release bar of ``flrx`` on the build of r40: SIGNOFF PASS, 30 checks, record 19 of 19
+     - +2.847 at 12 ns
+     - 0.00
+     - +0.075 (``shift``, ff)
+     - 0
+     - 0
+     - 60,134
+     - :doc:`r40_release_3_4`
 
 ``runs/signoff.csv`` holds the figures of the last sign-off runs made with
 ``--record``: those of ``flrx`` and ``flrx_100mhz`` from r40 (release 3.4),

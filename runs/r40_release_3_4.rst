@@ -1,4 +1,4 @@
-Runs r38 to r40: release 3.4
+Runs r38 to r41: release 3.4
 ============================
 
 Commit 1faf1eb, cloned into an empty folder with an empty build folder and
@@ -112,9 +112,17 @@ wire. Run r40 rebuilt the last of them from an empty folder and gave the same
 Release bars
 ------------
 
-The ``--release`` runs were not made on this build, for want of time in the
-session. The record check of the next ``--release`` run compares with
-``runs/signoff.csv`` as r40 wrote it.
+On the build of r40, ``signoff run signoff/flrx.toml --release`` judged the
+83.3 MHz grade with the record check against ``runs/signoff.csv`` as r40
+wrote it:
+
+=====  =================  ==========================================  =======
+run    configuration      verdict                                     seconds
+=====  =================  ==========================================  =======
+r41    ``flrx``           SIGNOFF PASS, 30 checks, record 19 of 19    2,928
+=====  =================  ==========================================  =======
+
+The bar of ``flrx_100mhz`` was not run, for want of time in the session.
 
 Recovery and removal
 --------------------
@@ -180,4 +188,4 @@ Not run or not met
 * ``make checks-bad`` was not run whole. The CI rehearsal on 1faf1eb, the
   layout commit, passed all 30 steps in 2,073 s; the commits after it change
   documents, run records and the generated recovery and removal page.
-* The ``--release`` runs were not made (above).
+* The ``--release`` run of ``flrx_100mhz`` was not made (above).
