@@ -1,3 +1,4 @@
+import math
 import os
 import sys
 from collections import namedtuple
@@ -18,6 +19,7 @@ CHCFG_BASE = 0x010
 TAIL = 8
 RMS = 400.0
 QPSK, QAM16, QAM64 = fmt.MOD_QPSK, fmt.MOD_16QAM, fmt.MOD_64QAM
+NO_NOISE = math.inf
 
 # modulation code 3, which the receiver takes as QPSK
 RESERVED = 3
@@ -25,11 +27,12 @@ RESERVED = 3
 
 def lane(channel, modulation, frame_len, frames, snr, cfo, offset, doppler=0.0, k_factor=None, corrupt=None,
          noisy=False, absent_sync=(), bursts=(), level=1.0, lead=None, tail=None, disabled=(), reference="chain",
-         again=None, lcg=None):
+         again=None, lcg=None, payloads=(), plan_seed=None):
     return dict(channel=channel, modulation=modulation, frame_len=frame_len, frames=frames, snr=snr,
                 cfo=cfo, offset=offset, doppler=doppler, k_factor=k_factor, corrupt=corrupt or {}, noisy=noisy,
                 absent_sync=absent_sync, bursts=bursts, level=level, lead=lead, tail=tail, disabled=disabled,
-                reference=reference, again=again, lcg=lcg)
+                reference=reference, again=again, lcg=lcg, payloads=tuple(bytes.fromhex(text) for text in payloads),
+                plan_seed=plan_seed)
 
 
 def noise_lane(channel, modulation, frame_len, samples, amplitude, start):
@@ -37,6 +40,19 @@ def noise_lane(channel, modulation, frame_len, samples, amplitude, start):
     return lane(channel, modulation, frame_len, 0, 30, 0.0, 0, tail=(samples, amplitude), lcg=start,
                 reference="float")
 
+
+# payloads of the own_data cases, one codeword a frame
+OWN_DATA_QAM16 = (
+    "2ff3dd75356912a2871b12c8109c58480af308bb7371c7a04cacb6acbce5abe3168c508592df4faf03bf518e9306e9e1d817",
+    "a48d3f6affbd85cd1ec915b0d9649870dd21054999a0935aa44d60b05f728aaa748584621f5599b9cfc632bf0037ec4fa452",
+    "7d59be97f6c6d004903b8b2ef81846cb71c571b7251540792c3bb167ac248f73dd89f01eb93cb8700c9aac72ba198f718611",
+    "971d3c2212f983f824f54df1e9c011a9be256701db83a1f7d7527b8647ce0b61398423d037dfffb6035850fea804c27ad2fc",
+)
+OWN_DATA_QAM64 = (
+    "01d5019e167f67d751126c4011786ae8567b01e04b25f6049a9dd70e6b414d3c142d98e952626e3dfe39bc1e74f7969d58dd",
+    "44024806f83695533e7ee42dc5b74a5b983e5eb9737a9db2e842c2bac89e4be9701352c020c5f582842b237e5e9284d1b363",
+    "5f30390a39ec5e3cbc2ee84a39f00b321295f4dc5400569d8fcdae24e071c9893e8fb0a3d0dc0a7845836104d265d643fff2",
+)
 
 CASES = [
     dict(name="workload", stream="shared", seed=11, lanes=[
@@ -140,6 +156,32 @@ CASES = [
     dict(name="next28_qam64", stream="full", seed=34, lanes=[
         lane(0, QAM64, 5, 2, 30, 0.01, 9, again=(28, 2, 1.0), reference="float"),
     ]),
+    # A locked channel must not take the fall of its own data symbols for an S2. The payloads give
+    # such a fall in frame 1 of each case, and the lanes carry no noise.
+    dict(name="own_data_qam16", stream="full", seed=35, lanes=[
+        lane(3, QAM16, 7, 4, NO_NOISE, 0.0, 0, tail=(300, 0), payloads=OWN_DATA_QAM16, reference="float"),
+    ]),
+    dict(name="own_data_qam64", stream="full", seed=36, lanes=[
+        lane(3, QAM64, 5, 3, NO_NOISE, 0.0, 0, tail=(300, 0), payloads=OWN_DATA_QAM64, reference="float"),
+    ]),
+    # generator states that lock the detector on noise alone
+    dict(name="noise_lcg_a", stream="full", seed=37, lanes=[
+        noise_lane(3, QAM16, 7, 2000, 24, 136812),
+    ]),
+    dict(name="noise_lcg_b", stream="full", seed=38, lanes=[
+        noise_lane(3, QAM16, 7, 5200, 24, 25643),
+    ]),
+    dict(name="noise_lcg_c", stream="full", seed=39, lanes=[
+        noise_lane(3, QAM16, 7, 7200, 32, 141208),
+    ]),
+    dict(name="noise_lcg_a64", stream="full", seed=40, lanes=[
+        noise_lane(3, QAM64, 5, 2000, 24, 136812),
+    ]),
+    # a second transmission 0.8 spacing from the first, 29 samples after its closing S2
+    dict(name="step29_qam64", stream="full", seed=41, lanes=[
+        lane(3, QAM64, 5, 2, NO_NOISE, 0.4, 0, level=1.1, plan_seed=1, again=(29, 2, 1.1, -0.4, 2),
+             reference="float"),
+    ]),
 ]
 
 
@@ -190,25 +232,30 @@ def chain_config(config):
     return enable, modulation, frame_len
 
 
-Piece = namedtuple("Piece", "start first_frame frames level noise_seed samples codewords")
+Piece = namedtuple("Piece", "start first_frame frames level cfo noise_seed samples codewords")
 
 
 def transmissions(spec, seed):
     # The lane's transmission begins at its offset. With again = (gap, frames, level) a second one
     # follows gap samples of zeros after the first one's closing S2, and continues its sequence
-    # numbers and frame count. A lane of no frames carries noise alone.
+    # numbers and frame count. Two more entries, (cfo, plan seed), give the second one its own
+    # frequency offset and transmitter seed. A lane of no frames carries noise alone.
     channel = spec["channel"]
-    plan = tx.ChannelPlan(channel, spec["modulation"], spec["frame_len"], spec["frames"], seed * 16 + channel,
-                          spec["corrupt"], spec["absent_sync"], spec["bursts"])
+    plan_seed = seed * 16 + channel if spec["plan_seed"] is None else spec["plan_seed"]
+    plan = tx.ChannelPlan(channel, spec["modulation"], spec["frame_len"], spec["frames"], plan_seed,
+                          spec["corrupt"], spec["absent_sync"], spec["bursts"], payloads=spec["payloads"])
     samples, _, codewords = tx.transmit(plan, RMS * spec["level"]) if spec["frames"] else (np.zeros(0), [], [])
-    pieces = [Piece(spec["offset"], 0, spec["frames"], spec["level"], seed * 16 + 8 + channel, samples, codewords)]
+    pieces = [Piece(spec["offset"], 0, spec["frames"], spec["level"], spec["cfo"], seed * 16 + 8 + channel,
+                    samples, codewords)]
     if spec["again"] is not None:
-        gap, frames, level = spec["again"]
-        plan = tx.ChannelPlan(channel, spec["modulation"], spec["frame_len"], frames, (seed * 16 + channel, 1),
+        gap, frames, level, *own = spec["again"]
+        cfo, plan_seed = own or (spec["cfo"], (seed * 16 + channel, 1))
+        plan = tx.ChannelPlan(channel, spec["modulation"], spec["frame_len"], frames, plan_seed,
                               spec["corrupt"], spec["absent_sync"], spec["bursts"], len(codewords), spec["frames"])
         samples, _, codewords = tx.transmit(plan, RMS * level)
         start = spec["offset"] + len(pieces[0].samples) + gap
-        pieces.append(Piece(start, spec["frames"], frames, level, (seed * 16 + 8 + channel, 1), samples, codewords))
+        pieces.append(Piece(start, spec["frames"], frames, level, cfo, (seed * 16 + 8 + channel, 1), samples,
+                            codewords))
 
     # sample numbers in the lane, of the end of the codeword's last symbol and of the start of its frame
     frame_symbols = fmt.SYNC_SYMBOLS + fmt.frame_len_of(spec["frame_len"])
@@ -235,7 +282,7 @@ def build(case):
         received[channel] = np.zeros(length, dtype=complex)
         begin = 0
         for index, piece in enumerate(pieces[channel]):
-            air = chan.apply_channel(piece.samples, length, piece.start, spec["snr"], spec["cfo"], spec["doppler"],
+            air = chan.apply_channel(piece.samples, length, piece.start, spec["snr"], piece.cfo, spec["doppler"],
                                      spec["k_factor"], RMS * piece.level, piece.noise_seed)
             end = length if index == len(pieces[channel]) - 1 else piece.start + len(piece.samples)
             received[channel][begin:end] = chan.quantize(air)[begin:end]

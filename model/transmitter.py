@@ -38,6 +38,7 @@ class ChannelPlan:
     bursts: tuple = ()
     first_sequence: int = 0
     first_frame: int = 0
+    payloads: tuple = ()
 
 
 def make_payload(channel, sequence, rng):
@@ -148,7 +149,10 @@ def transmit(plan, rms=200.0):
         frame_start = len(symbols)
         sent = []
         for index in range(per_frame):
-            payload = make_payload(plan.channel, sequence, rng)
+            if plan.payloads:
+                payload = list(plan.payloads[sequence - plan.first_sequence])
+            else:
+                payload = make_payload(plan.channel, sequence, rng)
             codeword = encode_codeword(payload)
             positions = ()
             if sequence in plan.corrupt:

@@ -99,7 +99,9 @@ Packet payload
 
 Byte 0 of every packet is its channel and byte 1 the low eight bits of its
 sequence number, which starts at 0 in every channel and counts every codeword
-that the channel sends. Bytes 2 to 49 are pseudo-random. A testbench that
+that the channel sends. Bytes 2 to 49 are pseudo-random. The lanes of
+``own_data_qam16`` and ``own_data_qam64`` carry given payloads instead, whose
+first two bytes are data like the rest. A testbench that
 loses packets (after a reset, a gap or a dropped codeword) can therefore still
 match every packet that it receives against the expected one, and must find
 the received packets of a channel in increasing sequence order. A frame sent
@@ -160,42 +162,49 @@ a case below gives another). The largest sample of any case is 1,387 LSB
 Cases
 -----
 
-Twenty-six cases are written. The signal-to-noise ratio is the mean power of a data
+Thirty-three cases are written. The signal-to-noise ratio is the mean power of a data
 symbol sample over the complex noise power per sample, in the 625 kHz band of
 a channel. The frequency offset is a fraction of the subcarrier spacing
 (9.766 kHz). Fading is flat and Rician, given by its Doppler frequency and its
 K-factor.
 
-============  ==========  ======  =======  =======  ===================================
-case          stream      slots   cycles   packets  purpose
-============  ==========  ======  =======  =======  ===================================
-workload      shared      19680   314880   31       sustained mixed load, throughput
-stopreset     full rate   2267    36272    4        stop, reset and restart of each domain
-stopreset8    shared      18304   292864   20       the same with all eight channels
-resets        full rate   5425    86800    10       resets alone and during copy-out
-aligned       shared      7992    127872   16       decoder load of aligned channels
-codeword_end  full rate   2417    38672    6        a symbol that ends and opens codewords
-rs_errors     two lanes   4876    78016    12       corrected and uncorrectable codewords
-pair          two lanes   2647    42352    4        two channels at 2.5 MS/s, empty slots
-corners       four lanes  14252   228032   20       large CFO, lost lock, burst symbol
-lead_zero     full rate   2508    40128    2        a transmission after zeros
-lead_noise    full rate   2508    40128    2        a transmission after weak noise
-tail_zero     full rate   1584    25344    1        zeros after the closing S2
-tail_noise20  full rate   1584    25344    1        noise after the closing S2
-tail_noise40  full rate   1584    25344    1        stronger noise after the closing S2
-tail_awgn15   full rate   3684    58944    2        own noise after the closing S2
-tail_awgn10   full rate   3684    58944    2        the same at 10 dB
-late_first    full rate   1742    27872    3        late end of the S2 run at acquisition
-late_locked   full rate   1742    27872    3        late end of the S2 run while locked
-weak40        full rate   2417    38672    2        QPSK at 40 LSB without noise
-weak36_qam64  full rate   2267    36272    4        64-QAM at 36 LSB without noise
-weak36_qam16  full rate   2867    45872    4        16-QAM at 36 LSB without noise
-disable       full rate   5783    92528    3        channel disabled during frames
-reset_reads   full rate   2428    38848    2        register reads during core resets
-noise_alone   full rate   12000   192000   0        noise alone on an enabled channel
-next98_qam16  full rate   2440    39040    3        a weaker transmission 98 samples later
-next28_qam64  full rate   2445    39120    4        a second transmission 28 samples later
-============  ==========  ======  =======  =======  ===================================
+==============  ==========  ======  =======  =======  ===================================
+case            stream      slots   cycles   packets  purpose
+==============  ==========  ======  =======  =======  ===================================
+workload        shared      19680   314880   31       sustained mixed load, throughput
+stopreset       full rate   2267    36272    4        stop, reset and restart of each domain
+stopreset8      shared      18304   292864   20       the same with all eight channels
+resets          full rate   5425    86800    10       resets alone and during copy-out
+aligned         shared      7992    127872   16       decoder load of aligned channels
+codeword_end    full rate   2417    38672    6        a symbol that ends and opens codewords
+rs_errors       two lanes   4876    78016    12       corrected and uncorrectable codewords
+pair            two lanes   2647    42352    4        two channels at 2.5 MS/s, empty slots
+corners         four lanes  14252   228032   20       large CFO, lost lock, burst symbol
+lead_zero       full rate   2508    40128    2        a transmission after zeros
+lead_noise      full rate   2508    40128    2        a transmission after weak noise
+tail_zero       full rate   1584    25344    1        zeros after the closing S2
+tail_noise20    full rate   1584    25344    1        noise after the closing S2
+tail_noise40    full rate   1584    25344    1        stronger noise after the closing S2
+tail_awgn15     full rate   3684    58944    2        own noise after the closing S2
+tail_awgn10     full rate   3684    58944    2        the same at 10 dB
+late_first      full rate   1742    27872    3        late end of the S2 run at acquisition
+late_locked     full rate   1742    27872    3        late end of the S2 run while locked
+weak40          full rate   2417    38672    2        QPSK at 40 LSB without noise
+weak36_qam64    full rate   2267    36272    4        64-QAM at 36 LSB without noise
+weak36_qam16    full rate   2867    45872    4        16-QAM at 36 LSB without noise
+disable         full rate   5783    92528    3        channel disabled during frames
+reset_reads     full rate   2428    38848    2        register reads during core resets
+noise_alone     full rate   12000   192000   0        noise alone on an enabled channel
+next98_qam16    full rate   2440    39040    3        a weaker transmission 98 samples later
+next28_qam64    full rate   2445    39120    4        a second transmission 28 samples later
+own_data_qam16  full rate   3150    50400    4        a fall in the channel's own data symbols
+own_data_qam64  full rate   2025    32400    3        the same at 64-QAM
+noise_lcg_a     full rate   2000    32000    0        noise that locks the detector
+noise_lcg_b     full rate   5200    83200    0        the same, a later lock
+noise_lcg_c     full rate   7200    115200   0        the same at +-32 LSB
+noise_lcg_a64   full rate   2000    32000    0        ``noise_lcg_a`` at 64-QAM
+step29_qam64    full rate   2437    38992    4        a second transmission 0.8 spacing away
+==============  ==========  ======  =======  =======  ===================================
 
 The cycle count is the number of slots times 16 ``core_clk`` cycles. It is the
 time in which the stream is delivered, so a run must add the decoding delay
@@ -205,60 +214,69 @@ The channels of each case are listed below. ``D`` is the frame length,
 ``frames`` the number of frames with data, and ``offset`` the number of noise
 samples before the first S1 of the channel.
 
-============  =======  ==========  ===  ======  =======  ====  ======  =======  ====  ======
-case          channel  modulation  D    frames  packets  SNR   CFO     Doppler  K     offset
-============  =======  ==========  ===  ======  =======  ====  ======  =======  ====  ======
-workload      0        QPSK        25   1       2        20    +0.02   0.01     12    13
-workload      1        16-QAM      13   2       4        25    -0.03   0.02     15    40
-workload      2        64-QAM      9    2       4        30    +0.01   none           7
-workload      3        64-QAM      5    4       4        30    -0.015  0.005    20    61
-workload      4        QPSK        13   2       2        20    +0.04   0.03     10    25
-workload      5        16-QAM      28   1       4        25    -0.02   none           0
-workload      6        64-QAM      13   2       6        30    +0.03   0.01     20    52
-workload      7        64-QAM      21   1       5        30    -0.04   none           33
-stopreset     0        64-QAM      5    4       4        30    +0.02   none           9
-stopreset8    0        64-QAM      9    1       2        30    +0.02   none           724
-stopreset8    1        64-QAM      13   1       3        30    -0.015  none           760
-stopreset8    2        16-QAM      13   1       2        25    +0.03   none           780
-stopreset8    3        QPSK        13   1       1        20    -0.03   none           740
-stopreset8    4        64-QAM      5    4       4        30    +0.01   none           0
-stopreset8    5        16-QAM      9    2       2        25    -0.02   none           10
-stopreset8    6        64-QAM      5    4       4        30    +0.025  none           30
-stopreset8    7        64-QAM      5    2       2        30    -0.01   none           718
-resets        5        64-QAM      5    10      10       30    +0.015  none           17
-aligned       0 to 7   64-QAM      9    1       2 each   30    note    none           16
-codeword_end  3        64-QAM      13   2       6        30    -0.02   0.002    20    9
-rs_errors     6        64-QAM      13   2       6        35    +0.01   none           9
-rs_errors     1        64-QAM      13   2       6        10    +0.25   none           30
-pair          2        16-QAM      13   1       2        25    +0.025  none           20
-pair          5        64-QAM      5    2       2        30    -0.01   none           5
-corners       6        64-QAM      13   2       6        30    -0.75   none           9
-corners       3        3 as QPSK   13   3       2        20    +0.75   none           30
-corners       0        64-QAM      13   2       6        40    +0.01   none           17
-corners       5        64-QAM      13   2       6        25    +0.02   0.08     3     41
-lead_zero     0        QPSK        13   2       2        30    +0.01   none           100
-lead_noise    0        QPSK        13   2       2        30    +0.01   none           100
-tail_zero     0        64-QAM      5    1       1        30    +0.01   none           9
-tail_noise20  0        64-QAM      5    1       1        30    +0.01   none           9
-tail_noise40  0        64-QAM      5    1       1        30    +0.01   none           9
-tail_awgn15   0        QPSK        13   2       2        15    +0.01   none           9
-tail_awgn10   0        QPSK        13   2       2        10    +0.01   none           9
-late_first    0        64-QAM      5    3       3        30    +0.01   none           9
-late_locked   0        64-QAM      5    3       3        30    +0.01   none           9
-weak40        0        QPSK        13   2       2        200   +0.01   none           9
-weak36_qam64  0        64-QAM      5    4       4        200   +0.01   none           9
-weak36_qam16  0        16-QAM      7    4       4        200   +0.01   none           9
-disable       2        QPSK        13   5       3        30    +0.01   none           0
-reset_reads   6        QPSK        13   2       2        30    +0.01   none           20
-noise_alone   3        16-QAM      7    0       0        note  note    none           0
-next98_qam16  3        16-QAM      7    3       3        30    +0.01   none           9
-next28_qam64  0        64-QAM      5    4       4        30    +0.01   none           9
-============  =======  ==========  ===  ======  =======  ====  ======  =======  ====  ======
+==============  =======  ==========  ===  ======  =======  ====  ======  =======  ====  ======
+case            channel  modulation  D    frames  packets  SNR   CFO     Doppler  K     offset
+==============  =======  ==========  ===  ======  =======  ====  ======  =======  ====  ======
+workload        0        QPSK        25   1       2        20    +0.02   0.01     12    13
+workload        1        16-QAM      13   2       4        25    -0.03   0.02     15    40
+workload        2        64-QAM      9    2       4        30    +0.01   none           7
+workload        3        64-QAM      5    4       4        30    -0.015  0.005    20    61
+workload        4        QPSK        13   2       2        20    +0.04   0.03     10    25
+workload        5        16-QAM      28   1       4        25    -0.02   none           0
+workload        6        64-QAM      13   2       6        30    +0.03   0.01     20    52
+workload        7        64-QAM      21   1       5        30    -0.04   none           33
+stopreset       0        64-QAM      5    4       4        30    +0.02   none           9
+stopreset8      0        64-QAM      9    1       2        30    +0.02   none           724
+stopreset8      1        64-QAM      13   1       3        30    -0.015  none           760
+stopreset8      2        16-QAM      13   1       2        25    +0.03   none           780
+stopreset8      3        QPSK        13   1       1        20    -0.03   none           740
+stopreset8      4        64-QAM      5    4       4        30    +0.01   none           0
+stopreset8      5        16-QAM      9    2       2        25    -0.02   none           10
+stopreset8      6        64-QAM      5    4       4        30    +0.025  none           30
+stopreset8      7        64-QAM      5    2       2        30    -0.01   none           718
+resets          5        64-QAM      5    10      10       30    +0.015  none           17
+aligned         0 to 7   64-QAM      9    1       2 each   30    note    none           16
+codeword_end    3        64-QAM      13   2       6        30    -0.02   0.002    20    9
+rs_errors       6        64-QAM      13   2       6        35    +0.01   none           9
+rs_errors       1        64-QAM      13   2       6        10    +0.25   none           30
+pair            2        16-QAM      13   1       2        25    +0.025  none           20
+pair            5        64-QAM      5    2       2        30    -0.01   none           5
+corners         6        64-QAM      13   2       6        30    -0.75   none           9
+corners         3        3 as QPSK   13   3       2        20    +0.75   none           30
+corners         0        64-QAM      13   2       6        40    +0.01   none           17
+corners         5        64-QAM      13   2       6        25    +0.02   0.08     3     41
+lead_zero       0        QPSK        13   2       2        30    +0.01   none           100
+lead_noise      0        QPSK        13   2       2        30    +0.01   none           100
+tail_zero       0        64-QAM      5    1       1        30    +0.01   none           9
+tail_noise20    0        64-QAM      5    1       1        30    +0.01   none           9
+tail_noise40    0        64-QAM      5    1       1        30    +0.01   none           9
+tail_awgn15     0        QPSK        13   2       2        15    +0.01   none           9
+tail_awgn10     0        QPSK        13   2       2        10    +0.01   none           9
+late_first      0        64-QAM      5    3       3        30    +0.01   none           9
+late_locked     0        64-QAM      5    3       3        30    +0.01   none           9
+weak40          0        QPSK        13   2       2        200   +0.01   none           9
+weak36_qam64    0        64-QAM      5    4       4        200   +0.01   none           9
+weak36_qam16    0        16-QAM      7    4       4        200   +0.01   none           9
+disable         2        QPSK        13   5       3        30    +0.01   none           0
+reset_reads     6        QPSK        13   2       2        30    +0.01   none           20
+noise_alone     3        16-QAM      7    0       0        note  note    none           0
+next98_qam16    3        16-QAM      7    3       3        30    +0.01   none           9
+next28_qam64    0        64-QAM      5    4       4        30    +0.01   none           9
+own_data_qam16  3        16-QAM      7    4       4        none  0       none           0
+own_data_qam64  3        64-QAM      5    3       3        none  0       none           0
+noise_lcg_a     3        16-QAM      7    0       0        note  note    none           0
+noise_lcg_b     3        16-QAM      7    0       0        note  note    none           0
+noise_lcg_c     3        16-QAM      7    0       0        note  note    none           0
+noise_lcg_a64   3        64-QAM      5    0       0        note  note    none           0
+step29_qam64    3        64-QAM      5    4       4        none  note    none           0
+==============  =======  ==========  ===  ======  =======  ====  ======  =======  ====  ======
 
 SNR is in dB, CFO and Doppler are fractions of the subcarrier spacing, and K
 is the Rician K-factor in dB. In ``aligned`` channel ``c`` has a CFO of
-0.01 (c - 3.5) of the spacing. ``noise_alone`` carries no signal, so it has
-neither SNR nor CFO.
+0.01 (c - 3.5) of the spacing. ``noise_alone`` and the ``noise_lcg`` cases
+carry no signal, so they have neither SNR nor CFO. In ``step29_qam64`` the
+first transmission has a CFO of +0.4 spacing and the second one -0.4. An SNR
+of none is given as ``NO_NOISE`` (infinite) and adds no noise at all.
 
 A case and its lanes can also take the options below in
 ``model/gen_cases.py``. The transmitter and channel side of each is described
@@ -287,16 +305,25 @@ option           scope  effect
                         receiver alone
 ``again``        lane   the closing S2 is followed by a gap of zero samples
                         and a second transmission, given as (gap, frames,
-                        level), with its own closing S1 and S2
+                        level), with its own closing S1 and S2, or as (gap,
+                        frames, level, CFO, seed) with its own CFO and
+                        transmitter seed
 ``lcg``          lane   the uniform noise of the lead and the tail comes
                         from the 64-bit congruential generator, started at
                         this state
+``payloads``     lane   the payloads of the first transmission, 50 bytes
+                        in hexadecimal for each codeword in order
+``plan_seed``    lane   the transmitter seed of the first transmission, in
+                        place of 16 times the case seed plus the channel
 ===============  =====  ===================================================
 
 A lane of no frames sends nothing, not even a closing S1 and S2, and carries
 only its tail (``noise_lane`` in the generator). A second transmission
 passes the channel on its own, at its own level and with the lane's SNR and
-CFO, and continues the lane's sequence numbers and frame count.
+CFO unless ``again`` gives its own CFO, and continues the lane's sequence
+numbers and frame count. The frequency offset of either transmission turns
+with the sample number of the channel, counted from the channel's first
+sample.
 
 Frames and data symbols are counted from 0 within a lane. A lane's
 modulation is the value written to ``CHCFG``, and the transmitter sends code
@@ -538,3 +565,63 @@ both transmissions in order with ``tuser`` clear, and no other packet. The
 second transmission of ``next98_qam16`` has a data-symbol rms of 200 LSB,
 well above the 32 LSB from which :doc:`../interface` has every frame
 delivered.
+
+own_data_qam16 and own_data_qam64
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channel 3 is enabled alone and has every slot. From its first sample it
+sends one transmission of one codeword a frame, its closing S1 and S2 and
+then 300 zero samples, with no noise and no frequency offset. The payloads
+are given in ``model/gen_cases.py`` (``OWN_DATA_QAM16`` and
+``OWN_DATA_QAM64``). They were chosen so that the detector of release 3.4
+falls within the data symbols of frame 1, while the channel is locked.
+
+==============  ==========  ==  ======  =======  ===============
+case            modulation  D   frames  samples  fall in 3.4
+==============  ==========  ==  ======  =======  ===============
+own_data_qam16  16-QAM      7   4       2,850    1,237 (data 5)
+own_data_qam64  64-QAM      5   3       1,725    937 (data 3)
+==============  ==========  ==  ======  =======  ===============
+
+The sample count is that of the transmission with its closing S1 and S2.
+Samples 1,200 and 1,237 of ``own_data_qam16`` are (90, -405) and
+(324, -666), and samples 900 and 937 of ``own_data_qam64`` are (25, 79) and
+(-45, 387), which identify the payloads. In ``model/psync.py`` of release
+3.4 the fall is taken as a new lock, and the S2 of frame 2 (sample 1,500 or
+1,205) as another, so the codeword of frame 1 is lost. The channel must
+deliver every codeword in order with ``tuser`` clear and no other packet,
+with ``DECODED`` equal to the number of frames and ``FAILED`` zero.
+
+noise_lcg_a, noise_lcg_b, noise_lcg_c and noise_lcg_a64
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channel 3 is enabled alone, has every slot and carries uniform noise from
+the generator of ``noise_alone``, stepped for I and then Q of each sample,
+each step giving ``((x >> 33) mod (2k + 1)) - k``. The stream ends after the
+noise. The starting states were chosen because the detector of release 3.4
+locks on them.
+
+=============  ==========  ==  ==  =========  =======  ============
+case           modulation  D   k   first x    samples  lock in 3.4
+=============  ==========  ==  ==  =========  =======  ============
+noise_lcg_a    16-QAM      7   24  136812     2,000    403
+noise_lcg_b    16-QAM      7   24  25643      5,200    3,599
+noise_lcg_c    16-QAM      7   32  141208     7,200    5,612
+noise_lcg_a64  64-QAM      5   24  136812     2,000    403
+=============  ==========  ==  ==  =========  =======  ============
+
+The lock is given as the sample of ``model/psync.py`` at which it is taken.
+The channel must deliver no packet, and ``DECODED`` and ``FAILED`` must stay
+zero.
+
+step29_qam64
+~~~~~~~~~~~~
+
+Channel 3 is enabled alone, has every slot and sends two transmissions of
+two 64-QAM frames (D = 5) without noise, each frame with one codeword and
+each transmission with its closing S1 and S2. The first starts at sample 0
+with transmitter seed 1, a level of 1.1 (440 LSB) and a CFO of +0.4 spacing.
+The second follows 29 zero samples after the first one's closing S2, at
+sample 1,229, with seed 2, the same level and a CFO of -0.4 spacing, and
+continues with sequence numbers 2 and 3. The channel must deliver the four
+codewords in order with ``tuser`` clear, and no other packet.

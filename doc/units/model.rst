@@ -75,10 +75,10 @@ Transmitter
 
 Every codeword starts as a payload of 50 bytes: the channel number, the low
 eight bits of the sequence number of the codeword within its channel, and 48
-pseudo-random bytes. The payload is encoded to 60 bytes, split into four
-blocks of 15 bytes, and each block is encoded with its eight tail bits and
-interleaved on its own. The 512 pairs of a codeword follow those of the
-previous codeword.
+pseudo-random bytes. A lane can give its payloads instead. The payload is
+encoded to 60 bytes, split into four blocks of 15 bytes, and each block is
+encoded with its eight tail bits and interleaved on its own. The 512 pairs of
+a codeword follow those of the previous codeword.
 
 A frame carries as many whole codewords as fit into its ``D`` data symbols
 (``D`` x 42 x ``m`` pairs, with ``m`` = 1, 2 or 3 for QPSK, 16-QAM and
@@ -166,8 +166,11 @@ Doppler and offset are given per sample of the channel, not per second, so the
 same case is valid whether a channel has every slot or every eighth one.
 
 A lane with a second transmission passes each transmission through these
-steps on its own, the second at its own level, and the samples between the
-first one's closing S2 and the second one's S1 are zeros.
+steps on its own, the second at its own level and, where the lane gives one,
+its own frequency offset, and the samples between the first one's closing S2
+and the second one's S1 are zeros. The phase of the offset counts from the
+channel's first sample, not from the transmission's. A lane without noise
+has an SNR of infinity.
 
 The channels are then placed into slots. In the shared stream each of the
 eight channels has every eighth slot, in tag order. In the full-rate stream
