@@ -113,16 +113,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stopreset +then=stopreset8",
-      "+test=reset_alone +then=reset_reads+tail_awgn15+tail_awgn10",
-      "+test=aligned +then=lead_zero+lead_noise",
+      "+test=reset_alone +then=reset_reads+tail_awgn15+tail_awgn10+noise_lcg_a+noise_lcg_b",
+      "+test=aligned +then=lead_zero+lead_noise+noise_lcg_c+noise_lcg_a64",
       "+test=codeword_end +then=corners",
-      "+test=rs_errors +then=tail_zero+tail_noise20+tail_noise40",
-      "+test=stops +then=late_first+late_locked+weak36_qam16+next28_qam64",
+      "+test=rs_errors +then=tail_zero+tail_noise20+tail_noise40+own_data_qam16",
+      "+test=stops +then=late_first+late_locked+weak36_qam16+next28_qam64+step29_qam64",
       "+test=stop_reset_order +then=smp_reset8",
       "+test=copyout +then=rec_lost",
       "+test=gap +then=restart_edge+noise_alone",
       "+test=backpressure +then=disable",
-      "+test=registers +then=weak40+weak36_qam64+next98_qam16"
+      "+test=registers +then=weak40+weak36_qam64+next98_qam16+own_data_qam64"
     ]
   },
   "spec": "doc/specification.rst",

@@ -165,171 +165,193 @@ the activity window for power.
 Runs
 ----
 
-=====================  ============  ===========================================================  ==========
-run                    case          drives and checks                                            covers
-=====================  ============  ===========================================================  ==========
-``workload``           workload      eight channels, random ``tready``; every packet in order,     throughput
-                                     ``DECODED``, ``FAILED``, no drop, no loss, one gap (the
-                                     first sample); then the throughput figure
-``stopreset``          stopreset     each domain stopped, reset and restarted twice within         DR4
-                                     50,000 core cycles at either period: in frames 1 and 3
-                                     ``rec`` and then ``cfg`` (with the configuration written
-                                     again) in the data, then ``core`` and ``smp`` together
-                                     while the frame's packet is held at beat 5; ``GAPS``
-                                     unchanged across each ``rec`` round; packets 0 and 2
-                                     must arrive, 1 and 3 may be lost; after the last round
-                                     channel 0 locks again on the closing synchronization
-                                     symbols and ``GAPS`` reads 1
-``stopreset8``         stopreset8    eight channels from QPSK to 64-QAM, random ``tready``; each   DR4
-                                     domain stopped, reset and restarted twice, and a ``core``
-                                     stop that fills the sample FIFO; ``GAPS`` and ``LOST``
-                                     after each round; every packet delivered and equal, cut
-                                     with its taken beats equal, or lost as a rule allows;
-                                     runs after ``stopreset`` in the same simulation (see
-                                     :doc:`stop_reset_restart`)
-``smp_reset8``         stopreset8    the load of ``stopreset8``; ``smp`` reset alone twice while    DR4
-                                     ``core``, ``cfg`` and ``rec`` run; ``GAPS`` one up and
-                                     ``LOST`` and ``DECODED`` kept after each round; the
-                                     one-sided flush of the sample FIFO seen by the FIFO
-                                     monitor where it is bound; every packet delivered and
-                                     equal or lost as the ``smp`` rule allows, the lost ones
-                                     named; runs after ``stop_reset_order`` in the same
-                                     simulation
-``reset_alone``        resets        each reset alone in mid-traffic (``cfg``, ``rec`` while a     DR8
-                                     packet is in progress, ``smp``, ``core``), then in the
-                                     first cycle a write and a read of ``IRQ_ENABLE`` together
-                                     and ``tready`` high, with a sample after ``cfg`` and
-                                     ``rec``; the write is taken within six ``cfg`` cycles
-                                     (exactly five after the ``cfg`` reset) and the read
-                                     returns its value; ``CHCFG`` returns to 0x00001001 after
-                                     ``cfg``, which drops no lock; across the ``smp`` and
-                                     ``core`` resets no sample from the fall of the reset input,
-                                     then one sampled at the 12th ``smp_clk`` edge after its
-                                     rise and none for 24 cycles, while the slots are skipped;
-                                     ``GAPS`` must then have risen by one (to 1 after ``core``),
-                                     and is still one up after ``smp`` once lock drops;
-                                     ``LOCK`` and ``DECODED`` read zero during ``core`` reset;
-                                     output resumes
-``aligned``            aligned       eight symbol-aligned channels at 64-QAM; every packet,        DR1, DR2
-                                     no drop, no loss, one gap
-``codeword_end``       codeword_end  one channel at full rate through symbols that end and         DR3
-                                     open codewords; every packet, no drop, no loss
-``rs_errors``          rs_errors     five corrupted bytes corrected, six uncorrectable with         RS
-                                     ``tuser``, and a noisy lane at 10 dB and CFO +0.25 whose
-                                     packets come from the bit-accurate chain; ``EVENTS[1]``
-                                     set and cleared
-``pair``               pair          channels 2 and 5 alternating at 2.5 MS/s, with empty         stream
-                                     slots; every packet, no drop, no loss, one gap
-``corners``            corners       four channels in turn, described below; every packet, no     mutant 22
-                                     drop, no loss, one gap; the lock of channel 3 falls while
-                                     its stream goes on and rises again at its next frame, seen
-                                     on ``status_lock``, ``LOCK`` and ``EVENTS[0]``;
-                                     ``EVENTS[1]`` set; runs after ``codeword_end`` in the
-                                     same simulation
-``stops``              stopreset     ``cfg`` stop requested at twelve offsets across a read and     DR5
-                                     a write, each completing once with the right value; a
-                                     response presented before the stop and taken while held;
-                                     ``rec`` stop with beat 5 stalled, taken while held, then no
-                                     beat until restart; a 120-cycle ``core`` stop loses no
-                                     sample; an ``smp`` stop in the stream adds one gap and
-                                     drops lock
-``stop_reset_order``   stopreset     in every domain a stop then a reset while held, and a          DR6, DR7
-                                     reset then a stop during it; ``smp`` and ``rec`` also with
-                                     their source clock stopped while held and reset; ``CHCFG``
-                                     defaults after a ``cfg`` reset while stopped; ``core`` and
-                                     ``rec`` resets in three orders; output resumes
-``copyout``            resets        ``core`` reset while a packet is stalled at beat 5, after      DR7
-                                     which that packet completes and matches; ``rec`` reset
-                                     while the next codeword waits behind a stalled packet
-                                     adds two to ``LOST``, one for the stalled packet and one
-                                     for the codeword being copied; output resumes
-``rec_lost``           stopreset8    the load of ``stopreset8``; eleven ``rec`` resets with a       LOST
-                                     whole packet behind the port, a whole packet and the port
-                                     idle, a copy in progress, an early cut, the last beat
-                                     presented, and a cut with a whole packet and a copy
-                                     behind, at two phases; ``LOST`` checked exactly after
-                                     each, ``DECODED`` equal to the packets delivered whole
-                                     plus ``LOST`` at the end; runs after ``copyout`` in the
-                                     same simulation
-``gap``                stopreset     an ``smp`` stop with the stream paused (no sample lost)        gap
-                                     adds one gap, sets ``EVENTS[2]`` and ``EVENTS[0]`` and
-                                     drops lock; a 600-cycle ``core`` stop overflows the FIFO
-                                     and adds one gap; ``irq`` follows ``EVENTS[2]``
-``restart_edge``       resets        ``smp`` stop, ``smp`` stop with a reset while held,           interface
-                                     ``core`` stop that overfills the sample FIFO and ``core``
-                                     stop with a reset while held, each at two phases of the
-                                     clocks; one sample at the 12th ``smp_clk`` edge after the
-                                     acknowledge falls must be taken (``GAPS`` one up), then
-                                     earlier edges until one is dropped; runs after ``gap``
-                                     in the same simulation
-``backpressure``       aligned       ``tready`` low until ``DROPPED`` rises; ``EVENTS[3]`` and      drop
-                                     ``irq``; the queued packets then match in order
-``registers``          stopreset     reset values, bits 1:0 of the address ignored, SLVERR and      interface
-                                     zero for unmapped addresses with no effect, read-only
-                                     writes ignored, byte strobes, address and data in either
-                                     order, a read presented with a write or behind half of
-                                     one returns the written value; traffic with no packet
-                                     lost across a ``cfg`` reset alone; a write of 0 to
-                                     ``EVENTS`` clears nothing; a clear
-                                     written while ``core`` is stopped, and one accepted as
-                                     ``cfg`` stops (six offsets), each acts exactly once;
-                                     ``CHCFG`` defaults after a ``cfg`` reset while stopped
-``lead_zero``          lead_zero     channel 0 at full rate after 100 samples of zeros; both      psync
-                                     packets with ``tuser`` clear, ``DECODED``, ``FAILED`` 0,
-                                     no drop, no loss, one gap
-``lead_noise``         lead_noise    the same after 100 samples of uniform noise of +-4 LSB       psync
-``tail_zero``          tail_zero     channel 0 at full rate, one frame and the closing            psync
-                                     synchronization symbols, then 900 samples of zeros; one
-                                     packet, ``LOCK[0]`` low at the end of the stream, and
-                                     50 us later ``DECODED`` 1, ``FAILED`` 0, ``EVENTS[1]``
-                                     and ``EVENTS[3]`` clear with ``IRQ_ENABLE`` at 0xA,
-                                     and ``irq`` low once ``EVENTS[0]`` and ``EVENTS[2]``
-                                     are cleared
-``tail_noise20``       tail_noise20  the same with uniform noise of +-20 LSB in the tail           psync
-``tail_noise40``       tail_noise40  the same with uniform noise of +-40 LSB in the tail           psync
-``tail_awgn15``        tail_awgn15   channel 0 at full rate, two QPSK frames at 15 dB and the     psync
-                                     closing synchronization symbols, then 1,275 more samples
-                                     of the same noise, with ``IRQ_ENABLE`` at 0xF; both
-                                     packets and the checks of ``tail_zero``, with ``DECODED`` 2
-``tail_awgn10``        tail_awgn10   the same at 10 dB                                            psync
-``late_first``         late_first    channel 0 at full rate, three frames, the high run of the      psync
-                                     detector ending 17 samples into data symbol 0 at the first
-                                     S2; every packet, no drop, no loss, one gap
-``late_locked``        late_locked   the same with the run ending 15 samples into data symbol 0    psync
-                                     at the S2 of frame 1, while the channel is locked
-``weak40``             weak40        channel 0 at full rate without noise, two QPSK frames at a   psync
-                                     data-symbol rms of 40 LSB; every packet with ``tuser``
-                                     clear, ``DECODED``, ``FAILED`` 0, no drop, no loss, one gap
-``weak36_qam64``       weak36_qam64  the same with four 64-QAM frames at 36 LSB                   psync
-``weak36_qam16``       weak36_qam16  the same with four 16-QAM frames at 36 LSB                   psync
-``disable``            disable       channel 2 at full rate; ``CHCFG[2]`` written with enable 0    interface
-                                     at sample 160 of frame 0, 800 of frame 2 and 1200 of frame
-                                     4, and with enable 1 again at sample 400 of the frame
-                                     that follows; the lock holds to the next S2, is low 150
-                                     samples after its start and stays low while the channel
-                                     is disabled; the packets of frames 0, 2 and 4 and no others
-``noise_alone``        noise_alone   channel 3 at full rate with 12,000 samples of uniform noise   psync
-                                     of +-64 LSB and no transmission, ``IRQ_ENABLE`` at 0; no
-                                     packet, ``LOCK[3]`` low at the end of the stream, and 50 us
-                                     later ``DECODED`` and ``FAILED`` 0 and ``EVENTS[1]`` and
-                                     ``EVENTS[3]`` clear
-``next98_qam16``       next98_qam16  channel 3 at full rate, one 16-QAM frame and its closing      psync
-                                     synchronization symbols, 98 zero samples, then two frames
-                                     at half the level; every packet in order with ``tuser``
-                                     clear, ``DECODED`` 3, ``FAILED`` 0, no drop, no loss, one
-                                     gap
-``next28_qam64``       next28_qam64  the same with two transmissions of two 64-QAM frames, the     psync
-                                     second 28 samples after the first one's closing S2
-``reset_reads``        reset_reads   channel 6 at full rate; after the first packet (``LOCK``,      interface
-                                     ``EVENTS`` 0x5, ``DECODED`` 1, ``GAPS`` 1) a ``core``
-                                     reset asserted while ``core`` is stopped, with ``LOCK``,
-                                     ``EVENTS``, ``IRQ_STATUS`` and the six counters read 1 us
-                                     later; after the lock on the closing synchronization
-                                     symbols a ``core`` reset with the clock running, falling
-                                     after the ``core_clk`` edge in the middle of a ``cfg_clk``
-                                     cycle, with the same reads taken from the second
-                                     ``cfg_clk`` edge after the fall; every read zero with OKAY
-=====================  ============  ===========================================================  ==========
+=====================  ==============  ===========================================================  ==========
+run                    case            drives and checks                                            covers
+=====================  ==============  ===========================================================  ==========
+``workload``           workload        eight channels, random ``tready``; every packet in order,     throughput
+                                       ``DECODED``, ``FAILED``, no drop, no loss, one gap (the
+                                       first sample); then the throughput figure
+``stopreset``          stopreset       each domain stopped, reset and restarted twice within         DR4
+                                       50,000 core cycles at either period: in frames 1 and 3
+                                       ``rec`` and then ``cfg`` (with the configuration written
+                                       again) in the data, then ``core`` and ``smp`` together
+                                       while the frame's packet is held at beat 5; ``GAPS``
+                                       unchanged across each ``rec`` round; packets 0 and 2
+                                       must arrive, 1 and 3 may be lost; after the last round
+                                       channel 0 locks again on the closing synchronization
+                                       symbols and ``GAPS`` reads 1
+``stopreset8``         stopreset8      eight channels from QPSK to 64-QAM, random ``tready``; each   DR4
+                                       domain stopped, reset and restarted twice, and a ``core``
+                                       stop that fills the sample FIFO; ``GAPS`` and ``LOST``
+                                       after each round; every packet delivered and equal, cut
+                                       with its taken beats equal, or lost as a rule allows;
+                                       runs after ``stopreset`` in the same simulation (see
+                                       :doc:`stop_reset_restart`)
+``smp_reset8``         stopreset8      the load of ``stopreset8``; ``smp`` reset alone twice while    DR4
+                                       ``core``, ``cfg`` and ``rec`` run; ``GAPS`` one up and
+                                       ``LOST`` and ``DECODED`` kept after each round; the
+                                       one-sided flush of the sample FIFO seen by the FIFO
+                                       monitor where it is bound; every packet delivered and
+                                       equal or lost as the ``smp`` rule allows, the lost ones
+                                       named; runs after ``stop_reset_order`` in the same
+                                       simulation
+``reset_alone``        resets          each reset alone in mid-traffic (``cfg``, ``rec`` while a     DR8
+                                       packet is in progress, ``smp``, ``core``), then in the
+                                       first cycle a write and a read of ``IRQ_ENABLE`` together
+                                       and ``tready`` high, with a sample after ``cfg`` and
+                                       ``rec``; the write is taken within six ``cfg`` cycles
+                                       (exactly five after the ``cfg`` reset) and the read
+                                       returns its value; ``CHCFG`` returns to 0x00001001 after
+                                       ``cfg``, which drops no lock; across the ``smp`` and
+                                       ``core`` resets no sample from the fall of the reset input,
+                                       then one sampled at the 12th ``smp_clk`` edge after its
+                                       rise and none for 24 cycles, while the slots are skipped;
+                                       ``GAPS`` must then have risen by one (to 1 after ``core``),
+                                       and is still one up after ``smp`` once lock drops;
+                                       ``LOCK`` and ``DECODED`` read zero during ``core`` reset;
+                                       output resumes
+``aligned``            aligned         eight symbol-aligned channels at 64-QAM; every packet,        DR1, DR2
+                                       no drop, no loss, one gap
+``codeword_end``       codeword_end    one channel at full rate through symbols that end and         DR3
+                                       open codewords; every packet, no drop, no loss
+``rs_errors``          rs_errors       five corrupted bytes corrected, six uncorrectable with         RS
+                                       ``tuser``, and a noisy lane at 10 dB and CFO +0.25 whose
+                                       packets come from the bit-accurate chain; ``EVENTS[1]``
+                                       set and cleared
+``pair``               pair            channels 2 and 5 alternating at 2.5 MS/s, with empty         stream
+                                       slots; every packet, no drop, no loss, one gap
+``corners``            corners         four channels in turn, described below; every packet, no     mutant 22
+                                       drop, no loss, one gap; the lock of channel 3 falls while
+                                       its stream goes on and rises again at its next frame, seen
+                                       on ``status_lock``, ``LOCK`` and ``EVENTS[0]``;
+                                       ``EVENTS[1]`` set; runs after ``codeword_end`` in the
+                                       same simulation
+``stops``              stopreset       ``cfg`` stop requested at twelve offsets across a read and     DR5
+                                       a write, each completing once with the right value; a
+                                       response presented before the stop and taken while held;
+                                       ``rec`` stop with beat 5 stalled, taken while held, then no
+                                       beat until restart; a 120-cycle ``core`` stop loses no
+                                       sample; an ``smp`` stop in the stream adds one gap and
+                                       drops lock
+``stop_reset_order``   stopreset       in every domain a stop then a reset while held, and a          DR6, DR7
+                                       reset then a stop during it; ``smp`` and ``rec`` also with
+                                       their source clock stopped while held and reset; ``CHCFG``
+                                       defaults after a ``cfg`` reset while stopped; ``core`` and
+                                       ``rec`` resets in three orders; output resumes
+``copyout``            resets          ``core`` reset while a packet is stalled at beat 5, after      DR7
+                                       which that packet completes and matches; ``rec`` reset
+                                       while the next codeword waits behind a stalled packet
+                                       adds two to ``LOST``, one for the stalled packet and one
+                                       for the codeword being copied; output resumes
+``rec_lost``           stopreset8      the load of ``stopreset8``; eleven ``rec`` resets with a       LOST
+                                       whole packet behind the port, a whole packet and the port
+                                       idle, a copy in progress, an early cut, the last beat
+                                       presented, and a cut with a whole packet and a copy
+                                       behind, at two phases; ``LOST`` checked exactly after
+                                       each, ``DECODED`` equal to the packets delivered whole
+                                       plus ``LOST`` at the end; runs after ``copyout`` in the
+                                       same simulation
+``gap``                stopreset       an ``smp`` stop with the stream paused (no sample lost)        gap
+                                       adds one gap, sets ``EVENTS[2]`` and ``EVENTS[0]`` and
+                                       drops lock; a 600-cycle ``core`` stop overflows the FIFO
+                                       and adds one gap; ``irq`` follows ``EVENTS[2]``
+``restart_edge``       resets          ``smp`` stop, ``smp`` stop with a reset while held,           interface
+                                       ``core`` stop that overfills the sample FIFO and ``core``
+                                       stop with a reset while held, each at two phases of the
+                                       clocks; one sample at the 12th ``smp_clk`` edge after the
+                                       acknowledge falls must be taken (``GAPS`` one up), then
+                                       earlier edges until one is dropped; runs after ``gap``
+                                       in the same simulation
+``backpressure``       aligned         ``tready`` low until ``DROPPED`` rises; ``EVENTS[3]`` and      drop
+                                       ``irq``; the queued packets then match in order
+``registers``          stopreset       reset values, bits 1:0 of the address ignored, SLVERR and      interface
+                                       zero for unmapped addresses with no effect, read-only
+                                       writes ignored, byte strobes, address and data in either
+                                       order, a read presented with a write or behind half of
+                                       one returns the written value; traffic with no packet
+                                       lost across a ``cfg`` reset alone; a write of 0 to
+                                       ``EVENTS`` clears nothing; a clear
+                                       written while ``core`` is stopped, and one accepted as
+                                       ``cfg`` stops (six offsets), each acts exactly once;
+                                       ``CHCFG`` defaults after a ``cfg`` reset while stopped
+``lead_zero``          lead_zero       channel 0 at full rate after 100 samples of zeros; both      psync
+                                       packets with ``tuser`` clear, ``DECODED``, ``FAILED`` 0,
+                                       no drop, no loss, one gap
+``lead_noise``         lead_noise      the same after 100 samples of uniform noise of +-4 LSB       psync
+``tail_zero``          tail_zero       channel 0 at full rate, one frame and the closing            psync
+                                       synchronization symbols, then 900 samples of zeros; one
+                                       packet, ``LOCK[0]`` low at the end of the stream, and
+                                       50 us later ``DECODED`` 1, ``FAILED`` 0, ``EVENTS[1]``
+                                       and ``EVENTS[3]`` clear with ``IRQ_ENABLE`` at 0xA,
+                                       and ``irq`` low once ``EVENTS[0]`` and ``EVENTS[2]``
+                                       are cleared
+``tail_noise20``       tail_noise20    the same with uniform noise of +-20 LSB in the tail           psync
+``tail_noise40``       tail_noise40    the same with uniform noise of +-40 LSB in the tail           psync
+``tail_awgn15``        tail_awgn15     channel 0 at full rate, two QPSK frames at 15 dB and the     psync
+                                       closing synchronization symbols, then 1,275 more samples
+                                       of the same noise, with ``IRQ_ENABLE`` at 0xF; both
+                                       packets and the checks of ``tail_zero``, with ``DECODED`` 2
+``tail_awgn10``        tail_awgn10     the same at 10 dB                                            psync
+``late_first``         late_first      channel 0 at full rate, three frames, the high run of the      psync
+                                       detector ending 17 samples into data symbol 0 at the first
+                                       S2; every packet, no drop, no loss, one gap
+``late_locked``        late_locked     the same with the run ending 15 samples into data symbol 0    psync
+                                       at the S2 of frame 1, while the channel is locked
+``weak40``             weak40          channel 0 at full rate without noise, two QPSK frames at a   psync
+                                       data-symbol rms of 40 LSB; every packet with ``tuser``
+                                       clear, ``DECODED``, ``FAILED`` 0, no drop, no loss, one gap
+``weak36_qam64``       weak36_qam64    the same with four 64-QAM frames at 36 LSB                   psync
+``weak36_qam16``       weak36_qam16    the same with four 16-QAM frames at 36 LSB                   psync
+``disable``            disable         channel 2 at full rate; ``CHCFG[2]`` written with enable 0    interface
+                                       at sample 160 of frame 0, 800 of frame 2 and 1200 of frame
+                                       4, and with enable 1 again at sample 400 of the frame
+                                       that follows; the lock holds to the next S2, is low 150
+                                       samples after its start and stays low while the channel
+                                       is disabled; the packets of frames 0, 2 and 4 and no others
+``noise_alone``        noise_alone     channel 3 at full rate with 12,000 samples of uniform noise   psync
+                                       of +-64 LSB and no transmission, ``IRQ_ENABLE`` at 0; no
+                                       packet, ``LOCK[3]`` low at the end of the stream, and 50 us
+                                       later ``DECODED`` and ``FAILED`` 0 and ``EVENTS[1]`` and
+                                       ``EVENTS[3]`` clear
+``next98_qam16``       next98_qam16    channel 3 at full rate, one 16-QAM frame and its closing      psync
+                                       synchronization symbols, 98 zero samples, then two frames
+                                       at half the level; every packet in order with ``tuser``
+                                       clear, ``DECODED`` 3, ``FAILED`` 0, no drop, no loss, one
+                                       gap
+``next28_qam64``       next28_qam64    the same with two transmissions of two 64-QAM frames, the     psync
+                                       second 28 samples after the first one's closing S2
+``own_data_qam16``     own_data_qam16  channel 3 alone at full rate, four 16-QAM frames of one      psync
+                                       codeword without noise, whose data symbols make the
+                                       detector of release 3.4 fall in frame 1, and the closing
+                                       synchronization symbols, then 300 zero samples, with
+                                       ``IRQ_ENABLE`` at 0; every packet in order with ``tuser``
+                                       clear, ``LOCK[3]`` low at the end of the stream, and 50 us
+                                       later ``DECODED`` 4, ``FAILED`` 0 and ``EVENTS[1]`` and
+                                       ``EVENTS[3]`` clear
+``own_data_qam64``     own_data_qam64  the same with three 64-QAM frames and ``DECODED`` 3          psync
+``noise_lcg_a``        noise_lcg_a     channel 3 at full rate with 2,000 samples of uniform noise   psync
+                                       of +-24 LSB on which the detector of release 3.4 locks at
+                                       sample 403, and the checks of ``noise_alone``
+``noise_lcg_b``        noise_lcg_b     the same with 5,200 samples and a lock at sample 3,599       psync
+``noise_lcg_c``        noise_lcg_c     the same with 7,200 samples of +-32 LSB and a lock at        psync
+                                       sample 5,612
+``noise_lcg_a64``      noise_lcg_a64   the noise of ``noise_lcg_a`` with channel 3 set to 64-QAM    psync
+                                       and a frame length of 5
+``step29_qam64``       step29_qam64    channel 3 alone at full rate, two transmissions of two       psync
+                                       64-QAM frames without noise, at +0.4 and -0.4 spacing, the
+                                       second 29 samples after the first one's closing S2; every
+                                       packet in order with ``tuser`` clear, ``DECODED`` 4,
+                                       ``FAILED`` 0, no drop, no loss, one gap
+``reset_reads``        reset_reads     channel 6 at full rate; after the first packet (``LOCK``,      interface
+                                       ``EVENTS`` 0x5, ``DECODED`` 1, ``GAPS`` 1) a ``core``
+                                       reset asserted while ``core`` is stopped, with ``LOCK``,
+                                       ``EVENTS``, ``IRQ_STATUS`` and the six counters read 1 us
+                                       later; after the lock on the closing synchronization
+                                       symbols a ``core`` reset with the clock running, falling
+                                       after the ``core_clk`` edge in the middle of a ``cfg_clk``
+                                       cycle, with the same reads taken from the second
+                                       ``cfg_clk`` edge after the fall; every read zero with OKAY
+=====================  ==============  ===========================================================  ==========
 
 ``rec`` reset during copy-out assumes that the copier writes words as the
 stream FIFO frees them, which ``sf_wr_ready`` in :doc:`specification` implies.
@@ -341,21 +363,23 @@ packet is therefore decoded after the last round, and the lock on the closing
 synchronization symbols is what shows that the receiver takes samples again
 (see :doc:`stop_reset_restart`).
 
-Sign-off takes at most twelve runs, so ``corners`` follows ``codeword_end``
-in one simulation, chosen by ``+test=codeword_end +then=corners``, and in the
+Sign-off takes at most twelve runs, so ``corners`` follows ``codeword_end`` in
+one simulation, chosen by ``+test=codeword_end +then=corners``, and in the
 same way ``stopreset8`` follows ``stopreset``, ``smp_reset8`` follows
 ``stop_reset_order`` and ``rec_lost`` follows ``copyout``. Several runs can
-follow, joined by ``+``: ``lead_zero`` and ``lead_noise`` follow ``aligned``
-(``+test=aligned +then=lead_zero+lead_noise``), ``tail_zero``,
-``tail_noise20`` and ``tail_noise40`` follow ``rs_errors``, ``late_first``,
-``late_locked``, ``weak36_qam16`` and ``next28_qam64`` follow ``stops``,
-``disable`` follows ``backpressure``, ``reset_reads``, ``tail_awgn15`` and
-``tail_awgn10`` follow ``reset_alone``, ``restart_edge`` and ``noise_alone``
-follow ``gap``, and ``weak40``, ``weak36_qam64`` and ``next98_qam16`` follow
-``registers``. Once a run has made its checks, the bench applies another
-power-on reset, loads the next run's case, releases a stream that the run
-left withheld and counts its cycles and packets from zero, and the
-watchdog limit applies to each case on its own.
+follow, joined by ``+``: ``lead_zero``, ``lead_noise``, ``noise_lcg_c`` and
+``noise_lcg_a64`` follow ``aligned``
+(``+test=aligned +then=lead_zero+lead_noise+noise_lcg_c+noise_lcg_a64``),
+``tail_zero``, ``tail_noise20``, ``tail_noise40`` and ``own_data_qam16``
+follow ``rs_errors``, ``late_first``, ``late_locked``, ``weak36_qam16``,
+``next28_qam64`` and ``step29_qam64`` follow ``stops``, ``disable`` follows
+``backpressure``, ``reset_reads``, ``tail_awgn15``, ``tail_awgn10``,
+``noise_lcg_a`` and ``noise_lcg_b`` follow ``reset_alone``, ``restart_edge``
+and ``noise_alone`` follow ``gap``, and ``weak40``, ``weak36_qam64``,
+``next98_qam16`` and ``own_data_qam64`` follow ``registers``. Once a run has
+made its checks, the bench applies another power-on reset, loads the next
+run's case, releases a stream that the run left withheld and counts its cycles
+and packets from zero, and the watchdog limit applies to each case on its own.
 
 The case ``corners`` gathers conditions that no other case produces. Its four
 channels take the slots in turn, 1.25 MS/s each.
@@ -394,7 +418,7 @@ reset input rises, at which the write is presented. A ``cfg`` reset ends at
 the fifth edge, where the readies rise, so the write must be taken at the
 sixth edge, 5 cycles after the first. Every strict run (``workload``,
 ``aligned``, ``codeword_end``, ``rs_errors``, ``pair``, ``corners`` and the
-runs added after them, from ``lead_zero`` to ``next28_qam64``) also compares
+runs added after them, from ``lead_zero`` to ``step29_qam64``) also compares
 ``DECODED``, ``CORRECTED`` and ``FAILED`` with ``counters.hex`` of its case.
 After a reset of another domain the ``cfg`` port is not reset, and the limit
 of six cycles is kept as a bound.
@@ -758,6 +782,37 @@ the period of its grade in r29, and every entry ended in ``BENCH PASS`` at
 12 ns for the 83.3 MHz grade and at 10 ns for the 100 MHz grade, with the
 cycles of the four-state runs. The cycles of every run at both periods are
 given in :doc:`stop_reset_restart`.
+
+The runs from ``own_data_qam16`` to ``step29_qam64`` were added after
+release 3.4 for three faults of its preamble synchronizer, and they fail on
+its RTL. Sign-off's bench was run with them at 12 ns and at 10 ns, and each
+new run was also run alone in the four-state simulator at both periods. The
+misses were the same in all four, and every other run of the chains that
+they join passed. In the four-state simulator at 12 ns, on a copy of the
+bench that is not kept, ``LOCK[3]`` rose and fell four samples after
+``model/psync.py`` locks from its search and loses lock.
+
+==================  =============================================================
+run                 misses on release 3.4
+==================  =============================================================
+``own_data_qam16``  packets 1 and 2 carry the data of codewords 2 and 3 (word 0
+                    97be597d for 6a3f8da4), packet 3 never comes, ``DECODED`` 3
+``own_data_qam64``  packet 1 carries the data of codeword 2 (word 0 0a39305f for
+                    06480244), packet 2 never comes, ``DECODED`` 2
+``noise_lcg_a``     an unexpected packet on channel 3 (sequence byte 247),
+                    ``DECODED`` 1, ``FAILED`` 1, ``EVENTS`` 0x7
+``noise_lcg_b``     the same with sequence byte 210
+``noise_lcg_c``     the same with sequence byte 127
+``noise_lcg_a64``   the same with sequence byte 147
+``step29_qam64``    packet 2 with ``tuser`` 1 and word 0 1b79fddc for 42d60203,
+                    ``FAILED`` 1
+==================  =============================================================
+
+With the new runs the twelve entries took 97 s of simulation at 12 ns and
+112 s at 10 ns in sign-off, against 77 s at 12 ns before. Run from the same
+build four at a time, no entry took more than 10 s. The two ``own_data``
+runs wait out the 2.4 ms bound for their last packet on release 3.4, about
+200,000 cycles that they do not spend once every packet comes.
 
 The first access after the ``cfg`` reset of ``reset_alone`` is taken after
 5 ``cfg`` cycles, and after 1 cycle for the other domains. The same 5 cycles

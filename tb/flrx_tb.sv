@@ -3863,6 +3863,13 @@ module flrx_tb;
       "noise_alone": case_name = "noise_alone";
       "next98_qam16": case_name = "next98_qam16";
       "next28_qam64": case_name = "next28_qam64";
+      "own_data_qam16": case_name = "own_data_qam16";
+      "own_data_qam64": case_name = "own_data_qam64";
+      "noise_lcg_a": case_name = "noise_lcg_a";
+      "noise_lcg_b": case_name = "noise_lcg_b";
+      "noise_lcg_c": case_name = "noise_lcg_c";
+      "noise_lcg_a64": case_name = "noise_lcg_a64";
+      "step29_qam64": case_name = "step29_qam64";
       default: case_name = "stopreset";
     endcase
   endtask
@@ -3906,6 +3913,13 @@ module flrx_tb;
       "noise_alone": fork run_tail(32'h0); join
       "next98_qam16": fork run_strict_case(); join
       "next28_qam64": fork run_strict_case(); join
+      "own_data_qam16": fork run_tail(32'h0); join
+      "own_data_qam64": fork run_tail(32'h0); join
+      "noise_lcg_a": fork run_tail(32'h0); join
+      "noise_lcg_b": fork run_tail(32'h0); join
+      "noise_lcg_c": fork run_tail(32'h0); join
+      "noise_lcg_a64": fork run_tail(32'h0); join
+      "step29_qam64": fork run_strict_case(); join
       default: miss({"unknown test ", test});
     endcase
   endtask

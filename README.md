@@ -172,6 +172,17 @@ on the layout of release 3.0 (run r29).
 
 Open:
 
+* Three faults of the preamble synchronizer of release 3.4 have runs of the
+  testbench that fail on it, so the sign-off's bench fails at the head. A
+  locked channel takes a fall of the detector in its own data symbols as a
+  new lock and loses the frame's codeword (`own_data_qam16`,
+  `own_data_qam64`). Uniform noise from four starting states of the
+  congruential generator locks an enabled channel and gives a packet with
+  `tuser` set (`noise_lcg_a`, `noise_lcg_b`, `noise_lcg_c`,
+  `noise_lcg_a64`). A transmission at -0.4 spacing that follows the closing
+  S2 of one at +0.4 after 29 zero samples loses its first frame and gives a
+  packet with `tuser` set (`step29_qam64`). The misses of each run are listed
+  in [doc/verification.rst](doc/verification.rst).
 * Zero-mean noise can still raise a lock, in the order of once in 5 x 10^9
   samples of a channel (two falls with the keep run of 32 in 10^10 samples
   of a numpy rendering of the detector, none in 2.2 x 10^8 samples of the
