@@ -61,3 +61,27 @@ def bins(words):
     # the transformed slot as complex values in bin order
     result = transform(words)
     return [complex(*split(result[bitrev6(b)])) for b in range(N)]
+
+
+# DC and the guard subcarriers 26 to 38, which carry no signal
+GUARD_BINS = (0,) + tuple(range(26, 39))
+GUARD_SHIFT = 3
+
+
+def magnitude(word):
+    re, im = split(word)
+    high = max(abs(re), abs(im))
+    low = min(abs(re), abs(im))
+    return high + (low >> 2) + (low >> 3)
+
+
+def guard_pass(result):
+    # a transformed slot passes when its 14 guard bins sum to less than 1/8 of its 50 used bins,
+    # which an OFDM symbol does from about 6 dB and white noise about once in 2 x 10^5
+    guard = used = 0
+    for offset, word in enumerate(result):
+        if bitrev6(offset) in GUARD_BINS:
+            guard += magnitude(word)
+        else:
+            used += magnitude(word)
+    return (guard << GUARD_SHIFT) < used

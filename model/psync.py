@@ -1,6 +1,7 @@
 from dataclasses import dataclass, field
 
 import cordic
+import fft
 
 CHANNELS = 8
 SYMBOL_LEN = 75
@@ -23,11 +24,18 @@ FREQ_DELAY = 4
 # data symbols 0 and 1 each with fewer than QUIET_BOUND samples from position QUIET_FIRST on whose
 # power reaches 3/8 of the arming mean drop the lock; doc/units/psync.rst derives them
 QUIET_FIRST = WINDOW_START + HALF
+BODY_LAST = WINDOW_START + 63
+VERIFY_SYMBOL = 2
 QUIET_BOUND = 16
-# a fall outside the window of a locked frame starts a frame only after this many samples in a row
-# that held keep, which the S2 plateau gives and noise almost never does; doc/units/psync.rst
+# a fall outside the window of a locked frame needs this many samples in a row that held keep, and
+# a locked channel takes it only when this many of them also reached 7/8 (a solid fall); a first
+# lock on a fall that is not solid is provisional until the FFT finds data symbols 0 and 1 empty in
+# their guard subcarriers; doc/units/psync.rst derives them
 STEADY_MIN = 32
 STEADY_LIMIT = 63
+STRONG_EIGHTHS = 7
+STRONG_MIN = 24
+STRONG_LIMIT = 31
 
 SEARCH = 0
 LOCKED = 1
@@ -43,9 +51,9 @@ def magnitude(re, im):
     return high + (low >> 2) + (low >> 3)
 
 
-def aligned(channel):
-    # the correlation within 90 degrees of zero phase, a residual within half a spacing
-    return channel.snap_re > 0
+def opposed(channel):
+    # the correlation within 14 degrees of 180, as a burst on odd subcarriers gives it
+    return channel.snap_re < 0 and 4 * abs(channel.snap_im) < -channel.snap_re
 
 
 def word(re, im):
@@ -74,11 +82,15 @@ class Channel:
     run: int = 0
     since_rise: int = 0
     steady: int = 0
+    strong: int = 0
     arming: int = 0
     reference: int = 0
     loud: int = 0
     faint: bool = False
     state: int = SEARCH
+    provisional: bool = False
+    probe_slot: int = 0
+    passed: int = 0
     position: int = 0
     symbol: int = 0
     frame_len: int = 2
@@ -95,10 +107,20 @@ class Psync:
         self.st1 = []
         self.done = []
         self.events = []
+        self.verdicts = []
+        self.window = {}
         self.count = 0
 
     def lock(self):
-        return sum((channel.state == LOCKED) << number for number, channel in enumerate(self.channels))
+        return sum((channel.state == LOCKED and not channel.provisional) << number
+                   for number, channel in enumerate(self.channels))
+
+    def band(self, number, slot, passed):
+        # verdict of the FFT on a transformed slot, passed when its guard subcarriers are nearly empty
+        channel = self.channels[number]
+        if channel.state == LOCKED and channel.provisional and passed \
+                and slot in (channel.probe_slot, (channel.probe_slot + 1) & 3):
+            channel.passed += 1
 
     def push(self, data, enable=0xFF, modulation=0, frame_len=0):
         # one fifo word {gap, chan, i, q} with the configuration buses as they stand
@@ -115,6 +137,7 @@ class Psync:
                 other.fill = 0
                 other.run = 0
                 other.steady = 0
+                other.strong = 0
                 other.state = SEARCH
             self.events.append((sample, "gap"))
 
@@ -158,7 +181,10 @@ class Psync:
         armed = channel.run == ARM_COUNT
         fall = armed and not keep
         steady = channel.steady >= STEADY_MIN
+        solid = channel.strong >= STRONG_MIN
+        strong = trusted and 8 * level >= STRONG_EIGHTHS * channel.power
         channel.steady = min(channel.steady + 1, STEADY_LIMIT) if keep else 0
+        channel.strong = min(channel.strong + strong, STRONG_LIMIT) if keep else 0
         if channel.run == 0:
             channel.snap_re = 0
             channel.snap_im = 0
@@ -187,21 +213,21 @@ class Psync:
         fresh = True
         if fall and channel.arming >= MIN_POWER:
             if channel.state == LOCKED and channel.symbol == channel.frame_len + 1 \
-                    and channel.position > WINDOW_START + 63:
+                    and channel.position > BODY_LAST:
                 accept = True
                 fresh = False
             elif channel.state == LOCKED and channel.symbol == channel.frame_len + 2 \
                     and channel.position <= FALL_POSITION + CONFIRM_SLACK:
                 accept = True
                 fresh = False
-            elif steady and (channel.state == SEARCH or aligned(channel)):
-                # a first lock, or the S2 of a new transmission wherever it comes, on the
-                # frequency of the channel
+            elif steady and (channel.state == SEARCH or (solid and not opposed(channel))):
+                # a first lock, or the S2 of a new transmission wherever it comes; data symbols
+                # and noise give such a fall now and then, but hardly ever a solid one
                 accept = True
         if accept and not enabled:
             # the enable is taken with the configuration at the S2: a disabled channel does not
             # lock, and one that was locked keeps its frame and drops the lock at its next S2
-            if channel.state == LOCKED:
+            if channel.state == LOCKED and not channel.provisional:
                 self.events.append((sample, "drop", number))
             channel.state = SEARCH
         elif accept:
@@ -209,9 +235,13 @@ class Psync:
             rise = RISE_POSITION + channel.since_rise - SYMBOL_LEN
             timed_by = "rise" if 0 <= rise <= RISE_LIMIT else "fall"
             if fresh:
+                # a first lock on a fall that is not solid hands over no data symbol until verified
                 channel.transformed = 0
                 channel.history = [(0, 0, 0), (0, 0, 0)]
-                self.events.append((sample, "lock", number, timed_by))
+                channel.provisional = not solid
+                channel.probe_slot = channel.slot
+                channel.passed = 0
+                self.events.append((sample, "provisional" if channel.provisional else "lock", number, timed_by))
             else:
                 self.events.append((sample, "confirm", number, timed_by))
             channel.state = LOCKED
@@ -228,9 +258,17 @@ class Psync:
             channel.freq_pending = True
             channel.freq_index = (index + FREQ_DELAY) & 7
         elif channel.state == LOCKED:
-            if channel.symbol == channel.frame_len + 2 and channel.position == FALL_POSITION + CONFIRM_SLACK:
+            if channel.provisional and channel.symbol == VERIFY_SYMBOL and channel.position == BODY_LAST:
+                # data symbols 0 and 1 must both have passed the guard test before symbol 0 goes on
+                if channel.passed == 2:
+                    channel.provisional = False
+                    self.events.append((sample, "lock", number, "verified"))
+                else:
+                    channel.state = SEARCH
+                    self.events.append((sample, "expire", number))
+            elif channel.symbol == channel.frame_len + 2 and channel.position == FALL_POSITION + CONFIRM_SLACK:
                 channel.state = SEARCH
-                self.events.append((sample, "miss", number))
+                self.events.append((sample, "expire" if channel.provisional else "miss", number))
             elif channel.symbol <= 1 and channel.position >= QUIET_FIRST:
                 # the delay line holds S2 up to about position 30, and the leak needs a few samples more
                 if channel.power >= channel.reference:
@@ -240,7 +278,7 @@ class Psync:
                         channel.faint = channel.loud < QUIET_BOUND
                     elif channel.faint and channel.loud < QUIET_BOUND:
                         channel.state = SEARCH
-                        self.events.append((sample, "quiet", number))
+                        self.events.append((sample, "expire" if channel.provisional else "quiet", number))
                     channel.loud = 0
 
         if channel.state == LOCKED:
@@ -273,12 +311,19 @@ class Psync:
         base = number * 64
         self.st1.append((channel.slot, base + offset, word(sum_re, sum_im)))
         self.st1.append((channel.slot, base + offset + HALF, word(b_re, b_im)))
+        window = self.window.setdefault(number, [0] * 64)
+        window[offset] = word(sum_re, sum_im)
+        window[offset + HALF] = word(b_re, b_im)
         if offset == HALF - 1:
             data = channel.symbol < channel.frame_len
             info = (int(data), channel.modulation if data else 0, int(data and channel.symbol == 0))
             valid = 8 | sum(1 << (2 - bit) for bit in range(3) if channel.transformed > bit)
             older = channel.history[1]
-            self.done.append((number, channel.slot, valid, older[0], older[1], older[2]))
+            self.done.append((number, channel.slot, valid, int(older[0] and not channel.provisional), older[1], older[2]))
+            # the FFT hands its verdict back well before symbol 2 ends
+            passed = fft.guard_pass(fft.transform(window))
+            self.verdicts.append((number, channel.slot, passed))
+            self.band(number, channel.slot, passed)
             channel.history = [info, channel.history[0]]
             channel.transformed = min(channel.transformed + 1, 3)
             channel.slot = (channel.slot + 1) & 3

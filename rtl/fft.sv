@@ -35,7 +35,12 @@ module fft (
   output logic        trk_eq_first,
   input  logic        trk_rd_en,
   input  logic [8:0]  trk_rd_addr,
-  input  logic        trk_done
+  input  logic        trk_done,
+
+  output logic        band_done,
+  output logic [2:0]  band_chan,
+  output logic [1:0]  band_slot,
+  output logic        band_pass
 );
 
   localparam int LAST_AGE = 7;
@@ -76,6 +81,7 @@ module fft (
   logic [5:0]  age1_low;
   logic [5:0]  age1_high;
   logic [3:0]  age1_half_exponent;
+  logic        age1_final;
   logic [31:0] slot_data;
 
   // butterfly
@@ -93,6 +99,10 @@ module fft (
   logic [5:0]         diff_offset;
   logic [5:0]         diff_offset_late;
   logic [5:0]         diff_offset_last;
+  logic               sum_final;
+  logic               diff_final;
+  logic               diff_final_late;
+  logic               diff_final_last;
   logic signed [16:0] mult_diff_cos;
   logic signed [16:0] mult_diff_sin;
   logic               multiplier_load;
@@ -275,6 +285,7 @@ module fft (
     age1_low      <= low_offset;
     age1_high     <= high_offset;
     age1_half_exponent <= half_exponent;
+    age1_final    <= stage == 3'd6;
   end
 
   assign win_rd_en   = (state == TRACK) ? trk_rd_en : (issue_low || issue_high);
@@ -455,11 +466,14 @@ module fft (
     coef_sin    <= twiddle_sin;
     sum_offset  <= age1_low;
     diff_offset <= age1_high;
+    sum_final   <= age1_final;
+    diff_final  <= age1_final;
   end
 
   always_ff @(posedge clk) begin
     if (age[3]) begin
       diff_offset_late <= diff_offset;
+      diff_final_late  <= diff_final;
     end
   end
 
@@ -518,6 +532,7 @@ module fft (
   always_ff @(posedge rot_re_clk) begin
     rot_re           <= rot_sum_high[15:0];
     diff_offset_last <= diff_offset_late;
+    diff_final_last  <= diff_final_late;
   end
 
   always_ff @(posedge rot_im_clk) begin
@@ -585,10 +600,77 @@ module fft (
     end
   end
 
+  // guard test: the magnitudes of the last stage's outputs summed over the guard bins (DC and 26
+  // to 38) and over the used bins; an OFDM symbol leaves the guard bins nearly empty, white noise
+  // does not
+  logic        final_push;
+  logic [5:0]  final_offset;
+  logic [5:0]  final_bin;
+  logic [15:0] final_abs_re;
+  logic [15:0] final_abs_im;
+  logic [15:0] final_high;
+  logic [15:0] final_low;
+  logic [16:0] final_magnitude;
+  logic        final_guard;
+  logic [20:0] guard_sum;
+  logic [22:0] used_sum;
+
+  assign final_push   = (age[2] && sum_final) || (age[7] && diff_final_last);
+  assign final_offset = age[7] ? diff_offset_last : sum_offset;
+  assign final_bin    = {final_offset[0], final_offset[1], final_offset[2], final_offset[3], final_offset[4],
+                         final_offset[5]};
+  assign final_abs_re = push_word[31] ? 16'(-$signed(push_word[31:16])) : push_word[31:16];
+  assign final_abs_im = push_word[15] ? 16'(-$signed(push_word[15:0])) : push_word[15:0];
+  assign final_high   = (final_abs_re > final_abs_im) ? final_abs_re : final_abs_im;
+  assign final_low    = (final_abs_re > final_abs_im) ? final_abs_im : final_abs_re;
+  assign final_magnitude = 17'(final_high) + 17'(final_low >> 2) + 17'(final_low >> 3);
+  assign final_guard  = final_bin == 6'd0 || (final_bin >= 6'd26 && final_bin <= 6'd38);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      guard_sum <= '0;
+      used_sum  <= '0;
+    end else if (queue_take) begin
+      guard_sum <= '0;
+      used_sum  <= '0;
+    end else if (final_push && final_guard) begin
+      guard_sum <= guard_sum + 21'(final_magnitude);
+    end else if (final_push) begin
+      used_sum <= used_sum + 23'(final_magnitude);
+    end
+  end
+
+  // the verdict leaves as the tracker starts, when every write of the job is done
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_done <= 1'b0;
+    end else begin
+      band_done <= state == DRAIN && reserved == 4'd0;
+    end
+  end
+
+  logic band_clk;
+
+  clock_gate u_cg_band (
+    .clk         (clk),
+    .enable      (state == DRAIN && reserved == 4'd0),
+    .test_enable (scan_en),
+    .clk_gated   (band_clk)
+  );
+
+  always_ff @(posedge band_clk) begin
+    band_chan <= job_chan;
+    band_slot <= job_slot;
+    band_pass <= (24'(guard_sum) << 3) < 24'(used_sum);
+  end
+
   // checks
   assert property (@(posedge clk) disable iff (!rst_n) !(sym_done && queue_count == 4'd8));
 
   assert property (@(posedge clk) disable iff (!rst_n) reserved <= 4'd8);
+
+  // the sum and the rotated difference of two butterflies are never pushed in one cycle
+  assert property (@(posedge clk) disable iff (!rst_n) !(age[2] && age[7]));
 
   // the tracker reads only between trk_start and trk_done, and the job pipeline is then empty
   assert property (@(posedge clk) disable iff (!rst_n) trk_rd_en |-> state == TRACK);

@@ -250,6 +250,10 @@ module flrx #(
   logic        eq_valid;
   logic [1:0]  eq_mod;
   logic        eq_first;
+  logic        band_done;
+  logic [2:0]  band_chan;
+  logic [1:0]  band_slot;
+  logic        band_pass;
   logic        ev_gap;
 
   psync u_psync (
@@ -279,6 +283,10 @@ module flrx #(
     .eq_valid      (eq_valid),
     .eq_mod        (eq_mod),
     .eq_first      (eq_first),
+    .band_done     (band_done),
+    .band_chan     (band_chan),
+    .band_slot     (band_slot),
+    .band_pass     (band_pass),
     .lock          (lock),
     .ev_gap        (ev_gap)
   );
@@ -345,7 +353,11 @@ module flrx #(
     .trk_eq_first (trk_eq_first),
     .trk_rd_en    (trk_rd_en),
     .trk_rd_addr  (trk_rd_addr),
-    .trk_done     (trk_done)
+    .trk_done     (trk_done),
+    .band_done    (band_done),
+    .band_chan    (band_chan),
+    .band_slot    (band_slot),
+    .band_pass    (band_pass)
   );
 
   sram_512x32 window_ram0 (

@@ -31,6 +31,11 @@ module psync (
   output logic [1:0]  eq_mod,
   output logic        eq_first,
 
+  input  logic        band_done,
+  input  logic [2:0]  band_chan,
+  input  logic [1:0]  band_slot,
+  input  logic        band_pass,
+
   output logic [7:0]  lock,
   output logic        ev_gap
 );
@@ -50,6 +55,8 @@ module psync (
   localparam logic [6:0] QUIET_FIRST   = SECOND_HALF;
   localparam logic [4:0] QUIET_BOUND   = 5'd16;
   localparam logic [5:0] STEADY_MIN    = 6'd32;
+  localparam logic [4:0] STRONG_MIN    = 5'd24;
+  localparam logic [6:0] VERIFY_SYMBOL = 7'd2;
 
   // phases of the 16-cycle sample slot
   localparam logic [3:0] PH_POP        = 4'd0;
@@ -98,10 +105,14 @@ module psync (
   logic [4:0]         run [8];
   logic [6:0]         since_rise [8];
   logic [5:0]         steady [8];
+  logic [4:0]         strong_count [8];
   logic [23:0]        arming [8];
 
   // per-channel frame tracking
   logic [7:0]  locked;
+  logic [7:0]  provisional;
+  logic [1:0]  probe_slot [8];
+  logic [1:0]  passed [8];
   logic [6:0]  position [8];
   logic [6:0]  symbol [8];
   logic [5:0]  frame_len [8];
@@ -161,16 +172,21 @@ module psync (
   logic [23:0]        larger;
   logic [23:0]        smaller;
   logic [27:0]        power_five;
+  logic [27:0]        power_seven;
   logic               loud;
   logic [24:0]        level;
   logic               high;
   logic               keep;
+  logic               strong_level;
 
   // decision of the frame tracker
   logic        cur_locked;
+  logic        cur_provisional;
+  logic [1:0]  cur_passed;
   logic [4:0]  cur_run;
   logic [6:0]  cur_since_rise;
   logic [5:0]  cur_steady;
+  logic [4:0]  cur_strong;
   logic [23:0] cur_arming;
   logic [6:0]  cur_position;
   logic [6:0]  cur_symbol;
@@ -656,10 +672,11 @@ module psync (
   );
 
   always_ff @(posedge magnitude_clk) begin
-    larger     <= (abs_re > abs_im) ? abs_re : abs_im;
-    smaller    <= (abs_re > abs_im) ? abs_im : abs_re;
-    power_five <= 28'(new_power) + (28'(new_power) << 2);
-    loud       <= new_power >= 24'(reference[ctx_b_chan]);
+    larger      <= (abs_re > abs_im) ? abs_re : abs_im;
+    smaller     <= (abs_re > abs_im) ? abs_im : abs_re;
+    power_five  <= 28'(new_power) + (28'(new_power) << 2);
+    power_seven <= (28'(new_power) << 3) - 28'(new_power);
+    loud        <= new_power >= 24'(reference[ctx_b_chan]);
   end
 
   always_ff @(posedge level_clk) begin
@@ -679,10 +696,14 @@ module psync (
   always_ff @(posedge compare_clk) begin
     high            <= ctx_c_trusted && ((28'(level) << 3) >= power_five);
     keep            <= ctx_c_trusted && ((28'(level) << 3) >= (28'(new_power) << 2));
+    strong_level    <= ctx_c_trusted && ((28'(level) << 3) >= power_seven);
     cur_locked      <= locked[ctx_c_chan] && !ctx_c_gap;
+    cur_provisional <= provisional[ctx_c_chan];
+    cur_passed      <= passed[ctx_c_chan];
     cur_run         <= ctx_c_gap ? 5'd0 : run[ctx_c_chan];
     cur_since_rise  <= since_rise[ctx_c_chan];
     cur_steady      <= ctx_c_gap ? 6'd0 : steady[ctx_c_chan];
+    cur_strong      <= ctx_c_gap ? 5'd0 : strong_count[ctx_c_chan];
     cur_arming      <= arming[ctx_c_chan];
     cur_position    <= position[ctx_c_chan];
     cur_symbol      <= symbol[ctx_c_chan];
@@ -721,14 +742,19 @@ module psync (
   logic [4:0]         next_run;
   logic [6:0]         next_since_rise;
   logic [5:0]         next_steady;
+  logic [4:0]         next_strong;
   logic               plateau;
-  logic               aligned;
+  logic               solid;
+  logic               opposed;
+  logic [29:0]        snap_abs_re;
+  logic [29:0]        snap_abs_im;
   logic [23:0]        arming_base;
   logic [23:0]        next_arming;
   logic               charged;
   logic               rise_timed;
   logic [6:0]         rise_position;
   logic               next_locked;
+  logic               next_provisional;
   logic [6:0]         stage_position;
   logic [6:0]         stage_symbol;
   logic [1:0]         stage_transformed;
@@ -756,15 +782,20 @@ module psync (
   assign window  = (cur_in_sync && cur_position > BODY_LAST) || (cur_after_sync && cur_position <= CONFIRM_LAST);
 
   // outside the window of a locked frame a fall needs the keep run of an S2 plateau, and then starts
-  // a frame afresh, so a new transmission is taken at its first S2 whatever came before it; a locked
-  // channel also asks for a positive real part of the correlation, which a burst on odd subcarriers
-  // (phase 180 degrees) never gives
+  // a frame afresh; data symbols and noise give such a fall now and then, so a locked channel takes
+  // only a solid one, and a first lock on any other is provisional, held back from the tracker until
+  // the FFT finds data symbols 0 and 1 nearly empty in their guard subcarriers
   assign plateau = cur_steady >= STEADY_MIN;
+  assign solid   = cur_strong >= STRONG_MIN;
   assign fresh   = !(cur_locked && window);
-  assign accept  = fall && charged && (!fresh || (plateau && (!cur_locked || aligned)));
-  assign miss   = cur_after_sync && cur_position == CONFIRM_LAST;
+  assign accept  = fall && charged && (!fresh || (plateau && (!cur_locked || (solid && !opposed))));
+  assign miss    = cur_after_sync && cur_position == CONFIRM_LAST;
 
-  assign aligned = !cur_snap_re[29] && cur_snap_re != 30'sd0;
+  // a burst on odd subcarriers replaces a data symbol with a solid plateau whose correlation lies
+  // within 14 degrees of 180, so a locked channel turns such a fall down
+  assign snap_abs_re = cur_snap_re[29] ? 30'(-cur_snap_re) : 30'(cur_snap_re);
+  assign snap_abs_im = cur_snap_im[29] ? 30'(-cur_snap_im) : 30'(cur_snap_im);
+  assign opposed     = cur_snap_re[29] && (32'(snap_abs_im) << 2) < 32'(snap_abs_re);
 
   assign snap_base_re = (cur_run == 5'd0) ? 30'sd0 : cur_snap_re;
   assign snap_base_im = (cur_run == 5'd0) ? 30'sd0 : cur_snap_im;
@@ -781,8 +812,9 @@ module psync (
   assign rise_timed      = next_since_rise >= RISE_FIRST && next_since_rise <= RISE_LAST;
   assign rise_position   = next_since_rise - RISE_FIRST;
 
-  // samples in a row that held keep
+  // samples in a row that held keep, and those of them that reached 7/8
   assign next_steady = !keep ? 6'd0 : (cur_steady == 6'd63) ? cur_steady : cur_steady + 6'd1;
+  assign next_strong = !keep ? 5'd0 : (cur_strong == 5'd31) ? cur_strong : cur_strong + 5'(strong_level);
 
   always_comb begin
     if (fall || !(high || armed)) begin
@@ -798,15 +830,17 @@ module psync (
   // so a disabled channel does not lock and a locked one keeps its frame to its next S2
   always_comb begin
     next_locked       = cur_locked;
+    next_provisional  = cur_provisional;
     stage_position    = cur_position;
     stage_symbol      = cur_symbol;
     stage_transformed = cur_transformed;
     stage_history_new = cur_history_new;
     stage_history_old = cur_history_old;
     if (accept && enabled) begin
-      next_locked    = 1'b1;
-      stage_position = rise_timed ? rise_position : FALL_POSITION;
-      stage_symbol   = 7'd0;
+      next_locked      = 1'b1;
+      next_provisional = fresh && !solid;
+      stage_position   = rise_timed ? rise_position : FALL_POSITION;
+      stage_symbol     = 7'd0;
       if (fresh) begin
         stage_transformed = 2'd0;
         stage_history_new = 4'd0;
@@ -814,6 +848,13 @@ module psync (
       end
     end else if (accept || (cur_locked && miss)) begin
       next_locked = 1'b0;
+    end else if (cur_locked && cur_provisional && cur_symbol == VERIFY_SYMBOL && cur_position == BODY_LAST) begin
+      // data symbols 0 and 1 must both have passed the guard test before symbol 0 is handed on
+      if (cur_passed == 2'd2) begin
+        next_provisional = 1'b0;
+      end else begin
+        next_locked = 1'b0;
+      end
     end else if (cur_locked && cur_quiet) begin
       next_locked = 1'b0;
     end
@@ -833,12 +874,14 @@ module psync (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      locked <= 8'd0;
+      locked      <= 8'd0;
+      provisional <= 8'd0;
     end else if (decide) begin
       if (ctx_c_gap) begin
         locked <= 8'd0;
       end
-      locked[ctx_c_chan] <= next_locked;
+      locked[ctx_c_chan]      <= next_locked;
+      provisional[ctx_c_chan] <= next_provisional;
     end
   end
 
@@ -856,28 +899,31 @@ module psync (
 
     always_ff @(posedge frame_clk or negedge rst_n) begin
       if (!rst_n) begin
-        run[c]         <= 5'd0;
-        since_rise[c]  <= 7'd0;
-        steady[c]      <= 6'd0;
-        arming[c]      <= 24'd0;
-        position[c]    <= 7'd0;
-        symbol[c]      <= 7'd0;
-        frame_len[c]   <= 6'd2;
-        modulation[c]  <= 2'd0;
-        transformed[c] <= 2'd0;
-        slot[c]        <= 2'd0;
-        history_new[c] <= 4'd0;
-        history_old[c] <= 4'd0;
-        reference[c]   <= '0;
-        loud_count[c]  <= 5'd0;
-        faint[c]       <= 1'b0;
+        run[c]          <= 5'd0;
+        since_rise[c]   <= 7'd0;
+        steady[c]       <= 6'd0;
+        strong_count[c] <= 5'd0;
+        arming[c]       <= 24'd0;
+        position[c]     <= 7'd0;
+        symbol[c]       <= 7'd0;
+        frame_len[c]    <= 6'd2;
+        modulation[c]   <= 2'd0;
+        transformed[c]  <= 2'd0;
+        slot[c]         <= 2'd0;
+        history_new[c]  <= 4'd0;
+        history_old[c]  <= 4'd0;
+        reference[c]    <= '0;
+        loud_count[c]   <= 5'd0;
+        faint[c]        <= 1'b0;
       end else if (ctx_c_chan != 3'(c)) begin
-        run[c]    <= 5'd0;
-        steady[c] <= 6'd0;
+        run[c]          <= 5'd0;
+        steady[c]       <= 6'd0;
+        strong_count[c] <= 5'd0;
       end else begin
-        run[c]        <= next_run;
-        since_rise[c] <= next_since_rise;
-        steady[c]     <= next_steady;
+        run[c]          <= next_run;
+        since_rise[c]   <= next_since_rise;
+        steady[c]       <= next_steady;
+        strong_count[c] <= next_strong;
         arming[c]     <= next_arming;
         if (enabled && accept) begin
           frame_len[c]  <= take_len;
@@ -930,7 +976,29 @@ module psync (
     end
   end
 
-  assign lock = locked;
+  // a provisional frame raises no lock
+  assign lock = locked & ~provisional;
+
+  // verdicts of the FFT on data symbols 0 and 1 of a provisional frame, whose slots are set at its
+  // first S2; a verdict on an older slot of the channel can still come in after that S2
+  for (genvar c = 0; c < 8; c++) begin : g_probe
+    logic probed;
+
+    assign probed = band_done && band_chan == 3'(c) && band_pass && locked[c] && provisional[c]
+                    && (band_slot == probe_slot[c] || band_slot == probe_slot[c] + 2'd1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        probe_slot[c] <= 2'd0;
+        passed[c]     <= 2'd0;
+      end else if (decide && ctx_c_chan == 3'(c) && enabled && accept && fresh) begin
+        probe_slot[c] <= cur_slot;
+        passed[c]     <= 2'd0;
+      end else if (probed) begin
+        passed[c] <= passed[c] + 2'd1;
+      end
+    end
+  end
 
   // the slot of s always holds a transformed symbol
   assign sym_valid = {1'b1, sym_older};
@@ -976,7 +1044,7 @@ module psync (
     dec_offset  <= offset;
     dec_slot    <= cur_slot;
     dec_valid   <= valid_now;
-    dec_history <= stage_history_old;
+    dec_history <= {stage_history_old[3] && !next_provisional, stage_history_old[2:0]};
   end
 
   always_ff @(posedge handover_clk) begin

@@ -17,17 +17,24 @@ include ../unit.mk
 # stream shows the rule, and first on one of them. Without the quiet symbols, or
 # with symbol 0 alone measured against the fall, every channel loses its lock
 # at another sample, and channel 3 fails first. Without the keep run of a
-# plateau, noise of the first part locks channels 0 and 2.
-RULES := min_power arming_power fall_window enable quiet_symbol quiet_reference new_transmission plateau aligned
+# plateau, noise of the first part locks channels 0 and 2. Without the solid
+# fall, channel 1 takes the first S2 of its second transmission at 12 dB, and
+# without the phase test channel 0 takes its burst as a new frame. Without the
+# provisional frame, or its verdicts, channels 1 and 3 raise the lock at a first
+# S2 that is not solid.
+RULES := min_power arming_power fall_window enable quiet_symbol quiet_reference new_transmission plateau solid provisional verify opposed
 channels_min_power := 0 2 4 6
 channels_arming_power := 4
 channels_fall_window := 3
 channels_enable := 6
 channels_quiet_symbol := 1 2 3
 channels_quiet_reference := 1 2 3
-channels_new_transmission := 1
+channels_new_transmission := 4
 channels_plateau := 0 2
-channels_aligned := 0
+channels_solid := 1
+channels_provisional := 1 3
+channels_verify := 3
+channels_opposed := 0
 RULES_DIR := $(abspath $(BUILD))/rules
 empty :=
 space := $(empty) $(empty)

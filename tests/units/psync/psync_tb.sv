@@ -9,9 +9,10 @@ module psync_tb;
 
   always #6 clk = !clk;
 
-  // case written by stimulus.py: a word is {enable[7:0], idle[7:0], fifo word[27:0]}, and
-  // its expected state {modulation, frame_len, symbol, position, lock[7:0], sums}
-  logic [43:0]  words [MaxWords];
+  // case written by stimulus.py: a word is {verdict[7:0], enable[7:0], idle[7:0], fifo word[27:0]},
+  // and its expected state {modulation, frame_len, symbol, position, lock[7:0], sums}; a verdict
+  // {valid, pass, 1'b0, channel[2:0], slot[1:0]} of the FFT goes in as the word is taken
+  logic [51:0]  words [MaxWords];
   logic [127:0] expected [MaxWords];
   logic [47:0] config_words [4];
   string       folder;
@@ -66,6 +67,10 @@ module psync_tb;
     .eq_valid      (),
     .eq_mod        (),
     .eq_first      (),
+    .band_done     (fifo_pop && words[word_index][51]),
+    .band_chan     (words[word_index][48:46]),
+    .band_slot     (words[word_index][45:44]),
+    .band_pass     (words[word_index][50]),
     .lock          (lock),
     .ev_gap        ()
   );

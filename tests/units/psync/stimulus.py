@@ -25,6 +25,11 @@ DATA_SYMBOLS = 3
 RULES_RMS = 400.0
 WEAK_RMS = 32.0
 GAP = 28
+VERDICT_DELAY = 4
+LONE_SNR = 10.0
+LONE_SEED = 54
+LONE_NOISE = 400
+STEP = 0.6
 
 # full-scale and least-significant corners, each held for a run of samples
 CORNERS = [
@@ -140,13 +145,17 @@ def rules(rng):
     #   0: 150 zero samples, two frames with a burst for data symbol 1 of the first, the closing
     #      sync symbols and zeros (minimum power, aligned correlation)
     #   2: the same with uniform noise of +-3 LSB for the zeros (minimum power)
-    #   3: two frames whose first data symbols make the S2 fall late (window timed by the rise)
+    #   3: two frames whose first data symbols make the S2 fall late (window timed by the rise),
+    #      then a lone S1 and S2 at 10 dB and loud noise (provisional frame dropped)
     #   5: three frames at an rms of 80 LSB and 20 dB, which must lock (minimum power)
     #   6: three frames, disabled after the first S2 and enabled again after the second (enable)
     #   7: three frames, disabled until after the first S2 (enable)
     #   1: two frames through AWGN 12 dB under the signal, which goes on after the closing S2, and
-    #      28 samples later a transmission of one frame (quiet symbol, new transmission)
-    #   4: two frames at an rms of 32 LSB, the least that keeps every frame, then zeros (minimum power)
+    #      28 samples later a transmission of one frame (quiet symbol, provisional frame, an S2 that is
+    #      not solid)
+    #   4: two frames at an rms of 32 LSB, the least that keeps every frame, and 28 samples after
+    #      their closing S2 a transmission of one frame 0.6 spacing higher, then zeros (minimum power,
+    #      new transmission)
     # Each ends with zeros or noise long enough for the lock to be lost after the closing S2.
     lead = 150
     tail = 500
@@ -165,8 +174,17 @@ def rules(rng):
     streams[5] = chan.quantize(chan.apply_channel(weak, lead + len(weak) + tail, lead, 20.0, 0.1, rms=80.0, seed=52))
     noisy = np.concatenate([symbols_samples(frames(rng, 2)), np.zeros(GAP), symbols_samples(frames(rng, 1))])
     streams[1] = chan.quantize(chan.apply_channel(noisy, len(noisy) + tail, 0, 12.0, -0.1, rms=RULES_RMS, seed=53))
+    again = symbols_samples(frames(rng, 1), WEAK_RMS)
+    again = again * np.exp(2j * np.pi * STEP * np.arange(len(again)) / fmt.N)
     streams[4] = np.concatenate([np.zeros(lead), chan.quantize(symbols_samples(frames(rng, 2), WEAK_RMS)),
-                                 np.zeros(tail)])
+                                 np.zeros(GAP), chan.quantize(again), np.zeros(tail)])
+    # channel 3 then gets an S1 and S2 at 10 dB followed by noise as loud as the signal, a first lock
+    # that is not solid and whose data symbols fail the FFT's guard test
+    extra = np.random.default_rng(SEED + 1)
+    lone = symbols_samples([fmt.S1_BINS, fmt.S2_BINS])
+    lone = chan.quantize(chan.apply_channel(lone, len(lone), 0, LONE_SNR, 0.05, rms=RULES_RMS, seed=LONE_SEED))
+    loud = RULES_RMS / np.sqrt(2) * (extra.standard_normal(LONE_NOISE) + 1j * extra.standard_normal(LONE_NOISE))
+    streams[3] = np.concatenate([streams[3], lone, chan.quantize(loud), np.zeros(tail)])
     length = max(len(stream) for stream in streams.values())
     words = []
     enables = []
@@ -204,9 +222,15 @@ def main(folder):
     unit = psync.Psync()
     expected = []
     placed = []
-    for data, enable in zip(words, enables):
+    # the FFT's verdict on a transformed slot goes back to the bench with a later word
+    verdicts = [0] * len(words)
+    for index, (data, enable) in enumerate(zip(words, enables)):
         before = len(unit.events)
+        unit.verdicts.clear()
         unit.push(data, enable, MODULATION, FRAME_LEN)
+        for number, slot, passed in unit.verdicts:
+            if index + VERDICT_DELAY < len(words):
+                verdicts[index + VERDICT_DELAY] = 0x80 | (passed << 6) | (number << 2) | slot
         number = (data >> 24) & 7
         sums = unit.channels[number]
         # the position that an accepted fall gave to its own sample
@@ -222,8 +246,8 @@ def main(folder):
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "words.hex"), "w") as handle:
         print(HEADER, file=handle)
-        for data, idle, enable in zip(words, slack, enables):
-            print(f"{enable:02x}{idle:02x}{data:07x}", file=handle)
+        for data, idle, enable, verdict in zip(words, slack, enables, verdicts):
+            print(f"{verdict:02x}{enable:02x}{idle:02x}{data:07x}", file=handle)
     with open(os.path.join(folder, "expected.hex"), "w") as handle:
         print(HEADER, file=handle)
         for value in expected:
@@ -245,9 +269,16 @@ def main(folder):
             if event[0] >= first_rule and event[2] == 3 and event[3] == "rise" and position > 12]
     assert ("lock", fall) in late and ("confirm", fall) in late, late
 
-    # channels 1 and 4 keep every frame and lose the lock at the end of the second symbol after the closing S2,
-    # and channel 1 locks at the first S2 of its second transmission
-    expected = {1: ["lock", "confirm", "confirm", "lock", "confirm", "quiet"], 4: ["lock", "confirm", "confirm", "quiet"]}
+    # channel 4 keeps every frame, locks at the first S2 of its second transmission and loses the lock at the
+    # end of the second symbol after the closing S2; at 12 dB the first S2 of channel 1 is not solid, so its
+    # first frame is provisional until the FFT's verdicts on data symbols 0 and 1, and the first S2 of its
+    # second transmission is turned down, so that the old frame misses its next S2
+    expected = {1: ["provisional", "lock", "confirm", "confirm", "miss", "lock", "quiet"],
+                4: ["lock", "confirm", "confirm", "lock", "confirm", "quiet"]}
+    # channel 3 drops the frame of its lone S2 where data symbol 0 would go to the tracker
+    lone = [event for event in unit.events if event[0] >= first_rule and event[1:3] in
+            (("provisional", 3), ("expire", 3))]
+    assert [event[1] for event in lone] == ["provisional", "expire"], lone
     for number, events in expected.items():
         seen = [event[1] for event in unit.events if event[0] >= first_rule and event[1:2] != ("gap",) and event[2] == number]
         assert seen == events, (number, seen)

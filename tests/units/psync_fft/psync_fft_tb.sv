@@ -47,6 +47,10 @@ module psync_fft_tb;
   logic        eq_valid;
   logic [1:0]  eq_mod;
   logic        eq_first;
+  logic        band_done;
+  logic [2:0]  band_chan;
+  logic [1:0]  band_slot;
+  logic        band_pass;
   logic [7:0]  lock;
   logic        ev_gap;
 
@@ -95,6 +99,10 @@ module psync_fft_tb;
     .eq_valid      (eq_valid),
     .eq_mod        (eq_mod),
     .eq_first      (eq_first),
+    .band_done     (band_done),
+    .band_chan     (band_chan),
+    .band_slot     (band_slot),
+    .band_pass     (band_pass),
     .lock          (lock),
     .ev_gap        (ev_gap)
   );
@@ -143,7 +151,11 @@ module psync_fft_tb;
     .trk_eq_first (trk_eq_first),
     .trk_rd_en    (trk_rd_en),
     .trk_rd_addr  (trk_rd_addr),
-    .trk_done     (trk_done)
+    .trk_done     (trk_done),
+    .band_done    (band_done),
+    .band_chan    (band_chan),
+    .band_slot    (band_slot),
+    .band_pass    (band_pass)
   );
 
   for (genvar w = 0; w < 4; w++) begin : g_window
