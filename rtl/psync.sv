@@ -198,6 +198,7 @@ module psync (
   logic [3:0]  cur_history_old;
   logic signed [29:0] cur_snap_re;
   logic signed [29:0] cur_snap_im;
+  logic               cur_opposed;
   logic        cur_in_sync;
   logic        cur_after_sync;
   logic        cur_counted;
@@ -686,6 +687,14 @@ module psync (
   // detector and frame state of the channel
   logic compare_clk;
 
+  // a burst on odd subcarriers replaces a data symbol with a solid plateau whose correlation lies
+  // within 14 degrees of 180 (re < -4 |im|), so a locked channel turns such a fall down
+  logic signed [32:0] snap_below;
+  logic signed [32:0] snap_above;
+
+  assign snap_below = 33'(snap_re[ctx_c_chan]) - (33'(snap_im[ctx_c_chan]) <<< 2);
+  assign snap_above = 33'(snap_re[ctx_c_chan]) + (33'(snap_im[ctx_c_chan]) <<< 2);
+
   clock_gate u_cg_compare (
     .clk         (clk),
     .enable      (phase == PH_COMPARE),
@@ -715,6 +724,7 @@ module psync (
     cur_history_old <= history_old[ctx_c_chan];
     cur_snap_re     <= snap_re[ctx_c_chan];
     cur_snap_im     <= snap_im[ctx_c_chan];
+    cur_opposed     <= snap_below[32] && snap_above[32];
     cur_in_sync     <= symbol[ctx_c_chan] == 7'(frame_len[ctx_c_chan]) + 7'd1;
     cur_after_sync  <= symbol[ctx_c_chan] == 7'(frame_len[ctx_c_chan]) + 7'd2;
     cur_counted     <= symbol[ctx_c_chan] <= 7'd1 && position[ctx_c_chan] >= QUIET_FIRST;
@@ -745,9 +755,6 @@ module psync (
   logic [4:0]         next_strong;
   logic               plateau;
   logic               solid;
-  logic               opposed;
-  logic [29:0]        snap_abs_re;
-  logic [29:0]        snap_abs_im;
   logic [23:0]        arming_base;
   logic [23:0]        next_arming;
   logic               charged;
@@ -788,14 +795,8 @@ module psync (
   assign plateau = cur_steady >= STEADY_MIN;
   assign solid   = cur_strong >= STRONG_MIN;
   assign fresh   = !(cur_locked && window);
-  assign accept  = fall && charged && (!fresh || (plateau && (!cur_locked || (solid && !opposed))));
+  assign accept  = fall && charged && (!fresh || (plateau && (!cur_locked || (solid && !cur_opposed))));
   assign miss    = cur_after_sync && cur_position == CONFIRM_LAST;
-
-  // a burst on odd subcarriers replaces a data symbol with a solid plateau whose correlation lies
-  // within 14 degrees of 180, so a locked channel turns such a fall down
-  assign snap_abs_re = cur_snap_re[29] ? 30'(-cur_snap_re) : 30'(cur_snap_re);
-  assign snap_abs_im = cur_snap_im[29] ? 30'(-cur_snap_im) : 30'(cur_snap_im);
-  assign opposed     = cur_snap_re[29] && (32'(snap_abs_im) << 2) < 32'(snap_abs_re);
 
   assign snap_base_re = (cur_run == 5'd0) ? 30'sd0 : cur_snap_re;
   assign snap_base_im = (cur_run == 5'd0) ? 30'sd0 : cur_snap_im;
