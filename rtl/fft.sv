@@ -649,19 +649,12 @@ module fft (
     end
   end
 
-  logic band_clk;
-
-  clock_gate u_cg_band (
-    .clk         (clk),
-    .enable      (state == DRAIN && reserved == 4'd0),
-    .test_enable (scan_en),
-    .clk_gated   (band_clk)
-  );
-
-  always_ff @(posedge band_clk) begin
-    band_chan <= job_chan;
-    band_slot <= job_slot;
-    band_pass <= (24'(guard_sum) << 3) < 24'(used_sum);
+  always_ff @(posedge clk) begin
+    if (state == DRAIN && reserved == 4'd0) begin
+      band_chan <= job_chan;
+      band_slot <= job_slot;
+      band_pass <= (24'(guard_sum) << 3) < 24'(used_sum);
+    end
   end
 
   // checks
