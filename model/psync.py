@@ -28,9 +28,10 @@ BODY_LAST = WINDOW_START + 63
 VERIFY_SYMBOL = 2
 QUIET_BOUND = 16
 # a fall outside the window of a locked frame needs this many samples in a row that held keep, and
-# a locked channel takes it only when this many of them also reached 7/8 (a solid fall); a first
-# lock on a fall that is not solid is provisional until the FFT finds data symbols 0 and 1 empty in
-# their guard subcarriers; doc/units/psync.rst derives them
+# a locked channel takes it only when this many of them also reached 7/8 (a solid fall); a new
+# frame hands no data symbol on until the FFT finds data symbols 0 and 1 nearly empty in their
+# guard subcarriers, and one started by a fall that is not solid raises no lock until then;
+# doc/units/psync.rst derives them
 STEADY_MIN = 32
 STEADY_LIMIT = 63
 STRONG_EIGHTHS = 7
@@ -89,6 +90,7 @@ class Channel:
     faint: bool = False
     state: int = SEARCH
     provisional: bool = False
+    held: bool = False
     probe_slot: int = 0
     passed: int = 0
     position: int = 0
@@ -118,7 +120,7 @@ class Psync:
     def band(self, number, slot, passed):
         # verdict of the FFT on a transformed slot, passed when its guard subcarriers are nearly empty
         channel = self.channels[number]
-        if channel.state == LOCKED and channel.provisional and passed \
+        if channel.state == LOCKED and channel.held and passed \
                 and slot in (channel.probe_slot, (channel.probe_slot + 1) & 3):
             channel.passed += 1
 
@@ -235,9 +237,10 @@ class Psync:
             rise = RISE_POSITION + channel.since_rise - SYMBOL_LEN
             timed_by = "rise" if 0 <= rise <= RISE_LIMIT else "fall"
             if fresh:
-                # a first lock on a fall that is not solid hands over no data symbol until verified
+                # a new frame is held until verified, and one whose fall was not solid is not shown
                 channel.transformed = 0
                 channel.history = [(0, 0, 0), (0, 0, 0)]
+                channel.held = True
                 channel.provisional = not solid
                 channel.probe_slot = channel.slot
                 channel.passed = 0
@@ -258,11 +261,12 @@ class Psync:
             channel.freq_pending = True
             channel.freq_index = (index + FREQ_DELAY) & 7
         elif channel.state == LOCKED:
-            if channel.provisional and channel.symbol == VERIFY_SYMBOL and channel.position == BODY_LAST:
+            if channel.held and channel.symbol == VERIFY_SYMBOL and channel.position == BODY_LAST:
                 # data symbols 0 and 1 must both have passed the guard test before symbol 0 goes on
                 if channel.passed == 2:
+                    channel.held = False
+                    self.events.append((sample, "lock" if channel.provisional else "verified", number, "verified"))
                     channel.provisional = False
-                    self.events.append((sample, "lock", number, "verified"))
                 else:
                     channel.state = SEARCH
                     self.events.append((sample, "expire", number))
@@ -319,7 +323,7 @@ class Psync:
             info = (int(data), channel.modulation if data else 0, int(data and channel.symbol == 0))
             valid = 8 | sum(1 << (2 - bit) for bit in range(3) if channel.transformed > bit)
             older = channel.history[1]
-            self.done.append((number, channel.slot, valid, int(older[0] and not channel.provisional), older[1], older[2]))
+            self.done.append((number, channel.slot, valid, int(older[0] and not channel.held), older[1], older[2]))
             # the FFT hands its verdict back well before symbol 2 ends
             passed = fft.guard_pass(fft.transform(window))
             self.verdicts.append((number, channel.slot, passed))

@@ -111,6 +111,7 @@ module psync (
   // per-channel frame tracking
   logic [7:0]  locked;
   logic [7:0]  provisional;
+  logic [7:0]  held;
   logic [1:0]  probe_slot [8];
   logic [1:0]  passed [8];
   logic [6:0]  position [8];
@@ -182,6 +183,7 @@ module psync (
   // decision of the frame tracker
   logic        cur_locked;
   logic        cur_provisional;
+  logic        cur_held;
   logic [1:0]  cur_passed;
   logic [4:0]  cur_run;
   logic [6:0]  cur_since_rise;
@@ -708,6 +710,7 @@ module psync (
     strong_level    <= ctx_c_trusted && ((28'(level) << 3) >= power_seven);
     cur_locked      <= locked[ctx_c_chan] && !ctx_c_gap;
     cur_provisional <= provisional[ctx_c_chan];
+    cur_held        <= held[ctx_c_chan];
     cur_passed      <= passed[ctx_c_chan];
     cur_run         <= ctx_c_gap ? 5'd0 : run[ctx_c_chan];
     cur_since_rise  <= since_rise[ctx_c_chan];
@@ -762,6 +765,7 @@ module psync (
   logic [6:0]         rise_position;
   logic               next_locked;
   logic               next_provisional;
+  logic               next_held;
   logic [6:0]         stage_position;
   logic [6:0]         stage_symbol;
   logic [1:0]         stage_transformed;
@@ -790,8 +794,9 @@ module psync (
 
   // outside the window of a locked frame a fall needs the keep run of an S2 plateau, and then starts
   // a frame afresh; data symbols and noise give such a fall now and then, so a locked channel takes
-  // only a solid one, and a first lock on any other is provisional, held back from the tracker until
-  // the FFT finds data symbols 0 and 1 nearly empty in their guard subcarriers
+  // only a solid one; a new frame is held back from the tracker until the FFT finds data symbols 0
+  // and 1 nearly empty in their guard subcarriers, and one started by a fall that is not solid
+  // raises no lock until then
   assign plateau = cur_steady >= STEADY_MIN;
   assign solid   = cur_strong >= STRONG_MIN;
   assign fresh   = !(cur_locked && window);
@@ -832,6 +837,7 @@ module psync (
   always_comb begin
     next_locked       = cur_locked;
     next_provisional  = cur_provisional;
+    next_held         = cur_held;
     stage_position    = cur_position;
     stage_symbol      = cur_symbol;
     stage_transformed = cur_transformed;
@@ -840,6 +846,7 @@ module psync (
     if (accept && enabled) begin
       next_locked      = 1'b1;
       next_provisional = fresh && !solid;
+      next_held        = fresh;
       stage_position   = rise_timed ? rise_position : FALL_POSITION;
       stage_symbol     = 7'd0;
       if (fresh) begin
@@ -849,10 +856,11 @@ module psync (
       end
     end else if (accept || (cur_locked && miss)) begin
       next_locked = 1'b0;
-    end else if (cur_locked && cur_provisional && cur_symbol == VERIFY_SYMBOL && cur_position == BODY_LAST) begin
+    end else if (cur_locked && cur_held && cur_symbol == VERIFY_SYMBOL && cur_position == BODY_LAST) begin
       // data symbols 0 and 1 must both have passed the guard test before symbol 0 is handed on
       if (cur_passed == 2'd2) begin
         next_provisional = 1'b0;
+        next_held        = 1'b0;
       end else begin
         next_locked = 1'b0;
       end
@@ -877,12 +885,14 @@ module psync (
     if (!rst_n) begin
       locked      <= 8'd0;
       provisional <= 8'd0;
+      held        <= 8'd0;
     end else if (decide) begin
       if (ctx_c_gap) begin
         locked <= 8'd0;
       end
       locked[ctx_c_chan]      <= next_locked;
       provisional[ctx_c_chan] <= next_provisional;
+      held[ctx_c_chan]        <= next_held;
     end
   end
 
@@ -980,12 +990,12 @@ module psync (
   // a provisional frame raises no lock
   assign lock = locked & ~provisional;
 
-  // verdicts of the FFT on data symbols 0 and 1 of a provisional frame, whose slots are set at its
-  // first S2; a verdict on an older slot of the channel can still come in after that S2
+  // verdicts of the FFT on data symbols 0 and 1 of a held frame, whose slots are set at its S2; a
+  // verdict on an older slot of the channel can still come in after that S2
   for (genvar c = 0; c < 8; c++) begin : g_probe
     logic probed;
 
-    assign probed = band_done && band_chan == 3'(c) && band_pass && locked[c] && provisional[c]
+    assign probed = band_done && band_chan == 3'(c) && band_pass && locked[c] && held[c]
                     && (band_slot == probe_slot[c] || band_slot == probe_slot[c] + 2'd1);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -1045,7 +1055,7 @@ module psync (
     dec_offset  <= offset;
     dec_slot    <= cur_slot;
     dec_valid   <= valid_now;
-    dec_history <= {stage_history_old[3] && !next_provisional, stage_history_old[2:0]};
+    dec_history <= {stage_history_old[3] && !next_held, stage_history_old[2:0]};
   end
 
   always_ff @(posedge handover_clk) begin

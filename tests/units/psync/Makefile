@@ -20,9 +20,10 @@ include ../unit.mk
 # plateau, noise of the first part locks channels 0 and 2. Without the solid
 # fall, channel 1 takes the first S2 of its second transmission at 12 dB, and
 # without the phase test channel 0 takes its burst as a new frame. Without the
-# provisional frame, or its verdicts, channels 1 and 3 raise the lock at a first
-# S2 that is not solid.
-RULES := min_power arming_power fall_window enable quiet_symbol quiet_reference new_transmission plateau solid provisional verify opposed
+# provisional frame channels 1 and 3 raise the lock at a first S2 that is not
+# solid, and without the verdicts channels 3 and 5 keep the frames of their lone
+# S2, followed by loud noise.
+RULES := min_power arming_power fall_window enable quiet_symbol quiet_reference new_transmission plateau solid provisional verify held opposed
 channels_min_power := 0 2 4 6
 channels_arming_power := 4
 channels_fall_window := 3
@@ -33,7 +34,8 @@ channels_new_transmission := 4
 channels_plateau := 0 2
 channels_solid := 1
 channels_provisional := 1 3
-channels_verify := 3
+channels_verify := 3 5
+channels_held := 5
 channels_opposed := 0
 RULES_DIR := $(abspath $(BUILD))/rules
 empty :=

@@ -147,7 +147,8 @@ def rules(rng):
     #   2: the same with uniform noise of +-3 LSB for the zeros (minimum power)
     #   3: two frames whose first data symbols make the S2 fall late (window timed by the rise),
     #      then a lone S1 and S2 at 10 dB and loud noise (provisional frame dropped)
-    #   5: three frames at an rms of 80 LSB and 20 dB, which must lock (minimum power)
+    #   5: three frames at an rms of 80 LSB and 20 dB, which must lock (minimum power), then a lone
+    #      clean S1 and S2 and loud noise (solid frame dropped)
     #   6: three frames, disabled after the first S2 and enabled again after the second (enable)
     #   7: three frames, disabled until after the first S2 (enable)
     #   1: two frames through AWGN 12 dB under the signal, which goes on after the closing S2, and
@@ -185,6 +186,11 @@ def rules(rng):
     lone = chan.quantize(chan.apply_channel(lone, len(lone), 0, LONE_SNR, 0.05, rms=RULES_RMS, seed=LONE_SEED))
     loud = RULES_RMS / np.sqrt(2) * (extra.standard_normal(LONE_NOISE) + 1j * extra.standard_normal(LONE_NOISE))
     streams[3] = np.concatenate([streams[3], lone, chan.quantize(loud), np.zeros(tail)])
+
+    # channel 5 the same with a clean S2, a solid first lock whose frame is dropped in the same way
+    clean = chan.quantize(symbols_samples([fmt.S1_BINS, fmt.S2_BINS]))
+    loud = RULES_RMS / np.sqrt(2) * (extra.standard_normal(LONE_NOISE) + 1j * extra.standard_normal(LONE_NOISE))
+    streams[5] = np.concatenate([streams[5], clean, chan.quantize(loud), np.zeros(tail)])
     length = max(len(stream) for stream in streams.values())
     words = []
     enables = []
@@ -279,8 +285,12 @@ def main(folder):
     lone = [event for event in unit.events if event[0] >= first_rule and event[1:3] in
             (("provisional", 3), ("expire", 3))]
     assert [event[1] for event in lone] == ["provisional", "expire"], lone
+    # and channel 5 drops the frame of its clean lone S2 there, with the lock it raised at the S2
+    lone = [event for event in unit.events if event[0] >= first_rule and event[2:3] == (5,)]
+    assert [event[1] for event in lone[-2:]] == ["lock", "expire"], lone
     for number, events in expected.items():
-        seen = [event[1] for event in unit.events if event[0] >= first_rule and event[1:2] != ("gap",) and event[2] == number]
+        seen = [event[1] for event in unit.events
+                if event[0] >= first_rule and event[1] not in ("gap", "verified") and event[2] == number]
         assert seen == events, (number, seen)
 
 
