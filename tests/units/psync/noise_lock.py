@@ -4,9 +4,9 @@
 One enabled channel (16-QAM, 7 data symbols) receives Gaussian noise of a
 complex rms from the detector's floor to full scale, and uniform integer noise
 of +-k LSB on I and Q, in streams of STREAM samples. For each level the script
-counts the locks, the S2 taken by a locked channel, and the symbol-done
-descriptors of a data symbol (eq_valid), which would hand a data symbol to the
-tracker. It fails if any data symbol is handed over, or if fewer samples than
+counts the locks, the provisional frames, the S2 taken by a locked channel,
+and the symbol-done descriptors of a data symbol (eq_valid), which would hand a
+data symbol to the tracker. It fails if any data symbol is handed over, or if fewer samples than
 asked for were run.
 Run from the top of the repository:
 python3 tests/units/psync/noise_lock.py [MILLIONS_PER_KIND]
@@ -47,7 +47,7 @@ def run(job):
     kind, level, index = job
     unit = psync.Psync()
     channel = unit.channels[NUMBER]
-    locks = confirms = data = 0
+    locks = provisional = confirms = data = 0
     locked = False
     for i, q in samples(kind, level, index).tolist():
         before_events = len(unit.events)
@@ -55,11 +55,12 @@ def run(job):
         unit.push((NUMBER << 24) | ((i & 0xFFF) << 12) | (q & 0xFFF), ENABLE, MODULATION, FRAME_LEN)
         for event in unit.events[before_events:]:
             locks += event[1] == "lock"
+            provisional += event[1] == "provisional"
             confirms += event[1] == "confirm"
         data += sum(1 for done in unit.done[before_done:] if done[3])
         del unit.done[:], unit.st1[:], unit.events[:]
         locked = channel.state == psync.LOCKED
-    return kind, level, STREAM, locks, confirms, data, locked
+    return kind, level, STREAM, locks, provisional, confirms, data, locked
 
 
 def main(millions):
@@ -73,17 +74,18 @@ def main(millions):
         results = pool.map(run, jobs)
 
     table = {}
-    for kind, level, count, locks, confirms, data, _ in results:
-        entry = table.setdefault((kind, level), [0, 0, 0, 0])
-        for position, value in enumerate((count, locks, confirms, data)):
+    for kind, level, count, locks, provisional, confirms, data, _ in results:
+        entry = table.setdefault((kind, level), [0, 0, 0, 0, 0])
+        for position, value in enumerate((count, locks, provisional, confirms, data)):
             entry[position] += value
 
     failed = False
     totals = {"gaussian": 0, "uniform": 0}
-    print(f"{'noise':10s} {'level':>6s} {'samples':>12s} {'locks':>6s} {'S2 taken locked':>16s} {'data symbols':>13s}")
-    for (kind, level), (count, locks, confirms, data) in table.items():
+    print(f"{'noise':10s} {'level':>6s} {'samples':>12s} {'locks':>6s} {'provisional':>11s} {'S2 taken locked':>16s} "
+          f"{'data symbols':>13s}")
+    for (kind, level), (count, locks, provisional, confirms, data) in table.items():
         unit = "rms" if kind == "gaussian" else "+-"
-        print(f"{kind:10s} {unit}{level:<4d} {count:12,d} {locks:6d} {confirms:16d} {data:13d}")
+        print(f"{kind:10s} {unit}{level:<4d} {count:12,d} {locks:6d} {provisional:11d} {confirms:16d} {data:13d}")
         totals[kind] += count
         if data:
             print(f"FAILED {kind} {level}: noise handed {data} data symbols to the tracker")
