@@ -52,9 +52,11 @@ def magnitude(re, im):
     return high + (low >> 2) + (low >> 3)
 
 
-def opposed(channel):
-    # the correlation within 14 degrees of 180, as a burst on odd subcarriers gives it
-    return channel.snap_re < 0 and 4 * abs(channel.snap_im) < -channel.snap_re
+def burst(channel):
+    # a burst on odd subcarriers replaces a data symbol of the frame: its fall comes where an S2's
+    # would, before the FFT window of a symbol, and its correlation lies within 7 degrees of 180
+    on_grid = channel.position <= WINDOW_START or channel.position > BODY_LAST
+    return on_grid and channel.snap_re < 0 and 8 * abs(channel.snap_im) < -channel.snap_re
 
 
 def word(re, im):
@@ -222,7 +224,7 @@ class Psync:
                     and channel.position <= FALL_POSITION + CONFIRM_SLACK:
                 accept = True
                 fresh = False
-            elif steady and (channel.state == SEARCH or (solid and not opposed(channel))):
+            elif steady and (channel.state == SEARCH or (solid and not burst(channel))):
                 # a first lock, or the S2 of a new transmission wherever it comes; data symbols
                 # and noise give such a fall now and then, but hardly ever a solid one
                 accept = True

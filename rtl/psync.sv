@@ -201,6 +201,7 @@ module psync (
   logic signed [29:0] cur_snap_re;
   logic signed [29:0] cur_snap_im;
   logic               cur_opposed;
+  logic               on_grid;
   logic        cur_in_sync;
   logic        cur_after_sync;
   logic        cur_counted;
@@ -690,12 +691,13 @@ module psync (
   logic compare_clk;
 
   // a burst on odd subcarriers replaces a data symbol with a solid plateau whose correlation lies
-  // within 14 degrees of 180 (re < -4 |im|), so a locked channel turns such a fall down
-  logic signed [32:0] snap_below;
-  logic signed [32:0] snap_above;
+  // within 7 degrees of 180 (re < -8 |im|), so a locked channel turns such a fall down where it
+  // comes on the frame's symbol grid
+  logic signed [33:0] snap_below;
+  logic signed [33:0] snap_above;
 
-  assign snap_below = 33'(snap_re[ctx_c_chan]) - (33'(snap_im[ctx_c_chan]) <<< 2);
-  assign snap_above = 33'(snap_re[ctx_c_chan]) + (33'(snap_im[ctx_c_chan]) <<< 2);
+  assign snap_below = 34'(snap_re[ctx_c_chan]) - (34'(snap_im[ctx_c_chan]) <<< 3);
+  assign snap_above = 34'(snap_re[ctx_c_chan]) + (34'(snap_im[ctx_c_chan]) <<< 3);
 
   clock_gate u_cg_compare (
     .clk         (clk),
@@ -727,7 +729,7 @@ module psync (
     cur_history_old <= history_old[ctx_c_chan];
     cur_snap_re     <= snap_re[ctx_c_chan];
     cur_snap_im     <= snap_im[ctx_c_chan];
-    cur_opposed     <= snap_below[32] && snap_above[32];
+    cur_opposed     <= snap_below[33] && snap_above[33];
     cur_in_sync     <= symbol[ctx_c_chan] == 7'(frame_len[ctx_c_chan]) + 7'd1;
     cur_after_sync  <= symbol[ctx_c_chan] == 7'(frame_len[ctx_c_chan]) + 7'd2;
     cur_counted     <= symbol[ctx_c_chan] <= 7'd1 && position[ctx_c_chan] >= QUIET_FIRST;
@@ -800,7 +802,10 @@ module psync (
   assign plateau = cur_steady >= STEADY_MIN;
   assign solid   = cur_strong >= STRONG_MIN;
   assign fresh   = !(cur_locked && window);
-  assign accept  = fall && charged && (!fresh || (plateau && (!cur_locked || (solid && !cur_opposed))));
+  assign accept  = fall && charged && (!fresh || (plateau && (!cur_locked || (solid && !(cur_opposed && on_grid)))));
+
+  // a burst replaces a data symbol, so its fall comes where an S2's would, before the FFT window
+  assign on_grid = cur_position <= WINDOW_START || cur_position > BODY_LAST;
   assign miss    = cur_after_sync && cur_position == CONFIRM_LAST;
 
   assign snap_base_re = (cur_run == 5'd0) ? 30'sd0 : cur_snap_re;

@@ -19,11 +19,13 @@ include ../unit.mk
 # at another sample, and channel 3 fails first. Without the keep run of a
 # plateau, noise of the first part locks channels 0 and 2. Without the solid
 # fall, channel 1 takes the first S2 of its second transmission at 12 dB, and
-# without the phase test channel 0 takes its burst as a new frame. Without the
+# without the phase test channel 0 takes its burst as a new frame, while with
+# the phase test off the symbol grid channel 4 turns down its second
+# transmission, 0.97 spacing up. Without the
 # provisional frame channels 1 and 3 raise the lock at a first S2 that is not
 # solid, and without the verdicts channels 3 and 5 keep the frames of their lone
 # S2, followed by loud noise.
-RULES := min_power arming_power fall_window enable quiet_symbol quiet_reference new_transmission plateau solid provisional verify held opposed
+RULES := min_power arming_power fall_window enable quiet_symbol quiet_reference new_transmission plateau solid provisional verify held grid opposed
 channels_min_power := 0 2 4 6
 channels_arming_power := 4
 channels_fall_window := 3
@@ -36,6 +38,7 @@ channels_solid := 1
 channels_provisional := 1 3
 channels_verify := 3 5
 channels_held := 5
+channels_grid := 4
 channels_opposed := 0
 RULES_DIR := $(abspath $(BUILD))/rules
 empty :=

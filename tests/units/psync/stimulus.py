@@ -29,7 +29,7 @@ VERDICT_DELAY = 4
 LONE_SNR = 10.0
 LONE_SEED = 54
 LONE_NOISE = 400
-STEP = 0.6
+STEP = 0.97
 
 # full-scale and least-significant corners, each held for a run of samples
 CORNERS = [
@@ -155,7 +155,7 @@ def rules(rng):
     #      28 samples later a transmission of one frame (quiet symbol, provisional frame, an S2 that is
     #      not solid)
     #   4: two frames at an rms of 32 LSB, the least that keeps every frame, and 28 samples after
-    #      their closing S2 a transmission of one frame 0.6 spacing higher, then zeros (minimum power,
+    #      their closing S2 a transmission of one frame 0.97 spacing higher, then zeros (minimum power,
     #      new transmission)
     # Each ends with zeros or noise long enough for the lock to be lost after the closing S2.
     lead = 150
