@@ -32,8 +32,8 @@ NOISES = (None, 20.0)
 MODULATIONS = (fmt.MOD_QPSK, fmt.MOD_16QAM, fmt.MOD_64QAM)
 GAP_LAST = 300
 GAP_STEP = 5
-# frequency offsets of the two transmissions in subcarrier spacings, steps of 0 to 0.9 either way
-OFFSETS = ((0.01, 0.01), (0.45, -0.45), (-0.4, 0.4), (-0.3, 0.3), (0.1, -0.2))
+# frequency offsets of the two transmissions in subcarrier spacings, steps of 0 to 0.97 either way
+OFFSETS = ((0.01, 0.01), (0.45, -0.45), (-0.4, 0.4), (-0.3, 0.3), (0.1, -0.2), (0.485, -0.485))
 THREADS = 12
 
 
