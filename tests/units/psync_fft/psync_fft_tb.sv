@@ -18,6 +18,7 @@ module psync_fft_tb;
   logic [42:0] diff_expected [MAX_ST1];
   logic [12:0] done_expected [MAX_DONE];
   logic [12:0] job_expected [MAX_DONE];
+  logic [5:0]  band_expected [MAX_DONE];
   logic [31:0] bins_expected [MAX_DONE*64];
   logic [7:0]  locks_expected [64];
   logic [31:0] counts [11];
@@ -177,6 +178,8 @@ module psync_fft_tb;
   int diff_index = 0;
   int done_index = 0;
   int job_index = 0;
+  int band_index = 0;
+  int verdicts_passed = 0;
   int lock_index = 0;
   int gap_count = 0;
   int stream_errors = 0;
@@ -200,6 +203,7 @@ module psync_fft_tb;
     $readmemh({folder, "/st1_diff.hex"}, diff_expected);
     $readmemh({folder, "/done.hex"}, done_expected);
     $readmemh({folder, "/job_desc.hex"}, job_expected);
+    $readmemh({folder, "/job_band.hex"}, band_expected);
     $readmemh({folder, "/job_data.hex"}, bins_expected);
     $readmemh({folder, "/locks.hex"}, locks_expected);
   end
@@ -291,6 +295,16 @@ module psync_fft_tb;
     if (dut_fft.st1_we && dut_fft.write_ready && dut_fft.st1_slot == dut_fft.job_slot) begin
       port0_collisions <= port0_collisions + 1;
     end
+    // the guard verdict of every job, in job order
+    if (band_done) begin
+      if (band_index >= int'(counts[4]) || {band_chan, band_slot, band_pass} !== band_expected[band_index]) begin
+        slot_errors <= slot_errors + 1;
+        $display("MISMATCH job %0d verdict %02x, expected %02x", band_index, {band_chan, band_slot, band_pass},
+                 band_expected[band_index]);
+      end
+      band_index <= band_index + 1;
+      verdicts_passed <= verdicts_passed + int'(band_pass);
+    end
     if (trk_start) begin
       if (job_index >= int'(counts[4]) || {trk_chan, trk_slot, trk_valid, trk_eq_valid, trk_eq_mod, trk_eq_first} !== job_expected[job_index]) begin
         slot_errors <= slot_errors + 1;
@@ -338,12 +352,14 @@ module psync_fft_tb;
     repeat (2000) @(posedge clk);
     errors = stream_errors + slot_errors;
     if (sum_index != int'(counts[1]) || diff_index != int'(counts[2]) || done_index != int'(counts[3])
-        || job_index != int'(counts[4]) || lock_index != int'(counts[5]) || gap_count != int'(counts[6])) begin
+        || job_index != int'(counts[4]) || band_index != int'(counts[4]) || lock_index != int'(counts[5])
+        || gap_count != int'(counts[6])) begin
       errors = errors + 1;
-      $display("MISMATCH counts: sums %0d/%0d, differences %0d/%0d, symbols %0d/%0d, jobs %0d/%0d, lock changes %0d/%0d, gaps %0d/%0d",
+      $display("MISMATCH counts: sums %0d/%0d, differences %0d/%0d, symbols %0d/%0d, jobs %0d/%0d, verdicts %0d/%0d, lock changes %0d/%0d, gaps %0d/%0d",
                sum_index, counts[1], diff_index, counts[2], done_index, counts[3], job_index, counts[4],
-               lock_index, counts[5], gap_count, counts[6]);
+               band_index, counts[4], lock_index, counts[5], gap_count, counts[6]);
     end
+    $display("FIGURE verdicts_passed %0d", verdicts_passed);
     $display("FIGURE words %0d", word_index);
     $display("FIGURE stage_one_writes %0d", sum_index + diff_index);
     $display("FIGURE symbols %0d", done_index);

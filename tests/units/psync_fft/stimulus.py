@@ -105,7 +105,8 @@ def expected(words, config):
             descriptor = (number << 10) | (slot << 8) | (valid << 4) | (eq_valid << 3) | (eq_mod << 1) | eq_first
             done.append(descriptor)
             memory = [window.get((slot, number * 64 + offset), 0) for offset in range(64)]
-            jobs.append((descriptor, fft.transform(memory)))
+            result = fft.transform(memory)
+            jobs.append((descriptor, result, (number << 3) | (slot << 1) | int(fft.guard_pass(result))))
         unit.done.clear()
         if unit.lock() != locks[-1]:
             locks.append(unit.lock())
@@ -131,8 +132,9 @@ def main(folder, name):
     write(folder, "st1_sum.hex", sums or [0], 11)
     write(folder, "st1_diff.hex", differences or [0], 11)
     write(folder, "done.hex", done or [0], 4)
-    write(folder, "job_desc.hex", [descriptor for descriptor, _ in jobs] or [0], 4)
-    write(folder, "job_data.hex", [value for _, data in jobs for value in data] or [0], 8)
+    write(folder, "job_desc.hex", [descriptor for descriptor, _, _ in jobs] or [0], 4)
+    write(folder, "job_data.hex", [value for _, data, _ in jobs for value in data] or [0], 8)
+    write(folder, "job_band.hex", [verdict for _, _, verdict in jobs] or [0], 2)
     write(folder, "locks.hex", locks or [0], 2)
     counts = [len(words), len(sums), len(differences), len(done), len(jobs), len(locks), gaps,
               enable, modulation, frame_len & 0xFFFFFF, frame_len >> 24]
