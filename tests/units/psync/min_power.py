@@ -122,7 +122,8 @@ def detected(job):
     for sample, value in enumerate(stream):
         before = len(unit.events)
         unit.push(word(value.real, value.imag))
-        if any(event[1] in ("lock", "confirm") for event in unit.events[before:]):
+        if any(event[1] in ("lock", "confirm", "provisional") and event[3:4] != ("verified",)
+               for event in unit.events[before:]):
             end = int(round((sample - 2 * fmt.SYMBOL_LEN) / frame)) * frame + 2 * fmt.SYMBOL_LEN
             if 0 <= sample - end < 40:
                 found.add(end)

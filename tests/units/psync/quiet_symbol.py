@@ -63,8 +63,11 @@ def measure(stream):
         symbol = channel.symbol
         before = len(unit.events)
         unit.push((NUMBER << 24) | ((int(value.real) & 0xFFF) << 12) | (int(value.imag) & 0xFFF))
+        # an accepted S2, not the release of a held frame at symbol 2
+        taken = [event for event in unit.events[before:]
+                 if event[1] in ("lock", "confirm", "provisional") and event[3:4] != ("verified",)]
         events = [event[1] for event in unit.events[before:]]
-        if "lock" in events or "confirm" in events:
+        if taken:
             current = [sample, 0, 0, False]
             results.append(current)
         elif counted and current is not None:
