@@ -5,8 +5,9 @@ Each trial starts a searching channel on LEAD samples of its own noise (zeros
 without noise), then S1, S2 and four data symbols of random bits at a random
 offset of up to 0.3 subcarrier, with AWGN and with the flat fading of
 model/channel.py. The script counts the trials whose S2 gives a fall with the
-arming power, the solid S2 that lock at once, the provisional frames that the
-guard test of data symbols 0 and 1 then locks or drops, the falls turned down
+arming power, the solid S2 that lock at once and the provisional frames that
+lock when the guard test of data symbols 0 and 1 passes, the frames that the
+test drops, the falls turned down
 because the keep run before them was short, and the shortest keep run of a
 lock. It fails if the frame of an S2 without noise or fading, or with noise 20
 dB or more under the signal and no fading, at 400 or at 32 LSB, is not locked.
@@ -63,12 +64,16 @@ def trial(rng, noise, fading, rms):
         unit.push((NUMBER << 24) | ((int(value.real) & 0xFFF) << 12) | (int(value.imag) & 0xFFF))
         if armed and channel.run == 0 and channel.arming >= psync.MIN_POWER:
             falls += 1
+        # a frame is held until the guard test, solid or not
         for event in unit.events[before:]:
             if outcome is None and event[1] in ("lock", "provisional"):
                 steady_at_lock = steady
-                outcome = "solid" if event[1] == "lock" else "provisional"
-            elif outcome == "provisional" and event[1] in ("lock", "expire"):
-                outcome = "verified" if event[1] == "lock" else "dropped"
+                outcome = "held solid" if event[1] == "lock" else "provisional"
+            elif outcome in ("held solid", "provisional") and event[1] in ("lock", "verified", "expire"):
+                if event[1] == "expire":
+                    outcome = "dropped"
+                else:
+                    outcome = "solid" if outcome == "held solid" else "verified"
         if outcome in ("solid", "verified", "dropped"):
             break
     return falls > 0, steady_at_lock, outcome
