@@ -612,8 +612,7 @@ module fft (
   logic [15:0] final_low;
   logic [16:0] final_magnitude;
   logic        final_guard;
-  logic [20:0] guard_sum;
-  logic [22:0] used_sum;
+  logic signed [23:0] balance;
 
   assign final_push   = (age[2] && sum_final) || (age[7] && diff_final_last);
   assign final_offset = age[7] ? diff_offset_last : sum_offset;
@@ -626,36 +625,55 @@ module fft (
   assign final_magnitude = 17'(final_high) + 17'(final_low >> 2) + 17'(final_low >> 3);
   assign final_guard  = final_bin == 6'd0 || (final_bin >= 6'd26 && final_bin <= 6'd38);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      guard_sum <= '0;
-      used_sum  <= '0;
-    end else if (queue_take) begin
-      guard_sum <= '0;
-      used_sum  <= '0;
-    end else if (final_push && final_guard) begin
-      guard_sum <= guard_sum + 21'(final_magnitude);
-    end else if (final_push) begin
-      used_sum <= used_sum + 23'(final_magnitude);
-    end
-  end
+  // the magnitude is registered before it is summed
+  logic        summed_push;
+  logic        summed_guard;
+  logic [16:0] summed_magnitude;
+  logic [1:0]  band_wait;
 
-  // the verdict leaves as the tracker starts, when every write of the job is done
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      band_done <= 1'b0;
+      summed_push <= 1'b0;
     end else begin
-      band_done <= state == DRAIN && reserved == 4'd0;
+      summed_push <= final_push;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == DRAIN && reserved == 4'd0) begin
-      band_chan <= job_chan;
-      band_slot <= job_slot;
-      band_pass <= (24'(guard_sum) << 3) < 24'(used_sum);
+    if (final_push) begin
+      summed_guard     <= final_guard;
+      summed_magnitude <= final_magnitude;
     end
   end
+
+  // used bins count up and guard bins eight times down, so the slot passes when the balance ends
+  // above zero, that is when 8 guard < used
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      balance <= '0;
+    end else if (queue_take) begin
+      balance <= '0;
+    end else if (summed_push && summed_guard) begin
+      balance <= balance - (24'(summed_magnitude) << 3);
+    end else if (summed_push) begin
+      balance <= balance + 24'(summed_magnitude);
+    end
+  end
+
+  // the verdict is given one cycle after the tracker starts, when the last magnitude is summed; the
+  // next job takes its descriptor and clears the balance at the end of that cycle at the earliest
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_wait <= 2'b00;
+    end else begin
+      band_wait <= {band_wait[0], state == DRAIN && reserved == 4'd0};
+    end
+  end
+
+  assign band_done = band_wait[1];
+  assign band_chan = job_chan;
+  assign band_slot = job_slot;
+  assign band_pass = !balance[23] && balance != 24'sd0;
 
   // checks
   assert property (@(posedge clk) disable iff (!rst_n) !(sym_done && queue_count == 4'd8));
@@ -664,6 +682,9 @@ module fft (
 
   // the sum and the rotated difference of two butterflies are never pushed in one cycle
   assert property (@(posedge clk) disable iff (!rst_n) !(age[2] && age[7]));
+
+  // no result of the next job is summed before the verdict is taken
+  assert property (@(posedge clk) disable iff (!rst_n) band_wait != 2'b00 |-> !final_push && !summed_push);
 
   // the tracker reads only between trk_start and trk_done, and the job pipeline is then empty
   assert property (@(posedge clk) disable iff (!rst_n) trk_rd_en |-> state == TRACK);

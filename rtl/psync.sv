@@ -173,7 +173,6 @@ module psync (
   logic [23:0]        larger;
   logic [23:0]        smaller;
   logic [27:0]        power_five;
-  logic [27:0]        power_seven;
   logic               loud;
   logic [24:0]        level;
   logic               high;
@@ -182,9 +181,6 @@ module psync (
 
   // decision of the frame tracker
   logic        cur_locked;
-  logic        cur_provisional;
-  logic        cur_held;
-  logic [1:0]  cur_passed;
   logic [4:0]  cur_run;
   logic [6:0]  cur_since_rise;
   logic [5:0]  cur_steady;
@@ -676,11 +672,10 @@ module psync (
   );
 
   always_ff @(posedge magnitude_clk) begin
-    larger      <= (abs_re > abs_im) ? abs_re : abs_im;
-    smaller     <= (abs_re > abs_im) ? abs_im : abs_re;
-    power_five  <= 28'(new_power) + (28'(new_power) << 2);
-    power_seven <= (28'(new_power) << 3) - 28'(new_power);
-    loud        <= new_power >= 24'(reference[ctx_b_chan]);
+    larger     <= (abs_re > abs_im) ? abs_re : abs_im;
+    smaller    <= (abs_re > abs_im) ? abs_im : abs_re;
+    power_five <= 28'(new_power) + (28'(new_power) << 2);
+    loud       <= new_power >= 24'(reference[ctx_b_chan]);
   end
 
   always_ff @(posedge level_clk) begin
@@ -709,11 +704,8 @@ module psync (
   always_ff @(posedge compare_clk) begin
     high            <= ctx_c_trusted && ((28'(level) << 3) >= power_five);
     keep            <= ctx_c_trusted && ((28'(level) << 3) >= (28'(new_power) << 2));
-    strong_level    <= ctx_c_trusted && ((28'(level) << 3) >= power_seven);
+    strong_level    <= ctx_c_trusted && ((28'(level) << 3) >= (28'(new_power) << 3) - 28'(new_power));
     cur_locked      <= locked[ctx_c_chan] && !ctx_c_gap;
-    cur_provisional <= provisional[ctx_c_chan];
-    cur_held        <= held[ctx_c_chan];
-    cur_passed      <= passed[ctx_c_chan];
     cur_run         <= ctx_c_gap ? 5'd0 : run[ctx_c_chan];
     cur_since_rise  <= since_rise[ctx_c_chan];
     cur_steady      <= ctx_c_gap ? 6'd0 : steady[ctx_c_chan];
@@ -841,8 +833,8 @@ module psync (
   // so a disabled channel does not lock and a locked one keeps its frame to its next S2
   always_comb begin
     next_locked       = cur_locked;
-    next_provisional  = cur_provisional;
-    next_held         = cur_held;
+    next_provisional  = provisional[ctx_c_chan];
+    next_held         = held[ctx_c_chan];
     stage_position    = cur_position;
     stage_symbol      = cur_symbol;
     stage_transformed = cur_transformed;
@@ -861,9 +853,9 @@ module psync (
       end
     end else if (accept || (cur_locked && miss)) begin
       next_locked = 1'b0;
-    end else if (cur_locked && cur_held && cur_symbol == VERIFY_SYMBOL && cur_position == BODY_LAST) begin
+    end else if (cur_locked && held[ctx_c_chan] && cur_symbol == VERIFY_SYMBOL && cur_position == BODY_LAST) begin
       // data symbols 0 and 1 must both have passed the guard test before symbol 0 is handed on
-      if (cur_passed == 2'd2) begin
+      if (passed[ctx_c_chan] == 2'd2) begin
         next_provisional = 1'b0;
         next_held        = 1'b0;
       end else begin
