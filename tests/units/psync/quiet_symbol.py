@@ -70,9 +70,11 @@ def measure(stream):
         if taken:
             current = [sample, 0, 0, False]
             results.append(current)
-        elif counted and current is not None:
-            current[1 + symbol] += channel.power >= channel.reference
-            current[3] = current[3] or "quiet" in events
+        elif current is not None:
+            if counted:
+                current[1 + symbol] += channel.power >= channel.reference
+            # a frame first locked on the closing S2 can also be dropped by the guard test at symbol 2
+            current[3] = current[3] or "quiet" in events or "expire" in events
     return results
 
 
