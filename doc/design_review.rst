@@ -2395,3 +2395,125 @@ R5       The pages give the gaps, levels and noise of ``next_transmission.py``,
          the 10 dB case, the rate as an order of magnitude with its interval,
          and the tone.
 =======  ==========================================================================
+
+Review of the repairs of release 3.5
+------------------------------------
+
+Release 3.5 counts the samples of the detector's keep run that reach 7/8,
+lets a locked channel take only a solid fall outside its window as a new
+frame, and holds a new frame from the tracker until the FFT's guard test has
+passed on data symbols 0 and 1. This review, made apart from the writing of
+the change, read the RTL and the model at commit 3fa2ca8, where a solid first
+lock was not held and a solid fall within 14 degrees of 180 was turned down
+wherever it came, and ran the model, the model chain and a bench of its own
+for ``fft.sv`` on streams of its own (frequency steps up to 0.99 spacing,
+noise through a low-pass filter, tones, DC, fading at 10 to 20 dB, the
+verdict logic at its threshold). It did not simulate the new paths of
+``psync.sv``, nor the repository's benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 10 35
+
+   * - No.
+     - What was seen
+     - Severity
+     - What should be done
+   * - R1
+     - A new transmission 0.93 to 0.99 spacing from the channel's frequency
+       correlates within 14 degrees of 180 and is turned down as a burst. Its
+       S1 keeps the old lock, the old frame gives a packet with ``tuser``
+       set, and the first frame is lost (refused at 13 or 14 of 14 gaps from
+       0 to 130 samples, at 400 and 32 LSB, without noise and at 20 dB; 21
+       extra packets and 21 of 90 codewords lost in 40 runs of the chain at
+       0.95).
+     - serious
+     - Tell a burst from such a transmission by more than its phase, or
+       state the loss.
+   * - R2
+     - Noise whose guard subcarriers are weaker than its used ones passes the
+       guard test. Gaussian noise through a 63-tap low-pass filter cut at 26
+       spacings gave 8 falls with the keep run in 1.43 x 10^9 samples, and 4
+       of 5 of them, run through the model chain, gave frames and packets
+       with ``tuser`` set. The float guard test passed 92% of such symbols at
+       a cut of 26 spacings, 55% at 27 and 8% at 28.
+     - serious for a channelizer that filters inside the guard band
+     - A test that shaped noise does not pass, such as one on the pilots, or
+       state the limit.
+   * - R3
+     - The guard test drops first frames under fading, 1.0% (K = 3 dB) and
+       2.2% (Rayleigh) of first S2 at 20 dB and 5% to 10% at 10 dB, with
+       offsets up to 0.75 spacing; without fading 0.25% at 10 dB and none
+       from 16 dB.
+     - moderate, outside the stated conditions
+     - State it.
+   * - R4
+     - A new transmission on a locked channel at 13 dB is turned down when
+       its S2 is not solid, 7 of 61 gaps at the same frequency, which the
+       phase rule of release 3.4 took.
+     - minor, outside the stated conditions
+     - State it.
+   * - R5
+     - DC or a tone at twice the noise's rms gives solid falls, whose frames
+       were not held and gave 30 to 53 packets in 60,000 samples.
+     - moderate
+     - Hold solid frames too.
+   * - R6
+     - No solid fall of white noise in 1.02 x 10^10 samples (the highest
+       strong count of a fall with the keep run was 1 of 24).
+     - none
+     - None.
+   * - R7
+     - The verdict logic of ``fft.sv`` matched the model on 1,200 windows of
+       the review's bench, 45 of them within 0.05% of the threshold, but no
+       bench of the repository compares the verdict.
+     - minor
+     - Compare the verdict in the psync and FFT unit bench.
+   * - R8
+     - By reading: a stale verdict cannot match the probe slots, and the
+       verdict of symbol 1 comes within the cycle budget, well before the
+       decision at symbol 2. A verdict within three cycles of the decision
+       would be missed, which the budget rules out.
+     - none
+     - None.
+   * - R9
+     - ``first_lock.py`` ended its trials before the guard test, and
+       ``min_power.py`` and ``quiet_symbol.py`` look for lock events only.
+       The pages did not say that ``LOCK`` rises 220 samples after a
+       provisional S2.
+     - minor
+     - Follow the frame to its verdict, and state the delay.
+
+Response
+~~~~~~~~
+
+=======  ==========================================================================
+finding  what was done
+=======  ==========================================================================
+R1       A solid fall within 7 degrees of 180 is turned down only where it comes
+         on the frame's symbol grid, at positions 0 to 8 or 72 to 74, where a
+         burst's fall comes (commit b6e8f11). In ``next_transmission.py`` every
+         codeword of a step up to 0.9 spacing came at every gap, and at a step
+         of 0.97 the S2 was taken for a burst in 39 of 1,830 runs, at gaps of
+         0, 5 and 70 to 80 samples. The rest of that loss is stated.
+R2       Left open. The interface, the psync page and the README state that
+         such noise and a tone on a used subcarrier can give packets.
+R3       Stated on the psync page and in the interface with the figures of
+         ``first_lock.py``.
+R4       Stated on the psync page and in the interface.
+R5       Every new frame is held until the guard test, solid or not (commit
+         e7b07d3). DC lies in a guard bin: in a probe of the model with noise
+         of 200 LSB rms and DC of 150 to 1,000 LSB (10^5 samples) the channel
+         started 95 frames, 11 of them on solid falls, and dropped every one
+         without a data symbol. A tone on a
+         used subcarrier passes the test and stays open (R2).
+R6       Agrees with ``detector_rate.py`` on 2.5 x 10^10 samples.
+R7       The psync and FFT unit bench compares the verdict of every job with
+         the model (commit f898f80), and failed at the first job of every
+         stream with the verdict inverted in the RTL.
+R8       No change.
+R9       ``first_lock.py`` follows every first S2 to its verdict (commit
+         0102015). ``min_power.py`` and ``quiet_symbol.py`` were not run
+         again, and their tables on the psync page are those of release 3.4.
+         The interface and the psync page state the delay of ``LOCK``.
+=======  ==========================================================================

@@ -106,22 +106,36 @@ ratio (the S2 plateau gives about 40). Without noise no S2 under a
 data-symbol rms of about 27 LSB is taken, and every frame is delivered from 32
 LSB, without noise and with noise 20 dB or more under the signal
 (:doc:`units/psync`). Noise adds to the power, so noisier input can lock at
-lower levels. The floor does not move the timing of an S2. At 10 dB the
-first S2 of a transmission is turned down about once in 20 (once in 6 to 7
-under fast fading), and the transmission is then locked at a later S2.
+lower levels. The floor does not move the timing of an S2.
 
-An enabled channel that receives zero-mean noise alone, of any level and
-distribution, stays unlocked and gives no packet and no count. The detector
-arms on white noise about once in 5 million samples, but such a run rarely
-follows 32 samples of the keep ratio. In the model no lock came in 1.1 x 10^8
-samples of Gaussian noise from the floor (16 LSB rms) to full scale and as
-many of uniform noise, and a faster rendering of the detector found two such
-falls in 10^10 samples. Noise can therefore raise ``LOCK`` in the order of
-once in 5 x 10^9 samples, hours of a channel. Such a lock is kept like that
-of a real S2, because the noise is as loud as the noise that set its
-reference, and its frame gives a packet with ``tuser`` set. A DC offset is a
-periodic signal to the detector, and noise with a DC offset of about its rms
-or more can lock and give packets.
+A frame that an S2 starts afresh hands no data symbol to the tracker until
+the FFT has found data symbols 0 and 1 nearly empty in their guard
+subcarriers (DC and 26 to 32 on either side), as OFDM data leaves them and
+white noise does not. The test ends with stage one of symbol 2, 220 samples
+after an S2 timed by its fall, before data symbol 0 would be handed on. A
+frame that fails it is dropped with its lock, and the channel searches again.
+An S2 is solid when at least 24 samples of its keep run reach a ratio of 7/8,
+as every S2 without fading does from about 16 dB. ``LOCK`` rises at a solid
+first S2. After one that is not solid the frame is provisional, and ``LOCK``
+rises only when the frame passes the test. A provisional frame that fails it
+leaves no trace in ``LOCK``, the counters or ``EVENTS``. A frame that passes
+is delivered whole. In the model every first frame without fading was locked
+from 20 dB up, one of 4,000 was dropped at 14 and 16 dB, and at 10 dB 94%
+were locked (5% of the S2 lack the keep run and 0.4% of the frames fail the
+test). Under flat fading at a doppler of 0.08 spacing the test drops a first
+frame whose data symbols 0 and 1 lie in a deep fade, 0.9% (K = 3 dB) and 4.6%
+(Rayleigh) of them at 20 dB and 8% to 16% at 10 dB. Later frames are confirmed without the test.
+
+An enabled channel that receives zero-mean white noise alone, of any level and
+distribution, gives no packet and no count, and its ``LOCK`` does not rise.
+Its data symbols fail the guard test, which white noise passes about once in
+1.8 x 10^5 symbols, and a frame needs two passes. The detector arms on such
+noise with a keep run of 32 about once in 3 x 10^9 samples, and none of those
+runs was solid in the model and its rendering. Noise with a DC offset of about
+its own rms or more is periodic to the detector and can raise ``LOCK`` for
+220 samples, but the DC bin fails the guard test, so it gives no packet. A
+tone on a used subcarrier, and noise whose guard subcarriers are much weaker
+than its used ones, as a channelizer filter could leave it, can pass both.
 
 After each S2 the channel compares the power of the last 35 samples of each
 of the next two symbols with 3/8 of the power of the S2's arming samples, and
@@ -138,23 +152,31 @@ less than 10 dB under the signal can keep the lock. The channel then tracks
 one more frame of the configured length ``D`` and loses the lock at sample
 ``75 (D + 2) + 32``. A real frame loses the lock in the same way when the
 channel fades by more than about 9 dB between its S2 and the two symbols
-after it. In the model that dropped about 0.2% of the S2 taken under flat
-Rician (K = 3 dB) or Rayleigh fading at a doppler of 0.08 spacing, and none
-without fading.
+after it. In the model that dropped 0.17% of the S2 taken under flat Rician
+(K = 3 dB) and 0.31% under Rayleigh fading at a doppler of 0.08 spacing and
+20 dB or more, with the frames that the guard test drops after a lock lost
+so, and none without fading.
 
 A locked channel takes an S2 outside the place of its frame's next S2 as the
 first S2 of a new transmission, at any symbol and level, when the same 32
-samples of the keep ratio precede its fall and its correlation lies within 90
-degrees of the phase that the channel's frequency gives, that is, for a
-transmitter within half a spacing of the channel's last S2. A transmission on
-that frequency that follows a closing S2 after any gap is therefore locked at
-its first S2 and delivered whole, with no other packet, in the model at every
-gap from 0 to 300 samples and every level from 32 LSB, without noise and at
-20 dB (:doc:`units/psync`). At 10 dB its first S2 can be turned down, as
-above. A transmission further off in frequency is locked only after the old
-lock is lost, and if its S1 keeps the old lock, the old frame gives one
-packet with ``tuser`` set at its missed S2 and the new transmission's first
-frame is lost. A gap word drops the lock of every channel.
+samples of the keep ratio precede its fall and the S2 is solid. It turns such
+a fall down only where a burst on odd subcarriers would give it: at the
+place of an S2 on the frame's symbol grid, with a correlation within 7 degrees
+of 180 degrees from the phase that the channel's frequency gives. The
+frame's own data symbols give a fall with such a keep run about once in 1.5 x
+10^9 samples, and none of those was solid, so a tracked frame is not
+restarted by its own data. A transmission that follows a closing S2 after any
+gap, at a frequency step of up to 0.97 spacing either way, is therefore
+locked at its first S2 and delivered whole, with no other packet, in the
+model at every gap from 0 to 300 samples and every level from 32 LSB, without
+noise and at 20 dB, except that a step of about 0.96 spacing or more is taken
+for a burst when its S2 falls on the grid (:doc:`units/psync`). One first
+frame of those runs, 16-QAM at -0.4 spacing and 20 dB, is not decoded by the
+bit-accurate model chain, although its S2 are taken in place. A first S2
+that is not solid (about half of them at 12 dB) is turned down as well. If the
+S1 of a transmission that is turned down keeps the old lock, the old frame
+gives one packet with ``tuser`` set at its missed S2 and the new
+transmission's first frame is lost. A gap word drops the lock of every channel.
 
 The counters wrap at 2^32 and are cleared by a core reset. ``LOCK``, the
 counters, ``EVENTS`` and ``IRQ_STATUS`` are kept in the core domain. They read

@@ -321,8 +321,8 @@ run                    case            drives and checks                        
 ``next28_qam64``       next28_qam64    the same with two transmissions of two 64-QAM frames, the     psync
                                        second 28 samples after the first one's closing S2
 ``own_data_qam16``     own_data_qam16  channel 3 alone at full rate, four 16-QAM frames of one      psync
-                                       codeword without noise, whose data symbols make the
-                                       detector of release 3.4 fall in frame 1, and the closing
+                                       codeword without noise, whose data symbols give a fall
+                                       with a keep run of 32 in frame 1, and the closing
                                        synchronization symbols, then 300 zero samples, with
                                        ``IRQ_ENABLE`` at 0; every packet in order with ``tuser``
                                        clear, ``LOCK[3]`` low at the end of the stream, and 50 us
@@ -330,10 +330,10 @@ run                    case            drives and checks                        
                                        ``EVENTS[3]`` clear
 ``own_data_qam64``     own_data_qam64  the same with three 64-QAM frames and ``DECODED`` 3          psync
 ``noise_lcg_a``        noise_lcg_a     channel 3 at full rate with 2,000 samples of uniform noise   psync
-                                       of +-24 LSB on which the detector of release 3.4 locks at
+                                       of +-24 LSB that give a fall with a keep run of 32 at
                                        sample 403, and the checks of ``noise_alone``
-``noise_lcg_b``        noise_lcg_b     the same with 5,200 samples and a lock at sample 3,599       psync
-``noise_lcg_c``        noise_lcg_c     the same with 7,200 samples of +-32 LSB and a lock at        psync
+``noise_lcg_b``        noise_lcg_b     the same with 5,200 samples and such a fall at sample 3,599  psync
+``noise_lcg_c``        noise_lcg_c     the same with 7,200 samples of +-32 LSB and such a fall at   psync
                                        sample 5,612
 ``noise_lcg_a64``      noise_lcg_a64   the noise of ``noise_lcg_a`` with channel 3 set to 64-QAM    psync
                                        and a frame length of 5
@@ -451,7 +451,7 @@ control mutants   18 of 20 caught                                 19 of 20 caugh
 ================  ==============================================  ==============================================
 
 ``corners`` reaches 16 of the points that r04 left: both arms of
-``cordic.sv:70``, ``psync.sv:533``, ``psync.sv:580`` and ``psync.sv:750``,
+``cordic.sv:70``, ``psync.sv:549``, ``psync.sv:596`` and ``psync.sv:781``,
 ``rs_sequencer.sv:242`` and ``rs_chien_forney.sv:121``, the clamps of
 ``eqdemap.sv:98``, ``164``, ``165`` and the upper one of ``166``, and Doppler
 class 3 in ``tracker.sv:645``, ``659`` and ``660``. Every point that the
@@ -522,7 +522,7 @@ place                           kind               answer
                                                    catches the bad copy ``no_held_beat``, which leaves this arm
                                                    out. It stays unreached in the sign-off's figure.
 ``rtl/tracker.sv:197``          cond_then          Excluded, because ``trk_eq_mod`` carries the modulation that
-                                                   the psync took through its own clamp (``psync.sv:750``) and
+                                                   the psync took through its own clamp (``psync.sv:781``) and
                                                    is never 3.
 ``rtl/tracker.sv:245``          case               Unreachable, kept. ``state`` only holds its five named
                                                    codes, but the text of the line (``default: begin``) also
@@ -605,7 +605,7 @@ mutant  change                          why no run catches it                   
                                                                                     states. The sign-off's
                                                                                     mutant run caught it in
                                                                                     ``stop_reset_order``.
-95      ``psync.sv:263``, ``in_gap``    ``in_gap`` then toggles in every cycle      Proved to change no output.
+95      ``psync.sv:279``, ``in_gap``    ``in_gap`` then toggles in every cycle      Proved to change no output.
         inverted in its hold path       without a pop. It is read only in the       ``make mutant-95-proof`` proves
                                         cycle after a pop, when it has just been    by k-induction that no output
                                         loaded, or into the context of a slot       of ``psync`` differs in any
@@ -639,7 +639,7 @@ catch all four.
 ======  ==============================================  ==========================================
 mutant  change                                          test that would catch it
 ======  ==============================================  ==========================================
-2       ``psync.sv:614``, ``corr_im[100]`` bit 0 stuck  the ``psync`` unit bench (``make -C
+2       ``psync.sv:630``, ``corr_im[100]`` bit 0 stuck  the ``psync`` unit bench (``make -C
         at 0                                            tests/units/psync mutant-2``), which
                                                         compares ``corr_re``, ``corr_im`` and
                                                         ``power`` with the model at every update.
@@ -783,36 +783,10 @@ the period of its grade in r29, and every entry ended in ``BENCH PASS`` at
 cycles of the four-state runs. The cycles of every run at both periods are
 given in :doc:`stop_reset_restart`.
 
-The runs from ``own_data_qam16`` to ``step29_qam64`` were added after
-release 3.4 for three faults of its preamble synchronizer, and they fail on
-its RTL. Sign-off's bench was run with them at 12 ns and at 10 ns, and each
-new run was also run alone in the four-state simulator at both periods. The
-misses were the same in all four, and every other run of the chains that
-they join passed. In the four-state simulator at 12 ns, on a copy of the
-bench that is not kept, ``LOCK[3]`` rose and fell four samples after
-``model/psync.py`` locks from its search and loses lock.
-
-==================  =============================================================
-run                 misses on release 3.4
-==================  =============================================================
-``own_data_qam16``  packets 1 and 2 carry the data of codewords 2 and 3 (word 0
-                    97be597d for 6a3f8da4), packet 3 never comes, ``DECODED`` 3
-``own_data_qam64``  packet 1 carries the data of codeword 2 (word 0 0a39305f for
-                    06480244), packet 2 never comes, ``DECODED`` 2
-``noise_lcg_a``     an unexpected packet on channel 3 (sequence byte 247),
-                    ``DECODED`` 1, ``FAILED`` 1, ``EVENTS`` 0x7
-``noise_lcg_b``     the same with sequence byte 210
-``noise_lcg_c``     the same with sequence byte 127
-``noise_lcg_a64``   the same with sequence byte 147
-``step29_qam64``    packet 2 with ``tuser`` 1 and word 0 1b79fddc for 42d60203,
-                    ``FAILED`` 1
-==================  =============================================================
-
-With the new runs the twelve entries took 97 s of simulation at 12 ns and
-112 s at 10 ns in sign-off, against 77 s at 12 ns before. Run from the same
-build four at a time, no entry took more than 10 s. The two ``own_data``
-runs wait out the 2.4 ms bound for their last packet on release 3.4, about
-200,000 cycles that they do not spend once every packet comes.
+With the runs from ``own_data_qam16`` to ``step29_qam64`` the twelve entries
+took 97 s of simulation at 12 ns and 112 s at 10 ns in sign-off, against 77 s
+before them. Run from the same build four at a time, no entry took more than
+10 s.
 
 The first access after the ``cfg`` reset of ``reset_alone`` is taken after
 5 ``cfg`` cycles, and after 1 cycle for the other domains. The same 5 cycles

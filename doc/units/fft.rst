@@ -36,6 +36,10 @@ port                   dir  width  use
 ``trk_rd_en``          in   1      tracker read, honoured between ``trk_start`` and ``trk_done``
 ``trk_rd_addr``        in   9      tracker read address
 ``trk_done``           in   1      the tracker no longer needs the slot of ``s - 3``
+``band_done``          out  1      pulse one cycle after ``trk_start``: the guard verdict of the job
+``band_chan``          out  3      channel of the job
+``band_slot``          out  2      slot of the job
+``band_pass``          out  1      the guard bins of the slot are nearly empty
 =====================  ===  =====  ==========================================================
 
 The ``trk_*`` descriptor outputs hold their values from ``trk_start`` until
@@ -106,6 +110,24 @@ touch only its own channel and slot. The psync's next writes for that channel
 go to the slot of ``s - 3``, from 43 samples after ``sym_done``, which is what
 the cycle budget below protects.
 
+Guard test
+----------
+
+While the last stage runs, the magnitude ``max(|re|,|im|) + (min >> 2) +
+(min >> 3)`` of every result it pushes is registered and then added into a
+24-bit balance, once for a used bin and eight times negated for a guard bin
+(bins 0 and 26 to 38, DC and the 13 subcarriers outside ``+-25``). A bin is
+the 6-bit reversal of its offset. The balance is cleared when a job starts.
+One cycle after ``trk_start`` the FFT gives ``band_done`` with
+``band_pass`` set when the balance is above zero, that is when the guard sum
+is under 1/8 of the used sum (a guard mean under 0.45 of the used mean), for
+the job's channel and slot, which hold until the next job starts. An OFDM symbol
+leaves its guard bins empty but for noise and leakage, and white noise fills
+all 64 alike. The psync takes the verdicts on data symbols 0 and 1 of a new
+frame (see :doc:`psync`) and ignores the others. The verdict of a job is
+given at most 378 cycles after its start, well before the psync needs it at
+the end of stage one of symbol 2.
+
 Cycle budget
 ------------
 
@@ -127,19 +149,20 @@ multipliers are enabled while any of ``age[2]`` to ``age[5]`` is set. Each
 word of the descriptor queue and of the write queue has a gate of its own,
 enabled by a write at its tail. See :doc:`../power` for the load of each gate.
 Every gate takes ``scan_en`` as its test enable, which opens it during scan
-shift.
+shift. The balance (24 flops), the registered magnitude (19 flops),
+``band_wait`` and ``diff_final_late`` stay on ``clk``.
 
 ==================================  =============================================================  ======
 instance                            enable                                                         flops
 ==================================  =============================================================  ======
 ``g_queue[0..7].u_cg_queue``        ``sym_done`` with ``queue_tail`` = i                           8 x 13
 ``g_wq[0..7].u_cg_wq``              queued result (``push``, not ``bypass``) with ``wq_tail`` = i  8 x 38
-``u_cg_age1``                       ``issue_high``                                                 16
-``u_cg_butterfly``                  ``age[1]``                                                     110
+``u_cg_age1``                       ``issue_high``                                                 17
+``u_cg_butterfly``                  ``age[1]``                                                     112
 ``u_cg_job``                        ``queue_take``                                                 13
 ``u_cg_low``                        ``age[0]``                                                     32
 ``u_cg_rot_im``                     ``age[6]``                                                     16
-``u_cg_rot_re``                     ``age[5]``                                                     22
+``u_cg_rot_re``                     ``age[5]``                                                     23
 ``u_multiplier_cos.u_cg_pipeline``  ``age[2]`` to ``age[5]``                                       173
 ``u_multiplier_sin.u_cg_pipeline``  ``age[2]`` to ``age[5]``                                       173
 ==================================  =============================================================  ======
@@ -150,15 +173,17 @@ Checks in the RTL
 Concurrent assertions check that the descriptor queue never overflows, that
 the write reservation stays within eight words, that the tracker reads only
 while it owns the slot and the job pipeline is then empty, that a stage-one
-write never hits the slot of the running job, and that the rotated
-differences fit 16 bits.
+write never hits the slot of the running job, that the rotated
+differences fit 16 bits, and that a sum and a rotated difference are never
+pushed in the same cycle, which the guard sum relies on, and that no result
+of the next job is summed before the verdict is taken.
 
 Verification
 ------------
 
 The unit bench of :doc:`psync` reads every transformed slot through the
 tracker port in offset order and compares all 64 words with the model, and
-compares the ``trk_*`` descriptor of every job. Its tracker stand-in holds
+compares the ``trk_*`` descriptor and the ``band_*`` verdict of every job. Its tracker stand-in holds
 each slot for 160 cycles.
 
 ===========  =====  =============  ================  ======================  ======
@@ -170,5 +195,6 @@ stream       jobs   words checked  longest job       longest from sym_done   res
 ``low``      15     960            331 cycles        332 cycles              match
 ===========  =====  =============  ================  ======================  ======
 
-Trial synthesis of the unit alone at the slow corner gave 4,570 cells (991
-registers) and met 12 ns by the estimate of the tool.
+Trial synthesis of the unit alone at the slow corner, before the guard test
+was added, gave 4,570 cells (991 registers) and met 12 ns by the estimate of
+the tool.

@@ -46,7 +46,11 @@ port                   dir  width  use
 ``eq_valid``           out  1      ``s - 2`` is a data symbol
 ``eq_mod``             out  2      modulation of ``s - 2`` (0 unless ``eq_valid``)
 ``eq_first``           out  1      ``s - 2`` is the first data symbol of its frame
-``lock``               out  8      lock of each channel, registered
+``band_done``          in   1      guard verdict of the FFT on a transformed slot
+``band_chan``          in   3      channel of the verdict
+``band_slot``          in   2      slot of the verdict
+``band_pass``          in   1      the slot's guard bins are nearly empty (see :doc:`fft`)
+``lock``               out  8      lock of each channel, registered, low while a frame is provisional
 ``ev_gap``             out  1      pulse for every popped word with the gap flag
 =====================  ===  =====  =========================================================
 
@@ -156,6 +160,13 @@ untrusted delay line and a gap word clear it. The fall sample never holds
 ``keep``, so at a fall ``steady`` is the length of the keep run that ended
 there.
 
+A third counter, ``strong_count`` (5 bits, saturating at 31), counts the
+samples of the same keep run at which ``8 level >= 7 R``, and is cleared with
+``steady``. A fall is solid when ``strong_count`` has reached
+``STRONG_MIN = 24``. The plateau of a clean S2 holds a ratio near 1 for about
+33 samples. Noise and data symbols hold ``keep`` by chance, but seldom reach
+7/8 on many samples of one run.
+
 Minimum power
 ~~~~~~~~~~~~~
 
@@ -218,15 +229,15 @@ counts the codewords delivered as sent:
 =========  ===============  ===============  ===============  ===============
 rms (LSB)  no noise         30 dB            20 dB            10 dB
 =========  ===============  ===============  ===============  ===============
-24         0 / 0            0 / 0            0 / 0            463 / 82
-26         0 / 0            0 / 0            3 / 1            592 / 16
-28         615 / 62         628 / 63         662 / 113        611 / 8
-30         1,152 / 0        1,152 / 0        1,152 / 0        629 / 12
-32         1,152 / 0        1,152 / 0        1,152 / 0        652 / 4
-34         1,152 / 0        1,152 / 0        1,152 / 0        644 / 5
-36         1,152 / 0        1,152 / 0        1,152 / 0        632 / 6
-40         1,152 / 0        1,152 / 0        1,152 / 0        656 / 5
-44         1,152 / 0        1,152 / 0        1,152 / 0        669 / 3
+24         0 / 0            0 / 0            0 / 0            459 / 97
+26         0 / 0            0 / 0            3 / 1            579 / 36
+28         615 / 62         628 / 63         662 / 113        598 / 24
+30         1,152 / 0        1,152 / 0        1,152 / 0        617 / 29
+32         1,152 / 0        1,152 / 0        1,152 / 0        642 / 19
+34         1,152 / 0        1,152 / 0        1,152 / 0        636 / 21
+36         1,152 / 0        1,152 / 0        1,152 / 0        620 / 19
+40         1,152 / 0        1,152 / 0        1,152 / 0        645 / 23
+44         1,152 / 0        1,152 / 0        1,152 / 0        656 / 20
 =========  ===============  ===============  ===============  ===============
 
 Each entry gives the codewords delivered as sent, of 1,152 sent (three
@@ -235,8 +246,9 @@ frame is delivered from 30 LSB without noise and at 30 and 20 dB, and the
 script asks for it from ``MINIMUM_RMS = 32`` LSB, which leaves a margin of
 0.5 dB. At 28 LSB about half the S2 are taken and a locked channel misses
 the others. At 10 dB the outcome hardly depends on the level: noise adds to
-the arming mean, a locked channel misses about 1 S2 in 120 from 30 LSB, and
-64-QAM does not decode.
+the arming mean, a locked channel misses about 1 S2 in 28 from 30 LSB, and
+64-QAM does not decode. A fall of the S2 just before the window that is not
+solid is ignored (see Limits), and the frame after a missed S2 is lost.
 
 Timing from the rise
 ~~~~~~~~~~~~~~~~~~~~
@@ -304,96 +316,148 @@ the fall.
 New frames
 ~~~~~~~~~~
 
-A fall starts a frame, as a first lock or as a new lock of a locked channel,
-only when at least ``STEADY_MIN = 32`` samples in a row held ``keep`` before
-it. The plateau of a real S2 is 43 samples long, and its keep run is about 40
-at high SNR. White noise holds ``keep`` only for short stretches, and a noise
-run that arms the detector rarely comes with a long keep run. A fall inside
-the window of a locked frame confirms it without this test, so a tracked
-frame keeps its lock at low SNR as before.
+A fall starts a frame, as a first lock or as a new frame of a locked
+channel, only when at least ``STEADY_MIN = 32`` samples in a row held
+``keep`` before it. The plateau of a real S2 is 43 samples long, and its keep
+run is about 40 at high SNR. White noise and data symbols hold ``keep`` only
+for short stretches, and a run that arms the detector rarely comes with a
+long keep run. A fall inside the window of a locked frame confirms it without
+this test and the ones below, so a tracked frame keeps its lock at low SNR.
 
 A locked channel takes a fall outside the window of its frame as the S2 of a
-new transmission, at any symbol, when the keep run reaches 32 and the summed
-correlation of the run has a positive real part, that is, lies within 90
-degrees of zero phase. Its frequency was corrected at its last S2, and the
-phase of the correlation is 180 degrees per spacing of offset, so the S2 of
-a transmitter within half a spacing of it passes. A burst on odd subcarriers
-correlates at 180 degrees and does not restart the frame (``corners``,
-channel 0). The new frame starts with ``sym_valid`` and
-the descriptor history cleared, as a first lock. A searching channel takes
-any phase, because its frequency is not yet known.
+new transmission, at any symbol, only when the fall is solid and it is not
+taken for a burst. A burst on odd subcarriers replaces a data symbol of the
+frame: its plateau is solid, its fall comes where an S2's would, at positions
+0 to 8 (``WINDOW_START``) or 72 to 74 of a symbol, and its summed correlation
+lies at 180 degrees. A solid fall there whose correlation has ``re < -8
+|im|`` (within 7 degrees of 180) is turned down (``corners``, channel 0). The
+frequency of the channel was corrected at its last S2, and the phase of the
+correlation is 180 degrees per spacing of offset, so only a transmission
+about 0.96 spacing or more from it, whose S2 falls in those 12 of the 75
+positions, is taken for a burst. The frame's own data symbols give a plateau
+fall about once in 1.5 x 10^9 samples, but not a solid one (table below), so
+they do not restart it. The new frame starts with ``sym_valid`` and the
+descriptor history cleared, as a first lock. A searching channel takes a
+fall at any phase and strength, because its frequency is not yet known and
+the guard test below follows.
+
+Every frame that a fall starts afresh is held: its descriptors carry
+``eq_valid`` low until the FFT's verdicts on data symbols 0 and 1 have both
+passed (see :doc:`fft`). The psync counts passing verdicts for the slots of
+these two symbols, ``probe_slot`` and ``probe_slot + 1``, which the fall sets
+(``passed``, 2 bits a channel). A verdict on another slot, such as that of the
+previous frame's last symbol, which can still come in after the fall, is
+ignored. At the end of stage one of symbol 2 (position 71), where the
+descriptor of data symbol 0 would first carry ``eq_valid``, a frame with two
+passes is released and any other loses its lock. The FFT gives a verdict at
+most 378 cycles after the job starts, and the job of symbol 1 starts within
+the cycle budget of 43 samples after its ``sym_done``, so both verdicts are in
+well before position 71 of symbol 2. A frame started by a fall that is not
+solid is also provisional: ``lock`` is low for it until it is released, and a
+provisional frame that is dropped raises no event.
+
+``tests/units/psync/detector_rate.py`` renders the detector of the model in
+numpy on 8,000 streams side by side (without the derotation, which a
+constant frequency offset does not change) and counts the falls with the
+arming power by their keep run and strong count. Every fall with a keep run
+of 32 is then run again through the model itself on its own stream:
+
+================================  ==============  =====  ============  =====  ===========
+source                            samples         falls  keep run 32   solid  most strong
+================================  ==============  =====  ============  =====  ===========
+Gaussian noise, 16 to 1,200 LSB   7.2 x 10^9      854    2             0      8
+uniform noise, +-20 to +-64 LSB   5.4 x 10^9      1,512  2             0      11
+frames without noise              6.1 x 10^9      3,165  5             0      9
+frames at 20 dB                   6.1 x 10^9      2,904  3             0      11
+================================  ==============  =====  ============  =====  ===========
+
+The frames are an S1, an S2 and D data symbols of random bits, QPSK with 13,
+16-QAM with 7 and 64-QAM with 5, at a data-symbol rms of 400 LSB; a solid fall
+within 40 samples of the end of an S2 belongs to it and is left out, and
+every one of their 1.75 x 10^7 S2 gave exactly one solid fall. No fall of
+noise or data was solid, and the most strong samples of a run with a keep run
+of 32 was 3 of the 24. In the model the four noise falls each gave a
+provisional frame that was dropped 220 samples later without a lock or a data
+symbol, and the eight data falls left their frames as they were.
+
+``tests/units/psync/first_lock.py`` starts a searching channel on 150
+samples of its own noise, followed by S1, S2 and four data symbols of random
+bits, with a random offset of up to 0.3 subcarrier (2,000 trials a row, seed
+2028). A fall is an armed run that ends with the arming power, solid frames
+lock at once, provisional ones are locked (verified) or dropped by the guard
+test, and a fall without the keep run is turned down:
+
+=====  =====  ==========  =====  =====  ========  =======  ===========
+rms    noise  fading      falls  solid  verified  dropped  turned down
+=====  =====  ==========  =====  =====  ========  =======  ===========
+400    none   none        2,000  2,000  0         0        0
+400    none   Rayleigh    1,979  1,859  83        16       12
+400    20 dB  none        2,000  2,000  0         0        0
+400    20 dB  K = 3 dB    1,959  1,812  104       18       25
+400    20 dB  Rayleigh    1,916  1,578  188       88       58
+400    16 dB  none        2,000  1,997  2         1        0
+400    14 dB  none        2,000  1,866  134       0        0
+400    12 dB  none        2,000  855    1,139     3        3
+400    10 dB  none        2,000  71     1,814     8        107
+400    10 dB  K = 3 dB    1,525  377    807       120      221
+400    10 dB  Rayleigh    1,346  346    553       222      225
+32     none   none        2,000  2,000  0         0        0
+32     20 dB  none        2,000  2,000  0         0        0
+32     20 dB  Rayleigh    927    900    4         23       0
+32     10 dB  none        1,996  42     1,833     8        113
+=====  =====  ==========  =====  =====  ========  =======  ===========
+
+The other rows lie between those shown. The script fails if a frame without
+fading at 20 dB or more is not locked. Fading at 32 LSB takes the S2 under
+the arming floor in about half the trials. The keep run turns down about 5% of
+the S2 at 10 dB, 15% to 17% at 10 dB with fading and up to 3% at 20 dB with
+Rayleigh fading. The guard test drops 0.4% of the frames at 10 dB without
+fading, one of 4,000 at 14 and 16 dB, 0.9% (K = 3 dB) to 4.6% (Rayleigh) at
+20 dB with fading and 0.8% under Rayleigh fading without noise, where data
+symbol 0 or 1 lies in a deep fade. Such a transmission is locked at a later S2, whose frame is
+confirmed without the test.
+
+``tests/units/psync/guard_test.py`` measures the guard test of the FFT. Of
+2 x 10^7 slots of white complex Gaussian bins, as the FFT gives them for white
+noise of any distribution, with the magnitude of the model, 113 passed (once
+in 1.8 x 10^5), and none of 8,000 slots of Gaussian (16 and 200 LSB rms) and
+uniform (+-20 and +-512 LSB) noise through stage one and the FFT of the model.
+A frame of noise needs both of its data symbols 0 and 1 to pass, about once
+in 3 x 10^10 for independent symbols. Data symbols 0 and 1 of first frames
+(64-QAM, a random offset of up to 0.5 spacing) all passed without noise, at
+20 dB and at 10 dB (400, 400 and 392 symbols, with a guard ratio of at most
+0.43 at 10 dB against the 0.45 of the test), 72 of 88 passed at 6 dB, and 98%
+to 99% at 20 dB and 83% at 10 dB under flat fading.
 
 ``tests/units/psync/next_transmission.py`` runs the model chain on one frame
 at 400 LSB with its closing S1 and S2, a gap of zeros and a second
 transmission of two frames with its closing S1 and S2 at 400, 200, 100, 50 or
-32 LSB, 13 data symbols a frame, each transmission through its own AWGN at
-the same frequency. Over gaps of 0 to 300 samples in steps of 3, without
-noise and at 20 dB, in QPSK, 16-QAM and 64-QAM (3,030 runs, 18,180 codewords)
-every codeword was delivered as sent and no other packet came. On the model of
-the previous release the script failed at every gap up to 50 samples at 400
-LSB and up to 110 samples at 200 LSB (steps of 10), each time with the first
-frame of the second transmission lost and one packet with ``tuser`` set.
+32 LSB, 13 data symbols a frame, each transmission through its own AWGN and
+at its own offset: +0.01 and +0.01, +0.45 and -0.45, -0.4 and +0.4, -0.3 and
++0.3, +0.1 and -0.2, and +0.485 and -0.485 spacing (steps of 0 to 0.97).
+Over gaps of 0 to 300 samples in steps of 5, without noise and at 20 dB, in
+QPSK, 16-QAM and 64-QAM (10,980 runs, 65,880 codewords) it delivered 65,798
+codewords as sent and 79 other packets, so it fails. At steps up to 0.9 one
+run lost codewords: the first frame of a 16-QAM transmission at -0.4 spacing
+and 20 dB (gap 250, 200 LSB), which the bit-accurate chain does not decode
+while the floating-point receiver does, although every S2 of the run was
+taken in place. At the step of 0.97 the S2 of the second transmission fell on
+the old frame's symbol grid at gaps of 0, 5 and 70 to 80 samples, was taken
+for a burst, and the first frame of that transmission was lost with a packet
+of ``tuser`` set, in 39 of the 1,830 runs of that step.
 
-``tests/units/psync/first_lock.py`` starts a searching channel on 150
-samples of its own noise, followed by S1, S2 and two data symbols of random
-bits, with a random offset of up to 0.3 subcarrier (2,000 trials a row, seed
-2028). A fall is an armed run that ends with the arming power:
-
-=====  =====  ==========  =====  =====  ===========  ==============
-rms    noise  fading      falls  locks  turned down  least keep run
-=====  =====  ==========  =====  =====  ===========  ==============
-400    none   none        2,000  2,000  0            40
-400    none   K = 3 dB    1,996  1,995  1            33
-400    none   Rayleigh    1,976  1,962  14           32
-400    20 dB  none        2,000  2,000  0            38
-400    20 dB  K = 3 dB    1,958  1,941  17           32
-400    20 dB  Rayleigh    1,907  1,875  32           32
-400    10 dB  none        1,997  1,896  101          32
-400    10 dB  K = 3 dB    1,548  1,326  222          32
-400    10 dB  Rayleigh    1,353  1,118  235          32
-32     none   none        2,000  2,000  0            38
-32     20 dB  none        2,000  2,000  0            37
-32     10 dB  none        1,996  1,887  109          32
-=====  =====  ==========  =====  =====  ===========  ==============
-
-At 30 dB the counts lie between those without noise and at 20 dB. Fading at
-32 LSB takes the S2 under the arming floor in about half the trials, and
-every fall was taken. The keep run costs first locks at low SNR: about 5% of
-the S2 at 10 dB, 14% to 17% at 10 dB with fading and up to 1.7% at 20 dB
-with Rayleigh fading wait for a later S2. A locked frame loses nothing, since
-its S2 are confirmations.
-
-``tests/units/psync/noise_rate.py`` renders the detector of the model in
-numpy on 4,000 streams side by side (without the derotation, which noise does
-not notice) and counts the falls of noise with the arming power and their keep
-runs. On 10^10 samples of Gaussian noise of 24, 200 and 1,200 LSB rms and
-uniform noise of +-24 and +-64 LSB (2 x 10^9 samples each) it found 2,148
-falls, which would each have locked the detector of the previous release, and
-the keep run before them:
-
-==========  ==  ==  ==  ==  ==  ==  ==  ==  ==
-keep run    24  25  26  27  28  29  30  31  32
-==========  ==  ==  ==  ==  ==  ==  ==  ==  ==
-falls       62  49  16  12  7   8   5   4   2
-==========  ==  ==  ==  ==  ==  ==  ==  ==  ==
-
-Two falls reached 32 (Gaussian 200 LSB rms and uniform +-24 LSB), and none
-went further, so zero-mean noise raises a lock in the order of once in 5 x
-10^9 samples (between once in 1.4 x 10^9 and once in 4 x 10^10 for two events
-at 95% confidence), that is, hours of a channel at 625 kS/s, against once in
-about 5 million samples before. Each sample of keep run leaves about 70% of
-the falls. ``tests/units/psync/noise_lock.py`` runs the model itself on an
-enabled channel (16-QAM, 7 data symbols) with 1.1 x 10^8 samples of Gaussian
-noise (11 levels from 16 LSB rms, the arming floor, to 1,448 LSB rms, full
-scale) and as many of uniform noise (10 levels from +-12 to +-2,047 LSB). No
-lock came and no data symbol was handed to the tracker. The script fails when
-a data symbol is handed over, and it failed so on the model of the previous
-release with 3 x 10^7 samples of each kind, where 6 locks each handed over a
-frame of 7 data symbols.
+``tests/units/psync/noise_lock.py`` runs the model itself on an enabled
+channel (16-QAM, 7 data symbols) with 1.1 x 10^8 samples of Gaussian noise
+(11 levels from 16 LSB rms, the arming floor, to 1,448 LSB rms, full scale)
+and as many of uniform noise (10 levels from +-12 to +-2,047 LSB). No lock
+and no provisional frame came, and no data symbol was handed to the tracker.
+The script fails when a data symbol is handed over, and with the keep run
+taken away and the guard test forced to pass it failed at four levels, each
+with a frame of 7 data symbols.
 
 A DC offset is a 32-periodic signal to the detector. Noise with a DC offset
-of about its own rms or more still arms it, and can lock and give packets
-(0.7 times the rms did not). The channelizer is taken to remove DC.
+of about its own rms or more arms it and can give a solid fall, whose frame
+raises the lock and is dropped 220 samples later, since DC is a guard bin.
 
 Quiet symbols after S2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -458,16 +522,16 @@ noise    fading             QPSK           16-QAM         64-QAM
 =======  =================  =============  =============  =============
 none     none               2,000 / 0      2,000 / 0      2,000 / 0
 none     Rician, K = 3 dB   1,998 / 5      1,996 / 4      1,998 / 4
-none     Rayleigh           1,971 / 4      1,979 / 7      1,967 / 5
+none     Rayleigh           1,970 / 4      1,977 / 7      1,967 / 5
 30 dB    none               2,000 / 0      2,000 / 0      2,000 / 0
-30 dB    Rician, K = 3 dB   1,994 / 5      1,992 / 2      1,995 / 4
-30 dB    Rayleigh           1,973 / 6      1,977 / 6      1,966 / 6
+30 dB    Rician, K = 3 dB   1,994 / 5      1,991 / 1      1,995 / 4
+30 dB    Rayleigh           1,972 / 6      1,977 / 6      1,966 / 6
 20 dB    none               2,000 / 0      2,000 / 0      2,000 / 0
-20 dB    Rician, K = 3 dB   1,957 / 4      1,948 / 4      1,942 / 1
-20 dB    Rayleigh           1,899 / 2      1,881 / 3      1,873 / 2
-10 dB    none               1,983 / 0      1,981 / 0      1,969 / 0
-10 dB    Rician, K = 3 dB   1,411 / 0      1,420 / 0      1,414 / 0
-10 dB    Rayleigh           1,206 / 1      1,230 / 0      1,180 / 1
+20 dB    Rician, K = 3 dB   1,956 / 4      1,943 / 3      1,937 / 1
+20 dB    Rayleigh           1,892 / 5      1,878 / 11     1,870 / 5
+10 dB    none               1,936 / 0      1,933 / 1      1,911 / 1
+10 dB    Rician, K = 3 dB   1,383 / 14     1,392 / 9      1,385 / 14
+10 dB    Rayleigh           1,181 / 103    1,210 / 91     1,152 / 92
 =======  =================  =============  =============  =============
 
 ==========================  ========================  =====  =========
@@ -485,27 +549,29 @@ AWGN                        20 dB                     500    500
 AWGN                        17 dB                     500    500
 AWGN                        15 dB                     500    500
 AWGN                        12 dB                     500    500
-AWGN                        10 dB                     476    476
-AWGN                        8 dB                      333    327
-AWGN                        6 dB                      87     65
+AWGN                        10 dB                     470    470
+AWGN                        8 dB                      329    327
+AWGN                        6 dB                      83     82
 ==========================  ========================  =====  =========
 
 Uniform noise of +-k LSB has an rms of ``sqrt(2 k (k + 1) / 3)``, and its
 level is given against the rms of 400 LSB of the data symbols.
 
-Without fading no real S2 taken lost its lock (23,933 S2), nor any of 2,000
-taken at a data-symbol rms of 40 LSB (QPSK, no noise). Under fading the rule
-drops a real frame whose channel fades by about 9 dB between the S2 and the
-second halves of symbols 0 and 1: 33 of 17,820 S2 taken (0.19%) with Rician
-fading at 20 dB or more, 41 of 17,486 (0.23%) with Rayleigh fading, and 2 of
-7,861 at 10 dB. Frames whose S2 is not found at all are about as many with
-Rician fading (0.13% without noise) and more with Rayleigh fading (1.4%
-without noise, 40% at 10 dB).
+A lock counts as dropped here when the quiet-symbol rule drops it, or the
+guard test drops the frame of an S2 that was a new lock. Without fading and
+from 20 dB no real S2 taken lost its lock (18,000 S2), nor any of 2,000 taken
+at a data-symbol rms of 40 LSB (QPSK, no noise), and at 10 dB 2 of 5,780
+did. Under fading the rules drop a real frame whose channel fades by about 9
+dB between the S2 and the second halves of symbols 0 and 1: 31 of 17,808 S2
+taken (0.17%) with Rician fading at 20 dB or more, 55 of 17,469 (0.31%) with
+Rayleigh fading, and 323 of 7,703 at 10 dB. Frames whose S2 is not found at
+all are about as many with Rician fading (0.13% without noise) and more with
+Rayleigh fading (1.4% without noise, 40% at 10 dB).
 
 Zeros, uniform noise up to +-80 LSB (15.7 dB under the signal) and AWGN 10 dB
 or more under it dropped the lock after every closing S2 taken. AWGN 8 dB
-under the signal kept 6 of 333 locks, and 6 dB kept 22 of 87. A lock that
-is kept tracks one more frame from that input.
+under the signal kept 2 of 329 locks, and 6 dB kept 1 of 83. A lock that is
+kept tracks one more frame from that input.
 
 Frame tracking
 --------------
@@ -513,15 +579,19 @@ Frame tracking
 ======================  =====================================================================
 event                   action
 ======================  =====================================================================
-fall while searching    accepted after a keep run of 32: if the channel is enabled, lock,
-                        with the fall sample in data symbol 0 at the position given above,
-                        the configuration taken, ``sym_valid`` and descriptor history cleared
+fall while searching    accepted after a keep run of 32: if the channel is enabled, a new
+                        frame, with the fall sample in data symbol 0 at the position given
+                        above, the configuration taken, ``sym_valid`` and descriptor history
+                        cleared; the frame is held, and provisional unless the fall is solid
 fall while locked       accepted in the S2 of the frame after position 71, or in the next
                         symbol up to position 31 (``CONFIRM_LAST``); if the channel is
-                        enabled, then as above with history kept
-fall while locked,      accepted after a keep run of 32 with the correlation within 45
-outside the window      degrees of zero phase, at any symbol, as a new lock with history
-                        cleared
+                        enabled, then as above with history kept, not held
+fall while locked,      accepted after a keep run of 32 when solid and not a burst (at
+outside the window      positions 0 to 8 or 72 to 74 within 7 degrees of 180), at any
+                        symbol, as a new frame with history cleared, held
+end of stage one of     a held frame whose data symbols 0 and 1 both passed the guard test
+symbol 2                is released (a provisional one raises its lock); any other loses
+                        its lock
 accepted fall, channel  no lock: a searching channel stays searching, a locked one loses
 disabled                its lock at the fall; no frequency estimate, configuration kept
 no fall by position 31  lock lost, at position 31 of the symbol after the expected S2
@@ -538,7 +608,7 @@ found), and a channel enabled during a frame locks at its next S2. The frequency
 an enabled channel.
 
 A frame of ``D`` data symbols is tracked as symbols 0 to ``D - 1`` (data),
-``D`` (S1) and ``D + 1`` (S2). Falls outside the acceptance window are
+``D`` (S1) and ``D + 1`` (S2). Other falls outside the acceptance window are
 ignored. Every symbol after the lock is transformed, sync symbols included.
 An accepted fall times the frame again, so each S2 corrects the timing. The
 FFT window of a symbol is positions 8 to 71, which is 3 samples before the
@@ -614,7 +684,9 @@ the phase that loads it, and a per-channel bank only by the steps of its own
 channel. The CORDIC stages follow ``advance``, the issue flag delayed by one
 cycle a stage, so an operation clocks each stage once as it passes. Gates of
 banks with an asynchronous reset have ``!rst_n`` in their enable. ``phase``,
-the valid flags, ``advance``, ``part_valid`` and groups under 8 flops stay on
+the valid flags, ``advance``, ``part_valid``, groups under 8 flops and the
+lock, provisional and held flags with the verdict counters (``probe_slot``,
+``passed``, 48 flops), which a verdict can change in any cycle, stay on
 ``clk``. Every gate takes ``scan_en`` as its test enable, which opens it
 during scan shift.
 
@@ -622,12 +694,12 @@ during scan shift.
 instance                                  enable                                                  flops
 ========================================  ======================================================  =======
 ``g_correlation[0..7].u_cg_correlation``  ``update`` for channel c                                8 x 75
-``g_frame[0..7].u_cg_frame``              ``decide`` for channel c or a gap word, or reset        8 x 105
+``g_frame[0..7].u_cg_frame``              ``decide`` for channel c or a gap word, or reset        8 x 110
 ``g_frame[0..7].u_cg_snap``               ``decide`` for channel c                                8 x 60
 ``g_oscillator[0..7].u_cg_freq``          sample of channel c with ``apply_freq``, or reset       8 x 16
 ``g_oscillator[0..7].u_cg_freq_next``     vectoring result of channel c in ``PH_DONE``, or reset  8 x 19
 ``g_oscillator[0..7].u_cg_oscillator``    sample of channel c, or reset                           8 x 29
-``u_cg_compare``                          ``PH_COMPARE``                                          149
+``u_cg_compare``                          ``PH_COMPARE``                                          156
 ``u_cg_context``                          ``PH_ROTATE``                                           34
 ``u_cg_decision``                         ``PH_DECIDE``                                           17
 ``u_cg_descriptor``                       ``PH_DONE``                                             12
@@ -668,9 +740,10 @@ Verification
 ``tests/units/psync_fft/run.sh`` builds the unit bench (psync, FFT, the SRAM
 wrappers with their behavioural macros and a stand-in tracker) and runs five
 streams made by the transmitter and channel of the model. The bench compares
-every stage-one write, every descriptor, every lock change and every
-transformed slot with the model, and checks that no control output is unknown
-after reset.
+every stage-one write, every descriptor, every lock change, every
+transformed slot and the FFT's guard verdict of every job with the model, and
+checks that no control output is unknown after reset. With the verdict
+inverted in the RTL it failed at the first job of every stream.
 
 =============  ============================================================  =====  =======  ======
 stream         content                                                       words  symbols  result
@@ -696,11 +769,11 @@ simulator (``staggered`` was run in Verilator only). The
 ``aligned`` stream found the two vectorings in flight, which the first
 version did not allow, when the assertion on waiting requests stopped the run.
 
-``tests/units/psync`` runs ``psync`` alone on 21,732 sample words written by
+``tests/units/psync`` runs ``psync`` alone on 29,908 sample words written by
 ``stimulus.py`` into ``tests/cases/psync_unit`` from the model. The first
 6,108 are random and full-scale words, small words whose leak rounds a
 negative sum, a gap word, two frame streams that lock and move the frequency,
-and idle slots between words. The other 15,624 start with a gap word and give
+and idle slots between words. The other 23,800 start with a gap word and give
 eight channels, in turn, frames of three data symbols that show the rules of
 the detector and the frame tracker:
 
@@ -711,28 +784,35 @@ channel  stream                                                                 
          symbol 1 of the first frame is a burst on four odd subcarriers, which holds  phase
          keep for the whole symbol and must not restart the frame
 2        the same with uniform noise of +-3 LSB for the zeros                         minimum power
-3        a random data symbol, then two frames whose first data symbol makes the      window
-         fall come 16 samples into it: locked and confirmed, both timed by the rise
-5        three frames at an rms of 80 LSB and 20 dB, which lock                       minimum power
+3        a random data symbol, then two frames whose first data symbol makes the      window,
+         fall come 16 samples into it: locked and confirmed, both timed by the rise;  guard test
+         later a lone S1 and S2 at 10 dB followed by noise as loud as the signal:
+         a provisional frame, dropped at position 71 of symbol 2
+5        three frames at an rms of 80 LSB and 20 dB, which lock; later a lone clean   minimum power,
+         S1 and S2 followed by loud noise: a solid lock, dropped in the same way      guard test
 6        three frames, disabled 100 samples after the first S2 and enabled 100        enable
          after the second: the first frame is tracked, the lock is lost at the
          second S2 and taken again at the third
 7        three frames, disabled to 100 samples after the first S2: locked at the      enable
          second
 1        two frames through AWGN 12 dB under the signal, which goes on, and 28        quiet symbols,
-         samples after the closing S1 and S2 a transmission of one frame: the lock    new
-         is kept through the gap and taken afresh at the first S2 of the second       transmission
-         transmission, every frame is kept, and the lock is lost at position 74
-         of the second symbol after the last closing S2
-4        150 zero samples, two frames at an rms of 32 LSB, the least at which         minimum power
-         every frame is delivered, and the closing S1 and S2, then zeros: both
-         frames are kept
+         samples after the closing S1 and S2 a transmission of one frame: the first   provisional
+         S2 is not solid, so the first frame is provisional and released by the       frame, solid
+         guard test; the first S2 of the second transmission is not solid either
+         and is turned down, so the old frame misses its next S2 and the closing S2
+         of the second transmission locks again; the lock is lost at position 74 of
+         the second symbol after it
+4        150 zero samples, two frames at an rms of 32 LSB, the least at which         minimum power,
+         every frame is delivered, and the closing S1 and S2, then 28 zero samples    new
+         and a transmission of one frame 0.97 spacing higher: every frame is kept     transmission
+         and the second transmission is locked at its first S2
 =======  ===========================================================================  ============
 
 Channels 6 and 7 also lead with 150 zero samples (7 disabled). Every channel ends in zeros or noise long
 enough for the lock to be lost after the closing sync symbols. The case holds
 the enable of every word, which the bench shows on ``cfg_chan_en`` while the
-word is decided. At every update the bench compares ``corr_re``, ``corr_im``
+word is decided, and the FFT's verdict on every slot that the model completes,
+which the bench gives on the ``band_*`` inputs four words later. At every update the bench compares ``corr_re``, ``corr_im``
 and ``power`` of the updated channel exactly with ``model/psync.py`` and
 checks that the other seven channels keep theirs; after every decision it
 compares the lock of all eight channels and the position, symbol, frame
@@ -748,22 +828,30 @@ that it fails on the channels of the rule and first on one of them:
 =====================  ===================================  ================================================
 patch                  RTL                                  first failure; channels that fail
 =====================  ===================================  ================================================
-``min_power``          a fall accepted whatever its         word 6,765, channel 2 locked in noise; 0, 2, 4,
-                       arming mean                          6
+``min_power``          a fall accepted whatever its         word 6,765, channel 2 locked in noise; 0, 2, 3,
+                       arming mean                          4, 6
 ``arming_power``       ``high`` needs ``R >= 128``          word 8,515, channel 4 not locked at its first
                                                             S2; 4
-``fall_window``        ``FALL_LAST = 12``                   word 8,038, channel 3 timed by the fall; 3
+``fall_window``        ``FALL_LAST = 12``                   word 8,038, channel 3 timed by the fall; 1, 3
 ``enable``             lock dropped on every sample of a    word 9,311, channel 6 unlocked in its frame; 6
                        disabled channel
 ``quiet_symbol``       no loss of lock after quiet          word 15,102, channel 3 locked in the zeros
                        symbols                              after its closing S2; every channel
 ``quiet_reference``    data symbol 0 alone against the      word 14,502, channel 3 unlocked one symbol
                        power of the fall over 16            early; every channel
-``new_transmission``   no fall outside the window taken     word 14,738, channel 1 keeps the old frame at
-                       by a locked channel                  the first S2 after its gap; 1
+``new_transmission``   no fall outside the window taken     word 15,939, channel 4 keeps the old frame at
+                       by a locked channel                  the first S2 after its gap; 4
 ``plateau``            no keep run asked for                word 1,050, channel 2 locked in the random
                                                             words; 0, 1, 2
-``aligned``            any phase taken by a locked channel  word 9,724, channel 0 restarted by the burst;
+``solid``              any plateau fall outside the window  word 14,738, channel 1 takes the first S2 of
+                       taken by a locked channel            its second transmission; 1
+``provisional``        the lock raised at every new S2      word 7,314, channel 1 locked at a first S2
+                                                            that is not solid; 1, 3
+``verify``             a held frame released whatever the   word 20,870, channel 3 keeps the frame of its
+                       verdicts                             lone S2; 3, 5
+``held``               a frame of a solid S2 not held       word 24,481, channel 5 keeps the frame of its
+                                                            lone S2; 5
+``opposed``            any phase taken by a locked channel  word 9,724, channel 0 restarted by the burst;
                                                             0
 =====================  ===================================  ================================================
 
@@ -816,30 +904,36 @@ Limits
   of the symbol after that frame's expected S2, on the ``75 (D + 2) + 32``-th
   sample after the closing S2.
 - A real frame whose channel fades by about 9 dB between its S2 and the two
-  symbols after it loses its lock (about 0.2% of the S2 taken under flat
-  fading at a doppler of 0.08 spacing, K = 3 dB or Rayleigh).
-- Zero-mean noise raises a lock in the order of once in 5 x 10^9 samples of a
-  channel, when the detector arms on it with a keep run of 32 or more. Such a
-  lock is kept like that of a real S2, because the noise is loud against its
-  own arming mean, and its frame gives a packet with ``tuser`` set at the
-  missed S2. Noise with a DC offset of about its rms or more locks far more
-  often.
+  symbols after it loses its lock (0.17% and 0.31% of the S2 taken under
+  flat fading at a doppler of 0.08 spacing, K = 3 dB and Rayleigh, with the
+  frames that the guard test drops after it).
+- A frame on white noise needs a fall with the keep run (about once in 3 x
+  10^9 samples) and two passes of the guard test (each about once in
+  1.8 x 10^5 symbols of white noise). Noise whose guard subcarriers are much
+  weaker than its used ones, such as a band-limited channelizer output, and a
+  tone on a used subcarrier can pass the test, and give frames and packets.
+  Noise with a DC offset of about its rms or more gives solid falls that raise
+  the lock for 220 samples, and no packet.
 - The keep run turns down about 5% of the first S2 of a transmission at 10 dB
-  and 14% to 17% at 10 dB with fading, which then lock at a later S2.
-- A transmission more than half a spacing off the frequency of a locked
-  channel is taken only after that lock is lost. If its S1 keeps the old lock
-  through the quiet-symbol rule, the old frame is tracked to its missed S2,
-  gives one packet with ``tuser`` set, and the first frame of the new
-  transmission is lost.
+  and 15% to 17% at 10 dB with fading, and the guard test drops 0.4% of first
+  frames at 10 dB and 0.5% to 1.8% at 20 dB under flat fading, where data
+  symbol 0 or 1 lies in a deep fade. Such a transmission is locked at a later
+  S2. A provisional first frame raises the lock 220 samples after its S2.
+- A locked channel takes a new transmission only at a solid S2 (about half of
+  them at 12 dB and few at 10 dB without fading), and not at one about 0.96
+  spacing or more from its frequency that falls at positions 0 to 8 or 72 to
+  74 of its symbol grid, which it takes for a burst. If the S1 of such a
+  transmission keeps the old lock through the quiet-symbol rule, the old
+  frame is tracked to its missed S2, gives one packet with ``tuser`` set, and
+  the first frame of the new transmission is lost.
 - At low SNR the fall of a frame's own S2 can come at positions 69 to 71 of
-  the S2 by the frame's count, before the window. It is then taken as a new
-  lock, the S2 completes no symbol, and the descriptor of the last data
-  symbol is not sent, so the codeword that ends there is lost (about 3% of
-  the S2 at 10 dB). The release before lost the next frame instead.
-- A fall of noise or data with a keep run of 32 and the phase of the channel
-  restarts a tracked frame. For noise and data that is about as rare as a lock
-  on noise. A steady tone on an even subcarrier, about as strong as the data,
-  can do it.
+  the S2 by the frame's count, before the window. A solid one is taken as a
+  new frame, the S2 completes no symbol, and the descriptor of the last data
+  symbol is not sent, so the codeword that ends there is lost. One that is not
+  solid is ignored, and the frame is confirmed by a later fall in the window or
+  loses its lock at position 31 of the next symbol.
+- A steady tone on an even subcarrier, about as strong as the data, gives solid
+  falls at the channel's phase and can restart a tracked frame.
 - No S2 under a data-symbol rms of about 27 LSB is taken. The floor applies
   to the arming samples, so a weak S2 is timed as a strong one.
 - A searching channel holds the frequency of its last lock (0 after a reset)
