@@ -456,7 +456,7 @@ control mutants   18 of 20 caught                                 19 of 20 caugh
 ``eqdemap.sv:98``, ``164``, ``165`` and the upper one of ``166``, and Doppler
 class 3 in ``tracker.sv:645``, ``659`` and ``660``. Every point that the
 coverage run with ``corners`` left uncovered, and every exclusion, is listed
-below, at its line in the present RTL. The coverage report of run r40 leaves
+below, at its line in the present RTL. The coverage report of run r44 leaves
 eight points unreached, each of them in the table. A point is excluded only where no legal
 input sequence in functional mode can reach it, and the exclusions are kept in
 ``signoff/flrx.toml``. An exclusion matches the text of a whole line, so two

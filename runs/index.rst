@@ -430,9 +430,39 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 0
      - 60,134
      - :doc:`r40_release_3_4`
+   * - r42
+     - e7b07d3
+     - release 3.5, first build (two earlier starts at 3fa2ca8 and 2ee3a83 stopped in the flow); ``flrx_100mhz`` SIGNOFF PASS, 29 checks; stopped in the ``flrx`` sign-off on review finding R1
+     - +0.150 at 10 ns
+     - 0.00
+     - +0.085 (``shift``, ff)
+     - 0
+     - 0
+     - 63,308
+     - :doc:`r44_release_3_5`
+   * - r43
+     - b6e8f11
+     - release 3.5, second build; the own area check failed (46.14% scanned against 46.00%), and the kept insertion margins (core 3.390, ``scan_clk`` 3.482 ns); stopped in the ``flrx_100mhz`` sign-off
+     - passed at 10 ns
+     - 0.00
+     - not read
+     - 0
+     - not reached
+     - not kept
+     - :doc:`r44_release_3_5`
+   * - r44
+     - 3066e17
+     - release 3.5; ``flrx`` and ``flrx_100mhz`` SIGNOFF PASS, every own check passes (45.97% scanned)
+     - +0.603 at 10 ns; +2.543 at 12 ns
+     - 0.00
+     - +0.081 (``shift``, ff)
+     - 0
+     - 0
+     - 60,990
+     - :doc:`r44_release_3_5`
 
 ``runs/signoff.csv`` holds the figures of the last sign-off runs made with
-``--record``: those of ``flrx`` and ``flrx_100mhz`` from r40 (release 3.4),
+``--record``: those of ``flrx`` and ``flrx_100mhz`` from r44 (release 3.5),
 and those of ``flrx_eco1`` (release 1.3) from r13, a configuration that the
 head no longer has. Sign-off's record check compares every later run of
 ``flrx`` and ``flrx_100mhz`` with them.

@@ -2,37 +2,37 @@ name,figure,value
 flrx,bench_cycles_per_sample,16
 flrx,bench_stop_ack_cycles_max,4
 flrx,bench_traffic_end_ns,3937
-flrx,cell_area_um2,691032
-flrx,clock_and_register_power_mw,24.8834
+flrx,cell_area_um2,694790
+flrx,clock_and_register_power_mw,25.7418
 flrx,core_area_um2,6.35156e+06
 flrx,die_area_um2,6.45925e+06
-flrx,excepted_endpoints,638
+flrx,excepted_endpoints,642
 flrx,exceptions,20
-flrx,hold_slack_ns,0.074927
+flrx,hold_slack_ns,0.080812
 flrx,max_delays_ns,146
 flrx,period_ns,12
-flrx,power_mw,79.8571
-flrx,setup_slack_ns,2.84679
-flrx,synth_cells,47868
-flrx,timed_endpoints,97948
-flrx,wire_length_um,2.64718e+06
+flrx,power_mw,80.675
+flrx,setup_slack_ns,2.54287
+flrx,synth_cells,49038
+flrx,timed_endpoints,99256
+flrx,wire_length_um,2.7165e+06
 flrx_100mhz,bench_cycles_per_sample,16
 flrx_100mhz,bench_stop_ack_cycles_max,4
 flrx_100mhz,bench_traffic_end_ns,3934
-flrx_100mhz,cell_area_um2,691032
-flrx_100mhz,clock_and_register_power_mw,29.2616
+flrx_100mhz,cell_area_um2,694790
+flrx_100mhz,clock_and_register_power_mw,30.2874
 flrx_100mhz,core_area_um2,6.35156e+06
 flrx_100mhz,die_area_um2,6.45925e+06
-flrx_100mhz,excepted_endpoints,638
+flrx_100mhz,excepted_endpoints,642
 flrx_100mhz,exceptions,20
-flrx_100mhz,hold_slack_ns,0.074927
+flrx_100mhz,hold_slack_ns,0.080812
 flrx_100mhz,max_delays_ns,120
 flrx_100mhz,period_ns,10
-flrx_100mhz,power_mw,86.0393
-flrx_100mhz,setup_slack_ns,0.906793
-flrx_100mhz,synth_cells,47868
-flrx_100mhz,timed_endpoints,97948
-flrx_100mhz,wire_length_um,2.64718e+06
+flrx_100mhz,power_mw,87.0087
+flrx_100mhz,setup_slack_ns,0.602873
+flrx_100mhz,synth_cells,49038
+flrx_100mhz,timed_endpoints,99256
+flrx_100mhz,wire_length_um,2.7165e+06
 flrx_eco1,bench_cycles_per_sample,16
 flrx_eco1,bench_stop_ack_cycles_max,4
 flrx_eco1,bench_traffic_end_ns,3937

@@ -175,6 +175,12 @@ latest ``scan_clk`` register then came 3.323 ns after the port, with the
 ``core_clk``, ``smp``, ``rec`` and ``cfg`` registers at 3.313, 3.323, 3.282
 and 3.218 ns.
 
+Release 3.5 adds about 145 registers to the psync and the FFT. Its first
+layout with them (run r43) ended at 3.390 ns for ``core_clk`` and 3.482 ns
+for ``scan_clk``, over the kept 3.35 and 3.4 ns, and the layout of run r44,
+whose synthesis and placement differ a little, at 3.281 and 3.332 ns with
+the same trunk and feeds. The clock stage was not changed for it.
+
 The table gives the taps of each layout, routed, in ``func`` at ss with the
 late derate. The ``scan_clk`` insertion is that of ``shift``. The sink counts
 are those of the routed trees, which can hold a few sinks more than the
