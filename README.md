@@ -20,9 +20,10 @@ fall outside its window as a new frame, so its own data symbols no longer
 restart it, and takes it at any frequency step but where a burst on odd
 subcarriers would come. Every new frame is held from the tracker until the
 FFT finds its data symbols 0 and 1 nearly empty in their guard subcarriers,
-which white noise of any level does not pass, and a first S2 that is not
-solid raises `LOCK` only then. Each fault has runs of the testbench that
-failed on release 3.4 and pass now. Run r44 ([runs/r44_release_3_5.rst](runs/r44_release_3_5.rst))
+which white noise of any level passes about once in 1.8 x 10^5 symbols, and
+a first S2 that is not solid raises `LOCK` only then. Each fault has runs of the testbench that
+failed on release 3.4 and pass now. Noise shaped in the guard band stays
+open (below). Run r44 ([runs/r44_release_3_5.rst](runs/r44_release_3_5.rst))
 rebuilt commit 3066e17 from an empty build folder with
 `make signoff SIGNOFF_FLAGS=--record` in 4,252 s, and exited 0:
 
