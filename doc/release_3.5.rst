@@ -15,7 +15,10 @@ own checks                 all passed
 =========================  ========================================
 
 ``make signoff`` exited 0 after 4,252 s, so the release is signed off by the
-project's own rule as well. The release bars (``--release``) were not run.
+project's own rule as well. On the same build the release bar of ``flrx``
+passed (run r45, SIGNOFF PASS, 30 checks with the record check, 19 of 19
+figures), and so did that of ``flrx_100mhz`` (run r46, SIGNOFF PASS, 30
+checks, 19 of 19).
 
 What changed
 ------------

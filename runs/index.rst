@@ -460,6 +460,26 @@ have typical timing views only. Placed cells leave out taps, fill and decap.
      - 0
      - 60,990
      - :doc:`r44_release_3_5`
+   * - r45
+     - 3066e17
+     - release bar of ``flrx`` on the build of r44: SIGNOFF PASS, 30 checks, record 19 of 19
+     - +2.543 at 12 ns
+     - 0.00
+     - +0.081 (``shift``, ff)
+     - 0
+     - 0
+     - 60,990
+     - :doc:`r44_release_3_5`
+   * - r46
+     - 3066e17
+     - release bar of ``flrx_100mhz`` on the build of r44: SIGNOFF PASS, 30 checks, record 19 of 19
+     - +0.603 at 10 ns
+     - 0.00
+     - +0.081 (``shift``, ff)
+     - 0
+     - 0
+     - 60,990
+     - :doc:`r44_release_3_5`
 
 ``runs/signoff.csv`` holds the figures of the last sign-off runs made with
 ``--record``: those of ``flrx`` and ``flrx_100mhz`` from r44 (release 3.5),

@@ -1,4 +1,4 @@
-Runs r42 to r44: release 3.5
+Runs r42 to r46: release 3.5
 ============================
 
 Commit 3066e17, cloned into an empty folder with an empty build folder and
@@ -148,6 +148,20 @@ for the same rules. Its synthesis gave 45.72% at the scan twins against
 45.87% for b6e8f11 and 45.55% for release 3.4. r43 was stopped in the
 ``flrx_100mhz`` sign-off, and r44 rebuilt 3066e17 from an empty folder.
 
+Release bars
+------------
+
+On the build of r44, ``signoff run signoff/CONFIG.toml --release`` judged
+the grades with the record check against ``runs/signoff.csv`` as r44 wrote
+it:
+
+=====  =================  ==========================================  =======
+run    configuration      verdict                                     seconds
+=====  =================  ==========================================  =======
+r45    ``flrx``           SIGNOFF PASS, 30 checks, record 19 of 19    1,940
+r46    ``flrx_100mhz``    SIGNOFF PASS, 30 checks, record 19 of 19    1,924
+=====  =================  ==========================================  =======
+
 Figures
 -------
 
@@ -208,4 +222,3 @@ Not run or not met
   benches and the testbench only.
 * The psync and the FFT were synthesized alone for area only, not for the
   pages. ``make checks-bad`` was not run whole.
-* The ``--release`` runs were not made for release 3.5.

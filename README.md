@@ -30,7 +30,7 @@ rebuilt commit 3066e17 from an empty build folder with
 * **83.3 MHz (`signoff/flrx.toml`): SIGNOFF PASS, 29 checks passed** (r44).
 * **100 MHz (`signoff/flrx_100mhz.toml`): SIGNOFF PASS, 29 checks passed** (r44).
 * **The project's own checks pass**, the starting utilization (45.97% against 46.00%) and the kept insertion margins included.
-* **Release bar (`--release`)**: not run for release 3.5.
+* **Release bar (`--release`) on the same build**: r45 `flrx` SIGNOFF PASS, 30 checks with the record check (19 of 19 figures within their bounds); r46 `flrx_100mhz` SIGNOFF PASS, 30 checks, record 19 of 19.
 
 
 The recovery and removal page, the capture simulation, the hand-off check of
@@ -114,7 +114,7 @@ included.
 | 3.2 | 32f1f3f | r33 (`make signoff`, both grades, exit 1 on the `scan_clk` kept margin) | [doc/release_3.2.rst](doc/release_3.2.rst); new base layers with the repairs of five faults, a core trunk of 22 taps and the recovery and removal report of the layout; not signed off by the project's own rule |
 | 3.3 | bde5c36 | r35 (`make signoff`, both grades, exit 0), r36 and r37 (`--release`, each grade) | [doc/release_3.3.rst](doc/release_3.3.rst); new base layers with the repairs of two faults of the preamble synchronizer and the core reset root among its trunks |
 | 3.4 | 1faf1eb | r40 (`make signoff`, both grades, exit 0), r41 (`--release`, 83.3 MHz) | [doc/release_3.4.rst](doc/release_3.4.rst); new base layers with the mends of two faults of the preamble synchronizer and a scan_clk feed that starts the smp feed at the port |
-| 3.5 | 3066e17 | r44 (`make signoff`, both grades, exit 0) | [doc/release_3.5.rst](doc/release_3.5.rst); new base layers with the mends of three faults of the preamble synchronizer and the FFT's guard test |
+| 3.5 | 3066e17 | r44 (`make signoff`, both grades, exit 0), r45 and r46 (`--release`, each grade) | [doc/release_3.5.rst](doc/release_3.5.rst); new base layers with the mends of three faults of the preamble synchronizer and the FFT's guard test |
 
 A release is the layout that `make signoff` builds from its commit. Later
 commits of a release change documents and run records only. At the head,
@@ -263,8 +263,8 @@ Open:
 * The recovery and removal page says that `make signoff` writes it with
   `make recovery-removal-report`, where it calls the page step of that
   target.
-* The `--release` runs of the sign-off were not made for 3.2, for the
-  100 MHz grade of 3.4, nor for release 3.5.
+* The `--release` runs of the sign-off were not made for 3.2 nor for the
+  100 MHz grade of 3.4.
 * `stopreset`, shortened to fit 50,000 core cycles at 10 ns, requires a
   relock after its last round, not a decoded packet, and at 10 ns
   `restart_edge` restarts `smp_clk` at its source, as in release 3.1.
